@@ -13,20 +13,37 @@ PRIMITIVE_NAMES := $(basename $(notdir $(PRIMITIVES)))
 LPF := constraints/fla.lpf
 STAGE := $(PYTHON) scripts/stage.py
 
-.PHONY: test lint model-test unit-tests lpf-check tb-smoke synth tmr-check tmr-negative mutants pack-check check-tests post-route fourstate gate-smoke coverage \
-        pnr pack seeds ooc model full clean
+.PHONY: test netlist lint model-test unit-tests lpf-check tb-smoke synth tmr-check tmr-negative mutants pack-check check-tests post-route fourstate gate-smoke coverage \
+        breakdown pnr pack seeds ooc model full clean
 
-TEST_TARGETS := lint model-test unit-tests lpf-check check-tests synth tmr-check pack-check \
-                tb-smoke fourstate mutants
+UNITS := coding rs lane builder merge out trigger
+TEST_GROUPS := lint model-test $(addprefix unit-,$(UNITS)) lpf-check check-tests netlist \
+               tb-smoke fourstate mutants
+TEST_JOBS ?= 8
 
-# Every group runs even after a failure, and the last line counts them.
+# Groups run side by side, each with its own log, and every group runs even
+# after another fails. A group that leaves no result counts as failed.
 test:
-	@passed=0; failed=0; \
-	for target in $(TEST_TARGETS); do \
-	    if $(MAKE) $$target; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "test group $$target failed"; fi; \
-	done; \
+	@rm -rf $(BUILD)/groups && mkdir -p $(BUILD)/groups
+	@$(MAKE) -k -j$(TEST_JOBS) $(addprefix group-,$(TEST_GROUPS)); \
+	passed=$$(ls $(BUILD)/groups | grep -c '\.passed$$'); \
+	failed=$$(( $(words $(TEST_GROUPS)) - passed )); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+group-%:
+	@start=$$(date +%s); \
+	if $(MAKE) -j1 $* > $(BUILD)/groups/$*.log 2>&1; then \
+	    touch $(BUILD)/groups/$*.passed; \
+	    echo "group $* passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+	    echo "test group $* failed, end of $(BUILD)/groups/$*.log:"; \
+	    tail -n 40 $(BUILD)/groups/$*.log; \
+	fi
+
+netlist:
+	$(MAKE) synth
+	$(MAKE) tmr-check
+	$(MAKE) pack-check
 
 # LINT
 lint:
@@ -41,13 +58,18 @@ check-tests:
 	scripts/test_checks.sh
 
 # UNIT BENCHES
-UNITS := coding rs lane builder merge out trigger
+unit-tests: $(addprefix unit-,$(UNITS))
 
-unit-tests:
-	@mkdir -p $(addprefix $(BUILD)/,builder coding lane merge outfix trigger)
-	for unit in $(UNITS); do $(MAKE) -C tb/unit/$$unit test || exit 1; done
-	$(MAKE) -C tb/unit/coding model
-	$(MAKE) -C tb/unit/rs model
+UNIT_BUILDS := $(addprefix $(BUILD)/,builder coding rs lane merge outfix trigger)
+
+unit-%:
+	@mkdir -p $(UNIT_BUILDS)
+	$(MAKE) -C tb/unit/$* test
+
+unit-coding unit-rs:
+	@mkdir -p $(UNIT_BUILDS)
+	$(MAKE) -C tb/unit/$(@:unit-%=%) test
+	$(MAKE) -C tb/unit/$(@:unit-%=%) model
 
 # PINS
 lpf-check:
@@ -61,6 +83,14 @@ $(BUILD)/synth/fla_top.json: $(RTL) $(PRIMITIVES) flow/synth.sh
 	    flow/synth.sh $(BUILD)/synth fla_top "$(PRIMITIVE_NAMES)" $(PRIMITIVES) $(RTL)
 
 synth: $(BUILD)/synth/fla_top.json
+
+# Every module kept whole, for the utilisation per unit
+$(BUILD)/breakdown/stat.txt: $(RTL) $(PRIMITIVES) flow/breakdown.sh
+	@mkdir -p $(BUILD)/breakdown
+	$(STAGE) breakdown --inputs $(RTL) $(PRIMITIVES) flow/breakdown.sh --outputs $@ -- \
+	    flow/breakdown.sh $(BUILD)/breakdown fla_top "$(PRIMITIVE_NAMES)" $(PRIMITIVES) $(RTL)
+
+breakdown: $(BUILD)/breakdown/stat.txt
 
 tmr-check: synth tmr-negative
 	$(PYTHON) scripts/check_tmr.py $(BUILD)/synth/fla_top.json flow/tmr_units.txt
@@ -122,7 +152,7 @@ model:
 	$(MAKE) -C formal model
 
 # FULL-SIZE RESULTS
-full: test ooc seeds pack post-route gate-smoke coverage
+full: test ooc breakdown seeds pack post-route gate-smoke coverage
 	$(PYTHON) scripts/report.py $(BUILD) runs/latest
 
 clean:

@@ -11,6 +11,7 @@ constexpr uint16_t BLOCK_MARKER = 0xB10C;
 constexpr uint8_t RECORD_BLOCK = 0x01;
 constexpr uint8_t RECORD_EVENT = 0x03;
 constexpr uint8_t RECORD_SLOW_CONTROL = 0x05;
+constexpr uint8_t EVENT_LOCK_LOST = 0x01;
 constexpr uint8_t EVENT_LOCKED = 0x02;
 
 uint16_t read16(const std::array<uint8_t, 1024>& bytes, int at)
@@ -209,6 +210,14 @@ Record lane_locked_record(int lane, uint32_t frame_count, const Bits& frame120)
     for (int i = 0; i < 56; i++)
         detail[4 + i / 8] |= uint8_t(data[i] << (7 - i % 8));
     return event_record(EVENT_LOCKED, lane, detail);
+}
+
+Record lane_lost_record(int lane, uint32_t frame_count)
+{
+    std::array<uint8_t, 11> detail{};
+    for (int b = 0; b < 4; b++)
+        detail[b] = uint8_t(frame_count >> (8 * b));
+    return event_record(EVENT_LOCK_LOST, lane, detail);
 }
 
 Record slow_control_record(int lane, uint16_t group_count, const std::array<uint8_t, 8>& group)

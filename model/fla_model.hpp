@@ -243,6 +243,7 @@ Block record_block(const Record& record);   // block from a block record body
 Record block_record(const Block& block);
 Record event_record(int code, int source, const std::array<uint8_t, 11>& detail = {});
 Record lane_locked_record(int lane, uint32_t frame_count, const Bits& frame120);
+Record lane_lost_record(int lane, uint32_t frame_count);   // count of the last delivered frame
 Record slow_control_record(int lane, uint16_t group_count, const std::array<uint8_t, 8>& group);
 void record_words(const Record& record, std::vector<std::array<uint8_t, 16>>& words,
                   std::vector<uint16_t>& k_masks);

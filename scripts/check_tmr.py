@@ -5,6 +5,7 @@ import sys
 from collections import defaultdict
 
 FLIP_FLOPS = {"TRELLIS_FF"}
+SHARED_NEXT = "tmr_register"
 
 
 def base_name(module_type):
@@ -28,6 +29,61 @@ def count_flip_flops(modules, name, cache):
     return total
 
 
+def loads(module):
+    # bit -> cells that read it
+    readers = defaultdict(set)
+    for cell_name, cell in module["cells"].items():
+        directions = cell.get("port_directions", {})
+        for port, bits in cell["connections"].items():
+            if directions.get(port, "input") == "input":
+                for bit in bits:
+                    readers[bit].add(cell_name)
+    return readers
+
+
+def carried(module, users):
+    # A bit read only by flip-flops is carried on per copy, for example into
+    # its own synchroniser, and voted further on.
+    return all(module["cells"][user]["type"] in FLIP_FLOPS for user in users)
+
+
+def shared_next(modules, parent, where, unit, copies, faults, found, flip_flops, voted_bits,
+                cache):
+    connections = {letter: cell["connections"] for letter, cell in copies.items()}
+    if any("next" not in c or "state_q" not in c for c in connections.values()):
+        faults.append(f"{where}: a copy has no next or state_q port")
+        return
+    if not connections["a"]["next"] == connections["b"]["next"] == connections["c"]["next"]:
+        faults.append(f"{where}: copies are not loaded from the same next state")
+    counts = [count_flip_flops(modules, cell["type"], cache) if cell["type"] in modules else 0
+              for cell in copies.values()]
+    if min(counts) == 0 or len(set(counts)) != 1:
+        faults.append(f"{where}: flip-flops per copy {counts}")
+
+    # Every copy bit that is read must meet the same bit of the other two
+    # copies in one cell, which is where its voter was mapped, or be carried
+    # on per copy by flip-flops alone.
+    module = modules[parent]
+    if "_readers" not in module:
+        module["_readers"] = loads(module)
+    readers = module["_readers"]
+    outputs = [connections[letter]["state_q"] for letter in "abc"]
+    unvoted = 0
+    for bit_a, bit_b, bit_c in zip(*outputs):
+        users = readers.get(bit_a, set()) | readers.get(bit_b, set()) | readers.get(bit_c, set())
+        if not users:
+            continue
+        if readers.get(bit_a, set()) & readers.get(bit_b, set()) & readers.get(bit_c, set()):
+            continue
+        if not all(carried(module, readers.get(bit, set())) for bit in (bit_a, bit_b, bit_c)):
+            unvoted += 1
+    if unvoted:
+        faults.append(f"{where}: {unvoted} state bits read without a voter")
+    found[unit] += 1
+    flip_flops[unit] += sum(counts)
+    voted_bits[unit] += 3 * len(outputs[0])
+
+
 def main():
     if len(sys.argv) != 3:
         sys.exit("usage: check_tmr.py NETLIST.json UNITS.txt")
@@ -40,13 +96,24 @@ def main():
         if line:
             expected[line[0]] = int(line[1])
 
+    # A unit's own copy module (name ending in _ctrl) computes its next state
+    # from its voter. A tmr_register copy is loaded from next state computed
+    # once, and its group is named by its instance path.
     groups = defaultdict(dict)          # (parent, unit, prefix) -> copy -> cell
     for parent, module in modules.items():
         for cell_name, cell in module["cells"].items():
             unit = base_name(cell["type"])
+            match = re.match(r"(.*?)copy_([abc])$", cell_name)
+            if unit == SHARED_NEXT:
+                if not match:
+                    groups[(parent, cell_name, cell_name)]["?"] = cell
+                    continue
+                prefix = match.group(1)
+                label = re.sub(r"\[\d+\]", "[*]", prefix).rstrip("._") or base_name(parent)
+                groups[(parent, label, prefix)][match.group(2)] = cell
+                continue
             if not unit.endswith("_ctrl"):
                 continue
-            match = re.match(r"(.*?)copy_([abc])$", cell_name)
             if not match:
                 groups[(parent, unit, cell_name)]["?"] = cell
                 continue
@@ -61,6 +128,10 @@ def main():
         where = f"{base_name(parent)}/{prefix}{unit}"
         if sorted(copies) != ["a", "b", "c"]:
             faults.append(f"{where}: copies {sorted(copies)}, expected a, b, c")
+            continue
+        if base_name(copies["a"]["type"]) == SHARED_NEXT:
+            shared_next(modules, parent, where, unit, copies, faults, found, flip_flops,
+                        voted_bits, cache)
             continue
         outputs = {}
         for letter, cell in copies.items():

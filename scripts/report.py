@@ -27,15 +27,18 @@ DEVICE_RESOURCES = [
     ("IOLOGIC", "IOLOGIC"),
 ]
 
-# requirement row, modules that make it up, LUT and DP16KD estimates
+# requirement row, modules that make up its LUTs, modules that hold its block
+# RAMs, LUT and DP16KD estimates
 UNIT_ESTIMATES = [
-    ("Lane receiver, alignment, elastic FIFO", ["lane_capture", "lane_fifo", "lane_align"], 8000, 0),
-    ("Descrambler and RS decoder", ["rs_decoder", "descrambler"], 14400, 0),
-    ("8b/10b decode, block builder, SECDED", ["elink_decoder", "block_builder", "slow_control"], 14400, 128),
-    ("Round-robin merge, output block FIFO", ["merge", "output_fifo", "record_fifo", "record_mux"], 3000, 8),
-    ("Output link transmitter", ["transmitter", "return_receiver"], 1800, 0),
-    ("Trigger channel decoder, counters", ["trigger_decoder"], 600, 0),
-    ("Register bus, scrubber, monitors", ["register_file", "monitors", "scrubber"], 2000, 2),
+    ("Lane receiver, alignment, elastic FIFO", ["lane_capture", "lane_fifo", "lane_align", "align_engine"], [],
+     8000, 0),
+    ("Descrambler and RS decoder", ["rs_decoder", "descrambler"], [], 14400, 0),
+    ("8b/10b decode, block builder, SECDED", ["elink_decoder", "block_builder"], ["lane_slice"], 14400, 128),
+    ("Round-robin merge, output block FIFO", ["merge", "output_fifo", "record_fifo", "record_mux"],
+     ["output_fifo", "record_fifo"], 3000, 8),
+    ("Output link transmitter", ["transmitter", "return_receiver"], [], 1800, 0),
+    ("Trigger channel decoder, counters", ["trigger_decoder"], [], 600, 0),
+    ("Register bus, scrubber, monitors", ["register_file", "monitors", "scrubber"], ["monitors"], 2000, 2),
 ]
 CONTROL_ESTIMATE = 6000
 TOTAL_ESTIMATE = (50200, 138)
@@ -115,8 +118,10 @@ def instance_totals(modules):
     return summed, top, cache
 
 
-def control_luts(modules):
-    return sum(luts(cells) for name, (cells, _) in modules.items() if base_name(name).endswith("_ctrl"))
+def control_luts(design):
+    # Copies of either kind and every voter, summed over their instances
+    return sum(luts(cells) for name, cells in design.items()
+               if name.endswith("_ctrl") or name in ("tmr_register", "vote3"))
 
 
 # PICTURE
@@ -315,44 +320,53 @@ def units_record(build_dir, out_dir):
                 cells = totals(modules, top[0], cache) if top else {}
                 ooc[unit] = cells
 
-    synth_stat = os.path.join(build_dir, "synth", "stat.txt")
+    synth_stat = os.path.join(build_dir, "breakdown", "stat.txt")
     design = None
     if os.path.exists(synth_stat):
         modules = read_stat(synth_stat)
         design, top, cache = instance_totals(modules)
         whole = totals(modules, top[0], cache) if top else {}
-        control = control_luts(modules)
+        control = control_luts(design)
     else:
-        lines += ["The full synthesis statistics are missing, so only out-of-context figures are shown.", ""]
+        lines += ["The per-module synthesis statistics (make breakdown) are missing, so only "
+                  "out-of-context figures are shown.", ""]
 
     lines += ["| Unit | Estimate LUTs | Synthesised LUTs | Estimate DP16KD | Synthesised DP16KD | Modules |",
               "|---|---|---|---|---|---|"]
-    for row, names, lut_estimate, ram_estimate in UNIT_ESTIMATES:
+    for row, names, ram_names, lut_estimate, ram_estimate in UNIT_ESTIMATES:
         found = [n for n in names if design is not None and n in design]
         if found:
             lut_count = sum(luts(design[n]) for n in found)
-            ram_count = sum(design[n].get("DP16KD", 0) for n in found)
+            ram_count = sum(design[n].get("DP16KD", 0) for n in ram_names if n in design)
             lines.append(f"| {row} | {lut_estimate} | {lut_count} | {ram_estimate} | {ram_count} | "
                          f"{', '.join(found)} |")
         else:
             lines.append(f"| {row} | {lut_estimate} | not built | {ram_estimate} | not built | "
                          f"{', '.join(names)} |")
     if design is not None:
-        lines.append(f"| Control copies and voters (every `_ctrl` instance, all three copies) | "
-                     f"{CONTROL_ESTIMATE} | {control} | 0 | 0 | *_ctrl |")
+        lines.append(f"| Control copies and voters (every copy of both kinds and every voter) | "
+                     f"{CONTROL_ESTIMATE} | {control} | 0 | 0 | *_ctrl, tmr_register, vote3 |")
         lines.append(f"| Total | {TOTAL_ESTIMATE[0]} | {luts(whole)} | {TOTAL_ESTIMATE[1]} | "
                      f"{whole.get('DP16KD', 0)} | whole design |")
     lines.append("")
     lines += ["Synthesised LUTs count LUT4, two per CCU2C and two per TRELLIS_DPR16X4, summed over every "
-              "instance. The unit rows count each module once wherever it sits, so a `_ctrl` module "
-              "inside a unit is counted in its unit and again in the control row.", ""]
+              "instance, from a synthesis that keeps every module whole (make breakdown), so a voter "
+              "cannot merge into the logic it feeds and the total is a little above the flat netlist's. "
+              "The unit rows count each module once wherever it sits, so copies and voters inside a "
+              "unit are counted in their unit and again in the control row.", ""]
 
     if ooc:
         lines += ["## Out of context", "", "| Unit | LUTs | FF | DP16KD | Result |", "|---|---|---|---|---|"]
         for unit, cells in sorted(ooc.items()):
             result = os.path.join(ooc_dir, unit, "result.txt")
-            fmax = " ".join(open(result).read().split()[1:]) if os.path.exists(result) else "no result"
-            fmax = re.sub(r"\s+", " ", fmax)[:90]
+            # nextpnr reports each clock after placement and again after
+            # routing, so the last figure of a clock is the routed one.
+            routed = {}
+            if os.path.exists(result):
+                for clock, figure, verdict in re.findall(
+                        r"clock\s+'([^']+)':\s+([\d.]+) MHz \((PASS|FAIL)", open(result).read()):
+                    routed[clock] = f"{clock} {figure} {verdict}"
+            fmax = "; ".join(routed.values()) if routed else "no result"
             lines.append(f"| {unit} | {luts(cells)} | {cells.get('TRELLIS_FF', 0)} | {cells.get('DP16KD', 0)} | "
                          f"{fmax} |")
         lines.append("")

@@ -9,7 +9,7 @@ shift 2
 unit=lane_align
 mkdir -p "$out"
 
-echo "${unit}_ctrl 1" > "$out/units.txt"
+echo "$unit 1" > "$out/units.txt"
 
 flow/synth.sh "$out/kept" "$unit" "$primitives" "$@"
 python3 scripts/check_tmr.py "$out/kept/$unit.json" "$out/units.txt"

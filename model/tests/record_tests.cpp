@@ -120,6 +120,18 @@ void test_records()
                       ", expected ", bytes_text(want));
     }
 
+    Check lost("lane_lost_record: frame count of the last delivered frame, rest zero");
+    for (int trial = 0; trial < 20; ++trial) {
+        const uint32_t count = static_cast<uint32_t>(rng());
+        const int lane = draw(rng, 16);
+        const auto record = fla::lane_lost_record(lane, count);
+        auto want = header_bytes({{1, 0x03}, {3, 0x01}, {4, static_cast<uint8_t>(lane)}});
+        for (int b = 0; b < 4; ++b)
+            want[5 + b] = static_cast<uint8_t>(count >> (8 * b));
+        lost.expect(record.type == 3 && record.header == want && record.body.empty(), "trial ", trial, ": ",
+                    bytes_text(record.header), ", expected ", bytes_text(want));
+    }
+
     // LINK WORDS
     Check words("record_words: K27.7 and the header, then the body words");
     Check decode("LinkDecoder rebuilds records sent between idle words");

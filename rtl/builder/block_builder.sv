@@ -48,6 +48,7 @@ module block_builder
   localparam logic [15:0] FLUSH_FLOOR = 16'd802;
   localparam logic [15:0] BLOCK_MARKER = 16'hB10C;
   localparam logic [7:0]  SOP = 8'h3C, EOP = 8'hDC, IDLE = 8'hBC;
+  localparam logic [7:0]  SCRUB_INTERVAL = 8'd175;
 
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [1:0] copy_wr_ptr(input builder_state_t state, input logic [1:0] slot);
@@ -120,23 +121,25 @@ module block_builder
   logic [63:0]             context_low;      // top two bits are spare
   /* verilator lint_on UNUSEDSIGNAL */
   logic                    context_corrected, context_uncorrectable;
-  logic [CONTEXT_BITS-1:0] context_read;
 
   secded72_decode context_decode (.word(context_memory[char_slot]), .data(context_low),
                                   .corrected(context_corrected),
                                   .uncorrectable(context_uncorrectable));
-
-  assign context_read = {partial_memory[char_slot], context_low[CONTROL_BITS-1:0]};
 
   // STEP PIPELINE
   // Steps of one slot are at least two cycles apart, so the only context
   // still in flight for a new step is the one being written back.
   logic                    s2_valid, s3_valid;
   logic [1:0]              s2_slot, s3_slot;
-  logic [CONTEXT_BITS-1:0] s2_context, s3_context, next_context, step_context;
+  logic [CONTEXT_BITS-1:0] s2_context, next_context;
+  logic [PARTIAL_BITS-1:0] s2_partial;
+  logic [CONTROL_BITS-1:0] s2_control, s3_control, step_control;
+  logic                    step_forward;
   /* verilator lint_off UNUSEDSIGNAL */
-  context_t                step_fields;
+  context_t                read_fields, stage_fields;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic                    read_flush_due, read_near_end, read_last_byte;
+  logic                    stage_flush_due, stage_near_end, stage_last_byte;
   logic                    s2_flush_due, s2_near_end, s2_last_byte;
   logic                    s2_char_start, s2_char_end, s2_char_idle;
   logic                    s2_space_none, s2_space_one;
@@ -168,10 +171,10 @@ module block_builder
     s2_char_k         <= char_k;
     s2_char_error     <= char_error;
     s2_char_rs_bad    <= char_rs_bad;
-    s2_context    <= step_context;
-    s2_flush_due  <= step_fields.age >= limit_less_one;
-    s2_near_end   <= step_fields.open && step_fields.used >= 11'd1020;
-    s2_last_byte  <= step_fields.open && step_fields.used == 11'd1021;
+    s2_control    <= step_control;
+    s2_flush_due  <= step_forward ? stage_flush_due : read_flush_due && !fresh[char_slot];
+    s2_near_end   <= step_forward ? stage_near_end : read_near_end && !fresh[char_slot];
+    s2_last_byte  <= step_forward ? stage_last_byte : read_last_byte && !fresh[char_slot];
     s2_char_start <= !char_error && char_k && char_byte == SOP;
     s2_char_end   <= char_k && char_byte == EOP;
     s2_char_idle  <= char_byte == IDLE;
@@ -179,14 +182,41 @@ module block_builder
     s2_space_one  <= step_space <= 3'd1;
   end
 
+  // The partial word is written back a stage early, so only the control
+  // fields are forwarded. Clearing a fresh slot's partial word maps onto the
+  // register reset.
   always_comb begin
-    if (s3_valid && s3_slot == char_slot)
-      step_context = s3_context;
+    if (step_forward)
+      step_control = s3_control;
     else if (fresh[char_slot])
-      step_context = '0;
+      step_control = '0;
     else
-      step_context = context_read;
-    step_fields = context_t'(step_context);
+      step_control = context_low[CONTROL_BITS-1:0];
+  end
+
+  always_ff @(posedge clk)
+    if (fresh[char_slot] && !step_forward)
+      s2_partial <= '0;
+    else
+      s2_partial <= partial_memory[char_slot];
+
+  assign s2_context = {s2_partial, s2_control};
+
+  // The block-end and flush tests are taken on both sources and the
+  // forwarding choice picks the result. A fresh context is a closed block of
+  // age zero and the limit is never below 801, so it is neither due nor near
+  // its end.
+  assign step_forward = s3_valid && s3_slot == char_slot;
+  assign read_fields  = context_t'({{PARTIAL_BITS{1'b0}}, context_low[CONTROL_BITS-1:0]});
+  assign stage_fields = context_t'({{PARTIAL_BITS{1'b0}}, s3_control});
+
+  always_comb begin
+    read_flush_due  = read_fields.age >= limit_less_one;
+    read_near_end   = read_fields.open && (read_fields.used[10] || &read_fields.used[9:2]);
+    read_last_byte  = read_fields.open && read_fields.used == 11'd1021;
+    stage_flush_due = stage_fields.age >= limit_less_one;
+    stage_near_end  = stage_fields.open && (stage_fields.used[10] || &stage_fields.used[9:2]);
+    stage_last_byte = stage_fields.open && stage_fields.used == 11'd1021;
   end
 
   // A close still in the last stage has not yet moved the fill pointer.
@@ -212,7 +242,7 @@ module block_builder
       overflow_valid <= s2_valid && next_overflow;
     end
     s3_slot           <= s2_slot;
-    s3_context        <= next_context;
+    s3_control        <= next_context[CONTROL_BITS-1:0];
     s3_bundle         <= next_bundle;
     overflow_elink    <= {lane_index, s2_slot};
     overflow_sequence <= next_overflow_sequence;
@@ -222,33 +252,113 @@ module block_builder
   assign s3_close  = s3_fields.close;
 
   // CONTROL COPIES
-  block_builder_ctrl copy_a (.clk, .reset, .state_a, .state_b, .state_c, .state_q(state_a),
-                             .rd_ptr_a, .rd_ptr_b, .rd_ptr_c, .stage_valid(s3_valid),
-                             .stage_slot(s3_slot), .stage_close(s3_close), .stage_push(s3_push),
-                             .port_use, .port_slot, .port_pop, .queue_take,
-                             .scrub_hit, .scrub_fix);
-  block_builder_ctrl copy_b (.clk, .reset, .state_a, .state_b, .state_c, .state_q(state_b),
-                             .rd_ptr_a, .rd_ptr_b, .rd_ptr_c, .stage_valid(s3_valid),
-                             .stage_slot(s3_slot), .stage_close(s3_close), .stage_push(s3_push),
-                             .port_use, .port_slot, .port_pop, .queue_take,
-                             .scrub_hit, .scrub_fix);
-  block_builder_ctrl copy_c (.clk, .reset, .state_a, .state_b, .state_c, .state_q(state_c),
-                             .rd_ptr_a, .rd_ptr_b, .rd_ptr_c, .stage_valid(s3_valid),
-                             .stage_slot(s3_slot), .stage_close(s3_close), .stage_push(s3_push),
-                             .port_use, .port_slot, .port_pop, .queue_take,
-                             .scrub_hit, .scrub_fix);
+  builder_state_t n;
+
+  tmr_register #(.WIDTH(BUILDER_BITS), .RESET(builder_reset())) copy_a (.clk, .reset, .next(n),
+                                                                        .state_q(state_a));
+  tmr_register #(.WIDTH(BUILDER_BITS), .RESET(builder_reset())) copy_b (.clk, .reset, .next(n),
+                                                                        .state_q(state_b));
+  tmr_register #(.WIDTH(BUILDER_BITS), .RESET(builder_reset())) copy_c (.clk, .reset, .next(n),
+                                                                        .state_q(state_c));
+
+  // NEXT STATE
+  logic [3:0][2:0] rd_voted;
+  logic [3:0][2:0] next_wr_ptr;
+  logic [3:0][2:0] next_fill_ptr;
+  logic [3:0]      next_fresh;
+
+  vote3 #(.WIDTH(12)) rd_voter (.a(rd_ptr_a), .b(rd_ptr_b), .c(rd_ptr_c), .q(rd_voted));
+
+  always_comb begin
+    n = s;
+    next_wr_ptr   = s.wr_ptr;
+    next_fill_ptr = s.fill_ptr;
+    next_fresh    = s.fresh;
+    n.rd_view = rd_voted;
+
+    // header on its way to the RAM
+    // wr_ptr steps at the edge that ends the header's RAM write cycle.
+    n.header_one      = port_use == PORT_HEADER;
+    n.header_one_slot = port_slot;
+    n.header_two      = s.header_one;
+    n.header_two_slot = s.header_one_slot;
+    if (s.header_two)
+      next_wr_ptr[s.header_two_slot] = next_wr_ptr[s.header_two_slot] + 3'd1;
+
+    // step pipeline
+    if (s3_valid) begin
+      next_fresh[s3_slot] = 1'b0;
+      if (s3_close)
+        next_fill_ptr[s3_slot] = next_fill_ptr[s3_slot] + 3'd1;
+      if (s3_push)
+        n.tail = s.tail + 5'd1;
+    end
+
+    // port A
+    case (port_use)
+      PORT_WORD, PORT_SECOND: begin
+        n.part = (port_use == PORT_SECOND) ? 2'd1 : 2'd2;
+      end
+      PORT_SCRUB_READ: begin
+        n.scrub_phase     = SCRUB_ISSUE;
+        n.scrub_cancelled = 1'b0;
+      end
+      PORT_SCRUB_WRITE: begin
+        n.scrub_phase = SCRUB_IDLE;
+      end
+      default: ;
+    endcase
+
+    // front register
+    if (port_pop) begin
+      n.front_valid = 1'b0;
+      n.part        = 2'd0;
+    end
+    if (queue_take) begin
+      n.front_valid = 1'b1;
+      n.head        = s.head + 5'd1;
+    end
+
+    // scrubber
+    if (s.scrub_timer != 8'd0)
+      n.scrub_timer = s.scrub_timer - 8'd1;
+    if (port_use == PORT_SCRUB_READ)
+      n.scrub_timer = SCRUB_INTERVAL;
+    case (s.scrub_phase)
+      SCRUB_ISSUE: n.scrub_phase = SCRUB_READ;
+      SCRUB_READ:  n.scrub_phase = SCRUB_LATCH;
+      SCRUB_LATCH: n.scrub_phase = SCRUB_CHECK;
+      SCRUB_CHECK: n.scrub_phase = SCRUB_DECIDE;
+      SCRUB_DECIDE: n.scrub_phase = (scrub_fix && !s.scrub_cancelled && !scrub_hit) ? SCRUB_HOLD
+                                                                                     : SCRUB_IDLE;
+      SCRUB_HOLD:  if (s.scrub_cancelled) n.scrub_phase = SCRUB_IDLE;
+      default: ;
+    endcase
+    if (scrub_hit && s.scrub_phase != SCRUB_IDLE)
+      n.scrub_cancelled = 1'b1;
+    if (s.scrub_phase != SCRUB_IDLE && n.scrub_phase == SCRUB_IDLE)
+      n.scrub_address = s.scrub_address + 11'd1;
+
+    n.wr_ptr   = next_wr_ptr;
+    n.fill_ptr = next_fill_ptr;
+    n.fresh    = next_fresh;
+  end
 
   // CONTEXT WRITE-BACK
   logic [71:0] context_encoded;
 
-  secded72_encode context_encode (.data(64'(s3_context[CONTROL_BITS-1:0])),
+  secded72_encode context_encode (.data(64'(s3_control)),
                                   .word(context_encoded));
 
   always_ff @(posedge clk)
-    if (s3_valid) begin
+    if (s3_valid)
       context_memory[s3_slot] <= context_encoded;
-      partial_memory[s3_slot] <= s3_context[CONTEXT_BITS-1 -: PARTIAL_BITS];
-    end
+
+  // The partial word needs no encoder and is written from stage 2, so a step
+  // of the same slot in the next cycle reads it from the memory.
+  always_ff @(posedge clk)
+    if (s2_valid && !reset)
+      partial_memory[s2_slot] <= next_context[CONTEXT_BITS-1 -: PARTIAL_BITS];
 
   // WRITE QUEUE
   // Bundles wait here for port A in step order, so the words of a block
@@ -327,32 +437,39 @@ module block_builder
   always_ff @(posedge clk)
     scrub_blocked <= scrub_closed || header_busy[scrub_slot];
 
+  // The front bundle's part is chosen apart from the scrubber, so that data
+  // and address depend only on whether the front may go. Both are don't-care
+  // while the port is idle.
+  logic       front_issue;
+  logic [2:0] front_use;
+  logic       front_pop;
+
+  assign front_issue = s.front_valid && !header_busy[front.slot];
+
   always_comb begin
-    port_use       = PORT_IDLE;
-    port_slot      = front.slot;
-    port_word      = '0;
-    port_pop       = 1'b0;
-    if (s.front_valid && !header_busy[front.slot]) begin
-      if (front.second_valid && s.part == 2'd0) begin
-        port_use  = PORT_SECOND;
-        port_word = front.second_index;
-        port_pop  = !front.word_valid && !front.close;
-      end else if (front.word_valid && s.part != 2'd2) begin
-        port_use  = PORT_WORD;
-        port_word = front.word_index;
-        port_pop  = !front.close;
-      end else begin
-        port_use = PORT_HEADER;
-        port_pop = 1'b1;
-      end
+    front_use = PORT_HEADER;
+    front_pop = 1'b1;
+    port_word = '0;
+    if (front.second_valid && s.part == 2'd0) begin
+      front_use = PORT_SECOND;
+      port_word = front.second_index;
+      front_pop = !front.word_valid && !front.close;
+    end else if (front.word_valid && s.part != 2'd2) begin
+      front_use = PORT_WORD;
+      port_word = front.word_index;
+      front_pop = !front.close;
     end
-    if (port_use == PORT_IDLE) begin
-      if (s.scrub_phase == SCRUB_IDLE && s.scrub_timer == 8'd0) begin
-        port_use = PORT_SCRUB_READ;
-      end else if (s.scrub_phase == SCRUB_HOLD && !s.scrub_cancelled && !issue_we
-                   && !scrub_blocked) begin
-        port_use = PORT_SCRUB_WRITE;
-      end
+
+    port_slot = front.slot;
+    port_pop  = front_issue && front_pop;
+    port_use  = PORT_IDLE;
+    if (front_issue) begin
+      port_use = front_use;
+    end else if (s.scrub_phase == SCRUB_IDLE && s.scrub_timer == 8'd0) begin
+      port_use = PORT_SCRUB_READ;
+    end else if (s.scrub_phase == SCRUB_HOLD && !s.scrub_cancelled && !issue_we
+                 && !scrub_blocked) begin
+      port_use = PORT_SCRUB_WRITE;
     end
   end
 
@@ -366,14 +483,14 @@ module block_builder
   logic [71:0] port_encoded;
 
   always_comb begin
-    case (port_use)
-      PORT_WORD:        port_data = front.word_data;
-      PORT_SECOND:      port_data = {56'd0, front.second_byte};
-      PORT_HEADER:      port_data = {BLOCK_MARKER, 5'd0, front.used, front.sequence_number, 4'd0,
-                                     front.flags, 2'd0, lane_index, front.slot};
-      PORT_SCRUB_WRITE: port_data = scrub_data;
-      default:          port_data = '0;
+    case (front_use)
+      PORT_WORD:   port_data = front.word_data;
+      PORT_SECOND: port_data = {56'd0, front.second_byte};
+      default:     port_data = {BLOCK_MARKER, 5'd0, front.used, front.sequence_number, 4'd0,
+                                front.flags, 2'd0, lane_index, front.slot};
     endcase
+    if (!front_issue)
+      port_data = scrub_data;
   end
 
   always_ff @(posedge clk) begin
@@ -389,14 +506,14 @@ module block_builder
       a_we     <= issue_we;
     end
     issue_data <= port_data;
-    if (port_use == PORT_SCRUB_READ || port_use == PORT_SCRUB_WRITE) begin
-      issue_a <= state_copy_a.scrub_address;
-      issue_b <= state_copy_b.scrub_address;
-      issue_c <= state_copy_c.scrub_address;
-    end else begin
+    if (front_issue) begin
       issue_a <= {port_slot, copy_wr_ptr(state_copy_a, port_slot), port_word};
       issue_b <= {port_slot, copy_wr_ptr(state_copy_b, port_slot), port_word};
       issue_c <= {port_slot, copy_wr_ptr(state_copy_c, port_slot), port_word};
+    end else begin
+      issue_a <= state_copy_a.scrub_address;
+      issue_b <= state_copy_b.scrub_address;
+      issue_c <= state_copy_c.scrub_address;
     end
     address_a_q <= issue_a;
     address_b_q <= issue_b;

@@ -140,26 +140,24 @@ module block_step
   logic [63:0] current;
   logic [15:0] next;
   logic        complete;
+  logic [23:0] bytes, taken;         // the step's bytes from lane position on
+  logic [79:0] placed;
+  logic [63:0] covered;
 
   always_comb begin
     position = base[2:0];
     reach    = {1'b0, position} + {2'd0, count};
-    current  = {8'd0, c.partial};
-    for (int lane = 0; lane < 8; lane++) begin
-      if (4'(lane) == {1'b0, position} && count != 2'd0)
-        current[8*lane +: 8] = byte0;
-      else if (4'(lane) == {1'b0, position} + 4'd1 && count >= 2'd2)
-        current[8*lane +: 8] = byte1;
-      else if (4'(lane) == {1'b0, position} + 4'd2 && count == 2'd3)
-        current[8*lane +: 8] = byte2;
-    end
-    next = '0;
-    if (reach == 4'd9)
-      next[7:0] = (count == 2'd1) ? byte0 : (count == 2'd2) ? byte1 : byte2;
-    if (reach == 4'd10) begin
-      next[7:0]  = (count == 2'd3) ? byte1 : byte0;
-      next[15:8] = (count == 2'd3) ? byte2 : byte1;
-    end
+    bytes    = {byte2, byte1, byte0};
+    case (count)
+      2'd0:    taken = 24'h000000;
+      2'd1:    taken = 24'h0000FF;
+      2'd2:    taken = 24'h00FFFF;
+      default: taken = 24'hFFFFFF;
+    endcase
+    placed   = {56'd0, bytes & taken} << {position, 3'd0};
+    covered  = 64'({56'd0, taken} << {position, 3'd0});
+    current  = ({8'd0, c.partial} & ~covered) | placed[63:0];
+    next     = placed[79:64];
     complete = reach >= 4'd8;
   end
 

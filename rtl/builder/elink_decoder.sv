@@ -38,9 +38,7 @@ module elink_decoder
   localparam logic [9:0] COMMA_POSITIVE = 10'b1100000101;
 
   logic [DECODER_BITS-1:0] state_a, state_b, state_c, voted;
-  /* verilator lint_off UNUSEDSIGNAL */
-  decoder_state_t          s;         // the pending lock loss stays inside the copies
-  /* verilator lint_on UNUSEDSIGNAL */
+  decoder_state_t          s;
 
   logic [79:0]      stream;           // elink bits of the frame, shifted one character per step
   logic [3:0][8:0]  history;          // last nine bits of each elink
@@ -71,26 +69,21 @@ module elink_decoder
   logic             rd_out_q;
 
   // CONTROL COPIES
-  elink_decoder_ctrl copy_a (.clk, .reset, .state_a, .state_b, .state_c, .state_q(state_a),
-                             .frame_valid, .deliver, .first, .lane_lost, .mode,
-                             .comma_found(comma_found_q), .comma_phase(comma_phase_q),
-                             .comma_negative(comma_negative_q), .code_error(code_error_q),
-                             .rd_out(rd_out_q));
-  elink_decoder_ctrl copy_b (.clk, .reset, .state_a, .state_b, .state_c, .state_q(state_b),
-                             .frame_valid, .deliver, .first, .lane_lost, .mode,
-                             .comma_found(comma_found_q), .comma_phase(comma_phase_q),
-                             .comma_negative(comma_negative_q), .code_error(code_error_q),
-                             .rd_out(rd_out_q));
-  elink_decoder_ctrl copy_c (.clk, .reset, .state_a, .state_b, .state_c, .state_q(state_c),
-                             .frame_valid, .deliver, .first, .lane_lost, .mode,
-                             .comma_found(comma_found_q), .comma_phase(comma_phase_q),
-                             .comma_negative(comma_negative_q), .code_error(code_error_q),
-                             .rd_out(rd_out_q));
+  decoder_state_t n;
+
+  tmr_register #(.WIDTH(DECODER_BITS), .RESET(decoder_reset())) copy_a (.clk, .reset, .next(n),
+                                                                        .state_q(state_a));
+  tmr_register #(.WIDTH(DECODER_BITS), .RESET(decoder_reset())) copy_b (.clk, .reset, .next(n),
+                                                                        .state_q(state_b));
+  tmr_register #(.WIDTH(DECODER_BITS), .RESET(decoder_reset())) copy_c (.clk, .reset, .next(n),
+                                                                        .state_q(state_c));
 
   vote3 #(.WIDTH(DECODER_BITS)) voter (.a(state_a), .b(state_b), .c(state_c), .q(voted));
 
   assign s = decoder_state_t'(voted);
 
+  // Per-elink fields are copied out of the struct because Icarus cannot
+  // index an array member with a variable.
   logic [3:0]      aligned;
   logic [3:0][3:0] phase;
   logic [3:0]      disparity;
@@ -100,6 +93,79 @@ module elink_decoder
   assign phase      = s.phase;
   assign disparity  = s.disparity;
   assign violations = s.violations;
+
+  // NEXT STATE
+  // A frame time starts with every frame, and every 18 cycles without one.
+  logic            start;
+  logic [1:0]      step_decode_slot;
+  logic [3:0]      next_aligned;
+  logic [3:0][3:0] next_phase;
+  logic [3:0]      next_disparity;
+  logic [3:0][1:0] next_violations;
+
+  assign start            = frame_valid || s.cycle == 5'd0;
+  assign step_decode_slot = step_slot(s.mode, decode_step(s.cycle));
+
+  always_comb begin
+    n = s;
+    next_aligned    = s.aligned;
+    next_phase      = s.phase;
+    next_disparity  = s.disparity;
+    next_violations = s.violations;
+    n.lost      = s.lost || lane_lost;
+    n.decoded   = 1'b0;
+    n.realigned = 1'b0;
+    n.cycle     = (s.cycle == FRAME_CYCLES - 5'd1) ? 5'd0 : s.cycle + 5'd1;
+
+    // character result
+    if (s.decoded) begin
+      next_disparity[result_slot] = rd_out_q;
+      if (!code_error_q) begin
+        next_violations[result_slot] = 2'd0;
+      end else if (violations[result_slot] == 2'd3) begin
+        next_aligned[result_slot]    = 1'b0;
+        next_violations[result_slot] = 2'd0;
+      end else begin
+        next_violations[result_slot] = violations[result_slot] + 2'd1;
+      end
+    end
+
+    // decode or comma
+    if (decode_cycle) begin
+      if (next_aligned[step_decode_slot]) begin
+        n.decoded = 1'b1;
+      end else if (comma_found_q) begin
+        n.realigned                       = 1'b1;
+        next_aligned[step_decode_slot]    = 1'b1;
+        next_phase[step_decode_slot]      = comma_phase_q;
+        next_disparity[step_decode_slot]  = comma_negative_q;
+        next_violations[step_decode_slot] = 2'd0;
+      end else begin
+        next_phase[step_decode_slot] = 4'd0;
+      end
+    end
+
+    // frame time
+    if (start) begin
+      n.cycle   = 5'd1;
+      n.frame   = frame_valid && deliver;
+      n.first   = frame_valid && deliver && first;
+      n.restart = n.lost || n.first || mode != s.mode;
+      n.lost    = 1'b0;
+      n.mode    = mode;
+      if (n.restart) begin
+        next_aligned    = '0;
+        next_phase      = {4{4'd9}};
+        next_disparity  = '0;
+        next_violations = '0;
+      end
+    end
+
+    n.aligned    = next_aligned;
+    n.phase      = next_phase;
+    n.disparity  = next_disparity;
+    n.violations = next_violations;
+  end
 
   // STEP TIMING
   // Step g loads its bit window in cycle 1 + 2g, searches it in 2 + 2g,

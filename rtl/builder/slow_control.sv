@@ -15,24 +15,38 @@ module slow_control
 );
 
   logic [SLOW_CONTROL_BITS-1:0] state_a, state_b, state_c, voted;
-  slow_control_state_t          s;
+  slow_control_state_t          s, n;
   logic [3:0]                   index;
   logic [59:0]                  assembly;       // earlier frames of the group, first in the top nibble
   logic [63:0]                  shifted;
   logic [63:0]                  complete;
 
   // CONTROL COPIES
-  slow_control_ctrl copy_a (.clk, .reset, .state_a, .state_b, .state_c, .state_q(state_a),
-                            .frame, .first, .lane_lost, .enable);
-  slow_control_ctrl copy_b (.clk, .reset, .state_a, .state_b, .state_c, .state_q(state_b),
-                            .frame, .first, .lane_lost, .enable);
-  slow_control_ctrl copy_c (.clk, .reset, .state_a, .state_b, .state_c, .state_q(state_c),
-                            .frame, .first, .lane_lost, .enable);
+  tmr_register #(.WIDTH(SLOW_CONTROL_BITS)) copy_a (.clk, .reset, .next(n), .state_q(state_a));
+  tmr_register #(.WIDTH(SLOW_CONTROL_BITS)) copy_b (.clk, .reset, .next(n), .state_q(state_b));
+  tmr_register #(.WIDTH(SLOW_CONTROL_BITS)) copy_c (.clk, .reset, .next(n), .state_q(state_c));
 
   vote3 #(.WIDTH(SLOW_CONTROL_BITS)) voter (.a(state_a), .b(state_b), .c(state_c), .q(voted));
 
   assign s = slow_control_state_t'(voted);
   assign index = (first || lane_lost) ? 4'd0 : s.index;
+
+  // NEXT STATE
+  always_comb begin
+    n = s;
+    if (lane_lost)
+      n.index = 4'd0;
+    if (frame) begin
+      if (!enable) begin
+        n.index = 4'd0;
+      end else if (index == 4'd15) begin
+        n.index = 4'd0;
+        n.count = s.count + 16'd1;
+      end else begin
+        n.index = index + 4'd1;
+      end
+    end
+  end
 
   // ASSEMBLY
   // Frame j of a group goes to byte j/2, even frames in the high nibble. A

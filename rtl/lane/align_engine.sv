@@ -8,36 +8,295 @@ module align_engine
   output logic [LANES*ENGINE_DOWN_BITS-1:0] lanes_down
 );
 
-  logic [ENGINE_BITS-1:0]    state_a, state_b, state_c;
-  logic [ENGINE_BITS-1:0]    voted;
-  /* verilator lint_off UNUSEDSIGNAL */
+  localparam int COPY_BITS = ENGINE_FEED_BITS + ENGINE_BITS;
+
+  logic [COPY_BITS-1:0]      state_a, state_b, state_c;
+  logic [COPY_BITS-1:0]      voted;
+  logic [COPY_BITS-1:0]      next;
   engine_state_t             s;
+  engine_state_t             n;
+  engine_feed_t              feed;
+  engine_feed_t              feed_next;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [ENGINE_UP_BITS-1:0] selected;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [LANES-1:0]          queue;
+  logic [LANES-1:0]          queue_up;
+  logic [LANES-1:0]          tracking_up;
+  logic [LANES-1:0]          queued;
   logic [LANES-1:0]          tracking;
 
+  // CONTROL COPIES
+  tmr_register #(.WIDTH(COPY_BITS)) copy_a (.clk, .reset, .next, .state_q(state_a));
+  tmr_register #(.WIDTH(COPY_BITS)) copy_b (.clk, .reset, .next, .state_q(state_b));
+  tmr_register #(.WIDTH(COPY_BITS)) copy_c (.clk, .reset, .next, .state_q(state_c));
+
+  vote3 #(.WIDTH(COPY_BITS)) voter (.a(state_a), .b(state_b), .c(state_c), .q(voted));
+
+  assign {feed, s} = voted;
+  assign next      = {feed_next, n};
+
   // LANE REQUESTS
+  // The requests and the bus of the served lane are registered inside the
+  // copies, so an upset there is outvoted like one in the state.
+  assign selected = lanes_up[s.lane*ENGINE_UP_BITS +: ENGINE_UP_BITS];
+
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      queue[k]    = lanes_up[k*ENGINE_UP_BITS + UP_QUEUE];
-      tracking[k] = lanes_up[k*ENGINE_UP_BITS + UP_TRACK];
+      queue_up[k]    = lanes_up[k*ENGINE_UP_BITS + UP_QUEUE];
+      tracking_up[k] = lanes_up[k*ENGINE_UP_BITS + UP_TRACK];
     end
   end
 
-  assign selected = lanes_up[s.lane*ENGINE_UP_BITS +: ENGINE_UP_BITS];
+  always_comb begin
+    feed_next.queued   = queue_up;
+    feed_next.tracking = tracking_up;
+    feed_next.result   = selected[UP_RESULT];
+    // Zero without a result, so that the copies hold no unknown bits before
+    // the first RS result.
+    feed_next.errors   = selected[UP_RESULT] ? {2'd0, !selected[UP_HEADER_OK]}
+                       + {2'd0, selected[UP_UNCORRECTABLE]} + selected[UP_CORRECTED +: 3] : 3'd0;
+    feed_next.lane_tap = selected[UP_TAP +: 7];
+  end
 
-  // CONTROL COPIES
-  align_engine_ctrl copy_a (.clk, .reset, .state_a, .state_b, .state_c, .state_q(state_a), .queue,
-                            .tracking, .selected);
-  align_engine_ctrl copy_b (.clk, .reset, .state_a, .state_b, .state_c, .state_q(state_b), .queue,
-                            .tracking, .selected);
-  align_engine_ctrl copy_c (.clk, .reset, .state_a, .state_b, .state_c, .state_q(state_c), .queue,
-                            .tracking, .selected);
+  // NEXT STATE
+  logic       scan_pending;
+  logic       wanted;
+  logic       tracked;
+  logic       gone;
+  logic       ready;
+  logic       last;
+  logic [8:0] total;
+  logic [7:0] sum_next;
+  logic       clean;
+  logic [4:0] centre;
+  logic       better;
+  logic [4:0] middle;
+  logic [6:0] park;
+  logic       edge_low;
+  logic       edge_high;
+  logic       release_lane;
+  logic       recentre;
 
-  vote3 #(.WIDTH(ENGINE_BITS)) voter (.a(state_a), .b(state_b), .c(state_c), .q(voted));
+  assign queued       = feed.queued;
+  assign tracking     = feed.tracking;
+  assign scan_pending = |queued;
+  assign wanted       = queued[s.lane];
+  assign tracked      = tracking[s.lane];
 
-  assign s = engine_state_t'(voted);
+  // The lane answers a new goal or command about four cycles later, so the
+  // tap and the lane mode are judged only from the eighth cycle on.
+  assign ready = s.count[3] && feed.lane_tap == s.goal;
+
+  // A served lane that has left the mode the job expects is dropped.
+  assign gone = (s.job == JOB_SCAN || s.phase == PHASE_PARK) ? !wanted : !tracked;
+
+  // MEASUREMENT
+  // The first results after a move belong to frames sampled before or
+  // during it and are skipped.
+  assign total    = {1'b0, s.sum} + {6'd0, feed.errors};
+  assign sum_next = total[8] ? 8'hFF : total[7:0];
+  assign last     = (s.job == JOB_SCAN) ? s.count == SETTLE_FRAMES + SCAN_FRAMES - 7'd1
+                                        : s.count == SETTLE_FRAMES + TRACK_FRAMES - 7'd1;
+
+  // SCAN WINDOW
+  // The widest run of clean steps wins, and of two equally wide runs the one
+  // whose centre is nearer mid-range.
+  assign clean  = s.sum == 8'd0;
+  assign centre = {1'b0, s.close_start} + {1'b0, s.close_end};
+  assign better = !s.best_valid || s.width > s.best_width
+                || (s.width == s.best_width && s.distance < s.best_distance);
+  assign middle = {1'b0, s.best_start} + {1'b0, s.best_end};
+  assign park   = {middle, 2'b00} + 7'd4;
+
+  assign edge_low  = s.home < TAP_GUARD;
+  assign edge_high = s.home > 7'd127 - TAP_GUARD;
+
+  always_comb begin
+    n            = s;
+    n.command    = COMMAND_NONE;
+    release_lane = 1'b0;
+    recentre     = 1'b0;
+
+    if ((s.phase == PHASE_MOVE || s.phase == PHASE_PARK) && !s.count[3]) n.count = s.count + 7'd1;
+
+    case (s.job)
+
+      JOB_IDLE: begin
+        if (scan_pending ? wanted : tracked) begin
+          n.job   = wanted ? JOB_SCAN : JOB_TRACK;
+          n.phase = PHASE_OPEN;
+        end else begin
+          n.lane = s.lane + 4'd1;
+        end
+      end
+
+      default: begin
+        case (s.phase)
+
+          PHASE_OPEN: begin
+            n.serve  = 1'b1;
+            n.home   = feed.lane_tap;
+            n.count  = 7'd0;
+            n.sum    = 8'd0;
+            n.step   = 4'd0;
+            n.rounds = 2'd0;
+            n.again  = 1'b0;
+            if (s.job == JOB_SCAN) begin
+              n.goal       = SCAN_FIRST;
+              n.phase      = PHASE_MOVE;
+              n.best_valid = 1'b0;
+              n.in_run     = 1'b0;
+            end else begin
+              n.goal  = feed.lane_tap;
+              n.phase = PHASE_MOVE;
+            end
+          end
+
+          PHASE_MOVE: begin
+            if (ready) begin
+              n.count = 7'd0;
+              n.sum   = 8'd0;
+              n.phase = PHASE_MEASURE;
+              if (s.job == JOB_TRACK && (edge_low || edge_high) && (s.step == 4'd0 || s.step == 4'd3)) begin
+                recentre = 1'b1;
+              end else if (s.job == JOB_TRACK && s.step == 4'd3) begin
+                if (s.again && s.rounds != 2'd0 && !scan_pending) begin
+                  n.step  = 4'd1;
+                  n.goal  = s.home - 7'd1;
+                  n.phase = PHASE_MOVE;
+                end else begin
+                  release_lane = 1'b1;
+                end
+              end
+            end
+          end
+
+          PHASE_MEASURE: begin
+            if (feed.result) begin
+              n.count = s.count + 7'd1;
+              if (s.count >= SETTLE_FRAMES) n.sum = sum_next;
+              if (last) n.phase = PHASE_WINDOW;
+            end
+          end
+
+          PHASE_WINDOW: begin
+            if (s.job == JOB_TRACK) begin
+              n.count = 7'd0;
+              n.sum   = 8'd0;
+              n.phase = PHASE_MOVE;
+              if (scan_pending) begin
+                // a lane waits for its scan, so return to the centre and leave
+                n.goal  = s.home;
+                n.step  = 4'd3;
+                n.again = 1'b0;
+              end else begin
+                case (s.step)
+                  4'd0: begin
+                    if (clean) begin
+                      release_lane = 1'b1;
+                    end else begin
+                      n.step = 4'd1;
+                      n.goal = s.home - 7'd1;
+                    end
+                  end
+                  4'd1: begin
+                    n.low  = s.sum;
+                    n.step = 4'd2;
+                    n.goal = s.home + 7'd1;
+                  end
+                  default: begin
+                    // one tap towards the cleaner side, or stay if both are equal
+                    n.again  = s.low != s.sum;
+                    n.rounds = s.rounds + 2'd1;
+                    n.step   = 4'd3;
+                    n.goal   = s.home;
+                    if (s.low < s.sum) n.goal = s.home - 7'd1;
+                    if (s.sum < s.low) n.goal = s.home + 7'd1;
+                    n.home = n.goal;
+                  end
+                endcase
+              end
+            end else begin
+              n.sum         = 8'd0;
+              n.phase       = PHASE_SPAN;
+              n.closing     = 1'b0;
+              n.close_start = s.in_run ? s.run_start : s.step;
+              n.close_end   = s.step;
+              if (clean && s.step == SCAN_LAST) begin
+                n.closing = 1'b1;
+              end else if (!clean && s.in_run) begin
+                n.closing   = 1'b1;
+                n.close_end = s.step - 4'd1;
+              end
+              if (clean && !s.in_run) begin
+                n.in_run    = 1'b1;
+                n.run_start = s.step;
+              end
+              if (!clean) n.in_run = 1'b0;
+            end
+          end
+
+          PHASE_SPAN: begin
+            n.phase    = PHASE_BEST;
+            n.width    = s.close_end - s.close_start;
+            n.distance = (centre >= 5'd15) ? centre - 5'd15 : 5'd15 - centre;
+          end
+
+          PHASE_BEST: begin
+            if (s.closing && better) begin
+              n.best_valid    = 1'b1;
+              n.best_start    = s.close_start;
+              n.best_end      = s.close_end;
+              n.best_width    = s.width;
+              n.best_distance = s.distance;
+            end
+            n.count = 7'd0;
+            if (s.step == SCAN_LAST) begin
+              n.phase = PHASE_PARK;
+            end else begin
+              n.step  = s.step + 4'd1;
+              n.goal  = s.goal + SCAN_STRIDE;
+              n.phase = PHASE_MOVE;
+            end
+          end
+
+          PHASE_PARK: begin
+            // the goal is settled one cycle after the window decision
+            if (s.job == JOB_SCAN && s.count == 7'd0) n.goal = s.best_valid ? park : s.home;
+            if (ready) begin
+              n.command = COMMAND_RELOCK;
+              n.phase   = PHASE_LEAVE;
+            end
+          end
+
+          default: release_lane = 1'b1;
+        endcase
+
+        if (s.phase != PHASE_OPEN && s.phase != PHASE_LEAVE && gone && (s.phase == PHASE_MEASURE || s.count[3])) begin
+          n.command    = COMMAND_NONE;
+          release_lane = 1'b1;
+        end
+      end
+    endcase
+
+    // At either end of the tap range the sampling point moves by one bit
+    // period and the bit offset follows it. The move crosses a data edge,
+    // so the lane stops delivering and relocks.
+    if (recentre) begin
+      n.command = edge_low ? COMMAND_RECENTRE_UP : COMMAND_RECENTRE_DOWN;
+      n.goal    = edge_low ? s.home + BIT_TAPS : s.home - BIT_TAPS;
+      n.home    = n.goal;
+      n.phase   = PHASE_PARK;
+      n.count   = 7'd0;
+    end
+
+    if (release_lane) begin
+      n.serve = 1'b0;
+      n.job   = JOB_IDLE;
+      n.phase = PHASE_OPEN;
+      n.lane  = s.lane + 4'd1;
+    end
+  end
 
   // COMMANDS TO THE LANES
   always_comb begin

@@ -46,34 +46,45 @@ module lane_align
   input  logic [ENGINE_DOWN_BITS-1:0] engine_down
 );
 
-  logic [LANE_BITS-1:0] state_a, state_b, state_c;
-  /* verilator lint_off UNUSEDSIGNAL */
-  lane_state_t          s;
-  /* verilator lint_on UNUSEDSIGNAL */
+  localparam int COPY_BITS = 2 + FEED_BITS + LANE_BITS;
 
-  logic header_good;
-  logic fifo_half;
+  // Mode START with the tap load pending, and the input registers cleared.
+  localparam logic [COPY_BITS-1:0] COPY_RESET = {2'b00, {FEED_BITS{1'b0}}, 1'b0, 1'b1, 2'b00, 4'd0, 7'd1,
+                                                 TAP_START, 5'd0, 3'd0, 5'd0, MODE_START};
+
+  logic [COPY_BITS-1:0] state_a, state_b, state_c;
+  logic [COPY_BITS-1:0] voted;
+  logic [COPY_BITS-1:0] next;
+  lane_state_t          s;
+  lane_state_t          n;
+  lane_feed_t           feed;
+  lane_feed_t           feed_next;
+  logic                 flight;       // a delivered frame is inside the RS decoder
+  logic                 flight_next;
+  logic                 loss_due;     // loss waits for that frame
+  logic                 loss_due_next;
 
   // CONTROL COPIES
-  assign header_good = frame[119:116] == 4'b0101;
-  assign fifo_half   = rd_level >= FIFO_HALF;
+  tmr_register #(.WIDTH(COPY_BITS), .RESET(COPY_RESET)) copy_a (.clk, .reset, .next, .state_q(state_a));
+  tmr_register #(.WIDTH(COPY_BITS), .RESET(COPY_RESET)) copy_b (.clk, .reset, .next, .state_q(state_b));
+  tmr_register #(.WIDTH(COPY_BITS), .RESET(COPY_RESET)) copy_c (.clk, .reset, .next, .state_q(state_c));
 
-  lane_align_ctrl copy_a (.clk, .reset, .state_a, .state_b, .state_c, .state_q(state_a), .header_good,
-                          .rs_valid, .rs_header_ok, .rs_uncorrectable, .fifo_error(rd_error),
-                          .fifo_half, .lane_disable, .realign, .engine_down);
-  lane_align_ctrl copy_b (.clk, .reset, .state_a, .state_b, .state_c, .state_q(state_b), .header_good,
-                          .rs_valid, .rs_header_ok, .rs_uncorrectable, .fifo_error(rd_error),
-                          .fifo_half, .lane_disable, .realign, .engine_down);
-  lane_align_ctrl copy_c (.clk, .reset, .state_a, .state_b, .state_c, .state_q(state_c), .header_good,
-                          .rs_valid, .rs_header_ok, .rs_uncorrectable, .fifo_error(rd_error),
-                          .fifo_half, .lane_disable, .realign, .engine_down);
+  vote3 #(.WIDTH(COPY_BITS)) voter (.a(state_a), .b(state_b), .c(state_c), .q(voted));
 
-  // Run and count are not used here, and synthesis drops their voters.
-  logic [LANE_BITS-1:0] voted;
+  assign {flight, loss_due, feed, s} = voted;
+  assign next = {flight_next, loss_due_next, feed_next, n};
 
-  vote3 #(.WIDTH(LANE_BITS)) voter (.a(state_a), .b(state_b), .c(state_c), .q(voted));
-
-  assign s = lane_state_t'(voted);
+  // INPUT REGISTERS
+  // The RS feedback and the engine bus are registered inside the copies, so
+  // an upset there is outvoted like one in the state.
+  always_comb begin
+    feed_next.fed        = rs_valid;
+    feed_next.fed_header = rs_valid && rs_header_ok;
+    feed_next.fed_good   = rs_valid && rs_header_ok && !rs_uncorrectable;
+    feed_next.serve      = engine_down[DOWN_SERVE];
+    feed_next.command    = engine_down[DOWN_COMMAND +: 2];
+    feed_next.goal       = engine_down[DOWN_GOAL +: 7];
+  end
 
   // CADENCE
   // One word is read every third cycle. The frame that ends with word slot
@@ -89,31 +100,240 @@ module lane_align
   assign capture_cycle = (s.slot == 3'd5) ? 5'd0 : {s.slot, 1'b0} + {2'd0, s.slot} + 5'd3;
   assign capture       = framing && s.cycle == capture_cycle;
 
+  // NEXT STATE
+  logic header_good;
+  logic fifo_half;
+  logic counting;
+  logic tick;
+  logic served;
+  logic want_move;
+  logic want_down;
+  logic move_slot;
+  logic advance;
+  logic advance_late;
+  logic wrap;
+
+  assign header_good = frame[119:116] == 4'b0101;
+  assign fifo_half   = rd_level >= FIFO_HALF;
+
+  // The frame is presented in cycle 1 and its header is checked in cycle 2.
+  // Registered RS feedback arrives in cycles 3 to 19, so the two never meet.
+  assign counting   = s.run < RUN_IGNORE;
+  assign tick       = framing && s.cycle == 5'd2;
+  assign served     = feed.serve && (s.mode == MODE_QUEUE || delivering);
+
+  // MOVE has at least three low cycles between pulses, and DIRECTION
+  // settles while MOVE is low.
+  assign want_move = (s.mode == MODE_RETRY) ? s.count != 7'd0 : served && s.tap != feed.goal;
+  assign want_down = (s.mode == MODE_RETRY) ? s.direction : feed.goal < s.tap;
+  assign move_slot = s.cycle == 5'd0 || s.cycle == 5'd4 || s.cycle == 5'd8 || s.cycle == 5'd12;
+  assign wrap      = s.count == OFFSETS - 7'd1;
+
+  always_comb begin
+    n            = s;
+    n.lost       = 1'b0;
+    advance      = 1'b0;
+    advance_late = 1'b0;
+
+    // frame cadence
+    if (framing) n.cycle = (s.cycle == 5'd17) ? 5'd0 : s.cycle + 5'd1;
+    if (s.mode == MODE_FIRST && s.cycle == 5'd1) n.mode = MODE_TRACK;
+
+    // delay line, one tap per pulse
+    if (s.move) begin
+      n.move = 1'b0;
+      n.tap  = s.direction ? s.tap - 7'd1 : s.tap + 7'd1;
+      if (s.mode == MODE_RETRY) n.count = s.count - 7'd1;
+    end else if (want_move) begin
+      if (s.direction != want_down) n.direction = want_down;
+      else if (move_slot)           n.move = 1'b1;
+    end
+
+    // search, presented frame
+    if (tick && s.mode == MODE_SEARCH && counting && !header_good) advance = 1'b1;
+
+    // RS feedback
+    if (feed.fed) begin
+      case (s.mode)
+        MODE_SEARCH, MODE_RELOCK: begin
+          if (!counting) begin
+            n.run = s.run + 4'd1;
+          end else if (!feed.fed_good) begin
+            if (s.mode == MODE_SEARCH) begin
+              advance      = 1'b1;
+              advance_late = 1'b1;
+            end else begin
+              n.mode  = MODE_SEARCH;
+              n.count = 7'd0;
+              n.run   = 4'd14;
+            end
+          end else if (s.run == LOCK_RUN - 4'd1) begin
+            n.mode = (s.mode == MODE_SEARCH) ? MODE_QUEUE : MODE_FIRST;
+            n.run  = 4'd0;
+          end else begin
+            n.run = s.run + 4'd1;
+          end
+        end
+
+        MODE_FIRST, MODE_TRACK: begin
+          n.run = feed.fed_header ? 4'd0 : s.run + 4'd1;
+          if (!feed.fed_header && s.run == LOSS_RUN - 4'd1) begin
+            n.mode  = MODE_SEARCH;
+            n.count = 7'd0;
+            n.run   = 4'd14;
+          end
+        end
+
+        default: ;
+      endcase
+    end
+
+    // next offset, slot first so that five steps in six keep the word shift.
+    // The frame presented before a late decision is already taken, and a
+    // new shift spoils one frame.
+    if (advance) begin
+      if (s.slot == 3'd5) begin
+        n.slot  = 3'd0;
+        n.shift = (s.shift == 5'd19) ? 5'd0 : s.shift + 5'd1;
+      end else begin
+        n.slot = s.slot + 3'd1;
+      end
+      n.run   = (advance_late || s.slot == 3'd5) ? 4'd14 : 4'd15;
+      n.count = s.count + 7'd1;
+      if (wrap) begin
+        n.mode      = MODE_RETRY;
+        n.count     = HALF_BIT_TAPS;
+        n.direction = s.tap >= TAP_START;
+      end
+    end
+
+    if (s.mode == MODE_RETRY && s.count == 7'd0 && !s.move) begin
+      n.mode = MODE_SEARCH;
+      n.run  = SETTLE_RUN;
+    end
+
+    // engine commands
+    if (feed.command == COMMAND_RELOCK && s.mode == MODE_QUEUE) begin
+      n.mode = MODE_RELOCK;
+      n.run  = SETTLE_RUN;
+    end
+    if ((feed.command == COMMAND_RECENTRE_UP || feed.command == COMMAND_RECENTRE_DOWN) && delivering) begin
+      n.mode = MODE_QUEUE;
+      if (feed.command == COMMAND_RECENTRE_UP) begin
+        if (s.shift == 5'd19) begin
+          n.shift = 5'd0;
+          n.slot  = (s.slot == 3'd5) ? 3'd0 : s.slot + 3'd1;
+        end else begin
+          n.shift = s.shift + 5'd1;
+        end
+      end else begin
+        if (s.shift == 5'd0) begin
+          n.shift = 5'd19;
+          n.slot  = (s.slot == 3'd0) ? 3'd5 : s.slot - 3'd1;
+        end else begin
+          n.shift = s.shift - 5'd1;
+        end
+      end
+    end
+
+    // FIFO restart and delay line load
+    if (s.mode == MODE_START) begin
+      if (s.cycle != 5'd31) n.cycle = s.cycle + 5'd1;
+      n.loadn = !(s.count[0] && s.cycle < 5'd4);
+      if (s.count[0]) n.tap = TAP_START;
+      // restart again while the FIFO still reports an error, for example
+      // while the capture side is coming out of reset
+      if (s.cycle >= 5'd8 && rd_error) n.cycle = 5'd0;
+      if (s.cycle >= 5'd8 && fifo_half && !rd_error && !s.move) begin
+        n.mode  = MODE_SEARCH;
+        n.cycle = 5'd0;
+        n.run   = 4'd14;
+        n.count = 7'd0;
+      end
+    end
+
+    // LOSS, DISABLE AND REALIGN
+    if ((framing && rd_error) || realign || (s.mode == MODE_OFF && !lane_disable)) begin
+      n.mode  = MODE_START;
+      n.cycle = 5'd0;
+      n.run   = 4'd0;
+      n.count = {6'd0, realign || s.mode == MODE_OFF || (s.mode == MODE_START && s.count[0])};
+      n.loadn = 1'b1;
+    end
+    if (lane_disable) begin
+      n.mode  = MODE_OFF;
+      n.cycle = 5'd0;
+      n.loadn = 1'b1;
+    end
+
+    // The decoder restarts its elinks on the lost pulse, and the pulse does
+    // not pass through the RS decoder. A loss while a delivered frame is
+    // still in there is therefore pulsed one cycle after that frame's
+    // result, so the frame is decoded whole before the restart.
+    flight_next   = frame_deliver || (flight && !feed.fed);
+    loss_due_next = 1'b0;
+    if (loss_due || (delivering && n.mode != MODE_FIRST && n.mode != MODE_TRACK)) begin
+      if (flight_next) loss_due_next = 1'b1;
+      else             n.lost        = 1'b1;
+    end
+  end
+
   // DATA PATH
   logic [19:0]  word;
   logic [19:0]  previous;
-  logic [39:0]  window;
+  logic [39:1]  window;   // bit 0 is never selected
+  logic [26:0]  by_eight;
+  logic [22:0]  by_four;
+  logic [22:0]  coarse;
+  logic [1:0]   fine;
+  logic [20:0]  by_two;
   logic [19:0]  aligned_word;
   logic [119:0] assembly;
 
+  // The data registers are reset so that the first frames after a reset
+  // carry no unknown bits into the header check.
   always_ff @(posedge clk) begin
-    if (rd_en) begin
+    if (reset) begin
+      word     <= '0;
+      previous <= '0;
+    end else if (rd_en) begin
       word     <= rd_word;
       previous <= word;
     end
   end
 
-  // The shifted word is registered to keep the shifter out of the assembly path.
-  assign window = {previous, word};
-
-  always_ff @(posedge clk) aligned_word <= window[39 - s.shift -: 20];
+  // The word shift is cut in two. The shift by a multiple of four is
+  // registered with the two low shift bits, which select the last 0 to 3
+  // bits on the way into the assembly register. Shifts 16 to 19 have bits 3
+  // and 2 clear, so the sixteen step needs no stage of its own.
+  assign window   = {previous, word[19:1]};
+  assign by_eight = s.shift[3] ? window[31:5] : window[39:13];
+  assign by_four  = s.shift[2] ? by_eight[22:0] : by_eight[26:4];
 
   always_ff @(posedge clk) begin
-    if (framing && (s.cycle == 5'd2 || s.cycle == 5'd5 || s.cycle == 5'd8
-                 || s.cycle == 5'd11 || s.cycle == 5'd14 || s.cycle == 5'd17)) begin
-      assembly <= {assembly[99:0], aligned_word};
+    if (reset) begin
+      coarse <= '0;
+      fine   <= '0;
+    end else begin
+      coarse <= s.shift[4] ? window[23:1] : by_four;
+      fine   <= s.shift[1:0];
     end
-    if (capture) frame <= assembly;
+  end
+
+  assign by_two       = fine[1] ? coarse[20:0] : coarse[22:2];
+  assign aligned_word = fine[0] ? by_two[19:0] : by_two[20:1];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      assembly <= '0;
+      frame    <= '0;
+    end else begin
+      if (framing && (s.cycle == 5'd2 || s.cycle == 5'd5 || s.cycle == 5'd8
+                   || s.cycle == 5'd11 || s.cycle == 5'd14 || s.cycle == 5'd17)) begin
+        assembly <= {assembly[99:0], aligned_word};
+      end
+      if (capture) frame <= assembly;
+    end
   end
 
   // STATISTICS

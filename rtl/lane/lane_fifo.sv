@@ -18,51 +18,105 @@ module lane_fifo (
 
   import lane_fifo_pkg::*;
 
-  logic [13:0] write_a, write_b, write_c;
-  logic [6:0]  write_v;   // {hold, address}
-  logic [17:0] read_a, read_b, read_c;
-  logic [10:0] read_v;    // {error, synchronised gray, count}
+  logic [14:0] write_a, write_b, write_c;   // {closed, quiet, hold, gray, count}
+  logic [8:0]  write_v;                     // {closed, hold, count}
+  logic [14:0] write_next;
+  logic [11:0] read_a, read_b, read_c;      // {error, quiet, gray, count}
+  logic [11:0] read_v;
+  logic [11:0] read_next;
+  logic [5:0]  pointer;                     // {quiet, gray} after the first stage
   logic [19:0] memory [16];
-  logic [4:0]  written;
-  logic [4:0]  count;
 
   // WRITE CONTROL COPIES
-  lane_fifo_wr_ctrl write_copy_a (.clk(wr_clk), .reset(wr_reset), .state_a(write_a), .state_b(write_b),
-                                  .state_c(write_c), .state_q(write_a), .wr_en);
-  lane_fifo_wr_ctrl write_copy_b (.clk(wr_clk), .reset(wr_reset), .state_a(write_a), .state_b(write_b),
-                                  .state_c(write_c), .state_q(write_b), .wr_en);
-  lane_fifo_wr_ctrl write_copy_c (.clk(wr_clk), .reset(wr_reset), .state_a(write_a), .state_b(write_b),
-                                  .state_c(write_c), .state_q(write_c), .wr_en);
+  localparam logic [14:0] WRITE_RESET = {1'b1, 1'b1, 3'd7, 5'd0, 5'd0};
 
-  vote3 #(.WIDTH(7)) write_voter (.a({write_a[12:10], write_a[3:0]}), .b({write_b[12:10], write_b[3:0]}),
-                                 .c({write_c[12:10], write_c[3:0]}), .q(write_v));
+  tmr_register #(.WIDTH(15), .RESET(WRITE_RESET)) write_copy_a (.clk(wr_clk), .reset(wr_reset), .next(write_next),
+                                                                .state_q(write_a));
+  tmr_register #(.WIDTH(15), .RESET(WRITE_RESET)) write_copy_b (.clk(wr_clk), .reset(wr_reset), .next(write_next),
+                                                                .state_q(write_b));
+  tmr_register #(.WIDTH(15), .RESET(WRITE_RESET)) write_copy_c (.clk(wr_clk), .reset(wr_reset), .next(write_next),
+                                                                .state_q(write_c));
 
-  // READ CONTROL COPIES
-  lane_fifo_rd_ctrl read_copy_a (.clk(rd_clk), .reset(rd_reset), .state_a(read_a), .state_b(read_b),
-                                 .state_c(read_c), .state_q(read_a), .wr_gray(write_a[9:5]),
-                                 .wr_quiet(write_a[13]), .rd_en, .restart);
-  lane_fifo_rd_ctrl read_copy_b (.clk(rd_clk), .reset(rd_reset), .state_a(read_a), .state_b(read_b),
-                                 .state_c(read_c), .state_q(read_b), .wr_gray(write_b[9:5]),
-                                 .wr_quiet(write_b[13]), .rd_en, .restart);
-  lane_fifo_rd_ctrl read_copy_c (.clk(rd_clk), .reset(rd_reset), .state_a(read_a), .state_b(read_b),
-                                 .state_c(read_c), .state_q(read_c), .wr_gray(write_c[9:5]),
-                                 .wr_quiet(write_c[13]), .rd_en, .restart);
+  vote3 #(.WIDTH(9)) write_voter (.a({write_a[14], write_a[12:10], write_a[4:0]}),
+                                  .b({write_b[14], write_b[12:10], write_b[4:0]}),
+                                  .c({write_c[14], write_c[12:10], write_c[4:0]}), .q(write_v));
 
-  vote3 #(.WIDTH(11)) read_voter (.a({read_a[17], read_a[14:10], read_a[4:0]}),
-                                 .b({read_b[17], read_b[14:10], read_b[4:0]}),
-                                 .c({read_c[17], read_c[14:10], read_c[4:0]}), .q(read_v));
+  // WRITE POINTER
+  // Writes are held off for seven cycles after reset and the reader is told
+  // through quiet, because a short reset would otherwise slip the word
+  // stream without a pointer error on the read side. Closed repeats hold
+  // being nonzero as a flag of its own, to keep the hold decode off the
+  // write strobe.
+  logic       closed;
+  logic [2:0] hold;
+  logic [4:0] write_count;
+  logic [4:0] write_count_up;
+  logic       write_step;
+
+  assign closed         = write_v[8];
+  assign hold           = write_v[7:5];
+  assign write_count    = write_v[4:0];
+  assign write_count_up = write_count + 5'd1;
+  assign write_step     = wr_en && !closed;
+
+  // The count and its Gray code are formed for both outcomes, so the write
+  // strobe selects late.
+  always_comb begin
+    write_next[14]    = hold > 3'd1;
+    write_next[13]    = hold != 3'd0;
+    write_next[12:10] = (hold != 3'd0) ? hold - 3'd1 : 3'd0;
+    if (write_step) write_next[9:0] = {bin_to_gray(write_count_up), write_count_up};
+    else            write_next[9:0] = {bin_to_gray(write_count), write_count};
+  end
 
   // STORAGE
   always_ff @(posedge wr_clk) begin
-    if (wr_en && write_v[6:4] == 3'd0) memory[write_v[3:0]] <= wr_word;
+    if (write_step) memory[write_count[3:0]] <= wr_word;
   end
 
-  assign rd_word = memory[read_v[3:0]];
+  // POINTER CROSSING
+  // Each write copy feeds its own first stage, so no voter sits in front of
+  // the crossing. The second stage sits in the read copies.
+  lane_fifo_crossing crossing (.clk(rd_clk), .reset(rd_reset), .pointer_a({write_a[13], write_a[9:5]}),
+                               .pointer_b({write_b[13], write_b[9:5]}), .pointer_c({write_c[13], write_c[9:5]}),
+                               .pointer);
 
-  // STATUS
-  assign written  = gray_to_bin(read_v[9:5]);
-  assign count    = read_v[4:0];
+  // READ CONTROL COPIES
+  tmr_register #(.WIDTH(12)) read_copy_a (.clk(rd_clk), .reset(rd_reset), .next(read_next), .state_q(read_a));
+  tmr_register #(.WIDTH(12)) read_copy_b (.clk(rd_clk), .reset(rd_reset), .next(read_next), .state_q(read_b));
+  tmr_register #(.WIDTH(12)) read_copy_c (.clk(rd_clk), .reset(rd_reset), .next(read_next), .state_q(read_c));
+
+  vote3 #(.WIDTH(12)) read_voter (.a(read_a), .b(read_b), .c(read_c), .q(read_v));
+
+  // LEVEL AND ERRORS
+  logic       error;
+  logic       quiet;
+  logic [4:0] count;
+  logic [4:0] written;
+  logic [4:0] count_next;
+  logic       error_next;
+
+  assign error   = read_v[11];
+  assign quiet   = read_v[10];
+  assign written = gray_to_bin(read_v[9:5]);
+  assign count   = read_v[4:0];
+
+  assign rd_word  = memory[count[3:0]];
   assign rd_level = written - count;
-  assign rd_error = read_v[10];
+  assign rd_error = error;
+
+  always_comb begin
+    count_next = count;
+    error_next = error;
+    if (restart) begin
+      count_next = written;
+      error_next = 1'b0;
+    end else begin
+      if (rd_en && rd_level != 5'd0) count_next = count + 5'd1;
+      if ((rd_en && rd_level == 5'd0) || rd_level >= FIFO_LIMIT || quiet) error_next = 1'b1;
+    end
+  end
+
+  assign read_next = {error_next, pointer, count_next};
 
 endmodule

@@ -70,6 +70,18 @@ package lane_pkg;
 
   localparam int LANE_BITS = $bits(lane_state_t);
 
+  // LANE INPUT REGISTERS
+  typedef struct packed {
+    logic       fed;        // RS feedback of the last frame
+    logic       fed_header;
+    logic       fed_good;
+    logic       serve;
+    logic [1:0] command;
+    logic [6:0] goal;
+  } lane_feed_t;
+
+  localparam int FEED_BITS = $bits(lane_feed_t);
+
   // ENGINE STATE
   typedef struct packed {
     logic [1:0] job;
@@ -100,6 +112,17 @@ package lane_pkg;
   } engine_state_t;
 
   localparam int ENGINE_BITS = $bits(engine_state_t);
+
+  // ENGINE INPUT REGISTERS
+  typedef struct packed {
+    logic [LANES-1:0] queued;
+    logic [LANES-1:0] tracking;
+    logic             result;
+    logic [2:0]       errors;
+    logic [6:0]       lane_tap;
+  } engine_feed_t;
+
+  localparam int ENGINE_FEED_BITS = $bits(engine_feed_t);
 
   // LANE TO ENGINE
   localparam int UP_QUEUE         = 0;    // locked, waiting for the scan

@@ -35,24 +35,23 @@ module merge
 );
 
   // COPIES
-  logic [STATE_BITS-1:0] state_a, state_b, state_c;
-  logic [HELD_BITS-1:0]  held_change;
-  logic [PIPE_BITS-1:0]  pipe_next;
+  logic [STATE_BITS-1:0] state_a, state_b, state_c, state_next;
 
-  merge_ctrl copy_a (.clk, .rst, .state_a, .state_b, .state_c, .state_q(state_a),
-                     .held_change, .pipe_next);
-  merge_ctrl copy_b (.clk, .rst, .state_a, .state_b, .state_c, .state_q(state_b),
-                     .held_change, .pipe_next);
-  merge_ctrl copy_c (.clk, .rst, .state_a, .state_b, .state_c, .state_q(state_c),
-                     .held_change, .pipe_next);
+  tmr_register #(.WIDTH(STATE_BITS), .RESET(STATE_RESET)) copy_a (
+    .clk, .reset(rst), .next(state_next), .state_q(state_a)
+  );
+  tmr_register #(.WIDTH(STATE_BITS), .RESET(STATE_RESET)) copy_b (
+    .clk, .reset(rst), .next(state_next), .state_q(state_b)
+  );
+  tmr_register #(.WIDTH(STATE_BITS), .RESET(STATE_RESET)) copy_c (
+    .clk, .reset(rst), .next(state_next), .state_q(state_c)
+  );
 
   assign rd_ptr_a = state_a[STATE_BITS-1 -: ELINKS*3];
   assign rd_ptr_b = state_b[STATE_BITS-1 -: ELINKS*3];
   assign rd_ptr_c = state_c[STATE_BITS-1 -: ELINKS*3];
 
   // VOTED STATE
-  // The wide next-state logic below runs once on the voted state. Each copy
-  // applies the resulting change mask to its own vote.
   logic [STATE_BITS-1:0]  state;
   logic [ELINKS*3-1:0]    rd_ptr;
   logic [LANES-1:0]       lane_mask;       // lanes after the last one started
@@ -133,7 +132,7 @@ module merge
   logic [LANES-1:0]       release_lane;
   logic [SLOTS-1:0]       release_slot;
   logic                   carry_one, carry_two;
-  logic [ELINKS*3-1:0]    rd_change;
+  logic [ELINKS*3-1:0]    rd_ptr_next;
 
   assign carry_one = read_block[0];
   assign carry_two = read_block == 2'd3;
@@ -150,7 +149,8 @@ module merge
       logic step;
 
       step = release_lane[elink / SLOTS] && release_slot[elink % SLOTS];
-      rd_change[3*elink +: 3] = {step && carry_two, step && carry_one, step};
+      rd_ptr_next[3*elink +: 3] = rd_ptr[3*elink +: 3]
+                                  ^ {step && carry_two, step && carry_one, step};
     end
 
   // NEXT STATE
@@ -218,22 +218,13 @@ module merge
       quiet_next = quiet - 2'(quiet != 2'd0);
   end
 
-  assign held_change = {rd_change,
-                        lane_mask_next ^ lane_mask,
-                        slot_round_next ^ slot_round,
-                        next_phase_next ^ next_phase,
-                        next_lane_next ^ next_lane,
-                        next_slot_next ^ next_slot,
-                        next_block_next ^ next_block,
-                        read_valid_next ^ read_valid,
-                        read_lane_next ^ read_lane,
-                        read_slot_next ^ read_slot,
-                        read_block_next ^ read_block,
-                        read_word_next ^ read_word,
-                        read_final_next ^ read_final,
-                        quiet_next ^ quiet};
-
-  assign pipe_next = {request, lane_request, |lane_request_q, candidate, waiting[SLOTS*next_lane +: SLOTS], read_valid, read_lane, tree_valid[1:0], data_valid};
+  assign state_next = {rd_ptr_next, lane_mask_next, slot_round_next, next_phase_next,
+                       next_lane_next, next_slot_next, next_block_next, read_valid_next,
+                       read_lane_next, read_slot_next, read_block_next, read_word_next,
+                       read_final_next, quiet_next,
+                       request, lane_request, |lane_request_q, candidate,
+                       waiting[SLOTS*next_lane +: SLOTS], read_valid, read_lane, tree_valid[1:0],
+                       data_valid};
 
   // PORTS
   // Reads and writes stop in the first reset cycle too, before the state clears.

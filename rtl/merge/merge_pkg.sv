@@ -19,8 +19,8 @@ package merge_pkg;
   localparam logic [2:0] NEXT_READY = 3'd4;
 
   // COPY STATE
-  // Held fields keep their value through voted feedback. Pipeline fields are
-  // reloaded every cycle and voted only by their consumers.
+  // Held fields keep their value through the voted state. Pipeline fields are
+  // reloaded every cycle.
   localparam int HELD_BITS = ELINKS * 3          // rd_ptr
                              + LANES             // lane_mask
                              + 2                 // slot_round
@@ -38,17 +38,20 @@ package merge_pkg;
 
   localparam logic [HELD_BITS-1:0] HELD_RESET = {{(ELINKS * 3){1'b0}}, {LANES{1'b1}},
                                                  {(HELD_BITS - ELINKS * 3 - LANES){1'b0}}};
+  localparam logic [STATE_BITS-1:0] STATE_RESET = {HELD_RESET, {PIPE_BITS{1'b0}}};
 
   // LANE ORDER
   // The lowest requesting lane inside upper, else the lowest requesting lane.
-  // The two's complement trick keeps it on the carry chain.
+  // The two's complement trick keeps it on the carry chain. Both searches run
+  // side by side and the choice comes last, to keep the request OR off the
+  // chains.
   function automatic logic [LANES-1:0] lowest(input logic [LANES-1:0] request);
     return request & (~request + LANES'(1));
   endfunction
 
   function automatic logic [LANES-1:0] lane_pick(input logic [LANES-1:0] request,
                                                  input logic [LANES-1:0] upper);
-    return lowest(|(request & upper) ? request & upper : request);
+    return |(request & upper) ? lowest(request & upper) : lowest(request);
   endfunction
 
   // SLOT ORDER

@@ -79,77 +79,64 @@ module async_fifo
   );
 
   // WRITE CONTROL
-  logic [2:0] write_accept, write_space, write_flushing, write_event, write_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [WRITE_BITS-1:0] write_state;       // gray used by the synchronisers only
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [WRITE_BITS-1:0] write_next;
+  logic                  write_enable, count_start;
 
-  async_fifo_write_ctrl #(.DEPTH(DEPTH), .UNIT(UNIT), .GRANTED(GRANTED)) write_copy_a (
-    .clk(wr_clk), .reset(wr_reset), .grant(wr_grant), .wr_en, .flushed_ready,
+  vote3 #(.WIDTH(WRITE_BITS)) write_voter (.a(write_a), .b(write_b), .c(write_c), .q(write_state));
+
+  async_fifo_write_next #(.DEPTH(DEPTH), .UNIT(UNIT), .GRANTED(GRANTED)) write_logic (
+    .reset(wr_reset), .grant(wr_grant), .wr_en, .flushed_ready,
     .remote_gray_a(read_gray_a), .remote_gray_b(read_gray_b), .remote_gray_c(read_gray_c),
     .remote_request(read_request), .remote_acknowledge(read_acknowledge),
-    .state_a(write_a), .state_b(write_b), .state_c(write_c), .state_q(write_a),
-    .accept(write_accept[0]), .unit_space(write_space[0]), .flushing(write_flushing[0]),
-    .event_start(write_event[0]), .flushed_valid(write_valid[0])
+    .state(write_state), .state_next(write_next), .accept(write_enable),
+    .unit_space(wr_unit_space), .flushing(wr_flushing), .event_start(count_start), .flushed_valid
   );
-  async_fifo_write_ctrl #(.DEPTH(DEPTH), .UNIT(UNIT), .GRANTED(GRANTED)) write_copy_b (
-    .clk(wr_clk), .reset(wr_reset), .grant(wr_grant), .wr_en, .flushed_ready,
-    .remote_gray_a(read_gray_a), .remote_gray_b(read_gray_b), .remote_gray_c(read_gray_c),
-    .remote_request(read_request), .remote_acknowledge(read_acknowledge),
-    .state_a(write_a), .state_b(write_b), .state_c(write_c), .state_q(write_b),
-    .accept(write_accept[1]), .unit_space(write_space[1]), .flushing(write_flushing[1]),
-    .event_start(write_event[1]), .flushed_valid(write_valid[1])
+
+  // The write state has no reset of its own. The flush handshake clears it.
+  tmr_register #(.WIDTH(WRITE_BITS)) write_copy_a (
+    .clk(wr_clk), .reset(1'b0), .next(write_next), .state_q(write_a)
   );
-  async_fifo_write_ctrl #(.DEPTH(DEPTH), .UNIT(UNIT), .GRANTED(GRANTED)) write_copy_c (
-    .clk(wr_clk), .reset(wr_reset), .grant(wr_grant), .wr_en, .flushed_ready,
-    .remote_gray_a(read_gray_a), .remote_gray_b(read_gray_b), .remote_gray_c(read_gray_c),
-    .remote_request(read_request), .remote_acknowledge(read_acknowledge),
-    .state_a(write_a), .state_b(write_b), .state_c(write_c), .state_q(write_c),
-    .accept(write_accept[2]), .unit_space(write_space[2]), .flushing(write_flushing[2]),
-    .event_start(write_event[2]), .flushed_valid(write_valid[2])
+  tmr_register #(.WIDTH(WRITE_BITS)) write_copy_b (
+    .clk(wr_clk), .reset(1'b0), .next(write_next), .state_q(write_b)
+  );
+  tmr_register #(.WIDTH(WRITE_BITS)) write_copy_c (
+    .clk(wr_clk), .reset(1'b0), .next(write_next), .state_q(write_c)
   );
 
   // READ CONTROL
-  logic [2:0] read_ready;
-
-  async_fifo_read_ctrl #(.DEPTH(DEPTH), .UNIT(UNIT)) read_copy_a (
-    .clk(rd_clk), .reset(rd_reset), .rd_en,
-    .remote_gray_a(write_gray_a), .remote_gray_b(write_gray_b), .remote_gray_c(write_gray_c),
-    .remote_request(write_request), .remote_acknowledge(write_acknowledge),
-    .state_a(read_a), .state_b(read_b), .state_c(read_c), .state_q(read_a),
-    .unit_ready(read_ready[0])
-  );
-  async_fifo_read_ctrl #(.DEPTH(DEPTH), .UNIT(UNIT)) read_copy_b (
-    .clk(rd_clk), .reset(rd_reset), .rd_en,
-    .remote_gray_a(write_gray_a), .remote_gray_b(write_gray_b), .remote_gray_c(write_gray_c),
-    .remote_request(write_request), .remote_acknowledge(write_acknowledge),
-    .state_a(read_a), .state_b(read_b), .state_c(read_c), .state_q(read_b),
-    .unit_ready(read_ready[1])
-  );
-  async_fifo_read_ctrl #(.DEPTH(DEPTH), .UNIT(UNIT)) read_copy_c (
-    .clk(rd_clk), .reset(rd_reset), .rd_en,
-    .remote_gray_a(write_gray_a), .remote_gray_b(write_gray_b), .remote_gray_c(write_gray_c),
-    .remote_request(write_request), .remote_acknowledge(write_acknowledge),
-    .state_a(read_a), .state_b(read_b), .state_c(read_c), .state_q(read_c),
-    .unit_ready(read_ready[2])
-  );
-
-  // FINAL VOTES
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [WRITE_BITS-1:0]   write_state;      // pointer, read units and pending used here
-  logic [READ_BITS-1:0]    read_state;       // pointer only
-  logic [POINTER_BITS-1:0] write_pointer, read_pointer;
+  logic [READ_BITS-1:0] read_state;         // gray used by the synchronisers only
   /* verilator lint_on UNUSEDSIGNAL */
-  logic                    write_enable, count_start;
+  logic [READ_BITS-1:0] read_next;
 
-  vote3 #(.WIDTH(WRITE_BITS)) write_voter (.a(write_a), .b(write_b), .c(write_c), .q(write_state));
   vote3 #(.WIDTH(READ_BITS)) read_voter (.a(read_a), .b(read_b), .c(read_c), .q(read_state));
+
+  async_fifo_read_next #(.DEPTH(DEPTH), .UNIT(UNIT)) read_logic (
+    .reset(rd_reset), .rd_en,
+    .remote_gray_a(write_gray_a), .remote_gray_b(write_gray_b), .remote_gray_c(write_gray_c),
+    .remote_request(write_request), .remote_acknowledge(write_acknowledge),
+    .state(read_state), .state_next(read_next), .unit_ready(rd_unit_ready)
+  );
+
+  tmr_register #(.WIDTH(READ_BITS)) read_copy_a (
+    .clk(rd_clk), .reset(1'b0), .next(read_next), .state_q(read_a)
+  );
+  tmr_register #(.WIDTH(READ_BITS)) read_copy_b (
+    .clk(rd_clk), .reset(1'b0), .next(read_next), .state_q(read_b)
+  );
+  tmr_register #(.WIDTH(READ_BITS)) read_copy_c (
+    .clk(rd_clk), .reset(1'b0), .next(read_next), .state_q(read_c)
+  );
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [POINTER_BITS-1:0] write_pointer, read_pointer;   // top read bit unused
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign write_pointer = write_state[WRITE_BITS-1 -: POINTER_BITS];
   assign read_pointer = read_state[READ_BITS-1 -: POINTER_BITS];
-  assign write_enable = fla_pkg::vote3_bit(write_accept[0], write_accept[1], write_accept[2]);
-  assign count_start = fla_pkg::vote3_bit(write_event[0], write_event[1], write_event[2]);
-  assign wr_unit_space = fla_pkg::vote3_bit(write_space[0], write_space[1], write_space[2]);
-  assign wr_flushing = fla_pkg::vote3_bit(write_flushing[0], write_flushing[1], write_flushing[2]);
-  assign flushed_valid = fla_pkg::vote3_bit(write_valid[0], write_valid[1], write_valid[2]);
-  assign rd_unit_ready = fla_pkg::vote3_bit(read_ready[0], read_ready[1], read_ready[2]);
 
   // DISCARD COUNT
   // Whole units between the write pointer and the registered read pointer,

@@ -17,33 +17,54 @@ module record_mux #(
 
   localparam int STATE_BITS = INDEX_BITS + 1;
 
+  // STATE
+  logic [STATE_BITS-1:0] state_a, state_b, state_c, state, state_next;
+  logic [INDEX_BITS-1:0] granted;   // source of the record being written
+  logic                  second;    // second word next
+
+  tmr_register #(.WIDTH(STATE_BITS)) copy_a (.clk, .reset, .next(state_next), .state_q(state_a));
+  tmr_register #(.WIDTH(STATE_BITS)) copy_b (.clk, .reset, .next(state_next), .state_q(state_b));
+  tmr_register #(.WIDTH(STATE_BITS)) copy_c (.clk, .reset, .next(state_next), .state_q(state_c));
+
+  vote3 #(.WIDTH(STATE_BITS)) voter (.a(state_a), .b(state_b), .c(state_c), .q(state));
+
+  assign {granted, second} = state;
+
   // GRANT
-  logic [STATE_BITS-1:0] state_a, state_b, state_c;
-  logic [2:0]            write_copy;
-  logic [2:0][INDEX_BITS-1:0] select_copy;
+  // The search starts after the last granted source and wraps to the lowest
+  // valid one, which is the granted source itself if no other is valid.
+  logic                  found;
+  logic [INDEX_BITS-1:0] winner, select;
+  logic [SOURCES-1:0]    after;
 
-  record_mux_ctrl #(.SOURCES(SOURCES)) copy_a (
-    .clk, .reset, .source_valid, .record_space, .state_a, .state_b, .state_c, .state_q(state_a),
-    .write(write_copy[0]), .select(select_copy[0])
-  );
-  record_mux_ctrl #(.SOURCES(SOURCES)) copy_b (
-    .clk, .reset, .source_valid, .record_space, .state_a, .state_b, .state_c, .state_q(state_b),
-    .write(write_copy[1]), .select(select_copy[1])
-  );
-  record_mux_ctrl #(.SOURCES(SOURCES)) copy_c (
-    .clk, .reset, .source_valid, .record_space, .state_a, .state_b, .state_c, .state_q(state_c),
-    .write(write_copy[2]), .select(select_copy[2])
-  );
+  always_comb begin
+    for (int index = 0; index < SOURCES; index++)
+      after[index] = (index > int'(granted)) & source_valid[index];
+  end
 
-  logic [INDEX_BITS-1:0] select;
-  logic                  second;
+  always_comb begin
+    found = 1'b0;
+    winner = granted;
+    for (int index = SOURCES - 1; index >= 0; index--)
+      if (source_valid[index]) begin
+        found = 1'b1;
+        winner = INDEX_BITS'(index);
+      end
+    for (int index = SOURCES - 1; index >= 0; index--)
+      if (after[index])
+        winner = INDEX_BITS'(index);
+  end
 
-  vote3 #(.WIDTH(INDEX_BITS)) select_voter (
-    .a(select_copy[0]), .b(select_copy[1]), .c(select_copy[2]), .q(select)
-  );
+  assign wr_en = ~reset & (second | (found & record_space));
+  assign select = second ? granted : winner;
 
-  assign wr_en = fla_pkg::vote3_bit(write_copy[0], write_copy[1], write_copy[2]);
-  assign second = fla_pkg::vote3_bit(state_a[0], state_b[0], state_c[0]);
+  always_comb begin
+    state_next = state;
+    if (second)
+      state_next = {granted, 1'b0};
+    else if (found && record_space)
+      state_next = {winner, 1'b1};
+  end
 
   // WORDS
   logic [127:0] record;

@@ -8,7 +8,8 @@ module register_file
 
   // COMMAND
   input  logic              cmd_valid,
-  output logic              cmd_ready,  input  logic [7:0]        cmd_opcode,
+  output logic              cmd_ready,
+  input  logic [7:0]        cmd_opcode,
   input  logic [7:0]        cmd_tag,
   input  logic [15:0]       cmd_address,
   input  logic [31:0]       cmd_data,
@@ -34,39 +35,87 @@ module register_file
   localparam int STATE_BITS = 167;
 
   // CONTENTS
-  logic [STATE_BITS-1:0] state_a, state_b, state_c, state;
-  logic [2:0]            accept_copy, ready_copy;
+  // Both resets act through the next state, so the copies have none of their own.
+  logic [STATE_BITS-1:0] state_a, state_b, state_c, state, state_next;
 
-  register_file_ctrl copy_a (
-    .clk, .power_on_reset, .reset, .cmd_valid, .cmd_opcode, .cmd_address, .cmd_data, .reply_ready,
-    .state_a, .state_b, .state_c, .state_q(state_a), .ready(ready_copy[0]),
-    .accept(accept_copy[0])
+  tmr_register #(.WIDTH(STATE_BITS)) copy_a (
+    .clk, .reset(1'b0), .next(state_next), .state_q(state_a)
   );
-  register_file_ctrl copy_b (
-    .clk, .power_on_reset, .reset, .cmd_valid, .cmd_opcode, .cmd_address, .cmd_data, .reply_ready,
-    .state_a, .state_b, .state_c, .state_q(state_b), .ready(ready_copy[1]),
-    .accept(accept_copy[1])
+  tmr_register #(.WIDTH(STATE_BITS)) copy_b (
+    .clk, .reset(1'b0), .next(state_next), .state_q(state_b)
   );
-  register_file_ctrl copy_c (
-    .clk, .power_on_reset, .reset, .cmd_valid, .cmd_opcode, .cmd_address, .cmd_data, .reply_ready,
-    .state_a, .state_b, .state_c, .state_q(state_c), .ready(ready_copy[2]),
-    .accept(accept_copy[2])
+  tmr_register #(.WIDTH(STATE_BITS)) copy_c (
+    .clk, .reset(1'b0), .next(state_next), .state_q(state_c)
   );
 
   vote3 #(.WIDTH(STATE_BITS)) voter (.a(state_a), .b(state_b), .c(state_c), .q(state));
 
   logic [31:0]      scratch;
   logic [15:0]      flush_time;
-  logic [15:0][3:0] lane_config;
+  logic [15:0][3:0] lane_config;    // [3] disable, [2] slow control, [1:0] mode
   logic [1:0]       write_index, read_index;
-  logic [2:0]       count;
-  logic             accept;
+  logic [2:0]       count;          // replies queued
 
   assign {scratch, busy_level, flush_time, lane_config, realign, write_index, read_index, count} = state;
-  assign accept = vote3_bit(accept_copy[0], accept_copy[1], accept_copy[2]);
-  assign cmd_ready = vote3_bit(ready_copy[0], ready_copy[1], ready_copy[2]);
   assign reply_valid = (count != 3'd0);
 
+  // WRITE DECODE
+  logic accept, write, reply_taken;
+
+  assign cmd_ready = (count != 3'd4) & ~reset;
+  assign accept = cmd_valid & cmd_ready;
+  assign reply_taken = (count != 3'd0) & reply_ready;
+  assign write = accept & (cmd_opcode == 8'h02);
+
+  always_comb begin
+    logic [31:0]      scratch_next, busy_next;
+    logic [15:0]      flush_next, realign_next;
+    logic [15:0][3:0] config_next;
+    logic [1:0]       write_index_next, read_index_next;
+    logic [2:0]       count_next;
+
+    scratch_next = scratch;
+    busy_next = busy_level;
+    flush_next = flush_time;
+    config_next = lane_config;
+    realign_next = '0;
+
+    if (write) begin
+      case (cmd_address)
+        REG_SCRATCH: scratch_next = cmd_data;
+        REG_FLUSH_TIME: flush_next = cmd_data[15:0];
+        REG_BUSY_LEVEL: busy_next = cmd_data;
+        default: ;
+      endcase
+      for (int lane = 0; lane < 16; lane++)
+        if (cmd_address == REG_LANE_CONFIG + 16'(lane)) begin
+          config_next[lane] = cmd_data[3:0];
+          realign_next[lane] = cmd_data[4];
+        end
+    end
+
+    write_index_next = write_index + 2'(accept);
+    read_index_next = read_index + 2'(reply_taken);
+    count_next = count + 3'(accept) - 3'(reply_taken);
+    if (reset) begin
+      write_index_next = '0;
+      read_index_next = '0;
+      count_next = '0;
+    end
+
+    if (power_on_reset) begin
+      scratch_next = '0;
+      busy_next = '0;
+      flush_next = FLUSH_TIME_RESET;
+      config_next = '0;
+      realign_next = '0;
+    end
+
+    state_next = {scratch_next, busy_next, flush_next, config_next, realign_next, write_index_next,
+                  read_index_next, count_next};
+  end
+
+  // LANE CONFIGURATION
   for (genvar lane = 0; lane < 16; lane++) begin : lanes
     assign lane_mode[lane] = lane_config[lane][1:0];
     assign sc_enable[lane] = lane_config[lane][2];

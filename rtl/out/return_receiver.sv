@@ -18,55 +18,52 @@ module return_receiver (
 );
 
   localparam int STATE_BITS = 45;
-  localparam int SHARED_BITS = 11;   // phase, bit flags, disparity, byte index, xoff, toggle
 
   // SEQUENCING
-  logic [STATE_BITS-1:0] state_a, state_b, state_c;
+  logic [STATE_BITS-1:0] state, state_next;
   logic        last_sample;
   logic [3:0]  commas;
   logic [7:0]  char_data;
   logic        char_k, char_rd, char_bad, crc_match;
-  logic [2:0]  take_copy, shifted_copy, store_copy, done_copy, failed_copy;
+  logic        take_char, take_shifted, store_byte, command_done, crc_failed;
 
-  return_receiver_ctrl copy_a (
-    .clk, .reset, .iddr_q, .last_sample, .commas, .char_data, .char_k, .char_rd, .char_bad,
-    .crc_match, .state_a, .state_b, .state_c, .state_q(state_a),
-    .take_char(take_copy[0]), .take_shifted(shifted_copy[0]), .store_byte(store_copy[0]),
-    .command_done(done_copy[0]), .crc_failed(failed_copy[0])
-  );
-  return_receiver_ctrl copy_b (
-    .clk, .reset, .iddr_q, .last_sample, .commas, .char_data, .char_k, .char_rd, .char_bad,
-    .crc_match, .state_a, .state_b, .state_c, .state_q(state_b),
-    .take_char(take_copy[1]), .take_shifted(shifted_copy[1]), .store_byte(store_copy[1]),
-    .command_done(done_copy[1]), .crc_failed(failed_copy[1])
-  );
-  return_receiver_ctrl copy_c (
-    .clk, .reset, .iddr_q, .last_sample, .commas, .char_data, .char_k, .char_rd, .char_bad,
-    .crc_match, .state_a, .state_b, .state_c, .state_q(state_c),
-    .take_char(take_copy[2]), .take_shifted(shifted_copy[2]), .store_byte(store_copy[2]),
-    .command_done(done_copy[2]), .crc_failed(failed_copy[2])
+  return_receiver_next sequencer (
+    .reset, .iddr_q, .last_sample, .commas, .char_data, .char_k, .char_rd, .char_bad, .crc_match,
+    .state, .state_next, .take_char, .take_shifted, .store_byte, .command_done, .crc_failed
   );
 
-  // FINAL VOTES
-  logic [SHARED_BITS-1:0] shared;
-  logic                   take_char, take_shifted, store_byte, command_done, crc_failed;
+  // COPIES
+  logic [STATE_BITS-2:0] held_a, held_b, held_c, held;
 
-  vote3 #(.WIDTH(SHARED_BITS)) voter (
-    .a(state_a[STATE_BITS-1 -: SHARED_BITS]), .b(state_b[STATE_BITS-1 -: SHARED_BITS]),
-    .c(state_c[STATE_BITS-1 -: SHARED_BITS]), .q(shared)
+  tmr_register #(.WIDTH(STATE_BITS - 1)) copy_a (
+    .clk, .reset(1'b0), .next(state_next[STATE_BITS-1:1]), .state_q(held_a)
   );
-  vote3 #(.WIDTH(5)) event_voter (
-    .a({take_copy[0], shifted_copy[0], store_copy[0], done_copy[0], failed_copy[0]}),
-    .b({take_copy[1], shifted_copy[1], store_copy[1], done_copy[1], failed_copy[1]}),
-    .c({take_copy[2], shifted_copy[2], store_copy[2], done_copy[2], failed_copy[2]}),
-    .q({take_char, take_shifted, store_byte, command_done, crc_failed})
+  tmr_register #(.WIDTH(STATE_BITS - 1)) copy_b (
+    .clk, .reset(1'b0), .next(state_next[STATE_BITS-1:1]), .state_q(held_b)
   );
+  tmr_register #(.WIDTH(STATE_BITS - 1)) copy_c (
+    .clk, .reset(1'b0), .next(state_next[STATE_BITS-1:1]), .state_q(held_c)
+  );
+
+  vote3 #(.WIDTH(STATE_BITS - 1)) voter (.a(held_a), .b(held_b), .c(held_c), .q(held));
+
+  // The command toggle is never reset, so that an output reset cannot look
+  // like a new command. Its copies are kept apart from the register copies
+  // because they need the configured zero start, which tmr_register lacks.
+  logic [2:0] toggle;
+
+  command_toggle toggle_copy_a (.clk, .next(state_next[0]), .state_q(toggle[0]));
+  command_toggle toggle_copy_b (.clk, .next(state_next[0]), .state_q(toggle[1]));
+  command_toggle toggle_copy_c (.clk, .next(state_next[0]), .state_q(toggle[2]));
+
+  assign state = {held, fla_pkg::vote3_bit(toggle[0], toggle[1], toggle[2])};
 
   logic [1:0] phase;
   logic       late, early, rd;
   logic [3:0] index;
 
-  assign {phase, late, early, rd, index, xoff, cmd_toggle} = shared;
+  assign {phase, late, early, rd, index, xoff} = held[STATE_BITS-2 -: 10];
+  assign cmd_toggle = state[0];
 
   // SAMPLES
   // A phase step across the word boundary takes no bit, or the previous

@@ -25,46 +25,125 @@ module transmitter
 );
 
   localparam int STATE_BITS = 47;
-  localparam int SHARED_BITS = 24;   // phase, slot kinds, record select, disparity
 
+  localparam logic [1:0] IDLE = 2'd0;
   localparam logic [1:0] RECORD = 2'd1;
   localparam logic [1:0] START = 2'd2;
   localparam logic [1:0] BODY = 2'd3;
 
+  localparam int BODY_WORDS = 64;
+  localparam int LONGEST_RUN = 255;   // non-idle words between two idles
+
   // SEQUENCING
-  logic [STATE_BITS-1:0] state_a, state_b, state_c;
-  logic [15:0]           rd_encoded;
-  logic [2:0]            of_read, rf_read;
+  logic [STATE_BITS-1:0] state_a, state_b, state_c, state, state_next;
 
-  transmitter_ctrl copy_a (
-    .clk, .reset, .xoff, .block_ready(of_block_ready), .record_ready(rf_record_ready), .rd_encoded,
-    .state_a, .state_b, .state_c, .state_q(state_a), .of_rd_en(of_read[0]), .rf_rd_en(rf_read[0])
+  tmr_register #(.WIDTH(STATE_BITS)) copy_a (
+    .clk, .reset(1'b0), .next(state_next), .state_q(state_a)
   );
-  transmitter_ctrl copy_b (
-    .clk, .reset, .xoff, .block_ready(of_block_ready), .record_ready(rf_record_ready), .rd_encoded,
-    .state_a, .state_b, .state_c, .state_q(state_b), .of_rd_en(of_read[1]), .rf_rd_en(rf_read[1])
+  tmr_register #(.WIDTH(STATE_BITS)) copy_b (
+    .clk, .reset(1'b0), .next(state_next), .state_q(state_b)
   );
-  transmitter_ctrl copy_c (
-    .clk, .reset, .xoff, .block_ready(of_block_ready), .record_ready(rf_record_ready), .rd_encoded,
-    .state_a, .state_b, .state_c, .state_q(state_c), .of_rd_en(of_read[2]), .rf_rd_en(rf_read[2])
+  tmr_register #(.WIDTH(STATE_BITS)) copy_c (
+    .clk, .reset(1'b0), .next(state_next), .state_q(state_c)
   );
 
-  logic [SHARED_BITS-1:0] shared;
-
-  vote3 #(.WIDTH(SHARED_BITS)) voter (
-    .a(state_a[STATE_BITS-1 -: SHARED_BITS]), .b(state_b[STATE_BITS-1 -: SHARED_BITS]),
-    .c(state_c[STATE_BITS-1 -: SHARED_BITS]), .q(shared)
-  );
-
-  assign of_rd_en = vote3_bit(of_read[0], of_read[1], of_read[2]);
-  assign rf_rd_en = vote3_bit(rf_read[0], rf_read[1], rf_read[2]);
+  vote3 #(.WIDTH(STATE_BITS)) voter (.a(state_a), .b(state_b), .c(state_c), .q(state));
 
   logic [2:0]  phase;
-  logic [1:0]  kind_a, kind_b;
-  logic        decode_record;
+  logic [1:0]  kind_a, kind_b;      // slot decided in phase 4 and in phase 1
+  logic        decode_record;       // record FIFO read two cycles ago
   logic [15:0] disparity;
+  logic [6:0]  remaining;           // body words still to decide
+  logic [7:0]  run;                 // non-idle words since the last idle
+  logic        second_block;        // second read of this slot, output FIFO
+  logic        second_record;       // second read of this slot, record FIFO
+  logic        record_early;        // record FIFO read last cycle
+  logic        deciding;            // phase 4 or 1
+  logic        in_body, more_body;  // remaining above zero, above one
+  logic        record_room;         // a record keeps the run at 255 or less
+  logic        block_room;          // so does a block record
 
-  assign {phase, kind_a, kind_b, decode_record, disparity} = shared;
+  assign {phase, kind_a, kind_b, decode_record, disparity, remaining, run, second_block,
+          second_record, record_early, deciding, in_body, more_body, record_room,
+          block_room} = state;
+
+  // SLOT DECISION
+  // The run and body compares are registered flags. Both counts change only
+  // in a deciding phase, and the next deciding phase is at least two cycles
+  // later, so the flags are current whenever they are used.
+  logic [1:0] slot_kind;
+  logic       first_block, first_record;
+
+  always_comb begin
+    slot_kind = IDLE;
+    if (in_body)
+      slot_kind = BODY;
+    else if (xoff)
+      slot_kind = IDLE;
+    else if (rf_record_ready && record_room)
+      slot_kind = RECORD;
+    else if (of_block_ready && block_room)
+      slot_kind = START;
+  end
+
+  // Block words are read one slot ahead, so the start slot reads the first
+  // pair and the last body slot reads nothing.
+  assign first_block = deciding & ((slot_kind == START) | ((slot_kind == BODY) & more_body));
+  assign first_record = deciding & (slot_kind == RECORD);
+
+  assign of_rd_en = ~reset & (first_block | second_block);
+  assign rf_rd_en = ~reset & (first_record | second_record);
+
+  // NEXT STATE
+  logic [15:0] rd_encoded;          // running disparity after the encoders
+
+  always_comb begin
+    logic [2:0]  phase_next;
+    logic [1:0]  kind_a_next, kind_b_next;
+    logic [6:0]  remaining_next;
+    logic [7:0]  run_next;
+    logic [15:0] disparity_next;
+
+    phase_next = (phase == 3'd4) ? 3'd0 : phase + 3'd1;
+    kind_a_next = kind_a;
+    kind_b_next = kind_b;
+    remaining_next = remaining;
+    run_next = run;
+
+    if (deciding) begin
+      if (phase == 3'd4)
+        kind_a_next = slot_kind;
+      else
+        kind_b_next = slot_kind;
+
+      if (slot_kind == START)
+        remaining_next = 7'(BODY_WORDS);
+      else if (slot_kind == BODY)
+        remaining_next = remaining - 7'd1;
+
+      run_next = (slot_kind == IDLE) ? 8'd0 : run + 8'd1;
+    end
+
+    disparity_next = disparity;
+    if (phase == 3'd1 || phase == 3'd3)
+      disparity_next = rd_encoded;
+
+    if (reset) begin
+      phase_next = 3'd0;
+      kind_a_next = IDLE;
+      kind_b_next = IDLE;
+      remaining_next = '0;
+      run_next = '0;
+      disparity_next = '0;
+    end
+
+    state_next = {phase_next, kind_a_next, kind_b_next, record_early, disparity_next,
+                  remaining_next, run_next, first_block & ~reset, first_record & ~reset,
+                  rf_rd_en, (phase_next == 3'd4) || (phase_next == 3'd1),
+                  ~reset & (remaining != '0), ~reset & (remaining > 7'd1),
+                  reset || run <= 8'(LONGEST_RUN - 1),
+                  reset || run <= 8'(LONGEST_RUN - 1 - BODY_WORDS)};
+  end
 
   // CORRECTION
   // The SECDED decode is split around a register, syndrome before and
@@ -188,23 +267,22 @@ module transmitter
   end
 
   // ENCODERS
-  // Slot A is encoded in phase 0 and slot B in phase 2, each from the running
-  // disparity left by the other.
-  logic [15:0][9:0] code, code_first, code_second;
+  // The disparity-free half of each character is registered in phase 0 for
+  // slot A and in phase 2 for slot B. Slot A is finished in phase 1 and slot B
+  // in phase 3, each from the running disparity left by the other, and slot B
+  // goes straight into the gearbox.
+  logic [15:0][9:0] code, code_first;
 
   for (genvar pair = 0; pair < 16; pair++) begin : encoders
-    encode_8b10b encoder (
-      .data(word_bytes[8*pair +: 8]), .k(word_k[pair]), .rd_in(disparity[pair]),
-      .code(code[pair]), .rd_out(rd_encoded[pair])
+    encode_8b10b_staged encoder (
+      .clk, .load(phase == 3'd0 || phase == 3'd2), .data(word_bytes[8*pair +: 8]),
+      .k(word_k[pair]), .rd_in(disparity[pair]), .code(code[pair]), .rd_out(rd_encoded[pair])
     );
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == 3'd0)
+  always_ff @(posedge clk)
+    if (phase == 3'd1)
       code_first <= code;
-    if (phase == 3'd2)
-      code_second <= code;
-  end
 
   // GEARBOX
   // Two characters per pair every five cycles, four bits per cycle.
@@ -214,7 +292,7 @@ module transmitter
     logic [15:0] remainder;
 
     assign first = code_first[pair];
-    assign second = code_second[pair];
+    assign second = code[pair];
 
     always_ff @(posedge clk) begin
       if (reset) begin

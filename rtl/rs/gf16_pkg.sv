@@ -32,20 +32,6 @@ package gf16_pkg;
     return inverse;
   endfunction
 
-  // Log of zero is taken as zero.
-  function automatic logic [3:0] gf_log(input logic [3:0] a);
-    logic [3:0] exponent;
-    logic [3:0] power;
-    exponent = '0;
-    power = 4'd1;
-    for (int n = 0; n < 15; n++) begin
-      if (power == a)
-        exponent = 4'(n);
-      power = gf_mul(power, 4'd2);
-    end
-    return exponent;
-  endfunction
-
   // Root y of y^2 + y = c, bit 4 set when one exists. The other root is y + 1.
   function automatic logic [4:0] gf_half_root(input logic [3:0] c);
     logic [4:0] root;

@@ -26,13 +26,13 @@ module rs_decoder
   logic [3:0] state_b;
   logic [3:0] state_c;
   logic [3:0] step;
+  logic [3:0] step_next;
 
-  rs_decoder_ctrl copy_a (.clk(clk), .reset(reset), .in_valid(in_valid), .state_a(state_a),
-                          .state_b(state_b), .state_c(state_c), .state_q(state_a));
-  rs_decoder_ctrl copy_b (.clk(clk), .reset(reset), .in_valid(in_valid), .state_a(state_a),
-                          .state_b(state_b), .state_c(state_c), .state_q(state_b));
-  rs_decoder_ctrl copy_c (.clk(clk), .reset(reset), .in_valid(in_valid), .state_a(state_a),
-                          .state_b(state_b), .state_c(state_c), .state_q(state_c));
+  rs_decoder_next control (.in_valid(in_valid), .step(step), .next(step_next));
+
+  tmr_register #(.WIDTH(4)) copy_a (.clk(clk), .reset(reset), .next(step_next), .state_q(state_a));
+  tmr_register #(.WIDTH(4)) copy_b (.clk(clk), .reset(reset), .next(step_next), .state_q(state_b));
+  tmr_register #(.WIDTH(4)) copy_c (.clk(clk), .reset(reset), .next(step_next), .state_q(state_c));
 
   vote3 #(.WIDTH(4)) step_voter (.a(state_a), .b(state_b), .c(state_c), .q(step));
 
@@ -191,35 +191,33 @@ module rs_decoder
     k4_codeword <= k3_codeword;
   end
 
-  // STAGE 5, POSITIONS AND VALUES
-  // Position 14 lies outside the shortened codeword 1.
-  logic [3:0] position_1;
-  logic [3:0] position_2;
-  logic [3:0] value_1;
-  logic [3:0] value_2;
+  // STAGE 5, ROOT AND VALUE
+  // Every codeword passes this stage twice, on an even and then an odd step,
+  // with the same flags. The even pass keeps X1 and its value for steps 9 and
+  // 11, the odd pass X2 for steps 10 and 12. Locator X = alpha^14 is position
+  // 14, outside the shortened codeword 1. The Forney values of a word that
+  // passes the checks are never zero, so they are not tested.
+  logic       second;
+  logic [3:0] locator;
+  logic [3:0] value;
   logic       roots_inside;
-  logic       values_nonzero;
   logic       word_ok;
-  logic [3:0] k5_position[2];
-  logic [3:0] k5_value[2];
+  logic [3:0] k5_locator;
+  logic [3:0] k5_value;
   logic       k5_double;
   logic       k5_fix;
   logic       k5_fail;
   logic       k5_codeword;
 
-  assign position_1 = gf_log(k4_x1);
-  assign position_2 = gf_log(k4_x2);
-  assign value_1 = k4_a ^ gf_mul(k4_b, gf_inv(k4_x1));
-  assign value_2 = k4_a ^ gf_mul(k4_b, gf_inv(k4_x2));
-  assign roots_inside = !k4_codeword || (position_1 != 4'd14 && (!k4_double || position_2 != 4'd14));
-  assign values_nonzero = (value_1 != '0) && (!k4_double || value_2 != '0);
-  assign word_ok = k4_ok && roots_inside && values_nonzero;
+  assign second = step[0];
+  assign locator = second ? k4_x2 : k4_x1;
+  assign value = k4_a ^ gf_mul(k4_b, gf_inv(locator));
+  assign roots_inside = !k4_codeword || (k4_x1 != gf_exp(14) && (!k4_double || k4_x2 != gf_exp(14)));
+  assign word_ok = k4_ok && roots_inside;
 
   always_ff @(posedge clk) begin
-    k5_position[0] <= position_1;
-    k5_position[1] <= position_2;
-    k5_value[0] <= value_1;
-    k5_value[1] <= value_2;
+    k5_locator <= locator;
+    k5_value <= value;
     k5_double <= k4_double;
     k5_fix <= !k4_zero && word_ok;
     k5_fail <= !k4_zero && !word_ok;
@@ -229,26 +227,16 @@ module rs_decoder
   // CORRECTION
   // Steps 9 and 10 apply the two roots of codeword 0, steps 11 and 12 those of
   // codeword 1. Parity symbols are not corrected.
-  logic       applying;
-  logic       root;
-  logic       apply_enable;
-  logic [3:0] apply_position;
-  logic [3:0] apply_value;
+  logic        applying;
+  logic        apply_enable;
   logic [20:0] hit;
 
   assign applying = (step >= 4'd9) && (step <= 4'd12);
-  assign root = !step[0];
-  assign apply_enable = applying && k5_fix && (!root || k5_double);
-  assign apply_position = k5_position[root];
-  assign apply_value = k5_value[root];
+  assign apply_enable = applying && k5_fix && (step[0] || k5_double);
 
-  always_comb begin
-    for (int s = 0; s < 21; s++) begin
-      if (s % 2 == 0)
-        hit[s] = apply_enable && !k5_codeword && apply_position == 4'(14 - s / 2);
-      else
-        hit[s] = apply_enable && k5_codeword && apply_position == 4'(13 - s / 2);
-    end
+  // Even symbols belong to codeword 0, odd ones to codeword 1.
+  for (genvar s = 0; s < 21; s++) begin : symbol_hit
+    assign hit[s] = apply_enable && (k5_codeword == s[0]) && k5_locator == gf_exp(14 - (s + 1) / 2);
   end
 
   always_ff @(posedge clk) begin
@@ -259,7 +247,7 @@ module rs_decoder
     end else begin
       for (int s = 0; s < 21; s++)
         if (hit[s])
-          received[115 - 4 * s -: 4] <= received[115 - 4 * s -: 4] ^ apply_value;
+          received[115 - 4 * s -: 4] <= received[115 - 4 * s -: 4] ^ k5_value;
     end
   end
 

@@ -171,8 +171,9 @@ module lane_slice (
   logic [31:0]       locked_count;
   logic [55:0]       locked_data;
   logic [31:0]       first_count;
+  logic [31:0]       lost_count;            // last delivered frame
   logic [3:0]        overflow_pending;
-  logic [3:0][15:0]  overflow_number;
+  logic [15:0]       overflow_number [4];   // distributed RAM, read at the lowest pending slot
   logic              sc_pending;
   logic [15:0]       sc_number;
   logic [63:0]       sc_data;
@@ -183,8 +184,63 @@ module lane_slice (
   always_ff @(posedge clk_core) begin
     if (locked_event)
       first_count <= frame_count;
+    if (frame_deliver)
+      lost_count <= frame_count;
   end
 
+  // RECORD SELECTION
+  // Lock loss goes first, then relock, overflows from the lowest slot, and
+  // slow control. Each kind is laid out in place and the chosen one is kept.
+  logic         pick_lost;
+  logic         pick_locked;
+  logic         pick_overflow;
+  logic         pick_sc;
+  logic [1:0]   overflow_slot;
+  logic [127:0] lost_record;
+  logic [127:0] locked_record;
+  logic [127:0] overflow_record;
+  logic [127:0] sc_record;
+
+  assign pick_lost     = lost_pending;
+  assign pick_locked   = !lost_pending && locked_pending;
+  assign pick_overflow = !lost_pending && !locked_pending && overflow_pending != 4'd0;
+  assign pick_sc       = !lost_pending && !locked_pending && overflow_pending == 4'd0 && sc_pending;
+
+  always_comb begin
+    overflow_slot = 2'd0;
+    for (int slot = 3; slot >= 0; slot--)
+      if (overflow_pending[slot])
+        overflow_slot = 2'(slot);
+  end
+
+  always_comb begin
+    lost_record     = '0;
+    locked_record   = '0;
+    overflow_record = '0;
+    sc_record       = '0;
+
+    lost_record[39:8]  = {4'd0, lane_index, EVENT_LOCK_LOST, 8'd0, RECORD_EVENT};
+    lost_record[71:40] = lost_count;
+
+    locked_record[39:8]  = {4'd0, lane_index, EVENT_LOCKED, 8'd0, RECORD_EVENT};
+    locked_record[71:40] = locked_count;
+    for (int b = 0; b < 7; b++)
+      locked_record[72 + 8*b +: 8] = locked_data[55 - 8*b -: 8];
+
+    overflow_record[55:8] = {overflow_number[overflow_slot], 2'd0, lane_index, overflow_slot,
+                             EVENT_OVERFLOW, 8'd0, RECORD_EVENT};
+
+    sc_record[47:8]   = {sc_number, 4'd0, lane_index, 8'd0, RECORD_SLOW_CONTROL};
+    sc_record[127:64] = sc_data;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (take)
+      record <= ({128{pick_lost}} & lost_record) | ({128{pick_locked}} & locked_record)
+                | ({128{pick_overflow}} & overflow_record) | ({128{pick_sc}} & sc_record);
+  end
+
+  // PENDING EVENTS
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       lost_pending     <= 1'b0;
@@ -194,38 +250,15 @@ module lane_slice (
       record_valid     <= 1'b0;
     end else begin
       if (take) begin
-        record_valid <= 1'b0;
-        record       <= '0;
-        if (lost_pending) begin
+        record_valid <= pick_lost || pick_locked || pick_overflow || pick_sc;
+        if (pick_lost)
           lost_pending <= 1'b0;
-          record_valid <= 1'b1;
-          record[31:8] <= {EVENT_LOCK_LOST, 8'd0, RECORD_EVENT};
-          record[39:32] <= {4'd0, lane_index};
-        end else if (locked_pending) begin
+        if (pick_locked)
           locked_pending <= 1'b0;
-          record_valid   <= 1'b1;
-          record[31:8]   <= {EVENT_LOCKED, 8'd0, RECORD_EVENT};
-          record[39:32]  <= {4'd0, lane_index};
-          record[71:40]  <= locked_count;
-          for (int b = 0; b < 7; b++)
-            record[72 + 8*b +: 8] <= locked_data[55 - 8*b -: 8];
-        end else if (overflow_pending != 4'd0) begin
-          record_valid  <= 1'b1;
-          record[31:8]  <= {EVENT_OVERFLOW, 8'd0, RECORD_EVENT};
-          for (int slot = 3; slot >= 0; slot--) begin
-            if (overflow_pending[slot]) begin
-              record[39:32] <= {2'd0, lane_index, 2'(slot)};
-              record[55:40] <= overflow_number[slot];
-            end
-          end
+        if (pick_overflow)
           overflow_pending <= overflow_pending & (overflow_pending - 4'd1);
-        end else if (sc_pending) begin
-          sc_pending     <= 1'b0;
-          record_valid   <= 1'b1;
-          record[31:8]   <= {{4'd0, lane_index}, 8'd0, RECORD_SLOW_CONTROL};
-          record[47:32]  <= sc_number;
-          record[127:64] <= sc_data;
-        end
+        if (pick_sc)
+          sc_pending <= 1'b0;
       end
 
       if (lock_lost)

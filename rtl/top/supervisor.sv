@@ -1,12 +1,17 @@
 // Clock watchdog and reset sequencer, running on the internal oscillator.
-module supervisor (
+module supervisor #(
+  parameter int LOCK_WAIT = 255,        // osc cycles of clean clock before start-up
+  parameter int STEP_WAIT = 8,          // osc cycles between start-up steps
+  parameter int EVENT_GAP = 8,          // osc cycles between the two clock events
+  parameter int WATCHDOG_LIMIT = 32     // osc cycles without a bc edge
+) (
   input  logic       clk_osc,
-  input  logic       reset_n,
-  input  logic       bc_activity,
-  input  logic [2:0] pll_lock,
+  input  logic       reset_n,           // pin, asynchronous
+  input  logic       bc_activity,       // bc domain, asynchronous here
+  input  logic [2:0] pll_lock,          // asynchronous
 
   output logic       eclk_stop,
-  output logic       divider_reset,   // also resets every gearbox
+  output logic       divider_reset,     // also resets every gearbox
   output logic       hold_capture,
   output logic       hold_core,
   output logic       hold_output,
@@ -14,79 +19,168 @@ module supervisor (
   output logic       lost_toggle,
   output logic       returned_toggle,
   output logic       running,
-  output logic       power_on          // until the first start after reset_n
+  output logic       power_on           // until the first start after reset_n
 );
 
-  logic [32:0] state_a;
-  logic [32:0] state_b;
-  logic [32:0] state_c;
+  localparam logic [2:0] HOLD = 3'd0;
+  localparam logic [2:0] STOP = 3'd1;
+  localparam logic [2:0] DIVIDE = 3'd2;
+  localparam logic [2:0] START = 3'd3;
+  localparam logic [2:0] CAPTURE = 3'd4;
+  localparam logic [2:0] CORE = 3'd5;
+  localparam logic [2:0] OUTPUT = 3'd6;
+  localparam logic [2:0] RUN = 3'd7;
+
+  // STATE LAYOUT
+  // The first synchroniser stage sits above bit 32 so that the older fields
+  // keep their bit numbers.
+  typedef struct packed {
+    logic       reset_meta;             // first synchroniser stage
+    logic       bc_meta;
+    logic [2:0] lock_meta;
+    logic       powered;                // first start since reset_n completed
+    logic       reset_seen;             // synchronised reset_n
+    logic       bc_seen;                // synchronised bc activity
+    logic       bc_last;
+    logic [2:0] lock_seen;              // synchronised PLL locks
+    logic [5:0] watchdog;
+    logic [2:0] phase;
+    logic [7:0] timer;
+    logic       eclk_stop;
+    logic       divider_run;
+    logic [3:0] release_domain;         // capture, core, output, trigger
+    logic       lost_toggle;
+    logic       returned_toggle;
+    logic       lost_pending;
+  } state_t;
+
+  localparam int STATE_BITS = $bits(state_t);
+
+  state_t                voted;
+  state_t                next;
+  logic [STATE_BITS-1:0] state_a, state_b, state_c;
 
   // COPIES
-  supervisor_ctrl copy_a (
-    .clk(clk_osc),
-    .reset_n(reset_n),
-    .bc_activity(bc_activity),
-    .pll_lock(pll_lock),
-    .state_a(state_a),
-    .state_b(state_b),
-    .state_c(state_c),
-    .state_q(state_a)
+  tmr_register #(.WIDTH(STATE_BITS)) copy_a (
+    .clk(clk_osc), .reset(1'b0), .next(next), .state_q(state_a)
+  );
+  tmr_register #(.WIDTH(STATE_BITS)) copy_b (
+    .clk(clk_osc), .reset(1'b0), .next(next), .state_q(state_b)
+  );
+  tmr_register #(.WIDTH(STATE_BITS)) copy_c (
+    .clk(clk_osc), .reset(1'b0), .next(next), .state_q(state_c)
   );
 
-  supervisor_ctrl copy_b (
-    .clk(clk_osc),
-    .reset_n(reset_n),
-    .bc_activity(bc_activity),
-    .pll_lock(pll_lock),
-    .state_a(state_a),
-    .state_b(state_b),
-    .state_c(state_c),
-    .state_q(state_b)
-  );
+  // Nothing resets the supervisor. Configuration leaves every flip-flop at
+  // zero, the hold phase, and tmr_register has no initial value of its own,
+  // so simulation starts the copies there.
+`ifndef SYNTHESIS
+  initial begin
+    copy_a.state_reg = '0;
+    copy_b.state_reg = '0;
+    copy_c.state_reg = '0;
+  end
+`endif
 
-  supervisor_ctrl copy_c (
-    .clk(clk_osc),
-    .reset_n(reset_n),
-    .bc_activity(bc_activity),
-    .pll_lock(pll_lock),
-    .state_a(state_a),
-    .state_b(state_b),
-    .state_c(state_c),
-    .state_q(state_c)
-  );
-
-  // FINAL VOTE
-  // Every control below is a flop in each copy, so the voter sees three
-  // registered inputs that switch together.
-  logic [8:1] voted;
-
-  vote3 #(.WIDTH(8)) voter (
-    .a(state_a[8:1]),
-    .b(state_b[8:1]),
-    .c(state_c[8:1]),
+  vote3 #(.WIDTH(STATE_BITS)) voter (
+    .a(state_a),
+    .b(state_b),
+    .c(state_c),
     .q(voted)
   );
 
-  // bit positions follow the low end of the supervisor_ctrl state
-  assign eclk_stop = voted[8];
-  assign divider_reset = !voted[7];
-  assign hold_capture = !voted[3];
-  assign hold_core = !voted[4];
-  assign hold_output = !voted[5];
-  assign hold_trigger = !voted[6];
-  assign lost_toggle = voted[2];
-  assign returned_toggle = voted[1];
-  assign running = voted[6];
+  // NEXT STATE
+  // The first stage of each copy samples the pins directly and may go
+  // metastable. It is voted before the second stage, which leaves one
+  // oscillator period less a voter LUT to settle.
+  logic       clock_good;
+  logic       step_done;
+  logic [2:0] phase_next;
 
-  logic powered;
+  always_comb begin
+    next = voted;
+    next.reset_meta = reset_n;
+    next.bc_meta = bc_activity;
+    next.lock_meta = pll_lock;
+    next.reset_seen = voted.reset_meta;
+    next.bc_seen = voted.bc_meta;
+    next.lock_seen = voted.lock_meta;
 
-  vote3 #(.WIDTH(1)) power_vote (
-    .a(state_a[32]),
-    .b(state_b[32]),
-    .c(state_c[32]),
-    .q(powered)
-  );
+    // bc watchdog
+    next.bc_last = voted.bc_seen;
+    if (voted.bc_seen != voted.bc_last)
+      next.watchdog = '0;
+    else if (voted.watchdog != 6'(WATCHDOG_LIMIT))
+      next.watchdog = voted.watchdog + 6'd1;
 
-  assign power_on = !powered;
+    clock_good = (voted.watchdog != 6'(WATCHDOG_LIMIT)) && (voted.lock_seen == 3'b111);
+    step_done = (voted.timer == 8'(STEP_WAIT));
+
+    // start-up sequence
+    phase_next = voted.phase;
+    next.timer = (voted.timer == 8'hFF) ? voted.timer : voted.timer + 8'd1;
+
+    if (!voted.reset_seen || !clock_good) begin
+      phase_next = HOLD;
+      next.timer = '0;
+    end else begin
+      case (voted.phase)
+        HOLD:    if (voted.timer == 8'(LOCK_WAIT)) phase_next = STOP;
+        STOP:    if (step_done) phase_next = DIVIDE;
+        DIVIDE:  if (step_done) phase_next = START;
+        START:   if (step_done) phase_next = CAPTURE;
+        CAPTURE: if (step_done) phase_next = CORE;
+        CORE:    if (step_done) phase_next = OUTPUT;
+        OUTPUT:  if (step_done) phase_next = RUN;
+        default: ;
+      endcase
+      if (phase_next != voted.phase)
+        next.timer = '0;
+    end
+    next.phase = phase_next;
+
+    // registered controls
+    next.eclk_stop = (phase_next == STOP) || (phase_next == DIVIDE);
+    next.divider_run = (phase_next >= DIVIDE);
+    next.release_domain[0] = (phase_next >= CAPTURE);
+    next.release_domain[1] = (phase_next >= CORE);
+    next.release_domain[2] = (phase_next >= OUTPUT);
+    next.release_domain[3] = (phase_next == RUN);
+
+    // Configuration registers keep their values through clock-loss resets,
+    // so only the first start after reset_n clears them.
+    if (!voted.reset_seen)
+      next.powered = 1'b0;
+    else if (phase_next == RUN)
+      next.powered = 1'b1;
+
+    // clock events
+    if (!voted.reset_seen)
+      next.lost_pending = 1'b0;
+    else if (!clock_good && voted.phase >= CAPTURE)
+      next.lost_pending = 1'b1;
+    else if (voted.phase == RUN && voted.lost_pending) begin
+      if (voted.timer == 8'd0)
+        next.lost_toggle = !voted.lost_toggle;
+      if (voted.timer == 8'(EVENT_GAP)) begin
+        next.returned_toggle = !voted.returned_toggle;
+        next.lost_pending = 1'b0;
+      end
+    end
+  end
+
+  // OUTPUTS
+  // Every control is a flop in each copy, so the voter sees three registered
+  // inputs that switch together.
+  assign eclk_stop = voted.eclk_stop;
+  assign divider_reset = !voted.divider_run;
+  assign hold_capture = !voted.release_domain[0];
+  assign hold_core = !voted.release_domain[1];
+  assign hold_output = !voted.release_domain[2];
+  assign hold_trigger = !voted.release_domain[3];
+  assign lost_toggle = voted.lost_toggle;
+  assign returned_toggle = voted.returned_toggle;
+  assign running = voted.release_domain[3];
+  assign power_on = !voted.powered;
 
 endmodule

@@ -49,82 +49,82 @@ module trigger_decoder
   );
 
   // TRIGGER-SIDE CONTROL
-  logic       previous_q1;
-  logic [2:0] write_copy;
+  logic                    previous_q1;
+  logic [DECODER_BITS-1:0] decoder, decoder_next;
+  logic [POINTER_BITS-1:0] read_gray;
+  logic                    read_request_seen, read_acknowledge_seen;
+  logic                    write_enable;
 
   always_ff @(posedge clk_trigger)
     previous_q1 <= iddr_q[1];
 
-  trigger_decoder_ctrl copy_a (
-    .clk(clk_trigger), .reset(rst_trigger), .iddr_q, .previous_q1,
-    .remote_gray_a(read_gray_a), .remote_gray_b(read_gray_b), .remote_gray_c(read_gray_c),
-    .remote_request(read_request), .remote_acknowledge(read_acknowledge),
-    .state_a(decoder_a), .state_b(decoder_b), .state_c(decoder_c), .state_q(decoder_a),
-    .write(write_copy[0])
+  tmr_register #(.WIDTH(DECODER_BITS)) copy_a (
+    .clk(clk_trigger), .reset(1'b0), .next(decoder_next), .state_q(decoder_a)
   );
-  trigger_decoder_ctrl copy_b (
-    .clk(clk_trigger), .reset(rst_trigger), .iddr_q, .previous_q1,
-    .remote_gray_a(read_gray_a), .remote_gray_b(read_gray_b), .remote_gray_c(read_gray_c),
-    .remote_request(read_request), .remote_acknowledge(read_acknowledge),
-    .state_a(decoder_a), .state_b(decoder_b), .state_c(decoder_c), .state_q(decoder_b),
-    .write(write_copy[1])
+  tmr_register #(.WIDTH(DECODER_BITS)) copy_b (
+    .clk(clk_trigger), .reset(1'b0), .next(decoder_next), .state_q(decoder_b)
   );
-  trigger_decoder_ctrl copy_c (
-    .clk(clk_trigger), .reset(rst_trigger), .iddr_q, .previous_q1,
-    .remote_gray_a(read_gray_a), .remote_gray_b(read_gray_b), .remote_gray_c(read_gray_c),
-    .remote_request(read_request), .remote_acknowledge(read_acknowledge),
-    .state_a(decoder_a), .state_b(decoder_b), .state_c(decoder_c), .state_q(decoder_c),
-    .write(write_copy[2])
+  tmr_register #(.WIDTH(DECODER_BITS)) copy_c (
+    .clk(clk_trigger), .reset(1'b0), .next(decoder_next), .state_q(decoder_c)
+  );
+
+  vote3 #(.WIDTH(DECODER_BITS)) decoder_voter (
+    .a(decoder_a), .b(decoder_b), .c(decoder_c), .q(decoder)
+  );
+  vote3 #(.WIDTH(POINTER_BITS)) read_gray_voter (
+    .a(read_gray_a), .b(read_gray_b), .c(read_gray_c), .q(read_gray)
+  );
+
+  assign read_request_seen = vote3_bit(read_request[0], read_request[1], read_request[2]);
+  assign read_acknowledge_seen =
+    vote3_bit(read_acknowledge[0], read_acknowledge[1], read_acknowledge[2]);
+
+  trigger_decoder_next decoder_logic (
+    .reset(rst_trigger), .iddr_q, .previous_q1, .state(decoder), .read_gray,
+    .remote_request_seen(read_request_seen), .remote_acknowledge_seen(read_acknowledge_seen),
+    .next(decoder_next), .write(write_enable)
   );
 
   // CORE-SIDE CONTROL
-  logic [2:0] load_copy, valid_copy;
+  logic [READER_BITS-1:0]  reader, reader_next;
+  logic [POINTER_BITS-1:0] write_gray;
+  logic                    write_request_seen, write_acknowledge_seen;
+  logic                    load;
 
-  trigger_record_ctrl reader_copy_a (
-    .clk(clk_core), .reset(rst_core), .record_ready,
-    .remote_gray_a(write_gray_a), .remote_gray_b(write_gray_b), .remote_gray_c(write_gray_c),
-    .remote_request(write_request), .remote_acknowledge(write_acknowledge),
-    .state_a(reader_a), .state_b(reader_b), .state_c(reader_c), .state_q(reader_a),
-    .load(load_copy[0]), .record_valid(valid_copy[0])
+  tmr_register #(.WIDTH(READER_BITS)) reader_copy_a (
+    .clk(clk_core), .reset(1'b0), .next(reader_next), .state_q(reader_a)
   );
-  trigger_record_ctrl reader_copy_b (
-    .clk(clk_core), .reset(rst_core), .record_ready,
-    .remote_gray_a(write_gray_a), .remote_gray_b(write_gray_b), .remote_gray_c(write_gray_c),
-    .remote_request(write_request), .remote_acknowledge(write_acknowledge),
-    .state_a(reader_a), .state_b(reader_b), .state_c(reader_c), .state_q(reader_b),
-    .load(load_copy[1]), .record_valid(valid_copy[1])
+  tmr_register #(.WIDTH(READER_BITS)) reader_copy_b (
+    .clk(clk_core), .reset(1'b0), .next(reader_next), .state_q(reader_b)
   );
-  trigger_record_ctrl reader_copy_c (
-    .clk(clk_core), .reset(rst_core), .record_ready,
-    .remote_gray_a(write_gray_a), .remote_gray_b(write_gray_b), .remote_gray_c(write_gray_c),
-    .remote_request(write_request), .remote_acknowledge(write_acknowledge),
-    .state_a(reader_a), .state_b(reader_b), .state_c(reader_c), .state_q(reader_c),
-    .load(load_copy[2]), .record_valid(valid_copy[2])
+  tmr_register #(.WIDTH(READER_BITS)) reader_copy_c (
+    .clk(clk_core), .reset(1'b0), .next(reader_next), .state_q(reader_c)
   );
 
-  // FINAL VOTES
-  logic [ENTRY_BITS-1:0]   write_entry;
-  logic [POINTER_BITS-1:0] write_gray, read_gray;
-  logic                    write_enable, load;
-
-  vote3 #(.WIDTH(ENTRY_BITS)) entry_voter (
-    .a({decoder_a[TRIGGER_COUNT +: 32], decoder_a[BUNCH +: 12], decoder_a[ORBIT +: 32]}),
-    .b({decoder_b[TRIGGER_COUNT +: 32], decoder_b[BUNCH +: 12], decoder_b[ORBIT +: 32]}),
-    .c({decoder_c[TRIGGER_COUNT +: 32], decoder_c[BUNCH +: 12], decoder_c[ORBIT +: 32]}),
-    .q(write_entry)
+  vote3 #(.WIDTH(READER_BITS)) reader_voter (
+    .a(reader_a), .b(reader_b), .c(reader_c), .q(reader)
   );
   vote3 #(.WIDTH(POINTER_BITS)) write_gray_voter (
-    .a(decoder_a[WRITE_GRAY +: POINTER_BITS]), .b(decoder_b[WRITE_GRAY +: POINTER_BITS]),
-    .c(decoder_c[WRITE_GRAY +: POINTER_BITS]), .q(write_gray)
-  );
-  vote3 #(.WIDTH(POINTER_BITS)) read_gray_voter (
-    .a(reader_a[READ_GRAY +: POINTER_BITS]), .b(reader_b[READ_GRAY +: POINTER_BITS]),
-    .c(reader_c[READ_GRAY +: POINTER_BITS]), .q(read_gray)
+    .a(write_gray_a), .b(write_gray_b), .c(write_gray_c), .q(write_gray)
   );
 
-  assign write_enable = vote3_bit(write_copy[0], write_copy[1], write_copy[2]);
-  assign load = vote3_bit(load_copy[0], load_copy[1], load_copy[2]);
-  assign record_valid = vote3_bit(valid_copy[0], valid_copy[1], valid_copy[2]);
+  assign write_request_seen = vote3_bit(write_request[0], write_request[1], write_request[2]);
+  assign write_acknowledge_seen =
+    vote3_bit(write_acknowledge[0], write_acknowledge[1], write_acknowledge[2]);
+
+  trigger_record_next reader_logic (
+    .reset(rst_core), .record_ready, .state(reader), .write_gray,
+    .remote_request_seen(write_request_seen), .remote_acknowledge_seen(write_acknowledge_seen),
+    .next(reader_next), .load, .record_valid
+  );
+
+  // QUEUE ENTRY AND ADDRESSES
+  logic [ENTRY_BITS-1:0]   write_entry;
+  logic [POINTER_BITS-1:0] write_address_gray, read_address_gray;
+
+  assign write_entry = {decoder[TRIGGER_COUNT +: 32], decoder[BUNCH +: 12], decoder[ORBIT +: 32]};
+  assign write_address_gray = decoder[WRITE_GRAY +: POINTER_BITS];
+  assign read_address_gray = reader[READ_GRAY +: POINTER_BITS];
 
   // QUEUE
   // Distributed RAM with its read port in the core domain. An entry is read
@@ -135,13 +135,13 @@ module trigger_decoder
 
   always_ff @(posedge clk_trigger)
     if (write_enable)
-      entries[gray_address(write_gray)] <= write_entry;
+      entries[gray_address(write_address_gray)] <= write_entry;
 
   always_ff @(posedge clk_core)
     if (rst_core)
       held <= '0;
     else if (load)
-      held <= entries[gray_address(read_gray)];
+      held <= entries[gray_address(read_address_gray)];
 
   // RECORD
   logic [31:0] trigger_count, orbit;

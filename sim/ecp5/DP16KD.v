@@ -1,9 +1,13 @@
 // Behavioural DP16KD for simulation, and a read of an address that the other port writes in the same cycle returns random bit flips.
-// Models only the 1024 x 18 true-dual-port mode (DATA_WIDTH_A = DATA_WIDTH_B = 18)
-// with the output register off, WRITEMODE NORMAL and byte enables on AD1:AD0.
+// Models the 1024 x 18 and 2048 x 9 true-dual-port modes, both ports of one width
+// (DATA_WIDTH_A = DATA_WIDTH_B = 18 or 9), with the output register off and
+// WRITEMODE NORMAL. x18: address on AD13:AD4, byte enables on AD1:AD0, AD3:AD2 unused.
+// x9: address on AD13:AD3, data on DI8:DI0 and DO8:DO0, AD2:AD0 unused (tie low),
+// DI17:DI9 ignored and DO17:DO9 read as zero.
+// The array memory has the shape of the port, 1024 words of 18 bits or 2048 of 9.
 // "Same cycle" means the two clock edges are less than one period of the reading
 // port apart, whichever comes first.
-// Does not model: other widths, REGMODE OUTREG, chip selects, output resets,
+// Does not model: other or mixed widths, REGMODE OUTREG, chip selects, output resets,
 // OCE, initial contents, GSR, or any timing.
 `timescale 1fs/1fs
 /* verilator lint_off MULTIDRIVEN */
@@ -36,7 +40,7 @@ module DP16KD #(
   output DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0
 );
 
-  reg [17:0] memory [0:1023];
+  reg [(DATA_WIDTH_A == 9 ? 8 : 17):0] memory [0:(DATA_WIDTH_A == 9 ? 2047 : 1023)];
   reg [17:0] out_a;
   reg [17:0] out_b;
 
@@ -44,37 +48,49 @@ module DP16KD #(
                       DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
   wire [17:0] in_b = {DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9,
                       DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0};
-  wire [9:0] address_a = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4};
-  wire [9:0] address_b = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4};
-  wire [1:0] enable_a = {ADA1, ADA0};
-  wire [1:0] enable_b = {ADB1, ADB0};
+  wire [10:0] address_a = DATA_WIDTH_A == 9 ?
+                          {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3} :
+                          {1'b0, ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4};
+  wire [10:0] address_b = DATA_WIDTH_B == 9 ?
+                          {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3} :
+                          {1'b0, ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4};
+  wire [1:0] enable_a = DATA_WIDTH_A == 9 ? 2'b01 : {ADA1, ADA0};
+  wire [1:0] enable_b = DATA_WIDTH_B == 9 ? 2'b01 : {ADB1, ADB0};
 
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
           DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = out_a;
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
           DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = out_b;
 
+  // Variables rather than localparams, so that synthesis can read this file
+  // as a black box with only the primitive's parameters. The upper byte of an
+  // x18 word takes a variable base because an x9 word has no bit above 8.
+  integer width = DATA_WIDTH_A;
+  integer upper = 9;
+
   // last access of each port, for the collision check
   realtime edge_a = 0.0, edge_b = 0.0;
   realtime period_a = 0.0, period_b = 0.0;
   realtime write_time_a = -1.0e30, write_time_b = -1.0e30;
   realtime read_time_a = -1.0e30, read_time_b = -1.0e30;
-  reg [9:0] write_address_a = 10'd0, write_address_b = 10'd0;
-  reg [9:0] read_address_a = 10'd0, read_address_b = 10'd0;
+  reg [10:0] write_address_a = 11'd0, write_address_b = 11'd0;
+  reg [10:0] read_address_a = 11'd0, read_address_b = 11'd0;
   integer collisions = 0;
 
   initial begin
-    if (DATA_WIDTH_A != 18 || DATA_WIDTH_B != 18 || REGMODE_A != "NOREG" || REGMODE_B != "NOREG") begin
-      $display("DP16KD %m: only the 1024 x 18 NOREG mode is modelled");
+    if (DATA_WIDTH_A != DATA_WIDTH_B || (DATA_WIDTH_A != 18 && DATA_WIDTH_A != 9) ||
+        REGMODE_A != "NOREG" || REGMODE_B != "NOREG") begin
+      $display("DP16KD %m: only the 1024 x 18 and 2048 x 9 NOREG modes are modelled");
       $finish;
     end
   end
 
+  // at least one flipped bit within the port width
   function [17:0] flips;
-    input integer dummy;
+    input integer bits;
     reg [17:0] mask;
     begin
-      mask = $random;
+      mask = $random & ((18'd1 << bits) - 18'd1);
       if (mask == 18'd0)
         mask = 18'd1;
       flips = mask;
@@ -88,18 +104,18 @@ module DP16KD #(
     if (CEA) begin
       if (WEA) begin
         if (enable_a[0]) memory[address_a][8:0] <= in_a[8:0];
-        if (enable_a[1]) memory[address_a][17:9] <= in_a[17:9];
+        if (enable_a[1]) memory[address_a][upper +: 9] <= in_a[17:9];
         write_time_a = $realtime;
         write_address_a = address_a;
         if (read_address_b == address_a && $realtime - read_time_b < period_b) begin
-          out_b <= out_b ^ flips(0);
+          out_b <= out_b ^ flips(width);
           collisions = collisions + 1;
         end
       end else begin
         read_time_a = $realtime;
         read_address_a = address_a;
         if (write_address_b == address_a && $realtime - write_time_b < period_a) begin
-          out_a <= memory[address_a] ^ flips(0);
+          out_a <= memory[address_a] ^ flips(width);
           collisions = collisions + 1;
         end else begin
           out_a <= memory[address_a];
@@ -115,18 +131,18 @@ module DP16KD #(
     if (CEB) begin
       if (WEB) begin
         if (enable_b[0]) memory[address_b][8:0] <= in_b[8:0];
-        if (enable_b[1]) memory[address_b][17:9] <= in_b[17:9];
+        if (enable_b[1]) memory[address_b][upper +: 9] <= in_b[17:9];
         write_time_b = $realtime;
         write_address_b = address_b;
         if (read_address_a == address_b && $realtime - read_time_a < period_a) begin
-          out_a <= out_a ^ flips(0);
+          out_a <= out_a ^ flips(width);
           collisions = collisions + 1;
         end
       end else begin
         read_time_b = $realtime;
         read_address_b = address_b;
         if (write_address_a == address_b && $realtime - write_time_a < period_b) begin
-          out_b <= memory[address_b] ^ flips(0);
+          out_b <= memory[address_b] ^ flips(width);
           collisions = collisions + 1;
         end else begin
           out_b <= memory[address_b];

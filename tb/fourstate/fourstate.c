@@ -103,12 +103,13 @@ static void consider_items(vpiHandle scope, int kind) {
 static int copies;
 static int copies_missed;
 
-/* Every instance of a *_ctrl module is a copy of triplicated state and must
-   have its state_q watched, whatever the instance is called. */
+/* Every instance of a *_ctrl or tmr_register module is a copy of triplicated
+   state and must have its state_q watched, whatever the instance is called. */
 static void check_copy(vpiHandle scope, int watched_before) {
     const char *definition = vpi_get_str(vpiDefName, scope);
     size_t length = definition ? strlen(definition) : 0;
-    if (length < 5 || strcmp(definition + length - 5, "_ctrl") != 0)
+    int own_copy = length >= 5 && strcmp(definition + length - 5, "_ctrl") == 0;
+    if (!own_copy && (!definition || strcmp(definition, "tmr_register") != 0))
         return;
     copies++;
     for (int i = watched_before; i < watched_count; i++) {

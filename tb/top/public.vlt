@@ -2,6 +2,7 @@
 
 // Registers that fault files flip and set
 public_flat_rw -module "*_ctrl" -var "*"
+public_flat_rw -module "tmr_register" -var "*"
 public_flat_rw -module "DP16KD" -var "*"
 
 // Probes of the bench

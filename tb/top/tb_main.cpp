@@ -961,8 +961,34 @@ int main(int argc, char** argv) {
             build({}, expected, groups);
             matched = compare(expected, true);
         } else {
-            // One candidate last frame per loss, searched over the 80 frames
-            // (20 us) before the loss event.
+            // A lost event names the last delivered frame by its frame count.
+            // Frames are delivered without a gap from the locked frame on, so
+            // the count difference to the locked event gives its index.
+            std::vector<size_t> named_last;
+            bool named = true;
+            int lock_index = -1;
+            uint32_t lock_count = 0;
+            for (const auto& event : events) {
+                if (event.code == 2) {
+                    lock_index++;
+                    lock_count = event.frame_count;
+                    continue;
+                }
+                if (event.frame_count == 0 || lock_index < 0) {
+                    named = false;
+                    break;
+                }
+                bool after = event.frame_count >= lock_count;
+                failure.check(after, "lane " + std::to_string(n) + " lost event names a frame after the locked one (" +
+                                         std::to_string(event.frame_count) + ", locked " +
+                                         std::to_string(lock_count) + ")");
+                size_t delivered = after ? size_t(event.frame_count - lock_count) + 1 : 0;
+                named_last.push_back(std::min(first_frame[size_t(lock_index)] + delivered, lane.sent_frames.size()));
+            }
+
+            // Without a named frame (a failed check above), one candidate last
+            // frame per loss is searched over the 80 frames (20 us) before the
+            // loss event, to help the diagnosis.
             std::vector<size_t> last_frames;
             for (const auto& event : events) {
                 if (event.code != 1)
@@ -970,7 +996,14 @@ int main(int argc, char** argv) {
                 size_t at = size_t(double(event.time) / double(FRAME_PERIOD));
                 last_frames.push_back(std::min(at, lane.sent_frames.size()));
             }
-            for (int back = 0; back <= 80 && !matched; back++) {
+            if (named) {
+                last_frames = named_last;
+                build(last_frames, expected, groups);
+                matched = compare(expected, false);
+                matched_last = last_frames;
+            }
+            failure.check(named, "lane " + std::to_string(n) + " lost events name the last delivered frame");
+            for (int back = 0; back <= 80 && !matched && !named; back++) {
                 std::vector<size_t> candidate = last_frames;
                 for (auto& value : candidate)
                     value = value > size_t(back) ? value - size_t(back) : 0;
@@ -980,7 +1013,7 @@ int main(int argc, char** argv) {
                 if (matched)
                     matched_last = candidate;
             }
-            if (!matched) {
+            if (!matched && !named) {
                 expected.clear();
                 build(last_frames, expected, groups);
                 matched_last = last_frames;

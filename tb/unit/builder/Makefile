@@ -2,21 +2,19 @@ ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/builder
 RTL ?= $(ROOT)/rtl
 MODEL := $(ROOT)/model
-MODEL_LIB := $(ROOT)/build/model/libfla_model.a
+MODEL_LIB := $(BUILD)/model/libfla_model.a
 
 DECODER := $(RTL)/vote3.sv \
+           $(RTL)/common/tmr_register.sv \
            $(RTL)/builder/builder_pkg.sv \
            $(RTL)/coding/encode_8b10b.sv \
            $(RTL)/coding/decode_8b10b.sv \
-           $(RTL)/builder/slow_control_ctrl.sv \
            $(RTL)/builder/slow_control.sv \
-           $(RTL)/builder/elink_decoder_ctrl.sv \
            $(RTL)/builder/elink_decoder.sv
 BUILDER := $(DECODER) \
            $(RTL)/coding/secded72_encode.sv \
            $(RTL)/coding/secded72_decode.sv \
            $(RTL)/builder/block_step.sv \
-           $(RTL)/builder/block_builder_ctrl.sv \
            $(RTL)/builder/block_builder.sv
 SLICE := $(BUILDER) \
          $(RTL)/common/ebr_dual.sv \
@@ -24,15 +22,12 @@ SLICE := $(BUILDER) \
          $(RTL)/lane/lane_fifo_pkg.sv \
          $(RTL)/lane/lane_capture_ctrl.sv \
          $(RTL)/lane/lane_capture.sv \
-         $(RTL)/lane/lane_fifo_wr_ctrl.sv \
-         $(RTL)/lane/lane_fifo_rd_ctrl.sv \
+         $(RTL)/lane/lane_fifo_crossing.sv \
          $(RTL)/lane/lane_fifo.sv \
-         $(RTL)/lane/lane_align_ctrl.sv \
-         $(RTL)/lane/align_engine_ctrl.sv \
          $(RTL)/lane/align_engine.sv \
          $(RTL)/lane/lane_align.sv \
          $(RTL)/rs/gf16_pkg.sv \
-         $(RTL)/rs/rs_decoder_ctrl.sv \
+         $(RTL)/rs/rs_decoder_next.sv \
          $(RTL)/rs/rs_decoder.sv \
          $(RTL)/rs/descrambler.sv \
          $(RTL)/slice/lane_slice.sv
@@ -44,7 +39,7 @@ VERILATE := verilator --cc --exe --build -j 8 -O2 -Wno-fatal -CFLAGS "-O2 -std=c
 all: lint test
 
 $(MODEL_LIB):
-	$(MAKE) -C $(MODEL) lib
+	$(MAKE) -C $(MODEL) lib BUILD=$(BUILD)/model
 
 lint:
 	@mkdir -p $(BUILD)

@@ -46,6 +46,10 @@ struct Bench {
     std::vector<std::array<uint8_t, 8>> groups;
     std::vector<fla::LaneReceiver::Overflow> overflows;
 
+    // scrubber upsets and the correction events they must cause
+    long upsets_single = 0, upsets_double = 0;
+    long corrected = 0, uncorrectable = 0;
+
     Bench(const std::string& name, uint64_t seed, int mode, int flush) : rng(seed), name(name)
     {
         sender.mode = mode;
@@ -147,6 +151,10 @@ struct Bench {
             event.sequence = top->overflow_sequence;
             overflows.push_back(event);
         }
+        upsets_single += top->upset_single;
+        upsets_double += top->upset_double;
+        corrected += top->ecc_corrected;
+        uncorrectable += top->ecc_uncorrectable;
         if (top->sc_valid) {
             std::array<uint8_t, 8> group;
             for (int b = 0; b < 8; b++)
@@ -295,6 +303,10 @@ struct Bench {
                     overflows[i].sequence != receiver.overflows[i].sequence)
                     fail("overflow event " + std::to_string(i) + " differs");
         }
+        if (corrected != upsets_single || uncorrectable != upsets_double)
+            fail("correction events " + std::to_string(corrected) + " and " +
+                 std::to_string(uncorrectable) + ", expected " + std::to_string(upsets_single) +
+                 " and " + std::to_string(upsets_double));
         std::printf("%s: %s, %zu blocks, %zu groups, %zu overflows, %llu cycles\n", name.c_str(),
                     failures ? "FAIL" : "pass", total, groups.size(), overflows.size(),
                     (unsigned long long)cycles);
@@ -435,6 +447,27 @@ int mode_changes(uint64_t seed)
     return bench.report();
 }
 
+// Scrub reads come back with single and double upsets while blocks are
+// built, so corrected words are written back between builder writes.
+int scrub_upsets(uint64_t seed)
+{
+    Bench bench("scrub upsets", seed, 0, 802);
+    bench.top->upsets = 1;
+    for (int n = 0; n < 600; n++) {
+        for (int s = 0; s < 4; s++)
+            bench.sender.send_chunk(s, bench.bytes(bench.rng() % 200));
+        while (bench.sender.queue[0].size() > 32)
+            bench.frame();
+    }
+    bench.drain();
+    bench.finish();
+    std::printf("%s: %ld single and %ld double upsets\n", bench.name.c_str(), bench.upsets_single,
+                bench.upsets_double);
+    if (bench.upsets_single == 0 || bench.upsets_double == 0)
+        bench.fail("no upsets injected");
+    return bench.report();
+}
+
 int single_chunk(uint64_t seed)
 {
     Bench bench("single chunk", seed, 2, 802);
@@ -465,6 +498,8 @@ int main(int argc, char** argv)
         failures += overflow(41);
     if (which == "all" || which == "modes")
         failures += mode_changes(51);
+    if (which == "all" || which == "scrub")
+        failures += scrub_upsets(61);
     std::printf("%s\n", failures ? "FAIL" : "PASS");
     return failures ? 1 : 0;
 }

@@ -26,7 +26,10 @@ module builder_tb_top (
   output logic            ecc_uncorrectable,
   output logic            sc_valid,
   output logic [63:0]     sc_group,
-  output logic [15:0]     sc_count
+  output logic [15:0]     sc_count,
+  input  logic            upsets,
+  output logic            upset_single,
+  output logic            upset_double
 );
 
   logic        step_valid;
@@ -45,6 +48,7 @@ module builder_tb_top (
   logic [10:0] a_addr;
   logic [71:0] a_wdata;
   logic [71:0] a_rdata;
+  logic [71:0] a_rdata_ram;
 
   elink_decoder decoder (
     .clk, .reset, .frame_valid, .frame_data, .deliver, .first, .uncorrectable, .lane_lost,
@@ -63,8 +67,33 @@ module builder_tb_top (
   );
 
   ebr_dual #(.DEPTH(2048)) buffer (
-    .a_clk(clk), .a_en, .a_we, .a_addr, .a_wdata, .a_rdata,
+    .a_clk(clk), .a_en, .a_we, .a_addr, .a_wdata, .a_rdata(a_rdata_ram),
     .b_clk(clk), .b_en, .b_we(1'b0), .b_addr, .b_wdata(72'd0), .b_rdata
   );
+
+  // SCRUB UPSETS
+  // Only the scrubber reads port A. With upsets set, a word read at an
+  // address that is 1 modulo 7 comes back with two bits flipped, and one at
+  // a multiple of 3 with one bit flipped, while the RAM keeps the good word.
+  logic        read_q;
+  logic [10:0] read_address_q;
+  int          flip;
+
+  always_ff @(posedge clk) begin
+    read_q         <= a_en && !a_we;
+    read_address_q <= a_addr;
+  end
+
+  assign flip         = int'(read_address_q) % 72;
+  assign upset_double = upsets && read_q && read_address_q % 11'd7 == 11'd1;
+  assign upset_single = upsets && read_q && !upset_double && read_address_q % 11'd3 == 11'd0;
+
+  always_comb begin
+    a_rdata = a_rdata_ram;
+    if (upset_single || upset_double)
+      a_rdata[flip] = !a_rdata_ram[flip];
+    if (upset_double)
+      a_rdata[(flip + 5) % 72] = !a_rdata_ram[(flip + 5) % 72];
+  end
 
 endmodule

@@ -3,16 +3,14 @@ BUILD ?= $(ROOT)/build/lane
 RTL := $(ROOT)/rtl
 
 RTL_SOURCES := $(RTL)/vote3.sv \
+               $(RTL)/common/tmr_register.sv \
                $(RTL)/lane/lane_pkg.sv \
                $(RTL)/lane/lane_fifo_pkg.sv \
                $(RTL)/lane/lane_capture_ctrl.sv \
                $(RTL)/lane/lane_capture.sv \
-               $(RTL)/lane/lane_fifo_wr_ctrl.sv \
-               $(RTL)/lane/lane_fifo_rd_ctrl.sv \
+               $(RTL)/lane/lane_fifo_crossing.sv \
                $(RTL)/lane/lane_fifo.sv \
-               $(RTL)/lane/lane_align_ctrl.sv \
                $(RTL)/lane/lane_align.sv \
-               $(RTL)/lane/align_engine_ctrl.sv \
                $(RTL)/lane/align_engine.sv
 SOURCES := $(RTL_SOURCES) lane_tb_top.sv
 
@@ -32,16 +30,15 @@ $(BUILD)/obj%/Vlane_tb_top: lane_tb.vlt $(SOURCES) lane_tb.cpp
 lint:
 	verilator --lint-only -Wall $(RTL)/vote3.sv $(RTL)/lane/lane_capture_ctrl.sv \
 	  $(RTL)/lane/lane_capture.sv --top-module lane_capture
-	verilator --lint-only -Wall $(RTL)/vote3.sv $(RTL)/lane/lane_fifo_pkg.sv \
-	  $(RTL)/lane/lane_fifo_wr_ctrl.sv $(RTL)/lane/lane_fifo_rd_ctrl.sv $(RTL)/lane/lane_fifo.sv \
-	  --top-module lane_fifo
-	verilator --lint-only -Wall $(RTL)/vote3.sv $(RTL)/lane/lane_pkg.sv \
-	  $(RTL)/lane/lane_align_ctrl.sv $(RTL)/lane/lane_align.sv --top-module lane_align
-	verilator --lint-only -Wall $(RTL)/vote3.sv $(RTL)/lane/lane_pkg.sv \
-	  $(RTL)/lane/align_engine_ctrl.sv $(RTL)/lane/align_engine.sv --top-module align_engine
+	verilator --lint-only -Wall $(RTL)/vote3.sv $(RTL)/common/tmr_register.sv $(RTL)/lane/lane_fifo_pkg.sv \
+	  $(RTL)/lane/lane_fifo_crossing.sv $(RTL)/lane/lane_fifo.sv --top-module lane_fifo
+	verilator --lint-only -Wall $(RTL)/vote3.sv $(RTL)/common/tmr_register.sv $(RTL)/lane/lane_pkg.sv \
+	  $(RTL)/lane/lane_align.sv --top-module lane_align
+	verilator --lint-only -Wall $(RTL)/vote3.sv $(RTL)/common/tmr_register.sv $(RTL)/lane/lane_pkg.sv \
+	  $(RTL)/lane/align_engine.sv --top-module align_engine
 	@mkdir -p $(BUILD)
 	iverilog -g2012 -o $(BUILD)/lane_iverilog.vvp $(RTL_SOURCES)
-	yosys -q -p "read_slang --keep-hierarchy $(RTL_SOURCES) --top lane_align --top align_engine"
+	yosys -q -p "read_slang --keep-hierarchy $(RTL_SOURCES) --top lane_align --top align_engine --top lane_fifo"
 
 test: $(BENCHES)
 	sh run_tests.sh $(BUILD) quick

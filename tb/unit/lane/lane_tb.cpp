@@ -232,11 +232,12 @@ class Bench {
 };
 
 void Bench::find_targets() {
-    auto add = [&](const std::string& base, const char* a, const char* b, const char* c) {
+    auto add = [&](const std::string& base, const char* a, const char* b, const char* c,
+                   const char* reg = ".state_reg") {
         Target target{};
         const char* names[3] = {a, b, c};
         for (int i = 0; i < 3; i++) {
-            std::string name = base + names[i] + ".state_reg";
+            std::string name = base + names[i] + reg;
             target.copies[i] = vpi_handle_by_name(const_cast<char*>(name.c_str()), nullptr);
             if (!target.copies[i]) {
                 std::fprintf(stderr, "upset target %s not found\n", name.c_str());
@@ -252,6 +253,7 @@ void Bench::find_targets() {
         add(lane + "capture.", "copy_a", "copy_b", "copy_c");
         add(lane + "fifo.", "write_copy_a", "write_copy_b", "write_copy_c");
         add(lane + "fifo.", "read_copy_a", "read_copy_b", "read_copy_c");
+        add(lane + "fifo.crossing.", "first_a", "first_b", "first_c", "");
     }
     // the engine takes as many upsets as one lane's aligner
     add("TOP.lane_tb_top.engine.", "copy_a", "copy_b", "copy_c");

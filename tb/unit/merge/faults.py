@@ -8,7 +8,7 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
-SOURCES = ["rtl/vote3.sv", "rtl/merge/merge_pkg.sv", "rtl/merge/merge_ctrl.sv",
+SOURCES = ["rtl/vote3.sv", "rtl/common/tmr_register.sv", "rtl/merge/merge_pkg.sv",
            "rtl/merge/merge_tree.sv", "rtl/merge/merge.sv"]
 
 # name, file, original text, planted text, bench arguments that must fail
@@ -35,9 +35,9 @@ FAULTS = [
      "assign abandon = of_flush && read_valid && !read_final;",
      "assign abandon = 1'b0;",
      "--test flush --seed 4 --cycles 300000"),
-    ("copy_votes_own_state", "rtl/merge/merge_ctrl.sv",
-     ".c(state_c[STATE_BITS-1 -: HELD_BITS]),",
-     ".c(state_a[STATE_BITS-1 -: HELD_BITS]),",
+    ("state_vote_one_copy", "rtl/merge/merge.sv",
+     ".a(state_a), .b(state_b), .c(state_c)",
+     ".a(state_a), .b(state_b), .c(state_a)",
      "--test flip --seed 2 --cycles 100000 --flips 2000"),
     ("wr_vote_one_copy", "rtl/merge/merge.sv",
      ".a(wr_ptr_a), .b(wr_ptr_b), .c(wr_ptr_c)",

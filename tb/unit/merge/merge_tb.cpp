@@ -288,11 +288,11 @@ void Bench::error(const char* format, ...) {
 
 void Bench::flip_state(int copy, int bit) {
     auto* root = top_->rootp;
-    constexpr int width = int(sizeof(root->merge__DOT__copy_a__DOT__state_register) * 8);
+    constexpr int width = int(sizeof(root->merge__DOT__copy_a__DOT__state_reg) * 8);
     static_assert(width >= STATE_BITS && width < STATE_BITS + 32, "STATE_BITS out of date");
-    uint32_t* words = copy == 0   ? &root->merge__DOT__copy_a__DOT__state_register[0]
-                      : copy == 1 ? &root->merge__DOT__copy_b__DOT__state_register[0]
-                                  : &root->merge__DOT__copy_c__DOT__state_register[0];
+    uint32_t* words = copy == 0   ? &root->merge__DOT__copy_a__DOT__state_reg[0]
+                      : copy == 1 ? &root->merge__DOT__copy_b__DOT__state_reg[0]
+                                  : &root->merge__DOT__copy_c__DOT__state_reg[0];
     words[bit / 32] ^= 1u << (bit % 32);
 }
 

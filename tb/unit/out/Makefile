@@ -4,10 +4,11 @@ RTL := $(ROOT)/rtl
 SEEDS ?= 1 2 3
 
 PACKAGES := $(RTL)/fla_pkg.sv $(RTL)/common/gray_pkg.sv
-COMMON := $(RTL)/vote3.sv $(RTL)/common/sync_bit.sv $(RTL)/common/ebr_dual.sv \
-          $(RTL)/coding/secded72_encode.sv $(RTL)/coding/secded72_decode.sv \
-          $(RTL)/coding/encode_8b10b.sv $(RTL)/coding/decode_8b10b.sv
-FIFO := $(RTL)/out/async_fifo_write_ctrl.sv $(RTL)/out/async_fifo_read_ctrl.sv \
+COMMON := $(RTL)/vote3.sv $(RTL)/common/tmr_register.sv $(RTL)/common/sync_bit.sv \
+          $(RTL)/common/ebr_dual.sv $(RTL)/coding/secded72_encode.sv \
+          $(RTL)/coding/secded72_decode.sv $(RTL)/coding/encode_8b10b.sv \
+          $(RTL)/coding/decode_8b10b.sv
+FIFO := $(RTL)/out/async_fifo_write_next.sv $(RTL)/out/async_fifo_read_next.sv \
         $(RTL)/out/async_fifo.sv $(RTL)/out/output_fifo.sv $(RTL)/out/record_fifo.sv
 MODELS := $(ROOT)/sim/ecp5/DP16KD.v
 SOURCES := $(PACKAGES) $(COMMON) $(filter-out $(FIFO),$(wildcard $(RTL)/out/*.sv)) $(FIFO)
@@ -15,7 +16,7 @@ VERILATOR := verilator --binary --timing -j 4 -O1 -Wno-fatal -Wno-lint -Wno-styl
              --x-initial unique --x-assign unique
 
 BENCHES := tb_block_fifo tb_record_fifo tb_transmitter tb_return_receiver tb_register_file \
-           tb_command_receiver
+           tb_command_receiver tb_encode_staged
 
 .PHONY: test benches planted lint clean
 

@@ -39,16 +39,19 @@ plant() {
     status=1
 }
 
-plant space_from_written_words async_fifo_write_ctrl.sv \
+plant space_from_written_words async_fifo_write_next.sv \
     "assign fits = (reserve - remote_units)" \
     "assign fits = (UNIT_BITS'(pointer >> POSITION_BITS) - remote_units)" tb_block_fifo "" \
     "+seed=1;+seed=2;+seed=3"
-plant count_before_tail async_fifo_write_ctrl.sv \
+plant count_before_tail async_fifo_write_next.sv \
     "localparam int DRAIN_LAST = 7;" "localparam int DRAIN_LAST = 0;" tb_block_fifo "" \
     "+seed=1;+seed=2;+seed=3"
-plant single_reply register_file_ctrl.sv \
-    "assign ready = (count != 3'd4)" "assign ready = (count == 3'd0)" tb_command_receiver "" ""
+plant single_reply register_file.sv \
+    "assign cmd_ready = (count != 3'd4)" "assign cmd_ready = (count == 3'd0)" tb_command_receiver "" ""
 plant present_ignored command_receiver_ctrl.sv \
     "assign take = edge_seen \& present_seen \& ~holding \& ~reset;" \
     "assign take = edge_seen \& ~holding \& ~reset;" tb_command_receiver "" "+reset_mid"
+plant staged_forms_swapped encode_8b10b_staged.sv \
+    "rd_middle ? character.four_positive : character.four_negative" \
+    "rd_middle ? character.four_negative : character.four_positive" tb_encode_staged "" ""
 exit $status

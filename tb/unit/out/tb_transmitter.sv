@@ -383,11 +383,11 @@ module tb_transmitter;
   always @(negedge out_clk) begin
     if (inject && !out_reset && writers_run && $urandom_range(99) == 0) begin
       int position;
-      position = $urandom_range($bits(dut.copy_a.state_register) - 1);
+      position = $urandom_range($bits(dut.copy_a.state_reg) - 1);
       case ($urandom_range(2))
-        0: dut.copy_a.state_register[position] = ~dut.copy_a.state_register[position];
-        1: dut.copy_b.state_register[position] = ~dut.copy_b.state_register[position];
-        default: dut.copy_c.state_register[position] = ~dut.copy_c.state_register[position];
+        0: dut.copy_a.state_reg[position] = ~dut.copy_a.state_reg[position];
+        1: dut.copy_b.state_reg[position] = ~dut.copy_b.state_reg[position];
+        default: dut.copy_c.state_reg[position] = ~dut.copy_c.state_reg[position];
       endcase
       upsets++;
     end

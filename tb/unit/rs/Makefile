@@ -1,8 +1,8 @@
 ROOT := $(abspath ../../..)
-BUILD := $(ROOT)/build/coding
+BUILD := $(ROOT)/build/rs
 RTL := $(ROOT)/rtl
 HERE := $(abspath .)
-DECODER := $(RTL)/vote3.sv $(RTL)/rs/gf16_pkg.sv $(RTL)/rs/rs_decoder_ctrl.sv $(RTL)/rs/rs_decoder.sv
+DECODER := $(RTL)/vote3.sv $(RTL)/common/tmr_register.sv $(RTL)/rs/gf16_pkg.sv $(RTL)/rs/rs_decoder_next.sv $(RTL)/rs/rs_decoder.sv
 DESCRAMBLER := $(RTL)/rs/descrambler.sv
 MODEL_LIB := $(BUILD)/model/libfla_model.a
 VERILATE := verilator --cc --exe --build -j 8 -Wall -O2 --public-flat-rw
@@ -22,6 +22,7 @@ lint:
 	iverilog -g2012 -o $(BUILD)/rs_lint.vvp $(DECODER) $(DESCRAMBLER)
 
 test:
+	mkdir -p $(BUILD)
 	$(VERILATE) -GTAG=16 --top-module rs_decoder $(DECODER) tb_rs_decoder.cpp \
 	  -CFLAGS "$(CFLAGS)" -Mdir $(BUILD)/obj_rs_decoder -o tb_rs_decoder
 	$(BUILD)/obj_rs_decoder/tb_rs_decoder
@@ -48,16 +49,16 @@ define plant
 	sed -i '$(3)' $(MUTANT)/$(1)/$(2)
 	! cmp -s $(MUTANT)/$(1)/$(2) $(RTL)/rs/$(2)
 	cd $(MUTANT)/$(1) && $(VERILATE) -GTAG=$(5) --top-module $(4) \
-	  vote3.sv gf16_pkg.sv rs_decoder_ctrl.sv rs_decoder.sv descrambler.sv $(HERE)/tb_$(4).cpp \
+	  vote3.sv tmr_register.sv gf16_pkg.sv rs_decoder_next.sv rs_decoder.sv descrambler.sv $(HERE)/tb_$(4).cpp \
 	  -Wno-MULTITOP -CFLAGS "$(CFLAGS)" -Mdir obj -o bench > build.log 2>&1
 	! $(MUTANT)/$(1)/obj/bench > $(MUTANT)/$(1)/run.log
 	grep -m1 FAIL $(MUTANT)/$(1)/run.log
 endef
 
 mutants:
-	$(call plant,range,rs_decoder.sv,s/position_1 != 4.d14/position_1 != 4'"'"'d13/,rs_decoder,16)
+	$(call plant,range,rs_decoder.sv,s/k4_x1 != gf_exp(14)/k4_x1 != gf_exp(13)/,rs_decoder,16)
 	$(call plant,newton,rs_decoder.sv,s/(k2_s\[4\] == gf_mul(k2_l1, k2_s\[3\]))/1'"'"'b1/,rs_decoder,16)
-	$(call plant,start,rs_decoder_ctrl.sv,s/step_q <= 4.d1;/step_q <= 4'"'"'d2;/,rs_decoder,16)
+	$(call plant,start,rs_decoder_next.sv,s/next = 4.d1;/next = 4'"'"'d2;/,rs_decoder,16)
 	$(call plant,voter,rs_decoder.sv,s/vote3 #(.WIDTH(4)) step_voter (.a(state_a), .b(state_b), .c(state_c), .q(step));/assign step = state_a;/,rs_decoder,16)
 	$(call plant,tap,descrambler.sv,s/stream\[n + 23\]/stream[n + 22]/,descrambler,8)
 	@echo "all planted faults caught"

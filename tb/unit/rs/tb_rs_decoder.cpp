@@ -65,9 +65,9 @@ struct Bench {
     int upsets_done = 0;
 
     void inject() {
-        CData* copies[3] = {&top->rootp->rs_decoder__DOT__copy_a__DOT__step_q,
-                            &top->rootp->rs_decoder__DOT__copy_b__DOT__step_q,
-                            &top->rootp->rs_decoder__DOT__copy_c__DOT__step_q};
+        CData* copies[3] = {&top->rootp->rs_decoder__DOT__copy_a__DOT__state_reg,
+                            &top->rootp->rs_decoder__DOT__copy_b__DOT__state_reg,
+                            &top->rootp->rs_decoder__DOT__copy_c__DOT__state_reg};
         *copies[upset_copy] ^= CData(1u << upset_bit);
         upsets_done++;
     }

@@ -4,8 +4,9 @@ RTL := $(ROOT)/rtl
 SEEDS ?= 1 2 3
 
 SOURCES := $(RTL)/fla_pkg.sv $(RTL)/vote3.sv $(RTL)/common/gray_pkg.sv $(RTL)/common/sync_bit.sv \
-           $(RTL)/trigger/trigger_pkg.sv $(RTL)/trigger/trigger_decoder_ctrl.sv \
-           $(RTL)/trigger/trigger_record_ctrl.sv $(RTL)/trigger/trigger_decoder.sv
+           $(RTL)/common/tmr_register.sv $(RTL)/trigger/trigger_pkg.sv \
+           $(RTL)/trigger/trigger_decoder_next.sv $(RTL)/trigger/trigger_record_next.sv \
+           $(RTL)/trigger/trigger_decoder.sv
 
 .PHONY: all lint test planted ooc clean
 
@@ -36,7 +37,7 @@ test: $(BUILD)/trigger_tb.vvp
 
 # Each planted fault must make the testbench fail: orbit length, a check-bit
 # equation, the full test of the queue, the record port in reset, and the
-# voter of one trigger-side copy (seen only with upsets).
+# trigger-side voter bypassed by copy A (seen only with upsets).
 MUTANT := $(BUILD)/mutant
 
 define plant
@@ -45,7 +46,7 @@ define plant
 	sed -i '$(3)' $(MUTANT)/$(1)/$(2)
 	! cmp -s $(RTL)/trigger/$(2) $(MUTANT)/$(1)/$(2)
 	iverilog -g2012 -o $(MUTANT)/$(1)/tb.vvp -s trigger_tb $(filter-out $(RTL)/trigger/%,$(SOURCES)) \
-	  $(addprefix $(MUTANT)/$(1)/,trigger_pkg.sv trigger_decoder_ctrl.sv trigger_record_ctrl.sv \
+	  $(addprefix $(MUTANT)/$(1)/,trigger_pkg.sv trigger_decoder_next.sv trigger_record_next.sv \
 	  trigger_decoder.sv) trigger_tb.sv
 	vvp -n $(MUTANT)/$(1)/tb.vvp +seed=1 $(4) +log=$(MUTANT)/$(1)/records.log > $(MUTANT)/$(1)/run.out
 	! grep -q '^PASS' $(MUTANT)/$(1)/run.out || ! cmp -s $(MUTANT)/$(1)/records.log $(BUILD)/clean_1.log
@@ -55,9 +56,9 @@ endef
 planted: test
 	$(call plant,orbit,trigger_pkg.sv,s/ORBIT_CROSSINGS = 3564/ORBIT_CROSSINGS = 3565/,)
 	$(call plant,hamming,trigger_pkg.sv,s/d\[1\] ^ d\[2\] ^ d\[4\] ^ d\[5\] ^ d\[7\]/d[1] ^ d[2] ^ d[4] ^ d[5]/,)
-	$(call plant,full,trigger_decoder_ctrl.sv,s/read_gray ^ 5.b11000/read_gray ^ 5'"'"'b10000/,)
-	$(call plant,port,trigger_record_ctrl.sv,s/assign record_valid = holding & ~flushing;/assign record_valid = holding;/,)
-	$(call plant,voter,trigger_decoder_ctrl.sv,s/(.a(state_a), .b(state_b), .c(state_c), .q(state))/(.a(state_q), .b(state_q), .c(state_q), .q(state))/,+flips)
+	$(call plant,full,trigger_decoder_next.sv,s/read_gray ^ 5.b11000/read_gray ^ 5'"'"'b10000/,)
+	$(call plant,port,trigger_record_next.sv,s/assign record_valid = holding & ~flushing;/assign record_valid = holding;/,)
+	$(call plant,voter,trigger_decoder.sv,s/.b(decoder_b)/.b(decoder_a)/;s/.c(decoder_c)/.c(decoder_a)/,+flips)
 	@echo "all planted faults caught"
 
 # Out of context, trigger domain at 53.5 MHz and core domain at 96.2 MHz.

@@ -377,21 +377,21 @@ module trigger_tb;
           #(100.0);
           bit_index = pick_flip(trigger_pkg::DECODER_BITS);
           case (where)
-            0: dut.copy_a.state_register[bit_index] = ~dut.copy_a.state_register[bit_index];
-            1: dut.copy_b.state_register[bit_index] = ~dut.copy_b.state_register[bit_index];
-            default: dut.copy_c.state_register[bit_index] = ~dut.copy_c.state_register[bit_index];
+            0: dut.copy_a.state_reg[bit_index] = ~dut.copy_a.state_reg[bit_index];
+            1: dut.copy_b.state_reg[bit_index] = ~dut.copy_b.state_reg[bit_index];
+            default: dut.copy_c.state_reg[bit_index] = ~dut.copy_c.state_reg[bit_index];
           endcase
         end else if (where < 6) begin
           @(posedge clk_core);
           #(100.0);
           bit_index = pick_flip(trigger_pkg::READER_BITS);
           case (where)
-            3: dut.reader_copy_a.state_register[bit_index] =
-                 ~dut.reader_copy_a.state_register[bit_index];
-            4: dut.reader_copy_b.state_register[bit_index] =
-                 ~dut.reader_copy_b.state_register[bit_index];
-            default: dut.reader_copy_c.state_register[bit_index] =
-                 ~dut.reader_copy_c.state_register[bit_index];
+            3: dut.reader_copy_a.state_reg[bit_index] =
+                 ~dut.reader_copy_a.state_reg[bit_index];
+            4: dut.reader_copy_b.state_reg[bit_index] =
+                 ~dut.reader_copy_b.state_reg[bit_index];
+            default: dut.reader_copy_c.state_reg[bit_index] =
+                 ~dut.reader_copy_c.state_reg[bit_index];
           endcase
         end else if (where == 6) begin
           @(posedge clk_core);
@@ -412,9 +412,9 @@ module trigger_tb;
   // DUT COUNTERS, voted
   function automatic logic [15:0] dut_field(input int lsb);
     logic [15:0] a, b, c;
-    a = dut.copy_a.state_register[lsb +: 16];
-    b = dut.copy_b.state_register[lsb +: 16];
-    c = dut.copy_c.state_register[lsb +: 16];
+    a = dut.copy_a.state_reg[lsb +: 16];
+    b = dut.copy_b.state_reg[lsb +: 16];
+    c = dut.copy_c.state_reg[lsb +: 16];
     return (a & b) | (a & c) | (b & c);
   endfunction
 

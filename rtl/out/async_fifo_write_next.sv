@@ -1,6 +1,5 @@
-// Write-side pointers and flush handshake of a dual-clock FIFO, one copy of three.
-(* keep_hierarchy *)
-module async_fifo_write_ctrl
+// Write-side pointers and flush handshake of a dual-clock FIFO, from the voted state.
+module async_fifo_write_next
   import gray_pkg::*;
   import fla_pkg::vote3_bit;
 #(
@@ -12,7 +11,6 @@ module async_fifo_write_ctrl
   localparam int UNIT_BITS = POINTER_BITS - POSITION_BITS,
   localparam int STATE_BITS = 2 * POINTER_BITS + 2 * UNIT_BITS + POSITION_BITS + 8
 ) (
-  input  logic                    clk,
   input  logic                    reset,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                    grant,         // left open without GRANTED
@@ -27,10 +25,8 @@ module async_fifo_write_ctrl
   input  logic [2:0]              remote_request,
   input  logic [2:0]              remote_acknowledge,
 
-  input  logic [STATE_BITS-1:0]   state_a,
-  input  logic [STATE_BITS-1:0]   state_b,
-  input  logic [STATE_BITS-1:0]   state_c,
-  output logic [STATE_BITS-1:0]   state_q,
+  input  logic [STATE_BITS-1:0]   state,         // voted
+  output logic [STATE_BITS-1:0]   state_next,
 
   output logic                    accept,        // word is written this cycle
   output logic                    unit_space,
@@ -43,7 +39,6 @@ module async_fifo_write_ctrl
   localparam logic [UNIT_BITS-1:0] UNITS_FREE_LIMIT = UNIT_BITS'(DEPTH / UNIT - 1);
 
   // STATE
-  logic [STATE_BITS-1:0]    state;
   logic [POINTER_BITS-1:0]  pointer;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [POINTER_BITS-1:0]  gray;           // read only by the synchronisers
@@ -52,8 +47,6 @@ module async_fifo_write_ctrl
   logic [POSITION_BITS-1:0] position;
   logic [2:0]               timer;
   logic                     accepting, request, acknowledge, drained, pending;
-
-  vote3 #(.WIDTH(STATE_BITS)) voter (.a(state_a), .b(state_b), .c(state_c), .q(state));
 
   assign {pointer, gray, reserve, remote_units, position, timer, accepting, request, acknowledge,
           drained, pending} = state;
@@ -110,6 +103,15 @@ module async_fifo_write_ctrl
   logic [2:0]               timer_next;
   logic                     accepting_next, request_next, acknowledge_next, drained_next, pending_next;
 
+  // The increments do not wait for accept, which only selects their result
+  // at the end. With accept as the carry input the pointer chain followed the
+  // space compare.
+  logic [POINTER_BITS-1:0] pointer_plus;
+  logic [UNIT_BITS-1:0]    reserve_plus;
+
+  assign pointer_plus = pointer + 1'b1;
+  assign reserve_plus = reserve + 1'b1;
+
   always_comb begin
     pointer_next = pointer;
     reserve_next = reserve;
@@ -117,8 +119,10 @@ module async_fifo_write_ctrl
       pointer_next = '0;
       reserve_next = '0;
     end else begin
-      pointer_next = pointer + POINTER_BITS'(accept);
-      reserve_next = reserve + UNIT_BITS'(reserve_step);
+      if (accept)
+        pointer_next = pointer_plus;
+      if (reserve_step)
+        reserve_next = reserve_plus;
     end
 
     position_next = position;
@@ -145,13 +149,8 @@ module async_fifo_write_ctrl
       pending_next = 1'b0;
   end
 
-  (* keep *) logic [STATE_BITS-1:0] state_register;
-
-  always_ff @(posedge clk)
-    state_register <= {pointer_next, POINTER_BITS'(to_gray(16'(pointer_next))), reserve_next,
+  assign state_next = {pointer_next, POINTER_BITS'(to_gray(16'(pointer_next))), reserve_next,
                        UNIT_BITS'(remote_pointer >> POSITION_BITS), position_next, timer_next,
                        accepting_next, request_next, acknowledge_next, drained_next, pending_next};
-
-  assign state_q = state_register;
 
 endmodule

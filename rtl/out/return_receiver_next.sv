@@ -1,11 +1,9 @@
-// Return receiver sequencing: phase picker, comma alignment and command parser, one copy of three.
-(* keep_hierarchy *)
-module return_receiver_ctrl
+// Return receiver sequencing: phase picker, comma alignment and command parser.
+module return_receiver_next
   import fla_pkg::*;
 #(
   localparam int STATE_BITS = 45
 ) (
-  input  logic                  clk,
   input  logic                  reset,
   input  logic [3:0]            iddr_q,
   input  logic                  last_sample,    // iddr_q[3] of the previous cycle
@@ -20,10 +18,8 @@ module return_receiver_ctrl
   input  logic                  char_bad,       // code violation or disparity error
   input  logic                  crc_match,
 
-  input  logic [STATE_BITS-1:0] state_a,
-  input  logic [STATE_BITS-1:0] state_b,
-  input  logic [STATE_BITS-1:0] state_c,
-  output logic [STATE_BITS-1:0] state_q,
+  input  logic [STATE_BITS-1:0] state,          // voted
+  output logic [STATE_BITS-1:0] state_next,
 
   output logic                  take_char,      // delayed window holds a character
   output logic                  take_shifted,   // the character sits one bit higher
@@ -33,8 +29,7 @@ module return_receiver_ctrl
 );
 
   // STATE
-  // The fields the parent reads come first.
-  logic [STATE_BITS-1:0] state;
+  // The fields the parent reads come first, and the command toggle last.
   logic [1:0]  phase;
   logic        late, early;      // this cycle takes no bit, or two
   logic        rd;
@@ -52,11 +47,9 @@ module return_receiver_ctrl
   logic        decode_pending;   // a decoded character is registered
   logic        in_command;
 
-  vote3 #(.WIDTH(STATE_BITS)) voter (.a(state_a), .b(state_b), .c(state_c), .q(state));
-
-  assign {phase, late, early, rd, index, xoff, toggle, edges, decided, step_up, step_down,
-          taken_1, taken_2, aligned, count, bad_run, char_pending, code_pending,
-          decode_pending, in_command} = state;
+  assign {phase, late, early, rd, index, xoff, edges, decided, step_up, step_down, taken_1,
+          taken_2, aligned, count, bad_run, char_pending, code_pending, decode_pending, in_command,
+          toggle} = state;
 
   // PHASE PICKER
   // The sample point moves toward the position opposite the busiest edge. The
@@ -121,8 +114,6 @@ module return_receiver_ctrl
   assign crc_failed = store_byte & (index == 4'd8) & ~crc_match;
 
   // NEXT STATE
-  logic [STATE_BITS-1:0] state_next;
-
   always_comb begin
     logic [1:0]      phase_next;
     logic [3:0][3:0] counters_next;
@@ -215,22 +206,11 @@ module return_receiver_ctrl
       xoff_next = 1'b0;
     end
 
-    state_next = {phase_next, late_next, early_next, rd_next, index_next, xoff_next, toggle_next,
+    state_next = {phase_next, late_next, early_next, rd_next, index_next, xoff_next,
                   counters_next, decided_next, up_next, down_next, taken_next,
                   reset ? 2'd0 : taken_1, aligned_next, count_next, bad_next,
                   take_char & ~reset, char_pending & ~reset, code_pending & ~reset,
-                  in_command_next};
+                  in_command_next, toggle_next};
   end
-
-  (* keep *) logic [STATE_BITS-1:0] state_register;
-
-  // The command toggle is never reset, so that an output reset cannot look
-  // like a new command. It starts from the configured zero.
-  initial state_register = '0;
-
-  always_ff @(posedge clk)
-    state_register <= state_next;
-
-  assign state_q = state_register;
 
 endmodule

@@ -1,6 +1,5 @@
-// Read-side pointer and flush handshake of a dual-clock FIFO, one copy of three.
-(* keep_hierarchy *)
-module async_fifo_read_ctrl
+// Read-side pointer and flush handshake of a dual-clock FIFO, from the voted state.
+module async_fifo_read_next
   import gray_pkg::*;
   import fla_pkg::vote3_bit;
 #(
@@ -11,7 +10,6 @@ module async_fifo_read_ctrl
   localparam int UNIT_BITS = POINTER_BITS - POSITION_BITS,
   localparam int STATE_BITS = 2 * POINTER_BITS + UNIT_BITS + POSITION_BITS + 2
 ) (
-  input  logic                    clk,
   input  logic                    reset,
   input  logic                    rd_en,
 
@@ -22,16 +20,13 @@ module async_fifo_read_ctrl
   input  logic [2:0]              remote_request,
   input  logic [2:0]              remote_acknowledge,
 
-  input  logic [STATE_BITS-1:0]   state_a,
-  input  logic [STATE_BITS-1:0]   state_b,
-  input  logic [STATE_BITS-1:0]   state_c,
-  output logic [STATE_BITS-1:0]   state_q,
+  input  logic [STATE_BITS-1:0]   state,         // voted
+  output logic [STATE_BITS-1:0]   state_next,
 
   output logic                    unit_ready
 );
 
   // STATE
-  logic [STATE_BITS-1:0]    state;
   logic [POINTER_BITS-1:0]  pointer;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [POINTER_BITS-1:0]  gray;           // read only by the synchronisers
@@ -39,8 +34,6 @@ module async_fifo_read_ctrl
   logic [UNIT_BITS-1:0]     remote_units;
   logic [POSITION_BITS-1:0] position;
   logic                     request, acknowledge;
-
-  vote3 #(.WIDTH(STATE_BITS)) voter (.a(state_a), .b(state_b), .c(state_c), .q(state));
 
   assign {pointer, gray, remote_units, position, request, acknowledge} = state;
 
@@ -95,13 +88,8 @@ module async_fifo_read_ctrl
     acknowledge_next = remote_request_seen & (acknowledge | take);
   end
 
-  (* keep *) logic [STATE_BITS-1:0] state_register;
-
-  always_ff @(posedge clk)
-    state_register <= {pointer_next, POINTER_BITS'(to_gray(16'(pointer_next))),
+  assign state_next = {pointer_next, POINTER_BITS'(to_gray(16'(pointer_next))),
                        UNIT_BITS'(remote_pointer >> POSITION_BITS), position_next, request_next,
                        acknowledge_next};
-
-  assign state_q = state_register;
 
 endmodule

@@ -1,31 +1,19 @@
-// Trigger-side control of the trigger decoder, one copy of three.
-(* keep_hierarchy *)
-module trigger_decoder_ctrl
+// Next state of the trigger side, computed once from the voted state.
+module trigger_decoder_next
   import trigger_pkg::*;
-  import fla_pkg::vote3_bit;
 (
-  input  logic                    clk,
   input  logic                    reset,
   input  logic [1:0]              iddr_q,
   input  logic                    previous_q1,     // iddr_q[1] one cycle earlier
-
-  // core side, each copy through its own synchroniser
-  input  logic [POINTER_BITS-1:0] remote_gray_a,
-  input  logic [POINTER_BITS-1:0] remote_gray_b,
-  input  logic [POINTER_BITS-1:0] remote_gray_c,
-  input  logic [2:0]              remote_request,
-  input  logic [2:0]              remote_acknowledge,
-
-  input  logic [DECODER_BITS-1:0] state_a,
-  input  logic [DECODER_BITS-1:0] state_b,
-  input  logic [DECODER_BITS-1:0] state_c,
-  output logic [DECODER_BITS-1:0] state_q,
-
+  input  logic [DECODER_BITS-1:0] state,           // voted
+  input  logic [POINTER_BITS-1:0] read_gray,       // voted, from the core side
+  input  logic                    remote_request_seen,
+  input  logic                    remote_acknowledge_seen,
+  output logic [DECODER_BITS-1:0] next,
   output logic                    write            // queue entry written this cycle
 );
 
-  // STATE
-  logic [DECODER_BITS-1:0] state;
+  // STATE FIELDS
   logic [31:0]             trigger_count, orbit;
   logic [11:0]             bunch;
   logic [15:0]             bcr_count, frame_errors, dropped;
@@ -34,8 +22,6 @@ module trigger_decoder_ctrl
   logic [3:0]              position;
   logic [13:0]             shift;
   logic [POINTER_BITS-1:0] write_gray;
-
-  vote3 #(.WIDTH(DECODER_BITS)) voter (.a(state_a), .b(state_b), .c(state_c), .q(state));
 
   assign trigger_count = state[TRIGGER_COUNT +: 32];
   assign bunch = state[BUNCH +: 12];
@@ -53,18 +39,6 @@ module trigger_decoder_ctrl
   assign write_gray = state[WRITE_GRAY +: POINTER_BITS];
   assign request = state[REQUEST];
   assign acknowledge = state[ACKNOWLEDGE];
-
-  // CORE SIDE VOTES
-  logic [POINTER_BITS-1:0] read_gray;
-  logic                    remote_request_seen, remote_acknowledge_seen;
-
-  vote3 #(.WIDTH(POINTER_BITS)) gray_voter (
-    .a(remote_gray_a), .b(remote_gray_b), .c(remote_gray_c), .q(read_gray)
-  );
-
-  assign remote_request_seen = vote3_bit(remote_request[0], remote_request[1], remote_request[2]);
-  assign remote_acknowledge_seen =
-    vote3_bit(remote_acknowledge[0], remote_acknowledge[1], remote_acknowledge[2]);
 
   // A/B IDENTIFICATION
   logic high_0, high_1, decide, change, running;
@@ -102,8 +76,7 @@ module trigger_decoder_ctrl
   assign drop = accept & ~write;
 
   // NEXT STATE
-  logic [DECODER_BITS-1:0] next;
-  logic [11:0]             bunch_next;
+  logic [11:0] bunch_next;
 
   always_comb begin
     bunch_next = (bcr || bunch == 12'(ORBIT_CROSSINGS - 1)) ? 12'd0 : bunch + 1'b1;
@@ -145,12 +118,5 @@ module trigger_decoder_ctrl
       next[ACKNOWLEDGE] = remote_request_seen;
     end
   end
-
-  (* keep *) logic [DECODER_BITS-1:0] state_register;
-
-  always_ff @(posedge clk)
-    state_register <= next;
-
-  assign state_q = state_register;
 
 endmodule
