@@ -184,9 +184,11 @@ written or not yet passing; the README's known issues list it.
        which DP16KD offers only as a pseudo dual port (PDPW16KD), so the
        scrubber and the merge could not both read.
      - minor
-     - DP16KD in 1024 x 18 true dual-port mode, four wide and two deep, the
-       same eight block RAMs.
-     - Synthesis of the lane buffer, the utilisation record.
+     - DP16KD in true dual-port mode, the same eight block RAMs. First
+       1024 x 18, four wide and two deep, then 2048 x 9, eight wide, which
+       needs no row mux on either read port (122 LUT4 less per lane).
+     - Synthesis of the lane buffer, the utilisation record; every unit
+       bench that reads a lane buffer or the output FIFO.
    * - 21
      - One aligner per lane with its eye scan and tracking in triplicated
        control costs about 3,350 LUT-equivalents per lane, 54,000 for
@@ -219,8 +221,25 @@ written or not yet passing; the README's known issues list it.
      - The whole design synthesises to 120,627 LUT4 and 6,767 carry cells
        against 83,640 LUT4 in the device, so it cannot be placed.
      - critical
-     - Open. The builder and its control copies take about 56,000
-       LUT-equivalents, per-copy next-state logic in every unit about 52,000.
-       Row 22's pattern applied to the other units, and a leaner builder,
-       are the planned fixes.
-     - Full synthesis and packing record in runs/.
+     - Row 25 (next state once per unit), 2048 x 9 buffers (row 20) and
+       leaner builder, lane slice and RS paths. The design now packs to
+       78,425 of 83,640 logic cells (93.8 %) and places, but does not route
+       yet; about 7,000 cells must still come out of the builder.
+     - Full synthesis, packing and place and route records in runs/; open
+       until a seed routes.
+   * - 25
+     - Per-copy next-state logic in every unit: the aligner's 51-bit state
+       costs 276 LUT-equivalents per copy (13,248 for sixteen lanes), and
+       all copies together about 48,000 against the requirements' 6,000.
+     - critical
+     - Row 22's pattern, extended. Every unit with more than a few bits
+       computes its next state once from the voted state, and its three
+       copies are registers loaded from it. Registers that sample inputs for
+       the next state are part of the copied state. Register upsets stay
+       masked. An upset in the shared logic is a transient, and
+       configuration upsets are outside the protected state. The two- to
+       five-bit synchronisers and toggles keep per-copy next state.
+     - Netlist check on the full netlist (same next net, equal copies, every
+       read bit voted) and its negative case; copy-flip tests in the lane,
+       builder, merge, output and trigger benches; the top-level
+       control-flip case.

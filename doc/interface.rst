@@ -44,7 +44,9 @@ Lanes
 * A lane reports its lock in its status register and with a lane-locked event,
   which names the first frame delivered by its frame count and its leading
   56 scrambled data bits. Every frame after that one is delivered, in order,
-  until a lane-lock-lost event.
+  until a lane-lock-lost event. That event names the last frame delivered by
+  its frame count, and every frame up to it is decoded whole before the
+  elinks restart.
 * No data from a frame before the named frame reaches a block.
 * Frames whose codewords cannot be corrected are delivered uncorrected, and
   every subchunk open during such a frame carries the RS flag.

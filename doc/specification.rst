@@ -284,7 +284,8 @@ Events:
 =====  =====================  =======  ========================================
 Code   Event                  Source   Bytes 5..15
 =====  =====================  =======  ========================================
-0x01   lane lock lost         lane     zero
+0x01   lane lock lost         lane     5..8 lane frame count of the last
+                                       delivered frame, 9..15 zero
 0x02   lane locked            lane     5..8 lane frame count of the first
                                        delivered frame; 9..15 scrambled d[83:28]
                                        of that frame after correction, d[83:76]
@@ -457,61 +458,78 @@ and empty to its reader until the flush has completed.
 Triplication
 ------------
 
-All control state is kept in three copies with voted feedback. The pattern is
-the same in every unit:
+All control state is kept in three copies, and a flip in any one copy is
+outvoted at once and rewritten at the next edge. Two patterns are used.
 
-* The control state of a unit is one module named ``<unit>_ctrl`` with the
-  attribute ``(* keep_hierarchy *)``. It takes the three copies of its state
-  (ports ``state_a``, ``state_b``, ``state_c``), votes them at its input with the
-  ``vote3`` module, computes the next state from the voted state and
-  holds its own copy in registers marked ``(* keep *)``, output ``state_q``.
-* The parent instantiates it three times as ``copy_a``, ``copy_b`` and
-  ``copy_c``, and wires every copy's ``state_q`` into all three copies'
-  ``state_a``/``state_b``/``state_c``.
-* Control outputs that drive data path logic are voted once more at the
-  consumer (the final voter), for example at a block RAM address or an I/O pin.
-* A flip in one copy is outvoted at once and rewritten on the next edge.
+Every unit with more than a few bits of state computes its next state once:
 
-The flow's netlist check counts the ``_ctrl`` instances of each unit, checks
-that each copy's three state inputs come from the three sibling copies, and
-counts the flip-flops of each copy.
+* Each copy is a ``tmr_register`` instance (attribute ``keep_hierarchy``, the
+  register ``state_reg`` marked ``keep``) named ``copy_a``, ``copy_b`` and
+  ``copy_c``, sometimes with a prefix (``read_copy_a``).
+* One ``vote3`` in the unit votes the three copies. The next state is computed
+  once from the voted state, and all three copies load it.
+* Registers that sample inputs for the next state (RS feedback, engine
+  commands, the first stage of a synchroniser) are part of the copied state.
+  A single register there would reach all three copies through the shared
+  logic.
+* Where a copy's own value leaves the unit, it is taken from that copy and
+  voted at the consumer (the final voter), for example the ring pointers at
+  the merge, the port-A address at the block RAM, or a FIFO pointer after its
+  synchroniser in the other clock domain.
+
+An upset in the shared next-state logic is a transient that lasts one cycle
+at most, and configuration memory is outside the protected state. Register
+upsets are the ones the requirements ask to mask, and they are masked.
+
+The synchronisers (reset, flags), the lane capture phase, the command
+receiver and the event toggles hold 2 to 5 bits each. They keep
+the older pattern, in which each copy is a module ``<unit>_ctrl`` that votes
+the three copies at its input and computes its own next state.
+
+The flow's netlist check finds both kinds of group. For a shared next state it
+checks that the three copies load the same net, hold the same number of
+flip-flops, and that every copy bit that is read meets the same bit of the
+other two copies in one logic cell (its voter) or is read by flip-flops only
+(a synchroniser). For the older pattern it checks that each copy's three state
+inputs come from the three sibling copies. Either way the copies must survive
+synthesis, so the check fails on a netlist synthesised without the keep
+attributes.
 
 Triplicated state inventory
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bits below are one copy's state, counted by the netlist check on the full
-synthesis at commit 1213053. The LUT cost is that of all three copies with
-their voters in the same netlist, in LUT4 plus two per carry cell. The units
-of the lane are paid sixteen times.
+Bits of one copy, from the netlist check on the full synthesis at commit
+653bd3a (flip-flops of the three copies divided by three). The units of the
+lane are paid sixteen times.
 
-=========================  =========  ===========  ============================
-Group                      Instances  Bits a copy  LUT cost, three copies, all
-=========================  =========  ===========  ============================
-lane capture               16         4            336
-elastic FIFO write, read   16         13, 18       4,080
-lane aligner               16         51           13,248
-alignment engine           1          140          1,824
-RS decoder sequencing      16         4            480
-elink decoder, slow ctrl   16         45, 20       11,856
-block builder              16         82           10,512
-merge arbiter              1          337          720
-output and record FIFOs    2          49, 35       1,413
-record mux                 1          6            321
-register file              1          167          1,077
-command receiver, events   1          2, 3         42
-return receiver            1          45           396
-transmitter                1          47           432
-trigger decoder            1          164, 8       1,338
-supervisor                 1          36           252
-synchronisers              8          2 to 5       about 60
-=========================  =========  ===========  ============================
+=========================  =========  ===========  =============================
+Group                      Instances  Bits a copy  Netlist group
+=========================  =========  ===========  =============================
+lane capture               16         4            ``lane_capture_ctrl``
+elastic FIFO write, read   16         15, 12       ``slice.fifo.write``, ``.read``
+lane aligner               16         51           ``slice.align``
+alignment engine           1          140          ``core.engine``
+RS decoder sequencing      16         4            ``slice.rs``
+elink decoder, slow ctrl   16         45, 20       ``slice.decoder``, ``.packer``
+block builder              16         82           ``slice.builder``
+merge arbiter              1          337          ``core.merge``
+output FIFO write, read    1          49, 38       ``core.output_fifo.fifo``
+record FIFO write, read    1          51, 35       ``core.record_fifo.fifo``
+record mux                 1          6            ``core.record_mux``
+register file              1          167          ``core.registers``
+command receiver, events   1          2, 3         ``*_ctrl``
+return receiver            1          44           ``core.return_receiver``
+transmitter                1          47           ``core.transmitter``
+trigger decoder, reader    1          164, 8       ``trigger_decoder``
+supervisor                 1          38           ``supervisor``
+synchronisers              8          2 to 5       ``reset_sync_ctrl``, ``flag_sync_ctrl``
+=========================  =========  ===========  =============================
 
-One copy holds about 4,900 bits, 3,800 of them in the sixteen lanes, against
-the 2,900 the architecture review counted. The copies cost about 48,000 LUT
-equivalents against the requirements' estimate of 6,000, mostly because each
-copy computes its own next state. The merge computes its next state once from
-the voted state and its copies hold registers only, which is why its 337 bits
-cost 720 LUTs.
+One copy holds about 4,900 bits, 3,730 of them in the sixteen lanes. The
+copies hold flip-flops only, so their cost in logic is one voter LUT per bit
+that is read plus the next-state logic, which is paid once and counted in its
+unit. The per-unit figures against the requirements' estimates are in the
+run records under ``runs/``.
 
 Unit boundaries
 ---------------
@@ -562,9 +580,9 @@ Module                 Ports
                        ``wr_ptr`` x3 (``[4][2:0]`` per copy) out; ``rd_ptr`` x3 in from
                        the merge; ``overflow_valid``, ``overflow_elink[5:0]``,
                        ``overflow_sequence[15:0]``; ``lane_realigned`` in
-``ebr_dual``           ``DEPTH`` 1024 or 2048 x 72 of DP16KD in 1024 x 18 mode. Port A
-                       (``a_clk``, ``a_en``, ``a_we``, ``a_addr``, ``a_wdata``,
-                       ``a_rdata``), port B (``b_clk``, ``b_en``, ``b_we``,
+``ebr_dual``           ``DEPTH`` 2048 x 72 of DP16KD in 2048 x 9 mode, or 1024 x 72 in
+                       1024 x 18 mode. Port A (``a_clk``, ``a_en``, ``a_we``, ``a_addr``,
+                       ``a_wdata``, ``a_rdata``), port B (``b_clk``, ``b_en``, ``b_we``,
                        ``b_addr``, ``b_wdata``, ``b_rdata``), read data one cycle after
                        the address (output register off)
 =====================  ==================================================================

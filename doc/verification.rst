@@ -163,6 +163,12 @@ What the flows do not cover
 Results
 -------
 
+The four-state run now passes in CI: at commit 5553935 no watched signal is
+unknown after the release, and the planted X is reported. The aligner's data
+registers are reset and the engine's error count is zero without an RS result,
+so that no unknown frame bit reaches the copied input registers. Coverage and
+the gate run have not been repeated since the results below.
+
 The runs below are on commit 22f5a93 with uncommitted changes in ``rtl/``,
 the first state with the real ``fla_core``. The RTL changed while the longer
 runs were in progress, so their figures come from slightly different sources.

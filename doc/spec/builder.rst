@@ -79,7 +79,9 @@ the fourth cycle the disparity, violation count and alignment loss are
 applied. The decode result is registered before it reaches the voted state,
 because decode and state update together took 14.2 ns.
 
-Control state, triplicated in ``elink_decoder_ctrl``:
+The control state below is held in three ``tmr_register`` copies
+(``copy_a`` to ``copy_c``). One voter in ``elink_decoder`` gives the state,
+and the next state is computed once from it and loaded into all three copies.
 
 ====================  ====  ==========================================
 Field                 Bits  Use
@@ -96,7 +98,9 @@ decoded, realigned    2     a step result is due
 cycle                 5     0 to 17
 ====================  ====  ==========================================
 
-The bit history, window, shift register and decode results are data registers.
+The bit history, window, shift register and decode results are data
+registers. They are single, because a flip in one of them does no more harm
+than a bit error on the elink.
 
 Slow control
 ^^^^^^^^^^^^
@@ -108,10 +112,10 @@ group is taken from it with the sixteenth nibble, so the register is never
 cleared. The group register keeps the last complete group
 (``sc_group``, byte b in bits 8b+7:8b) and ``sc_valid`` pulses once per group
 with ``sc_count``, the number of complete groups before it since the core
-reset. The group position (4 bits) and the count (16 bits) are triplicated in
-``slow_control_ctrl``. The position returns to zero on the first delivered
-frame after lock, on a lock loss and on every delivered frame with the enable
-clear, which drops the group that was cut.
+reset. The group position (4 bits) and the count (16 bits) are held in three
+``tmr_register`` copies loaded from one next state. The position returns to
+zero on the first delivered frame after lock, on a lock loss and on every
+delivered frame with the enable clear, which drops the group that was cut.
 
 The specification names the record's group count without saying where it
 starts. We count from zero at the core reset and count only complete groups.
@@ -128,19 +132,24 @@ upset there is a data error like one in the character registers. The partial
 word is zero past its last byte and zero while no block is open, which the
 byte placement relies on. A step goes through three stages:
 
-#. The context is read from the distributed memories, the control word
-   corrected and the result checked against the context in the last stage,
-   which wins when it belongs to the same slot. Narrow decisions are prepared
-   here: flush due, the block-end positions 1020 and 1021, the character
-   class and the free ring space.
+#. The context is read from the distributed memories and the control word
+   corrected. The control fields are checked against those in the last
+   stage, which win when they belong to the same slot. Narrow decisions are
+   prepared here: flush due, the block-end positions 1020 and 1021, the character
+   class and the free ring space. The flush and block-end tests are taken on
+   the decoded context and on the last-stage context side by side, and the
+   forwarding choice picks a result bit, which keeps the compare off the end
+   of the decoder path.
 #. ``block_step`` applies the step. It writes at most three bytes into the
    block it finds (a data byte with a split trailer, or one trailer), may then
    close that block, and after a flush close may write the truncating trailer
    of a restart into a fresh block. A frame tick also clears one word of the
-   open block (below).
-#. The new context is encoded and written back, and the buffer writes of the
-   step leave as one bundle: a second word, a completed data word and the
-   header of a closed block.
+   open block (below). The new partial word is written back at the end of
+   this stage. It needs no encoder, and a step of the same slot in the next
+   cycle finds it in the memory, so the partial word is never forwarded.
+#. The new control fields are encoded and written back, and the buffer
+   writes of the step leave as one bundle: a second word, a completed data
+   word and the header of a closed block.
 
 The second word holds at most one byte. It is either the byte that a flush
 trailer spills into the next word, when the trailer starts on the last byte of
@@ -184,7 +193,10 @@ header is on the way.
 In the worst frame every slot closes a flushed block at its tick, which takes
 twelve port cycles at most, and the characters of the frame complete about two
 more words. The queue takes the burst and drains in the free cycles of the
-following frames.
+following frames. In the unit benches the queue never held more than one
+bundle behind the front register. A shallower queue would still save no cells,
+because a DPR16X4 is 16 entries deep whatever depth is used, and the 122-bit
+bundle takes 31 of them.
 
 Block ownership
 ^^^^^^^^^^^^^^^
@@ -213,7 +225,10 @@ Any builder write to the held address after the scrub read was scheduled
 cancels the write-back. The scrub address steps when a word is finished, so a
 pass over the 2048 words takes 2048 x 176 cycles, 5.0 ms.
 
-Control state, triplicated in ``block_builder_ctrl``:
+Control state, held in three ``tmr_register`` copies loaded from one next
+state. Each copy's ``wr_ptr`` leaves the unit on its own port for the merge's
+voter, and each copy's ring pointer and scrub address feed its own port-A
+address register:
 
 =================================  ====  ====================================
 Field                              Bits  Use
@@ -246,7 +261,8 @@ lock lost, locked, overflow (one per slot), slow control.
 ==============  ====  ===============================================================
 Record          Type  Content
 ==============  ====  ===============================================================
-lock lost       0x03  byte 3 event 0x01, byte 4 lane
+lock lost       0x03  byte 3 event 0x01, byte 4 lane, bytes 5..8 ``frame_count``
+                      of the last frame tagged for delivery
 locked          0x03  byte 3 event 0x02, byte 4 lane, bytes 5..8 ``frame_count``
                       taken at ``locked_event``, bytes 9..15 corrected d[83:28] of
                       that frame from the RS decoder, d[83:76] in byte 9
@@ -254,6 +270,15 @@ overflow        0x03  byte 3 event 0x05, byte 4 elink, bytes 5..6 sequence numbe
                       the elink's next block
 slow control    0x05  byte 3 lane, bytes 4..5 group count, bytes 8..15 the group
 ==============  ====  ===============================================================
+
+Each kind is laid out in place as a 128-bit word and the record register
+takes the word of the kind chosen, so every field bit needs a gate only for
+the kinds that share it. The bits that are zero in every kind (bytes 0 and 2)
+are constant and synthesis drops their flip-flops. The four overflow sequence
+numbers are held in distributed RAM, written by slot and read at the lowest
+pending slot. An overflow that arrives while its slot's record is being taken
+writes the RAM at the clock edge that loads the record, so the record still
+gets the old number, as it would from a register.
 
 ``status`` is the lane status register of the register map, and ``sc_group``
 the last complete slow-control group with byte b in bits 8b+7:8b.
@@ -280,7 +305,12 @@ linked with the reference model.
   closed blocks from port B by the voted ``wr_ptr`` and steps ``rd_ptr``. Every
   block read back is SECDED-checked and compared word for word with the
   ``LaneReceiver`` block of the same elink, including its header. Overflow
-  events and slow-control groups are compared as well.
+  events and slow-control groups are compared as well. With ``upsets`` set,
+  the bench flips bits of the words that port A returns to the scrubber while
+  the RAM keeps the good word: one bit at every address that is a multiple of
+  3, two bits at every address that is 1 modulo 7. Every such read must give
+  one ``ecc_corrected`` or ``ecc_uncorrectable`` pulse, and the blocks read
+  back must stay equal to the model, so a bad write-back is seen.
 
 =========================================  ======================================  ======
 Case                                       Content                                 Result
@@ -296,18 +326,22 @@ ring overflow                              merge holds one elink, releases one  
                                            block at a time                         overflows
 mode change, lock loss, slow control       random mode changes mid-chunk, a lock   pass,
                                            loss, enable cleared                    94 groups
+scrub upsets                               random chunks of up to 200 bytes on     pass,
+                                           every slot, mode 0, with ``upsets``,    238 blocks
+                                           922 single and 461 double upsets
 =========================================  ======================================  ======
 
-``make -C tb/unit/builder planted`` plants five faults in copies of the RTL
+``make -C tb/unit/builder planted`` plants six faults in copies of the RTL
 (disparity after a comma, nibble order of a group, trailer type of a last
 subchunk, split position, zero fill held off for every age the flush time
-allows) and fails unless every one of them fails a bench. All five are
-caught. The zero fill fault shows stale words past the data of the last,
+allows, scrub write-back of the uncorrected word) and fails unless every one
+of them fails a bench. All six are caught. The zero fill fault shows stale words past the data of the last,
 flushed block of every length case, which confirms that the benches check the
 padding of reused ring blocks.
 
-Not yet covered: the scrubber with an injected upset and its cancel rule,
-upsets in a control copy or the context memory, a reset in mid-traffic, and
+Not yet covered: the scrub cancel rule, which the upset case meets only a few
+times per million cycles and no planted fault checks, upsets in a control copy
+or the context memory, a reset in mid-traffic, and
 the lane slice as a whole. The rings never fill in the overflow case while
 the builder's view of a release is in flight, because the bench releases
 blocks between frames.
@@ -318,21 +352,21 @@ Resources and timing
 Each unit is synthesised alone with the flow's settings (``read_slang
 --keep-hierarchy`` with the primitive models as black boxes, ``synth_ecp5
 -nowidelut``) and placed out of context on the LFE5U-85F, speed grade 7, with
-``nextpnr-ecp5 --placer static --seed 1`` at the core target of 96.2 MHz.
-Counts include the three control copies. LUT-equivalents are LUT4 + CCU2C +
-2 x DPR16X4.
+``nextpnr-ecp5 --placer static`` at the core target of 96.2 MHz, on seeds
+1, 2 and 3. Counts include the three control copies. LUT-equivalents are
+LUT4 + CCU2C + 2 x DPR16X4.
 
-==================  =====  =====  ======  ====  ======  ===========  ==========
-Unit                LUT4   CCU2C  DPR16   FF    DP16KD  LUT-equiv.   Fmax (MHz)
-==================  =====  =====  ======  ====  ======  ===========  ==========
-``elink_decoder``   1185   41     0       535   0       1226         106.0
-``block_builder``   2107   110    63      1122  0       2343         89.9
-``lane_slice``      5419   297    68      3042  8       5852         89.4
-==================  =====  =====  ======  ====  ======  ===========  ==========
+==================  =====  =====  ======  ====  ======  ===========  ===================
+Unit                LUT4   CCU2C  DPR16   FF    DP16KD  LUT-equiv.   Fmax (MHz), seeds
+==================  =====  =====  ======  ====  ======  ===========  ===================
+``elink_decoder``   639    17     0       535   0       656          115.8 (seed 1)
+``block_builder``   1546   82     63      1066  0       1754         110.3, 102.2, 108.1
+``lane_slice``      3526   162    68      2995  8       3824         92.0, 92.5, 93.8
+==================  =====  =====  ======  ====  ======  ===========  ===================
 
-The slice contains the receiver units of other owners: ``lane_capture`` (22),
-``lane_fifo`` (257), ``lane_align`` (1,006) and ``rs_decoder`` (727), with the
-descrambler and the slice's record logic making up the remaining 271.
+``slow_control`` (inside the decoder) is 50 LUT4, 8 CCU2C and 201 flip-flops.
+The receiver units of other owners in the slice and its record logic make up
+the remaining 1,414 LUT-equivalents of the slice.
 
 The first version of these units came to 1,316 LUT-equivalents for the
 decoder, 3,178 for the builder and 6,767 for the slice, at 74.0 MHz for the
@@ -348,21 +382,95 @@ partial word assumed zero past its last byte             -31
 scrub decision one cycle after its decode                            shorter
 registered closed test of the held write-back                        shorter
 flush limit kept as limit - 1                                        shorter
+next state computed once, copies in ``tmr_register``     -960
+port-A data by the front bundle, tests ahead of forward  -93         +20 MHz
+partial word written in stage 2, bytes placed by shift   -84         -3 MHz
 =======================================================  ==========  =======
+
+The first seven rows were measured at earlier commits. The next two start from
+1,226 for the decoder, 2,321 for the builder and 5,838 for the slice, with the
+builder at 94.6, 89.5 and 92.5 MHz and the slice at 91.6, 94.3 and 86.8 MHz
+on the three seeds, and the decoder at 102.1 MHz on seed 1. The shared next
+state took 570 from the decoder (the slow-control copies included) and 390
+from the builder. Most of the builder's Fmax gain comes from the port-A
+registers, whose worst path no longer runs from the voted state through the
+scrubber's part of the decision into the data register.
+
+The last row starts from 1,838 for the builder and 3,946 for the slice. The
+partial word no longer passes through the stage-3 register and the forwarding
+multiplexer, which removes 56 flip-flops and their multiplexers. In
+``block_step`` the step's bytes are placed with one shift and a lane mask,
+which takes 41 LUT4 from the unit when it is kept whole but little in the
+flattened slice. The slice came to 3,824 (-122). Over seeds 1 to 5 the slice
+reached 92.0, 92.5, 93.8, 91.0 and 95.2 MHz against 93.0, 92.5, 90.5, 91.2
+and 92.8 before, with the same worst path from the context memory through the
+decoder. The builder reached 110.3, 102.2, 108.1, 102.5 and 110.8 MHz against
+115.3, 108.2, 112.6, 105.4 and 105.1. Its worst path now ends at the partial
+memory's write data on some seeds.
 
 Removing ``zero_ptr`` took 34 triplicated bits, the round robin of the zero
 fill and the ring test out of the port-A schedule. It also removed the slow
 path from the voted pointers through ``wr_ptr - rd_view`` into the copies.
 
-Sixteen slices at 5,852 would need about 93,600 LUT-equivalents, which is
-still more than the 83,640 LUT4 of the device, so the slice misses its limit
-of 3,800 by about 2,050. The decoder and the builder together are 3,569
-against about 900 in the estimate of the requirements. In the builder the
-three control copies and their voters take about 750, the step logic about
-620, the SECDED decoders and encoders about 540 and the queue, front register
-and port data about 600.
+Sixteen slices at 3,824 need about 61,200 LUT-equivalents, and the slice
+misses its limit of 3,800 by about 24. The decoder and the builder together
+are 2,410 against about 900 in the estimate of the
+requirements. In the builder the step logic takes about 620, the SECDED
+decoders and encoders about 540 and the queue, front register and port data
+about 600.
 
-The remaining slow paths go from the voted builder state through the port-A
-decision into the next state of the copies (89.9 MHz), and in the slice from
-the context memory through the SECDED decoder into the flush compare
-(89.4 MHz). Both are above the real 72.144 MHz and below the 96.2 MHz target.
+The builder alone now meets the target. Its worst path runs through
+``block_step`` from the stage-2 registers into the bundle register. The slice
+still misses it on the path from the context memory through the SECDED
+decoder into the flush compare, which is above the real 72.144 MHz. The slice
+figures differ from the starting ones by no more than the spread between
+seeds, and the compare ahead of the forwarding choice made no measurable
+difference there (88.4, 87.2 and 92.0 MHz without it).
+
+One SECDED decoder shared by the context read and the scrubber was tried and
+dropped. With the scrubber taking the decoder in a cycle without a step, it
+saved about 90 LUT-equivalents in the builder, but the multiplexer in front of
+the decoder lengthened the slice's worst path to 82.9 MHz on seed 1.
+
+Record logic and decoder data path
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The slice's own logic was mostly the record register and its source
+multiplexer. We now build each record kind in place and load the register
+from an AND-OR of the four kinds, with the priority decided once in four pick
+signals, and keep the four overflow sequence numbers in distributed RAM
+instead of a 4 x 16 register with a priority multiplexer. The record contents
+and their order are unchanged.
+
+===========================  =====  =====  ======  ====
+``lane_slice``               LUT4   CCU2C  DPR16   FF
+===========================  =====  =====  ======  ====
+own logic, before            257    0      0       375
+own logic, after             143    0      4       311
+whole slice, before          3779   162    68      3065
+whole slice, after           3676   162    72      3001
+===========================  =====  =====  ======  ====
+
+Out of context the slice's core clock reaches 89.4, 90.9, 89.3 and 88.2 MHz on
+seeds 1 to 4, against 93.0, 92.5, 90.0 and 91.2 MHz before. The worst path is
+the same on every run (decoder ``char_slot`` through the builder's context
+memory into ``s2_flush_due``) and touches none of the changed logic, so we
+read the difference as placement spread.
+
+Inside ``elink_decoder`` (405 LUT4 of its own in the slice, with 112 more in
+``decode_8b10b``) we measured the data path by taking out one part at a time:
+
+* the 10-way character multiplexer at the phase, about 57 LUT4
+* the 80-bit frame shift register, about 61 LUT4
+* the comma search, about 42 LUT4 after the change below
+* the history multiplexer in front of the window, about 15 LUT4
+
+The two K28.5 code groups are complements and have the same pattern of bit
+changes, so the search can compare one shared 18-bit change vector at each of
+the ten positions instead of two 10-bit patterns. That saved 15 LUT4 with the
+decoder synthesised alone but only 3 inside the slice, while unchanged units
+of the same run moved by up to 7, and on seeds 1 to 4 the decoder's own Fmax
+fell from between 111.0 and 119.2 MHz to between 107.3 and 113.2 MHz. We kept
+the original search. An explicit three-stage barrel shifter for the character cost 29
+LUT4 more than the multiplexer synthesis builds, and a per-slot form of the
+next state gave no change beyond the spread.

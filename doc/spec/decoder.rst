@@ -62,8 +62,17 @@ Stage  Registers                   Content
                                    Newton check, L1 != 0
 4      X1, X2                      X1 = L1 y and X2 = X1 + L1 with y^2 + y = c,
                                    or X1 = L1 for degree 1
-5      positions, values, flags    i = log X, e = A + B/X, range and value checks
+5      X, e, flags                 X1 on even steps and X2 on odd steps,
+                                   e = A + B/X, range check
 =====  ==========================  ================================================
+
+Each codeword passes every stage twice, on two consecutive steps, and both
+passes carry the same flags. Stage 5 uses this to keep one root per pass, so
+one inverse and one multiplier serve both roots. Step 9 applies the root kept
+at step 8 (X1 of codeword 0), step 10 the one kept at step 9 (X2), and steps 11
+and 12 do the same for codeword 1. The root is kept as the locator X itself
+and matched against the constants alpha^i of the symbol positions, so no log
+table is needed.
 
 An ``in_valid`` before step 13 is outside the contract. It restarts the counter
 at step 1, and the frame in progress is lost without an ``out_valid``.
@@ -88,11 +97,15 @@ multipliers.
   positions. For L1 != 0, z^2 + L1 z + L2 has the roots L1 y and L1 (y + 1),
   where y^2 + y = L2/L1^2 is solved by a 16-entry table that also reports
   when no solution exists. L1 = 0 with L2 != 0 is a repeated root and is
-  flagged. Each root X becomes position log X, and position 14 in codeword 1
+  flagged. A root X = alpha^i is position i, and X = alpha^14 in codeword 1
   flags the word. The result is the one a Chien search over positions 0 to
   n - 1 gives, including the count of distinct roots.
 * Once the identities hold, Omega(x) = S1 + (S2 + L1 S1) x and L'(x) = L1, so
-  Forney reduces to e = A + B/X. Both values are still checked to be nonzero.
+  Forney reduces to e = A + B/X.
+* The values of a word that passes are never zero, so they are not tested. For
+  degree 1 (D = 0), B = 0 and e = S1^2/S2 with S1 and S2 nonzero. For degree 2,
+  D != 0, and S1, S2 fix e1 and e2 uniquely (X1 != X2, both nonzero). A zero
+  e2 would give S_j = e1 X1^j and so D = 0.
 
 A flagged word goes out exactly as received and counts no corrections.
 Corrections in the parity symbols are counted but not applied, because the
@@ -101,23 +114,21 @@ parity does not leave the decoder.
 Triplicated state
 ^^^^^^^^^^^^^^^^^
 
-Only the step counter is control state. It lives in ``rs_decoder_ctrl``, three
-copies cross-wired as ``copy_a``, ``copy_b`` and ``copy_c``, each voting the
-three copies at its input. The parent votes the three copies once more
-(``step_voter``), and that vote alone drives the data path. The frame register,
-syndromes, pipeline and result flags are data, and a flip in one of them spoils
-at most one frame.
+Only the step counter is control state. Its three copies are ``tmr_register``
+instances ``copy_a``, ``copy_b`` and ``copy_c``. ``step_voter`` votes them, that
+vote drives the data path, and ``rs_decoder_next`` computes the next step once
+from it for all three copies. The frame register, syndromes, pipeline and
+result flags are data, and a flip in one of them spoils at most one frame.
 
-==========  ====  ======  ===============================
-Register    Bits  Copies  LUTs per copy (measured)
-==========  ====  ======  ===============================
-``step_q``  4     3       10, voter and next state
-==========  ====  ======  ===============================
+=============  ====  ======  ===================================
+Register       Bits  Copies  Next state
+=============  ====  ======  ===================================
+``state_reg``  4     3       ``rs_decoder_next``, about 7 LUTs
+=============  ====  ======  ===================================
 
 Note that ``read_slang`` flattens the design unless it is given
-``--keep-hierarchy``. Without it the three copies were merged by synthesis
-(274 instead of 282 flip-flops), so every synthesis run of this unit must keep
-the hierarchy.
+``--keep-hierarchy``. Without it the three copies are merged by synthesis, so
+every synthesis run of this unit must keep the hierarchy.
 
 Descrambler
 ^^^^^^^^^^^
@@ -177,17 +188,18 @@ Results
 Out-of-context runs use ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5`` with
 ``--freq 96.2 --placer static`` on the LFE5U-85F, speed grade 7.
 
-=================  =====  ===========  ==================
-Unit               LUT4   Flip-flops   Fmax after routing
-=================  =====  ===========  ==================
-``rs_decoder``     727    282          129.7 MHz
+=================  =====  ===========  ============================
+Unit               LUT4   Flip-flops   Fmax after routing, seed 1/2
+=================  =====  ===========  ============================
+``rs_decoder``     688    274          142.1 / 132.9 MHz
 ``descrambler``    84     109          633.7 MHz
-one lane           811    391
-=================  =====  ===========  ==================
+one lane           772    383
+=================  =====  ===========  ============================
 
 The requirements estimate about 900 LUTs per lane for the decoder and
-descrambler (14,400 for sixteen lanes). The measured 811 includes the 30 LUTs
-of the three controller copies.
+descrambler (14,400 for sixteen lanes). Of the decoder, the syndromes take
+about 245 LUTs and the frame register with its correction about 120, and the
+key-equation pipeline most of the rest.
 
 Verification
 ^^^^^^^^^^^^

@@ -19,20 +19,20 @@ and the aligner never stops or doubles a read.
 
 Ports in addition to those under Unit boundaries:
 
-==================  ===========  =============================================
-Module              Port         Meaning
-==================  ===========  =============================================
-``lane_capture``    ``clk``      sclk of its side, 120.24 MHz
-                    ``reset``    capture domain reset
-``lane_fifo``       ``wr_clk``   sclk of its side
-                    ``wr_reset`` capture domain reset
-                    ``rd_clk``   core clock
-                    ``rd_reset`` core domain reset
-``lane_align``      ``clk``      core clock
-                    ``reset``    core domain reset
-``align_engine``    ``clk``      core clock
-                    ``reset``    core domain reset
-==================  ===========  =============================================
+==================  ============  ============================================
+Module              Port          Meaning
+==================  ============  ============================================
+``lane_capture``    ``clk``       sclk of its side, 120.24 MHz
+                    ``reset``     capture domain reset
+``lane_fifo``       ``wr_clk``    sclk of its side
+                    ``wr_reset``  capture domain reset
+                    ``rd_clk``    core clock
+                    ``rd_reset``  core domain reset
+``lane_align``      ``clk``       core clock
+                    ``reset``     core domain reset
+``align_engine``    ``clk``       core clock
+                    ``reset``     core domain reset
+==================  ============  ============================================
 
 Capture
 ^^^^^^^
@@ -48,10 +48,11 @@ Elastic FIFO
 The FIFO holds 16 words of 20 bits in distributed RAM (five DPR16X4). Both
 pointers are 5 bits, the top bit telling full from empty. The write pointer is
 sent across in Gray code and passes two flip-flops in the core domain. The
-first stage of read copy A samples write copy A, and so on, so no voter sits
-in front of the crossing. The second stage takes the vote of the three first
-stages, which is a valid Gray value because the three copies differ by at most
-one count.
+first stage (``lane_fifo_crossing``) has one flip-flop per write copy, each
+sampling its own copy, so no voter sits in front of the crossing. The second
+stage is part of the read copies and is loaded with the vote of the three
+first stages, which is a valid Gray value because the three copies differ by
+at most one count.
 
 ``rd_level`` is the synchronised write count minus the read count.
 ``rd_word`` is read combinationally at the voted read pointer, in the cycle of
@@ -108,9 +109,9 @@ RS feedback
 The aligner expects one ``rs_valid`` per frame, between 1 and 17 cycles after
 ``frame_valid``. A frame is good when its header is good
 (``rs_header_ok``) and neither codeword is uncorrectable
-(``rs_uncorrectable``). The feedback is registered once inside each copy, so
-it arrives in cycles 3 to 19 and never meets the local header check of the
-presented frame, which each copy makes in cycle 2.
+(``rs_uncorrectable``). The feedback is registered in the triplicated state,
+so it arrives in cycles 3 to 19 and never meets the local header check of the
+presented frame, which is made in cycle 2.
 
 The engine counts errors per frame as a bad header, plus an uncorrectable
 frame, plus the corrected symbols (``rs_corrected``), during the eye scan and
@@ -206,6 +207,13 @@ the header search, or to the FIFO restart after ``rd_error``. The tap is kept.
 A served lane that leaves the mode its job expects is dropped by the engine
 within eight cycles.
 
+The elink decoder restarts its elinks on ``lock_lost``, and the pulse does not
+pass through the RS decoder. A realign, ``rd_error``, disable or re-centre can
+come while the last delivered frame is still in the RS decoder. The pulse then
+waits until the cycle after that frame leaves the descrambler, so the frame is
+decoded whole. A loss on bad headers is decided on the result of the last
+frame, so its pulse is never held.
+
 Engine buses
 ^^^^^^^^^^^^
 
@@ -239,13 +247,13 @@ Bits       Field     Meaning, engine to lane
 
 Control bits on both buses come from the sender's voted state, so every copy
 of the receiver sees the same value and a flip in one copy of the sender never
-crosses. Result fields 3 to 7 are RS data and pass unvoted. Each receiving
-copy registers what it takes from the bus in input registers of its own,
-which are loaded on every edge and are not part of the voted state. An upset
-in one of them spoils that copy for one cycle, and the vote masks it. The
-engine judges the tap it reads back and the lane mode only from the eighth
-cycle after it sent a goal or command, which covers the four-cycle round
-trip.
+crosses. Result fields 3 to 7 are RS data and pass unvoted. The receiver
+registers what it takes from the bus in input registers that belong to its
+triplicated state, so they are voted with it. The next state is computed once
+from the vote, and an upset in one input register of a single copy would
+otherwise reach all three copies. The engine judges the tap it reads back and
+the lane mode only from the eighth cycle after it sent a goal or command,
+which covers the four-cycle round trip.
 
 DELAYF
 ^^^^^^
@@ -314,26 +322,47 @@ moves the tap by at most four taps (100 ps).
 Triplicated state
 ^^^^^^^^^^^^^^^^^
 
-==========================  =====  =============================================
-Module                      Bits   Content
-==========================  =====  =============================================
-``lane_capture_ctrl``       4      word phase, write strobe
-``lane_fifo_wr_ctrl``       14     write count, Gray count, quiet count and flag
-``lane_fifo_rd_ctrl``       18     read count, two synchroniser stages of the
-                                   Gray count and of the quiet flag, error flag
-``lane_align_ctrl``         38     mode (3), cadence (5), slot and shift (8),
-                                   tap (7), DELAYF pins (3), run (4), count (7),
-                                   loss pulse
-``align_engine_ctrl``       97     job, phase, lane, serve, command, goal and
-                                   centre taps, frame count, error sums, scan
-                                   window (one for all lanes)
-==========================  =====  =============================================
+The FIFO, the aligner and the engine vote their three state copies once and
+compute the next state once from the vote. Their copies are ``tmr_register``
+instances loaded from that one next state. ``lane_capture`` keeps three
+``lane_capture_ctrl`` copies, each computing its own next state.
+
+=======================  ================  =====  =====================================
+Module                   Copies            Bits   Content
+=======================  ================  =====  =====================================
+``lane_capture``         ``copy_a`` to c   4      word phase, write strobe
+``lane_fifo``            ``write_copy_a``  15     write count, Gray count, quiet count
+                         to c                     and flag, and a flag set while
+                                                  writes are held off
+``lane_fifo``            ``read_copy_a``   12     read count, second synchroniser
+                         to c                     stage of the Gray count and of the
+                                                  quiet flag, error flag
+``lane_fifo_crossing``   ``first_a`` to c  6      first synchroniser stage, one per
+                                                  write copy
+``lane_align``           ``copy_a`` to c   53     mode (3), cadence (5), slot and shift
+                                                  (8), tap (7), DELAYF pins (3), run
+                                                  (4), count (7), loss pulse, held
+                                                  loss, delivered frame in the RS
+                                                  decoder, and 13 bits of input
+                                                  registers
+``align_engine``         ``copy_a`` to c   140    job, phase, lane, serve, command,
+                                                  goal and centre taps, frame count,
+                                                  error sums, scan window, and 43 bits
+                                                  of input registers (one for all
+                                                  lanes)
+=======================  ================  =====  =====================================
 
 The lane's ``run`` holds the frames still to skip (values 8 to 15) and then
 the good-frame run, or the bad-header run while delivering. ``count`` holds
 the offsets tried in the pass, the taps left of the half-bit move, or the load
-flag during the FIFO restart. Each ``lane_align_ctrl`` copy has 13 more
-flip-flops of input registers, and each ``align_engine_ctrl`` copy 43.
+flag during the FIFO restart. The input registers of the aligner hold the RS
+feedback and the engine bus of the last cycle, and those of the engine hold
+the queue and tracking requests of all lanes and the bus of the served lane.
+
+Each write copy's quiet flag and Gray count leave ``lane_fifo`` unvoted
+towards its own first-stage flip-flop. The triplication check sees the three
+copies meet at the ``lane_fifo_crossing`` instance, which is kept as a
+hierarchy for that reason, and the vote sits inside it behind the first stage.
 
 Resources and timing
 ^^^^^^^^^^^^^^^^^^^^
@@ -345,38 +374,47 @@ The engine share is a sixteenth of the engine.
 Module              LUT4    CCU2C    FF     Other
 ==================  ======  =======  =====  ====================================
 lane_capture        22      0        32
-lane_fifo           211     36       93     5 DPR16X4
-lane_align          896     110      493    3 copies of 218 LUT4, 28 CCU2C
-align_engine        1,833   129      420    3 copies of about 550 LUT4
-engine share        115     8        26
-per lane            1,244   154      644
+lane_fifo           64      11       99     5 DPR16X4
+lane_align          385     54       498
+align_engine        797     46       420
+engine share        50      3        26
+per lane            521     68       655
 ==================  ======  =======  =====  ====================================
 
-Counting a carry cell as two LUTs, the aligner with its engine share comes to
-about 1,250 LUTs per lane (3,350 before the engine was split off), and the
-whole receiver to about 1,560. Sixteen lanes take about 25,000 LUTs, far
-above the requirements' estimate of 8,000 for receiver, alignment and elastic
-FIFO. The triplicated lane control is most of it (654 LUT4 per lane), then the
-data path of ``lane_align`` (242 LUT4 with the 20-way word shifter and the
-32-bit frame counter) and the FIFO. This is an open issue.
+With the next state computed once per unit, the copies hold registers only.
+Before that change the same modules took 211, 896 and 1,833 LUT4 (36, 110
+and 129 CCU2C) for the FIFO, the aligner and the engine. Counting a carry cell
+as two LUTs, the whole receiver now comes to about 660 LUTs per lane and
+sixteen lanes to about 10,500, against the requirements' estimate of 8,000 for
+receiver, alignment and elastic FIFO.
 
-nextpnr-ecp5, LFE5U-85F speed 7, CABGA554, ``--placer static``, seed 1,
-target 110 MHz:
+The word shifter of ``lane_align`` is split at a register. The shift by a
+multiple of four is registered with the two low shift bits in the cycle after
+the read, and the remaining 0 to 3 bits are selected in front of the assembly
+register. Against a single 20-way shifter behind one register it saves 62
+LUT4 per lane and costs five flip-flops. The frames are the same in every
+cycle, because the assembly register takes the shifted word in the same
+cycle as before.
+
+nextpnr-ecp5, LFE5U-85F speed 7, CABGA554, ``--out-of-context --placer
+static``, seed 1. The FIFO run has one target for both clocks, and its read
+side needs only the core target of 96.2 MHz.
 
 ==============  ===========  ==========  ===========
 Module          Clock        Target      Achieved
 ==============  ===========  ==========  ===========
-lane_align      clk          96.2 MHz    137.5 MHz
-align_engine    clk          96.2 MHz    106.2 MHz
+lane_fifo       wr_clk       160.4 MHz   208.7 MHz
+lane_fifo       rd_clk       160.4 MHz   134.3 MHz
+lane_align      clk          96.2 MHz    144.1 MHz
+align_engine    clk          96.2 MHz    107.0 MHz
 ==============  ===========  ==========  ===========
 
-The engine meets the core target with 10 % margin but misses the 110 MHz we
-aimed at. Its critical path runs from the voted state through the dither
-decision into the centre tap.
+The engine meets the core target with 11 % margin. Its critical path runs
+from the voted error sum through the dither decision into the goal tap.
 
 The hierarchy must be kept when the sources are read (``read_slang
---keep-hierarchy``). Without it the three copies are flattened and merged into
-one, and the figures above do not apply.
+--keep-hierarchy``). Without it the three register copies are flattened and
+merged into one, and the figures above do not apply.
 
 Verification
 ^^^^^^^^^^^^

@@ -7,9 +7,9 @@ streams, and a read sequencer issues one port-B read per cycle, word 0 first.
 The read data passes a two-level tree of 4:1 stages to the FIFO write port.
 Codewords are not decoded on the way, so SECDED covers the whole path.
 
-The wide part of the arbiter (64 slot requests, the lane pick and the ring
-pointer steps) is computed once from the voted state. Each of the three
-copies only holds registers and applies the resulting change to its own vote.
+The whole next state of the arbiter (64 slot requests, the lane pick and the
+ring pointer steps included) is computed once from the voted state, and the
+three copies are plain registers loaded from it.
 
 Arbiter
 ^^^^^^^
@@ -138,15 +138,13 @@ block on the flush request.
 Triplicated state
 ^^^^^^^^^^^^^^^^^
 
-``merge_ctrl`` holds the state below, three copies cross-wired as ``copy_a``,
-``copy_b`` and ``copy_c``. Each copy votes its held fields at its input and
-loads the vote XOR ``held_change``, a mask of the bits that change at this
-edge. The mask and the pipeline fields are computed once in ``merge`` from the
-vote of all three copies, which is also the final vote for ``b_en``,
-``b_addr``, the tree selects and ``of_wr_en``. A flip in one copy is outvoted
-before it reaches the shared logic and is rewritten on the next edge. A flip
-in a pipeline field is outvoted at its consumer and overwritten on the next
-edge.
+The state below is held in three ``tmr_register`` copies, ``copy_a``,
+``copy_b`` and ``copy_c``, all loaded from one next state. ``merge`` computes
+that next state from the vote of the three copies, and the same vote drives
+``b_en``, ``b_addr``, the tree selects and ``of_wr_en``. Only the
+``rd_ptr_a/b/c`` outputs are taken from each copy's own register. A flip in
+one copy is outvoted before it reaches the shared logic and is rewritten on
+the next edge.
 
 The shared logic is a single copy. A transient or a configuration upset in it
 is not masked. The requirements ask for flips in control registers, and those
@@ -188,8 +186,10 @@ Field                  Bits  Use
 ``tree_valid``         3     tree stages, the last one is ``of_wr_en``
 =====================  ====  ===========================================
 
-Each copy has 240 held bits and 97 pipeline bits. The two counters are
-monitoring data and are not triplicated.
+Each copy has 240 held bits and 97 pipeline bits. Its ``state_reg`` holds the
+held fields and then the pipeline fields, each in table order with the first
+field most significant, so ``tree_valid`` is bits 2:0 and ``data_lane`` bits
+6:3. The two counters are monitoring data and are not triplicated.
 
 Results
 ^^^^^^^
@@ -197,30 +197,43 @@ Results
 Out of context at 96.2 MHz (yosys ``synth_ecp5 -nowidelut`` with the
 primitive models as black boxes, nextpnr ``--placer static``):
 
-======================  =================  ===================================
-Figure                  Before             Now
-======================  =================  ===================================
-LUT4                    6,230              2,330
-CCU2C                   68                 44
-TRELLIS_FF              3,259              2,587
-Fmax, seed 1            67.5 MHz           107.9 MHz
-Fmax, seeds 2, 3, 4     not run            102.2, 101.0, 102.8 MHz
-======================  =================  ===================================
+============  ==============  ============  =================
+Figure        Own next state  Held-bit XOR  Shared next state
+============  ==============  ============  =================
+LUT4          6,230           2,330         1,724
+CCU2C         68              44            52
+TRELLIS_FF    3,259           2,587         2,587
+Fmax, seed 1  67.5 MHz        107.9 MHz     128.1 MHz
+Fmax, seed 2  not run         102.2 MHz     117.0 MHz
+Fmax, seed 3  not run         101.0 MHz     120.9 MHz
+Fmax, seed 4  not run         102.8 MHz     124.6 MHz
+============  ==============  ============  =================
 
-Each copy uses 240 LUT4, one per held bit with its voter folded in. The
-shared part uses 1,610 LUT4, of which about 370 are the read tree (360 for
-the OR stages). Most of the rest is per slot, namely the ``rd_ptr`` vote, the
-``wr_ptr`` compare and the three step enables. Of the 44 CCU2C, 32 are the two
-monitoring counters.
+The three columns are the design with a voter and next-state logic in every
+copy, the design in which each copy voted its held bits and applied a change
+mask computed once, and the current one.
+
+The copies hold registers only. The 240 LUT4 that each copy spent on its
+voter and XOR are gone, and the vote and next state in ``merge`` grew by 114
+LUT4. About 370 LUT4 are the read tree (360 for the OR stages). Most of the
+rest is per slot, namely the ``rd_ptr`` vote, the ``wr_ptr`` compare and the
+three step enables. Of the 52 CCU2C, 32 are the two monitoring counters and
+the rest mostly the two lane searches.
+
+``lane_pick`` runs two carry-chain searches side by side, one over the lanes
+above the last start and one over all lanes, and selects between them last.
+With the request OR in front of a single chain, the shared-next-state netlist
+reached only 98.0 MHz on seed 1 (100.7 to 104.3 MHz on seeds 2 to 4), with
+that path critical on seed 1. The lane pick is still the critical path on
+seed 1 (7.8 ns), now through one chain and the lane index.
 
 The requirements estimate 3,000 LUTs for the merge and the output block FIFO
-together. The merge now leaves about 670 LUT4 of that for the FIFO.
+together. The merge (1,724 LUT4) and the output FIFO (292 LUT4) take about
+2,020 of them.
 
-On seeds 1 to 3 the critical path runs through the lane pick on the carry
-chain, and on seed 4 from the read lane through the read-slot mask to the
-pending grant. Note that the ``wr_ptr`` inputs pass two LUT levels
-before ``request_q``, where the earlier design registered them after the
-vote. The route from a distant lane slice is not timed out of context.
+Note that the ``wr_ptr`` inputs pass two LUT levels before ``request_q``,
+where the earlier design registered them after the vote. The route from a
+distant lane slice is not timed out of context.
 
 Unit testbench
 ^^^^^^^^^^^^^^
@@ -274,7 +287,7 @@ Fault                     Change                                           Caugh
 ``grant_ignores_space``   grant without ``of_block_space``                 random, grant without space
 ``tree_ungated``          EBR output registers load every cycle            random, block without a header
 ``no_abandon``            read continues through a flush                   flush, read in the second flush cycle
-``copy_votes_own_state``  copy votes copy A in place of copy C             flip, ``rd_ptr`` jump
+``state_vote_one_copy``   state vote takes copy A in place of copy C       flip, ``rd_ptr`` jump
 ``wr_vote_one_copy``      ``wr_ptr`` vote takes copy A in place of copy C  flip, ports differ from the clean run
 ========================  ===============================================  ====================================
 

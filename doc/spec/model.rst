@@ -49,7 +49,8 @@ Call                                   Meaning
                                        delivered, which only updates the
                                        descrambler
 ``tick()``                             a frame time with no frame
-``lock_lost()``                        lane lock lost, between frames
+``lock_lost()``                        lane lock lost, after the last
+                                       delivered frame
 ``set_mode(m)``                        new mode, applied at the next frame
 =====================================  ========================================
 

@@ -180,8 +180,8 @@ Crossings that the top level adds to the table in Clock domain crossings:
 =========================  ====================  ==============================
 Crossing                   From, to              Synchroniser
 =========================  ====================  ==============================
-bc activity (bc / 16)      bc, supervisor        2 flops per copy, then voted
-PLL lock, ``reset_n``      none, supervisor      2 flops per copy, then voted
+bc activity (bc / 16)      bc, supervisor        2 flops per copy, each voted
+PLL lock, ``reset_n``      none, supervisor      2 flops per copy, each voted
 clock events               supervisor, core      toggles, ``flag_sync``
 busy                       core, capture_l       level, ``flag_sync``
 =========================  ====================  ==============================
@@ -195,11 +195,32 @@ a false event.
 Supervisor and start-up
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-The supervisor state is one ``supervisor_ctrl`` per copy, voted at its input
-and kept by ``(* keep_hierarchy *)`` and ``(* keep *)``. Every control it
-drives is a flop in each copy and is voted once more in ``supervisor``. The
-state powers up as all zeros, which is the hold phase with every domain in
-reset and the dividers in reset.
+The supervisor state is held in three ``tmr_register`` copies (``copy_a`` to
+``copy_c``). ``supervisor`` votes them once, computes the next state from the
+voted state and loads all three copies with it. Every control is a flop in
+each copy and leaves through the same vote. The first stage of the pin
+synchronisers is part of the state, so each copy samples the pins into flops
+of its own and the vote is taken before the second stage.
+
+=======  ==========================  =======  ==========================
+Bits     Field                       Bits     Field
+=======  ==========================  =======  ==========================
+37       ``reset_n``, first stage    19:17    phase
+36       bc activity, first stage    16:9     timer
+35:33    PLL locks, first stage      8        ECLKSYNCB stop
+32       powered                     7        dividers running
+31       ``reset_n`` seen            6:3      release of trigger, output,
+                                              core, capture
+30       bc activity seen            2        lost toggle
+29       bc activity, last           1        returned toggle
+28:26    PLL locks seen              0        lost event pending
+25:20    watchdog
+=======  ==========================  =======  ==========================
+
+Nothing resets the supervisor. The state powers up as all zeros, which is the
+hold phase with every domain in reset and the dividers in reset. Because
+``tmr_register`` has no initial value, an initial block in ``supervisor``
+(left out of synthesis) sets the three copies to zero in simulation.
 
 The clock is good while all three PLL locks are high and the watchdog has
 seen an edge of bc / 16 within the last 32 oscillator cycles (0.83 us

@@ -9,22 +9,38 @@ cross to the core domain and are answered by reply records.
 Block RAM wrapper
 ~~~~~~~~~~~~~~~~~
 
-``ebr_dual`` builds ``DEPTH`` x 72 from DP16KD blocks in the 1024 x 18
-true-dual-port mode, four blocks wide and one or two deep. Read data comes one
-cycle after the address with the output register off. Address bit 10 selects
-the row, and a registered copy of it per port selects the read data.
+``ebr_dual`` builds ``DEPTH`` x 72 from true-dual-port DP16KD blocks. A depth
+of 2048 (the lane buffers and the output FIFO) takes eight blocks in 2048 x 9
+mode, each holding one 9-bit slice of every word. A depth of 1024 (the record
+FIFO) takes four blocks in 1024 x 18 mode. Every block of a memory sees the
+same address and enables, so there is no row select and no read mux, and read
+data comes one cycle after the address with the output register off.
+
+=========  ======  ==============  ===========================================
+Mode       Blocks  Address pins    Other pins
+=========  ======  ==============  ===========================================
+2048 x 9   8       AD13 to AD3     AD2 to AD0 tied low, data on DI8:0, DO8:0
+1024 x 18  4       AD13 to AD4     AD1 and AD0 are byte enables (tied high),
+                                   AD3 and AD2 tied low
+=========  ======  ==============  ===========================================
 
 The plan asked for 512 x 36 blocks in pairs. DP16KD stops at 18 bits per port
 in true-dual-port mode, and only the pseudo-dual-port PDPW16KD has a 36-bit
 port. We checked this against the Yosys ECP5 memory library, which lists port
 widths 1 to 18 for DP16KD and 36 only for the write port of PDPW16KD. The vendor
-memory usage guide was not available to us. The 1024 x 18 mode uses the same
-count of 8 blocks per 2048 x 72, so the budget does not change.
+memory usage guide was not available to us. The x9 pin use is the one Yosys
+gives a 2048 x 9 memory that it infers (address on AD13 to AD3, AD2 to AD0
+low), and nextpnr accepts the block. Both modes use the same count of 8 blocks
+per 2048 x 72, so the budget does not change. An earlier wrapper built 2048
+words as two rows of 1024 x 18 with a 72-bit row mux on each read port. The
+x9 layout saves 122 LUT4 in a lane slice, where both ports read, and 74 LUT4
+in the output FIFO, which reads port B only.
 
-In x18 mode the address is AD13 to AD4, AD1 and AD0 are byte enables (tied
-high) and AD3 and AD2 are unused. The simulation model ``sim/ecp5/DP16KD.v``
-returns random bit flips when one port reads an address that the other port
-writes within one read-port clock period.
+The simulation model ``sim/ecp5/DP16KD.v`` covers both modes. Its array
+``memory`` has the shape of the port (2048 words of 9 bits or 1024 of 18), so
+a fault file names the word address and bit as the port sees them. It returns
+random bit flips when one port reads an address that the other port writes
+within one read-port clock period.
 
 Dual-clock FIFOs
 ~~~~~~~~~~~~~~~~
@@ -39,10 +55,11 @@ output_fifo    2048      8       128 words    ``block_ready``, ``block_space``
 record_fifo    1024      4       2 words      ``record_ready``, ``record_space``
 =============  ========  ======  ===========  ==========================
 
-Each side keeps a binary and a gray pointer in its ``_ctrl`` module (three
-copies). Every copy's gray pointer, flush request and acknowledge go through a
-2-flop synchroniser of their own, and the receiving copies vote the three
-synchronised values. Gray coding keeps the vote exact because the three copies
+Each side keeps a binary and a gray pointer in three ``tmr_register`` copies
+(``write_copy_a`` to ``write_copy_c`` and ``read_copy_a`` to ``read_copy_c``),
+loaded from one next state computed from their vote. Every copy's gray
+pointer, flush request and acknowledge go through a 2-flop synchroniser of
+their own, and the receiving side votes the three synchronised values. Gray coding keeps the vote exact because the three copies
 can differ only in the one bit that is changing.
 
 The output FIFO is written by the merge, which reserves each block with a
@@ -159,8 +176,16 @@ Reading in the start slot makes ``block_ready`` and the first read the same
 cycle, so a flush cannot cut in between.
 
 Each pair has its own encoder and running disparity, which starts negative
-after reset. The disparity is control state in the three copies. The gearbox
-sends ``code_first[9]`` first and then four bits per cycle for five cycles.
+after reset. The disparity is control state in the three copies. The encoder
+(``encode_8b10b_staged``) works in two cycles. In phase 0 for slot A and
+phase 2 for slot B it registers the half of the character that does not
+depend on the running disparity: the 5B/6B group at negative disparity,
+both forms of the 3B/4B group and whether the character changes the
+disparity. In phase 1 for slot A and phase 3 for slot B it selects the forms
+from the disparity left by the other slot, which is one LUT level. Slot A's
+code is registered in ``code_first``, and slot B's code goes straight into
+the gearbox. The gearbox sends ``code_first[9]`` first and then four bits per
+cycle for five cycles.
 ``clock_data`` is the constant ``4'b0101``, which sends 1, 0, 1, 0.
 
 The specification asks for an idle before a record that would end more than
@@ -215,6 +240,11 @@ of it, the folded tables would sit behind the take decision in one cycle.
 A good command loads the ``cmd_*`` bus and ``cmd_present`` and flips
 ``cmd_toggle``. An output-domain reset clears ``cmd_present``.
 
+The sequencing state is held in three ``tmr_register`` copies loaded from one
+next state, except ``cmd_toggle``. The toggle is never reset and must start
+from the configured zero, so its three copies are ``command_toggle``
+instances (``toggle_copy_a`` to ``toggle_copy_c``) with an initial value.
+
 Command receiver
 ~~~~~~~~~~~~~~~~
 
@@ -237,11 +267,18 @@ Register file and record mux
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The register file holds the configuration registers of the register map in
-three copies, cleared by power-on reset only. Every command is answered by a
-16-byte reply record (type 0x02). A write reply carries the written data and a
-read reply the data read. Replies wait in a queue of four records, whose
-pointers are control state in the three copies and whose records are data.
-``cmd_ready`` is low while the queue is full, and a core reset empties it.
+three copies, cleared by power-on reset only. The copies are ``tmr_register``
+instances ``copy_a`` to ``copy_c`` loaded from one next state. Their 167-bit
+``state_reg`` holds, from the most significant end, ``scratch`` (32 bits),
+``busy_level`` (32), ``flush_time`` (16), the lane configuration (16 x 4),
+``realign`` (16), the write index (2), the read index (2) and the reply count
+(3), so bit 23 + 4n + b is bit b of lane n's configuration.
+
+Every command is answered by a 16-byte reply record (type 0x02). A write
+reply carries the written data and a read reply the data read. Replies wait
+in a queue of four records, whose pointers are control state in the three
+copies and whose records are data. ``cmd_ready`` is low while the queue is
+full, and a core reset empties it.
 
 ==================  ==========  =========================================
 Address             Status      Note
@@ -280,7 +317,7 @@ Verification
 The unit testbenches are in ``tb/unit/out`` and run in Verilator with the
 project's DP16KD model. ``make -C tb/unit/out test`` builds and runs all of
 them (seeds 1 to 3 for the FIFOs) in about two minutes, and ``make planted``
-plants four faults in a copy of the RTL and fails unless each is caught.
+plants five faults in a copy of the RTL and fails unless each is caught.
 Each FIFO fault is run with seeds 1 to 3, as in the test, because either one
 is caught by a single seed of the three.
 
@@ -319,6 +356,8 @@ tb_command_receiver   300 commands at one per microsecond through the        pas
                       output-domain reset that moves the toggle. Crossing
                       rule asserted at every capture, no command lost,
                       replies in order
+tb_encode_staged      ``encode_8b10b_staged`` against ``encode_8b10b`` for   pass
+                      every data byte, control flag and running disparity
 ====================  =====================================================  ==========
 
 Planted faults, each caught by the named bench:
@@ -330,6 +369,7 @@ space_from_written_words   ``block_space`` from the write pointer            tb_
 count_before_tail          discard count taken without the drain wait        tb_fifo unit 128
 single_reply               reply queue of one entry                          tb_command_receiver
 present_ignored            toggle change taken without ``cmd_present``       tb_command_receiver
+staged_forms_swapped       3B/4B forms of the staged encoder swapped         tb_encode_staged
 =========================  ================================================  ===================
 
 The crossing assertion was seen to fail with ``+violate``, which changes the
@@ -357,48 +397,66 @@ The earlier column is the last figure before the current RTL.
 ================  =====  =====  ===  ======  ==============  ==============
 Unit              LUTs   FFs    EBR  Clock   Earlier         Now
 ================  =====  =====  ===  ======  ==============  ==============
-output_fifo       672    512    8    core    144.2 MHz (1)   147.3 MHz
-                                     output  110.4 MHz (1)   152.7 MHz
-record_fifo       605    480    4    core    122.0 MHz       125.9 MHz
-                                     output  133.8 MHz       144.6 MHz
-register_file     2699   501    0    core    146.4 MHz       146.4 MHz
+output_fifo       292    518    8    core    147.3 MHz       161.9 MHz
+                                     output  152.7 MHz       147.3 MHz
+record_fifo       210    486    4    core    125.9 MHz       137.8 MHz
+                                     output  144.6 MHz       145.6 MHz
+register_file     1812   501    0    core    146.4 MHz       148.5 MHz
 command_receiver  23     74     0    core    242.0 MHz       not run
-record_mux        660    9      0    core    179.6 MHz       234.6 MHz
-return_receiver   600    354    0    output  70.6 MHz        150.1 MHz
-transmitter       2404   1244   0    output  106.0 MHz       111.4 MHz
+record_mux        623    9      0    core    234.6 MHz       254.5 MHz
+return_receiver   321    354    0    output  150.1 MHz       154.8 MHz
+transmitter       2407   1356   0    output  111.4 MHz       144.5 MHz
 ================  =====  =====  ===  ======  ==============  ==============
 
-(1) From the heap placer, because the static placer did not converge on the
-earlier netlist. On the current netlist the static placer converges, and the
-heap placer gives 145.0 MHz (core) and 147.3 MHz (output).
-
-The LUT and FF counts are from synthesis. The before figures of earlier
-rounds were taken without ``--keep-hierarchy`` (121.5 MHz for the
-transmitter, 98.2 MHz for the return receiver), when synthesis merged the
-three copies.
+The LUT and FF counts are from synthesis. On seeds 2 to 4 the transmitter
+reaches 135.0, 143.1 and 145.1 MHz (earlier 116.6, 114.5 and 116.9 MHz). The
+record FIFO core clock reaches 147.1, 138.0 and 126.3 MHz on seeds 2 to 4, so
+it still misses the output target on seed 4, which does not apply to a core
+clock. The output clock of the output FIFO is lower on every seed (141.5 to
+147.3 MHz against 148.8 to 152.7 MHz earlier). Its critical path is now the
+read control (vote, accept, pointer and gray code, 6.8 ns on seed 1), where
+it was the row select after the EBR outputs. Selecting between gray codes
+computed ahead of accept brought the output FIFO back to 149.0 to 153.9 MHz
+but lowered both clocks of the record FIFO below 133.6 MHz, so it was not
+kept.
 
 What changed, per unit:
 
-* Output FIFO. The read path ran from a read copy's position bits through its
-  accept and the voted read enable to the clock enables of the eight EBRs,
-  mostly routing (7.1 of 9.1 ns). Port B now reads in every cycle.
-* Return receiver. The path ran from the phase step flags through the bit
-  select and the comma compare to the take decision and the character
-  register, about 11 LUT levels. The receive path is now pipelined as in the
-  table above.
-* Record mux. The source search used a modulo per offset. It is now a
-  priority search above the last grant with a wrap to the lowest source.
-* Transmitter. The SECDED decoder is split around its register and the slot
-  decision reads registered flags. The remaining path runs from
-  ``word_bytes`` through an ``encode_8b10b`` (8 LUT levels) to the code
-  register, so the transmitter still misses the output target.
+* Every control group. The copies are ``tmr_register`` instances loaded from
+  one next state computed from their vote, in place of a ``_ctrl`` module with
+  a voter and next-state logic per copy. The LUTs saved are the two extra
+  copies of the next-state logic and voters.
+* FIFOs. The pointer and reservation increments no longer take the accept
+  decision as their carry input. On the record FIFO that chain followed the
+  space compare and limited the core clock.
+* Transmitter. The encoder is staged as described above, which takes the
+  encoder off the path to the disparity state. The remaining paths are the
+  staged encoder's first half (seed 1) and the phase decode that loads the
+  sixteen gearboxes (seed 2).
 
-The transmitter is 2404 LUTs against the 1,800 of the plan. Its sixteen
-``encode_8b10b`` instances take about 1,380 of them (86 LUTs each), and the
-SECDED correction about 180.
+The transmitter is 2407 LUTs against the 1,800 of the plan. Its sixteen
+staged encoders take 96 LUTs each out of context, against 86 for
+``encode_8b10b``, and slot B's code now meets the gearbox load logic
+directly. With the single-cycle encoder and shared next state the
+transmitter was 2,144 LUTs and reached 121.7 MHz. The SECDED correction
+takes about 180 LUTs.
 
-The register file is 2699 LUTs, of which about 1,290 are the read multiplexer
-that selects one of sixteen lanes for the status and slow-control registers
-(88 bits per lane). Without wide-LUT mapping every 16-to-1 selection costs 15
-LUTs per bit. The three control copies take 350 LUTs each, mostly the voter
-and next-state logic of the 167 protected bits, and the final voter 167.
+The register file is 1812 LUTs. Its read decode alone synthesises to 1,431
+LUTs, almost all of it the selection of one of sixteen lanes for the status
+and slow-control registers (88 bits per lane). Without wide-LUT mapping a
+16-to-1 selection costs 13 LUTs per bit (416 LUTs for 32 bits). The copies
+hold registers only. The remaining 380 LUTs or so are the vote and
+next-state logic of the 167 protected bits and the reply queue.
+
+The read path stays combinational because of the interface, not the logic.
+``cmd_address`` becomes valid in the cycle in which ``cmd_valid`` rises, and
+the command is taken in that cycle, so a value sampled in any other cycle
+would change what a status read returns. The read data sits in the upper
+half of the reply record, which the record mux writes two cycles after the
+command is taken at the earliest. That spare cycle would allow a registered
+second stage, which would shorten the path but not remove any of the
+sixteen-way selection. The path is not critical (148.5 MHz against 96.2 MHz).
+A smaller read path needs the lanes to present their status through a
+narrower, lane-selected bus, or the command receiver to pass on the held
+address before the toggle crosses.
+

@@ -155,11 +155,13 @@ A/B decision, so only a core reset can cost triggers this way.
 Triplicated state
 ^^^^^^^^^^^^^^^^^
 
-``trigger_decoder_ctrl`` (copies ``copy_a`` to ``copy_c``) holds the
-trigger side and ``trigger_record_ctrl`` (copies ``reader_copy_a`` to
-``reader_copy_c``) the core side. Each copy of one side crosses to the other
-side through its own synchroniser, and every copy votes the three
-synchronised values at its input.
+The trigger side is held in three ``tmr_register`` copies (``copy_a`` to
+``copy_c``) and the core side in three more (``reader_copy_a`` to
+``reader_copy_c``). Each side votes its copies once, computes the next state
+from the voted state (``trigger_decoder_next`` and ``trigger_record_next``)
+and loads all three copies from it. Each copy crosses to the other side
+through its own synchroniser, and the receiving side votes the three
+synchronised values.
 
 ==============================  ====  ===============================================
 Register                        Bits  Content
@@ -187,9 +189,9 @@ after it. The only untriplicated registers are the delayed ``iddr_q[1]``, the
 queue RAM and the record register, and a flip in those is equivalent to a
 link bit error in one record.
 
-The final voters sit at the queue: the 76 bits of write data, the write
-address and write enable on the trigger side, the read address and the load
-enable of the record register on the core side, and ``record_valid``.
+The queue takes its write data, write address and write enable from the
+voted trigger-side state, and its read address, the load enable of the record
+register and ``record_valid`` from the voted core-side state.
 
 Note that the BCR count, frame errors and dropped count reach no port yet.
 They are kept for a register or monitor readout.
@@ -204,20 +206,22 @@ constrained to 53.5 MHz and ``clk_core`` to 96.2 MHz.
 ==============================  ==================  ==============
 Item                            Measured            Requirement
 ==============================  ==================  ==============
-``clk_trigger``                 85.2 MHz            53.5 MHz
-``clk_core``                    154.3 MHz           96.2 MHz
-logic cells (TRELLIS_COMB)      1684                600 estimated
+``clk_trigger``                 84.1 MHz            53.5 MHz
+``clk_core``                    141.5 MHz           96.2 MHz
+logic cells (TRELLIS_COMB)      744                 600 estimated
 flip-flops                      677
 distributed RAM                 19 DPR16X4
 block RAM                       0                   0
 ==============================  ==================  ==============
 
-Per copy the trigger side takes 272 LUT4 and 71 CCU2C (414 logic cells) and
-the core side 31 LUT4 and 3 CCU2C (37 cells). The parent takes 95 LUT4,
-mostly the 76-bit write-data voter. The second and third copies of both sides
-account for 902 cells, and the remaining 782 compare with the estimate of
-600. Most of a copy is its 164-bit input voter and the counter adders,
-because synthesis cannot merge a voter into the carry chain behind it.
+The copies hold flip-flops only (164 and 8 a copy). The next-state logic and
+the voters of both sides take 440 LUT4 and 74 CCU2C in ``trigger_decoder``,
+against 1004 LUT4 and 222 CCU2C (1684 cells) when every copy computed its own
+next state. Seeds 1 to 5 give 131 to 142 MHz on ``clk_core``, about 10 %
+below the per-copy version (146 to 155 MHz). The critical path runs from the
+core-side copies through the voter and the read pointer increment back to the
+copies, and the shared logic adds one route between the copies that a copy's
+own logic did not have.
 
 The testbench (``tb/unit/trigger``, Icarus) drives a serial A/B stream with
 random accepts and frames and checks every record against a crossing model

@@ -16,13 +16,15 @@ covering tests in `doc/design_review.rst`.
 make test
 ```
 
-runs what CI runs (`.ci/run` calls it): lint of all RTL in Verilator, Icarus
+runs what CI runs (`.ci/run` calls it). Its groups run side by side, each
+with its own log under `build/groups/`: lint of all RTL in Verilator, Icarus
 and yosys-slang, the reference model's unit tests, every unit testbench, the
 pin-plan check and its bad cases, the post-route checks on hand-made inputs,
-synthesis of the whole design, the triplication netlist check and its negative
-case, a nextpnr pack for LFE5U-85F CABGA554, the top-level Verilator smoke
-test against the reference model, and the planted-fault table
-(`tests/cases/mutants.tsv`).
+the netlist chain (synthesis of the whole design, the triplication netlist
+check and its negative case, a nextpnr pack for LFE5U-85F CABGA554), the
+top-level Verilator smoke runs against the reference model (four lanes, all
+sixteen lanes, control-copy flips and three planted faults), the four-state
+start-up run, and the planted-fault table (`tests/cases/mutants.tsv`).
 
 Other targets, outside CI:
 
@@ -30,6 +32,7 @@ Other targets, outside CI:
 |---|---|
 | `make model` | both Murphi protocol models (needs Debian's `rumur`) |
 | `make ooc` | every unit out of context at its target, side by side |
+| `make breakdown` | synthesis with every module kept, for the utilisation per unit |
 | `make pnr SEED=n`, `make seeds` | place and route of the full design |
 | `make post-route` | clock-crossing and hold checks on a routed seed |
 | `make full` | everything above and the run records under `runs/latest` |
@@ -48,85 +51,100 @@ gate-level and coverage flows), `constraints/` (LPF and crossing bounds),
 ## Status
 
 Figures name the run that made them; `runs/` holds the records. The full
-synthesis and packing come from commit 1213053, the out-of-context runs from
-commit 77c06f2, and the CI results and top-level cases from commit 70f6523.
+synthesis, packing and place and route come from commit 33ff95b
+(`runs/full-33ff95b`; later commits change no logic), the top-level cases
+from commit 6907735, the out-of-context runs from commit 5553935
+(`runs/ooc-5553935`), and the CI result from a clean clone of commit 1c68296.
+Those four commits are revisions that were not kept in the project history.
+The RTL and flow they describe were committed together as e3fdd6e, whose
+synthesis and packing give exactly the cell counts of `runs/full-33ff95b`,
+and `make test` on e3fdd6e passes all 15 groups.
 
 | Item | State | Figure and source |
 |---|---|---|
-| Specification, interface, review table | written | `doc/`; 24 review rows, each with its covering test or marked open |
-| Reference model | met | 412 unit checks pass (`make model-test`, CI) |
+| Specification, interface, review table | written | `doc/`; 25 review rows, each with its covering test or marked open |
+| Reference model | met | 413 unit checks pass (`make model-test`, CI) |
 | Protocol models | met | both Murphi models pass in 3 min 58 s, eight rejected rules replayed (`runs/formal`) |
 | Lint in Verilator, Icarus, yosys-slang | met | clean on the whole design (CI) |
-| Unit benches against the model or their own references | met | coding, RS, lane, builder, merge, output side, trigger (CI) |
-| Top-level bench against the model | met for the smoke case | 4 lanes in mixed modes, blocks byte for byte, replies, bad CRC, control-copy flips masked (CI) |
-| Finding cases at top level | partly met | `startup`, `finding2_pause` (980 blocks, no overflow) and `finding11_merge_idle` (0 idle cycles between blocks) pass; `finding9_realign`, `finding4_relock` and `finding4_drift` fail on the block open at the loss (run with commit 70f6523's bench, outside CI) |
+| Unit benches against the model or their own references | met | coding, RS, lane, builder, merge, output side, trigger, with copy-flip and planted-fault runs (CI) |
+| Top-level bench against the model | met for the CI cases | `smoke` (4 lanes, mixed modes) and `smoke_sixteen` (all 16 lanes, 449 blocks byte for byte), replies, bad CRC, control-copy flips masked (CI) |
+| Finding cases at top level | partly met | `startup` (34/0), `finding2_pause` (92/0), `finding9_realign` (95/0) and `finding11_merge_idle` (93/0) pass; `finding4_relock` fails one check (93/1) and `finding4_drift` one (98/1), known issue 3 |
 | Pin plan | met | 47 ports, LPF checked against iodb.json, 18 bad LPFs rejected (CI) |
-| Triplication kept through synthesis | met | check passes on the full netlist, 23 kinds of control group (`runs/full-1213053`) |
-| Four-state start-up run | met | 1,165 watched signals free of X after release; a planted X is caught (CI) |
+| Triplication kept through synthesis | met | check passes on the full netlist, 25 kinds of group (`runs/full-33ff95b/triplication.txt`) |
+| Four-state start-up run | met | no watched signal unknown after release; a planted X is caught (CI) |
 | Planted faults | met | 4 rows drawn before any run, each caught (CI) |
-| Out-of-context timing | partly met | 11 of 14 units pass their target; lane slice 89.4 of 96.2 MHz, builder 89.9, transmitter 111.4 of 133.6 (`runs/ooc-77c06f2`) |
-| Fit on LFE5U-85F | **not met** | 122,697 logic cells of 83,640, 146 % (`runs/full-1213053`) |
-| Full place and route, every clock, hold | **not met** | cannot be placed until the design fits |
+| CI on a clean clone | met | 15 groups passed, 0 failed, in 17 min 41 s with an empty HOME (commit 1c68296) |
+| Fit on LFE5U-85F | met, tightly | 78,425 logic cells of 83,640 (93.8 %), 54,231 flip-flops (64.8 %), 140 DP16KD (`runs/full-33ff95b`) |
+| Full place and route, every clock, hold | **not met** | placed on four seeds; router2 did not converge on any (overused wires fell from about 114,000 to 19,000 to 25,000 by iteration 8 or 9, then rose to 32,000 to 36,000 when stopped), so no Fmax, hold or bitstream (`runs/full-33ff95b`) |
 | Clock-crossing bounds and hold in routed delays | open | checks written and tested on hand-made inputs; no routed full design yet |
-| Line coverage 90 % | not met | 89.4 % from the smoke and finding cases (`doc/verification.rst`) |
-| Gate-level smoke | not met | the Verilator build of the 100,000-LUT netlist did not finish |
-| Busy output, statistics RAM, scrubber checks, flash | not built | busy held low, monitors unmapped, flash pins idle |
-
+| Out-of-context timing | partly met | 13 of 14 units meet their targets; lane slice 93.4 MHz against 96.2 (real clock 72.144 MHz), transmitter 144.5 of 133.6 MHz (`runs/ooc-5553935`) |
+| Line coverage 90 % | not met | 89.4 % from an earlier state of the design (`doc/verification.rst`) |
+| Gate-level smoke | not met | not run on the current netlist |
+| Busy output, statistics RAM, output-FIFO scrubber, flash | not built | busy held low, monitors unmapped, flash pins idle |
 
 ## Known issues
 
 Each item is also in the review table or the unit documents where it
 belongs.
 
-1. The design does not fit the device: 146 % of the logic cells at commit
-   1213053. Control copies take about 48,000 LUT-equivalents against the
-   requirements' 6,000, and the builder data path 1,668 per lane. The plan is
-   in `runs/full-1213053/record.md`. Until it fits, nothing is placed or
-   routed, so Fmax per clock, hold, the routed crossing bounds and a
-   placement picture of the full design do not exist.
-2. Out of context the lane slice (89.4 MHz), block builder (89.9 MHz) and
-   transmitter (111.4 MHz) miss their targets of 96.2 and 133.6 MHz. They
-   pass their real clocks out of context.
-3. Three top-level finding cases fail. In `finding9_realign` and
-   `finding4_relock` the block that is open when a lane loses lock holds 8
-   to 18 bytes less in the RTL than in the model, on every elink of that
-   lane. The lock-lost event does not name the last delivered frame, so the
-   bench guesses it and no guess matches; the event should carry that
-   frame's count. Not traced further. `finding4_drift` (one lane drifting
-   0.05 ps per frame for 13.5 ms) reports two realignments where the
-   review's finding 4 asks for none: the re-centre at the end of the tap
-   range is a reported realignment, and the block open at each loss differs
-   from the model for the same reason as above.
+1. The design fits but cannot be routed yet. It packs to 78,425 of 83,640
+   logic cells (93.8 %) at commit 33ff95b, down from 146 % at 1213053, and
+   places on four seeds, but router2 does not converge on any of them (the
+   overuse reaches its minimum at iteration 9 and then grows). The builder
+   with its elink decoder takes 40,495 LUT-equivalents against the
+   requirements' 14,400, and about 7,000 cells must come out of it to reach
+   about 85 %. Until the design routes, Fmax per clock, hold, the routed
+   crossing bounds and the bitstream do not exist. The placer's estimate
+   before routing gives the core clock 34.8 MHz against 72.144 MHz.
+2. The lane slice misses its out-of-context target of 96.2 MHz (93.4 MHz on
+   seed 1, 88 to 95 MHz over other seeds in the unit runs), on the path from the builder's context memory through
+   the SECDED decoder into the flush compare. It passes the real 72.144 MHz.
+   Three attempts to take the context decoder out of that path (a shared
+   decoder, split tests, a narrower forwarding mux) saved area but not time.
+3. `finding4_relock` fails one check: with the exact last delivered frame,
+   now named by the lost event, lane 3's open block holds 2 to 6 bytes less
+   than the model. The loss follows four bad headers, so the last frames
+   were delivered corrupted, while the bench feeds the model the frames as
+   sent. `finding4_drift` (one lane drifting 0.05 ps per frame for 13.5 ms)
+   re-centres as a reported realignment where the review's finding 4 asks
+   for none, and its blocks fall 60 to 170 bytes short before the first
+   re-centre; not traced further (tracking, or the bench's clean-frame
+   model).
 4. The shared alignment engine serves lanes one after another. A lane
    realigning alone meets 1,000 frames (slowest of 200 seeds 734), but all
-   sixteen after start-up need about 6,600 frames (1.6 ms); the board bound
+   sixteen after start-up need about 6,400 frames (1.6 ms); the board bound
    of 10 ms is met. Tracking follows at most 0.06 ps per frame on one lane
    and 0.0099 ps per frame on all sixteen at once.
-5. The merge computes its next state once from the voted state (review row
-   22). Register upsets are masked; an upset in that shared logic is a
-   transient, outside the protected state. The merge also never grants the
-   slot it is reading (row 23).
+5. Every unit with more than a few bits of state computes its next state
+   once from the voted state (review rows 22 and 25). Register upsets are
+   masked; an upset in that shared logic is a transient, outside the
+   protected state. The copies are kept through synthesis but are not yet
+   placed in separate regions, because no placement constraint is written.
+   The command-toggle copies of the return receiver are plain kept modules
+   that the netlist check does not see, and `tmr_register` has no start
+   value, so the supervisor zeroes its copies in a simulation-only initial
+   block.
 6. The builder keeps the 56-bit partial word outside SECDED as data, and its
    queued bundles are unprotected data whose slot and close bits drive the
    ring pointers.
-7. Scrubbers: the lane scrubber's slot and rules are built into the builder
-   but no upset test exercises them; the output-FIFO scrubber is not built,
-   so the 10 ms visit assertion (review row 12) is open.
+7. Scrubbers: the lane scrubber's correction and write-back are tested with
+   injected upsets in the builder bench (922 single, 461 double), but no bench
+   injects an upset in the word under scrub at the moment it is rewritten
+   (review row 7); the output-FIFO scrubber is not built, so the 10 ms visit
+   assertion (review row 12) is open.
 8. Not built: statistics RAM and monitors (row 3), busy output, SPI flash
    master and multi-boot, register readout of the trigger and CRC counters.
 9. Assumed device figures: DELAYF 25 ps per tap and its MOVE/DIRECTION
-   sense, PLL lock time, LVDS input termination; see the specification's top
-   level and lane sections.
-10. Line coverage is 89.4 %, below 90 %, and was measured on runs that
-    failed some checks. The gate-level smoke has not run on the full netlist.
-11. CI took 43 min 50 s on a clean clone of commit 70f6523 (`make test`:
-    11 passed, 0 failed), against an aim of 20 minutes. Full synthesis takes
-    about 20 minutes of it, the unit benches and the top-level build most of
-    the rest.
-12. `make model` needs Debian's `rumur`, which CI does not install; the
+   sense, PLL lock time, LVDS input termination; the DP16KD 2048 x 9 pin use
+   is taken from what yosys infers, not from the vendor's memory guide,
+   which was not available. See the specification's top level and lane
+   sections.
+10. Line coverage is 89.4 %, below 90 %, measured on an earlier state of the
+    design. The gate-level smoke has not run on the current netlist.
+11. `make model` needs Debian's `rumur`, which CI does not install; the
     models run outside CI by design.
-13. The CI smoke case drives four of the sixteen lanes (one per mode, both
-    sides) to fit the CI time; the sixteen-lane cases run outside CI. The
-    eight protocol counterexamples in `tests/cases/protocol` are covered by
-    planted faults in the merge and FIFO benches only in part.
-
+12. The eight protocol counterexamples in `tests/cases/protocol` are covered
+    by planted faults in the merge and FIFO benches only in part.
+13. The transmitter's two-stage 8b/10b encoder repeats the code tables of
+    `encode_8b10b`; an exhaustive bench (`tb_encode_staged`, all 1,024
+    inputs) keeps the two equal, but a change must be made in both files.
