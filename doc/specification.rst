@@ -576,7 +576,7 @@ Module                 Ports
                        ``sc_count[15:0]`` out
 ``block_builder``      character stream in; port A of the lane buffer out
                        (``a_en``, ``a_we``, ``a_addr[10:0]``, ``a_wdata[71:0]``);
-                       ``flush_frames[15:0]``, ``frame_tick`` (one per frame);
+                       ``flush_limit_less_one[15:0]``, ``frame_tick`` (one per frame);
                        ``wr_ptr`` x3 (``[4][2:0]`` per copy) out; ``rd_ptr`` x3 in from
                        the merge; ``overflow_valid``, ``overflow_elink[5:0]``,
                        ``overflow_sequence[15:0]``; ``lane_realigned`` in

@@ -60,24 +60,49 @@ each of them needs a context access of its own.
 Elink decoding
 ^^^^^^^^^^^^^^
 
-The decoder holds the 80 elink bits of the frame in a shift register and the
-last nine bits of every slot. Each character step looks at a 19-bit window:
-nine bits before the step's ten new bits, taken from the slot's history for
-the slot's first step and from the previous step otherwise. An aligned elink
-cuts its character out of the window at its phase. An unaligned elink looks
-for either K28.5 comma sequence at the ten window positions at or after its
-search floor and aligns on the first one, taking the disparity that follows
-the comma. The comma itself is not passed on. The floor is 9 after a restart,
-so only new bits are searched, and it is the lost character's phase after four
+The decoder holds the 80 elink bits of the frame in a shift register, which
+moves up by one character per step. Each character step looks at a 19-bit
+window: nine earlier bits and the step's ten new bits. The earlier bits come
+from the step before, except for a slot's first step of the frame, which takes
+the last nine bits of the slot's closing step in the previous frame. Slots
+close in slot order, so these bits are kept in a queue of the last four
+closing steps rather than in one register per slot. A first step reads the
+fourth entry in mode 0 and the second in mode 1. In mode 2 the step before is
+the closing step.
+
+An aligned elink cuts its character out of the window at its phase, in four
+shift stages of 8, 4, 2 and 1 bits. An unaligned elink looks for either K28.5
+comma sequence at the ten window positions at or after its search floor and
+aligns on the first one, taking the disparity that follows the comma. The
+comma itself is not passed on. The floor is 9 after a restart, so only new
+bits are searched, and it is the lost character's phase after four
 violations, so the search resumes at the bit after that character. A window
 position is searched exactly once, which gives the same first comma as a
 search over the whole bit history.
+
+The two commas are complements of each other, so a position is compared on
+its nine bit changes (``010000111``), and window bit 9, which lies in every
+candidate, gives the sign. Two commas can only match together at positions 0
+and 9, with the same sign, so position 9 yields to position 0 and no general
+priority encoder is needed.
 
 One ``decode_8b10b`` serves the eight characters. Each step runs in four
 cycles: the window is loaded, searched and cut, the character decoded, and in
 the fourth cycle the disparity, violation count and alignment loss are
 applied. The decode result is registered before it reaches the voted state,
-because decode and state update together took 14.2 ns.
+because decode and state update together took 14.2 ns. A restart clears the
+alignment and sets the floor to 9. It leaves the disparity and the violation
+count alone, because neither is read while a slot is unaligned and the comma
+sets both.
+
+The history queue needs every delivered frame time to reach its last load in
+cycle 15. Frames come 18 cycles apart while a lane delivers, and the aligner
+pulses ``lock_lost`` whenever it leaves delivery. An early frame is therefore
+not delivered, and the restart that the loss brings sets every floor to 9
+before the next delivered frame, whose first steps then take nothing from the
+queue. If a frame came less than 16 cycles after a delivered one and no
+restart followed, the next delivered frame would hand a slot the bits of
+another slot.
 
 The control state below is held in three ``tmr_register`` copies
 (``copy_a`` to ``copy_c``). One voter in ``elink_decoder`` gives the state,
@@ -102,6 +127,32 @@ The bit history, window, shift register and decode results are data
 registers. They are single, because a flip in one of them does no more harm
 than a bit error on the elink.
 
+We reworked the decoder for area, and its outputs are the same in every
+cycle as long as frames keep to the spacing above. Synthesised alone
+(``read_slang`` of the packages and RTL files with ``--top elink_decoder
+--keep-hierarchy``, then ``synth_ecp5 -top elink_decoder -nowidelut``), the
+decoder with its slow control went from 639 LUT4, 17 CCU2C and 535
+flip-flops to 522 LUT4, 15 CCU2C and 531 flip-flops. With every submodule
+kept, the parts compare as follows.
+
+==================  ==================  ==================
+Part                Before              After
+==================  ==================  ==================
+decoder logic       406 LUT4, 7 CCU2C   338 LUT4, 3 CCU2C
+``decode_8b10b``    112 LUT4            114 LUT4
+``slow_control``    32 LUT4, 8 CCU2C    8 LUT4, 10 CCU2C
+voters              65 LUT4             65 LUT4
+==================  ==================  ==================
+
+Most of the saving in the decoder logic comes from the history queue, the
+comparison on bit changes with the sign from one window bit, the shift-stage
+cut and cycle decodes written as bit tests. With every submodule kept the
+saving is 90 LUT4 rather than 117. In the flattened run synthesis folds
+``code_q`` into the 6b tables of ``decode_8b10b`` and maps them together with
+the cut, and small edits move the total by up to about 7 LUT4 either way.
+Placed out of context at 96.2 MHz (``--placer static --seed 1``), the decoder
+reaches 115.0 MHz, against 115.8 MHz before.
+
 Slow control
 ^^^^^^^^^^^^
 
@@ -117,6 +168,11 @@ reset. The group position (4 bits) and the count (16 bits) are held in three
 zero on the first delivered frame after lock, on a lock loss and on every
 delivered frame with the enable clear, which drops the group that was cut.
 
+The count and the position are stepped as one 20-bit counter, the count above
+the position, so the sixteenth frame of a group carries into the count. Each
+bit of the next state is then a carry-chain output and needs no hold
+multiplexer, which takes the unit from 32 to 8 LUT4 for two more CCU2C.
+
 The specification names the record's group count without saying where it
 starts. We count from zero at the core reset and count only complete groups.
 
@@ -129,8 +185,10 @@ subchunk length, chunk state, the three pending header flags and the dropping
 state, 118 bits. The 62 control bits form one SECDED word. The 56 bits of the
 partial word are chunk data and sit uncoded in a memory of their own, so an
 upset there is a data error like one in the character registers. The partial
-word is zero past its last byte and zero while no block is open, which the
-byte placement relies on. A step goes through three stages:
+word is zero past its last byte and zero while no block is open. The byte
+placement relies on this and ORs the step's bytes into the word without a
+mask, so an upset in an unwritten lane of the partial word stays in the block
+instead of being overwritten. A step goes through three stages:
 
 #. The context is read from the distributed memories and the control word
    corrected. The control fields are checked against those in the last
@@ -150,6 +208,13 @@ byte placement relies on. A step goes through three stages:
 #. The new control fields are encoded and written back, and the buffer
    writes of the step leave as one bundle: a second word, a completed data
    word and the header of a closed block.
+
+The flush test compares the block age with ``flush_limit_less_one``.
+``fla_core`` registers it once for all sixteen builders as the flush time
+register raised to 802, less one, so the test after the context decoder is a
+single compare and the limit is never below 801. The register has three
+``tmr_register`` copies and one voter, because a single upset in it would
+flush open blocks early in every lane.
 
 The second word holds at most one byte. It is either the byte that a flush
 trailer spills into the next word, when the trailer starts on the last byte of
@@ -176,8 +241,28 @@ follows from the block age in the context.
 Writing the lane buffer
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-Bundles queue in a 16-entry distributed memory behind a front register, in
-step order. Port A is scheduled every cycle in this order:
+Bundles queue in step order behind a front register. The queue has 16
+entries, one head and one tail, and is split by field:
+
+=============  ====  =================================  ===========================
+Half           Bits  Fields                             Storage
+=============  ====  =================================  ===========================
+steering       19    slot, word and second valid and    5 DPR16X4, front register
+                     index, close                       in flip-flops
+data           103   data word, second byte, header     3 DP16KD (512 x 36), front
+                     flags, sequence number, used       register is the EBR output
+                     count                              register
+=============  ====  =================================  ===========================
+
+The data half is declared with ``ram_style = "block"`` and ``no_rw_check``.
+Its read is registered and enabled by the same take as the steering half, so
+yosys maps it to three DP16KD with nothing in the fabric. Only the steering
+half feeds the port-A decision. The data half only reaches the port data
+register, which keeps the EBR clock-to-output (about 4 ns) out of the control
+paths. Configuration leaves both halves and the front registers at zero, and
+simulation starts there too.
+
+Port A is scheduled every cycle in this order:
 
 #. The front bundle: its second word, its data word, then its header.
 #. The scrubber: a read once every 176 cycles, or a held write-back.
@@ -190,13 +275,22 @@ header's RAM write is two cycles after its decision, and ``wr_ptr`` steps at
 the edge that ends that cycle. Nothing of the slot is scheduled while its
 header is on the way.
 
-In the worst frame every slot closes a flushed block at its tick, which takes
-twelve port cycles at most, and the characters of the frame complete about two
-more words. The queue takes the burst and drains in the free cycles of the
-following frames. In the unit benches the queue never held more than one
-bundle behind the front register. A shallower queue would still save no cells,
-because a DPR16X4 is 16 entries deep whatever depth is used, and the 122-bit
-bundle takes 31 of them.
+The data half has no collision logic, so an entry must never be read in the
+cycle it is written. A bundle is written at the tail and the head entry is
+read only while head differs from tail, so the two meet only if 16 bundles
+wait and another arrives. The queue stays far below that:
+
+* A frame time has twelve steps, so it brings at most twelve bundles.
+* Without a close, a frame needs at most eight port writes in every mode (a
+  zero fill word per slot, and the words completed by at most two bytes per
+  step), well inside its 18 cycles.
+* A slot closes at most one block per frame. In the worst frame every slot
+  closes a flushed block at its tick with a spilled trailer, which takes
+  twelve port cycles, and the header stalls and the words of the characters
+  add a few more. The rest drains in the free cycles of the next frame.
+
+The builder bench checks in every cycle that no entry is read while it is
+written, and the deepest queue it has seen is two bundles (flush burst case).
 
 Block ownership
 ^^^^^^^^^^^^^^^
@@ -242,8 +336,9 @@ header in flight                   6     two stages with their slot
 scrubber                           23    phase, cancel, address, timer
 =================================  ====  ====================================
 
-The context and partial word memories, the queue, the front register, the port registers other
-than the address and the scrub data are data.
+The context and partial word memories, both halves of the queue, the front
+registers, the port registers other than the address and the scrub data are
+data.
 
 Lane slice
 ^^^^^^^^^^
@@ -310,7 +405,9 @@ linked with the reference model.
   the RAM keeps the good word: one bit at every address that is a multiple of
   3, two bits at every address that is 1 modulo 7. Every such read must give
   one ``ecc_corrected`` or ``ecc_uncorrectable`` pulse, and the blocks read
-  back must stay equal to the model, so a bad write-back is seen.
+  back must stay equal to the model, so a bad write-back is seen. In every cycle the
+  bench fails if a write queue entry is read in the cycle it is written, and
+  each case reports the deepest queue it saw.
 
 =========================================  ======================================  ======
 Case                                       Content                                 Result
@@ -329,15 +426,21 @@ mode change, lock loss, slow control       random mode changes mid-chunk, a lock
 scrub upsets                               random chunks of up to 200 bytes on     pass,
                                            every slot, mode 0, with ``upsets``,    238 blocks
                                            922 single and 461 double upsets
+flush burst                                every slot flushes in the same frame,   pass,
+                                           32 rounds, in one of them with every    128 blocks,
+                                           trailer spilled                         queue 2
 =========================================  ======================================  ======
 
-``make -C tb/unit/builder planted`` plants six faults in copies of the RTL
+``make -C tb/unit/builder planted`` plants seven faults in copies of the RTL
 (disparity after a comma, nibble order of a group, trailer type of a last
 subchunk, split position, zero fill held off for every age the flush time
-allows, scrub write-back of the uncorrected word) and fails unless every one
-of them fails a bench. All six are caught. The zero fill fault shows stale words past the data of the last,
-flushed block of every length case, which confirms that the benches check the
-padding of reused ring blocks.
+allows, the uncorrected word written back by the scrubber, and a queue take
+from an empty queue while a bundle is written) and fails unless every one of
+them fails a bench. All seven are caught. The last one is reported by the
+write queue collision check as well as by the block comparison. The zero fill
+fault shows stale words past the data of the last, flushed block of every
+length case, which confirms that the benches check the padding of reused ring
+blocks.
 
 Not yet covered: the scrub cancel rule, which the upset case meets only a few
 times per million cycles and no planted fault checks, upsets in a control copy
@@ -352,25 +455,95 @@ Resources and timing
 Each unit is synthesised alone with the flow's settings (``read_slang
 --keep-hierarchy`` with the primitive models as black boxes, ``synth_ecp5
 -nowidelut``) and placed out of context on the LFE5U-85F, speed grade 7, with
-``nextpnr-ecp5 --placer static`` at the core target of 96.2 MHz, on seeds
-1, 2 and 3. Counts include the three control copies. LUT-equivalents are
-LUT4 + CCU2C + 2 x DPR16X4.
+``nextpnr-ecp5 --placer static --seed 1`` at the core target of 96.2 MHz.
+This is ``flow/ooc.sh`` (``make ooc``), run with its unit list cut to the
+units below. Counts include the three control copies. COMB is the
+TRELLIS_COMB count that nextpnr reports after packing, the figure behind the
+device's logic-cell utilisation. A CCU2C packs into two of these cells and a
+DPR16X4 into four, and a DPR16X4 also takes the RAMW site of a third slice.
 
-==================  =====  =====  ======  ====  ======  ===========  ===================
-Unit                LUT4   CCU2C  DPR16   FF    DP16KD  LUT-equiv.   Fmax (MHz), seeds
-==================  =====  =====  ======  ====  ======  ===========  ===================
-``elink_decoder``   639    17     0       535   0       656          115.8 (seed 1)
-``block_builder``   1546   82     63      1066  0       1754         110.3, 102.2, 108.1
-``lane_slice``      3526   162    68      2995  8       3824         92.0, 92.5, 93.8
-==================  =====  =====  ======  ====  ======  ===========  ===================
+==========================  =====  =====  =======  ====  ======  ====  ==========
+Unit                        LUT4   CCU2C  DPR16X4  FF    DP16KD  COMB  Fmax (MHz)
+==========================  =====  =====  =======  ====  ======  ====  ==========
+``elink_decoder``, before   639    17     0        535   0       695   115.8
+``elink_decoder``, now      522    15     0        531   0       --    115.0
+``block_builder``, before   1546   82     63       1066  0       2146  110.3
+``block_builder``, now      1478   61     37       947   3       1868  105.3
+``lane_slice``, before      3474   162    72       2961  8       4368  93.4
+``lane_slice``, now         3399   141    46       2842  11      4083  92.8
+==========================  =====  =====  =======  ====  ======  ====  ==========
 
-``slow_control`` (inside the decoder) is 50 LUT4, 8 CCU2C and 201 flip-flops.
-The receiver units of other owners in the slice and its record logic make up
-the remaining 1,414 LUT-equivalents of the slice.
+The decoder's rework is described under elink decoding. Its COMB count
+after the rework was not measured.
 
-The first version of these units came to 1,316 LUT-equivalents for the
-decoder, 3,178 for the builder and 6,767 for the slice, at 74.0 MHz for the
-builder and 77.8 MHz for the slice. The changes that brought the figures down:
+=============================================  ====  =====  =======  ====  ======
+Change, cumulative, ``block_builder`` alone    LUT4  CCU2C  DPR16X4  FF    DP16KD
+=============================================  ====  =====  =======  ====  ======
+before                                         1546  82     63       1066  0
+write queue data half in block RAM             1553  82     37       963   3
+flush limit registered once in ``fla_core``    1541  67     37       947   3
+ring space and closed count for one slot only  1525  67     37       947   3
+step bytes selected per lane, ORed in          1489  67     37       947   3
+bundle word fields left ungated                1480  67     37       947   3
+used count and second index share one carry    1478  61     37       947   3
+=============================================  ====  =====  =======  ====  ======
+
+* The write queue split is described above. It moves 26 DPR16X4 and 103
+  flip-flops of the front register into three DP16KD.
+* Every builder used to register ``max(flush_frames, 802) - 1`` on its own.
+  In the full netlist yosys had already merged the sixteen identical
+  registers, so this change only shows in the unit figures.
+* The free ring space is only needed for the step's slot and the closed count
+  only for the scrubbed slot, so the pointers are selected first and
+  subtracted once instead of four times.
+* ``block_step`` used to shift the step's bytes and a byte mask into place and
+  clear the covered lanes of the partial word. Each of the ten lanes now takes
+  byte 0, 1 or 2 of the step by its offset from the step's first lane, and the
+  result is ORed into the partial word, which is zero there.
+* The data word and word index of a bundle were cleared when the step wrote no
+  bytes. They are only read with ``word_valid``, which is then clear anyway.
+* The used count after the step is formed from the lane sum (``reach``) and
+  an 8-bit increment, and the index of a spilled second word is its upper
+  bits, so the 11-bit adder and the 7-bit increment of the second index go.
+
+The rows carry some noise from ABC. Moving one continuous assignment of
+``block_builder`` to another line, with no change of logic, gave 12 LUT4 more,
+so a single row is good to about ten LUT4.
+
+With every module kept whole, ``block_step`` went from 455 LUT4 and 35 CCU2C
+to 353 and 29, and the builder's own logic from 492 LUT4, 47 CCU2C and 63
+DPR16X4 to 465, 32 and 37. The SECDED decoders (180 LUT4 each) and encoders
+(88 each) and the voters (116) are unchanged.
+
+We checked the ``block_step`` changes with a yosys SAT miter against the
+previous module. Given a partial word that is zero from the first free lane on
+(all of it while the block is closed), the two agree on the next context, the
+overflow outputs and the bundle, except for the data word and index of a
+bundle without ``word_valid``. A second miter shows that ``block_step`` keeps
+that condition.
+
+In the full design (``flow/synth.sh`` and ``nextpnr-ecp5 --pack-only``, the
+steps of ``make pack-check``) the changes gave:
+
+==================  ======  ======
+Packed cells        before  now
+==================  ======  ======
+TRELLIS_COMB        78,425  75,068
+LUT4 sites          76,181  72,888
+TRELLIS_RAMW        1,188   772
+TRELLIS_FF          54,231  52,583
+DP16KD              140     188
+==================  ======  ======
+
+The logic cells fall from 93.8 % to 89.8 % of the 83,640, about 210 per lane.
+That is less than the 285 of the slice alone, partly because the flush limit
+register was already shared. 20 of the 208 DP16KD remain free. By the
+earlier count below (LUT4 + CCU2C + 2 x DPR16X4) the slice comes to 3,632,
+against 3,780 before.
+
+Earlier changes, counted as LUT4 + CCU2C + 2 x DPR16X4 against a first
+version of 1,316 for the decoder, 3,178 for the builder and 6,767 for the
+slice:
 
 =======================================================  ==========  =======
 Change                                                   LUT-equiv.  Fmax
@@ -412,20 +585,16 @@ Removing ``zero_ptr`` took 34 triplicated bits, the round robin of the zero
 fill and the ring test out of the port-A schedule. It also removed the slow
 path from the voted pointers through ``wr_ptr - rd_view`` into the copies.
 
-Sixteen slices at 3,824 need about 61,200 LUT-equivalents, and the slice
-misses its limit of 3,800 by about 24. The decoder and the builder together
-are 2,410 against about 900 in the estimate of the
-requirements. In the builder the step logic takes about 620, the SECDED
-decoders and encoders about 540 and the queue, front register and port data
-about 600.
-
-The builder alone now meets the target. Its worst path runs through
-``block_step`` from the stage-2 registers into the bundle register. The slice
-still misses it on the path from the context memory through the SECDED
-decoder into the flush compare, which is above the real 72.144 MHz. The slice
-figures differ from the starting ones by no more than the spread between
-seeds, and the compare ahead of the forwarding choice made no measurable
-difference there (88.4, 87.2 and 92.0 MHz without it).
+The slow paths have not changed class. In the builder they run from the
+voted state through the queue take into the front register enables, or from
+the stage-2 registers through ``block_step`` into the bundle and partial word
+registers, depending on the seed. In the slice they run from the context
+memory through the SECDED decoder into the flush compare. Both vary with the
+placement seed by more than the changes here moved them. Over seeds 1 to 8 the builder gave 100.3
+to 110.8 MHz before (mean 105.5) and 101.6 to 107.7 MHz after (mean 103.9).
+Over seeds 1 to 4 the slice gave 84.9 to 93.4 MHz before and 88.8 to
+92.8 MHz after. The slice stays below the 96.2 MHz target and above the real
+72.144 MHz.
 
 One SECDED decoder shared by the context read and the scrubber was tried and
 dropped. With the scrubber taking the decoder in a cycle without a step, it

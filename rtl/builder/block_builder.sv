@@ -5,7 +5,7 @@ module block_builder
   input  logic            clk,
   input  logic            reset,
   input  logic [3:0]      lane_index,
-  input  logic [15:0]     flush_frames,
+  input  logic [15:0]     flush_limit_less_one,   // flush time in frames less one, 801 or more
 
   // STEPS FROM THE ELINK DECODER
   input  logic            step_valid,
@@ -45,7 +45,6 @@ module block_builder
   output logic [15:0]     overflow_sequence
 );
 
-  localparam logic [15:0] FLUSH_FLOOR = 16'd802;
   localparam logic [15:0] BLOCK_MARKER = 16'hB10C;
   localparam logic [7:0]  SOP = 8'h3C, EOP = 8'hDC, IDLE = 8'hBC;
   localparam logic [7:0]  SCRUB_INTERVAL = 8'd175;
@@ -71,7 +70,6 @@ module block_builder
   logic                    queue_take;
   logic [63:0]             scrub_data;
   logic                    s3_push;
-  logic [3:0][2:0]         space;
 
   vote3 #(.WIDTH(BUILDER_BITS)) voter (.a(state_a), .b(state_b), .c(state_c), .q(voted));
 
@@ -86,31 +84,13 @@ module block_builder
   assign wr_ptr_c = state_copy_c.wr_ptr;
 
   // RING VIEW
-  // Clean blocks from the filling one on, 0 to 4.
   logic [3:0][2:0] wr_ptr, fill_ptr, rd_view;
   logic [3:0]      fresh;
-  logic [3:0][2:0] closed_count;    // wr_ptr - rd_view
 
   assign wr_ptr   = s.wr_ptr;
   assign fill_ptr = s.fill_ptr;
   assign rd_view  = s.rd_view;
   assign fresh    = s.fresh;
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      closed_count[k] = wr_ptr[k] - rd_view[k];
-      space[k]        = rd_view[k] + 3'd4 - fill_ptr[k];
-    end
-  end
-
-
-  // FLUSH LIMIT
-  // Kept as limit - 1, so the flush test after the context decoder is a
-  // single compare.
-  logic [15:0] limit_less_one;
-
-  always_ff @(posedge clk)
-    limit_less_one <= ((flush_frames < FLUSH_FLOOR) ? FLUSH_FLOOR : flush_frames) - 16'd1;
 
   // CONTEXT READ
   // Only the control fields are SECDED-coded. The bytes of the partial word
@@ -211,16 +191,21 @@ module block_builder
   assign stage_fields = context_t'({{PARTIAL_BITS{1'b0}}, s3_control});
 
   always_comb begin
-    read_flush_due  = read_fields.age >= limit_less_one;
+    read_flush_due  = read_fields.age >= flush_limit_less_one;
     read_near_end   = read_fields.open && (read_fields.used[10] || &read_fields.used[9:2]);
     read_last_byte  = read_fields.open && read_fields.used == 11'd1021;
-    stage_flush_due = stage_fields.age >= limit_less_one;
+    stage_flush_due = stage_fields.age >= flush_limit_less_one;
     stage_near_end  = stage_fields.open && (stage_fields.used[10] || &stage_fields.used[9:2]);
     stage_last_byte = stage_fields.open && stage_fields.used == 11'd1021;
   end
 
-  // A close still in the last stage has not yet moved the fill pointer.
-  assign step_space = space[char_slot] - {2'd0, s3_valid && s3_slot == char_slot && s3_close};
+  // Clean blocks from the filling one on, 0 to 4. A close still in the last
+  // stage has not yet moved the fill pointer.
+  logic [2:0] step_view, step_fill;
+
+  assign step_view  = rd_view[char_slot];
+  assign step_fill  = fill_ptr[char_slot];
+  assign step_space = step_view + 3'd4 - step_fill - {2'd0, step_forward && s3_close};
 
   block_step step (
     .context_in(s2_context), .slot(s2_slot), .frame_tick(s2_tick), .slot_restart(s2_restart),
@@ -365,23 +350,39 @@ module block_builder
   // always reach the buffer before its header. A bundle writes its second
   // word, then its data word, then its header. The oldest one sits in the
   // front register.
-  logic [BUNDLE_BITS-1:0] queue [16];
-  logic [BUNDLE_BITS-1:0] front_bundle;
-  bundle_t                front;
+  logic [BUNDLE_STEER_BITS-1:0] queue_steer [16];
+  logic [BUNDLE_STEER_BITS-1:0] front_steer;
+  logic [BUNDLE_DATA_BITS-1:0]  front_data;
+  bundle_t                      front;
 
   assign s3_push = s3_fields.word_valid || s3_fields.second_valid || s3_fields.close;
 
   always_ff @(posedge clk)
     if (s3_valid && s3_push)
-      queue[s.tail[3:0]] <= s3_bundle;
+      queue_steer[s.tail[3:0]] <= s3_bundle[BUNDLE_BITS-1 -: BUNDLE_STEER_BITS];
 
   assign queue_take = s.head != s.tail && (!s.front_valid || port_pop);
 
   always_ff @(posedge clk)
     if (queue_take)
-      front_bundle <= queue[s.head[3:0]];
+      front_steer <= queue_steer[s.head[3:0]];
 
-  assign front = bundle_t'(front_bundle);
+  // The data fields sit in a block RAM whose output register is the front
+  // register. They only reach the port data, which keeps the long EBR
+  // clock-to-output out of the port-A decision. The RAM has no collision
+  // logic. The head entry is read only while head differs from tail, so a
+  // write meets the read only with 16 bundles waiting, and the worst frame
+  // leaves far fewer.
+  (* ram_style = "block", no_rw_check *) logic [BUNDLE_DATA_BITS-1:0] queue_data [16];
+
+  always_ff @(posedge clk) begin
+    if (s3_valid && s3_push)
+      queue_data[s.tail[3:0]] <= s3_bundle[BUNDLE_DATA_BITS-1:0];
+    if (queue_take)
+      front_data <= queue_data[s.head[3:0]];
+  end
+
+  assign front = bundle_t'({front_steer, front_data});
 
   // Configuration leaves every memory and register of the device at zero, and
   // an all-zero context word is a clean SECDED word. Simulation starts there too.
@@ -390,24 +391,24 @@ module block_builder
       context_memory[slot] = '0;
       partial_memory[slot] = '0;
     end
-    for (int entry = 0; entry < 16; entry++)
-      queue[entry] = '0;
-    front_bundle = '0;
+    for (int entry = 0; entry < 16; entry++) begin
+      queue_steer[entry] = '0;
+      queue_data[entry]  = '0;
+    end
+    front_steer = '0;
+    front_data  = '0;
   end
 
   // Icarus cannot select within a variably indexed element, so the
   // elements used below get names of their own.
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [2:0] scrub_view;
-  logic [2:0] port_pointer;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [2:0] scrub_wr_ptr;
   logic [1:0] scrub_slot;
   logic [1:0] scrub_block;
 
   assign scrub_slot   = s.scrub_address[10:9];
   assign scrub_block  = s.scrub_address[8:7];
   assign scrub_view   = rd_view[scrub_slot];
-  assign port_pointer = wr_ptr[port_slot];
 
   // PORT A SCHEDULE
   // Queue first, then the scrubber. Nothing of slot k is scheduled while its
@@ -427,7 +428,8 @@ module block_builder
   end
 
   assign scrub_offset = {1'b0, scrub_block - scrub_view[1:0]};
-  assign scrub_closed = scrub_offset < closed_count[scrub_slot];
+  assign scrub_wr_ptr = wr_ptr[scrub_slot];
+  assign scrub_closed = scrub_offset < scrub_wr_ptr - scrub_view;
 
   // The closed test is taken a cycle early to keep the ring pointers out of
   // the schedule. A header on the way holds it one cycle more, so the step of

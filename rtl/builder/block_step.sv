@@ -51,6 +51,8 @@ module block_step
   logic [15:0] late_trailer;
   logic [15:0] early_trailer;
   logic [10:0] used_after;
+  logic [2:0]  position;             // byte lane of base
+  logic [3:0]  reach;                // lane after the last byte, 8 and up in the next word
 
   always_comb begin
     start       = char_valid && char_start;
@@ -124,7 +126,9 @@ module block_step
     if (count == 2'd1)
       byte0 = char_byte;
 
-    used_after = base + {9'd0, count};
+    position   = base[2:0];
+    reach      = {1'b0, position} + {2'd0, count};
+    used_after = {base[10:3] + {7'd0, reach[3]}, reach[2:0]};
     close      = flushed || split || (end_chunk && !claim_fail && near_end);
 
     late_fail    = late && space_one;
@@ -134,31 +138,26 @@ module block_step
   // BYTE LANES
   // The step's bytes land in the current word and at most two lanes of the
   // next one. The partial word is zero past its last byte, and zero while the
-  // block is closed.
-  logic [2:0]  position;
-  logic [3:0]  reach;
-  logic [63:0] current;
-  logic [15:0] next;
-  logic        complete;
-  logic [23:0] bytes, taken;         // the step's bytes from lane position on
-  logic [79:0] placed;
-  logic [63:0] covered;
+  // block is closed, so the new bytes are ORed in.
+  logic [63:0]     current;
+  logic [15:0]     next;
+  logic            complete;
+  logic [9:0][7:0] placed;
+  logic [3:0]      offset;
 
   always_comb begin
-    position = base[2:0];
-    reach    = {1'b0, position} + {2'd0, count};
-    bytes    = {byte2, byte1, byte0};
-    case (count)
-      2'd0:    taken = 24'h000000;
-      2'd1:    taken = 24'h0000FF;
-      2'd2:    taken = 24'h00FFFF;
-      default: taken = 24'hFFFFFF;
-    endcase
-    placed   = {56'd0, bytes & taken} << {position, 3'd0};
-    covered  = 64'({56'd0, taken} << {position, 3'd0});
-    current  = ({8'd0, c.partial} & ~covered) | placed[63:0];
-    next     = placed[79:64];
-    complete = reach >= 4'd8;
+    for (int lane = 0; lane < 10; lane++) begin
+      offset = 4'(lane) - {1'b0, position};
+      if (offset >= {2'd0, count})
+        placed[lane] = 8'd0;
+      else if (offset[1])
+        placed[lane] = byte2;
+      else
+        placed[lane] = offset[0] ? byte1 : byte0;
+    end
+    current  = {8'd0, c.partial} | placed[7:0];
+    next     = placed[9:8];
+    complete = reach[3];
   end
 
   // ZERO FILL
@@ -181,15 +180,13 @@ module block_step
       b.second_valid = 1'b1;
       b.second_index = zero_index;
     end
-    if (count != 2'd0 || close) begin
-      b.word_index = base[9:3];
-      b.word_data  = current;
-      b.word_valid = complete || (close && reach != 4'd0);
-      if (close && reach > 4'd8) begin
-        b.second_valid = 1'b1;
-        b.second_index = base[9:3] + 7'd1;
-        b.second_byte  = next[7:0];
-      end
+    b.word_index = base[9:3];
+    b.word_data  = current;
+    b.word_valid = complete || (close && reach != 4'd0);
+    if (close && reach > 4'd8) begin
+      b.second_valid = 1'b1;
+      b.second_index = used_after[9:3];
+      b.second_byte  = next[7:0];
     end
     b.close           = close;
     b.flags           = {c.elink_flag, c.lane_flag, c.lost, flushed};

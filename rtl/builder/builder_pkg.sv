@@ -64,22 +64,25 @@ package builder_pkg;
   // One step's writes to the lane buffer: a completed word, a second word
   // holding one byte at most, and the header of a closed block. The second
   // word is either the byte that a flush trailer spills over or a zero fill
-  // word.
+  // word. The fields that steer port A come first, because the write queue
+  // keeps them apart from the data fields.
   typedef struct packed {
     logic [1:0]  slot;
     logic        word_valid;
     logic [6:0]  word_index;
-    logic [63:0] word_data;
     logic        second_valid;
     logic [6:0]  second_index;
-    logic [7:0]  second_byte;
     logic        close;
+    logic [63:0] word_data;
+    logic [7:0]  second_byte;
     logic [3:0]  flags;           // header bits 11:8
     logic [15:0] sequence_number;
     logic [10:0] used;
   } bundle_t;
 
   localparam int BUNDLE_BITS = $bits(bundle_t);
+  localparam int BUNDLE_DATA_BITS = 64 + 8 + 4 + 16 + 11;            // word_data to used
+  localparam int BUNDLE_STEER_BITS = BUNDLE_BITS - BUNDLE_DATA_BITS;
 
   // PORT A AND RINGS
   localparam logic [2:0] SCRUB_IDLE = 3'd0, SCRUB_ISSUE = 3'd1, SCRUB_READ = 3'd2,

@@ -35,23 +35,20 @@ module elink_decoder
 );
 
   localparam logic [9:0] COMMA_NEGATIVE = 10'b0011111010;
-  localparam logic [9:0] COMMA_POSITIVE = 10'b1100000101;
+  localparam logic [8:0] COMMA_CHANGES  = 9'b010000111;   // bit changes along either comma
 
   logic [DECODER_BITS-1:0] state_a, state_b, state_c, voted;
   decoder_state_t          s;
 
   logic [79:0]      stream;           // elink bits of the frame, shifted one character per step
-  logic [3:0][8:0]  history;          // last nine bits of each elink
+  logic [3:0][8:0]  history;          // last nine bits of the last four closing steps, newest first
   logic             frame_rs_bad;
   logic [18:0]      window;
 
   logic             search_cycle;
   logic             decode_cycle;
-  logic [1:0]       search_slot;
-  logic [1:0]       decode_slot;
   logic [1:0]       result_slot;
 
-  logic [9:0]       candidate [10];
   logic [9:0]       comma_hit;
   logic             comma_found, comma_found_q;
   logic [3:0]       comma_phase, comma_phase_q;
@@ -94,56 +91,46 @@ module elink_decoder
   assign disparity  = s.disparity;
   assign violations = s.violations;
 
+  // STEP TIMING
+  // Step g loads its bit window in cycle 1 + 2g, searches it in 2 + 2g,
+  // decodes in 3 + 2g and applies the result in 4 + 2g, so results land in
+  // even cycles and decodes in odd ones. The decode slot also serves as the
+  // result slot. In cycle 0 it names the slot of step 6 for step 7, which is
+  // the same slot in every mode.
+  logic       load_cycle;
+  logic [2:0] load_character;
+  logic [1:0] load_slot;
+  logic [1:0] step_decode_slot;
+  logic [3:0] window_phase;           // phase or search floor of the loaded step
+
+  assign load_cycle       = s.frame && s.cycle[0] && !s.cycle[4] && !frame_valid;
+  assign search_cycle     = s.frame && !s.cycle[0] && s.cycle[4:1] != 4'd0 && !frame_valid;
+  assign decode_cycle     = s.frame && s.cycle[0] && s.cycle[4:1] != 4'd0 && !frame_valid;
+  assign load_character   = 3'(s.cycle >> 1);
+  assign load_slot        = step_slot(s.mode, load_character);
+  assign step_decode_slot = step_slot(s.mode, decode_step(s.cycle));
+  assign result_slot      = step_decode_slot;
+
   // NEXT STATE
   // A frame time starts with every frame, and every 18 cycles without one.
   logic            start;
-  logic [1:0]      step_decode_slot;
+  logic            restart;
+  logic [3:0]      decode_here;       // decode of an unaligned elink
+  logic [3:0]      result_here;
+  logic [3:0]      loss_here;         // fourth violation in a row
   logic [3:0]      next_aligned;
   logic [3:0][3:0] next_phase;
   logic [3:0]      next_disparity;
   logic [3:0][1:0] next_violations;
 
-  assign start            = frame_valid || s.cycle == 5'd0;
-  assign step_decode_slot = step_slot(s.mode, decode_step(s.cycle));
+  assign start = frame_valid || s.cycle == 5'd0;
 
   always_comb begin
     n = s;
-    next_aligned    = s.aligned;
-    next_phase      = s.phase;
-    next_disparity  = s.disparity;
-    next_violations = s.violations;
     n.lost      = s.lost || lane_lost;
-    n.decoded   = 1'b0;
-    n.realigned = 1'b0;
+    n.decoded   = decode_cycle && aligned[step_decode_slot];
+    n.realigned = decode_cycle && !aligned[step_decode_slot] && comma_found_q;
     n.cycle     = (s.cycle == FRAME_CYCLES - 5'd1) ? 5'd0 : s.cycle + 5'd1;
-
-    // character result
-    if (s.decoded) begin
-      next_disparity[result_slot] = rd_out_q;
-      if (!code_error_q) begin
-        next_violations[result_slot] = 2'd0;
-      end else if (violations[result_slot] == 2'd3) begin
-        next_aligned[result_slot]    = 1'b0;
-        next_violations[result_slot] = 2'd0;
-      end else begin
-        next_violations[result_slot] = violations[result_slot] + 2'd1;
-      end
-    end
-
-    // decode or comma
-    if (decode_cycle) begin
-      if (next_aligned[step_decode_slot]) begin
-        n.decoded = 1'b1;
-      end else if (comma_found_q) begin
-        n.realigned                       = 1'b1;
-        next_aligned[step_decode_slot]    = 1'b1;
-        next_phase[step_decode_slot]      = comma_phase_q;
-        next_disparity[step_decode_slot]  = comma_negative_q;
-        next_violations[step_decode_slot] = 2'd0;
-      end else begin
-        next_phase[step_decode_slot] = 4'd0;
-      end
-    end
 
     // frame time
     if (start) begin
@@ -153,12 +140,42 @@ module elink_decoder
       n.restart = n.lost || n.first || mode != s.mode;
       n.lost    = 1'b0;
       n.mode    = mode;
-      if (n.restart) begin
-        next_aligned    = '0;
-        next_phase      = {4{4'd9}};
-        next_disparity  = '0;
-        next_violations = '0;
+    end
+    restart = start && n.restart;
+
+    // elinks
+    // Without a comma the phase goes to zero, which is comma_phase_q then.
+    // Disparity and violations of an unaligned elink are never read, and the
+    // comma sets both, so a restart leaves them. The fourth violation wraps
+    // the count to zero as it drops the alignment.
+    for (int slot = 0; slot < 4; slot++) begin
+      decode_here[slot] = decode_cycle && step_decode_slot == 2'(slot) && !aligned[slot];
+      result_here[slot] = s.decoded && result_slot == 2'(slot);
+      loss_here[slot]   = result_here[slot] && code_error_q && violations[slot] == 2'd3;
+    end
+
+    next_aligned    = aligned;
+    next_phase      = phase;
+    next_disparity  = disparity;
+    next_violations = violations;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (result_here[slot]) begin
+        next_disparity[slot]  = rd_out_q;
+        next_violations[slot] = code_error_q ? violations[slot] + 2'd1 : 2'd0;
       end
+      if (decode_here[slot])
+        next_phase[slot] = comma_phase_q;
+      if (loss_here[slot] || restart)
+        next_aligned[slot] = 1'b0;
+      if (restart)
+        next_phase[slot] = 4'd9;
+    end
+
+    // comma taken
+    if (n.realigned) begin
+      next_aligned[step_decode_slot]    = 1'b1;
+      next_disparity[step_decode_slot]  = comma_negative_q;
+      next_violations[step_decode_slot] = 2'd0;
     end
 
     n.aligned    = next_aligned;
@@ -167,69 +184,82 @@ module elink_decoder
     n.violations = next_violations;
   end
 
-  // STEP TIMING
-  // Step g loads its bit window in cycle 1 + 2g, searches it in 2 + 2g,
-  // decodes in 3 + 2g and applies the result in 4 + 2g.
-  logic       load_cycle;
-  logic [2:0] load_character;
-  logic [1:0] load_slot;
-  logic [1:0] window_slot;
-  logic [3:0] window_phase;           // phase or search floor of the loaded step
-
-  assign load_cycle       = s.frame && s.cycle[0] && s.cycle <= 5'd15 && !frame_valid;
-  assign search_cycle     = s.frame && !s.cycle[0] && s.cycle >= 5'd2 && !frame_valid;
-  assign decode_cycle     = s.frame && s.cycle[0] && s.cycle >= 5'd3 && !frame_valid;
-  assign load_character   = 3'(s.cycle >> 1);
-  assign load_slot        = step_slot(s.mode, load_character);
-  assign search_slot      = window_slot;
-  assign result_slot      = step_slot(s.mode, result_step(s.cycle));
-
   // BIT WINDOW
-  // Nine bits of history and the ten new bits of the step, first bit in bit 18.
+  // Nine earlier bits and the ten new bits of the step, first bit in bit 18.
+  // The low ten stream bits are left as they are, since no step reads them
+  // after a shift.
+  //
+  // Slots close in order, so the history is a queue of the last four closing
+  // steps instead of one register per slot. A slot's first step finds its
+  // bits four closes back in mode 0, two in mode 1 and in the step before in
+  // mode 2. This needs every delivered frame time to reach its last load in
+  // cycle 15. An early frame is never delivered and comes with a lock loss,
+  // whose restart sets every search floor to 9 before the next delivered one.
+  logic [8:0] earlier;
+
+  always_comb begin
+    earlier = window[8:0];
+    if (step_opens_slot(s.mode, load_character))
+      case (s.mode)
+        2'd1:    earlier = history[1];
+        2'd2:    earlier = window[8:0];
+        default: earlier = history[3];
+      endcase
+  end
+
   always_ff @(posedge clk) begin
     if (frame_valid) begin
       stream       <= frame_data[79:0];
       frame_rs_bad <= uncorrectable;
     end else if (load_cycle) begin
-      window      <= {step_opens_slot(s.mode, load_character) ? history[load_slot] : window[8:0],
-                      stream[79:70]};
-      window_slot <= load_slot;
-      stream      <= stream << 10;
+      window        <= {earlier, stream[79:70]};
+      stream[79:10] <= stream[69:0];
       // The step decoded in this cycle may be of the same elink and move its phase.
-      if (decode_cycle && decode_slot == load_slot && !aligned[load_slot])
-        window_phase <= comma_found_q ? comma_phase_q : 4'd0;
-      else
-        window_phase <= phase[load_slot];
+      window_phase  <= (decode_cycle && step_decode_slot == load_slot && !aligned[load_slot])
+                       ? comma_phase_q : phase[load_slot];
       if (step_closes_slot(s.mode, load_character))
-        history[load_slot] <= stream[78:70];
+        history <= {history[2:0], stream[78:70]};
     end
   end
 
   // COMMA SEARCH
-  // Candidates start at bit q of the window; an unaligned elink takes the
-  // first comma at or after its search floor.
+  // Candidate q starts at bit 18 - q of the window, and an unaligned elink
+  // takes the first comma at or after its search floor. Both commas have the
+  // same bit changes, so a candidate is compared on those, and window bit 9,
+  // which is bit q of candidate q, gives the sign. Two commas can only meet
+  // at positions 0 and 9, with the same sign, so position 9 gives way to 0.
+  logic [17:0] change;
+  logic        last_hit;
+
+  assign change = window[18:1] ^ window[17:0];
+
   always_comb begin
-    for (int q = 0; q < 10; q++) begin
-      candidate[q] = window[18 - q -: 10];
-      comma_hit[q] = q >= int'(window_phase)
-                     && (candidate[q] == COMMA_NEGATIVE || candidate[q] == COMMA_POSITIVE);
-    end
-    comma_found    = 1'b0;
-    comma_phase    = 4'd0;
-    comma_negative = 1'b0;
-    for (int q = 9; q >= 0; q--) begin
-      if (comma_hit[q]) begin
-        comma_found    = 1'b1;
-        comma_phase    = 4'(q);
-        comma_negative = candidate[q] == COMMA_NEGATIVE;
-      end
-    end
+    for (int q = 0; q < 10; q++)
+      comma_hit[q] = q >= int'(window_phase) && change[17 - q -: 9] == COMMA_CHANGES;
+    last_hit       = comma_hit[9] && !comma_hit[0];
+    comma_found    = |comma_hit;
+    comma_phase    = {comma_hit[8] || last_hit,
+                      |comma_hit[7:4],
+                      comma_hit[2] || comma_hit[3] || comma_hit[6] || comma_hit[7],
+                      comma_hit[1] || comma_hit[3] || comma_hit[5] || comma_hit[7] || last_hit};
+    comma_negative = window[9] == |(comma_hit & COMMA_NEGATIVE);
   end
+
+  // CHARACTER CUT
+  // Four shift stages keep only the window bits still needed below them.
+  logic [16:0] by_eight;
+  logic [12:0] by_four;
+  logic [10:0] by_two;
+  logic [9:0]  by_one;
+
+  assign by_eight = window_phase[3] ? {window[10:0], 6'b0} : window[18:2];
+  assign by_four  = window_phase[2] ? by_eight[12:0] : by_eight[16:4];
+  assign by_two   = window_phase[1] ? by_four[10:0] : by_four[12:2];
+  assign by_one   = window_phase[0] ? by_two[9:0] : by_two[10:1];
 
   always_ff @(posedge clk) begin
     if (search_cycle) begin
-      decode_slot      <= search_slot;
-      code_q           <= candidate[window_phase];
+      code_q           <= by_one;
       comma_found_q    <= comma_found;
       comma_phase_q    <= comma_phase;
       comma_negative_q <= comma_negative;
@@ -237,7 +267,7 @@ module elink_decoder
   end
 
   // CHARACTER DECODE
-  decode_8b10b decoder (.code(code_q), .rd_in(disparity[decode_slot]), .data(decoded_byte),
+  decode_8b10b decoder (.code(code_q), .rd_in(disparity[step_decode_slot]), .data(decoded_byte),
                         .k(decoded_k), .rd_out, .code_error, .disparity_error);
 
   always_ff @(posedge clk) begin
@@ -274,7 +304,7 @@ module elink_decoder
         char_slot      <= result_slot;
         char_valid     <= s.decoded;
         slot_realigned <= s.realigned;
-        slot_restart   <= s.decoded && code_error_q && violations[result_slot] == 2'd3;
+        slot_restart   <= |loss_here;
       end else if (!frame_valid) begin
         case (s.cycle)
           5'd2, 5'd3, 5'd5, 5'd7: begin

@@ -29,24 +29,15 @@ module slow_control
   vote3 #(.WIDTH(SLOW_CONTROL_BITS)) voter (.a(state_a), .b(state_b), .c(state_c), .q(voted));
 
   assign s = slow_control_state_t'(voted);
-  assign index = (first || lane_lost) ? 4'd0 : s.index;
 
   // NEXT STATE
-  always_comb begin
-    n = s;
-    if (lane_lost)
-      n.index = 4'd0;
-    if (frame) begin
-      if (!enable) begin
-        n.index = 4'd0;
-      end else if (index == 4'd15) begin
-        n.index = 4'd0;
-        n.count = s.count + 16'd1;
-      end else begin
-        n.index = index + 4'd1;
-      end
-    end
-  end
+  // Count and position step as one 20-bit counter, so the sixteenth frame of
+  // a group carries into the count and neither needs a hold multiplexer.
+  logic group_end;
+
+  assign index              = (lane_lost || (frame && (first || !enable))) ? 4'd0 : s.index;
+  assign group_end          = frame && enable && index == 4'd15;
+  assign {n.count, n.index} = {s.count, index} + 20'(frame && enable);
 
   // ASSEMBLY
   // Frame j of a group goes to byte j/2, even frames in the high nibble. A
@@ -71,8 +62,8 @@ module slow_control
       group       <= '0;
       group_count <= '0;
     end else begin
-      group_valid <= frame && enable && index == 4'd15;
-      if (frame && enable && index == 4'd15) begin
+      group_valid <= group_end;
+      if (group_end) begin
         group       <= complete;
         group_count <= s.count;
       end

@@ -55,6 +55,26 @@ module fla_core
   logic [15:0][23:0] lane_status_short;
   logic [15:0][63:0] lane_sc_group;
 
+  // FLUSH LIMIT
+  // Registered once for every builder, as limit - 1, so the flush test after
+  // the context decoder is a single compare. The register is triplicated
+  // because one upset would flush open blocks early in every lane.
+  logic [15:0] flush_limit_less_one, flush_limit_next;
+  logic [15:0] flush_limit_a, flush_limit_b, flush_limit_c;
+
+  assign flush_limit_next = ((flush_frames < FLUSH_TIME_FLOOR) ? FLUSH_TIME_FLOOR : flush_frames)
+                            - 16'd1;
+
+  tmr_register #(.WIDTH(16)) flush_copy_a (.clk(clk_core), .reset(1'b0), .next(flush_limit_next),
+                                           .state_q(flush_limit_a));
+  tmr_register #(.WIDTH(16)) flush_copy_b (.clk(clk_core), .reset(1'b0), .next(flush_limit_next),
+                                           .state_q(flush_limit_b));
+  tmr_register #(.WIDTH(16)) flush_copy_c (.clk(clk_core), .reset(1'b0), .next(flush_limit_next),
+                                           .state_q(flush_limit_c));
+
+  vote3 #(.WIDTH(16)) flush_voter (.a(flush_limit_a), .b(flush_limit_b), .c(flush_limit_c),
+                                   .q(flush_limit_less_one));
+
   // LANE SLICES
   localparam int ELINK_POINTER_BITS = LANES * SLOTS * 3;
 
@@ -85,7 +105,7 @@ module fla_core
       .sc_enable(sc_enable[n]),
       .lane_disable(lane_disable[n]),
       .realign(realign[n]),
-      .flush_frames,
+      .flush_limit_less_one,
       .lane_index(4'(n)),
       .status(lane_status[n]),
       .sc_group(lane_sc_group[n]),

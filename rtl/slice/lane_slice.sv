@@ -17,7 +17,7 @@ module lane_slice (
   input  logic            sc_enable,
   input  logic            lane_disable,
   input  logic            realign,
-  input  logic [15:0]     flush_frames,
+  input  logic [15:0]     flush_limit_less_one,
   input  logic [3:0]      lane_index,
   output logic [31:0]     status,
   output logic [63:0]     sc_group,
@@ -143,7 +143,7 @@ module lane_slice (
   logic [15:0] overflow_sequence;
 
   block_builder builder (
-    .clk(clk_core), .reset(rst_core), .lane_index, .flush_frames, .step_valid, .char_slot,
+    .clk(clk_core), .reset(rst_core), .lane_index, .flush_limit_less_one, .step_valid, .char_slot,
     .frame_tick, .slot_restart, .lane_realigned, .slot_realigned, .char_valid, .char_byte,
     .char_k, .char_error, .char_rs_bad, .a_en, .a_we, .a_addr, .a_wdata, .wr_ptr_a, .wr_ptr_b,
     .wr_ptr_c, .rd_ptr_a, .rd_ptr_b, .rd_ptr_c, .a_rdata, .ecc_corrected, .ecc_uncorrectable,

@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <array>
 #include <cstdio>
 #include <functional>
@@ -49,6 +50,10 @@ struct Bench {
     // scrubber upsets and the correction events they must cause
     long upsets_single = 0, upsets_double = 0;
     long corrected = 0, uncorrectable = 0;
+
+    // write queue entries read in the cycle they are written, deepest queue
+    long queue_collisions = 0;
+    int queue_deepest = 0;
 
     Bench(const std::string& name, uint64_t seed, int mode, int flush) : rng(seed), name(name)
     {
@@ -139,6 +144,8 @@ struct Bench {
         bool issued = top->b_en;
         top->clk = 0;
         top->eval();
+        queue_collisions += top->queue_collision;
+        queue_deepest = std::max(queue_deepest, int(top->queue_level));
         context->timeInc(6930);
         top->clk = 1;
         top->eval();
@@ -307,9 +314,12 @@ struct Bench {
             fail("correction events " + std::to_string(corrected) + " and " +
                  std::to_string(uncorrectable) + ", expected " + std::to_string(upsets_single) +
                  " and " + std::to_string(upsets_double));
-        std::printf("%s: %s, %zu blocks, %zu groups, %zu overflows, %llu cycles\n", name.c_str(),
-                    failures ? "FAIL" : "pass", total, groups.size(), overflows.size(),
-                    (unsigned long long)cycles);
+        if (queue_collisions != 0)
+            fail(std::to_string(queue_collisions) +
+                 " write queue entries read in the cycle they were written");
+        std::printf("%s: %s, %zu blocks, %zu groups, %zu overflows, %llu cycles, queue depth %d\n",
+                    name.c_str(), failures ? "FAIL" : "pass", total, groups.size(),
+                    overflows.size(), (unsigned long long)cycles, queue_deepest);
         return failures;
     }
 
@@ -362,6 +372,32 @@ int flushed_blocks(uint64_t seed)
     bench.sender.send_chunk(2, bench.bytes(1013));
     bench.sender.send_chunk(2, bench.bytes(5));
     bench.drain();
+    bench.finish();
+    return bench.report();
+}
+
+// Every slot opens a block in the same frame with an open chunk, so all four
+// flush at the ticks of one frame. The rounds move the rest of the chunk
+// across the flush, and in one of them every flush trailer spills into a
+// second word, which is the twelve-write burst of the write queue.
+int flush_burst(uint64_t seed)
+{
+    Bench bench("flush burst", seed, 0, 802);
+    for (int round = 0; round < 32; round++) {
+        for (int s = 0; s < 4; s++) {
+            bench.sender.send_raw(s, {fla::K28_1, true});
+            for (uint8_t b : bench.bytes(7))
+                bench.sender.send_raw(s, {b, false});
+        }
+        for (int f = 0; f < 780 + round; f++)
+            bench.frame();
+        for (int s = 0; s < 4; s++) {
+            for (uint8_t b : bench.bytes(24))
+                bench.sender.send_raw(s, {b, false});
+            bench.sender.send_raw(s, {fla::K28_6, true});
+        }
+        bench.drain();
+    }
     bench.finish();
     return bench.report();
 }
@@ -492,6 +528,8 @@ int main(int argc, char** argv)
             failures += every_length(mode, 11 + mode);
     if (which == "all" || which == "flush")
         failures += flushed_blocks(21);
+    if (which == "all" || which == "burst")
+        failures += flush_burst(71);
     if (which == "all" || which == "errors")
         failures += errors(31);
     if (which == "all" || which == "overflow")

@@ -29,7 +29,9 @@ module builder_tb_top (
   output logic [15:0]     sc_count,
   input  logic            upsets,
   output logic            upset_single,
-  output logic            upset_double
+  output logic            upset_double,
+  output logic            queue_collision,
+  output logic [4:0]      queue_level
 );
 
   logic        step_valid;
@@ -49,6 +51,11 @@ module builder_tb_top (
   logic [71:0] a_wdata;
   logic [71:0] a_rdata;
   logic [71:0] a_rdata_ram;
+  logic [15:0] flush_limit_less_one;
+
+  // Registered as in the core.
+  always_ff @(posedge clk)
+    flush_limit_less_one <= ((flush_frames < 16'd802) ? 16'd802 : flush_frames) - 16'd1;
 
   elink_decoder decoder (
     .clk, .reset, .frame_valid, .frame_data, .deliver, .first, .uncorrectable, .lane_lost,
@@ -58,7 +65,7 @@ module builder_tb_top (
   );
 
   block_builder builder (
-    .clk, .reset, .lane_index, .flush_frames, .step_valid, .char_slot, .frame_tick,
+    .clk, .reset, .lane_index, .flush_limit_less_one, .step_valid, .char_slot, .frame_tick,
     .slot_restart, .lane_realigned, .slot_realigned, .char_valid, .char_byte, .char_k,
     .char_error, .char_rs_bad, .a_en, .a_we, .a_addr, .a_wdata, .wr_ptr_a, .wr_ptr_b,
     .wr_ptr_c, .rd_ptr_a(rd_ptr), .rd_ptr_b(rd_ptr), .rd_ptr_c(rd_ptr),
@@ -95,5 +102,12 @@ module builder_tb_top (
     if (upset_double)
       a_rdata[(flip + 5) % 72] = !a_rdata_ram[(flip + 5) % 72];
   end
+
+  // WRITE QUEUE
+  // The data half of the queue is a block RAM without collision logic, so an
+  // entry must never be read in the cycle it is written.
+  assign queue_collision = builder.queue_take && builder.s3_valid && builder.s3_push
+                           && builder.s.head[3:0] == builder.s.tail[3:0];
+  assign queue_level     = builder.s.tail - builder.s.head;
 
 endmodule

@@ -17,6 +17,11 @@ plant() {
         return
     fi
     sed -i "s|$(printf '%s' "$from" | sed 's/[][\.*^$|]/\\&/g')|$to|" "$dir/rtl/$file"
+    if cmp -s "$root/rtl/$file" "$dir/rtl/$file"; then
+        echo "planted $name: $file unchanged"
+        status=1
+        return
+    fi
     if ! make -s RTL="$dir/rtl" BUILD="$dir" "$dir/$target" > "$dir/log" 2>&1; then
         echo "planted $name: does not build"
         status=1
@@ -34,4 +39,5 @@ plant trailer_type builder/block_step.sv "continued ? LAST : WHOLE" "continued ?
 plant split_position builder/block_builder.sv "_fields.used == 11'd1021" "_fields.used == 11'd1020" bench/Vbuilder_tb_top
 plant zero_fill builder/block_step.sv "c.age[15:7] == 9'd0" "c.age[15:7] == 9'd511" bench/Vbuilder_tb_top
 plant scrub_writeback builder/block_builder.sv "port_data = scrub_data;" "port_data = scrub_word[63:0];" bench/Vbuilder_tb_top
+plant queue_bypass builder/block_builder.sv "assign queue_take = s.head != s.tail" "assign queue_take = (s.head != s.tail \|\| s3_valid \&\& s3_push)" bench/Vbuilder_tb_top
 exit $status
