@@ -56,9 +56,9 @@ synthesis, packing and place and route come from commit 33ff95b
 from commit 6907735, the out-of-context runs from commit 5553935
 (`runs/ooc-5553935`), and the CI result from a clean clone of commit 1c68296.
 Those four commits are revisions that were not kept in the project history.
-The RTL and flow they describe were committed together as e3fdd6e, whose
+The RTL and flow they describe were committed together as d56d40f, whose
 synthesis and packing give exactly the cell counts of `runs/full-33ff95b`,
-and `make test` on e3fdd6e passes all 15 groups.
+and `make test` on d56d40f passes all 15 groups.
 
 | Item | State | Figure and source |
 |---|---|---|

@@ -1,6 +1,6 @@
 # Out-of-context unit runs, commit 5553935
 
-Commit 5553935 was not kept in the project history. Its RTL and flow were committed as part of e3fdd6e. These unit runs were not repeated on e3fdd6e.
+Commit 5553935 was not kept in the project history. Its RTL and flow were committed as part of d56d40f. These unit runs were not repeated on d56d40f.
 
 `make ooc` on commit 5553935 (the RTL has not changed since): yosys
 `read_slang --keep-hierarchy` and `synth_ecp5 -nowidelut`, then
