@@ -25,8 +25,12 @@ Port                     Dir     Width    Use
 ``out_corrected``        out     3        symbols corrected in both codewords, 0 to 4
 =======================  ======  =======  =============================================
 
-The data outputs hold their values from ``out_valid`` until step 9 of the next
-frame.
+The data outputs are valid in the ``out_valid`` cycle and hold their values
+until the next ``in_valid``. ``in_frame`` is sampled in the ``in_valid`` cycle
+only, but in that cycle it and ``in_valid`` also feed the first syndrome step
+through one Horner sum, so both should come straight from registers or
+shallow logic (in ``lane_slice`` they come from ``frame`` and a decode of the
+voted aligner state).
 
 Schedule
 ^^^^^^^^
@@ -37,33 +41,34 @@ the header check and the tag, and sets the counter to 1.
 =======  ==================================================================
 Step     Work
 =======  ==================================================================
-1 to 3   Syndromes of both codewords by Horner's rule, five positions per
-         step, highest position first. Codeword 1 takes a zero for its
-         missing position 14.
-4, 5     Codeword 0 enters the key-equation pipeline.
-6, 7     Codeword 1 enters. Each pipeline stage holds one codeword for two
+0        Frame loaded. Codeword 0 takes its first three positions straight
+         from ``in_frame``.
+1 to 5   Syndromes by Horner's rule, highest position first, three positions
+         per step for each codeword. Codeword 0 ends in step 4, codeword 1
+         in step 5. Codeword 1 starts with a zero for its missing position
+         14.
+5, 6     Codeword 0 enters the key-equation pipeline.
+7, 8     Codeword 1 enters. Each pipeline stage holds one codeword for two
          steps.
 9, 10    First and second root of codeword 0 applied to the frame register.
-         Its flag and count are stored at step 9.
-11, 12   The same for codeword 1, stored at step 11.
+         Its flags are kept at step 9.
+11, 12   The same for codeword 1. Count and flag of the frame are formed at
+         step 11.
 13       ``out_valid``. The counter returns to 0.
 =======  ==================================================================
 
-The pipeline has five stages of one cycle each.
+The pipeline has four stages of one cycle each.
 
 =====  ==========================  ================================================
 Stage  Registers                   Content
 =====  ==========================  ================================================
 1      D, P1, P2, S1 to S4         D = S2^2 + S1 S3, P1 = S2 S3 + S1 S4,
                                    P2 = S2 S4 + S3^2
-2      L1, L2, zero flag           L1 = P1/D and L2 = P2/D when D != 0, else
-                                   L1 = S2/S1 and L2 = 0
-3      c, A, B, checks             c = L2/L1^2, A = S1/L1, B = S2/L1 + S1,
-                                   Newton check, L1 != 0
-4      X1, X2                      X1 = L1 y and X2 = X1 + L1 with y^2 + y = c,
-                                   or X1 = L1 for degree 1
-5      X, e, flags                 X1 on even steps and X2 on odd steps,
-                                   e = A + B/X, range check
+2      L1, c, flags                L1 = P1/D and c = P2 D/P1^2 when D != 0, else
+                                   L1 = S2/S1 and c = 0, Newton check
+3      X1, X2, A, B, checks        X1 = L1 y and X2 = X1 + L1 with y^2 + y = c,
+                                   A = S1/L1, B = S2/L1 + S1, L1 != 0
+4      locator, value, flags       e = A + B/X, range and value checks
 =====  ==========================  ================================================
 
 Each codeword passes every stage twice, on two consecutive steps, and both
@@ -75,7 +80,10 @@ and matched against the constants alpha^i of the symbol positions, so no log
 table is needed.
 
 An ``in_valid`` before step 13 is outside the contract. It restarts the counter
-at step 1, and the frame in progress is lost without an ``out_valid``.
+at step 1, the frame in progress is lost without an ``out_valid``, and the new
+frame is decoded normally. In the load cycle the frame port takes priority over
+the step decodes in the syndrome selection, so the new frame never mixes with
+the old one.
 
 Failure rule
 ^^^^^^^^^^^^
@@ -84,22 +92,25 @@ The decoder gives the outcome of the specification's decoding and failure
 rule for every syndrome, but it uses the following equivalent forms to save
 multipliers.
 
-* When D != 0, L1 and L2 solve the identities for j = 3 and 4 by
-  construction. A degree-1 result (L2 = 0) can never meet j = 2, because
-  S2 = L1 S1 together with S3 = L1 S2 makes D zero. So the decoder flags D != 0
-  with L2 = 0 and tests nothing else there.
+* When D != 0, L1 and L2 = P2/D solve the identities for j = 3 and 4 by
+  construction. A degree-1 result (L2 = 0, so P2 = 0) can never meet j = 2,
+  because S2 = L1 S1 together with S3 = L1 S2 makes D zero. So the decoder
+  flags D != 0 with P2 = 0 and tests nothing else there.
 * When D = 0 and S1 != 0, the identities for j = 2 and 3 hold by construction
-  (S3 = S2^2/S1), and only S4 = L1 S3 is tested.
+  (S3 = S2^2/S1). The one left, S4 = L1 S3 with L1 = S2/S1, holds exactly
+  when P1 = S1 S4 + S2 S3 is zero, so no product is spent on it.
 * A candidate with L1 = L2 = 0 and nonzero syndromes is flagged. The rule names
   only degrees 1 and 2, and the identities for j = 1 to 4 reject degree 0
   anyway.
 * The roots are found in closed form rather than by stepping through the
   positions. For L1 != 0, z^2 + L1 z + L2 has the roots L1 y and L1 (y + 1),
-  where y^2 + y = L2/L1^2 is solved by a 16-entry table that also reports
-  when no solution exists. L1 = 0 with L2 != 0 is a repeated root and is
-  flagged. A root X = alpha^i is position i, and X = alpha^14 in codeword 1
-  flags the word. The result is the one a Chien search over positions 0 to
-  n - 1 gives, including the count of distinct roots.
+  where y^2 + y = c = L2/L1^2 is solved by a 16-entry table that also reports
+  when no solution exists. c is formed as P2 D/P1^2, which equals L2/L1^2
+  and does not wait for L1. For c = 0 the table gives y = 1, so a single
+  error needs no separate path (X1 = L1). L1 = 0 with L2 != 0 is a repeated
+  root and is flagged. Each root X becomes position log X, and position 14 in
+  codeword 1 flags the word. The result is the one a Chien search over
+  positions 0 to n - 1 gives, including the count of distinct roots.
 * Once the identities hold, Omega(x) = S1 + (S2 + L1 S1) x and L'(x) = L1, so
   Forney reduces to e = A + B/X.
 * The values of a word that passes are never zero, so they are not tested. For
@@ -111,24 +122,73 @@ A flagged word goes out exactly as received and counts no corrections.
 Corrections in the parity symbols are counted but not applied, because the
 parity does not leave the decoder.
 
+Structure
+^^^^^^^^^
+
+The frame arrives at most once every 18 cycles, so the decoder spends its
+time rather than logic wherever the output step allows it. We measured each
+choice on the whole unit with the per-unit command given under Results,
+because the LUT mapper merges neighbouring logic and a block measured alone
+can mislead by 10 to 20 LUT4. The mapper's own noise is about 5 LUT4 either
+way, even for a renamed signal.
+
+* The syndromes take three positions per step for both codewords. A Horner
+  step with five positions (four sums of 36 bits) was the largest single cost,
+  and the 3:1 selection of its terms from ``received`` nearly doubled it.
+  Three positions per step need five steps, which fits only because codeword
+  0 takes its first step from ``in_frame`` in the load cycle and the key
+  equation has four stages instead of five.
+* The syndrome registers are cleared with the load. Codeword 0, which is
+  summed in the load cycle, has its feedback forced to zero instead.
+* Stage 2 forms c from P2, D and P1 directly, which costs one product more
+  than L2 = P2/D but lets the roots follow in the next stage. That removes a
+  stage, and the freed step pays for the narrow syndromes.
+* The Newton check for D = 0 reads P1 = 0 instead of a product.
+* The GF(16) product is written as a polynomial product and a reduction, and
+  the inverse and the half-root as constant tables. Mapped alone, a product
+  then takes 12 LUT4 instead of 15 (13 when mapped for area) and the inverse
+  4 instead of 7.
+* ``rs_decoder_next`` gives the step decodes as well as the next state, and
+  it and ``step_voter`` are instances with ``keep_hierarchy``. In one
+  intermediate version the flattened voter was spread into the data path and
+  cost 58 LUT4. In the final one the attributes change the count by no more
+  than the mapper's noise (532 to 540 LUT4 without them, 535 with), and they
+  stay to keep the effect from returning.
+
+These ideas were measured and dropped:
+
+* P1 from one product less (Karatsuba). It changed the unit by -5 and +11
+  LUT4 in two versions, which is within the mapper's noise.
+* One Horner engine for both codewords. Its 6:1 term selection cost as much
+  as the second engine (219 against 216 LUT4 for the syndromes alone).
+* A correction that turns the locator into a symbol index once and decodes
+  the index. It took 17 LUT4 more than the 21 comparators (33 more with a
+  relaxed delay target), because the mapper already shares the comparators.
+
+The correction therefore stays as it was, with 84 LUT4 for the in-place XOR
+on the data symbols and about 34 for the symbol hits. The value stage shares
+one multiplier and one inverse between the two roots, as before.
+
 Triplicated state
 ^^^^^^^^^^^^^^^^^
 
-Only the step counter is control state. Its three copies are ``tmr_register``
-instances ``copy_a``, ``copy_b`` and ``copy_c``. ``step_voter`` votes them, that
-vote drives the data path, and ``rs_decoder_next`` computes the next step once
-from it for all three copies. The frame register, syndromes, pipeline and
-result flags are data, and a flip in one of them spoils at most one frame.
+Only the step counter is control state. Three ``tmr_register`` copies
+(``copy_a``, ``copy_b``, ``copy_c``) are loaded from one next state, which
+``rs_decoder_next`` computes from the voted step. The parent votes the three
+copies once (``step_voter``), and that vote alone drives the data path. The
+frame register, syndromes, pipeline and result flags are data, and a flip in
+one of them spoils at most one frame.
 
-=============  ====  ======  ===================================
-Register       Bits  Copies  Next state
-=============  ====  ======  ===================================
-``state_reg``  4     3       ``rs_decoder_next``, about 7 LUTs
-=============  ====  ======  ===================================
+====================  ====  ======  =================================
+Register              Bits  Copies  LUT4 (measured)
+====================  ====  ======  =================================
+``state_reg``         4     3       4 voter, 17 next state and decodes
+====================  ====  ======  =================================
 
 Note that ``read_slang`` flattens the design unless it is given
-``--keep-hierarchy``. Without it the three copies are merged by synthesis, so
-every synthesis run of this unit must keep the hierarchy.
+``--keep-hierarchy``. Without it the three copies were merged by synthesis
+(251 instead of 259 flip-flops), so every synthesis run of this unit must keep
+the hierarchy.
 
 Descrambler
 ^^^^^^^^^^^
@@ -185,21 +245,70 @@ Module                 LUT4
 Results
 ^^^^^^^
 
-Out-of-context runs use ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5`` with
-``--freq 96.2 --placer static`` on the LFE5U-85F, speed grade 7.
+Out-of-context runs use ``flow/ooc.sh``, which runs ``synth_ecp5 -nowidelut``
+and ``nextpnr-ecp5`` with ``--freq 96.2 --placer static --seed 1`` on the
+LFE5U-85F, speed grade 7.
 
-=================  =====  ===========  ============================
-Unit               LUT4   Flip-flops   Fmax after routing, seed 1/2
-=================  =====  ===========  ============================
-``rs_decoder``     688    274          142.1 / 132.9 MHz
-``descrambler``    84     109          633.7 MHz
-one lane           772    383
-=================  =====  ===========  ============================
+=================  =====  ===========  ==================
+Unit               LUT4   Flip-flops   Fmax after routing
+=================  =====  ===========  ==================
+``rs_decoder``     535    259          122.4 MHz
+``descrambler``    84     109          625.0 MHz
+one lane           619    368
+=================  =====  ===========  ==================
 
 The requirements estimate about 900 LUTs per lane for the decoder and
-descrambler (14,400 for sixteen lanes). Of the decoder, the syndromes take
-about 245 LUTs and the frame register with its correction about 120, and the
-key-equation pipeline most of the rest.
+descrambler (14,400 for sixteen lanes). The measured 619 per lane (9,904 for
+sixteen) includes the 21 LUT4 of the next state, decodes and voter. The
+descrambler takes one LUT4 per output bit, which is the least a three-input
+XOR can take.
+
+The structure above replaced one with five syndrome positions per step and a
+five-stage key equation. Both were synthesized with the per-unit command
+
+::
+
+    TMPDIR=/tmp yosys -p "read_slang <packages> <RTL> --top rs_decoder --keep-hierarchy;
+        synth_ecp5 -top rs_decoder -nowidelut; stat"
+
+with the packages first and then the RTL files in the order of ``RTL`` in the
+Makefile.
+
+=============================  ==========  ==========
+``rs_decoder``                 Before      After
+=============================  ==========  ==========
+LUT4, whole unit               688         535
+Flip-flops                     274         259
+LUT4, own module only          631         514
+Fmax after routing             142.1 MHz   122.4 MHz
+=============================  ==========  ==========
+
+"Own module only" sets ``keep_hierarchy`` on every module, as ``make
+breakdown`` does, and counts ``rs_decoder`` alone. Before the change the voter
+and the next state were flattened into the unit, which is why the whole unit
+then took 46 LUT4 more than its parts (642).
+
+In the full design ``make breakdown`` gives per lane 523 LUT4 for
+``rs_decoder``, 18 for ``rs_decoder_next`` and 4 for ``step_voter`` (545),
+against 635, 7 and 4 (646) before. Over sixteen lanes that is 1,616 LUT4 less,
+and the breakdown total falls from 67,873 to 66,257 LUT4.
+
+Both figures overstate what the chip gains. The mapper works to the critical
+path of the module it maps, and a unit synthesized alone has a short one
+(seven LUT levels here), so much of its logic is mapped for depth. In the
+flattened design the decoder has slack and maps smaller, before as after.
+With the delay target relaxed (``scratchpad -set abc9.D 20000`` ahead of
+``synth_ecp5``) the unit takes 598 LUT4 before and 530 after, and ``lane_slice``
+alone 3,474 before and 3,414 after. ``make synth`` of the whole design went
+from 63,877 to 62,883 LUT4, and the packed design from 78,425 to 77,431 of
+83,640 logic cells (93.8 % to 92.6 %). The saving that counts for routing is
+therefore 994 LUT4, or 62 per lane.
+
+``in_valid`` now reaches the syndrome registers through five LUT levels
+instead of two. ``lane_slice`` out of context misses 96.2 MHz before and after
+(93.4 and 90.0 MHz in one run each), both times on the same block builder
+path, and the decoder's load-cycle path is not the critical one. Place and
+route of the full design was not run after this change.
 
 Verification
 ^^^^^^^^^^^^
@@ -214,14 +323,15 @@ checked against both, and the two must agree.
 ===================  ============================================================  =========================
 Bench                Content                                                       Result
 ===================  ============================================================  =========================
-``tb_rs_decoder``    2,000 clean frames with some bad headers, every single-       121,216 frames, no
+``tb_rs_decoder``    2,000 clean frames with some bad headers, every single-       121,264 frames, no
                      symbol error in both codewords, 20,000 double errors, the     failure, latency 13 on
                      review's finding 6 (alpha^3, alpha^5, 1 at positions 0 to     every frame
                      2, degree-1 locators failing j = 2 and j = 4, a repeated
                      root, a root at position 14 of codeword 1 alone and with a
                      second error), 30,000 frames of 3 to 8 wrong symbols per
                      codeword, all 65,536 syndromes for both code lengths, 3,000
-                     upsets in one controller copy, gaps, reset in mid-frame
+                     upsets in one controller copy, gaps, reset in mid-frame,
+                     48 restarts by an early ``in_valid`` in steps 1 to 12
 ``tb_rs_decoder``    the same frames against ``frame_decode`` of the model         no mismatch
 with the model
 ``tb_descrambler``   5,000 frames from reset with gaps, resynchronisation after    5,300 frames, no failure,
@@ -238,5 +348,6 @@ with the model
 Each bench was seen to fail on a planted fault: the range check, the Newton
 check, the start step, the parent voter and a descrambler tap in the RS
 benches, and a SECDED syndrome bound, a 5b/6b table entry and the K28 group
-inversion in the coding benches. No gate-level simulation of these units was
-run.
+inversion in the coding benches. The restart frames were seen to fail with
+the frame port OR-ed with the step decodes instead of taking priority. No gate-level simulation of
+these units was run.

@@ -1,17 +1,18 @@
 // GF(16) arithmetic for the lane Reed-Solomon code, p(x) = x^4 + x + 1.
 package gf16_pkg;
 
+  // Product of the polynomials, then x^4 = x + 1, x^5 = x^2 + x and
+  // x^6 = x^3 + x^2. Written this way it maps to 12 LUT4 rather than 15.
   function automatic logic [3:0] gf_mul(input logic [3:0] a, input logic [3:0] b);
-    logic [3:0] product;
-    logic [3:0] shifted;
+    logic [6:0] product;
     product = '0;
-    shifted = a;
-    for (int n = 0; n < 4; n++) begin
-      if (b[n])
-        product ^= shifted;
-      shifted = {shifted[2:0], 1'b0} ^ (shifted[3] ? 4'b0011 : 4'b0000);
-    end
-    return product;
+    for (int i = 0; i < 4; i++)
+      if (a[i])
+        product ^= 7'(b) << i;
+    return {product[3] ^ product[6],
+            product[2] ^ product[5] ^ product[6],
+            product[1] ^ product[4] ^ product[5],
+            product[0] ^ product[4]};
   endfunction
 
   function automatic logic [3:0] gf_exp(input int exponent);
@@ -22,24 +23,45 @@ package gf16_pkg;
     return value;
   endfunction
 
+  // TABLES
+  // Constant tables give one LUT4 per output bit.
+
   // Inverse of zero is taken as zero.
   function automatic logic [3:0] gf_inv(input logic [3:0] a);
-    logic [3:0] inverse;
-    inverse = '0;
-    for (int b = 1; b < 16; b++)
-      if (gf_mul(a, 4'(b)) == 4'd1)
-        inverse = 4'(b);
-    return inverse;
+    case (a)
+      4'h0: return 4'h0;
+      4'h1: return 4'h1;
+      4'h2: return 4'h9;
+      4'h3: return 4'he;
+      4'h4: return 4'hd;
+      4'h5: return 4'hb;
+      4'h6: return 4'h7;
+      4'h7: return 4'h6;
+      4'h8: return 4'hf;
+      4'h9: return 4'h2;
+      4'ha: return 4'hc;
+      4'hb: return 4'h5;
+      4'hc: return 4'ha;
+      4'hd: return 4'h4;
+      4'he: return 4'h3;
+      default: return 4'h8;
+    endcase
   endfunction
 
   // Root y of y^2 + y = c, bit 4 set when one exists. The other root is y + 1.
+  // For c = 0 the root 1 is given, so that L1 y is L1 itself.
   function automatic logic [4:0] gf_half_root(input logic [3:0] c);
-    logic [4:0] root;
-    root = '0;
-    for (int y = 15; y >= 0; y--)
-      if ((gf_mul(4'(y), 4'(y)) ^ 4'(y)) == c)
-        root = {1'b1, 4'(y)};
-    return root;
+    case (c)
+      4'h0: return 5'h11;
+      4'h1: return 5'h16;
+      4'h2: return 5'h1a;
+      4'h3: return 5'h1c;
+      4'h4: return 5'h18;
+      4'h5: return 5'h1e;
+      4'h6: return 5'h12;
+      4'h7: return 5'h14;
+      default: return 5'h00;
+    endcase
   endfunction
 
 endpackage

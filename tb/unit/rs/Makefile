@@ -56,8 +56,8 @@ define plant
 endef
 
 mutants:
-	$(call plant,range,rs_decoder.sv,s/k4_x1 != gf_exp(14)/k4_x1 != gf_exp(13)/,rs_decoder,16)
-	$(call plant,newton,rs_decoder.sv,s/(k2_s\[4\] == gf_mul(k2_l1, k2_s\[3\]))/1'"'"'b1/,rs_decoder,16)
+	$(call plant,range,rs_decoder.sv,s/k3_x1 != gf_exp(14)/k3_x1 != gf_exp(13)/,rs_decoder,16)
+	$(call plant,newton,rs_decoder.sv,s/(k1_p1 == '"'"'0)/1'"'"'b1/,rs_decoder,16)
 	$(call plant,start,rs_decoder_next.sv,s/next = 4.d1;/next = 4'"'"'d2;/,rs_decoder,16)
 	$(call plant,voter,rs_decoder.sv,s/vote3 #(.WIDTH(4)) step_voter (.a(state_a), .b(state_b), .c(state_c), .q(step));/assign step = state_a;/,rs_decoder,16)
 	$(call plant,tap,descrambler.sv,s/stream\[n + 23\]/stream[n + 22]/,descrambler,8)

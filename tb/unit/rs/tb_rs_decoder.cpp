@@ -378,7 +378,20 @@ int main(int argc, char** argv) {
     }
     bench.drain();
 
-    int expected_frames = 2000 + 435 + 20000 + 4 + 30 + 1 + 30000 + 65536 + 3000 + 200 + 10;
+    // RESTART IN MID-FRAME
+    // The cut frame never comes out, and the next one must decode whole.
+    for (int n = 0; n < 48; n++) {
+        int k = 1 + n % 12;
+        bench.send(bench.random_frame(), "cut by restart");
+        bench.pending.pop_back();
+        Frame frame = bench.random_frame();
+        bench.add_errors(frame.word[0], 15, 1 + k % 2);
+        bench.add_errors(frame.word[1], 14, 1 + k % 3 % 2);
+        bench.send(frame, "restart at step " + std::to_string(k), k);
+    }
+    bench.drain();
+
+    int expected_frames = 2000 + 435 + 20000 + 4 + 30 + 1 + 30000 + 65536 + 3000 + 200 + 10 + 48;
     std::printf("frames checked %d of %d sent\n", bench.frames_checked, expected_frames);
     for (auto& [name, count] : bench.outcome) std::printf("  codewords %-16s %d\n", name.c_str(), count);
     if (bench.frames_checked != expected_frames) bench.fail("frame count");
