@@ -11,7 +11,7 @@ start=$(date +%s)
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$netlist" --lpf "$lpf" \
-    --placer static --router router2 --seed "$seed" \
+    --placer static --no-tmdriv --router router2 --router2-alt-weights --seed "$seed" \
     --report "$out/report.json" --detailed-timing-report \
     --textcfg "$out/fla_top.config" --write "$out/routed.json" \
     --log "$out/pnr.log" || status=$?
