@@ -499,7 +499,7 @@ Triplicated state inventory
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Bits of one copy, from the netlist check on the full synthesis at commit
-653bd3a (flip-flops of the three copies divided by three). The units of the
+5a5b2a7 (flip-flops of the three copies divided by three). The units of the
 lane are paid sixteen times.
 
 =========================  =========  ===========  =============================
@@ -507,12 +507,13 @@ Group                      Instances  Bits a copy  Netlist group
 =========================  =========  ===========  =============================
 lane capture               16         4            ``lane_capture_ctrl``
 elastic FIFO write, read   16         15, 12       ``slice.fifo.write``, ``.read``
-lane aligner               16         51           ``slice.align``
+lane aligner               16         53           ``slice.align``
 alignment engine           1          140          ``core.engine``
 RS decoder sequencing      16         4            ``slice.rs``
 elink decoder, slow ctrl   16         45, 20       ``slice.decoder``, ``.packer``
 block builder              16         82           ``slice.builder``
 merge arbiter              1          337          ``core.merge``
+flush limit                1          16           ``core.flush``
 output FIFO write, read    1          49, 38       ``core.output_fifo.fifo``
 record FIFO write, read    1          51, 35       ``core.record_fifo.fifo``
 record mux                 1          6            ``core.record_mux``
@@ -525,7 +526,7 @@ supervisor                 1          38           ``supervisor``
 synchronisers              8          2 to 5       ``reset_sync_ctrl``, ``flag_sync_ctrl``
 =========================  =========  ===========  =============================
 
-One copy holds about 4,900 bits, 3,730 of them in the sixteen lanes. The
+One copy holds about 4,930 bits, 3,760 of them in the sixteen lanes. The
 copies hold flip-flops only, so their cost in logic is one voter LUT per bit
 that is read plus the next-state logic, which is paid once and counted in its
 unit. The per-unit figures against the requirements' estimates are in the
