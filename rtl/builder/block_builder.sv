@@ -373,7 +373,7 @@ module block_builder
   // logic. The head entry is read only while head differs from tail, so a
   // write meets the read only with 16 bundles waiting, and the worst frame
   // leaves far fewer.
-  (* ram_style = "block", no_rw_check *) logic [BUNDLE_DATA_BITS-1:0] queue_data [16];
+  logic [BUNDLE_DATA_BITS-1:0] queue_data [16];
 
   always_ff @(posedge clk) begin
     if (s3_valid && s3_push)
