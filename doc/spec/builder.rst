@@ -249,18 +249,22 @@ Half           Bits  Fields                             Storage
 =============  ====  =================================  ===========================
 steering       19    slot, word and second valid and    5 DPR16X4, front register
                      index, close                       in flip-flops
-data           103   data word, second byte, header     3 DP16KD (512 x 36), front
-                     flags, sequence number, used       register is the EBR output
-                     count                              register
+data           103   data word, second byte, header     26 DPR16X4, front register
+                     flags, sequence number, used       in flip-flops
+                     count
 =============  ====  =================================  ===========================
 
-The data half is declared with ``ram_style = "block"`` and ``no_rw_check``.
-Its read is registered and enabled by the same take as the steering half, so
-yosys maps it to three DP16KD with nothing in the fabric. Only the steering
-half feeds the port-A decision. The data half only reaches the port data
-register, which keeps the EBR clock-to-output (about 4 ns) out of the control
-paths. Configuration leaves both halves and the front registers at zero, and
-simulation starts there too.
+Only the steering half feeds the port-A decision. The data half only reaches
+the port data register. Configuration leaves both halves and the front
+registers at zero, and simulation starts there too.
+
+The data half was held in three DP16KD (512 x 36) for a while, with its read
+register inside the block RAM. That saved about 3,300 logic cells in the full
+design but raised the block RAMs to 188 of 208, and the bundle and front buses
+became the most congested nets of the routed design. With the queue in block
+RAM, router2's overuse on seed 1 levelled off near 7,000 wires; with it in
+distributed RAM it fell to 2,400 by iteration 79 (``runs/full-b1d8fb5``). The
+queue is therefore back in distributed RAM.
 
 Port A is scheduled every cycle in this order:
 
@@ -523,23 +527,10 @@ bundle without ``word_valid``. A second miter shows that ``block_step`` keeps
 that condition.
 
 In the full design (``flow/synth.sh`` and ``nextpnr-ecp5 --pack-only``, the
-steps of ``make pack-check``) the changes gave:
-
-==================  ======  ======
-Packed cells        before  now
-==================  ======  ======
-TRELLIS_COMB        78,425  75,068
-LUT4 sites          76,181  72,888
-TRELLIS_RAMW        1,188   772
-TRELLIS_FF          54,231  52,583
-DP16KD              140     188
-==================  ======  ======
-
-The logic cells fall from 93.8 % to 89.8 % of the 83,640, about 210 per lane.
-That is less than the 285 of the slice alone, partly because the flush limit
-register was already shared. 20 of the 208 DP16KD remain free. By the
-earlier count below (LUT4 + CCU2C + 2 x DPR16X4) the slice comes to 3,632,
-against 3,780 before.
+steps of ``make pack-check``) the changes gave 75,068 logic cells (89.8 %)
+against 78,425, with 188 DP16KD. With the queue back in distributed RAM and
+the RS decoder and elink decoder reworked as well, the design packs to 74,730
+logic cells (89.3 %) with 140 DP16KD (``runs/full-b1d8fb5``).
 
 Earlier changes, counted as LUT4 + CCU2C + 2 x DPR16X4 against a first
 version of 1,316 for the decoder, 3,178 for the builder and 6,767 for the

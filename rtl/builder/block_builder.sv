@@ -367,12 +367,12 @@ module block_builder
     if (queue_take)
       front_steer <= queue_steer[s.head[3:0]];
 
-  // The data fields sit in a block RAM whose output register is the front
-  // register. They only reach the port data, which keeps the long EBR
-  // clock-to-output out of the port-A decision. The RAM has no collision
-  // logic. The head entry is read only while head differs from tail, so a
-  // write meets the read only with 16 bundles waiting, and the worst frame
-  // leaves far fewer.
+  // The data fields only reach the port data, so the steering fields alone
+  // feed the port-A decision. They stay in distributed RAM, because in block
+  // RAM their wide buses became long nets that the router could not close.
+  // The head entry is read only while head differs from tail, so a write
+  // meets the read only with 16 bundles waiting, and the worst frame leaves
+  // far fewer.
   logic [BUNDLE_DATA_BITS-1:0] queue_data [16];
 
   always_ff @(posedge clk) begin
