@@ -222,9 +222,11 @@ written or not yet passing; the README's known issues list it.
        against 83,640 LUT4 in the device, so it cannot be placed.
      - critical
      - Row 25 (next state once per unit), 2048 x 9 buffers (row 20) and
-       leaner builder, lane slice and RS paths. The design now packs to
-       78,425 of 83,640 logic cells (93.8 %) and places, but does not route
-       yet; about 7,000 cells must still come out of the builder.
+       leaner builder, elink decoder, lane slice and RS paths. The design
+       now packs to 74,730 of 83,640 logic cells (89.3 %) and places, but
+       does not route yet. Block RAM for the builder's queue took 3,300
+       more cells out and routed worse, because its buses ran into nearly
+       full block RAM rows.
      - Full synthesis, packing and place and route records in runs/; open
        until a seed routes.
    * - 25

@@ -163,8 +163,9 @@ What the flows do not cover
 Results
 -------
 
-The four-state run now passes in CI: at commit 5553935 no watched signal is
-unknown after the release, and the planted X is reported. The aligner's data
+The four-state run now passes in CI: at commit e1d2ae0 (CI on a clean
+clone) no watched signal is unknown after the release, and the planted X is
+reported. The aligner's data
 registers are reset and the engine's error count is zero without an RS result,
 so that no unknown frame bit reaches the copied input registers. Coverage and
 the gate run have not been repeated since the results below.

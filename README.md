@@ -51,14 +51,14 @@ gate-level and coverage flows), `constraints/` (LPF and crossing bounds),
 ## Status
 
 Figures name the run that made them; `runs/` holds the records. The full
-synthesis, packing and place and route come from commit 33ff95b
-(`runs/full-33ff95b`; later commits change no logic), the top-level cases
-from commit 6907735, the out-of-context runs from commit 5553935
-(`runs/ooc-5553935`), and the CI result from a clean clone of commit 1c68296.
-Those four commits are revisions that were not kept in the project history.
-The RTL and flow they describe were committed together as d56d40f, whose
-synthesis and packing give exactly the cell counts of `runs/full-33ff95b`,
-and `make test` on d56d40f passes all 15 groups.
+synthesis, packing and place and route come from commit b1d8fb5
+(`runs/full-b1d8fb5`; e1d2ae0 only rewrites a comment), the out-of-context
+runs from commits e92937f and b1d8fb5 (`runs/ooc-e92937f`), the top-level
+cases from commit e1d2ae0, and the CI result from a clean clone of commit
+e1d2ae0. Older records name commits 33ff95b, 5553935, 6907735 and 1c68296,
+which are revisions that were not kept in the project history; their RTL
+and flow are in d56d40f, whose synthesis and packing give exactly the cell
+counts of `runs/full-33ff95b`.
 
 | Item | State | Figure and source |
 |---|---|---|
@@ -68,16 +68,16 @@ and `make test` on d56d40f passes all 15 groups.
 | Lint in Verilator, Icarus, yosys-slang | met | clean on the whole design (CI) |
 | Unit benches against the model or their own references | met | coding, RS, lane, builder, merge, output side, trigger, with copy-flip and planted-fault runs (CI) |
 | Top-level bench against the model | met for the CI cases | `smoke` (4 lanes, mixed modes) and `smoke_sixteen` (all 16 lanes, 449 blocks byte for byte), replies, bad CRC, control-copy flips masked (CI) |
-| Finding cases at top level | partly met | `startup` (34/0), `finding2_pause` (92/0), `finding9_realign` (95/0) and `finding11_merge_idle` (93/0) pass; `finding4_relock` fails one check (93/1) and `finding4_drift` one (98/1), known issue 3 |
+| Finding cases at top level | partly met | `startup` (34/0), `finding2_pause` (92/0), `finding9_realign` (95/0) and `finding11_merge_idle` (93/0) pass; `finding4_relock` fails one check (93/1) and `finding4_drift` one (98/1), known issue 3 (`tb/top/README.rst`) |
 | Pin plan | met | 47 ports, LPF checked against iodb.json, 18 bad LPFs rejected (CI) |
-| Triplication kept through synthesis | met | check passes on the full netlist, 25 kinds of group (`runs/full-33ff95b/triplication.txt`) |
+| Triplication kept through synthesis | met | check passes on the full netlist, 26 kinds of group (`runs/full-b1d8fb5/triplication.txt`) |
 | Four-state start-up run | met | no watched signal unknown after release; a planted X is caught (CI) |
 | Planted faults | met | 4 rows drawn before any run, each caught (CI) |
-| CI on a clean clone | met | 15 groups passed, 0 failed, in 17 min 41 s with an empty HOME (commit 1c68296) |
-| Fit on LFE5U-85F | met, tightly | 78,425 logic cells of 83,640 (93.8 %), 54,231 flip-flops (64.8 %), 140 DP16KD (`runs/full-33ff95b`) |
-| Full place and route, every clock, hold | **not met** | placed on four seeds; router2 did not converge on any (overused wires fell from about 114,000 to 19,000 to 25,000 by iteration 8 or 9, then rose to 32,000 to 36,000 when stopped), so no Fmax, hold or bitstream (`runs/full-33ff95b`) |
-| Clock-crossing bounds and hold in routed delays | open | checks written and tested on hand-made inputs; no routed full design yet |
-| Out-of-context timing | partly met | 13 of 14 units meet their targets; lane slice 93.4 MHz against 96.2 (real clock 72.144 MHz), transmitter 144.5 of 133.6 MHz (`runs/ooc-5553935`) |
+| CI on a clean clone | met | 15 groups passed, 0 failed, in 10 min 59 s with an empty HOME (commit e1d2ae0) |
+| Fit on LFE5U-85F | met | 74,730 logic cells of 83,640 (89.3 %), 53,959 flip-flops (64.5 %), 140 DP16KD (`runs/full-b1d8fb5`) |
+| Full place and route, every clock, hold | **not met** | seed 1 routes (router2 converged at iteration 1,929, 3,186 s in all) but misses four clocks: core 21.2 MHz against 72.14, output 38.4 against 100.2, left capture 111.0 against 120.25, trigger 39.8 against 40.08; placement without timing (`runs/full-b1d8fb5`) |
+| Clock-crossing bounds and hold in routed delays | open | checks written and tested on hand-made inputs; not yet run on a routed seed (`runs/full-b1d8fb5`) |
+| Out-of-context timing | partly met | 13 of 14 units meet their targets on seed 1; the lane slice reaches 89.9 MHz against 96.2 (real clock 72.144 MHz) at b1d8fb5, and 97.1 MHz with the queue in block RAM at e92937f (`runs/ooc-e92937f`) |
 | Line coverage 90 % | not met | 89.4 % from an earlier state of the design (`doc/verification.rst`) |
 | Gate-level smoke | not met | not run on the current netlist |
 | Busy output, statistics RAM, output-FIFO scrubber, flash | not built | busy held low, monitors unmapped, flash pins idle |
@@ -87,20 +87,23 @@ and `make test` on d56d40f passes all 15 groups.
 Each item is also in the review table or the unit documents where it
 belongs.
 
-1. The design fits but cannot be routed yet. It packs to 78,425 of 83,640
-   logic cells (93.8 %) at commit 33ff95b, down from 146 % at 1213053, and
-   places on four seeds, but router2 does not converge on any of them (the
-   overuse reaches its minimum at iteration 9 and then grows). The builder
-   with its elink decoder takes 40,495 LUT-equivalents against the
-   requirements' 14,400, and about 7,000 cells must come out of it to reach
-   about 85 %. Until the design routes, Fmax per clock, hold, the routed
-   crossing bounds and the bitstream do not exist. The placer's estimate
-   before routing gives the core clock 34.8 MHz against 72.144 MHz.
-2. The lane slice misses its out-of-context target of 96.2 MHz (93.4 MHz on
-   seed 1, 88 to 95 MHz over other seeds in the unit runs), on the path from the builder's context memory through
-   the SECDED decoder into the flush compare. It passes the real 72.144 MHz.
-   Three attempts to take the context decoder out of that path (a shared
-   decoder, split tests, a narrower forwarding mux) saved area but not time.
+1. The design routes but does not meet timing. It packs to 74,730 of
+   83,640 logic cells (89.3 %) at commit b1d8fb5, down from 93.8 % at
+   d56d40f. Seed 1 routes, with placement that ignores timing, and misses
+   four clocks (core 21.2 MHz against 72.144). The core's worst path is the
+   core reset with 7,971 loads across the die. The builder with its elink
+   decoder still takes 36,090 LUT-equivalents against the requirements'
+   14,400, and the builder's port-A and scrubber buses and the merge's read
+   tree are the most congested nets, and the other seeds had not routed
+   when they were stopped (`runs/full-b1d8fb5`).
+2. The lane slice misses its out-of-context target of 96.2 MHz at b1d8fb5
+   (89.9 MHz on seed 1), on the path from the elink decoder's slot through
+   the builder's context memory, the SECDED decoder and the flush compare.
+   It passes the real 72.144 MHz. With the queue data in block RAM
+   (e92937f) the same unit reached 97.1 MHz, within the spread between
+   seeds. Three attempts to take the context decoder out of that path (a
+   shared decoder, split tests, a narrower forwarding mux) saved area but
+   not time.
 3. `finding4_relock` fails one check: with the exact last delivered frame,
    now named by the lost event, lane 3's open block holds 2 to 6 bytes less
    than the model. The loss follows four bad headers, so the last frames
@@ -148,3 +151,12 @@ belongs.
 13. The transmitter's two-stage 8b/10b encoder repeats the code tables of
     `encode_8b10b`; an exhaustive bench (`tb_encode_staged`, all 1,024
     inputs) keeps the two equal, but a change must be made in both files.
+14. The elink decoder keeps the history bits of its slots as a queue of the
+    last four closing steps. This relies on every delivered frame time
+    reaching cycle 15, which holds because the aligner presents frames
+    exactly 18 cycles apart while it delivers and pulses a lock loss, whose
+    restart clears every search floor, whenever it stops. No testbench
+    assertion watches the frame spacing at the decoder. A side-by-side run
+    of the old and new decoder outside the project's tests (60 million
+    random cycles) gave equal outputs under that spacing and different ones
+    without it.
