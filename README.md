@@ -75,8 +75,8 @@ counts of `runs/full-33ff95b`.
 | Planted faults | met | 4 rows drawn before any run, each caught (CI) |
 | CI on a clean clone | met | 15 groups passed, 0 failed, in 10 min 59 s with an empty HOME (commit e1d2ae0) |
 | Fit on LFE5U-85F | met | 74,730 logic cells of 83,640 (89.3 %), 53,959 flip-flops (64.5 %), 140 DP16KD (`runs/full-b1d8fb5`) |
-| Full place and route, every clock, hold | **not met** | seed 1 routes (router2 converged at iteration 1,929, 3,186 s in all) but misses four clocks: core 21.2 MHz against 72.14, output 38.4 against 100.2, left capture 111.0 against 120.25, trigger 39.8 against 40.08; placement without timing (`runs/full-b1d8fb5`) |
-| Clock-crossing bounds and hold in routed delays | open | checks written and tested on hand-made inputs; not yet run on a routed seed (`runs/full-b1d8fb5`) |
+| Full place and route, every clock, hold | **not met** | seed 1 routes under `make pnr SEED=1` (router2 converged at iteration 1,929, 2,695 s of place and route) but misses four clocks: core 21.2 MHz against 72.14, output 38.4 against 100.2, left capture 111.0 against 120.25, trigger 39.8 against 40.08; placement without timing (`runs/full-b1d8fb5`) |
+| Clock-crossing bounds and hold in routed delays | **not met** | seed 1: every crossing inside its delay bound, but 7,245 structural faults (logic before the synchroniser, mostly the sender's voter); hold met on every timed register input, 4,744 distributed-RAM write-address pins untimed (`runs/full-b1d8fb5/seed1.md`), known issue 15 |
 | Out-of-context timing | partly met | 13 of 14 units meet their targets on seed 1; the lane slice reaches 89.9 MHz against 96.2 (real clock 72.144 MHz) at b1d8fb5, and 97.1 MHz with the queue in block RAM at e92937f (`runs/ooc-e92937f`) |
 | Line coverage 90 % | not met | 89.4 % from an earlier state of the design (`doc/verification.rst`) |
 | Gate-level smoke | not met | not run on the current netlist |
@@ -160,3 +160,16 @@ belongs.
     of the old and new decoder outside the project's tests (60 million
     random cycles) gave equal outputs under that spacing and different ones
     without it.
+15. The routed crossing check on seed 1 finds every crossing inside its
+    delay bound but 7,245 structural faults: the lane FIFO and trigger
+    crossings pass through the sending side's voter before the
+    synchroniser, and the register command and trigger record buses land
+    on held registers qualified by a synchronised handshake, which the
+    check does not model. Each kind needs a design change (synchronise
+    every copy and vote after) or a written exception with its proof. The
+    hold check cannot time 4,744 distributed-RAM write-address pins fed
+    inside their slice by the RAMW cell, so it fails although every timed
+    register input has positive slack.
+16. `make pack` stops where place and route fails its timing, so the seed-1
+    bitstream was packed by hand with `ecppack --compress` to show that the
+    configuration packs.
