@@ -55,7 +55,7 @@ synthesis, packing and place and route come from commit b1d8fb5
 (`runs/full-b1d8fb5`; e1d2ae0 only rewrites a comment), the out-of-context
 runs from commits e92937f and b1d8fb5 (`runs/ooc-e92937f`), the top-level
 cases from commit e1d2ae0, and the CI result from a clean clone of commit
-e1d2ae0. Older records name commits 33ff95b, 5553935, 6907735 and 1c68296,
+6dd4d08. Older records name commits 33ff95b, 5553935, 6907735 and 1c68296,
 which are revisions that were not kept in the project history; their RTL
 and flow are in d56d40f, whose synthesis and packing give exactly the cell
 counts of `runs/full-33ff95b`.
@@ -73,7 +73,7 @@ counts of `runs/full-33ff95b`.
 | Triplication kept through synthesis | met | check passes on the full netlist, 26 kinds of group (`runs/full-b1d8fb5/triplication.txt`) |
 | Four-state start-up run | met | no watched signal unknown after release; a planted X is caught (CI) |
 | Planted faults | met | 4 rows drawn before any run, each caught (CI) |
-| CI on a clean clone | met | 15 groups passed, 0 failed, in 10 min 59 s with an empty HOME (commit e1d2ae0) |
+| CI on a clean clone | met | 15 groups passed, 0 failed, in 10 min 17 s with an empty HOME (commit 6dd4d08; later commits change only documents) |
 | Fit on LFE5U-85F | met | 74,730 logic cells of 83,640 (89.3 %), 53,959 flip-flops (64.5 %), 140 DP16KD (`runs/full-b1d8fb5`) |
 | Full place and route, every clock, hold | **not met** | seed 1 routes under `make pnr SEED=1` (router2 converged at iteration 1,929, 2,695 s of place and route) but misses four clocks: core 21.2 MHz against 72.14, output 38.4 against 100.2, left capture 111.0 against 120.25, trigger 39.8 against 40.08; placement without timing (`runs/full-b1d8fb5`) |
 | Clock-crossing bounds and hold in routed delays | **not met** | seed 1: every crossing inside its delay bound, but 7,245 structural faults (logic before the synchroniser, mostly the sender's voter); hold met on every timed register input, 4,744 distributed-RAM write-address pins untimed (`runs/full-b1d8fb5/seed1.md`), known issue 15 |
