@@ -14,7 +14,7 @@ LPF := constraints/fla.lpf
 STAGE := $(PYTHON) scripts/stage.py
 
 .PHONY: test netlist lint model-test unit-tests lpf-check tb-smoke synth tmr-check tmr-negative mutants pack-check check-tests post-route fourstate gate-smoke coverage \
-        breakdown pnr pack seeds ooc model full clean
+        breakdown pnr timing pack seeds ooc model full clean
 
 UNITS := coding rs lane builder merge out trigger
 TEST_GROUPS := lint model-test $(addprefix unit-,$(UNITS)) lpf-check check-tests netlist \
@@ -56,6 +56,7 @@ model-test:
 # POST-ROUTE CHECKS ON HAND-MADE INPUTS
 check-tests:
 	scripts/test_checks.sh
+	scripts/test_check_timing.sh
 
 # UNIT BENCHES
 unit-tests: $(addprefix unit-,$(UNITS))
@@ -121,7 +122,16 @@ post-route: pnr
 	$(PYTHON) scripts/check_hold.py $(BUILD)/pnr/seed$(SEED)/routed.json \
 	    $(BUILD)/pnr/seed$(SEED)/report.json
 
+# The bitstream is packed from a routed run even when a clock is missed, so
+# that the configuration is seen to pack, and the target then fails on the miss.
+CLOCKS := $$glbnet$$clk_core $$glbnet$$clk_osc $$glbnet$$clk_trigger $$glbnet$$sclk_left \
+          $$glbnet$$sclk_out $$glbnet$$sclk_right bc_clk$$TRELLIS_IO_IN
+
+timing: pnr
+	$(PYTHON) scripts/check_timing.py $(BUILD)/pnr/seed$(SEED)/report.json $(foreach c,$(CLOCKS),'$(c)')
+
 pack: $(BUILD)/pnr/seed$(SEED)/fla_top.bit
+	$(PYTHON) scripts/check_timing.py $(BUILD)/pnr/seed$(SEED)/report.json $(foreach c,$(CLOCKS),'$(c)')
 
 $(BUILD)/pnr/seed%/fla_top.bit: $(BUILD)/pnr/seed%/fla_top.config
 	ecppack --compress $< $@

@@ -1,5 +1,7 @@
 #!/bin/sh
 # usage: pnr.sh OUTDIR NETLIST LPF SEED
+# A run that routes but misses a clock still leaves its configuration, so the
+# design can be packed. The miss is judged afterwards by check_timing.py.
 set -e
 out=$1
 netlist=$2
@@ -7,6 +9,7 @@ lpf=$3
 seed=$4
 
 mkdir -p "$out"
+rm -f "$out/fla_top.config" "$out/routed.json" "$out/report.json"
 start=$(date +%s)
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
@@ -16,4 +19,12 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --textcfg "$out/fla_top.config" --write "$out/routed.json" \
     --log "$out/pnr.log" || status=$?
 echo "seed $seed status $status seconds $(( $(date +%s) - start ))" > "$out/summary.txt"
+
+# Routed with only clock misses
+if [ "$status" -ne 0 ] && [ -s "$out/fla_top.config" ] && [ -s "$out/report.json" ] \
+        && grep -q '^ERROR: Max frequency for clock' "$out/pnr.log" \
+        && ! grep '^ERROR' "$out/pnr.log" | grep -qv '^ERROR: Max frequency for clock'; then
+    echo "seed $seed routed, clocks missed, see check_timing.py"
+    exit 0
+fi
 exit $status
