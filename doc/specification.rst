@@ -516,7 +516,7 @@ merge arbiter              1          337          ``core.merge``
 flush limit                1          16           ``core.flush``
 output FIFO write, read    1          49, 38       ``core.output_fifo.fifo``
 record FIFO write, read    1          51, 35       ``core.record_fifo.fifo``
-record mux                 1          6            ``core.record_mux``
+record mux                 1          7            ``core.record_mux``
 register file              1          167          ``core.registers``
 command receiver, events   1          2, 3         ``*_ctrl``
 return receiver            1          44           ``core.return_receiver``

@@ -75,7 +75,9 @@ one-cycle ``grant`` before it streams the block.
   let a third block overwrite one not yet sent (case ``cex_block_space``).
 * The record FIFO has no grant. A record's first word is written only if the
   whole record fits, and a refused word refuses the rest of its record.
-  ``record_space`` is valid in the cycle the record mux presents the first word.
+  The record mux samples ``record_space`` at its grant, two cycles before the
+  first word, and grants again only after the record's last word has been
+  counted, so no other write can take the space in between.
 * A unit's first read needs ``block_ready`` (or ``record_ready``) in the same
   cycle. ``rd_data`` follows ``rd_en`` by two cycles. The ready flags are only
   set at a unit boundary.
@@ -298,13 +300,18 @@ The flush time register keeps 16 bits and reads back bits 31:16 as zero.
 
 ``record_mux`` grants whole records round robin, starting after the last
 granted source (the first valid source above it, else the lowest valid
-source), and writes bytes 0 to 7 and then bytes 8 to 15 as two SECDED
-words in consecutive cycles. It starts a record only in a cycle where
-``record_space`` is set. A source holds ``valid`` and its record until
-``ready``. A core reset can cut a record after its first word, and the record
-FIFO, which is flushed by the same reset, drops it.
+source). It grants only in a cycle where ``record_space`` is set, raises the
+source's ``ready`` in that cycle and copies the record into a register of its
+own. Bytes 0 to 7 and then bytes 8 to 15 are encoded from that copy into a
+registered SECDED word, and the two words reach the record FIFO in the second
+and third cycles after the grant. The next grant can follow in the fourth, so
+a record takes four cycles. The source mux, the encoder and the block RAM
+input then each have a cycle of their own, because as one path they made the
+core's longest route in the full design. A source holds ``valid`` and its
+record until ``ready``. A core reset drops a record in flight, and the record
+FIFO is flushed by the same reset.
 
-A reply takes at most one record-mux round (two cycles per source) to leave,
+A reply takes at most one record-mux round (four cycles per source) to leave,
 and commands arrive at most once per microsecond. The queue covers stretches
 in which the record FIFO has no room. When it is full, one more command waits
 in the command receiver. A command that arrives after that overwrites the
@@ -452,10 +459,10 @@ The read path stays combinational because of the interface, not the logic.
 ``cmd_address`` becomes valid in the cycle in which ``cmd_valid`` rises, and
 the command is taken in that cycle, so a value sampled in any other cycle
 would change what a status read returns. The read data sits in the upper
-half of the reply record, which the record mux writes two cycles after the
-command is taken at the earliest. That spare cycle would allow a registered
-second stage, which would shorten the path but not remove any of the
-sixteen-way selection. The path is not critical (148.5 MHz against 96.2 MHz).
+half of the reply record, which the record mux copies one cycle after the
+command is taken at the earliest, so a registered second stage would need the
+queue entry written a cycle later. It would shorten the path but not remove
+any of the sixteen-way selection. The path is not critical (148.5 MHz against 96.2 MHz).
 A smaller read path needs the lanes to present their status through a
 narrower, lane-selected bus, or the command receiver to pass on the held
 address before the toggle crosses.

@@ -15,12 +15,17 @@ module record_mux #(
   input  logic                      record_space
 );
 
-  localparam int STATE_BITS = INDEX_BITS + 1;
+  localparam int STATE_BITS = INDEX_BITS + 2;
+
+  localparam logic [1:0] IDLE = 2'd0;   // may grant
+  localparam logic [1:0] LOW  = 2'd1;   // bytes 0 to 7 being encoded
+  localparam logic [1:0] HIGH = 2'd2;   // first word written, bytes 8 to 15 being encoded
+  localparam logic [1:0] LAST = 2'd3;   // second word written
 
   // STATE
   logic [STATE_BITS-1:0] state_a, state_b, state_c, state, state_next;
-  logic [INDEX_BITS-1:0] granted;   // source of the record being written
-  logic                  second;    // second word next
+  logic [INDEX_BITS-1:0] granted;   // last granted source
+  logic [1:0]            phase;
 
   tmr_register #(.WIDTH(STATE_BITS)) copy_a (.clk, .reset, .next(state_next), .state_q(state_a));
   tmr_register #(.WIDTH(STATE_BITS)) copy_b (.clk, .reset, .next(state_next), .state_q(state_b));
@@ -28,13 +33,13 @@ module record_mux #(
 
   vote3 #(.WIDTH(STATE_BITS)) voter (.a(state_a), .b(state_b), .c(state_c), .q(state));
 
-  assign {granted, second} = state;
+  assign {granted, phase} = state;
 
   // GRANT
   // The search starts after the last granted source and wraps to the lowest
   // valid one, which is the granted source itself if no other is valid.
-  logic                  found;
-  logic [INDEX_BITS-1:0] winner, select;
+  logic                  found, grant;
+  logic [INDEX_BITS-1:0] winner;
   logic [SOURCES-1:0]    after;
 
   always_comb begin
@@ -55,29 +60,43 @@ module record_mux #(
         winner = INDEX_BITS'(index);
   end
 
-  assign wr_en = ~reset & (second | (found & record_space));
-  assign select = second ? granted : winner;
+  // A grant waits until the last word of the record before has moved the
+  // FIFO's unit count, so record_space is exact when it is sampled.
+  assign grant = ~reset & (phase == IDLE) & found & record_space;
 
   always_comb begin
     state_next = state;
-    if (second)
-      state_next = {granted, 1'b0};
-    else if (found && record_space)
-      state_next = {winner, 1'b1};
+    if (grant)
+      state_next = {winner, LOW};
+    else if (phase != IDLE)
+      state_next = {granted, phase + 2'd1};
   end
-
-  // WORDS
-  logic [127:0] record;
-  logic [63:0]  half;
-
-  assign record = source_record[select];
-  assign half = second ? record[127:64] : record[63:0];
-
-  secded72_encode encoder (.data(half), .word(wr_data));
 
   always_comb begin
     source_ready = '0;
-    source_ready[select] = wr_en & second;
+    source_ready[winner] = grant;
   end
+
+  // WORDS
+  // The record is taken from its source at the grant and the words are
+  // encoded from that copy, so the source mux, the encoder and the block
+  // RAM input each get a cycle of their own. The copy is data, as the
+  // source's record is.
+  logic [127:0] record;
+  logic [63:0]  half;
+  logic [71:0]  word;
+
+  always_ff @(posedge clk)
+    if (grant)
+      record <= source_record[winner];
+
+  assign half = (phase == LOW) ? record[63:0] : record[127:64];
+
+  secded72_encode encoder (.data(half), .word(word));
+
+  always_ff @(posedge clk)
+    wr_data <= word;
+
+  assign wr_en = ~reset & ((phase == HIGH) | (phase == LAST));
 
 endmodule
