@@ -182,7 +182,8 @@ Block building
 The context of a slot is the block content of the building rules: the partial
 word (up to seven bytes), sequence number, block age, used byte count,
 subchunk length, chunk state, the three pending header flags and the dropping
-state, 118 bits. The 62 control bits form one SECDED word. The 56 bits of the
+state, 118 bits. The 62 control bits and two tests on them (below) form one
+SECDED word. The 56 bits of the
 partial word are chunk data and sit uncoded in a memory of their own, so an
 upset there is a data error like one in the character registers. The partial
 word is zero past its last byte and zero while no block is open. The byte
@@ -193,11 +194,9 @@ instead of being overwritten. A step goes through three stages:
 #. The context is read from the distributed memories and the control word
    corrected. The control fields are checked against those in the last
    stage, which win when they belong to the same slot. Narrow decisions are
-   prepared here: flush due, the block-end positions 1020 and 1021, the character
-   class and the free ring space. The flush and block-end tests are taken on
-   the decoded context and on the last-stage context side by side, and the
-   forwarding choice picks a result bit, which keeps the compare off the end
-   of the decoder path.
+   prepared here: the character class, the free ring space and the
+   block-end position 1021. A fresh slot is cleared through the synchronous
+   reset of the stage registers.
 #. ``block_step`` applies the step. It writes at most three bytes into the
    block it finds (a data byte with a split trailer, or one trailer), may then
    close that block, and after a flush close may write the truncating trailer
@@ -205,16 +204,43 @@ instead of being overwritten. A step goes through three stages:
    open block (below). The new partial word is written back at the end of
    this stage. It needs no encoder, and a step of the same slot in the next
    cycle finds it in the memory, so the partial word is never forwarded.
-#. The new control fields are encoded and written back, and the buffer
-   writes of the step leave as one bundle: a second word, a completed data
-   word and the header of a closed block.
+#. The new control fields are tested, encoded and written back, and the
+   buffer writes of the step leave as one bundle: a second word, a completed
+   data word and the header of a closed block.
 
 The flush test compares the block age with ``flush_limit_less_one``.
 ``fla_core`` registers it once for all sixteen builders as the flush time
-register raised to 802, less one, so the test after the context decoder is a
-single compare and the limit is never below 801. The register has three
-``tmr_register`` copies and one voter, because a single upset in it would
-flush open blocks early in every lane.
+register raised to 802, less one, so the test is a single compare and the
+limit is never below 801. The register has three ``tmr_register`` copies and
+one voter, because a single upset in it would flush open blocks early in every
+lane.
+
+The flush test and the near-end test are taken in the last stage on the
+control fields being written back, and are stored with them in the top bits of
+the SECDED word:
+
+======  ==========================================================
+Bits    Context control word
+======  ==========================================================
+61:0    control fields of the context
+62      flush due: age at or above ``flush_limit_less_one``
+63      near end: block open with 1020 or more bytes used
+======  ==========================================================
+
+The fields only change in a step, so the stored results still hold when the
+slot is read again. A step whose fields come from the last stage takes the two
+results from there too. This keeps the 16-bit age compare and the wide tests
+of the used count off the path from the context memory through the SECDED
+decoder. Near the end, used 1021 is the only count with 01 in its two low
+bits, so the last-byte test is the near-end bit and two bits of the used
+count. A fresh slot reads as zero, which is neither due nor near its end.
+
+A write to the flush time register therefore reaches a slot with the slot's
+next step. The first frame tick of each slot after the write can still flush
+by the old time, or miss a flush that the new time asks for, and the tick
+after it follows the new time. The builder bench and the top-level bench both
+set the flush time before any block is opened, so neither of them exercises
+this case.
 
 The second word holds at most one byte. It is either the byte that a flush
 trailer spills into the next word, when the trailer starts on the last byte of
@@ -448,8 +474,8 @@ blocks.
 
 Not yet covered: the scrub cancel rule, which the upset case meets only a few
 times per million cycles and no planted fault checks, upsets in a control copy
-or the context memory, a reset in mid-traffic, and
-the lane slice as a whole. The rings never fill in the overflow case while
+or the context memory, a reset in mid-traffic, a flush time write while
+blocks are open, and the lane slice as a whole. The rings never fill in the overflow case while
 the builder's view of a release is in flight, because the bench releases
 blocks between frames.
 
@@ -591,6 +617,36 @@ One SECDED decoder shared by the context read and the scrubber was tried and
 dropped. With the scrubber taking the decoder in a cycle without a step, it
 saved about 90 LUT-equivalents in the builder, but the multiplexer in front of
 the decoder lengthened the slice's worst path to 82.9 MHz on seed 1.
+
+The slice now meets the target. The flush and near-end tests are stored with
+the context (block building, above), and a fresh slot is cleared through the
+reset of the stage-2 registers instead of in the logic after the decoder. Both
+units were placed as above on seeds 1 and 2 for every step. The cells are
+LUT4 + CCU2C. The DPR16X4 (63 in the builder, 72 in the slice), the
+flip-flops (1,050 and 2,926) and the DP16KD (0 and 8) did not change.
+
+==============================  ==========  ==========  ============  ============
+Change, cumulative              Builder     Slice       Builder MHz   Slice MHz
+==============================  ==========  ==========  ============  ============
+before                          1504 + 61   3246 + 139  104.1, 105.6  89.9, 97.0
+flush test stored               1489 + 53   3239 + 131  105.5, 102.7  92.7, 95.5
+near-end test stored            1491 + 53   3281 + 131  103.1, 109.0  98.2, 97.7
+fresh slot by register reset    1478 + 53   3239 + 131  101.0, 102.8  100.1, 98.4
+==============================  ==========  ==========  ============  ============
+
+With the flush test alone the slice's worst path ended at ``s2_near_end`` on
+seed 1, through the same decoder and the used-count test, and on the builder's
+stage-2 path on seed 2. With both tests stored it ends at
+``s2_control``, from the decoder's ``char_slot`` through the context memory,
+the SECDED decoder and the forwarding multiplexer, 9.99 ns on seed 1 and
+10.17 ns on seed 2, of which about 7.5 ns is routing. That leaves 0.2 to 0.4 ns
+against the 10.40 ns period, which is less than the spread between seeds. The
+builder's worst path is its stage-2 path through ``block_step`` into the
+partial memory's write data on both seeds (9.90 and 9.73 ns). That path is
+unchanged, so we read its lower figures as placement spread. What remains in
+the slice is the decoder itself, about nine LUT levels after the memory, and
+more margin would need the slot of a step one cycle earlier from the elink
+decoder.
 
 Record logic and decoder data path
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

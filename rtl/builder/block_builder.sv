@@ -93,13 +93,12 @@ module block_builder
   assign fresh    = s.fresh;
 
   // CONTEXT READ
-  // Only the control fields are SECDED-coded. The bytes of the partial word
-  // are data and sit in a plain memory beside them.
+  // Only the control fields are SECDED-coded, with two step tests on them in
+  // the top bits. The bytes of the partial word are data and sit in a plain
+  // memory beside them.
   logic [71:0]             context_memory [4];
   logic [PARTIAL_BITS-1:0] partial_memory [4];
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0]             context_low;      // top two bits are spare
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [63:0]             context_low;      // near end, flush due, control
   logic                    context_corrected, context_uncorrectable;
 
   secded72_decode context_decode (.word(context_memory[char_slot]), .data(context_low),
@@ -151,10 +150,6 @@ module block_builder
     s2_char_k         <= char_k;
     s2_char_error     <= char_error;
     s2_char_rs_bad    <= char_rs_bad;
-    s2_control    <= step_control;
-    s2_flush_due  <= step_forward ? stage_flush_due : read_flush_due && !fresh[char_slot];
-    s2_near_end   <= step_forward ? stage_near_end : read_near_end && !fresh[char_slot];
-    s2_last_byte  <= step_forward ? stage_last_byte : read_last_byte && !fresh[char_slot];
     s2_char_start <= !char_error && char_k && char_byte == SOP;
     s2_char_end   <= char_k && char_byte == EOP;
     s2_char_idle  <= char_byte == IDLE;
@@ -163,37 +158,42 @@ module block_builder
   end
 
   // The partial word is written back a stage early, so only the control
-  // fields are forwarded. Clearing a fresh slot's partial word maps onto the
-  // register reset.
-  always_comb begin
-    if (step_forward)
-      step_control = s3_control;
-    else if (fresh[char_slot])
-      step_control = '0;
-    else
-      step_control = context_low[CONTROL_BITS-1:0];
-  end
+  // fields are forwarded. A fresh slot is cleared through the register
+  // reset, which keeps it out of the logic behind the context decoder.
+  assign step_control = step_forward ? s3_control : context_low[CONTROL_BITS-1:0];
 
   always_ff @(posedge clk)
-    if (fresh[char_slot] && !step_forward)
-      s2_partial <= '0;
-    else
-      s2_partial <= partial_memory[char_slot];
+    if (fresh[char_slot] && !step_forward) begin
+      s2_partial   <= '0;
+      s2_control   <= '0;
+      s2_flush_due <= 1'b0;
+      s2_near_end  <= 1'b0;
+      s2_last_byte <= 1'b0;
+    end else begin
+      s2_partial   <= partial_memory[char_slot];
+      s2_control   <= step_control;
+      s2_flush_due <= step_forward ? stage_flush_due : read_flush_due;
+      s2_near_end  <= step_forward ? stage_near_end : read_near_end;
+      s2_last_byte <= step_forward ? stage_last_byte : read_last_byte;
+    end
 
   assign s2_context = {s2_partial, s2_control};
 
-  // The block-end and flush tests are taken on both sources and the
-  // forwarding choice picks the result. A fresh context is a closed block of
-  // age zero and the limit is never below 801, so it is neither due nor near
-  // its end.
+  // The flush and near-end tests are taken on the control fields at their
+  // write-back and stored with them, which keeps the age compare and the used
+  // tests off the context read. A stored result holds until the slot's next
+  // step, so a new flush limit reaches a slot one visit late. A fresh context
+  // is a closed block of age zero and the limit is never below 801, so it is
+  // neither due nor near its end.
   assign step_forward = s3_valid && s3_slot == char_slot;
   assign read_fields  = context_t'({{PARTIAL_BITS{1'b0}}, context_low[CONTROL_BITS-1:0]});
   assign stage_fields = context_t'({{PARTIAL_BITS{1'b0}}, s3_control});
 
+  // Near the end, used 1021 is the only count with bits 1:0 at 01.
   always_comb begin
-    read_flush_due  = read_fields.age >= flush_limit_less_one;
-    read_near_end   = read_fields.open && (read_fields.used[10] || &read_fields.used[9:2]);
-    read_last_byte  = read_fields.open && read_fields.used == 11'd1021;
+    read_flush_due  = context_low[CONTROL_BITS];
+    read_near_end   = context_low[CONTROL_BITS+1];
+    read_last_byte  = read_near_end && !read_fields.used[10] && read_fields.used[1:0] == 2'b01;
     stage_flush_due = stage_fields.age >= flush_limit_less_one;
     stage_near_end  = stage_fields.open && (stage_fields.used[10] || &stage_fields.used[9:2]);
     stage_last_byte = stage_fields.open && stage_fields.used == 11'd1021;
@@ -332,7 +332,7 @@ module block_builder
   // CONTEXT WRITE-BACK
   logic [71:0] context_encoded;
 
-  secded72_encode context_encode (.data(64'(s3_control)),
+  secded72_encode context_encode (.data({stage_near_end, stage_flush_due, s3_control}),
                                   .word(context_encoded));
 
   always_ff @(posedge clk)
