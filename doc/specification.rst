@@ -423,11 +423,25 @@ synchroniser flop, and between bits of a gray pointer it is also the skew
 limit. Every bound is below the faster period of the two domains, so a gray
 pointer never changes by more than one count between samples.
 
+FIFO data is written in one domain and read in the other from dual-port
+memory (distributed RAM for the lane FIFOs and the trigger queue, block RAM for
+the output and record FIFOs). Only the read address reaches the read data, so
+the data needs no synchroniser and the gray pointers are the crossing.
+
+The register command fields cross without a synchroniser. The return receiver
+loads them in the output cycle in which the command toggle moves, and the core
+captures them on the synchronised toggle edge. They must not move again until
+that capture. The held-data line in ``constraints/crossings.txt`` names exactly
+these registers, and ``command_receiver`` asserts the rule in simulation at
+every capture.
+
 Resets
 ~~~~~~
 
 Every domain has its own synchronous active-high reset from a triplicated
-2-flop synchroniser. Power-on resets every domain and every register. The
+2-flop synchroniser. Each copy samples the release flop of one supervisor copy
+directly, and the copies are voted after the first stage. Power-on resets
+every domain and every register. The
 supervisor holds every domain in reset while the bc clock is absent or a PLL
 is unlocked, and releases them in the order capture, core, output, trigger
 after the edge-clock start-up sequence.

@@ -46,7 +46,7 @@ Group               Signals
 outputs             every output port of ``fla_top``
 control copies      ``state_q`` of every ``copy_a``, ``copy_b`` and ``copy_c``
 resets              ``fla_top.rst_*``, every ``rst_*`` below it, the
-                    supervisor holds and ``divider_reset``
+                    supervisor releases and ``divider_reset``
 handshakes          every net or variable whose name contains ``valid``
 ==================  =========================================================
 

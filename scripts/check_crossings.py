@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import fnmatch
 import json
 import re
 import sys
@@ -23,11 +24,16 @@ CLOCK_BUFFERS = {
     "ECLKBRIDGECS": "CLK0",
 }
 
-COMBINATIONAL = {"TRELLIS_COMB", "TRELLIS_RAMW"}
+COMBINATIONAL = {"TRELLIS_COMB"}
 ASYNC_PRIMITIVES = {"EHXPLLL", "USRMCLK", "DTR", "SEDGA", "JTAGG", "GSR", "OSCG", "CLKDIVF"}
 IOLOGIC_DATA = re.compile(r"^(TXDATA|TSDATA|RXDATA)\d$")
 RAM_PORT = re.compile(r"^(AD|DI|DO|CE|OCE|WE|CS|RST)([AB])\d*$")
-DPRAM_WRITE = re.compile(r"^(WD|WAD)\d$|^WRE$")
+DPRAM_WRITE = re.compile(r"^(WD|WAD)\d*$|^WRE$")
+# TRELLIS_RAMW is fixed wiring in the slice, one input to each output
+RAMW_INPUT = {
+    "WADO0": "D0", "WADO1": "B0", "WADO2": "C0", "WADO3": "A0",
+    "WDO0": "C1", "WDO1": "A1", "WDO2": "D1", "WDO3": "B1",
+}
 FF_DATA = {"DI", "M"}
 CLOCK_PINS = {"CLK", "WCK", "CLKA", "CLKB", "ECLK"}
 
@@ -81,6 +87,11 @@ class Netlist:
             return float(value)
         except ValueError:
             return value
+
+    def is_constant(self, bit):
+        cell, _ = self.driver[bit]
+        return self.type(cell) == "TRELLIS_COMB" and self.mode(cell) == "LOGIC" and not any(
+            self.bit(cell, pin) is not None for pin in "ABCD")
 
     def mode(self, cell):
         return self.param(cell, "MODE", "LOGIC")
@@ -244,6 +255,10 @@ class Netlist:
                 found.add(self.source_id(("pin", cell, port, "none", "direct")))
             elif kind in ASYNC_PRIMITIVES:
                 found.add(self.source_id(("async", cell, port, "none", "direct")))
+            elif kind == "TRELLIS_RAMW":
+                inner = self.bit(cell, RAMW_INPUT.get(port, ""))
+                if inner is not None:
+                    found.update(self.source_ids(inner, cache))
             elif kind in COMBINATIONAL:
                 dpram = kind == "TRELLIS_COMB" and self.mode(cell) == "DPRAM"
                 if dpram and port.startswith("F"):
@@ -253,6 +268,7 @@ class Netlist:
                 for pin, bits in self.cells[cell]["connections"].items():
                     if self.cells[cell]["port_directions"].get(pin) != "input" or pin == "WCK":
                         continue
+                    # The write port stores, only the read address reaches F
                     if dpram and DPRAM_WRITE.match(pin):
                         continue
                     for inner in bits:
@@ -294,6 +310,7 @@ class Netlist:
 def read_bounds(path):
     pairs = []
     timed_inputs = set()
+    held = []
     for number, line in enumerate(open(path), 1):
         words = line.split("#")[0].split()
         if not words:
@@ -301,17 +318,31 @@ def read_bounds(path):
         if words[0] == "input":
             timed_inputs.update(words[1:])
             continue
+        if words[0] == "held":
+            if len(words) != 5:
+                raise ValueError(f"{path}:{number}: expected held FROM TO SOURCE SINK")
+            held.append(tuple(words[1:]))
+            continue
         if len(words) < 4:
             raise ValueError(f"{path}:{number}: expected FROM TO BOUND NAME")
         bound = None if words[2] == "-" else float(words[2])
         pairs.append((words[0], words[1], bound, " ".join(words[3:])))
-    return pairs, timed_inputs
+    return pairs, timed_inputs, held
 
 
 def match_bound(pairs, origin, destination):
     for first, second, bound, name in pairs:
         if first in (origin, "*") and second in (destination, "*"):
             return bound, name
+    return None
+
+
+def match_held(held, origin, destination, source, sink):
+    for line in held:
+        first, second, source_pattern, sink_pattern = line
+        if first == origin and second == destination and fnmatch.fnmatchcase(source, source_pattern) \
+                and fnmatch.fnmatchcase(sink, sink_pattern):
+            return line
     return None
 
 
@@ -347,7 +378,7 @@ def main():
     try:
         netlist = Netlist(sys.argv[1])
         _, delays = read_delays(sys.argv[2])
-        pairs, timed_inputs = read_bounds(sys.argv[3])
+        pairs, timed_inputs, held = read_bounds(sys.argv[3])
     except (OSError, ValueError, KeyError, json.JSONDecodeError) as error:
         print(f"FAULT cannot run the crossing check: {error}")
         sys.exit(1)
@@ -356,6 +387,7 @@ def main():
     classes = defaultdict(lambda: {"count": 0, "worst": None, "bound": None})
     memories = defaultdict(int)
     unchecked = defaultdict(int)
+    held_count = {line: 0 for line in held}
     cache = {}
 
     # DUAL-CLOCK MEMORIES
@@ -411,10 +443,20 @@ def main():
                 if path == "logic":
                     faults.append(f"{where}: {name} passes through logic before the synchroniser")
                     continue
-                reason = netlist.synchroniser_fault(sink, clock)
-                if reason:
-                    faults.append(f"{where}: {name} lands on a flop that is no synchroniser, {reason}")
-                    continue
+                # Held data is sampled on an enable from a synchronised toggle, and
+                # the source keeps it still until then. Only listed registers qualify.
+                line = match_held(held, origin, clock, cell, sink)
+                if line is not None:
+                    enable = netlist.bit(sink, "CE")
+                    if enable is None or enable not in netlist.driver or netlist.is_constant(enable):
+                        faults.append(f"{where}: {name} held data sampled without an enable")
+                        continue
+                    held_count[line] += 1
+                else:
+                    reason = netlist.synchroniser_fault(sink, clock)
+                    if reason:
+                        faults.append(f"{where}: {name} lands on a flop that is no synchroniser, {reason}")
+                        continue
                 clock_bit = netlist.bit(cell, "CLKA" if source_port.startswith("DOA") else
                                         "CLKB" if source_port.startswith("DOB") else "CLK")
                 found = [delays[key] for key in
@@ -440,6 +482,10 @@ def main():
         print("no crossings found")
     for (kind, write, read), count in sorted(memories.items()):
         print(f"dual-clock {kind}: {count} between {write} and {read}, timed by its own FIFO pointers")
+    for (origin, clock, source, sink), count in held_count.items():
+        print(f"held data: {count} inputs {sink} from {source}, {origin} to {clock}")
+        if count == 0:
+            faults.append(f"held line {origin} {clock} {source} {sink} matches no crossing")
     for pin, count in sorted(unchecked.items()):
         print(f"not checked: {count} {pin} inputs driven from fabric registers")
     for fault in faults:

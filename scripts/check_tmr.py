@@ -41,10 +41,29 @@ def loads(module):
     return readers
 
 
-def carried(module, users):
+def carried(modules, module, bit, users):
     # A bit read only by flip-flops is carried on per copy, for example into
-    # its own synchroniser, and voted further on.
-    return all(module["cells"][user]["type"] in FLIP_FLOPS for user in users)
+    # its own synchroniser, and voted further on. A kept submodule carries it
+    # when the port it arrives on is read only by flip-flops inside.
+    for user in users:
+        cell = module["cells"][user]
+        if cell["type"] in FLIP_FLOPS:
+            continue
+        inner = modules.get(cell["type"], {})
+        if "keep_hierarchy" not in inner.get("attributes", {}):
+            return False
+        if "_readers" not in inner:
+            inner["_readers"] = loads(inner)
+        outputs = {b for port in inner["ports"].values() if port["direction"] != "input" for b in port["bits"]}
+        for port, bits in cell["connections"].items():
+            for index, outer in enumerate(bits):
+                if outer != bit:
+                    continue
+                inner_bit = inner["ports"][port]["bits"][index]
+                if inner_bit in outputs or not carried(modules, inner, inner_bit,
+                                                       inner["_readers"].get(inner_bit, set())):
+                    return False
+    return True
 
 
 def shared_next(modules, parent, where, unit, copies, faults, found, flip_flops, voted_bits,
@@ -75,7 +94,7 @@ def shared_next(modules, parent, where, unit, copies, faults, found, flip_flops,
             continue
         if readers.get(bit_a, set()) & readers.get(bit_b, set()) & readers.get(bit_c, set()):
             continue
-        if not all(carried(module, readers.get(bit, set())) for bit in (bit_a, bit_b, bit_c)):
+        if not all(carried(modules, module, bit, readers.get(bit, set())) for bit in (bit_a, bit_b, bit_c)):
             unvoted += 1
     if unvoted:
         faults.append(f"{where}: {unvoted} state bits read without a voter")

@@ -53,21 +53,34 @@ every rule below:
 * Nothing lies between the launching register and that flop, except a 2-of-3
   voter (or its complement) on three launching registers. The voter is allowed
   because a majority is monotone, so three copies that switch together cannot
-  make it glitch. The supervisor drives every domain reset this way.
+  make it glitch. The supervisor's clock-event toggles cross this way, while
+  each copy of a domain reset synchroniser samples one supervisor flop.
 * The flop is the first stage of a synchroniser. Its output reaches only
   flip-flops on the same clock, directly or through a 2-of-3 voter, which is
   how ``reset_sync`` and ``flag_sync`` vote their second stage.
 * The clock pair appears in the bounds file, and the latest arrival at the first
   stage is within its bound. The bound includes clock-to-output.
 
-The bounds file (``tests/cases/crossings/bounds.txt``) repeats the table in
+The bounds file (``constraints/crossings.txt``) repeats the table in
 Clock domain crossings as lines of from clock, to clock, bound in ns (``-``
 for asynchronous by design) and a name. ``*`` matches any clock. A line
 ``input NAME`` marks an input pin that is timed by its own I/O budget and not
 synchronised (``flash_miso``). Every bound is checked against the latest
 arrival, which also bounds the skew between the bits of a gray pointer.
 
-Dual-clock block RAMs and distributed RAM read in another domain are listed
+A line ``held FROM TO SOURCE SINK`` lifts the synchroniser rule for held data
+between the named registers (cell-name patterns with ``*``) on that clock
+pair. Every other rule still applies, and the sink flop must also have its
+``CE`` driven by logic. A held line that matches no crossing is a fault, so a
+renamed register cannot leave a stale exception behind. Only the register
+command fields are listed, and the rule that makes them safe is asserted in
+``command_receiver``.
+
+A distributed RAM is treated as storage. Its write pins (``WAD``, ``WD``,
+``WRE``) are register inputs on the write clock, and only the read address
+leads through to its output. ``TRELLIS_RAMW`` is followed bit by bit, as the
+fixed slice wiring it is, from each write pin back to the one input that drives
+it. Dual-clock block RAMs and distributed RAM read in another domain are listed
 separately with their two clocks. Their data is kept safe by the FIFO
 pointers, which are crossings in their own right.
 
@@ -123,6 +136,9 @@ The check does not cover:
 * the edge clocks and the IOLOGIC paths they time (IDDRX2F, ODDRX2F);
 * reads of distributed RAM, whose write-clock-to-output path nextpnr does not
   model;
+* distributed RAM write pins that ``TRELLIS_RAMW`` ties to a constant (the
+  upper address bits of a shallow memory). They have no launching register,
+  so nextpnr gives them no timing and the check passes over them;
 * real fast-corner cell delays, since it uses the smallest database figure at
   one corner;
 * skew that grows with distance. The same 0.25 ns is applied to neighbours and
@@ -161,10 +177,15 @@ trigger     3       1.057           0.200
 ==========  ======  ==============  ==========
 
 ``scripts/test_checks.sh`` runs both checks on a small hand-made netlist in
-``tests/cases/crossings/base.json``, which must pass, and on 13 variants of it,
+``tests/cases/crossings/base.json``, which must pass, and on 21 variants of it,
 which must each fail with their own message: logic before the synchroniser, a
 bound exceeded, a missing routed delay, a first stage without a second, a
 fabric clock, a wrong PLL divider, a clock pair outside the table, a crossing
 into a block RAM address, a PLL lock through logic, a negative hold slack, a
 register input without timing, and a report without detailed net timing for
-each check.
+each check. The base also holds a lane FIFO memory (``TRELLIS_RAMW`` and a
+DPRAM slice) and one held command field. Their variants are a gate between the
+memory and the synchroniser, a read address from the write domain, write data
+from the read domain, held data into an unlisted register, held data without
+an enable, a held line that matches nothing, and an untimed write address
+reached through ``TRELLIS_RAMW`` or straight from the fabric.

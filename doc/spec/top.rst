@@ -198,7 +198,10 @@ Supervisor and start-up
 The supervisor state is held in three ``tmr_register`` copies (``copy_a`` to
 ``copy_c``). ``supervisor`` votes them once, computes the next state from the
 voted state and loads all three copies with it. Every control is a flop in
-each copy and leaves through the same vote. The first stage of the pin
+each copy and leaves through the same vote, except the domain releases and
+``powered``. Those leave unvoted, copy ``a`` to copy ``a`` of each reset
+synchroniser and so on, because a shared voter in front of the synchronisers
+can be merged with other logic by synthesis. The first stage of the pin
 synchronisers is part of the state, so each copy samples the pins into flops
 of its own and the vote is taken before the second stage.
 

@@ -2,14 +2,14 @@
 (* keep_hierarchy *)
 module reset_sync_ctrl (
   input  logic       clk,
-  input  logic       request,   // asynchronous, active high
+  input  logic       released,  // this copy's supervisor flop, asynchronous
   input  logic [1:0] state_a,
   input  logic [1:0] state_b,
   input  logic [1:0] state_c,
   output logic [1:0] state_q
 );
 
-  // The second stage leaves as the copy's reset and is voted by its consumers,
+  // The second stage leaves as the copy's release and is voted in reset_sync,
   // so its voted value is not needed here.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0] state;
@@ -20,7 +20,7 @@ module reset_sync_ctrl (
   (* keep, async_reg *) logic [1:0] stages;
 
   always_ff @(posedge clk)
-    stages <= {state[0], request};
+    stages <= {state[0], released};
 
   assign state_q = stages;
 

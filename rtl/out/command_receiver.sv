@@ -56,4 +56,26 @@ module command_receiver (
     if (take)
       {cmd_opcode, cmd_tag, cmd_address, cmd_data} <= {held_opcode, held_tag, held_address, held_data};
 
+`ifndef SYNTHESIS
+  // CROSSING RULE
+  // The post-route crossing check accepts the held fields without a
+  // synchroniser because of this rule. At a capture they must not have moved
+  // since the toggle, and the toggle must not have moved again since it was
+  // sampled, which would mean a newer command is replacing them.
+  realtime toggle_moved;
+  realtime fields_moved;
+
+  always @(cmd_toggle)
+    toggle_moved <= $realtime;
+
+  always @(held_opcode, held_tag, held_address, held_data)
+    fields_moved <= $realtime;
+
+  always @(posedge clk)
+    if (take && (fields_moved > toggle_moved
+                 || cmd_toggle != fla_pkg::vote3_bit(toggle[0], toggle[1], toggle[2])))
+      $error("held command fields captured %0t after they moved, toggle %0t ago",
+             $realtime - fields_moved, $realtime - toggle_moved);
+`endif
+
 endmodule

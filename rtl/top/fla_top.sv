@@ -50,14 +50,14 @@ module fla_top (
   );
 
   // SUPERVISOR
-  logic hold_capture;
-  logic hold_core;
-  logic hold_output;
-  logic hold_trigger;
-  logic lost_toggle;
-  logic returned_toggle;
-  logic running;
-  logic power_on;
+  logic [2:0] release_capture;
+  logic [2:0] release_core;
+  logic [2:0] release_output;
+  logic [2:0] release_trigger;
+  logic       lost_toggle;
+  logic       returned_toggle;
+  logic       running;
+  logic [2:0] powered;
 
   supervisor supervisor (
     .clk_osc(clk_osc),
@@ -66,14 +66,14 @@ module fla_top (
     .pll_lock(pll_lock),
     .eclk_stop(eclk_stop),
     .divider_reset(divider_reset),
-    .hold_capture(hold_capture),
-    .hold_core(hold_core),
-    .hold_output(hold_output),
-    .hold_trigger(hold_trigger),
+    .release_capture(release_capture),
+    .release_core(release_core),
+    .release_output(release_output),
+    .release_trigger(release_trigger),
     .lost_toggle(lost_toggle),
     .returned_toggle(returned_toggle),
     .running(running),
-    .power_on(power_on)
+    .powered(powered)
   );
 
   // DOMAIN RESETS
@@ -85,7 +85,7 @@ module fla_top (
 
   reset_sync left_reset (
     .clk(sclk_left),
-    .request(hold_capture),
+    .released(release_capture),
     .reset_a(),
     .reset_b(),
     .reset_c(),
@@ -94,7 +94,7 @@ module fla_top (
 
   reset_sync right_reset (
     .clk(sclk_right),
-    .request(hold_capture),
+    .released(release_capture),
     .reset_a(),
     .reset_b(),
     .reset_c(),
@@ -103,7 +103,7 @@ module fla_top (
 
   reset_sync core_reset (
     .clk(clk_core),
-    .request(hold_core),
+    .released(release_core),
     .reset_a(),
     .reset_b(),
     .reset_c(),
@@ -112,7 +112,7 @@ module fla_top (
 
   reset_sync out_reset (
     .clk(sclk_out),
-    .request(hold_output),
+    .released(release_output),
     .reset_a(),
     .reset_b(),
     .reset_c(),
@@ -126,7 +126,7 @@ module fla_top (
 
   reset_sync power_on_reset (
     .clk(clk_core),
-    .request(power_on),
+    .released(powered),
     .reset_a(),
     .reset_b(),
     .reset_c(),
@@ -135,7 +135,7 @@ module fla_top (
 
   reset_sync trigger_reset (
     .clk(clk_trigger),
-    .request(hold_trigger),
+    .released(release_trigger),
     .reset_a(),
     .reset_b(),
     .reset_c(),

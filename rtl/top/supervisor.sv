@@ -12,14 +12,14 @@ module supervisor #(
 
   output logic       eclk_stop,
   output logic       divider_reset,     // also resets every gearbox
-  output logic       hold_capture,
-  output logic       hold_core,
-  output logic       hold_output,
-  output logic       hold_trigger,
+  output logic [2:0] release_capture,   // bit n from copy n, unvoted
+  output logic [2:0] release_core,
+  output logic [2:0] release_output,
+  output logic [2:0] release_trigger,
   output logic       lost_toggle,
   output logic       returned_toggle,
   output logic       running,
-  output logic       power_on           // until the first start after reset_n
+  output logic [2:0] powered            // from the first start after reset_n, bit n from copy n
 );
 
   localparam logic [2:0] HOLD = 3'd0;
@@ -174,13 +174,25 @@ module supervisor #(
   // inputs that switch together.
   assign eclk_stop = voted.eclk_stop;
   assign divider_reset = !voted.divider_run;
-  assign hold_capture = !voted.release_domain[0];
-  assign hold_core = !voted.release_domain[1];
-  assign hold_output = !voted.release_domain[2];
-  assign hold_trigger = !voted.release_domain[3];
   assign lost_toggle = voted.lost_toggle;
   assign returned_toggle = voted.returned_toggle;
   assign running = voted.release_domain[3];
-  assign power_on = !voted.powered;
+
+  // The releases leave unvoted. Each reset synchroniser copy samples the flop
+  // of the matching copy, and the vote follows its first stage. A voted release
+  // shares its LUT with running and reaches the first stage through an inverter.
+  /* verilator lint_off UNUSEDSIGNAL */
+  state_t fields_a, fields_b, fields_c;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign fields_a = state_a;
+  assign fields_b = state_b;
+  assign fields_c = state_c;
+
+  assign release_capture = {fields_c.release_domain[0], fields_b.release_domain[0], fields_a.release_domain[0]};
+  assign release_core = {fields_c.release_domain[1], fields_b.release_domain[1], fields_a.release_domain[1]};
+  assign release_output = {fields_c.release_domain[2], fields_b.release_domain[2], fields_a.release_domain[2]};
+  assign release_trigger = {fields_c.release_domain[3], fields_b.release_domain[3], fields_a.release_domain[3]};
+  assign powered = {fields_c.powered, fields_b.powered, fields_a.powered};
 
 endmodule
