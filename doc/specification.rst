@@ -379,6 +379,9 @@ Address          Access  Reset       Register
 0x0200..0x020F   RW      0           flash access
 ===============  ======  ==========  ==============================================
 
+The monitor counters and the flash access are not built yet. Their addresses
+answer with status 1 (unmapped) until they are.
+
 A write to a lane configuration takes effect at the lane's next frame boundary.
 Open chunks of that lane are truncated when the mode changes.
 

@@ -325,8 +325,16 @@ The unit testbenches are in ``tb/unit/out`` and run in Verilator with the
 project's DP16KD model. ``make -C tb/unit/out test`` builds and runs all of
 them (seeds 1 to 3 for the FIFOs) in about two minutes, and ``make planted``
 plants five faults in a copy of the RTL and fails unless each is caught.
-Each FIFO fault is run with seeds 1 to 3, as in the test, because either one
-is caught by a single seed of the three.
+Each FIFO fault is run with seeds 1 to 3, as in the test.
+
+The drain timer of the read-side flush matters only when the flush meets the
+last four words of a block the merge has released, or a read pointer captured
+with the request. Random resets met that window too rarely to catch a timer cut
+to zero, so the block FIFO bench also times 32 read-side resets on words 112
+to 127 of the writer's block and 16 right after the reader's last read of a
+block. It fails if fewer than four of them meet a block with words still
+arriving. With that phase the bench catches the timer cut to any value from 0
+to 4 on every seed and passes at 5 and above, against the 7 in the RTL.
 
 ====================  =====================================================  ==========
 Testbench             Checks                                                 Result
@@ -334,7 +342,8 @@ Testbench             Checks                                                 Res
 tb_fifo, unit 128     72.144 and 100.2 MHz clocks, a writer that grants and  pass, 12
                       streams like the merge and abandons a block on         seeds
                       ``flushing``, random read stalls, 8 resets of each
-                      side mid-traffic and one of both, an ungranted word
+                      side mid-traffic and one of both, 48 timed read-side
+                      resets at a block's tail, an ungranted word
                       and a read in the first cycle after each reset.
                       Order, no duplicate or stale block, clean SECDED,
                       blocks lost equal to blocks reported

@@ -150,8 +150,10 @@ void Lane::next_frame(uint64_t time) {
 
     fla::Bits frame = sender.next_frame();
     clean_frames.push_back(frame);
+    std::uniform_real_distribution<double> unit(0, 1);
     if (settings.errors.model != fla::ErrorModel::none &&
-        double(time) >= settings.error_start_us * FS_PER_US)
+        double(time) >= settings.error_start_us * FS_PER_US &&
+        (settings.error_share >= 1 || unit(rng) < settings.error_share))
         fla::inject_errors(frame, settings.errors, rng);
     sent_frames.push_back(frame);
     frame_start.push_back(time);

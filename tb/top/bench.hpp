@@ -53,6 +53,7 @@ struct LaneSettings {
     bool slow_control = false;
     fla::ErrorSpec errors;
     double error_start_us = 0;
+    double error_share = 1;             // share of frames hit, drawn per frame
 };
 
 struct Lane {
@@ -130,7 +131,7 @@ struct OutputReceiver {
     };
     std::array<Pair, 16> pairs;
     fla::LinkDecoder decoder;
-    std::vector<uint64_t> record_time;      // arrival of each record's last word
+    std::vector<uint64_t> record_time;      // arrival of each record's header word
     std::vector<std::array<uint8_t, 18>> words;     // 16 bytes, then the K mask low byte first
     uint64_t code_errors = 0;
     uint64_t realignments = 0;

@@ -172,20 +172,28 @@ int main(int argc, char** argv) {
         lane_settings.drift_start_us = test.number("drift_start_us", 0);
         lane_settings.drift_stop_us = test.number("drift_stop_us", 1e12);
         lane_settings.slow_control = test.number("slow_control", 0) != 0;
-        if (test.has("errors") && (int(test.number("error_lanes", 0xFFFF)) >> n & 1)) {
-            std::string model = test.text("errors", "none");
+        // errors_N replaces errors for lane N
+        std::string errors_key = "errors_" + std::to_string(n);
+        if (!test.has(errors_key))
+            errors_key = "errors";
+        if (test.has(errors_key) && (int(test.number("error_lanes", 0xFFFF)) >> n & 1)) {
+            std::string model = test.text(errors_key, "none");
             if (model == "symbols") {
                 lane_settings.errors.model = fla::ErrorModel::symbols;
-                lane_settings.errors.symbols_per_codeword = int(test.number("errors", 1, 1));
+                lane_settings.errors.symbols_per_codeword = int(test.number(errors_key, 1, 1));
+                if (test.settings[errors_key].size() > 2)
+                    lane_settings.error_share = test.number(errors_key, 1, 2);
             } else if (model == "random_bits") {
                 lane_settings.errors.model = fla::ErrorModel::random_bits;
-                lane_settings.errors.bit_error_rate = test.number("errors", 0, 1);
+                lane_settings.errors.bit_error_rate = test.number(errors_key, 0, 1);
             } else if (model == "burst") {
                 lane_settings.errors.model = fla::ErrorModel::burst;
-                lane_settings.errors.burst_length = int(test.number("errors", 1, 1));
-                lane_settings.errors.burst_rate = test.number("errors", 0, 2);
+                lane_settings.errors.burst_length = int(test.number(errors_key, 1, 1));
+                lane_settings.errors.burst_rate = test.number(errors_key, 0, 2);
+            } else {
+                failure.check(false, "known error model " + model);
             }
-            lane_settings.error_start_us = test.number("error_start_us", 0);
+            lane_settings.error_start_us = test.number("error_start_us", 0, size_t(n));
         }
         lanes[size_t(n)].setup(n, lane_settings, seed);
     }
@@ -274,7 +282,9 @@ int main(int argc, char** argv) {
             vpiHandle module = pending.back();
             pending.pop_back();
             std::string name = vpi_get_str(vpiFullName, module);
-            if (name.find("copy_") != std::string::npos || name.find("DP16KD") != std::string::npos) {
+            const char* definition = vpi_get_str(vpiDefName, module);
+            bool block_ram = definition && std::string(definition) == "DP16KD";
+            if (name.find("copy_") != std::string::npos || block_ram) {
                 for (int kind : {vpiReg, vpiMemory}) {
                     vpiHandle items = vpi_iterate(kind, module);
                     while (vpiHandle item = items ? vpi_scan(items) : nullptr) {
@@ -285,7 +295,8 @@ int main(int argc, char** argv) {
                     }
                 }
             }
-            vpiHandle children = vpi_iterate(vpiModule, module);
+            // Generate blocks (lanes[n], columns[k]) are scopes, not modules.
+            vpiHandle children = vpi_iterate(vpiInternalScope, module);
             while (vpiHandle child = children ? vpi_scan(children) : nullptr)
                 pending.push_back(child);
         }
@@ -304,6 +315,20 @@ int main(int argc, char** argv) {
     uint64_t merge_last_clock = 0, merge_run = 0, merge_gap = 0, merge_blocks = 0;
     uint64_t merge_gap_total = 0, merge_gap_max = 0;
     bool merge_in_block = false;
+
+    // SECDED CORRECTIONS AT THE TRANSMITTER
+    // Every word of both FIFOs is decoded once there, so a flipped word that
+    // was live shows as exactly one pulse.
+    vpiHandle tx_corrected = nullptr, tx_uncorrectable = nullptr, tx_clock = nullptr;
+    uint64_t tx_last_clock = 0, corrected_words = 0, uncorrectable_words = 0;
+    if (test.has("ecc_corrected") || test.has("ecc_uncorrectable")) {
+        tx_corrected = find_signal("fla_top.core.tx_corrected");
+        tx_uncorrectable = find_signal("fla_top.core.tx_uncorrectable");
+        tx_clock = find_signal("fla_top.core.clk_out");
+        failure.check(tx_corrected && tx_uncorrectable && tx_clock, "transmitter SECDED flags and clock found");
+        if (!tx_corrected || !tx_uncorrectable)
+            tx_clock = nullptr;
+    }
 
     // ALIGNER TAP AGAINST DELAYF
     // Sampled once a microsecond. A sample counts only when the aligner's
@@ -373,6 +398,7 @@ int main(int argc, char** argv) {
     int pause_elink = -1;
     uint64_t pause_armed_from = 0, pause_length = 0, xon_time = UINT64_MAX;
     uint64_t xoff_time = 0;
+    std::vector<std::pair<uint64_t, uint64_t>> pauses;     // XOFF and XON times
     size_t records_seen = 0;
     uint64_t time = 0;
     auto wall_start = std::chrono::steady_clock::now();
@@ -470,6 +496,7 @@ int main(int argc, char** argv) {
         }
         if (xon_time != UINT64_MAX && time >= xon_time) {
             return_link.send_k(fla::K28_6);
+            pauses.push_back({xoff_time, time});
             xon_time = UINT64_MAX;
         }
 
@@ -496,8 +523,11 @@ int main(int argc, char** argv) {
         }
 
         // Pause at a chosen arbiter phase: right after a block of the elink
-        // went out, so that its lane waits a whole round plus the pause.
-        while (records_seen < output.decoder.records.size()) {
+        // went out, so that its lane waits a whole round plus the pause. The
+        // decoder adds a record at its header, so one still taking its body
+        // waits.
+        size_t records_complete = output.decoder.records.size() - (output.decoder.body_left > 0 ? 1 : 0);
+        while (records_seen < records_complete) {
             const fla::Record& record = output.decoder.records[records_seen++];
             if (pause_elink >= 0 && records_seen > pause_armed_from && record.type == 1 &&
                 record.body.size() >= 8 && record.body[0] == pause_elink) {
@@ -552,6 +582,15 @@ int main(int argc, char** argv) {
                 }
             }
             trace_last_clock = clock;
+        }
+
+        if (tx_clock) {
+            uint64_t clock = read_signal(tx_clock);
+            if (clock && !tx_last_clock) {
+                corrected_words += read_signal(tx_corrected) & 1;
+                uncorrectable_words += read_signal(tx_uncorrectable) & 1;
+            }
+            tx_last_clock = clock;
         }
 
         // Merge write enable, sampled on the core clock
@@ -794,6 +833,8 @@ int main(int argc, char** argv) {
     int max_align_frames = int(test.number("max_align_frames", 1000));
     int max_startup_frames = int(test.number("max_startup_frames", 40080));
     uint64_t compared_blocks = 0, compared_bytes = 0, compared_flushed = 0, missing_tail = 0;
+    std::array<uint64_t, 3> codewords{};   // corrected with one symbol, with two, uncorrectable
+    uint64_t miscorrected_frames = 0, rs_flagged = 0;
 
     for (int n = 0; n < 16; n++) {
         Lane& lane = lanes[size_t(n)];
@@ -1022,6 +1063,44 @@ int main(int argc, char** argv) {
         }
         failure.check(matched, "lane " + std::to_string(n) + " blocks equal to the model, every elink");
 
+        // Injected errors in the frames from the first delivered one on, as
+        // the model decodes them
+        if (lane.settings.errors.model != fla::ErrorModel::none) {
+            std::array<uint64_t, 3> lane_codewords{};
+            uint64_t lane_miscorrected = 0, lane_flagged = 0;
+            for (size_t index = first_frame[0]; index < lane.sent_frames.size(); index++) {
+                if (lane.sent_frames[index] == lane.clean_frames[index])
+                    continue;
+                fla::FrameDecode decoded = fla::frame_decode(lane.sent_frames[index]);
+                for (const auto& word : decoded.cw) {
+                    if (word.uncorrectable)
+                        lane_codewords[2]++;
+                    else if (word.corrected > 0)
+                        lane_codewords[size_t(word.corrected - 1)]++;
+                }
+                if (!decoded.uncorrectable && decoded.data != fla::frame_decode(lane.clean_frames[index]).data)
+                    lane_miscorrected++;
+            }
+            for (int slot = 0; slot < 4; slot++) {
+                for (const auto& block : actual_blocks[size_t(4 * n + slot)]) {
+                    std::vector<fla::Subchunk> subchunks;
+                    std::string parse_error;
+                    if (fla::block_parse(block, subchunks, parse_error))
+                        for (const auto& subchunk : subchunks)
+                            lane_flagged += (subchunk.flags >> 1) & 1;
+                }
+            }
+            std::printf("lane %d: codewords corrected with one symbol %llu, with two %llu, uncorrectable %llu, "
+                        "miscorrected frames %llu, subchunks out with the RS flag %llu\n",
+                        n, (unsigned long long)lane_codewords[0], (unsigned long long)lane_codewords[1],
+                        (unsigned long long)lane_codewords[2], (unsigned long long)lane_miscorrected,
+                        (unsigned long long)lane_flagged);
+            for (size_t k = 0; k < 3; k++)
+                codewords[k] += lane_codewords[k];
+            miscorrected_frames += lane_miscorrected;
+            rs_flagged += lane_flagged;
+        }
+
         // Realignment time runs from the first frame not delivered at a loss,
         // which the replay above found, to the first one delivered after it.
         // Without a match the loss frame comes from the event time, which is
@@ -1052,6 +1131,21 @@ int main(int argc, char** argv) {
     if (test.number("min_flushed", 0) > 0)
         failure.check(double(compared_flushed) >= test.number("min_flushed", 0),
                       "at least " + test.text("min_flushed", "0") + " flushed blocks compared");
+    if (test.has("min_codewords")) {
+        bool enough = true;
+        std::string wanted, found;
+        for (size_t k = 0; k < 3; k++) {
+            enough = enough && double(codewords[k]) >= test.number("min_codewords", 0, k);
+            wanted += " " + std::to_string(int(test.number("min_codewords", 0, k)));
+            found += std::to_string(codewords[k]) + " ";
+        }
+        failure.check(enough, "delivered codewords with errors at least" + wanted + " (" + found +
+                                  "and " + std::to_string(miscorrected_frames) + " frames miscorrected)");
+    }
+    if (test.has("min_rs_flagged"))
+        failure.check(double(rs_flagged) >= test.number("min_rs_flagged", 0),
+                      "at least " + test.text("min_rs_flagged", "0") + " subchunks out with the RS flag (" +
+                          std::to_string(rs_flagged) + ")");
 
     // LOSS AND EVENTS
     bool expect_loss = test.number("allow_overflow", 0) != 0;
@@ -1068,6 +1162,31 @@ int main(int argc, char** argv) {
     }
     if (xoff_time)
         std::printf("pause from %.2f us\n", double(xoff_time) / FS_PER_US);
+
+    // A record already started when XOFF arrives is completed, and no other
+    // may start until XON. The 2.5 us allowed after XOFF cover the return
+    // character and the pipelines with a wide margin.
+    for (const auto& [from, to] : pauses) {
+        size_t during = 0;
+        for (uint64_t start : output.record_time)
+            during += start >= from + 5 * FS_PER_US / 2 && start < to;
+        failure.check(during == 0, "no record sent while paused from " + std::to_string(from / FS_PER_US) + " to " +
+                                       std::to_string(to / FS_PER_US) + " us (" + std::to_string(during) + ")");
+    }
+
+    // SECDED
+    if (tx_clock) {
+        std::printf("transmitter: %llu words corrected, %llu uncorrectable\n", (unsigned long long)corrected_words,
+                    (unsigned long long)uncorrectable_words);
+        if (test.has("ecc_corrected"))
+            failure.check(double(corrected_words) == test.number("ecc_corrected", 0),
+                          "words corrected by the transmitter " + test.text("ecc_corrected", "0") + " (" +
+                              std::to_string(corrected_words) + ")");
+        if (test.has("ecc_uncorrectable"))
+            failure.check(double(uncorrectable_words) == test.number("ecc_uncorrectable", 0),
+                          "uncorrectable words at the transmitter " + test.text("ecc_uncorrectable", "0") + " (" +
+                              std::to_string(uncorrectable_words) + ")");
+    }
 
     // MERGE IDLE CYCLES
     if (merge_write) {

@@ -78,8 +78,10 @@ module tb_fifo #(
   // WRITER (the merge or the record mux)
   // The block writer behaves as the merge: it grants the next block while the
   // current one streams, writes 128 words without gaps and, when it sees
-  // flushing, finishes a block with at most three words to go and abandons
-  // any other. Abandoned and granted blocks are sent again later.
+  // flushing, finishes a block with at most four words to go and abandons
+  // any other. Abandoned and granted blocks are sent again later. The merge
+  // still writes four words after its first flush cycle, from the reads
+  // already in its read path.
   int next_id = 0;
   bit writing = 1'b0;
   int write_index = 0;
@@ -90,6 +92,8 @@ module tb_fifo #(
   int retry[$];
   int tail = 0;              // words still written after an abandon
   bit flush_seen = 1'b0;
+  int flush_word = -1;       // words of the current block written when flushing was seen
+  int tail_flushes = 0;      // timed resets seen with a released block still arriving
   int committed = 0;         // per phase, blocks whose last word was written
 
   logic grant = 1'b0;
@@ -136,14 +140,15 @@ module tb_fifo #(
         wr_payload <= 64'hDEAD_0000_0000_0001;
       end else begin
         if (flushing && !flush_seen) begin
+          flush_word = writing ? write_index : -1;
           if (granted) begin
             give_back(granted_id);
             granted = 1'b0;
           end
-          if (writing && UNIT - write_index > 3) begin
+          if (writing && UNIT - write_index > 4) begin
             writing = 1'b0;
             give_back(write_id);
-            tail = $urandom_range(3);
+            tail = $urandom_range(4);
           end
         end
         flush_seen = flushing;
@@ -215,12 +220,17 @@ module tb_fifo #(
   bit read_request = 1'b0;
   bit read_first = 1'b0;
   bit read_deliberate = 1'b0;  // refused read in the first cycle after reset
+  bit flush_on_read_end = 1'b0;  // reset right after the last read of a block
 
   assign rd_en = read_request & (~read_first | unit_ready);
 
   always @(posedge rd_clk) begin
     logic issue;
     issue = rd_en && !rd_reset && !read_deliberate;
+    if (flush_on_read_end && issue && read_index == UNIT - 1) begin
+      flush_on_read_end = 1'b0;
+      rd_reset_request = 1'b1;
+    end
     rd_reset <= rd_reset_request;
     rd_reset_q <= rd_reset_request;
 
@@ -389,6 +399,42 @@ module tb_fifo #(
              number, blocks_begun, blocks_read, lost, reported);
   endtask
 
+  // READ-SIDE RESET AGAINST A BLOCK END
+  // A reset started from the writer's word index reaches the write side while
+  // the last words of a released block are still arriving. One started right
+  // after the reader's last word of a block sends the frozen read pointer
+  // only one read cycle ahead of the request.
+  task automatic timed_reset_phase(input string name, input int word);
+    int lost;
+    start_phase();
+    repeat ($urandom_range(200, 800)) @(posedge wr_clk);
+    flush_word = -1;
+    if (word < 0) begin
+      flush_on_read_end = 1'b1;
+      wait (rd_reset_request);
+    end else begin
+      wait (writing && write_index == word);
+      repeat ($urandom_range(1, 2)) @(posedge rd_clk);
+      rd_reset_request = 1'b1;
+    end
+    stale_limit = next_id - 1;
+    flush_time = $realtime;
+    repeat ($urandom_range(1, 8)) @(posedge rd_clk);
+    rd_reset_request = 1'b0;
+    repeat ($urandom_range(100, 400)) @(posedge wr_clk);
+    drain();
+    repeat (20) @(posedge wr_clk);
+    lost = committed - blocks_read;
+    if (reported != lost)
+      fail($sformatf("%s: %0d blocks lost, %0d reported", name, lost, reported));
+    if (events != 1)
+      fail($sformatf("%s: %0d flush events", name, events));
+    if (flush_word >= UNIT - 4)
+      tail_flushes++;
+    $display("%s: flushing seen at word %0d, lost %0d reported %0d", name, flush_word, lost,
+             reported);
+  endtask
+
   task automatic write_reset_phase(input int number);
     start_phase();
     junk_writes = 1'b1;
@@ -430,6 +476,16 @@ module tb_fifo #(
     for (int round = 0; round < 8; round++) begin
       read_reset_phase(round);
       write_reset_phase(round);
+    end
+
+    if (BLOCK) begin
+      for (int word = UNIT - 16; word < UNIT; word++)
+        repeat (2) timed_reset_phase($sformatf("read reset at word %0d", word), word);
+      repeat (16) timed_reset_phase("read reset after a block read", -1);
+
+      // The sweep is only worth its time if it meets the words after a release.
+      if (tail_flushes < 4)
+        fail($sformatf("%0d timed resets met the end of a released block", tail_flushes));
     end
 
     // both sides at once
