@@ -256,7 +256,11 @@ votes the three synchronised values. A toggle change with ``cmd_present`` set
 captures the held fields into core registers and raises ``cmd_valid`` until
 the register file takes the command with ``cmd_ready``. A toggle change with
 ``cmd_present`` clear is consumed without a command. While a command is held,
-a new toggle change waits.
+a new toggle change waits. A core reset takes nothing but keeps a toggle
+change that comes with ``cmd_present`` set, so a command that arrives while
+the core is in reset is taken in the first cycle after the reset. Only a
+change without ``cmd_present`` is consumed in the reset, which also sets the
+last toggle at power-on.
 
 The fields are sampled without a synchroniser. The crossing rule is that the
 held fields change only in the output clock cycle in which the toggle moves,

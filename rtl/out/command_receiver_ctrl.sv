@@ -27,14 +27,17 @@ module command_receiver_ctrl
 
   // EDGE
   // A toggle change with cmd_present low comes from an output-domain reset and
-  // is consumed without a command. A command edge waits while one is held.
+  // is consumed without a command. A command edge waits while one is held,
+  // and also through a core reset, so that a command arriving in the reset is
+  // taken in its first cycle after. The reset still follows the toggle while
+  // no command is present, which sets last_toggle at power-on.
   logic toggle_seen, present_seen, edge_seen, consume;
 
   assign toggle_seen = vote3_bit(toggle[0], toggle[1], toggle[2]);
   assign present_seen = vote3_bit(present[0], present[1], present[2]);
   assign edge_seen = toggle_seen ^ last_toggle;
   assign take = edge_seen & present_seen & ~holding & ~reset;
-  assign consume = reset | take | (edge_seen & ~present_seen);
+  assign consume = take | (~present_seen & (reset | edge_seen));
 
   // NEXT STATE
   logic last_toggle_next, holding_next;

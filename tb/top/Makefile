@@ -110,9 +110,11 @@ endef
 SMOKE_RUNS := smoke:plain smoke_control_flip:fault:smoke_control_flip.fault \
 	smoke_control_flip:differ:smoke_control_flip.double planted_config_early:plain \
 	planted_swapped_pair:plain planted_startup_bound:plain smoke_sixteen:plain \
-	smoke_errors:fault:smoke_errors.fault smoke_errors:differ:smoke_errors.double planted_pause_lost:plain
+	smoke_errors:fault:smoke_errors.fault smoke_errors:differ:smoke_errors.double planted_pause_lost:plain \
+	reset_smoke:plain
 LONG_RUNS := $(SMOKE_RUNS) startup:plain finding2_pause:plain finding4_drift:plain finding4_relock:plain \
-	finding9_realign:plain finding11_merge_idle:plain
+	finding9_realign:plain finding11_merge_idle:plain reset_domains:plain reset_board:plain \
+	reset_clock_loss:plain reset_capture_age:plain
 
 smoke: primitives $(BENCH)
 	$(call run_cases,$(SMOKE_RUNS))

@@ -66,6 +66,7 @@ struct LockEvent {
     uint64_t time;
     uint32_t frame_count;
     uint64_t data;              // scrambled d[83:28]
+    size_t record = 0;
 };
 
 struct ExpectedBlock {
@@ -389,6 +390,69 @@ int main(int argc, char** argv) {
         capture_check = capture_word && capture_clock[0] && capture_clock[1];
     }
 
+    // DOMAIN RESETS
+    // Every domain reset is watched for the checks after the run. A case can
+    // hold the reset synchroniser of one domain alone (domain_reset), with an
+    // optional register access timed to the end of that reset.
+    const std::array<std::string, 5> domain_names = {"left", "right", "core", "output", "trigger"};
+    const std::array<std::string, 5> domain_syncs = {"left_reset", "right_reset", "core_reset", "out_reset",
+                                                     "trigger_reset"};
+    const std::array<std::string, 5> domain_signals = {"rst_left", "rst_right", "rst_core", "rst_out",
+                                                       "rst_trigger"};
+    enum { LEFT, RIGHT, CORE, OUTPUT, TRIGGER };
+    struct Interval {
+        uint64_t rise, fall;
+    };
+    std::array<vpiHandle, 5> domain_reset{};
+    std::array<std::array<vpiHandle, 3>, 5> domain_stages{};
+    std::array<std::vector<Interval>, 5> domain_intervals;
+    std::array<uint64_t, 5> domain_level{};
+    bool resets_found = true;
+    for (int domain = 0; domain < 5; domain++) {
+        domain_reset[size_t(domain)] = find_signal("fla_top." + domain_signals[size_t(domain)]);
+        resets_found = resets_found && domain_reset[size_t(domain)];
+        for (int copy = 0; copy < 3; copy++) {
+            std::string path = "fla_top." + domain_syncs[size_t(domain)] + ".copy_" + char('a' + copy) + ".stages";
+            domain_stages[size_t(domain)][size_t(copy)] = find_signal(path);
+            resets_found = resets_found && domain_stages[size_t(domain)][size_t(copy)];
+        }
+    }
+    failure.check(resets_found, "domain resets and their synchroniser stages found");
+    vpiHandle command_toggle = find_signal("fla_top.core.cmd_toggle");
+    vpiHandle command_valid = find_signal("fla_top.core.cmd_valid");
+    failure.check(command_toggle && command_valid, "command toggle and command valid found");
+
+    int hold_domain = -1;
+    uint64_t hold_until = 0;
+    bool hold_for_toggle = false;
+    uint64_t hold_toggle = 0;
+    struct Access {
+        int domain;
+        size_t command;                     // index into return_link.commands
+        uint64_t reset_start;
+    };
+    std::vector<Access> accesses;
+    std::vector<std::string> pending_access;    // sent when the output reset ends
+    std::set<size_t> must_reply, must_lose;
+    std::vector<uint64_t> board_resets, clock_stops, clock_returns;
+
+    // Board reset in mid-run: the registers return to their reset values, so
+    // the configuration is sent again once the link shows idle words.
+    bool reconfigure = false;
+    uint64_t reconfigure_idle = 0, reconfigure_at = 0;
+    std::vector<std::pair<uint64_t, std::vector<size_t>>> reconfigurations;
+
+    // Output link faults are excused from the start of a reset that stops the
+    // output domain until 2 us after it ends.
+    uint64_t excuse_until = 0;
+    bool excusing = false;
+    uint64_t excused_code = 0, excused_realign = 0, mark_code = 0, mark_realign = 0;
+    size_t excused_framing = 0, mark_framing = 0;
+    std::vector<Interval> excused_windows;
+    uint64_t awaiting_output = 0;           // board reset or clock stop until the output reset after it ends
+    std::vector<uint64_t> command_valid_rises;
+    uint64_t command_valid_level = 0;
+
     // RUN
     OutputReceiver output;
     uint64_t next_bc_edge = BC_PERIOD / 2;
@@ -414,6 +478,8 @@ int main(int argc, char** argv) {
             next = std::min(next, std::max(time + 1, schedule[next_command].time));
         if (xon_time != UINT64_MAX)
             next = std::min(next, std::max(time + 1, xon_time));
+        if (hold_domain >= 0 && hold_until > time)
+            next = std::min(next, hold_until);
         time = std::max(next, time + 1);
         context->time(time);
 
@@ -463,10 +529,49 @@ int main(int argc, char** argv) {
                 pause_elink = int(argument(3));
                 pause_length = uint64_t(std::stod(fields.at(4)) * FS_PER_US);
                 pause_armed_from = output.decoder.records.size();
-            } else if (verb == "reset")
+            } else if (verb == "reset") {
                 reset_until = time + uint64_t(std::stod(fields.at(3)) * FS_PER_US);
-            else if (verb == "clock_stop") {
+                board_resets.push_back(time);
+                reconfigure = !configuration.empty();
+                reconfigure_idle = reconfigure_at = 0;
+                pending_access.assign(fields.begin() + std::min<size_t>(4, fields.size()), fields.end());
+                awaiting_output = time;
+            } else if (verb == "clock_stop") {
                 bc_stopped_until = time + uint64_t(std::stod(fields.at(3)) * FS_PER_US);
+                clock_stops.push_back(time);
+                clock_returns.push_back(bc_stopped_until);
+                pending_access.assign(fields.begin() + std::min<size_t>(4, fields.size()), fields.end());
+                awaiting_output = time;
+            } else if (verb == "domain_reset") {
+                // The three synchroniser copies are held at 3 until the hold
+                // ends. With an access to the core side, the command is sent at
+                // once and the hold lasts until its toggle has moved, so that
+                // the toggle crosses in the first core cycles after the reset.
+                // An output-domain access starts when rst_out falls.
+                auto found = std::find(domain_names.begin(), domain_names.end(), fields.at(3));
+                failure.check(found != domain_names.end() && hold_domain < 0,
+                              "domain_reset of a known domain, one at a time (" + fields.at(3) + ")");
+                if (found != domain_names.end() && hold_domain < 0) {
+                    hold_domain = int(found - domain_names.begin());
+                    hold_until = time + uint64_t(std::stod(fields.at(4)) * FS_PER_US);
+                    hold_for_toggle = false;
+                    std::vector<std::string> access(fields.begin() + std::min<size_t>(5, fields.size()), fields.end());
+                    if (!access.empty() && hold_domain == OUTPUT) {
+                        pending_access = access;
+                        if (hold_until >= time + 3 * FS_PER_US / 2) {
+                            must_lose.insert(return_link.commands.size());
+                            return_link.send_command(1, 0, 0, time);
+                        }
+                    } else if (!access.empty()) {
+                        uint16_t address = uint16_t(std::stoll(access.at(1), nullptr, 0));
+                        uint32_t data = access[0] == "write" ? uint32_t(std::stoll(access.at(2), nullptr, 0)) : 0;
+                        must_reply.insert(return_link.commands.size());
+                        accesses.push_back({hold_domain, return_link.commands.size(), time});
+                        return_link.send_command(access[0] == "write" ? 2 : 1, address, data, time);
+                        hold_for_toggle = true;
+                        hold_toggle = read_signal(command_toggle);
+                    }
+                }
             } else if (verb == "bcr")
                 trigger.broadcast(1);
             else if (verb == "set") {
@@ -500,6 +605,46 @@ int main(int argc, char** argv) {
             xon_time = UINT64_MAX;
         }
 
+        // Domain reset held from the case
+        if (hold_domain >= 0) {
+            if (hold_for_toggle && read_signal(command_toggle) != hold_toggle)
+                hold_for_toggle = false;
+            if (hold_for_toggle && time > hold_until + 20 * FS_PER_US) {
+                failure.check(false, "command toggle moved within 20 us of the " + domain_names[size_t(hold_domain)] +
+                                         " reset hold");
+                hold_for_toggle = false;
+            }
+            // A synchroniser copy holds its domain in reset while its stages are zero
+            if (time < hold_until || hold_for_toggle) {
+                for (vpiHandle stages : domain_stages[size_t(hold_domain)]) {
+                    s_vpi_value value;
+                    value.format = vpiIntVal;
+                    value.value.integer = 0;
+                    vpi_put_value(stages, &value, nullptr, vpiNoDelay);
+                }
+            } else {
+                hold_domain = -1;
+            }
+        }
+
+        // Configuration again after a board reset
+        if (reconfigure && !domain_intervals[OUTPUT].empty() && domain_intervals[OUTPUT].back().fall &&
+            domain_intervals[OUTPUT].back().rise >= board_resets.back()) {
+            if (!reconfigure_idle)
+                reconfigure_idle = output.decoder.idle_words + 1;
+            else if (!reconfigure_at && output.decoder.idle_words >= reconfigure_idle)
+                reconfigure_at = time + config_delay;
+            else if (reconfigure_at && time >= reconfigure_at) {
+                std::vector<size_t> sent;
+                for (const auto& [address, data] : configuration) {
+                    sent.push_back(return_link.commands.size());
+                    return_link.send_command(2, address, data, time);
+                }
+                reconfigurations.push_back({time, sent});
+                reconfigure = false;
+            }
+        }
+
         // Pins
         uint16_t levels = 0;
         for (int n = 0; n < 16; n++) {
@@ -515,6 +660,59 @@ int main(int argc, char** argv) {
         top->trigger_in = trigger.value(time);
 
         top->eval();
+
+        // Domain reset edges
+        for (int domain = 0; domain < 5 && resets_found; domain++) {
+            uint64_t level = read_signal(domain_reset[size_t(domain)]);
+            if (level == domain_level[size_t(domain)])
+                continue;
+            domain_level[size_t(domain)] = level;
+            auto& intervals = domain_intervals[size_t(domain)];
+            if (level)
+                intervals.push_back({time, 0});
+            else if (!intervals.empty())
+                intervals.back().fall = time;
+            if (domain == OUTPUT && !level && awaiting_output && intervals.back().rise >= awaiting_output)
+                awaiting_output = 0;
+            if (domain == OUTPUT && !level && !pending_access.empty()) {
+                const auto& access = pending_access;
+                uint16_t address = uint16_t(std::stoll(access.at(1), nullptr, 0));
+                uint32_t data = access[0] == "write" ? uint32_t(std::stoll(access.at(2), nullptr, 0)) : 0;
+                must_reply.insert(return_link.commands.size());
+                accesses.push_back({OUTPUT, return_link.commands.size(), intervals.back().rise});
+                std::printf("access sent at %.3f us, as the output reset from %.3f us ends\n", double(time) / FS_PER_US,
+                            double(intervals.back().rise) / FS_PER_US);
+                return_link.send_command(access[0] == "write" ? 2 : 1, address, data, time);
+                pending_access.clear();
+            }
+        }
+
+        if (command_valid) {
+            uint64_t valid = read_signal(command_valid);
+            if (valid && !command_valid_level)
+                command_valid_rises.push_back(time);
+            command_valid_level = valid;
+        }
+
+        // Excused output link faults
+        bool output_started = !domain_intervals[OUTPUT].empty() && domain_intervals[OUTPUT][0].fall;
+        bool output_disturbed = output_started && (domain_level[OUTPUT] || awaiting_output ||
+                                                   hold_domain == OUTPUT);
+        if (output_disturbed)
+            excuse_until = time + 2 * FS_PER_US;
+        if (!excusing && time < excuse_until) {
+            excusing = true;
+            mark_code = output.code_errors;
+            mark_realign = output.realignments;
+            mark_framing = output.decoder.errors.size();
+            excused_windows.push_back({time, 0});
+        } else if (excusing && time >= excuse_until) {
+            excusing = false;
+            excused_code += output.code_errors - mark_code;
+            excused_realign += output.realignments - mark_realign;
+            excused_framing += output.decoder.errors.size() - mark_framing;
+            excused_windows.back().fall = time;
+        }
 
         // Output link
         if (top->out_clock != last_out_clock) {
@@ -557,7 +755,10 @@ int main(int argc, char** argv) {
 
         if (aligner_taps_found && time >= next_tap_sample) {
             next_tap_sample += FS_PER_US;
-            for (int n = 0; n < 16; n++) {
+            // The aligner reloads the delay only after a core reset ends.
+            if (domain_level[CORE] && output_started)
+                aligner_last.fill(-1);
+            for (int n = 0; n < 16 && !(domain_level[CORE] && output_started); n++) {
                 int tap = int(read_signal(aligner_tap[size_t(n)]));
                 if (tap == aligner_last[size_t(n)]) {
                     tap_samples[size_t(n)]++;
@@ -633,13 +834,16 @@ int main(int argc, char** argv) {
     const auto& records = output.decoder.records;
     std::array<std::vector<LockEvent>, 16> lock_events;
     std::array<std::vector<fla::Block>, 64> actual_blocks;
+    std::array<std::vector<size_t>, 64> actual_block_record;
     std::array<std::vector<std::array<uint8_t, 8>>, 16> actual_groups;
+    std::vector<std::pair<int, uint64_t>> clock_event_list;
+    std::vector<std::pair<uint32_t, uint64_t>> trigger_list;
+    uint64_t flushed_total = 0;
     std::vector<const fla::Record*> replies;
     std::vector<size_t> reply_record;
     size_t first_lock_record = SIZE_MAX;
     int overflow_events = 0, flushed_events = 0, clock_events = 0, trigger_records = 0;
     bool trigger_counts_consecutive = true;
-    uint32_t last_trigger_count = 0;
     for (size_t i = 0; i < records.size(); i++) {
         const fla::Record& record = records[i];
         const auto& header = record.header;
@@ -651,15 +855,17 @@ int main(int argc, char** argv) {
                 continue;
             }
             fla::Block block = fla::record_block(record);
-            if (block.elink >= 0 && block.elink < 64)
+            if (block.elink >= 0 && block.elink < 64) {
                 actual_blocks[size_t(block.elink)].push_back(block);
+                actual_block_record[size_t(block.elink)].push_back(i);
+            }
         } else if (record.type == 2) {
             replies.push_back(&record);
             reply_record.push_back(i);
         } else if (record.type == 3) {
             int code = header[3], source = header[4];
             if ((code == 1 || code == 2) && source < 16) {
-                LockEvent event{code, output.record_time[i], 0, 0};
+                LockEvent event{code, output.record_time[i], 0, 0, i};
                 for (int k = 0; k < 4; k++)
                     event.frame_count |= uint32_t(header[size_t(5 + k)]) << (8 * k);
                 for (int k = 9; k < 16; k++)
@@ -671,15 +877,15 @@ int main(int argc, char** argv) {
                 overflow_events++;
             } else if (code == 6) {
                 flushed_events++;
+                flushed_total += uint64_t(header[5]) | uint64_t(header[6]) << 8;
             } else if (code == 3 || code == 4) {
                 clock_events++;
+                clock_event_list.push_back({code, output.record_time[i]});
             }
         } else if (record.type == 4) {
             uint32_t count = uint32_t(header[4]) | uint32_t(header[5]) << 8 | uint32_t(header[6]) << 16 |
                              uint32_t(header[7]) << 24;
-            if (trigger_records > 0 && count != last_trigger_count + 1)
-                trigger_counts_consecutive = false;
-            last_trigger_count = count;
+            trigger_list.push_back({count, output.record_time[i]});
             trigger_records++;
         } else if (record.type == 5 && header[3] < 16) {
             std::array<uint8_t, 8> group{};
@@ -691,12 +897,27 @@ int main(int argc, char** argv) {
                 (unsigned long long)output.word_count, records.size(),
                 (unsigned long long)output.decoder.idle_words, double(output.first_idle_time) / FS_PER_US);
     failure.check(output.word_count > 0, "output link carries words");
-    failure.check(output.code_errors == 0 && output.realignments == 0,
-                  "output link free of code errors and realignments (" +
-                      std::to_string(output.code_errors) + ", " + std::to_string(output.realignments) + ")");
-    failure.check(output.decoder.errors.empty(),
+    if (excusing) {
+        excused_code += output.code_errors - mark_code;
+        excused_realign += output.realignments - mark_realign;
+        excused_framing += output.decoder.errors.size() - mark_framing;
+        excused_windows.back().fall = time;
+    }
+    for (const auto& window : excused_windows)
+        std::printf("output link disturbed by a reset from %.2f to %.2f us\n", double(window.rise) / FS_PER_US,
+                    double(window.fall) / FS_PER_US);
+    if (!excused_windows.empty())
+        std::printf("excused in those windows: %llu code errors, %llu realignments, %zu framing errors\n",
+                    (unsigned long long)excused_code, (unsigned long long)excused_realign, excused_framing);
+    uint64_t code_errors = output.code_errors - excused_code, realignments = output.realignments - excused_realign;
+    failure.check(code_errors == 0 && realignments == 0,
+                  "output link free of code errors and realignments (" + std::to_string(code_errors) + ", " +
+                      std::to_string(realignments) + ")");
+    size_t framing_errors = output.decoder.errors.size() - excused_framing;
+    failure.check(framing_errors == 0,
                   "link decoder found no framing errors" +
-                      (output.decoder.errors.empty() ? std::string() : ": " + output.decoder.errors[0]));
+                      (output.decoder.errors.empty() ? std::string() : ": " + output.decoder.errors[0]) +
+                      (excused_framing ? " (" + std::to_string(excused_framing) + " excused)" : ""));
 
     // CAPTURED BITS
     // The aligner moves the delay taps all through the run (search retry, eye
@@ -776,18 +997,91 @@ int main(int argc, char** argv) {
     }
 
     // REPLIES
-    std::map<uint16_t, uint32_t> shadow = {{0, 0x464C4131}, {1, 1}, {2, 0}, {3, 4008}, {4, 0}};
+    // Replies are matched to commands by tag. A command whose reply can be
+    // flushed by a reset of the core or output domain, or that arrives while
+    // the link restarts, may go without one. Every other command gets its
+    // reply, in command order.
+    auto first_fall_after = [&](int domain, uint64_t at) {
+        for (const auto& interval : domain_intervals[size_t(domain)])
+            if (interval.rise >= at && interval.fall)
+                return interval.fall;
+        return end_time;
+    };
+    std::vector<Interval> reply_risk;
+    for (int domain : {CORE, OUTPUT})
+        for (size_t k = 1; k < domain_intervals[size_t(domain)].size(); k++) {
+            const auto& interval = domain_intervals[size_t(domain)][k];
+            reply_risk.push_back({interval.rise, (interval.fall ? interval.fall : end_time) + 3 * FS_PER_US});
+        }
+    for (uint64_t at : board_resets)
+        if (at > 0)
+            reply_risk.push_back({at, first_fall_after(OUTPUT, at) + 3 * FS_PER_US});
+    for (uint64_t at : clock_stops)
+        reply_risk.push_back({at, first_fall_after(OUTPUT, at) + 3 * FS_PER_US});
+    auto may_lose = [&](size_t index) {
+        if (must_lose.count(index))
+            return true;
+        if (must_reply.count(index))
+            return false;
+        uint64_t sent = return_link.commands[index].time;
+        for (const auto& risk : reply_risk)
+            if (sent < risk.fall && sent + 6 * FS_PER_US > risk.rise)
+                return true;
+        return false;
+    };
+
+    std::map<uint16_t, uint32_t> reset_values = {{0, 0x464C4131}, {1, 1}, {2, 0}, {3, 4008}, {4, 0}};
     for (int n = 0; n < 16; n++)
-        shadow[uint16_t(0x10 + n)] = 0;
-    bool replies_match = replies.size() == return_link.commands.size();
-    size_t compared_replies = std::min(replies.size(), return_link.commands.size());
-    for (size_t i = 0; i < compared_replies; i++) {
-        const auto& command = return_link.commands[i];
+        reset_values[uint16_t(0x10 + n)] = 0;
+    std::map<uint16_t, uint32_t> shadow = reset_values;
+    std::set<uint16_t> unknown;
+    std::vector<size_t> command_reply(return_link.commands.size(), SIZE_MAX);
+    bool replies_match = true;
+    size_t next_reply_command = 0, lost_replies = 0;
+    uint64_t previous_sent = 0;
+    auto apply_board_resets = [&](uint64_t until) {
+        for (uint64_t at : board_resets)
+            if (at > 0 && at > previous_sent && at <= until) {
+                shadow = reset_values;
+                unknown.clear();
+            }
+        previous_sent = until;
+    };
+    for (size_t i = 0; i < replies.size(); i++) {
         const auto& header = replies[i]->header;
+        size_t c = next_reply_command;
+        while (c < return_link.commands.size() && return_link.commands[c].tag != header[3])
+            c++;
+        if (c == return_link.commands.size()) {
+            std::printf("reply %zu: tag %d matches no command still due\n", i, header[3]);
+            replies_match = false;
+            break;
+        }
+        for (; next_reply_command < c; next_reply_command++) {
+            const auto& skipped = return_link.commands[next_reply_command];
+            apply_board_resets(skipped.time);
+            if (!may_lose(next_reply_command)) {
+                std::printf("command %zu (tag %d, address 0x%04x) got no reply\n", next_reply_command, skipped.tag,
+                            skipped.address);
+                replies_match = false;
+            } else {
+                lost_replies++;
+                if (skipped.opcode == 2)
+                    unknown.insert(skipped.address);
+            }
+        }
+        next_reply_command = c + 1;
+        command_reply[c] = reply_record[i];
+        const auto& command = return_link.commands[c];
+        apply_board_resets(command.time);
         uint16_t address = uint16_t(header[6] | header[7] << 8);
         uint32_t data = uint32_t(header[8]) | uint32_t(header[9]) << 8 | uint32_t(header[10]) << 16 |
                         uint32_t(header[11]) << 24;
         bool ok = header[3] == command.tag && header[5] == command.opcode && address == command.address;
+        if (must_lose.count(c)) {
+            std::printf("command %zu sent during an output reset got a reply\n", c);
+            ok = false;
+        }
         uint16_t a = command.address;
         bool mapped = a <= 4 || (a >= 0x10 && a <= 0x4F) || (a >= 0x100 && a <= 0x20F);
         if (!mapped)
@@ -800,11 +1094,12 @@ int main(int argc, char** argv) {
                 if (command.address >= 0x10)
                     stored &= 0xF;
                 known->second = stored;
+                unknown.erase(command.address);
                 ok = ok && header[4] == 0 && data == command.data;
             } else if (command.opcode == 2) {
                 ok = ok && header[4] == 3;
             } else {
-                ok = ok && header[4] == 0 && data == known->second;
+                ok = ok && header[4] == 0 && (unknown.count(command.address) || data == known->second);
             }
         }
         if (!ok) {
@@ -813,14 +1108,55 @@ int main(int argc, char** argv) {
             replies_match = false;
         }
     }
+    for (; next_reply_command < return_link.commands.size(); next_reply_command++) {
+        const auto& skipped = return_link.commands[next_reply_command];
+        if (!may_lose(next_reply_command)) {
+            std::printf("command %zu (tag %d, address 0x%04x) got no reply\n", next_reply_command, skipped.tag,
+                        skipped.address);
+            replies_match = false;
+        } else {
+            lost_replies++;
+        }
+    }
+    if (lost_replies)
+        std::printf("%zu commands without a reply, each sent into a reset window\n", lost_replies);
     failure.check(replies_match, "one reply per command, in order, with the expected data (" +
                                      std::to_string(replies.size()) + " of " +
                                      std::to_string(return_link.commands.size()) + ")");
     bool configured = config_sent;
     for (size_t command : config_commands)
-        configured = configured && command < reply_record.size() && reply_record[command] < first_lock_record;
+        configured = configured && command_reply[command] < first_lock_record;
     failure.check(configured, "configuration replies (" + std::to_string(config_commands.size()) +
                                   ") came back before the first lane locked");
+    for (const auto& [sent, commands] : reconfigurations) {
+        size_t first_lock_after = SIZE_MAX;
+        for (const auto& events : lock_events)
+            for (const auto& event : events)
+                if (event.code == 2 && event.time > sent)
+                    first_lock_after = std::min(first_lock_after, event.record);
+        bool again = true;
+        for (size_t command : commands)
+            again = again && command_reply[command] < first_lock_after;
+        failure.check(again, "configuration sent again at " + std::to_string(int(double(sent) / FS_PER_US)) +
+                                 " us came back before the first lane locked after the board reset");
+    }
+    failure.check(reconfigurations.size() == size_t(std::count_if(board_resets.begin(), board_resets.end(),
+                                                                  [](uint64_t at) { return at > 0; })) ||
+                      configuration.empty(),
+                  "configuration sent again after every board reset");
+
+    // ACCESSES AFTER DOMAIN RESETS
+    for (const auto& access : accesses) {
+        const auto& command = return_link.commands[access.command];
+        uint64_t reset_end = first_fall_after(access.domain, access.reset_start);
+        auto taken = std::lower_bound(command_valid_rises.begin(), command_valid_rises.end(), command.time);
+        double after = taken == command_valid_rises.end() ? -1 : (double(*taken) - double(reset_end)) / 1e6;
+        std::printf("access after the %s reset from %.3f to %.3f us: tag %d sent at %.3f us, cmd_valid %.2f ns "
+                    "after the reset ended, %s\n",
+                    domain_names[size_t(access.domain)].c_str(), double(access.reset_start) / FS_PER_US,
+                    double(reset_end) / FS_PER_US, command.tag, double(command.time) / FS_PER_US, after,
+                    command_reply[access.command] != SIZE_MAX ? "answered" : "no reply");
+    }
 
     // EXPECTED BLOCKS
     // Each lane's model starts at the first delivered frame that the locked
@@ -836,13 +1172,47 @@ int main(int argc, char** argv) {
     std::array<uint64_t, 3> codewords{};   // corrected with one symbol, with two, uncorrectable
     uint64_t miscorrected_frames = 0, rs_flagged = 0;
 
+    // Core resets split every lane into epochs. An epoch starts at the lane's
+    // first locked event after the reset and holds its records up to the
+    // next such event. Each epoch has a model of its own, because the core
+    // discards open blocks and restarts the sequence numbers. An epoch cut by
+    // a core reset need only show a prefix of its model's blocks, since blocks
+    // still in the rings or the output FIFO are dropped without an event.
+    auto overlaps_core = [&](uint64_t from, uint64_t to) {
+        for (size_t k = 1; k < domain_intervals[CORE].size(); k++) {
+            const auto& interval = domain_intervals[CORE][k];
+            if (interval.rise < to && (interval.fall ? interval.fall : end_time) > from)
+                return true;
+        }
+        return false;
+    };
+    std::vector<uint64_t> core_resets, output_flushes;
+    std::array<std::vector<uint64_t>, 2> capture_resets;
+    for (size_t k = 1; k < domain_intervals[CORE].size(); k++)
+        core_resets.push_back(domain_intervals[CORE][k].rise);
+    for (size_t k = 1; k < domain_intervals[OUTPUT].size(); k++) {
+        const auto& interval = domain_intervals[OUTPUT][k];
+        if (!overlaps_core(interval.rise - FS_PER_US, (interval.fall ? interval.fall : end_time) + FS_PER_US))
+            output_flushes.push_back(interval.rise);
+    }
+    for (int side = 0; side < 2; side++)
+        for (size_t k = 1; k < domain_intervals[size_t(side)].size(); k++) {
+            const auto& interval = domain_intervals[size_t(side)][k];
+            if (!overlaps_core(interval.rise - FS_PER_US, (interval.fall ? interval.fall : end_time) + FS_PER_US))
+                capture_resets[size_t(side)].push_back(interval.rise);
+        }
+    for (int domain = 0; domain < 5; domain++)
+        for (size_t k = 1; k < domain_intervals[size_t(domain)].size(); k++)
+            std::printf("%s reset from %.3f to %.3f us\n", domain_signals[size_t(domain)].c_str(),
+                        double(domain_intervals[size_t(domain)][k].rise) / FS_PER_US,
+                        double(domain_intervals[size_t(domain)][k].fall) / FS_PER_US);
+    uint64_t flush_skipped = 0;
+
     for (int n = 0; n < 16; n++) {
         Lane& lane = lanes[size_t(n)];
-        const auto& events = lock_events[size_t(n)];
-        int locks = 0, losses = 0;
-        for (const auto& event : events)
-            (event.code == 2 ? locks : losses)++;
+        const auto& lane_events = lock_events[size_t(n)];
         if (!active(n)) {
+            const auto& events = lane_events;
             size_t blocks = 0;
             for (int slot = 0; slot < 4; slot++)
                 blocks += actual_blocks[size_t(4 * n + slot)].size();
@@ -851,14 +1221,73 @@ int main(int argc, char** argv) {
                                                              std::to_string(blocks) + " blocks)");
             continue;
         }
+
+        // Epochs between core resets
+        struct Epoch {
+            size_t begin_record, end_record, end_frame;
+            uint64_t start_time, end_time;
+        };
+        std::vector<Epoch> epochs = {{0, SIZE_MAX, lane.sent_frames.size(), 0, UINT64_MAX}};
+        for (uint64_t reset : core_resets) {
+            auto relock = std::find_if(lane_events.begin(), lane_events.end(),
+                                       [&](const LockEvent& e) { return e.code == 2 && e.time > reset; });
+            epochs.back().end_time = reset;
+            epochs.back().end_frame =
+                size_t(std::lower_bound(lane.frame_start.begin(), lane.frame_start.end(), reset) - lane.frame_start.begin());
+            bool relocked = relock != lane_events.end();
+            failure.check(relocked, "lane " + std::to_string(n) + " locked again after the core reset at " +
+                                        std::to_string(int(double(reset) / FS_PER_US)) + " us");
+            if (!relocked)
+                break;
+            epochs.back().end_record = relock->record;
+            epochs.push_back({relock->record, SIZE_MAX, lane.sent_frames.size(), reset, UINT64_MAX});
+        }
+
+        for (size_t epoch = 0; epoch < epochs.size(); epoch++) {
+        const Epoch& span = epochs[epoch];
+        bool last_epoch = epoch + 1 == epochs.size();
+        size_t end_frame = span.end_frame;
+        std::string where = epochs.size() > 1 ? " in epoch " + std::to_string(epoch) : "";
+        std::vector<LockEvent> events;
+        for (const auto& event : lane_events)
+            if (event.record >= span.begin_record && event.record < span.end_record)
+                events.push_back(event);
+        std::array<std::vector<fla::Block>, 4> epoch_blocks;
+        std::array<std::vector<uint64_t>, 4> epoch_block_time;
+        for (int slot = 0; slot < 4; slot++) {
+            const auto& blocks = actual_blocks[size_t(4 * n + slot)];
+            const auto& at = actual_block_record[size_t(4 * n + slot)];
+            for (size_t i = 0; i < blocks.size(); i++)
+                if (at[i] >= span.begin_record && at[i] < span.end_record) {
+                    epoch_blocks[size_t(slot)].push_back(blocks[i]);
+                    epoch_block_time[size_t(slot)].push_back(output.record_time[at[i]]);
+                }
+        }
+        int locks = 0, losses = 0;
+        for (const auto& event : events)
+            (event.code == 2 ? locks : losses)++;
+        if (events.empty() && !last_epoch)
+            continue;
+
+        // A capture reset of the lane's side after it locked costs one loss
+        // and one relock.
+        int relocks = 0;
+        uint64_t locked_at = events.empty() ? UINT64_MAX : events[0].time;
+        for (uint64_t reset : capture_resets[n < 8 ? 0 : 1])
+            relocks += reset > locked_at && reset < span.end_time;
         if (expect_relock.count(n)) {
             failure.check(losses >= 1 && locks >= 2, "lane " + std::to_string(n) + " reports a relock (" +
                                                          std::to_string(losses) + " lost, " +
-                                                         std::to_string(locks) + " locked)");
-        } else {
+                                                         std::to_string(locks) + " locked)" + where);
+        } else if (relocks == 0) {
             failure.check(locks == 1 && losses == 0, "lane " + std::to_string(n) + " locked once and kept lock (" +
                                                          std::to_string(losses) + " lost, " +
-                                                         std::to_string(locks) + " locked)");
+                                                         std::to_string(locks) + " locked)" + where);
+        } else {
+            failure.check(locks == 1 + relocks && losses == relocks,
+                          "lane " + std::to_string(n) + " lost lock and relocked once per capture reset (" +
+                              std::to_string(relocks) + " resets, " + std::to_string(losses) + " lost, " +
+                              std::to_string(locks) + " locked)" + where);
         }
         if (locks == 0)
             continue;
@@ -882,6 +1311,10 @@ int main(int argc, char** argv) {
         }
         if (first_frame.empty() || first_frame.size() != size_t(locks))
             continue;
+        if (epoch > 0)
+            std::printf("lane %d epoch %zu from the core reset at %.2f us: first delivered frame %zu sent at %.2f us\n",
+                        n, epoch, double(span.start_time) / FS_PER_US, first_frame[0],
+                        double(lane.frame_start[first_frame[0]]) / FS_PER_US);
         const LockEvent& first_lock = *std::find_if(events.begin(), events.end(),
                                                     [](const LockEvent& e) { return e.code == 2; });
 
@@ -890,8 +1323,24 @@ int main(int argc, char** argv) {
         // Only a lane realigning alone is held to the lane bound (below).
         failure.check(first_lock.frame_count <= uint32_t(max_startup_frames),
                       "lane " + std::to_string(n) + " aligned within " + std::to_string(max_startup_frames) +
-                          " frames of start-up (frame count " + std::to_string(first_lock.frame_count) +
-                          ", first delivered frame " + std::to_string(first_frame[0]) + ")");
+                          " frames of " +
+                          (epoch == 0 ? std::string("start-up")
+                                      : "the core reset at " + std::to_string(int(double(span.start_time) / FS_PER_US)) +
+                                            " us") +
+                          " (frame count " + std::to_string(first_lock.frame_count) + ", first delivered frame " +
+                          std::to_string(first_frame[0]) + ")");
+
+        // The board must deliver again within 10 ms of the clock's return.
+        for (size_t k = 0; k < clock_stops.size(); k++) {
+            bool first_after = span.start_time >= clock_stops[k] &&
+                               (epoch == 0 || epochs[epoch - 1].start_time < clock_stops[k]);
+            if (!first_after)
+                continue;
+            double after = (double(lane.frame_start[first_frame[0]]) - double(clock_returns[k])) / FS_PER_US;
+            failure.check(after <= 10000, "lane " + std::to_string(n) + " delivers within 10 ms of the clock return at " +
+                                              std::to_string(int(double(clock_returns[k]) / FS_PER_US)) + " us (" +
+                                              std::to_string(int(after)) + " us)");
+        }
 
         // Build the expectation, trying each possible last delivered frame
         // before a lock loss.
@@ -904,7 +1353,7 @@ int main(int argc, char** argv) {
             receiver.flush_frames = flush_frames;
             receiver.slow_control_enable = lane.settings.slow_control;
             size_t segment = 0;
-            size_t stop = segment < last_frames.size() ? last_frames[segment] : lane.sent_frames.size();
+            size_t stop = segment < last_frames.size() ? last_frames[segment] : end_frame;
             size_t index = first_frame[0];
             if (index > 0)
                 receiver.frame(lane.sent_frames[index - 1], false, false);
@@ -916,22 +1365,22 @@ int main(int argc, char** argv) {
                 for (; collected < receiver.closed_blocks.size(); collected++)
                     expected.push_back({receiver.closed_blocks[collected], at});
             };
-            while (index < lane.sent_frames.size()) {
+            while (index < end_frame) {
                 if (index == stop) {
                     receiver.lock_lost();
                     segment++;
-                    size_t next = segment < first_frame.size() ? first_frame[segment] : lane.sent_frames.size();
+                    size_t next = segment < first_frame.size() ? first_frame[segment] : end_frame;
                     for (; index + 1 < next; index++) {
                         receiver.tick();
                         collect(index);
                     }
-                    if (next >= lane.sent_frames.size())
+                    if (next >= end_frame)
                         break;
-                    if (index < next && next < lane.sent_frames.size()) {
+                    if (index < next && next < end_frame) {
                         receiver.frame(lane.sent_frames[index], false, false);
                         collect(index++);
                     }
-                    stop = segment < last_frames.size() ? last_frames[segment] : lane.sent_frames.size();
+                    stop = segment < last_frames.size() ? last_frames[segment] : end_frame;
                     first = true;
                     continue;
                 }
@@ -943,6 +1392,17 @@ int main(int argc, char** argv) {
             groups = receiver.slow_control_groups;
         };
 
+        // Blocks lost to an output FIFO flush are skipped when the reset fell
+        // between the blocks out on either side and the block had closed
+        // before it.
+        auto flushed_away = [&](const ExpectedBlock& block, uint64_t before, uint64_t after) {
+            uint64_t closed = lane.frame_start[std::min(block.closed_at, lane.frame_start.size() - 1)];
+            for (uint64_t reset : output_flushes)
+                if (closed < reset && before < reset && reset < after)
+                    return true;
+            return false;
+        };
+
         auto compare = [&](const std::vector<ExpectedBlock>& expected, bool report) {
             bool ok = true;
             int slots = lane.settings.mode == 2 ? 1 : lane.settings.mode == 1 ? 2 : 4;
@@ -952,43 +1412,69 @@ int main(int argc, char** argv) {
                 for (const auto& block : expected)
                     if (block.block.elink == elink)
                         mine.push_back(&block);
-                const auto& actual = actual_blocks[size_t(elink)];
+                const auto& actual = epoch_blocks[size_t(slot)];
+                const auto& arrived = epoch_block_time[size_t(slot)];
                 if (slot >= slots && !actual.empty())
                     ok = false;
-                if (actual.size() > mine.size()) {
-                    if (report)
-                        std::printf("elink %d: %zu blocks out, model closed %zu\n", elink, actual.size(), mine.size());
-                    ok = false;
-                }
-                for (size_t i = 0; i < std::min(actual.size(), mine.size()); i++) {
-                    if (!same_block(actual[i], mine[i]->block)) {
+                size_t i = 0, j = 0;
+                for (; j < mine.size(); j++) {
+                    if (i < actual.size() && same_block(actual[i], mine[j]->block)) {
+                        if (report) {
+                            compared_blocks++;
+                            compared_bytes += actual[i].used;
+                            compared_flushed += actual[i].flags & 1;
+                        }
+                        i++;
+                        continue;
+                    }
+                    if (flushed_away(*mine[j], i > 0 ? arrived[i - 1] : 0, i < actual.size() ? arrived[i] : UINT64_MAX)) {
+                        if (report) {
+                            flush_skipped++;
+                            std::printf("elink %d block %zu (sequence %u) lost to an output FIFO flush\n", elink, j,
+                                        mine[j]->block.sequence);
+                        }
+                        continue;
+                    }
+                    if (i < actual.size()) {
                         if (report) {
                             int byte = 0;
-                            while (byte < 1024 && actual[i].bytes[size_t(byte)] == mine[i]->block.bytes[size_t(byte)])
+                            while (byte < 1024 && actual[i].bytes[size_t(byte)] == mine[j]->block.bytes[size_t(byte)])
                                 byte++;
-                            std::printf("elink %d block %zu differs: sequence %u/%u used %u/%u flags %02x/%02x, first byte %d\n",
-                                        elink, i, actual[i].sequence, mine[i]->block.sequence, actual[i].used,
-                                        mine[i]->block.used, actual[i].flags, mine[i]->block.flags, byte);
+                            std::printf("elink %d block %zu differs: sequence %u/%u used %u/%u flags %02x/%02x, first byte %d%s\n",
+                                        elink, i, actual[i].sequence, mine[j]->block.sequence, actual[i].used,
+                                        mine[j]->block.used, actual[i].flags, mine[j]->block.flags, byte, where.c_str());
+                            for (const fla::Block* shown : {&actual[i], &mine[j]->block}) {
+                                std::vector<fla::Subchunk> parts;
+                                std::string error;
+                                fla::block_parse(*shown, parts, error);
+                                std::string list;
+                                for (size_t k = 0; k < parts.size(); k++)
+                                    list += " " + std::to_string(parts[k].data.size()) + "/" +
+                                            std::to_string(parts[k].type) + "/" + std::to_string(parts[k].flags);
+                                std::printf("  %s subchunks (length/type/flags):%s\n",
+                                            shown == &actual[i] ? "out" : "model", list.c_str());
+                            }
                         }
                         ok = false;
                         break;
                     }
-                    if (report) {
-                        compared_blocks++;
-                        compared_bytes += actual[i].used;
-                        compared_flushed += actual[i].flags & 1;
-                    }
-                }
-                for (size_t i = actual.size(); i < mine.size(); i++) {
-                    if (double(mine[i]->closed_at) + tail_frames < double(lane.sent_frames.size())) {
+                    if (!last_epoch)
+                        break;
+                    if (double(mine[j]->closed_at) + tail_frames < double(end_frame)) {
                         if (report)
-                            std::printf("elink %d block %zu closed at frame %zu of %zu never came out\n", elink, i,
-                                        mine[i]->closed_at, lane.sent_frames.size());
+                            std::printf("elink %d block %zu closed at frame %zu of %zu never came out\n", elink, j,
+                                        mine[j]->closed_at, end_frame);
                         ok = false;
                         break;
                     }
                     if (report)
                         missing_tail++;
+                }
+                if (ok && i < actual.size()) {
+                    if (report)
+                        std::printf("elink %d: %zu blocks out, model closed %zu%s\n", elink, actual.size(), mine.size(),
+                                    where.c_str());
+                    ok = false;
                 }
             }
             return ok;
@@ -1024,7 +1510,7 @@ int main(int argc, char** argv) {
                                          std::to_string(event.frame_count) + ", locked " +
                                          std::to_string(lock_count) + ")");
                 size_t delivered = after ? size_t(event.frame_count - lock_count) + 1 : 0;
-                named_last.push_back(std::min(first_frame[size_t(lock_index)] + delivered, lane.sent_frames.size()));
+                named_last.push_back(std::min(first_frame[size_t(lock_index)] + delivered, end_frame));
             }
 
             // Without a named frame (a failed check above), one candidate last
@@ -1035,7 +1521,7 @@ int main(int argc, char** argv) {
                 if (event.code != 1)
                     continue;
                 size_t at = size_t(double(event.time) / double(FRAME_PERIOD));
-                last_frames.push_back(std::min(at, lane.sent_frames.size()));
+                last_frames.push_back(std::min(at, end_frame));
             }
             if (named) {
                 last_frames = named_last;
@@ -1044,6 +1530,20 @@ int main(int argc, char** argv) {
                 matched_last = last_frames;
             }
             failure.check(named, "lane " + std::to_string(n) + " lost events name the last delivered frame");
+            if (named && !matched) {
+                // Diagnosis only: which nearby last frame the blocks fit
+                for (size_t k = 0; k < named_last.size(); k++)
+                    for (int shift = -4; shift <= 4; shift++) {
+                        std::vector<size_t> candidate = named_last;
+                        candidate[k] = size_t(int64_t(candidate[k]) + shift);
+                        std::vector<ExpectedBlock> trial;
+                        std::vector<std::array<uint8_t, 8>> unused;
+                        build(candidate, trial, unused);
+                        if (compare(trial, false))
+                            std::printf("lane %d: blocks fit loss %zu with last frame %zu instead of the named %zu\n",
+                                        n, k, candidate[k], named_last[k]);
+                    }
+            }
             for (int back = 0; back <= 80 && !matched && !named; back++) {
                 std::vector<size_t> candidate = last_frames;
                 for (auto& value : candidate)
@@ -1061,7 +1561,7 @@ int main(int argc, char** argv) {
             }
             compare(expected, true);
         }
-        failure.check(matched, "lane " + std::to_string(n) + " blocks equal to the model, every elink");
+        failure.check(matched, "lane " + std::to_string(n) + " blocks equal to the model, every elink" + where);
 
         // Injected errors in the frames from the first delivered one on, as
         // the model decodes them
@@ -1113,13 +1613,14 @@ int main(int argc, char** argv) {
                               std::to_string(matched_last[k]) + " to " + std::to_string(first_frame[k + 1]) + ")");
         }
 
-        if (lane.settings.slow_control) {
+        if (lane.settings.slow_control && epochs.size() == 1) {
             const auto& actual = actual_groups[size_t(n)];
             bool ok = actual.size() <= groups.size() && actual.size() + 64 >= groups.size();
             for (size_t i = 0; ok && i < actual.size(); i++)
                 ok = actual[i] == groups[i];
             failure.check(ok, "lane " + std::to_string(n) + " slow-control groups equal to the model (" +
                                   std::to_string(actual.size()) + " of " + std::to_string(groups.size()) + ")");
+        }
         }
     }
     std::printf("compared %llu blocks (%llu flushed), %llu bytes, %llu blocks still in flight at the end\n",
@@ -1151,10 +1652,56 @@ int main(int argc, char** argv) {
     bool expect_loss = test.number("allow_overflow", 0) != 0;
     if (!expect_loss)
         failure.check(overflow_events == 0, "no buffer overflow event (" + std::to_string(overflow_events) + ")");
-    failure.check(flushed_events == int(test.number("flushed_events", 0)),
+    int expected_flushed = int(test.number("flushed_events", 0)) + int(output_flushes.size());
+    failure.check(flushed_events == expected_flushed,
                   "output FIFO flushed events as expected (" + std::to_string(flushed_events) + ")");
-    failure.check(clock_events == int(test.number("clock_events", 0)),
-                  "clock events as expected (" + std::to_string(clock_events) + ")");
+    if (!output_flushes.empty())
+        failure.check(flushed_total == flush_skipped, "flushed events count the blocks lost (" +
+                                                          std::to_string(flushed_total) + " counted, " +
+                                                          std::to_string(flush_skipped) + " missing)");
+    int expected_clock = int(test.number("clock_events", 0)) + 2 * int(clock_stops.size());
+    failure.check(clock_events == expected_clock, "clock events as expected (" + std::to_string(clock_events) + ")");
+    for (size_t k = 0; k < clock_stops.size(); k++) {
+        bool ordered = 2 * k + 1 < clock_event_list.size() && clock_event_list[2 * k].first == 3 &&
+                       clock_event_list[2 * k + 1].first == 4 && clock_event_list[2 * k].second > clock_stops[k];
+        failure.check(ordered, "clock lost and clock returned events in order after the clock stop at " +
+                                   std::to_string(int(double(clock_stops[k]) / FS_PER_US)) + " us");
+        if (2 * k + 1 < clock_event_list.size())
+            std::printf("clock events at %.2f and %.2f us, clock back at %.2f us\n",
+                        double(clock_event_list[2 * k].second) / FS_PER_US,
+                        double(clock_event_list[2 * k + 1].second) / FS_PER_US, double(clock_returns[k]) / FS_PER_US);
+    }
+
+    // Trigger counts rise by one, return to zero after a trigger reset and
+    // may jump after a reset that drops queued records.
+    auto reset_between = [&](std::initializer_list<int> domains, uint64_t from, uint64_t to) {
+        for (int domain : domains)
+            for (size_t k = 1; k < domain_intervals[size_t(domain)].size(); k++)
+                if (domain_intervals[size_t(domain)][k].rise + 3 * FS_PER_US > from &&
+                    domain_intervals[size_t(domain)][k].rise < to)
+                    return true;
+        return false;
+    };
+    for (size_t k = 1; k < trigger_list.size(); k++) {
+        auto [before, before_time] = trigger_list[k - 1];
+        auto [count, count_time] = trigger_list[k];
+        bool restart = count <= before && reset_between({TRIGGER}, before_time, count_time) &&
+                       (count == 0 || reset_between({CORE, OUTPUT}, before_time, count_time));
+        bool gap = count > before + 1 && reset_between({CORE, OUTPUT}, before_time, count_time);
+        if (count != before + 1 && !restart && !gap) {
+            std::printf("trigger record %zu: count %u after %u\n", k, count, before);
+            trigger_counts_consecutive = false;
+        }
+    }
+    for (size_t k = 1; k < domain_intervals[TRIGGER].size() && trigger.trigger_rate_hz > 0; k++) {
+        uint64_t from = domain_intervals[TRIGGER][k].rise;
+        uint64_t to = k + 1 < domain_intervals[TRIGGER].size() ? domain_intervals[TRIGGER][k + 1].rise : end_time;
+        bool zero = std::any_of(trigger_list.begin(), trigger_list.end(), [&](const auto& record) {
+            return record.first == 0 && record.second > from && record.second < to;
+        });
+        failure.check(zero, "trigger count back at zero after the trigger reset at " +
+                                std::to_string(int(double(from) / FS_PER_US)) + " us");
+    }
     if (trigger.trigger_rate_hz > 0) {
         failure.check(trigger_records > 0 && trigger_counts_consecutive,
                       "trigger records with consecutive counts (" + std::to_string(trigger_records) + " records, " +
