@@ -141,7 +141,7 @@ seeds:
 
 # UNITS OUT OF CONTEXT
 ooc:
-	flow/ooc.sh $(BUILD)/ooc "$(PRIMITIVE_NAMES)" $(PRIMITIVES) -- $(RTL)
+	OOC_UNITS="$(OOC_UNITS)" OOC_SEEDS="$(OOC_SEEDS)" flow/ooc.sh $(BUILD)/ooc "$(PRIMITIVE_NAMES)" $(PRIMITIVES) -- $(RTL)
 
 # TESTBENCH
 tb-smoke:

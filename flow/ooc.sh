@@ -1,6 +1,8 @@
 #!/bin/sh
 # usage: ooc.sh OUTDIR "PRIMITIVE NAMES" PRIMITIVE_MODELS... -- RTL...
 # Units and their targets come from flow/ooc_units.txt; runs go side by side.
+# OOC_UNITS limits the units, OOC_SEEDS gives the seeds (seed 1 by default),
+# and a seed other than 1 writes below its unit, in seedN.
 set -e
 out=$1
 primitives=$2
@@ -28,18 +30,30 @@ run_unit() {
         synth_ecp5 -top $unit -nowidelut -json $dir/$unit.json
         tee -q -o $dir/stat.txt stat
     " || { echo "$unit synthesis failed" > "$dir/result.txt"; return; }
-    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$dir/$unit.json" \
-        --out-of-context --freq "$target" --placer static --seed 1 \
-        --report "$dir/report.json" --log "$dir/pnr.log" > /dev/null 2>&1 || true
-    fmax=$(grep "Max frequency for clock" "$dir/pnr.log" | tail -n 20 | sed 's/^Info: //')
     echo "$unit target $target MHz" > "$dir/result.txt"
-    echo "$fmax" >> "$dir/result.txt"
+    for seed in ${OOC_SEEDS:-1}; do
+        place="$dir"
+        [ "$seed" = 1 ] || place="$dir/seed$seed"
+        mkdir -p "$place"
+        nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$dir/$unit.json" \
+            --out-of-context --freq "$target" --placer static --seed "$seed" \
+            --report "$place/report.json" --log "$place/pnr.log" > /dev/null 2>&1 &
+    done
+    wait
+    for seed in ${OOC_SEEDS:-1}; do
+        place="$dir"
+        [ "$seed" = 1 ] || place="$dir/seed$seed"
+        echo "seed $seed" >> "$dir/result.txt"
+        grep "Max frequency for clock" "$place/pnr.log" | tail -n 20 | sed 's/^Info: //' >> "$dir/result.txt"
+    done
 }
 
 units=$(grep -v '^#' flow/ooc_units.txt | tr '\n' ' ')
 set -- $units
 while [ "$#" -ge 2 ]; do
-    run_unit "$1" "$2" &
+    case " ${OOC_UNITS:-$1} " in
+        *" $1 "*) run_unit "$1" "$2" & ;;
+    esac
     shift 2
 done
 wait
