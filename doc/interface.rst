@@ -88,8 +88,20 @@ Command with a bad CRC                          Dropped without reply and counte
 Command arriving while the output domain        Not received. The return receiver accepts nothing during
 is in reset                                     reset. The first command that starts after reset ends is
                                                 received.
-Command arriving while the core domain is       Held in the receiver until the core leaves reset, then
-in reset                                        executed. No reply is lost.
+Command arriving while the core domain is       Held in the return receiver, taken in the first core cycle
+in reset                                        after the reset and executed. No reply is lost. Further
+                                                commands that end before that are dropped as in the next
+                                                row.
+Command ending while the previous one still     Dropped whole, without reply, and counted
+waits to be taken by the core                   (``dropped_commands``). Every other command executes
+                                                intact and replies in order. Outside a core reset this
+                                                needs the reply queue full, that is the record FIFO
+                                                without room for about 6 us while commands arrive at the
+                                                full rate.
+Output-domain reset while a command waits to    The command is discarded without reply and not counted.
+be taken by the core
+Core-domain reset while a command waits for     The command and the replies still queued are discarded.
+room in the reply queue
 Write to a read-only register                   No effect, reply status 3.
 Write to a lane's realign bit while the lane    The lane restarts its search. A lane-lock-lost event is
 is locked                                       sent if it was delivering.

@@ -326,10 +326,12 @@ K27.7 + 9 data bytes       command: opcode, tag, address (2), data (4), CRC
   bytes before it, first byte first, bit 7 first.
 * XOFF and XON act wherever they arrive, also between command bytes. Any other
   K character or a code violation inside a command drops the command.
-* A command with a bad CRC is dropped and counted. Every other command gets
-  exactly one reply record, in command order. Status: 0 done, 1 unmapped
-  address, 2 unknown opcode, 3 write to a read-only register. A write reply
-  carries the written data, a read reply the data read.
+* A command with a bad CRC is dropped and counted. So is a command that ends
+  while the one before it still waits to be taken by the core, which happens
+  only while the reply queue is full or the core is in reset. Every other
+  command gets exactly one reply record, in command order. Status: 0 done,
+  1 unmapped address, 2 unknown opcode, 3 write to a read-only register. A
+  write reply carries the written data, a read reply the data read.
 * XOFF takes effect at the next record boundary: a record already started is
   completed (at most 65 link words, 1.62 us). Idle words are sent until XON.
   The pause may last 50 us or more, and nothing is lost for pauses up to 50 us
@@ -416,6 +418,7 @@ lane elastic FIFO (x16)     capture, core     gray pointers, 2 flops            
 output FIFO                 core, output      gray pointers, 2 flops            5 ns
 record FIFO                 core, output      gray pointers, 2 flops            5 ns
 register command            output, core      toggle handshake, 2 flops         5 ns
+command acknowledge         core, output      toggle, 2 flops                   5 ns
 XOFF state                  output, output    none
 trigger records             trigger, core     gray pointers, 2 flops            5 ns
 domain resets               supervisor, all   2-flop reset synchronisers        n/a
@@ -434,9 +437,12 @@ the data needs no synchroniser and the gray pointers are the crossing.
 The register command fields cross without a synchroniser. The return receiver
 loads them in the output cycle in which the command toggle moves, and the core
 captures them on the synchronised toggle edge. They must not move again until
-that capture. The held-data line in ``constraints/crossings.txt`` names exactly
-these registers, and ``command_receiver`` asserts the rule in simulation at
-every capture.
+that capture. The core returns the toggle as the command acknowledge in the
+edge that captures the fields, and the return receiver loads new fields only
+once the acknowledge, after its own synchroniser, equals the toggle. A command
+that ends before that is dropped. The held-data line in
+``constraints/crossings.txt`` names exactly these registers, and
+``command_receiver`` asserts the rule in simulation at every capture.
 
 Resets
 ~~~~~~
@@ -635,7 +641,8 @@ Module                 Ports
                        records out through a four-entry queue; configuration and
                        status buses to the lanes
 ``command_receiver``   core; takes the return receiver's held command across the
-                       toggle handshake and holds it until ``cmd_ready``
+                       toggle handshake, returns ``cmd_acknowledge`` and holds the
+                       command until ``cmd_ready``
 ``align_engine``       core, triplicated once for all lanes; ``lanes_up`` and
                        ``lanes_down`` buses to every ``lane_align``
 ``core_events``        core; clock-lost, clock-returned and output-FIFO-flushed events
@@ -644,7 +651,8 @@ Module                 Ports
                        8b/10b per pair; ``pair_data[16][3:0]`` and ``clock_data[3:0]``
                        to ODDRX2F (``[0]`` sent first); ``xoff`` in
 ``return_receiver``    output domain; ``iddr_q[3:0]`` in; ``xoff``; command out to the
-                       core through a toggle handshake; ``crc_errors``
+                       core through a toggle handshake, ``cmd_acknowledge`` in;
+                       ``crc_errors``, ``dropped_commands``
 ``fla_core``           the sixteen lane slices, merge, FIFO write sides, record mux,
                        register file
 ``fla_top``            pins, ECP5 clock and I/O primitives, resets, ``fla_core``,

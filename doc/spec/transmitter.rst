@@ -239,13 +239,20 @@ n + 5                 parser, CRC and command bus
 The decoder has a plain register of its own in front of it because synthesis
 folds that register into the decoder's tables. With the select logic in front
 of it, the folded tables would sit behind the take decision in one cycle.
-A good command loads the ``cmd_*`` bus and ``cmd_present`` and flips
-``cmd_toggle``. An output-domain reset clears ``cmd_present``.
+A good command loads the ``cmd_*`` bus and flips ``cmd_toggle`` if the core
+has acknowledged the last toggle (next section). Otherwise it is dropped whole
+and counted in ``dropped_commands``, and the bus keeps the command that waits.
+Nothing is loaded during an output-domain reset. ``cmd_present`` is a state
+bit that is clear in the reset and set from the first cycle after it, so it
+tells the core that the receiver is running.
 
 The sequencing state is held in three ``tmr_register`` copies loaded from one
 next state, except ``cmd_toggle``. The toggle is never reset and must start
 from the configured zero, so its three copies are ``command_toggle``
 instances (``toggle_copy_a`` to ``toggle_copy_c``) with an initial value.
+``cmd_acknowledge`` enters through one 2-flop synchroniser per copy
+(``sync_a`` to ``sync_c``), and the three are voted before the next-state
+logic.
 
 Command receiver
 ~~~~~~~~~~~~~~~~
@@ -254,20 +261,39 @@ Command receiver
 copies has a 2-flop synchroniser for ``cmd_toggle`` and ``cmd_present`` and
 votes the three synchronised values. A toggle change with ``cmd_present`` set
 captures the held fields into core registers and raises ``cmd_valid`` until
-the register file takes the command with ``cmd_ready``. A toggle change with
-``cmd_present`` clear is consumed without a command. While a command is held,
-a new toggle change waits. A core reset takes nothing but keeps a toggle
-change that comes with ``cmd_present`` set, so a command that arrives while
-the core is in reset is taken in the first cycle after the reset. Only a
-change without ``cmd_present`` is consumed in the reset, which also sets the
-last toggle at power-on.
+the register file takes the command with ``cmd_ready``. While a command is
+held, a new toggle change waits. The last toggle value consumed, voted over
+the three copies, goes back to the return receiver as ``cmd_acknowledge``.
+It moves in the clock edge that captures the fields.
 
 The fields are sampled without a synchroniser. The crossing rule is that the
 held fields change only in the output clock cycle in which the toggle moves,
-and then stay unchanged until the command is captured. Capture follows the
-toggle within 4 core cycles (55.4 ns) unless an earlier command is still
-held. The return receiver keeps the fields for at least ten characters
-(1 us), which meets the rule whenever the reply queue has room.
+and then stay unchanged until the command is captured. The handshake keeps
+the rule in every case, because the return receiver loads new fields only
+when ``cmd_acknowledge``, after its synchroniser, equals ``cmd_toggle``.
+Capture follows the toggle within 4 core cycles (55.4 ns) unless an earlier
+command is still held, and the acknowledge is back within 3 output cycles
+(29.9 ns) after that. Both are far below the 1 us that a command takes on the
+link, so no command is dropped while the reply queue has room.
+
+Every command that reaches the return receiver's bus is therefore executed
+whole, or it is dropped whole there and counted. Replies keep the command
+order of the executed commands. The handover at resets:
+
+* An output-domain reset clears ``cmd_present``. The core consumes a toggle
+  change that it sees while ``cmd_present`` is clear without a command, so a
+  command that it has not taken by then is discarded without a reply and not
+  counted. That happens only while a command is held or the core is in reset.
+  The acknowledge follows, and the restarted receiver passes on the next
+  command.
+* A core reset takes nothing but keeps a toggle change that comes with
+  ``cmd_present`` set, so the command waiting in the return receiver is taken
+  in the first cycle after the reset. Commands that end before that are
+  dropped and counted, because that one is not yet acknowledged. The reset
+  discards a command held in the command receiver, as it empties the reply
+  queue.
+* At power-on every domain is in reset and ``cmd_present`` is clear, so the
+  core reset sets the last toggle from ``cmd_toggle``.
 
 Register file and record mux
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -318,9 +344,9 @@ FIFO is flushed by the same reset.
 A reply takes at most one record-mux round (four cycles per source) to leave,
 and commands arrive at most once per microsecond. The queue covers stretches
 in which the record FIFO has no room. When it is full, one more command waits
-in the command receiver. A command that arrives after that overwrites the
-held bus and is lost, which happens only if the record FIFO stays full for
-about 5 us while the host keeps sending.
+in the command receiver and one in the return receiver. A command that ends
+after that is dropped and counted, which happens only if the record FIFO stays
+full for about 6 us while the host keeps sending.
 
 Verification
 ~~~~~~~~~~~~
@@ -328,7 +354,7 @@ Verification
 The unit testbenches are in ``tb/unit/out`` and run in Verilator with the
 project's DP16KD model. ``make -C tb/unit/out test`` builds and runs all of
 them (seeds 1 to 3 for the FIFOs) in about two minutes, and ``make planted``
-plants five faults in a copy of the RTL and fails unless each is caught.
+plants seven faults in a copy of the RTL and fails unless each is caught.
 Each FIFO fault is run with seeds 1 to 3, as in the test.
 
 The drain timer of the read-side flush matters only when the flush meets the
@@ -365,7 +391,14 @@ tb_transmitter        the same with one state bit of one control copy        pas
                       on the same inputs
 tb_return_receiver    random start phase, drift of 2e-5 bit per bit out      pass
                       and back (about 4.5 bit periods), XOFF and XON inside
-                      commands, bad CRC, stray K28.5, code violations
+                      commands, bad CRC, stray K28.5, code violations.
+                      Command receiver and register file on the core
+                      clock, every command passed on executed intact and
+                      in order, replies in order, none dropped
+tb_return_receiver    with ``+overrun``, the same with one idle between      pass
+                      commands and the record FIFO room withheld for 4 to
+                      21 us at a time. Commands skipped at the bus equal
+                      to ``dropped_commands``, at least one drop
 tb_register_file      power-on values, every register, statuses 1 to 3,      pass
                       realign pulses, floor of the flush time, contents
                       kept over a core reset, replies in order through
@@ -374,8 +407,12 @@ tb_command_receiver   300 commands at one per microsecond through the        pas
                       command receiver and register file, record FIFO
                       room withheld for 5 us in every 50 commands, an
                       output-domain reset that moves the toggle. Crossing
-                      rule asserted at every capture, no command lost,
-                      replies in order
+                      rule asserted at every capture, no acknowledge before
+                      its capture, no command dropped, replies in order.
+                      Then 12 commands without record room (6 dropped), a
+                      core reset with one command held and one waiting
+                      (the waiting one taken in the first cycle after), an
+                      output reset with one waiting (discarded)
 tb_encode_staged      ``encode_8b10b_staged`` against ``encode_8b10b`` for   pass
                       every data byte, control flag and running disparity
 ====================  =====================================================  ==========
@@ -389,6 +426,9 @@ space_from_written_words   ``block_space`` from the write pointer            tb_
 count_before_tail          discard count taken without the drain wait        tb_fifo unit 128
 single_reply               reply queue of one entry                          tb_command_receiver
 present_ignored            toggle change taken without ``cmd_present``       tb_command_receiver
+overwrite_waiting          held bus reloaded before the acknowledge          tb_return_receiver
+                                                                             +overrun
+acknowledge_early          acknowledge taken from the synchronised toggle    tb_command_receiver
 staged_forms_swapped       3B/4B forms of the staged encoder swapped         tb_encode_staged
 =========================  ================================================  ===================
 
@@ -399,6 +439,12 @@ transmitter and return receiver (an idle limit of 256, body data from the
 wrong buffer, XOFF ignored, the disparity of slot B not kept, records put
 behind blocks, no bit slip, XOFF dropped, a stray K character kept) were run
 by hand and are not in ``make planted``.
+
+The overrun run was also made against the receivers as they were before the
+acknowledge, which reloaded the held bus whenever a command ended (the bench
+without the two new ports). Seed 1 failed with commands executed that were
+not the ones passed on and 280 replies missing, and seeds 2 and 3 stopped on
+the crossing assertion.
 
 Not tested yet: an upset in one control copy of the return receiver, the
 register file or the FIFOs, and resets in the transmitter bench.

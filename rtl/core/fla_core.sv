@@ -309,8 +309,10 @@ module fla_core
   logic [7:0]  held_tag;
   logic [15:0] held_address;
   logic [31:0] held_data;
+  logic        cmd_acknowledge;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0] crc_errors;                // monitor counters come later
+  logic [15:0] dropped_commands;
   /* verilator lint_on UNUSEDSIGNAL */
 
   return_receiver return_receiver (
@@ -324,7 +326,9 @@ module fla_core
     .cmd_tag(held_tag),
     .cmd_address(held_address),
     .cmd_data(held_data),
-    .crc_errors
+    .cmd_acknowledge,
+    .crc_errors,
+    .dropped_commands
   );
 
   command_receiver command_receiver (
@@ -336,6 +340,7 @@ module fla_core
     .held_tag,
     .held_address,
     .held_data,
+    .cmd_acknowledge,
     .cmd_valid,
     .cmd_ready,
     .cmd_opcode,

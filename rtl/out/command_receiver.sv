@@ -10,6 +10,7 @@ module command_receiver (
   input  logic [7:0]  held_tag,
   input  logic [15:0] held_address,
   input  logic [31:0] held_data,
+  output logic        cmd_acknowledge,   // to the output domain
 
   // COMMAND, core domain
   output logic        cmd_valid,
@@ -48,10 +49,15 @@ module command_receiver (
   assign take = fla_pkg::vote3_bit(take_copy[0], take_copy[1], take_copy[2]);
   assign cmd_valid = fla_pkg::vote3_bit(state_a[0], state_b[0], state_c[0]);
 
+  // The last toggle consumed is the acknowledge. It moves in the edge that
+  // captures the fields, so the return receiver can reload them only after
+  // the capture.
+  assign cmd_acknowledge = fla_pkg::vote3_bit(state_a[1], state_b[1], state_c[1]);
+
   // CAPTURE
   // The held fields are sampled without a synchroniser. They change only
-  // together with the toggle, and the return receiver keeps them for at least
-  // ten characters, far longer than the toggle takes to cross.
+  // together with the toggle, and the return receiver keeps them until the
+  // acknowledge of that toggle has crossed back.
   always_ff @(posedge clk)
     if (take)
       {cmd_opcode, cmd_tag, cmd_address, cmd_data} <= {held_opcode, held_tag, held_address, held_data};

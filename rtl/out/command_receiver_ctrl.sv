@@ -26,11 +26,13 @@ module command_receiver_ctrl
   assign {last_toggle, holding} = state;
 
   // EDGE
-  // A toggle change with cmd_present low comes from an output-domain reset and
-  // is consumed without a command. A command edge waits while one is held,
-  // and also through a core reset, so that a command arriving in the reset is
-  // taken in its first cycle after. The reset still follows the toggle while
-  // no command is present, which sets last_toggle at power-on.
+  // cmd_present is low while the output domain is in reset. A toggle change
+  // seen then is consumed without a command, which discards a command still
+  // waiting there and acknowledges it to the restarted receiver. A command
+  // edge waits while one is held, and also through a core reset, so that a
+  // command arriving in the reset is taken in its first cycle after. The
+  // reset still follows the toggle while cmd_present is low, which sets
+  // last_toggle at power-on.
   logic toggle_seen, present_seen, edge_seen, consume;
 
   assign toggle_seen = vote3_bit(toggle[0], toggle[1], toggle[2]);

@@ -6,18 +6,20 @@ module return_receiver (
 
   output logic        xoff,
 
-  // command to the core, held until the next command
+  // command to the core, held until the core acknowledges it
   output logic        cmd_toggle,
   output logic        cmd_present,
   output logic [7:0]  cmd_opcode,
   output logic [7:0]  cmd_tag,
   output logic [15:0] cmd_address,
   output logic [31:0] cmd_data,
+  input  logic        cmd_acknowledge,     // core domain
 
-  output logic [15:0] crc_errors
+  output logic [15:0] crc_errors,
+  output logic [15:0] dropped_commands
 );
 
-  localparam int STATE_BITS = 45;
+  localparam int STATE_BITS = 46;
 
   // SEQUENCING
   logic [STATE_BITS-1:0] state, state_next;
@@ -25,12 +27,24 @@ module return_receiver (
   logic [3:0]  commas;
   logic [7:0]  char_data;
   logic        char_k, char_rd, char_bad, crc_match;
-  logic        take_char, take_shifted, store_byte, command_done, crc_failed;
+  logic        take_char, take_shifted, store_byte, command_done, command_dropped, crc_failed;
+  logic        acknowledge;
 
   return_receiver_next sequencer (
     .reset, .iddr_q, .last_sample, .commas, .char_data, .char_k, .char_rd, .char_bad, .crc_match,
-    .state, .state_next, .take_char, .take_shifted, .store_byte, .command_done, .crc_failed
+    .acknowledge, .state, .state_next, .take_char, .take_shifted, .store_byte, .command_done,
+    .command_dropped, .crc_failed
   );
+
+  // ACKNOWLEDGE, one synchroniser per copy
+  logic [2:0] acknowledge_copy;
+
+  sync_bit sync_a (.clk, .d(cmd_acknowledge), .q(acknowledge_copy[0]));
+  sync_bit sync_b (.clk, .d(cmd_acknowledge), .q(acknowledge_copy[1]));
+  sync_bit sync_c (.clk, .d(cmd_acknowledge), .q(acknowledge_copy[2]));
+
+  assign acknowledge = fla_pkg::vote3_bit(acknowledge_copy[0], acknowledge_copy[1],
+                                          acknowledge_copy[2]);
 
   // COPIES
   logic [STATE_BITS-2:0] held_a, held_b, held_c, held;
@@ -62,7 +76,7 @@ module return_receiver (
   logic       late, early, rd;
   logic [3:0] index;
 
-  assign {phase, late, early, rd, index, xoff} = held[STATE_BITS-2 -: 10];
+  assign {phase, late, early, rd, index, xoff, cmd_present} = held[STATE_BITS-2 -: 11];
   assign cmd_toggle = state[0];
 
   // SAMPLES
@@ -136,7 +150,6 @@ module return_receiver (
     end
 
     if (command_done) begin
-      cmd_present <= 1'b1;
       cmd_opcode <= bytes[0];
       cmd_tag <= bytes[1];
       cmd_address <= {bytes[3], bytes[2]};
@@ -145,10 +158,12 @@ module return_receiver (
 
     if (crc_failed)
       crc_errors <= crc_errors + 16'd1;
+    if (command_dropped)
+      dropped_commands <= dropped_commands + 16'd1;
 
     if (reset) begin
-      cmd_present <= 1'b0;
       crc_errors <= '0;
+      dropped_commands <= '0;
     end
   end
 

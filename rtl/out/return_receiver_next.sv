@@ -2,7 +2,7 @@
 module return_receiver_next
   import fla_pkg::*;
 #(
-  localparam int STATE_BITS = 45
+  localparam int STATE_BITS = 46
 ) (
   input  logic                  reset,
   input  logic [3:0]            iddr_q,
@@ -17,6 +17,7 @@ module return_receiver_next
   input  logic                  char_rd,
   input  logic                  char_bad,       // code violation or disparity error
   input  logic                  crc_match,
+  input  logic                  acknowledge,    // synchronised from the core, voted
 
   input  logic [STATE_BITS-1:0] state,          // voted
   output logic [STATE_BITS-1:0] state_next,
@@ -24,7 +25,8 @@ module return_receiver_next
   output logic                  take_char,      // delayed window holds a character
   output logic                  take_shifted,   // the character sits one bit higher
   output logic                  store_byte,     // command byte in char_data
-  output logic                  command_done,   // CRC byte matched
+  output logic                  command_done,   // CRC byte matched, command passed on
+  output logic                  command_dropped, // CRC byte matched, core still busy
   output logic                  crc_failed
 );
 
@@ -34,7 +36,11 @@ module return_receiver_next
   logic        late, early;      // this cycle takes no bit, or two
   logic        rd;
   logic [3:0]  index;
-  logic        xoff, toggle;
+  logic        xoff;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        present;          // out of reset, read by the core only
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        toggle;
   logic [15:0] edges;            // transitions seen at each sample position, 4 bits each
   logic        decided;          // a count reached 15 last cycle
   logic        step_up, step_down;
@@ -47,7 +53,7 @@ module return_receiver_next
   logic        decode_pending;   // a decoded character is registered
   logic        in_command;
 
-  assign {phase, late, early, rd, index, xoff, edges, decided, step_up, step_down, taken_1,
+  assign {phase, late, early, rd, index, xoff, present, edges, decided, step_up, step_down, taken_1,
           taken_2, aligned, count, bad_run, char_pending, code_pending, decode_pending, in_command,
           toggle} = state;
 
@@ -103,15 +109,22 @@ module return_receiver_next
   end
 
   // PARSER
-  logic is_start, is_xoff, is_xon;
+  logic is_start, is_xoff, is_xon, command_end, waiting;
 
   assign is_start = char_k & (char_data == K27_7);
   assign is_xoff = char_k & (char_data == K28_4);
   assign is_xon = char_k & (char_data == K28_6);
 
   assign store_byte = decode_pending & in_command & ~char_bad & ~char_k;
-  assign command_done = store_byte & (index == 4'd8) & crc_match;
+  assign command_end = store_byte & (index == 4'd8) & crc_match & ~reset;
   assign crc_failed = store_byte & (index == 4'd8) & ~crc_match;
+
+  // HANDOVER
+  // The held fields stay still from one toggle until the core acknowledges
+  // it, so a command that ends in that time is dropped whole.
+  assign waiting = toggle ^ acknowledge;
+  assign command_done = command_end & ~waiting;
+  assign command_dropped = command_end & waiting;
 
   // NEXT STATE
   always_comb begin
@@ -158,6 +171,8 @@ module return_receiver_next
     index_next = index;
     xoff_next = xoff;
     toggle_next = toggle;
+    if (command_done)
+      toggle_next = ~toggle;
     if (decode_pending) begin
       rd_next = char_rd;
       bad_next = char_bad ? ((bad_run == 2'd3) ? 2'd3 : bad_run + 2'd1) : 2'd0;
@@ -177,10 +192,8 @@ module return_receiver_next
         in_command_next = 1'b0;
       end else if (in_command) begin
         index_next = index + 4'd1;
-        if (index == 4'd8) begin
+        if (index == 4'd8)
           in_command_next = 1'b0;
-          toggle_next = toggle ^ crc_match;
-        end
       end
     end
 
@@ -206,7 +219,7 @@ module return_receiver_next
       xoff_next = 1'b0;
     end
 
-    state_next = {phase_next, late_next, early_next, rd_next, index_next, xoff_next,
+    state_next = {phase_next, late_next, early_next, rd_next, index_next, xoff_next, ~reset,
                   counters_next, decided_next, up_next, down_next, taken_next,
                   reset ? 2'd0 : taken_1, aligned_next, count_next, bad_next,
                   take_char & ~reset, char_pending & ~reset, code_pending & ~reset,

@@ -51,6 +51,12 @@ plant single_reply register_file.sv \
 plant present_ignored command_receiver_ctrl.sv \
     "assign take = edge_seen \& present_seen \& ~holding \& ~reset;" \
     "assign take = edge_seen \& ~holding \& ~reset;" tb_command_receiver "" "+reset_mid"
+plant overwrite_waiting return_receiver_next.sv \
+    "assign command_done = command_end \& ~waiting;" \
+    "assign command_done = command_end;" tb_return_receiver "" "+overrun"
+plant acknowledge_early command_receiver.sv \
+    "vote3_bit(state_a\[1\], state_b\[1\], state_c\[1\])" \
+    "vote3_bit(toggle[0], toggle[1], toggle[2])" tb_command_receiver "" ""
 plant staged_forms_swapped encode_8b10b_staged.sv \
     "rd_middle ? character.four_positive : character.four_negative" \
     "rd_middle ? character.four_negative : character.four_positive" tb_encode_staged "" ""

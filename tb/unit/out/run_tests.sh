@@ -23,11 +23,12 @@ done
 run tb_transmitter &
 run tb_transmitter +upsets &
 run tb_return_receiver &
+run tb_return_receiver +overrun &
 run tb_register_file &
 run tb_command_receiver +reset_mid &
 run tb_encode_staged &
 wait
 
 grep -q '^FAIL' "$log" && status=1
-[ "$(grep -c '^PASS' "$log")" -eq $((2 * $(echo $seeds | wc -w) + 6)) ] || status=1
+[ "$(grep -c '^PASS' "$log")" -eq $((2 * $(echo $seeds | wc -w) + 7)) ] || status=1
 exit $status

@@ -1,4 +1,4 @@
-// Command receiver testbench: held-bus handover at the full return-link rate and the reply queue.
+// Command receiver testbench: held-bus handover at the full return-link rate, the reply queue, overruns and resets.
 `timescale 1fs/1fs
 module tb_command_receiver;
 
@@ -13,6 +13,7 @@ module tb_command_receiver;
   logic        reset = 1'b1;
   logic        cmd_toggle = 1'b0, cmd_present = 1'b0;
   logic [63:0] held = '0;
+  logic        cmd_acknowledge;
   logic        cmd_valid, cmd_ready;
   logic [7:0]  cmd_opcode, cmd_tag;
   logic [15:0] cmd_address;
@@ -21,7 +22,7 @@ module tb_command_receiver;
   command_receiver dut (
     .clk(core_clk), .reset, .cmd_toggle, .cmd_present,
     .held_opcode(held[63:56]), .held_tag(held[55:48]), .held_address(held[47:32]),
-    .held_data(held[31:0]),
+    .held_data(held[31:0]), .cmd_acknowledge,
     .cmd_valid, .cmd_ready, .cmd_opcode, .cmd_tag, .cmd_address, .cmd_data
   );
 
@@ -44,11 +45,14 @@ module tb_command_receiver;
   assign reply_ready = reply_valid & record_room;
 
   // SCOREBOARD
+  // A command moves from to_capture to to_execute to to_reply. Resets empty
+  // the queues they discard, and the count of those is kept apart.
   int errors = 0;
-  int sent = 0, captured = 0, answered = 0;
-  logic [63:0] sent_fields[$];
-  realtime toggle_time = 0.0, fields_time = 0.0;
+  int sent = 0, dropped = 0, discarded = 0, captured = 0, answered = 0, replies = 0;
+  logic [63:0] to_capture[$], to_execute[$], to_reply[$];
+  realtime toggle_time = 0.0, fields_time = 0.0, reset_time = 0.0;
   bit spacing_violation = 1'b0;     // planted: fields change 2 output cycles after the toggle
+  bit overrun = 1'b0;               // drops expected
 
   task automatic fail(input string message);
     errors++;
@@ -59,57 +63,88 @@ module tb_command_receiver;
   // CROSSING RULE
   // The held fields may change only with the toggle, and not again until the
   // command is captured. Capture follows the toggle within four core cycles
-  // unless an earlier command is still waiting.
+  // unless an earlier command is still waiting or the core is in reset.
   logic holding_before;
 
   always @(posedge core_clk) begin
     holding_before <= cmd_valid & ~cmd_ready;
+    if (reset)
+      reset_time = $realtime;
     if (dut.take) begin
       if (fields_time != toggle_time)
         fail("held fields changed after the toggle moved");
-      if (!holding_before && !cmd_valid && $realtime - toggle_time > CAPTURE_LIMIT)
+      if (!holding_before && !cmd_valid && toggle_time > reset_time
+          && $realtime - toggle_time > CAPTURE_LIMIT)
         fail($sformatf("capture %0t after the toggle", $realtime - toggle_time));
-      if (captured >= sent_fields.size())
+      if (to_capture.size() == 0) begin
         fail("capture with no command sent");
-      else if (held != sent_fields[captured])
-        fail($sformatf("captured %h, sent %h", held, sent_fields[captured]));
+      end else begin
+        if (held != to_capture[0])
+          fail($sformatf("captured %h, sent %h", held, to_capture[0]));
+        to_execute.push_back(to_capture.pop_front());
+      end
       captured++;
     end
     if (cmd_valid && cmd_ready) begin
-      if ({cmd_opcode, cmd_tag, cmd_address, cmd_data} != sent_fields[answered])
-        fail($sformatf("command %0d reached the register file as %h", answered,
-                       {cmd_opcode, cmd_tag, cmd_address, cmd_data}));
+      if (to_execute.size() == 0) begin
+        fail("command executed with none captured");
+      end else begin
+        if ({cmd_opcode, cmd_tag, cmd_address, cmd_data} != to_execute[0])
+          fail($sformatf("command %0d reached the register file as %h", answered,
+                         {cmd_opcode, cmd_tag, cmd_address, cmd_data}));
+        to_reply.push_back(to_execute.pop_front());
+      end
+      answered++;
     end
-  end
-
-  // REPLIES IN ORDER
-  int replies = 0;
-
-  always @(posedge core_clk)
     if (reply_valid && reply_ready) begin
-      if (reply_record[31:24] != sent_fields[replies][55:48])
+      if (to_reply.size() == 0)
+        fail("reply with no command executed");
+      else if (reply_record[31:24] != to_reply.pop_front()[55:48])
         fail($sformatf("reply %0d has tag %0d", replies, reply_record[31:24]));
       replies++;
     end
+  end
+
+  // ACKNOWLEDGE
+  // The acknowledge of a toggle must not come before its capture. While
+  // cmd_present is low the core acknowledges without a capture.
+  always @(cmd_acknowledge)
+    if (cmd_present && cmd_acknowledge == cmd_toggle && to_capture.size() != 0)
+      fail("acknowledge before the capture");
 
   // SENDER, the return receiver
+  // New fields are loaded only once the acknowledge of the last toggle is back
+  // through two flops. A command that ends before that is dropped.
+  logic [1:0] acknowledge_sync = '0;
+  logic       acknowledged;
+
+  always @(posedge out_clk)
+    acknowledge_sync <= {acknowledge_sync[0], cmd_acknowledge};
+
+  assign acknowledged = (acknowledge_sync[1] == cmd_toggle);
+
   task automatic send(input int spacing);
     logic [63:0] fields;
     fields = {8'h02, 8'(sent), 16'h0002, $urandom};
     @(posedge out_clk);
-    if (captured != sent)
-      fail($sformatf("command %0d overwritten before capture", sent - 1));
-    held <= fields;
-    cmd_toggle <= ~cmd_toggle;
-    cmd_present <= 1'b1;
-    toggle_time = $realtime;
-    fields_time = $realtime;
-    sent_fields.push_back(fields);
     sent++;
-    if (spacing_violation) begin
-      repeat (2) @(posedge out_clk);
-      held <= ~fields;
+    if (!acknowledged) begin
+      dropped++;
+      if (!overrun)
+        fail($sformatf("command %0d dropped outside an overrun", sent - 1));
+    end else begin
+      if (to_capture.size() != 0)
+        fail($sformatf("command %0d overwritten before capture", sent - 2));
+      held <= fields;
+      cmd_toggle <= ~cmd_toggle;
+      toggle_time = $realtime;
       fields_time = $realtime;
+      to_capture.push_back(fields);
+      if (spacing_violation) begin
+        repeat (2) @(posedge out_clk);
+        held <= ~fields;
+        fields_time = $realtime;
+      end
     end
     repeat (spacing) @(posedge out_clk);
   endtask
@@ -117,11 +152,13 @@ module tb_command_receiver;
   int seed = 1;
 
   initial begin
+    int earlier_drops;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     spacing_violation = $test$plusargs("violate");
     repeat (10) @(posedge core_clk);
     reset <= 1'b0;
+    cmd_present <= 1'b1;
     repeat (10) @(posedge core_clk);
 
     // full return-link rate, one command per 10 characters (100 output cycles)
@@ -136,24 +173,75 @@ module tb_command_receiver;
         cmd_present <= 1'b0;
         cmd_toggle <= ~cmd_toggle;
         repeat (99) @(posedge out_clk);
+        cmd_present <= 1'b1;
       end
       send(99);
     end
     repeat (2000) @(posedge core_clk);
 
-    if (captured != sent || answered != sent || replies != sent)
-      fail($sformatf("sent %0d captured %0d taken %0d replied %0d", sent, captured, answered,
-                     replies));
+    // OVERRUN
+    // With no record room the queue takes four commands, the command receiver
+    // holds one and the return receiver one more. The rest are dropped.
+    overrun = 1'b1;
+    record_room = 1'b0;
+    earlier_drops = dropped;
+    repeat (12) send(99);
+    if (dropped - earlier_drops != 6)
+      fail($sformatf("%0d of 12 commands dropped without record room, expected 6", dropped - earlier_drops));
+
+    // CORE RESET WITH A COMMAND WAITING
+    // The held command and the queued replies are lost, and the command still
+    // waiting in the return receiver is taken in the first cycle after.
+    @(posedge core_clk);
+    reset <= 1'b1;
+    repeat (50) @(posedge core_clk);
+    if (to_capture.size() != 1 || to_execute.size() != 1 || to_reply.size() != 4)
+      fail($sformatf("%0d waiting, %0d held and %0d queued at the core reset, expected 1, 1, 4",
+                     to_capture.size(), to_execute.size(), to_reply.size()));
+    discarded += to_execute.size() + to_reply.size();
+    to_execute.delete();
+    to_reply.delete();
+    @(negedge core_clk);
+    reset <= 1'b0;
+    #1000;
+    if (!dut.take)
+      fail("waiting command not taken in the first cycle after the core reset");
+    overrun = 1'b0;
+    record_room = 1'b1;
+    repeat (2000) @(posedge core_clk);
+
+    // OUTPUT RESET WITH A COMMAND WAITING
+    // cmd_present low discards the command the core has not taken and
+    // acknowledges it to the restarted receiver.
+    record_room = 1'b0;
+    repeat (6) send(99);
+    if (to_capture.size() != 1)
+      fail($sformatf("%0d commands waiting at the output reset, expected 1", to_capture.size()));
+    @(posedge out_clk);
+    cmd_present <= 1'b0;
+    repeat (30) @(posedge out_clk);
+    if (!acknowledged)
+      fail("command discarded by the output reset not acknowledged");
+    discarded += to_capture.size();
+    to_capture.delete();
+    cmd_present <= 1'b1;
+    record_room = 1'b1;
+    repeat (20) send(99);
+    repeat (2000) @(posedge core_clk);
+
+    if (to_capture.size() != 0 || to_execute.size() != 0 || to_reply.size() != 0)
+      fail($sformatf("%0d commands not captured, %0d not executed, %0d without reply",
+                     to_capture.size(), to_execute.size(), to_reply.size()));
+    if (sent != captured + dropped + 1 || answered + 1 != captured || replies + 4 != answered)
+      fail($sformatf("sent %0d dropped %0d captured %0d taken %0d replied %0d", sent, dropped,
+                     captured, answered, replies));
     if (errors == 0)
-      $display("PASS tb_command_receiver, %0d commands", sent);
+      $display("PASS tb_command_receiver, %0d commands, %0d dropped, %0d lost in resets", sent,
+               dropped, discarded);
     else
       $display("FAIL tb_command_receiver, %0d errors", errors);
     $finish;
   end
-
-  always @(posedge core_clk)
-    if (cmd_valid && cmd_ready)
-      answered <= answered + 1;
 
   initial begin
     #(64'd2_000_000_000_000);

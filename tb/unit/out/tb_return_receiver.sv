@@ -1,4 +1,4 @@
-// Return receiver testbench: drifting phase, commands with bad CRC, stray characters and pauses.
+// Return receiver testbench: drifting phase, commands with bad CRC, stray characters, pauses and overruns.
 `timescale 1fs/1fs
 module tb_return_receiver;
 
@@ -16,12 +16,61 @@ module tb_return_receiver;
   logic [7:0]  cmd_opcode, cmd_tag;
   logic [15:0] cmd_address;
   logic [31:0] cmd_data;
-  logic [15:0] crc_errors;
+  logic [15:0] crc_errors, dropped_commands;
+  logic        cmd_acknowledge;
 
   return_receiver dut (
     .clk, .reset, .iddr_q, .xoff, .cmd_toggle, .cmd_present, .cmd_opcode, .cmd_tag,
-    .cmd_address, .cmd_data, .crc_errors
+    .cmd_address, .cmd_data, .cmd_acknowledge, .crc_errors, .dropped_commands
   );
+
+  // CORE SIDE
+  // With +overrun the record FIFO room is withheld for long stretches, so the
+  // reply queue fills and commands arrive while the previous one still waits.
+  localparam realtime CORE_HALF = 6930555.0;     // 72.144 MHz
+
+  logic core_clk = 1'b0;
+  always #(CORE_HALF) core_clk = ~core_clk;
+
+  logic         core_reset = 1'b1;
+  logic         cmd_valid, cmd_ready, reply_valid, reply_ready;
+  logic [7:0]   core_opcode, core_tag;
+  logic [15:0]  core_address;
+  logic [31:0]  core_data;
+  logic [127:0] reply_record;
+  logic [15:0][1:0] lane_mode;
+  logic [15:0]  sc_enable, lane_disable, realign, flush_frames;
+  logic [31:0]  busy_level;
+  bit           record_room = 1'b1;
+  bit           overrun, draining = 1'b0;
+
+  command_receiver receiver (
+    .clk(core_clk), .reset(core_reset), .cmd_toggle, .cmd_present, .held_opcode(cmd_opcode),
+    .held_tag(cmd_tag), .held_address(cmd_address), .held_data(cmd_data), .cmd_acknowledge,
+    .cmd_valid, .cmd_ready, .cmd_opcode(core_opcode), .cmd_tag(core_tag),
+    .cmd_address(core_address), .cmd_data(core_data)
+  );
+
+  register_file registers (
+    .clk(core_clk), .power_on_reset(core_reset), .reset(core_reset), .cmd_valid, .cmd_ready,
+    .cmd_opcode(core_opcode), .cmd_tag(core_tag), .cmd_address(core_address),
+    .cmd_data(core_data), .reply_valid, .reply_record, .reply_ready, .lane_mode, .sc_enable,
+    .lane_disable, .realign, .flush_frames, .busy_level, .lane_status('0), .sc_group('0)
+  );
+
+  assign reply_ready = reply_valid & record_room;
+
+  initial begin
+    overrun = $test$plusargs("overrun");
+    repeat (10) @(posedge core_clk);
+    core_reset <= 1'b0;
+    while (overrun && !draining) begin
+      repeat ($urandom_range(700, 1500)) @(posedge core_clk);
+      record_room = draining;
+      repeat ($urandom_range(300, 1500)) @(posedge core_clk);
+      record_room = 1'b1;
+    end
+  end
 
   int errors = 0;
 
@@ -86,16 +135,26 @@ module tb_return_receiver;
   } command_t;
 
   command_t expected[$];
+  command_t passed[$];          // handed to the core, not yet executed
+  command_t executed[$];        // executed, reply not yet seen
   int       bad_crc = 0;
   int       received = 0;
+  int       dropped = 0;
+  int       answered = 0;
   bit       toggle_seen = 1'b0;
 
+  // A dropped command is counted before the next one is passed on, so the
+  // count tells how many expected commands to skip.
   always @(posedge clk) begin
     if (!reset && cmd_toggle != toggle_seen) begin
       toggle_seen <= cmd_toggle;
       received++;
       if (!cmd_present)
         fail("toggle without a command present");
+      while (dropped < int'(dropped_commands) && expected.size() != 0) begin
+        void'(expected.pop_front());
+        dropped++;
+      end
       if (expected.size() == 0) begin
         fail("command with none sent");
       end else begin
@@ -103,7 +162,32 @@ module tb_return_receiver;
         want = expected.pop_front();
         if ({cmd_opcode, cmd_tag, cmd_address, cmd_data} != want)
           fail($sformatf("command %h, expected %h", {cmd_opcode, cmd_tag, cmd_address, cmd_data}, want));
+        passed.push_back(want);
       end
+    end
+  end
+
+  // EXECUTION AND REPLIES
+  // Every command passed on reaches the register file intact and in order.
+  always @(posedge core_clk) begin
+    if (cmd_valid && cmd_ready) begin
+      if (passed.size() == 0) begin
+        fail("command executed with none passed on");
+      end else begin
+        command_t want;
+        want = passed.pop_front();
+        if ({core_opcode, core_tag, core_address, core_data} != want)
+          fail($sformatf("command %h executed, passed on %h",
+                         {core_opcode, core_tag, core_address, core_data}, want));
+        executed.push_back(want);
+      end
+    end
+    if (reply_valid && reply_ready) begin
+      answered++;
+      if (executed.size() == 0)
+        fail("reply with no command executed");
+      else if (reply_record[31:24] != executed.pop_front().tag)
+        fail($sformatf("reply %0d has tag %0d out of order", answered, reply_record[31:24]));
     end
   end
 
@@ -168,7 +252,7 @@ module tb_return_receiver;
       int kind;
       while (line.size() > 400)
         @(posedge clk);
-      idles($urandom_range(1, 6));
+      idles(overrun ? 1 : $urandom_range(1, 6));
       maybe_pause();
       kind = $urandom_range(99);
       command(kind < 70 ? 0 : (kind < 80 ? 1 : (kind < 90 ? 2 : 3)));
@@ -178,16 +262,31 @@ module tb_return_receiver;
     idles(100);
     while (line.size() > 400)
       @(posedge clk);
-    repeat (600) @(posedge clk);
+    draining = 1'b1;
+    record_room = 1'b1;
+    repeat (2000) @(posedge clk);
 
-    if (expected.size() != 0)
-      fail($sformatf("%0d commands not received", expected.size()));
+    // a command dropped last has no toggle after it
+    dropped += expected.size();
+    if (dropped != int'(dropped_commands))
+      fail($sformatf("%0d commands not received, %0d counted as dropped", dropped,
+                     dropped_commands));
+    if (!overrun && dropped != 0)
+      fail("commands dropped without an overrun");
+    if (overrun && dropped == 0)
+      fail("no command dropped, the overrun case was not reached");
+    if (passed.size() != 0 || executed.size() != 0)
+      fail($sformatf("%0d commands passed on and not executed, %0d without reply", passed.size(),
+                     executed.size()));
     if (crc_errors != 16'(bad_crc))
       fail($sformatf("%0d CRC errors counted, %0d sent", crc_errors, bad_crc));
     if (xoff != xoff_sent)
       fail("pause state differs from the last XOFF or XON");
-    $display("commands %0d, bad CRC %0d, final phase %0.3f bit", received, bad_crc, phase_offset / BIT);
-    if (errors == 0)
+    $display("commands %0d, dropped %0d, replies %0d, bad CRC %0d, final phase %0.3f bit", received,
+             dropped, answered, bad_crc, phase_offset / BIT);
+    if (errors == 0 && overrun)
+      $display("PASS tb_return_receiver, overrun");
+    else if (errors == 0)
       $display("PASS tb_return_receiver");
     else
       $display("FAIL tb_return_receiver, %0d errors", errors);
