@@ -36,7 +36,9 @@ written or not yet passing; the README's known issues list it.
        lane. The next grant is decided while the current block streams.
      - Merge unit bench: the case with a 50 us stall at 192 phases, no ring
        overflow, worst fill 3.48 of 4 blocks. Top-level case
-       ``finding2_pause``: 980 blocks equal to the model, no overflow.
+       ``finding2_pause``: XOFF at 2131 us, 980 blocks equal to the model,
+       no overflow (commit e126ab6; before it the harness never sent the
+       pause).
    * - 3
      - One corrected symbol per codeword on every lane gives 32 counter
        increments per 18-cycle frame against 18 RAM slots.
@@ -150,14 +152,20 @@ written or not yet passing; the README's known issues list it.
        reset of the core domain leaves them as they are, and voted feedback
        corrects any copy on the first edge after the clock returns.
      - Register file unit bench: contents kept over a core reset and
-       cleared by power-on. Top-level recovery with non-default modes: open.
+       cleared by power-on. Top-level ``reset_clock_loss``: sixteen lanes in
+       the three modes lose the clock for 20 us and deliver again in their
+       configured modes, equal to the model, the last 1,597 us after the
+       clock returns (commit e126ab6).
    * - 17
      - A reset of one side of the output FIFO leaves the other pointer in
        place, so old blocks are sent again.
      - serious
      - A reset on either side flushes both sides through a handshake, both
        restart at a block boundary, and an event reports the blocks lost.
-     - FIFO unit testbench with one-sided resets mid-traffic.
+     - FIFO unit testbench with one-sided resets mid-traffic and 48 timed
+       read-side resets at a block's tail. Top-level ``reset_smoke`` and
+       ``reset_domains``: output resets in mid-traffic, each with one flushed
+       event that counts the blocks missing.
    * - 18
      - Re-centring the tap by one bit period drags the sampling point across
        the edge while frames are delivered, and the bit offset changes
