@@ -50,13 +50,13 @@ written or not yet passing; the README's known issues list it.
      - A 0.6 ns phase walk moves a centred sampling point onto the edge, and
        the lane relocks for about 520 frames for every further 1.2 ns.
      - serious
-     - Tracking loop that dithers the tap when RS corrections rise, with a
-       reported re-centre at the end of the tap range (row 18).
-     - Lane unit bench: drift over 3.6 ns with nothing lost and reported
-       re-centres. Top-level ``finding4_relock`` fails on the block open at
-       the loss (16 bytes short of the model); ``finding4_drift`` (0.05 ps
-       per frame for 13.5 ms) re-centres twice as reported realignments, so
-       the zero-loss case is not met.
+     - Tracking loop that moves the tap away from the edge that the RS
+       corrections point to, with a re-centre by one bit period at the end
+       of the tap range that loses nothing (rows 18 and 26).
+     - Lane unit bench: drift of 4.5 ns with jitter of 100 ps peak and of
+       60 ps rms, no frame lost or uncorrectable, no loss of lock, at least
+       one re-centre. Top-level ``finding4_drift`` (2.8 ns at 0.05 ps per
+       frame) and ``finding4_relock`` (2 ns in 20 us, reported relock).
    * - 5
      - A 32-bit slow-control register per lane is overwritten every 2.0 us,
        faster than the return link can read 16 of them.
@@ -171,10 +171,11 @@ written or not yet passing; the README's known issues list it.
        the edge while frames are delivered, and the bit offset changes
        1.3 frames later, with no report.
      - serious
-     - Re-centring is a reported realignment: delivery stops at a frame
-       boundary, the tap moves, the lane relocks and names the first frame
-       delivered. The tap is parked in the eye nearest mid-range.
-     - Lane unit testbench drift case past the end of the tap range.
+     - The tap jumps to DEL_VALUE in one load instead of being dragged, and
+       the capture drops or repeats one sample at the start of the next
+       word, so the bit offset never changes and nothing is reported
+       (row 26). The tap is parked in the eye nearest mid-range.
+     - Lane unit testbench drift cases past the end of the tap range.
    * - 19
      - A scrub write-back on port A meets a merge read of the same address on
        port B, and the block RAM returns undefined data that SECDED cannot
@@ -253,3 +254,24 @@ written or not yet passing; the README's known issues list it.
        read bit voted) and its negative case; copy-flip tests in the lane,
        builder, merge, output and trigger benches; the top-level
        control-flip case.
+   * - 26
+     - With jitter of 100 ps peak the error rate climbs from zero to
+       uncorrectable within one tap of the eye edge. The shared dither loop
+       sees the first errors only at its next visit, up to 1,668 frames
+       (83 ps at 0.05 ps per frame) after they begin, and its dither then
+       tries a tap one step further into the jitter. In ``finding4_drift`` lane
+       1 delivered 39 frames that decoded wrong before its first re-centre,
+       and the reported re-centre (row 18) truncates every chunk in flight.
+     - serious
+     - Each lane tracks itself from the bits RS corrected: a bit sampled as
+       its predecessor votes for a later sampling point, one sampled as its
+       successor for an earlier one, and after a first step any correction
+       counts for the same direction. A vote moves the tap 8 taps away from
+       the edge at once, and no tap on the dirty side is ever tried. At the
+       end of the range the capture side loads DEL_VALUE and splices its
+       words. The engine only scans. This costs 226 LUT4 per lane more,
+       about 3,600 for the device.
+     - Lane unit bench cases with jitter of 100 ps peak; top-level
+       ``finding4_drift`` and ``finding4_relock`` with the model fed the
+       frames as sampled, and every delivered frame checked against the
+       data sent.

@@ -41,12 +41,16 @@ Lanes
   After start-up or a clock return the lanes share one alignment engine and
   are scanned one after another, so the last of sixteen delivers after about
   6,600 frames (1.6 ms), inside the board's 10 ms.
+* A locked lane follows a slow drift of its phase by itself, also past one
+  bit period, without losing a frame and without an event. Only the tap in
+  its status register changes while it does.
 * A lane reports its lock in its status register and with a lane-locked event,
   which names the first frame delivered by its frame count and its leading
   56 scrambled data bits. Every frame after that one is delivered, in order,
   until a lane-lock-lost event. That event names the last frame delivered by
   its frame count, and every frame up to it is decoded whole before the
-  elinks restart.
+  elinks restart. The last frames before a loss are delivered as sampled, so
+  they can carry errors beyond correction.
 * No data from a frame before the named frame reaches a block.
 * Frames whose codewords cannot be corrected are delivered uncorrected, and
   every subchunk open during such a frame carries the RS flag.

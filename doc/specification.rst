@@ -415,6 +415,8 @@ Clock domain crossings
 Crossing                    From, to          Synchroniser                      Bound
 ==========================  ================  ================================  =========
 lane elastic FIFO (x16)     capture, core     gray pointers, 2 flops            4 ns
+lane re-centre (x16)        core, capture     toggle and steady direction,      n/a
+                                              2 flops per control copy
 output FIFO                 core, output      gray pointers, 2 flops            5 ns
 record FIFO                 core, output      gray pointers, 2 flops            5 ns
 register command            output, core      toggle handshake, 2 flops         5 ns
@@ -549,8 +551,11 @@ supervisor                 1          38           ``supervisor``
 synchronisers              8          2 to 5       ``reset_sync_ctrl``, ``flag_sync_ctrl``
 =========================  =========  ===========  =============================
 
-One copy holds about 4,930 bits, 3,760 of them in the sixteen lanes. The
-copies hold flip-flops only, so their cost in logic is one voter LUT per bit
+One copy holds about 4,930 bits, 3,760 of them in the sixteen lanes. Since
+tracking moved into the lanes (review row 26) the state layouts give 16 bits
+for the lane capture, 71 for the aligner and 111 for the engine, so a copy
+holds about 5,380 bits. That figure comes from the layouts and was not taken
+from a new netlist. The copies hold flip-flops only, so their cost in logic is one voter LUT per bit
 that is read plus the next-state logic, which is paid once and counted in its
 unit. The per-unit figures against the requirements' estimates are in the
 run records under ``runs/``.
@@ -569,7 +574,9 @@ Lane slice, per lane (``lane_slice``):
 Module                 Ports
 =====================  ==================================================================
 ``lane_capture``       capture domain: ``iddr_q[3:0]`` from IDDRX2F (``q[0]`` received
-                       first) in; 20-bit words out to the FIFO, bit 19 received first
+                       first) in; 20-bit words out to the FIFO, bit 19 received first;
+                       re-centre request ``recentre`` (toggle) and ``recentre_up``
+                       from the aligner, ``delay_loadn`` to DELAYF
 ``lane_fifo``          write side (capture): ``wr_en``, ``wr_word[19:0]``. Read side
                        (core): ``rd_en``, ``rd_word[19:0]`` (same cycle as ``rd_en``),
                        ``rd_level[4:0]``, ``rd_error`` (over- or underflow, sticky),
@@ -578,8 +585,9 @@ Module                 Ports
                        framing, ``frame[119:0]``, tags ``frame_deliver``,
                        ``frame_first`` (first delivered frame after lock),
                        ``frame_count[31:0]``; RS feedback ``rs_valid``,
-                       ``rs_header_ok``, ``rs_uncorrectable``, ``rs_corrected[2:0]``;
-                       DELAYF ``delay_loadn``, ``delay_move``, ``delay_direction``;
+                       ``rs_data[83:0]``, ``rs_header_ok``, ``rs_uncorrectable``,
+                       ``rs_corrected[2:0]``; DELAYF ``delay_loadn``, ``delay_move``,
+                       ``delay_direction``; re-centre ``recentre``, ``recentre_up``;
                        config ``lane_disable``, ``realign``; status ``locked``,
                        ``delivering``, ``tap[6:0]``, ``offset[6:0]``,
                        ``relock_count[7:0]``; pulses ``lock_lost``, ``locked_event``

@@ -5,12 +5,11 @@ Each lane passes through three modules. ``lane_capture`` packs the IDDRX2F
 output into 20-bit words in the capture domain of its side. ``lane_fifo``
 carries the words into the core domain. ``lane_align`` reads one word every
 third core cycle, cuts a 120-bit frame at any bit offset, searches for the
-header, drives the DELAYF pins and decides which frames are delivered. One
-``align_engine`` in ``fla_core`` serves the sixteen aligners one at a time. It
-runs the eye scan of a newly locked lane and the tracking loop of the
-delivering lanes, and it moves the tap of the lane it serves. All control
-state of these modules is triplicated as described under Triplication, and
-every data register is single.
+header, drives the DELAYF pins, follows drift and decides which frames are
+delivered. One ``align_engine`` in ``fla_core`` serves the sixteen aligners
+one at a time. It runs the eye scan of a newly locked lane and moves the tap
+of the lane it serves. All control state of these modules is triplicated as
+described under Triplication, and every data register is single.
 
 The two sides of the FIFO run at exactly the same word rate (120.24 MHz / 5
 and 72.144 MHz / 3, both 24.048 Mword/s) because both clocks come from the
@@ -19,28 +18,64 @@ and the aligner never stops or doubles a read.
 
 Ports in addition to those under Unit boundaries:
 
-==================  ============  ============================================
-Module              Port          Meaning
-==================  ============  ============================================
-``lane_capture``    ``clk``       sclk of its side, 120.24 MHz
-                    ``reset``     capture domain reset
-``lane_fifo``       ``wr_clk``    sclk of its side
-                    ``wr_reset``  capture domain reset
-                    ``rd_clk``    core clock
-                    ``rd_reset``  core domain reset
-``lane_align``      ``clk``       core clock
-                    ``reset``     core domain reset
-``align_engine``    ``clk``       core clock
-                    ``reset``     core domain reset
-==================  ============  ============================================
+==================  ===============  ===========================================
+Module              Port             Meaning
+==================  ===============  ===========================================
+``lane_capture``    ``clk``          sclk of its side, 120.24 MHz
+                    ``reset``        capture domain reset
+                    ``recentre``     re-centre toggle from the aligner (core
+                                     domain)
+                    ``recentre_up``  its direction, tap going up (core domain)
+                    ``delay_loadn``  DELAYF load at a re-centre
+``lane_fifo``       ``wr_clk``       sclk of its side
+                    ``wr_reset``     capture domain reset
+                    ``rd_clk``       core clock
+                    ``rd_reset``     core domain reset
+``lane_align``      ``clk``          core clock
+                    ``reset``        core domain reset
+``align_engine``    ``clk``          core clock
+                    ``reset``        core domain reset
+==================  ===============  ===========================================
 
 Capture
 ^^^^^^^
 
-The four IDDRX2F bits of each sclk cycle are shifted in ``q[0]`` first. After
-five cycles the word is complete, and ``wr_en`` is asserted for one cycle with
-the word on ``wr_word``, bit 19 received first. The word phase counter (0 to 4)
-is the only control state.
+The four IDDRX2F bits of each sclk cycle are shifted in ``q[0]`` first. Every
+fifth cycle ``wr_en`` is asserted for one cycle with a word on ``wr_word``, bit
+19 received first. The word ends ``position`` samples (0 to 3) before the
+newest one, so the capture can start its words at any sample.
+
+A re-centre moves the tap by about one bit period in one step (see Tracking
+and re-centre), so from then on every bit is sampled one sample earlier or
+later than before. The capture hides this from the aligner:
+
+* The aligner toggles ``recentre`` one cycle after it has set ``recentre_up``.
+  Each of the three state copies samples both with flip-flops of its own,
+  and a second stage takes the vote of the three first stages.
+* ``delay_loadn`` is low in the cycle before the one in which a word is
+  written. The delay is loaded at the sclk edge that starts this cycle, so
+  the four samples of the next IDDRX2F word, which are the first of the next
+  FIFO word, are taken with the new tap.
+* With the tap going up one bit is sampled twice, and the next word starts
+  one sample later (``position`` minus one). With the tap going down one bit
+  is skipped, and the next word repeats the last sample of the word before
+  (``position`` plus one). At ``position`` 0 going up and 3 going down the
+  word is written one cycle later or earlier instead.
+
+The sample dropped or repeated is the first of the word, while the tap
+changes at the first sample of an IDDRX2F word. The two coincide at
+``position`` 0, and otherwise up to three samples between them are shifted by
+one bit, which gives at most two bit errors in one frame for RS to correct.
+This relies on IDDRX2F presenting at an sclk edge the four samples taken in
+the sclk cycle before it, as the simulation model does. The silicon's input
+register latency is not known, and each extra cycle of it adds four shifted
+samples.
+
+The control state is 16 bits: the write cycle count, the write strobe,
+``position``, the load pulse, the splice stage, the last request seen, a
+warm-up count that lets the synchroniser fill after reset without taking its
+content for a request, and the two synchroniser stages. ``lane_capture_ctrl``
+computes its next state once from the vote of the three copies.
 
 Elastic FIFO
 ^^^^^^^^^^^^
@@ -113,9 +148,17 @@ The aligner expects one ``rs_valid`` per frame, between 1 and 17 cycles after
 so it arrives in cycles 3 to 19 and never meets the local header check of the
 presented frame, which is made in cycle 2.
 
+The aligner also keeps data bits d[82:43] of the presented frame and compares
+them with the corrected data (``rs_data[83:42]``) when the result arrives. A
+bit that RS corrected was sampled near one of its edges. When it was sampled as the
+bit before it while the bit after it equals its own value, the sampling point
+is near the leading edge of the bit (an early vote). In the mirror case it is
+near the trailing edge (a late vote). A bit whose neighbours both differ from
+it gives no vote. An uncorrectable frame gives none either. The votes, and
+whether any symbol was corrected, are registered with the other feedback.
+
 The engine counts errors per frame as a bad header, plus an uncorrectable
-frame, plus the corrected symbols (``rs_corrected``), during the eye scan and
-the tracking loop alike.
+frame, plus the corrected symbols (``rs_corrected``) during the eye scan.
 
 Header search and lock
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -146,13 +189,12 @@ Alignment engine
 ^^^^^^^^^^^^^^^^
 
 The engine serves one lane at a time. A lane locked by its search is queued
-for the eye scan, and a delivering lane is visited round robin for tracking.
-Scan requests go first. When no scan waits, the engine steps through the
-lanes in order and visits each delivering lane. While it serves a lane the
-engine owns that lane's tap. It sends a goal tap, the lane moves towards it,
-one tap per ``delay_move`` pulse, and the engine waits until the tap it
-reads back equals the goal. It then skips five frame results and counts the
-errors of the following frames.
+for the eye scan, and the engine steps through the lanes in order until it
+finds one that is queued. While it serves a lane the engine owns that lane's
+tap. It sends a goal tap, the lane moves towards it, one tap per
+``delay_move`` pulse, and the engine waits until the tap it reads back equals
+the goal. It then skips five frame results and counts the errors of the
+following frames.
 
 Eye scan. The tap is moved to 4 and stepped by 8 taps up to 124 (16 steps).
 At each step the engine counts the errors of 16 frames. A step is clean when
@@ -174,28 +216,45 @@ with ``frame_first``. Errors during the search, the scan and the relock run
 never count as loss of lock. The statistics must count only frames presented
 with ``frame_deliver``.
 
-Tracking. A visit counts the errors of 64 frames at the parked tap. If there
-are none, the engine moves on. Otherwise it dithers:
+Tracking and re-centre
+^^^^^^^^^^^^^^^^^^^^^^
 
-1. the tap moves one step down and the errors of 64 frames are counted,
-2. the tap moves one step up from the centre and 64 frames are counted,
-3. the tap returns to the centre, moved one step towards the side with fewer
-   errors, and stays if both are equal.
+A delivering lane follows drift by itself. A jitter that is bounded (our
+testbenches use 100 ps peak) leaves the eye clean up to a sharp edge, and
+the first corrections appear only when drift has brought the sampling point
+into the jitter at one edge. The votes tell which edge it is, so the lane
+moves away from it at once and never has to try a tap on the dirty side:
 
-After a step the dither is repeated at once, up to four steps in one visit,
-so that the sampling point keeps moving inwards until both sides are equally
-clean, and one noisy lane cannot hold the engine. Frames stay delivered while
-the tap moves by one step, because RS still corrects the errors this causes.
-When a scan request arrives, the visit ends after the measurement in progress,
-with the tap back at the centre.
+1. A frame result with an early vote and no late one asks for a step down,
+   and the reverse for a step up.
+2. Once a step has been taken, a frame with corrected symbols and no contrary
+   vote also asks for a step in the direction of the last one. Corrections
+   come about six times as often as votes (any of 116 bits can be corrected,
+   while 40 bits vote and one in two of them unambiguously), so they give
+   warning earlier. This trend lapses after 64 periods of 256 frames
+   (16,384 frames) without a step.
+3. A step moves the tap by 8 taps (200 ps), four taps per frame. Frame
+   results are not used until six frames after the step started, which
+   covers the move and the frames still in the FIFO and the RS decoder.
 
-Re-centre. When the tracking centre falls below 8 or rises above 119, the
-sampling point must move by one bit period (83 taps). The move crosses a data
-edge while traffic flows, so we treat it as a realignment. The engine sends a
-re-centre command, the lane stops delivering (``lock_lost`` is pulsed) and
-moves its offset by one bit (up when the tap increases). The engine moves the
-tap 83 taps towards the middle and tells the lane to relock. If the relock run
-fails, the header search takes over.
+Frames stay delivered throughout, because the sampling point only moves
+away from the edge.
+
+When a step down would take the tap below 8 + 8, or a step up above
+127 - 8 - 8, the lane re-centres instead. It sets ``recentre_up`` (tap going
+up from the low end), toggles ``recentre`` a cycle later, and the capture
+loads DEL_VALUE (64) and splices its words as described under Capture. The
+tap is then between 4 and 15 or between 112 and 124, so the load moves the
+sampling point by 48 to 60 taps (1.2 to 1.5 ns) from where the first errors
+appeared, about 100 ps inside the data edge. It lands in the neighbouring eye
+within 370 ps of its centre, on the side away from the edge it was tracking.
+The capture loads the delay 4 to 10 sclk cycles (at most 6 core cycles) after
+the toggle. The aligner counts its tap as 64 nine core cycles after the
+toggle, and takes no tracking step meanwhile. The lane keeps delivering, its
+bit offset does not change, and nothing is reported, because no data is lost.
+
+The trend survives a re-centre, because drift in the same direction next
+brings the sampling point to the same kind of edge of the new eye.
 
 Loss of lock
 ^^^^^^^^^^^^
@@ -203,13 +262,25 @@ Loss of lock
 Lock is lost on four bad headers in a row among delivered frames, or on
 ``rd_error``. Loss clears ``delivering`` before the next frame, pulses
 ``lock_lost``, increments ``relock_count`` (saturating at 255) and returns to
-the header search, or to the FIFO restart after ``rd_error``. The tap is kept.
-A served lane that leaves the mode its job expects is dropped by the engine
-within eight cycles.
+the header search, or to the FIFO restart after ``rd_error``. The header
+search keeps the tap. Every FIFO restart (after ``rd_error``, a realign or a
+disable) loads DEL_VALUE, because a capture reset may have lost a re-centre
+request, and the tap would then no longer be known. A queued lane that leaves
+the queue is dropped by the engine within eight cycles.
+
+Every frame up to the one named in the lost event is delivered as it was
+sampled, and no frame is withdrawn. Before a loss on bad headers the data
+edge has usually crossed the sampling point, so the last frames delivered
+carry sampling errors, some of them beyond correction. They reach the elinks
+as the RS decoder leaves them, by the decoder's rule for uncorrectable
+codewords, and the elinks then restart on ``lock_lost``, which truncates their
+open chunks. What the elinks receive before a loss therefore follows from the
+sampled bits and not from the frames as sent. The testbench feeds its model
+the frames cut from the words that the capture wrote into the FIFO.
 
 The elink decoder restarts its elinks on ``lock_lost``, and the pulse does not
-pass through the RS decoder. A realign, ``rd_error``, disable or re-centre can
-come while the last delivered frame is still in the RS decoder. The pulse then
+pass through the RS decoder. A realign, ``rd_error`` or disable can come
+while the last delivered frame is still in the RS decoder. The pulse then
 waits until the cycle after that frame leaves the descrambler, so the frame is
 decoded whole. A loss on bad headers is decided on the result of the last
 frame, so its pulse is never held.
@@ -218,7 +289,7 @@ Engine buses
 ^^^^^^^^^^^^
 
 ``lane_align`` has two more ports, ``engine_up[ENGINE_UP_BITS-1:0]`` and
-``engine_down[ENGINE_DOWN_BITS-1:0]`` (15 and 10 bits, set in ``lane_pkg``).
+``engine_down[ENGINE_DOWN_BITS-1:0]`` (14 and 9 bits, set in ``lane_pkg``).
 ``align_engine`` takes the sixteen of each as ``lanes_up[16*ENGINE_UP_BITS-1:0]``
 and ``lanes_down[16*ENGINE_DOWN_BITS-1:0]``, lane ``k`` at bit ``k *
 ENGINE_UP_BITS`` and ``k * ENGINE_DOWN_BITS``.
@@ -227,39 +298,37 @@ ENGINE_UP_BITS`` and ``k * ENGINE_DOWN_BITS``.
 Bits       Field     Meaning, lane to engine
 =========  ========  ===================================================
 0          queue     locked by the search, waiting for the scan or in it
-1          track     delivering
-2          result    RS feedback of one frame (``rs_valid`` while queued
-                     or delivering)
-3          header    ``rs_header_ok``
-4          uncorr    ``rs_uncorrectable``
-7:5        corr      ``rs_corrected``
-14:8       tap       the lane's tap
+1          result    RS feedback of one frame (``rs_valid`` while queued)
+2          header    ``rs_header_ok``
+3          uncorr    ``rs_uncorrectable``
+6:4        corr      ``rs_corrected``
+13:7       tap       the lane's tap
 =========  ========  ===================================================
 
 =========  ========  ===================================================
 Bits       Field     Meaning, engine to lane
 =========  ========  ===================================================
 0          serve     the engine owns the tap of this lane
-2:1        command   one-cycle pulse: 1 relock, 2 re-centre with the tap
-                     and offset going up, 3 going down
-9:3        goal      tap to move to while served, the same on every lane
+1          relock    one-cycle pulse, the scan is over
+8:2        goal      tap to move to while served, the same on every lane
 =========  ========  ===================================================
 
 Control bits on both buses come from the sender's voted state, so every copy
 of the receiver sees the same value and a flip in one copy of the sender never
-crosses. Result fields 3 to 7 are RS data and pass unvoted. The receiver
+crosses. Result fields 2 to 6 are RS data and pass unvoted. The receiver
 registers what it takes from the bus in input registers that belong to its
 triplicated state, so they are voted with it. The next state is computed once
 from the vote, and an upset in one input register of a single copy would
 otherwise reach all three copies. The engine judges the tap it reads back and
-the lane mode only from the eighth cycle after it sent a goal or command,
+the lane mode only from the eighth cycle after it sent a goal or a relock,
 which covers the four-cycle round trip.
 
 DELAYF
 ^^^^^^
 
 The aligner drives ``DELAYF`` in ``USER_DEFINED`` mode with ``DEL_VALUE``
-equal to ``TAP_START`` (64). We use the ports as described in the ECP5 and
+equal to ``TAP_START`` (64). ``LOADN`` is the AND of the aligner's load, at a
+FIFO restart, and the capture's load, at a re-centre. We use the ports as described in the ECP5 and
 ECP5-5G High-Speed I/O Interface technical note, section on input and output
 delay:
 
@@ -279,8 +348,7 @@ Budgets
 
 The requirement is realignment within 1,000 clean frames for one lane, and
 recovery of the board within 10 ms (40,080 frames) of clock return. The worst
-case for one lane, with the sampling point starting on the data edges and the
-engine busy with a tracking visit:
+case for one lane, with the sampling point starting on the data edges:
 
 =====================================  ==========================  ========
 Step                                   Derivation                  Frames
@@ -290,13 +358,13 @@ first search pass, no lock             100 + 2 x 20 spoiled        140
 headers matching by chance             120 / 16                    8
 half-bit move and settling             42 taps / 4 + 5             16
 second search pass and lock run        140 + 8 + 2 + 8             158
-wait for the engine                    64 + 5 frames, one tap      70
+wait for the engine                    16 cycles                   1
 move to the first scan step            up to 120 taps / 4          30
 scan steps                             16 x (5 + 16)               336
 moves between steps                    15 x 8 taps / 4             30
 park                                   up to 120 taps / 4          30
 relock run                             5 + 8                       13
-Total                                                              834
+Total                                                              765
 =====================================  ==========================  ========
 
 When all lanes realign at once, for example after a clock loss, the searches
@@ -305,32 +373,40 @@ at most 427 frames, so the sixteenth lane starts delivering after about 330 +
 16 x 427 + 13 = 7,200 frames (1.8 ms), a fifth of the 10 ms budget. The unit
 testbench allows 8,000 frames in its sixteen-lane cases.
 
-A re-centre costs the 83-tap move, the settling and the relock run, about 35
-frames.
+Tracking rate. A step takes two frames and the results of six are left out,
+so a lane could move 200 ps every six frames. What limits the rate is how far
+drift carries the sampling point into the jitter before the first vote or
+correction. With jitter of peak J a point x inside it takes a wrong bit with
+probability x / 4J (the edge must pass it and the neighbouring bit must
+differ), and the frame has 116 bits that RS checks and 40 that can vote, one
+in two of them unambiguously. At a drift of v ps per frame the point is
+therefore sqrt(2 J v / 29) inside at the first correction. For J = 100 ps
+and 0.05 ps per frame this is 0.6 ps, where a symbol is wrong with a
+probability of 0.6 % and about one frame in 5,000 is beyond correction. The
+first approach after a lock has no trend and waits for a vote, about 1.4 ps
+inside, where one frame in 400 is beyond correction. Checking all 82 inner
+data bits would bring the vote in at 1 ps, for another 110 LUT4 per lane.
 
-Tracking revisit interval. A visit to a clean lane takes 69 frames, and a
-visit with four dither steps at most 69 + 4 x 141 = 633 frames. Each visit
-moves the tap by at most four taps (100 ps).
-
-* One drifting lane among clean ones is revisited within 15 x 69 + 633 = 1,668
-  frames, so tracking follows up to 0.06 ps per frame (240 ps/ms). We test
-  0.05 and 0.03 ps per frame in both directions.
-* When all sixteen lanes drift together, each is revisited within 16 x 633 =
-  10,128 frames, so tracking follows up to 0.0099 ps per frame (40 ps/ms). We
-  test 0.005 ps per frame on all sixteen lanes.
+Lanes no longer share the engine for tracking, so the rate does not depend on
+how many lanes drift. The case lists test 0.05 ps per frame with jitter of
+100 ps peak, 0.03 and 0.05 ps per frame with 60 ps rms, and 0.005 ps per frame
+on all sixteen lanes. Runs at 0.06 ps per frame with 30 ps rms (24 of 90,000
+frames, both directions) lost nothing.
 
 Triplicated state
 ^^^^^^^^^^^^^^^^^
 
-The FIFO, the aligner and the engine vote their three state copies once and
-compute the next state once from the vote. Their copies are ``tmr_register``
-instances loaded from that one next state. ``lane_capture`` keeps three
-``lane_capture_ctrl`` copies, each computing its own next state.
+The capture, the FIFO, the aligner and the engine vote their three state
+copies once and compute the next state once from the vote. Their copies are
+``tmr_register`` instances loaded from that one next state.
 
 =======================  ================  =====  =====================================
 Module                   Copies            Bits   Content
 =======================  ================  =====  =====================================
-``lane_capture``         ``copy_a`` to c   4      word phase, write strobe
+``lane_capture``         ``copy_a`` to c   16     write cycle count, write strobe, word
+                                                  position, re-centre load and splice
+                                                  stage, request seen, warm-up count,
+                                                  two synchroniser stages
 ``lane_fifo``            ``write_copy_a``  15     write count, Gray count, quiet count
                          to c                     and flag, and a flag set while
                                                   writes are held off
@@ -339,25 +415,30 @@ Module                   Copies            Bits   Content
                                                   quiet flag, error flag
 ``lane_fifo_crossing``   ``first_a`` to c  6      first synchroniser stage, one per
                                                   write copy
-``lane_align``           ``copy_a`` to c   53     mode (3), cadence (5), slot and shift
+``lane_align``           ``copy_a`` to c   71     mode (3), cadence (5), slot and shift
                                                   (8), tap (7), DELAYF pins (3), run
                                                   (4), count (7), loss pulse, held
                                                   loss, delivered frame in the RS
-                                                  decoder, and 13 bits of input
-                                                  registers
-``align_engine``         ``copy_a`` to c   140    job, phase, lane, serve, command,
-                                                  goal and centre taps, frame count,
-                                                  error sums, scan window, and 43 bits
+                                                  decoder, tracking trend, age and
+                                                  settling (10), re-centre toggle,
+                                                  direction and load count (6), and 15
+                                                  bits of input registers
+``align_engine``         ``copy_a`` to c   111    job, phase, lane, serve, relock,
+                                                  goal and home taps, frame count,
+                                                  error sum, scan window, and 27 bits
                                                   of input registers (one for all
                                                   lanes)
 =======================  ================  =====  =====================================
 
 The lane's ``run`` holds the frames still to skip (values 8 to 15) and then
 the good-frame run, or the bad-header run while delivering. ``count`` holds
-the offsets tried in the pass, the taps left of the half-bit move, or the load
-flag during the FIFO restart. The input registers of the aligner hold the RS
-feedback and the engine bus of the last cycle, and those of the engine hold
-the queue and tracking requests of all lanes and the bus of the served lane.
+the offsets tried in the pass, the taps left of the half-bit move or of a
+tracking step, or the load flag during the FIFO restart. The input registers
+of the aligner hold the RS feedback with its votes and the engine bus of the
+last cycle, and those of the engine hold the queue requests of all lanes and
+the bus of the served lane. The tracking age counts the periods in which the
+plain ``frame_count`` passes a multiple of 256, so an upset there only moves
+the end of a trend by 256 frames.
 
 Each write copy's quiet flag and Gray count leave ``lane_fifo`` unvoted
 towards its own first-stage flip-flop. The triplication check sees the three
@@ -373,20 +454,26 @@ The engine share is a sixteenth of the engine.
 ==================  ======  =======  =====  ====================================
 Module              LUT4    CCU2C    FF     Other
 ==================  ======  =======  =====  ====================================
-lane_capture        22      0        32
+lane_capture        99      0        71
 lane_fifo           64      11       99     5 DPR16X4
-lane_align          385     54       498
-align_engine        797     46       420
-engine share        50      3        26
-per lane            521     68       655
+lane_align          550     54       598
+align_engine        536     26       333
+engine share        34      2        21
+per lane            747     67       789
 ==================  ======  =======  =====  ====================================
 
 With the next state computed once per unit, the copies hold registers only.
 Before that change the same modules took 211, 896 and 1,833 LUT4 (36, 110
 and 129 CCU2C) for the FIFO, the aligner and the engine. Counting a carry cell
-as two LUTs, the whole receiver now comes to about 660 LUTs per lane and
-sixteen lanes to about 10,500, against the requirements' estimate of 8,000 for
+as two LUTs, the whole receiver now comes to about 880 LUTs per lane and
+sixteen lanes to about 14,100, against the requirements' estimate of 8,000 for
 receiver, alignment and elastic FIFO.
+
+Tracking in the lane and the splicing capture cost 226 LUT4 per lane more
+than the shared dither loop did (capture 22, aligner 385 and engine share 50
+LUT4 before), about 3,600 LUT4 for the device. Of the aligner's increase, the
+edge votes take about 110 LUT4 and the 40-bit copy of the presented data 40
+flip-flops.
 
 The word shifter of ``lane_align`` is split at a register. The shift by a
 multiple of four is registered with the two low shift bits in the cycle after
@@ -398,19 +485,21 @@ cycle as before.
 
 nextpnr-ecp5, LFE5U-85F speed 7, CABGA554, ``--out-of-context --placer
 static``, seed 1. The FIFO run has one target for both clocks, and its read
-side needs only the core target of 96.2 MHz.
+side needs only the core target of 96.2 MHz. The FIFO was not run again after
+the tracking moved into the lanes, since it did not change.
 
 ==============  ===========  ==========  ===========
 Module          Clock        Target      Achieved
 ==============  ===========  ==========  ===========
+lane_capture    clk          160.4 MHz   221.7 MHz
 lane_fifo       wr_clk       160.4 MHz   208.7 MHz
 lane_fifo       rd_clk       160.4 MHz   134.3 MHz
-lane_align      clk          96.2 MHz    144.1 MHz
-align_engine    clk          96.2 MHz    107.0 MHz
+lane_align      clk          96.2 MHz    136.6 MHz
+align_engine    clk          96.2 MHz    124.6 MHz
 ==============  ===========  ==========  ===========
 
-The engine meets the core target with 11 % margin. Its critical path runs
-from the voted error sum through the dither decision into the goal tap.
+Every unit meets its target. The aligner lost 8 MHz to the edge votes and the
+tracking steps, and the engine gained 18 MHz with the dither loop gone.
 
 The hierarchy must be kept when the sources are read (``read_slang
 --keep-hierarchy``). Without it the three register copies are flattened and
@@ -425,11 +514,15 @@ sixteen, and the lanes not built have an idle engine bus. The sender of each
 lane makes frames of header ``0101`` and 116 random bits with a phase of its
 own. The IDDRX2F samples are taken at the sclk phase through a delay of 25 ps
 per tap, which the testbench follows from ``delay_loadn``, ``delay_move`` and
-``delay_direction``, with Gaussian jitter and a slow drift of the data phase.
-A stand-in decoder compares each frame with the frames recently sent, symbol
-by symbol. It reports the header, counts the differing symbols as corrected
-when each codeword has at most two, and reports the frame uncorrectable
-otherwise. It answers a fixed number of cycles after ``frame_valid``.
+``delay_direction``, with Gaussian jitter (``--jitter``, rms) or jitter
+uniform up to a peak (``--jitter-peak``), and a slow drift of the data phase.
+A load by the capture side reaches the samples of the second capture cycle
+after it, as through the IDDRX2F register. A stand-in decoder compares each
+frame with the frames recently sent, symbol by symbol. It reports the header,
+counts the differing symbols as corrected when each codeword has at most two,
+returns the sent data as the corrected data, and reports the frame
+uncorrectable otherwise. It answers a fixed number of cycles after
+``frame_valid``.
 
 Every run checks on every lane that:
 
@@ -439,8 +532,11 @@ Every run checks on every lane that:
 * consecutive delivered frames are consecutive sent frames, unless the second
   carries ``frame_first``,
 * ``frame_valid`` comes every 18 cycles when nothing restarts the FIFO,
-* ``tap`` equals the tap of the delay model,
-* after every loss the lane delivers again within the budget.
+* ``tap`` equals the tap of the delay model, except in the four cycles after
+  a move and the eight after a load by the capture side,
+* after every loss the lane delivers again within the budget,
+* a drift run never loses lock, and with one lane it re-centres at least
+  once.
 
 Upset runs repeat a run with single flips in one copy of the triplicated
 registers of every lane and of the engine, found by name, and require every
@@ -462,10 +558,13 @@ random phase               RS latency 1                    50     slowest delive
 data edge at the start     jitter 60 ps                    50     slowest delivery 732 frames
 data edge at the start     jitter 100 ps                   20     slowest delivery 712 frames
 drift, data later          jitter 60 ps, +0.03, 3.6 ns     4      no loss, 1 or 2 re-centres
-drift, data earlier        jitter 60 ps, -0.03, 3.6 ns     4      no loss, 1 re-centre each
-drift with upsets          jitter 60 ps, +0.05, 2,000      2      no loss, outputs identical
-                           flips over 60,000 frames
-re-centre                  (from the drift runs)           14     relock after 35 frames
+drift, data earlier        jitter 60 ps, -0.03, 3.6 ns     4      no loss, 1 or 2 re-centres
+drift, bounded jitter      100 ps peak, +0.05, 4.5 ns      24     no loss, 1 or 2 re-centres
+drift, bounded jitter      100 ps peak, -0.05, 4.5 ns      24     3 runs with one uncorrectable
+                                                                  frame, no loss of lock, 1 or 2
+                                                                  re-centres
+drift with upsets          jitter 60 ps, +0.05, 2,000      2      no loss, outputs identical,
+                           flips over 60,000 frames               1 re-centre each
 FIFO underflow, overflow   clock stopped for 20 words      1+1    lock lost, delivery again
 capture or core reset      20 words, mid-traffic           1+1    delivery again
 realign, disable           one lane                        1+1    delivery again
@@ -475,13 +574,17 @@ sixteen lanes realign      all at once, mid-traffic        1      all delivering
                                                                   6,326 frames
 sixteen lanes, upsets      drift 0.005, 3,000 flips over   1      outputs identical
                            40,000 frames
-sixteen lanes drifting     jitter 60 ps, 0.005, 600 ps     2      no loss, no re-centre
+sixteen lanes drifting     jitter 60 ps, 0.005, 600 ps     2      no loss
 =========================  ==============================  =====  =============================
 
-In the drift runs no delivered frame was uncorrectable, out of order or
-missing. Between one delivered frame in 4,500 and one in 8,500 had a bad
-header with intact codewords, because tracking holds the sampling point where
-the first errors appear. The planted list (a corrupted and a dropped delivery,
+In the drift runs no delivered frame was out of order or missing, and no
+re-centre lost a frame or left one uncorrectable. With bounded jitter 3 of
+the 48 runs of 90,000 frames delivered one uncorrectable frame, two of them
+on the first approach of an edge, before any trend, and one on a later one.
+Checking all 82 inner data bits for votes gave 2 such frames in 120 runs
+against 6 with the 40 bits used. About one delivered frame in 45,000 had a
+bad header with intact codewords, because tracking holds the sampling point
+where the first errors appear. The planted list (a corrupted and a dropped delivery,
 an inverted delay direction, a lane without an eye, the same flip in two
 copies with one lane and with sixteen, and a sixteen-lane start held to 3,000
 frames) fails as it should.

@@ -282,8 +282,10 @@ margin left for drift between tracking steps           996
 =====================================================  ==========
 
 DELAYF spans 128 taps of 25 ps, 3.2 ns, which is more than one unit interval,
-so the tap can always reach the eye centre and the re-centre by one bit
-period moves 83 taps.
+so the tap can always reach the eye centre. A re-centre loads DEL_VALUE (64)
+from a tap within 16 of either end, which moves the sampling point by 48 to
+60 taps and leaves it within 370 ps of the centre of the neighbouring eye,
+inside the 498 ps half of the margin above.
 
 Output link, 400.8 Mb/s, forwarded clock edge-aligned with the data:
 

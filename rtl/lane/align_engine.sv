@@ -1,4 +1,4 @@
-// Shared eye scan and tracking engine, serving the sixteen lane aligners one at a time.
+// Shared eye scan engine, serving the sixteen lane aligners one at a time.
 module align_engine
   import lane_pkg::*;
 (
@@ -21,9 +21,7 @@ module align_engine
   logic [ENGINE_UP_BITS-1:0] selected;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [LANES-1:0]          queue_up;
-  logic [LANES-1:0]          tracking_up;
   logic [LANES-1:0]          queued;
-  logic [LANES-1:0]          tracking;
 
   // CONTROL COPIES
   tmr_register #(.WIDTH(COPY_BITS)) copy_a (.clk, .reset, .next, .state_q(state_a));
@@ -41,15 +39,11 @@ module align_engine
   assign selected = lanes_up[s.lane*ENGINE_UP_BITS +: ENGINE_UP_BITS];
 
   always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      queue_up[k]    = lanes_up[k*ENGINE_UP_BITS + UP_QUEUE];
-      tracking_up[k] = lanes_up[k*ENGINE_UP_BITS + UP_TRACK];
-    end
+    for (int k = 0; k < LANES; k++) queue_up[k] = lanes_up[k*ENGINE_UP_BITS + UP_QUEUE];
   end
 
   always_comb begin
     feed_next.queued   = queue_up;
-    feed_next.tracking = tracking_up;
     feed_next.result   = selected[UP_RESULT];
     // Zero without a result, so that the copies hold no unknown bits before
     // the first RS result.
@@ -59,9 +53,7 @@ module align_engine
   end
 
   // NEXT STATE
-  logic       scan_pending;
   logic       wanted;
-  logic       tracked;
   logic       gone;
   logic       ready;
   logic       last;
@@ -72,31 +64,24 @@ module align_engine
   logic       better;
   logic [4:0] middle;
   logic [6:0] park;
-  logic       edge_low;
-  logic       edge_high;
   logic       release_lane;
-  logic       recentre;
 
-  assign queued       = feed.queued;
-  assign tracking     = feed.tracking;
-  assign scan_pending = |queued;
-  assign wanted       = queued[s.lane];
-  assign tracked      = tracking[s.lane];
+  assign queued = feed.queued;
+  assign wanted = queued[s.lane];
 
   // The lane answers a new goal or command about four cycles later, so the
   // tap and the lane mode are judged only from the eighth cycle on.
   assign ready = s.count[3] && feed.lane_tap == s.goal;
 
-  // A served lane that has left the mode the job expects is dropped.
-  assign gone = (s.job == JOB_SCAN || s.phase == PHASE_PARK) ? !wanted : !tracked;
+  // A served lane that has left the queue is dropped.
+  assign gone = !wanted;
 
   // MEASUREMENT
   // The first results after a move belong to frames sampled before or
   // during it and are skipped.
   assign total    = {1'b0, s.sum} + {6'd0, feed.errors};
   assign sum_next = total[8] ? 8'hFF : total[7:0];
-  assign last     = (s.job == JOB_SCAN) ? s.count == SETTLE_FRAMES + SCAN_FRAMES - 7'd1
-                                        : s.count == SETTLE_FRAMES + TRACK_FRAMES - 7'd1;
+  assign last     = s.count == SETTLE_FRAMES + SCAN_FRAMES - 7'd1;
 
   // SCAN WINDOW
   // The widest run of clean steps wins, and of two equally wide runs the one
@@ -108,22 +93,18 @@ module align_engine
   assign middle = {1'b0, s.best_start} + {1'b0, s.best_end};
   assign park   = {middle, 2'b00} + 7'd4;
 
-  assign edge_low  = s.home < TAP_GUARD;
-  assign edge_high = s.home > 7'd127 - TAP_GUARD;
-
   always_comb begin
     n            = s;
-    n.command    = COMMAND_NONE;
+    n.relock     = 1'b0;
     release_lane = 1'b0;
-    recentre     = 1'b0;
 
     if ((s.phase == PHASE_MOVE || s.phase == PHASE_PARK) && !s.count[3]) n.count = s.count + 7'd1;
 
     case (s.job)
 
       JOB_IDLE: begin
-        if (scan_pending ? wanted : tracked) begin
-          n.job   = wanted ? JOB_SCAN : JOB_TRACK;
+        if (wanted) begin
+          n.job   = JOB_SCAN;
           n.phase = PHASE_OPEN;
         end else begin
           n.lane = s.lane + 4'd1;
@@ -134,22 +115,15 @@ module align_engine
         case (s.phase)
 
           PHASE_OPEN: begin
-            n.serve  = 1'b1;
-            n.home   = feed.lane_tap;
-            n.count  = 7'd0;
-            n.sum    = 8'd0;
-            n.step   = 4'd0;
-            n.rounds = 2'd0;
-            n.again  = 1'b0;
-            if (s.job == JOB_SCAN) begin
-              n.goal       = SCAN_FIRST;
-              n.phase      = PHASE_MOVE;
-              n.best_valid = 1'b0;
-              n.in_run     = 1'b0;
-            end else begin
-              n.goal  = feed.lane_tap;
-              n.phase = PHASE_MOVE;
-            end
+            n.serve      = 1'b1;
+            n.home       = feed.lane_tap;
+            n.count      = 7'd0;
+            n.sum        = 8'd0;
+            n.step       = 4'd0;
+            n.goal       = SCAN_FIRST;
+            n.phase      = PHASE_MOVE;
+            n.best_valid = 1'b0;
+            n.in_run     = 1'b0;
           end
 
           PHASE_MOVE: begin
@@ -157,17 +131,6 @@ module align_engine
               n.count = 7'd0;
               n.sum   = 8'd0;
               n.phase = PHASE_MEASURE;
-              if (s.job == JOB_TRACK && (edge_low || edge_high) && (s.step == 4'd0 || s.step == 4'd3)) begin
-                recentre = 1'b1;
-              end else if (s.job == JOB_TRACK && s.step == 4'd3) begin
-                if (s.again && s.rounds != 2'd0 && !scan_pending) begin
-                  n.step  = 4'd1;
-                  n.goal  = s.home - 7'd1;
-                  n.phase = PHASE_MOVE;
-                end else begin
-                  release_lane = 1'b1;
-                end
-              end
             end
           end
 
@@ -180,60 +143,22 @@ module align_engine
           end
 
           PHASE_WINDOW: begin
-            if (s.job == JOB_TRACK) begin
-              n.count = 7'd0;
-              n.sum   = 8'd0;
-              n.phase = PHASE_MOVE;
-              if (scan_pending) begin
-                // a lane waits for its scan, so return to the centre and leave
-                n.goal  = s.home;
-                n.step  = 4'd3;
-                n.again = 1'b0;
-              end else begin
-                case (s.step)
-                  4'd0: begin
-                    if (clean) begin
-                      release_lane = 1'b1;
-                    end else begin
-                      n.step = 4'd1;
-                      n.goal = s.home - 7'd1;
-                    end
-                  end
-                  4'd1: begin
-                    n.low  = s.sum;
-                    n.step = 4'd2;
-                    n.goal = s.home + 7'd1;
-                  end
-                  default: begin
-                    // one tap towards the cleaner side, or stay if both are equal
-                    n.again  = s.low != s.sum;
-                    n.rounds = s.rounds + 2'd1;
-                    n.step   = 4'd3;
-                    n.goal   = s.home;
-                    if (s.low < s.sum) n.goal = s.home - 7'd1;
-                    if (s.sum < s.low) n.goal = s.home + 7'd1;
-                    n.home = n.goal;
-                  end
-                endcase
-              end
-            end else begin
-              n.sum         = 8'd0;
-              n.phase       = PHASE_SPAN;
-              n.closing     = 1'b0;
-              n.close_start = s.in_run ? s.run_start : s.step;
-              n.close_end   = s.step;
-              if (clean && s.step == SCAN_LAST) begin
-                n.closing = 1'b1;
-              end else if (!clean && s.in_run) begin
-                n.closing   = 1'b1;
-                n.close_end = s.step - 4'd1;
-              end
-              if (clean && !s.in_run) begin
-                n.in_run    = 1'b1;
-                n.run_start = s.step;
-              end
-              if (!clean) n.in_run = 1'b0;
+            n.sum         = 8'd0;
+            n.phase       = PHASE_SPAN;
+            n.closing     = 1'b0;
+            n.close_start = s.in_run ? s.run_start : s.step;
+            n.close_end   = s.step;
+            if (clean && s.step == SCAN_LAST) begin
+              n.closing = 1'b1;
+            end else if (!clean && s.in_run) begin
+              n.closing   = 1'b1;
+              n.close_end = s.step - 4'd1;
             end
+            if (clean && !s.in_run) begin
+              n.in_run    = 1'b1;
+              n.run_start = s.step;
+            end
+            if (!clean) n.in_run = 1'b0;
           end
 
           PHASE_SPAN: begin
@@ -262,10 +187,10 @@ module align_engine
 
           PHASE_PARK: begin
             // the goal is settled one cycle after the window decision
-            if (s.job == JOB_SCAN && s.count == 7'd0) n.goal = s.best_valid ? park : s.home;
+            if (s.count == 7'd0) n.goal = s.best_valid ? park : s.home;
             if (ready) begin
-              n.command = COMMAND_RELOCK;
-              n.phase   = PHASE_LEAVE;
+              n.relock = 1'b1;
+              n.phase  = PHASE_LEAVE;
             end
           end
 
@@ -273,22 +198,11 @@ module align_engine
         endcase
 
         if (s.phase != PHASE_OPEN && s.phase != PHASE_LEAVE && gone && (s.phase == PHASE_MEASURE || s.count[3])) begin
-          n.command    = COMMAND_NONE;
+          n.relock     = 1'b0;
           release_lane = 1'b1;
         end
       end
     endcase
-
-    // At either end of the tap range the sampling point moves by one bit
-    // period and the bit offset follows it. The move crosses a data edge,
-    // so the lane stops delivering and relocks.
-    if (recentre) begin
-      n.command = edge_low ? COMMAND_RECENTRE_UP : COMMAND_RECENTRE_DOWN;
-      n.goal    = edge_low ? s.home + BIT_TAPS : s.home - BIT_TAPS;
-      n.home    = n.goal;
-      n.phase   = PHASE_PARK;
-      n.count   = 7'd0;
-    end
 
     if (release_lane) begin
       n.serve = 1'b0;
@@ -301,9 +215,9 @@ module align_engine
   // COMMANDS TO THE LANES
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      lanes_down[k*ENGINE_DOWN_BITS + DOWN_SERVE]        = s.serve && s.lane == 4'(k);
-      lanes_down[k*ENGINE_DOWN_BITS + DOWN_COMMAND +: 2] = (s.lane == 4'(k)) ? s.command : COMMAND_NONE;
-      lanes_down[k*ENGINE_DOWN_BITS + DOWN_GOAL +: 7]    = s.goal;
+      lanes_down[k*ENGINE_DOWN_BITS + DOWN_SERVE]     = s.serve && s.lane == 4'(k);
+      lanes_down[k*ENGINE_DOWN_BITS + DOWN_RELOCK]    = s.relock && s.lane == 4'(k);
+      lanes_down[k*ENGINE_DOWN_BITS + DOWN_GOAL +: 7] = s.goal;
     end
   end
 

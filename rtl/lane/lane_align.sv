@@ -21,6 +21,7 @@ module lane_align
 
   // RS FEEDBACK
   input  logic                        rs_valid,
+  input  logic [83:42]                rs_data,        // corrected d[83:42]
   input  logic                        rs_header_ok,
   input  logic                        rs_uncorrectable,
   input  logic [2:0]                  rs_corrected,
@@ -29,6 +30,8 @@ module lane_align
   output logic                        delay_loadn,
   output logic                        delay_move,
   output logic                        delay_direction,
+  output logic                        recentre,       // toggle to the capture side
+  output logic                        recentre_up,
 
   // CONFIGURATION AND STATUS
   input  logic                        lane_disable,
@@ -49,8 +52,9 @@ module lane_align
   localparam int COPY_BITS = 2 + FEED_BITS + LANE_BITS;
 
   // Mode START with the tap load pending, and the input registers cleared.
-  localparam logic [COPY_BITS-1:0] COPY_RESET = {2'b00, {FEED_BITS{1'b0}}, 1'b0, 1'b1, 2'b00, 4'd0, 7'd1,
-                                                 TAP_START, 5'd0, 3'd0, 5'd0, MODE_START};
+  localparam logic [COPY_BITS-1:0] COPY_RESET = {2'b00, {FEED_BITS{1'b0}}, 1'b0, 6'd0, 3'd0, 1'b0, 1'b0, 4'd0,
+                                                 1'b0, 1'b1, 2'b00, 4'd0, 7'd1, TAP_START, 5'd0, 3'd0, 5'd0,
+                                                 MODE_START};
 
   logic [COPY_BITS-1:0] state_a, state_b, state_c;
   logic [COPY_BITS-1:0] voted;
@@ -74,6 +78,26 @@ module lane_align
   assign {flight, loss_due, feed, s} = voted;
   assign next = {flight_next, loss_due_next, feed_next, n};
 
+  // EDGE VOTES
+  // The bits that RS corrected show which data edge the sampling point is
+  // near. A corrected bit that was sampled as its predecessor, while its
+  // successor is equal to it, was taken before its leading edge had passed,
+  // and the reverse near the trailing edge. d[83] is sent first. Only d[82:43]
+  // vote, which halves the logic and delays the first step of a lock a little.
+  logic [82:43] presented;
+  logic [82:43] wrong;
+  logic [82:43] change_before;
+  logic [82:43] change_after;
+
+  always_ff @(posedge clk) begin
+    if (reset)            presented <= '0;
+    else if (frame_valid) presented <= frame[114:75];
+  end
+
+  assign wrong         = presented ^ rs_data[82:43];
+  assign change_before = rs_data[83:44] ^ rs_data[82:43];
+  assign change_after  = rs_data[81:42] ^ rs_data[82:43];
+
   // INPUT REGISTERS
   // The RS feedback and the engine bus are registered inside the copies, so
   // an upset there is outvoted like one in the state.
@@ -81,8 +105,11 @@ module lane_align
     feed_next.fed        = rs_valid;
     feed_next.fed_header = rs_valid && rs_header_ok;
     feed_next.fed_good   = rs_valid && rs_header_ok && !rs_uncorrectable;
+    feed_next.early      = rs_valid && !rs_uncorrectable && |(wrong & change_before & ~change_after);
+    feed_next.late       = rs_valid && !rs_uncorrectable && |(wrong & change_after & ~change_before);
+    feed_next.corrected  = rs_valid && !rs_uncorrectable && rs_corrected != 3'd0;
     feed_next.serve      = engine_down[DOWN_SERVE];
-    feed_next.command    = engine_down[DOWN_COMMAND +: 2];
+    feed_next.relock     = engine_down[DOWN_RELOCK];
     feed_next.goal       = engine_down[DOWN_GOAL +: 7];
   end
 
@@ -112,6 +139,9 @@ module lane_align
   logic advance;
   logic advance_late;
   logic wrap;
+  logic stepping;
+  logic step_up;
+  logic step_down;
 
   assign header_good = frame[119:116] == 4'b0101;
   assign fifo_half   = rd_level >= FIFO_HALF;
@@ -120,20 +150,35 @@ module lane_align
   // Registered RS feedback arrives in cycles 3 to 19, so the two never meet.
   assign counting   = s.run < RUN_IGNORE;
   assign tick       = framing && s.cycle == 5'd2;
-  assign served     = feed.serve && (s.mode == MODE_QUEUE || delivering);
+  assign served     = feed.serve && s.mode == MODE_QUEUE;
 
   // MOVE has at least three low cycles between pulses, and DIRECTION
-  // settles while MOVE is low.
-  assign want_move = (s.mode == MODE_RETRY) ? s.count != 7'd0 : served && s.tap != feed.goal;
-  assign want_down = (s.mode == MODE_RETRY) ? s.direction : feed.goal < s.tap;
+  // settles while MOVE is low. The lane moves its own tap in the half-bit
+  // retry and in tracking steps, and the engine's goal while it is served.
+  assign stepping  = s.mode == MODE_RETRY || delivering;
+  assign want_move = stepping ? s.count != 7'd0 : served && s.tap != feed.goal;
+  assign want_down = stepping ? s.direction : feed.goal < s.tap;
   assign move_slot = s.cycle == 5'd0 || s.cycle == 5'd4 || s.cycle == 5'd8 || s.cycle == 5'd12;
   assign wrap      = s.count == OFFSETS - 7'd1;
+
+  // One vote asks for a step. Once a step has shown the direction of the
+  // drift, a correction without a contrary vote counts for that direction
+  // too, because corrections come about six times as often as votes. The
+  // trend lapses after 64 x 256 frames without a step, long before a drift
+  // could carry the sampling point across the eye to the other edge.
+  assign step_up   = (feed.late && !feed.early) || (s.trend && !s.direction && feed.corrected && !feed.early);
+  assign step_down = (feed.early && !feed.late) || (s.trend && s.direction && feed.corrected && !feed.late);
 
   always_comb begin
     n            = s;
     n.lost       = 1'b0;
     advance      = 1'b0;
     advance_late = 1'b0;
+
+    if (!delivering) begin
+      n.trend  = 1'b0;
+      n.settle = 3'd0;
+    end
 
     // frame cadence
     if (framing) n.cycle = (s.cycle == 5'd17) ? 5'd0 : s.cycle + 5'd1;
@@ -143,7 +188,7 @@ module lane_align
     if (s.move) begin
       n.move = 1'b0;
       n.tap  = s.direction ? s.tap - 7'd1 : s.tap + 7'd1;
-      if (s.mode == MODE_RETRY) n.count = s.count - 7'd1;
+      if (stepping) n.count = s.count - 7'd1;
     end else if (want_move) begin
       if (s.direction != want_down) n.direction = want_down;
       else if (move_slot)           n.move = 1'b1;
@@ -168,8 +213,9 @@ module lane_align
               n.run   = 4'd14;
             end
           end else if (s.run == LOCK_RUN - 4'd1) begin
-            n.mode = (s.mode == MODE_SEARCH) ? MODE_QUEUE : MODE_FIRST;
-            n.run  = 4'd0;
+            n.mode  = (s.mode == MODE_SEARCH) ? MODE_QUEUE : MODE_FIRST;
+            n.run   = 4'd0;
+            n.count = 7'd0;
           end else begin
             n.run = s.run + 4'd1;
           end
@@ -177,6 +223,30 @@ module lane_align
 
         MODE_FIRST, MODE_TRACK: begin
           n.run = feed.fed_header ? 4'd0 : s.run + 4'd1;
+
+          // tracking, one step away from the edge the votes point to
+          if (frame_count[7:0] == 8'd0) begin
+            n.age = s.age + 6'd1;
+            if (s.age == 6'd63) n.trend = 1'b0;
+          end
+          if (s.settle != 3'd0) begin
+            n.settle = s.settle - 3'd1;
+          end else if (s.count == 7'd0 && !s.move && s.loading == 4'd0 && (step_up || step_down)) begin
+            n.trend     = 1'b1;
+            n.age       = 6'd0;
+            n.settle    = TRACK_SETTLE;
+            n.direction = step_down;
+            if (step_down && s.tap < TAP_GUARD + TRACK_STEP) begin
+              n.upward  = 1'b1;
+              n.loading = LOAD_WAIT;
+            end else if (step_up && s.tap > 7'd127 - TAP_GUARD - TRACK_STEP) begin
+              n.upward  = 1'b0;
+              n.loading = LOAD_WAIT;
+            end else begin
+              n.count = TRACK_STEP;
+            end
+          end
+
           if (!feed.fed_header && s.run == LOSS_RUN - 4'd1) begin
             n.mode  = MODE_SEARCH;
             n.count = 7'd0;
@@ -212,28 +282,21 @@ module lane_align
       n.run  = SETTLE_RUN;
     end
 
-    // engine commands
-    if (feed.command == COMMAND_RELOCK && s.mode == MODE_QUEUE) begin
+    // engine command
+    if (feed.relock && s.mode == MODE_QUEUE) begin
       n.mode = MODE_RELOCK;
       n.run  = SETTLE_RUN;
     end
-    if ((feed.command == COMMAND_RECENTRE_UP || feed.command == COMMAND_RECENTRE_DOWN) && delivering) begin
-      n.mode = MODE_QUEUE;
-      if (feed.command == COMMAND_RECENTRE_UP) begin
-        if (s.shift == 5'd19) begin
-          n.shift = 5'd0;
-          n.slot  = (s.slot == 3'd5) ? 3'd0 : s.slot + 3'd1;
-        end else begin
-          n.shift = s.shift + 5'd1;
-        end
-      end else begin
-        if (s.shift == 5'd0) begin
-          n.shift = 5'd19;
-          n.slot  = (s.slot == 3'd0) ? 3'd5 : s.slot - 3'd1;
-        end else begin
-          n.shift = s.shift - 5'd1;
-        end
-      end
+
+    // Re-centre. The capture side loads DEL_VALUE, about a bit period from
+    // either end of the range, and drops or repeats the sample at the next
+    // word start. The toggle follows the direction by a cycle so that both
+    // are steady when the capture side samples them, and the tap is counted
+    // as loaded once the capture side has surely done it.
+    if (s.loading != 4'd0) begin
+      n.loading = s.loading - 4'd1;
+      if (s.loading == LOAD_WAIT) n.request = !s.request;
+      if (s.loading == 4'd1)      n.tap     = TAP_START;
     end
 
     // FIFO restart and delay line load
@@ -253,11 +316,13 @@ module lane_align
     end
 
     // LOSS, DISABLE AND REALIGN
+    // Every restart loads the tap, since a capture reset may have lost a
+    // re-centre request.
     if ((framing && rd_error) || realign || (s.mode == MODE_OFF && !lane_disable)) begin
       n.mode  = MODE_START;
       n.cycle = 5'd0;
       n.run   = 4'd0;
-      n.count = {6'd0, realign || s.mode == MODE_OFF || (s.mode == MODE_START && s.count[0])};
+      n.count = 7'd1;
       n.loadn = 1'b1;
     end
     if (lane_disable) begin
@@ -357,6 +422,8 @@ module lane_align
   assign delay_loadn     = s.loadn;
   assign delay_move      = s.move;
   assign delay_direction = s.direction;
+  assign recentre        = s.request;
+  assign recentre_up     = s.upward;
   assign locked          = s.mode == MODE_QUEUE || s.mode == MODE_RELOCK || delivering;
   assign tap             = s.tap;
   assign offset          = {s.slot, 4'd0} + {2'd0, s.slot, 2'd0} + {2'd0, s.shift};
@@ -367,8 +434,7 @@ module lane_align
   always_comb begin
     engine_up                           = '0;
     engine_up[UP_QUEUE]                 = s.mode == MODE_QUEUE;
-    engine_up[UP_TRACK]                 = delivering;
-    engine_up[UP_RESULT]                = rs_valid && (s.mode == MODE_QUEUE || delivering);
+    engine_up[UP_RESULT]                = rs_valid && s.mode == MODE_QUEUE;
     engine_up[UP_HEADER_OK]             = rs_header_ok;
     engine_up[UP_UNCORRECTABLE]         = rs_uncorrectable;
     engine_up[UP_CORRECTED +: 3]        = rs_corrected;

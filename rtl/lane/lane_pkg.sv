@@ -17,30 +17,22 @@ package lane_pkg;
   localparam logic [2:0] MODE_TRACK  = 3'd7;
 
   // ENGINE JOBS AND PHASES
-  localparam logic [1:0] JOB_IDLE  = 2'd0;
-  localparam logic [1:0] JOB_SCAN  = 2'd1;
-  localparam logic [1:0] JOB_TRACK = 2'd2;
+  localparam logic JOB_IDLE = 1'b0;
+  localparam logic JOB_SCAN = 1'b1;
 
   localparam logic [2:0] PHASE_OPEN    = 3'd0;
   localparam logic [2:0] PHASE_MOVE    = 3'd1;
   localparam logic [2:0] PHASE_MEASURE = 3'd2;
-  localparam logic [2:0] PHASE_WINDOW  = 3'd3;   // scan window update, or the dither decision
+  localparam logic [2:0] PHASE_WINDOW  = 3'd3;   // scan window update
   localparam logic [2:0] PHASE_SPAN    = 3'd4;
   localparam logic [2:0] PHASE_BEST    = 3'd5;
   localparam logic [2:0] PHASE_PARK    = 3'd6;
-  localparam logic [2:0] PHASE_LEAVE   = 3'd7;   // the command goes out, then the lane is released
-
-  // ENGINE COMMANDS
-  localparam logic [1:0] COMMAND_NONE          = 2'd0;
-  localparam logic [1:0] COMMAND_RELOCK        = 2'd1;
-  localparam logic [1:0] COMMAND_RECENTRE_UP   = 2'd2;   // tap and offset go up
-  localparam logic [1:0] COMMAND_RECENTRE_DOWN = 2'd3;
+  localparam logic [2:0] PHASE_LEAVE   = 3'd7;   // the relock goes out, then the lane is released
 
   // ALIGNER SETTINGS
   localparam logic [6:0] TAP_START     = 7'd64;      // DELAYF DEL_VALUE must match
   localparam logic [6:0] TAP_GUARD     = 7'd8;
   localparam logic [6:0] HALF_BIT_TAPS = 7'd42;
-  localparam logic [6:0] BIT_TAPS      = 7'd83;
   localparam logic [6:0] OFFSETS       = 7'd120;
   localparam logic [3:0] RUN_IGNORE    = 4'd8;       // run values 8 to 15 count frames to ignore
   localparam logic [3:0] LOCK_RUN      = 4'd8;
@@ -51,10 +43,18 @@ package lane_pkg;
   localparam logic [6:0] SCAN_STRIDE   = 7'd8;
   localparam logic [3:0] SCAN_LAST     = 4'd15;
   localparam logic [6:0] SCAN_FRAMES   = 7'd16;
-  localparam logic [6:0] TRACK_FRAMES  = 7'd64;
+  localparam logic [6:0] TRACK_STEP    = 7'd8;       // taps per tracking step
+  localparam logic [2:0] TRACK_SETTLE  = 3'd6;       // frames left out after a step, for the move and the pipeline
+  localparam logic [3:0] LOAD_WAIT     = 4'd10;      // core cycles until the capture side has loaded the tap
 
   // LANE STATE
   typedef struct packed {
+    logic       trend;      // the last tracking step is recent, and direction holds it
+    logic [5:0] age;        // 256-frame periods since that step
+    logic [2:0] settle;     // frames to pass before votes count again
+    logic       request;    // re-centre toggle to the capture side
+    logic       upward;     // direction of that re-centre
+    logic [3:0] loading;    // cycles until the capture side has loaded the tap
     logic       lost;       // lock_lost pulse
     logic       loadn;      // DELAYF pins
     logic       move;
@@ -75,8 +75,11 @@ package lane_pkg;
     logic       fed;        // RS feedback of the last frame
     logic       fed_header;
     logic       fed_good;
+    logic       early;      // a corrected bit took the value of the bit before it
+    logic       late;       // or of the bit after it
+    logic       corrected;  // RS corrected a symbol
     logic       serve;
-    logic [1:0] command;
+    logic       relock;
     logic [6:0] goal;
   } lane_feed_t;
 
@@ -84,19 +87,16 @@ package lane_pkg;
 
   // ENGINE STATE
   typedef struct packed {
-    logic [1:0] job;
+    logic       job;
     logic [2:0] phase;
     logic [3:0] lane;
     logic       serve;
-    logic [1:0] command;     // pulse to the served lane
+    logic       relock;      // pulse to the served lane
     logic [6:0] goal;
-    logic [6:0] home;        // tap where the search locked, or the tracking centre
+    logic [6:0] home;        // tap where the search locked
     logic [6:0] count;       // cycles since the goal was set, or results taken
     logic [7:0] sum;
-    logic [7:0] low;         // errors on the low side of the dither
-    logic [3:0] step;        // scan step, or dither phase
-    logic [1:0] rounds;      // dither steps in this visit
-    logic       again;
+    logic [3:0] step;        // scan step
     logic       in_run;
     logic [3:0] run_start;
     logic       closing;     // a clean run ended at this scan step
@@ -116,7 +116,6 @@ package lane_pkg;
   // ENGINE INPUT REGISTERS
   typedef struct packed {
     logic [LANES-1:0] queued;
-    logic [LANES-1:0] tracking;
     logic             result;
     logic [2:0]       errors;
     logic [6:0]       lane_tap;
@@ -126,19 +125,18 @@ package lane_pkg;
 
   // LANE TO ENGINE
   localparam int UP_QUEUE         = 0;    // locked, waiting for the scan
-  localparam int UP_TRACK         = 1;    // delivering
-  localparam int UP_RESULT        = 2;    // RS feedback of one frame
-  localparam int UP_HEADER_OK     = 3;
-  localparam int UP_UNCORRECTABLE = 4;
-  localparam int UP_CORRECTED     = 5;    // three bits
-  localparam int UP_TAP           = 8;    // seven bits
-  localparam int ENGINE_UP_BITS   = 15;
+  localparam int UP_RESULT        = 1;    // RS feedback of one frame
+  localparam int UP_HEADER_OK     = 2;
+  localparam int UP_UNCORRECTABLE = 3;
+  localparam int UP_CORRECTED     = 4;    // three bits
+  localparam int UP_TAP           = 7;    // seven bits
+  localparam int ENGINE_UP_BITS   = 14;
 
   // ENGINE TO LANE
   localparam int DOWN_SERVE       = 0;
-  localparam int DOWN_COMMAND     = 1;    // two bits
-  localparam int DOWN_GOAL        = 3;    // seven bits
-  localparam int ENGINE_DOWN_BITS = 10;
+  localparam int DOWN_RELOCK      = 1;
+  localparam int DOWN_GOAL        = 2;    // seven bits
+  localparam int ENGINE_DOWN_BITS = 9;
 
   /* verilator lint_on UNUSEDPARAM */
 

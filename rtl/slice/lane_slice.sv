@@ -39,8 +39,8 @@ module lane_slice (
   output logic [71:0]     b_rdata,
 
   // SHARED ALIGNMENT ENGINE
-  output logic [14:0]     engine_up,
-  input  logic [9:0]      engine_down
+  output logic [lane_pkg::ENGINE_UP_BITS-1:0]   engine_up,
+  input  logic [lane_pkg::ENGINE_DOWN_BITS-1:0] engine_down
 );
 
   // CAPTURE AND ELASTIC FIFO
@@ -51,8 +51,17 @@ module lane_slice (
   logic [4:0]  rd_level;
   logic        rd_error;
   logic        restart;
+  logic        recentre;
+  logic        recentre_up;
+  logic        capture_loadn;
+  logic        align_loadn;
 
-  lane_capture capture (.clk(clk_capture), .reset(rst_capture), .iddr_q, .wr_en, .wr_word);
+  lane_capture capture (.clk(clk_capture), .reset(rst_capture), .iddr_q, .recentre, .recentre_up,
+                        .delay_loadn(capture_loadn), .wr_en, .wr_word);
+
+  // Both sides load the tap, the aligner at a restart and the capture side
+  // at a re-centre.
+  assign delay_loadn = align_loadn && capture_loadn;
 
   lane_fifo fifo (.wr_clk(clk_capture), .wr_reset(rst_capture), .wr_en, .wr_word,
                   .rd_clk(clk_core), .rd_reset(rst_core), .rd_en, .rd_word, .rd_level,
@@ -80,8 +89,9 @@ module lane_slice (
 
   lane_align align (.clk(clk_core), .reset(rst_core), .rd_en, .rd_word, .rd_level, .rd_error,
                     .restart, .frame_valid, .frame, .frame_deliver, .frame_first, .frame_count,
-                    .rs_valid, .rs_header_ok, .rs_uncorrectable, .rs_corrected, .delay_loadn,
-                    .delay_move, .delay_direction, .lane_disable, .realign, .locked, .delivering,
+                    .rs_valid, .rs_data(rs_data[83:42]), .rs_header_ok, .rs_uncorrectable, .rs_corrected,
+                    .delay_loadn(align_loadn), .delay_move, .delay_direction, .recentre, .recentre_up,
+                    .lane_disable, .realign, .locked, .delivering,
                     .tap, .offset, .relock_count, .lock_lost, .locked_event,
                     .engine_up, .engine_down);
 

@@ -11,3 +11,5 @@ public_flat_rw -module "fla_core" -var "*"
 public_flat_rw -module "merge" -var "of_wr_en"
 public_flat_rw -module "lane_align" -var "tap"
 public_flat_rw -module "DELAYF" -var "tap"
+public_flat_rw -module "lane_capture" -var "wr_en"
+public_flat_rw -module "lane_capture" -var "wr_word"

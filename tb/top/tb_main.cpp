@@ -1,6 +1,7 @@
 #include <algorithm>
 #include <chrono>
 #include <cstdio>
+#include <cstdlib>
 #include <cstring>
 #include <fstream>
 #include <memory>
@@ -21,6 +22,8 @@ std::vector<int> delay_lane;            // lane feeding each DELAYF, -1 unknown
 int probe_lane = -1;
 bool probing = true;
 std::array<int, 16> lane_tap{};
+std::array<std::vector<uint64_t>, 16> tap_loads;    // times of jumps by more than one tap
+uint64_t sim_time = 0;
 }  // namespace
 
 extern "C" int fla_sim_delayf_register(const char* path) {
@@ -39,8 +42,11 @@ extern "C" int fla_sim_delayf_probe(int id, int value) {
 
 extern "C" void fla_sim_delayf_tap(int id, int tap) {
     int lane = delay_lane[size_t(id)];
-    if (lane >= 0)
-        lane_tap[size_t(lane)] = tap;
+    if (lane < 0)
+        return;
+    if (std::abs(tap - lane_tap[size_t(lane)]) > 1)
+        tap_loads[size_t(lane)].push_back(sim_time);
+    lane_tap[size_t(lane)] = tap;
 }
 
 namespace {
@@ -68,6 +74,9 @@ struct LockEvent {
     uint64_t data;              // scrambled d[83:28]
     size_t record = 0;
 };
+
+// Frames before a loss that may carry sampling errors beyond correction
+constexpr size_t LOSS_WINDOW_FRAMES = 16;
 
 struct ExpectedBlock {
     fla::Block block;
@@ -336,7 +345,7 @@ int main(int argc, char** argv) {
     // tap has not moved since the one before, so that a move in flight is
     // not taken for a difference.
     std::array<vpiHandle, 16> aligner_tap{};
-    std::array<int, 16> aligner_last{}, tap_differences{}, tap_samples{}, tap_first_difference{};
+    std::array<int, 16> aligner_last{}, delay_last{}, tap_differences{}, tap_samples{}, tap_first_difference{};
     aligner_last.fill(-1);
     tap_first_difference.fill(-1);
     uint64_t next_tap_sample = FS_PER_US;
@@ -453,6 +462,24 @@ int main(int argc, char** argv) {
     std::vector<uint64_t> command_valid_rises;
     uint64_t command_valid_level = 0;
 
+    // SAMPLED STREAM
+    // The words that each lane's capture writes into its elastic FIFO are
+    // kept for the whole run, so that the model gets every delivered frame as
+    // the lane sampled it, re-centres included.
+    std::array<vpiHandle, 2> sampled_clock{find_signal("fla_top.sclk_left"), find_signal("fla_top.sclk_right")};
+    std::array<uint64_t, 2> sampled_last{};
+    std::array<vpiHandle, 16> sampled_enable{}, sampled_word{};
+    std::array<std::vector<uint32_t>, 16> sampled_words;
+    std::array<std::vector<uint64_t>, 16> sampled_times;
+    bool sampled_found = sampled_clock[0] && sampled_clock[1];
+    for (int n = 0; n < 16; n++) {
+        std::string path = "fla_top.core.lanes[" + std::to_string(n) + "].slice.capture.";
+        sampled_enable[size_t(n)] = find_signal(path + "wr_en");
+        sampled_word[size_t(n)] = find_signal(path + "wr_word");
+        sampled_found = sampled_found && sampled_enable[size_t(n)] && sampled_word[size_t(n)];
+    }
+    failure.check(sampled_found, "lane capture words and clocks found for the sampled frames");
+
     // RUN
     OutputReceiver output;
     uint64_t next_bc_edge = BC_PERIOD / 2;
@@ -482,6 +509,7 @@ int main(int argc, char** argv) {
             next = std::min(next, hold_until);
         time = std::max(next, time + 1);
         context->time(time);
+        sim_time = time;
 
         if (time >= next_progress) {
             double wall_now = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
@@ -753,14 +781,31 @@ int main(int argc, char** argv) {
             }
         }
 
+        if (sampled_found) {
+            for (size_t side = 0; side < 2; side++) {
+                uint64_t clock = read_signal(sampled_clock[side]);
+                if (clock && !sampled_last[side]) {
+                    for (size_t n = 8 * side; n < 8 * side + 8; n++) {
+                        if (!active(int(n)) || !read_signal(sampled_enable[n]))
+                            continue;
+                        sampled_words[n].push_back(uint32_t(read_signal(sampled_word[n])));
+                        sampled_times[n].push_back(time);
+                    }
+                }
+                sampled_last[side] = clock;
+            }
+        }
+
         if (aligner_taps_found && time >= next_tap_sample) {
             next_tap_sample += FS_PER_US;
             // The aligner reloads the delay only after a core reset ends.
             if (domain_level[CORE] && output_started)
                 aligner_last.fill(-1);
             for (int n = 0; n < 16 && !(domain_level[CORE] && output_started); n++) {
+                // Both taps must be steady, because the aligner counts a
+                // load by the capture side some cycles after it happened.
                 int tap = int(read_signal(aligner_tap[size_t(n)]));
-                if (tap == aligner_last[size_t(n)]) {
+                if (tap == aligner_last[size_t(n)] && lane_tap[size_t(n)] == delay_last[size_t(n)]) {
                     tap_samples[size_t(n)]++;
                     if (tap != lane_tap[size_t(n)]) {
                         if (tap_differences[size_t(n)]++ == 0)
@@ -768,6 +813,7 @@ int main(int argc, char** argv) {
                     }
                 }
                 aligner_last[size_t(n)] = tap;
+                delay_last[size_t(n)] = lane_tap[size_t(n)];
             }
         }
 
@@ -1163,9 +1209,11 @@ int main(int argc, char** argv) {
     // event names, with the frame before it passed undelivered to seed the
     // descrambler.
     double tail_frames = tail_us * FS_PER_US / double(FRAME_PERIOD);
-    std::set<int> expect_relock;
+    std::set<int> expect_relock, expect_recentre;
     for (const auto& value : test.settings["expect_relock"])
         expect_relock.insert(std::stoi(value));
+    for (const auto& value : test.settings["expect_recentre"])
+        expect_recentre.insert(std::stoi(value));
     int max_align_frames = int(test.number("max_align_frames", 1000));
     int max_startup_frames = int(test.number("max_startup_frames", 40080));
     uint64_t compared_blocks = 0, compared_bytes = 0, compared_flushed = 0, missing_tail = 0;
@@ -1318,6 +1366,14 @@ int main(int argc, char** argv) {
         const LockEvent& first_lock = *std::find_if(events.begin(), events.end(),
                                                     [](const LockEvent& e) { return e.code == 2; });
 
+        // A re-centre loads the delay while the lane delivers.
+        if (expect_recentre.count(n)) {
+            size_t loads = size_t(std::count_if(tap_loads[size_t(n)].begin(), tap_loads[size_t(n)].end(),
+                                                [&](uint64_t at) { return at > first_lock.time; }));
+            failure.check(loads > 0, "lane " + std::to_string(n) + " re-centred after its first lock (" +
+                                         std::to_string(loads) + " loads of the delay)");
+        }
+
         // Every lane starts up together and the alignment engine scans them
         // one after another, so the first lock is held to the board bound.
         // Only a lane realigning alone is held to the lane bound (below).
@@ -1342,6 +1398,47 @@ int main(int argc, char** argv) {
                                               std::to_string(int(after)) + " us)");
         }
 
+        // SAMPLED FRAMES
+        // The model is fed what the lane sampled, because frames delivered
+        // on the data edge before a loss carry sampling errors. Each delivery
+        // is found in the sampled stream at its first frame, and from there
+        // the aligner cuts a frame every 120 bits.
+        const auto& words = sampled_words[size_t(n)];
+        const auto& word_times = sampled_times[size_t(n)];
+        int64_t samples = int64_t(words.size()) * 20;
+        auto sample = [&](int64_t index) {
+            return uint8_t((words[size_t(index / 20)] >> (19 - int(index % 20))) & 1);
+        };
+        std::vector<int64_t> sample_base;       // bit index of frame 0 in each delivery
+        for (size_t f : first_frame) {
+            int64_t estimate = 20 * int64_t(std::lower_bound(word_times.begin(), word_times.end(),
+                                                             lane.frame_start[f]) - word_times.begin());
+            int64_t best = INT64_MIN;
+            size_t best_errors = SIZE_MAX;
+            for (int64_t start = estimate - 40; start <= estimate + 80; start++) {
+                if (start < 0 || start + 480 > samples || f + 4 > lane.sent_frames.size())
+                    continue;
+                size_t errors = 0;
+                for (int64_t i = 0; i < 480 && errors < best_errors; i++)
+                    errors += sample(start + i) != lane.sent_frames[f + size_t(i / 120)][size_t(i % 120)];
+                if (errors < best_errors)
+                    best_errors = errors, best = start;
+            }
+            failure.check(best_errors == 0, "lane " + std::to_string(n) + " first delivered frame " +
+                                                std::to_string(f) + " found in the sampled stream");
+            sample_base.push_back(best == INT64_MIN ? best : best - 120 * int64_t(f));
+        }
+        auto sampled_frame = [&](size_t index, size_t delivery) -> fla::Bits {
+            int64_t base = sample_base[std::min(delivery, sample_base.size() - 1)];
+            int64_t start = base == INT64_MIN ? -1 : base + 120 * int64_t(index);
+            if (start < 0 || start + 120 > samples)
+                return lane.sent_frames[index];
+            fla::Bits frame(120);
+            for (int64_t i = 0; i < 120; i++)
+                frame[size_t(i)] = sample(start + i);
+            return frame;
+        };
+
         // Build the expectation, trying each possible last delivered frame
         // before a lock loss.
         auto build = [&](const std::vector<size_t>& last_frames, std::vector<ExpectedBlock>& expected,
@@ -1356,7 +1453,7 @@ int main(int argc, char** argv) {
             size_t stop = segment < last_frames.size() ? last_frames[segment] : end_frame;
             size_t index = first_frame[0];
             if (index > 0)
-                receiver.frame(lane.sent_frames[index - 1], false, false);
+                receiver.frame(sampled_frame(index - 1, 0), false, false);
             bool first = true;
 
             // Blocks also close by age while the lane is not delivering.
@@ -1377,14 +1474,14 @@ int main(int argc, char** argv) {
                     if (next >= end_frame)
                         break;
                     if (index < next && next < end_frame) {
-                        receiver.frame(lane.sent_frames[index], false, false);
+                        receiver.frame(sampled_frame(index, segment), false, false);
                         collect(index++);
                     }
                     stop = segment < last_frames.size() ? last_frames[segment] : end_frame;
                     first = true;
                     continue;
                 }
-                receiver.frame(lane.sent_frames[index], first, true);
+                receiver.frame(sampled_frame(index, segment), first, true);
                 first = false;
                 collect(index);
                 index++;
@@ -1612,6 +1709,37 @@ int main(int argc, char** argv) {
                               " frames (" + std::to_string(frames) + ", from frame " +
                               std::to_string(matched_last[k]) + " to " + std::to_string(first_frame[k + 1]) + ")");
         }
+
+        // Delivered frames must decode to the data sent. A sampling error is
+        // allowed where RS corrects it, and in the last frames before a loss,
+        // which the lane delivers while the data edge crosses its sampling
+        // point.
+        size_t sampled_errors = 0, damaged = 0, damaged_early = 0, first_damaged = SIZE_MAX;
+        for (size_t k = 0; k < first_frame.size(); k++) {
+            size_t end = k < matched_last.size() ? matched_last[k] : end_frame;
+            for (size_t f = first_frame[k]; f < end; f++) {
+                fla::Bits frame = sampled_frame(f, k);
+                if (frame == lane.sent_frames[f])
+                    continue;
+                sampled_errors++;
+                fla::FrameDecode seen = fla::frame_decode(frame);
+                fla::FrameDecode sent = fla::frame_decode(lane.sent_frames[f]);
+                if (seen.uncorrectable == sent.uncorrectable && seen.data == sent.data)
+                    continue;
+                damaged++;
+                first_damaged = std::min(first_damaged, f);
+                if (k >= matched_last.size() || f + LOSS_WINDOW_FRAMES < end)
+                    damaged_early++;
+            }
+        }
+        std::printf("lane %d: %zu delivered frames sampled with errors, %zu damaged", n, sampled_errors, damaged);
+        if (damaged)
+            std::printf(", first at frame %zu (%.1f us)", first_damaged,
+                        double(lane.frame_start[first_damaged]) / FS_PER_US);
+        std::printf("\n");
+        failure.check(damaged_early == 0, "lane " + std::to_string(n) + " delivered frames decode to the data sent, "
+                                          "except in the " + std::to_string(LOSS_WINDOW_FRAMES) +
+                                          " frames before a loss (" + std::to_string(damaged_early) + " damaged)");
 
         if (lane.settings.slow_control && epochs.size() == 1) {
             const auto& actual = actual_groups[size_t(n)];

@@ -40,6 +40,7 @@ struct Options {
     int lanes = LANES;                // lanes in use, the others are disabled
     long budget = 1000;               // frame periods allowed for every lock and relock
     double jitter_ps = 30;
+    double jitter_peak_ps = 0;        // uniform jitter instead, peak
     double phase_ps = -1;             // negative: random
     double drift_ps = 0;              // per frame, every lane in use
     long event_frame = 1500;
@@ -54,6 +55,7 @@ struct Response {
     bool header_ok;
     bool uncorrectable;
     int corrected;
+    std::vector<uint8_t> data;        // d[83] first, corrected when correctable
 };
 
 struct Result {
@@ -66,6 +68,7 @@ struct Result {
     long irregular = 0;
     long tap_mismatch = 0;
     long worst_relock = 0;            // frame periods from a loss to the next first frame
+    long recentres = 0;               // loads by the capture side while delivering
     long corrected = 0;
     long header_errors = 0;           // delivered frames whose header alone was hit
     bool locked_at_end = false;
@@ -90,6 +93,12 @@ int get_bit(const T& port, int index) {
 }
 
 template <typename T>
+void put_bit(T& port, int index, int value) {
+    uint32_t mask = 1u << (index % 32);
+    port[index / 32] = value ? (port[index / 32] | mask) : (port[index / 32] & ~mask);
+}
+
+template <typename T>
 uint32_t get_field(const T& port, int low, int width) {
     uint32_t value = 0;
     for (int i = 0; i < width; i++) value |= static_cast<uint32_t>(get_bit(port, low + i)) << i;
@@ -104,6 +113,8 @@ class Lane {
         phase_ns_ = options.phase_ps >= 0 ? options.phase_ps / 1000.0 : uniform(random_);
         stream_shift_ = 600 + static_cast<long>(random_() % FRAME_BITS);
         jitter_ = std::normal_distribution<double>(0.0, options.jitter_ps / 1000.0);
+        uniform_jitter_ = std::uniform_real_distribution<double>(-options.jitter_peak_ps / 1000.0,
+                                                                 options.jitter_peak_ps / 1000.0);
     }
 
     // IDDRX2F through the DELAYF model, four samples per capture cycle
@@ -112,7 +123,8 @@ class Lane {
         for (int j = 0; j < 4; j++) {
             double time = (capture_cycle * CAPTURE_PERIOD + j * 3) * UNIT_NS;
             double phase = phase_ns_ + options_.drift_ps / 1000.0 * time / (FRAME_UNITS * UNIT_NS);
-            double seen = time - tap_model * TAP_NS - phase + jitter_(random_);
+            double jitter = options_.jitter_peak_ps > 0 ? uniform_jitter_(random_) : jitter_(random_);
+            double seen = time - tap_model * TAP_NS - phase + jitter;
             long index = static_cast<long>(std::floor(seen / BIT_NS)) + stream_shift_;
             if (bit_at(index)) value |= 1 << j;
             newest_bit_ = index;
@@ -146,12 +158,17 @@ class Lane {
         response.uncorrectable = best_words[0] > 2 || best_words[1] > 2;
         response.corrected = response.uncorrectable ? 0 : best;
         if (response.uncorrectable) matched = -1;
+        const std::vector<uint8_t>& data = matched >= 0 ? sent_[matched - sent_base_] : bits;
+        response.data.assign(data.begin() + 4, data.begin() + 88);
         return response;
     }
 
     int tap_model = TAP_START;
     bool move_before = false;
     long last_move_fall = -100;
+    long load_from = -1;              // capture cycle from which the capture side's load applies
+    long last_load = -100;            // core cycle of that load
+    bool delivering = false;
     long last_valid = -1;
     long last_delivered = -1;
     long loss_frame = -1;
@@ -184,6 +201,7 @@ class Lane {
     const Options& options_;
     std::mt19937_64 random_;
     std::normal_distribution<double> jitter_;
+    std::uniform_real_distribution<double> uniform_jitter_;
     double phase_ns_ = 0;
     long stream_shift_ = 600;
     std::deque<std::vector<uint8_t>> sent_;
@@ -305,13 +323,29 @@ std::vector<Result> Bench::run() {
         // capture clock
         bool capture_stopped = test == "underflow" && in_event;
         if (unit % CAPTURE_PERIOD == 0 && !capture_stopped) {
+            // A load by the capture side reaches the samples of the second
+            // capture cycle after it, through the IDDRX2F register.
             uint64_t nibbles = 0;
-            for (int k = 0; k < active; k++) nibbles |= static_cast<uint64_t>(lanes_[k]->nibble(capture_cycle)) << (4 * k);
+            for (int k = 0; k < active; k++) {
+                Lane& lane = *lanes_[k];
+                if (lane.load_from >= 0 && capture_cycle >= lane.load_from) {
+                    lane.tap_model = TAP_START;
+                    lane.load_from = -1;
+                    lane.last_load = core_cycle;
+                }
+                nibbles |= static_cast<uint64_t>(lane.nibble(capture_cycle)) << (4 * k);
+            }
             top.iddr_q = nibbles;
             bool reset_event = test == "capture_reset" && in_event;
             top.capture_reset = (capture_cycle < 4 || reset_event) ? (1u << LANES) - 1 : 0;
             top.capture_clk = 1;
             top.eval();
+            for (int k = 0; k < active; k++) {
+                Lane& lane = *lanes_[k];
+                if ((top.capture_loadn >> k) & 1) continue;
+                lane.load_from = capture_cycle + 2;
+                if (lane.delivering) lane.result.recentres++;
+            }
             capture_cycle++;
         } else if (unit % CAPTURE_PERIOD == CAPTURE_PERIOD / 2) {
             top.capture_clk = 0;
@@ -345,6 +379,7 @@ std::vector<Result> Bench::run() {
                     rs_header_ok |= static_cast<uint32_t>(response.header_ok) << k;
                     rs_uncorrectable |= static_cast<uint32_t>(response.uncorrectable) << k;
                     rs_corrected |= static_cast<uint64_t>(response.corrected) << (3 * k);
+                    for (int i = 0; i < 84; i++) put_bit(top.rs_data, 84 * k + 83 - i, response.data[i]);
                     responses.pop_front();
                 }
             }
@@ -364,6 +399,7 @@ std::vector<Result> Bench::run() {
                 int delivering = (top.delivering >> k) & 1;
                 int tap = static_cast<int>(get_field(top.tap, 7 * k, 7));
                 every = every && delivering;
+                lane.delivering = delivering;
 
                 // DELAYF model
                 if (!loadn) lane.tap_model = TAP_START;
@@ -395,7 +431,10 @@ std::vector<Result> Bench::run() {
 
                 if (lane.last_valid >= 0 && core_cycle - lane.last_valid != 18) result.irregular++;
                 lane.last_valid = core_cycle;
-                if (core_cycle - lane.last_move_fall > 4 && tap != lane.tap_model) result.tap_mismatch++;
+                // The aligner counts a load by the capture side nine cycles
+                // after its request, some cycles after the load itself.
+                if (core_cycle - lane.last_move_fall > 4 && core_cycle - lane.last_load > 8 && tap != lane.tap_model)
+                    result.tap_mismatch++;
 
                 std::vector<uint8_t> bits(FRAME_BITS);
                 for (int b = 0; b < FRAME_BITS; b++) {
@@ -496,13 +535,15 @@ bool judge(const Options& options, uint64_t seed, int lane, const Result& result
     // A core reset clears the aligner itself, so no loss pulse comes out of it.
     if (disturbed && test != "core_reset" && result.lock_lost == 0) fail("no-lock-loss");
     if (disturbed && result.firsts < 2) fail("no-relock");
-    if (test == "drift" && options.lanes == 1 && result.firsts < 2) fail("no-realignment");
+    // A drift of more than one bit period re-centres the lane without a loss.
+    if (test == "drift" && options.lanes == 1 && result.recentres == 0) fail("no-recentre");
+    if (test == "drift" && (result.lock_lost || result.firsts != 1)) fail("realigned");
     if (options.verbose || !pass || options.lanes == 1)
         std::printf("%s seed=%llu lane=%d lock=%ld delivered=%ld corrupt=%ld lost=%ld firsts=%ld lock_lost=%ld "
-                    "worst_relock=%ld corrected=%ld header_errors=%ld irregular=%ld tap=%d %s%s\n",
+                    "worst_relock=%ld recentres=%ld corrected=%ld header_errors=%ld irregular=%ld tap=%d %s%s\n",
                     test.c_str(), static_cast<unsigned long long>(seed), lane, result.first_lock, result.delivered,
                     result.corrupt, result.lost, result.firsts, result.lock_lost, result.worst_relock,
-                    result.corrected, result.header_errors, result.irregular, result.final_tap,
+                    result.recentres, result.corrected, result.header_errors, result.irregular, result.final_tap,
                     pass ? "PASS" : "FAIL ", why.c_str());
     return pass;
 }
@@ -528,6 +569,7 @@ int main(int argc, char** argv) {
         else if (key == "--lanes") options.lanes = std::stoi(value());
         else if (key == "--budget") options.budget = std::stol(value());
         else if (key == "--jitter") options.jitter_ps = std::stod(value());
+        else if (key == "--jitter-peak") options.jitter_peak_ps = std::stod(value());
         else if (key == "--phase") options.phase_ps = std::stod(value());
         else if (key == "--drift") options.drift_ps = std::stod(value());
         else if (key == "--event-frame") options.event_frame = std::stol(value());

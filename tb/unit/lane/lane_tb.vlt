@@ -1,4 +1,3 @@
 `verilator_config
 public_flat_rw -module "tmr_register" -var "state_reg"
-public_flat_rw -module "lane_capture_ctrl" -var "state_reg"
 public_flat_rw -module "lane_fifo_crossing" -var "first_*"

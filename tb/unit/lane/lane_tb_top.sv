@@ -10,6 +10,7 @@ module lane_tb_top
   input  logic                       core_reset,
   input  logic [ACTIVE-1:0][3:0]     iddr_q,
   input  logic [ACTIVE-1:0]          rs_valid,
+  input  logic [ACTIVE-1:0][83:0]    rs_data,
   input  logic [ACTIVE-1:0]          rs_header_ok,
   input  logic [ACTIVE-1:0]          rs_uncorrectable,
   input  logic [ACTIVE-1:0][2:0]     rs_corrected,
@@ -20,7 +21,8 @@ module lane_tb_top
   output logic [ACTIVE-1:0]          frame_deliver,
   output logic [ACTIVE-1:0]          frame_first,
   output logic [ACTIVE-1:0][31:0]    frame_count,
-  output logic [ACTIVE-1:0]          delay_loadn,
+  output logic [ACTIVE-1:0]          delay_loadn,       // aligner side
+  output logic [ACTIVE-1:0]          capture_loadn,
   output logic [ACTIVE-1:0]          delay_move,
   output logic [ACTIVE-1:0]          delay_direction,
   output logic [ACTIVE-1:0]          locked,
@@ -45,9 +47,11 @@ module lane_tb_top
     logic [19:0] rd_word;
     logic [4:0]  rd_level;
     logic        restart;
+    logic        recentre;
+    logic        recentre_up;
 
-    lane_capture capture (.clk(capture_clk), .reset(capture_reset[k]), .iddr_q(iddr_q[k]), .wr_en,
-                          .wr_word);
+    lane_capture capture (.clk(capture_clk), .reset(capture_reset[k]), .iddr_q(iddr_q[k]), .recentre,
+                          .recentre_up, .delay_loadn(capture_loadn[k]), .wr_en, .wr_word);
 
     lane_fifo fifo (.wr_clk(capture_clk), .wr_reset(capture_reset[k]), .wr_en, .wr_word,
                     .rd_clk(core_clk), .rd_reset(core_reset), .rd_en, .rd_word, .rd_level,
@@ -57,10 +61,11 @@ module lane_tb_top
                       .rd_error(rd_error[k]), .restart, .frame_valid(frame_valid[k]),
                       .frame(frame[k]), .frame_deliver(frame_deliver[k]),
                       .frame_first(frame_first[k]), .frame_count(frame_count[k]),
-                      .rs_valid(rs_valid[k]), .rs_header_ok(rs_header_ok[k]),
+                      .rs_valid(rs_valid[k]), .rs_data(rs_data[k][83:42]), .rs_header_ok(rs_header_ok[k]),
                       .rs_uncorrectable(rs_uncorrectable[k]), .rs_corrected(rs_corrected[k]),
                       .delay_loadn(delay_loadn[k]), .delay_move(delay_move[k]),
-                      .delay_direction(delay_direction[k]), .lane_disable(lane_disable[k]),
+                      .delay_direction(delay_direction[k]), .recentre, .recentre_up,
+                      .lane_disable(lane_disable[k]),
                       .realign(realign[k]), .locked(locked[k]), .delivering(delivering[k]),
                       .tap(tap[k]), .offset(offset[k]), .relock_count(relock_count[k]),
                       .lock_lost(lock_lost[k]), .locked_event(locked_event[k]),

@@ -62,19 +62,19 @@ counts of `runs/full-33ff95b`.
 
 | Item | State | Figure and source |
 |---|---|---|
-| Specification, interface, review table | written | `doc/`; 25 review rows, each with its covering test or marked open |
+| Specification, interface, review table | written | `doc/`; 26 review rows, each with its covering test or marked open |
 | Reference model | met | 413 unit checks pass (`make model-test`, CI) |
 | Protocol models | met | both Murphi models pass in 3 min 58 s, eight rejected rules replayed (`runs/formal`) |
 | Lint in Verilator, Icarus, yosys-slang | met | clean on the whole design (CI) |
 | Unit benches against the model or their own references | met | coding, RS, lane, builder, merge, output side, trigger, with copy-flip and planted-fault runs (CI) |
 | Top-level bench against the model | met for the CI cases | `smoke` (4 lanes, mixed modes) and `smoke_sixteen` (all 16 lanes, 449 blocks byte for byte), replies, bad CRC, control-copy flips masked (CI) |
-| Finding cases at top level | partly met | `startup` (34/0), `finding2_pause` (92/0), `finding9_realign` (95/0) and `finding11_merge_idle` (93/0) pass; `finding4_relock` fails one check (93/1) and `finding4_drift` one (98/1), known issue 3 (`tb/top/README.rst`) |
+| Finding cases at top level | met | `startup` (39/0), `finding2_pause` (125/0), `finding9_realign` (129/0), `finding11_merge_idle` (126/0), `finding4_relock` (128/0) and `finding4_drift` (126/0, 2.8 ns of drift with one re-centre and no loss) pass (`tb/top/README.rst`); residual drift risk in known issue 3 |
 | Pin plan | met | 47 ports, LPF checked against iodb.json, 18 bad LPFs rejected (CI) |
 | Triplication kept through synthesis | met | check passes on the full netlist, 26 kinds of group (`runs/full-b1d8fb5/triplication.txt`) |
 | Four-state start-up run | met | no watched signal unknown after release; a planted X is caught (CI) |
 | Planted faults | met | 4 rows drawn before any run, each caught (CI) |
 | CI on a clean clone | met | 15 groups passed, 0 failed, in 10 min 17 s with an empty HOME (commit 6dd4d08; later commits change only documents) |
-| Fit on LFE5U-85F | met | 74,730 logic cells of 83,640 (89.3 %), 53,959 flip-flops (64.5 %), 140 DP16KD (`runs/full-b1d8fb5`) |
+| Fit on LFE5U-85F | met at b1d8fb5 | 74,730 logic cells of 83,640 (89.3 %), 53,959 flip-flops (64.5 %), 140 DP16KD (`runs/full-b1d8fb5`); the lane tracking change adds about 3,600 LUT4 and 2,140 flip-flops (unit synthesis, known issue 3) and was not synthesised whole |
 | Full place and route, every clock, hold | **not met** | seed 1 routes under `make pnr SEED=1` (router2 converged at iteration 1,929, 2,695 s of place and route) but misses four clocks: core 21.2 MHz against 72.14, output 38.4 against 100.2, left capture 111.0 against 120.25, trigger 39.8 against 40.08; placement without timing (`runs/full-b1d8fb5`) |
 | Clock-crossing bounds and hold in routed delays | **not met** | seed 1: every crossing inside its delay bound, but 7,245 structural faults (logic before the synchroniser, mostly the sender's voter); hold met on every timed register input, 4,744 distributed-RAM write-address pins untimed (`runs/full-b1d8fb5/seed1.md`), known issue 15 |
 | Out-of-context timing | partly met | 13 of 14 units meet their targets on seed 1; the lane slice reaches 89.9 MHz against 96.2 (real clock 72.144 MHz) at b1d8fb5, and 97.1 MHz with the queue in block RAM at e92937f (`runs/ooc-e92937f`) |
@@ -104,20 +104,26 @@ belongs.
    seeds. Three attempts to take the context decoder out of that path (a
    shared decoder, split tests, a narrower forwarding mux) saved area but
    not time.
-3. `finding4_relock` fails one check: with the exact last delivered frame,
-   now named by the lost event, lane 3's open block holds 2 to 6 bytes less
-   than the model. The loss follows four bad headers, so the last frames
-   were delivered corrupted, while the bench feeds the model the frames as
-   sent. `finding4_drift` (one lane drifting 0.05 ps per frame for 13.5 ms)
-   re-centres as a reported realignment where the review's finding 4 asks
-   for none, and its blocks fall 60 to 170 bytes short before the first
-   re-centre; not traced further (tracking, or the bench's clean-frame
-   model).
-4. The shared alignment engine serves lanes one after another. A lane
+3. Drift tracking (review rows 4, 18 and 26) is exact only in simulation.
+   Each lane moves its tap away from the edge that its RS corrections point
+   to, and re-centres by loading DEL_VALUE while the capture drops or
+   repeats one sample at a word start. The splice position assumes that
+   IDDRX2F presents the samples of the previous sclk cycle, as our model
+   does; each extra cycle of silicon latency shifts four more samples. With
+   jitter of 100 ps peak and 0.05 ps per frame, 3 of 48 unit-bench runs of
+   4.5 ns delivered one uncorrectable frame, mostly on the first edge after a
+   lock, before the drift direction is known (full lane list,
+   `drift_bounded_early` fails 3 of 24). Votes from all 82 inner data bits
+   instead of 40 cut this to 2 in 120 runs against 6, for 110 LUT4 more per
+   lane. The change costs about 226 LUT4 and 134 flip-flops per lane
+   (lane specification, Resources and timing), and the full design was not
+   synthesised or placed again.
+4. The shared alignment engine scans lanes one after another. A lane
    realigning alone meets 1,000 frames (slowest of 200 seeds 734), but all
    sixteen after start-up need about 6,400 frames (1.6 ms); the board bound
-   of 10 ms is met. Tracking follows at most 0.06 ps per frame on one lane
-   and 0.0099 ps per frame on all sixteen at once.
+   of 10 ms is met. Tracking no longer uses the engine, so every lane follows
+   its own drift; 0.05 ps per frame is tested with 100 ps peak jitter and
+   0.06 ps per frame with 30 ps rms.
 5. Every unit with more than a few bits of state computes its next state
    once from the voted state (review rows 22 and 25). Register upsets are
    masked; an upset in that shared logic is a transient, outside the
