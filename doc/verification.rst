@@ -80,12 +80,15 @@ Gate-level smoke
    ``build/verif/gate/synth/fla_top.json``. ``SYNTH_JSON`` can name the root
    flow's JSON instead.
 2. ``yosys write_verilog -noattr`` after deleting the ``$scopeinfo`` records,
-   which keeps the ECP5 cell instances and the kept ``*_ctrl`` hierarchy.
+   which keeps the ECP5 cell instances and the kept ``*_ctrl`` hierarchy. The
+   DELAYF instances are renamed without dots (``rename -unescape``), and
+   ``probes.vh`` is inserted at the end of ``fla_top`` (see Probes below).
 3. Verilator on the netlist with the testbench sources of ``tb/top``
-   unchanged. LUT4, TRELLIS_FF, CCU2C, TRELLIS_DPR16X4, PFUMX and L6MUX21 come
-   from the cell models installed with yosys (``common_sim.vh`` and
-   ``ccu2c_sim.vh``, included in place by ``ecp5_cells.v``). The black boxes
-   (PLL, DELAYF, gearboxes, DP16KD and the rest) come from ``sim/ecp5``.
+   unchanged, compiled at ``GATE_OPT`` (``-O0``). LUT4, TRELLIS_FF, CCU2C,
+   TRELLIS_DPR16X4, PFUMX and L6MUX21 come from the cell models installed
+   with yosys (``common_sim.vh`` and ``ccu2c_sim.vh``, included in place by
+   ``ecp5_cells.v``). The black boxes (PLL, DELAYF, gearboxes, DP16KD and the
+   rest) come from ``sim/ecp5``.
 4. The smoke case on the netlist, and again on an RTL bench built by the
    ``tb/top`` Makefile in ``build/verif/gate/rtl``. Both runs save their link
    words, which must be equal word for word.
@@ -96,12 +99,54 @@ and ``cells_io.vh`` a second time. Verilator reports both as MODDUP warnings,
 which ``-Wno-fatal`` would let pass with either DP16KD in use. Verilator
 ignores the ``specify`` blocks of the cell models, so the run is zero-delay.
 ``public.vlt`` makes ``lane_q``, ``sclk_left`` and ``sclk_right`` visible for
-the capture check. The other signals of the netlist stay private, because
-``--public-flat-rw`` on every cell instance makes the symbol table far larger.
+the capture check, the domain resets, the DELAYF taps and the probes. The
+other signals of the netlist stay private, because ``--public-flat-rw`` on
+every cell instance makes the symbol table far larger.
+
+At ``-O2`` the C++ of the netlist model did not finish compiling in the
+earlier attempt (below). At ``-O0`` the bench builds in 7 to 10 minutes and
+the smoke case runs as fast as on the RTL bench, so ``-O0`` is the default.
 
 ``make -C tb/gate plant`` swaps the first two gearbox bits of output pair 0
 in a copy of the netlist. The target passes only if that run differs from the
 RTL run.
+
+Probes
+^^^^^^
+
+The bench looks up some signals by their RTL path through VPI. In the
+netlist these are either merged into other nets by synthesis or sit under a
+kept instance whose name contains dots, which Verilator registers only in
+escaped form (``fla_top.\left_reset.copy_a``). ``probes.sv`` and
+``probes.vh`` rebuild them under the RTL paths from nets that synthesis kept.
+They only read the netlist.
+
+==========================================  ===================================
+Bench path                                  Rebuilt from
+==========================================  ===================================
+``fla_top.rst_trigger``                     vote of the second stages of the
+                                            three ``trigger_reset`` copies
+``fla_top.<domain>_reset.copy_x.stages``    the copy's ``state_q`` net
+``fla_top.core.cmd_toggle``                 ``core.cmd_toggle``
+``fla_top.core.cmd_valid``                  vote of bit 0 of the three
+                                            ``command_receiver`` copies
+``fla_top.core.lanes[n].slice.align.tap``   vote of bits 22:16 of the three
+                                            aligner copies of lane n
+==========================================  ===================================
+
+The aligner's own ``tap`` net survives synthesis as a name without a driver,
+so the probe takes the tap field from the copies. A change of the aligner's
+state layout shows as a failing tap check on the netlist. The ``stages``
+probes can be read but not written, so ``domain_reset`` and ``set`` on them
+have no effect on the netlist.
+
+The DELAYF model registers its ``%m`` path with the bench, which reads the
+starting tap through VPI under that path before the clocks start. For an
+instance named ``\lane_inputs[0].lane_cell.delay`` the path has plain dots and
+matches no scope, so the bench took every starting tap as 0 and drove each
+lane with 1.6 ns (64 taps) too little delay until the aligner first moved its
+tap. This changed the order in which the lanes locked and hence the link
+words, and the renaming in step 2 removes it.
 
 Line coverage
 -------------
@@ -111,17 +156,21 @@ Makefile into ``build/verif/coverage``, adding ``--coverage-line`` and a hook
 (``coverage_hook.sv`` and ``.cpp``). The hook is bound into ``fla_top`` and
 writes the counts from a ``final`` block, because the harness does not write
 them and its context is gone once ``main`` returns. The cases in ``CASES``
-(default ``smoke``) run side by side, each with its own count file. The
-files are merged with ``verilator_coverage`` and exported as lcov data, and
-``coverage_report.py`` prints lines and hits per file under ``rtl/``. A line
+(default ``smoke``) run side by side, at most ``RUN_JOBS`` (6) at a time,
+each with its own count file. An entry ``case+file`` appends that fault file
+to the case, as the fault runs of ``tb/top`` do. The ``long`` target runs
+every case of the long top-level set and its two fault runs, but not the
+planted cases, which fail on purpose. The files are merged with
+``verilator_coverage`` and exported as lcov data, and ``coverage_report.py``
+prints lines and hits per file under ``rtl/``. A line
 counts as covered when any instance executed it. ``sim/``, ``tb/`` and the
 stand-in are left out. The target fails below ``THRESHOLD`` (90 %).
 
-Functions in packages count like any other lines, also where nothing calls
-them yet. Verilator places line points only on statements in procedural blocks.
-Files with nothing but continuous assignments and instances (``fla_top.sv``,
-``vote3.sv`` and others) have no points. They are listed as ``none`` and are
-not counted.
+Verilator places line points only on statements in procedural blocks of
+modules. Files with nothing but continuous assignments and instances
+(``fla_top.sv``, ``vote3.sv`` and others) have no points, and with Verilator
+5.046 neither have the functions in packages. These files are listed as
+``none`` and are not counted. No line is excluded from the count.
 
 Running
 -------
@@ -136,14 +185,15 @@ Command                            Passes when
 ``make -C tb/gate plant``          the swapped pair differs from the RTL run
 ``make -C tb/coverage report``     total line coverage is at least
                                    ``THRESHOLD``
-``make -C tb/coverage long``       as ``report``, over the smoke and the five
-                                   finding cases
+``make -C tb/coverage long``       as ``report``, over every case of the
+                                   long set and the two fault runs
 =================================  ==========================================
 
 Variables: ``WINDOW_US``, ``TIMEOUT_US``, ``RESET_US`` and ``PLANT`` for the
 four-state run, ``SYNTH_JSON``, ``SYNTH_SCRIPT``, ``GATE_OPT`` (compiler
-optimisation, ``-O2``) and ``CASE`` for the gate run, ``CASES`` and
-``THRESHOLD`` for coverage, and ``BUILD`` and ``STANDIN`` for all.
+optimisation, ``-O0``) and ``CASE`` for the gate run, ``CASES``,
+``RUN_JOBS`` and ``THRESHOLD`` for coverage, ``JOBS`` (compiler processes)
+for the gate and coverage builds, and ``BUILD`` and ``STANDIN`` for all.
 
 What the flows do not cover
 ---------------------------
@@ -167,8 +217,63 @@ The four-state run now passes in CI: at commit e1d2ae0 (CI on a clean
 clone) no watched signal is unknown after the release, and the planted X is
 reported. The aligner's data
 registers are reset and the engine's error count is zero without an RS result,
-so that no unknown frame bit reaches the copied input registers. Coverage and
-the gate run have not been repeated since the results below.
+so that no unknown frame bit reaches the copied input registers.
+
+The gate run and coverage were repeated on commit e126ab6 with the flow
+changes described above (probes, DELAYF names, ``-O0``, the model library
+path of the RTL and coverage benches, and the long coverage set) and the
+``registers`` case. The machine was shared with other jobs at a load of 7 to
+20.
+
+==========================================  ===============================  ==============
+Run                                         Result                           Time
+==========================================  ===============================  ==============
+``make -C tb/gate synth``                   60,613 LUT4, 54,142 TRELLIS_FF,  485 s
+                                            2,332 CCU2C, 1,188
+                                            TRELLIS_DPR16X4, 140 DP16KD
+``make -C tb/gate smoke JOBS=2``            passes, 57 checks, 23,669 link   bench build
+                                            words equal to the RTL run       410 s, run 81 s
+``make gate-smoke JOBS=2`` (root flow's      passes, same cell counts and     1,052 s in all
+JSON)                                       link words as above
+``make -C tb/gate plant JOBS=2``            passes: the planted netlist      586 s in all
+                                            fails 10 of 41 checks (871 code
+                                            errors on the link) and differs
+                                            from byte 1
+``make -C tb/coverage long``                97.0 % (1,809 of 1,864 lines in  bench build
+(``RUN_JOBS=4``)                            42 files), passes                198 s, runs 17
+                                                                             to 1,075 s
+smoke case alone (its count file from       92.2 % (1,718 of 1,864 lines),
+the run above)                              passes
+==========================================  ===============================  ==============
+
+Of the 19 coverage runs, ``finding4_relock``, ``finding4_drift`` and
+``reset_capture_age`` fail one check each, as in the top-level bench's known
+issues, and their counts are merged like the others. No line is excluded.
+The lines still not run at top level are:
+
+* the elink ring overflow: the claim failure in ``block_step.sv`` (lines
+  232 to 238 and the fresh block for a late trailer, 257 to 262) and the
+  overflow event in ``lane_slice.sv`` (213, 259, 269, 281). A case needs a
+  pause well past 50 us at full occupancy. The model can hold closed blocks
+  in its rings (``hold_blocks``), but the top-level bench does not release
+  them as the merge reads, so it cannot compare the blocks after an overflow
+  and such a case cannot pass yet.
+* the scrubber write-back in ``block_builder.sv`` (291, 292, 319, 473, 474)
+  and the data-bit correction of ``secded72_decode.sv`` (46), which is used
+  only by the builder's context and scrub decoders. The builder bench injects
+  upsets for these (not rerun here). At top level a flip must land in a word
+  that the scrubber reads while its block is still open.
+* trigger broadcast frames in ``trigger_decoder_next.sv`` (104 to 107). The
+  bench can send ``bcr`` but checks neither the bunch counter nor the orbit
+  count in the trigger records, so a case would cover the lines without a
+  check.
+* re-centring during tracking in ``align_engine.sv`` (160, 161, 286 to 290)
+  and ``lane_align.sv`` (221 to 234), a search restart in ``lane_align.sv``
+  (165 to 168), the late sampling phase in ``return_receiver.sv`` (74, 75) and
+  the loss of return link alignment in ``return_receiver_next.sv`` (165,
+  166). These files were being changed at the time and were left alone.
+
+Line numbers are those of commit e126ab6.
 
 The runs below are on commit 22f5a93 with uncommitted changes in ``rtl/``,
 the first state with the real ``fla_core``. The RTL changed while the longer
@@ -210,9 +315,18 @@ of the roughly 315 object files were built, so the build was stopped. The RTL
 bench for the comparison built in 702 s, and its smoke run took 459 s.
 
 The build time grows with the number of cell instances, which Verilator
-inlines into very large functions. Compiling the netlist model with
-``GATE_OPT=-O0`` or ``-O1`` is the next thing to try. The gate-level result is
-therefore open for this state of the design.
+inlines into very large functions. At e126ab6 the netlist is half that size,
+and at ``-O0`` with two compiler processes its bench built in 598 s (front
+end about 8 minutes) and ran the smoke case at 7.7 us/s, the speed of the
+RTL bench. That run failed three probe lookups and its link words differed
+from the RTL run from word 4,763 on, because the lanes locked in another
+order (lane 10 first instead of lane 15). A run of lane 10 alone locked at
+frame 481 on the netlist and 630 on the RTL. The cause was the starting tap
+that the bench could not read on the netlist (Probes), not the netlist. A
+second netlist model, with the cell models flattened into plain logic by
+yosys, gave the same words as the first, which also pointed away from the
+cell models. With the probes and the DELAYF names fixed, the lanes lock at
+the same frames as on the RTL and the words are equal.
 
 Four-state
 ^^^^^^^^^^

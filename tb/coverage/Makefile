@@ -9,7 +9,12 @@ VERILATOR_COVERAGE ?= verilator_coverage
 PYTHON ?= python3
 THRESHOLD ?= 90
 CASES ?= smoke
-LONG_CASES := smoke finding2_pause finding4_drift finding4_relock finding9_realign finding11_merge_idle
+# Every case of the long top-level set and its fault runs, except the planted
+# ones, the longest first
+LONG_CASES := finding4_drift reset_clock_loss finding2_pause finding11_merge_idle finding4_relock \
+	finding9_realign reset_domains smoke_sixteen reset_board smoke reset_smoke reset_capture_age \
+	smoke_errors smoke_errors+smoke_errors.fault registers smoke_control_flip \
+	smoke_control_flip+smoke_control_flip.fault startup
 
 .PHONY: all build run report long clean
 
@@ -41,8 +46,8 @@ FORCE:
 # BENCH
 # The top-level bench is built by its own Makefile in this build folder, with
 # line coverage and the hook that saves the counts added to its Verilator
-# command. BUILD reaches the model's Makefile too, so the model library is
-# named here to match. A change of the hook alone forces a rebuild.
+# command. The model library follows BUILD into model/ below it. A change of
+# the hook alone forces a rebuild.
 BENCH := $(BUILD)/obj/Vfla_top
 HOOK := $(HERE)/coverage_hook.sv $(HERE)/coverage_hook.cpp
 
@@ -53,22 +58,26 @@ $(BUILD)/hook.stamp: $(HOOK)
 
 build: $(BUILD)/hook.stamp
 	start=$$(date +%s); \
-	$(MAKE) -C $(TOP)/tb/top build BUILD=$(BUILD) STANDIN=$(STANDIN) MODEL_LIBRARY=$(BUILD)/libfla_model.a \
+	$(MAKE) -C $(TOP)/tb/top build BUILD=$(BUILD) STANDIN=$(STANDIN) \
 		VERILATOR="$(VERILATOR) --coverage-line $(HOOK)"; \
 	status=$$?; echo "bench build $$(( $$(date +%s) - start )) s" | tee $(BUILD)/build_time.txt; exit $$status
 
 # RUNS
-# The cases run side by side and each writes its own counts. A failing case
-# is reported and its counts are still merged, because the lines it ran were
-# run.
+# The cases run side by side, at most RUN_JOBS at a time, and each writes its
+# own counts. A failing case is reported and its counts are still merged,
+# because the lines it ran were run. A name such as
+# smoke_errors+smoke_errors.fault runs the case with that fault file
+# appended, as the fault runs of tb/top do.
+RUN_JOBS ?= 6
+
 run: build
 	@mkdir -p $(BUILD)/runs
 	rm -f $(BUILD)/runs/*.dat $(BUILD)/runs/*.status
-	cd $(BUILD)/runs && for name in $(CASES); do \
-		( start=$$(date +%s); \
-		  FLA_COVERAGE_FILE=$$name.dat $(BENCH) $(CASE_DIR)/$$name.case > $$name.log 2>&1; \
-		  echo "$$? $$(( $$(date +%s) - start ))" > $$name.status ) & \
-	done; wait
+	cd $(BUILD)/runs && printf '%s\n' $(CASES) | xargs -P $(RUN_JOBS) -I NAME sh -c '\
+		start=$$(date +%s); \
+		cat $$(echo NAME | sed "s|^[^+]*|&.case|; s|+| |g; s|[^ ][^ ]*|$(CASE_DIR)/&|g") > NAME.case; \
+		FLA_COVERAGE_FILE=NAME.dat $(BENCH) NAME.case > NAME.log 2>&1; \
+		echo "$$? $$(( $$(date +%s) - start ))" > NAME.status'
 	cd $(BUILD)/runs && for name in $(CASES); do \
 		read status seconds < $$name.status; \
 		echo "$$(tail -1 $$name.log), $$seconds s"; \

@@ -6,7 +6,7 @@ CASE ?= smoke
 YOSYS ?= yosys
 VERILATOR ?= verilator
 JOBS ?= 8
-GATE_OPT ?= -O2
+GATE_OPT ?= -O0
 YOSYS_ECP5 ?= $(shell yosys-config --datdir)/ecp5
 
 .PHONY: all synth netlist build rtl-bench smoke plant clean
@@ -56,11 +56,20 @@ synth: $(SYNTH_JSON)
 # NETLIST
 # Flattening leaves $scopeinfo records, which are not cells. write_verilog
 # leaves the primitive black boxes out, and the sim/ecp5 models fill them.
+# The DELAYF instances get plain names, because the bench reads each starting
+# tap through VPI by the path that %m gives, and Verilator registers a scope
+# with a dot in its name only in escaped form. The probes of the bench
+# (probes.vh) are added at the end of fla_top.
 NETLIST := $(BUILD)/fla_top_netlist.v
 
-$(NETLIST): $(SYNTH_JSON)
-	$(YOSYS) -q -l $(BUILD)/netlist.log -p "read_json $<; delete t:\$$scopeinfo; write_verilog -noattr $@"
-	grep -c "^  \(LUT4\|TRELLIS_FF\|CCU2C\|TRELLIS_DPR16X4\|DP16KD\|PFUMX\|L6MUX21\) " $@ > /dev/null
+$(NETLIST): $(SYNTH_JSON) $(HERE)/probes.vh
+	$(YOSYS) -q -l $(BUILD)/netlist.log -p "read_json $<; delete t:\$$scopeinfo; rename -unescape fla_top/t:DELAYF; \
+		write_verilog -noattr $@.raw"
+	grep -c "^  \(LUT4\|TRELLIS_FF\|CCU2C\|TRELLIS_DPR16X4\|DP16KD\|PFUMX\|L6MUX21\) " $@.raw > /dev/null
+	awk '/^module fla_top\(/ { top = 1 } top && /^endmodule/ { print "`include \"probes.vh\""; top = 0 } { print }' \
+		$@.raw > $@
+	rm $@.raw
+	grep -q '^`include "probes.vh"' $@
 
 netlist: $(NETLIST)
 
@@ -77,13 +86,14 @@ $(MODEL_LIBRARY): FORCE
 VERILATOR_FLAGS := --cc --exe --build --timing --vpi -O3 \
 	--timescale 1ps/1fs +define+FLA_SIM_TAP_BY_TB \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-SPECIFYIGN \
-	--top-module fla_top +incdir+$(YOSYS_ECP5) \
+	--top-module fla_top +incdir+$(YOSYS_ECP5) +incdir+$(HERE) \
 	-CFLAGS "-std=c++20 -I$(TOP)/model" -LDFLAGS "$(MODEL_LIBRARY)" -j $(JOBS) \
 	-MAKEFLAGS "OPT_FAST=$(GATE_OPT) OPT_SLOW=$(GATE_OPT) OPT_GLOBAL=$(GATE_OPT)"
 
-$(BENCH): $(NETLIST) $(MODEL_LIBRARY) $(TB_SOURCES) $(TOP)/tb/top/bench.hpp $(PRIMITIVES) $(HERE)/ecp5_cells.v $(HERE)/public.vlt
+$(BENCH): $(NETLIST) $(MODEL_LIBRARY) $(TB_SOURCES) $(TOP)/tb/top/bench.hpp $(PRIMITIVES) $(HERE)/ecp5_cells.v \
+		$(HERE)/probes.sv $(HERE)/public.vlt
 	start=$$(date +%s); \
-	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(BUILD)/obj $(HERE)/public.vlt $(HERE)/ecp5_cells.v \
+	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(BUILD)/obj $(HERE)/public.vlt $(HERE)/ecp5_cells.v $(HERE)/probes.sv \
 		$(PRIMITIVES) $(NETLIST) $(TB_SOURCES) > $(BUILD)/verilate.log 2>&1; \
 	status=$$?; echo "bench build $$(( $$(date +%s) - start )) s" | tee $(BUILD)/build_time.txt; \
 	[ $$status -eq 0 ] || { tail -40 $(BUILD)/verilate.log; exit 1; }
@@ -93,12 +103,11 @@ build: $(BENCH)
 # RUN
 # The smoke case must pass on the netlist, and its link words must equal
 # those of the RTL bench, word for word. The RTL bench is built by the
-# tb/top Makefile in this build folder. BUILD reaches the model's Makefile
-# too, so the model library is named to match.
+# tb/top Makefile in this build folder, with its own model library below it.
 RTL_BENCH := $(BUILD)/rtl/obj/Vfla_top
 
 rtl-bench:
-	$(MAKE) -C $(TOP)/tb/top build BUILD=$(BUILD)/rtl STANDIN=$(STANDIN) MODEL_LIBRARY=$(BUILD)/rtl/libfla_model.a
+	$(MAKE) -C $(TOP)/tb/top build BUILD=$(BUILD)/rtl STANDIN=$(STANDIN)
 
 smoke: $(BENCH) rtl-bench
 	@mkdir -p $(BUILD)/runs
@@ -124,7 +133,7 @@ $(PLANT_NETLIST): $(NETLIST)
 	! cmp -s $< $@
 
 plant: $(PLANT_NETLIST) $(MODEL_LIBRARY) rtl-bench
-	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(BUILD)/plant/obj $(HERE)/public.vlt $(HERE)/ecp5_cells.v \
+	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(BUILD)/plant/obj $(HERE)/public.vlt $(HERE)/ecp5_cells.v $(HERE)/probes.sv \
 		$(PRIMITIVES) $(PLANT_NETLIST) $(TB_SOURCES) > $(BUILD)/plant/verilate.log 2>&1
 	cd $(BUILD)/plant && $(BUILD)/plant/obj/Vfla_top $(TOP)/tests/cases/tb/$(CASE).case --save gate.words > gate.log 2>&1; \
 	$(RTL_BENCH) $(TOP)/tests/cases/tb/$(CASE).case --save rtl.words > rtl.log 2>&1; \

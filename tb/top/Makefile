@@ -114,7 +114,7 @@ SMOKE_RUNS := smoke:plain smoke_control_flip:fault:smoke_control_flip.fault \
 	reset_smoke:plain
 LONG_RUNS := $(SMOKE_RUNS) startup:plain finding2_pause:plain finding4_drift:plain finding4_relock:plain \
 	finding9_realign:plain finding11_merge_idle:plain reset_domains:plain reset_board:plain \
-	reset_clock_loss:plain reset_capture_age:plain
+	reset_clock_loss:plain reset_capture_age:plain registers:plain
 
 smoke: primitives $(BENCH)
 	$(call run_cases,$(SMOKE_RUNS))

@@ -1,0 +1,38 @@
+// Scopes that give the netlist the probe names of the top-level bench.
+module gate_probe_stages (
+  input logic [1:0] stages
+);
+endmodule
+
+module gate_probe_reset (
+  input logic [1:0] state_a,
+  input logic [1:0] state_b,
+  input logic [1:0] state_c
+);
+  gate_probe_stages copy_a (.stages(state_a));
+  gate_probe_stages copy_b (.stages(state_b));
+  gate_probe_stages copy_c (.stages(state_c));
+endmodule
+
+module gate_probe_align (
+  input logic [6:0] tap
+);
+endmodule
+
+module gate_probe_slice (
+  input logic [6:0] tap
+);
+  gate_probe_align align (.tap);
+endmodule
+
+module gate_probe_core (
+  input logic             cmd_toggle,
+  input logic             cmd_valid,
+  input logic [15:0][6:0] taps_a,
+  input logic [15:0][6:0] taps_b,
+  input logic [15:0][6:0] taps_c
+);
+  for (genvar n = 0; n < 16; n++) begin : lanes
+    gate_probe_slice slice (.tap((taps_a[n] & taps_b[n]) | (taps_a[n] & taps_c[n]) | (taps_b[n] & taps_c[n])));
+  end
+endmodule

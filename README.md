@@ -78,8 +78,8 @@ counts of `runs/full-33ff95b`.
 | Full place and route, every clock, hold | **not met** | seed 1 routes under `make pnr SEED=1` (router2 converged at iteration 1,929, 2,695 s of place and route) but misses four clocks: core 21.2 MHz against 72.14, output 38.4 against 100.2, left capture 111.0 against 120.25, trigger 39.8 against 40.08; placement without timing (`runs/full-b1d8fb5`) |
 | Clock-crossing bounds and hold in routed delays | **not met** | seed 1: every crossing inside its delay bound, but 7,245 structural faults (logic before the synchroniser, mostly the sender's voter); hold met on every timed register input, 4,744 distributed-RAM write-address pins untimed (`runs/full-b1d8fb5/seed1.md`), known issue 15 |
 | Out-of-context timing | partly met | 13 of 14 units meet their targets on seed 1; the lane slice reaches 89.9 MHz against 96.2 (real clock 72.144 MHz) at b1d8fb5, and 97.1 MHz with the queue in block RAM at e92937f (`runs/ooc-e92937f`) |
-| Line coverage 90 % | not met | 89.4 % from an earlier state of the design (`doc/verification.rst`) |
-| Gate-level smoke | not met | not run on the current netlist |
+| Line coverage 90 % | met | 97.0 % of 1,864 lines over the long set and its fault runs (`make -C tb/coverage long`), 92.2 % with the smoke case alone, commit e126ab6 with the flow changes (`doc/verification.rst`) |
+| Gate-level smoke | met | smoke passes on the synthesised netlist (57 checks), its 23,669 link words equal to the RTL run, and the planted pair swap is caught (`make gate-smoke`, `make -C tb/gate smoke` and `plant`, commit e126ab6 with the flow changes) |
 | Busy output, statistics RAM, output-FIFO scrubber, flash | not built | busy held low, monitors unmapped, flash pins idle |
 
 ## Known issues
@@ -148,8 +148,11 @@ belongs.
    is taken from what yosys infers, not from the vendor's memory guide,
    which was not available. See the specification's top level and lane
    sections.
-10. Line coverage is 89.4 %, below 90 %, measured on an earlier state of the
-    design. The gate-level smoke has not run on the current netlist.
+10. Line coverage at top level leaves out the elink ring overflow, the
+    scrubber write-back, trigger broadcast frames and re-centring during
+    tracking. The bench cannot yet compare blocks across an overflow or check
+    the bunch counter, and the scrubber write-back is covered only in the
+    builder bench (`doc/verification.rst`, Results).
 11. `make model` needs Debian's `rumur`, which CI does not install; the
     models run outside CI by design.
 12. The eight protocol counterexamples in `tests/cases/protocol` are covered
