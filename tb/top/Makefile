@@ -71,39 +71,11 @@ build: $(BENCH)
 
 FORCE:
 
-# A run is case:plain, case:fault:FILE (the faulted run must equal the clean
-# one) or case:differ:FILE (a planted fault that the comparison must catch).
-# The clean run of a case is made once per target. Each run prints its own
-# "name: N passed, N failed" line and the last line counts the runs.
+# Runs of one case go in order and cases go side by side (run_cases.sh).
+RUN_JOBS ?= 6
+
 define run_cases
-	@mkdir -p $(BUILD)/runs; passed=0; failed=0; cleaned=; \
-	for run in $(1); do \
-		name=$${run%%:*}; rest=$${run#*:}; mode=$${rest%%:*}; extra=$${rest#*:}; \
-		case_file=$(CASES)/$$name.case; log=$(BUILD)/runs/$$name.$$mode.log; \
-		if [ "$$mode" = plain ]; then \
-			$(BENCH) $$case_file > $$log 2>&1; status=$$?; \
-		else \
-			log=$(BUILD)/runs/$$extra.log; \
-			case " $$cleaned " in \
-			*" $$name "*) ;; \
-			*) $(BENCH) $$case_file --save $(BUILD)/runs/$$name.words > $(BUILD)/runs/$$name.clean.log 2>&1; \
-			   echo $$? > $(BUILD)/runs/$$name.clean.status; cleaned="$$cleaned $$name";; \
-			esac; \
-			status=$$(cat $(BUILD)/runs/$$name.clean.status); tail -1 $(BUILD)/runs/$$name.clean.log; \
-			cat $$case_file $(CASES)/$$extra > $(BUILD)/runs/$$extra.case; \
-			$(BENCH) $(BUILD)/runs/$$extra.case --expect $(BUILD)/runs/$$name.words > $$log 2>&1; \
-			fault_status=$$?; \
-			if [ "$$mode" = differ ]; then \
-				grep -q "^FAIL link words identical" $$log || status=1; \
-			else \
-				[ $$fault_status -eq 0 ] || status=1; \
-			fi; \
-		fi; \
-		grep -E "^(FAIL|simulated|merge|compared)" $$log; tail -1 $$log; \
-		if [ $$status -eq 0 ]; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "run $$run failed, log $$log"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	@$(TOP)/tb/top/run_cases.sh $(BENCH) $(CASES) $(BUILD)/runs $(RUN_JOBS) $(1)
 endef
 
 # A planted case passes only when its named check fails (expect_failure).
