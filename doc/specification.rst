@@ -530,7 +530,7 @@ lane are paid sixteen times.
 =========================  =========  ===========  =============================
 Group                      Instances  Bits a copy  Netlist group
 =========================  =========  ===========  =============================
-lane capture               16         4            ``lane_capture_ctrl``
+lane capture               16         4            ``slice.capture``
 elastic FIFO write, read   16         15, 12       ``slice.fifo.write``, ``.read``
 lane aligner               16         53           ``slice.align``
 alignment engine           1          140          ``core.engine``

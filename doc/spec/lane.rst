@@ -74,7 +74,7 @@ samples.
 The control state is 16 bits: the write cycle count, the write strobe,
 ``position``, the load pulse, the splice stage, the last request seen, a
 warm-up count that lets the synchroniser fill after reset without taking its
-content for a request, and the two synchroniser stages. ``lane_capture_ctrl``
+content for a request, and the two synchroniser stages. ``lane_capture_next``
 computes its next state once from the vote of the three copies.
 
 Elastic FIFO

@@ -19,7 +19,7 @@ module lane_capture (
   logic [22:0] shift;
 
   // CONTROL COPIES
-  lane_capture_ctrl control (.recentre, .recentre_up, .state(voted), .next);
+  lane_capture_next control (.recentre, .recentre_up, .state(voted), .next);
 
   tmr_register #(.WIDTH(16), .RESET(RESET_STATE)) copy_a (.clk, .reset, .next, .state_q(state_a));
   tmr_register #(.WIDTH(16), .RESET(RESET_STATE)) copy_b (.clk, .reset, .next, .state_q(state_b));

@@ -20,7 +20,7 @@ SLICE := $(BUILDER) \
          $(RTL)/common/ebr_dual.sv \
          $(RTL)/lane/lane_pkg.sv \
          $(RTL)/lane/lane_fifo_pkg.sv \
-         $(RTL)/lane/lane_capture_ctrl.sv \
+         $(RTL)/lane/lane_capture_next.sv \
          $(RTL)/lane/lane_capture.sv \
          $(RTL)/lane/lane_fifo_crossing.sv \
          $(RTL)/lane/lane_fifo.sv \

@@ -6,7 +6,7 @@ RTL_SOURCES := $(RTL)/vote3.sv \
                $(RTL)/common/tmr_register.sv \
                $(RTL)/lane/lane_pkg.sv \
                $(RTL)/lane/lane_fifo_pkg.sv \
-               $(RTL)/lane/lane_capture_ctrl.sv \
+               $(RTL)/lane/lane_capture_next.sv \
                $(RTL)/lane/lane_capture.sv \
                $(RTL)/lane/lane_fifo_crossing.sv \
                $(RTL)/lane/lane_fifo.sv \
@@ -28,7 +28,7 @@ $(BUILD)/obj%/Vlane_tb_top: lane_tb.vlt $(SOURCES) lane_tb.cpp
 	  -CFLAGS "-O2 -std=c++17 -DACTIVE_LANES=$*" lane_tb.vlt $(SOURCES) lane_tb.cpp
 
 lint:
-	verilator --lint-only -Wall $(RTL)/vote3.sv $(RTL)/common/tmr_register.sv $(RTL)/lane/lane_capture_ctrl.sv \
+	verilator --lint-only -Wall $(RTL)/vote3.sv $(RTL)/common/tmr_register.sv $(RTL)/lane/lane_capture_next.sv \
 	  $(RTL)/lane/lane_capture.sv --top-module lane_capture
 	verilator --lint-only -Wall $(RTL)/vote3.sv $(RTL)/common/tmr_register.sv $(RTL)/lane/lane_fifo_pkg.sv \
 	  $(RTL)/lane/lane_fifo_crossing.sv $(RTL)/lane/lane_fifo.sv --top-module lane_fifo

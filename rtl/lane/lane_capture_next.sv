@@ -1,6 +1,6 @@
 // Next state of the lane capture control: word cadence and re-centre splice.
 (* keep_hierarchy *)
-module lane_capture_ctrl (
+module lane_capture_next (
   input  logic        recentre,      // toggle from the core domain
   input  logic        recentre_up,
   input  logic [15:0] state,         // voted
