@@ -330,16 +330,17 @@ The flush time register keeps 16 bits and reads back bits 31:16 as zero.
 
 ``record_mux`` grants whole records round robin, starting after the last
 granted source (the first valid source above it, else the lowest valid
-source). It grants only in a cycle where ``record_space`` is set, raises the
-source's ``ready`` in that cycle and copies the record into a register of its
-own. Bytes 0 to 7 and then bytes 8 to 15 are encoded from that copy into a
-registered SECDED word, and the two words reach the record FIFO in the second
-and third cycles after the grant. The next grant can follow in the fourth, so
-a record takes four cycles. The source mux, the encoder and the block RAM
-input then each have a cycle of their own, because as one path they made the
-core's longest route in the full design. A source holds ``valid`` and its
-record until ``ready``. A core reset drops a record in flight, and the record
-FIFO is flushed by the same reset.
+source). It grants only in a cycle where ``record_space`` is set. In the
+next two cycles it takes bytes 0 to 7 and then bytes 8 to 15 of the granted
+source into a 64-bit register, raising the source's ``ready`` with the
+second half, and the SECDED encoder between that register and the record
+FIFO writes the two words in the second and third cycles after the grant.
+The next grant can follow in the fourth, so a record takes four cycles. The
+source mux, selected by the registered grant, the encoder and the block RAM
+input then each have a cycle of their own, because as one path behind the
+grant they made the core's longest route in the full design. A source holds
+``valid`` and its record until ``ready``. A core reset drops a record in
+flight, and the record FIFO is flushed by the same reset.
 
 A reply takes at most one record-mux round (four cycles per source) to leave,
 and commands arrive at most once per microsecond. The queue covers stretches
@@ -518,10 +519,10 @@ The read path stays combinational because of the interface, not the logic.
 ``cmd_address`` becomes valid in the cycle in which ``cmd_valid`` rises, and
 the command is taken in that cycle, so a value sampled in any other cycle
 would change what a status read returns. The read data sits in the upper
-half of the reply record, which the record mux copies one cycle after the
-command is taken at the earliest, so a registered second stage would need the
-queue entry written a cycle later. It would shorten the path but not remove
-any of the sixteen-way selection. The path is not critical (148.5 MHz against 96.2 MHz).
+half of the reply record, which the record mux takes three cycles after the
+command is taken at the earliest, so a registered second stage would fit. It
+would shorten the path but not remove any of the sixteen-way selection. The
+path is not critical (148.5 MHz against 96.2 MHz).
 A smaller read path needs the lanes to present their status through a
 narrower, lane-selected bus, or the command receiver to pass on the held
 address before the toggle crosses.

@@ -18,8 +18,8 @@ module record_mux #(
   localparam int STATE_BITS = INDEX_BITS + 2;
 
   localparam logic [1:0] IDLE = 2'd0;   // may grant
-  localparam logic [1:0] LOW  = 2'd1;   // bytes 0 to 7 being encoded
-  localparam logic [1:0] HIGH = 2'd2;   // first word written, bytes 8 to 15 being encoded
+  localparam logic [1:0] LOW  = 2'd1;   // bytes 0 to 7 taken
+  localparam logic [1:0] HIGH = 2'd2;   // first word written, bytes 8 to 15 taken
   localparam logic [1:0] LAST = 2'd3;   // second word written
 
   // STATE
@@ -72,30 +72,26 @@ module record_mux #(
       state_next = {granted, phase + 2'd1};
   end
 
+  // The source keeps its record until ready, which comes with the second half.
   always_comb begin
     source_ready = '0;
-    source_ready[winner] = grant;
+    source_ready[granted] = ~reset & (phase == HIGH);
   end
 
   // WORDS
-  // The record is taken from its source at the grant and the words are
-  // encoded from that copy, so the source mux, the encoder and the block
-  // RAM input each get a cycle of their own. The copy is data, as the
-  // source's record is.
+  // The halves are taken from the granted source into a register and encoded
+  // from there, so the source mux, the encoder and the block RAM input are
+  // not one path behind the grant. The register is data, as the source's
+  // record is.
   logic [127:0] record;
   logic [63:0]  half;
-  logic [71:0]  word;
+
+  assign record = source_record[granted];
 
   always_ff @(posedge clk)
-    if (grant)
-      record <= source_record[winner];
+    half <= (phase == LOW) ? record[63:0] : record[127:64];
 
-  assign half = (phase == LOW) ? record[63:0] : record[127:64];
-
-  secded72_encode encoder (.data(half), .word(word));
-
-  always_ff @(posedge clk)
-    wr_data <= word;
+  secded72_encode encoder (.data(half), .word(wr_data));
 
   assign wr_en = ~reset & ((phase == HIGH) | (phase == LAST));
 
