@@ -52,9 +52,9 @@ module lane_align
   localparam int COPY_BITS = 2 + FEED_BITS + LANE_BITS;
 
   // Mode START with the tap load pending, and the input registers cleared.
-  localparam logic [COPY_BITS-1:0] COPY_RESET = {2'b00, {FEED_BITS{1'b0}}, 1'b0, 6'd0, 3'd0, 1'b0, 1'b0, 4'd0,
-                                                 1'b0, 1'b1, 2'b00, 4'd0, 7'd1, TAP_START, 5'd0, 3'd0, 5'd0,
-                                                 MODE_START};
+  localparam logic [COPY_BITS-1:0] COPY_RESET = {2'b00, {FEED_BITS{1'b0}}, 5'd0, 1'b0, 4'd0, 1'b0, 1'b0, 6'd0,
+                                                 3'd0, 1'b0, 1'b0, 4'd0, 1'b0, 1'b1, 2'b00, 4'd0, 7'd1, TAP_START,
+                                                 5'd0, 3'd0, 5'd0, MODE_START};
 
   logic [COPY_BITS-1:0] state_a, state_b, state_c;
   logic [COPY_BITS-1:0] voted;
@@ -84,6 +84,8 @@ module lane_align
   // successor is equal to it, was taken before its leading edge had passed,
   // and the reverse near the trailing edge. d[83] is sent first. Only d[82:43]
   // vote, which halves the logic and delays the first step of a lock a little.
+  // A corrected bit equal to both its neighbours cannot come from the sampling
+  // point, so it marks random errors on the link.
   logic [82:43] presented;
   logic [82:43] wrong;
   logic [82:43] change_before;
@@ -107,6 +109,7 @@ module lane_align
     feed_next.fed_good   = rs_valid && rs_header_ok && !rs_uncorrectable;
     feed_next.early      = rs_valid && !rs_uncorrectable && |(wrong & change_before & ~change_after);
     feed_next.late       = rs_valid && !rs_uncorrectable && |(wrong & change_after & ~change_before);
+    feed_next.steady     = rs_valid && !rs_uncorrectable && |(wrong & ~change_after & ~change_before);
     feed_next.corrected  = rs_valid && !rs_uncorrectable && rs_corrected != 3'd0;
     feed_next.serve      = engine_down[DOWN_SERVE];
     feed_next.relock     = engine_down[DOWN_RELOCK];
@@ -140,6 +143,13 @@ module lane_align
   logic advance_late;
   logic wrap;
   logic stepping;
+  logic noise;
+  logic calm;
+  logic vote_up;
+  logic vote_down;
+  logic agrees;
+  logic opposes;
+  logic tally_full;
   logic step_up;
   logic step_down;
 
@@ -161,13 +171,28 @@ module lane_align
   assign move_slot = s.cycle == 5'd0 || s.cycle == 5'd4 || s.cycle == 5'd8 || s.cycle == 5'd12;
   assign wrap      = s.count == OFFSETS - 7'd1;
 
-  // One vote asks for a step. Once a step has shown the direction of the
-  // drift, a correction without a contrary vote counts for that direction
-  // too, because corrections come about six times as often as votes. The
+  // Random errors vote early and late alike and also hit steady bits, while
+  // a drifting sampling point votes one way only. The tally therefore gains
+  // one for a vote its way and loses two for a contrary vote or a sign of
+  // noise, and a step needs TRACK_TALLY net. On a calm link, with no step and
+  // no noise for TRACK_CALM periods, one vote asks for a step, and once a step
+  // has shown the direction of the drift a correction without a contrary vote
+  // counts for that direction too, because corrections come about six times
+  // as often as votes. Noise within TRACK_DOUBT frames of such a step takes
+  // it back, since the first errors of a noisy link look like a vote. The
   // trend lapses after 64 x 256 frames without a step, long before a drift
   // could carry the sampling point across the eye to the other edge.
-  assign step_up   = (feed.late && !feed.early) || (s.trend && !s.direction && feed.corrected && !feed.early);
-  assign step_down = (feed.early && !feed.late) || (s.trend && s.direction && feed.corrected && !feed.late);
+  assign noise      = feed.steady || (feed.early && feed.late);
+  assign vote_up    = feed.late && !feed.early && !feed.steady;
+  assign vote_down  = feed.early && !feed.late && !feed.steady;
+  assign calm       = s.age >= TRACK_CALM;
+  assign agrees     = s.lean ? vote_down : vote_up;
+  assign opposes    = s.lean ? vote_up : vote_down;
+  assign tally_full = agrees && s.tally == TRACK_TALLY - 4'd1;
+  assign step_up    = (tally_full && !s.lean)
+                   || (calm && (vote_up || (s.trend && !s.direction && feed.corrected && !feed.early && !feed.steady)));
+  assign step_down  = (tally_full && s.lean)
+                   || (calm && (vote_down || (s.trend && s.direction && feed.corrected && !feed.late && !feed.steady)));
 
   always_comb begin
     n            = s;
@@ -176,7 +201,12 @@ module lane_align
     advance_late = 1'b0;
 
     if (!delivering) begin
+      n.doubt  = 5'd0;
+      n.recall = 1'b0;
+      n.tally  = 4'd0;
+      n.lean   = 1'b0;
       n.trend  = 1'b0;
+      n.age    = 6'd0;
       n.settle = 3'd0;
     end
 
@@ -226,12 +256,29 @@ module lane_align
 
           // tracking, one step away from the edge the votes point to
           if (frame_count[7:0] == 8'd0) begin
-            n.age = s.age + 6'd1;
             if (s.age == 6'd63) n.trend = 1'b0;
+            else                n.age   = s.age + 6'd1;
           end
-          if (s.settle != 3'd0) begin
+          if (s.doubt != 5'd0) n.doubt = s.doubt - 5'd1;
+          if (noise) begin
+            n.trend = 1'b0;
+            n.age   = 6'd0;
+            if (s.doubt != 5'd0) begin
+              n.doubt  = 5'd0;
+              n.recall = 1'b1;
+            end
+          end
+
+          if (s.recall && s.count == 7'd0 && !s.move && s.loading == 4'd0) begin
+            n.recall    = 1'b0;
+            n.settle    = TRACK_SETTLE;
+            n.direction = !s.direction;
+            n.count     = TRACK_STEP;
+          end else if (s.settle != 3'd0) begin
             n.settle = s.settle - 3'd1;
           end else if (s.count == 7'd0 && !s.move && s.loading == 4'd0 && (step_up || step_down)) begin
+            n.doubt     = 5'd0;
+            n.tally     = 4'd0;
             n.trend     = 1'b1;
             n.age       = 6'd0;
             n.settle    = TRACK_SETTLE;
@@ -243,8 +290,16 @@ module lane_align
               n.upward  = 1'b0;
               n.loading = LOAD_WAIT;
             end else begin
-              n.count = TRACK_STEP;
+              n.count     = TRACK_STEP;
+              n.doubt     = (calm && !tally_full) ? TRACK_DOUBT : 5'd0;
             end
+          end else if (noise || (opposes && s.tally != 4'd0)) begin
+            n.tally = (s.tally > 4'd2) ? s.tally - 4'd2 : 4'd0;
+          end else if (opposes) begin
+            n.lean  = !s.lean;
+            n.tally = 4'd1;
+          end else if (agrees && s.tally != TRACK_TALLY - 4'd1) begin
+            n.tally = s.tally + 4'd1;
           end
 
           if (!feed.fed_header && s.run == LOSS_RUN - 4'd1) begin

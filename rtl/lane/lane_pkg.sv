@@ -45,12 +45,19 @@ package lane_pkg;
   localparam logic [6:0] SCAN_FRAMES   = 7'd16;
   localparam logic [6:0] TRACK_STEP    = 7'd8;       // taps per tracking step
   localparam logic [2:0] TRACK_SETTLE  = 3'd6;       // frames left out after a step, for the move and the pipeline
+  localparam logic [3:0] TRACK_TALLY   = 4'd10;      // net votes for a step on a noisy link
+  localparam logic [5:0] TRACK_CALM    = 6'd4;       // 256-frame periods without a step or noise before one vote steps
+  localparam logic [4:0] TRACK_DOUBT   = 5'd31;      // frames after such a step in which noise takes it back
   localparam logic [3:0] LOAD_WAIT     = 4'd10;      // core cycles until the capture side has loaded the tap
 
   // LANE STATE
   typedef struct packed {
+    logic [4:0] doubt;      // frames in which noise takes back a step on one vote or the trend
+    logic       recall;     // noise came, so that step is to be taken back
+    logic [3:0] tally;      // net votes for the lean since the last step
+    logic       lean;       // the tally counts early votes (step down)
     logic       trend;      // the last tracking step is recent, and direction holds it
-    logic [5:0] age;        // 256-frame periods since that step
+    logic [5:0] age;        // 256-frame periods since that step or the last sign of noise
     logic [2:0] settle;     // frames to pass before votes count again
     logic       request;    // re-centre toggle to the capture side
     logic       upward;     // direction of that re-centre
@@ -77,6 +84,7 @@ package lane_pkg;
     logic       fed_good;
     logic       early;      // a corrected bit took the value of the bit before it
     logic       late;       // or of the bit after it
+    logic       steady;     // a corrected bit equal to both neighbours, so not a timing error
     logic       corrected;  // RS corrected a symbol
     logic       serve;
     logic       relock;

@@ -46,6 +46,10 @@ struct Options {
     long event_frame = 1500;
     int event_length = 0;
     int upsets = 0;
+    double bit_error_rate = 0;        // random errors on the line, from errors_from
+    long errors_from = 0;             // frame period
+    double centre_limit_ps = 0;       // largest offset from the eye centre, 0 for no check
+    long damaged_limit = 0;           // frames allowed to be damaged by sampling
     std::string plant;
     bool verbose = false;
 };
@@ -71,6 +75,8 @@ struct Result {
     long recentres = 0;               // loads by the capture side while delivering
     long corrected = 0;
     long header_errors = 0;           // delivered frames whose header alone was hit
+    long damaged = 0;                 // delivered frames that decode differently from the line
+    double worst_offset_ps = 0;       // from the eye centre, delivered frames from errors_from on
     bool locked_at_end = false;
     int final_tap = 0;
 };
@@ -108,7 +114,8 @@ uint32_t get_field(const T& port, int low, int width) {
 // One lane: sender, data phase, DELAYF model and RS stand-in.
 class Lane {
   public:
-    Lane(const Options& options, uint64_t seed) : options_(options), random_(seed) {
+    Lane(const Options& options, uint64_t seed)
+        : options_(options), random_(seed), error_random_(seed * 6364136223846793005ULL + 1442695040888963407ULL) {
         std::uniform_real_distribution<double> uniform(0.0, BIT_NS);
         phase_ns_ = options.phase_ps >= 0 ? options.phase_ps / 1000.0 : uniform(random_);
         stream_shift_ = 600 + static_cast<long>(random_() % FRAME_BITS);
@@ -133,7 +140,7 @@ class Lane {
     }
 
     // symbol errors against the recently sent frames
-    Response decode(const std::vector<uint8_t>& bits, long& matched) {
+    Response decode(const std::vector<uint8_t>& bits, long& matched, long& nearest, bool& damaged) {
         Response response{};
         response.header_ok = bits[0] == 0 && bits[1] == 1 && bits[2] == 0 && bits[3] == 1;
         int best = 1000;
@@ -157,10 +164,30 @@ class Lane {
         }
         response.uncorrectable = best_words[0] > 2 || best_words[1] > 2;
         response.corrected = response.uncorrectable ? 0 : best;
+
+        // A sampling error damages a frame when RS cannot hide it, that is
+        // when either the frame as sampled or as sent on the line is beyond
+        // correction and the two differ.
+        nearest = matched;
+        damaged = false;
+        if (matched >= 0) {
+            const auto& line = line_[matched - sent_base_];
+            bool differs = !std::equal(bits.begin(), bits.end(), line.begin());
+            damaged = differs && (response.uncorrectable || beyond_correction(line, sent_[matched - sent_base_]));
+        }
         if (response.uncorrectable) matched = -1;
         const std::vector<uint8_t>& data = matched >= 0 ? sent_[matched - sent_base_] : bits;
         response.data.assign(data.begin() + 4, data.begin() + 88);
         return response;
+    }
+
+    // offset of the sampling point from the eye centre, from the DELAYF model
+    double offset_ps(long unit) const {
+        double time = unit * UNIT_NS;
+        double phase = phase_ns_ + options_.drift_ps / 1000.0 * time / (FRAME_UNITS * UNIT_NS);
+        double inside = std::fmod(-tap_model * TAP_NS - phase, BIT_NS);
+        if (inside < 0) inside += BIT_NS;
+        return std::fabs(inside - BIT_NS / 2) * 1000.0;
     }
 
     int tap_model = TAP_START;
@@ -176,12 +203,22 @@ class Lane {
     Result result;
 
   private:
+    static bool beyond_correction(const std::vector<uint8_t>& bits, const std::vector<uint8_t>& sent) {
+        int words[2] = {0, 0};
+        for (int symbol = 0; symbol < 29; symbol++) {
+            bool differs = false;
+            for (int k = 0; k < 4; k++) differs |= bits[4 + 4 * symbol + k] != sent[4 + 4 * symbol + k];
+            if (differs) words[symbol & 1]++;
+        }
+        return words[0] > 2 || words[1] > 2;
+    }
+
     int bit_at(long index) {
         if (index < 0) return 0;
         long frame = index / FRAME_BITS;
         while (frame >= sent_base_ + static_cast<long>(sent_.size())) append_frame();
         if (frame < sent_base_) return 0;
-        return sent_[frame - sent_base_][index % FRAME_BITS];
+        return line_[frame - sent_base_][index % FRAME_BITS];
     }
 
     void append_frame() {
@@ -192,19 +229,31 @@ class Lane {
         bits[3] = 1;
         for (int i = 4; i < FRAME_BITS; i++) bits[i] = random_() & 1;
         sent_.push_back(bits);
+
+        // Line errors are drawn from their own generator, so that a case
+        // with errors sends the same data and jitter as one without.
+        long frame = sent_base_ + static_cast<long>(sent_.size()) - 1;
+        if (options_.bit_error_rate > 0 && frame * FRAME_BITS >= options_.errors_from * FRAME_BITS + stream_shift_)
+            for (int i = 0; i < FRAME_BITS; i++)
+                if (error_uniform_(error_random_) < options_.bit_error_rate) bits[i] ^= 1;
+        line_.push_back(bits);
         while (sent_.size() > 64) {
             sent_.pop_front();
+            line_.pop_front();
             sent_base_++;
         }
     }
 
     const Options& options_;
     std::mt19937_64 random_;
+    std::mt19937_64 error_random_;
+    std::uniform_real_distribution<double> error_uniform_{0.0, 1.0};
     std::normal_distribution<double> jitter_;
     std::uniform_real_distribution<double> uniform_jitter_;
     double phase_ns_ = 0;
     long stream_shift_ = 600;
     std::deque<std::vector<uint8_t>> sent_;
+    std::deque<std::vector<uint8_t>> line_;   // as sent, with the line errors
     long sent_base_ = 0;
     long newest_bit_ = 0;
 };
@@ -442,6 +491,8 @@ std::vector<Result> Bench::run() {
                     if (b < 64) mix(bits[b]);
                 }
                 long matched = -1;
+                long nearest = -1;
+                bool damaged = false;
                 bool planted = k == 0 && frame_deliver && result.delivered == 500;
                 if (options_.plant == "corrupt" && planted) {
                     bits[40] ^= 1;
@@ -449,7 +500,7 @@ std::vector<Result> Bench::run() {
                     bits[56] ^= 1;
                 }
                 bool dropped = options_.plant == "drop" && planted;
-                Response response = lane.decode(bits, matched);
+                Response response = lane.decode(bits, matched, nearest, damaged);
                 response.cycle = core_cycle + options_.latency;
                 lane.responses.push_back(response);
 
@@ -459,6 +510,13 @@ std::vector<Result> Bench::run() {
                     result.delivered++;
                     result.corrected += response.corrected;
                     if (!response.header_ok) result.header_errors++;
+                    if (damaged) {
+                        result.damaged++;
+                        if (options_.verbose)
+                            std::printf("  lane %d damaged frame at period %ld, tap %d\n", k, now, tap);
+                    }
+                    if (now >= options_.errors_from)
+                        result.worst_offset_ps = std::max(result.worst_offset_ps, lane.offset_ps(unit));
                     if (response.uncorrectable) {
                         result.corrupt++;
                         if (options_.verbose)
@@ -474,9 +532,11 @@ std::vector<Result> Bench::run() {
                             std::printf("  lane %d first frame at period %ld, tap %d offset %u count %u\n", k, now, tap,
                                         get_field(top.offset, 7 * k, 7), frame_count);
                     } else if (lane.last_delivered >= 0 && matched != lane.last_delivered + 1) {
-                        result.lost++;
+                        // with line errors a frame beyond correction is still placed by its nearest match
+                        if (options_.bit_error_rate == 0 || nearest != lane.last_delivered + 1) result.lost++;
                     }
                     if (matched >= 0) lane.last_delivered = matched;
+                    else if (options_.bit_error_rate > 0 && nearest >= 0) lane.last_delivered = nearest;
                 }
             }
             if (every && all_delivering < 0) all_delivering = unit / FRAME_UNITS;
@@ -523,7 +583,12 @@ bool judge(const Options& options, uint64_t seed, int lane, const Result& result
         why += " ";
     };
     if (result.first_lock < 0 || result.first_lock > options.budget) fail("no-lock-in-budget");
-    if (result.corrupt) fail("corrupt");
+    // Line errors leave frames beyond correction by themselves, so only those
+    // that sampling made worse count then.
+    if (options.bit_error_rate == 0 && result.corrupt) fail("corrupt");
+    if (result.damaged > options.damaged_limit) fail("damaged");
+    if (options.bit_error_rate > 0 && (result.lock_lost || result.firsts != 1)) fail("lock-lost");
+    if (options.centre_limit_ps > 0 && result.worst_offset_ps > options.centre_limit_ps) fail("off-centre");
     if (result.lost) fail("lost");
     if (result.tap_mismatch) fail("tap-mismatch");
     if (!result.locked_at_end) fail("not-locked-at-end");
@@ -540,10 +605,12 @@ bool judge(const Options& options, uint64_t seed, int lane, const Result& result
     if (test == "drift" && (result.lock_lost || result.firsts != 1)) fail("realigned");
     if (options.verbose || !pass || options.lanes == 1)
         std::printf("%s seed=%llu lane=%d lock=%ld delivered=%ld corrupt=%ld lost=%ld firsts=%ld lock_lost=%ld "
-                    "worst_relock=%ld recentres=%ld corrected=%ld header_errors=%ld irregular=%ld tap=%d %s%s\n",
+                    "worst_relock=%ld recentres=%ld corrected=%ld header_errors=%ld damaged=%ld offset=%.0f "
+                    "irregular=%ld tap=%d %s%s\n",
                     test.c_str(), static_cast<unsigned long long>(seed), lane, result.first_lock, result.delivered,
                     result.corrupt, result.lost, result.firsts, result.lock_lost, result.worst_relock,
-                    result.recentres, result.corrected, result.header_errors, result.irregular, result.final_tap,
+                    result.recentres, result.corrected, result.header_errors, result.damaged, result.worst_offset_ps,
+                    result.irregular, result.final_tap,
                     pass ? "PASS" : "FAIL ", why.c_str());
     return pass;
 }
@@ -575,6 +642,10 @@ int main(int argc, char** argv) {
         else if (key == "--event-frame") options.event_frame = std::stol(value());
         else if (key == "--event-length") options.event_length = std::stoi(value());
         else if (key == "--upsets") options.upsets = std::stoi(value());
+        else if (key == "--ber") options.bit_error_rate = std::stod(value());
+        else if (key == "--errors-from") options.errors_from = std::stol(value());
+        else if (key == "--centre-limit") options.centre_limit_ps = std::stod(value());
+        else if (key == "--damaged-limit") options.damaged_limit = std::stol(value());
         else if (key == "--plant") options.plant = value();
         else if (key == "--verbose") options.verbose = true;
         else {
