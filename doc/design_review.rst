@@ -275,3 +275,20 @@ written or not yet passing; the README's known issues list it.
        ``finding4_drift`` and ``finding4_relock`` with the model fed the
        frames as sampled, and every delivered frame checked against the
        data sent.
+   * - 27
+     - Random bit errors look like timing votes. At a bit error rate of 8e-3
+       a frame carries an early or a late vote about one time in thirteen,
+       and with row 26's rules every correction after a first step moved the
+       tap the same way. Lane 13 of ``smoke_errors`` walked off the eye and
+       lost lock, and the lane bench's random-error case lost lock 18 times
+       and ended 1,030 ps from the centre.
+     - serious
+     - A corrected bit equal to both its neighbours, or early and late votes
+       in one frame, is a sign of noise. Votes are tallied against noise and
+       a step needs a net tally of 10, which gives one false step per 370,000
+       frames at 8e-3. The single-vote and trend rules of row 26 apply only
+       after four 256-frame periods without noise, and a fast step followed
+       by noise within 31 frames is taken back. 139 LUT4 per lane more.
+     - Lane unit bench cases ``errors`` (8e-3, within 450 ps of the centre,
+       no loss of lock) and ``errors_drift`` (1e-3 with drift at the
+       finding-4 rate); top-level ``smoke_errors`` in CI.

@@ -524,16 +524,16 @@ Triplicated state inventory
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Bits of one copy, from the netlist check on the full synthesis at commit
-5a5b2a7 (flip-flops of the three copies divided by three). The units of the
+f60d9b9 (flip-flops of the three copies divided by three). The units of the
 lane are paid sixteen times.
 
 =========================  =========  ===========  =============================
 Group                      Instances  Bits a copy  Netlist group
 =========================  =========  ===========  =============================
-lane capture               16         4            ``slice.capture``
+lane capture               16         16           ``slice.capture``
 elastic FIFO write, read   16         15, 12       ``slice.fifo.write``, ``.read``
-lane aligner               16         53           ``slice.align``
-alignment engine           1          140          ``core.engine``
+lane aligner               16         83           ``slice.align``
+alignment engine           1          111          ``core.engine``
 RS decoder sequencing      16         4            ``slice.rs``
 elink decoder, slow ctrl   16         45, 20       ``slice.decoder``, ``.packer``
 block builder              16         82           ``slice.builder``
@@ -544,18 +544,15 @@ record FIFO write, read    1          51, 35       ``core.record_fifo.fifo``
 record mux                 1          7            ``core.record_mux``
 register file              1          167          ``core.registers``
 command receiver, events   1          2, 3         ``*_ctrl``
-return receiver            1          44           ``core.return_receiver``
+return receiver            1          45           ``core.return_receiver``
 transmitter                1          47           ``core.transmitter``
 trigger decoder, reader    1          164, 8       ``trigger_decoder``
 supervisor                 1          38           ``supervisor``
 synchronisers              8          2 to 5       ``reset_sync_ctrl``, ``flag_sync_ctrl``
 =========================  =========  ===========  =============================
 
-One copy holds about 4,930 bits, 3,760 of them in the sixteen lanes. Since
-tracking moved into the lanes (review row 26) the state layouts give 16 bits
-for the lane capture, 71 for the aligner and 111 for the engine, so a copy
-holds about 5,380 bits. That figure comes from the layouts and was not taken
-from a new netlist. The copies hold flip-flops only, so their cost in logic is one voter LUT per bit
+One copy holds about 5,570 bits, 4,430 of them in the sixteen lanes. The
+copies hold flip-flops only, so their cost in logic is one voter LUT per bit
 that is read plus the next-state logic, which is paid once and counted in its
 unit. The per-unit figures against the requirements' estimates are in the
 run records under ``runs/``.

@@ -1728,7 +1728,10 @@ int main(int argc, char** argv) {
                     continue;
                 damaged++;
                 first_damaged = std::min(first_damaged, f);
-                if (k >= matched_last.size() || f + LOSS_WINDOW_FRAMES < end)
+                // A core or board reset ends an epoch as a loss ends a
+                // delivery, and the open blocks it cuts are discarded.
+                bool cut = k < matched_last.size() || !last_epoch;
+                if (!cut || f + LOSS_WINDOW_FRAMES < end)
                     damaged_early++;
             }
         }
@@ -1739,7 +1742,8 @@ int main(int argc, char** argv) {
         std::printf("\n");
         failure.check(damaged_early == 0, "lane " + std::to_string(n) + " delivered frames decode to the data sent, "
                                           "except in the " + std::to_string(LOSS_WINDOW_FRAMES) +
-                                          " frames before a loss (" + std::to_string(damaged_early) + " damaged)");
+                                          " frames before a loss or reset (" + std::to_string(damaged_early) +
+                                          " damaged)");
 
         if (lane.settings.slow_control && epochs.size() == 1) {
             const auto& actual = actual_groups[size_t(n)];
