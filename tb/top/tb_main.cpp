@@ -1718,6 +1718,14 @@ int main(int argc, char** argv) {
         for (size_t k = 0; k < first_frame.size(); k++) {
             size_t end = k < matched_last.size() ? matched_last[k] : end_frame;
             for (size_t f = first_frame[k]; f < end; f++) {
+                // Nothing is sampled while the bc clock is stopped, so frames
+                // sent from a stop to the reset it causes are not delivered.
+                bool stopped = false;
+                for (uint64_t stop : clock_stops)
+                    stopped = stopped || (stop >= span.start_time && stop < span.end_time &&
+                                          lane.frame_start[f] + 120 * LANE_UI >= stop);
+                if (stopped)
+                    continue;
                 fla::Bits frame = sampled_frame(f, k);
                 if (frame == lane.sent_frames[f])
                     continue;
