@@ -13,7 +13,7 @@ PRIMITIVE_NAMES := $(basename $(notdir $(PRIMITIVES)))
 LPF := constraints/fla.lpf
 STAGE := $(PYTHON) scripts/stage.py
 
-.PHONY: test netlist lint model-test unit-tests lpf-check tb-smoke synth tmr-check tmr-negative mutants pack-check check-tests post-route fourstate gate-smoke coverage \
+.PHONY: test netlist lint model-test unit-tests lpf-check tb-smoke synth tmr-check tmr-negative mutants pack-check floorplan-check check-tests post-route fourstate gate-smoke coverage \
         breakdown pnr timing pack seeds ooc model full clean
 
 UNITS := coding rs lane builder merge out trigger
@@ -44,6 +44,7 @@ netlist:
 	$(MAKE) synth
 	$(MAKE) tmr-check
 	$(MAKE) pack-check
+	$(MAKE) floorplan-check
 
 # LINT
 lint:
@@ -108,13 +109,18 @@ pack-check: synth
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(BUILD)/synth/fla_top.json \
 	    --lpf $(LPF) --pack-only --log $(BUILD)/synth/pack.log
 
+floorplan-check: synth
+	scripts/test_check_floorplan.sh $(BUILD)/synth/fla_top.json $(LPF) $(BUILD)/floorplan
+
 # PLACE AND ROUTE
 pnr: $(BUILD)/pnr/seed$(SEED)/fla_top.config
 
-$(BUILD)/pnr/seed%/fla_top.config: $(BUILD)/synth/fla_top.json $(LPF) flow/pnr.sh
+FLOORPLAN := constraints/floorplan.py
+
+$(BUILD)/pnr/seed%/fla_top.config: $(BUILD)/synth/fla_top.json $(LPF) $(FLOORPLAN) flow/pnr.sh
 	@mkdir -p $(dir $@)
-	$(STAGE) pnr-seed$* --inputs $(BUILD)/synth/fla_top.json $(LPF) flow/pnr.sh --outputs $@ -- \
-	    flow/pnr.sh $(dir $@) $(BUILD)/synth/fla_top.json $(LPF) $*
+	$(STAGE) pnr-seed$* --inputs $(BUILD)/synth/fla_top.json $(LPF) $(FLOORPLAN) flow/pnr.sh --outputs $@ -- \
+	    flow/pnr.sh $(dir $@) $(BUILD)/synth/fla_top.json $(LPF) $* $(FLOORPLAN)
 
 post-route: pnr
 	$(PYTHON) scripts/check_crossings.py $(BUILD)/pnr/seed$(SEED)/routed.json \

@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: pnr.sh OUTDIR NETLIST LPF SEED
+# usage: pnr.sh OUTDIR NETLIST LPF SEED [FLOORPLAN]
 # A run that routes but misses a clock still leaves its configuration, so the
 # design can be packed. The miss is judged afterwards by check_timing.py.
 set -e
@@ -7,13 +7,14 @@ out=$1
 netlist=$2
 lpf=$3
 seed=$4
+floorplan=${5:-constraints/floorplan.py}
 
 mkdir -p "$out"
 rm -f "$out/fla_top.config" "$out/routed.json" "$out/report.json"
 start=$(date +%s)
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
-    --json "$netlist" --lpf "$lpf" \
+    --json "$netlist" --lpf "$lpf" --pre-place "$floorplan" \
     --placer static --no-tmdriv --router router2 --router2-alt-weights --seed "$seed" \
     --report "$out/report.json" --detailed-timing-report \
     --textcfg "$out/fla_top.config" --write "$out/routed.json" \
