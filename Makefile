@@ -79,17 +79,19 @@ lpf-check:
 	scripts/test_check_lpf.sh
 
 # SYNTHESIS
-$(BUILD)/synth/fla_top.json: $(RTL) $(PRIMITIVES) flow/synth.sh
+MAPPING := flow/map_area.ys flow/map_area.abc
+
+$(BUILD)/synth/fla_top.json: $(RTL) $(PRIMITIVES) flow/synth.sh $(MAPPING)
 	@mkdir -p $(BUILD)/synth
-	$(STAGE) synth --inputs $(RTL) $(PRIMITIVES) flow/synth.sh --outputs $@ -- \
+	$(STAGE) synth --inputs $(RTL) $(PRIMITIVES) flow/synth.sh $(MAPPING) --outputs $@ -- \
 	    flow/synth.sh $(BUILD)/synth fla_top "$(PRIMITIVE_NAMES)" $(PRIMITIVES) $(RTL)
 
 synth: $(BUILD)/synth/fla_top.json
 
 # Every module kept whole, for the utilisation per unit
-$(BUILD)/breakdown/stat.txt: $(RTL) $(PRIMITIVES) flow/breakdown.sh
+$(BUILD)/breakdown/stat.txt: $(RTL) $(PRIMITIVES) flow/breakdown.sh $(MAPPING)
 	@mkdir -p $(BUILD)/breakdown
-	$(STAGE) breakdown --inputs $(RTL) $(PRIMITIVES) flow/breakdown.sh --outputs $@ -- \
+	$(STAGE) breakdown --inputs $(RTL) $(PRIMITIVES) flow/breakdown.sh $(MAPPING) --outputs $@ -- \
 	    flow/breakdown.sh $(BUILD)/breakdown fla_top "$(PRIMITIVE_NAMES)" $(PRIMITIVES) $(RTL)
 
 breakdown: $(BUILD)/breakdown/stat.txt

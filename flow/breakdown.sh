@@ -18,6 +18,6 @@ yosys -q -l "$out/synth.log" -p "
     hierarchy -top $top
     setattr -mod -set keep_hierarchy 1 *
     setattr -mod -unset keep_hierarchy $top
-    synth_ecp5 -top $top -nowidelut
+    script flow/map_area.ys
     tee -q -o $out/stat.txt stat
 "

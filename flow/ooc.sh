@@ -27,7 +27,8 @@ run_unit() {
     mkdir -p "$dir"
     yosys -q -l "$dir/synth.log" -p "
         read_slang $models $rtl --top $unit --keep-hierarchy $blackboxes
-        synth_ecp5 -top $unit -nowidelut -json $dir/$unit.json
+        script flow/map_area.ys
+        write_json $dir/$unit.json
         tee -q -o $dir/stat.txt stat
     " || { echo "$unit synthesis failed" > "$dir/result.txt"; return; }
     echo "$unit target $target MHz" > "$dir/result.txt"

@@ -15,7 +15,8 @@ mkdir -p "$out"
 yosys -q -l "$out/synth.log" -p "
     read_slang $* --top $top --keep-hierarchy $blackboxes
     hierarchy -top $top
-    synth_ecp5 -top $top -nowidelut -json $out/$top.json
+    script flow/map_area.ys
+    write_json $out/$top.json
     tee -q -o $out/stat.txt stat
 "
 grep -A60 "=== design hierarchy ===" "$out/stat.txt" > "$out/stat_summary.txt" || true
