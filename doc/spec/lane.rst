@@ -45,6 +45,13 @@ fifth cycle ``wr_en`` is asserted for one cycle with a word on ``wr_word``, bit
 19 received first. The word ends ``position`` samples (0 to 3) before the
 newest one, so the capture can start its words at any sample.
 
+Only the newest nibble of a word is selected at ``position`` in the cycle of
+the write. The four nibbles before it were each selected in the cycle after
+they arrived, at the position of the following cycle, and wait in a 16-bit
+register. A position change made at a write therefore applies to all five
+nibbles of the next word, also when that word is written a cycle early or
+late, and the words are the same as those of a 20-bit selection at the write.
+
 A re-centre moves the tap by about one bit period in one step (see Tracking
 and re-centre), so from then on every bit is sampled one sample earlier or
 later than before. The capture hides this from the aligner:
@@ -154,8 +161,18 @@ bit that RS corrected was sampled near one of its edges. When it was sampled as 
 bit before it while the bit after it equals its own value, the sampling point
 is near the leading edge of the bit (an early vote). In the mirror case it is
 near the trailing edge (a late vote). A bit whose neighbours both differ from
-it gives no vote. An uncorrectable frame gives none either. The votes, and
-whether any symbol was corrected, are registered with the other feedback.
+it gives no vote. An uncorrectable frame gives none either.
+
+The votes are taken over several cycles, because the tracking needs them once
+a frame. When a result arrives while the lane delivers, the aligner stores
+the corrected bits (presented data XOR ``rs_data``) and the bit changes of
+``rs_data[83:42]``, and keeps whether the frame was correctable and whether a
+symbol was corrected. It then takes four bits a cycle, d[43] first, for ten
+cycles. The three votes are registered in the triplicated input registers
+at the end of the tenth cycle after ``rs_valid``, and the tracking acts on
+them in the eleventh. That is seven cycles before the next result, so the
+votes of one frame never meet those of the next. Lock, loss and the header
+run still use the result in the cycle after ``rs_valid``.
 
 The engine counts errors per frame as a bad header, plus an uncorrectable
 frame, plus the corrected symbols (``rs_corrected``) during the eye scan.
@@ -474,14 +491,14 @@ Module                   Copies            Bits   Content
                                                   quiet flag, error flag
 ``lane_fifo_crossing``   ``first_a`` to c  6      first synchroniser stage, one per
                                                   write copy
-``lane_align``           ``copy_a`` to c   83     mode (3), cadence (5), slot and shift
+``lane_align``           ``copy_a`` to c   89     mode (3), cadence (5), slot and shift
                                                   (8), tap (7), DELAYF pins (3), run
                                                   (4), count (7), loss pulse, held
                                                   loss, delivered frame in the RS
                                                   decoder, tracking trend, age,
                                                   settling, tally, lean, doubt and
                                                   recall (21), re-centre toggle,
-                                                  direction and load count (6), and 16
+                                                  direction and load count (6), and 22
                                                   bits of input registers
 ``align_engine``         ``copy_a`` to c   111    job, phase, lane, serve, relock,
                                                   goal and home taps, frame count,
@@ -494,11 +511,14 @@ The lane's ``run`` holds the frames still to skip (values 8 to 15) and then
 the good-frame run, or the bad-header run while delivering. ``count`` holds
 the offsets tried in the pass, the taps left of the half-bit move or of a
 tracking step, or the load flag during the FIFO restart. The input registers
-of the aligner hold the RS feedback with its votes and the engine bus of the
-last cycle, and those of the engine hold the queue requests of all lanes and
-the bus of the served lane. The tracking age counts the periods in which the
-plain ``frame_count`` passes a multiple of 256, so an upset there only moves
-the end of a trend by 256 frames.
+of the aligner hold the RS feedback and the engine bus of the last cycle, the
+votes of the last frame with the count of vote steps left (4 bits) and the two
+flags kept for them, and those of the engine hold the queue requests of all
+lanes and the bus of the served lane. The stored corrected bits and bit
+changes and the partial votes are plain data registers like the presented
+bits, because a flip there acts like a bit error on the link. The tracking
+age counts the periods in which the plain ``frame_count`` passes a multiple
+of 256, so an upset there only moves the end of a trend by 256 frames.
 
 Each write copy's quiet flag and Gray count leave ``lane_fifo`` unvoted
 towards its own first-stage flip-flop. The triplication check sees the three
@@ -514,19 +534,19 @@ The engine share is a sixteenth of the engine.
 ==================  ======  =======  =====  ====================================
 Module              LUT4    CCU2C    FF     Other
 ==================  ======  =======  =====  ====================================
-lane_capture        99      0        71
+lane_capture        71      0        71
 lane_fifo           64      11       99     5 DPR16X4
-lane_align          689     59       634
+lane_align          641     49       736
 align_engine        536     26       333
 engine share        34      2        21
-per lane            886     72       825
+per lane            810     62       927
 ==================  ======  =======  =====  ====================================
 
 With the next state computed once per unit, the copies hold registers only.
 Before that change the same modules took 211, 896 and 1,833 LUT4 (36, 110
 and 129 CCU2C) for the FIFO, the aligner and the engine. Counting a carry cell
-as two LUTs, the whole receiver now comes to about 1,030 LUTs per lane and
-sixteen lanes to about 16,500, against the requirements' estimate of 8,000 for
+as two LUTs, the whole receiver now comes to about 934 LUTs per lane and
+sixteen lanes to about 14,900, against the requirements' estimate of 8,000 for
 receiver, alignment and elastic FIFO.
 
 Tracking in the lane and the splicing capture cost 226 LUT4 per lane more
@@ -545,24 +565,78 @@ LUT4 per lane and costs five flip-flops. The frames are the same in every
 cycle, because the assembly register takes the shifted word in the same
 cycle as before.
 
+Three changes took about 115 LUTs per lane out of the receiver, and they
+leave every frame, word and output the same except for the time at which a
+tracking step starts:
+
+* The edge votes were formed over all 40 bits in the cycle of ``rs_valid``,
+  about 180 LUT4, although the tracking needs them once a frame. They are now
+  taken four bits a cycle (see RS feedback). The two shift registers cost one
+  LUT4 per bit for the load, which also takes the XOR, and the votes
+  themselves about 25 LUT4. The 84 plain register bits, and 6 more bits in
+  each state copy, add 102 flip-flops. A tracking step now starts ten cycles
+  later than before.
+* The capture selected 20 bits at ``position`` in front of the FIFO (61
+  LUT4). It now selects 4 bits twice (see Capture). The selection of the
+  nibbles that wait decodes the splice from the voted state itself, because
+  the position from ``lane_capture_next`` put six LUT levels in front of the
+  register and left the capture clock at 159.4 MHz on one seed.
+* The tap step, the step of ``count`` (up in the search, down while a tap
+  moves) and the tally step each use one carry chain where the aligner had
+  built two and a multiplexer, 38 LUT-equivalents less.
+
+The whole slice (``make ooc OOC_UNITS=lane_slice``, carry cells and
+distributed RAM as two LUTs each) and the modules kept whole as in ``make
+breakdown``:
+
+====================================  ===========  =========  ==========  ========
+Module                                LUTs before  FF before  LUTs after  FF after
+====================================  ===========  =========  ==========  ========
+``lane_align`` with its voter         813          634        730         736
+``lane_capture`` with next state and  100          71         70          71
+voter
+``lane_fifo`` with its voters         97           99         97          99
+``lane_slice`` own logic              168          343        168         343
+``lane_slice`` whole                  4,050        3,095      3,935       3,197
+====================================  ===========  =========  ==========  ========
+
+Over sixteen lanes the full netlist went from 66,322 to 64,618 LUT4 and from
+2,367 to 2,235 CCU2C, and it packs to 78,120 logic cells (93.4 %) against
+80,224 before, with 58,279 flip-flops against 56,647 (``make test``, netlist
+group).
+
 nextpnr-ecp5, LFE5U-85F speed 7, CABGA554, ``--out-of-context --placer
 static``, seed 1. The FIFO run has one target for both clocks, and its read
 side needs only the core target of 96.2 MHz. The FIFO was not run again after
-the tracking moved into the lanes, since it did not change.
+the tracking moved into the lanes, since it did not change. The capture and
+the aligner were run again after the vote and capture changes above.
 
 ==============  ===========  ==========  ===========
 Module          Clock        Target      Achieved
 ==============  ===========  ==========  ===========
-lane_capture    clk          160.4 MHz   221.7 MHz
+lane_capture    clk          160.4 MHz   198.7 MHz
 lane_fifo       wr_clk       160.4 MHz   208.7 MHz
 lane_fifo       rd_clk       160.4 MHz   134.3 MHz
-lane_align      clk          96.2 MHz    120.5 MHz
+lane_align      clk          96.2 MHz    136.2 MHz
 align_engine    clk          96.2 MHz    124.6 MHz
 ==============  ===========  ==========  ===========
 
 Every unit meets its target. The aligner lost 8 MHz to the edge votes and the
 tracking steps and another 16 MHz to the noise rejection, and the engine
-gained 18 MHz with the dither loop gone.
+gained 18 MHz with the dither loop gone. Taking the votes over ten cycles
+brought the aligner from 120.5 to 136.2 MHz (123.6 and 126.8 MHz on seeds 2
+and 3). The capture went from 221.7 to 198.7 MHz (218.1 and 193.8 MHz), its
+worst path now running from the voted state through the nibble selection.
+
+The whole ``lane_slice`` reaches 96.4, 96.1, 98.8 and 102.8 MHz on its core
+clock on seeds 1 to 4, against 104.5, 102.0, 102.4 and 103.0 MHz before, so
+seed 2 misses the 96.2 MHz target by 0.1 MHz. The worst path of every one of
+these runs lies in the elink decoder and ``block_builder`` (the stage-2
+character state into the partial memory or the stage-3 bundle), which none
+of these changes touched. The same slice with the
+parallel votes kept gave 99.0, 94.3 and 94.6 MHz, so we read the loss as
+placement spread on the builder's paths, of which about 7.5 ns of 10.4 ns is
+routing.
 
 The hierarchy must be kept when the sources are read (``read_slang
 --keep-hierarchy``). Without it the three register copies are flattened and
@@ -681,6 +755,17 @@ The planted list (a corrupted and a dropped delivery, an inverted delay
 direction, a lane without an eye, the same flip in two copies with one lane
 and with sixteen, and a sixteen-lane start held to 3,000 frames) fails as it
 should.
+
+After the vote and capture changes the short, long and planted lists were run
+again with every seed as a run of its own. Every case gave the outcome it gave
+before. ``drift_bounded_early`` fails on the same three seeds (4301, 4305 and
+4319), and the damaged frames of the two cases with errors and drift moved by
+at most one in any run. The new capture was also compared with the previous
+one cycle by cycle in Icarus over 200,000 sclk cycles with random samples,
+re-centre requests in both directions (900 position wraps) and resets, with
+no difference in any write. That comparison fails when the waiting nibbles
+are selected at the current position instead of the next one, and it is not
+kept as a testbench.
 
 Not covered here: the RS decoder itself (the stand-in only compares symbols),
 the real DELAYF step and its direction, which are assumed, the round trip of

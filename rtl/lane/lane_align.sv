@@ -86,31 +86,60 @@ module lane_align
   // vote, which halves the logic and delays the first step of a lock a little.
   // A corrected bit equal to both its neighbours cannot come from the sampling
   // point, so it marks random errors on the link.
+  //
+  // The votes are needed once a frame, so the wrong bits and the bit changes
+  // are stored when the result arrives and taken four bits a cycle, d[43]
+  // first, over the next ten cycles. The tracking sees them in the eleventh,
+  // long before the result of the next frame.
   logic [82:43] presented;
-  logic [82:43] wrong;
-  logic [82:43] change_before;
-  logic [82:43] change_after;
+  logic [39:0]  wrong;          // d[43 + i] was corrected
+  logic [40:0]  change;         // d[42 + i] and d[43 + i] differ
+  logic [2:0]   seen;           // early, late and steady in the steps so far
+  logic [3:0]   early_bits;
+  logic [3:0]   late_bits;
+  logic [3:0]   steady_bits;
+  logic         taking;
 
   always_ff @(posedge clk) begin
     if (reset)            presented <= '0;
     else if (frame_valid) presented <= frame[114:75];
   end
 
-  assign wrong         = presented ^ rs_data[82:43];
-  assign change_before = rs_data[83:44] ^ rs_data[82:43];
-  assign change_after  = rs_data[81:42] ^ rs_data[82:43];
+  always_ff @(posedge clk) begin
+    if (rs_valid) begin
+      wrong  <= presented ^ rs_data[82:43];
+      change <= rs_data[83:43] ^ rs_data[82:42];
+    end else begin
+      wrong  <= {4'd0, wrong[39:4]};
+      change <= {4'd0, change[40:4]};
+    end
+  end
+
+  assign early_bits  = wrong[3:0] & change[4:1] & ~change[3:0];
+  assign late_bits   = wrong[3:0] & change[3:0] & ~change[4:1];
+  assign steady_bits = wrong[3:0] & ~change[3:0] & ~change[4:1];
+
+  always_ff @(posedge clk) begin
+    if (rs_valid) seen <= '0;
+    else          seen <= seen | {|early_bits, |late_bits, |steady_bits};
+  end
 
   // INPUT REGISTERS
   // The RS feedback and the engine bus are registered inside the copies, so
   // an upset there is outvoted like one in the state.
+  assign taking = feed.judge != 4'd0;
+
   always_comb begin
     feed_next.fed        = rs_valid;
     feed_next.fed_header = rs_valid && rs_header_ok;
     feed_next.fed_good   = rs_valid && rs_header_ok && !rs_uncorrectable;
-    feed_next.early      = rs_valid && !rs_uncorrectable && |(wrong & change_before & ~change_after);
-    feed_next.late       = rs_valid && !rs_uncorrectable && |(wrong & change_after & ~change_before);
-    feed_next.steady     = rs_valid && !rs_uncorrectable && |(wrong & ~change_after & ~change_before);
-    feed_next.corrected  = rs_valid && !rs_uncorrectable && rs_corrected != 3'd0;
+    feed_next.usable     = rs_valid ? !rs_uncorrectable : feed.usable;
+    feed_next.corrected  = rs_valid ? !rs_uncorrectable && rs_corrected != 3'd0 : feed.corrected;
+    feed_next.judge      = (rs_valid && delivering) ? VOTE_STEPS : taking ? feed.judge - 4'd1 : 4'd0;
+    feed_next.judged     = feed.judge == 4'd1;
+    feed_next.early      = feed.judge == 4'd1 && feed.usable && (seen[2] || early_bits != 4'd0);
+    feed_next.late       = feed.judge == 4'd1 && feed.usable && (seen[1] || late_bits != 4'd0);
+    feed_next.steady     = feed.judge == 4'd1 && feed.usable && (seen[0] || steady_bits != 4'd0);
     feed_next.serve      = engine_down[DOWN_SERVE];
     feed_next.relock     = engine_down[DOWN_RELOCK];
     feed_next.goal       = engine_down[DOWN_GOAL +: 7];
@@ -152,6 +181,9 @@ module lane_align
   logic tally_full;
   logic step_up;
   logic step_down;
+  logic [6:0] count_step;
+  logic       lower;
+  logic [3:0] tally_step;
 
   assign header_good = frame[119:116] == 4'b0101;
   assign fifo_half   = rd_level >= FIFO_HALF;
@@ -170,6 +202,7 @@ module lane_align
   assign want_down = stepping ? s.direction : feed.goal < s.tap;
   assign move_slot = s.cycle == 5'd0 || s.cycle == 5'd4 || s.cycle == 5'd8 || s.cycle == 5'd12;
   assign wrap      = s.count == OFFSETS - 7'd1;
+  assign count_step = s.count + {{6{stepping}}, 1'b1};   // down while stepping, up in the search
 
   // Random errors vote early and late alike and also hit steady bits, while
   // a drifting sampling point votes one way only. The tally therefore gains
@@ -188,6 +221,8 @@ module lane_align
   assign calm       = s.age >= TRACK_CALM;
   assign agrees     = s.lean ? vote_down : vote_up;
   assign opposes    = s.lean ? vote_up : vote_down;
+  assign lower      = noise || opposes;
+  assign tally_step = s.tally + {lower, lower, lower, !lower};   // two off or one on
   assign tally_full = agrees && s.tally == TRACK_TALLY - 4'd1;
   assign step_up    = (tally_full && !s.lean)
                    || (calm && (vote_up || (s.trend && !s.direction && feed.corrected && !feed.early && !feed.steady)));
@@ -217,8 +252,8 @@ module lane_align
     // delay line, one tap per pulse
     if (s.move) begin
       n.move = 1'b0;
-      n.tap  = s.direction ? s.tap - 7'd1 : s.tap + 7'd1;
-      if (stepping) n.count = s.count - 7'd1;
+      n.tap  = s.tap + {{6{s.direction}}, 1'b1};
+      if (stepping) n.count = count_step;
     end else if (want_move) begin
       if (s.direction != want_down) n.direction = want_down;
       else if (move_slot)           n.move = 1'b1;
@@ -226,6 +261,57 @@ module lane_align
 
     // search, presented frame
     if (tick && s.mode == MODE_SEARCH && counting && !header_good) advance = 1'b1;
+
+    // tracking, one step away from the edge the votes point to, on the
+    // votes of a frame fed while delivering
+    if (feed.judged && delivering) begin
+      if (frame_count[7:0] == 8'd0) begin
+        if (s.age == 6'd63) n.trend = 1'b0;
+        else                n.age   = s.age + 6'd1;
+      end
+      if (s.doubt != 5'd0) n.doubt = s.doubt - 5'd1;
+      if (noise) begin
+        n.trend = 1'b0;
+        n.age   = 6'd0;
+        if (s.doubt != 5'd0) begin
+          n.doubt  = 5'd0;
+          n.recall = 1'b1;
+        end
+      end
+
+      if (s.recall && s.count == 7'd0 && !s.move && s.loading == 4'd0) begin
+        n.recall    = 1'b0;
+        n.settle    = TRACK_SETTLE;
+        n.direction = !s.direction;
+        n.count     = TRACK_STEP;
+      end else if (s.settle != 3'd0) begin
+        n.settle = s.settle - 3'd1;
+      end else if (s.count == 7'd0 && !s.move && s.loading == 4'd0 && (step_up || step_down)) begin
+        n.doubt     = 5'd0;
+        n.tally     = 4'd0;
+        n.trend     = 1'b1;
+        n.age       = 6'd0;
+        n.settle    = TRACK_SETTLE;
+        n.direction = step_down;
+        if (step_down && s.tap < TAP_GUARD + TRACK_STEP) begin
+          n.upward  = 1'b1;
+          n.loading = LOAD_WAIT;
+        end else if (step_up && s.tap > 7'd127 - TAP_GUARD - TRACK_STEP) begin
+          n.upward  = 1'b0;
+          n.loading = LOAD_WAIT;
+        end else begin
+          n.count     = TRACK_STEP;
+          n.doubt     = (calm && !tally_full) ? TRACK_DOUBT : 5'd0;
+        end
+      end else if (noise || (opposes && s.tally != 4'd0)) begin
+        n.tally = (s.tally > 4'd2) ? tally_step : 4'd0;
+      end else if (opposes) begin
+        n.lean  = !s.lean;
+        n.tally = 4'd1;
+      end else if (agrees && s.tally != TRACK_TALLY - 4'd1) begin
+        n.tally = tally_step;
+      end
+    end
 
     // RS feedback
     if (feed.fed) begin
@@ -254,54 +340,6 @@ module lane_align
         MODE_FIRST, MODE_TRACK: begin
           n.run = feed.fed_header ? 4'd0 : s.run + 4'd1;
 
-          // tracking, one step away from the edge the votes point to
-          if (frame_count[7:0] == 8'd0) begin
-            if (s.age == 6'd63) n.trend = 1'b0;
-            else                n.age   = s.age + 6'd1;
-          end
-          if (s.doubt != 5'd0) n.doubt = s.doubt - 5'd1;
-          if (noise) begin
-            n.trend = 1'b0;
-            n.age   = 6'd0;
-            if (s.doubt != 5'd0) begin
-              n.doubt  = 5'd0;
-              n.recall = 1'b1;
-            end
-          end
-
-          if (s.recall && s.count == 7'd0 && !s.move && s.loading == 4'd0) begin
-            n.recall    = 1'b0;
-            n.settle    = TRACK_SETTLE;
-            n.direction = !s.direction;
-            n.count     = TRACK_STEP;
-          end else if (s.settle != 3'd0) begin
-            n.settle = s.settle - 3'd1;
-          end else if (s.count == 7'd0 && !s.move && s.loading == 4'd0 && (step_up || step_down)) begin
-            n.doubt     = 5'd0;
-            n.tally     = 4'd0;
-            n.trend     = 1'b1;
-            n.age       = 6'd0;
-            n.settle    = TRACK_SETTLE;
-            n.direction = step_down;
-            if (step_down && s.tap < TAP_GUARD + TRACK_STEP) begin
-              n.upward  = 1'b1;
-              n.loading = LOAD_WAIT;
-            end else if (step_up && s.tap > 7'd127 - TAP_GUARD - TRACK_STEP) begin
-              n.upward  = 1'b0;
-              n.loading = LOAD_WAIT;
-            end else begin
-              n.count     = TRACK_STEP;
-              n.doubt     = (calm && !tally_full) ? TRACK_DOUBT : 5'd0;
-            end
-          end else if (noise || (opposes && s.tally != 4'd0)) begin
-            n.tally = (s.tally > 4'd2) ? s.tally - 4'd2 : 4'd0;
-          end else if (opposes) begin
-            n.lean  = !s.lean;
-            n.tally = 4'd1;
-          end else if (agrees && s.tally != TRACK_TALLY - 4'd1) begin
-            n.tally = s.tally + 4'd1;
-          end
-
           if (!feed.fed_header && s.run == LOSS_RUN - 4'd1) begin
             n.mode  = MODE_SEARCH;
             n.count = 7'd0;
@@ -324,7 +362,7 @@ module lane_align
         n.slot = s.slot + 3'd1;
       end
       n.run   = (advance_late || s.slot == 3'd5) ? 4'd14 : 4'd15;
-      n.count = s.count + 7'd1;
+      n.count = count_step;
       if (wrap) begin
         n.mode      = MODE_RETRY;
         n.count     = HALF_BIT_TAPS;

@@ -11,12 +11,18 @@ module lane_capture (
 );
 
   localparam logic [15:0] RESET_STATE = 16'h0040;   // load inactive
+  localparam logic [1:0]  LOADED      = 2'd2;        // splice stage of lane_capture_next
 
   logic [15:0] state_a, state_b, state_c;
   logic [15:0] voted;
   logic [15:0] next;
   logic [1:0]  position;
-  logic [22:0] shift;
+  logic [1:0]  position_next;
+  logic [6:0]  shift;
+  logic [15:0] older;          // four nibbles, each cut at the position of the cycle after it
+  logic [3:0]  newest;
+  logic [3:0]  entering;
+  logic        splice;         // position steps after this write
 
   // CONTROL COPIES
   lane_capture_next control (.recentre, .recentre_up, .state(voted), .next);
@@ -27,21 +33,40 @@ module lane_capture (
 
   vote3 #(.WIDTH(16)) voter (.a(state_a), .b(state_b), .c(state_c), .q(voted));
 
-  assign wr_en       = voted[3];
-  assign position    = voted[5:4];
-  assign delay_loadn = voted[6];
+  assign wr_en         = voted[3];
+  assign position      = voted[5:4];
+  assign delay_loadn   = voted[6];
+
+  // The splice is decoded again here from the voted stage and direction
+  // (bit 15), because the position from lane_capture_next put six LUT levels
+  // in front of the nibble register.
+  assign splice        = voted[8:7] == LOADED && wr_en;
+  assign position_next = !splice ? position : voted[15] ? position - 2'd1 : position + 2'd1;
 
   // DATA
-  // A word ends position samples before the newest one.
-  always_ff @(posedge clk) shift <= {shift[18:0], iddr_q[0], iddr_q[1], iddr_q[2], iddr_q[3]};
+  // A word ends position samples before the newest one. Only its newest
+  // nibble is selected in the cycle of the write. Each nibble before it was
+  // selected in the cycle after it arrived, at the position of the following
+  // cycle, so a position change at a write applies to the whole next word.
+  always_ff @(posedge clk) shift <= {shift[2:0], iddr_q[0], iddr_q[1], iddr_q[2], iddr_q[3]};
 
   always_comb begin
     case (position)
-      2'd0:    wr_word = shift[19:0];
-      2'd1:    wr_word = shift[20:1];
-      2'd2:    wr_word = shift[21:2];
-      default: wr_word = shift[22:3];
+      2'd0:    newest = shift[3:0];
+      2'd1:    newest = shift[4:1];
+      2'd2:    newest = shift[5:2];
+      default: newest = shift[6:3];
+    endcase
+    case (position_next)
+      2'd0:    entering = shift[3:0];
+      2'd1:    entering = shift[4:1];
+      2'd2:    entering = shift[5:2];
+      default: entering = shift[6:3];
     endcase
   end
+
+  always_ff @(posedge clk) older <= {older[11:0], entering};
+
+  assign wr_word = {older, newest};
 
 endmodule

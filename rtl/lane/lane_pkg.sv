@@ -49,6 +49,7 @@ package lane_pkg;
   localparam logic [5:0] TRACK_CALM    = 6'd4;       // 256-frame periods without a step or noise before one vote steps
   localparam logic [4:0] TRACK_DOUBT   = 5'd31;      // frames after such a step in which noise takes it back
   localparam logic [3:0] LOAD_WAIT     = 4'd10;      // core cycles until the capture side has loaded the tap
+  localparam logic [3:0] VOTE_STEPS    = 4'd10;      // cycles to take the edge votes, four bits each
 
   // LANE STATE
   typedef struct packed {
@@ -82,10 +83,13 @@ package lane_pkg;
     logic       fed;        // RS feedback of the last frame
     logic       fed_header;
     logic       fed_good;
+    logic       usable;     // the frame being voted on was correctable
+    logic       corrected;  // and RS corrected a symbol in it
+    logic [3:0] judge;      // vote steps left for that frame
+    logic       judged;     // its votes are complete
     logic       early;      // a corrected bit took the value of the bit before it
     logic       late;       // or of the bit after it
     logic       steady;     // a corrected bit equal to both neighbours, so not a timing error
-    logic       corrected;  // RS corrected a symbol
     logic       serve;
     logic       relock;
     logic [6:0] goal;
