@@ -183,30 +183,41 @@ The context of a slot is the block content of the building rules: the partial
 word (up to seven bytes), sequence number, block age, used byte count,
 subchunk length, chunk state, the three pending header flags and the dropping
 state, 118 bits. The 62 control bits and two tests on them (below) form one
-SECDED word. The 56 bits of the
-partial word are chunk data and sit uncoded in a memory of their own, so an
-upset there is a data error like one in the character registers. The partial
-word is zero past its last byte and zero while no block is open. The byte
+SECDED word. The 56 bits of the partial word are chunk data and are not
+coded, so an upset there is a data error like one in the character
+registers. The partial word and the control fields share one distributed
+memory, and the two tests and the eight check bits sit in a second one. The
+partial word is zero past its last byte and zero while no block is open. The byte
 placement relies on this and ORs the step's bytes into the word without a
 mask, so an upset in an unwritten lane of the partial word stays in the block
 instead of being overwritten. A step goes through three stages:
 
-#. The context is read from the distributed memories and the control word
-   corrected. The control fields are checked against those in the last
-   stage, which win when they belong to the same slot. Narrow decisions are
-   prepared here: the character class, the free ring space and the
-   block-end position 1021. A fresh slot is cleared through the synchronous
-   reset of the stage registers.
+#. The context is read from the two memories and the control word
+   corrected. Narrow decisions are prepared here: the character class, the
+   free ring space and the block-end position 1021. A fresh slot is cleared
+   through the synchronous reset of the stage registers.
 #. ``block_step`` applies the step. It writes at most three bytes into the
    block it finds (a data byte with a split trailer, or one trailer), may then
    close that block, and after a flush close may write the truncating trailer
    of a restart into a fresh block. A frame tick also clears one word of the
-   open block (below). The new partial word is written back at the end of
-   this stage. It needs no encoder, and a step of the same slot in the next
-   cycle finds it in the memory, so the partial word is never forwarded.
-#. The new control fields are tested, encoded and written back, and the
-   buffer writes of the step leave as one bundle: a second word, a completed
-   data word and the header of a closed block.
+   open block (below). The new partial word and control fields are written
+   back at the end of this stage. They need no encoder, and a step of the
+   same slot in the next cycle finds them in the memory, so no field is
+   forwarded.
+#. The new control fields are tested and encoded, the tests and check bits
+   are written back, and the buffer writes of the step leave as one bundle:
+   a second word, a completed data word and the header of a closed block.
+
+A step that follows a step of its own slot by two cycles therefore finds the
+new control fields beside the check bits of the step before. It takes the
+fields without correction and its three test results from the last stage, and
+its read counts no upset. The fields are as exposed in the memory for that
+cycle as they would be in a stage register.
+
+The context decoder is a re-encoding of the data read (a
+``secded72_encode``), an XOR with the stored check bits and the bit flip of
+``secded72_decode``, with the parity taken over the stored word. The flip is
+switched off for the step above.
 
 The flush test compares the block age with ``flush_limit_less_one``.
 ``fla_core`` registers it once for all sixteen builders as the flush time
@@ -228,8 +239,8 @@ Bits    Context control word
 ======  ==========================================================
 
 The fields only change in a step, so the stored results still hold when the
-slot is read again. A step whose fields come from the last stage takes the two
-results from there too. This keeps the 16-bit age compare and the wide tests
+slot is read again. A step right behind one of its own slot takes the
+results from the last stage. This keeps the 16-bit age compare and the wide tests
 of the used count off the path from the context memory through the SECDED
 decoder. Near the end, used 1021 is the only count with 01 in its two low
 bits, so the last-byte test is the near-end bit and two bits of the used
@@ -338,8 +349,15 @@ The builder follows the block ownership protocol of this specification.
 * The header is the last write of a block.
 
 The lane scrubber reads in a cycle nothing above uses, latches the word one
-cycle after the RAM read, decodes it a cycle later and decides on a write-back
-in a third cycle. A corrected word is held with its address. The write-back
+cycle after the RAM read and copies its data to the scrub data register in
+the next. The scrubber has no decoder of its own. Its data goes through the
+port-A data register and encoder in the first cycle without a front bundle,
+which the port leaves idle anyway, and two cycles later the port write
+register holds the check bits of the data as read. The syndrome is taken
+against the stored check bits, and the decision on a write-back and the
+correction of the data bit in the scrub data register follow in that cycle.
+The port does not write in these cycles, so the write register's contents
+never reach the RAM. A corrected word is held with its address. The write-back
 waits while the word's block lies between ``rd_view`` and ``wr_ptr``, and no
 further read is issued meanwhile. That test is registered, so it is one cycle
 old when the write-back is scheduled. A header on the way to the RAM
@@ -363,10 +381,10 @@ fresh                              4     context not written since reset
 queue head and tail, front valid   11
 front part                         2     parts of the front bundle written
 header in flight                   6     two stages with their slot
-scrubber                           23    phase, cancel, address, timer
+scrubber                           24    phase, cancel, address, timer
 =================================  ====  ====================================
 
-The context and partial word memories, both halves of the queue, the front
+The context and check memories, both halves of the queue, the front
 registers, the port registers other than the address and the scrub data are
 data.
 
@@ -647,6 +665,83 @@ unchanged, so we read its lower figures as placement spread. What remains in
 the slice is the decoder itself, about nine LUT levels after the memory, and
 more margin would need the slot of a step one cycle earlier from the elink
 decoder.
+
+SECDED decoding through the encoders
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The two ``secded72_decode`` of the builder (context read and scrubber) took
+180 LUT4 each, and about half of that is the syndrome trees, which an encoder
+also builds. We now take every syndrome from an encoder and keep only the bit
+flip of the decoder.
+
+* Context read. The data read is re-encoded by a third ``secded72_encode``
+  and its check bits compared with the stored ones. The control fields are
+  written back from stage 2 together with the partial word, and only the
+  tests and check bits from stage 3 (block building, above). A step two
+  cycles behind one of its own slot finds the new fields next to old check
+  bits, so the flip is switched off for it instead of multiplexing the
+  stage-3 fields in after the decoder. No multiplexer sits in front of the
+  decoder, which is what made the shared decoder above too slow.
+* Scrubber. It has no decoder left. The port-A data register and encoder
+  re-encode the scrubbed data in a cycle without a front bundle, and the
+  syndrome comes from the port write register two cycles later (block
+  ownership, above). The scrub phase has two more steps and a wait for that
+  cycle, so it takes four bits. The scrub interval, the cancel rule and the
+  counting of scrub upsets are unchanged. The builder bench saw the same 922
+  single and 461 double upsets in its scrub case, with one event each.
+
+The first change makes one difference in what is counted. The read of a step
+right behind its own slot used to count an upset in the stale word that the
+forwarded fields replaced, and it now counts nothing. An upset in such a word
+was overwritten unused in either case.
+
+The flat figures come from ``make ooc OOC_UNITS="block_builder lane_slice"
+OOC_SEEDS="1 2 3"``. LUT-equivalents are LUT4 + 2 x CCU2C + 2 x DPR16X4.
+
+===============  ====  =====  =======  ====  ====  =======  ===================
+Unit             LUT4  CCU2C  DPR16X4  FF    COMB  LUT-eq.  Fmax, seeds 1-3
+===============  ====  =====  =======  ====  ====  =======  ===================
+builder, before  1478  53     63       1050  2004  1710     101.0, 102.8, 104.5
+builder, after   1357  53     64       1051  1889  1591     107.5, 111.8, 107.1
+slice, before    3634  136    72       3095  4460  4050     104.5, 102.0, 102.4
+slice, after     3465  136    73       3096  4297  3883     100.6, 101.3, 99.4
+===============  ====  =====  =======  ====  ====  =======  ===================
+
+With every module kept whole (``flow/breakdown.sh`` on the builder's files),
+the parts compare as follows.
+
+====================  ===================  ===================
+Part                  Before               After
+====================  ===================  ===================
+builder logic         462 LUT4, 24 CCU2C   615 LUT4, 24 CCU2C
+distributed RAM       63 DPR16X4           64 DPR16X4
+``block_step``        353 LUT4, 29 CCU2C   357 LUT4, 29 CCU2C
+``secded72_decode``   2 x 180 LUT4         none
+``secded72_encode``   2 x 88 LUT4          3 x 88 LUT4
+voters                116 LUT4             117 LUT4
+total                 1467 LUT4            1353 LUT4
+====================  ===================  ===================
+
+The builder logic grows by the two bit flips, the two comparisons with the
+stored check bits and the parity of the context word, and loses the
+forwarding multiplexer and the scrub flag registers. The context memory now
+holds the partial word and control fields (118 bits, 30 DPR16X4) and the
+check memory ten bits (3 DPR16X4), one DPR16X4 more than before. A yosys SAT
+miter shows that the re-encoding with the flip enabled gives the data and
+flags of ``secded72_decode`` for every 72-bit word. The builder bench fails
+when the flip is left on for the step right behind its own slot.
+
+The slice's worst path is still the context read into ``s2_last_byte`` on
+seeds 1 and 2 (9.94 and 9.87 ns). On seed 3 it is the stage-2 write of the
+control fields into the context memory (10.06 ns), which used to end at the
+stage-3 register. The builder alone has its worst path into the partial
+word's write data on seeds 1 and 2 (9.31 and 8.95 ns) and into the control
+copies on seed 3.
+
+Writing each byte lane of ``block_step`` straight from the character and
+the trailer bytes, with the three byte multiplexers removed, was equivalent
+to the present form under a SAT miter but cost 95 LUT-equivalents more in
+the flat synthesis, so it was dropped.
 
 Record logic and decoder data path
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

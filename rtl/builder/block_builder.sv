@@ -65,6 +65,7 @@ module block_builder
   logic [1:0]              port_slot;
   logic [6:0]              port_word;
   logic                    port_pop;
+  logic                    front_issue;
   logic                    scrub_hit;
   logic                    scrub_fix;
   logic                    queue_take;
@@ -92,28 +93,66 @@ module block_builder
   assign rd_view  = s.rd_view;
   assign fresh    = s.fresh;
 
+  // SECDED CORRECTION
+  // The syndrome of a word is taken by re-encoding its data, and the bit it
+  // names is flipped here, so that a correction can be switched off.
+  function automatic logic [63:0] flip_mask(input logic [6:0] syndrome);
+    logic [63:0] mask;
+    int          index;
+    mask  = '0;
+    index = 0;
+    for (int position = 1; position < 72; position++) begin
+      if ((position & (position - 1)) != 0) begin
+        mask[index] = syndrome == 7'(position);
+        index++;
+      end
+    end
+    return mask;
+  endfunction
+
   // CONTEXT READ
   // Only the control fields are SECDED-coded, with two step tests on them in
-  // the top bits. The bytes of the partial word are data and sit in a plain
-  // memory beside them.
-  logic [71:0]             context_memory [4];
-  logic [PARTIAL_BITS-1:0] partial_memory [4];
-  logic [63:0]             context_low;      // near end, flush due, control
+  // the top bits. The bytes of the partial word are data and share the plain
+  // memory of the control fields, which stage 2 writes. The tests and check
+  // bits follow from stage 3.
+  logic [CONTEXT_BITS-1:0] context_memory [4];
+  logic [71:CONTROL_BITS]  check_memory [4];
+  logic [71:0]             context_word;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [71:0]             context_recoded;   // check bits only
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]              context_syndrome;  // parity error, then position
+  logic [63:0]             context_low;       // near end, flush due, control
   logic                    context_corrected, context_uncorrectable;
+  logic                    step_forward;
 
-  secded72_decode context_decode (.word(context_memory[char_slot]), .data(context_low),
-                                  .corrected(context_corrected),
-                                  .uncorrectable(context_uncorrectable));
+  assign context_word = {check_memory[char_slot],
+                         context_memory[char_slot][CONTROL_BITS-1:0]};
+
+  secded72_encode context_check (.data(context_word[63:0]), .word(context_recoded));
+
+  // The parity is taken over the stored word alone, which keeps it off the
+  // encoder's trees.
+  assign context_syndrome = {^context_word, context_word[70:64] ^ context_recoded[70:64]};
+  assign context_corrected = context_syndrome[7] && context_syndrome[6:0] < 7'd72;
+  assign context_uncorrectable = context_syndrome[7] ? context_syndrome[6:0] >= 7'd72
+                                                     : context_syndrome[6:0] != 7'd0;
+
+  // A step right behind one of its own slot finds the new control fields in
+  // the memory and the check bits of the step before, so it takes the fields
+  // uncorrected and its tests from the last stage.
+  assign context_low = context_word[63:0]
+                       ^ (flip_mask(context_syndrome[6:0])
+                          & {64{context_syndrome[7] && !step_forward}});
 
   // STEP PIPELINE
-  // Steps of one slot are at least two cycles apart, so the only context
-  // still in flight for a new step is the one being written back.
+  // Steps of one slot are at least two cycles apart, so the only check bits
+  // still in flight for a new step are those being written back.
   logic                    s2_valid, s3_valid;
   logic [1:0]              s2_slot, s3_slot;
   logic [CONTEXT_BITS-1:0] s2_context, next_context;
   logic [PARTIAL_BITS-1:0] s2_partial;
-  logic [CONTROL_BITS-1:0] s2_control, s3_control, step_control;
-  logic                    step_forward;
+  logic [CONTROL_BITS-1:0] s2_control, s3_control;
   /* verilator lint_off UNUSEDSIGNAL */
   context_t                read_fields, stage_fields;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -157,11 +196,8 @@ module block_builder
     s2_space_one  <= step_space <= 3'd1;
   end
 
-  // The partial word is written back a stage early, so only the control
-  // fields are forwarded. A fresh slot is cleared through the register
-  // reset, which keeps it out of the logic behind the context decoder.
-  assign step_control = step_forward ? s3_control : context_low[CONTROL_BITS-1:0];
-
+  // A fresh slot is cleared through the register reset, which keeps it out
+  // of the logic behind the context decoder.
   always_ff @(posedge clk)
     if (fresh[char_slot] && !step_forward) begin
       s2_partial   <= '0;
@@ -170,8 +206,8 @@ module block_builder
       s2_near_end  <= 1'b0;
       s2_last_byte <= 1'b0;
     end else begin
-      s2_partial   <= partial_memory[char_slot];
-      s2_control   <= step_control;
+      s2_partial   <= context_memory[char_slot][CONTEXT_BITS-1 -: PARTIAL_BITS];
+      s2_control   <= context_low[CONTROL_BITS-1:0];
       s2_flush_due <= step_forward ? stage_flush_due : read_flush_due;
       s2_near_end  <= step_forward ? stage_near_end : read_near_end;
       s2_last_byte <= step_forward ? stage_last_byte : read_last_byte;
@@ -312,8 +348,10 @@ module block_builder
     case (s.scrub_phase)
       SCRUB_ISSUE: n.scrub_phase = SCRUB_READ;
       SCRUB_READ:  n.scrub_phase = SCRUB_LATCH;
-      SCRUB_LATCH: n.scrub_phase = SCRUB_CHECK;
-      SCRUB_CHECK: n.scrub_phase = SCRUB_DECIDE;
+      SCRUB_LATCH: n.scrub_phase = SCRUB_LOAD;
+      SCRUB_LOAD:  n.scrub_phase = SCRUB_CHECK;
+      SCRUB_CHECK: if (!front_issue) n.scrub_phase = SCRUB_ENCODE;
+      SCRUB_ENCODE: n.scrub_phase = SCRUB_DECIDE;
       SCRUB_DECIDE: n.scrub_phase = (scrub_fix && !s.scrub_cancelled && !scrub_hit) ? SCRUB_HOLD
                                                                                      : SCRUB_IDLE;
       SCRUB_HOLD:  if (s.scrub_cancelled) n.scrub_phase = SCRUB_IDLE;
@@ -330,20 +368,22 @@ module block_builder
   end
 
   // CONTEXT WRITE-BACK
-  logic [71:0] context_encoded;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [71:0] context_encoded;               // tests and check bits only
+  /* verilator lint_on UNUSEDSIGNAL */
 
   secded72_encode context_encode (.data({stage_near_end, stage_flush_due, s3_control}),
                                   .word(context_encoded));
 
   always_ff @(posedge clk)
     if (s3_valid)
-      context_memory[s3_slot] <= context_encoded;
+      check_memory[s3_slot] <= context_encoded[71:CONTROL_BITS];
 
-  // The partial word needs no encoder and is written from stage 2, so a step
-  // of the same slot in the next cycle reads it from the memory.
+  // The fields need no encoder and are written from stage 2, so a step of
+  // the same slot in the next cycle reads them from the memory.
   always_ff @(posedge clk)
     if (s2_valid && !reset)
-      partial_memory[s2_slot] <= next_context[CONTEXT_BITS-1 -: PARTIAL_BITS];
+      context_memory[s2_slot] <= next_context;
 
   // WRITE QUEUE
   // Bundles wait here for port A in step order, so the words of a block
@@ -389,7 +429,7 @@ module block_builder
   initial begin
     for (int slot = 0; slot < 4; slot++) begin
       context_memory[slot] = '0;
-      partial_memory[slot] = '0;
+      check_memory[slot]   = '0;
     end
     for (int entry = 0; entry < 16; entry++) begin
       queue_steer[entry] = '0;
@@ -442,7 +482,6 @@ module block_builder
   // The front bundle's part is chosen apart from the scrubber, so that data
   // and address depend only on whether the front may go. Both are don't-care
   // while the port is idle.
-  logic       front_issue;
   logic [2:0] front_use;
   logic       front_pop;
 
@@ -536,29 +575,32 @@ module block_builder
   assign scrub_hit = late_hit;
 
   // SCRUB CHECK
-  // The word is registered straight off the RAM, decoded a cycle later and
-  // the decision taken in a third cycle, because the EBR output and the
-  // decoder each take about half the period.
+  // The word is registered straight off the RAM and its data copied to the
+  // scrub data register. The port encoder re-encodes that data in the first
+  // cycle without a front bundle, and two cycles later the write register
+  // holds the new check bits, so the syndrome and the decision come from it
+  // and the stored word. A corrected data bit is flipped in the scrub data
+  // register, which is written back through the same encoder.
   logic [71:0] scrub_word;
-  logic [63:0] scrub_corrected;
+  logic [7:0]  scrub_syndrome;        // parity error, then position
   logic        scrub_single, scrub_double;
-  logic        scrub_single_q, scrub_double_q;
 
   always_ff @(posedge clk)
     if (s.scrub_phase == SCRUB_LATCH)
       scrub_word <= a_rdata;
 
-  secded72_decode scrub_decode (.word(scrub_word), .data(scrub_corrected),
-                                .corrected(scrub_single), .uncorrectable(scrub_double));
+  assign scrub_syndrome[6:0] = scrub_word[70:64] ^ a_wdata[70:64];
+  assign scrub_syndrome[7]   = scrub_word[71] ^ a_wdata[71] ^ ^scrub_syndrome[6:0];
+  assign scrub_single   = scrub_syndrome[7] && scrub_syndrome[6:0] < 7'd72;
+  assign scrub_double   = scrub_syndrome[7] ? scrub_syndrome[6:0] >= 7'd72
+                                            : scrub_syndrome[6:0] != 7'd0;
 
   always_ff @(posedge clk)
-    if (s.scrub_phase == SCRUB_CHECK) begin
-      scrub_data     <= scrub_corrected;
-      scrub_single_q <= scrub_single;
-      scrub_double_q <= scrub_double;
-    end
+    if (s.scrub_phase == SCRUB_LOAD || s.scrub_phase == SCRUB_DECIDE)
+      scrub_data <= scrub_word[63:0]
+                    ^ (flip_mask(scrub_syndrome[6:0]) & {64{s.scrub_phase == SCRUB_DECIDE}});
 
-  assign scrub_fix = s.scrub_phase == SCRUB_DECIDE && scrub_single_q && !scrub_double_q;
+  assign scrub_fix = s.scrub_phase == SCRUB_DECIDE && scrub_single;
 
   // UPSET COUNTS
   always_ff @(posedge clk) begin
@@ -566,9 +608,11 @@ module block_builder
       ecc_corrected     <= 1'b0;
       ecc_uncorrectable <= 1'b0;
     end else begin
-      ecc_corrected     <= (step_valid && !fresh[char_slot] && context_corrected) || scrub_fix;
-      ecc_uncorrectable <= (step_valid && !fresh[char_slot] && context_uncorrectable)
-                           || (s.scrub_phase == SCRUB_DECIDE && scrub_double_q);
+      ecc_corrected     <= (step_valid && !fresh[char_slot] && !step_forward && context_corrected)
+                           || scrub_fix;
+      ecc_uncorrectable <= (step_valid && !fresh[char_slot] && !step_forward
+                            && context_uncorrectable)
+                           || (s.scrub_phase == SCRUB_DECIDE && scrub_double);
     end
   end
 

@@ -85,9 +85,9 @@ package builder_pkg;
   localparam int BUNDLE_STEER_BITS = BUNDLE_BITS - BUNDLE_DATA_BITS;
 
   // PORT A AND RINGS
-  localparam logic [2:0] SCRUB_IDLE = 3'd0, SCRUB_ISSUE = 3'd1, SCRUB_READ = 3'd2,
-                         SCRUB_LATCH = 3'd3, SCRUB_CHECK = 3'd4, SCRUB_DECIDE = 3'd6,
-                         SCRUB_HOLD = 3'd5;
+  localparam logic [3:0] SCRUB_IDLE = 4'd0, SCRUB_ISSUE = 4'd1, SCRUB_READ = 4'd2,
+                         SCRUB_LATCH = 4'd3, SCRUB_LOAD = 4'd4, SCRUB_CHECK = 4'd5,
+                         SCRUB_ENCODE = 4'd6, SCRUB_DECIDE = 4'd7, SCRUB_HOLD = 4'd8;
 
   typedef struct packed {
     logic [3:0][2:0] wr_ptr;
@@ -102,7 +102,7 @@ package builder_pkg;
     logic [1:0]      header_one_slot;
     logic            header_two;    // header on the RAM port
     logic [1:0]      header_two_slot;
-    logic [2:0]      scrub_phase;
+    logic [3:0]      scrub_phase;
     logic            scrub_cancelled;
     logic [10:0]     scrub_address;
     logic [7:0]      scrub_timer;
