@@ -21,52 +21,30 @@ module encode_8b10b_staged (
     logic       flips;          // the character changes the running disparity
   } prepared_t;
 
+  // 5B/6B groups at negative disparity for D.0 to D.31, one 32-bit truth
+  // table per code bit (a in bit 5), and the unbalanced ones. Written as
+  // tables, each bit maps to three LUTs, where the case statement took
+  // twice that. K.28 differs from D.28 in bit i only.
+  localparam logic [191:0] SIX_MINUS = {32'hABAA2BBD, 32'h4DCDCDDA, 32'hF0F171E6,
+                                         32'h7E00FE17, 32'hFFFF8001, 32'h8117977F};
+  localparam logic [31:0]  SIX_FLIPS = 32'hE9818117;
+
   function automatic prepared_t prepare(input logic [7:0] value, input logic control);
     logic [4:0] low;
     logic [2:0] high;
     logic [5:0] six_minus;
     logic [3:0] plain, negative, positive;
-    logic       six_flips, four_flips;
+    logic       k28, six_flips, four_flips;
     prepared_t  result;
 
     low = value[4:0];
     high = value[7:5];
+    k28 = control && low == 5'd28;
 
-    case (low)
-      5'd0:  six_minus = 6'b100111;
-      5'd1:  six_minus = 6'b011101;
-      5'd2:  six_minus = 6'b101101;
-      5'd3:  six_minus = 6'b110001;
-      5'd4:  six_minus = 6'b110101;
-      5'd5:  six_minus = 6'b101001;
-      5'd6:  six_minus = 6'b011001;
-      5'd7:  six_minus = 6'b111000;
-      5'd8:  six_minus = 6'b111001;
-      5'd9:  six_minus = 6'b100101;
-      5'd10: six_minus = 6'b010101;
-      5'd11: six_minus = 6'b110100;
-      5'd12: six_minus = 6'b001101;
-      5'd13: six_minus = 6'b101100;
-      5'd14: six_minus = 6'b011100;
-      5'd15: six_minus = 6'b010111;
-      5'd16: six_minus = 6'b011011;
-      5'd17: six_minus = 6'b100011;
-      5'd18: six_minus = 6'b010011;
-      5'd19: six_minus = 6'b110010;
-      5'd20: six_minus = 6'b001011;
-      5'd21: six_minus = 6'b101010;
-      5'd22: six_minus = 6'b011010;
-      5'd23: six_minus = 6'b111010;
-      5'd24: six_minus = 6'b110011;
-      5'd25: six_minus = 6'b100110;
-      5'd26: six_minus = 6'b010110;
-      5'd27: six_minus = 6'b110110;
-      5'd28: six_minus = control ? 6'b001111 : 6'b001110;
-      5'd29: six_minus = 6'b101110;
-      5'd30: six_minus = 6'b011110;
-      default: six_minus = 6'b101011;
-    endcase
-    six_flips = ($countones(six_minus) != 3);
+    for (int bit_index = 0; bit_index < 6; bit_index++)
+      six_minus[bit_index] = SIX_MINUS[32*bit_index + int'(low)];
+    six_minus[0] = six_minus[0] | k28;
+    six_flips = SIX_FLIPS[low] | k28;
 
     case (high)
       3'd0: plain = 4'b1011;
@@ -91,7 +69,7 @@ module encode_8b10b_staged (
     four_flips = ($countones(plain) != 2);
 
     // K28.1, .2, .5 and .6 complement the data form at negative disparity.
-    if (control && low == 5'd28 && (high == 3'd1 || high == 3'd2 || high == 3'd5 || high == 3'd6))
+    if (k28 && (high == 3'd1 || high == 3'd2 || high == 3'd5 || high == 3'd6))
       negative = ~negative;
     if (four_flips || high == 3'd3)
       positive = ~positive;

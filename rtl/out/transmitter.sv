@@ -24,7 +24,7 @@ module transmitter
   output logic             uncorrectable
 );
 
-  localparam int STATE_BITS = 47;
+  localparam int STATE_BITS = 52;
 
   localparam logic [1:0] IDLE = 2'd0;
   localparam logic [1:0] RECORD = 2'd1;
@@ -62,10 +62,12 @@ module transmitter
   logic        in_body, more_body;  // remaining above zero, above one
   logic        record_room;         // a record keeps the run at 255 or less
   logic        block_room;          // so does a block record
+  logic        from_a, from_b;      // link word bytes from slot buffer A, B
+  logic        idle_word, start_word, body_word;
 
   assign {phase, kind_a, kind_b, decode_record, disparity, remaining, run, second_block,
           second_record, record_early, deciding, in_body, more_body, record_room,
-          block_room} = state;
+          block_room, from_a, from_b, idle_word, start_word, body_word} = state;
 
   // SLOT DECISION
   // The run and body compares are registered flags. Both counts change only
@@ -103,6 +105,7 @@ module transmitter
     logic [6:0]  remaining_next;
     logic [7:0]  run_next;
     logic [15:0] disparity_next;
+    logic [4:0]  word_select;       // from_a, from_b, idle, start, body
 
     phase_next = (phase == 3'd4) ? 3'd0 : phase + 3'd1;
     kind_a_next = kind_a;
@@ -137,12 +140,23 @@ module transmitter
       disparity_next = '0;
     end
 
+    // Each slot's kind holds from its decision to its assembly, so the word
+    // selects are decoded a cycle ahead, in phase 3 for slot A and in phase 0
+    // for slot B, and set only for the assembling cycle.
+    word_select = '0;
+    if (phase == 3'd3 && !reset)
+      word_select = {kind_a == RECORD, kind_a == BODY, kind_a == IDLE, kind_a == START,
+                     kind_a == BODY};
+    else if (phase == 3'd0 && !reset)
+      word_select = {kind_b == BODY, kind_b == RECORD, kind_b == IDLE, kind_b == START,
+                     kind_b == BODY};
+
     state_next = {phase_next, kind_a_next, kind_b_next, record_early, disparity_next,
                   remaining_next, run_next, first_block & ~reset, first_record & ~reset,
                   rf_rd_en, (phase_next == 3'd4) || (phase_next == 3'd1),
                   ~reset & (remaining != '0), ~reset & (remaining > 7'd1),
                   reset || run <= 8'(LONGEST_RUN - 1),
-                  reset || run <= 8'(LONGEST_RUN - 1 - BODY_WORDS)};
+                  reset || run <= 8'(LONGEST_RUN - 1 - BODY_WORDS), word_select};
   end
 
   // CORRECTION
@@ -223,41 +237,35 @@ module transmitter
   end
 
   // LINK WORD
-  logic        assembling;
-  logic [1:0]  kind;
-  logic [127:8] own;
-  logic [127:0] other, bytes_next;
-  logic [15:0] k_next;
+  // Bytes 1 to 15 come from one slot buffer, the own slot for a record and
+  // the other slot for a body word, so each bit is an AND-OR of the two
+  // buffers. An idle word is loaded through the register's set and reset,
+  // as at reset, which keeps its pattern out of the data path.
+  logic         assembling;
+  logic [127:8] bytes_a, bytes_b;
+  logic [127:0] bytes_next;
+  logic [15:0]  k_next;
   logic [127:0] word_bytes;
   logic [15:0]  word_k;
 
   assign assembling = (phase == 3'd4) || (phase == 3'd1);
-  assign kind = (phase == 3'd4) ? kind_a : kind_b;
-  assign own = (phase == 3'd4) ? {buffer_a_high, buffer_a_low[63:8]} : {buffer_b_high, buffer_b_low[63:8]};
-  assign other = (phase == 3'd4) ? {buffer_b_high, buffer_b_low} : {buffer_a_high, buffer_a_low};
+  assign bytes_a = {buffer_a_high, buffer_a_low[63:8]};
+  assign bytes_b = {buffer_b_high, buffer_b_low[63:8]};
 
   always_comb begin
-    bytes_next = {16{K28_5}};
-    k_next = 16'hFFFF;
-    case (kind)
-      RECORD: begin
-        bytes_next = {own, K27_7};
-        k_next = 16'h0001;
-      end
-      START: begin
-        bytes_next = {104'd0, 8'd64, RECORD_BLOCK, K27_7};
-        k_next = 16'h0001;
-      end
-      BODY: begin
-        bytes_next = other;
-        k_next = 16'h0000;
-      end
-      default: ;
-    endcase
+    bytes_next[127:8] = (bytes_a & {120{from_a}}) | (bytes_b & {120{from_b}});
+    bytes_next[7:0] = K27_7;
+    k_next = 16'h0001;
+    if (start_word)
+      bytes_next[23:8] = {8'd64, RECORD_BLOCK};
+    if (body_word) begin
+      bytes_next[7:0] = (buffer_a_low[7:0] & {8{from_a}}) | (buffer_b_low[7:0] & {8{from_b}});
+      k_next = 16'h0000;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || idle_word) begin
       word_bytes <= {16{K28_5}};
       word_k <= 16'hFFFF;
     end else if (assembling) begin
