@@ -60,9 +60,14 @@ each of them needs a context access of its own.
 Elink decoding
 ^^^^^^^^^^^^^^
 
-The decoder holds the 80 elink bits of the frame in a shift register, which
-moves up by one character per step. Each character step looks at a 19-bit
-window: nine earlier bits and the step's ten new bits. The earlier bits come
+The descrambler holds ``frame_data`` from one ``frame_valid`` to the next,
+so the decoder takes each character from it when the character is needed.
+Character register k copies character k in the cycle before its step loads
+the window and is zero in every other cycle, so the window takes the OR of
+the eight registers. The load enables do the selection that an 8:1
+multiplexer or a shifting copy of the frame would otherwise do in LUTs. Each
+character step looks at a 19-bit window: nine earlier bits and the step's ten
+new bits. The earlier bits come
 from the step before, except for a slot's first step of the frame, which takes
 the last nine bits of the slot's closing step in the previous frame. Slots
 close in slot order, so these bits are kept in a queue of the last four
@@ -123,7 +128,7 @@ decoded, realigned    2     a step result is due
 cycle                 5     0 to 17
 ====================  ====  ==========================================
 
-The bit history, window, shift register and decode results are data
+The bit history, character registers, window and decode results are data
 registers. They are single, because a flip in one of them does no more harm
 than a bit error on the elink.
 
@@ -514,15 +519,22 @@ DPR16X4 into four, and a DPR16X4 also takes the RAMW site of a third slice.
 Unit                        LUT4   CCU2C  DPR16X4  FF    DP16KD  COMB  Fmax (MHz)
 ==========================  =====  =====  =======  ====  ======  ====  ==========
 ``elink_decoder``, before   639    17     0        535   0       695   115.8
-``elink_decoder``, now      522    15     0        531   0       --    115.0
+``elink_decoder``, rework   522    15     0        531   0       566   115.0
+``elink_decoder``, now      491    15     0        531   0       535   114.8
 ``block_builder``, before   1546   82     63       1066  0       2146  110.3
 ``block_builder``, now      1478   61     37       947   3       1868  105.3
 ``lane_slice``, before      3474   162    72       2961  8       4368  93.4
 ``lane_slice``, now         3399   141    46       2842  11      4083  92.8
 ==========================  =====  =====  =======  ====  ======  ====  ==========
 
-The decoder's rework is described under elink decoding. Its COMB count
-after the rework was not measured.
+The rework and the character registers that followed it are described under
+elink decoding. The character registers replace the 80-bit shift register
+with the same number of flip-flops. With every submodule kept, the decoder's
+own logic went from 338 to 299 LUT4 (327 to 297 with the delay target relaxed
+by ``scratchpad -set abc9.D 20000``). Reading ``frame_data`` through an 8:1
+multiplexer instead gave 321 LUT4 and 80 flip-flops less, and a cut made the
+same way with one register per phase gave 297 LUT4 for 100 more flip-flops, so
+neither was kept.
 
 =============================================  ====  =====  =======  ====  ======
 Change, cumulative, ``block_builder`` alone    LUT4  CCU2C  DPR16X4  FF    DP16KD

@@ -157,6 +157,13 @@ way, even for a renamed signal.
 
 These ideas were measured and dropped:
 
+* A group register per syndrome step and codeword, copied from
+  ``received`` a step early and zero otherwise, so that the terms are an OR
+  instead of a selection (503 against 535 LUT4 for the whole unit, 363
+  against 259 flip-flops). Sixteen lanes would add 1,664 flip-flops for 512
+  LUT4. A full netlist with 73.8 % of the device's flip-flops in use kept the
+  placer's legaliser busy for over 40 minutes, where one at 69.8 % took about
+  two, so flip-flops are not traded for LUTs at this size.
 * P1 from one product less (Karatsuba). It changed the unit by -5 and +11
   LUT4 in two versions, which is within the mapper's noise.
 * One Horner engine for both codewords. Its 6:1 term selection cost as much
@@ -211,6 +218,9 @@ Port             Dir     Width    Use
 ``out_data``     out     84       descrambled, held until the next frame
 ``out_tag``      out     ``TAG``
 ===============  ======  =======  ==================================
+
+The elink decoder reads ``out_data`` one character at a time over its whole
+frame time and keeps no copy of it, so the hold is part of the port contract.
 
 Coding modules
 ^^^^^^^^^^^^^^

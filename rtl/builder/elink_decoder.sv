@@ -40,7 +40,6 @@ module elink_decoder
   logic [DECODER_BITS-1:0] state_a, state_b, state_c, voted;
   decoder_state_t          s;
 
-  logic [79:0]      stream;           // elink bits of the frame, shifted one character per step
   logic [3:0][8:0]  history;          // last nine bits of the last four closing steps, newest first
   logic             frame_rs_bad;
   logic [18:0]      window;
@@ -184,10 +183,34 @@ module elink_decoder
     n.violations = next_violations;
   end
 
+  // CHARACTER SELECT
+  // Register k takes character k from frame_data, which the descrambler holds
+  // until its next frame, in the cycle before the step loads it, and is zero
+  // in every other cycle. The OR of the eight registers then gives the step's
+  // bits with no multiplexer, because the load enable does the selection.
+  logic [7:0][9:0] character;
+  logic [7:0]      take;
+  logic [9:0]      step_bits;
+
+  always_comb begin
+    take    = '0;
+    take[0] = frame_valid;
+    for (int k = 1; k < 8; k++)
+      take[k] = s.frame && !frame_valid && s.cycle == 5'(2 * k);
+  end
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < 8; k++)
+      character[k] <= take[k] ? frame_data[79 - 10 * k -: 10] : 10'd0;
+
+  always_comb begin
+    step_bits = '0;
+    for (int k = 0; k < 8; k++)
+      step_bits |= character[k];
+  end
+
   // BIT WINDOW
   // Nine earlier bits and the ten new bits of the step, first bit in bit 18.
-  // The low ten stream bits are left as they are, since no step reads them
-  // after a shift.
   //
   // Slots close in order, so the history is a queue of the last four closing
   // steps instead of one register per slot. A slot's first step finds its
@@ -209,16 +232,14 @@ module elink_decoder
 
   always_ff @(posedge clk) begin
     if (frame_valid) begin
-      stream       <= frame_data[79:0];
       frame_rs_bad <= uncorrectable;
     end else if (load_cycle) begin
-      window        <= {earlier, stream[79:70]};
-      stream[79:10] <= stream[69:0];
+      window        <= {earlier, step_bits};
       // The step decoded in this cycle may be of the same elink and move its phase.
       window_phase  <= (decode_cycle && step_decode_slot == load_slot && !aligned[load_slot])
                        ? comma_phase_q : phase[load_slot];
       if (step_closes_slot(s.mode, load_character))
-        history <= {history[2:0], stream[78:70]};
+        history <= {history[2:0], step_bits[8:0]};
     end
   end
 
