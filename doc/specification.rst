@@ -524,9 +524,8 @@ Triplicated state inventory
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Bits of one copy, from the netlist check on the full synthesis at commit
-f60d9b9 (flip-flops of the three copies divided by three), with the record
-mux, register file and transmitter as widened since. The units of the lane
-are paid sixteen times.
+f60d9b9 (flip-flops of the three copies divided by three), with the
+transmitter as widened since. The units of the lane are paid sixteen times.
 
 =========================  =========  ===========  =============================
 Group                      Instances  Bits a copy  Netlist group
@@ -542,8 +541,8 @@ merge arbiter              1          337          ``core.merge``
 flush limit                1          16           ``core.flush``
 output FIFO write, read    1          49, 38       ``core.output_fifo.fifo``
 record FIFO write, read    1          51, 35       ``core.record_fifo.fifo``
-record mux                 1          8            ``core.record_mux``
-register file              1          168          ``core.registers``
+record mux                 1          7            ``core.record_mux``
+register file              1          167          ``core.registers``
 command receiver, events   1          2, 3         ``*_ctrl``
 return receiver            1          45           ``core.return_receiver``
 transmitter                1          52           ``core.transmitter``

@@ -75,7 +75,7 @@ one-cycle ``grant`` before it streams the block.
   let a third block overwrite one not yet sent (case ``cex_block_space``).
 * The record FIFO has no grant. A record's first word is written only if the
   whole record fits, and a refused word refuses the rest of its record.
-  The record mux samples ``record_space`` at its grant, three cycles before the
+  The record mux samples ``record_space`` at its grant, two cycles before the
   first word, and grants again only after the record's last word has been
   counted, so no other write can take the space in between.
 * A unit's first read needs ``block_ready`` (or ``record_ready``) in the same
@@ -313,27 +313,17 @@ Register file and record mux
 
 The register file holds the configuration registers of the register map in
 three copies, cleared by power-on reset only. The copies are ``tmr_register``
-instances ``copy_a`` to ``copy_c`` loaded from one next state. Their 168-bit
-``state_reg`` holds, from the most significant end, the pending flag of the
-reply queue (1 bit), ``scratch`` (32), ``busy_level`` (32), ``flush_time``
-(16), the lane configuration (16 x 4), ``realign`` (16), the write index (2),
-the read index (2) and the reply count (3), so bit 23 + 4n + b is bit b of
-lane n's configuration.
+instances ``copy_a`` to ``copy_c`` loaded from one next state. Their 167-bit
+``state_reg`` holds, from the most significant end, ``scratch`` (32 bits),
+``busy_level`` (32), ``flush_time`` (16), the lane configuration (16 x 4),
+``realign`` (16), the write index (2), the read index (2) and the reply count
+(3), so bit 23 + 4n + b is bit b of lane n's configuration.
 
 Every command is answered by a 16-byte reply record (type 0x02). A write
 reply carries the written data and a read reply the data read. Replies wait
 in a queue of four records, whose pointers are control state in the three
 copies and whose records are data. ``cmd_ready`` is low while the queue is
 full, and a core reset empties it.
-
-Every readable register, and the write data, is sampled in the cycle the
-command is taken into a register of its own, which is cleared in that cycle
-for any other address. The reply data is the OR of these registers one cycle
-later, and it is written into the queue entry then, while the rest of the
-record is written when the command is taken. The pending flag marks that
-cycle, and a reply is offered only once its data is written, so a source
-keeps its record unchanged while ``valid`` is set. A reply on an empty queue
-is offered two cycles after its command is taken.
 
 ==================  ==========  =========================================
 Address             Status      Note
@@ -355,24 +345,17 @@ The flush time register keeps 16 bits and reads back bits 31:16 as zero.
 granted source (the first valid source above it, else the lowest valid
 source). It grants only in a cycle where ``record_space`` is set. In the
 next two cycles it takes bytes 0 to 7 and then bytes 8 to 15 of the granted
-source, raising the source's ``ready`` with the second half. Every source
-has a 64-bit register for each half, cleared in every cycle in which that
-half is not being taken from it, so the halves of all sources meet in a
-plain OR, which is registered once more. The SECDED encoder between that
-register and the record FIFO writes the two words in the third and fourth
-cycles after the grant. The next grant can follow in the fifth, so a record
-takes five cycles. The registers are selected from the registered grant, so
-the grant, the OR and the encoder with the block RAM input each have a cycle
-of their own. A source holds ``valid`` and its record until ``ready``. A
-core reset drops a record in flight, and the record FIFO is flushed by the
-same reset.
+source into a 64-bit register, raising the source's ``ready`` with the
+second half, and the SECDED encoder between that register and the record
+FIFO writes the two words in the second and third cycles after the grant.
+The next grant can follow in the fourth, so a record takes four cycles. The
+source mux, selected by the registered grant, the encoder and the block RAM
+input then each have a cycle of their own, because as one path behind the
+grant they made the core's longest route in the full design. A source holds
+``valid`` and its record until ``ready``. A core reset drops a record in
+flight, and the record FIFO is flushed by the same reset.
 
-With the nineteen sources of the core, the registers (2,432 flip-flops) take
-the place of a 19-to-1 selection of 128 bits, which cost about 2,100 LUTs.
-The fifth cycle leaves the mux at 14.4 M records/s against the 5.1 M/s of
-the slow-control, reply and trigger records in the output budget.
-
-A reply takes at most one record-mux round (five cycles per source) to leave,
+A reply takes at most one record-mux round (four cycles per source) to leave,
 and commands arrive at most once per microsecond. The queue covers stretches
 in which the record FIFO has no room. When it is full, one more command waits
 in the command receiver and one in the return receiver. A command that ends
@@ -385,7 +368,7 @@ Verification
 The unit testbenches are in ``tb/unit/out`` and run in Verilator with the
 project's DP16KD model. ``make -C tb/unit/out test`` builds and runs all of
 them (seeds 1 to 3 for the FIFOs) in about two minutes, and ``make planted``
-plants eight faults in a copy of the RTL and fails unless each is caught.
+plants seven faults in a copy of the RTL and fails unless each is caught.
 Each FIFO fault is run with seeds 1 to 3, as in the test.
 
 The drain timer of the read-side flush matters only when the flush meets the
@@ -433,9 +416,7 @@ tb_return_receiver    with ``+overrun``, the same with one idle between      pas
 tb_register_file      power-on values, every register, statuses 1 to 3,      pass
                       realign pulses, floor of the flush time, contents
                       kept over a core reset, replies in order through
-                      the record mux against a competing source, four
-                      commands back to back (a read right after a write),
-                      a reply unchanged while it is offered
+                      the record mux against a competing source
 tb_command_receiver   300 commands at one per microsecond through the        pass
                       command receiver and register file, record FIFO
                       room withheld for 5 us in every 50 commands, an
@@ -458,7 +439,6 @@ Fault                      Change                                            Cau
 space_from_written_words   ``block_space`` from the write pointer            tb_fifo unit 128
 count_before_tail          discard count taken without the drain wait        tb_fifo unit 128
 single_reply               reply queue of one entry                          tb_command_receiver
-reply_offered_early        reply offered before its data is written          tb_register_file
 present_ignored            toggle change taken without ``cmd_present``       tb_command_receiver
 overwrite_waiting          held bus reloaded before the acknowledge          tb_return_receiver
                                                                              +overrun
@@ -475,9 +455,8 @@ behind blocks, no bit slip, XOFF dropped, a stray K character kept) were run
 by hand and are not in ``make planted``. With the link word built from AND-OR
 selects, swapping slot B's two selects and leaving out the idle load were also
 run by hand, and ``tb_transmitter`` failed on both (2,688 and 70,782 errors).
-The back-to-back check failed when the reply data was written to the entry
-after the newest one, and ``tb_encode_staged`` failed on 32 of its 1024
-inputs with one bit of a 5B/6B truth table flipped.
+``tb_encode_staged`` failed on 32 of its 1024 inputs with one bit of a 5B/6B
+truth table flipped.
 
 The overrun run was also made against the receivers as they were before the
 acknowledge, which reloaded the held bus whenever a command ended (the bench
@@ -506,22 +485,18 @@ output_fifo       292    518    8    core    147.3 MHz       161.9 MHz
                                      output  152.7 MHz       147.3 MHz
 record_fifo       210    486    4    core    125.9 MHz       137.8 MHz
                                      output  144.6 MHz       145.6 MHz
-register_file     1038   2090   0    core    148.5 MHz       148.8 MHz
+register_file     1812   501    0    core    146.4 MHz       148.5 MHz
 command_receiver  23     74     0    core    242.0 MHz       not run
-record_mux        321    591    0    core    168.0 MHz       180.7 MHz
+record_mux        623    9      0    core    234.6 MHz       254.5 MHz
 return_receiver   321    354    0    output  150.1 MHz       154.8 MHz
 transmitter       1800   1403   0    output  144.5 MHz       135.6 MHz
 ================  =====  =====  ===  ======  ==============  ==============
 
-The LUT and FF counts are from synthesis, the record mux with its default of
-four sources. On seeds 2 to 4 the transmitter reaches 140.9, 142.9 and
-142.0 MHz (earlier 135.0, 143.1 and 145.1 MHz). The register file reaches
-151.5 MHz and the record mux 181.4 MHz on seed 2. Synthesised by hand with
-the nineteen sources of the core, the record mux is 1,089 LUTs and 2,520
-flip-flops against 2,291 and 85 before, and reaches 106.6 MHz against
-106.1 MHz. The record FIFO core clock reaches 147.1, 138.0 and 126.3 MHz on
-seeds 2 to 4, so it still misses the output target on seed 4, which does not
-apply to a core clock. The output clock of the output FIFO is lower on every seed (141.5 to
+The LUT and FF counts are from synthesis. On seeds 2 to 4 the transmitter
+reaches 140.9, 142.9 and 142.0 MHz (earlier 135.0, 143.1 and 145.1 MHz). The
+record FIFO core clock reaches 147.1, 138.0 and 126.3 MHz on seeds 2 to 4, so
+it still misses the output target on seed 4, which does not apply to a core
+clock. The output clock of the output FIFO is lower on every seed (141.5 to
 147.3 MHz against 148.8 to 152.7 MHz earlier). Its critical path is now the
 read control (vote, accept, pointer and gray code, 6.8 ns on seed 1), where
 it was the row select after the EBR outputs. Selecting between gray codes
@@ -542,8 +517,6 @@ What changed, per unit:
   tables, the link word is built from AND-OR selects decoded a cycle ahead,
   and an idle word is loaded through the register's set and reset. The
   encoder had been staged before, as described above.
-* Record mux and register file. Cleared capture registers and an OR take the
-  place of the source selection and of the lane selection of the read data.
 
 The transmitter is 1800 LUTs against the 1,800 of the plan (2,407 before).
 Its sixteen staged encoders take 61 LUTs each out of context, against 96
@@ -555,12 +528,29 @@ it saved about 230, but missed the target on seed 1 or 2 (down to
 130.0 MHz) with the earlier encoders, so the selects are decoded a cycle
 ahead into the control state. The SECDED correction takes about 180 LUTs.
 
-The register file is 1038 LUTs (1812 before). Every readable register, the
-status and slow-control words of the sixteen lanes among them, reaches the
-reply through its own cleared register and an OR. This replaced a 16-to-1
-selection of 88 bits per lane that took about 1,430 LUTs, for about 480 LUTs
-of OR and 1,589 flip-flops. The lane values are still sampled in the cycle
-the command is taken, because ``cmd_address`` is valid only in that cycle.
-The reply data is written one cycle later, which the queue's pending flag
-covers. The remaining LUTs are the vote and next-state logic of the 168
-protected bits, the address decode and the reply queue.
+The same cleared-register trick was measured on the record mux (19 sources,
+1,089 against 2,291 LUTs for 2,520 flip-flops against 85) and on the
+register file's read data (1,038 against 1,812 LUTs for 1,589 more
+flip-flops). With both, the full netlist used 73.8 % of the device's
+flip-flops and the placer's legaliser did not finish in 40 minutes, so
+neither is kept.
+
+The register file is 1812 LUTs. Its read decode alone synthesises to 1,431
+LUTs, almost all of it the selection of one of sixteen lanes for the status
+and slow-control registers (88 bits per lane). Without wide-LUT mapping a
+16-to-1 selection costs 13 LUTs per bit (416 LUTs for 32 bits). The copies
+hold registers only. The remaining 380 LUTs or so are the vote and
+next-state logic of the 167 protected bits and the reply queue.
+
+The read path stays combinational because of the interface, not the logic.
+``cmd_address`` becomes valid in the cycle in which ``cmd_valid`` rises, and
+the command is taken in that cycle, so a value sampled in any other cycle
+would change what a status read returns. The read data sits in the upper
+half of the reply record, which the record mux takes three cycles after the
+command is taken at the earliest, so a registered second stage would fit. It
+would shorten the path but not remove any of the sixteen-way selection. The
+path is not critical (148.5 MHz against 96.2 MHz).
+A smaller read path needs the lanes to present their status through a
+narrower, lane-selected bus, or the command receiver to pass on the held
+address before the toggle crosses.
+

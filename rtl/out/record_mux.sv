@@ -15,18 +15,17 @@ module record_mux #(
   input  logic                      record_space
 );
 
-  localparam int STATE_BITS = INDEX_BITS + 3;
+  localparam int STATE_BITS = INDEX_BITS + 2;
 
-  localparam logic [2:0] IDLE  = 3'd0;   // may grant
-  localparam logic [2:0] LOW   = 3'd1;   // bytes 0 to 7 taken
-  localparam logic [2:0] HIGH  = 3'd2;   // bytes 8 to 15 taken
-  localparam logic [2:0] FIRST = 3'd3;   // first word written
-  localparam logic [2:0] LAST  = 3'd4;   // second word written
+  localparam logic [1:0] IDLE = 2'd0;   // may grant
+  localparam logic [1:0] LOW  = 2'd1;   // bytes 0 to 7 taken
+  localparam logic [1:0] HIGH = 2'd2;   // first word written, bytes 8 to 15 taken
+  localparam logic [1:0] LAST = 2'd3;   // second word written
 
   // STATE
   logic [STATE_BITS-1:0] state_a, state_b, state_c, state, state_next;
   logic [INDEX_BITS-1:0] granted;   // last granted source
-  logic [2:0]            phase;
+  logic [1:0]            phase;
 
   tmr_register #(.WIDTH(STATE_BITS)) copy_a (.clk, .reset, .next(state_next), .state_q(state_a));
   tmr_register #(.WIDTH(STATE_BITS)) copy_b (.clk, .reset, .next(state_next), .state_q(state_b));
@@ -69,10 +68,8 @@ module record_mux #(
     state_next = state;
     if (grant)
       state_next = {winner, LOW};
-    else if (phase == LAST)
-      state_next = {granted, IDLE};
     else if (phase != IDLE)
-      state_next = {granted, phase + 3'd1};
+      state_next = {granted, phase + 2'd1};
   end
 
   // The source keeps its record until ready, which comes with the second half.
@@ -82,34 +79,20 @@ module record_mux #(
   end
 
   // WORDS
-  // Every source has a register per half, cleared unless that half is being
-  // taken from it, so the halves of all sources meet in a plain OR and no
-  // source mux is built. The OR is registered once more before the encoder,
-  // so the encoder and the block RAM input are not on one path with it. All
-  // these registers are data, as the source's record is.
-  logic [SOURCES-1:0][63:0] low_taken, high_taken;
-  logic [63:0]              halves, half;
+  // The halves are taken from the granted source into a register and encoded
+  // from there, so the source mux, the encoder and the block RAM input are
+  // not one path behind the grant. The register is data, as the source's
+  // record is.
+  logic [127:0] record;
+  logic [63:0]  half;
 
-  for (genvar index = 0; index < SOURCES; index++) begin : takes
-    always_ff @(posedge clk) begin
-      low_taken[index] <= (phase == LOW && granted == INDEX_BITS'(index))
-                          ? source_record[index][63:0] : '0;
-      high_taken[index] <= (phase == HIGH && granted == INDEX_BITS'(index))
-                           ? source_record[index][127:64] : '0;
-    end
-  end
-
-  always_comb begin
-    halves = '0;
-    for (int index = 0; index < SOURCES; index++)
-      halves = halves | low_taken[index] | high_taken[index];
-  end
+  assign record = source_record[granted];
 
   always_ff @(posedge clk)
-    half <= halves;
+    half <= (phase == LOW) ? record[63:0] : record[127:64];
 
   secded72_encode encoder (.data(half), .word(wr_data));
 
-  assign wr_en = ~reset & ((phase == FIRST) | (phase == LAST));
+  assign wr_en = ~reset & ((phase == HIGH) | (phase == LAST));
 
 endmodule

@@ -32,7 +32,7 @@ module register_file
   input  logic [15:0][63:0] sc_group           // last slow-control group per lane
 );
 
-  localparam int STATE_BITS = 168;
+  localparam int STATE_BITS = 167;
 
   // CONTENTS
   // Both resets act through the next state, so the copies have none of their own.
@@ -55,18 +55,16 @@ module register_file
   logic [15:0][3:0] lane_config;    // [3] disable, [2] slow control, [1:0] mode
   logic [1:0]       write_index, read_index;
   logic [2:0]       count;          // replies queued
-  logic             pending;        // data of the newest reply still to write
 
-  assign {pending, scratch, busy_level, flush_time, lane_config, realign, write_index, read_index,
-          count} = state;
-  assign reply_valid = (count != 3'd0) & ~(pending & (count == 3'd1));
+  assign {scratch, busy_level, flush_time, lane_config, realign, write_index, read_index, count} = state;
+  assign reply_valid = (count != 3'd0);
 
   // WRITE DECODE
   logic accept, write, reply_taken;
 
   assign cmd_ready = (count != 3'd4) & ~reset;
   assign accept = cmd_valid & cmd_ready;
-  assign reply_taken = reply_valid & reply_ready;
+  assign reply_taken = (count != 3'd0) & reply_ready;
   assign write = accept & (cmd_opcode == 8'h02);
 
   always_comb begin
@@ -113,8 +111,8 @@ module register_file
       realign_next = '0;
     end
 
-    state_next = {accept & ~reset, scratch_next, busy_next, flush_next, config_next, realign_next,
-                  write_index_next, read_index_next, count_next};
+    state_next = {scratch_next, busy_next, flush_next, config_next, realign_next, write_index_next,
+                  read_index_next, count_next};
   end
 
   // LANE CONFIGURATION
@@ -129,22 +127,38 @@ module register_file
   // READ DECODE
   // Status 0 done, 1 unmapped, 2 unknown opcode, 3 write to a read-only register.
   // The monitor and flash ranges answer unmapped until those units exist.
+  logic [31:0] read_data;
   logic [7:0]  status;
   logic        read_only, mapped;
+  logic [3:0]  lane;
+  logic [63:0] config_flat;
+  logic [383:0] status_flat;
+  logic [1023:0] group_flat;
+
+  assign lane = cmd_address[3:0];
+  assign config_flat = lane_config;
+  assign status_flat = lane_status;
+  assign group_flat = sc_group;
 
   always_comb begin
+    read_data = '0;
     mapped = 1'b1;
     read_only = 1'b1;
     case (cmd_address[15:4])
       12'h000: begin
         case (cmd_address[3:0])
-          4'h0, 4'h1: ;
-          4'h2, 4'h3, 4'h4: read_only = 1'b0;
+          4'h0: read_data = ID_VALUE;
+          4'h1: read_data = VERSION_VALUE;
+          4'h2: begin read_data = scratch; read_only = 1'b0; end
+          4'h3: begin read_data = 32'(flush_time); read_only = 1'b0; end
+          4'h4: begin read_data = busy_level; read_only = 1'b0; end
           default: mapped = 1'b0;
         endcase
       end
-      12'h001: read_only = 1'b0;
-      12'h002, 12'h003, 12'h004: ;
+      12'h001: begin read_data = 32'(config_flat[4*lane +: 4]); read_only = 1'b0; end
+      12'h002: read_data = 32'(status_flat[24*lane +: 24]);
+      12'h003: read_data = group_flat[64*lane +: 32];
+      12'h004: read_data = group_flat[64*lane + 32 +: 32];
       default: mapped = 1'b0;
     endcase
 
@@ -156,64 +170,17 @@ module register_file
       status = 8'd2;
   end
 
-  // READ DATA
-  // Every readable register is sampled in the cycle the command is taken,
-  // into a register of its own that is cleared for any other address, so the
-  // reply data is a plain OR one cycle later and no sixteen-way select is
-  // built. Write data takes the same path. These registers are data.
-  logic              read;
-  logic [15:0][23:0] status_taken;
-  logic [15:0][31:0] group_low_taken, group_high_taken;
-  logic [15:0][3:0]  config_taken;
-  logic [31:0]       write_taken, constant_taken, scratch_taken, busy_taken;
-  logic [15:0]       flush_taken;
-  logic [31:0]       taken_data;
-
-  assign read = (cmd_opcode == 8'h01);
-
-  for (genvar index = 0; index < 16; index++) begin : takes
-    always_ff @(posedge clk) begin
-      config_taken[index] <= (read && cmd_address == REG_LANE_CONFIG + 16'(index))
-                             ? lane_config[index] : '0;
-      status_taken[index] <= (read && cmd_address == REG_LANE_STATUS + 16'(index))
-                             ? lane_status[index] : '0;
-      group_low_taken[index] <= (read && cmd_address == REG_SLOW_CONTROL_LOW + 16'(index))
-                                ? sc_group[index][31:0] : '0;
-      group_high_taken[index] <= (read && cmd_address == REG_SLOW_CONTROL_HIGH + 16'(index))
-                                 ? sc_group[index][63:32] : '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    write_taken <= (cmd_opcode == 8'h02) ? cmd_data : '0;
-    constant_taken <= (read && cmd_address == REG_ID) ? ID_VALUE
-                      : ((read && cmd_address == REG_VERSION) ? VERSION_VALUE : '0);
-    scratch_taken <= (read && cmd_address == REG_SCRATCH) ? scratch : '0;
-    flush_taken <= (read && cmd_address == REG_FLUSH_TIME) ? flush_time : '0;
-    busy_taken <= (read && cmd_address == REG_BUSY_LEVEL) ? busy_level : '0;
-  end
-
-  always_comb begin
-    taken_data = write_taken | constant_taken | scratch_taken | 32'(flush_taken) | busy_taken;
-    for (int index = 0; index < 16; index++)
-      taken_data = taken_data | 32'(config_taken[index]) | 32'(status_taken[index])
-                   | group_low_taken[index] | group_high_taken[index];
-  end
-
   // REPLY QUEUE
-  // The data field of a reply is written in the cycle after the rest, and
-  // the reply is offered only from then on.
-  logic [39:0] reply_head [4];    // address, opcode, status, tag
-  logic [31:0] reply_data [4];
+  logic [31:0]       reply_data;
+  logic [127:0]      replies [4];
 
-  always_ff @(posedge clk) begin
+  assign reply_data = (cmd_opcode == 8'h02) ? cmd_data : ((cmd_opcode == 8'h01) ? read_data : 32'd0);
+
+  always_ff @(posedge clk)
     if (accept)
-      reply_head[write_index] <= {cmd_address, cmd_opcode, status, cmd_tag};
-    if (pending)
-      reply_data[write_index - 2'd1] <= taken_data;
-  end
+      replies[write_index] <= {32'd0, reply_data, cmd_address, cmd_opcode, status, cmd_tag, 8'd0,
+                               RECORD_REPLY, 8'd0};
 
-  assign reply_record = {32'd0, reply_data[read_index], reply_head[read_index], 8'd0, RECORD_REPLY,
-                         8'd0};
+  assign reply_record = replies[read_index];
 
 endmodule

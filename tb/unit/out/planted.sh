@@ -48,9 +48,6 @@ plant count_before_tail async_fifo_write_next.sv \
     "+seed=1;+seed=2;+seed=3"
 plant single_reply register_file.sv \
     "assign cmd_ready = (count != 3'd4)" "assign cmd_ready = (count == 3'd0)" tb_command_receiver "" ""
-plant reply_offered_early register_file.sv \
-    "assign reply_valid = (count != 3'd0) \& ~(pending \& (count == 3'd1));" \
-    "assign reply_valid = (count != 3'd0);" tb_register_file "" ""
 plant present_ignored command_receiver_ctrl.sv \
     "assign take = edge_seen \& present_seen \& ~holding \& ~reset;" \
     "assign take = edge_seen \& ~holding \& ~reset;" tb_command_receiver "" "+reset_mid"

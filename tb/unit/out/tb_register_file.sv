@@ -87,18 +87,6 @@ module tb_register_file;
     end
   end
 
-  // SOURCE RULE
-  // A reply once offered keeps valid and its record until ready.
-  logic         offered = 1'b0;
-  logic [127:0] offered_record;
-
-  always @(posedge clk) begin
-    if (offered && (!reply_valid || reply_record != offered_record))
-      fail("reply changed while offered");
-    offered <= reply_valid && !reply_ready && !reset;
-    offered_record <= reply_record;
-  end
-
   // COMMANDS
   logic [7:0] next_tag = 8'd0;
 
@@ -181,40 +169,6 @@ module tb_register_file;
     end
     if (realign_pulses != 16)
       fail($sformatf("%0d realign pulses for 16 writes", realign_pulses));
-
-    // back-to-back commands, a read right after a write among them
-    begin
-      logic [7:0]  opcodes [4];
-      logic [15:0] addresses [4];
-      logic [31:0] expected [4];
-      logic [127:0] reply;
-
-      opcodes = '{8'h02, 8'h01, 8'h01, 8'h01};
-      addresses = '{REG_BUSY_LEVEL, REG_BUSY_LEVEL, REG_LANE_STATUS + 16'd3, REG_SLOW_CONTROL_HIGH + 16'd7};
-      expected = '{32'h0BAD_CAFE, 32'h0BAD_CAFE, 32'(lane_status[3]), sc_group[7][63:32]};
-
-      @(posedge clk);
-      for (int k = 0; k < 4; k++) begin
-        cmd_valid <= 1'b1;
-        cmd_opcode <= opcodes[k];
-        cmd_tag <= next_tag + 8'(k);
-        cmd_address <= addresses[k];
-        cmd_data <= (opcodes[k] == 8'h02) ? expected[k] : 32'd0;
-        @(posedge clk);
-      end
-      cmd_valid <= 1'b0;
-      repeat (72) @(posedge clk);
-      if (replies.size() != 4)
-        fail($sformatf("%0d replies to four commands in a row", replies.size()));
-      for (int k = 0; k < 4 && replies.size() > 0; k++) begin
-        reply = replies.pop_front();
-        if (reply != {32'd0, expected[k], addresses[k], opcodes[k], 8'd0, next_tag + 8'(k), 8'd0,
-                      RECORD_REPLY, 8'd0})
-          fail($sformatf("command %0d in a row: reply %h", k, reply));
-      end
-      replies.delete();
-      next_tag += 8'd4;
-    end
 
     // statuses
     issue(8'h02, REG_ID, 32'h1234, 8'd3, 32'h1234);
