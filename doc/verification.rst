@@ -76,9 +76,9 @@ Gate-level smoke
 
 ``tb/gate/Makefile`` runs these steps:
 
-1. ``flow/synth.sh`` on the design files, writing
-   ``build/verif/gate/synth/fla_top.json``. ``SYNTH_JSON`` can name the root
-   flow's JSON instead.
+1. ``flow/synth.sh`` on the design files, run from the top folder and
+   writing ``build/verif/gate/synth/fla_top.json``. ``SYNTH_JSON`` can name
+   the root flow's JSON instead.
 2. ``yosys write_verilog -noattr`` after deleting the ``$scopeinfo`` records,
    which keeps the ECP5 cell instances and the kept ``*_ctrl`` hierarchy. The
    DELAYF instances are renamed without dots (``rename -unescape``), and
@@ -132,11 +132,16 @@ Bench path                                  Rebuilt from
                                             ``command_receiver`` copies
 ``fla_top.core.lanes[n].slice.align.tap``   vote of bits 22:16 of the three
                                             aligner copies of lane n
+``fla_top.core.lanes[n].slice.capture.``    ``core.lanes[n].slice.wr_en`` and
+``wr_en`` and ``wr_word``                   ``wr_word``, the nets that feed the
+                                            elastic FIFO of lane n
 ==========================================  ===================================
 
 The aligner's own ``tap`` net survives synthesis as a name without a driver,
 so the probe takes the tap field from the copies. A change of the aligner's
-state layout shows as a failing tap check on the netlist. The ``stages``
+state layout shows as a failing tap check on the netlist. The capture words
+are read at the slice, where every bit of ``wr_word`` and ``wr_en`` is the
+output of a LUT4 or TRELLIS_FF. The ``stages``
 probes can be read but not written, so ``domain_reset`` and ``set`` on them
 have no effect on the netlist.
 
@@ -162,8 +167,9 @@ to the case, as the fault runs of ``tb/top`` do. The ``long`` target runs
 every case of the long top-level set and its two fault runs, but not the
 planted cases, which fail on purpose. The files are merged with
 ``verilator_coverage`` and exported as lcov data, and ``coverage_report.py``
-prints lines and hits per file under ``rtl/``. A line
-counts as covered when any instance executed it. ``sim/``, ``tb/`` and the
+prints lines and hits per file under ``rtl/``, then the numbers of the lines
+not run in each file. A line counts as covered when any instance executed
+it. ``sim/``, ``tb/`` and the
 stand-in are left out. The target fails below ``THRESHOLD`` (90 %).
 
 Verilator places line points only on statements in procedural blocks of
@@ -219,61 +225,109 @@ reported. The aligner's data
 registers are reset and the engine's error count is zero without an RS result,
 so that no unknown frame bit reaches the copied input registers.
 
-The gate run and coverage were repeated on commit e126ab6 with the flow
-changes described above (probes, DELAYF names, ``-O0``, the model library
-path of the RTL and coverage benches, and the long coverage set) and the
-``registers`` case. The machine was shared with other jobs at a load of 7 to
-20.
+The gate run and coverage were last repeated on commit 5537f05, and the RTL
+of every run below is that commit's, unchanged. The flows carried the changes
+of this section (the capture probes, the build folder and the working folder
+of the gate synthesis) and the list of lines not run in the coverage report.
+The machine was shared with other jobs at a load of 4 to 11.
 
 ==========================================  ===============================  ==============
 Run                                         Result                           Time
 ==========================================  ===============================  ==============
-``make -C tb/gate synth``                   60,613 LUT4, 54,142 TRELLIS_FF,  485 s
-                                            2,332 CCU2C, 1,188
+``make synth`` (root flow)                  58,970 LUT4, 61,730 TRELLIS_FF,  475 s
+                                            2,237 CCU2C, 1,204
                                             TRELLIS_DPR16X4, 140 DP16KD
-``make -C tb/gate smoke JOBS=2``            passes, 57 checks, 23,669 link   bench build
-                                            words equal to the RTL run       410 s, run 81 s
-``make gate-smoke JOBS=2`` (root flow's      passes, same cell counts and     1,052 s in all
-JSON)                                       link words as above
-``make -C tb/gate plant JOBS=2``            passes: the planted netlist      586 s in all
-                                            fails 10 of 41 checks (871 code
-                                            errors on the link) and differs
-                                            from byte 1
-``make -C tb/coverage long``                97.0 % (1,809 of 1,864 lines in  bench build
-(``RUN_JOBS=4``)                            42 files), passes                198 s, runs 17
-                                                                             to 1,075 s
-smoke case alone (its count file from       92.2 % (1,718 of 1,864 lines),
-the run above)                              passes
+``make gate-smoke JOBS=6`` (synthesis       ``smoke: 66 passed, 0 failed``,  780 s in all,
+already done)                               as on the RTL bench, 23,669      bench build
+                                            link words equal to the RTL run  388 s, run 85 s
+``make -C tb/gate plant JOBS=6``            passes: the planted netlist      508 s in all
+(root flow's JSON)                          fails 10 of 42 checks (421 code
+                                            errors, 147 realignments on the
+                                            link) and differs from byte 1
+``make -C tb/gate synth``                   passes, JSON identical to the    446 s
+                                            root flow's
+``make coverage`` (``RUN_JOBS=6``)          97.2 % (1,834 of 1,887 lines in  1,596 s in all,
+                                            41 files), passes                bench build
+                                                                             217 s, runs 18
+                                                                             to 1,378 s
 ==========================================  ===============================  ==============
 
-Of the 19 coverage runs, ``finding4_relock``, ``finding4_drift`` and
-``reset_capture_age`` fail one check each, as in the top-level bench's known
-issues, and their counts are merged like the others. No line is excluded.
-The lines still not run at top level are:
+The smoke case had gained checks on the sampled stream, which read
+``wr_en`` and ``wr_word`` of every ``lane_capture`` through VPI. Those names
+are not scopes in the netlist, so on the gate bench the lookup check and the
+first-frame search of the four watched lanes failed. The probes now give
+both signals from the slice nets that feed each FIFO (Probes), and the checks
+run on the netlist as they do on the RTL. To see that the probes are read, a
+copy of them with the nibbles of every word rotated was built once by hand.
 
-* the elink ring overflow: the claim failure in ``block_step.sv`` (lines
-  232 to 238 and the fresh block for a late trailer, 257 to 262) and the
-  overflow event in ``lane_slice.sv`` (213, 259, 269, 281). A case needs a
-  pause well past 50 us at full occupancy. The model can hold closed blocks
-  in its rings (``hold_blocks``), but the top-level bench does not release
-  them as the merge reads, so it cannot compare the blocks after an overflow
-  and such a case cannot pass yet.
-* the scrubber write-back in ``block_builder.sv`` (291, 292, 319, 473, 474)
-  and the data-bit correction of ``secded72_decode.sv`` (46), which is used
-  only by the builder's context and scrub decoders. The builder bench injects
-  upsets for these (not rerun here). At top level a flip must land in a word
-  that the scrubber reads while its block is still open.
-* trigger broadcast frames in ``trigger_decoder_next.sv`` (104 to 107). The
-  bench can send ``bcr`` but checks neither the bunch counter nor the orbit
-  count in the trigger records, so a case would cover the lines without a
-  check.
-* re-centring during tracking in ``align_engine.sv`` (160, 161, 286 to 290)
-  and ``lane_align.sv`` (221 to 234), a search restart in ``lane_align.sv``
-  (165 to 168), the late sampling phase in ``return_receiver.sv`` (74, 75) and
-  the loss of return link alignment in ``return_receiver_next.sv`` (165,
-  166). These files were being changed at the time and were left alone.
+=================================  ==============================  ==============================
+Gate bench on the 5537f05 netlist  ``smoke`` summary               Failing checks
+=================================  ==============================  ==============================
+probes of commit 5537f05           ``61 passed, 5 failed``         lookup of the capture words,
+                                                                   first frame of lanes 3, 5, 10
+                                                                   and 15 not found
+capture probes, nibbles rotated    ``49 passed, 17 failed``        first frame of lanes 3, 5, 10
+                                                                   and 15 not found in the
+                                                                   sampled stream, and the block,
+                                                                   frame and slow-control checks
+                                                                   of those lanes
+capture probes as committed        ``66 passed, 0 failed``         none
+=================================  ==============================  ==============================
 
-Line numbers are those of commit e126ab6.
+In a fresh clone ``make gate-smoke`` stopped at the netlist, because yosys
+could not open its log in ``build/verif/gate``, which no step created. The
+netlist step now creates the folder. ``make -C tb/gate synth`` without
+``SYNTH_JSON`` failed after 4 s, because ``flow/synth.sh`` reads
+``flow/map_area.ys`` from the working folder. The gate synthesis now runs
+from the top folder, and its JSON is identical to the root flow's.
+
+Of the 18 coverage runs, only ``reset_capture_age`` fails a check
+(``63 passed, 1 failed``), which is known issue 1 of the top-level bench,
+and its counts are merged like the others. No line is excluded. The report
+lists the lines not run, which are:
+
+=====================================  =======================  ================================
+File                                   Lines not run            What they are
+=====================================  =======================  ================================
+``builder/block_builder.sv``           327, 328, 357, 512, 513  scrubber write-back
+``builder/block_step.sv``              232 to 238, 257 to 262   elink ring full, and the fresh
+                                                                block for a late trailer
+``slice/lane_slice.sv``                223, 269, 279, 291       overflow event
+``lane/align_engine.sv``               201, 202                 release of a lane that is gone
+                                                                while measuring
+``lane/lane_align.sv``                 277, 278, 282 to 286,    recall of a tracking step on
+                                       300, 301, 326 to 329     noise, tap reload near the top
+                                                                of the delay line, and a failed
+                                                                relock that returns to search
+``lane/lane_capture.sv``               56, 57, 62, 63           word positions 1 and 2
+``lane/lane_capture_next.sv``          72 to 74                 upward splice
+``out/return_receiver.sv``             88, 89, 162              late sampling phase, dropped
+                                                                command count
+``out/return_receiver_next.sv``        180, 181                 loss of return link alignment
+``trigger/trigger_decoder_next.sv``    104 to 107               trigger broadcast frames
+=====================================  =======================  ================================
+
+The elink ring overflow needs a pause well past 50 us at full occupancy, and
+the bench cannot yet compare blocks after an overflow. A scrubber write-back
+needs an upset in a word of an open block, which only the builder bench
+injects. The bench sends ``bcr`` but checks neither the bunch counter nor the
+orbit count, so a broadcast case would cover lines without a check. In the
+long set the capture position only stepped down from 0 to 3, so positions 1
+and 2 and the upward splice were not reached. Line numbers are those of
+commit 5537f05.
+
+At e126ab6 the same flows gave:
+
+=========================  ==================================  ==================================
+Run                        e126ab6                             5537f05
+=========================  ==================================  ==================================
+gate smoke                 57 checks pass, 23,669 link words   66 checks pass, 23,669 link words
+                           equal to the RTL run                equal to the RTL run
+gate plant                 fails 10 of 41 checks, differs      fails 10 of 42 checks, differs
+                           from byte 1                         from byte 1
+coverage, long set         97.0 % (1,809 of 1,864 lines),      97.2 % (1,834 of 1,887 lines),
+                           three runs fail a known check       one run fails a known check
+=========================  ==================================  ==================================
 
 The runs below are on commit 22f5a93 with uncommitted changes in ``rtl/``,
 the first state with the real ``fla_core``. The RTL changed while the longer

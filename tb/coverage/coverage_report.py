@@ -56,6 +56,20 @@ def main():
             if path.startswith(rtl) and path not in lines:
                 print("%-44s %7s" % (os.path.relpath(path, os.path.dirname(rtl.rstrip(os.sep))), "none"))
 
+    # LINES NOT RUN
+    for path in sorted(lines):
+        missed = sorted(number for number, count in lines[path].items() if count == 0)
+        if not missed:
+            continue
+        ranges = []
+        for number in missed:
+            if ranges and ranges[-1][1] == number - 1:
+                ranges[-1][1] = number
+            else:
+                ranges.append([number, number])
+        print("not run %s: %s" % (os.path.relpath(path, os.path.dirname(rtl.rstrip(os.sep))),
+                                  ", ".join(str(a) if a == b else "%d-%d" % (a, b) for a, b in ranges)))
+
     # TOTAL
     percent = 100.0 * total_hit / total_lines
     print("line coverage %.1f %% (%d of %d lines in %d files), threshold %.1f %%" %

@@ -46,8 +46,11 @@ FORCE:
 SYNTH_JSON ?= $(BUILD)/synth/fla_top.json
 SYNTH_SCRIPT ?= $(TOP)/flow/synth.sh
 
-$(BUILD)/synth/fla_top.json: $(BUILD)/design.txt $(RTL_ALL) $(PRIMITIVES) $(SYNTH_SCRIPT)
-	start=$$(date +%s); \
+# The synthesis script reads the mapping scripts by paths from the top
+# folder, so it is run there.
+$(BUILD)/synth/fla_top.json: $(BUILD)/design.txt $(RTL_ALL) $(PRIMITIVES) $(SYNTH_SCRIPT) $(TOP)/flow/map_area.ys \
+		$(TOP)/flow/map_area.abc
+	cd $(TOP) && start=$$(date +%s); \
 	$(SYNTH_SCRIPT) $(BUILD)/synth fla_top "$(PRIMITIVE_NAMES)" $(PRIMITIVES) $$(cat $(BUILD)/design.txt); \
 	status=$$?; echo "synthesis $$(( $$(date +%s) - start )) s" | tee $(BUILD)/synth_time.txt; exit $$status
 
@@ -63,6 +66,7 @@ synth: $(SYNTH_JSON)
 NETLIST := $(BUILD)/fla_top_netlist.v
 
 $(NETLIST): $(SYNTH_JSON) $(HERE)/probes.vh
+	@mkdir -p $(BUILD)
 	$(YOSYS) -q -l $(BUILD)/netlist.log -p "read_json $<; delete t:\$$scopeinfo; rename -unescape fla_top/t:DELAYF; \
 		write_verilog -noattr $@.raw"
 	grep -c "^  \(LUT4\|TRELLIS_FF\|CCU2C\|TRELLIS_DPR16X4\|DP16KD\|PFUMX\|L6MUX21\) " $@.raw > /dev/null

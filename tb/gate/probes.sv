@@ -19,10 +19,19 @@ module gate_probe_align (
 );
 endmodule
 
+module gate_probe_capture (
+  input logic        wr_en,
+  input logic [19:0] wr_word
+);
+endmodule
+
 module gate_probe_slice (
-  input logic [6:0] tap
+  input logic [6:0]  tap,
+  input logic        wr_en,
+  input logic [19:0] wr_word
 );
   gate_probe_align align (.tap);
+  gate_probe_capture capture (.wr_en, .wr_word);
 endmodule
 
 module gate_probe_core (
@@ -30,9 +39,12 @@ module gate_probe_core (
   input logic             cmd_valid,
   input logic [15:0][6:0] taps_a,
   input logic [15:0][6:0] taps_b,
-  input logic [15:0][6:0] taps_c
+  input logic [15:0][6:0] taps_c,
+  input logic [15:0]       wr_en,
+  input logic [15:0][19:0] wr_words
 );
   for (genvar n = 0; n < 16; n++) begin : lanes
-    gate_probe_slice slice (.tap((taps_a[n] & taps_b[n]) | (taps_a[n] & taps_c[n]) | (taps_b[n] & taps_c[n])));
+    gate_probe_slice slice (.tap((taps_a[n] & taps_b[n]) | (taps_a[n] & taps_c[n]) | (taps_b[n] & taps_c[n])),
+                            .wr_en(wr_en[n]), .wr_word(wr_words[n]));
   end
 endmodule

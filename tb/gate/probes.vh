@@ -2,7 +2,8 @@
   // The bench finds these signals by their RTL names. Synthesis merged them
   // into other nets or renamed their scopes, so they are rebuilt here from
   // the nets it kept, and they drive nothing in the design. The aligner tap
-  // is bits 22:16 of the voted aligner state.
+  // is bits 22:16 of the voted aligner state. The capture words are the
+  // slice nets that feed each elastic FIFO.
   wire rst_trigger = (~\trigger_reset.state_a [1] & ~\trigger_reset.state_b [1])
                    | (~\trigger_reset.state_a [1] & ~\trigger_reset.state_c [1])
                    | (~\trigger_reset.state_b [1] & ~\trigger_reset.state_c [1]);
@@ -65,5 +66,37 @@
                  \core.lanes[3].slice.align.voter.c [22:16],
                  \core.lanes[2].slice.align.voter.c [22:16],
                  \core.lanes[1].slice.align.voter.c [22:16],
-                 \core.lanes[0].slice.align.voter.c [22:16]})
+                 \core.lanes[0].slice.align.voter.c [22:16]}),
+    .wr_en({\core.lanes[15].slice.wr_en ,
+                 \core.lanes[14].slice.wr_en ,
+                 \core.lanes[13].slice.wr_en ,
+                 \core.lanes[12].slice.wr_en ,
+                 \core.lanes[11].slice.wr_en ,
+                 \core.lanes[10].slice.wr_en ,
+                 \core.lanes[9].slice.wr_en ,
+                 \core.lanes[8].slice.wr_en ,
+                 \core.lanes[7].slice.wr_en ,
+                 \core.lanes[6].slice.wr_en ,
+                 \core.lanes[5].slice.wr_en ,
+                 \core.lanes[4].slice.wr_en ,
+                 \core.lanes[3].slice.wr_en ,
+                 \core.lanes[2].slice.wr_en ,
+                 \core.lanes[1].slice.wr_en ,
+                 \core.lanes[0].slice.wr_en }),
+    .wr_words({\core.lanes[15].slice.wr_word ,
+                 \core.lanes[14].slice.wr_word ,
+                 \core.lanes[13].slice.wr_word ,
+                 \core.lanes[12].slice.wr_word ,
+                 \core.lanes[11].slice.wr_word ,
+                 \core.lanes[10].slice.wr_word ,
+                 \core.lanes[9].slice.wr_word ,
+                 \core.lanes[8].slice.wr_word ,
+                 \core.lanes[7].slice.wr_word ,
+                 \core.lanes[6].slice.wr_word ,
+                 \core.lanes[5].slice.wr_word ,
+                 \core.lanes[4].slice.wr_word ,
+                 \core.lanes[3].slice.wr_word ,
+                 \core.lanes[2].slice.wr_word ,
+                 \core.lanes[1].slice.wr_word ,
+                 \core.lanes[0].slice.wr_word })
   );
