@@ -1,3 +1,34 @@
+Floorplan
+~~~~~~~~~
+
+The LFE5U-85F has four block RAM rows (Y 22, 46, 70 and 82), each of 52
+DP16KD sites between X 4 and X 120. ``constraints/floorplan.py`` runs in
+nextpnr before placement (``--pre-place``) and binds every DP16KD of the
+design to a site:
+
+============================  ========================================
+Memory                        Sites
+============================  ========================================
+lane buffers 0 to 7           sites 0 to 15 of a row, two lanes a row
+lane buffers 8 to 15          the last 16 sites of a row, two lanes a row
+output FIFO (8 DP16KD)        middle of row Y 46
+record FIFO (4 DP16KD)        middle of row Y 70
+============================  ========================================
+
+Lanes n and n + 8 share row n / 2. The eight RAMs of a lane buffer share its
+address and port-A data nets, so they sit side by side and the rest of the
+lane gathers around them. Left to itself the static placer spread each
+buffer over the whole die, and the port-A and merge buses crossed it; on the
+same netlist the floorplan cut the placer's wirelength by 13 % and the
+router's overuse by more than half (``runs/full-a9259b2``).
+
+``scripts/check_floorplan.py`` runs the floorplan inside nextpnr
+(``--run``) on the synthesised netlist and fails unless every DP16KD gets a
+site of its own and each lane's eight RAMs are adjacent in one row. The CI
+netlist group runs it, and two broken floorplans in ``tests/cases/floorplan``
+must fail it. Logic cells and the three control copies are not yet
+constrained.
+
 Post-route checks
 ~~~~~~~~~~~~~~~~~
 

@@ -21,7 +21,8 @@ with its own log under `build/groups/`: lint of all RTL in Verilator, Icarus
 and yosys-slang, the reference model's unit tests, every unit testbench, the
 pin-plan check and its bad cases, the post-route checks on hand-made inputs,
 the netlist chain (synthesis of the whole design, the triplication netlist
-check and its negative case, a nextpnr pack for LFE5U-85F CABGA554), the
+check and its negative case, a nextpnr pack for LFE5U-85F CABGA554, the
+block RAM floorplan check and two broken floorplans), the
 top-level Verilator smoke runs against the reference model (four lanes, all
 sixteen lanes, frame errors with a pause and buffer-word flips, resets of
 every domain, control-copy flips and four planted faults), the four-state
@@ -34,7 +35,7 @@ Other targets, outside CI:
 | `make model` | both Murphi protocol models (needs Debian's `rumur`) |
 | `make ooc` | every unit out of context at its target, side by side (`OOC_UNITS`, `OOC_SEEDS` to choose) |
 | `make breakdown` | synthesis with every module kept, for the utilisation per unit |
-| `make pnr SEED=n`, `make seeds` | place and route of the full design; a run that routes but misses a clock still leaves its configuration |
+| `make pnr SEED=n`, `make seeds` | place and route of the full design with the block RAM floorplan (`constraints/floorplan.py`); a run that routes but misses a clock still leaves its configuration |
 | `make pack SEED=n` | packs that configuration with ecppack, then fails if any clock misses its constraint (`make timing` checks alone) |
 | `make post-route` | clock-crossing and hold checks on a routed seed |
 | `make -C tb/top long` | every top-level case, the finding and reset cases included |
@@ -54,19 +55,20 @@ gate-level and coverage flows), `constraints/` (LPF and crossing bounds),
 
 ## Status
 
-Figures name the run that made them; `runs/` holds the records. The last
-routed place and route is seed 1 of commit b1d8fb5 (`runs/full-b1d8fb5`);
-later netlists, e126ab6 and 3bca4b5, did not route (`runs/full-e126ab6`).
-The out-of-context runs come from commits e92937f, b1d8fb5 and 6bbc60c
-(`runs/ooc-e92937f`, `runs/ooc-6bbc60c`). The top-level long cases come from
-commit 6bbc60c, whose RTL is that of the CI commit, with `reset_board` and
-`reset_clock_loss` run again on the bench of the CI commit. The synthesis
-figures come from the CI run on a clean clone of f60d9b9, whose RTL is also
-unchanged since, and the CI result from a clean clone of commit 423bc4e. Older
-records name commits 33ff95b, 5553935, 6907735 and 1c68296, which are
-revisions that were not kept in the project history; their RTL and flow are
-in d56d40f, whose synthesis and packing give exactly the cell counts of
-`runs/full-33ff95b`.
+Figures name the run that made them; `runs/` holds the records. The full
+design of commit a9259b2 is placed and routed on seeds 1 to 4 with the block
+RAM floorplan and area-oriented mapping (`runs/full-a9259b2`), and misses
+four clocks. Its RTL is that of the CI commit below apart from the gate-level
+bench and documents. The out-of-context runs come from commit a9259b2, with
+the flow's area mapping and again with the delay-first mapping. Gate-level
+smoke ran on the a9259b2 netlist, line coverage on commit 5537f05, whose RTL
+differs from a9259b2 only in the record mux and register file, which a9259b2
+returns to their earlier, covered form. The top-level long cases come from
+commit 6bbc60c (lane tracking) and have not been repeated on the area
+changes of this round; the smoke runs in CI cover those. Older records name
+commits 33ff95b, 5553935, 6907735 and 1c68296, which are revisions that were
+not kept in the project history; their RTL and flow are in d56d40f, whose
+synthesis and packing give exactly the cell counts of `runs/full-33ff95b`.
 
 | Item | State | Figure and source |
 |---|---|---|
@@ -77,17 +79,17 @@ in d56d40f, whose synthesis and packing give exactly the cell counts of
 | Unit benches against the model or their own references | met | coding, RS, lane, builder, merge, output side, trigger, with copy-flip and planted-fault runs (CI); the lane bench's full list outside CI has one miss, known issue 3 |
 | Top-level bench against the model, in CI | met | 11 runs: `smoke` (4 lanes, mixed modes), `smoke_sixteen` (all 16 lanes, 449 blocks byte for byte), `smoke_errors` (random bit errors and codewords beyond correction equal to the model, a 40 us pause, slow drift, five live buffer words flipped with the stream unchanged, a double flip caught), `reset_smoke` (every domain reset alone in mid-traffic with an access after it), control-copy flips masked, four planted cases caught |
 | Finding and reset cases at top level | met, one listed miss | `finding2_pause` (50 us pause at the worst arbiter phase, 980 blocks), `finding4_drift` (2.8 ns of drift, one re-centre, no loss of lock, no frame damaged), `finding4_relock`, `finding9_realign`, `finding11_merge_idle` (0.00 idle cycles per block), `startup`, `registers`, `reset_domains`, `reset_board` and `reset_clock_loss` (all sixteen lanes back 1,597 us after the clock returns) pass; `reset_capture_age` fails one check, known issue 2 (`tb/top/README.rst`) |
-| Pin plan | met | 47 ports, LPF checked against iodb.json, 18 bad LPFs rejected (CI) |
-| Triplication kept through synthesis | met | check passes on the full netlist, 26 kinds of group (`runs/full-e126ab6/triplication-f60d9b9.txt`) |
+| Pin plan and floorplan | met | 47 ports, LPF checked against iodb.json, 18 bad LPFs rejected; the block RAM floorplan is checked inside nextpnr on the synthesised netlist and two broken floorplans are rejected (CI) |
+| Triplication kept through synthesis | met | check passes on the full netlist, 26 kinds of group (`runs/full-a9259b2/triplication.txt`) |
 | Four-state start-up run | met | no watched signal unknown after release; a planted X is caught (CI) |
 | Planted faults | met | 4 rows drawn before any run, each caught (CI) |
-| CI on a clean clone | met | 15 groups passed, 0 failed, in 8 min 54 s with an empty HOME (commit 423bc4e; later commits change only documents) |
-| Fit on LFE5U-85F | packs | 80,224 logic cells of 83,640 (95.9 %), 56,647 flip-flops (67.7 %), 140 DP16KD (nextpnr pack in CI); 66,322 LUT4 and 2,367 CCU2C from synthesis |
-| Full place and route, every clock, hold | **not met** | the current netlist (95.9 %) was not placed, since smaller ones did not route. Seed 1 of b1d8fb5 routed (89.3 %, router2 converged at iteration 1,929) and missed four clocks: core 21.2 MHz against 72.14, output 38.4 against 100.2, left capture 111.0 against 120.25, trigger 39.8 against 40.08. Seed 1 of e126ab6 (88.9 %) came within 30 overused wires but swung up to 550 until stopped at iteration 6,715 after 2 h 52 min, and 3bca4b5 (93.3 %) levelled off near 3,000 (`runs/full-e126ab6`), known issue 1 |
-| Clock-crossing bounds and hold in routed delays | **not met** | on the b1d8fb5 route every crossing is inside its bound and hold has no fault; 9 structural faults remain on the trigger reset, removed in RTL since but not yet seen in a routed netlist (`runs/full-e126ab6`) |
-| Out-of-context timing | met | every unit meets its target on seed 1, and the seven units changed since e92937f on seed 2 as well; lane slice 104.5 and 102.0 MHz against 96.2 (`runs/ooc-6bbc60c`) |
-| Line coverage 90 % | met at e126ab6 | 97.0 % of 1,864 lines over the long set and its fault runs (`make -C tb/coverage long`), 92.2 % with the smoke case alone, commit e126ab6 with the flow changes of b754450 (`doc/verification.rst`); not repeated after the lane tracking change |
-| Gate-level smoke | met at e126ab6 | smoke passes on the synthesised netlist (57 checks), its 23,669 link words equal to the RTL run, and the planted pair swap is caught (`make gate-smoke`, `make -C tb/gate smoke` and `plant`, commit e126ab6 with the flow changes of b754450); not repeated after the lane tracking change |
+| CI on a clean clone | met | see the commit that follows these figures |
+| Fit on LFE5U-85F | packs and routes | 73,548 logic cells of 83,640 (87.9 %), 58,342 flip-flops (69.8 %), 140 DP16KD; 59,950 LUT4, 2,235 CCU2C and 1,204 DPR16X4 from synthesis (a9259b2, `runs/full-a9259b2`) |
+| Full place and route, every clock, hold | routed, **timing not met** | seeds 1 to 4 of a9259b2 route in 19 to 23 minutes; core 41.5 to 42.6 MHz against 72.14, output 35.3 to 37.6 against 100.2, left capture 88.5 to 102.1 and right capture 77.8 to 108.7 against 120.25; trigger, supervisor and input clocks met; no hold fault on seed 1; the configuration packs (`runs/full-a9259b2`), known issue 1 |
+| Clock-crossing bounds and hold in routed delays | met on seed 1 | 904 crossings each inside its bound, no structural fault, no hold fault (`make post-route SEED=1`, a9259b2); IOLOGIC delay and reset inputs are listed as not checked |
+| Out-of-context timing | **not met** with the flow's mapping | with area mapping (a9259b2, seeds 1 and 2) the block builder (76.5, 74.6 MHz), the lane slice core (77.5, 75.9) and the transmitter (113.6, 110.8 against 133.6) miss; every other unit, the merge among them (115.9, 108.8), passes. With the delay-first mapping every unit passes on both seeds, the lane slice at 102.5 and 99.9 and the merge at 128.1 and 117.0 MHz (`runs/full-a9259b2`), known issue 17 |
+| Line coverage 90 % | met | 97.2 % of 1,887 lines over the long set (`make coverage`, commit 5537f05; `doc/verification.rst`) |
+| Gate-level smoke | met | 66 checks pass on the a9259b2 netlist, its 23,669 link words equal to the RTL run; the planted netlist fault is caught (commit 5537f05) (`make gate-smoke`, `doc/verification.rst`) |
 | Busy output, statistics RAM, output-FIFO scrubber, flash | not built | busy held low, monitors unmapped, flash pins idle |
 
 ## Known issues
@@ -95,19 +97,24 @@ in d56d40f, whose synthesis and packing give exactly the cell counts of
 Each item is also in the review table or the unit documents where it
 belongs.
 
-1. The design does not route at its current size, and the last route missed
-   timing. The netlist packs to 80,224 of the 83,640 logic cells (95.9 %).
-   Seed 1 of b1d8fb5 routed at 89.3 % with placement that ignores timing
-   and missed four clocks (core 21.2 MHz against 72.144, its worst path then
-   the record mux behind the record sources, which is now pipelined). Seed 1
-   of e126ab6 came within 30 overused wires but did not converge, and the
-   lane tracking of 3bca4b5 (93.3 %) levelled off near 3,000. The builder
-   with its elink decoder takes 35,854 LUT-equivalents against the
-   requirements' 14,400 and the lane receiver 16,582 against 8,000 at
-   f60d9b9 (`runs/full-e126ab6/units-f60d9b9.md`). The builder's port-A and
-   scrubber buses and the merge's read tree are the most congested nets
-   (`runs/full-b1d8fb5`, `runs/full-e126ab6`). Area in the builder and the
-   tracking comes first, then timing-driven placement.
+1. The design routes but misses four clocks. On seeds 1 to 4 of a9259b2
+   the core reaches 41.5 to 42.6 MHz against 72.144, the output clock 35.3
+   to 37.6 against 100.2, and the capture clocks 77.8 to 108.7 against
+   120.25, with placement that ignores timing (`runs/full-a9259b2`). The
+   worst paths are the output reset through the record FIFO's read decision
+   and the transmitter's next state across the die, the record mux's
+   nineteen-source round-robin grant behind the core reset, the merge's
+   next-block decision between the lanes, and capture state placed away
+   from its pins. The fixes named in the record are a registered record-FIFO
+   read decision with the FIFO RAMs beside the transmitter, a two-level
+   grant, a pipelined merge decision, a reset tree, and placement regions
+   for the capture logic. Timing-driven placement did not converge on one
+   try at this size. The placement only fits with the area-oriented
+   mapping: with the delay-first mapping (90.5 % of the logic cells) and
+   with 73.8 % of the flip-flops, nextpnr's strict legaliser did not finish.
+   The builder with its elink decoder still takes 32,605 LUT-equivalents
+   against the requirements' 14,400 and the lane receiver 14,220 against
+   8,000 (`runs/full-a9259b2/units.md`).
 2. `reset_capture_age` (long set, `tests/known_misses.txt`) fails one
    check: after a capture reset, the blocks open across the relock are
    closed by the flush timer one frame earlier than in the model, 2 bytes
@@ -126,8 +133,9 @@ belongs.
    first edge after a lock, before the drift direction is known. With random
    errors at 1e-3 and drift together, 2 to 4 uncorrectable frames pass per
    approach to an edge, and at 8e-3 the tap wanders about 650 ps a second.
-   The tracking costs about 365 LUT4 and 170 flip-flops a lane (lane
-   specification, Resources and timing).
+   The tracking cost is given in the lane specification (Resources and
+   timing); its edge votes are now taken four bits a cycle, so a tracking
+   step starts ten cycles after its frame's RS result.
 4. The shared alignment engine scans lanes one after another. A lane
    realigning alone meets 1,000 frames (slowest of 200 seeds 734), but all
    sixteen after start-up need about 6,400 frames (1.6 ms); the board bound
@@ -136,7 +144,7 @@ belongs.
    once from the voted state (review rows 22 and 25). Register upsets are
    masked; an upset in that shared logic is a transient, outside the
    protected state. The copies are kept through synthesis but are not yet
-   placed in separate regions, because no placement constraint is written.
+   placed in separate regions: the floorplan binds only the block RAMs.
    The command-toggle copies of the return receiver are plain kept modules
    that the netlist check does not see, and `tmr_register` has no start
    value, so the supervisor zeroes its copies in a simulation-only initial
@@ -162,9 +170,8 @@ belongs.
     scrubber write-back, trigger broadcast frames and re-centring during
     tracking. The bench cannot yet compare blocks across an overflow or check
     the bunch counter, and the scrubber write-back is covered only in the
-    builder bench (`doc/verification.rst`, Results). Coverage and the
-    gate-level smoke were measured at e126ab6 and not repeated after the lane
-    tracking change.
+    builder bench (`doc/verification.rst`, Results). Coverage was measured
+    on commit 5537f05.
 11. `make model` needs Debian's `rumur`, which CI does not install; the
     models run outside CI by design.
 12. The eight protocol counterexamples in `tests/cases/protocol` are covered
@@ -181,10 +188,20 @@ belongs.
     of the old and new decoder outside the project's tests (60 million
     random cycles) gave equal outputs under that spacing and different ones
     without it.
-15. The post-route checks have run only on the b1d8fb5 route. The 9
-    crossing faults left there (the trigger reset fed through a shared
-    voter) and the new command acknowledge crossing wait for a routed
-    netlist.
+15. The post-route checks have run on seed 1 of a9259b2 only. The
+    IOLOGIC delay and reset inputs driven from fabric registers are not
+    checked by them.
 16. A flush time write reaches each elink slot at its next step, so the
     first frame tick after the write may still use the old time. No bench
     writes the flush time while blocks are open.
+17. The area-oriented mapping that lets the placement fit costs logic depth.
+    Out of context with that mapping, the block builder, the lane slice's
+    core clock and the transmitter miss their targets (about 75, 76 and 111
+    MHz against 96.2, 96.2 and 133.6), where the delay-first mapping passes
+    them on both seeds. The depth comes back once the area allows the
+    delay-first mapping again.
+18. nextpnr's strict legaliser did not finish, on any seed tried, on
+    netlists at 90.5 % of the logic cells or 73.8 % of the flip-flops, which
+    is why the record mux and register file keep their selections (the
+    cleared-register form saved 1,550 logic cells for 3,388 flip-flops) and
+    the RS decoder its term selection (`doc/spec/decoder.rst`).
