@@ -126,7 +126,8 @@ written or not yet passing; the README's known issues list it.
      - Out-of-context targets rounded down to 96 and 160 MHz.
      - minor
      - 96.2, 160.4, 133.6 and 53.5 MHz.
-     - Out-of-context runs per unit, runs/.
+     - Out-of-context runs per unit, runs/. With the area-oriented mapping
+       of the full flow the builder, lane slice and transmitter miss.
    * - 14
      - At a starting tap on the data edges, jitter corrupts a quarter of the
        bits, no offset ever passes the lock run, and the lane never locks
@@ -231,13 +232,13 @@ written or not yet passing; the README's known issues list it.
        against 83,640 LUT4 in the device, so it cannot be placed.
      - critical
      - Row 25 (next state once per unit), 2048 x 9 buffers (row 20) and
-       leaner builder, elink decoder, lane slice and RS paths. The design
-       now packs to 74,730 of 83,640 logic cells (89.3 %) and places, but
-       does not route yet. Block RAM for the builder's queue took 3,300
-       more cells out and routed worse, because its buses ran into nearly
-       full block RAM rows.
-     - Full synthesis, packing and place and route records in runs/; open
-       until a seed routes.
+       leaner builder, elink decoder, lane slice and RS paths, then a block
+       RAM floorplan and area-oriented mapping. The design packs to 73,548
+       of 83,640 logic cells (87.9 %) and routes on four seeds. Block RAM
+       for the builder's queue took 3,300 more cells out and routed worse,
+       because its buses ran into nearly full block RAM rows.
+     - Full synthesis, packing and place and route records in runs/; routed
+       on seeds 1 to 4 of a9259b2, timing not yet met.
    * - 25
      - Per-copy next-state logic in every unit: the aligner's 51-bit state
        costs 276 LUT-equivalents per copy (13,248 for sixteen lanes), and
