@@ -63,9 +63,8 @@ bench and documents. The out-of-context runs come from commit a9259b2, with
 the flow's area mapping and again with the delay-first mapping. Gate-level
 smoke ran on the a9259b2 netlist, line coverage on commit 5537f05, whose RTL
 differs from a9259b2 only in the record mux and register file, which a9259b2
-returns to their earlier, covered form. The top-level long cases come from
-commit 6bbc60c (lane tracking) and have not been repeated on the area
-changes of this round; the smoke runs in CI cover those. Older records name
+returns to their earlier, covered form. The top-level long set ran on the RTL of
+a9259b2 (`make -C tb/top long`, 40 min). Older records name
 commits 33ff95b, 5553935, 6907735 and 1c68296, which are revisions that were
 not kept in the project history; their RTL and flow are in d56d40f, whose
 synthesis and packing give exactly the cell counts of `runs/full-33ff95b`.
@@ -78,12 +77,12 @@ synthesis and packing give exactly the cell counts of `runs/full-33ff95b`.
 | Lint in Verilator, Icarus, yosys-slang | met | clean on the whole design (CI) |
 | Unit benches against the model or their own references | met | coding, RS, lane, builder, merge, output side, trigger, with copy-flip and planted-fault runs (CI); the lane bench's full list outside CI has one miss, known issue 3 |
 | Top-level bench against the model, in CI | met | 11 runs: `smoke` (4 lanes, mixed modes), `smoke_sixteen` (all 16 lanes, 449 blocks byte for byte), `smoke_errors` (random bit errors and codewords beyond correction equal to the model, a 40 us pause, slow drift, five live buffer words flipped with the stream unchanged, a double flip caught), `reset_smoke` (every domain reset alone in mid-traffic with an access after it), control-copy flips masked, four planted cases caught |
-| Finding and reset cases at top level | met, one listed miss | `finding2_pause` (50 us pause at the worst arbiter phase, 980 blocks), `finding4_drift` (2.8 ns of drift, one re-centre, no loss of lock, no frame damaged), `finding4_relock`, `finding9_realign`, `finding11_merge_idle` (0.00 idle cycles per block), `startup`, `registers`, `reset_domains`, `reset_board` and `reset_clock_loss` (all sixteen lanes back 1,597 us after the clock returns) pass; `reset_capture_age` fails one check, known issue 2 (`tb/top/README.rst`) |
+| Finding and reset cases at top level | met, one listed miss | `finding2_pause` (50 us pause at the worst arbiter phase, 980 blocks), `finding4_drift` (2.8 ns of drift, one re-centre, no loss of lock, no frame damaged), `finding4_relock`, `finding9_realign`, `finding11_merge_idle` (0.00 idle cycles per block), `startup`, `registers`, `reset_domains`, `reset_board` and `reset_clock_loss` (all sixteen lanes back 1,597 us after the clock returns) pass, 21 runs of 22 on the RTL of a9259b2; `reset_capture_age` fails one check, known issue 2 (`tb/top/README.rst`) |
 | Pin plan and floorplan | met | 47 ports, LPF checked against iodb.json, 18 bad LPFs rejected; the block RAM floorplan is checked inside nextpnr on the synthesised netlist and two broken floorplans are rejected (CI) |
 | Triplication kept through synthesis | met | check passes on the full netlist, 26 kinds of group (`runs/full-a9259b2/triplication.txt`) |
 | Four-state start-up run | met | no watched signal unknown after release; a planted X is caught (CI) |
 | Planted faults | met | 4 rows drawn before any run, each caught (CI) |
-| CI on a clean clone | met | see the commit that follows these figures |
+| CI on a clean clone | met | 15 groups passed, 0 failed, in 10 min 24 s with an empty HOME, on a machine shared with the long set (commit a042441; later commits change only documents) |
 | Fit on LFE5U-85F | packs and routes | 73,548 logic cells of 83,640 (87.9 %), 58,342 flip-flops (69.8 %), 140 DP16KD; 59,950 LUT4, 2,235 CCU2C and 1,204 DPR16X4 from synthesis (a9259b2, `runs/full-a9259b2`) |
 | Full place and route, every clock, hold | routed, **timing not met** | seeds 1 to 4 of a9259b2 route in 19 to 23 minutes; core 41.5 to 42.6 MHz against 72.14, output 35.3 to 37.6 against 100.2, left capture 88.5 to 102.1 and right capture 77.8 to 108.7 against 120.25; trigger, supervisor and input clocks met; no hold fault on seed 1; the configuration packs (`runs/full-a9259b2`), known issue 1 |
 | Clock-crossing bounds and hold in routed delays | met on seed 1 | 904 crossings each inside its bound, no structural fault, no hold fault (`make post-route SEED=1`, a9259b2); IOLOGIC delay and reset inputs are listed as not checked |
@@ -108,8 +107,9 @@ belongs.
    from its pins. The fixes named in the record are a registered record-FIFO
    read decision with the FIFO RAMs beside the transmitter, a two-level
    grant, a pipelined merge decision, a reset tree, and placement regions
-   for the capture logic. Timing-driven placement did not converge on one
-   try at this size. The placement only fits with the area-oriented
+   for the capture logic. One timing-driven placement routed after 5,596
+   router iterations (about three hours) and reached core 54.4 and output
+   55.0 MHz, but left capture only 77.4. The placement only fits with the area-oriented
    mapping: with the delay-first mapping (90.5 % of the logic cells) and
    with 73.8 % of the flip-flops, nextpnr's strict legaliser did not finish.
    The builder with its elink decoder still takes 32,605 LUT-equivalents
