@@ -79,8 +79,15 @@ one-cycle ``grant`` before it streams the block.
   first word, and grants again only after the record's last word has been
   counted, so no other write can take the space in between.
 * A unit's first read needs ``block_ready`` (or ``record_ready``) in the same
-  cycle. ``rd_data`` follows ``rd_en`` by two cycles. The ready flags are only
-  set at a unit boundary.
+  cycle or in the cycle before. ``rd_data`` follows ``rd_en`` by two cycles.
+* The ready flags are registered from the next read state. At a unit boundary
+  a flag shows that the next unit is complete. Inside a unit it shows that
+  the unit after the current one is complete, so a reader that has issued
+  every read of the current unit can decide on the next one before its last
+  read is accepted.
+* The read side takes no write-side flush request in a cycle that shows a
+  ready flag or accepts a unit's first read. A reader that saw the flag can
+  therefore start the unit one cycle later and read it whole.
 
 Both sides register the binary form of the other side's synchronised pointer
 before they use it. This adds one cycle to the latency in each direction and
@@ -139,11 +146,11 @@ The transmitter runs on the 100.2 MHz output clock in a five-cycle period
 =====  ====================================================================
 Phase  Work
 =====  ====================================================================
-4      decide slot A, first read for A
-0      second read for A, encode slot A
-1      decide slot B, first read for B
+3      decide slot A, load both characters of every pair into its gearbox
+4      first read for A
+0      decide slot B, second read for A, encode slot A
+1      first read for B
 2      second read for B, encode slot B
-3      load both characters of every pair into its gearbox
 =====  ====================================================================
 
 Read data is corrected in two steps around a register. The syndrome and
@@ -151,8 +158,8 @@ parity of the FIFO word are computed before it, and the correction after it,
 which writes the 128-bit buffer of the slot parity directly (A in phases 2
 and 3, B in phases 4 and 0). Each buffer half is written in exactly one phase,
 since ``rd_data`` changes in every cycle. A slot is assembled from the buffers
-at the end of its decision phase one period later and encoded in the
-following cycle.
+in phase 4 (slot A) or phase 1 (slot B) of the following period and encoded
+in the next cycle.
 
 Bytes 1 to 15 of a record or body word come from one slot buffer, the own
 slot for a record and the other slot for a body word, so each bit of the word
@@ -163,6 +170,13 @@ decision to its assembly, so the two selects and the idle, start and body
 flags are decoded one cycle ahead (phase 3 for slot A, phase 0 for slot B)
 into five bits of the control state, which are set only for the assembling
 cycle.
+
+The read strobes (``of_rd_en``, ``rf_rd_en``) are control state in the three
+copies, set in the cycle after the decision. The path from a FIFO's voted read
+state through the slot decision back into its read pointer therefore has a
+register in it, which matters because the FIFO memories sit in the middle of
+the die and the transmitter at its right edge. The decision is made one cycle
+before the first read, so the read data still lands in the phases above.
 
 Slot decision, in order of priority:
 
@@ -184,8 +198,8 @@ copies.
 Block words are read one slot ahead. The start slot reads block words 0 and 1,
 body slot k reads words 2k and 2k+1 for the next slot, and body slot 64 reads
 nothing. A body slot therefore takes its data from the other slot's buffer.
-Reading in the start slot makes ``block_ready`` and the first read the same
-cycle, so a flush cannot cut in between.
+The first read follows the decision on ``block_ready`` by one cycle, and the
+FIFO takes no flush in between (see above).
 
 Each pair has its own encoder and running disparity, which starts negative
 after reset. The disparity is control state in the three copies. The encoder

@@ -8,10 +8,10 @@ module async_fifo_read_next
   localparam int POINTER_BITS = $clog2(DEPTH) + 1,
   localparam int POSITION_BITS = (UNIT > 1) ? $clog2(UNIT) : 1,
   localparam int UNIT_BITS = POINTER_BITS - POSITION_BITS,
-  localparam int STATE_BITS = 2 * POINTER_BITS + UNIT_BITS + POSITION_BITS + 2
+  localparam int STATE_BITS = 2 * POINTER_BITS + UNIT_BITS + POSITION_BITS + 3
 ) (
   input  logic                    reset,
-  input  logic                    rd_en,
+  input  logic                    rd_en,           // registered at the reader
 
   // write side, each through its own synchroniser
   input  logic [POINTER_BITS-1:0] remote_gray_a,
@@ -33,9 +33,10 @@ module async_fifo_read_next
   /* verilator lint_on UNUSEDSIGNAL */
   logic [UNIT_BITS-1:0]     remote_units;
   logic [POSITION_BITS-1:0] position;
+  logic                     ready;          // unit_ready, registered
   logic                     request, acknowledge;
 
-  assign {pointer, gray, remote_units, position, request, acknowledge} = state;
+  assign {pointer, gray, remote_units, position, ready, request, acknowledge} = state;
 
   // INPUT VOTES
   logic [POINTER_BITS-1:0] remote_gray, remote_pointer;
@@ -52,19 +53,32 @@ module async_fifo_read_next
 
   // FLUSH HANDSHAKE
   // A flush from the write side is taken only between units, so a block the
-  // transmitter has started is read to its end from the frozen memory.
-  logic flushing, zero_allowed, unit_start, take, accept;
+  // transmitter has started is read to its end from the frozen memory. The
+  // reader decides on unit_ready a cycle before its read reaches us, so no
+  // flush is taken while a unit is offered or its first read is arriving.
+  logic flushing, zero_allowed, unit_start, present, take, accept;
 
   assign unit_start = (position == '0);
+  assign present = (remote_units != UNIT_BITS'(pointer >> POSITION_BITS));
   assign flushing = reset | request | acknowledge | remote_acknowledge_seen;
-  assign take = unit_start | reset | request;
+  assign take = (unit_start & ~ready & ~rd_en) | reset | request;
   assign zero_allowed = acknowledge | (request & remote_acknowledge_seen);
+  assign accept = rd_en & ~flushing & (~unit_start | present);
 
-  // The pointer sits on a unit boundary whenever a unit can start, so a whole
-  // unit is present exactly when the unit counts differ.
-  assign unit_ready = ~flushing & ~remote_request_seen & unit_start
-                      & (remote_units != UNIT_BITS'(pointer >> POSITION_BITS));
-  assign accept = rd_en & ~flushing & (~unit_start | unit_ready);
+  // UNIT READY
+  // The flag is registered from the next state. In the middle of a unit it
+  // stands for the unit after it, because a record reader decides on its
+  // next record while the last word of the current one is still in flight.
+  logic [UNIT_BITS-1:0] unit, remote_units_next;
+  logic                 wraps, ahead_0, ahead_1, ready_next;
+
+  assign unit = UNIT_BITS'(pointer >> POSITION_BITS);
+  assign remote_units_next = UNIT_BITS'(remote_pointer >> POSITION_BITS);
+  assign wraps = accept & (position == POSITION_BITS'(UNIT - 1));
+  assign ahead_0 = (remote_units_next != unit);
+  assign ahead_1 = (remote_units_next != unit + 1'b1);
+
+  assign unit_ready = ready & ~reset;
 
   // NEXT STATE
   logic [POINTER_BITS-1:0]  pointer_next;
@@ -86,10 +100,19 @@ module async_fifo_read_next
 
     request_next = reset | (request & ~(remote_acknowledge_seen & (pointer == '0)));
     acknowledge_next = remote_request_seen & (acknowledge | take);
+
+    if (wraps)
+      ready_next = ahead_1;
+    else if (unit_start && !accept)
+      ready_next = ahead_0;
+    else
+      ready_next = ahead_0 & ahead_1;
+    if (reset || zero_allowed || request_next || acknowledge_next || remote_request_seen
+        || remote_acknowledge_seen)
+      ready_next = 1'b0;
   end
 
-  assign state_next = {pointer_next, POINTER_BITS'(to_gray(16'(pointer_next))),
-                       UNIT_BITS'(remote_pointer >> POSITION_BITS), position_next, request_next,
-                       acknowledge_next};
+  assign state_next = {pointer_next, POINTER_BITS'(to_gray(16'(pointer_next))), remote_units_next,
+                       position_next, ready_next, request_next, acknowledge_next};
 
 endmodule

@@ -24,7 +24,7 @@ module transmitter
   output logic             uncorrectable
 );
 
-  localparam int STATE_BITS = 52;
+  localparam int STATE_BITS = 54;
 
   localparam logic [1:0] IDLE = 2'd0;
   localparam logic [1:0] RECORD = 2'd1;
@@ -50,15 +50,17 @@ module transmitter
   vote3 #(.WIDTH(STATE_BITS)) voter (.a(state_a), .b(state_b), .c(state_c), .q(state));
 
   logic [2:0]  phase;
-  logic [1:0]  kind_a, kind_b;      // slot decided in phase 4 and in phase 1
+  logic [1:0]  kind_a, kind_b;      // slot decided in phase 3 and in phase 0
   logic        decode_record;       // record FIFO read two cycles ago
   logic [15:0] disparity;
   logic [6:0]  remaining;           // body words still to decide
   logic [7:0]  run;                 // non-idle words since the last idle
   logic        second_block;        // second read of this slot, output FIFO
   logic        second_record;       // second read of this slot, record FIFO
+  logic        block_strobe;        // of_rd_en, decided last cycle
+  logic        record_strobe;       // rf_rd_en, decided last cycle
   logic        record_early;        // record FIFO read last cycle
-  logic        deciding;            // phase 4 or 1
+  logic        deciding;            // phase 3 or 0
   logic        in_body, more_body;  // remaining above zero, above one
   logic        record_room;         // a record keeps the run at 255 or less
   logic        block_room;          // so does a block record
@@ -66,7 +68,7 @@ module transmitter
   logic        idle_word, start_word, body_word;
 
   assign {phase, kind_a, kind_b, decode_record, disparity, remaining, run, second_block,
-          second_record, record_early, deciding, in_body, more_body, record_room,
+          second_record, block_strobe, record_strobe, record_early, deciding, in_body, more_body, record_room,
           block_room, from_a, from_b, idle_word, start_word, body_word} = state;
 
   // SLOT DECISION
@@ -74,7 +76,7 @@ module transmitter
   // in a deciding phase, and the next deciding phase is at least two cycles
   // later, so the flags are current whenever they are used.
   logic [1:0] slot_kind;
-  logic       first_block, first_record;
+  logic       first_block, first_record, block_read, record_read;
 
   always_comb begin
     slot_kind = IDLE;
@@ -93,8 +95,14 @@ module transmitter
   assign first_block = deciding & ((slot_kind == START) | ((slot_kind == BODY) & more_body));
   assign first_record = deciding & (slot_kind == RECORD);
 
-  assign of_rd_en = ~reset & (first_block | second_block);
-  assign rf_rd_en = ~reset & (first_record | second_record);
+  // The read strobes are registered, so the FIFO pointers never wait on this
+  // decision. Slots are decided one cycle ahead of the FIFO reads to keep the
+  // data in the same phases.
+  assign block_read = ~reset & (first_block | second_block);
+  assign record_read = ~reset & (first_record | second_record);
+
+  assign of_rd_en = ~reset & block_strobe;
+  assign rf_rd_en = ~reset & record_strobe;
 
   // NEXT STATE
   logic [15:0] rd_encoded;          // running disparity after the encoders
@@ -114,7 +122,7 @@ module transmitter
     run_next = run;
 
     if (deciding) begin
-      if (phase == 3'd4)
+      if (phase == 3'd3)
         kind_a_next = slot_kind;
       else
         kind_b_next = slot_kind;
@@ -140,9 +148,10 @@ module transmitter
       disparity_next = '0;
     end
 
-    // Each slot's kind holds from its decision to its assembly, so the word
-    // selects are decoded a cycle ahead, in phase 3 for slot A and in phase 0
-    // for slot B, and set only for the assembling cycle.
+    // The word selects are decoded a cycle ahead of assembly, in phase 3 for
+    // slot A and in phase 0 for slot B, and set only for the assembling cycle.
+    // The decode reads the kind decided a frame earlier in the same cycle that
+    // the slot's next kind is written.
     word_select = '0;
     if (phase == 3'd3 && !reset)
       word_select = {kind_a == RECORD, kind_a == BODY, kind_a == IDLE, kind_a == START,
@@ -153,7 +162,7 @@ module transmitter
 
     state_next = {phase_next, kind_a_next, kind_b_next, record_early, disparity_next,
                   remaining_next, run_next, first_block & ~reset, first_record & ~reset,
-                  rf_rd_en, (phase_next == 3'd4) || (phase_next == 3'd1),
+                  block_read, record_read, rf_rd_en, (phase_next == 3'd3) || (phase_next == 3'd0),
                   ~reset & (remaining != '0), ~reset & (remaining > 7'd1),
                   reset || run <= 8'(LONGEST_RUN - 1),
                   reset || run <= 8'(LONGEST_RUN - 1 - BODY_WORDS), word_select};
