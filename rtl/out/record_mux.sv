@@ -37,9 +37,31 @@ module record_mux #(
 
   // GRANT
   // The search starts after the last granted source and wraps to the lowest
-  // valid one, which is the granted source itself if no other is valid.
-  logic                  found, grant;
-  logic [INDEX_BITS-1:0] winner;
+  // valid one, which is the granted source itself if no other is valid. Both
+  // searches are balanced trees, because a priority loop over all sources
+  // synthesises as a ripple through every source.
+  localparam int SPAN = 1 << INDEX_BITS;
+
+  function automatic logic [INDEX_BITS:0] lowest(input logic [SOURCES-1:0] vector);
+    logic [SPAN-1:0]                 any;
+    logic [SPAN-1:0][INDEX_BITS-1:0] position;
+
+    any = SPAN'(vector);
+    for (int leaf = 0; leaf < SPAN; leaf++)
+      position[leaf] = INDEX_BITS'(leaf);
+
+    for (int width = 1; width < SPAN; width = 2 * width)
+      for (int node = 0; node < SPAN; node = node + 2 * width) begin
+        if (!any[node])
+          position[node] = position[node + width];
+        any[node] = any[node] | any[node + width];
+      end
+
+    return {any[0], position[0]};
+  endfunction
+
+  logic                  found, found_after, grant;
+  logic [INDEX_BITS-1:0] winner, first, first_after;
   logic [SOURCES-1:0]    after;
 
   always_comb begin
@@ -47,18 +69,9 @@ module record_mux #(
       after[index] = (index > int'(granted)) & source_valid[index];
   end
 
-  always_comb begin
-    found = 1'b0;
-    winner = granted;
-    for (int index = SOURCES - 1; index >= 0; index--)
-      if (source_valid[index]) begin
-        found = 1'b1;
-        winner = INDEX_BITS'(index);
-      end
-    for (int index = SOURCES - 1; index >= 0; index--)
-      if (after[index])
-        winner = INDEX_BITS'(index);
-  end
+  assign {found, first} = lowest(source_valid);
+  assign {found_after, first_after} = lowest(after);
+  assign winner = found_after ? first_after : first;
 
   // A grant waits until the last word of the record before has moved the
   // FIFO's unit count, so record_space is exact when it is sampled.
