@@ -56,15 +56,15 @@ gate-level and coverage flows), `constraints/` (LPF and crossing bounds),
 ## Status
 
 Figures name the run that made them; `runs/` holds the records. The full
-design of commit a9259b2 is placed and routed on seeds 1 to 4 with the block
-RAM floorplan and area-oriented mapping (`runs/full-a9259b2`), and misses
-four clocks. Its RTL is that of the CI commit below apart from the gate-level
-bench and documents. The out-of-context runs come from commit a9259b2, with
-the flow's area mapping and again with the delay-first mapping. Gate-level
-smoke ran on the a9259b2 netlist, line coverage on commit 5537f05, whose RTL
-differs from a9259b2 only in the record mux and register file, which a9259b2
-returns to their earlier, covered form. The top-level long set ran on the RTL of
-a9259b2 (`make -C tb/top long`, 40 min). Older records name
+design of commit b0b283a is placed and routed on seeds 1 to 4 with the block
+RAM floorplan and area-oriented mapping (`runs/full-b0b283a`), and misses
+four clocks. The post-route checks, packing, gate-level smoke and the long set
+last ran on a9259b2 (`runs/full-a9259b2`), whose RTL differs from b0b283a in
+the transmitter's registered FIFO reads and the record mux's grant search.
+The out-of-context runs come from commit a9259b2, with the flow's area
+mapping and again with the delay-first mapping. Line coverage ran on commit
+5537f05, whose RTL differs from a9259b2 only in the record mux and register
+file, which a9259b2 returns to their earlier, covered form. Older records name
 commits 33ff95b, 5553935, 6907735 and 1c68296, which are revisions that were
 not kept in the project history; their RTL and flow are in d56d40f, whose
 synthesis and packing give exactly the cell counts of `runs/full-33ff95b`.
@@ -82,11 +82,11 @@ synthesis and packing give exactly the cell counts of `runs/full-33ff95b`.
 | Triplication kept through synthesis | met | check passes on the full netlist, 26 kinds of group (`runs/full-a9259b2/triplication.txt`) |
 | Four-state start-up run | met | no watched signal unknown after release; a planted X is caught (CI) |
 | Planted faults | met | 4 rows drawn before any run, each caught (CI) |
-| CI on a clean clone | met | 15 groups passed, 0 failed, in 10 min 24 s with an empty HOME, on a machine shared with the long set (commit a042441; later commits change only documents) |
-| Fit on LFE5U-85F | packs and routes | 73,548 logic cells of 83,640 (87.9 %), 58,342 flip-flops (69.8 %), 140 DP16KD; 59,950 LUT4, 2,235 CCU2C and 1,204 DPR16X4 from synthesis (a9259b2, `runs/full-a9259b2`) |
-| Full place and route, every clock, hold | routed, **timing not met** | seeds 1 to 4 of a9259b2 route in 19 to 23 minutes; core 41.5 to 42.6 MHz against 72.14, output 35.3 to 37.6 against 100.2, left capture 88.5 to 102.1 and right capture 77.8 to 108.7 against 120.25; trigger, supervisor and input clocks met; no hold fault on seed 1; the configuration packs (`runs/full-a9259b2`), known issue 1 |
+| CI on a clean clone | met | 15 groups passed, 0 failed, with an empty HOME (commit b0b283a with this README; figures in the run below) |
+| Fit on LFE5U-85F | packs and routes | 73,658 logic cells of 83,640 (88.1 %), 58,354 flip-flops (69.8 %), 140 DP16KD; 59,972 LUT4, 2,259 CCU2C and 1,204 DPR16X4 from synthesis (b0b283a, `runs/full-b0b283a`) |
+| Full place and route, every clock, hold | routed, **timing not met** | seeds 1 to 4 of b0b283a route in 12 to 16 minutes; core 38.5 to 41.7 MHz against 72.14, output 61.3 to 67.2 against 100.2, left capture 102.7 to 114.8 and right capture 95.6 to 104.9 against 120.25; trigger, supervisor and input clocks met (`runs/full-b0b283a`); no hold fault and the configuration packs on seed 1 of a9259b2 (`runs/full-a9259b2`), known issue 1 |
 | Clock-crossing bounds and hold in routed delays | met on seed 1 | 904 crossings each inside its bound, no structural fault, no hold fault (`make post-route SEED=1`, a9259b2); IOLOGIC delay and reset inputs are listed as not checked |
-| Out-of-context timing | **not met** with the flow's mapping | with area mapping (a9259b2, seeds 1 and 2) the block builder (76.5, 74.6 MHz), the lane slice core (77.5, 75.9) and the transmitter (113.6, 110.8 against 133.6) miss; every other unit, the merge among them (115.9, 108.8), passes. With the delay-first mapping every unit passes on both seeds, the lane slice at 102.5 and 99.9 and the merge at 128.1 and 117.0 MHz (`runs/full-a9259b2`), known issue 17 |
+| Out-of-context timing | **not met** with the flow's mapping | with area mapping (a9259b2, seeds 1 and 2) the block builder (76.5, 74.6 MHz), the lane slice core (77.5, 75.9) and the transmitter (113.6, 110.8 against 133.6) miss, the transmitter still at 133.2 on seed 1 with the registered FIFO reads of 4141136; every other unit, the merge among them (115.9, 108.8), passes. With the delay-first mapping every unit passes on both seeds, the lane slice at 102.5 and 99.9 and the merge at 128.1 and 117.0 MHz (`runs/full-a9259b2`), known issue 17 |
 | Line coverage 90 % | met | 97.2 % of 1,887 lines over the long set (`make coverage`, commit 5537f05; `doc/verification.rst`) |
 | Gate-level smoke | met | 66 checks pass on the a9259b2 netlist, its 23,669 link words equal to the RTL run; the planted netlist fault is caught (commit 5537f05) (`make gate-smoke`, `doc/verification.rst`) |
 | Busy output, statistics RAM, output-FIFO scrubber, flash | not built | busy held low, monitors unmapped, flash pins idle |
@@ -96,25 +96,29 @@ synthesis and packing give exactly the cell counts of `runs/full-33ff95b`.
 Each item is also in the review table or the unit documents where it
 belongs.
 
-1. The design routes but misses four clocks. On seeds 1 to 4 of a9259b2
-   the core reaches 41.5 to 42.6 MHz against 72.144, the output clock 35.3
-   to 37.6 against 100.2, and the capture clocks 77.8 to 108.7 against
-   120.25, with placement that ignores timing (`runs/full-a9259b2`). The
-   worst paths are the output reset through the record FIFO's read decision
-   and the transmitter's next state across the die, the record mux's
-   nineteen-source round-robin grant behind the core reset, the merge's
-   next-block decision between the lanes, and capture state placed away
-   from its pins. The fixes named in the record are a registered record-FIFO
-   read decision with the FIFO RAMs beside the transmitter, a two-level
-   grant, a pipelined merge decision, a reset tree, and placement regions
-   for the capture logic. One timing-driven placement routed after 5,596
-   router iterations (about three hours) and reached core 54.4 and output
-   55.0 MHz, but left capture only 77.4. The placement only fits with the area-oriented
-   mapping: with the delay-first mapping (90.5 % of the logic cells) and
-   with 73.8 % of the flip-flops, nextpnr's strict legaliser did not finish.
-   The builder with its elink decoder still takes 32,605 LUT-equivalents
-   against the requirements' 14,400 and the lane receiver 14,220 against
-   8,000 (`runs/full-a9259b2/units.md`).
+1. The design routes but misses four clocks. On seeds 1 to 4 of b0b283a
+   the core reaches 38.5 to 41.7 MHz against 72.144, the output clock 61.3
+   to 67.2 against 100.2, and the capture clocks 95.6 to 114.8 against
+   120.25, with placement that ignores timing (`runs/full-b0b283a`). The
+   registered transmitter reads took the output clock from 35.3 to 37.6 MHz
+   (a9259b2) to these figures, and the tree grant removed the record mux from
+   the core's worst paths. The worst core path is now the merge's next-block
+   decision, 24 ns of routing out to the far lanes and back, and the worst
+   output path runs from the output reset through the return receiver into
+   the record FIFO's ready flag, with both units far from the output pins.
+   The fixes named in the record are a pipelined merge decision answered from
+   registers beside each lane group, a reset tree, and placement of the
+   output units beside their pins. Two of these were tried and did not
+   place: a reset tree of 45 local triplicated stages and placement regions
+   for the output and capture logic each left nextpnr's strict legaliser
+   unfinished (`runs/full-b0b283a`). One timing-driven placement of a9259b2
+   routed after 5,596 router iterations (about three hours) and reached core
+   54.4 and output 55.0 MHz, but left capture only 77.4. The placement only
+   fits with the area-oriented mapping: with the delay-first mapping (90.5 %
+   of the logic cells) and with 73.8 % of the flip-flops, the strict
+   legaliser did not finish. The builder with its elink decoder still takes
+   32,605 LUT-equivalents against the requirements' 14,400 and the lane
+   receiver 14,220 against 8,000 (`runs/full-a9259b2/units.md`).
 2. `reset_capture_age` (long set, `tests/known_misses.txt`) fails one
    check: after a capture reset, the blocks open across the relock are
    closed by the flush timer one frame earlier than in the model, 2 bytes
