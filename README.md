@@ -82,7 +82,7 @@ synthesis and packing give exactly the cell counts of `runs/full-33ff95b`.
 | Triplication kept through synthesis | met | check passes on the full netlist, 26 kinds of group (`runs/full-a9259b2/triplication.txt`) |
 | Four-state start-up run | met | no watched signal unknown after release; a planted X is caught (CI) |
 | Planted faults | met | 4 rows drawn before any run, each caught (CI) |
-| CI on a clean clone | met | 15 groups passed, 0 failed, with an empty HOME (commit b0b283a with this README; figures in the run below) |
+| CI on a clean clone | met | 15 groups passed, 0 failed, in 8 min 29 s with an empty HOME (commit 90cf846) |
 | Fit on LFE5U-85F | packs and routes | 73,658 logic cells of 83,640 (88.1 %), 58,354 flip-flops (69.8 %), 140 DP16KD; 59,972 LUT4, 2,259 CCU2C and 1,204 DPR16X4 from synthesis (b0b283a, `runs/full-b0b283a`) |
 | Full place and route, every clock, hold | routed, **timing not met** | seeds 1 to 4 of b0b283a route in 12 to 16 minutes; core 38.5 to 41.7 MHz against 72.14, output 61.3 to 67.2 against 100.2, left capture 102.7 to 114.8 and right capture 95.6 to 104.9 against 120.25; trigger, supervisor and input clocks met (`runs/full-b0b283a`); no hold fault and the configuration packs on seed 1 of a9259b2 (`runs/full-a9259b2`), known issue 1 |
 | Clock-crossing bounds and hold in routed delays | met on seed 1 | 904 crossings each inside its bound, no structural fault, no hold fault (`make post-route SEED=1`, a9259b2); IOLOGIC delay and reset inputs are listed as not checked |
