@@ -124,11 +124,12 @@ REGIONS := constraints/regions.txt
 # The copy regions place but do not yet route (runs/regions-eb885d3), so they
 # are applied only with REGIONS_ON=1.
 REGIONS_ON ?= 0
+PLACER ?= heap
 
 $(BUILD)/pnr/seed%/fla_top.config: $(BUILD)/synth/fla_top.json $(LPF) $(FLOORPLAN) $(REGIONS) flow/pnr.sh
 	@mkdir -p $(dir $@)
-	$(STAGE) pnr-seed$*-regions$(REGIONS_ON) --inputs $(BUILD)/synth/fla_top.json $(LPF) $(FLOORPLAN) $(REGIONS) flow/pnr.sh --outputs $@ -- \
-	    env FLA_REGIONS=$(REGIONS_ON) flow/pnr.sh $(dir $@) $(BUILD)/synth/fla_top.json $(LPF) $* $(FLOORPLAN)
+	$(STAGE) pnr-seed$*-regions$(REGIONS_ON)-$(PLACER) --inputs $(BUILD)/synth/fla_top.json $(LPF) $(FLOORPLAN) $(REGIONS) flow/pnr.sh --outputs $@ -- \
+	    env FLA_REGIONS=$(REGIONS_ON) FLA_PLACER=$(PLACER) flow/pnr.sh $(dir $@) $(BUILD)/synth/fla_top.json $(LPF) $* $(FLOORPLAN)
 
 post-route: pnr
 	$(PYTHON) scripts/check_crossings.py $(BUILD)/pnr/seed$(SEED)/routed.json \

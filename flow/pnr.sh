@@ -13,11 +13,12 @@ mkdir -p "$out"
 rm -f "$out/fla_top.config" "$out/routed.json" "$out/report.json"
 start=$(date +%s)
 status=0
-# HeAP, because the static placer's strict legaliser did not finish on any
-# seed at 92.9 % of the logic cells (runs/full-99b59a4).
+# HeAP by default, because the static placer's strict legaliser did not
+# finish on any seed at 92.9 % of the logic cells (runs/full-99b59a4).
+placer=${FLA_PLACER:-heap}
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$netlist" --lpf "$lpf" --pre-place "$floorplan" \
-    --placer heap --no-tmdriv --router router2 --router2-alt-weights --seed "$seed" \
+    --placer "$placer" --router router2 --router2-alt-weights --seed "$seed" \
     --report "$out/report.json" --detailed-timing-report \
     --textcfg "$out/fla_top.config" --write "$out/routed.json" \
     --log "$out/pnr.log" || status=$?
