@@ -663,7 +663,7 @@ output FIFO write, read    1          49, 38       ``core.output_fifo.fifo``
 record FIFO write, read    1          51, 35       ``core.record_fifo.fifo``
 FIFO scrubbers             2          51, 49       ``.fifo.scrubber``
 record mux                 1          7            ``core.record_mux``
-register file              1          199          ``core.registers``
+register file              1          200          ``core.registers``
 monitors                   1          37           ``core.monitors``
 command receiver, events   1          2, 3         ``*_ctrl``
 return receiver            1          70           ``core.return_receiver``

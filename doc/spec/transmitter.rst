@@ -417,12 +417,28 @@ Register file and record mux
 
 The register file holds the configuration registers of the register map in
 three copies, cleared by power-on reset only. The copies are ``tmr_register``
-instances ``copy_a`` to ``copy_c`` loaded from one next state. Their 199-bit
-``state_reg`` holds, from the most significant end, the command-error and
+instances ``copy_a`` to ``copy_c`` loaded from one next state, and
+``power_on_reset`` is their own reset. Their 200-bit ``state_reg`` holds,
+from the most significant end, the decoded flag (1 bit), the command-error and
 dropped-command sums (16 bits each), ``scratch`` (32 bits),
 ``busy_level`` (32), ``flush_time`` (16), the lane configuration (16 x 4),
 ``realign`` (16), the write index (2), the read index (2) and the reply count
-(3), so bit 23 + 4n + b is bit b of lane n's configuration.
+(3), so bit 23 + 4n + b is bit b of lane n's configuration. A core reset
+clears the decoded flag, the indices and the count through the next state.
+
+A command is taken no earlier than the second cycle of ``cmd_valid``. In the
+first cycle the held address and opcode are decoded into one registered
+select line per source (each lane's slow-control group, status and
+configuration, each counter, each own register, the written data and the two
+peripheral ranges), and the decoded flag is set. From the second cycle
+``cmd_ready`` follows the queue room and, for the monitor and flash ranges,
+``done``, and ``monitor_request`` and ``flash_request`` rise only then. The
+reply data is the AND-OR of the sources under these selects, written into
+the queue in the cycle the command is taken, so every read still returns its
+source as it stood in that cycle. The selects are rebuilt from the held
+command every cycle and are not voted. The command receiver lowers
+``cmd_valid`` for at least a cycle between two commands, which clears the
+flag before the next command.
 
 Every command is answered by a 16-byte reply record (type 0x02). A write
 reply carries the written data and a read reply the data read. Bytes 12 to
@@ -697,22 +713,32 @@ flip-flops). With both, the full netlist used 73.8 % of the device's
 flip-flops and the placer's legaliser did not finish in 40 minutes, so
 neither is kept.
 
-The register file is 1812 LUTs. Its read decode alone synthesises to 1,431
-LUTs, almost all of it the selection of one of sixteen lanes for the status
-and slow-control registers (88 bits per lane). Without wide-LUT mapping a
-16-to-1 selection costs 13 LUTs per bit (416 LUTs for 32 bits). The copies
-hold registers only. The remaining 380 LUTs or so are the vote and
-next-state logic of the 167 protected bits and the reply queue.
+The register file's read data is an AND-OR of every readable source under
+select lines decoded a cycle ahead, with the command taken in its second
+cycle. Out of context (``make ooc OOC_UNITS=register_file OOC_SEEDS=1``, on
+06ee7f9 before and after the registered selects) it packs as follows.
 
-The read path stays combinational because of the interface, not the logic.
-``cmd_address`` becomes valid in the cycle in which ``cmd_valid`` rises, and
-the command is taken in that cycle, so a value sampled in any other cycle
-would change what a status read returns. The read data sits in the upper
-half of the reply record, which the record mux takes three cycles after the
-command is taken at the earliest, so a registered second stage would fit. It
-would shorten the path but not remove any of the sixteen-way selection. The
-path is not critical (148.5 MHz against 96.2 MHz).
-A smaller read path needs the lanes to present their status through a
-narrower, lane-selected bus, or the command receiver to pass on the held
-address before the toggle crosses.
+==============  ==============  ==============
+Figure          06ee7f9         registered
+                                selects
+==============  ==============  ==============
+LUT4            2,154           1,980
+CCU2C           23              23
+DPR16X4         24              24
+packed cells    2,344           2,170
+TRELLIS_COMB    2,358           2,184
+TRELLIS_FF      597             672
+core, seed 1    107.0 MHz       111.8 MHz
+==============  ==============  ==============
+
+About 1,490 of the LUT4 are the read data. It takes 2,032 source bits (1,024
+of slow-control groups, 384 of lane status, 352 of counters, the lane
+configuration, the own registers, the written data and the two peripheral
+words). With one select per source a LUT4 takes at most two of them, so the
+first level alone needs 1,016 LUT4, and the OR trees behind it about a third
+more. The rest is the vote (200 LUT4), the next state of the configuration
+and the sums, the flush-time floor and the queue. The selection of the 1,408
+lane bits costs about 940 LUT4 wherever it is placed, so moving it into the
+lanes would not make the design smaller. Wide-LUT mapping (PFUMX) would
+remove most of the OR trees, but the flow maps with ``-nowidelut``.
 

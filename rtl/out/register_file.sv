@@ -49,24 +49,28 @@ module register_file
   input  logic [7:0]        flash_status
 );
 
-  localparam int STATE_BITS = 199;
+  localparam int STATE_BITS = 200;
 
   // CONTENTS
-  // Both resets act through the next state, so the copies have none of their own.
+  // Power-on reset clears the copies through their own reset, and a core
+  // reset empties the reply queue through the next state.
+  localparam logic [STATE_BITS-1:0] POWER_ON = {97'd0, FLUSH_TIME_RESET, 87'd0};
+
   logic [STATE_BITS-1:0] state_a, state_b, state_c, state, state_next;
 
-  tmr_register #(.WIDTH(STATE_BITS)) copy_a (
-    .clk, .reset(1'b0), .next(state_next), .state_q(state_a)
+  tmr_register #(.WIDTH(STATE_BITS), .RESET(POWER_ON)) copy_a (
+    .clk, .reset(power_on_reset), .next(state_next), .state_q(state_a)
   );
-  tmr_register #(.WIDTH(STATE_BITS)) copy_b (
-    .clk, .reset(1'b0), .next(state_next), .state_q(state_b)
+  tmr_register #(.WIDTH(STATE_BITS), .RESET(POWER_ON)) copy_b (
+    .clk, .reset(power_on_reset), .next(state_next), .state_q(state_b)
   );
-  tmr_register #(.WIDTH(STATE_BITS)) copy_c (
-    .clk, .reset(1'b0), .next(state_next), .state_q(state_c)
+  tmr_register #(.WIDTH(STATE_BITS), .RESET(POWER_ON)) copy_c (
+    .clk, .reset(power_on_reset), .next(state_next), .state_q(state_c)
   );
 
   vote3 #(.WIDTH(STATE_BITS)) voter (.a(state_a), .b(state_b), .c(state_c), .q(state));
 
+  logic             decoded;        // the selects below belong to the held command
   logic [15:0]      error_total, dropped_total;
   logic [31:0]      scratch;
   logic [15:0]      flush_time;
@@ -74,21 +78,23 @@ module register_file
   logic [1:0]       write_index, read_index;
   logic [2:0]       count;          // replies queued
 
-  assign {error_total, dropped_total, scratch, busy_level, flush_time, lane_config, realign,
+  assign {decoded, error_total, dropped_total, scratch, busy_level, flush_time, lane_config, realign,
           write_index, read_index, count} = state;
   assign reply_valid = (count != 3'd0);
 
-  // WRITE DECODE
+  // COMMAND HANDSHAKE
+  // A command is taken no earlier than its second cycle, once its selects
+  // have been decoded. cmd_valid is low for at least a cycle between two
+  // commands, so decoded never carries over to the next one.
   logic accept, write, reply_taken;
-
   logic room, monitor_range, flash_range;
 
   assign room = (count != 3'd4) & ~reset;
   assign monitor_range = (cmd_address[15:8] == 8'h01) & ((cmd_opcode == 8'h01) | (cmd_opcode == 8'h02));
   assign flash_range = (cmd_address[15:4] == 12'h020) & ((cmd_opcode == 8'h01) | (cmd_opcode == 8'h02));
-  assign monitor_request = cmd_valid & room & monitor_range;
-  assign flash_request = cmd_valid & room & flash_range;
-  assign cmd_ready = room & (monitor_range ? monitor_done : (flash_range ? flash_done : 1'b1));
+  assign monitor_request = cmd_valid & room & decoded & monitor_range;
+  assign flash_request = cmd_valid & room & decoded & flash_range;
+  assign cmd_ready = room & decoded & (monitor_range ? monitor_done : (flash_range ? flash_done : 1'b1));
   assign accept = cmd_valid & cmd_ready;
   assign reply_taken = (count != 3'd0) & reply_ready;
   assign write = accept & (cmd_opcode == 8'h02);
@@ -100,6 +106,7 @@ module register_file
   assign error_sum = error_total + 16'(cmd_errors);
   assign dropped_sum = dropped_total + 16'(cmd_dropped);
 
+  // NEXT STATE
   always_comb begin
     logic [31:0]      scratch_next, busy_next;
     logic [15:0]      flush_next, realign_next;
@@ -107,6 +114,7 @@ module register_file
     logic [1:0]       write_index_next, read_index_next;
     logic [2:0]       count_next;
     logic [15:0]      error_next, dropped_next;
+    logic             decoded_next;
 
     error_next = accept ? error_sum : error_total;
     dropped_next = accept ? dropped_sum : dropped_total;
@@ -133,24 +141,16 @@ module register_file
     write_index_next = write_index + 2'(accept);
     read_index_next = read_index + 2'(reply_taken);
     count_next = count + 3'(accept) - 3'(reply_taken);
+    decoded_next = cmd_valid & ~accept;
     if (reset) begin
       write_index_next = '0;
       read_index_next = '0;
       count_next = '0;
+      decoded_next = 1'b0;
     end
 
-    if (power_on_reset) begin
-      error_next = '0;
-      dropped_next = '0;
-      scratch_next = '0;
-      busy_next = '0;
-      flush_next = FLUSH_TIME_RESET;
-      config_next = '0;
-      realign_next = '0;
-    end
-
-    state_next = {error_next, dropped_next, scratch_next, busy_next, flush_next, config_next,
-                  realign_next, write_index_next, read_index_next, count_next};
+    state_next = {decoded_next, error_next, dropped_next, scratch_next, busy_next, flush_next,
+                  config_next, realign_next, write_index_next, read_index_next, count_next};
   end
 
   // LANE CONFIGURATION
@@ -162,75 +162,100 @@ module register_file
 
   assign flush_frames = (flush_time < FLUSH_TIME_FLOOR) ? FLUSH_TIME_FLOOR : flush_time;
 
-  // READ DECODE
-  // Status 0 done, 1 unmapped, 2 unknown opcode, 3 write to a read-only register.
-  logic [31:0] read_data;
-  logic [7:0]  status;
-  logic        read_only, mapped;
-  logic [3:0]  lane;
-  logic [63:0] config_flat;
-  logic [383:0] status_flat;
-  logic [1023:0] group_flat;
+  // READ SELECTS
+  // One line per source, decoded from the held command a cycle ahead, so
+  // that the reply data is a plain AND-OR of the sources in the cycle the
+  // command is taken. They are data, rebuilt every cycle, and not voted.
+  logic [15:0] select_group, select_status, select_config;
+  logic [10:0] select_counter;
+  logic        select_upper;   // bytes 4..7 of the slow-control group
+  logic        select_id, select_version, select_scratch, select_flush, select_busy;
+  logic        select_errors, select_dropped, select_echo, select_monitor, select_flash;
+  logic [1:0]  code;           // own status: 0 done, 1 unmapped, 2 unknown opcode, 3 read-only
 
-  assign lane = cmd_address[3:0];
-  assign config_flat = lane_config;
-  assign status_flat = lane_status;
-  assign group_flat = sc_group;
+  always_ff @(posedge clk) begin
+    logic read, mapped, read_only;
 
-  always_comb begin
-    read_data = '0;
+    read = (cmd_opcode == 8'h01);
+    for (int lane = 0; lane < 16; lane++) begin
+      select_group[lane] <= read & (cmd_address[15:7] == 9'd0) & (cmd_address[3:0] == 4'(lane))
+                            & ((cmd_address[6:4] == 3'd3) | (cmd_address[6:4] == 3'd4));
+      select_status[lane] <= read & (cmd_address == REG_LANE_STATUS + 16'(lane));
+      select_config[lane] <= read & (cmd_address == REG_LANE_CONFIG + 16'(lane));
+    end
+    select_upper <= cmd_address[6];
+    for (int index = 0; index < 11; index++)
+      select_counter[index] <= read & counters_mapped[index] & (cmd_address == 16'h0005 + 16'(index));
+    select_id <= read & (cmd_address == REG_ID);
+    select_version <= read & (cmd_address == REG_VERSION);
+    select_scratch <= read & (cmd_address == REG_SCRATCH);
+    select_flush <= read & (cmd_address == REG_FLUSH_TIME);
+    select_busy <= read & (cmd_address == REG_BUSY_LEVEL);
+    select_errors <= read & (cmd_address == 16'h000B);
+    select_dropped <= read & (cmd_address == 16'h000C);
+    select_echo <= (cmd_opcode == 8'h02);
+    select_monitor <= read & monitor_range;
+    select_flash <= read & flash_range;
+
     mapped = 1'b1;
     read_only = 1'b1;
     case (cmd_address[15:4])
-      12'h000: begin
+      12'h000:
         case (cmd_address[3:0])
-          4'h0: read_data = ID_VALUE;
-          4'h1: read_data = VERSION_VALUE;
-          4'h2: begin read_data = scratch; read_only = 1'b0; end
-          4'h3: begin read_data = 32'(flush_time); read_only = 1'b0; end
-          4'h4: begin read_data = busy_level; read_only = 1'b0; end
-          4'hB: read_data = 32'(error_sum);
-          4'hC: read_data = 32'(dropped_sum);
-          default: begin
-            mapped = counters_mapped[cmd_address[3:0] - 4'h5];
-            read_data = mapped ? counters[cmd_address[3:0] - 4'h5] : 32'd0;
-          end
+          4'h0, 4'h1, 4'hB, 4'hC: ;
+          4'h2, 4'h3, 4'h4: read_only = 1'b0;
+          default: mapped = counters_mapped[cmd_address[3:0] - 4'h5];
         endcase
-      end
-      12'h001: begin read_data = 32'(config_flat[4*lane +: 4]); read_only = 1'b0; end
-      12'h002: read_data = 32'(status_flat[24*lane +: 24]);
-      12'h003: read_data = group_flat[64*lane +: 32];
-      12'h004: read_data = group_flat[64*lane + 32 +: 32];
+      12'h001: read_only = 1'b0;
+      12'h002, 12'h003, 12'h004: ;
       default: mapped = 1'b0;
     endcase
 
+    if (cmd_opcode == 8'h01)
+      code <= mapped ? 2'd0 : 2'd1;
+    else if (cmd_opcode == 8'h02)
+      code <= !mapped ? 2'd1 : (read_only ? 2'd3 : 2'd0);
+    else
+      code <= 2'd2;
+  end
+
+  // REPLY DATA
+  logic [31:0]   reply_data;
+  logic [7:0]    status;
+  logic [1023:0] group_flat;
+  logic [383:0]  status_flat;
+  logic [63:0]   config_flat;
+  logic [351:0]  counters_flat;
+
+  assign group_flat = sc_group;
+  assign status_flat = lane_status;
+  assign config_flat = lane_config;
+  assign counters_flat = counters;
+
+  always_comb begin
+    reply_data = ({32{select_id}} & ID_VALUE) | ({32{select_version}} & VERSION_VALUE)
+               | ({32{select_scratch}} & scratch) | ({32{select_flush}} & 32'(flush_time))
+               | ({32{select_busy}} & busy_level) | ({32{select_errors}} & 32'(error_sum))
+               | ({32{select_dropped}} & 32'(dropped_sum)) | ({32{select_echo}} & cmd_data)
+               | ({32{select_monitor}} & monitor_read_data) | ({32{select_flash}} & flash_read_data);
+    for (int lane = 0; lane < 16; lane++)
+      reply_data |= ({32{select_group[lane]}} & group_flat[64*lane + 32*select_upper +: 32])
+                   | ({32{select_status[lane]}} & 32'(status_flat[24*lane +: 24]))
+                   | ({32{select_config[lane]}} & 32'(config_flat[4*lane +: 4]));
+    for (int index = 0; index < 11; index++)
+      reply_data |= {32{select_counter[index]}} & counters_flat[32*index +: 32];
+  end
+
+  always_comb
     if (monitor_range)
       status = monitor_status;
     else if (flash_range)
       status = flash_status;
-    else if (cmd_opcode == 8'h01)
-      status = mapped ? 8'd0 : 8'd1;
-    else if (cmd_opcode == 8'h02)
-      status = !mapped ? 8'd1 : (read_only ? 8'd3 : 8'd0);
     else
-      status = 8'd2;
-  end
+      status = 8'(code);
 
   // REPLY QUEUE
-  logic [31:0]       reply_data;
-  logic [127:0]      replies [4];
-
-  always_comb
-    if (cmd_opcode == 8'h02)
-      reply_data = cmd_data;
-    else if (cmd_opcode != 8'h01)
-      reply_data = '0;
-    else if (monitor_range)
-      reply_data = monitor_read_data;
-    else if (flash_range)
-      reply_data = flash_read_data;
-    else
-      reply_data = read_data;
+  logic [127:0] replies [4];
 
   always_ff @(posedge clk)
     if (accept)

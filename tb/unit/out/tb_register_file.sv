@@ -8,7 +8,7 @@ module tb_register_file;
   always #(6930555) clk = ~clk;
 
   logic power_on_reset = 1'b1, reset = 1'b1;
-  logic cmd_valid = 1'b0;
+  logic cmd_valid = 1'b0, cmd_ready;
   logic [7:0] cmd_opcode, cmd_tag;
   logic [15:0] cmd_address;
   logic [31:0] cmd_data;
@@ -23,7 +23,7 @@ module tb_register_file;
   logic [15:0][63:0] sc_group;
 
   register_file dut (
-    .clk, .power_on_reset, .reset, .cmd_valid, .cmd_ready(), .cmd_opcode, .cmd_tag, .cmd_address, .cmd_data,
+    .clk, .power_on_reset, .reset, .cmd_valid, .cmd_ready, .cmd_opcode, .cmd_tag, .cmd_address, .cmd_data,
     .cmd_dropped, .cmd_first_dropped, .cmd_errors,
     .reply_valid, .reply_record, .reply_ready, .lane_mode, .sc_enable, .lane_disable, .realign,
     .flush_frames, .busy_level, .lane_status, .sc_group,
@@ -100,14 +100,20 @@ module tb_register_file;
   task automatic issue(input logic [7:0] opcode, input logic [15:0] address, input logic [31:0] data,
                        input logic [7:0] status_expected, input logic [31:0] data_expected);
     logic [127:0] reply;
-    @(posedge clk);
+    // driven on the falling edge and held until taken
+    @(negedge clk);
     cmd_valid <= 1'b1;
     cmd_opcode <= opcode;
     cmd_tag <= next_tag;
     cmd_address <= address;
     cmd_data <= data;
     {cmd_errors, cmd_first_dropped, cmd_dropped} <= carried;
-    @(posedge clk);
+    #1;
+    while (!cmd_ready) begin
+      @(negedge clk);
+      #1;
+    end
+    @(negedge clk);
     cmd_valid <= 1'b0;
     repeat (72) @(posedge clk);     // one command per microsecond at most
     if (replies.size() != 1) begin
