@@ -662,7 +662,7 @@ flush limit                1          16           ``core.flush``
 output FIFO write, read    1          49, 38       ``core.output_fifo.fifo``
 record FIFO write, read    1          51, 35       ``core.record_fifo.fifo``
 FIFO scrubbers             2          51, 49       ``.fifo.scrubber``
-record mux                 1          7            ``core.record_mux``
+record mux                 1          8            ``core.record_mux``
 register file              1          200          ``core.registers``
 monitors                   1          37           ``core.monitors``
 command receiver, events   1          2, 3         ``*_ctrl``
@@ -768,9 +768,13 @@ Module                 Ports
 ``record_fifo``        1024 x 72, write side core (``wr_en``, ``wr_data``,
                        ``record_space``), read side output domain, same handshake
                        and scrubber
-``record_mux``         core; collects 16-byte records from events, slow control and
-                       replies (``valid``/``ready`` per source) and writes them as two
-                       SECDED words, header bytes 0..7 then 8..15
+``record_mux``         core; collects 16-byte records round robin from the lanes
+                       (``lane_valid``, ``lane_load``, ``lane_hold``, and
+                       ``lane_record`` and ``lane_group`` from registers that are
+                       zero unless loaded) and from replies, core
+                       events and trigger records (``valid``/``ready`` per source),
+                       and writes them as two SECDED words, header bytes 0..7 then
+                       8..15
 ``register_file``      core, triplicated; command in (``cmd_valid``, ``cmd_ready``,
                        ``cmd_opcode``, ``cmd_tag``, ``cmd_address``, ``cmd_data``), reply
                        records out through a four-entry queue; configuration and

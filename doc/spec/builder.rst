@@ -443,31 +443,58 @@ The RS decoder carries ``{deliver, first}`` as its tag and the descrambler
 ``{uncorrectable, deliver, first}``. The aligner's ``lock_lost`` pulse
 restarts the elinks at the decoder's next frame time.
 
-Records leave on ``record_valid``/``record``/``record_ready``, byte 0 in
-bits 7:0 and zero. One record of each kind waits at a time, in the priority
-lock lost, locked, overflow (one per slot), slow control.
+A lane offers a record with ``record_valid`` while one is pending. One
+record of each kind waits at a time. The lock-lost and locked events leave
+in the order they happened, then overflows (one per slot, lowest slot first), then slow
+control. The record mux takes the lane's record in two steps:
 
-==============  ====  ===============================================================
-Record          Type  Content
-==============  ====  ===============================================================
-lock lost       0x03  byte 3 event 0x01, byte 4 lane, bytes 5..8 ``frame_count``
-                      of the last frame tagged for delivery
-locked          0x03  byte 3 event 0x02, byte 4 lane, bytes 5..8 ``frame_count``
-                      taken at ``locked_event``, bytes 9..15 corrected d[83:28] of
-                      that frame from the RS decoder, d[83:76] in byte 9
-overflow        0x03  byte 3 event 0x05, byte 4 elink, bytes 5..6 sequence number of
-                      the elink's next block
-slow control    0x05  byte 3 lane, bytes 4..5 group count, bytes 8..15 the group
-==============  ====  ===============================================================
+* ``record_load`` loads the chosen kind into the record register and clears
+  its pending flag.
+* ``record_hold`` in the next cycle keeps it, so the mux reads it in the two
+  cycles after the load.
 
-Each kind is laid out in place as a 128-bit word and the record register
-takes the word of the kind chosen, so every field bit needs a gate only for
-the kinds that share it. The bits that are zero in every kind (bytes 0 and 2)
-are constant and synthesis drops their flip-flops. The four overflow sequence
-numbers are held in distributed RAM, written by slot and read at the lowest
-pending slot. An overflow that arrives while its slot's record is being taken
-writes the RAM at the clock edge that loads the record, so the record still
-gets the old number, as it would from a register.
+In every other cycle the registers are cleared, because the mux ORs the
+registers of all sixteen lanes. ``record`` holds the record in the mux's
+lane layout, which leaves out the type and the lane, and ``record_group``
+holds the group of a slow-control record:
+
+==============  ===============================================================
+Record          Lane layout
+==============  ===============================================================
+lock lost       byte 3 event 0x01, bytes 5..8 ``frame_count`` of the last frame
+                tagged for delivery before the loss
+locked          byte 3 event 0x02, bytes 5..8 ``frame_count`` taken at
+                ``locked_event``, bytes 9..15 corrected d[83:28] of that frame
+                from the RS decoder, d[83:76] in byte 9
+overflow        byte 3 event 0x05, byte 4 the slot in bits 1:0, bytes 5..6
+                sequence number of the elink's next block
+slow control    byte 3 zero, bytes 4..5 group count, the group on
+                ``record_group``
+==============  ===============================================================
+
+The mux turns these into the records of the specification (transmitter
+chapter, Register file and record mux). Bytes 0 to 8 of each kind are laid
+out in place and loaded from an AND-OR of the kinds, so every field bit
+needs a gate only for the kinds that share it. Bits that are zero in every
+kind are constant and synthesis drops their flip-flops. Bytes 9 to 15 carry
+only the locked event's data and ``record_group`` only the group, so these
+registers take their source directly and are cleared by their synchronous
+reset when another kind is loaded, without a gate per bit. The group gets a
+64-bit register of its own in place of sharing bytes 8 to 15 with the
+locked event, because the 56 gates that sharing costs in every lane
+outweigh the wider OR at the mux.
+
+* The slow-control group and count are read from the decoder's group
+  register, which holds them until the next group. A group that completes
+  in the cycle of its predecessor's load is the one loaded, and nothing
+  stays pending.
+* The frame count of the last delivered frame stops while a loss waits, so
+  a relock before the record is taken cannot change it.
+* The four overflow sequence numbers are held in distributed RAM, written by
+  slot and read at the lowest pending slot. An overflow that arrives while
+  its slot's record is being loaded writes the RAM at the clock edge that
+  loads the record, so the record still gets the old number, as it would
+  from a register.
 
 ``status`` is the lane status register of the register map, and ``sc_group``
 the last complete slow-control group with byte b in bits 8b+7:8b.

@@ -75,9 +75,9 @@ one-cycle ``grant`` before it streams the block.
   let a third block overwrite one not yet sent (case ``cex_block_space``).
 * The record FIFO has no grant. A record's first word is written only if the
   whole record fits, and a refused word refuses the rest of its record.
-  The record mux samples ``record_space`` at its grant, two cycles before the
-  first word, and grants again only after the record's last word has been
-  counted, so no other write can take the space in between.
+  The record mux samples ``record_space`` at its grant, three cycles before
+  the first word, and grants again only after the record's last word has
+  been counted, so no other write can take the space in between.
 * A unit's first read needs ``block_ready`` (or ``record_ready``) in the same
   cycle or in the cycle before. ``rd_data`` follows ``rd_en`` by two cycles.
 * The ready flags are registered from the next read state. At a unit boundary
@@ -469,21 +469,45 @@ or 2
 The flush time register keeps 16 bits and reads back bits 31:16 as zero.
 ``flush_frames`` is the register value raised to 802.
 
-``record_mux`` grants whole records round robin, starting after the last
-granted source (the first valid source above it, else the lowest valid
-source). It grants only in a cycle where ``record_space`` is set. In the
-next two cycles it takes bytes 0 to 7 and then bytes 8 to 15 of the granted
-source into a 64-bit register, raising the source's ``ready`` with the
-second half, and the SECDED encoder between that register and the record
-FIFO writes the two words in the second and third cycles after the grant.
-The next grant can follow in the fourth, so a record takes four cycles. The
-source mux, selected by the registered grant, the encoder and the block RAM
-input then each have a cycle of their own, because as one path behind the
-grant they made the core's longest route in the full design. A source holds
-``valid`` and its record until ``ready``. A core reset drops a record in
-flight, and the record FIFO is flushed by the same reset.
+``record_mux`` grants whole records round robin over 19 sources, the
+sixteen lanes (sources 0 to 15) and then the reply queue, the core events
+and the trigger records (16 to 18). A grant starts after the last granted
+source (the first valid source above it, else the lowest valid source) and
+comes only in a cycle where ``record_space`` is set. The cycles after it
+are:
 
-A reply takes at most one record-mux round (four cycles per source) to leave,
+=====  ======================================================================
+Cycle  Action
+=====  ======================================================================
+1      ``lane_load`` of a granted lane, which loads its record register
+2      bytes 0 to 7 taken into the 64-bit word register, ``lane_hold``
+3      bytes 8 to 15 taken, ``ready`` of a granted held source, first word
+       written
+4      second word written
+5      the next grant can follow
+=====  ======================================================================
+
+A record therefore takes five cycles. A lane's record registers are zero in
+every cycle except the two after its load, so the mux ORs the registers of
+the sixteen lanes and needs no selection for them. A held source holds ``valid``
+and its record until ``ready``, and the mux gates its record with the grant
+before the OR. The word register, the SECDED encoder and the block RAM input
+each have a cycle of their own, because the route from the sources was the
+core's longest in the full design when the source mux and the encoder were
+one path behind the grant. A core reset drops a record in flight, and the
+record FIFO is flushed by the same reset.
+
+A lane leaves out what the mux can form from its index. In the lane layout
+(``lane_record``) byte 3 is the event code, or zero for a slow-control
+record, byte 4 is the group count's low byte or, for an overflow, the elink
+slot in bits 1:0, and bytes 5 to 15 are as sent, except that the group of a
+slow-control record comes on ``lane_group`` and is ORed into bytes 8 to 15.
+Bytes 0 to 2 are zero. The mux adds the record
+type, the lane number in byte 3 of a slow-control record, and the lane in
+byte 4 of an event (``{lane, slot}`` for an overflow). Held sources give the
+whole record, byte k in bits 8k+7:8k.
+
+A reply takes at most one record-mux round (five cycles per source) to leave,
 and commands arrive at most once per microsecond. The queue covers stretches
 in which the record FIFO has no room. When it is full, one more command waits
 in the command receiver and one in the return receiver. A command that ends
@@ -496,7 +520,8 @@ Verification
 The unit testbenches are in ``tb/unit/out`` and run in Verilator with the
 project's DP16KD model. ``make -C tb/unit/out test`` builds and runs all of
 them (seeds 1 to 3 for the FIFOs) in about two minutes, and ``make planted``
-plants seven faults in a copy of the RTL and fails unless each is caught.
+plants each fault of the table below in a copy of the RTL and fails unless
+each is caught.
 Each FIFO fault is run with seeds 1 to 3, as in the test.
 
 The drain timer of the read-side flush matters only when the flush meets the
@@ -564,6 +589,14 @@ tb_register_file      power-on values, every register, statuses 1 to 3,      pas
                       realign pulses, floor of the flush time, contents
                       kept over a core reset, replies in order through
                       the record mux against a competing source
+tb_record_mux         16 lanes and 3 held sources with random records and    pass
+                      random record FIFO room, a core reset in every 500
+                      to 1000 cycles. Every record out whole and as
+                      formatted by the specification (type, lane and elink
+                      fields of lane records), in grant order, each grant
+                      the round-robin winner over the valid sources of its
+                      cycle and only with ``record_space``, every record
+                      out at the end
 tb_command_receiver   300 commands at one per microsecond through the        pass
                       command receiver and register file, record FIFO
                       room withheld for 5 us in every 50 commands, an
@@ -597,6 +630,9 @@ staged_forms_swapped       3B/4B forms of the staged encoder swapped         tb_
 scrub_band_ignored         scrubber writes back inside the guard band        tb_fifo unit 128
 scrub_cancel_ignored       writer's write does not cancel a write-back       tb_fifo unit 2
 scrub_words_skipped        scrub address steps by two                        tb_fifo unit 128
+round_robin_repeats        grant search includes the last granted source     tb_record_mux
+overflow_elink_unformed    overflow byte 4 left as the lane sent it          tb_record_mux
+lane_held_late             ``lane_hold`` in cycle 3 in place of cycle 2      tb_record_mux
 =========================  ================================================  ===================
 
 The crossing assertion was seen to fail with ``+violate``, which changes the

@@ -81,7 +81,9 @@ module fla_core
 
   logic [15:0]                         lane_record_valid;
   logic [15:0][127:0]                  lane_record;
-  logic [15:0]                         lane_record_ready;
+  logic [15:0][63:0]                   lane_record_group;
+  logic [15:0]                         lane_record_load;
+  logic [15:0]                         lane_record_hold;
   logic [ELINK_POINTER_BITS-1:0]       wr_ptr_a, wr_ptr_b, wr_ptr_c;
   logic [ELINK_POINTER_BITS-1:0]       rd_ptr_a, rd_ptr_b, rd_ptr_c;
   logic [15:0]                         b_en;
@@ -118,7 +120,9 @@ module fla_core
       .ecc_uncorrectable(buffer_uncorrectable[n]),
       .record_valid(lane_record_valid[n]),
       .record(lane_record[n]),
-      .record_ready(lane_record_ready[n]),
+      .record_group(lane_record_group[n]),
+      .record_load(lane_record_load[n]),
+      .record_hold(lane_record_hold[n]),
       .engine_up(engine_up[n*ENGINE_UP_BITS +: ENGINE_UP_BITS]),
       .engine_down(engine_down[n*ENGINE_DOWN_BITS +: ENGINE_DOWN_BITS]),
       .wr_ptr_a(wr_ptr_a[n*12 +: 12]),
@@ -327,25 +331,26 @@ module fla_core
   );
 
   // RECORDS
-  localparam int SOURCES = LANES + 3;
+  // Lanes first, then replies, core events and trigger records.
+  logic [2:0]        source_valid;
+  logic [2:0][127:0] source_record;
+  logic [2:0]        source_ready;
+  logic              rf_wr_en;
+  logic [71:0]       rf_wr_data;
+  logic              rf_record_space;
 
-  logic [SOURCES-1:0]        source_valid;
-  logic [SOURCES-1:0][127:0] source_record;
-  logic [SOURCES-1:0]        source_ready;
-  logic                      rf_wr_en;
-  logic [71:0]               rf_wr_data;
-  logic                      rf_record_space;
+  assign source_valid = {trigger_record_valid, event_valid, reply_valid};
+  assign source_record = {trigger_record, event_record, reply_record};
+  assign {trigger_record_ready, event_ready, reply_ready} = source_ready;
 
-  assign source_valid = {trigger_record_valid, event_valid, reply_valid, lane_record_valid};
-  assign source_record = {trigger_record, event_record, reply_record, lane_record};
-  assign lane_record_ready = source_ready[LANES-1:0];
-  assign reply_ready = source_ready[LANES];
-  assign event_ready = source_ready[LANES+1];
-  assign trigger_record_ready = source_ready[LANES+2];
-
-  record_mux #(.SOURCES(SOURCES)) record_mux (
+  record_mux #(.LANES(LANES), .SOURCES(3)) record_mux (
     .clk(clk_core),
     .reset(rst_core),
+    .lane_valid(lane_record_valid),
+    .lane_record,
+    .lane_group(lane_record_group),
+    .lane_load(lane_record_load),
+    .lane_hold(lane_record_hold),
     .source_valid,
     .source_record,
     .source_ready,

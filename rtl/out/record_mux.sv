@@ -1,11 +1,24 @@
-// Record mux: round robin over 16-byte record sources into the record FIFO as two SECDED words.
+// Record mux: round robin over lane and held record sources into the record FIFO as two SECDED words.
 module record_mux #(
-  parameter int SOURCES = 4,
-  localparam int INDEX_BITS = (SOURCES > 1) ? $clog2(SOURCES) : 1
+  parameter int LANES = 16,
+  parameter int SOURCES = 3,
+  localparam int ALL = LANES + SOURCES,
+  localparam int INDEX_BITS = (ALL > 1) ? $clog2(ALL) : 1
 ) (
   input  logic                      clk,       // core
   input  logic                      reset,
 
+  // Lane n is source n. Its record and group are zero except in the two
+  // cycles after lane_load, the first of which has lane_hold.
+  input  logic [LANES-1:0]          lane_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [LANES-1:0][127:0]   lane_record,     // lane layout, bytes 0 to 2 unused
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [LANES-1:0][63:0]    lane_group,      // bytes 8 to 15 of a slow-control record
+  output logic [LANES-1:0]          lane_load,
+  output logic [LANES-1:0]          lane_hold,
+
+  // Held source s is source LANES + s.
   input  logic [SOURCES-1:0]        source_valid,
   input  logic [SOURCES-1:0][127:0] source_record,   // byte k in bits 8k+7:8k
   output logic [SOURCES-1:0]        source_ready,
@@ -15,17 +28,19 @@ module record_mux #(
   input  logic                      record_space
 );
 
-  localparam int STATE_BITS = INDEX_BITS + 2;
+  localparam int PHASE_BITS = 3;
+  localparam int STATE_BITS = INDEX_BITS + PHASE_BITS;
 
-  localparam logic [1:0] IDLE = 2'd0;   // may grant
-  localparam logic [1:0] LOW  = 2'd1;   // bytes 0 to 7 taken
-  localparam logic [1:0] HIGH = 2'd2;   // first word written, bytes 8 to 15 taken
-  localparam logic [1:0] LAST = 2'd3;   // second word written
+  localparam logic [2:0] IDLE = 3'd0;   // may grant
+  localparam logic [2:0] LOAD = 3'd1;   // granted lane loads its record
+  localparam logic [2:0] LOW  = 3'd2;   // bytes 0 to 7 taken
+  localparam logic [2:0] HIGH = 3'd3;   // first word written, bytes 8 to 15 taken
+  localparam logic [2:0] LAST = 3'd4;   // second word written
 
   // STATE
   logic [STATE_BITS-1:0] state_a, state_b, state_c, state, state_next;
   logic [INDEX_BITS-1:0] granted;   // last granted source
-  logic [1:0]            phase;
+  logic [2:0]            phase;
 
   tmr_register #(.WIDTH(STATE_BITS)) copy_a (.clk, .reset, .next(state_next), .state_q(state_a));
   tmr_register #(.WIDTH(STATE_BITS)) copy_b (.clk, .reset, .next(state_next), .state_q(state_b));
@@ -42,7 +57,7 @@ module record_mux #(
   // synthesises as a ripple through every source.
   localparam int SPAN = 1 << INDEX_BITS;
 
-  function automatic logic [INDEX_BITS:0] lowest(input logic [SOURCES-1:0] vector);
+  function automatic logic [INDEX_BITS:0] lowest(input logic [ALL-1:0] vector);
     logic [SPAN-1:0]                 any;
     logic [SPAN-1:0][INDEX_BITS-1:0] position;
 
@@ -62,14 +77,16 @@ module record_mux #(
 
   logic                  found, found_after, grant;
   logic [INDEX_BITS-1:0] winner, first, first_after;
-  logic [SOURCES-1:0]    after;
+  logic [ALL-1:0]        valid, after;
+
+  assign valid = {source_valid, lane_valid};
 
   always_comb begin
-    for (int index = 0; index < SOURCES; index++)
-      after[index] = (index > int'(granted)) & source_valid[index];
+    for (int index = 0; index < ALL; index++)
+      after[index] = (index > int'(granted)) & valid[index];
   end
 
-  assign {found, first} = lowest(source_valid);
+  assign {found, first} = lowest(valid);
   assign {found_after, first_after} = lowest(after);
   assign winner = found_after ? first_after : first;
 
@@ -80,26 +97,81 @@ module record_mux #(
   always_comb begin
     state_next = state;
     if (grant)
-      state_next = {winner, LOW};
+      state_next = {winner, LOAD};
+    else if (phase == LAST)
+      state_next = {granted, IDLE};
     else if (phase != IDLE)
-      state_next = {granted, phase + 2'd1};
+      state_next = {granted, phase + 3'd1};
   end
 
-  // The source keeps its record until ready, which comes with the second half.
+  // HANDSHAKES
+  // A lane register loaded in LOAD is kept through LOW, so it is read in
+  // LOW and HIGH and cleared at the end of HIGH. A held source keeps its
+  // record until ready, which comes with the second half.
   always_comb begin
+    lane_load    = '0;
+    lane_hold    = '0;
     source_ready = '0;
-    source_ready[granted] = ~reset & (phase == HIGH);
+    for (int index = 0; index < LANES; index++) begin
+      lane_load[index] = ~reset & (granted == INDEX_BITS'(index)) & (phase == LOAD);
+      lane_hold[index] = ~reset & (granted == INDEX_BITS'(index)) & (phase == LOW);
+    end
+    for (int index = 0; index < SOURCES; index++)
+      source_ready[index] = ~reset & (granted == INDEX_BITS'(LANES + index)) & (phase == HIGH);
+  end
+
+  // RECORD BUS
+  // Every lane record but the granted one is zero, so the lanes need only an
+  // OR. The held sources are gated by the grant and ORed in, and the fields
+  // that a lane leaves out are formed here from its code and index.
+  logic [127:0]          lanes, held, record;
+  logic                  lane_granted;
+  logic [3:0]            lane;
+  logic [7:0]            code, slot_or_count;
+  logic [7:0]            lane_type, lane_byte3, lane_byte4;
+
+  always_comb begin
+    lanes = '0;
+    for (int index = 0; index < LANES; index++)
+      lanes = lanes | lane_record[index] | {lane_group[index], 64'd0};
+
+    held = '0;
+    for (int index = 0; index < SOURCES; index++)
+      held = held | (source_record[index] & {128{granted == INDEX_BITS'(LANES + index)}});
+  end
+
+  // Lane layout: byte 3 is the event code, or zero for slow control, and
+  // byte 4 the group count's low byte or the overflow slot in bits 1:0.
+  assign lane_granted  = (int'(granted) < LANES);
+  assign lane          = 4'(granted);
+  assign code          = {5'd0, lanes[26:24]};
+  assign slot_or_count = lanes[39:32];
+
+  always_comb begin
+    lane_type  = fla_pkg::RECORD_EVENT;
+    lane_byte3 = code;
+    lane_byte4 = {4'd0, lane};
+    if (code == 8'd0) begin
+      lane_type  = fla_pkg::RECORD_SLOW_CONTROL;
+      lane_byte3 = {4'd0, lane};
+      lane_byte4 = slot_or_count;
+    end else if (code == fla_pkg::EVENT_OVERFLOW) begin
+      lane_byte4 = {2'd0, lane, slot_or_count[1:0]};
+    end
+  end
+
+  always_comb begin
+    record = held;
+    record[127:40] = held[127:40] | lanes[127:40];
+    if (lane_granted)
+      record[39:8] = held[39:8] | {lane_byte4, lane_byte3, 8'd0, lane_type};
   end
 
   // WORDS
-  // The halves are taken from the granted source into a register and encoded
-  // from there, so the source mux, the encoder and the block RAM input are
-  // not one path behind the grant. The register is data, as the source's
-  // record is.
-  logic [127:0] record;
-  logic [63:0]  half;
-
-  assign record = source_record[granted];
+  // The halves are taken from the bus into a register and encoded from
+  // there, so the lane routes, the encoder and the block RAM input are not
+  // one path behind the grant. The register is data, as the records are.
+  logic [63:0] half;
 
   always_ff @(posedge clk)
     half <= (phase == LOW) ? record[63:0] : record[127:64];

@@ -29,8 +29,10 @@ module lane_slice (
 
   // RECORDS
   output logic            record_valid,
-  output logic [127:0]    record,
-  input  logic            record_ready,
+  output logic [127:0]    record,              // record mux lane layout, zero unless loaded
+  output logic [63:0]     record_group,        // slow-control group, zero unless loaded
+  input  logic            record_load,
+  input  logic            record_hold,
 
   // MERGE SIDE
   output logic [3:0][2:0] wr_ptr_a,
@@ -209,14 +211,13 @@ module lane_slice (
   // EVENTS
   // One record of each kind waits at a time; the record mux drains every
   // lane far faster than events arrive.
-  localparam logic [7:0] RECORD_EVENT = 8'h03;
-  localparam logic [7:0] RECORD_SLOW_CONTROL = 8'h05;
   localparam logic [7:0] EVENT_LOCK_LOST = 8'h01;
   localparam logic [7:0] EVENT_LOCKED = 8'h02;
   localparam logic [7:0] EVENT_OVERFLOW = 8'h05;
 
   logic              lost_pending;
   logic              locked_pending;
+  logic              lost_after_locked;     // both pending, the loss the later
   logic [31:0]       locked_count;
   logic [55:0]       locked_data;
   logic [31:0]       first_count;
@@ -224,34 +225,35 @@ module lane_slice (
   logic [3:0]        overflow_pending;
   logic [15:0]       overflow_number [4];   // distributed RAM, read at the lowest pending slot
   logic              sc_pending;
-  logic [15:0]       sc_number;
-  logic [63:0]       sc_data;
-  logic              take;
 
-  assign take = !record_valid || record_ready;
+  assign record_valid = lost_pending || locked_pending || overflow_pending != 4'd0 || sc_pending;
 
+  // The count is kept while a loss waits, so the record still names the
+  // last frame delivered before it.
   always_ff @(posedge clk_core) begin
     if (locked_event)
       first_count <= frame_count;
-    if (frame_deliver)
+    if (frame_deliver && !lost_pending)
       lost_count <= frame_count;
   end
 
   // RECORD SELECTION
-  // Lock loss goes first, then relock, overflows from the lowest slot, and
-  // slow control. Each kind is laid out in place and the chosen one is kept.
-  logic         pick_lost;
-  logic         pick_locked;
-  logic         pick_overflow;
-  logic         pick_sc;
-  logic [1:0]   overflow_slot;
-  logic [127:0] lost_record;
-  logic [127:0] locked_record;
-  logic [127:0] overflow_record;
-  logic [127:0] sc_record;
+  // Lock loss and relock go in the order they happened, then overflows from
+  // the lowest slot, then slow control. The slow-control group and count are
+  // read from the decoder, which holds them until the next group.
+  logic        pick_lost;
+  logic        pick_locked;
+  logic        pick_overflow;
+  logic        pick_sc;
+  logic [1:0]  overflow_slot;
+  logic [71:0] lost_low;
+  logic [71:0] locked_low;
+  logic [71:0] overflow_low;
+  logic [71:0] sc_low;
+  logic [55:0] locked_high;
 
-  assign pick_lost     = lost_pending;
-  assign pick_locked   = !lost_pending && locked_pending;
+  assign pick_locked   = locked_pending && (!lost_pending || lost_after_locked);
+  assign pick_lost     = lost_pending && !pick_locked;
   assign pick_overflow = !lost_pending && !locked_pending && overflow_pending != 4'd0;
   assign pick_sc       = !lost_pending && !locked_pending && overflow_pending == 4'd0 && sc_pending;
 
@@ -262,44 +264,70 @@ module lane_slice (
         overflow_slot = 2'(slot);
   end
 
+  // Lane layout: byte 3 the event code, or zero for slow control, byte 4
+  // the group count's low byte or the overflow slot, bytes 5 to 15 as sent
+  // but for the group, which has a port of its own. The mux adds the type,
+  // the lane and the rest of byte 4. Bytes 0 to 8 are laid out in place for
+  // each kind and loaded from an AND-OR of the kinds.
   always_comb begin
-    lost_record     = '0;
-    locked_record   = '0;
-    overflow_record = '0;
-    sc_record       = '0;
+    lost_low     = '0;
+    locked_low   = '0;
+    overflow_low = '0;
+    sc_low       = '0;
 
-    lost_record[39:8]  = {4'd0, lane_index, EVENT_LOCK_LOST, 8'd0, RECORD_EVENT};
-    lost_record[71:40] = lost_count;
+    lost_low[31:24] = EVENT_LOCK_LOST;
+    lost_low[71:40] = lost_count;
 
-    locked_record[39:8]  = {4'd0, lane_index, EVENT_LOCKED, 8'd0, RECORD_EVENT};
-    locked_record[71:40] = locked_count;
+    locked_low[31:24] = EVENT_LOCKED;
+    locked_low[71:40] = locked_count;
+
+    overflow_low[55:24] = {overflow_number[overflow_slot], 6'd0, overflow_slot, EVENT_OVERFLOW};
+
+    sc_low[47:32] = sc_count;
+
     for (int b = 0; b < 7; b++)
-      locked_record[72 + 8*b +: 8] = locked_data[55 - 8*b -: 8];
-
-    overflow_record[55:8] = {overflow_number[overflow_slot], 2'd0, lane_index, overflow_slot,
-                             EVENT_OVERFLOW, 8'd0, RECORD_EVENT};
-
-    sc_record[47:8]   = {sc_number, 4'd0, lane_index, 8'd0, RECORD_SLOW_CONTROL};
-    sc_record[127:64] = sc_data;
+      locked_high[8*b +: 8] = locked_data[55 - 8*b -: 8];
   end
 
+  // RECORD REGISTERS
+  // The lanes' records are ORed at the mux, so the registers are cleared
+  // whenever the mux is not reading them. Bytes 9 to 15 of a locked event
+  // and the group of a slow-control record belong to one kind each, so
+  // their registers take the source straight and are cleared for any other
+  // kind, which costs no gate per bit.
+  logic clear;
+
+  assign clear = !record_load && !record_hold;
+
   always_ff @(posedge clk_core) begin
-    if (take)
-      record <= ({128{pick_lost}} & lost_record) | ({128{pick_locked}} & locked_record)
-                | ({128{pick_overflow}} & overflow_record) | ({128{pick_sc}} & sc_record);
+    if (clear)
+      record[71:0] <= '0;
+    else if (record_load)
+      record[71:0] <= ({72{pick_lost}} & lost_low) | ({72{pick_locked}} & locked_low)
+                      | ({72{pick_overflow}} & overflow_low) | ({72{pick_sc}} & sc_low);
+
+    if (clear || (record_load && !pick_locked))
+      record[127:72] <= '0;
+    else if (record_load)
+      record[127:72] <= locked_high;
+
+    if (clear || (record_load && !pick_sc))
+      record_group <= '0;
+    else if (record_load)
+      record_group <= sc_group;
   end
 
   // PENDING EVENTS
+  // A group that arrives as the group before it is loaded replaces it in the
+  // decoder, so it is the one loaded and nothing stays pending.
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       lost_pending     <= 1'b0;
       locked_pending   <= 1'b0;
       overflow_pending <= '0;
       sc_pending       <= 1'b0;
-      record_valid     <= 1'b0;
     end else begin
-      if (take) begin
-        record_valid <= pick_lost || pick_locked || pick_overflow || pick_sc;
+      if (record_load) begin
         if (pick_lost)
           lost_pending <= 1'b0;
         if (pick_locked)
@@ -316,22 +344,21 @@ module lane_slice (
         locked_pending <= 1'b1;
       if (overflow_valid)
         overflow_pending[overflow_elink[1:0]] <= 1'b1;
-      if (sc_valid)
+      if (sc_valid && !(record_load && pick_sc))
         sc_pending <= 1'b1;
     end
   end
 
   always_ff @(posedge clk_core) begin
+    if (lock_lost)
+      lost_after_locked <= locked_pending;
     if (rs_valid && rs_tag[0]) begin
-      locked_count <= first_count;
-      locked_data  <= rs_data[83:28];
+      lost_after_locked <= 1'b0;
+      locked_count      <= first_count;
+      locked_data       <= rs_data[83:28];
     end
     if (overflow_valid)
       overflow_number[overflow_elink[1:0]] <= overflow_sequence;
-    if (sc_valid) begin
-      sc_number <= sc_count;
-      sc_data   <= sc_group;
-    end
   end
 
 endmodule

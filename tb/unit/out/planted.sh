@@ -83,4 +83,13 @@ plant scrub_cancel_ignored async_fifo_scrubber.sv \
 plant scrub_words_skipped async_fifo_scrubber.sv \
     "address + ADDRESS_BITS'(done)," "address + ADDRESS_BITS'(2 * done)," \
     tb_block_fifo "" "+seed=1"
+plant round_robin_repeats record_mux.sv \
+    "after\[index\] = (index > int'(granted))" "after[index] = (index >= int'(granted))" \
+    tb_record_mux "" ""
+plant overflow_elink_unformed record_mux.sv \
+    "lane_byte4 = {2'd0, lane, slot_or_count\[1:0\]};" "lane_byte4 = slot_or_count;" \
+    tb_record_mux "" ""
+plant lane_held_late record_mux.sv \
+    "(granted == INDEX_BITS'(index)) \& (phase == LOW);" \
+    "(granted == INDEX_BITS'(index)) \& (phase == HIGH);" tb_record_mux "" ""
 exit $status

@@ -25,6 +25,7 @@ run tb_transmitter +upsets &
 run tb_return_receiver &
 run tb_return_receiver +overrun &
 run tb_register_file &
+run tb_record_mux &
 run tb_command_receiver +reset_mid &
 run tb_encode_staged &
 run tb_flash_master &
@@ -32,5 +33,5 @@ run tb_flash_master +upsets &
 wait
 
 grep -q '^FAIL' "$log" && status=1
-[ "$(grep -c '^PASS' "$log")" -eq $((2 * $(echo $seeds | wc -w) + 9)) ] || status=1
+[ "$(grep -c '^PASS' "$log")" -eq $((2 * $(echo $seeds | wc -w) + 10)) ] || status=1
 exit $status

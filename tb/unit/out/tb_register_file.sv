@@ -44,8 +44,9 @@ module tb_register_file;
   assign source_record = {{120'h0, 8'h00} | 128'h0305, reply_record};
   assign reply_ready = source_ready[0];
 
-  record_mux #(.SOURCES(2)) mux (
-    .clk, .reset, .source_valid, .source_record, .source_ready, .wr_en, .wr_data, .record_space
+  record_mux #(.LANES(1), .SOURCES(2)) mux (
+    .clk, .reset, .lane_valid(1'b0), .lane_record('0), .lane_group('0), .lane_load(),
+    .lane_hold(), .source_valid, .source_record, .source_ready, .wr_en, .wr_data, .record_space
   );
 
   always @(posedge clk) begin
