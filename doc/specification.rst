@@ -741,7 +741,8 @@ Module                 Ports
                        1024 x 18 mode. Port A (``a_clk``, ``a_en``, ``a_we``, ``a_addr``,
                        ``a_wdata``, ``a_rdata``), port B (``b_clk``, ``b_en``, ``b_we``,
                        ``b_addr``, ``b_wdata``, ``b_rdata``), read data one cycle after
-                       the address (output register off)
+                       the address (output register off); with ``B_CLEAR`` set,
+                       ``b_rdata`` is zero after a cycle without ``b_en``
 =====================  ==================================================================
 
 The lane buffer address is ``{slot[1:0], block[1:0], word[6:0]}``. A ring

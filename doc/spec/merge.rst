@@ -129,23 +129,27 @@ Read path
 Stage         Content
 ============  =========================================================
 cycle t       ``b_addr`` and ``b_en`` from the voted read state
-t + 1         lane buffer output, ``b_rdata``
-t + 2         group word registers, one per four lanes
-t + 3         ``of_wr_data`` register, ``of_wr_en``
+t + 1         lane buffer output, ``b_rdata``, zero on every lane but
+              the one read at t
+t + 2         group word registers, the OR of the group's four lanes
+t + 3         ``of_wr_data`` register, the OR of the four group words,
+              ``of_wr_en``
 ============  =========================================================
 
-A group word register loads the lane of its group that was read in the cycle
-before, and zero when none was, so the final stage is a plain OR of the four
-group words. The lane select is part of the group's triplicated state
-(``data_valid``, ``data_lane``), because a wrong select would put a whole
-wrong word into the FIFO. The two data stages have no reset or enable and
-hold data only. A flip there corrupts one bit of one word, which SECDED
-corrects downstream.
+The lane buffers are built with ``B_CLEAR`` set, so the port-B reset of
+each DP16KD is driven by the inverted ``b_en`` and clears the output in the
+same edge in which a read would have loaded it. The reset is not gated by
+the clock enable. Every lane that was not read in cycle t therefore shows
+zero at t + 1, and the read path is two levels of 4-input OR with no select.
+The lane select is ``b_en`` itself, which comes from the voted arbiter state,
+so a flip in one copy cannot put a wrong word into the FIFO. The two data
+stages have no reset or enable and hold data only. A flip there corrupts one
+bit of one word, which SECDED corrects downstream.
 
-The 16 EBR output registers of the earlier tree (1,152 flip-flops, zeroed
-through their synchronous reset) are gone. The group select costs three LUT4
-per bit where the old OR stage took one, which is 576 LUT4 more for 1,152
-flip-flops less.
+The group stage used to select its lane from ``data_valid`` and
+``data_lane`` in the group state, at three LUT4 per bit against one for the
+OR. Clearing the outputs in the lane buffers saves 576 LUT4, 36 flip-flops
+and 12 voter LUT4 over the four groups.
 
 Ports
 ^^^^^
@@ -157,7 +161,8 @@ Port                Dir  Width  Use
 ``rd_ptr_a/b/c``    out  192    same layout, one per arbiter copy
 ``b_en``            out  16     one-hot lane read enable
 ``b_addr``          out  11     ``{slot, block, word}``, one bus for every lane
-``b_rdata``         in   1152   lane n at ``[72n +: 72]``
+``b_rdata``         in   1152   lane n at ``[72n +: 72]``, zero after a cycle
+                                without its ``b_en``
 ``of_block_space``  in   1      a block can be reserved
 ``of_flush``        in   1      output FIFO write side flushing
 ``of_grant``        out  1      one block reserved, one pulse per grant
@@ -181,7 +186,7 @@ The arbiter and each group hold their state in three ``tmr_register``
 copies, ``copy_a``, ``copy_b`` and ``copy_c``, all loaded from one next state.
 Each unit computes that next state from the vote of its own three copies, and
 the same vote drives its outputs: ``b_en``, ``b_addr`` and ``of_wr_en`` in the
-arbiter, the answer and the word select in a group. Only the ``rd_ptr_a/b/c``
+arbiter, and the answer in a group. Only the ``rd_ptr_a/b/c``
 outputs are taken from each group copy's own register. A flip in one copy is
 outvoted before it reaches the shared logic and is rewritten on the next edge.
 
@@ -230,13 +235,11 @@ Field                  Bits  Use
 ``lane_block_q``       8     ring block of that slot
 ``lane_mask_q``        4     the group's part of ``lane_mask``
 ``slot_round_q``       2
-``data_valid``         1     a lane of the group was read last cycle
-``data_lane``          2
 ``answer``             8     valid, upper, lane, slot, block
 =====================  ====  ===========================================
 
-An arbiter copy has 82 bits and a group copy 101, so one copy of the merge
-holds 486 bits (337 before the groups). Each ``state_reg`` holds the fields in
+An arbiter copy has 82 bits and a group copy 98, so one copy of the merge
+holds 474 bits (337 before the groups). Each ``state_reg`` holds the fields in
 table order with the first field most significant, so ``tree_valid`` is bits
 2:0 of the arbiter and ``answer`` bits 7:0 of a group. The two counters are
 monitoring data and are not triplicated.
@@ -248,16 +251,16 @@ Results
 (``flow/map_area.ys``) and nextpnr ``--placer static`` out of context at
 96.2 MHz. Counts are from synthesis and COMB from nextpnr's packing.
 
-============  =====================  =====================
-Figure        eb885d3                with the lane groups
-============  =====================  =====================
-LUT4          1,725                  2,565
-CCU2C         52                     36
-TRELLIS_FF    2,587                  1,882
-COMB          1,851                  2,651
-Fmax, seed 1  115.9 MHz              126.6 MHz
-Fmax, seed 2  108.8 MHz              122.4 MHz
-============  =====================  =====================
+============  =====================  =====================  =====================
+Figure        eb885d3                with the lane groups   lane outputs cleared
+============  =====================  =====================  =====================
+LUT4          1,725                  2,565                  1,972
+CCU2C         52                     36                     36
+TRELLIS_FF    2,587                  1,882                  1,846
+COMB          1,851                  2,651                  2,058
+Fmax, seed 1  115.9 MHz              126.6 MHz              127.1 MHz
+Fmax, seed 2  108.8 MHz              122.4 MHz              124.3 MHz
+============  =====================  =====================  =====================
 
 Of the 840 LUT4 added, 576 are the group word selects and most of the rest
 are the group voters (404 state bits against 337 before). The flip-flops
@@ -265,20 +268,30 @@ fall by 705: the read path loses 1,152 and the control copies gain 447. On
 both seeds the worst path is now the group answer stage, from the lane
 stage registers through the lane pick to the answer (7.9 ns on seed 1).
 
+The last column is 06ee7f9 with the lane buffers' port-B outputs cleared and
+the group select removed. Its worst path on seed 1 is still the group answer
+stage (7.9 ns).
+
 The groups are kept as module instances so that their cells carry the names
 ``core.merge.groups[g].group`` in the full netlist, ready for a placement
 region beside their lanes. The floorplan does not constrain them yet, and the
 full design has not been placed and routed with this merge.
 
 The requirements estimate 3,000 LUTs for the merge and the output block FIFO
-together. The merge (2,565 LUT4) and the output FIFO with its scrubber (687
-LUT4) take 3,252, 8 % over the estimate.
+together. The merge (1,972 LUT4) and the output FIFO with its scrubber (573
+LUT4) take 2,545.
+
+Note that ``idle_cycles`` and ``blocks_merged`` are read only by the
+top-level testbench. The full synthesis removes their two 32-bit counters,
+but the out-of-context figures above include them (32 CCU2C, 64
+flip-flops).
 
 Unit testbench
 ^^^^^^^^^^^^^^
 
-``tb/unit/merge`` drives the merge from sixteen behavioural lane buffers and
-64 behavioural builders in C++ (Verilator). A builder fills a block with
+``tb/unit/merge`` drives the merge from sixteen behavioural lane buffers,
+which clear their output after a cycle without a read, and 64 behavioural
+builders in C++ (Verilator). A builder fills a block with
 known content at the character rate of its lane mode, writes a poison pattern
 when it opens a block and the real words when it closes it, and sees
 ``rd_ptr`` one cycle late. The FIFO model keeps the reservation pointer and
@@ -343,7 +356,7 @@ Fault                     Change                                           Caugh
 ``grant_after_read``      no grant while a block is read                   idle, no read 3 cycles after a block
 ``groups_unmasked``       group pick ignores the upper flags               random, round-robin order
 ``slot_round_ignored``    slot search always from slot 0                   random, round-robin order
-``tree_ungated``          group word loads a lane that was not read        random, block without a header
+``tree_lane_dropped``     group word leaves out its fourth lane            random, block without a header
 ``no_abandon``            read continues through a flush                   flush, read in the second flush cycle
 ``state_vote_one_copy``   arbiter vote takes copy A in place of copy C     flip, ports differ from the clean run
 ``group_vote_one_copy``   group vote takes copy A in place of copy C       flip, ``rd_ptr`` jump

@@ -95,9 +95,9 @@ because ``rd_view`` never leads ``rd_ptr`` and ``wr_view`` never leads
 ``wr_ptr``. A re-read is not needed, since nothing writes a closed block and
 the cancel rule covers the builder once the block is free again.
 
-Port B may read the same address on every lane at once (``b_addr`` is one
-bus). Undefined data on a lane that was not granted is dropped by the merge
-multiplexer, so only the granted lane needs the rule above.
+``b_addr`` is one bus for every lane, but only the granted lane has its
+``b_en`` set. Every other lane buffer does not read, and its port-B output is
+cleared to zero, so only the granted lane needs the rule above.
 
 A write-back waits at most as long as a block stays closed, which is the
 grant wait (28.8 us at full load) plus any downstream pause and its drain.

@@ -36,7 +36,16 @@ words as two rows of 1024 x 18 with a 72-bit row mux on each read port. The
 x9 layout saves 122 LUT4 in a lane slice, where both ports read, and 74 LUT4
 in the output FIFO, which reads port B only.
 
-The simulation model ``sim/ecp5/DP16KD.v`` covers both modes. Its array
+With ``B_CLEAR`` set (the lane buffers), the port-B reset ``RSTB`` is driven
+by the inverted ``b_en``. In ``RESETMODE`` SYNC the reset clears the output
+at the clock edge whether or not the clock enable is set, so ``b_rdata`` is
+zero after every cycle without a read instead of holding the last word. This
+is the behaviour Yosys's ECP5 memory library gives the block (synchronous
+read reset to zero, not gated by the clock enable). The merge relies on it
+to OR the sixteen lanes without a select.
+
+The simulation model ``sim/ecp5/DP16KD.v`` covers both modes and the
+synchronous output resets. Its array
 ``memory`` has the shape of the port (2048 words of 9 bits or 1024 of 18), so
 a fault file names the word address and bit as the port sees them. It returns
 random bit flips when one port reads an address that the other port writes
@@ -89,9 +98,17 @@ one-cycle ``grant`` before it streams the block.
   ready flag or accepts a unit's first read. A reader that saw the flag can
   therefore start the unit one cycle later and read it whole.
 
-Both sides register the binary form of the other side's synchronised pointer
-before they use it. This adds one cycle to the latency in each direction and
-takes the gray-to-binary chain out of the ready, space and accept logic.
+The write side registers the binary form of the synchronised read pointer
+before it uses it. This adds one cycle to the latency and takes the
+gray-to-binary chain out of the space and accept logic. The read side needs
+only unit equality, so it compares the unit fields of the gray codes, which
+is the same as comparing the binary units and needs no conversion. It keeps
+the gray code of the unit after its own (``after_gray``) and two position
+flags (``unit_start``, ``unit_end``) in its state, and works out the pointer
+increment and its gray code beside ``accept``, so that the ready flag and the
+pointer follow the voted state through a few LUT levels. The ready flag is
+cleared through the whole flush handshake, as before, so its next value
+needs only ``rd_en`` and the presence test, not the full accept term.
 
 Port B reads the voted read pointer in every output cycle, whether or not a
 read is accepted, so the read enable and its accept logic stay off the EBR
@@ -149,20 +166,33 @@ writer owns port A whenever its ``wr_en`` is high, and the RAM address and
 write data select on ``wr_en`` alone. The scrubber uses only the cycles in
 which ``wr_en`` is low.
 
-A word goes through five steps, each at least one cycle:
+The word register holds the 72 bits in Hamming position order (the overall
+parity at position 0, check bit k at position 2^k, the data bits at the other
+positions). In the check and fix steps it turns by eight positions per cycle,
+so a turn takes nine cycles and leaves every bit where it started. The eight
+positions leaving the bottom in step s are 8s to 8s + 7, so the syndrome is
+built up from their parity (times s) and three XORs of fixed bits, without a
+check-bit encoder. In the fix turn the position named by the syndrome is
+flipped as it passes, without a 72-way decode.
 
-=========  ================================================================
-Step       Action
-=========  ================================================================
-read       port-A read in the first cycle without ``wr_en`` once a read is due
-capture    read data into the word register
-check      syndrome and parity of the word register, from the shared encoder
-           against the stored check bits
-fix        the bit named by the syndrome is flipped in the word register. A
-           word with no error or with a double error is finished
-hold       the corrected word is written back in the first cycle without
-           ``wr_en``, unless a rule below drops it
-=========  ================================================================
+A word goes through five steps:
+
+=========  ======  ========================================================
+Step       Cycles  Action
+=========  ======  ========================================================
+read       1 +     port-A read in the first cycle without ``wr_en`` once a
+                   read is due
+capture    1       read data into the word register
+check      9       one turn, syndrome and parity built up. A word with no
+                   error or with a double error is finished in the first
+                   fix cycle
+fix        9       a second turn, the bit named by the syndrome flipped
+hold       1 +     the corrected word is written back in the first cycle
+                   without ``wr_en``, unless a rule below drops it
+=========  ======  ========================================================
+
+A clean word takes 12 cycles from its read and a corrected one at least 21
+until its write-back, well inside the 176 cycles of the interval.
 
 The rules:
 
@@ -212,14 +242,17 @@ Field           Output   Record   Use
 ``cancel``      1        1        writer wrote the held word
 ``read_seen``   11       10       synchronised read pointer, registered
 ``in_band``     1        1        held word inside the guard band
-``syndrome_q``  7        7        syndrome of the word register
-``parity_q``    1        1        its parity
+``step``        4        4        turn step in check and fix, 0 to 8
+``syndrome_q``  7        7        syndrome, built up in the check turn
+``parity_q``    1        1        parity, built up in the check turn
 ==============  =======  =======  ==========================================
 
-The syndrome is control state because a wrong one would flip a second bit in
-a word that already has an error. The 72-bit word register is data. An upset
-in it leaves at most one wrong bit in the word written back, which SECDED
-still corrects.
+The syndrome and the step are control state because a wrong one would flip a
+second bit in a word that already has an error. The 72-bit word register is
+data. An upset in a position that the check turn has not yet passed is seen
+by the check like an error in memory, so the word is corrected or, beside a
+second error, not written back. A later upset leaves at most one wrong bit in
+the word written back, which SECDED still corrects.
 
 Transmitter
 ~~~~~~~~~~~
@@ -701,22 +734,55 @@ kept.
 With the scrubbers, ``make ooc OOC_UNITS=output_fifo OOC_SEEDS="1 2"`` (the
 flow's mapping, both clocks at 96.2 MHz) gives the figures below.
 
-==============  ==========================  ==========================
-Figure          eb885d3                     with the scrubber
-==============  ==========================  ==========================
-LUT4            211                         687
-CCU2C           40                          67
-TRELLIS_FF      520                         745
-COMB            329                         883
-core, seed 1    124.4 MHz                   113.2 MHz
-output, seed 1  120.3 MHz                   124.2 MHz
-core, seed 2    124.7 MHz                   110.6 MHz
-output, seed 2  135.6 MHz                   132.4 MHz
-==============  ==========================  ==========================
+==============  ================  =================  ====================
+Figure          eb885d3           with the scrubber  turning scrubber,
+                                                     gray ready
+==============  ================  =================  ====================
+LUT4            211               687                573
+CCU2C           40                67                 60
+TRELLIS_FF      520               745                778
+COMB            329               883                747
+core, seed 1    124.4 MHz         113.2 MHz          112.9 MHz
+output, seed 1  120.3 MHz         124.2 MHz          140.9 MHz
+core, seed 2    124.7 MHz         110.6 MHz          113.5 MHz
+output, seed 2  135.6 MHz         132.4 MHz          143.5 MHz
+==============  ================  =================  ====================
 
-The scrubber takes about 480 LUT4. Most of it is the check-bit encoder, the
-decode of the syndrome into a bit flip, and the port-A address and data
-select. The record FIFO's scrubber was not run out of context.
+The last column is 06ee7f9 with the scrubber that turns its word register,
+the read side that compares gray unit fields, and the write side of the
+granted FIFO holding its unused position at zero. The unit has one target in
+``flow/ooc_units.txt`` (96.2 MHz), and ``flow/ooc.sh`` passes it to nextpnr
+as ``--freq`` for both clocks, so the output clock is placed and routed
+against 96.2 MHz and only its reached frequency is compared with 133.6 MHz.
+
+The record FIFO is not in ``flow/ooc_units.txt``. The same commands at
+96.2 MHz give:
+
+==============  ================  ====================
+Figure          06ee7f9           turning scrubber,
+                                  gray ready
+==============  ================  ====================
+LUT4            676               582
+CCU2C           51                51
+TRELLIS_FF      708               756
+COMB            824               730
+core, seed 1    112.0 MHz         109.6 MHz
+output, seed 1  87.1 MHz          131.5 MHz
+==============  ================  ====================
+
+The record FIFO's output clock was below 96.2 MHz before, on a path from
+the voted read state through the ten-bit presence test and accept into the
+unit increment. It is now limited by the same presence test and accept into
+the select of the pointer's gray code (7.6 ns) and misses 133.6 MHz on
+seed 1.
+
+Synthesised alone, the turning scrubber takes 242 LUT4 and 27 CCU2C against
+387 LUT4 and 27 CCU2C for the one with the check-bit encoder and the 72-way
+flip decode. Of the 242, 72 are the load and turn select of the word
+register, 55 the voter and about 50 the guard band (voter, subtraction and
+compare). The read-side changes add 47 LUT4 to the output FIFO and 57 to
+the record FIFO, most of it the voters and select of ``after_gray`` and the
+gray code worked out beside accept.
 
 What changed, per unit:
 

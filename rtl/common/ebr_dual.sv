@@ -1,6 +1,7 @@
 // True-dual-port DEPTH x 72 memory built from DP16KD blocks.
 module ebr_dual #(
   parameter int DEPTH = 2048,           // 2048 or 1024
+  parameter bit B_CLEAR = 1'b0,         // port-B output zero after a cycle without b_en
   localparam int ADDRESS_BITS = $clog2(DEPTH)
 ) (
   input  logic                    a_clk,
@@ -17,6 +18,13 @@ module ebr_dual #(
   input  logic [71:0]             b_wdata,
   output logic [71:0]             b_rdata
 );
+
+  // The synchronous output reset is not gated by the clock enable, so with
+  // B_CLEAR set the output of a cycle without a read is zero rather than the
+  // last word read.
+  logic b_clear;
+
+  assign b_clear = B_CLEAR & ~b_en;
 
   // BLOCKS
   // 2048 words take eight blocks in 2048 x 9 mode, each holding one 9-bit
@@ -64,7 +72,7 @@ module ebr_dual #(
         .ADB13(b_addr[10]), .ADB12(b_addr[9]), .ADB11(b_addr[8]), .ADB10(b_addr[7]),
         .ADB9(b_addr[6]), .ADB8(b_addr[5]), .ADB7(b_addr[4]), .ADB6(b_addr[3]), .ADB5(b_addr[2]),
         .ADB4(b_addr[1]), .ADB3(b_addr[0]), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
-        .CEB(b_en), .OCEB(1'b1), .CLKB(b_clk), .WEB(b_we), .RSTB(1'b0), .CSB2(1'b0), .CSB1(1'b0),
+        .CEB(b_en), .OCEB(1'b1), .CLKB(b_clk), .WEB(b_we), .RSTB(b_clear), .CSB2(1'b0), .CSB1(1'b0),
         .CSB0(1'b0),
         .DOB17(), .DOB16(), .DOB15(), .DOB14(), .DOB13(), .DOB12(), .DOB11(), .DOB10(), .DOB9(),
         .DOB8(out_b[8]), .DOB7(out_b[7]), .DOB6(out_b[6]), .DOB5(out_b[5]), .DOB4(out_b[4]),
@@ -117,7 +125,7 @@ module ebr_dual #(
         .ADB13(b_addr[9]), .ADB12(b_addr[8]), .ADB11(b_addr[7]), .ADB10(b_addr[6]),
         .ADB9(b_addr[5]), .ADB8(b_addr[4]), .ADB7(b_addr[3]), .ADB6(b_addr[2]), .ADB5(b_addr[1]),
         .ADB4(b_addr[0]), .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b1), .ADB0(1'b1),
-        .CEB(b_en), .OCEB(1'b1), .CLKB(b_clk), .WEB(b_we), .RSTB(1'b0), .CSB2(1'b0), .CSB1(1'b0),
+        .CEB(b_en), .OCEB(1'b1), .CLKB(b_clk), .WEB(b_we), .RSTB(b_clear), .CSB2(1'b0), .CSB1(1'b0),
         .CSB0(1'b0),
         .DOB17(out_b[17]), .DOB16(out_b[16]), .DOB15(out_b[15]), .DOB14(out_b[14]),
         .DOB13(out_b[13]), .DOB12(out_b[12]), .DOB11(out_b[11]), .DOB10(out_b[10]),

@@ -26,7 +26,7 @@ module merge_group
   output logic [ANSWER_BITS-1:0]      answer,
 
   // READ DATA
-  input  logic [GROUP_LANES*72-1:0]   b_rdata,
+  input  logic [GROUP_LANES*72-1:0]   b_rdata,         // zero from every lane not read
   output logic [71:0]                 word             // zero unless a lane of the group was read
 );
 
@@ -56,13 +56,11 @@ module merge_group
   logic [2*GROUP_LANES-1:0]    lane_block_q;       // its ring block
   logic [GROUP_LANES-1:0]      lane_mask_q;
   logic [1:0]                  slot_round_q;
-  logic                        data_valid;         // a lane of the group was read last cycle
-  logic [1:0]                  data_lane;
 
   vote3 #(.WIDTH(GROUP_STATE_BITS)) state_voter (.a(state_a), .b(state_b), .c(state_c), .q(state));
 
   assign {rd_ptr, waiting_q, lane_waiting_q, lane_slot_q, lane_block_q, lane_mask_q, slot_round_q,
-          data_valid, data_lane, answer} = state;
+          answer} = state;
 
   // REQUESTS
   // A slot waits while the voted wr_ptr differs from rd_ptr and it is not the
@@ -138,22 +136,13 @@ module merge_group
                         answer_slot, answer_block};
 
   assign state_next = {rd_ptr_next, waiting_next, lane_waiting_next, lane_slot_next,
-                       lane_block_next, lane_mask, slot_round,
-                       read_valid && read_lane[3:2] == GROUP, read_lane[1:0], answer_next};
+                       lane_block_next, lane_mask, slot_round, answer_next};
 
   // READ DATA
-  // Only the lane read last cycle passes, so the arbiter ORs the four group
-  // words. The register has no reset or enable of its own.
-  logic [71:0] word_next;
-
-  always_comb begin
-    word_next = '0;
-    for (int index = 0; index < GROUP_LANES; index++)
-      if (data_valid && data_lane == 2'(index))
-        word_next = b_rdata[72*index +: 72];
-  end
-
+  // A lane buffer clears its port-B output after every cycle without a read,
+  // so the lanes are ORed here and the arbiter ORs the four group words. The
+  // register has no reset or enable of its own.
   always_ff @(posedge clk)
-    word <= word_next;
+    word <= b_rdata[0 +: 72] | b_rdata[72 +: 72] | b_rdata[144 +: 72] | b_rdata[216 +: 72];
 
 endmodule

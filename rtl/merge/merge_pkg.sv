@@ -39,7 +39,6 @@ package merge_pkg;
   localparam int GROUP_PIPE_BITS = GROUP_ELINKS                // waiting_q
                                    + GROUP_LANES * 5           // lane_waiting_q, lane_slot_q, lane_block_q
                                    + GROUP_LANES + 2           // lane_mask_q, slot_round_q
-                                   + 1 + 2                     // data_valid, data_lane
                                    + ANSWER_BITS;              // answer
   localparam int GROUP_STATE_BITS = GROUP_HELD_BITS + GROUP_PIPE_BITS;
 

@@ -32,7 +32,7 @@ module async_fifo
   localparam int POSITION_BITS = (UNIT > 1) ? $clog2(UNIT) : 1;
   localparam int UNIT_BITS = POINTER_BITS - POSITION_BITS;
   localparam int WRITE_BITS = 2 * POINTER_BITS + 2 * UNIT_BITS + POSITION_BITS + 8;
-  localparam int READ_BITS = 2 * POINTER_BITS + UNIT_BITS + POSITION_BITS + 3;
+  localparam int READ_BITS = 2 * POINTER_BITS + 2 * UNIT_BITS + POSITION_BITS + 5;
 
   logic [WRITE_BITS-1:0] write_a, write_b, write_c;
   logic [READ_BITS-1:0]  read_a, read_b, read_c;

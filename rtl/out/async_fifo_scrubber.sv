@@ -35,11 +35,15 @@ module async_fifo_scrubber #(
   localparam logic [2:0] IDLE = 3'd0;
   localparam logic [2:0] READ = 3'd1;      // waiting for a free port-A cycle
   localparam logic [2:0] CAPTURE = 3'd2;   // read data on a_rdata
-  localparam logic [2:0] CHECK = 3'd3;     // syndrome
-  localparam logic [2:0] FIX = 3'd4;       // correction into the word register
+  localparam logic [2:0] CHECK = 3'd3;     // syndrome, one turn of the word register
+  localparam logic [2:0] FIX = 3'd4;       // correction, a second turn
   localparam logic [2:0] HOLD = 3'd5;      // write-back waiting for a free cycle
 
-  localparam int STATE_BITS = 3 + ADDRESS_BITS + 8 + 8 + 1 + ADDRESS_BITS + 1 + 7 + 1;
+  // The word register turns by eight Hamming positions per cycle, so a full
+  // turn takes nine steps and leaves every bit where it started.
+  localparam logic [3:0] STEP_LAST = 4'd8;
+
+  localparam int STATE_BITS = 3 + ADDRESS_BITS + 8 + 8 + 1 + ADDRESS_BITS + 1 + 4 + 7 + 1;
 
   // COPIES
   logic [STATE_BITS-1:0] state_a, state_b, state_c, state_next;
@@ -63,62 +67,79 @@ module async_fifo_scrubber #(
   logic                    cancel;         // the writer wrote the word after its read
   logic [ADDRESS_BITS-1:0] read_seen;
   logic                    in_band;        // word inside the guard band, one cycle old
-  logic [6:0]              syndrome_q;     // of the word register, taken in the check step
+  logic [3:0]              step;           // turn step in check and fix
+  logic [6:0]              syndrome_q;     // built up during the check turn
   logic                    parity_q;
 
   vote3 #(.WIDTH(STATE_BITS)) state_voter (.a(state_a), .b(state_b), .c(state_c), .q(state));
 
-  assign {phase, address, timer, owed, cancel, read_seen, in_band, syndrome_q, parity_q} = state;
+  assign {phase, address, timer, owed, cancel, read_seen, in_band, step, syndrome_q,
+          parity_q} = state;
 
   // WORD
-  // A data register. An upset in it gives at most one wrong bit in the word
-  // written back, which SECDED still corrects. The syndrome is control state,
-  // because a wrong one would flip a second bit of a word with an error.
-  logic [71:0] word_q;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [71:0] encoded;        // check bits only
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [71:0] flip;
+  // A data register in Hamming position order: the overall parity at
+  // position 0, check bit k at 2^k and the data bits at the other positions.
+  // An upset in it gives either a double error, which is not written back, or
+  // at most one wrong bit in the word written back, which SECDED still
+  // corrects. The syndrome and the step are control state, because a wrong
+  // one would flip a second bit of a word with an error.
+  logic [71:0] word_q, loaded, stored;
 
-  secded72_encode encoder (.data(word_q[63:0]), .word(encoded));
-
-  // Stored bit of each Hamming position: data at the positions that are not
-  // powers of two, check bit k at 2^k, and the overall parity at syndrome 0.
   always_comb begin
-    int index;
-    index = 0;
-    flip = '0;
+    int data, check;
+    data = 0;
+    check = 0;
+    loaded[0] = a_rdata[71];
+    stored[71] = word_q[0];
     for (int position = 1; position < 72; position++)
-      if ((position & (position - 1)) != 0) begin
-        flip[index] = syndrome_q == 7'(position);
-        index++;
+      if ((position & (position - 1)) == 0) begin
+        loaded[position] = a_rdata[64 + check];
+        stored[64 + check] = word_q[position];
+        check++;
+      end else begin
+        loaded[position] = a_rdata[data];
+        stored[data] = word_q[position];
+        data++;
       end
-    for (int check = 0; check < 7; check++)
-      flip[64 + check] = syndrome_q == 7'(1 << check);
-    flip[71] = syndrome_q == 7'd0;
   end
+
+  // TURN
+  // Positions 8 x step to 8 x step + 7 leave at the bottom and come back in
+  // at the top, the position named by the syndrome flipped in the fix turn.
+  logic [7:0] window, flip;
+  logic       window_parity;
+  logic [2:0] window_position;
+
+  assign window = word_q[7:0];
+  assign window_parity = ^window;
+  assign window_position = {^(window & 8'hF0), ^(window & 8'hCC), ^(window & 8'hAA)};
+
+  always_comb
+    for (int bit_index = 0; bit_index < 8; bit_index++)
+      flip[bit_index] = phase == FIX && syndrome_q == {step, 3'(bit_index)};
 
   always_ff @(posedge clk)
     if (phase == CAPTURE)
-      word_q <= a_rdata;
-    else if (phase == FIX)
-      word_q <= word_q ^ flip;
+      word_q <= loaded;
+    else if (phase == CHECK || phase == FIX)
+      word_q <= {window ^ flip, word_q[71:8]};
 
   // DECISIONS
-  logic tick, hit, in_band_next, correctable, write_back, done;
+  logic tick, hit, in_band_next, turn_end, correctable, write_back, done;
   logic [ADDRESS_BITS-1:0] offset;
 
   assign tick = timer == 8'(INTERVAL - 1);
   assign hit = wr_en && write_address == address;
   assign offset = address - read_seen + ADDRESS_BITS'(BAND_BEHIND);
   assign in_band_next = offset < ADDRESS_BITS'(BAND_WORDS);
+  assign turn_end = step == STEP_LAST;
   assign correctable = parity_q && syndrome_q < 7'd72;
 
   assign scrub_read = phase == READ && !wr_en;
   assign write_back = phase == HOLD && !wr_en && !cancel && !flushing && !in_band;
   assign scrub_write = write_back;
   assign scrub_address = address;
-  assign scrub_data = word_q;
+  assign scrub_data = stored;
   assign corrected = write_back;
 
   assign done = (phase == FIX && !correctable) || write_back
@@ -133,8 +154,9 @@ module async_fifo_scrubber #(
       IDLE:    if (owed != 8'd0) phase_next = READ;
       READ:    if (!wr_en) phase_next = CAPTURE;
       CAPTURE: phase_next = CHECK;
-      CHECK:   phase_next = FIX;
-      FIX:     phase_next = correctable ? HOLD : IDLE;
+      CHECK:   if (turn_end) phase_next = FIX;
+      FIX:     if (!correctable) phase_next = IDLE;
+               else if (turn_end) phase_next = HOLD;
       HOLD:    if (done) phase_next = IDLE;
       default: phase_next = IDLE;
     endcase
@@ -150,6 +172,26 @@ module async_fifo_scrubber #(
       owed_next = owed - 8'd1;
   end
 
+  logic [3:0] step_next;
+  logic [6:0] syndrome_next;
+  logic       parity_next;
+
+  always_comb begin
+    step_next = '0;
+    if ((phase == CHECK || phase == FIX) && !turn_end)
+      step_next = step + 4'd1;
+
+    syndrome_next = syndrome_q;
+    parity_next = parity_q;
+    if (phase == CAPTURE) begin
+      syndrome_next = '0;
+      parity_next = 1'b0;
+    end else if (phase == CHECK) begin
+      syndrome_next = syndrome_q ^ {window_parity ? step : 4'd0, window_position};
+      parity_next = parity_q ^ window_parity;
+    end
+  end
+
   assign state_next = {phase_next,
                        address + ADDRESS_BITS'(done),
                        tick ? 8'd0 : timer + 8'd1,
@@ -157,7 +199,8 @@ module async_fifo_scrubber #(
                        phase_next != IDLE && phase != READ && (cancel || hit),
                        read_address,
                        in_band_next,
-                       phase == CHECK ? encoded[70:64] ^ word_q[70:64] : syndrome_q,
-                       phase == CHECK ? ^word_q : parity_q};
+                       step_next,
+                       syndrome_next,
+                       parity_next};
 
 endmodule

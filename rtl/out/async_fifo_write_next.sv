@@ -127,9 +127,10 @@ module async_fifo_write_next
         reserve_next = reserve_plus;
     end
 
+    // Only the unit rule reads the position, so a granted FIFO holds it at zero.
     position_next = position;
     accepting_next = accepting;
-    if (reset) begin
+    if (reset || GRANTED) begin
       position_next = '0;
       accepting_next = 1'b0;
     end else if (wr_en) begin

@@ -169,7 +169,7 @@ module lane_slice (
 
   // LANE BUFFER
 
-  ebr_dual #(.DEPTH(2048)) buffer (
+  ebr_dual #(.DEPTH(2048), .B_CLEAR(1'b1)) buffer (
     .a_clk(clk_core), .a_en, .a_we, .a_addr, .a_wdata, .a_rdata,
     .b_clk(clk_core), .b_en, .b_we(1'b0), .b_addr, .b_wdata(72'd0), .b_rdata
   );

@@ -9,8 +9,10 @@
 // The array memory has the shape of the port, 1024 words of 18 bits or 2048 of 9.
 // "Same cycle" means the two clock edges are less than one period of the reading
 // port apart, whichever comes first.
-// Does not model: other or mixed widths, REGMODE OUTREG, chip selects, output resets,
-// OCE, initial contents, GSR, or any timing.
+// RSTA and RSTB clear their port's output at the clock edge whatever CE is
+// (RESETMODE SYNC), and a port in reset neither reads nor writes.
+// Does not model: other or mixed widths, REGMODE OUTREG, chip selects, asynchronous
+// output resets, OCE, initial contents, GSR, or any timing.
 `timescale 1fs/1fs
 /* verilator lint_off MULTIDRIVEN */
 module DP16KD #(
@@ -105,13 +107,15 @@ module DP16KD #(
   always @(posedge CLKA) begin
     period_a = $realtime - edge_a;
     edge_a = $realtime;
-    if (CEA && width != 36) begin
+    if (RSTA) begin
+      out_a <= 18'd0;
+    end else if (CEA && width != 36) begin
       if (WEA) begin
         if (enable_a[0]) memory[address_a][8:0] <= in_a[8:0];
         if (enable_a[1]) memory[address_a][upper +: 9] <= in_a[17:9];
         write_time_a = $realtime;
         write_address_a = address_a;
-        if (read_address_b == address_a && $realtime - read_time_b < period_b) begin
+        if (read_address_b == address_a && $realtime - read_time_b < period_b && !RSTB) begin
           out_b <= out_b ^ flips(width);
           collisions = collisions + 1;
         end
@@ -132,13 +136,15 @@ module DP16KD #(
   always @(posedge CLKB) begin
     period_b = $realtime - edge_b;
     edge_b = $realtime;
-    if (CEB && width != 36) begin
+    if (RSTB) begin
+      out_b <= 18'd0;
+    end else if (CEB && width != 36) begin
       if (WEB) begin
         if (enable_b[0]) memory[address_b][8:0] <= in_b[8:0];
         if (enable_b[1]) memory[address_b][upper +: 9] <= in_b[17:9];
         write_time_b = $realtime;
         write_address_b = address_b;
-        if (read_address_a == address_b && $realtime - read_time_a < period_a) begin
+        if (read_address_a == address_b && $realtime - read_time_a < period_a && !RSTA) begin
           out_a <= out_a ^ flips(width);
           collisions = collisions + 1;
         end

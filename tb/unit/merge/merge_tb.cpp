@@ -47,7 +47,7 @@ constexpr int ANSWER_BITS = 8;
 constexpr int HELD_BITS = LANES + 2 + 1 + 4 + 2 + 2 + 1 + 4 + 2 + 2 + 7 + 1 + 3;
 constexpr int STATE_BITS = HELD_BITS + GROUPS * ANSWER_BITS + 3;
 constexpr int GROUP_STATE_BITS = ELINKS / GROUPS * 3 + ELINKS / GROUPS + LANES / GROUPS * 5
-                                 + LANES / GROUPS + 2 + 1 + 2 + ANSWER_BITS;
+                                 + LANES / GROUPS + 2 + ANSWER_BITS;
 
 struct Word {
     uint64_t data = 0;
@@ -480,10 +480,10 @@ void Bench::observe() {
     for (int elink = 0; elink < ELINKS; ++elink)
         fold(rd_ptr_now_[elink]);
 
-    // lane buffer outputs, one cycle after the address
+    // lane buffer outputs, one cycle after the address, and zero after a
+    // cycle without a read
     for (int lane = 0; lane < LANES; ++lane)
-        if ((enables >> lane) & 1)
-            output_[lane] = memory_[lane][address];
+        output_[lane] = ((enables >> lane) & 1) ? memory_[lane][address] : Word{};
 
     if (in_reset) {
         for (auto& builder : builders_)
