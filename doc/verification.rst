@@ -426,3 +426,109 @@ larger stand-ins in the build folder (16 lane front ends with RS decoders, and
 
 Both gate runs must come from the same RTL. The flow builds the RTL bench
 after synthesis, so an edit in between makes the comparison meaningless.
+
+Protocol counterexamples
+------------------------
+
+Every counterexample that the block ownership models found is written up in
+``tests/cases/protocol`` and replayed against the RTL as a case of the unit
+bench that owns the block. Each case starts from a reset with every buffer
+empty, drives the events of its file and checks the expected outcome at the
+unit's ports. The cases are in the benches' own lists, so ``make test`` runs
+them, and none takes more than a second.
+
+Each case also has a planted fault that puts back the rejected rule, and the
+case fails with it. The planted sets are ``make -C tb/unit/merge faults``,
+``make -C tb/unit/out planted`` and ``make -C tb/unit/builder planted``.
+``make test`` does not run them. ``PLANTS="name ..."`` selects faults in the
+last two, and ``faults.py`` takes the names as arguments.
+
+=========================  ==================  ==============================================  ===============================
+Case                       Bench               Rule checked                                    Plant
+=========================  ==================  ==============================================  ===============================
+``cex_next_grant``         merge               a slot whose only waiting block streams is      ``next_grant_in_flight``
+                                               not granted again
+``cex_release_early``      merge               ``rd_ptr`` steps at the edge after the read     ``release_at_word_125``
+                                               of word 127, so a write-back waiting for the
+                                               block cannot meet that read
+``cex_block_space``        out, block FIFO     ``block_space`` from the reservation pointer,   ``block_space_written``
+                                               low after the sixteenth grant
+``cex_flush_count``        out, block FIFO     the discard count waits for the tail of a       ``flush_count_early``
+                                               released block
+``cex_flush_restart``      out, block FIFO     the read side shows nothing until the write     ``read_restart_unacknowledged``
+                                               side has ended the flush
+``cex_writeback_unheld``   builder             a scrub write-back waits while its block is     ``writeback_unheld``
+                                               closed in the lane's view
+``cex_writeback_port_b``   builder             the hold comes from the closed range, not       ``writeback_port_b``
+                                               from port B
+``cex_no_cancel``          builder             a builder write to a word cancels its           ``writeback_no_cancel``
+                                               pending write-back
+=========================  ==================  ==============================================  ===============================
+
+The merge cases are ``--test cex_next_grant`` and ``--test
+cex_release_early`` of ``Vmerge``, the FIFO cases ``+case=cex_...`` of the
+block FIFO bench, and the builder cases the arguments of the same names to
+``Vbuilder_tb_top``. Besides its own assertions, each case keeps every check
+that its bench makes in random traffic.
+
+Where the RTL does not follow the model's schedule, the case exercises the
+same rule as closely as the RTL allows:
+
+* ``cex_next_grant`` steps the slot's ``wr_ptr`` directly. The merge bench has
+  no elink decoder, so the block is not closed by the flush time after a
+  100-byte chunk.
+* ``cex_release_early`` has no lane scrubber in the merge bench. A stand-in
+  reads word 127 in the cycle of the merge's read of word 126 and writes it
+  back in the first cycle in which the block is free in the lane's view. It
+  must not write before r + 129 or in a cycle in which port B reads word 127.
+* ``cex_block_space`` stops the bench's reader for 50 us in place of XOFF on
+  the return link, and the bench's writer stands in for the merge and the
+  elinks.
+* ``cex_flush_count``. A reset with word 125 at the write port, the cycle of
+  the counterexample, reaches the write side three to four core cycles later,
+  when the released block has landed. The case therefore sweeps the reset
+  from word 112 to word 125 and needs at least one reset that is seen with
+  words of a released block still to come. Resets at words 121 to 123 meet
+  that tail.
+* ``cex_flush_restart`` has no ``flush_ack`` port to watch. It checks instead
+  that ``block_ready`` stays low from the reset until the write side's
+  ``flushing`` has fallen.
+* ``cex_writeback_unheld`` and ``cex_writeback_port_b`` are the same case. The
+  scrubber reads one word every 176 cycles, so it reaches the header a full
+  pass after its write and not in the next cycle, and the merge holds the
+  closed block until then. The RTL takes 8 cycles from a scrub read to an
+  unheld write-back, where the model can write back in the next cycle. The case measures this delay
+  on a free word first and then issues the merge's read of word 0 in that
+  cycle. The upset is stored with the header write, so the merge reads it and
+  corrects it. The lane is the bench's lane 5. The builder has no port-B
+  input, so the port-B plant reads the bench's ``b_en`` and ``b_addr`` by a
+  hierarchical name.
+* ``cex_no_cancel`` uses one elink at 320 Mb/s. Every scrub read of block 0 of
+  slot 0 during its second fill returns the first fill's word with an upset,
+  while the RAM keeps that word. The builder writes (data or zero fill) come
+  at fixed points of the frame, so the case starts the fill one frame later in
+  each attempt until a builder write lands while a write-back is pending. This
+  took three attempts, and the write came 3 cycles after the scrub read, not 1
+  as in the model.
+
+The eight cases were run on commit 06ee7f9 with this change to the benches and
+no change to ``rtl/``. All eight pass, and each plant makes its case fail with
+the first error below.
+
+===============================  ===================================================================
+Plant                            First error of its case
+===============================  ===================================================================
+``next_grant_in_flight``         lane 0 slot 1 read with 0 closed blocks
+``release_at_word_125``          ``rd_ptr`` advanced before the last read, then scrub write-back
+                                 meets the port-B read of word 127
+``block_space_written``          ``block_space`` with 16 blocks granted and none read (18 grants in
+                                 the pause)
+``flush_count_early``            word 121: block released, 0 reported
+``read_restart_unacknowledged``  read side shows a block before the write side has ended the flush,
+                                 then stale block 0 after a flush
+``writeback_unheld``             port-A write to word 0 of closed block 0, which meets the port-B
+                                 read of address 0, and the merge reads a word with a SECDED error
+``writeback_port_b``             as ``writeback_unheld``
+``writeback_no_cancel``          stale word 71 written back over the builder's word, which the
+                                 block comparison also reports
+===============================  ===================================================================

@@ -552,19 +552,24 @@ flush burst                                every slot flushes in the same frame,
                                            trailer spilled                         queue 2
 =========================================  ======================================  ======
 
-``make -C tb/unit/builder planted`` plants seven faults in copies of the RTL
+``make -C tb/unit/builder planted`` plants ten faults in copies of the RTL
 (disparity after a comma, nibble order of a group, trailer type of a last
 subchunk, split position, zero fill held off for every age the flush time
-allows, the uncorrected word written back by the scrubber, and a queue take
-from an empty queue while a bundle is written) and fails unless every one of
-them fails a bench. All seven are caught. The last one is reported by the
+allows, the uncorrected word written back by the scrubber, a queue take
+from an empty queue while a bundle is written, and the three scrubber rules
+of the protocol counterexamples: no hold in a closed block, a hold from port
+B, no cancel) and fails unless every one of them fails a bench. All ten are
+caught. The queue take fault is reported by the
 write queue collision check as well as by the block comparison. The zero fill
 fault shows stale words past the data of the last, flushed block of every
 length case, which confirms that the benches check the padding of reused ring
 blocks.
 
-Not yet covered: the scrub cancel rule, which the upset case meets only a few
-times per million cycles and no planted fault checks, upsets in a control copy
+The cases ``cex_writeback_unheld``, ``cex_writeback_port_b`` and
+``cex_no_cancel`` replay the scrubber counterexamples of the block ownership
+protocol (see the verification notes).
+
+Not yet covered: upsets in a control copy
 or in a copy of the context, alignment or queue memories, a reset in
 mid-traffic, a flush time write while blocks are open, and the lane slice as
 a whole. The rings never fill in the overflow case while

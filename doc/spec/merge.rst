@@ -331,7 +331,7 @@ Run                            Content                                          
 ``--test flip``                one copy of the arbiter or of a group, or one builder    pass, 4,976, 10,035 and 4,989
                                copy of ``wr_ptr``, flipped every 50 cycles against a    flips
                                clean run, 1,000,000 cycles
-``make faults``                twelve planted faults, each run against its test         all caught
+``make faults``                fourteen planted faults, each run against its test       all caught
 =============================  =======================================================  ====================================
 
 Results are from ``make full``. The 192-phase sweep of finding 2 was run on the
@@ -361,6 +361,10 @@ Fault                     Change                                           Caugh
 ``state_vote_one_copy``   arbiter vote takes copy A in place of copy C     flip, ports differ from the clean run
 ``group_vote_one_copy``   group vote takes copy A in place of copy C       flip, ``rd_ptr`` jump
 ``wr_vote_one_copy``      ``wr_ptr`` vote takes copy A in place of copy C  flip, ports differ from the clean run
+``next_grant_in_flight``  as ``read_slot_unmasked``                        ``cex_next_grant``, read of a block
+                                                                           not closed
+``release_at_word_125``   ``rd_ptr`` steps at the read of word 125         ``cex_release_early``, write-back
+                                                                           meets the read of word 127
 ========================  ===============================================  ====================================
 
 The flip test used to hang at its end because two Verilator models with

@@ -554,8 +554,8 @@ The unit testbenches are in ``tb/unit/out`` and run in Verilator with the
 project's DP16KD model. ``make -C tb/unit/out test`` builds and runs all of
 them (seeds 1 to 3 for the FIFOs) in about two minutes, and ``make planted``
 plants each fault of the table below in a copy of the RTL and fails unless
-each is caught.
-Each FIFO fault is run with seeds 1 to 3, as in the test.
+each is caught. Each FIFO fault is run with seeds 1 to 3, as in the test, or
+with its protocol counterexample case.
 
 The drain timer of the read-side flush matters only when the flush meets the
 last four words of a block the merge has released, or a read pointer captured
@@ -646,27 +646,31 @@ tb_encode_staged      ``encode_8b10b_staged`` against ``encode_8b10b`` for   pas
 
 Planted faults, each caught by the named bench:
 
-=========================  ================================================  ===================
-Fault                      Change                                            Caught by
-=========================  ================================================  ===================
-space_from_written_words   ``block_space`` from the write pointer            tb_fifo unit 128
-count_before_tail          discard count taken without the drain wait        tb_fifo unit 128
-single_reply               reply queue of one entry                          tb_command_receiver
-present_ignored            toggle change taken without ``cmd_present``       tb_command_receiver
-overwrite_waiting          held bus reloaded before the acknowledge          tb_return_receiver
+===========================  ==============================================  ===================
+Fault                        Change                                          Caught by
+===========================  ==============================================  ===================
+space_from_written_words     ``block_space`` from the write pointer          tb_fifo unit 128
+count_before_tail            discard count taken without the drain wait      tb_fifo unit 128
+single_reply                 reply queue of one entry                        tb_command_receiver
+present_ignored              toggle change taken without ``cmd_present``     tb_command_receiver
+overwrite_waiting            held bus reloaded before the acknowledge        tb_return_receiver
                                                                              +overrun
-acknowledge_early          acknowledge taken from the synchronised toggle    tb_command_receiver
-last_dropped_tag           the last dropped tag kept in place of the first   tb_return_receiver
-                                                                             +overrun
-sum_without_reader         dropped sum without the carried count             tb_register_file
-staged_forms_swapped       3B/4B forms of the staged encoder swapped         tb_encode_staged
-scrub_band_ignored         scrubber writes back inside the guard band        tb_fifo unit 128
-scrub_cancel_ignored       writer's write does not cancel a write-back       tb_fifo unit 2
-scrub_words_skipped        scrub address steps by two                        tb_fifo unit 128
-round_robin_repeats        grant search includes the last granted source     tb_record_mux
-overflow_elink_unformed    overflow byte 4 left as the lane sent it          tb_record_mux
-lane_held_late             ``lane_hold`` in cycle 3 in place of cycle 2      tb_record_mux
-=========================  ================================================  ===================
+acknowledge_early            acknowledge taken from the synchronised toggle  tb_command_receiver
+last_dropped_tag             the last dropped tag kept in place of the       tb_return_receiver
+                             first                                           +overrun
+sum_without_reader           dropped sum without the carried count           tb_register_file
+staged_forms_swapped         3B/4B forms of the staged encoder swapped       tb_encode_staged
+scrub_band_ignored           scrubber writes back inside the guard band      tb_fifo unit 128
+scrub_cancel_ignored         writer's write does not cancel a write-back     tb_fifo unit 2
+scrub_words_skipped          scrub address steps by two                      tb_fifo unit 128
+block_space_written          as space_from_written_words                     ``cex_block_space``
+flush_count_early            as count_before_tail                            ``cex_flush_count``
+read_restart_unacknowledged  read side drops its request when its reset      ``cex_flush_restart``
+                             ends
+round_robin_repeats          grant search includes the last granted source   tb_record_mux
+overflow_elink_unformed      overflow byte 4 left as the lane sent it        tb_record_mux
+lane_held_late               ``lane_hold`` in cycle 3 in place of cycle 2    tb_record_mux
+===========================  ==============================================  ===================
 
 The crossing assertion was seen to fail with ``+violate``, which changes the
 held fields two output cycles after the toggle. The upset comparison was seen

@@ -80,7 +80,7 @@ frame-time: $(DECODER) frame_time_tb.sv
 test: decoder builder frame-time
 
 planted:
-	sh planted.sh
+	sh planted.sh $(PLANTS)
 
 clean:
 	rm -rf $(BUILD)/decoder $(BUILD)/bench

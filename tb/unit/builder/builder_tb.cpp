@@ -55,6 +55,14 @@ struct Bench {
     long queue_collisions = 0;
     int queue_deepest = 0;
 
+    // protocol cases: a hook run in every cycle before the edge, a cycle at
+    // which a held slot is released, and the one buffer address that the
+    // merge may read with a corrected upset
+    std::function<void()> on_cycle;
+    long release_at[4] = {-1, -1, -1, -1};
+    int corrected_address = -1;
+    long corrected_reads = 0;
+
     Bench(const std::string& name, uint64_t seed, int mode, int flush) : rng(seed), name(name)
     {
         sender.mode = mode;
@@ -95,6 +103,11 @@ struct Bench {
     void merge_before_edge()
     {
         top->b_en = 0;
+        for (int s = 0; s < 4; s++)
+            if (release_at[s] >= 0 && long(cycles) >= release_at[s]) {
+                hold[s] = false;
+                release_at[s] = -1;
+            }
         if (reading < 0) {
             for (int i = 0; i < 4; i++) {
                 int s = (next_slot + i) % 4;
@@ -121,7 +134,10 @@ struct Bench {
             word.data = uint64_t(top->b_rdata[0]) | uint64_t(top->b_rdata[1]) << 32;
             word.check = uint8_t(top->b_rdata[2] & 0xFF);
             fla::SecdedResult result = fla::secded_decode(word);
-            if (result.corrected || result.uncorrectable)
+            int address = (reading << 9) | ((rd_ptr[reading] & 3) << 7) | captured;
+            if (result.corrected && !result.uncorrectable && address == corrected_address)
+                corrected_reads++;
+            else if (result.corrected || result.uncorrectable)
                 fail("buffer word " + std::to_string(captured) + " has a SECDED error");
             words[captured++] = result.data;
             if (captured == 128) {
@@ -144,6 +160,8 @@ struct Bench {
         bool issued = top->b_en;
         top->clk = 0;
         top->eval();
+        if (on_cycle)
+            on_cycle();
         queue_collisions += top->queue_collision;
         queue_deepest = std::max(queue_deepest, int(top->queue_level));
         context->timeInc(6930);
@@ -513,6 +531,263 @@ int single_chunk(uint64_t seed)
     return bench.report();
 }
 
+// PROTOCOL COUNTEREXAMPLES
+template <typename Wide>
+fla::Word72 word72(const Wide& value)
+{
+    fla::Word72 word;
+    word.data = uint64_t(value[0]) | uint64_t(value[1]) << 32;
+    word.check = uint8_t(value[2] & 0xFF);
+    return word;
+}
+
+bool same(const fla::Word72& a, const fla::Word72& b)
+{
+    return a.data == b.data && a.check == b.check;
+}
+
+// A port-A write must never reach a block that is closed in the lane's view,
+// from rd_ptr as driven one cycle earlier up to the voted wr_ptr, and never
+// meet a port-B read of the same word.
+struct OwnershipCheck {
+    Bench& bench;
+    int previous[4] = {0, 0, 0, 0};
+
+    void operator()()
+    {
+        auto& top = *bench.top;
+        if (top.port_a_en && top.port_a_we) {
+            int address = top.port_a_addr;
+            int slot = address >> 9, block = (address >> 7) & 3;
+            int view = previous[slot];
+            if (((block - view) & 3) < ((bench.wr_ptr(slot) - view) & 7))
+                bench.fail("cycle " + std::to_string(bench.cycles) + ": port-A write to word " +
+                           std::to_string(address & 127) + " of closed block " +
+                           std::to_string(block) + " of slot " + std::to_string(slot));
+            if (top.b_en && top.b_addr == address)
+                bench.fail("cycle " + std::to_string(bench.cycles) +
+                           ": port-A write meets the port-B read of address " +
+                           std::to_string(address));
+        }
+        for (int s = 0; s < 4; s++)
+            previous[s] = bench.rd_ptr[s];
+    }
+};
+
+// Cycles from a scrub read to the write-back of the word it found with an
+// upset, in a free block with port A otherwise idle. This is the cycle in
+// which a write-back with no hold would go.
+long scrub_delay(Bench& bench)
+{
+    auto& top = *bench.top;
+    long read = -1, back = -1;
+    int target = -1;
+    fla::Word72 stored;
+    bench.on_cycle = [&]() {
+        long now = long(bench.cycles);
+        if (target < 0 && top.port_a_en && !top.port_a_we) {
+            target = top.port_a_addr;
+            read = now;
+            top.inject_read = 1;
+            top.inject_address = target;
+            top.inject_bit = 17;
+            bench.upsets_single++;
+        } else if (read >= 0 && now == read + 1) {
+            top.inject_read = 0;
+            stored = word72(top.port_a_rdata);
+        }
+        if (read >= 0 && back < 0 && top.port_a_en && top.port_a_we && top.port_a_addr == target) {
+            back = now;
+            if (!same(word72(top.port_a_wdata), stored))
+                bench.fail("write-back of a free word differs from the stored word");
+        }
+    };
+    for (int f = 0; f < 40 && back < 0; f++)
+        bench.frame();
+    bench.on_cycle = nullptr;
+    if (back < 0) {
+        bench.fail("no write-back of a scrubbed word in a free block");
+        return -1;
+    }
+    return back - read;
+}
+
+// cex_writeback_unheld and cex_writeback_port_b. The header of lane buffer
+// slot 0 block 0 is stored with an upset when it is written, and the merge
+// holds the closed block until the scrubber has read that header. The merge
+// then issues its read of word 0 in the cycle in which an unheld write-back
+// would go, as measured on a free word. The write-back must wait while the
+// block is closed, the merge must get the header with the upset and correct
+// it, and the write-back must come at least two cycles after the read of
+// word 127. In the counterexample the scrubber reads the header one cycle
+// after its write. The scrubber here reads one word every 176 cycles, so it
+// reaches the header a whole pass later, and its read, check and write-back
+// take more cycles than the model's, which the measured delay absorbs.
+int writeback_hold(const std::string& name, uint64_t seed)
+{
+    Bench bench(name, seed, 0, 802);
+    auto& top = *bench.top;
+    for (int s = 0; s < 4; s++)
+        bench.hold[s] = true;
+    long delay = scrub_delay(bench);
+    if (delay < 0)
+        return bench.report();
+
+    OwnershipCheck ownership{bench};
+    long header = -1, scrub_read = -1, first_read = -1, last_read = -1, write_back = -1;
+    fla::Word72 header_word;
+    top.inject_write = 1;
+    top.inject_address = 0;
+    top.inject_bit = 21;
+    bench.corrected_address = 0;
+    bench.on_cycle = [&]() {
+        long now = long(bench.cycles);
+        ownership();
+        if (header >= 0 && now == header + 1)
+            top.inject_write = 0;
+        if (top.port_a_en && top.port_a_we && top.port_a_addr == 0) {
+            if (header < 0) {
+                header = now;
+                header_word = word72(top.port_a_wdata);
+            } else if (scrub_read >= 0 && write_back < 0) {
+                write_back = now;
+                if (!same(word72(top.port_a_wdata), header_word))
+                    bench.fail("write-back of the header is not the header as written");
+            }
+        }
+        if (top.port_a_en && !top.port_a_we && top.port_a_addr == 0 && header >= 0 &&
+            scrub_read < 0) {
+            scrub_read = now;
+            bench.upsets_single++;
+            bench.release_at[0] = now + delay;
+        }
+        if (top.b_en && top.b_addr == 0 && first_read < 0)
+            first_read = now;
+        if (top.b_en && top.b_addr == 127)
+            last_read = now;
+    };
+
+    bench.sender.send_chunk(0, bench.bytes(100));
+    for (int f = 0; f < 1000 && header < 0; f++)
+        bench.frame();
+    for (int f = 0; f < 21000 && scrub_read < 0; f++)
+        bench.frame();
+    for (int f = 0; f < 40 && write_back < 0; f++)
+        bench.frame();
+
+    if (header < 0 || scrub_read < 0) {
+        bench.fail("header of slot 0 block 0 not written, or never scrubbed");
+    } else {
+        if (first_read != scrub_read + delay)
+            bench.fail("merge read word 0 " + std::to_string(first_read - scrub_read) +
+                       " cycles after the scrub read, not " + std::to_string(delay));
+        if (write_back < 0)
+            bench.fail("header never written back");
+        else if (write_back < last_read + 2)
+            bench.fail("header written back " + std::to_string(write_back - last_read) +
+                       " cycles after the read of word 127");
+        if (bench.corrected_reads != 1)
+            bench.fail("merge read the header with an upset " +
+                       std::to_string(bench.corrected_reads) + " times, expected once");
+    }
+    std::printf("%s: header written in cycle %ld, scrub read %ld, merge reads %ld to %ld, "
+                "write-back %ld\n",
+                name.c_str(), header, scrub_read, first_read, last_read, write_back);
+    bench.on_cycle = [&]() { ownership(); };
+    bench.finish();
+    int failures = bench.report();
+    bench.on_cycle = nullptr;
+    return failures;
+}
+
+// cex_no_cancel. Slot 0 fills blocks 0 to 3 and block 0 a second time, one
+// elink at 320 Mb/s. Every scrub read of block 0 during the second fill
+// returns the stale word of the first fill with an upset. A builder write of
+// such a word while its write-back is pending must cancel the write-back.
+// In the counterexample the builder writes the word one cycle after the scrub
+// read. Here the builder's writes (zero fill and data) come at fixed points
+// of the frame, so the fill is started a frame later in each attempt until a
+// builder write falls while a write-back is pending.
+int no_cancel(uint64_t seed)
+{
+    for (int attempt = 0; attempt < 120; attempt++) {
+        Bench bench("cex_no_cancel", seed, 2, 802);
+        auto& top = *bench.top;
+        long delay = scrub_delay(bench);
+        if (delay < 0)
+            return bench.report();
+
+        struct Scrub {
+            long read = -1;
+            fla::Word72 stored;
+            long builder_write = -1;
+        };
+        std::map<int, Scrub> pending;
+        OwnershipCheck ownership{bench};
+        int races = 0, injected = -1;
+        long injected_at = -1, race_delay = -1;
+        bench.on_cycle = [&]() {
+            long now = long(bench.cycles);
+            ownership();
+            if (injected >= 0 && now == injected_at + 1) {
+                top.inject_read = 0;
+                pending[injected].stored = word72(top.port_a_rdata);
+                injected = -1;
+            }
+            if (top.port_a_en && !top.port_a_we && (top.port_a_addr >> 7) == 0 &&
+                bench.wr_ptr(0) == 4) {
+                injected = top.port_a_addr;
+                injected_at = now;
+                pending[injected] = Scrub{now, {}, -1};
+                top.inject_read = 1;
+                top.inject_address = injected;
+                top.inject_bit = 40;
+                bench.upsets_single++;
+            }
+            if (top.port_a_en && top.port_a_we && pending.count(top.port_a_addr) &&
+                pending[top.port_a_addr].read < now - 1) {
+                Scrub& scrub = pending[top.port_a_addr];
+                fla::Word72 word = word72(top.port_a_wdata);
+                if (!same(word, scrub.stored)) {
+                    if (scrub.builder_write < 0) {
+                        scrub.builder_write = now;
+                        races++;
+                        race_delay = now - scrub.read;
+                    }
+                } else if (scrub.builder_write >= 0) {
+                    bench.fail("cycle " + std::to_string(now) + ": stale word " +
+                               std::to_string(top.port_a_addr) +
+                               " written back over the builder's word");
+                } else {
+                    pending.erase(top.port_a_addr);
+                }
+            }
+        };
+
+        for (int f = 0; f < attempt; f++)
+            bench.frame();
+        bench.sender.send_chunk(0, bench.bytes(4300));
+        for (int f = 0; f < 1000 && bench.wr_ptr(0) != 4; f++)
+            bench.frame();
+        for (int f = 0; f < 160; f++)
+            bench.frame();
+        if (races == 0) {
+            bench.on_cycle = nullptr;
+            continue;
+        }
+
+        std::printf("cex_no_cancel: attempt %d, %d builder writes met a pending write-back, "
+                    "first %ld cycles after its scrub read (unheld write-back after %ld)\n",
+                    attempt, races, race_delay, delay);
+        bench.finish();
+        int failures = bench.report();
+        bench.on_cycle = nullptr;
+        return failures;
+    }
+    std::printf("cex_no_cancel: FAIL no builder write met a pending write-back in 120 attempts\n");
+    return 1;
+}
+
 }  // namespace
 
 int main(int argc, char** argv)
@@ -538,6 +813,12 @@ int main(int argc, char** argv)
         failures += mode_changes(51);
     if (which == "all" || which == "scrub")
         failures += scrub_upsets(61);
+    if (which == "all" || which == "cex_writeback_unheld")
+        failures += writeback_hold("cex_writeback_unheld", 81);
+    if (which == "all" || which == "cex_writeback_port_b")
+        failures += writeback_hold("cex_writeback_port_b", 82);
+    if (which == "all" || which == "cex_no_cancel")
+        failures += no_cancel(83);
     std::printf("%s\n", failures ? "FAIL" : "PASS");
     return failures ? 1 : 0;
 }

@@ -31,7 +31,16 @@ module builder_tb_top (
   output logic            upset_single,
   output logic            upset_double,
   output logic            queue_collision,
-  output logic [4:0]      queue_level
+  output logic [4:0]      queue_level,
+  input  logic            inject_read,      // upset in the next port-A read of inject_address
+  input  logic            inject_write,     // upset stored with the next write to it
+  input  logic [10:0]     inject_address,
+  input  logic [6:0]      inject_bit,
+  output logic            port_a_en,
+  output logic            port_a_we,
+  output logic [10:0]     port_a_addr,
+  output logic [71:0]     port_a_wdata,
+  output logic [71:0]     port_a_rdata      // as stored, before any upset on the way out
 );
 
   logic        step_valid;
@@ -51,6 +60,7 @@ module builder_tb_top (
   logic [71:0] a_wdata;
   logic [71:0] a_rdata;
   logic [71:0] a_rdata_ram;
+  logic [71:0] a_wdata_ram;
   logic [15:0] flush_limit_less_one;
 
   // Registered as in the core.
@@ -74,9 +84,27 @@ module builder_tb_top (
   );
 
   ebr_dual #(.DEPTH(2048)) buffer (
-    .a_clk(clk), .a_en, .a_we, .a_addr, .a_wdata, .a_rdata(a_rdata_ram),
+    .a_clk(clk), .a_en, .a_we, .a_addr, .a_wdata(a_wdata_ram), .a_rdata(a_rdata_ram),
     .b_clk(clk), .b_en, .b_we(1'b0), .b_addr, .b_wdata(72'd0), .b_rdata
   );
+
+  // TARGETED UPSETS
+  // inject_write stores a word with one bit flipped, as an upset at the edge
+  // that ends its write. inject_read flips the bit in the word that port A
+  // returns, while the RAM keeps the stored word.
+  logic inject_read_q;
+
+  assign a_wdata_ram = (inject_write && a_we && a_addr == inject_address)
+                       ? a_wdata ^ (72'd1 << inject_bit) : a_wdata;
+
+  always_ff @(posedge clk)
+    inject_read_q <= inject_read && a_en && !a_we && a_addr == inject_address;
+
+  assign port_a_en    = a_en;
+  assign port_a_we    = a_we;
+  assign port_a_addr  = a_addr;
+  assign port_a_wdata = a_wdata;
+  assign port_a_rdata = a_rdata_ram;
 
   // SCRUB UPSETS
   // Only the scrubber reads port A. With upsets set, a word read at an
@@ -101,6 +129,8 @@ module builder_tb_top (
       a_rdata[flip] = !a_rdata_ram[flip];
     if (upset_double)
       a_rdata[(flip + 5) % 72] = !a_rdata_ram[(flip + 5) % 72];
+    if (inject_read_q)
+      a_rdata[inject_bit] = !a_rdata_ram[inject_bit];
   end
 
   // WRITE QUEUE

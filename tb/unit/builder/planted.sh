@@ -1,12 +1,15 @@
 #!/bin/sh
+# usage: planted.sh [NAME...]
 # Each planted fault must make the unit test fail.
 set -u
 root=$(cd ../../.. && pwd)
 build=${BUILD:-$root/build/builder}/planted
+selected=" $* "
 status=0
 
 plant() {
-    name=$1; file=$2; from=$3; to=$4; target=$5
+    name=$1; file=$2; from=$3; to=$4; target=$5; arguments=${6:-}
+    [ "$selected" = "  " ] || case "$selected" in *" $name "*) ;; *) return ;; esac
     dir=$build/$name
     rm -rf "$dir"
     mkdir -p "$dir/rtl"
@@ -25,7 +28,7 @@ plant() {
     if ! make -s RTL="$dir/rtl" BUILD="$dir" "$dir/$target" > "$dir/log" 2>&1; then
         echo "planted $name: does not build"
         status=1
-    elif "$dir/$target" > "$dir/run.log" 2>&1; then
+    elif "$dir/$target" $arguments > "$dir/run.log" 2>&1; then
         echo "planted $name: NOT caught"
         status=1
     else
@@ -40,4 +43,7 @@ plant split_position builder/block_builder.sv "read_fields.used[1:0] == 2'b01" "
 plant zero_fill builder/block_step.sv "c.age[15:7] == 9'd0" "c.age[15:7] == 9'd511" bench/Vbuilder_tb_top
 plant scrub_writeback builder/block_builder.sv "port_data = scrub_data;" "port_data = scrub_word[63:0];" bench/Vbuilder_tb_top
 plant queue_bypass builder/block_builder.sv "assign queue_take = s.head != s.tail" "assign queue_take = (s.head != s.tail \|\| s3_valid \&\& s3_push)" bench/Vbuilder_tb_top
+plant writeback_unheld builder/block_builder.sv "scrub_blocked <= scrub_closed || header_busy[scrub_slot];" "scrub_blocked <= header_busy[scrub_slot];" bench/Vbuilder_tb_top cex_writeback_unheld
+plant writeback_port_b builder/block_builder.sv "scrub_blocked <= scrub_closed || header_busy[scrub_slot];" "scrub_blocked <= header_busy[scrub_slot] \|\| (builder_tb_top.b_en \&\& builder_tb_top.b_addr[10:7] == s.scrub_address[10:7]);" bench/Vbuilder_tb_top cex_writeback_port_b
+plant writeback_no_cancel builder/block_builder.sv "assign scrub_hit = late_hit;" "assign scrub_hit = 1'b0;" bench/Vbuilder_tb_top cex_no_cancel
 exit $status

@@ -56,6 +56,12 @@ FAULTS = [
      ".a(wr_ptr_a), .b(wr_ptr_b), .c(wr_ptr_c)",
      ".a(wr_ptr_a), .b(wr_ptr_b), .c(wr_ptr_a)",
      "--test flip --seed 2 --cycles 100000 --flips 2000"),
+    ("next_grant_in_flight", "rtl/merge/merge_group.sv",
+     "&& !(lane_read[elink / SLOTS] && slot_read[elink % SLOTS]);", "&& 1'b1;",
+     "--test cex_next_grant"),
+    ("release_at_word_125", "rtl/merge/merge.sv",
+     ".read_final,", ".read_final(read_valid && read_word == 7'd125),",
+     "--test cex_release_early"),
 ]
 
 
@@ -103,18 +109,23 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "merge", "faults"))
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("names", nargs="*", help="faults to plant, all when none is named")
     args = parser.parse_args()
+    faults = [fault for fault in FAULTS if not args.names or fault[0] in args.names]
+    unknown = set(args.names) - {fault[0] for fault in FAULTS}
+    if unknown:
+        raise SystemExit(f"faults: no fault named {', '.join(sorted(unknown))}")
     os.makedirs(args.build, exist_ok=True)
 
     missed = 0
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-        for name, line, caught in pool.map(lambda fault: run(args.build, fault), FAULTS):
+        for name, line, caught in pool.map(lambda fault: run(args.build, fault), faults):
             print(f"{'caught' if caught else 'MISSED'} {name}: {line[:110]}")
             missed += not caught
     if missed:
-        print(f"FAIL {missed} of {len(FAULTS)} planted faults missed")
+        print(f"FAIL {missed} of {len(faults)} planted faults missed")
         sys.exit(1)
-    print(f"PASS all {len(FAULTS)} planted faults caught")
+    print(f"PASS all {len(faults)} planted faults caught")
 
 
 main()

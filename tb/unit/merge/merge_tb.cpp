@@ -140,6 +140,14 @@ struct Result {
     long worst_grant_gap = 0;
     double worst_lane0_blocks = 0;
     uint64_t trace = 1469598103934665603ULL;
+
+    // directed cases
+    long grants = 0;
+    long reads = 0;
+    long read_cycle = -1;          // cycle and address of the last port-B read
+    int read_lane = -1;
+    uint32_t read_address = 0;
+    long block_start = -1;         // cycle of the last word 0 read
 };
 
 class Bench {
@@ -230,6 +238,27 @@ class Bench {
     void error(const char* format, ...) __attribute__((format(printf, 2, 3)));
 
     uint32_t rd_ptr_voted(int elink) const { return rd_ptr_now_[elink]; }
+
+    // A builder outside the traffic model closes or opens a block of its elink.
+    void close_block(int elink) {
+        Builder& builder = builders_[elink];
+        int block = builder.closed & 3;
+        for (int word = BLOCK_WORDS - 1; word >= 0; --word)
+            memory_[elink / SLOTS][((elink % SLOTS) << 9) | (block << 7) | word] =
+                block_word(elink, builder.closed, word);
+        ++builder.closed;
+        builder.open = false;
+        closes_[elink].push_back(now_);
+    }
+
+    void open_block(int elink) {
+        Builder& builder = builders_[elink];
+        int block = builder.closed & 3;
+        for (int word = 0; word < BLOCK_WORDS; ++word)
+            memory_[elink / SLOTS][((elink % SLOTS) << 9) | (block << 7) | word] =
+                poison_word(elink, word);
+        builder.open = true;
+    }
 
   private:
     void observe();
@@ -406,6 +435,7 @@ void Bench::observe() {
             if (!closes_[elink].empty())
                 closes_[elink].pop_front();
             check_order(lane, slot);
+            result_.block_start = now_;
             if (owed_from_ >= 0) {
                 long gap = now_ - owed_from_ - 1;
                 result_.worst_grant_gap = std::max(result_.worst_grant_gap, gap);
@@ -435,6 +465,10 @@ void Bench::observe() {
             }
         }
         last_read_cycle_ = now_;
+        ++result_.reads;
+        result_.read_cycle = now_;
+        result_.read_lane = lane;
+        result_.read_address = address;
 
         // reading_* outputs name the block under read
         if (!top_->reading_valid || top_->reading_lane != lane || top_->reading_slot != slot
@@ -446,6 +480,7 @@ void Bench::observe() {
     if (top_->of_grant) {
         if (!top_->of_block_space)
             error("grant without of_block_space");
+        ++result_.grants;
         fifo_reserved_total_ += BLOCK_WORDS;
 
         // blocks the arbiter had time to see, except the one under read
@@ -1009,6 +1044,79 @@ bool test_reset(const Options& options) {
     return finish(bench, "reset", bench.drain(400000), pass);
 }
 
+// PROTOCOL COUNTEREXAMPLES
+// Lane 0 slot 1 closes its only block and the builder opens the next one.
+// While the block streams the arbiter must not grant the slot again, since
+// its one waiting block is the one in flight. The model closes the block by
+// its flush time after a 100-byte chunk; here the builder stand-in steps
+// wr_ptr directly, which is all the merge sees of it.
+bool test_cex_next_grant(const Options& options) {
+    constexpr int elink = 1;
+    Bench bench(options, options.seed);
+    bench.reset(4);
+    bench.run(20);
+    bench.close_block(elink);
+    bench.open_block(elink);
+    bench.run(400);
+    Result& result = bench.result();
+    if (result.grants != 1)
+        bench.error("%ld grants for one waiting block", result.grants);
+    if (result.reads != BLOCK_WORDS)
+        bench.error("%ld port-B reads for one block", result.reads);
+    if (bench.rd_ptr_voted(elink) != 1)
+        bench.error("rd_ptr of lane 0 slot 1 is %u after one block", bench.rd_ptr_voted(elink));
+    if (result.blocks_out != 1)
+        bench.error("%ld blocks written for one waiting block", result.blocks_out);
+    return finish(bench, "cex_next_grant", bench.drain(4000), true);
+}
+
+// Lane 0 slot 0 closes block 0 and the merge reads it. A stand-in for the
+// lane scrubber reads word 127 on port A in the cycle of the read of word 126
+// and finds an upset. From the next cycle on it writes the word back in the
+// first cycle in which the block is no longer closed in the lane's view,
+// which is rd_ptr seen one cycle late. The write-back must come at r + 129 at
+// the earliest, r being the read of word 0, and never in the cycle of a read
+// of the same word. The write-back keeps the stored data, so only its timing
+// is checked; the lane's own scrubber is covered by the builder bench.
+bool test_cex_release_early(const Options& options) {
+    constexpr int elink = 0;
+    constexpr uint32_t target = BLOCK_WORDS - 1;   // slot 0, block 0, word 127
+    Bench bench(options, options.seed);
+    bench.reset(4);
+    bench.run(20);
+    bench.close_block(elink);
+    bench.open_block(elink);
+
+    uint32_t view = bench.rd_ptr_voted(elink);
+    bool scrub_read = false;
+    long write_back = -1;
+    for (int cycle = 0; cycle < 400 && write_back < 0; ++cycle) {
+        long now = bench.now();
+        bool closed = ((0 - view) & 3) < ((1 - view) & 7);
+        if (scrub_read && !closed)
+            write_back = now;
+        bench.step();
+        Result& result = bench.result();
+        if (result.read_cycle == now && result.read_lane == 0 && (result.read_address & 127) == 126)
+            scrub_read = true;
+        if (write_back == now && result.read_cycle == now && result.read_lane == 0
+            && result.read_address == target)
+            bench.error("scrub write-back meets the port-B read of word 127");
+        view = bench.rd_ptr_voted(elink);
+    }
+    long start = bench.result().block_start;
+    if (write_back < 0)
+        bench.error("block 0 never left the closed range");
+    else if (write_back - start < BLOCK_WORDS + 1)
+        bench.error("write-back possible at r + %ld, before r + 129", write_back - start);
+    std::printf("cex_release_early: read of word 0 at r = %ld, write-back at r + %ld\n", start,
+                write_back - start);
+    bench.run(100);
+    if (bench.result().blocks_out != 1)
+        bench.error("%ld blocks written for one waiting block", bench.result().blocks_out);
+    return finish(bench, "cex_release_early", bench.drain(4000), true);
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -1027,6 +1135,10 @@ int main(int argc, char** argv) {
         pass = test_reset(options);
     else if (options.test == "flush")
         pass = test_flush(options);
+    else if (options.test == "cex_next_grant")
+        pass = test_cex_next_grant(options);
+    else if (options.test == "cex_release_early")
+        pass = test_cex_release_early(options);
     else {
         std::fprintf(stderr, "unknown test %s\n", options.test.c_str());
         return 2;

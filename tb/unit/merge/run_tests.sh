@@ -17,6 +17,8 @@ quick)
     run --test flip --seed 2 --cycles 100000 --flips 2000
     run --test flush --seed 4 --cycles 300000
     run --test reset --seed 3
+    run --test cex_next_grant
+    run --test cex_release_early
     ;;
 full)
     for seed in 1 2 3 4; do
@@ -27,6 +29,8 @@ full)
     run --test flip --seed 5 --cycles 1000000 --flips 20000
     run --test flush --seed 7 --cycles 2000000
     run --test reset --seed 6
+    run --test cex_next_grant
+    run --test cex_release_early
     ;;
 *)
     echo "unknown mode $mode"

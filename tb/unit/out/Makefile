@@ -50,7 +50,7 @@ lint:
 
 # PLANTED FAULTS
 planted:
-	sh planted.sh $(BUILD)/planted
+	sh planted.sh $(BUILD)/planted $(PLANTS)
 
 clean:
 	rm -rf $(BUILD)

@@ -1,13 +1,16 @@
 #!/bin/sh
-# usage: planted.sh BUILD
+# usage: planted.sh BUILD [NAME...]
 # Each fault is planted in a copy of rtl/out and must make its bench fail.
 build=$1
+[ $# -gt 0 ] && shift
+selected=" $* "
 root=$(cd ../../.. && pwd)
 status=0
 mkdir -p "$build"
 
 plant() {
     name=$1 file=$2 pattern=$3 replacement=$4 bench=$5 parameters=$6 arguments=$7
+    [ "$selected" = "  " ] || case "$selected" in *" $name "*) ;; *) return ;; esac
     dir=$build/$name
     rm -rf "$dir"
     mkdir -p "$dir"
@@ -92,4 +95,14 @@ plant overflow_elink_unformed record_mux.sv \
 plant lane_held_late record_mux.sv \
     "(granted == INDEX_BITS'(index)) \& (phase == LOW);" \
     "(granted == INDEX_BITS'(index)) \& (phase == HIGH);" tb_record_mux "" ""
+plant block_space_written async_fifo_write_next.sv \
+    "assign fits = (reserve - remote_units)" \
+    "assign fits = (UNIT_BITS'(pointer >> POSITION_BITS) - remote_units)" tb_block_fifo "" \
+    "+case=cex_block_space"
+plant flush_count_early async_fifo_write_next.sv \
+    "localparam int DRAIN_LAST = 7;" "localparam int DRAIN_LAST = 0;" tb_block_fifo "" \
+    "+case=cex_flush_count"
+plant read_restart_unacknowledged async_fifo_read_next.sv \
+    "request_next = reset | (request" "request_next = reset | (1'b0" tb_block_fifo "" \
+    "+case=cex_flush_restart"
 exit $status

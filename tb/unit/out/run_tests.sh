@@ -30,8 +30,11 @@ run tb_command_receiver +reset_mid &
 run tb_encode_staged &
 run tb_flash_master &
 run tb_flash_master +upsets &
+run tb_block_fifo +case=cex_block_space &
+run tb_block_fifo +case=cex_flush_count &
+run tb_block_fifo +case=cex_flush_restart &
 wait
 
 grep -q '^FAIL' "$log" && status=1
-[ "$(grep -c '^PASS' "$log")" -eq $((2 * $(echo $seeds | wc -w) + 10)) ] || status=1
+[ "$(grep -c '^PASS' "$log")" -eq $((2 * $(echo $seeds | wc -w) + 13)) ] || status=1
 exit $status

@@ -178,6 +178,7 @@ module tb_fifo #(
   int tail = 0;              // words still written after an abandon
   bit flush_seen = 1'b0;
   int flush_word = -1;       // words of the current block written when flushing was seen
+  int flush_id = -1;         // and the block it was
   int tail_flushes = 0;      // timed resets seen with a released block still arriving
   int committed = 0;         // per phase, blocks whose last word was written
 
@@ -226,6 +227,7 @@ module tb_fifo #(
       end else begin
         if (flushing && !flush_seen) begin
           flush_word = writing ? write_index : -1;
+          flush_id = write_id;
           if (granted) begin
             give_back(granted_id);
             granted = 1'b0;
@@ -363,6 +365,7 @@ module tb_fifo #(
 
   // read data two cycles after the read
   int word_expected = 0;
+  int first_after_flush = -1;   // first block started after flush_time
 
   always @(posedge rd_clk) begin
     if (issued[1]) begin
@@ -376,6 +379,8 @@ module tb_fifo #(
       if (rd_payload[63:48] != 16'hB10C || rd_payload[15:8] != 8'h5A)
         fail($sformatf("foreign word %h", rd_payload));
       if (index == 0) begin
+        if (first_after_flush < 0 && $realtime > flush_time)
+          first_after_flush = id;
         if (id <= last_id)
           fail($sformatf("block %0d after block %0d (duplicate or reordered)", id, last_id));
         if (id <= stale_limit && start_times.size() > 0 && start_times[0] > flush_time)
@@ -707,7 +712,167 @@ module tb_fifo #(
     $display("write-back upset %0d: word %0d", number, target);
   endtask
 
+  // PROTOCOL COUNTEREXAMPLES
+  // Each case starts from an empty FIFO after the first reset and replaces
+  // the random sequence (+case=name).
+  int grants = 0;
+
+  always @(posedge wr_clk)
+    if (grant)
+      grants++;
+
+  // cex_block_space: the transmitter is paused (XOFF) and the merge grants
+  // and streams blocks back to back. The sixteenth grant comes while the
+  // fifteenth block streams, and block_space must then stay low until the
+  // reader has taken a block after XON. The writer never holds more than the
+  // FIFO's 2048 words unread.
+  bit space_watch = 1'b0;
+
+  always @(negedge wr_clk) begin
+    if (space_watch && grant && grants == 15 && !(writing && write_id == 14))
+      fail($sformatf("sixteenth grant not decided while the fifteenth block streams (block %0d, writing %0b)",
+                     write_id, writing));
+    if (space_watch && grants >= 16 && blocks_read == 0 && unit_space)
+      fail($sformatf("block_space with %0d blocks granted and none read", grants));
+    if (space_watch && (committed - blocks_read) * UNIT + (writing ? write_index : 0) > DEPTH)
+      fail($sformatf("%0d blocks written, %0d read: a block not yet sent is overwritten",
+                     committed + (writing ? 1 : 0), blocks_read));
+  end
+
+  task automatic cex_block_space();
+    int granted_at_pause;
+    phase_name = "cex_block_space";
+    start_phase();
+    read_stall = 100;
+    write_stall = 0;
+    grants = 0;
+    space_watch = 1'b1;
+    repeat (3608) @(posedge wr_clk);
+    granted_at_pause = grants;
+    if (grants != 16)
+      fail($sformatf("%0d grants while the reader is paused, expected 16", grants));
+    read_stall = 0;
+    wait (blocks_read > 0);
+    repeat (20) @(posedge wr_clk);
+    if (grants == granted_at_pause)
+      fail("no grant after the reader took a block");
+    drain();
+    space_watch = 1'b0;
+    if (committed != blocks_read || blocks_read < 17)
+      fail($sformatf("cex_block_space: written %0d read %0d", committed, blocks_read));
+    $display("cex_block_space: %0d grants in the pause, %0d blocks through", granted_at_pause,
+             blocks_read);
+  endtask
+
+  // cex_flush_count: the read side is reset while the last words of a block
+  // the merge has released are still on their way to the FIFO. The counter
+  // example resets one core cycle after the release, with word 125 at the
+  // write port, but here the request takes three to four core cycles to be
+  // seen and the tail has landed by then. The reset is therefore swept from
+  // word 112 to word 125, and some resets must be seen with the tail still
+  // to come. A released block must be finished, discarded and reported, and
+  // the next block must be the first one read. A block cut before its release
+  // is abandoned, sent again and not reported.
+  task automatic cex_flush_count();
+    int tail_runs = 0;
+    for (int word = UNIT - 16; word < UNIT - 2; word++) begin
+      int target;
+      bit released;
+      phase_name = $sformatf("cex_flush_count word %0d", word);
+      start_phase();
+      read_stall = 0;
+      write_stall = 0;
+      flush_word = -1;
+      flush_id = -1;
+      wait (writing && write_index == 1);
+      target = write_id;
+      wait (writing && write_index == word + 1);
+      @(posedge rd_clk);
+      stale_limit = next_id - 1;
+      flush_time = $realtime;
+      first_after_flush = -1;
+      rd_reset_request = 1'b1;
+      repeat (4) @(posedge rd_clk);
+      rd_reset_request = 1'b0;
+      repeat (400) @(posedge wr_clk);
+      drain();
+      repeat (20) @(posedge wr_clk);
+      released = !(flush_id == target && flush_word >= 0 && flush_word < UNIT - 4);
+      if (flush_id == target && flush_word >= UNIT - 4)
+        tail_runs++;
+      if (released && reported != 1)
+        fail($sformatf("%s: block %0d released, %0d reported", phase_name, target, reported));
+      if (!released && reported != 0)
+        fail($sformatf("%s: block %0d abandoned, %0d reported", phase_name, target, reported));
+      if (first_after_flush != (released ? target + 1 : target))
+        fail($sformatf("%s: block %0d read first after the flush, expected %0d", phase_name,
+                       first_after_flush, released ? target + 1 : target));
+      if (events != 1)
+        fail($sformatf("%s: %0d flush events", phase_name, events));
+      $display("%s: flushing seen at word %0d of block %0d, reported %0d, then block %0d",
+               phase_name, flush_word, flush_id, reported, first_after_flush);
+    end
+    if (tail_runs == 0)
+      fail("cex_flush_count: no reset met the tail of a released block");
+  endtask
+
+  // cex_flush_restart: the read side is reset in the output cycle after the
+  // merge wrote the last word of a block, before the write pointer has
+  // crossed. From its reset until the write side has ended the flush the read
+  // side must show no block, the flushed block is reported, and the next
+  // block written after the reset is the first one read.
+  bit restart_watch = 1'b0;
+  bit restart_flushing_seen = 1'b0;
+
+  always @(posedge rd_clk)
+    if (restart_watch) begin
+      if (flushing)
+        restart_flushing_seen = 1'b1;
+      else if (restart_flushing_seen)
+        restart_watch = 1'b0;
+      if (restart_watch && unit_ready)
+        fail("read side shows a block before the write side has ended the flush");
+    end
+
+  task automatic cex_flush_restart();
+    int target;
+    phase_name = "cex_flush_restart";
+    start_phase();
+    read_stall = 0;
+    write_stall = 0;
+    wait (grant);
+    writer_run = 1'b0;
+    target = granted_id;
+    wait (committed == 1);
+    @(posedge rd_clk);
+    stale_limit = next_id - 1;
+    flush_time = $realtime;
+    first_after_flush = -1;
+    restart_flushing_seen = 1'b0;
+    restart_watch = 1'b1;
+    rd_reset_request = 1'b1;
+    repeat (4) @(posedge rd_clk);
+    rd_reset_request = 1'b0;
+    repeat (100) @(posedge wr_clk);
+    if (restart_watch)
+      fail("write side never ended a flush after the read-side reset");
+    writer_run = 1'b1;
+    wait (grant);
+    writer_run = 1'b0;
+    drain();
+    repeat (20) @(posedge wr_clk);
+    if (reported != 1 || events != 1)
+      fail($sformatf("cex_flush_restart: %0d events reporting %0d blocks, expected one of 1",
+                     events, reported));
+    if (first_after_flush != target + 1 || blocks_read != 1)
+      fail($sformatf("cex_flush_restart: %0d blocks read, block %0d first, expected block %0d only",
+                     blocks_read, first_after_flush, target + 1));
+    $display("cex_flush_restart: block %0d flushed, %0d reported, block %0d read after", target,
+             reported, first_after_flush);
+  endtask
+
   int seed = SEED;
+  string case_name;
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
@@ -717,6 +882,22 @@ module tb_fifo #(
     repeat (10) @(posedge rd_clk);
     rd_reset_request = 1'b0;
     repeat (50) @(posedge wr_clk);
+
+    if ($value$plusargs("case=%s", case_name)) begin
+      case (case_name)
+        "cex_block_space":   cex_block_space();
+        "cex_flush_count":   cex_flush_count();
+        "cex_flush_restart": cex_flush_restart();
+        default:             fail($sformatf("unknown case %s", case_name));
+      endcase
+      if (!BLOCK)
+        fail("the protocol cases need the block FIFO");
+      if (errors == 0)
+        $display("PASS tb_fifo %s", case_name);
+      else
+        $display("FAIL tb_fifo %s, %0d errors", case_name, errors);
+      $finish;
+    end
 
     // clean traffic
     start_phase();
@@ -785,7 +966,10 @@ module tb_fifo #(
   end
 
   initial begin
-    #(64'd400_000_000_000_000);
+    if ($test$plusargs("case="))
+      #(64'd20_000_000_000_000);
+    else
+      #(64'd400_000_000_000_000);
     $display("FAIL tb_fifo timeout in %s", phase_name);
     $finish;
   end
