@@ -94,7 +94,10 @@ first stage (``lane_fifo_crossing``) has one flip-flop per write copy, each
 sampling its own copy, so no voter sits in front of the crossing. The second
 stage is part of the read copies and is loaded with the vote of the three
 first stages, which is a valid Gray value because the three copies differ by
-at most one count.
+at most one count. It is converted to binary on the way into the second
+stage, which keeps the XOR chain out of the level and error logic behind it.
+The vote and the conversion are two LUT levels, which leave most of the
+13.9 ns core period for the first stage to settle.
 
 ``rd_level`` is the synchronised write count minus the read count.
 ``rd_word`` is read combinationally at the voted read pointer, in the cycle of
@@ -172,9 +175,12 @@ The votes are taken over several cycles, because the tracking needs them once
 a frame. When a result arrives while the lane delivers, the aligner keeps
 whether the frame was correctable and whether a symbol was corrected. In the
 five cycles after ``rs_valid`` it then takes eight bits a cycle, d[43]
-first, reading the presented bits and ``rs_data`` in place. The three votes
-are registered in the triplicated input registers at the end of the fifth
-cycle, and the tracking acts on them in the sixth.
+first, reading the presented bits and ``rs_data`` in place. Each corrected
+bit is marked by the neighbour it equals, as leading when it equals the bit
+after it and as trailing when it equals the bit before it, so a steady error
+carries both marks. The two flags of the frame are registered in the
+triplicated input registers at the end of the fifth cycle, and the tracking
+acts on them in the sixth (see Tracking and re-centre for how they are read).
 
 Both sources change at the end of the next ``frame_valid`` cycle, when the
 presented bits are loaded again and the decoder loads the next frame. With
@@ -190,7 +196,9 @@ Header search and lock
 
 After reset the aligner pulses ``restart``, holds ``delay_loadn`` low for four
 cycles (the tap returns to ``DEL_VALUE``, 64) and waits for the FIFO to reach
-half full. It then searches one offset at a time:
+half full. The level test is registered in the input registers, so the
+search starts one cycle after the level reaches ``FIFO_HALF``. It then
+searches one offset at a time:
 
 * a presented frame with a bad local header check moves to the next offset,
 * a frame with a good header whose feedback is not good also moves on,
@@ -262,8 +270,10 @@ A sample can only take the value of a neighbouring bit, so a sampling point
 near an edge gives votes of one kind and never a steady error. Random bit
 errors (a noisy link, upsets in the sender) give all three equally often. A
 frame with a steady error, or with both votes, is therefore taken as a sign
-of noise. The lane keeps a tally of up to 15 for one direction, the lean, and
-decides as follows:
+of noise. In terms of the two flags of the frame, a sign of noise is both
+flags, an early vote is the leading flag alone and a late vote the trailing
+flag alone. The lane keeps a tally of up to 15 for one direction, the lean,
+and decides as follows:
 
 1. A vote for the lean adds one to the tally. A contrary vote or a sign of
    noise takes two off, down to zero, and a contrary vote at zero turns the
@@ -503,11 +513,12 @@ Module                   Copies            Bits   Content
                          to c                     and flag, and a flag set while
                                                   writes are held off
 ``lane_fifo``            ``read_copy_a``   12     read count, second synchroniser
-                         to c                     stage of the Gray count and of the
-                                                  quiet flag, error flag
+                         to c                     stage of the write count (in
+                                                  binary) and of the quiet flag,
+                                                  error flag
 ``lane_fifo_crossing``   ``first_a`` to c  6      first synchroniser stage, one per
                                                   write copy
-``lane_align``           ``copy_a`` to c   84     mode (3), cadence (5) and stretch
+``lane_align``           ``copy_a`` to c   82     mode (3), cadence (5) and stretch
                                                   flag, slot and shift (8), tap (7),
                                                   DELAYF pins (3), run (4), count
                                                   (7), loss pulse, held loss,
@@ -515,7 +526,7 @@ Module                   Copies            Bits   Content
                                                   tracking trend, age, settling,
                                                   tally, lean, doubt and recall
                                                   (21), re-centre toggle, direction
-                                                  and load count (6), and 16 bits of
+                                                  and load count (6), and 14 bits of
                                                   input registers
 ``align_engine``         ``copy_a`` to c   111    job, phase, lane, serve, relock,
                                                   goal and home taps, frame count,
@@ -528,8 +539,10 @@ The lane's ``run`` holds the frames still to skip (values 8 to 15) and then
 the good-frame run, or the bad-header run while delivering. ``count`` holds
 the offsets tried in the pass, the taps left of the half-bit move or of a
 tracking step, or the load flag during the FIFO restart. The input registers
-of the aligner hold the RS feedback and the engine bus of the last cycle, the
-votes of the last frame with the count of vote steps left (3 bits) and the two
+of the aligner hold the FIFO level test, the RS feedback (2 bits, none, bad
+header, header good with a codeword beyond correction, or good) and the engine
+bus of the last cycle, the leading and trailing flags of the last frame with
+the count of vote steps (3 bits, 1 when the flags are complete) and the two
 flags kept for them, and those of the engine hold the queue requests of all
 lanes and the bus of the served lane. The partial votes and the header flag
 are plain data registers like the presented bits, because a flip there acts
@@ -712,6 +725,64 @@ the voted read pointer.
 
 The triplication check passes with the same group counts as before, 16
 aligner groups of 252 bits instead of 267.
+
+Vote flags and slice timing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Three changes took two bits out of each aligner copy, and none of them
+changes a delivered frame:
+
+* The edge votes are kept as two flags, leading and trailing, where early,
+  late and steady took three. A steady error sets both, which the tracking
+  reads as noise, as it did before. Each per-bit test now takes three inputs
+  (the sampled bit and two corrected bits) where it took four.
+* The RS feedback is a 2-bit code (none, bad header, good header with a
+  codeword beyond correction, good) in place of three flags, and the vote
+  step count marks the cycle in which the votes are complete, which took out
+  the judged flag.
+* The FIFO level test at the end of a restart is registered in the input
+  registers, which adds a bit. The search therefore starts one cycle later
+  after every FIFO restart.
+
+The unit testbench gave the same trace, cycle by cycle, for every case of the
+short list with the first two changes. The third moves the start of the
+cadence by one cycle, so the traces differ, while every case still passes
+with the same first-lock figures to within one frame. With all three, every
+planted case fails as it should, and of the long list only
+``drift_bounded_early`` fails, on the same three seeds as before (4301, 4305
+and 4319).
+
+At 06ee7f9 the slice missed its core target. Its worst path ran from the
+builder's registered copies of the merge read pointers through their vote,
+the slot multiplexer, the space subtraction and the step plan into stage 2,
+ten LUT levels and 10.70 ns, of which 7.75 ns was routing. The builder now
+makes the plan for both outcomes of the space test and selects last, and it
+tests for no space by equality. The worst path then moved to the lane FIFO,
+from the second synchroniser stage through the Gray conversion, the level
+subtraction and the half-full test into the aligner's restart logic
+(10.84 ns). The second stage now holds the write count in binary (see
+Elastic FIFO), and the half-full test is registered as above.
+
+Out of context (``make ooc``, flow mapping, seed 1). Before is 06ee7f9, after
+is 06ee7f9 with these changes. Cells are nextpnr's TRELLIS_COMB count.
+
+=================  ===========  ==========  =====  ===========  ==========  =====
+Unit               Fmax before  Cells       FF     Fmax after   Cells       FF
+                                before      before              after       after
+=================  ===========  ==========  =====  ===========  ==========  =====
+``lane_slice``     93.4 MHz     3,933       2,635  102.4 MHz    3,929       2,628
+``lane_align``     98.7 MHz     703         501    104.3 MHz    670         494
+``block_builder``  98.1 MHz     1,768       800    101.5 MHz    1,772       800
+=================  ===========  ==========  =====  ===========  ==========  =====
+
+The capture clock of the slice went from 180.5 to 198.0 MHz. Alone, the
+aligner came down from 577 to 544 LUT4 (44 CCU2C before and after), while
+the FIFO went from 57 to 60 LUT4 and the builder rose by about 13 LUT4 for
+the second plan. In the flattened slice the net gain is 4 LUT4 and seven
+flip-flops. The slice reaches 101.2 and 102.0 MHz on seeds 2 and 3. The
+other units were run on seed 1 only.
+
+The triplication check passes with 16 aligner groups of 246 bits.
 
 Verification
 ^^^^^^^^^^^^

@@ -176,6 +176,8 @@ module block_builder
   /* verilator lint_on UNUSEDSIGNAL */
   logic                    read_flush_due, read_near_end, read_last_byte;
   logic [2:0]              step_space;
+  logic                    space_none;
+  step_plan_t              plan_full, plan_room;
   step_plan_t              step_plan, s2_plan, s2_decided;
   logic                    s2_start;
   logic                    s2_space_none, s2_space_one, s2_near_end, s2_last_byte;
@@ -205,7 +207,7 @@ module block_builder
     s2_char_byte      <= char_byte;
     s2_char_rs_bad    <= char_rs_bad;
     s2_start          <= step_plan.start;
-    s2_space_none     <= step_space == 3'd0;
+    s2_space_none     <= space_none;
     s2_space_one      <= step_space <= 3'd1;
   end
 
@@ -250,10 +252,18 @@ module block_builder
   assign step_view  = rd_view[char_slot];
   assign step_space = step_view + 3'd4 - read_fields.sequence_number[2:0];
 
-  assign step_plan = plan_step(read_fields, frame_tick, slot_restart, char_valid, char_k, char_error,
+  // The ring view arrives late through its voter and the slot multiplexer,
+  // so the plan is made for both outcomes and the space test selects last.
+  // No space is an equality test, since 4 - x is 0 only for x = 4 mod 8.
+  assign space_none = step_view == (read_fields.sequence_number[2:0] ^ 3'd4);
+
+  assign plan_full = plan_step(read_fields, frame_tick, slot_restart, char_valid, char_k, char_error,
                                char_rs_bad, !char_error && char_k && char_byte == SOP,
-                               char_k && char_byte == EOP, char_byte == IDLE, step_space == 3'd0,
-                               read_flush_due);
+                               char_k && char_byte == EOP, char_byte == IDLE, 1'b1, read_flush_due);
+  assign plan_room = plan_step(read_fields, frame_tick, slot_restart, char_valid, char_k, char_error,
+                               char_rs_bad, !char_error && char_k && char_byte == SOP,
+                               char_k && char_byte == EOP, char_byte == IDLE, 1'b0, read_flush_due);
+  assign step_plan = space_none ? plan_full : plan_room;
 
   block_step step (
     .context_in(s2_context), .plan(s2_plan), .slot(s2_slot), .frame_tick(s2_tick),

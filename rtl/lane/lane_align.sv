@@ -85,7 +85,9 @@ module lane_align
   // and the reverse near the trailing edge. d[83] is sent first. Only d[82:43]
   // vote, which halves the logic and delays the first step of a lock a little.
   // A corrected bit equal to both its neighbours cannot come from the sampling
-  // point, so it marks random errors on the link.
+  // point, so it marks random errors on the link. Each bit is classed only by
+  // the neighbour it equals, so a steady bit counts on both sides, and a frame
+  // with both kinds is noise.
   //
   // The votes are needed once a frame, so they are taken eight bits a cycle,
   // d[43] first, in the five cycles after the result. The presented bits and
@@ -99,17 +101,15 @@ module lane_align
   logic [7:0]   wrong;
   logic [7:0]   after_change;   // differs from the bit sent before it
   logic [7:0]   before_change;  // differs from the bit sent after it
-  logic [2:0]   seen;           // early, late and steady in the steps so far
-  logic [7:0]   early_bits;
-  logic [7:0]   late_bits;
-  logic [7:0]   steady_bits;
-  logic         taking;
+  logic [1:0]   seen;           // leading and trailing in the steps so far
+  logic [7:0]   leading_bits;
+  logic [7:0]   trailing_bits;
 
   always_ff @(posedge clk) begin
     if (frame_valid) presented <= frame[114:75];
   end
 
-  assign group = VOTE_STEPS - feed.judge;
+  assign group = VOTE_STEPS + 3'd1 - feed.judge;
 
   always_comb begin
     sampled   = '0;
@@ -125,31 +125,27 @@ module lane_align
   assign wrong         = sampled ^ corrected[8:1];
   assign after_change  = corrected[9:2] ^ corrected[8:1];
   assign before_change = corrected[8:1] ^ corrected[7:0];
-  assign early_bits    = wrong & after_change & ~before_change;
-  assign late_bits     = wrong & before_change & ~after_change;
-  assign steady_bits   = wrong & ~before_change & ~after_change;
+  assign leading_bits  = wrong & ~before_change;
+  assign trailing_bits = wrong & ~after_change;
 
   always_ff @(posedge clk) begin
     if (rs_valid) seen <= '0;
-    else          seen <= seen | {|early_bits, |late_bits, |steady_bits};
+    else          seen <= seen | {|leading_bits, |trailing_bits};
   end
 
   // INPUT REGISTERS
   // The RS feedback and the engine bus are registered inside the copies, so
-  // an upset there is outvoted like one in the state.
-  assign taking = feed.judge != 3'd0;
-
+  // an upset there is outvoted like one in the state. The vote steps count
+  // judge down from VOTE_STEPS + 1 to 2, and judge is 1 in the cycle after
+  // the votes are registered.
   always_comb begin
-    feed_next.fed        = rs_valid;
-    feed_next.fed_header = rs_valid && rs_header_ok;
-    feed_next.fed_good   = rs_valid && rs_header_ok && !rs_uncorrectable;
+    feed_next.half       = rd_level >= FIFO_HALF;
+    feed_next.fed        = !rs_valid ? FED_NONE : !rs_header_ok ? FED_HEADER : rs_uncorrectable ? FED_CODE : FED_GOOD;
     feed_next.usable     = rs_valid ? !rs_uncorrectable : feed.usable;
     feed_next.corrected  = rs_valid ? !rs_uncorrectable && rs_corrected != 3'd0 : feed.corrected;
-    feed_next.judge      = (rs_valid && delivering) ? VOTE_STEPS : taking ? feed.judge - 3'd1 : 3'd0;
-    feed_next.judged     = feed.judge == 3'd1;
-    feed_next.early      = feed.judge == 3'd1 && feed.usable && (seen[2] || early_bits != 8'd0);
-    feed_next.late       = feed.judge == 3'd1 && feed.usable && (seen[1] || late_bits != 8'd0);
-    feed_next.steady     = feed.judge == 3'd1 && feed.usable && (seen[0] || steady_bits != 8'd0);
+    feed_next.judge      = (rs_valid && delivering) ? VOTE_STEPS + 3'd1 : (feed.judge != 3'd0) ? feed.judge - 3'd1 : 3'd0;
+    feed_next.leading    = feed.judge == 3'd2 && feed.usable && (seen[1] || leading_bits != 8'd0);
+    feed_next.trailing   = feed.judge == 3'd2 && feed.usable && (seen[0] || trailing_bits != 8'd0);
     feed_next.serve      = engine_down[DOWN_SERVE];
     feed_next.relock     = engine_down[DOWN_RELOCK];
     feed_next.toward     = engine_down[DOWN_TOWARD];
@@ -173,7 +169,6 @@ module lane_align
   // NEXT STATE
   logic header_seen;      // header check of the presented frame
   logic header_good;
-  logic fifo_half;
   logic counting;
   logic tick;
   logic served;
@@ -184,6 +179,7 @@ module lane_align
   logic advance_late;
   logic wrap;
   logic stepping;
+  logic judged;
   logic noise;
   logic calm;
   logic vote_up;
@@ -198,7 +194,6 @@ module lane_align
   logic [3:0] tally_step;
 
   assign header_good = header_seen;
-  assign fifo_half   = rd_level >= FIFO_HALF;
 
   // The frame is presented in cycle 1 and its header is checked in cycle 2,
   // from a register, since the assembly register moves on in cycle 2.
@@ -230,9 +225,10 @@ module lane_align
   // it back, since the first errors of a noisy link look like a vote. The
   // trend lapses after 64 x 256 frames without a step, long before a drift
   // could carry the sampling point across the eye to the other edge.
-  assign noise      = feed.steady || (feed.early && feed.late);
-  assign vote_up    = feed.late && !feed.early && !feed.steady;
-  assign vote_down  = feed.early && !feed.late && !feed.steady;
+  assign judged     = feed.judge == 3'd1;
+  assign noise      = feed.leading && feed.trailing;
+  assign vote_up    = feed.trailing && !feed.leading;
+  assign vote_down  = feed.leading && !feed.trailing;
   assign calm       = s.age >= TRACK_CALM;
   assign agrees     = s.lean ? vote_down : vote_up;
   assign opposes    = s.lean ? vote_up : vote_down;
@@ -240,9 +236,9 @@ module lane_align
   assign tally_step = s.tally + {lower, lower, lower, !lower};   // two off or one on
   assign tally_full = agrees && s.tally == TRACK_TALLY - 4'd1;
   assign step_up    = (tally_full && !s.lean)
-                   || (calm && (vote_up || (s.trend && !s.direction && feed.corrected && !feed.early && !feed.steady)));
+                   || (calm && (vote_up || (s.trend && !s.direction && feed.corrected && !feed.leading)));
   assign step_down  = (tally_full && s.lean)
-                   || (calm && (vote_down || (s.trend && s.direction && feed.corrected && !feed.late && !feed.steady)));
+                   || (calm && (vote_down || (s.trend && s.direction && feed.corrected && !feed.trailing)));
 
   always_comb begin
     n            = s;
@@ -284,7 +280,7 @@ module lane_align
 
     // tracking, one step away from the edge the votes point to, on the
     // votes of a frame fed while delivering
-    if (feed.judged && delivering) begin
+    if (judged && delivering) begin
       if (frame_count[7:0] == 8'd0) begin
         if (s.age == 6'd63) n.trend = 1'b0;
         else                n.age   = s.age + 6'd1;
@@ -334,12 +330,12 @@ module lane_align
     end
 
     // RS feedback
-    if (feed.fed) begin
+    if (feed.fed != FED_NONE) begin
       case (s.mode)
         MODE_SEARCH, MODE_RELOCK: begin
           if (!counting) begin
             n.run = s.run + 4'd1;
-          end else if (!feed.fed_good) begin
+          end else if (feed.fed != FED_GOOD) begin
             if (s.mode == MODE_SEARCH) begin
               advance      = 1'b1;
               advance_late = 1'b1;
@@ -358,9 +354,9 @@ module lane_align
         end
 
         MODE_FIRST, MODE_TRACK: begin
-          n.run = feed.fed_header ? 4'd0 : s.run + 4'd1;
+          n.run = (feed.fed == FED_HEADER) ? s.run + 4'd1 : 4'd0;
 
-          if (!feed.fed_header && s.run == LOSS_RUN - 4'd1) begin
+          if (feed.fed == FED_HEADER && s.run == LOSS_RUN - 4'd1) begin
             n.mode  = MODE_SEARCH;
             n.count = 7'd0;
             n.run   = 4'd14;
@@ -422,7 +418,7 @@ module lane_align
       // restart again while the FIFO still reports an error, for example
       // while the capture side is coming out of reset
       if (s.cycle >= 5'd8 && rd_error) n.cycle = 5'd0;
-      if (s.cycle >= 5'd8 && fifo_half && !rd_error && !s.move) begin
+      if (s.cycle >= 5'd8 && feed.half && !rd_error && !s.move) begin
         n.mode  = MODE_SEARCH;
         n.cycle = 5'd0;
         n.run   = 4'd14;
@@ -452,7 +448,7 @@ module lane_align
     // not pass through the RS decoder. A loss while a delivered frame is
     // still in there is therefore pulsed one cycle after that frame's
     // result, so the frame is decoded whole before the restart.
-    flight_next   = frame_deliver || (flight && !feed.fed);
+    flight_next   = frame_deliver || (flight && feed.fed == FED_NONE);
     loss_due_next = 1'b0;
     if (loss_due || (delivering && n.mode != MODE_FIRST && n.mode != MODE_TRACK)) begin
       if (flight_next) loss_due_next = 1'b1;

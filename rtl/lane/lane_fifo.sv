@@ -21,7 +21,7 @@ module lane_fifo (
   logic [14:0] write_a, write_b, write_c;   // {closed, quiet, hold, gray, count}
   logic [8:0]  write_v;                     // {closed, hold, count}
   logic [14:0] write_next;
-  logic [11:0] read_a, read_b, read_c;      // {error, quiet, gray, count}
+  logic [11:0] read_a, read_b, read_c;      // {error, quiet, written, count}
   logic [11:0] read_v;
   logic [11:0] read_next;
   logic [5:0]  pointer;                     // {quiet, gray} after the first stage
@@ -98,7 +98,7 @@ module lane_fifo (
 
   assign error   = read_v[11];
   assign quiet   = read_v[10];
-  assign written = gray_to_bin(read_v[9:5]);
+  assign written = read_v[9:5];
   assign count   = read_v[4:0];
 
   assign rd_word  = memory[count[3:0]];
@@ -117,6 +117,9 @@ module lane_fifo (
     end
   end
 
-  assign read_next = {error_next, pointer, count_next};
+  // The second stage takes the write count in binary. The Gray value from
+  // the vote is valid, and converting it there keeps the XOR chain out of
+  // the level and error logic behind the stage.
+  assign read_next = {error_next, pointer[5], gray_to_bin(pointer[4:0]), count_next};
 
 endmodule

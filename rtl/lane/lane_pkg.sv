@@ -51,6 +51,12 @@ package lane_pkg;
   localparam logic [3:0] LOAD_WAIT     = 4'd10;      // core cycles until the capture side has loaded the tap
   localparam logic [2:0] VOTE_STEPS    = 3'd5;       // cycles to take the edge votes, eight bits each
 
+  // RS FEEDBACK CODES
+  localparam logic [1:0] FED_NONE   = 2'd0;
+  localparam logic [1:0] FED_HEADER = 2'd1;        // bad header
+  localparam logic [1:0] FED_CODE   = 2'd2;        // good header, a codeword beyond correction
+  localparam logic [1:0] FED_GOOD   = 2'd3;
+
   // LANE STATE
   typedef struct packed {
     logic       stretch;    // this frame period reads one word more
@@ -81,16 +87,13 @@ package lane_pkg;
 
   // LANE INPUT REGISTERS
   typedef struct packed {
-    logic       fed;        // RS feedback of the last frame
-    logic       fed_header;
-    logic       fed_good;
+    logic       half;       // FIFO level at FIFO_HALF or above
+    logic [1:0] fed;        // RS feedback of the last frame, FED_NONE to FED_GOOD
     logic       usable;     // the frame being voted on was correctable
     logic       corrected;  // and RS corrected a symbol in it
-    logic [2:0] judge;      // vote steps left for that frame
-    logic       judged;     // its votes are complete
-    logic       early;      // a corrected bit took the value of the bit before it
-    logic       late;       // or of the bit after it
-    logic       steady;     // a corrected bit equal to both neighbours, so not a timing error
+    logic [2:0] judge;      // vote steps left for that frame, 1 once its votes are complete
+    logic       leading;    // a corrected bit equal to the bit after it (early vote or steady)
+    logic       trailing;   // a corrected bit equal to the bit before it (late vote or steady)
     logic       serve;
     logic       relock;
     logic       toward;     // the engine's goal differs from the tap
