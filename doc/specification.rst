@@ -719,12 +719,10 @@ Module                 Ports
                        ``out_corrected[2:0]``. Fixed latency of at most 13 cycles,
                        ``out_data`` held until the next ``in_valid``, one frame per 18
                        cycles
-``descrambler``        ``in_valid``, ``in_data[83:0]``, ``in_tag``; ``out_valid``,
-                       ``out_data[83:0]`` (held until the next frame), ``out_tag``;
-                       latency 1
-``elink_decoder``      frame in (``frame_valid``, ``frame_data[83:0]`` descrambled and
-                       held until the next ``frame_valid``, ``deliver``, ``first``,
-                       ``uncorrectable``), ``mode[1:0]``;
+``elink_decoder``      frame in from ``rs_decoder`` (``in_valid``, ``in_data[83:0]``
+                       corrected and still scrambled, held until the next frame,
+                       ``in_deliver``, ``in_first``, ``in_uncorrectable``), ``mode[1:0]``;
+                       descrambles the frame (no separate descrambler);
                        characters out, at most one every two cycles, eight per frame:
                        ``char_valid``, ``char_slot[1:0]``, ``char_byte[7:0]``,
                        ``char_k``, ``char_error``, ``char_rs_bad``; ``slot_restart[3:0]``

@@ -33,7 +33,7 @@ DEVICE_RESOURCES = [
 UNIT_ESTIMATES = [
     ("Lane receiver, alignment, elastic FIFO", ["lane_capture", "lane_fifo", "lane_align", "align_engine"], [],
      8000, 0, 10900, 11550),
-    ("Descrambler and RS decoder", ["rs_decoder", "descrambler"], [], 14400, 0, 8960, 5760),
+    ("Descrambler and RS decoder", ["rs_decoder"], [], 14400, 0, 8960, 5760),
     ("8b/10b decode, block builder, SECDED", ["elink_decoder", "block_builder"], ["lane_slice"], 14400, 128,
      21600, 22400),
     ("Round-robin merge, output block FIFO", ["merge", "output_fifo", "record_fifo", "record_mux"],

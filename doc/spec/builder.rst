@@ -1,7 +1,7 @@
 Elink decoder and block builder
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane slice turns its descrambled frames into characters in one
+Each lane slice turns its corrected frames into characters in one
 ``elink_decoder`` and packs them into blocks in one ``block_builder``. Both are
 time-shared over the elinks of the lane. The decoder issues *steps*, each of
 which names one slot and carries a character, a frame tick or an alignment
@@ -12,8 +12,8 @@ writes the finished buffer words to port A of the lane buffer.
 Steps
 ^^^^^
 
-A frame time is 18 cycles. It starts with every delivered frame from the
-descrambler, and after 18 cycles without one. While a lane delivers nothing,
+A frame time is 18 cycles. It starts with every delivered frame, in the cycle
+after the RS decoder's ``out_valid``, and after 18 cycles without one. While a lane delivers nothing,
 its blocks therefore age once per 18 cycles, which is once per frame sent on
 the lane, as the model ages them. Frames that are not delivered start no frame
 time, because the aligner's search can space them 21 cycles apart, and a
@@ -64,8 +64,16 @@ each of them needs a context access of its own.
 Elink decoding
 ^^^^^^^^^^^^^^
 
-The descrambler holds ``frame_data`` from one ``frame_valid`` to the next,
-so the decoder takes each character from it when the character is needed.
+The decoder takes the RS decoder's output (``in_valid``, ``in_data`` and
+the tags) directly. ``frame_valid`` and the tags are the same inputs one
+cycle later, the cycle in which the descrambler used to present the frame,
+so every step below keeps its old cycle. The RS decoder holds ``out_data``
+until its next frame is loaded, which is never less than five cycles after
+``out_valid`` under its one-frame-per-18-cycles contract, so characters 0 to
+2 (taken 1, 3 and 5 cycles after ``in_valid``) are read from ``in_data``
+itself. The decoder keeps only bits 49:0, still scrambled, as
+``frame_data`` for characters 3 to 7. Each character is descrambled on its
+way into the window, as the RS decoder's section on descrambling describes.
 Character register k copies character k in the cycle before its step loads
 the window and is zero in every other cycle, so the window takes the OR of
 the eight registers. The load enables do the selection that an 8:1
@@ -161,8 +169,8 @@ next decode, which is then always an unaligned one, writes both memories and
 clears the bit. No decode falls in the cycle that starts a frame time, so a
 restart and the clear of a stale bit never meet.
 
-The bit history, character registers, window and decode results are data
-registers. They are single, because a flip in one of them does no more harm
+The held frame, descrambler tail, bit history, character registers, window
+and decode results are data registers. They are single, because a flip in one of them does no more harm
 than a bit error on the elink.
 
 We reworked the decoder for area, and its outputs are the same in every
@@ -437,10 +445,10 @@ as the decoder's step outputs are.
 Lane slice
 ^^^^^^^^^^
 
-``lane_slice`` connects capture, elastic FIFO, aligner, RS decoder,
-descrambler, elink decoder, block builder and one ``ebr_dual`` of 2048 x 72.
-The RS decoder carries ``{deliver, first}`` as its tag and the descrambler
-``{uncorrectable, deliver, first}``. The aligner's ``lock_lost`` pulse
+``lane_slice`` connects capture, elastic FIFO, aligner, RS decoder, elink
+decoder, block builder and one ``ebr_dual`` of 2048 x 72. The RS decoder
+carries ``{deliver, first}`` as its tag, and the elink decoder takes the tag
+and ``out_uncorrectable`` with the frame. The aligner's ``lock_lost`` pulse
 restarts the elinks at the decoder's next frame time.
 
 A lane offers a record with ``record_valid`` while one is pending. One
@@ -513,10 +521,11 @@ in Verilator, Icarus and Yosys (read_slang) and runs two Verilator benches
 linked with the reference model.
 
 * The decoder bench sends 300 random chunks per slot through a
-  ``LaneSender`` with random bit skew in every mode and compares the decoded
+  ``LaneSender`` with random bit skew and a random starting scrambler state in
+  every mode and compares the decoded
   chunks with those sent, and the slow-control groups with ``LaneReceiver``.
   It also checks that two steps of one slot are never one cycle apart.
-* The builder bench drives the decoder and builder with descrambled
+* The builder bench drives the decoder and builder with corrected
   ``LaneSender`` frames, every 18 cycles, and a merge stand-in that reads
   closed blocks from port B by the voted ``wr_ptr`` and steps ``rd_ptr``. Every
   block read back is SECDED-checked and compared word for word with the
@@ -552,14 +561,16 @@ flush burst                                every slot flushes in the same frame,
                                            trailer spilled                         queue 2
 =========================================  ======================================  ======
 
-``make -C tb/unit/builder planted`` plants ten faults in copies of the RTL
-(disparity after a comma, nibble order of a group, trailer type of a last
-subchunk, split position, zero fill held off for every age the flush time
-allows, the uncorrected word written back by the scrubber, a queue take
-from an empty queue while a bundle is written, and the three scrubber rules
-of the protocol counterexamples: no hold in a closed block, a hold from port
-B, no cancel) and fails unless every one of them fails a bench. All ten are
-caught. The queue take fault is reported by the
+``make -C tb/unit/builder planted`` plants thirteen faults in copies of the RTL
+(disparity after a comma, the 23-bit descrambler tap of the characters, the
+tail reload from the frame before, the 23-bit tap of the slow-control bits,
+nibble order of a group, trailer type of a last subchunk, split position,
+zero fill held off for every age the flush time allows, the uncorrected word
+written back by the scrubber, a queue take from an empty queue while a
+bundle is written, and the three scrubber rules of the protocol
+counterexamples: no hold in a closed block, a hold from port B, no cancel)
+and fails unless every one of them fails a bench. All thirteen are caught.
+The queue take fault is reported by the
 write queue collision check as well as by the block comparison. The zero fill
 fault shows stale words past the data of the last, flushed block of every
 length case, which confirms that the benches check the padding of reused ring
@@ -571,8 +582,11 @@ protocol (see the verification notes).
 
 Not yet covered: upsets in a control copy
 or in a copy of the context, alignment or queue memories, a reset in
-mid-traffic, a flush time write while blocks are open, and the lane slice as
-a whole. The rings never fill in the overflow case while
+mid-traffic (which also clears the descrambler history), a flush time write
+while blocks are open, and the lane slice as a whole. Reading characters 0 to
+2 in place relies on the RS decoder's hold, which only the top-level bench
+exercises, because the unit benches hold ``in_data`` for the whole frame
+time. The rings never fill in the overflow case while
 the builder's view of a release is in flight, because the bench releases
 blocks between frames.
 

@@ -1,8 +1,8 @@
 Reed-Solomon decoder and descrambler
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane slice has one ``rs_decoder`` followed by one ``descrambler``. The
-decoder works on one frame at a time. Its latency of 13 cycles is below the
+Each lane slice has one ``rs_decoder``, whose corrected data goes to the
+elink decoder, still scrambled. The decoder works on one frame at a time. Its latency of 13 cycles is below the
 18-cycle frame period, so a frame has left before the next one arrives and no
 register ever holds two frames. The 116 bits after the header are loaded into
 a frame register, the two codewords are decoded through one shared pipeline,
@@ -29,7 +29,8 @@ The data outputs are valid in the ``out_valid`` cycle and hold their values
 until the next ``in_valid``. The aligner reads ``out_data[83:42]`` for its
 edge votes in the five cycles after ``out_valid``, the last of which is the
 next ``in_valid`` cycle, so both the hold and the latency of 13 cycles are
-part of the contract. ``in_frame`` is sampled in the ``in_valid`` cycle
+part of the contract. The elink decoder also reads ``out_data[79:50]`` in the
+fifth cycle after ``out_valid``. ``in_frame`` is sampled in the ``in_valid`` cycle
 only, but in that cycle it and ``in_valid`` also feed the first syndrome step
 through one Horner sum, so both should come straight from registers or
 shallow logic (in ``lane_slice`` they come from ``frame`` and a decode of the
@@ -175,6 +176,16 @@ These ideas were measured and dropped:
   the index. It took 17 LUT4 more than the 21 comparators (33 more with a
   relaxed delay target), because the mapper already shares the comparators.
 
+Two more were measured with the flow's mapping (``flow/map_area.ys``), on
+the unit's own module:
+
+* A locator register per codeword, zero unless its root is applied in the
+  next step, so that a symbol hit compares four bits and needs no step
+  decode. The module stayed at 508 LUT4, with three flip-flops more.
+* Codeword 1 with two positions per step over the load cycle and steps 1 to
+  6, which its later entry into the key equation leaves room for. This gave
+  507 LUT4 against 508, within the mapper's noise.
+
 The correction therefore stays as it was, with 84 LUT4 for the in-place XOR
 on the data symbols and about 34 for the symbol hits. The value stage shares
 one multiplier and one inverse between the two roots, as before.
@@ -200,30 +211,40 @@ Note that ``read_slang`` flattens the design unless it is given
 (251 instead of 259 flip-flops), so every synthesis run of this unit must keep
 the hierarchy.
 
-Descrambler
-^^^^^^^^^^^
+Descrambling
+^^^^^^^^^^^^
 
-The descrambler keeps the last 23 received data bits as ``history``, the newest
-in bit 0, the same order as the reference model. With the stream taken oldest
-first as ``{history, in_data}``, output bit n is the XOR of stream bits n,
-n + 18 and n + 23. ``history`` is loaded with ``in_data[22:0]`` on every
-``in_valid``. The decoder passes every frame it receives, delivered or not, so
-the descrambler sees every frame the aligner frames. Reset clears ``history``
-to zero.
+The corrected data leaves the decoder still scrambled and goes straight to
+the ``elink_decoder``. That decoder reads characters 0 to 2 (``out_data[79:50]``)
+in place, 1, 3 and 5 cycles after ``out_valid``, and keeps bits 49:0 for the
+rest of its frame time. There is no separate descrambler. The elink
+decoder takes the frame one 10-bit character at a time anyway, so it
+descrambles each character on its way into the bit window, and the four
+slow-control bits when the frame arrives. This takes 10 XOR gates for the
+characters and 4 for the slow-control bits instead of 84, at the cost of a
+23-bit tail register and its load multiplexer.
 
-===============  ======  =======  ==================================
-Port             Dir     Width    Use
-===============  ======  =======  ==================================
-``in_valid``     in      1        from ``rs_decoder`` ``out_valid``
-``in_data``      in      84       corrected, scrambled
-``in_tag``       in      ``TAG``
-``out_valid``    out     1        one cycle after ``in_valid``
-``out_data``     out     84       descrambled, held until the next frame
-``out_tag``      out     ``TAG``
-===============  ======  =======  ==================================
+The rule is the specification's, over the stream of received data bits with
+d[83] of each frame first: u(k) = t(k) ^ t(k-18) ^ t(k-23). Bit j of
+character g (frame bit 70 - 10g + j) needs the stream bits 18 and 23 places
+earlier, which all lie in the 23 bits before the character's first bit. The
+decoder keeps those 23 bits as ``tail``:
 
-The elink decoder reads ``out_data`` one character at a time over its whole
-frame time and keeps no copy of it, so the hold is part of the port contract.
+* every frame, delivered or not, loads ``tail`` with its own slow-control bits
+  and the last 19 data bits of the frame before, which is still held in that
+  cycle,
+* every character load of a delivered frame shifts the character's ten
+  scrambled bits into ``tail``,
+* the slow-control bits of a frame are descrambled on arrival from the new
+  frame and bits 22 to 14 of the held frame before, and registered.
+
+A frame that is not delivered has no character loads, and the next frame
+reloads the tail from the held data, so the descrambler state follows every
+frame the decoder passes, as the specification requires. Reset clears the
+held frame, so the first frame after reset is descrambled against a zero
+history, as before. The rule needs each delivered frame's character loads to
+end before the next frame arrives, which the spacing rule of the history
+queue (last load in cycle 15) already guarantees.
 
 Coding modules
 ^^^^^^^^^^^^^^
@@ -273,8 +294,9 @@ one lane           619    368
 The requirements estimate about 900 LUTs per lane for the decoder and
 descrambler (14,400 for sixteen lanes). The measured 619 per lane (9,904 for
 sixteen) includes the 21 LUT4 of the next state, decodes and voter. The
-descrambler takes one LUT4 per output bit, which is the least a three-input
-XOR can take.
+descrambler took one LUT4 per output bit, the least a parallel three-input
+XOR can take, which is why descrambling later moved into the elink decoder
+(see below).
 
 The structure above replaced one with five syndrome positions per step and a
 five-stage key equation. Both were synthesized with the per-unit command
@@ -323,6 +345,37 @@ instead of two. ``lane_slice`` out of context misses 96.2 MHz before and after
 path, and the decoder's load-cycle path is not the critical one. Place and
 route of the full design was not run after this change.
 
+Descrambling results
+^^^^^^^^^^^^^^^^^^^^
+
+The figures below compare ``main`` at 06ee7f9 with the same tree after the
+change, each with ``make ooc`` (flow mapping, seed 1), ``make synth`` and
+``make pack-check``. The descrambler was never an out-of-context unit, so its
+row is the module as ``lane_slice`` instantiates it (``TAG`` of 3).
+
+=============================  =====  =====  =======  ====  ============  ==========
+Unit                           LUT4   CCU2C  DPR16X4  FF    TRELLIS_COMB  Fmax (MHz)
+=============================  =====  =====  =======  ====  ============  ==========
+``elink_decoder``, before      402    15     6        447   482           105.98
+``descrambler``, before        84     0      0        111
+``elink_decoder``, after       441    15     6        528   521           100.10
+``lane_slice``, before                                2635  3933          93.43 core
+``lane_slice``, after                                 2605  3892          96.24 core
+=============================  =====  =====  =======  ====  ============  ==========
+
+Counted as packed cells (LUT4 + 2 CCU2C + 6 DPR16X4), the elink decoder and
+the descrambler of one lane went from 552 to 507, and from 558 to 528
+flip-flops. The 30 flip-flops come from reading characters 0 to 2 in place
+from the RS decoder. ``rs_decoder`` itself is unchanged (529 LUT4 with its
+control and voter, 259 flip-flops, 116.84 MHz). For the whole design, ``make
+synth`` went from 59,373 to 58,668 LUT4 and from 50,725 to 50,245
+flip-flops, and the packed design from 77,679 to 76,974 of 83,640 logic
+cells.
+
+The ``lane_slice`` core clock meets 96.2 MHz in this one run, where it
+missed before. Both are single runs, so the gain may be placement noise. The
+capture clock passes in both (180.5 and 174.8 MHz).
+
 Verification
 ^^^^^^^^^^^^
 
@@ -347,8 +400,6 @@ Bench                Content                                                    
                      48 restarts by an early ``in_valid`` in steps 1 to 12
 ``tb_rs_decoder``    the same frames against ``frame_decode`` of the model         no mismatch
 with the model
-``tb_descrambler``   5,000 frames from reset with gaps, resynchronisation after    5,300 frames, no failure,
-                     23 bits from an unknown sender state, reset in mid-stream     no model mismatch
 ``tb_secded72``      every single and double error on 8 words, single errors on    25,248 checks
                      64 words, a triple error with syndrome 73
 ``tb_8b10b``         known groups, all 256 data and 12 K characters at both        2,622 checks
@@ -359,8 +410,11 @@ with the model
 ===================  ============================================================  =========================
 
 Each bench was seen to fail on a planted fault: the range check, the Newton
-check, the start step, the parent voter and a descrambler tap in the RS
-benches, and a SECDED syndrome bound, a 5b/6b table entry and the K28 group
-inversion in the coding benches. The restart frames were seen to fail with
-the frame port OR-ed with the step decodes instead of taking priority. No gate-level simulation of
-these units was run.
+check, the start step and the parent voter in the RS benches, and a SECDED
+syndrome bound, a 5b/6b table entry and the K28 group inversion in the coding
+benches. The restart frames were seen to fail with the frame port OR-ed with
+the step decodes instead of taking priority. Descrambling is checked by the
+elink decoder's benches against the model, from a random sender scrambler
+state and with undelivered frames, and by the top-level bench. Its planted
+faults are listed with those benches. No gate-level simulation of these units
+was run.

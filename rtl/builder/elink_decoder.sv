@@ -6,11 +6,11 @@ module elink_decoder
   input  logic        reset,
 
   // FRAMES
-  input  logic        frame_valid,
-  input  logic [83:0] frame_data,      // descrambled
-  input  logic        deliver,
-  input  logic        first,
-  input  logic        uncorrectable,
+  input  logic        in_valid,
+  input  logic [83:0] in_data,         // corrected, still scrambled
+  input  logic        in_deliver,
+  input  logic        in_first,
+  input  logic        in_uncorrectable,
   input  logic        lane_lost,
   input  logic [1:0]  mode,
 
@@ -40,6 +40,14 @@ module elink_decoder
   logic [DECODER_BITS-1:0] state_a, state_b, state_c, voted;
   decoder_state_t          s;
 
+  logic             frame_valid;
+  logic             deliver;
+  logic             first;
+  logic             uncorrectable;
+  logic [49:0]      frame_data;       // elink bits 49:0, still scrambled
+  logic [22:0]      tail;             // the 23 scrambled bits before the next character
+  logic [3:0]       nibble;           // slow-control bits, descrambled
+
   logic [3:0][8:0]  history;          // last nine bits of the last four closing steps, newest first
   logic             frame_rs_bad;
   logic [18:0]      window;
@@ -63,6 +71,32 @@ module elink_decoder
   logic             code_error, code_error_q;
   logic             disparity_error;
   logic             rd_out_q;
+
+  // FRAME HOLD
+  // Characters 0 to 2 are read from in_data, which the RS decoder holds until
+  // its next frame, at least five cycles after in_valid, so only bits 49:0
+  // are kept here. The slow-control bits are descrambled on arrival, while
+  // the frame before is still held.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_valid <= 1'b0;
+      frame_data  <= '0;
+    end else begin
+      frame_valid <= in_valid;
+      if (in_valid)
+        frame_data <= in_data[49:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      deliver       <= in_deliver;
+      first         <= in_first;
+      uncorrectable <= in_uncorrectable;
+      for (int b = 0; b < 4; b++)
+        nibble[b] <= in_data[80 + b] ^ frame_data[14 + b] ^ frame_data[19 + b];
+    end
+  end
 
   // CONTROL COPIES
   decoder_state_t n;
@@ -199,12 +233,13 @@ module elink_decoder
   end
 
   // CHARACTER SELECT
-  // Register k takes character k from frame_data, which the descrambler holds
-  // until its next frame, in the cycle before the step loads it, and is zero
-  // in every other cycle. The OR of the eight registers then gives the step's
-  // bits with no multiplexer, because the load enable does the selection.
+  // Register k takes character k in the cycle before the step loads it, and
+  // is zero in every other cycle. The OR of the eight registers then gives
+  // the step's bits with no multiplexer, because the load enable does the
+  // selection.
   logic [7:0][9:0] character;
   logic [7:0]      take;
+  logic [9:0]      scrambled;
   logic [9:0]      step_bits;
 
   always_comb begin
@@ -214,14 +249,34 @@ module elink_decoder
       take[k] = s.frame && !frame_valid && s.cycle == 5'(2 * k);
   end
 
-  always_ff @(posedge clk)
-    for (int k = 0; k < 8; k++)
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++)
+      character[k] <= take[k] ? in_data[79 - 10 * k -: 10] : 10'd0;
+    for (int k = 3; k < 8; k++)
       character[k] <= take[k] ? frame_data[79 - 10 * k -: 10] : 10'd0;
+  end
 
   always_comb begin
-    step_bits = '0;
+    scrambled = '0;
     for (int k = 0; k < 8; k++)
-      step_bits |= character[k];
+      scrambled |= character[k];
+  end
+
+  // DESCRAMBLING
+  // Bit j of the step is stream bit 70 - 10k + j of character k, and the tail
+  // holds the 23 stream bits before the character, so taps 18 and 23 are tail
+  // bits j + 8 and j + 13. Every frame, delivered or not, reloads the tail
+  // with the last 19 bits of the frame before and its own slow-control bits.
+  // Each load of a delivered frame then moves it on by one character.
+  always_comb
+    for (int j = 0; j < 10; j++)
+      step_bits[j] = scrambled[j] ^ tail[j + 8] ^ tail[j + 13];
+
+  always_ff @(posedge clk) begin
+    if (in_valid)
+      tail <= {frame_data[18:0], in_data[83:80]};
+    else if (load_cycle)
+      tail <= {tail[12:0], scrambled};
   end
 
   // BIT WINDOW
@@ -367,7 +422,7 @@ module elink_decoder
 
   // SLOW CONTROL
   slow_control packer (.clk, .reset, .frame(frame_valid && deliver), .first, .lane_lost,
-                       .nibble(frame_data[83:80]), .enable(sc_enable), .group_valid(sc_valid),
+                       .nibble, .enable(sc_enable), .group_valid(sc_valid),
                        .group(sc_group), .group_count(sc_count));
 
 endmodule

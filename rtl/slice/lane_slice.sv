@@ -105,11 +105,7 @@ module lane_slice (
 
   assign status = {8'd0, relock_count, offset, tap, delivering, locked};
 
-  // CORRECTION AND DESCRAMBLING
-  logic        plain_valid;
-  logic [83:0] plain_data;
-  logic [2:0]  plain_tag;          // uncorrectable, deliver, first
-
+  // CORRECTION
   rs_decoder #(.TAG(2)) rs (.clk(clk_core), .reset(rst_core), .in_valid(frame_valid),
                             .in_frame(frame), .in_tag({frame_deliver, frame_first}),
                             .out_valid(rs_valid), .out_data(rs_data), .out_tag(rs_tag),
@@ -117,12 +113,7 @@ module lane_slice (
                             .out_corrected(rs_corrected),
                             .out_codeword_failed(rs_codeword_failed));
 
-  descrambler #(.TAG(3)) scrambler (.clk(clk_core), .reset(rst_core), .in_valid(rs_valid),
-                                    .in_data(rs_data), .in_tag({rs_uncorrectable, rs_tag}),
-                                    .out_valid(plain_valid), .out_data(plain_data),
-                                    .out_tag(plain_tag));
-
-  // ELINK DECODING
+  // DESCRAMBLING AND ELINK DECODING
   logic        step_valid;
   logic [1:0]  char_slot;
   logic        frame_tick;
@@ -138,8 +129,8 @@ module lane_slice (
   logic [15:0] sc_count;
 
   elink_decoder decoder (
-    .clk(clk_core), .reset(rst_core), .frame_valid(plain_valid), .frame_data(plain_data),
-    .deliver(plain_tag[1]), .first(plain_tag[0]), .uncorrectable(plain_tag[2]),
+    .clk(clk_core), .reset(rst_core), .in_valid(rs_valid), .in_data(rs_data),
+    .in_deliver(rs_tag[1]), .in_first(rs_tag[0]), .in_uncorrectable(rs_uncorrectable),
     .lane_lost(lock_lost), .mode, .step_valid, .char_slot, .frame_tick, .slot_restart,
     .lane_realigned, .slot_realigned, .char_valid, .char_byte, .char_k, .char_error,
     .char_rs_bad, .sc_enable, .sc_valid, .sc_group, .sc_count

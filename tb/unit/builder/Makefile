@@ -30,7 +30,6 @@ SLICE := $(BUILDER) \
          $(RTL)/rs/gf16_pkg.sv \
          $(RTL)/rs/rs_decoder_next.sv \
          $(RTL)/rs/rs_decoder.sv \
-         $(RTL)/rs/descrambler.sv \
          $(RTL)/slice/lane_slice.sv
 DP16KD := $(ROOT)/sim/ecp5/DP16KD.v
 VERILATE := verilator --cc --exe --build -j 8 -O2 -Wno-fatal -CFLAGS "-O2 -std=c++17 -I$(MODEL)"

@@ -32,7 +32,6 @@ struct Bench {
     int lane = 5;
     fla::LaneSender sender;
     fla::LaneReceiver receiver;
-    fla::Descrambler descrambler;
     bool next_first = true;
 
     // merge stand-in
@@ -199,7 +198,6 @@ struct Bench {
             corrupt(bits);
         fla::FrameDecode decoded = fla::frame_decode(bits);
         fla::Bits data = decoded.data;
-        descrambler.descramble(data);
         bool first = deliver && next_first;
         top->frame_valid = 1;
         for (int w = 0; w < 3; w++)

@@ -1,4 +1,4 @@
-// Elink decoder, block builder and lane buffer of one lane, driven with descrambled frames.
+// Elink decoder, block builder and lane buffer of one lane, driven with corrected frames.
 module builder_tb_top (
   input  logic            clk,
   input  logic            reset,
@@ -68,7 +68,8 @@ module builder_tb_top (
     flush_limit_less_one <= ((flush_frames < 16'd802) ? 16'd802 : flush_frames) - 16'd1;
 
   elink_decoder decoder (
-    .clk, .reset, .frame_valid, .frame_data, .deliver, .first, .uncorrectable, .lane_lost,
+    .clk, .reset, .in_valid(frame_valid), .in_data(frame_data), .in_deliver(deliver), .in_first(first),
+    .in_uncorrectable(uncorrectable), .lane_lost,
     .mode, .step_valid, .char_slot, .frame_tick, .slot_restart, .lane_realigned,
     .slot_realigned, .char_valid, .char_byte, .char_k, .char_error, .char_rs_bad, .sc_enable,
     .sc_valid, .sc_group, .sc_count

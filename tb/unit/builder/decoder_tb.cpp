@@ -16,7 +16,6 @@ struct DecoderBench {
     std::mt19937_64 rng;
     fla::LaneSender sender;
     fla::LaneReceiver receiver;
-    fla::Descrambler descrambler;
     std::vector<std::vector<uint8_t>> sent[4];
     std::vector<std::vector<uint8_t>> chunks[4];
     std::vector<uint8_t> open[4];
@@ -34,6 +33,9 @@ struct DecoderBench {
         receiver.slow_control_enable = true;
         for (int s = 0; s < 4; s++)
             sender.bit_offset[s] = int(rng() % 10);
+        // The sender starts from an unknown scrambler state, so the first
+        // frame descrambles wrongly in the model and in the decoder alike.
+        sender.scrambler.state = uint32_t(rng() & 0x7FFFFF);
         top->mode = mode;
         top->sc_enable = 1;
         top->reset = 1;
@@ -79,22 +81,21 @@ struct DecoderBench {
                 group[b] = uint8_t(top->sc_group >> (8 * b));
             groups.push_back(group);
         }
-        top->frame_valid = 0;
+        top->in_valid = 0;
     }
 
     void frame()
     {
         fla::Bits bits = sender.next_frame();
         fla::Bits data = fla::frame_decode(bits).data;
-        descrambler.descramble(data);
-        top->frame_valid = 1;
+        top->in_valid = 1;
         for (int w = 0; w < 3; w++)
-            top->frame_data[w] = 0;
+            top->in_data[w] = 0;
         for (int i = 0; i < 84; i++)
             if (data[i])
-                top->frame_data[(83 - i) / 32] |= 1u << ((83 - i) % 32);
-        top->deliver = 1;
-        top->first = first;
+                top->in_data[(83 - i) / 32] |= 1u << ((83 - i) % 32);
+        top->in_deliver = 1;
+        top->in_first = first;
         receiver.frame(bits, first);
         first = false;
         for (int c = 0; c < 18; c++)

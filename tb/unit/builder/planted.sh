@@ -37,6 +37,9 @@ plant() {
 }
 
 plant comma_disparity builder/elink_decoder.sv "{comma_found_q, comma_negative_q," "{comma_found_q, !comma_negative_q," decoder/Velink_decoder
+plant descrambler_tap builder/elink_decoder.sv "tail[j + 13]" "tail[j + 12]" decoder/Velink_decoder
+plant tail_reload builder/elink_decoder.sv "tail <= {frame_data[18:0]," "tail <= {frame_data[19:1]," bench/Vbuilder_tb_top
+plant nibble_tap builder/elink_decoder.sv "frame_data[19 + b]" "frame_data[18 + b]" decoder/Velink_decoder
 plant group_nibble builder/slow_control.sv "complete[8*b + 4 +: 4] = shifted[63" "complete[8*b + 4 +: 4] = shifted[59" decoder/Velink_decoder
 plant trailer_type builder/block_step.sv "continued ? LAST : WHOLE" "continued ? MIDDLE : WHOLE" bench/Vbuilder_tb_top
 plant split_position builder/block_builder.sv "read_fields.used[1:0] == 2'b01" "read_fields.used[1:0] == 2'b00" bench/Vbuilder_tb_top
