@@ -59,7 +59,8 @@ written or not yet passing; the README's known issues list it.
        against the schedule, every counter equal to the scoreboard. Top-level
        ``finding3_stats_burst`` (one corrected symbol in every codeword on all
        sixteen lanes for 100 us, every lane's count equal to the model,
-       longest monitor answer 13 of 29 cycles) and ``stats_errors`` in CI.
+       longest monitor answer 11 of 20 cycles with the sweep schedule) and
+       ``stats_errors`` in CI.
    * - 4
      - A 0.6 ns phase walk moves a centred sampling point onto the edge, and
        the lane relocks for about 520 frames for every further 1.2 ns.

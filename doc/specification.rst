@@ -664,7 +664,7 @@ record FIFO write, read    1          51, 35       ``core.record_fifo.fifo``
 FIFO scrubbers             2          51, 49       ``.fifo.scrubber``
 record mux                 1          8            ``core.record_mux``
 register file              1          200          ``core.registers``
-monitors                   1          37           ``core.monitors``
+monitors                   1          24           ``core.monitors``
 command receiver, events   1          2, 3         ``*_ctrl``
 return receiver            1          70           ``core.return_receiver``
 transmitter                1          52           ``core.transmitter``

@@ -177,7 +177,7 @@ std::vector<Check> check_statistics(const Case& test, const std::vector<CommandR
                                               " do not)"});
 
     // Read latency against the slot schedule bound
-    int bound = int(test.number("monitor_latency_max", 29));
+    int bound = int(test.number("monitor_latency_max", 20));
     checks.push_back({latency.found && latency.reads == uint64_t(monitor_commands) && latency.longest <= uint64_t(bound),
                       "monitor commands answered within " + std::to_string(bound) + " core cycles of the request (" +
                           std::to_string(latency.reads) + " of " + std::to_string(monitor_commands) +

@@ -3,7 +3,7 @@
 module tb_monitors;
   import monitors_pkg::*;
 
-  localparam int ROUND = GROUPS * PHASES;
+  localparam int ROUND = POSITIONS * PAIRS;
 
   logic                        clk = 1'b0;
   logic                        power_on_reset = 1'b1;
@@ -127,31 +127,35 @@ module tb_monitors;
   int scrubbed [512];
   int folds_checked = 0;
 
+  function automatic bit fold_slot(input int slot);
+    return !spare(5'(slot % POSITIONS));
+  endfunction
+
   function automatic int word_of(input int slot);
-    int group, phase;
-    group = (slot / PHASES) % GROUPS;
-    phase = slot % PHASES;
-    return ((group == GROUPS - 1) ? GLOBAL_ROW : group) * 8 + phase;
+    return 16 * ((slot / POSITIONS) % PAIRS) + lane_at(5'(slot % POSITIONS));
+  endfunction
+
+  function automatic bit scrub_slot(input int slot);
+    return slot % POSITIONS == EARLY_SPARE && (slot / POSITIONS) % PAIRS == PAIRS - 1;
   endfunction
 
   always @(posedge clk) begin
     if (!power_on_reset && !dut.s.clearing) begin
-      int k, back, phase;
+      int k, back;
       k = schedule_cycle + 1 + (plant == 1 ? 1 : 0);
       schedule_cycle <= schedule_cycle + 1;
-      phase = k % PHASES;
 
       // read port
-      if (phase != PHASES - 1) begin
+      if (fold_slot(k)) begin
         if (!dut.read_enable || dut.read_address != 9'(word_of(k)))
           fail($sformatf("cycle %0d: fold read %0b at %0d, expected word %0d", k,
                          dut.read_enable, dut.read_address, word_of(k)));
         else
           folds_checked++;
-      end else if ((k / PHASES) % GROUPS == GROUPS - 1) begin
+      end else if (scrub_slot(k)) begin
         if (dut.read_enable)
           scrubbed[dut.read_address] = cycle;
-        if (dut.read_enable == folded(dut.s.pointer[8:3]))
+        if (dut.read_enable == folded(dut.s.pointer))
           fail($sformatf("cycle %0d: scrub read enable %0b at %0d", k, dut.read_enable,
                          dut.s.pointer));
       end
@@ -159,7 +163,7 @@ module tb_monitors;
       // write port, which after the clear writes the zero sums of the slots
       // before it as if the round had run
       back = (k - 4 + ROUND) % ROUND;
-      if (back % PHASES != PHASES - 1) begin
+      if (fold_slot(back)) begin
         if (!dut.write_enable || dut.write_address != 9'(word_of(back)))
           fail($sformatf("cycle %0d: fold write %0b at %0d, expected word %0d", k,
                          dut.write_enable, dut.write_address, word_of(back)));
@@ -170,6 +174,8 @@ module tb_monitors;
   end
 
   // REGISTER ACCESS
+  int longest = 0;
+
   task automatic command(input logic [7:0] op, input logic [7:0] at, output logic [31:0] data,
                          output logic [7:0] result);
     int waited = 0;
@@ -186,7 +192,11 @@ module tb_monitors;
     // done is sampled just after the edge, in the cycle it was high
     data   = read_data;
     result = status;
-    if (waited > 29)
+    if (waited > longest)
+      longest = waited;
+    // The request is high from the cycle before the first edge, so 19 is a
+    // reply 20 cycles after the request rises.
+    if (waited > 19)
       fail($sformatf("reply to 0x%02h after %0d cycles", at, waited));
     @(negedge clk);
     request = 1'b0;
@@ -304,7 +314,7 @@ module tb_monitors;
     // every word read by the scrubber or rewritten by its fold in one pass
     last_scrub = 0;
     for (int word = 0; word < 512; word++)
-      if (!folded(6'(word >> 3)) && scrubbed[word] < cycle - 512 * ROUND - 2 * ROUND)
+      if (!folded(9'(word)) && scrubbed[word] < cycle - 512 * ROUND - 2 * ROUND)
         fail($sformatf("word %0d not scrubbed in the last pass", word));
 
     // control copy upset
@@ -314,7 +324,8 @@ module tb_monitors;
     repeat (2 * ROUND) @(posedge clk);
     read_all("after a control copy flip");
 
-    $display("%0d fold slots checked, %0d failures", folds_checked, failures);
+    $display("%0d fold slots checked, longest reply %0d cycles, %0d failures", folds_checked, longest,
+             failures);
     if (failures == 0 && folds_checked > 0) begin
       $display("PASS");
       $finish;
