@@ -258,35 +258,45 @@ Transmitter
 ~~~~~~~~~~~
 
 The transmitter runs on the 100.2 MHz output clock in a five-cycle period
-(``phase`` 0 to 4) that carries two link words per pair.
+(``phase`` 0 to 4, held one-hot) that carries two link words per pair.
 
 =====  ====================================================================
 Phase  Work
 =====  ====================================================================
-3      decide slot A, load both characters of every pair into its gearbox
-4      first read for A
-0      decide slot B, second read for A, encode slot A
-1      first read for B
-2      second read for B, encode slot B
+3      decide slot A, encode B high half, gearbox starts slot A
+4      first read for A, load A low half
+0      decide slot B, second read for A, encode A low half, load A high half
+1      first read for B, encode A high half, load B low half
+2      second read for B, encode B low half, load B high half
 =====  ====================================================================
 
-Read data is corrected in two steps around a register. The syndrome and
-parity of the FIFO word are computed before it, and the correction after it,
-which writes the 128-bit buffer of the slot parity directly (A in phases 2
-and 3, B in phases 4 and 0). Each buffer half is written in exactly one phase,
-since ``rd_data`` changes in every cycle. A slot is assembled from the buffers
-in phase 4 (slot A) or phase 1 (slot B) of the following period and encoded
-in the next cycle.
+A slot's halves are loaded five cycles after its decision and each is
+encoded in the cycle after its load. The gearbox starts the slot's
+characters in the phase 3 that follows.
 
-Bytes 1 to 15 of a record or body word come from one slot buffer, the own
-slot for a record and the other slot for a body word, so each bit of the word
-register is an AND-OR of the two buffers under two selects. An idle word is
-loaded through the set and reset of the word register, as at reset, and a
-block record start adds its two constant bytes. A slot's kind holds from its
-decision to its assembly, so the two selects and the idle, start and body
-flags are decoded one cycle ahead (phase 3 for slot A, phase 0 for slot B)
-into five bits of the control state, which are set only for the assembling
-cycle.
+Read data is corrected in two steps around a register. The FIFO word is
+selected first (``decode_record``), and its syndrome and parity are
+registered as four partial sums, one per 18-bit quarter of the word. After
+the register the partial sums are added and the correction writes the
+128-bit buffer of the slot parity directly (A in phases 2 and 3, B in phases
+4 and 0). Each buffer half is written in exactly one phase, since
+``rd_data`` changes in every cycle. Splitting the sums keeps the FIFO select,
+which follows the voted state, and the 72-bit parity tree out of one cycle.
+
+A link word is encoded one half at a time. Slot A's low and high halves are
+loaded into a 64-bit half word register in phases 4 and 0 of the following
+period, slot B's in phases 1 and 2. A record or body half comes from one
+slot buffer, the own slot for a record and the other slot for a body word,
+so each bit of the half word register is an AND-OR of the four buffer
+halves under four selects (``take``). Byte 0 of a record or block
+record start is replaced by K27.7 (``marker``), and a block record start
+adds its two constant bytes (``start_half``). An idle half is loaded through
+the set and reset of the register, as at reset. A slot's kind holds from its
+decision to its first half, so the selects and flags are decoded one cycle
+ahead (phase 3 for slot A, phase 0 for slot B) into seven bits of the
+control state. The high half takes the low half's selects one cycle later,
+because the kind register takes the next decision in the cycle that decodes
+the low half.
 
 The read strobes (``of_rd_en``, ``rf_rd_en``) are control state in the three
 copies, set in the cycle after the decision. The path from a FIFO's voted read
@@ -318,21 +328,40 @@ nothing. A body slot therefore takes its data from the other slot's buffer.
 The first read follows the decision on ``block_ready`` by one cycle, and the
 FIFO takes no flush in between (see above).
 
-Each pair has its own encoder and running disparity, which starts negative
-after reset. The disparity is control state in the three copies. The encoder
-(``encode_8b10b_staged``) works in two cycles. In phase 0 for slot A and
-phase 2 for slot B it registers the half of the character that does not
-depend on the running disparity: the 5B/6B group at negative disparity,
+Each pair has its own running disparity, which starts negative after reset.
+The disparity is control state in the three copies. Eight encoders
+(``encode_8b10b_table``) code the half word register, one byte each, in the
+cycle after it is loaded. Encoder n codes pair n in phases 0 and 2 and pair
+n + 8 in phases 1 and 3, from the disparity that pair's last character left,
+and the pair's disparity takes the result at the end of the cycle. The
+encoder is one combinational stage. The 5B/6B group at negative disparity,
 both forms of the 3B/4B group and whether the character changes the
-disparity. In phase 1 for slot A and phase 3 for slot B it selects the forms
-from the disparity left by the other slot, which is one LUT level. The
-5B/6B group and its balance are read from 32-bit truth tables indexed by
-bits EDCBA, one per code bit, which map to about three LUTs each where the
-case statement of ``encode_8b10b`` took twice that. Slot A's
-code is registered in ``code_first``, and slot B's code goes straight into
-the gearbox. The gearbox sends ``code_first[9]`` first and then four bits per
-cycle for five cycles.
-``clock_data`` is the constant ``4'b0101``, which sends 1, 0, 1, 0.
+disparity are read from the data and control flag alone, and the disparity
+then selects the forms, which is one LUT level. The 5B/6B group and its
+balance are read from 32-bit truth tables indexed by bits EDCBA, one per code
+bit. An encoder takes 49 LUTs with the flow's mapping, against 74 for
+``encode_8b10b``.
+
+Each pair holds its two characters in ``code_a`` (slot A, written in phase 0
+or 1) and ``code_b`` (slot B, phase 2 or 3). Its gearbox register sends
+``code_a[9]`` first and then four bits per cycle for five cycles, selecting
+the bits by phase:
+
+=====================  ===================================
+Gearbox loaded in      Bits sent in the next cycle
+=====================  ===================================
+phase 3                ``code_a[9:6]``
+phase 4                ``code_a[5:2]``
+phase 0                ``code_a[1:0]``, ``code_b[9:8]``
+phase 1                ``code_b[7:4]``
+phase 2                ``code_b[3:0]``
+=====================  ===================================
+
+A character is written after the last cycle that sends its predecessor, so
+``code_a`` may be written in phases 0 to 2 and ``code_b`` in phases 2 to 4.
+Both are cleared in reset, and the gearbox then sends zeros until phase 3
+loads the first slot A character. ``clock_data`` is the constant
+``4'b0101``, which sends 1, 0, 1, 0.
 
 The specification asks for an idle before a record that would end more than
 256 words after the last idle, and for an idle at least once every 256 words.
@@ -378,12 +407,16 @@ n + 2                 control copies count bits (with the bit count of cycle n)
                       or find the comma, and take the character
 n + 3                 character in the select register
 n + 4                 character in the decoder register, decoded and registered
-n + 5                 parser, CRC and command bus
+n + 5                 parser and CRC, a matching CRC byte registered as the end
+                      of the command
+n + 6                 command bus, toggle and the counts passed on
 ====================  ==========================================================
 
 The decoder has a plain register of its own in front of it because synthesis
 folds that register into the decoder's tables. With the select logic in front
 of it, the folded tables would sit behind the take decision in one cycle.
+The end of a command is registered before the handover, which keeps the CRC
+compare apart from the toggle and the counts passed on.
 A good command loads the ``cmd_*`` bus and flips ``cmd_toggle`` if the core
 has acknowledged the last toggle (next section). Otherwise it is dropped whole
 and the bus keeps the command that waits. Three 8-bit state fields count,
@@ -395,7 +428,7 @@ Nothing is loaded during an output-domain reset. ``cmd_present`` is a state
 bit that is clear in the reset and set from the first cycle after it, so it
 tells the core that the receiver is running.
 
-The sequencing state, 70 bits with the counts and ``cmd_toggle``, is held in
+The sequencing state, 71 bits with the counts and ``cmd_toggle``, is held in
 three ``tmr_register`` copies loaded from one next state. The toggle is never
 reset, so the copies take ``INIT`` zero and the units list marks the group
 with ``start`` (specification, Start values).
@@ -600,7 +633,7 @@ tb_transmitter        both FIFOs filled at 72.144 MHz with 5 % single-bit    pas
                       within one block record, corrections counted. A
                       flipped word the scrubbers write back while it is
                       still unread counts as corrected
-tb_transmitter        the same with one state bit of one control copy        pass, 770
+tb_transmitter        the same with one state bit of one control copy        pass, 877
 +upsets               flipped in about one cycle in a hundred. Every         upsets
                       output equal in every cycle to a second transmitter
                       on the same inputs
@@ -640,7 +673,7 @@ tb_command_receiver   300 commands at one per microsecond through the        pas
                       core reset with one command held and one waiting
                       (the waiting one taken in the first cycle after), an
                       output reset with one waiting (discarded)
-tb_encode_staged      ``encode_8b10b_staged`` against ``encode_8b10b`` for   pass
+tb_encode_table       ``encode_8b10b_table`` against ``encode_8b10b`` for    pass
                       every data byte, control flag and running disparity
 ====================  =====================================================  ==========
 
@@ -659,7 +692,7 @@ acknowledge_early            acknowledge taken from the synchronised toggle  tb_
 last_dropped_tag             the last dropped tag kept in place of the       tb_return_receiver
                              first                                           +overrun
 sum_without_reader           dropped sum without the carried count           tb_register_file
-staged_forms_swapped         3B/4B forms of the staged encoder swapped       tb_encode_staged
+table_forms_swapped          3B/4B forms of the table encoder swapped        tb_encode_table
 scrub_band_ignored           scrubber writes back inside the guard band      tb_fifo unit 128
 scrub_cancel_ignored         writer's write does not cancel a write-back     tb_fifo unit 2
 scrub_words_skipped          scrub address steps by two                      tb_fifo unit 128
@@ -678,10 +711,10 @@ to fail when the same bit is flipped in two copies at once. Earlier planted faul
 transmitter and return receiver (an idle limit of 256, body data from the
 wrong buffer, XOFF ignored, the disparity of slot B not kept, records put
 behind blocks, no bit slip, XOFF dropped, a stray K character kept) were run
-by hand and are not in ``make planted``. With the link word built from AND-OR
+by hand and are not in ``make planted``. With the half word built from AND-OR
 selects, swapping slot B's two selects and leaving out the idle load were also
-run by hand, and ``tb_transmitter`` failed on both (2,688 and 70,782 errors).
-``tb_encode_staged`` failed on 32 of its 1024 inputs with one bit of a 5B/6B
+run by hand, and ``tb_transmitter`` failed on both (3,749 and 52,179 errors).
+``tb_encode_table`` failed on 32 of its 1024 inputs with one bit of a 5B/6B
 truth table flipped.
 
 The overrun run was also made against the receivers as they were before the
@@ -848,3 +881,58 @@ lane bits costs about 940 LUT4 wherever it is placed, so moving it into the
 lanes would not make the design smaller. Wide-LUT mapping (PFUMX) would
 remove most of the OR trees, but the flow maps with ``-nowidelut``.
 
+
+Shared encoders
+^^^^^^^^^^^^^^^
+
+The transmitter used to code every pair with an encoder of its own, behind a
+128-bit link word register, with a registered first stage per encoder and a
+10-bit hold register for slot A's character. Eight encoders now code one
+half word per cycle, which the five-cycle period allows because a link word
+takes two of its cycles per slot and the eight encoders are busy in four of
+the five. The characters go straight into the pair's ``code_a`` or
+``code_b``, and the gearbox selects its four bits from them by phase. The
+bits on the pins are unchanged in every cycle.
+
+``make ooc OOC_UNITS="transmitter return_receiver"`` with the flow's mapping,
+on 06ee7f9 and on 06ee7f9 with the shared encoders. Cells are LUT4 + 2 x
+CCU2C.
+
+================  ================  =================  ==================
+Unit              Figure            06ee7f9            shared encoders
+================  ================  =================  ==================
+transmitter       cells             1,773              1,217
+                  TRELLIS_FF        1,409              976
+                  TRELLIS_COMB      1,793              1,237
+                  seed 1            133.2 MHz, fails   151.5 MHz
+                  seeds 2 to 4      not run            148.4, 145.0,
+                                                       143.4 MHz
+return_receiver   cells             424                426
+                  TRELLIS_FF        438                441
+                  seed 1            133.2 MHz, fails   151.1 MHz
+                  seeds 2 to 4      not run            148.8, 143.4,
+                                                       144.6 MHz
+================  ================  =================  ==================
+
+Where the transmitter's savings come from:
+
+* Encoders. Eight combinational encoders of 49 LUTs each replace sixteen
+  staged ones, and their 272 first-stage flip-flops go.
+* Link word. The 64-bit half word register replaces the 128-bit word
+  register. Its AND-OR selects from four buffer halves in place of two.
+* Gearbox. The 160 flip-flops of ``code_first`` go, and a gearbox bit is a
+  five-way AND-OR of held character bits, where it was a shift register with
+  a load.
+* Correction. The four partial sums add 24 flip-flops (19 after
+  synthesis). An earlier version of this change with one sum per 36-bit
+  half reached 121 to 129 MHz on seeds 1 to 4, because the FIFO select and
+  most of the parity tree then share one cycle.
+
+The encoder is kept as its own hierarchy level. Flattened, Yosys turns its
+5B/6B truth tables into ROMs and moves the half word register behind them,
+and seed 1 fell to 130.5 MHz.
+
+The return receiver failed its target on the path from the parser through
+the CRC compare into the toggle and the dropped-command count. The end of a
+command is now registered first, which moves the command bus one output
+cycle later and costs one state bit in each copy.

@@ -19,7 +19,7 @@ module return_receiver (
   input  logic        cmd_acknowledge      // core domain
 );
 
-  localparam int STATE_BITS = 70;
+  localparam int STATE_BITS = 71;
 
   // SEQUENCING
   logic [STATE_BITS-1:0] state, state_next;

@@ -2,7 +2,7 @@
 module return_receiver_next
   import fla_pkg::*;
 #(
-  localparam int STATE_BITS = 70
+  localparam int STATE_BITS = 71
 ) (
   input  logic                  reset,
   input  logic [3:0]            iddr_q,
@@ -54,10 +54,11 @@ module return_receiver_next
   logic        code_pending;     // a character is in the decoder
   logic        decode_pending;   // a decoded character is registered
   logic        in_command;
+  logic        ending;           // a command's CRC byte matched last cycle
 
   assign {dropped, dropped_tag, errors, phase, late, early, rd, index, xoff, present, edges, decided,
           step_up, step_down, taken_1, taken_2, aligned, count, bad_run, char_pending, code_pending,
-          decode_pending, in_command, toggle} = state;
+          decode_pending, in_command, ending, toggle} = state;
 
   // PHASE PICKER
   // The sample point moves toward the position opposite the busiest edge. The
@@ -123,10 +124,12 @@ module return_receiver_next
 
   // HANDOVER
   // The held fields stay still from one toggle until the core acknowledges
-  // it, so a command that ends in that time is dropped whole.
+  // it, so a command that ends in that time is dropped whole. The end of a
+  // command is registered first to keep the CRC compare out of the count
+  // and toggle logic. The next character is at least nine cycles away.
   assign waiting = toggle ^ acknowledge;
-  assign command_done = command_end & ~waiting;
-  assign command_dropped = command_end & waiting;
+  assign command_done = ending & ~waiting & ~reset;
+  assign command_dropped = ending & waiting;
 
   // COUNTS PASSED ON
   // A command is damaged when anything but XOFF or XON breaks it before a
@@ -253,7 +256,7 @@ module return_receiver_next
                   rd_next, index_next, xoff_next, ~reset, counters_next, decided_next, up_next, down_next, taken_next,
                   reset ? 2'd0 : taken_1, aligned_next, count_next, bad_next,
                   take_char & ~reset, char_pending & ~reset, code_pending & ~reset,
-                  in_command_next, toggle_next};
+                  in_command_next, command_end, toggle_next};
   end
 
 endmodule

@@ -24,7 +24,7 @@ module transmitter
   output logic             uncorrectable
 );
 
-  localparam int STATE_BITS = 54;
+  localparam int STATE_BITS = 58;
 
   localparam logic [1:0] IDLE = 2'd0;
   localparam logic [1:0] RECORD = 2'd1;
@@ -49,7 +49,7 @@ module transmitter
 
   vote3 #(.WIDTH(STATE_BITS)) voter (.a(state_a), .b(state_b), .c(state_c), .q(state));
 
-  logic [2:0]  phase;
+  logic [4:0]  phase;               // one-hot, bit n in phase n
   logic [1:0]  kind_a, kind_b;      // slot decided in phase 3 and in phase 0
   logic        decode_record;       // record FIFO read two cycles ago
   logic [15:0] disparity;
@@ -64,12 +64,14 @@ module transmitter
   logic        in_body, more_body;  // remaining above zero, above one
   logic        record_room;         // a record keeps the run at 255 or less
   logic        block_room;          // so does a block record
-  logic        from_a, from_b;      // link word bytes from slot buffer A, B
-  logic        idle_word, start_word, body_word;
+  logic [3:0]  take;                // half word from B high, B low, A high, A low
+  logic        idle_half;           // half word loaded with K28.5
+  logic        marker;              // byte 0 is K27.7
+  logic        start_half;          // bytes 1 and 2 of a block record start
 
   assign {phase, kind_a, kind_b, decode_record, disparity, remaining, run, second_block,
           second_record, block_strobe, record_strobe, record_early, deciding, in_body, more_body, record_room,
-          block_room, from_a, from_b, idle_word, start_word, body_word} = state;
+          block_room, take, idle_half, marker, start_half} = state;
 
   // SLOT DECISION
   // The run and body compares are registered flags. Both counts change only
@@ -105,24 +107,25 @@ module transmitter
   assign rf_rd_en = ~reset & record_strobe;
 
   // NEXT STATE
-  logic [15:0] rd_encoded;          // running disparity after the encoders
+  logic [7:0] rd_encoded;           // running disparity after the encoders
 
   always_comb begin
-    logic [2:0]  phase_next;
+    logic [4:0]  phase_next;
     logic [1:0]  kind_a_next, kind_b_next;
     logic [6:0]  remaining_next;
     logic [7:0]  run_next;
     logic [15:0] disparity_next;
-    logic [4:0]  word_select;       // from_a, from_b, idle, start, body
+    logic [3:0]  take_next;
+    logic        idle_next, marker_next, start_next;
 
-    phase_next = (phase == 3'd4) ? 3'd0 : phase + 3'd1;
+    phase_next = {phase[3:0], phase[4]};
     kind_a_next = kind_a;
     kind_b_next = kind_b;
     remaining_next = remaining;
     run_next = run;
 
     if (deciding) begin
-      if (phase == 3'd3)
+      if (phase[3])
         kind_a_next = slot_kind;
       else
         kind_b_next = slot_kind;
@@ -136,11 +139,13 @@ module transmitter
     end
 
     disparity_next = disparity;
-    if (phase == 3'd1 || phase == 3'd3)
-      disparity_next = rd_encoded;
+    if (phase[0] || phase[2])
+      disparity_next[7:0] = rd_encoded;
+    if (phase[1] || phase[3])
+      disparity_next[15:8] = rd_encoded;
 
     if (reset) begin
-      phase_next = 3'd0;
+      phase_next = 5'b00001;
       kind_a_next = IDLE;
       kind_b_next = IDLE;
       remaining_next = '0;
@@ -148,58 +153,85 @@ module transmitter
       disparity_next = '0;
     end
 
-    // The word selects are decoded a cycle ahead of assembly, in phase 3 for
-    // slot A and in phase 0 for slot B, and set only for the assembling cycle.
-    // The decode reads the kind decided a frame earlier in the same cycle that
-    // the slot's next kind is written.
-    word_select = '0;
-    if (phase == 3'd3 && !reset)
-      word_select = {kind_a == RECORD, kind_a == BODY, kind_a == IDLE, kind_a == START,
-                     kind_a == BODY};
-    else if (phase == 3'd0 && !reset)
-      word_select = {kind_b == BODY, kind_b == RECORD, kind_b == IDLE, kind_b == START,
-                     kind_b == BODY};
+    // The half word selects are decoded a cycle ahead, in phase 3 for slot A
+    // and in phase 0 for slot B, from the kind decided a frame earlier, in the
+    // same cycle that the slot's next kind is written. The high half takes
+    // the low half's selects one cycle later for that reason.
+    take_next = '0;
+    idle_next = 1'b0;
+    marker_next = 1'b0;
+    start_next = 1'b0;
+    if (phase[3]) begin
+      take_next = {1'b0, kind_a == BODY, 1'b0, kind_a == RECORD};
+      idle_next = (kind_a == IDLE);
+      marker_next = (kind_a == RECORD) || (kind_a == START);
+      start_next = (kind_a == START);
+    end
+    if (phase[0]) begin
+      take_next = {1'b0, kind_b == RECORD, 1'b0, kind_b == BODY};
+      idle_next = (kind_b == IDLE);
+      marker_next = (kind_b == RECORD) || (kind_b == START);
+      start_next = (kind_b == START);
+    end
+    if (phase[4] || phase[1]) begin
+      take_next = {take[2], 1'b0, take[0], 1'b0};
+      idle_next = idle_half;
+    end
+    if (reset) begin
+      take_next = '0;
+      idle_next = 1'b1;
+      marker_next = 1'b0;
+      start_next = 1'b0;
+    end
 
     state_next = {phase_next, kind_a_next, kind_b_next, record_early, disparity_next,
                   remaining_next, run_next, first_block & ~reset, first_record & ~reset,
-                  block_read, record_read, rf_rd_en, (phase_next == 3'd3) || (phase_next == 3'd0),
+                  block_read, record_read, rf_rd_en, phase_next[3] || phase_next[0],
                   ~reset & (remaining != '0), ~reset & (remaining > 7'd1),
                   reset || run <= 8'(LONGEST_RUN - 1),
-                  reset || run <= 8'(LONGEST_RUN - 1 - BODY_WORDS), word_select};
+                  reset || run <= 8'(LONGEST_RUN - 1 - BODY_WORDS), take_next, idle_next, marker_next,
+                  start_next};
   end
 
   // CORRECTION
   // The SECDED decode is split around a register, syndrome before and
   // correction after, because the whole decoder does not fit in one cycle.
-  // Positions follow the specification's SECDED word layout.
-  logic [71:0] read_word;
-  logic [6:0]  read_syndrome, syndrome;
-  logic [63:0] word, decoded;
-  logic        parity_bad, decoded_corrected, decoded_uncorrectable;
+  // The syndrome and parity are registered as four partial sums, one per
+  // 18-bit quarter of the word, and added after the register, which keeps
+  // the FIFO select and the parity tree of 72 bits apart. Positions follow
+  // the specification's SECDED word layout.
+  logic [71:0]     read_word;
+  logic [3:0][7:0] read_partial, partial;   // {parity, syndrome} per quarter
+  logic [6:0]      syndrome;
+  logic [63:0]     word, decoded;
+  logic            parity_bad, decoded_corrected, decoded_uncorrectable;
 
   assign read_word = decode_record ? rf_rd_data : of_rd_data;
 
   always_comb begin
     int index;
     index = 0;
-    read_syndrome = '0;
+    read_partial = '0;
     for (int position = 1; position < 72; position++) begin
       if ((position & (position - 1)) != 0) begin
         if (read_word[index])
-          read_syndrome ^= 7'(position);
+          read_partial[index / 18] ^= {1'b1, 7'(position)};
         index++;
       end
     end
     for (int check = 0; check < 7; check++)
       if (read_word[64 + check])
-        read_syndrome ^= 7'(1 << check);
+        read_partial[3] ^= {1'b1, 7'(1 << check)};
+    if (read_word[71])
+      read_partial[3] ^= 8'h80;
   end
 
   always_ff @(posedge clk) begin
     word <= read_word[63:0];
-    syndrome <= read_syndrome;
-    parity_bad <= ^read_word;
+    partial <= read_partial;
   end
+
+  assign {parity_bad, syndrome} = partial[0] ^ partial[1] ^ partial[2] ^ partial[3];
 
   always_comb begin
     int index;
@@ -236,92 +268,105 @@ module transmitter
   logic [63:0] buffer_a_low, buffer_a_high, buffer_b_low, buffer_b_high;
 
   always_ff @(posedge clk) begin
-    case (phase)
-      3'd2: buffer_a_low <= decoded;
-      3'd3: buffer_a_high <= decoded;
-      3'd4: buffer_b_low <= decoded;
-      3'd0: buffer_b_high <= decoded;
-      default: ;
-    endcase
+    if (phase[2])
+      buffer_a_low <= decoded;
+    if (phase[3])
+      buffer_a_high <= decoded;
+    if (phase[4])
+      buffer_b_low <= decoded;
+    if (phase[0])
+      buffer_b_high <= decoded;
   end
 
-  // LINK WORD
-  // Bytes 1 to 15 come from one slot buffer, the own slot for a record and
-  // the other slot for a body word, so each bit is an AND-OR of the two
-  // buffers. An idle word is loaded through the register's set and reset,
-  // as at reset, which keeps its pattern out of the data path.
-  logic         assembling;
-  logic [127:8] bytes_a, bytes_b;
-  logic [127:0] bytes_next;
-  logic [15:0]  k_next;
-  logic [127:0] word_bytes;
-  logic [15:0]  word_k;
-
-  assign assembling = (phase == 3'd4) || (phase == 3'd1);
-  assign bytes_a = {buffer_a_high, buffer_a_low[63:8]};
-  assign bytes_b = {buffer_b_high, buffer_b_low[63:8]};
+  // HALF WORD
+  // One half of a link word is encoded per cycle: slot A's low and high
+  // halves in phases 0 and 1, slot B's in phases 2 and 3. A record takes its
+  // half from its own slot buffer and a body word from the other one, so each
+  // bit is an AND-OR of the four buffer halves. An idle half is loaded
+  // through the register's set and reset, as at reset, which keeps its
+  // pattern out of the data path.
+  logic [63:0] half, half_next;
+  logic        half_k_first, half_k_rest;   // control flag of byte 0, of bytes 1 to 7
 
   always_comb begin
-    bytes_next[127:8] = (bytes_a & {120{from_a}}) | (bytes_b & {120{from_b}});
-    bytes_next[7:0] = K27_7;
-    k_next = 16'h0001;
-    if (start_word)
-      bytes_next[23:8] = {8'd64, RECORD_BLOCK};
-    if (body_word) begin
-      bytes_next[7:0] = (buffer_a_low[7:0] & {8{from_a}}) | (buffer_b_low[7:0] & {8{from_b}});
-      k_next = 16'h0000;
-    end
+    half_next = (buffer_a_low & {64{take[0]}}) | (buffer_a_high & {64{take[1]}})
+                | (buffer_b_low & {64{take[2]}}) | (buffer_b_high & {64{take[3]}});
+    if (marker)
+      half_next[7:0] = K27_7;
+    if (start_half)
+      half_next[23:8] = {8'd64, RECORD_BLOCK};
   end
 
   always_ff @(posedge clk) begin
-    if (reset || idle_word) begin
-      word_bytes <= {16{K28_5}};
-      word_k <= 16'hFFFF;
-    end else if (assembling) begin
-      word_bytes <= bytes_next;
-      word_k <= k_next;
+    if (reset || idle_half) begin
+      half <= {8{K28_5}};
+      half_k_first <= 1'b1;
+      half_k_rest <= 1'b1;
+    end else begin
+      half <= half_next;
+      half_k_first <= marker;
+      half_k_rest <= 1'b0;
     end
   end
 
   // ENCODERS
-  // The disparity-free half of each character is registered in phase 0 for
-  // slot A and in phase 2 for slot B. Slot A is finished in phase 1 and slot B
-  // in phase 3, each from the running disparity left by the other, and slot B
-  // goes straight into the gearbox.
-  logic [15:0][9:0] code, code_first;
+  // Encoder n codes pair n in phases 0 and 2 and pair n + 8 in phases 1 and
+  // 3, each from the running disparity that the pair's last character left.
+  logic        upper_pairs;
+  logic [7:0]  half_k;
+  logic [7:0][9:0] code;
 
-  for (genvar pair = 0; pair < 16; pair++) begin : encoders
-    encode_8b10b_staged encoder (
-      .clk, .load(phase == 3'd0 || phase == 3'd2), .data(word_bytes[8*pair +: 8]),
-      .k(word_k[pair]), .rd_in(disparity[pair]), .code(code[pair]), .rd_out(rd_encoded[pair])
+  assign upper_pairs = phase[1] || phase[3];
+  assign half_k = {{7{half_k_rest}}, half_k_first};
+
+  for (genvar number = 0; number < 8; number++) begin : encoders
+    encode_8b10b_table encoder (
+      .data(half[8*number +: 8]), .k(half_k[number]),
+      .rd_in(upper_pairs ? disparity[number + 8] : disparity[number]), .code(code[number]),
+      .rd_out(rd_encoded[number])
     );
   end
 
-  always_ff @(posedge clk)
-    if (phase == 3'd1)
-      code_first <= code;
+  // Slot A's characters are held from phases 0 and 1, slot B's from phases 2
+  // and 3, until the gearbox has sent them. Both are cleared in reset so that
+  // the gearbox sends zeros until its first slot A character after reset.
+  logic [15:0][9:0] code_a, code_b;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      code_a <= '0;
+      code_b <= '0;
+    end else begin
+      if (phase[0])
+        code_a[7:0] <= code;
+      if (phase[1])
+        code_a[15:8] <= code;
+      if (phase[2])
+        code_b[7:0] <= code;
+      if (phase[3])
+        code_b[15:8] <= code;
+    end
+  end
 
   // GEARBOX
-  // Two characters per pair every five cycles, four bits per cycle.
+  // Two characters per pair every five cycles, four bits per cycle, bit 9 of
+  // slot A's character first.
   for (genvar pair = 0; pair < 16; pair++) begin : gearboxes
-    logic [9:0]  first, second;
-    logic [3:0]  nibble;
-    logic [15:0] remainder;
+    logic [9:0] first, second;
+    logic [3:0] nibble;
 
-    assign first = code_first[pair];
-    assign second = code[pair];
+    assign first = code_a[pair];
+    assign second = code_b[pair];
 
     always_ff @(posedge clk) begin
-      if (reset) begin
+      if (reset)
         nibble <= '0;
-        remainder <= '0;
-      end else if (phase == 3'd3) begin
-        nibble <= {first[6], first[7], first[8], first[9]};
-        remainder <= {first[5:0], second};
-      end else begin
-        nibble <= {remainder[12], remainder[13], remainder[14], remainder[15]};
-        remainder <= {remainder[11:0], 4'd0};
-      end
+      else
+        nibble <= ({4{phase[3]}} & {first[6], first[7], first[8], first[9]})
+                  | ({4{phase[4]}} & {first[2], first[3], first[4], first[5]})
+                  | ({4{phase[0]}} & {second[8], second[9], first[0], first[1]})
+                  | ({4{phase[1]}} & {second[4], second[5], second[6], second[7]})
+                  | ({4{phase[2]}} & {second[0], second[1], second[2], second[3]});
     end
 
     assign pair_data[pair] = nibble;

@@ -55,14 +55,14 @@ plant present_ignored command_receiver_ctrl.sv \
     "assign take = edge_seen \& present_seen \& ~holding \& ~reset;" \
     "assign take = edge_seen \& ~holding \& ~reset;" tb_command_receiver "" "+reset_mid"
 plant overwrite_waiting return_receiver_next.sv \
-    "assign command_done = command_end \& ~waiting;" \
-    "assign command_done = command_end;" tb_return_receiver "" "+overrun"
+    "assign command_done = ending \& ~waiting \& ~reset;" \
+    "assign command_done = ending \& ~reset;" tb_return_receiver "" "+overrun"
 plant acknowledge_early command_receiver.sv \
     "vote3_bit(state_a\[1\], state_b\[1\], state_c\[1\])" \
     "vote3_bit(toggle[0], toggle[1], toggle[2])" tb_command_receiver "" ""
-plant staged_forms_swapped encode_8b10b_staged.sv \
+plant table_forms_swapped encode_8b10b_table.sv \
     "rd_middle ? character.four_positive : character.four_negative" \
-    "rd_middle ? character.four_negative : character.four_positive" tb_encode_staged "" ""
+    "rd_middle ? character.four_negative : character.four_positive" tb_encode_table "" ""
 plant golden_not_refused flash_master.sv \
     "assign protected_target = word_address\[21\]" \
     "assign protected_target = 1'b0" tb_flash_master "" ""

@@ -27,7 +27,7 @@ run tb_return_receiver +overrun &
 run tb_register_file &
 run tb_record_mux &
 run tb_command_receiver +reset_mid &
-run tb_encode_staged &
+run tb_encode_table &
 run tb_flash_master &
 run tb_flash_master +upsets &
 run tb_block_fifo +case=cex_block_space &

@@ -1,15 +1,16 @@
-// 8b/10b encoder with the half that does not depend on running disparity registered.
-module encode_8b10b_staged (
-  input  logic       clk,
-  input  logic       load,
+// 8b/10b encoder with the 5B/6B group read from truth tables, one character per call.
+// Kept whole, because flattened its truth tables become ROMs that absorb the
+// register in front of them, which lengthens the path into that register.
+(* keep_hierarchy *)
+module encode_8b10b_table (
   input  logic [7:0] data,      // HGFEDCBA, A in bit 0
   input  logic       k,
   input  logic       rd_in,     // 1 is positive running disparity
-  output logic [9:0] code,      // abcdei fghj, a in bit 9, for the loaded character
+  output logic [9:0] code,      // abcdei fghj, a in bit 9
   output logic       rd_out
 );
 
-  // PREPARED CHARACTER
+  // DISPARITY-FREE HALF
   // Both 3B/4B forms are kept because the choice between them depends on the
   // disparity after the 5B/6B group. The tables follow encode_8b10b.
   typedef struct packed {
@@ -85,11 +86,9 @@ module encode_8b10b_staged (
 
   prepared_t character;
 
-  always_ff @(posedge clk)
-    if (load)
-      character <= prepare(data, k);
+  assign character = prepare(data, k);
 
-  // DISPARITY STAGE
+  // DISPARITY
   logic rd_middle;
 
   assign rd_middle = rd_in ^ character.six_flips;
