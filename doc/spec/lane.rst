@@ -766,14 +766,13 @@ Elastic FIFO), and the half-full test is registered as above.
 Out of context (``make ooc``, flow mapping, seed 1). Before is 06ee7f9, after
 is 06ee7f9 with these changes. Cells are nextpnr's TRELLIS_COMB count.
 
-=================  ===========  ==========  =====  ===========  ==========  =====
-Unit               Fmax before  Cells       FF     Fmax after   Cells       FF
-                                before      before              after       after
-=================  ===========  ==========  =====  ===========  ==========  =====
-``lane_slice``     93.4 MHz     3,933       2,635  102.4 MHz    3,929       2,628
-``lane_align``     98.7 MHz     703         501    104.3 MHz    670         494
-``block_builder``  98.1 MHz     1,768       800    101.5 MHz    1,772       800
-=================  ===========  ==========  =====  ===========  ==========  =====
+=================  ===========  ============  =========  ==========  ===========  ========
+Unit               Fmax before  Cells before  FF before  Fmax after  Cells after  FF after
+=================  ===========  ============  =========  ==========  ===========  ========
+``lane_slice``     93.4 MHz     3,933         2,635      102.4 MHz   3,929        2,628
+``lane_align``     98.7 MHz     703           501        104.3 MHz   670          494
+``block_builder``  98.1 MHz     1,768         800        101.5 MHz   1,772        800
+=================  ===========  ============  =========  ==========  ===========  ========
 
 The capture clock of the slice went from 180.5 to 198.0 MHz. Alone, the
 aligner came down from 577 to 544 LUT4 (44 CCU2C before and after), while
@@ -942,3 +941,496 @@ Not covered here: the RS decoder itself (the stand-in only compares symbols),
 the real DELAYF step and its direction, which are assumed, the round trip of
 the engine buses through ``lane_slice`` and ``fla_core``, and a four-state run
 of the reset behaviour.
+
+Proposed: tracking in the alignment engine
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+This section and the next describe changes that are not in the RTL. They are
+written to be reviewed before any RTL is written, and every figure in them is
+an estimate.
+
+The tracking decision of Tracking and re-centre moves from the sixteen
+aligners into ``align_engine``. The lane keeps what needs its own data or
+pins: the edge votes (they read the presented bits and ``rs_data`` in place),
+the DELAYF pins and ``tap``, the step of 8 taps once it is told to make it,
+and the re-centre request with its load count. The engine keeps, per lane, the
+22 bits that the decision reads and writes, and makes the decision for one
+lane per core cycle. The eye scan is unchanged and runs beside the tracking
+with its own lane pointer.
+
+Visit schedule. A 4-bit ``visit`` pointer in the engine steps through the
+lanes one per cycle and wraps, so every lane is visited every 16 cycles. A
+delivering lane has at most one frame result every 18 cycles, so each result
+is visited exactly once whatever the phase of the lane's cadence, and no lane
+waits for another. The two spare cycles in each frame period are the whole
+margin: the schedule needs fewer lanes than core cycles per frame.
+
+The lane marks a frame whose votes are complete with a ``pending`` flag, set
+at the edge that registers ``leading`` and ``trailing`` (the edge at which
+``judge`` becomes 1 today). At the same edge it copies ``corrected`` into a
+held bit and registers ``period``. Today ``leading`` and ``trailing`` are high
+for one cycle, and ``corrected`` is reloaded at the next ``rs_valid``, which
+can come at j + 13, before a visit at j + 15. All four are therefore held from
+that edge to the same edge of the next frame.
+
+Cycle by cycle, for frame f of lane k, with j the first cycle in which
+``pending`` is set and v the visit:
+
+========  ==========================================  ==========================================
+Cycle     Lane k                                      Engine
+========  ==========================================  ==========================================
+j         ``pending``, the two flags, ``corrected``
+          and ``period`` on the up bus
+v         (j <= v <= j + 15) bus unchanged            ``visit`` = k. The up bits of lane k go
+                                                      into the engine's input registers, and
+                                                      ``take`` is driven to lane k if its
+                                                      bus shows ``delivering``
+v + 1     ``take`` in its input register, so          reads entry k from the three RAM copies,
+          ``pending`` clears at the end of v + 1      votes it, decides, writes entry k back to
+                                                      all three copies and registers the
+                                                      command
+v + 2     registers the command                       command on lane k's down bus (``visit``
+                                                      is k + 2)
+v + 3     acts on it: ``count`` = 8 and
+          ``direction``, or the load count of a
+          re-centre
+========  ==========================================  ==========================================
+
+``pending`` is still visible in v + 1, when ``visit`` already points at lane
+k + 1, and it is clear long before the next visit at v + 16. The next result
+sets it again no earlier than j + 18, after the clear at v + 1 <= j + 16, so a
+set and a clear never fall in one cycle.
+
+Buses. The up bus grows by nine bits, all taken from the lane's voted state:
+
+=====  ============  ============================================================
+Bit    Field         Meaning, lane to engine
+=====  ============  ============================================================
+14     delivering    the lane is in ``MODE_FIRST`` or ``MODE_TRACK``
+15     pending       the votes of a delivered frame wait for the engine
+16     leading       the frame's leading flag
+17     trailing      the frame's trailing flag
+18     corrected     held copy, the frame was correctable and RS corrected a
+                     symbol
+19     period        ``frame_count[7:0]`` was 0 when the flags were registered
+20     idle          ``count`` is 0, ``move`` is low and the load count is 0
+21     low           ``tap`` below 16 (``tap[6:4]`` = 0)
+22     high          ``tap`` above 111 (``tap[6:4]`` = 7)
+=====  ============  ============================================================
+
+``period`` is registered with the flags, because the visit comes up to 15
+cycles after them and ``frame_count`` may have moved on. Read at the visit,
+the test would give 0, 1 or 2 ticks per 256 frames, since the visits of
+successive results are 16 or 32 cycles apart.
+
+The down bus keeps its four bits. Each bit has a second meaning for a
+delivering lane, where the lane ignores the scan meanings, and the engine
+drives the second meaning only for a lane whose visit showed ``delivering``:
+
+=====  =========  ===========================  ==================================
+Bit    Field      Lane in ``MODE_QUEUE``        Lane delivering
+=====  =========  ===========================  ==================================
+0      serve      the engine owns the tap       ``take``, the result was sampled
+1      relock     the scan is over              re-centre
+2      toward     move towards the goal         step 8 taps
+3      below      the goal is below the tap     down (step down, or re-centre
+                                                from the top of the range)
+=====  =========  ===========================  ==================================
+
+``below`` is broadcast to every lane today. It becomes a per-lane bit, the
+goal test for the served lane or the command direction for the lane two
+below ``visit``, and zero for every other lane.
+
+Engine state. The per-lane entry is kept in three ``tmr_memory`` copies of 16
+words, read at the visited lane and voted, and written back with one next
+state to all three in every visit, also when nothing changed. A flipped bit
+in one copy is therefore outvoted at the read and rewritten at most 16 cycles
+later.
+
+==========  =====  ================================================
+Field       Bits   Meaning
+==========  =====  ================================================
+doubt       5      as in the lane today
+recall      1
+tally       4
+lean        1
+trend       1
+age         6
+settle      3
+heading     1      direction of the last step, which the lane's
+                   ``direction`` holds today
+==========  =====  ================================================
+
+The engine's register copies gain the pointer (4 bits), the input registers of
+the visited lane (the lane number and the nine bits, 13) and the command (step,
+re-centre and down, 3), 20 bits in all. The RAM is addressed by the
+registered lane number, so the address does not pass the pointer's decrement.
+
+Decision. The rules of Tracking and re-centre apply unchanged, with these
+substitutions: the decision is made at a visit with ``pending`` in place of
+the cycle with ``judge`` = 1, ``idle`` replaces ``count == 0 && !move &&
+loading == 0``, ``heading`` replaces ``direction``, ``period`` replaces the
+``frame_count`` test, and ``low`` and ``high`` replace the two tap
+comparisons. A visit that shows ``delivering`` low writes the reset value
+(all zero) and sends nothing, which replaces the clear that the lane does
+today while it does not deliver. ``TRACK_SETTLE`` becomes 7 (see Timing).
+
+Budget. The aligner figures are the parts of ``lane_align`` at 99b59a4 (581
+LUT4, 44 CCU2C with its voter, ``make breakdown``) as attributed to the
+tracking decision (about 108 LUT4) and the voter (88 LUT4, one per state
+bit). They were not measured one by one, and the new logic is counted by
+hand, a 16-way selection as 11 LUT4 under a shared decode of the pointer
+(``-nowidelut`` rules out PFUMX). Cells are LUT4 plus two per CCU2C and six
+per DPR16X4.
+
+=======================================  ======  =====  =====  ======  =====
+Per lane                                 LUT4    CCU2C  DPR    Cells   FF
+=======================================  ======  =====  =====  ======  =====
+tracking decision                        -108    -3            -114
+tracking state, 21 bits, three copies    -21                   -21     -63
+and its voter
+``pending``, ``period``, held            +8                    +8      +9
+``corrected``, three copies, voter
+and loads
+``idle``, ``low``, ``high``, carrying    +10                   +10
+out a command
+Lane, net                                -111    -3            -117    -54
+=======================================  ======  =====  =====  ======  =====
+
+=======================================  ======  =====  =====  ======  =====
+Engine, once                             LUT4    CCU2C  DPR    Cells   FF
+=======================================  ======  =====  =====  ======  =====
+entries, 3 x 6 DPR16X4 (24 bits, two                    18     108
+unused)
+read voter                               22                    22
+decision and the clear                   119     3             125
+selection of nine up bits                99                    99
+pointer decode and step                  20                    20
+second meanings of the down bits         64                    64
+new register copies, 20 bits, voter      20                    20      60
+Engine, net                              344     3      18     458     60
+=======================================  ======  =====  =====  ======  =====
+
+Sixteen lanes save 1,872 cells and 864 flip-flops, and the engine adds 458
+cells and 60 flip-flops, which nets 1,414 cells and 804 flip-flops, about a
+tenth of the 15,000 cells still to be removed. The largest uncertainties are
+the selection of the up bits and the down-bus terms (together 163 LUT4),
+which sit on routes from both sides of the die, and the tracking decision
+itself. The count of 108 LUT4 is above the 90 that Receiver size gives for
+the same logic, and with 90 the saving drops by 270 cells.
+
+The aligner's triplicated group shrinks from 82 to 64 bits, and the engine's
+from 111 to 131 bits. ``flow/tmr_units.txt`` gains the engine's
+``tmr_memory`` group (one, no start value, as for the builder's context).
+
+Timing. Today the lane acts on a result in cycle j. With the engine it acts
+in v + 3, between j + 3 and j + 18, and the step starts one frame period
+later at most. The settle count covers the frames that can hold a sample
+taken during a move. Today a step starts at j + 1 and has moved its 8 taps
+by j + 37 at the latest (four move slots per frame period). With the FIFO at
+its highest level without error (14 words, 42 cycles) the last sample taken
+during the move is read by about j + 79. Frame f + 1 is presented at about
+j - 1 and the later ones every 18 cycles, so that sample lies in frame f + 6
+at the latest, and six frames are left out. Starting at j + 19, the same sums
+reach frame f + 7, so
+``TRACK_SETTLE`` becomes 7, which still fits its three bits.
+
+Effect on the drift rules of Tracking and re-centre and of Budgets:
+
+* Tracking rate. A lane can step every seven frames instead of six, 200 ps
+  per seven frames, far above any drift that the rules need to follow.
+* Depth at the first correction. The step comes one frame later at most, so
+  at v ps per frame the sampling point goes v further into the jitter,
+  0.05 ps at the 0.05 ps per frame of review finding 4. This is small next
+  to the 0.6 ps of a trend step, the 1.4 ps of a first approach and the
+  5.3 ps of a tally step, and we expect no change in the frames beyond
+  correction. The misses of ``drift_bounded_early`` come from the vote rule
+  on a first approach (see Verification), and this change neither causes
+  nor fixes them.
+* Re-centre. The guard test uses ``low`` and ``high`` at the visit. The tap
+  of a delivering lane moves only on the engine's command, so it cannot
+  change between the visit and the command. The lane toggles ``recentre``
+  and counts ``LOAD_WAIT`` from its own command exactly as today, so the
+  capture side sees no difference.
+* Recall (rule 3). ``TRACK_DOUBT`` still counts results, 31 of them. The step
+  taken back starts up to 18 cycles later, as every step does, and waits for
+  ``idle`` as it waits for the lane's own counts today.
+* Calm rules. They still follow at most one step per 768 frames.
+* Independence of lanes. Every lane is visited in every frame period, so the
+  tracking rate still does not depend on how many lanes drift. This is why
+  the visits follow a fixed rotation rather than the queue of the scan.
+
+Hazards and how each is handled:
+
+* Loss of lock, a realign, a disable or an ``rd_error`` restart in any cycle
+  from v to v + 3. A lane has no core-domain reset of its own, and a capture
+  reset reaches the aligner only as ``rd_error``. The
+  lane carries out a command only while it delivers and does not leave
+  delivery in that cycle. Otherwise the loss wins, as it wins over a step in
+  progress today (``count`` cleared). The entry written in v + 1 is
+  cleared at the next visit, because ``delivering`` is then low, and a lane
+  cannot deliver again within 16 cycles (a relock alone takes 13 frames).
+  A result that is pending when the lane stops delivering is dropped in the
+  lane.
+* A lane that stops and starts delivering between two visits would keep a
+  stale entry. The bound of 13 frames makes that impossible, and an assertion
+  in the testbench checks that every lane has a visit with ``delivering``
+  low between two delivery periods.
+* Core reset. The engine and every aligner share ``rst_core``. Every lane
+  leaves reset not delivering, and the first 16 cycles after reset visit and
+  clear every entry, long before any lane delivers. ``tmr_memory`` starts
+  at zero after configuration and in simulation, and the engine drives no
+  ``take`` or command during reset.
+* A reset of the engine alone. The reset plan has none. If one were added,
+  the entries would survive it. A result taken but not yet decided is lost,
+  which counts as a frame without votes, and a command decided but not sent
+  leaves an entry that records a step the lane never made. The tally then
+  restarts from zero and the next step comes one settle period later. No
+  frame is affected.
+* An upset in the engine's pipeline. The pointer, the input registers and
+  the command are in the engine's ``tmr_register`` copies, so a flip in one
+  copy is outvoted. The entry has no register between its read and its
+  write. A flip in one RAM copy is outvoted at the read and overwritten at
+  the next visit, and only flips in two copies of one entry within 16 cycles
+  can change a decision. The lane's ``pending``, ``period`` and held flags are
+  in its copies.
+* Read during write. Entry k is written at the end of v + 1 and read again
+  at v + 17, and consecutive cycles address different lanes, so the
+  asynchronous read never meets the write of the same word.
+* Clock. The new path runs from the registered lane number through the
+  voter, the RAM read, the entry vote and the decision into the RAM write
+  data, about three LUT levels longer than the aligner's decision today.
+  The engine reaches 124.6 MHz out of context against 96.2 MHz. The nine up
+  bits join the fourteen that cross the die to the engine today.
+
+What changes in this chapter's stated behaviour: Tracking and re-centre
+(the engine decides, rule 4 leaves out seven frames), Engine buses (23 up
+bits, the second meanings of the down bits, ``below`` per lane), Budgets
+(tracking rate), and the triplicated state table. Nothing changes at the
+lane's frame, delivery or event outputs apart from the time at which a
+tracking step starts.
+
+Tests, in the unit testbench unless named otherwise:
+
+* The short, long and planted lists with every seed as a run of its own, the
+  same outcomes as before except the times of tracking steps.
+  ``drift_bounded_early`` stays a listed miss.
+* A check that every result is taken exactly once. The testbench counts
+  ``pending`` rising and ``take`` per lane and requires the command within
+  18 cycles of the result. A planted engine that leaves ``pending`` set
+  after the take must fail it.
+* A check against the rules. The testbench feeds a C++ copy of the rules of
+  Tracking and re-centre with each lane's flags in order and requires the
+  same steps, re-centres and recalls from the engine. A planted
+  ``TRACK_SETTLE`` of 6 and a planted swap of ``low`` and ``high`` must
+  fail it.
+* Sixteen lanes drifting at 0.05 ps per frame with 100 ps peak jitter, half
+  early and half late, for 90,000 frames, with no loss of lock.
+* Loss, realign and disable timed to land in each of the cycles v to v + 3
+  of a step: no step after the loss, and the entry zero at the next visit.
+  The same with a capture reset during a step.
+* Upset runs extended to one bit of one RAM copy and one bit of the engine's
+  new registers, outputs identical in every cycle. A planted flip of the same
+  bit in two RAM copies must fail.
+* The four-state run (Icarus) with the RAM copies started at X instead of
+  zero, to show that the clear at the first visits removes every unknown
+  before a lane delivers.
+
+We think the change is worth making. It removes about 1,400 cells and 800
+flip-flops, the flip-flops being the scarcer resource, for a step that comes
+up to one frame later, and it leaves every rule of the tracking as it is.
+
+Proposed: bit slip in the capture
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The search moves the bit offset inside the word with the aligner's word
+shifter (``shift``, 0 to 19). We propose to take the shifter out and let the
+capture move its word boundary by one sample instead, with the splice it
+already makes at a re-centre but without the delay load. The FIFO words then
+carry the new offset themselves, and the assembly register takes each word
+as it is read. ``slot`` steps are unchanged (a stretched frame period reads
+one word more), so only every sixth step of the search needs a slip.
+
+Request. The aligner gets one more state bit, ``slip``, set on entry to
+``MODE_SEARCH`` and cleared on lock, so it is steady long before and after
+every toggle of the search. ``recentre_up`` holds the direction of the pass
+(see FIFO level below), and the aligner toggles ``recentre`` and runs its
+load count as for a re-centre. The
+capture carries ``slip`` through both synchroniser stages with the other two
+bits. With ``slip`` set the splice stage passes ``PENDING`` without pulling
+``delay_loadn`` low, and the aligner does not set ``tap`` to 64 when its
+count ends. Everything else is the re-centre splice of Capture:
+
+* ``recentre_up`` set (drop). The next word starts one sample later
+  (``position`` minus one), so the bit offset grows by one, as a step of
+  ``shift`` does today, and the write side falls behind by a twentieth of a
+  word.
+* ``recentre_up`` clear (repeat). The next word starts one sample earlier,
+  the offset shrinks by one and the write side gains a twentieth of a word.
+
+A pass in either direction visits each of the 120 offsets once, because the
+slot steps cover the six words at each of the 20 bit positions in turn. A
+slip happens only in ``MODE_SEARCH``, and a re-centre only while delivering,
+so the two never compete for the toggle. Shift steps are at least four frame
+periods apart, far more than the ten cycles a toggle needs.
+
+When the slip reaches the frames. Take a decision on the header of the frame
+presented in cycle 1 of period P + 1 (the frame read in period P), with T the
+words in the FIFO, at most 15 without an error:
+
+==============  ===========================================================
+Cycle           Event
+==============  ===========================================================
+2               offset step decided (``slip`` and ``recentre_up`` hold
+                since the start of the pass)
+4               ``recentre`` toggles
+at most 10      delay-load cycle of the splice (at most 10 sclk cycles
+                after the toggle, 6 core cycles)
+at most 13      first slipped word written, 5 sclk cycles later
+at most         first slipped word read, behind the T words ahead of it
+16 + 3T
+==============  ===========================================================
+
+Period P + 1 is stretched to 21 cycles, so the frames read in periods P + 2
+to P + 5 start their reads in cycles 21, 39, 57 and 75. The first slipped
+word is read by cycle 40 at T = 8, inside period P + 3, and by cycle 58 at
+T = 14, which can be the second read of period P + 4. The first frame whose every word is
+slipped is therefore the one read in period P + 4 while the FIFO holds 13
+words or fewer, and P + 5 for every level. Today it is the one read in period
+P + 1. A late decision, on the RS result in cycle 15, toggles in cycle 17,
+and the first slipped word is read by cycle 29 + 3T. That is at most 74,
+before period P + 5, at every level the FIFO can hold without an error.
+Today the first frame judged after a late decision is the one read in
+P + 3. After a step of ``shift`` the search therefore sets ``run`` to 11
+after a header decision and 12 after a late one (15 and 14 today), and a
+step of ``slot`` alone keeps today's values. Waiting for P + 4 alone would
+save 20 frames a pass, but a level of 14, inside the FIFO's error limits,
+would then let the search judge a mixed frame and skip the right offset.
+
+Realignment. A shift step costs four frame periods more after a header
+decision and two after a late one. A pass has 20 shift steps, of which about
+one in 16 is decided late after a header that matched by chance.
+
+=====================================  ==========================  ========
+Step                                   Derivation                  Frames
+=====================================  ==========================  ========
+first search pass, no lock             140 + 20 x 4                220
+second search pass and lock run        158 + 20 x 4                238
+late decisions on shift steps          2 passes x 1.25 x 2         5
+the other steps of Budgets             as there                    467
+Total                                                              930
+=====================================  ==========================  ========
+
+930 frames is inside the requirement of 1,000 clean frames, with 70 frames
+(7 %) left, where today's budget leaves 235. The sixteen-lane recovery grows
+by the same 165 frames, to about 7,370 frames (1.84 ms) against 10 ms, and
+the unit testbench's allowance of 8,000 still holds.
+
+FIFO level. Each drop lowers the level by a twentieth of a word and each
+repeat raises it, so a full pass in one direction moves it by one word. With
+a fixed direction, six passes without lock use up the six words of wander
+margin of Elastic FIFO, and a lane that keeps failing would restart its FIFO
+every six passes. Alternating the direction from pass to pass does not bound
+the level either, because a pass can end early. Take a lane that locks after
+the first slip of every dropping pass and loses lock a few frames later, and
+finds no lock in any repeating pass. The search starts a new pass after every
+loss on bad headers without restarting the FIFO, so the level gains 0.95 of
+a word every two passes and uses up the six words of margin in about
+thirteen passes.
+
+We therefore choose the direction at the first step of each pass (``count``
+0) from the registered level test ``half`` (level 8 or more): drop when set,
+repeat when clear, kept for the pass. The test can be one word off the mean
+level, because reads and writes fall in different cycles and the write count
+arrives through a synchroniser. A pass that drops therefore starts at a mean
+of 7 or more and ends at 6 or more, and a pass that repeats starts at 8 or
+less and ends at 9 or less. The slips keep the mean level between 6 and 9,
+and of the six words of wander margin four remain below and five above. For
+example, a lane restarts at 8 and drops through its first pass to 7. If the
+test still shows 8 at the start of the second pass, that pass drops too and
+ends at 6, the third sees 6 or 7 and repeats back to 7, and the level never
+leaves 6 to 9, whatever passes end early.
+
+Budget. The shifter figures are the attribution of ``lane_align`` at 99b59a4
+used in the previous section (about 118 LUT4 and 45 flip-flops, the 20-bit
+``previous`` register, ``coarse`` and ``fine``), not a separate measurement.
+
+================================================  ======  ======  =====
+Per lane                                          LUT4    Cells   FF
+================================================  ======  ======  =====
+word shifter and its registers                    -118    -118    -45
+``slip`` in the aligner (three copies, voter,     +5      +5      +3
+no tap load at the end of a slip)
+direction from ``half`` at the pass start,        +3      +3
+``run`` of 11 or 12 after a shift step
+``slip`` in both capture synchroniser stages      +3      +3      +6
+(three copies, voter, load suppressed)
+Lane, net                                         -107    -107    -36
+================================================  ======  ======  =====
+
+Sixteen lanes save about 1,700 cells and 576 flip-flops. The flip-flop saving
+is 36 and not 45 per lane, because the request needs nine flip-flops across
+the two domains.
+
+Hazards:
+
+* A capture reset during a slip may lose it. The FIFO then reports
+  ``rd_error``, the aligner restarts the FIFO and the search from the start,
+  and nothing is delivered meanwhile, so a lost slip costs only time. The
+  reported offset may then be one off until the next restart, see below.
+* A core reset during a slip. The capture finishes the splice on its own.
+  The aligner restarts with ``slot`` and ``shift`` at 0 and a new pass, so the
+  splice only moves the position at which the search starts. A toggle that
+  the core reset itself makes (``request`` cleared while the capture has seen
+  it set) is taken with ``slip`` at its reset value, which we set to 1 so that
+  it cannot load the delay. Today such a toggle loads the delay, which the
+  restart then loads again.
+* Loss of lock a few cycles after a re-centre toggle. ``slip`` is set on
+  entry to the search, so it can change within the capture's synchroniser
+  window of a re-centre toggle. The aligner sets ``slip`` only once its load
+  count has ended, so the capture always takes a re-centre with ``slip``
+  clear.
+* Delivered data. Slips are made only while searching, when nothing is
+  delivered, so no frame, event or statistic can see one.
+
+What changes in this chapter: Aligner cadence (no shift, the words enter the
+assembly register as read), Header search and lock (the slip, the ``run``
+values and the direction rule), Capture (the ``slip`` bit and the load it
+suppresses), Budgets (930 frames, about 7,370 for sixteen lanes), the
+triplicated state table (capture 18 bits, aligner one more) and Resources
+and timing. The reported ``offset`` stays ``20 * slot + shift``, with
+``shift`` now counting slips modulo 20, up for a drop and down for a repeat.
+It names the search position relative to the capture's word boundary at the
+last reset of both domains, as today's offset is relative to a boundary that
+re-centres keep in place. The unit testbench uses it only to tell a
+stretched frame period from a fault.
+
+Tests:
+
+* The unit testbench's short, long and planted lists with every seed as a run
+  of its own. The random-phase case (200 runs) and the data-edge cases must
+  deliver within 1,000 frames, and we expect the slowest near 900. Sixteen
+  lanes must deliver within 8,000.
+* A lane without an eye left searching for 50 passes, with the FIFO level
+  logged in every cycle. The level must stay within 5 to 10 and no
+  ``rd_error`` may occur. A planted aligner that always drops must fail this
+  within seven passes.
+* Partial passes. Headers corrupted on a schedule so that the lane locks
+  early in every dropping pass and loses lock a few frames later, for 30
+  passes, with the same level bound. A planted aligner that alternates the
+  direction per pass must fail this.
+* A check that every frame the search judges after a shift step was read
+  whole after the slip. The testbench knows the write of the splice and tags
+  the words behind it. A case with the FIFO held at a level of 14 by a
+  capture clock offset runs the search under it, and a planted ``run`` of 12
+  after a header decision must fail there.
+* The capture alone. Each slip request drops or repeats exactly one sample
+  at the next word, in the direction asked, at every ``position`` and at both
+  wraps, and ``delay_loadn`` stays high. A planted capture that ignores
+  ``slip`` and loads the delay must fail.
+
+We think the change is worth making, but it uses two thirds of the
+realignment margin. It removes about 1,700 cells and 576 flip-flops, and the
+worst case moves from 765 to 930 of the 1,000 frames allowed. If the
+measured slowest delivery of the random-phase case rises above 950 frames,
+the change should not be kept.
