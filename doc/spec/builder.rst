@@ -225,24 +225,27 @@ starts. We count from zero at the core reset and count only complete groups.
 Block building
 ^^^^^^^^^^^^^^
 
-The context of a slot is the block content of the building rules: the partial
-word (up to seven bytes), sequence number, block age, used byte count,
-subchunk length, chunk state, the three pending header flags and the
-dropping state, 118 bits. The 62 control bits decide what is written where,
-so they are held in three ``tmr_memory`` copies (``context_copy_a`` to
-``_c``, 16 TRELLIS_DPR16X4 each), written together
-and voted as they are read. An upset in one copy is outvoted and rewritten by
-the slot's next step, and every slot has a step in every frame time (its
-tick), so an upset lasts at most 18 cycles. The 56 bits of the partial word
-are chunk data and have one memory, so an upset there is a data error like
-one in the character registers.
+The context of a slot holds the control part of the block content of the
+building rules: sequence number, block age, used byte count, subchunk length,
+chunk state, the three pending header flags, the dropping state and the word
+memory cursor, 64 bits. These fields decide what is written where, so they
+are held in three ``tmr_memory`` copies (``context_copy_a`` to ``_c``, 16
+TRELLIS_DPR16X4 each), written together and voted as they are read. An upset
+in one copy is outvoted and rewritten by the slot's next step, and every slot
+has a step in every frame time (its tick), so an upset lasts at most 18
+cycles.
 
-The partial word is written one byte lane at a time: a step writes only the
-lanes that take one of its bytes, and a byte for the next word goes to lane
-0. The lanes at and after the fill position (the low three bits of the used
-count) are therefore stale, and the step masks them before it ORs its bytes
-in. A closed block has fill position 0, so a fresh slot needs no clear of its
-partial word and an upset in a stale lane never reaches the block.
+The bytes themselves go to the word memory, 16 entries of 64 bits in eight
+byte lanes (16 TRELLIS_DPR16X4). Each slot owns four entries, used in turn,
+and the cursor names the entry of the word that the used count points into.
+A step writes only the lanes that take one of its bytes, so a word is
+complete in its entry when its lane 7 is written, and port A later reads it
+from there. The bytes are chunk data and the memory is single, so an upset in
+it is a data error like one in the character registers. The cursor moves on
+when a step completes a word, and at a close when the last word holds any
+byte, so the next block starts in an entry of its own. Only lane 0 can take a
+byte of the next word (a trailer from lane 7), and it then writes the next
+entry, so each lane has its own write address.
 
 A step goes through three stages:
 
@@ -252,17 +255,39 @@ A step goes through three stages:
    taken. These decisions, ``step_plan_t`` in ``builder_pkg``, and the voted
    fields are registered. A fresh slot is cleared through the synchronous
    reset of these registers, which leaves every decision idle except a SOP.
-#. ``block_step`` reads the partial word and applies the step. It writes at
-   most three bytes into the block it finds (a data byte with a split
-   trailer, or one trailer), may then close that block, and after a flush
-   close may write the truncating trailer of a restart into a fresh block. A
-   frame tick also clears one word of the open block (below). The new
-   control fields and the written lanes of the partial word go back to the
-   memories at the end of this stage, so a step of the same slot two cycles
-   later finds them and nothing is forwarded.
+#. ``block_step`` applies the step. It writes at most three bytes into the
+   block it finds (a data byte with a split trailer, or one trailer), may then
+   close that block, and after a flush close may open a fresh block for the
+   truncating trailer of a restart. A frame tick also clears one word of the
+   open block (below). The new control fields and the written lanes of the
+   word memory are written at the end of this stage, so a step of the same
+   slot two cycles later finds them and nothing is forwarded.
 #. The buffer writes of the step are registered as one bundle, a second
    word, a completed data word and the header of a closed block, and the
-   bundle is queued for port A.
+   bundle is queued for port A. The data word is named by its entry, and its
+   bytes are not copied.
+
+The truncating trailer of a restart after a flush (``late`` in the plan) is
+the fresh block's bytes 8 and 9, which are lanes 0 and 1 of the cursor's
+entry. The flush trailer of the same step can take those lanes of the entry
+before, and a lane has one write port, so the step only opens the block with
+a used count of 10 and sets bit 10 of the used count. An open block never
+holds more than 1021 bytes, so the bit is free. The slot's next step writes
+the constant trailer (``4C 00``) into lanes 0 and 1 and clears the bit. Its
+own bytes start at lane 2, and it cannot close the block, because the block
+is younger than a frame and holds no chunk.
+
+A queued data word must leave its entry before the slot writes the entry
+again. After a word is queued the slot has to fill the next three entries,
+which takes at least 17 more bytes, because a slot closes at most one block
+in such a span. At two bytes a step and a step every two cycles in mode 2,
+that is at least 16 cycles, against a queue that drains within a few cycles
+outside the worst flush frame. The builder bench counts, in every cycle, the
+queued words that wait in their entries and fails on a write to such an
+entry. It also reports the word slack, the fewest entries that a stepped
+slot's cursor still has to pass before it reaches a waiting word, which was
+3 in every case (so no queued word was still waiting when its slot reached
+the next entry).
 
 The decisions were split from ``block_step`` because the whole step in one
 cycle, mapped for area, ran to about 14 LUT levels and 75 MHz out of context.
@@ -287,7 +312,16 @@ already old enough closes.
 The second word holds at most one byte. It is either the byte that a flush
 trailer spills into the next word, when the trailer starts on the last byte of
 a word, or a zero fill word. The two never meet in one step, because a flush
-needs an age of at least 801 frames.
+needs an age of at least 801 frames. The spilled byte travels in the bundle,
+because the slot's next step may already write lane 0 of the entry it was
+written to. Its word index is bits 9:3 of the used count after the close.
+
+A zero fill word and a close never meet in one step either. A tick closes a
+block only by the flush or by a restart near the end, and a zero fill near
+the end needs an age of 0 with at least 1020 bytes, which no block reaches
+before its first tick. The bundle therefore carries the zero fill index in
+bits 9:3 of its used count, which only a header reads otherwise, and port A
+takes the index of every second word from there.
 
 Zero fill
 ^^^^^^^^^
@@ -315,12 +349,14 @@ tail, and is split by field:
 =============  ====  =================================  ===========================
 Part           Bits  Fields                             Storage
 =============  ====  =================================  ===========================
-steering       5     slot, word valid, second valid,    three ``tmr_memory`` copies
-                     close                              of 2 DPR16X4, front in
+steering       7     slot, word memory entry, word      three ``tmr_memory`` copies
+                     valid, second valid, close         of 2 DPR16X4, front in
                                                         three registers
-data           117   word and second index, data        30 DPR16X4, read straight
-                     word, second byte, header flags,   at the front entry
-                     sequence number, used count
+data           42    word index, second byte, header    11 DPR16X4, read straight
+                     flags, sequence number, used       at the front entry
+                     count bits 10:4
+low used       4     used count bits 3:0                1 DPR16X4, read at the
+                                                        head, front in a register
 =============  ====  =================================  ===========================
 
 The steering bits decide which port-A write comes next, which block pointer
@@ -329,7 +365,15 @@ copy's memory is read at the head and loaded into that copy's front register
 when the front is taken, and the three front registers are voted. The indices
 and data fields only reach the port address and data registers and are data,
 so they are read from the memory at the front entry (head - 1) while the
-front is served, with no front register. The bundle is registered at the end
+front is served, with no front register. The low four bits of the used count
+are the exception. They give the second word's index and the lanes that the
+last word of a closed block keeps, and they are registered with the steering
+bits, because the path from the head through the queue memory and the lane
+choice into the port data register missed the target (95.5 MHz). The data
+word is read from the word memory at the front's slot and entry. A closed
+block's last word keeps the lanes below bits 2:0 of its used count, and the
+later lanes of its entry are zeroed on the way to the port, because they are
+stale. The bundle is registered at the end
 of stage 3 of the step pipeline and written at the tail. Configuration leaves
 the memories and front registers at zero, and simulation starts there too.
 
@@ -436,8 +480,9 @@ The other triplicated state of the builder is held per copy and voted at
 its reader: the context control fields and the queue's steering bits in
 ``tmr_memory`` copies, the queue's front steering bits and ``rd_ptr`` in
 three registers each, and the port-A address in three registers per stage.
-The partial word memory, the queue's data fields, the stage registers, the
-port registers other than the address and the scrub data are data. The
+The word memory, the queue's data fields and low used bits, the stage
+registers, the port registers other than the address and the scrub data are
+data. The
 stage registers carry the slot and the close and push bits of a step for
 one or two cycles on their way into the triplicated state, and are single,
 as the decoder's step outputs are.
@@ -537,7 +582,10 @@ linked with the reference model.
   one ``ecc_corrected`` or ``ecc_uncorrectable`` pulse, and the blocks read
   back must stay equal to the model, so a bad write-back is seen. In every
   cycle the bench fails if a write queue entry is written while it is taken
-  or is the front, and each case reports the deepest queue it saw.
+  or is the front, and each case reports the deepest queue it saw. It also
+  fails on a write to a word memory entry whose word waits in the queue, and
+  reports the word slack (block building, above) and the late trailers
+  written.
 
 =========================================  ======================================  ======
 Case                                       Content                                 Result
@@ -559,19 +607,28 @@ scrub upsets                               random chunks of up to 200 bytes on  
 flush burst                                every slot flushes in the same frame,   pass,
                                            32 rounds, in one of them with every    128 blocks,
                                            trailer spilled                         queue 2
+late trailers                              the mode toggles between 0 and 3 in     pass,
+                                           every second frame around the flush,    256 blocks,
+                                           32 rounds, a restart meets the flush    64 late
+                                           with the flush trailer in every lane    trailers
 =========================================  ======================================  ======
 
-``make -C tb/unit/builder planted`` plants thirteen faults in copies of the RTL
+Every case reports a word slack of 3 (31 in the mode change case, where no
+word waited when its slot stepped), and no case wrote an entry whose word
+was still queued.
+
+``make -C tb/unit/builder planted`` plants fifteen faults in copies of the RTL
 (disparity after a comma, the 23-bit descrambler tap of the characters, the
 tail reload from the frame before, the 23-bit tap of the slow-control bits,
 nibble order of a group, trailer type of a last subchunk, split position,
 zero fill held off for every age the flush time allows, the uncorrected word
 written back by the scrubber, a queue take from an empty queue while a
-bundle is written, and the three scrubber rules of the protocol
-counterexamples: no hold in a closed block, a hold from port B, no cancel)
-and fails unless every one of them fails a bench. All thirteen are caught.
-The queue take fault is reported by the
-write queue collision check as well as by the block comparison. The zero fill
+bundle is written, the late trailer left out of the word memory, a cursor
+that stays put when a step completes a word, and the three scrubber rules of
+the protocol counterexamples: no hold in a closed block, a hold from port B,
+no cancel) and fails unless every one of them fails a bench. The queue take
+is reported by the write queue collision check as well as by the block
+comparison, and the cursor fault by the word memory check. The zero fill
 fault shows stale words past the data of the last, flushed block of every
 length case, which confirms that the benches check the padding of reused ring
 blocks.
@@ -985,3 +1042,62 @@ fell from between 111.0 and 119.2 MHz to between 107.3 and 113.2 MHz. We kept
 the original search. An explicit three-stage barrel shifter for the character cost 29
 LUT4 more than the multiplexer synthesis builds, and a per-slot form of the
 next state gave no change beyond the spread.
+
+Word memory
+^^^^^^^^^^^
+
+The block builder of each lane cost about 1,715 packed cells (LUT4 + 2 x
+CCU2C + 6 x DPR16X4), and the largest single item was distributed RAM: the
+queue held every completed word a second time (117 bits an entry, 30
+DPR16X4) next to the partial word memory (14). The completed words now stay
+in the word memory (block building, above), whose four entries per slot
+replace the partial word, and a queue entry names the word by its entry. The
+queue entry shrinks to 53 bits, the stage-3 bundle register loses the data
+word, and ``block_step`` no longer masks and merges the partial word.
+
+We did not fold the context deeper. A frame time has twelve steps in 18
+cycles, with a step in every cycle from 3 to 9, and the context memories have
+one read port, so a second read per step does not fit.
+
+With every module kept whole (``flow/breakdown.sh`` on the builder's files,
+flow mapping) the parts compare as follows, on 06ee7f9 and with this change.
+
+=====================  ==================  ==================
+Part                   Before              After
+=====================  ==================  ==================
+builder logic          472 LUT4, 24 CCU2C  506 LUT4, 24 CCU2C
+``block_step``         308 LUT4, 29 CCU2C  231 LUT4, 28 CCU2C
+voters                 160 LUT4            164 LUT4
+port encoder           79 LUT4             79 LUT4
+DPR16X4                98                  82
+flip-flops             805                 748
+packed cells           1,713               1,576
+=====================  ==================  ==================
+
+The DPR16X4 are now the context copies (48), the queue steering copies (6),
+the word memory (16), the queue data (11) and the low used bits (1). The
+builder logic grows by the lane choice of a closed block's last word and the
+word memory addresses, and ``block_step`` loses the partial word merge.
+
+Out of context (``make ooc OOC_UNITS=block_builder OOC_SEEDS=1``, flattened):
+
+==========  =====  =====  =======  ===  ====  ==========
+Builder     LUT4   CCU2C  DPR16X4  FF   COMB  Fmax (MHz)
+==========  =====  =====  =======  ===  ====  ==========
+before      1032   53     98       800  1768  98.1
+after       964    52     82       743  1602  103.6
+==========  =====  =====  =======  ===  ====  ==========
+
+Before the low used bits were registered with the steering bits, the worst
+path ran from the queue head through the queue memory and the lane choice
+into the port data register, at 95.5 MHz. It now starts at ``rd_copy_a`` and
+runs through the ring space test into the stage-2 plan registers.
+
+The whole design, synthesised and packed with this change (``make
+netlist``), gives 74,933 TRELLIS_COMB (89.6 %), 49,813 TRELLIS_FF, 1,606
+TRELLIS_RAMW and 142 DP16KD, and the triplication check passes.
+
+The budget of about 1,300 packed cells per lane is not met. What remains
+beyond the three context copies (288 cells) is mostly logic: the builder's
+port-A data and address multiplexers, the scrubber's correction and its
+schedule, ``block_step``'s byte placement and next context, and the voters.

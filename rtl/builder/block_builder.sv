@@ -127,53 +127,34 @@ module block_builder
 
   // CONTEXT READ
   // The control fields are held in three copies and voted as they are read.
-  // The bytes of the partial word are data and have one memory, which stage
-  // 2 reads for itself. Stage 2 writes both, so a step two cycles behind one
-  // of its own slot finds every field already written.
+  // Stage 2 writes them back, so a step two cycles behind one of its own
+  // slot finds every field already written.
   logic                    s2_valid, s3_valid;
   logic [1:0]              s2_slot;
   logic [CONTEXT_BITS-1:0] next_context;
   logic                    context_write;
-  logic [CONTROL_BITS-1:0] control_a, control_b, control_c, control_read;
-  logic [PARTIAL_BITS-1:0] partial_memory [4];
-  logic [PARTIAL_BITS-1:0] s2_partial;
+  logic [CONTEXT_BITS-1:0] control_a, control_b, control_c, control_read;
 
   assign context_write = s2_valid && !reset;
 
-  tmr_memory #(.WIDTH(CONTROL_BITS), .DEPTH(4)) context_copy_a (
-    .clk, .write(context_write), .write_address(s2_slot),
-    .write_data(next_context[CONTROL_BITS-1:0]), .read_address(char_slot), .read_data(control_a));
-  tmr_memory #(.WIDTH(CONTROL_BITS), .DEPTH(4)) context_copy_b (
-    .clk, .write(context_write), .write_address(s2_slot),
-    .write_data(next_context[CONTROL_BITS-1:0]), .read_address(char_slot), .read_data(control_b));
-  tmr_memory #(.WIDTH(CONTROL_BITS), .DEPTH(4)) context_copy_c (
-    .clk, .write(context_write), .write_address(s2_slot),
-    .write_data(next_context[CONTROL_BITS-1:0]), .read_address(char_slot), .read_data(control_c));
+  tmr_memory #(.WIDTH(CONTEXT_BITS), .DEPTH(4)) context_copy_a (
+    .clk, .write(context_write), .write_address(s2_slot), .write_data(next_context),
+    .read_address(char_slot), .read_data(control_a));
+  tmr_memory #(.WIDTH(CONTEXT_BITS), .DEPTH(4)) context_copy_b (
+    .clk, .write(context_write), .write_address(s2_slot), .write_data(next_context),
+    .read_address(char_slot), .read_data(control_b));
+  tmr_memory #(.WIDTH(CONTEXT_BITS), .DEPTH(4)) context_copy_c (
+    .clk, .write(context_write), .write_address(s2_slot), .write_data(next_context),
+    .read_address(char_slot), .read_data(control_c));
 
-  vote3 #(.WIDTH(CONTROL_BITS)) context_voter (.a(control_a), .b(control_b), .c(control_c),
+  vote3 #(.WIDTH(CONTEXT_BITS)) context_voter (.a(control_a), .b(control_b), .c(control_c),
                                                .q(control_read));
-
-  // Each byte lane of the partial word is written on its own.
-  logic [6:0][7:0] partial_bytes;
-  logic [6:0]      partial_write;
-
-  assign partial_bytes = next_context[CONTEXT_BITS-1 -: PARTIAL_BITS];
-
-  always_ff @(posedge clk)
-    for (int lane = 0; lane < 7; lane++)
-      if (context_write && partial_write[lane])
-        partial_memory[s2_slot][8*lane +: 8] <= partial_bytes[lane];
-
-  assign s2_partial = partial_memory[s2_slot];
 
   // STEP PIPELINE
   // Stage 1 reads the context and plans the step, stage 2 applies it in
   // block_step and writes the context back, stage 3 queues the bundle.
-  logic [CONTROL_BITS-1:0] s2_control;
-  logic [CONTEXT_BITS-1:0] s2_context;
-  /* verilator lint_off UNUSEDSIGNAL */
+  context_t                s2_control;
   context_t                read_fields;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic                    read_flush_due, read_near_end, read_last_byte;
   logic [2:0]              step_space;
   logic                    space_none;
@@ -184,6 +165,9 @@ module block_builder
   logic                    s2_tick, s2_lane_realigned, s2_slot_realigned;
   logic                    s2_char_rs_bad;
   logic [7:0]              s2_char_byte;
+  logic [7:0]              word_write;
+  logic [7:0][7:0]         word_bytes;
+  logic [1:0]              lane0_entry;
   logic [BUNDLE_BITS-1:0]  next_bundle, s3_bundle;
   /* verilator lint_off UNUSEDSIGNAL */
   bundle_t                 s3_fields;
@@ -213,8 +197,6 @@ module block_builder
 
   // A fresh slot is cleared through the register reset, which keeps it out
   // of the plan. On a cleared context every decision but the SOP is idle.
-  // The partial word needs no clear, because a closed block has no filled
-  // lanes.
   always_ff @(posedge clk)
     if (fresh[char_slot]) begin
       s2_control   <= '0;
@@ -222,26 +204,25 @@ module block_builder
       s2_near_end  <= 1'b0;
       s2_last_byte <= 1'b0;
     end else begin
-      s2_control   <= control_read;
+      s2_control   <= read_fields;
       s2_decided   <= step_plan;
       s2_near_end  <= read_near_end;
       s2_last_byte <= read_last_byte;
     end
-
-  assign s2_context = {s2_partial, s2_control};
 
   always_comb begin
     s2_plan       = s2_decided;
     s2_plan.start = s2_start;
   end
 
-  // Near the end, used 1021 is the only count with bits 1:0 at 01.
-  assign read_fields = context_t'({{PARTIAL_BITS{1'b0}}, control_read});
+  assign read_fields = context_t'(control_read);
 
+  // An open block holds at most 1021 bytes, so near the end, used 1021 is the
+  // only count with bits 1:0 at 01.
   always_comb begin
     read_flush_due = read_fields.age >= flush_limit_less_one;
-    read_near_end  = read_fields.open && (read_fields.used[10] || &read_fields.used[9:2]);
-    read_last_byte = read_near_end && !read_fields.used[10] && read_fields.used[1:0] == 2'b01;
+    read_near_end  = read_fields.open && &read_fields.used[9:2];
+    read_last_byte = read_near_end && read_fields.used[1:0] == 2'b01;
   end
 
   // Clean blocks from the filling one on, 0 to 4. The sequence number counts
@@ -266,12 +247,12 @@ module block_builder
   assign step_plan = space_none ? plan_full : plan_room;
 
   block_step step (
-    .context_in(s2_context), .plan(s2_plan), .slot(s2_slot), .frame_tick(s2_tick),
+    .context_in(s2_control), .plan(s2_plan), .slot(s2_slot), .frame_tick(s2_tick),
     .lane_realigned(s2_lane_realigned), .slot_realigned(s2_slot_realigned),
     .char_byte(s2_char_byte), .char_rs_bad(s2_char_rs_bad), .space_none(s2_space_none),
     .space_one(s2_space_one), .near_end(s2_near_end), .last_byte(s2_last_byte),
-    .context_out(next_context),
-    .partial_write, .bundle(next_bundle), .overflow(next_overflow),
+    .context_out(next_context), .word_write, .word_bytes, .lane0_entry, .bundle(next_bundle),
+    .overflow(next_overflow),
     .overflow_sequence(next_overflow_sequence), .chunk_end(step_chunk_end)
   );
 
@@ -396,20 +377,24 @@ module block_builder
   //
   // The slot and the valid and close bits steer port A and the ring
   // pointers, so they are held in three copies. Each copy's front bits are
-  // registered on their own and voted after the register. The word indices
-  // and the data fields are data and are read straight from the memory.
+  // registered on their own and voted after the register. The word index
+  // and the data fields are data and are read straight from the memory,
+  // except the low four bits of the used count. They choose the lanes of a
+  // block's last word and are registered with the steering bits to keep the
+  // queue memory off the path into the port data.
   logic [3:0]                  write_entry, front_entry;
   logic                        queue_write;
   logic [QUEUE_STEER_BITS-1:0] next_steer, steer_a, steer_b, steer_c, front_steer;
   logic [QUEUE_STEER_BITS-1:0] front_a, front_b, front_c;
-  logic [QUEUE_DATA_BITS-1:0]  queue_data [16];
-  logic [QUEUE_DATA_BITS-1:0]  front_data;
+  logic [QUEUE_DATA_BITS-5:0]  queue_data [16];
+  logic [3:0]                  queue_low [16];
+  logic [QUEUE_DATA_BITS-5:0]  front_data;
+  logic [3:0]                  front_low;
   bundle_t                     front;
 
   assign write_entry = s.tail[3:0];
   assign queue_write = s3_valid && s3_push;
-  assign next_steer  = {s3_fields.slot, s3_fields.word_valid, s3_fields.second_valid,
-                        s3_fields.close};
+  assign next_steer  = s3_bundle[BUNDLE_BITS-1 -: QUEUE_STEER_BITS];
 
   tmr_memory #(.WIDTH(QUEUE_STEER_BITS), .DEPTH(16)) queue_copy_a (
     .clk, .write(queue_write), .write_address(write_entry), .write_data(next_steer),
@@ -423,45 +408,68 @@ module block_builder
 
   always_ff @(posedge clk)
     if (queue_take) begin
-      front_a <= steer_a;
-      front_b <= steer_b;
-      front_c <= steer_c;
+      front_a   <= steer_a;
+      front_b   <= steer_b;
+      front_c   <= steer_c;
+      front_low <= queue_low[s.head[3:0]];
     end
 
   vote3 #(.WIDTH(QUEUE_STEER_BITS)) queue_voter (.a(front_a), .b(front_b), .c(front_c),
                                                  .q(front_steer));
 
   always_ff @(posedge clk)
-    if (queue_write)
-      queue_data[write_entry] <= {s3_fields.word_index, s3_fields.second_index,
-                                  s3_bundle[BUNDLE_DATA_BITS-1:0]};
+    if (queue_write) begin
+      queue_data[write_entry] <= s3_bundle[QUEUE_DATA_BITS-1:4];
+      queue_low[write_entry]  <= s3_bundle[3:0];
+    end
 
   assign front_entry = s.head[3:0] - 4'd1;
   assign front_data  = queue_data[front_entry];
 
-  always_comb begin
-    front = '0;
-    {front.slot, front.word_valid, front.second_valid, front.close} = front_steer;
-    {front.word_index, front.second_index} = front_data[QUEUE_DATA_BITS-1 -: 14];
-    {front.word_data, front.second_byte, front.flags, front.sequence_number, front.used}
-      = front_data[BUNDLE_DATA_BITS-1:0];
-  end
+  assign front = bundle_t'({front_steer, front_data, front_low});
 
   // The entry before head is read while it is the front, so a write meets it
   // only with 16 bundles waiting, and the worst frame leaves far fewer.
   assign queue_take = s.head != s.tail && (!s.front_valid || port_pop);
 
   initial begin
-    for (int entry = 0; entry < 16; entry++)
+    for (int entry = 0; entry < 16; entry++) begin
       queue_data[entry] = '0;
+      queue_low[entry]  = '0;
+    end
+    front_low = '0;
     front_a = '0;
     front_b = '0;
     front_c = '0;
   end
 
-  initial
-    for (int slot = 0; slot < 4; slot++)
-      partial_memory[slot] = '0;
+  // WORD MEMORY
+  // Four entries per slot, written a byte lane at a time by stage 2 and read
+  // whole by port A when the word is written to the buffer. Each lane has its
+  // own write address, because lane 0 may take the first byte of the next
+  // entry. A slot comes back to an entry only after three more words, and
+  // its queued word has left by then (see the write queue).
+  logic [3:0]      word_entry;
+  logic [63:0]     word_read;
+
+  assign word_entry = {front.slot, front.cursor};
+
+  for (genvar lane = 0; lane < 8; lane++) begin : lanes
+    logic [7:0] memory [16];
+    logic [3:0] lane_entry;
+
+    assign lane_entry = {s2_slot, (lane == 0) ? lane0_entry : s2_control.cursor};
+
+    always_ff @(posedge clk)
+      if (context_write && word_write[lane])
+        memory[lane_entry] <= word_bytes[lane];
+
+    assign word_read[8*lane +: 8] = memory[word_entry];
+
+    initial
+      for (int entry = 0; entry < 16; entry++)
+        memory[entry] = '0;
+  end
 
   // Icarus cannot select within a variably indexed element, so the
   // elements used below get names of their own.
@@ -517,7 +525,7 @@ module block_builder
     port_word = '0;
     if (front.second_valid && s.part == 2'd0) begin
       front_use = PORT_SECOND;
-      port_word = front.second_index;
+      port_word = front.used[9:3];
       front_pop = !front.word_valid && !front.close;
     end else if (front.word_valid && s.part != 2'd2) begin
       front_use = PORT_WORD;
@@ -547,9 +555,20 @@ module block_builder
   logic [10:0] address_a_q, address_b_q, address_c_q;
   logic [71:0] port_encoded;
 
+  // The last word of a closed block keeps only the lanes before its used
+  // count. The later lanes of its entry are stale.
+  logic [7:0] lane_keep;
+
+  always_comb
+    for (int lane = 0; lane < 8; lane++)
+      lane_keep[lane] = !front.close || front.second_valid || front.used[2:0] == 3'd0
+                        || 3'(lane) < front.used[2:0];
+
   always_comb begin
     case (front_use)
-      PORT_WORD:   port_data = front.word_data;
+      PORT_WORD:
+        for (int lane = 0; lane < 8; lane++)
+          port_data[8*lane +: 8] = word_read[8*lane +: 8] & {8{lane_keep[lane]}};
       PORT_SECOND: port_data = {56'd0, front.second_byte};
       default:     port_data = {BLOCK_MARKER, 5'd0, front.used, front.sequence_number, 4'd0,
                                 front.flags, 2'd0, lane_index, front.slot};

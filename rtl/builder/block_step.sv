@@ -14,8 +14,10 @@ module block_step
   input  logic                    space_one,        // at most one
   input  logic                    near_end,         // open with 1020 or more bytes used
   input  logic                    last_byte,        // open with 1021 bytes used
-  output logic [CONTEXT_BITS-1:0] context_out,      // partial word: bytes for the lanes written
-  output logic [6:0]              partial_write,    // byte lanes of the partial word written
+  output logic [CONTEXT_BITS-1:0] context_out,
+  output logic [7:0]              word_write,       // byte lanes of the word memory written
+  output logic [7:0][7:0]         word_bytes,
+  output logic [1:0]              lane0_entry,      // word memory entry of lane 0
   output logic [BUNDLE_BITS-1:0]  bundle,
   output logic                    overflow,
   output logic [15:0]             overflow_sequence,
@@ -31,7 +33,8 @@ module block_step
   // A step writes at most three bytes into the block it finds (a data byte
   // and a split trailer, or one trailer), may then close that block, and
   // after a flush close may write one more trailer into a fresh block.
-  localparam logic [1:0] WHOLE = 2'd0, FIRST = 2'd1, MIDDLE = 2'd2, LAST = 2'd3;
+  localparam logic [1:0]  WHOLE = 2'd0, FIRST = 2'd1, MIDDLE = 2'd2, LAST = 2'd3;
+  localparam logic [15:0] LATE_TRAILER = {4'b0100, LAST, 10'd0};
 
   logic        start, end_chunk, write_byte;
   logic        truncated, split, claim_fail;
@@ -43,7 +46,6 @@ module block_step
   logic        close, flushed;
   logic        late;                 // trailer into a fresh block after a flush
   logic        late_fail;
-  logic [15:0] late_trailer;
   logic [15:0] early_trailer;
   logic [10:0] used_after;
   logic [2:0]  position;             // byte lane of base
@@ -63,7 +65,7 @@ module block_step
     continued  = c.continued;
     length     = c.length;
 
-    base       = c.open ? c.used : 11'd8;
+    base       = c.open ? {1'b0, c.used[9:0]} : 11'd8;
     claim_fail = (end_chunk || write_byte) && !c.open && space_none;
     split      = write_byte && !claim_fail && last_byte;
     byte0      = char_byte;
@@ -97,39 +99,38 @@ module block_step
     used_after = {base[10:3] + {7'd0, reach[3]}, reach[2:0]};
     close      = flushed || split || (end_chunk && !claim_fail && near_end);
 
-    late_fail    = late && space_one;
-    late_trailer = {4'b0100, LAST, 10'd0};
+    late_fail  = late && space_one;
   end
 
   // BYTE LANES
-  // The step's bytes land in the current word and at most one lane of the
-  // next one, because a split takes lanes 5 to 7. Lanes of the partial word
-  // at and after the fill position are stale and masked, so the new bytes
-  // are ORed in.
-  logic [63:0]     current;
-  logic [7:0]      next;
+  // The step's bytes go straight into the byte lanes of the word memory,
+  // from the fill position on. Only lane 0 can take a byte of the next word,
+  // and then it is written at the next entry. The late trailer of the step
+  // before goes to lanes 0 and 1, which no byte of this step reaches.
   logic            complete;
-  logic [8:0][7:0] placed;
-  logic [3:0]      offset;
-  logic [6:0]      filled;           // lanes of the partial word before the fill position
+  logic            pending;          // late trailer not yet written
+  logic [7:0][7:0] placed;
+  logic [2:0]      offset;
+
+  assign pending = c.open && c.used[10];
 
   always_comb begin
-    for (int lane = 0; lane < 9; lane++) begin
-      offset = 4'(lane) - {1'b0, position};
-      if (offset >= {2'd0, count})
-        placed[lane] = 8'd0;
-      else if (offset[1])
+    for (int lane = 0; lane < 8; lane++) begin
+      offset = 3'(lane) - position;
+      word_write[lane] = {1'b0, offset} < {2'd0, count};
+      if (offset[1])
         placed[lane] = byte2;
       else
         placed[lane] = offset[0] ? byte1 : byte0;
     end
-    for (int lane = 0; lane < 7; lane++)
-      filled[lane] = 3'(lane) < position;
-    current  = {8'd0, c.partial & {{8{filled[6]}}, {8{filled[5]}}, {8{filled[4]}}, {8{filled[3]}},
-                                   {8{filled[2]}}, {8{filled[1]}}, {8{filled[0]}}}}
-               | placed[7:0];
-    next     = placed[8];
-    complete = reach[3];
+    word_bytes = placed;
+    if (pending) begin
+      word_write[1:0] = 2'b11;
+      word_bytes[0]   = LATE_TRAILER[7:0];
+      word_bytes[1]   = LATE_TRAILER[15:8];
+    end
+    lane0_entry = c.cursor + {1'b0, reach[3]};
+    complete    = reach[3];
   end
 
   // ZERO FILL
@@ -142,53 +143,35 @@ module block_step
 
   assign zero_index = ~c.age[6:0];
   assign zero_write = frame_tick && c.open && c.age[15:7] == 9'd0
-                      && {1'b0, zero_index} >= c.used[10:3];
+                      && zero_index >= c.used[9:3];
 
   // WRITES
-  always_comb begin
-    b = '0;
-    b.slot = slot;
-    if (zero_write) begin
-      b.second_valid = 1'b1;
-      b.second_index = zero_index;
-    end
-    b.word_index = base[9:3];
-    b.word_data  = current;
-    b.word_valid = complete || (close && reach != 4'd0);
-    if (close && reach > 4'd8) begin
-      b.second_valid = 1'b1;
-      b.second_index = used_after[9:3];
-      b.second_byte  = next;
-    end
-    b.close           = close;
-    b.flags           = {c.elink_flag, c.lane_flag, c.lost, flushed};
-    b.sequence_number = c.sequence_number;
-    b.used            = used_after;
-  end
-
-  // PARTIAL WORD
-  // Only the lanes that take a byte are written, and a byte for the next
-  // word goes to lane 0. The fresh block of a truncating trailer takes it in
-  // lanes 0 and 1. Whatever lies at and after the new fill position is masked
-  // when the slot is read again.
+  logic spill;
   logic late_open;
 
   assign late_open = late && !late_fail;
 
+  assign spill = close && reach > 4'd8;
+
   always_comb begin
-    partial_write = '0;
-    for (int lane = 0; lane < 7; lane++)
-      partial_write[lane] = {1'b0, position} <= 4'(lane) && 4'(lane) < reach;
-    partial_write[0] = partial_write[0] || reach > 4'd8 || late_open;
-    partial_write[1] = partial_write[1] || late_open;
+    b = '0;
+    b.slot            = slot;
+    b.cursor          = c.cursor;
+    b.word_index      = base[9:3];
+    b.word_valid      = complete || (close && reach != 4'd0);
+    b.second_valid    = zero_write || spill;
+    b.second_byte     = spill ? placed[0] : 8'd0;
+    b.close           = close;
+    b.flags           = {c.elink_flag, c.lane_flag, c.lost, flushed};
+    b.sequence_number = c.sequence_number;
+    b.used            = (zero_write && !close) ? {1'b0, zero_index, 3'd0} : used_after;
   end
 
   // NEXT CONTEXT
   always_comb begin
     n = c;
-    n.partial    = {placed[6:1], placed[0] | next};
-    if (late_open)
-      n.partial[15:0] = late_trailer;
+    n.used       = {1'b0, c.used[9:0]};
+    n.cursor     = c.cursor + {1'b0, close ? reach != 4'd0 : reach[3]};
     n.dropping   = dropping;
     n.code_error = code_error;
     n.rs_bad     = rs_bad;
@@ -243,9 +226,9 @@ module block_step
     end
 
     // truncating trailer in a fresh block
-    if (late && !late_fail) begin
+    if (late_open) begin
       n.open      = 1'b1;
-      n.used      = 11'd10;
+      n.used      = {1'b1, 10'd10};
       n.age       = '0;
       n.in_chunk  = 1'b0;
       n.continued = 1'b0;

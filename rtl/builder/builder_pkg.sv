@@ -44,14 +44,14 @@ package builder_pkg;
   localparam int SLOW_CONTROL_BITS = $bits(slow_control_state_t);
 
   // ELINK CONTEXT
-  // Block content of one elink. The partial word comes first, and the control
-  // fields below it are held in three copies.
+  // Control fields of one elink, held in three copies. The bytes of its
+  // words are data and live in the word memory at entry cursor.
   typedef struct packed {
-    logic [55:0] partial;         // bytes of the word being filled
     logic [15:0] sequence_number; // blocks closed since reset, bits 2:0 the fill pointer
     logic [15:0] age;             // frames since the first byte of the block
-    logic [10:0] used;            // next byte position
+    logic [10:0] used;            // next byte position, bit 10 the late trailer still to write
     logic [9:0]  length;          // subchunk data bytes so far
+    logic [1:0]  cursor;          // word memory entry of the word at used
     logic        in_chunk;
     logic        continued;       // the chunk began in an earlier block
     logic        code_error;
@@ -64,8 +64,6 @@ package builder_pkg;
   } context_t;
 
   localparam int CONTEXT_BITS = $bits(context_t);
-  localparam int PARTIAL_BITS = 56;
-  localparam int CONTROL_BITS = CONTEXT_BITS - PARTIAL_BITS;
 
   // STEP PLAN
   // What a step's character does to the chunk depends only on the character
@@ -140,15 +138,15 @@ package builder_pkg;
   // One step's writes to the lane buffer: a completed word, a second word
   // holding one byte at most, and the header of a closed block. The second
   // word is either the byte that a flush trailer spills over or a zero fill
-  // word. The fields that steer port A come first.
+  // word, whose index is carried in used[9:3]. The bytes of the data word
+  // stay in the word memory. The fields that steer port A come first.
   typedef struct packed {
     logic [1:0]  slot;
+    logic [1:0]  cursor;          // word memory entry of the data word
     logic        word_valid;
-    logic [6:0]  word_index;
     logic        second_valid;
-    logic [6:0]  second_index;
     logic        close;
-    logic [63:0] word_data;
+    logic [6:0]  word_index;
     logic [7:0]  second_byte;
     logic [3:0]  flags;           // header bits 11:8
     logic [15:0] sequence_number;
@@ -156,9 +154,8 @@ package builder_pkg;
   } bundle_t;
 
   localparam int BUNDLE_BITS = $bits(bundle_t);
-  localparam int BUNDLE_DATA_BITS = 64 + 8 + 4 + 16 + 11;            // word_data to used
-  localparam int QUEUE_STEER_BITS = 5;                              // slot, valid bits, close
-  localparam int QUEUE_DATA_BITS = 14 + BUNDLE_DATA_BITS;           // word indices, data fields
+  localparam int QUEUE_STEER_BITS = 7;                              // slot to close
+  localparam int QUEUE_DATA_BITS = BUNDLE_BITS - QUEUE_STEER_BITS;  // word index to used
 
   // PORT A AND RINGS
   localparam logic [3:0] SCRUB_IDLE = 4'd0, SCRUB_ISSUE = 4'd1, SCRUB_READ = 4'd2,

@@ -61,6 +61,11 @@ struct Bench {
     long release_at[4] = {-1, -1, -1, -1};
     int corrected_address = -1;
     long corrected_reads = 0;
+    // word memory entries written while a queued word waits in them, the
+    // nearest such entry ahead of a stepped slot's cursor, late trailers
+    long word_collisions = 0;
+    int word_slack = 31;
+    long late_trailers = 0;
 
     Bench(const std::string& name, uint64_t seed, int mode, int flush) : rng(seed), name(name)
     {
@@ -163,6 +168,9 @@ struct Bench {
             on_cycle();
         queue_collisions += top->queue_collision;
         queue_deepest = std::max(queue_deepest, int(top->queue_level));
+        word_collisions += top->word_collision;
+        word_slack = std::min(word_slack, int(top->word_slack));
+        late_trailers += top->late_trailer;
         context->timeInc(6930);
         top->clk = 1;
         top->eval();
@@ -333,9 +341,14 @@ struct Bench {
         if (queue_collisions != 0)
             fail(std::to_string(queue_collisions) +
                  " write queue entries written while taken or at the front");
-        std::printf("%s: %s, %zu blocks, %zu groups, %zu overflows, %llu cycles, queue depth %d\n",
+        if (word_collisions != 0)
+            fail(std::to_string(word_collisions) +
+                 " word memory writes to an entry whose word waits in the queue");
+        std::printf("%s: %s, %zu blocks, %zu groups, %zu overflows, %llu cycles, queue depth %d, "
+                    "word slack %d, %ld late trailers\n",
                     name.c_str(), failures ? "FAIL" : "pass", total, groups.size(),
-                    overflows.size(), (unsigned long long)cycles, queue_deepest);
+                    overflows.size(), (unsigned long long)cycles, queue_deepest, word_slack,
+                    late_trailers);
         return failures;
     }
 
@@ -415,6 +428,52 @@ int flush_burst(uint64_t seed)
         bench.drain();
     }
     bench.finish();
+    return bench.report();
+}
+
+// Around the flush the mode toggles between 0 and 3 in every second frame, so
+// the ticks of that frame restart their elinks while a chunk is open. The
+// frame in between carries the commas that realign the elinks and a new
+// chunk. In every other round the flush meets a restart, whose truncating
+// trailer goes into a fresh block and is written to the word memory by the
+// slot's next step. The rounds move the flush trailer across the byte lanes,
+// and each ends with every block flushed, so the next one opens its blocks in
+// its first frame.
+int late_trailers(uint64_t seed)
+{
+    Bench bench("late trailers", seed, 0, 802);
+    int mode = 0;
+    for (int round = 0; round < 32; round++) {
+        for (int s = 0; s < 4; s++) {
+            bench.sender.send_raw(s, {fla::K28_1, true});
+            for (uint8_t b : bench.bytes(size_t(3 + round / 2 + 3 * s)))
+                bench.sender.send_raw(s, {b, false});
+        }
+        for (int f = 0; f < 770; f++)
+            bench.frame();
+        bench.drain();
+        for (int f = 0; f < 60; f++) {
+            if (f % 2 == round % 2) {
+                mode ^= 3;
+                bench.set_mode(mode);
+            } else {
+                for (int s = 0; s < 4; s++) {
+                    bench.sender.send_raw(s, {fla::K28_1, true});
+                    bench.sender.send_raw(s, {uint8_t(bench.rng()), false});
+                }
+            }
+            bench.frame();
+        }
+        for (int s = 0; s < 4; s++)
+            bench.sender.send_raw(s, {fla::K28_6, true});
+        bench.drain();
+        // the blocks opened in the window are flushed before the next round
+        for (int f = 0; f < 810; f++)
+            bench.frame();
+    }
+    bench.finish();
+    if (bench.late_trailers == 0)
+        bench.fail("no late trailer written");
     return bench.report();
 }
 
@@ -803,6 +862,8 @@ int main(int argc, char** argv)
         failures += flushed_blocks(21);
     if (which == "all" || which == "burst")
         failures += flush_burst(71);
+    if (which == "all" || which == "late")
+        failures += late_trailers(81);
     if (which == "all" || which == "errors")
         failures += errors(31);
     if (which == "all" || which == "overflow")

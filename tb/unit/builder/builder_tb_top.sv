@@ -40,7 +40,10 @@ module builder_tb_top (
   output logic            port_a_we,
   output logic [10:0]     port_a_addr,
   output logic [71:0]     port_a_wdata,
-  output logic [71:0]     port_a_rdata      // as stored, before any upset on the way out
+  output logic [71:0]     port_a_rdata,     // as stored, before any upset on the way out
+  output logic            word_collision,
+  output logic [4:0]      word_slack,
+  output logic            late_trailer
 );
 
   logic        step_valid;
@@ -142,5 +145,54 @@ module builder_tb_top (
                                || (builder.s.front_valid
                                    && builder.write_entry == builder.front_entry));
   assign queue_level     = builder.s.tail - builder.s.head;
+
+  // WORD MEMORY
+  // A queued data word is read from its word memory entry when port A takes
+  // it, so no step may write that entry in between. The slack is the fewest
+  // steps of its slot that a queued word has left before the slot's cursor
+  // reaches its entry again.
+  logic [4:0]  word_pending [16];
+  logic [3:0]  lane_entry [8];
+  logic [3:0]  pushed_entry;
+  logic [15:0] entry_waits;
+
+  assign pushed_entry = {builder.s3_fields.slot, builder.s3_fields.cursor};
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++)
+      lane_entry[lane] = {builder.s2_slot, (lane == 0) ? builder.lane0_entry
+                                                       : builder.s2_control.cursor};
+    word_collision = 1'b0;
+    for (int lane = 0; lane < 8; lane++)
+      if (builder.context_write && builder.word_write[lane]
+          && word_pending[lane_entry[lane]] != 5'd0)
+        word_collision = 1'b1;
+    for (int entry = 0; entry < 16; entry++)
+      entry_waits[entry] = word_pending[entry] != 5'd0;
+  end
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      for (int entry = 0; entry < 16; entry++)
+        word_pending[entry] <= 5'd0;
+    end else begin
+      for (int entry = 0; entry < 16; entry++)
+        word_pending[entry] <= word_pending[entry]
+          + 5'((builder.queue_write && builder.s3_fields.word_valid
+                && pushed_entry == 4'(entry)) ? 1 : 0)
+          - 5'((builder.port_use == builder_pkg::PORT_WORD && builder.word_entry == 4'(entry))
+               ? 1 : 0);
+    end
+
+  // Entries of the stepped slot still waiting, counted from the cursor on
+  always_comb begin
+    word_slack = 5'd31;
+    if (builder.context_write)
+      for (int ahead = 3; ahead >= 1; ahead--)
+        if (entry_waits[{builder.s2_slot, 2'(builder.s2_control.cursor + 2'(ahead))}])
+          word_slack = 5'(ahead);
+  end
+
+  assign late_trailer = builder.context_write && builder.step.late_open;
 
 endmodule

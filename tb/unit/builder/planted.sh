@@ -49,4 +49,6 @@ plant queue_bypass builder/block_builder.sv "assign queue_take = s.head != s.tai
 plant writeback_unheld builder/block_builder.sv "scrub_blocked <= scrub_closed || header_busy[scrub_slot];" "scrub_blocked <= header_busy[scrub_slot];" bench/Vbuilder_tb_top cex_writeback_unheld
 plant writeback_port_b builder/block_builder.sv "scrub_blocked <= scrub_closed || header_busy[scrub_slot];" "scrub_blocked <= header_busy[scrub_slot] \|\| (builder_tb_top.b_en \&\& builder_tb_top.b_addr[10:7] == s.scrub_address[10:7]);" bench/Vbuilder_tb_top cex_writeback_port_b
 plant writeback_no_cancel builder/block_builder.sv "assign scrub_hit = late_hit;" "assign scrub_hit = 1'b0;" bench/Vbuilder_tb_top cex_no_cancel
+plant late_trailer builder/block_step.sv "word_write[1:0] = 2'b11;" "word_write[1:0] = 2'b00;" bench/Vbuilder_tb_top
+plant word_cursor builder/block_step.sv "close ? reach != 4'd0 : reach[3]}" "close ? reach != 4'd0 : 1'b0}" bench/Vbuilder_tb_top
 exit $status
