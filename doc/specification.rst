@@ -649,25 +649,25 @@ Group                      Instances  Bits a copy  Netlist group
 =========================  =========  ===========  =============================
 lane capture               16         16           ``slice.capture``
 elastic FIFO write, read   16         15, 12       ``slice.fifo.write``, ``.read``
-lane aligner               16         83           ``slice.align``
+lane aligner               16         82           ``slice.align``
 alignment engine           1          111          ``core.engine``
 RS decoder sequencing      16         4            ``slice.rs``
 elink decoder, slow ctrl   16         17, 20       ``slice.decoder``, ``.packer``
 elink alignment memories   16         16, 16       ``slice.decoder.phase``, ``.alignment``
 block builder              16         59           ``slice.builder``
-block context, queue       16         248, 80      ``slice.builder.context``, ``.queue``
+block context, queue       16         256, 112     ``slice.builder.context``, ``.queue``
 merge arbiter              1          82           ``core.merge``
-merge lane groups          4          101          ``core.merge.groups[*].group``
+merge lane groups          4          98           ``core.merge.groups[*].group``
 flush limit                1          16           ``core.flush``
-output FIFO write, read    1          49, 38       ``core.output_fifo.fifo``
-record FIFO write, read    1          51, 35       ``core.record_fifo.fifo``
-FIFO scrubbers             2          51, 49       ``.fifo.scrubber``
+output FIFO write, read    1          49, 46       ``core.output_fifo.fifo``
+record FIFO write, read    1          51, 48       ``core.record_fifo.fifo``
+FIFO scrubbers             2          55, 53       ``.fifo.scrubber``
 record mux                 1          8            ``core.record_mux``
 register file              1          200          ``core.registers``
 monitors                   1          24           ``core.monitors``
 command receiver, events   1          2, 3         ``*_ctrl``
-return receiver            1          70           ``core.return_receiver``
-transmitter                1          52           ``core.transmitter``
+return receiver            1          71           ``core.return_receiver``
+transmitter                1          58           ``core.transmitter``
 trigger decoder, reader    1          164, 8       ``trigger_decoder``
 trigger record register    1          125          ``trigger_decoder.record``
 supervisor                 1          38           ``supervisor``

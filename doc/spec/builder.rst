@@ -499,7 +499,11 @@ restarts the elinks at the decoder's next frame time.
 A lane offers a record with ``record_valid`` while one is pending. One
 record of each kind waits at a time. The lock-lost and locked events leave
 in the order they happened, then overflows (one per slot, lowest slot first), then slow
-control. The record mux takes the lane's record in two steps:
+control. The order rule holds for records that wait less than a relock takes
+(about 64 us): a loss, a relock and a second loss all waiting keep only one
+loss and one relock, relock first. Only a record FIFO held full beyond the
+50 us pause of the specification's budget can make a record wait that long.
+The record mux takes the lane's record in two steps:
 
 * ``record_load`` loads the chosen kind into the record register and clears
   its pending flag.

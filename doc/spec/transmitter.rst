@@ -502,7 +502,10 @@ peripheral ranges), and the decoded flag is set. From the second cycle
 reply data is the AND-OR of the sources under these selects, written into
 the queue in the cycle the command is taken, so every read still returns its
 source as it stood in that cycle. The selects are rebuilt from the held
-command every cycle and are not voted. The command receiver lowers
+command every cycle and are not voted. Like the held command fields and the
+reply queue, they are reply data: an upset in one of them corrupts at most
+one reply, as a link bit error would, and leaves every configuration
+register and every other record as it was. The command receiver lowers
 ``cmd_valid`` for at least a cycle between two commands, which clears the
 flag before the next command.
 

@@ -118,10 +118,20 @@ if a synchroniser flop resolves late.
 
 Sizing:
 
-* The core drains 72.1 M records/s and the trigger side can make at most
-  40.08 M/s, so the queue fills only while ``record_ready`` is low.
-* With ``record_ready`` low the queue and the record register hold 17
-  records. At the 100 kHz average rate that is 170 us of triggers.
+* The record mux takes a record in five core cycles, so one source alone is
+  drained at 14.4 M records/s, and with all nineteen sources waiting a
+  source waits up to 95 cycles. The trigger side can make 40.08 M accepts/s
+  in a burst of consecutive crossings, so the queue fills during such a
+  burst even with ``record_ready`` high.
+* The queue and the record register hold 17 records. With no other source
+  waiting, the mux takes a trigger record every 5 core cycles (every 2.78
+  crossings), so a burst of consecutive accepts fills them after about 26
+  accepts. With every source waiting, one record leaves per 95 cycles, and
+  about 18 accepts fill them. Longer bursts drop triggers.
+* At the 100 kHz average rate the queue holds 170 us of triggers, so a
+  burst is the only case that drops. We assume the trigger system spaces
+  its accepts (a burst of 40 consecutive crossings drops about 10 records
+  with the record FIFO free).
 * The record mux is expected to hold ``record_ready`` low only while the
   record FIFO is full, which the specification's budget excludes for pauses
   up to 50 us (5 triggers at 100 kHz).

@@ -371,8 +371,18 @@ module trigger_tb;
   int  ready_percent = 100;
   bit  ready_hold = 1'b0;            // ready low while set
 
-  always @(posedge clk_core)
-    record_ready <= #1 !ready_hold && (pick_ready(100) < ready_percent);
+  // With +ready_period=N the consumer is ready in one core cycle of N, as
+  // the record mux serves one source every five cycles (N = 5), or every
+  // 95 cycles with all nineteen sources waiting (N = 95).
+  int  ready_period = 1;
+  int  ready_phase = 0;
+
+  initial void'($value$plusargs("ready_period=%d", ready_period));
+
+  always @(posedge clk_core) begin
+    record_ready <= #1 !ready_hold && (pick_ready(100) < ready_percent) && ready_phase == 0;
+    ready_phase = (ready_phase + 1) % ready_period;
+  end
 
   // UPSETS
   int flips_done = 0;
