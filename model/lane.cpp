@@ -139,6 +139,7 @@ struct LaneReceiver::Impl {
     Descrambler descrambler;
     int active_mode = -1;
     int group_frames = 0;
+    bool lost = false;             // lock lost, elinks restart after the next ageing
     std::array<uint8_t, 8> group{};
 
     void age_blocks();
@@ -459,12 +460,15 @@ void LaneReceiver::set_mode(int new_mode)
 void LaneReceiver::tick()
 {
     impl->age_blocks();
+    if (impl->lost)
+        impl->drop_elinks();
+    impl->lost = false;
     impl->apply_mode();
 }
 
 void LaneReceiver::lock_lost()
 {
-    impl->drop_elinks();
+    impl->lost = true;
     impl->group_frames = 0;
 }
 
@@ -476,6 +480,9 @@ void LaneReceiver::frame(const Bits& frame120, bool first_after_lock)
 void LaneReceiver::frame(const Bits& frame120, bool first_after_lock, bool deliver)
 {
     impl->age_blocks();
+    if (impl->lost)
+        impl->drop_elinks();
+    impl->lost = false;
     impl->apply_mode();
 
     FrameDecode decoded = frame_decode(frame120);

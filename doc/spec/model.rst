@@ -65,7 +65,9 @@ One frame is processed in this order:
 
 #. Open blocks age by one and a block whose age reaches the flush time is
    closed.
-#. A pending mode change truncates every open chunk.
+#. A pending lock loss or mode change truncates every open chunk. A lock
+   loss reported between frames therefore takes effect after the next
+   ageing, as the RTL applies it at the next frame time.
 #. The frame is corrected and descrambled. An undelivered frame stops here.
 #. On the first frame after lock, open chunks are truncated, every slot
    records a lane realignment and the slow-control group restarts.

@@ -66,6 +66,8 @@ struct Bench {
     long word_collisions = 0;
     int word_slack = 31;
     long late_trailers = 0;
+    int word_margin = 255;
+    int word_wait = 0;
 
     Bench(const std::string& name, uint64_t seed, int mode, int flush) : rng(seed), name(name)
     {
@@ -171,6 +173,8 @@ struct Bench {
         word_collisions += top->word_collision;
         word_slack = std::min(word_slack, int(top->word_slack));
         late_trailers += top->late_trailer;
+        word_margin = std::min(word_margin, int(top->word_margin));
+        word_wait = std::max(word_wait, int(top->word_wait));
         context->timeInc(6930);
         top->clk = 1;
         top->eval();
@@ -345,10 +349,10 @@ struct Bench {
             fail(std::to_string(word_collisions) +
                  " word memory writes to an entry whose word waits in the queue");
         std::printf("%s: %s, %zu blocks, %zu groups, %zu overflows, %llu cycles, queue depth %d, "
-                    "word slack %d, %ld late trailers\n",
+                    "word slack %d, %ld late trailers, word wait %d, word margin %d\n",
                     name.c_str(), failures ? "FAIL" : "pass", total, groups.size(),
                     overflows.size(), (unsigned long long)cycles, queue_deepest, word_slack,
-                    late_trailers);
+                    late_trailers, word_wait, word_margin);
         return failures;
     }
 
@@ -474,6 +478,77 @@ int late_trailers(uint64_t seed)
     bench.finish();
     if (bench.late_trailers == 0)
         bench.fail("no late trailer written");
+    return bench.report();
+}
+
+// A lock loss lands in the frame time before the flush of blocks with an open
+// chunk, so the restart that the loss brings meets the flush at the same
+// tick. The rounds move the loss across the flush, one frame at a time.
+int late_lock_loss(uint64_t seed)
+{
+    Bench bench("late trailer at lock loss", seed, 0, 802);
+    for (int round = 0; round < 8; round++) {
+        for (int s = 0; s < 4; s++) {
+            bench.sender.send_raw(s, {fla::K28_1, true});
+            for (uint8_t b : bench.bytes(size_t(5 + s)))
+                bench.sender.send_raw(s, {b, false});
+        }
+        for (int f = 0; f < 796 + round; f++)
+            bench.frame();
+        bench.lock_lost();
+        for (int f = 0; f < 20; f++)
+            bench.frame();
+        for (int s = 0; s < 4; s++)
+            bench.sender.send_chunk(s, bench.bytes(3));
+        bench.drain();
+        for (int f = 0; f < 810; f++)
+            bench.frame();
+    }
+    bench.finish();
+    return bench.report();
+}
+
+// Every slot opens a block with an open chunk in one frame of mode 0, and
+// the lane goes to mode 2 before the flush, with the scrubber correcting
+// upsets. Slot 0 then sends SOP after SOP, two bytes a step, from shortly
+// before its flush, so it fills words back to back while all four blocks
+// flush in one frame. The rounds move the flush across the byte lanes and the
+// word steps. Every other round changes the mode a frame nearer the flush,
+// and the one whose change meets the flush gives a late trailer in each slot.
+int worst_backlog(uint64_t seed)
+{
+    Bench bench("worst backlog", seed, 0, 802);
+    bench.top->upsets = 1;
+    for (int round = 0; round < 16; round++) {
+        bench.set_mode(0);
+        for (int f = 0; f < 4; f++)
+            bench.frame();
+        for (int s = 0; s < 4; s++) {
+            bench.sender.send_raw(s, {fla::K28_1, true});
+            for (uint8_t b : bench.bytes(7))
+                bench.sender.send_raw(s, {b, false});
+        }
+        bench.frame();
+        int change = (round % 2) ? 797 + round / 2 : 700;
+        for (int f = 1; f < change; f++)
+            bench.frame();
+        bench.set_mode(2);
+        for (int f = change; f < 770; f++)
+            bench.frame();
+        bench.sender.send_raw(0, {fla::K28_5, true});
+        bench.sender.send_raw(0, {fla::K28_1, true});
+        for (uint8_t b : bench.bytes(size_t(round / 2)))
+            bench.sender.send_raw(0, {b, false});
+        for (int n = 0; n < 8 * 60; n++)
+            bench.sender.send_raw(0, {fla::K28_1, true});
+        bench.sender.send_raw(0, {fla::K28_6, true});
+        bench.drain();
+        for (int f = 0; f < 810; f++)
+            bench.frame();
+    }
+    bench.finish();
+    std::printf("%s: %ld single and %ld double upsets\n", bench.name.c_str(), bench.upsets_single,
+                bench.upsets_double);
     return bench.report();
 }
 
@@ -864,6 +939,10 @@ int main(int argc, char** argv)
         failures += flush_burst(71);
     if (which == "all" || which == "late")
         failures += late_trailers(81);
+    if (which == "all" || which == "late_lock")
+        failures += late_lock_loss(85);
+    if (which == "all" || which == "backlog")
+        failures += worst_backlog(87);
     if (which == "all" || which == "errors")
         failures += errors(31);
     if (which == "all" || which == "overflow")

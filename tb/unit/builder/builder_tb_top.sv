@@ -43,7 +43,9 @@ module builder_tb_top (
   output logic [71:0]     port_a_rdata,     // as stored, before any upset on the way out
   output logic            word_collision,
   output logic [4:0]      word_slack,
-  output logic            late_trailer
+  output logic            late_trailer,
+  output logic [7:0]      word_margin,      // cycles from a word's port read to its entry's next write
+  output logic [7:0]      word_wait         // cycles from a word's queue write to its port read
 );
 
   logic        step_valid;
@@ -194,5 +196,48 @@ module builder_tb_top (
   end
 
   assign late_trailer = builder.context_write && builder.step.late_open;
+
+  // Margin of the word memory rule: at the first write to an entry after
+  // port A read its queued word, the cycles since that read, and at each
+  // read, the cycles since the word was queued.
+  logic [7:0]  since_read [16];
+  logic [7:0]  since_push [16];
+  logic [15:0] read_seen;
+  logic [15:0] entry_written;
+
+  always_comb begin
+    entry_written = '0;
+    for (int lane = 0; lane < 8; lane++)
+      if (builder.context_write && builder.word_write[lane])
+        entry_written[lane_entry[lane]] = 1'b1;
+    word_margin = 8'd255;
+    for (int entry = 0; entry < 16; entry++)
+      if (entry_written[entry] && read_seen[entry] && since_read[entry] < word_margin)
+        word_margin = since_read[entry];
+    word_wait = 8'd0;
+    if (builder.port_use == builder_pkg::PORT_WORD)
+      word_wait = since_push[builder.word_entry];
+  end
+
+  always_ff @(posedge clk)
+    for (int entry = 0; entry < 16; entry++) begin
+      if (since_read[entry] != 8'd255)
+        since_read[entry] <= since_read[entry] + 8'd1;
+      if (since_push[entry] != 8'd255)
+        since_push[entry] <= since_push[entry] + 8'd1;
+      if (entry_written[entry])
+        read_seen[entry] <= 1'b0;
+      if (builder.port_use == builder_pkg::PORT_WORD && builder.word_entry == 4'(entry)) begin
+        since_read[entry] <= 8'd0;
+        read_seen[entry]  <= 1'b1;
+      end
+      if (builder.queue_write && builder.s3_fields.word_valid && pushed_entry == 4'(entry))
+        since_push[entry] <= 8'd0;
+      if (reset) begin
+        since_read[entry] <= 8'd255;
+        since_push[entry] <= 8'd255;
+        read_seen[entry]  <= 1'b0;
+      end
+    end
 
 endmodule
