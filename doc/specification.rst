@@ -639,10 +639,10 @@ Triplicated state inventory
 Bits of one copy, from the netlist check on the full synthesis at commit
 f60d9b9 (flip-flops of the three copies divided by three), with the
 transmitter, register path and trigger record register as widened since,
-and the elink decoder and block builder as reworked, whose memories are
-counted as entries times width. The merge rows and the FIFO scrubbers are
-counted from their state layouts. The units of the lane are paid sixteen
-times.
+the elink decoder and block builder as reworked, whose memories are
+counted as entries times width, and the lane record flags as added since.
+The merge rows and the FIFO scrubbers are counted from their state layouts.
+The units of the lane are paid sixteen times.
 
 =========================  =========  ===========  =============================
 Group                      Instances  Bits a copy  Netlist group
@@ -656,6 +656,7 @@ elink decoder, slow ctrl   16         17, 20       ``slice.decoder``, ``.packer`
 elink alignment memories   16         16, 16       ``slice.decoder.phase``, ``.alignment``
 block builder              16         59           ``slice.builder``
 block context, queue       16         256, 112     ``slice.builder.context``, ``.queue``
+lane record flags          16         8            ``slice.pending``
 merge arbiter              1          82           ``core.merge``
 merge lane groups          4          98           ``core.merge.groups[*].group``
 flush limit                1          16           ``core.flush``
@@ -674,7 +675,7 @@ supervisor                 1          38           ``supervisor``
 synchronisers              8          2 to 5       ``reset_sync_ctrl``, ``flag_sync_ctrl``
 =========================  =========  ===========  =============================
 
-One copy holds about 10,500 bits, 9,370 of them in the sixteen lanes, 5,760
+One copy holds about 10,600 bits, 9,500 of them in the sixteen lanes, 5,760
 of those in distributed RAM. A register copy costs one voter LUT per bit that
 is read plus the next-state logic, which is paid once and counted in its
 unit. A memory copy costs its TRELLIS_DPR16X4 cells, each holding 16 entries

@@ -510,6 +510,16 @@ The record mux takes the lane's record in two steps:
 * ``record_hold`` in the next cycle keeps it, so the mux reads it in the two
   cycles after the load.
 
+The pending flags decide which record the mux is offered and when, so they
+are control state and are triplicated. The eight flags (lock lost, locked,
+the order of the two, four overflow slots and slow control) are held in
+three ``tmr_register`` copies (``pending_copy_a`` to ``pending_copy_c``) and
+voted by one ``vote3``. The next flags are computed once from the voted
+flags, and all three copies load them. A single flag register would let one
+upset add a lock-lost record, repeat or drop a slow-control group, or swap
+two events. The record registers, the frame counts, the locked data and the
+overflow numbers are data and are single.
+
 In every other cycle the registers are cleared, because the mux ORs the
 registers of all sixteen lanes. ``record`` holds the record in the mux's
 lane layout, which leaves out the type and the lane, and ``record_group``

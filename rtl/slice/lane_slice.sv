@@ -217,6 +217,23 @@ module lane_slice (
   logic [15:0]       overflow_number [4];   // distributed RAM, read at the lowest pending slot
   logic              sc_pending;
 
+  // PENDING FLAGS
+  // The flags decide which record the arbiter is offered and when, so they
+  // are triplicated like the arbiter itself. The data behind them is not.
+  logic [7:0] pending_a, pending_b, pending_c, pending, pending_next;
+
+  tmr_register #(.WIDTH(8)) pending_copy_a (.clk(clk_core), .reset(rst_core), .next(pending_next),
+                                            .state_q(pending_a));
+  tmr_register #(.WIDTH(8)) pending_copy_b (.clk(clk_core), .reset(rst_core), .next(pending_next),
+                                            .state_q(pending_b));
+  tmr_register #(.WIDTH(8)) pending_copy_c (.clk(clk_core), .reset(rst_core), .next(pending_next),
+                                            .state_q(pending_c));
+
+  (* keep_hierarchy *)
+  vote3 #(.WIDTH(8)) pending_voter (.a(pending_a), .b(pending_b), .c(pending_c), .q(pending));
+
+  assign {lost_pending, locked_pending, lost_after_locked, overflow_pending, sc_pending} = pending;
+
   assign record_valid = lost_pending || locked_pending || overflow_pending != 4'd0 || sc_pending;
 
   // The count is kept while a loss waits, so the record still names the
@@ -311,42 +328,51 @@ module lane_slice (
   // PENDING EVENTS
   // A group that arrives as the group before it is loaded replaces it in the
   // decoder, so it is the one loaded and nothing stays pending.
-  always_ff @(posedge clk_core) begin
-    if (rst_core) begin
-      lost_pending     <= 1'b0;
-      locked_pending   <= 1'b0;
-      overflow_pending <= '0;
-      sc_pending       <= 1'b0;
-    end else begin
-      if (record_load) begin
-        if (pick_lost)
-          lost_pending <= 1'b0;
-        if (pick_locked)
-          locked_pending <= 1'b0;
-        if (pick_overflow)
-          overflow_pending <= overflow_pending & (overflow_pending - 4'd1);
-        if (pick_sc)
-          sc_pending <= 1'b0;
-      end
+  logic       lost_next;
+  logic       locked_next;
+  logic       order_next;
+  logic [3:0] overflow_next;
+  logic       sc_next;
 
-      if (lock_lost)
-        lost_pending <= 1'b1;
-      if (rs_valid && rs_tag[0])
-        locked_pending <= 1'b1;
-      if (overflow_valid)
-        overflow_pending[overflow_elink[1:0]] <= 1'b1;
-      if (sc_valid && !(record_load && pick_sc))
-        sc_pending <= 1'b1;
+  always_comb begin
+    lost_next     = lost_pending;
+    locked_next   = locked_pending;
+    order_next    = lost_after_locked;
+    overflow_next = overflow_pending;
+    sc_next       = sc_pending;
+
+    if (record_load) begin
+      if (pick_lost)
+        lost_next = 1'b0;
+      if (pick_locked)
+        locked_next = 1'b0;
+      if (pick_overflow)
+        overflow_next = overflow_pending & (overflow_pending - 4'd1);
+      if (pick_sc)
+        sc_next = 1'b0;
     end
+
+    if (lock_lost) begin
+      lost_next  = 1'b1;
+      order_next = locked_pending;
+    end
+    if (rs_valid && rs_tag[0]) begin
+      locked_next = 1'b1;
+      order_next  = 1'b0;
+    end
+    if (overflow_valid)
+      overflow_next[overflow_elink[1:0]] = 1'b1;
+    if (sc_valid && !(record_load && pick_sc))
+      sc_next = 1'b1;
   end
 
+  assign pending_next = {lost_next, locked_next, order_next, overflow_next, sc_next};
+
+  // DATA OF PENDING EVENTS
   always_ff @(posedge clk_core) begin
-    if (lock_lost)
-      lost_after_locked <= locked_pending;
     if (rs_valid && rs_tag[0]) begin
-      lost_after_locked <= 1'b0;
-      locked_count      <= first_count;
-      locked_data       <= rs_data[83:28];
+      locked_count <= first_count;
+      locked_data  <= rs_data[83:28];
     end
     if (overflow_valid)
       overflow_number[overflow_elink[1:0]] <= overflow_sequence;

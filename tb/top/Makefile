@@ -79,7 +79,8 @@ define run_cases
 endef
 
 # A planted case passes only when its named check fails (expect_failure).
-SMOKE_RUNS := smoke:plain smoke_control_flip:fault:smoke_control_flip.fault \
+SMOKE_RUNS := smoke:plain smoke:fault:smoke_pending_flip.fault \
+	smoke_control_flip:fault:smoke_control_flip.fault \
 	smoke_control_flip:differ:smoke_control_flip.double planted_config_early:plain \
 	planted_swapped_pair:plain planted_startup_bound:plain smoke_sixteen:plain \
 	smoke_errors:fault:smoke_errors.fault smoke_errors:differ:smoke_errors.double planted_pause_lost:plain \

@@ -2,10 +2,10 @@
 # usage: run_cases.sh BENCH CASE_DIR RUN_DIR JOBS RUN...
 # A run is case:plain, case:fault:FILE (the faulted run must equal the clean
 # one) or case:differ:FILE (a planted fault that the comparison must catch).
-# Runs of one case go in order after a single clean run, and different cases
-# go side by side, at most JOBS at a time. Each run prints its own
-# "name: N passed, N failed" line, in the order given, and the last line
-# counts the runs.
+# Runs of one case go in order after a single clean run, which is the plain
+# run where that comes first, and different cases go side by side, at most
+# JOBS at a time. Each run prints its own "name: N passed, N failed" line, in
+# the order given, and the last line counts the runs.
 bench=$1
 cases=$2
 runs=$3
@@ -18,6 +18,12 @@ if [ "$jobs" = --case ]; then
     name=$1
     shift
     cleaned=
+    compared=
+    for run in "$@"; do
+        case $run in
+            "$name":fault:* | "$name":differ:*) compared=yes ;;
+        esac
+    done
     for run in "$@"; do
         [ "${run%%:*}" = "$name" ] || continue
         rest=${run#*:}
@@ -25,7 +31,14 @@ if [ "$jobs" = --case ]; then
         extra=${rest#*:}
         case_file=$cases/$name.case
         log=$runs/$name.$mode.log
-        if [ "$mode" = plain ]; then
+        if [ "$mode" = plain ] && [ -n "$compared" ] && [ -z "$cleaned" ]; then
+            # A plain run ahead of fault runs is their clean run too.
+            "$bench" "$case_file" --save "$runs/$name.words" > "$log" 2>&1
+            status=$?
+            cp "$log" "$runs/$name.clean.log"
+            echo $status > "$runs/$name.clean.status"
+            cleaned=yes
+        elif [ "$mode" = plain ]; then
             "$bench" "$case_file" > "$log" 2>&1
             status=$?
         else
