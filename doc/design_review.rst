@@ -6,7 +6,11 @@ the change made and the test or run that covers it. Rows 1 to 13 come from the
 review of the architecture before design work started. Rows 14 to 19 come from
 a second reading of the plan against the requirements, rows 20 to 27 from
 the specification work, and row 28 from a review of the reworked lane
-aligner, held after its RTL was written and before it was taken in. A test marked open is planned and not yet
+aligner, held after its RTL was written and before it was taken in. Rows 29
+to 36 come from reviews of the area and timing rework (register file, record
+path, merge read path, FIFO scrubbers, aligner votes, builder word memory),
+held after their RTL was written, and rows 37 to 44 from the review of three
+proposed changes before their RTL. A test marked open is planned and not yet
 written or not yet passing; the README's known issues list it.
 
 .. list-table::
@@ -346,3 +350,166 @@ written or not yet passing; the README's known issues list it.
      - Builder unit bench ``frame_time_tb``: 120 undelivered frames at 18 and
        21 cycles apart, every slot within one tick of the elapsed frame times
        (failed at 21 before the fix). ``reset_capture_age`` in the long set.
+   * - 29
+     - A single upset in a lane's record-event flags (lock lost, relocked,
+       their order, overflow per slot, slow control: eight single flip-flops
+       per lane) changes the stream. With ``lost_pending`` of lane 3 flipped
+       at 500 us in the smoke case, the record mux sends a lock-lost event
+       that the clean run does not have, and the link words differ from word
+       19,670 on.
+     - serious
+     - The flags are held in three copies with one next state from the voted
+       flags, and the group is in the triplication netlist check.
+     - ``smoke_pending_flip`` failed on fdaa915 with the single flag
+       flipped; after the fix the same time flips one copy of lane 3's flags
+       and the stream equals the clean run.
+   * - 30
+     - A burst of trigger accepts in consecutive crossings outruns the
+       record mux, which takes one record per five core cycles (one per 95
+       with all nineteen sources waiting), not one per cycle as the trigger
+       chapter said. A burst of 40 drops about 10 records with the record
+       FIFO free.
+     - moderate
+     - The trigger chapter gives the drain arithmetic (about 26 accepts in a
+       row fill the queue with nothing else waiting, about 18 with every
+       source waiting) and assumes spaced accepts; the queue is not
+       deepened. Listed in the known issues.
+     - Trigger unit bench ``+ready_period=5``: a burst of 40 drops 10
+       (outside CI).
+   * - 31
+     - With a loss, a relock and a second loss of one lane all waiting, the
+       two flags keep only a loss and a relock, and the relock goes first,
+       so the second loss is lost and the order inverted. It needs a record
+       to wait longer than a relock takes (about 64 us), which only a full
+       record FIFO beyond the 50 us pause allows.
+     - minor
+     - The builder chapter limits the order rule to records that wait less
+       than a relock takes.
+     - None; it needs record space withheld for more than 100 us across a
+       loss, a relock and a loss.
+   * - 32
+     - The register file's 72 select and status-code bits are single
+       registers rebuilt every cycle. A flip of ``select_scratch`` in the
+       cycle before a read of the ID register is taken makes the reply carry
+       ID OR scratch.
+     - minor
+     - They are reply data, like the command receiver's held fields and the
+       reply queue: a flip there corrupts one reply, as a link bit error
+       would. The specification lists them as unprotected reply data.
+     - None; shown by the case above.
+   * - 33
+     - The state-bit table of the triplication section was stale after the
+       FIFO and aligner changes (scrubbers 51 and 49 bits against 55 and 53,
+       read sides 38 and 35 against 46 and 48, aligner 83 against 82).
+     - minor
+     - Table updated. The netlist check counts groups, not bits.
+     - None.
+   * - 34
+     - A lane loses lock in the frame time before a slot's flush tick with a
+       chunk open. The RTL ages first, so the tick flushes the block (a
+       first or middle trailer, then the truncating trailer in a new block),
+       while the model truncated at the loss. Builder bench ``late_lock``
+       (loss 796 to 803 frames after the blocks open): elinks 20 to 23
+       differed in 8 blocks. The fault came with the late trailer of
+       557a322.
+     - moderate
+     - The model applies a lock loss at its next frame time, after the
+       ageing, as it does a mode change and a relock (model chapter, frame
+       order).
+     - Builder bench ``late_lock`` and ``backlog`` in CI; model unit tests.
+   * - 35
+     - One upset in the cursor bits of the builder's stage-2 context
+       register (slot 1, mode 0) writes a step's bytes into the wrong
+       word-memory entry and the wrong cursor into all three context copies.
+       The context, the plan and the queued bundle's steering bits reach the
+       three copies through single stage registers; the same flip in one
+       context copy is outvoted.
+     - moderate
+     - Not fixed: registering each copy's context read, plan and steering
+       bits once per copy costs about 170 flip-flops per lane. Listed with
+       the other single stage registers in the known issues.
+     - An injection run on the builder bench, not committed.
+   * - 36
+     - The word memory's reuse rule was argued from a queue that "drains
+       within a few cycles" and a 16-cycle span that left out the tick, and
+       the bench's word slack read 3 in every case, which cannot show how
+       close a case came.
+     - minor
+     - The builder chapter gives the 22-cycle bound of mode 2 and why words
+       behind a flush burst have more room, and every case reports the
+       longest wait and smallest margin in cycles.
+     - Builder bench ``backlog``: longest wait 6 cycles, smallest margin 16.
+   * - 37
+     - Proposed tracking in the alignment engine: a visit one cycle before a
+       result loses it. Lane 0 is visited in cycles 0, 16, 32 and so on; a
+       result that sets ``pending`` at the start of cycle 17 is cleared by
+       the ``take`` of the visit in cycle 16 without a decision. With results
+       every 18 cycles and visits every 16, every lane at an odd offset
+       loses one result in eight (80 of 640 in a cycle model of the note's
+       handshake).
+     - serious
+     - ``take`` comes from the voted visit alone, the lane ignores a
+       ``take`` in the cycle its ``pending`` was set, and the engine decides
+       only on its registered ``pending``. The same model then loses none.
+     - Open (not built): a lane bench check that every result is taken
+       exactly once at all 18 cadence phases, with a planted lane that
+       clears on any ``take``.
+   * - 38
+     - In the same proposal ``take`` depends on the lane's up bus in the
+       same cycle and is registered by the lane, a path from the lane's voted
+       state through the engine and back within one core cycle, crossing
+       the die twice.
+     - moderate
+     - The fix of row 37 removes the path.
+     - Open: out-of-context runs of the engine and lane slice once built.
+   * - 39
+     - The proposal's budget: with the flow's mapping the lane saves 112
+       cells and 54 flip-flops and the engine adds 460 cells (18
+       distributed RAMs) and 60 flip-flops.
+     - minor
+     - The net is about 1,330 cells and 804 flip-flops, not 1,414 cells.
+     - Open: ``make ooc`` once built.
+   * - 40
+     - Realignment budget: a header that matches by chance sets the run to
+       14 and so costs two frames, not one, so today's worst case is about
+       779 frames, not 765. With the proposed bit slip the worst case is
+       about 934 frames.
+     - minor
+     - The lane chapter's budget tables are to be corrected (about 779
+       frames today, 934 with the slip); not yet done, listed in the known
+       issues. The requirement of 1,000 frames is met either way.
+     - Row 41's directed case (open).
+   * - 41
+     - The proposed keep-or-drop gate of the bit slip (slowest random-phase
+       run above 950 frames) does not reach the worst case: random runs give
+       734 frames against 779 by analysis, so a worst case near 934 can show
+       as about 890.
+     - moderate
+     - A directed case: first pass on the data edges, the locking offset at
+       the last step of the second pass, the FIFO near 14 words during the
+       slips; at most 1,000 frames there, and the 950 gate applied to it.
+     - Open (not built).
+   * - 42
+     - The proposed bit slip saves 107 LUT4 and 45 flip-flops per lane, not
+       118 LUT4.
+     - minor
+     - About 1,540 cells and 576 flip-flops for sixteen lanes.
+     - Open: ``make ooc OOC_UNITS=lane_align`` once built.
+   * - 43
+     - Without the word register the bit slip's assembly register is
+       complete at the end of cycle 15 and shifts again at the end of cycle
+       0, so a ``frame_valid`` in cycle 1 presents a frame one word off.
+     - minor
+     - ``frame_valid`` in cycle 0 and the header check in cycle 1, or a word
+       register kept; the cadence and slip tables restated.
+     - Open: lane bench frame-spacing and header checks once built.
+   * - 44
+     - Proposed group reads over the record path: a read samples the group
+       two cycles before its reply and shares the group register and the mux
+       with records, and the interface chapter had no row for a read
+       meeting a new group.
+     - minor
+     - The interface gives the outcome (the group held two cycles before the
+       reply is written, old or new, never mixed), and the read request is
+       defined for the read opcode only.
+     - ``tb_record_mux`` read against a completing group.

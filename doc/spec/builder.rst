@@ -278,16 +278,23 @@ own bytes start at lane 2, and it cannot close the block, because the block
 is younger than a frame and holds no chunk.
 
 A queued data word must leave its entry before the slot writes the entry
-again. After a word is queued the slot has to fill the next three entries,
-which takes at least 17 more bytes, because a slot closes at most one block
-in such a span. At two bytes a step and a step every two cycles in mode 2,
-that is at least 16 cycles, against a queue that drains within a few cycles
-outside the worst flush frame. The builder bench counts, in every cycle, the
-queued words that wait in their entries and fails on a write to such an
-entry. It also reports the word slack, the fewest entries that a stepped
-slot's cursor still has to pass before it reaches a waiting word, which was
-3 in every case (so no queued word was still waiting when its slot reached
-the next entry).
+again. In mode 2 an entry comes back no sooner than 22 cycles after the step
+that queued its word, because a frame time holds eight characters between
+ticks. The fastest case is a character at cycle 1 completing word X with one
+byte in X + 1, the flush tick at cycle 3 writing its trailer into X + 1 and
+closing the block, sixteen bytes filling X + 2 and X + 3, and character 0 of
+the next frame time writing X at cycle 5. A word that fast is followed by
+its own slot's flush tick, so it is queued ahead of that frame's flush
+bundles, and words queued behind a flush burst belong to fresh blocks, which
+need 24 bytes first. The scrubber never takes a cycle from the front bundle,
+and a header holds only its own slot's next bundle, for two cycles.
+
+The builder bench counts, in every cycle, the queued words that wait in
+their entries and fails on a write to such an entry. Every case reports the
+longest wait of a queued word and the smallest margin in cycles between a
+word leaving and its entry being written again. In the ``backlog`` case (all
+four slots flushing in one frame, mode 2 at full rate, scrub upsets, late
+trailers) the longest wait was 6 cycles and the smallest margin 16 cycles.
 
 The decisions were split from ``block_step`` because the whole step in one
 cycle, mapped for area, ran to about 14 LUT levels and 75 MHz out of context.
