@@ -114,6 +114,18 @@ record is in flight                             offered. The result is fixed onl
                                                 ends at least 2 us after the last accept, outside a
                                                 pause (specification, Trigger counters).
 Read of 0x000B or 0x000C                        Includes the counts carried by the read itself.
+Read of 0x0030 + n or 0x0040 + n while lane n   Returns the group that lane n held two core cycles before
+completes a new slow-control group              the cycle in which the reply is written, which is the old
+                                                group or the new one. The two halves are two commands and
+                                                can come from different groups (specification, Group
+                                                reads).
+Read of 0x0030 to 0x004F while records wait     The read goes ahead and is answered 3 to 7 core cycles
+for the record mux                              after it asks, with or without record FIFO room. Records
+                                                keep their order and their round-robin turn, each
+                                                delayed by at most four cycles per read. With record FIFO
+                                                room, a waiting record is granted between two reads.
+Write to 0x0030 to 0x004F                       As any read-only register, status 3 and no effect. Only the
+                                                read opcode fetches the group.
 Core-domain reset while a command waits for     The command and the replies still queued are discarded.
 room in the reply queue
 Write to a read-only register                   No effect, reply status 3.

@@ -774,11 +774,14 @@ Module                 Ports
                        zero unless loaded) and from replies, core
                        events and trigger records (``valid``/``ready`` per source),
                        and writes them as two SECDED words, header bytes 0..7 then
-                       8..15
+                       8..15; serves group reads (``lane_read``,
+                       ``lane_read_index``, ``lane_read_done``, ``lane_read_data``)
+                       through ``lane_peek``
 ``register_file``      core, triplicated; command in (``cmd_valid``, ``cmd_ready``,
                        ``cmd_opcode``, ``cmd_tag``, ``cmd_address``, ``cmd_data``), reply
                        records out through a four-entry queue; configuration and
-                       status buses to the lanes
+                       status buses to the lanes; slow-control groups read
+                       through the record mux
 ``command_receiver``   core; takes the return receiver's held command across the
                        toggle handshake, returns ``cmd_acknowledge`` and holds the
                        command until ``cmd_ready``

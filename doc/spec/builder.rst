@@ -527,6 +527,10 @@ upset add a lock-lost record, repeat or drop a slow-control group, or swap
 two events. The record registers, the frame counts, the locked data and the
 overflow numbers are data and are single.
 
+For a register read of the group (transmitter chapter, Group reads),
+``record_peek`` loads the group register alone, and the mux reads it in the
+next cycle. A peek clears no pending flag and changes no pick.
+
 In every other cycle the registers are cleared, because the mux ORs the
 registers of all sixteen lanes. ``record`` holds the record in the mux's
 lane layout, which leaves out the type and the lane, and ``record_group``
@@ -570,8 +574,9 @@ outweigh the wider OR at the mux.
   loads the record, so the record still gets the old number, as it would
   from a register.
 
-``status`` is the lane status register of the register map, and ``sc_group``
-the last complete slow-control group with byte b in bits 8b+7:8b.
+``status`` is the lane status register of the register map. The last
+complete slow-control group has no port of its own and is read through
+``record_peek`` and ``record_group``.
 
 The aligner now has a bus to a shared alignment engine, so the lane slice has
 two ports more than planned: ``engine_up[14:0]`` out and ``engine_down[9:0]``

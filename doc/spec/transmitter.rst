@@ -494,14 +494,16 @@ clears the decoded flag, the indices and the count through the next state.
 
 A command is taken no earlier than the second cycle of ``cmd_valid``. In the
 first cycle the held address and opcode are decoded into one registered
-select line per source (each lane's slow-control group, status and
-configuration, each counter, each own register, the written data and the two
-peripheral ranges), and the decoded flag is set. From the second cycle
-``cmd_ready`` follows the queue room and, for the monitor and flash ranges,
-``done``, and ``monitor_request`` and ``flash_request`` rise only then. The
-reply data is the AND-OR of the sources under these selects, written into
-the queue in the cycle the command is taken, so every read still returns its
-source as it stood in that cycle. The selects are rebuilt from the held
+select line per source (each lane's status and configuration, each counter,
+each own register, the written data, the two peripheral ranges and the two
+halves of a slow-control group), and the decoded flag is set. From the second
+cycle ``cmd_ready`` follows the queue room and, for the monitor, flash and
+group ranges, ``done``, and ``monitor_request``, ``flash_request`` and
+``lane_read`` rise only then. The reply data is the AND-OR of the sources
+under these selects, written into the queue in the cycle the command is
+taken, so every read returns its source as it stood in that cycle. The one
+exception is a group read, which returns the group of two cycles earlier
+(Group reads). The selects are rebuilt from the held
 command every cycle and are not voted. Like the held command fields and the
 reply queue, they are reply data: an upset in one of them corrupts at most
 one reply, as a link bit error would, and leaves every configuration
@@ -527,7 +529,8 @@ Address             Status      Note
                                 ``counters_mapped`` is set
 0x000D to 0x000F    1           unmapped, data zero
 0x0010 + n          0           realign reads 0 and pulses ``realign[n]``
-0x0020 to 0x004F    0, or 3     read-only
+0x0020 to 0x004F    0, or 3     read-only; reads of 0x0030 to 0x004F
+                                through the record mux (Group reads)
 0x0100 to 0x01FF    0, 1 or 3   monitor counters, answered by the monitors
 0x0200 to 0x020F    1           flash access not yet present
 other               1           unmapped
@@ -542,8 +545,8 @@ The flush time register keeps 16 bits and reads back bits 31:16 as zero.
 sixteen lanes (sources 0 to 15) and then the reply queue, the core events
 and the trigger records (16 to 18). A grant starts after the last granted
 source (the first valid source above it, else the lowest valid source) and
-comes only in a cycle where ``record_space`` is set. The cycles after it
-are:
+comes only in an ``IDLE`` cycle where ``record_space`` is set and no group
+read is requested. The cycles after it are:
 
 =====  ======================================================================
 Cycle  Action
@@ -557,7 +560,8 @@ Cycle  Action
 =====  ======================================================================
 
 A record therefore takes five cycles. A lane's record registers are zero in
-every cycle except the two after its load, so the mux ORs the registers of
+every cycle except the two after its load, and its group register is also
+set in the cycle after a group read's peek, so the mux ORs the registers of
 the sixteen lanes and needs no selection for them. A held source holds ``valid``
 and its record until ``ready``, and the mux gates its record with the grant
 before the OR. The word register, the SECDED encoder and the block RAM input
@@ -582,6 +586,136 @@ in which the record FIFO has no room. When it is full, one more command waits
 in the command receiver and one in the return receiver. A command that ends
 after that is dropped and counted, which happens only if the record FIFO stays
 full for about 6 us while the host keeps sending.
+
+Group reads
+^^^^^^^^^^^
+
+A read of a lane's last slow-control group (0x0030 + n, bytes 0 to 3, and
+0x0040 + n, bytes 4 to 7) is answered through the record path. The register
+file asks the record mux for lane n, the mux has lane n load its group into
+the group register that slow-control records use, the group reaches the
+mux's word register ``half`` through the OR of the lanes, and the register
+file takes its 32 bits from there. The register file therefore has no group
+input and no selection among the 1,024 group bits. Lane status reads
+(0x0020 + n) stay in the register file, because no lane register or OR path
+carries the status (see Out-of-context timing).
+
+=====================  ================  ==========================================
+Port                   Direction         Meaning
+=====================  ================  ==========================================
+``lane_read``          file to mux       a group read is wanted, held until
+                                         ``lane_read_done``
+``lane_read_index``    file to mux       the lane, ``cmd_address[3:0]`` of the
+                                         held command
+``lane_read_done``     mux to file       one-cycle pulse, ``lane_read_data`` is
+                                         valid
+``lane_read_data``     mux to file       the mux's word register ``half``, the
+                                         group with byte b in bits 8b+7:8b
+``lane_peek[n]``       mux to lane n     the lane's ``record_peek``, load the
+                                         group register alone
+=====================  ================  ==========================================
+
+Register file. Reads of 0x0030 to 0x004F form a third peripheral range
+beside the monitor and flash ranges. The range is defined for the read
+opcode (1) only, unlike the monitor range, which takes writes as well. A
+write to 0x0030 to 0x004F is answered by the register file itself with status
+3 and its own data, as before, and never reaches the mux. ``lane_read`` is
+``cmd_valid``, the queue room, the decoded flag and the range, as
+``monitor_request`` is, and ``cmd_ready`` in the range waits for
+``lane_read_done``. Two selects, ``select_low`` and ``select_high``
+(``cmd_address[6]``), put ``lane_read_data[31:0]`` or ``[63:32]`` into the
+reply data. Because ``lane_read`` needs queue room, and room only grows
+while a command waits, every done pulse meets an accept in the same cycle.
+
+Record mux. The read takes the three codes that the 3-bit phase leaves free:
+``READ_LOAD`` (5), ``READ_TAKE`` (6) and ``READ_DONE`` (7). In an ``IDLE``
+cycle a read has priority: with ``lane_read`` high the mux goes to
+``READ_LOAD`` and grants no record. ``granted`` is kept through the read
+phases, so the round robin of records carries on after the read as if it had
+not happened. The mux returns to ``IDLE`` from ``READ_LOAD`` or
+``READ_TAKE`` if ``lane_read`` falls, and it gives ``lane_peek`` and
+``lane_read_done`` only with ``lane_read`` high and outside reset.
+
+Lane. The group register loads ``sc_group`` when ``record_peek`` is high as
+well as at the load of a slow-control record, and is cleared in every other
+cycle without ``record_hold``. A peek changes no pending flag and no pick, so
+the lane's records and their order are not touched.
+
+Cycle by cycle, with t the first cycle of ``lane_read`` (the second cycle of
+``cmd_valid``) and the mux idle:
+
+======  =====================================  ======================================  ===================================
+Cycle   Register file                          Record mux                              Lane n
+======  =====================================  ======================================  ===================================
+t - 1   selects decoded, decoded flag set
+t       ``lane_read``                          ``IDLE``, the read wins
+t + 1   ``lane_read``                          ``READ_LOAD``, ``lane_peek[n]``         group register loads ``sc_group``
+t + 2   ``lane_read``                          ``READ_TAKE``, ``half`` takes           group register on the OR, cleared
+                                               bytes 8 to 15 of the OR, held sources   at the end of the cycle
+                                               gated off
+t + 3   ``lane_read_done``, command taken,     ``READ_DONE``, ``lane_read_done``       zero
+        reply written with ``half``
+t + 4   ``cmd_valid`` low                      ``IDLE``, records only
+======  =====================================  ======================================  ===================================
+
+The mux forms ``half`` from bytes 8 to 15 of the bus in every phase but
+``LOW``, so ``READ_TAKE`` needs no new path into it. The held sources are
+gated by a phase below ``READ_LOAD`` as well as by the grant, because
+``granted`` may name the reply queue, whose next reply would otherwise be
+ORed into the group. No lane's record registers are loaded in the read
+phases, so the OR carries lane n's group alone. The record FIFO is not
+written (``wr_en`` only in ``HIGH`` and ``LAST``), and a read does not need
+``record_space``.
+
+Arbitration:
+
+* Wait of a read. At worst the request comes in the cycle after a record
+  grant, with the mux in ``LOAD``. The record ends in ``LAST`` at t + 3, the
+  read is granted in ``IDLE`` at t + 4 and done at t + 7. A read is therefore
+  answered 3 to 7 cycles after its request (42 to 97 ns), whatever the
+  record traffic and ``record_space``.
+* Fairness to records. After a read's ``READ_DONE`` the command receiver
+  lowers ``cmd_valid`` for at least a cycle, and the next command is decoded
+  for a cycle before it can ask, so no read is requested in the two ``IDLE``
+  cycles after a read, and a waiting record is granted in the first. A read
+  costs the records four cycles, and at most one read comes before each
+  record grant.
+* No record lost or reordered. A peek touches no lane's pending flags, no
+  held source's ``ready`` and not ``granted``, and the FIFO sees no write.
+  The records leave in the order they would without reads, each at most
+  four cycles later per read that falls before it.
+
+What a read returns. The reply carries the group that lane n's decoder held
+in cycle t + 1, two cycles before the cycle in which the reply is written.
+A group that completes in either of those two cycles is therefore not in the
+reply, which carries the group before it. A new group comes at most every 16
+frames (288 cycles), so either answer is the last complete group at some
+point during the command. Reads of the two halves of a group are two
+commands and may see different groups.
+
+Resets. The register file, the mux and the lanes' record logic are all on
+``rst_core``, and the mux's outputs are gated by its reset, as ``lane_load``
+is.
+
+* Reset in ``READ_LOAD``. No peek reaches the lane. The mux returns to
+  ``IDLE``, and the register file empties its queue and drops the held
+  command, as for any command.
+* Reset in ``READ_TAKE``. Lane n's register, loaded at the end of
+  ``READ_LOAD``, is on the bus for that cycle and is cleared at its end,
+  because neither load, hold nor peek is high. ``half`` may take it, but no
+  done pulse follows.
+* Reset in ``READ_DONE``. The done pulse is gated off, so nothing is taken
+  or written.
+* First cycle after the reset. The mux is idle and every lane register is
+  zero, because every reset cycle clears them. A command that the return
+  receiver held is taken in the first cycle after the reset, asks in its
+  second and is served as above.
+* A reset of one side alone, which the reset plan does not have. A mux
+  reset alone restarts the read from ``READ_LOAD``, and a register file
+  reset alone abandons it, with the lane's register cleared a cycle later,
+  because the mux leaves a read without ``lane_read`` and the register file
+  takes a done only with its own request high.
+* An output-domain reset takes no part in a read.
 
 Verification
 ~~~~~~~~~~~~
@@ -657,7 +791,10 @@ tb_register_file      power-on values, every register, statuses 1 to 3,      pas
                       reply bytes 12 to 14,
                       realign pulses, floor of the flush time, contents
                       kept over a core reset, replies in order through
-                      the record mux against a competing source
+                      the record mux against a competing source. Group
+                      reads of every lane through the mux, with a
+                      register per lane that loads the lane's group on
+                      ``lane_peek`` in place of the lane slice
 tb_record_mux         16 lanes and 3 held sources with random records and    pass
                       random record FIFO room, a core reset in every 500
                       to 1000 cycles. Every record out whole and as
@@ -732,7 +869,15 @@ planted`` fails on it until the fault follows the new line.
 
 Not tested yet: an upset in one control copy of the return receiver, the
 register file, the FIFOs or their scrubbers, resets in the transmitter
-bench, and a count saturating at 255.
+bench, and a count saturating at 255. Group reads are exercised by
+``tb_register_file`` one at a time and in the top-level ``registers`` case.
+``tb_record_mux`` does not yet request reads, so reads against record
+traffic, the 3 to 7 cycle bound, a reset in each read phase and a group
+that completes during a read are not tested, and the planted faults of the
+read path (held sources not gated in ``READ_TAKE``, an early done, reads
+only when no record is valid, a peek that clears a pending flag) are not in
+``make planted``. In ``tb_command_receiver`` and ``tb_return_receiver`` a
+group read is answered in the cycle it asks, with zero data.
 
 Out-of-context timing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -884,6 +1029,43 @@ lane bits costs about 940 LUT4 wherever it is placed, so moving it into the
 lanes would not make the design smaller. Wide-LUT mapping (PFUMX) would
 remove most of the OR trees, but the flow maps with ``-nowidelut``.
 
+Group reads over the record path
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The slow-control groups no longer pass through that selection. They reach
+the register file over the lane OR and the word register of the record mux,
+which records already use (Group reads). ``make ooc OOC_UNITS="register_file
+record_mux" OOC_SEEDS=1`` on 2c67787 and on 2c67787 with group reads:
+
+==============  ============  ===============  ============  ===============
+Figure          register      register file,   record mux    record mux,
+                file          group reads                    group reads
+==============  ============  ===============  ============  ===============
+LUT4            1,980         1,325            1,463         1,500
+CCU2C           23            23               14            14
+DPR16X4         24            24               0             0
+packed cells    2,170         1,515            1,491         1,528
+TRELLIS_COMB    2,184         1,529            1,521         1,558
+TRELLIS_FF      672           657              88            88
+core, seed 1    111.8 MHz     108.9 MHz        98.7 MHz      103.2 MHz
+==============  ============  ===============  ============  ===============
+
+The register file loses 655 LUT4, the group selection and its sixteen
+selects, and the mux gains 37 for the read phases, the peeks and the gating
+of the held sources. Each lane adds the peek to its group register's clock
+enable and synchronous reset. In the whole design (``make synth``) LUT4 goes
+from 53,770 to 53,135 and TRELLIS_FF from 48,435 to 48,420. The change adds
+no state bit to a triplicated group and removes the 1,024 group nets from
+the lanes to the register file.
+
+Lane status reads stay in the register file. Their selection takes about
+256 LUT4 (192 of AND-OR and 64 of OR tree for 384 bits), and no lane register
+or OR path carries the status. A second source into the group register
+would cost 24 LUT4 per lane (384 in all), and the unused bytes 0 to 2 of the
+lane record would take 24 flip-flops per lane (384) and about 144 LUT4 for
+their OR at the mux. Either costs more than it saves, with only about 3,600
+flip-flops of room in the device.
+
 
 Shared encoders
 ^^^^^^^^^^^^^^^
@@ -939,207 +1121,3 @@ The return receiver failed its target on the path from the parser through
 the CRC compare into the toggle and the dropped-command count. The end of a
 command is now registered first, which moves the command bus one output
 cycle later and costs one state bit in each copy.
-
-Proposed: slow-control group reads over the record path
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-This section describes a change that is not in the RTL and is written to be
-reviewed before any RTL is written. Its figures are estimates.
-
-A read of a lane's last slow-control group (0x0030 + n, bytes 0 to 3, and
-0x0040 + n, bytes 4 to 7) stops selecting among the sixteen ``sc_group``
-inputs of the register file. The register file asks the record mux for lane
-n, the mux has lane n load its group into the group register that
-slow-control records already use, the group reaches the mux's word register
-through the OR of the lanes that records already use, and the register file
-takes its 32 bits from there. Lane status reads (0x0020 + n) stay as they are
-(see Budget for why).
-
-Ports. Between the register file and the record mux:
-
-=====================  =========  ================================================
-Port                   Direction  Meaning
-=====================  =========  ================================================
-``lane_read``          to mux     a group read is wanted, held until
-                                  ``lane_read_done``
-``lane_read_index``    to mux     the lane, ``cmd_address[3:0]`` of the held
-                                  command
-``lane_read_done``     to file    one-cycle pulse, ``lane_read_data`` is valid
-``lane_read_data``     to file    the mux's 64-bit word register (``half``)
-=====================  =========  ================================================
-
-Each lane slice gains ``record_peek`` (from the mux) and loses its
-``sc_group`` output, and the register file loses its ``sc_group`` input.
-
-Register file. Reads of 0x0030 to 0x004F form a third peripheral range
-beside the monitor and flash ranges. ``lane_read`` is ``cmd_valid``, the
-queue room, the decoded flag and the range, as ``monitor_request`` is, and
-``cmd_ready`` in that range waits for ``lane_read_done``. The sixteen group
-selects become two, ``select_low`` and ``select_high`` (``cmd_address[6]``),
-and the reply data takes ``lane_read_data[31:0]`` or ``[63:32]`` under them.
-Because ``lane_read`` needs queue room, and room only grows while a command
-waits, a done pulse is always met by an accept in the same cycle.
-
-Record mux. Three new phases use the codes that the 3-bit phase leaves
-free: ``READ_LOAD`` (5), ``READ_TAKE`` (6) and ``READ_DONE`` (7). ``granted``
-is kept through them, so the round robin of records carries on after the read
-as if it had not happened. In an ``IDLE`` cycle a read has priority: with
-``lane_read`` high the mux goes to ``READ_LOAD`` and grants no record.
-
-Lane. The group register loads ``sc_group`` when ``record_peek`` is high as
-well as at the load of a slow-control record, and is cleared in every other
-cycle without ``record_hold``, as now. A peek changes no pending flag and no
-pick, so the lane's records and their order are not touched.
-
-Cycle by cycle, with t the first cycle of ``lane_read`` (the second cycle of
-``cmd_valid``) and the mux idle:
-
-======  =====================================  ======================================  ===================================
-Cycle   Register file                          Record mux                              Lane n
-======  =====================================  ======================================  ===================================
-t - 1   selects decoded, decoded flag set
-t       ``lane_read``                          ``IDLE``, the read wins
-t + 1   ``lane_read``                          ``READ_LOAD``, ``record_peek[n]``       group register loads ``sc_group``
-t + 2   ``lane_read``                          ``READ_TAKE``, ``half`` takes           group register on the OR, cleared
-                                               bytes 8 to 15 of the OR, held sources   at the end of the cycle
-                                               gated off
-t + 3   ``lane_read_done``, command taken,     ``READ_DONE``, ``lane_read_done``       zero
-        reply written with ``half``
-t + 4   ``cmd_valid`` low                      ``IDLE``, records only
-======  =====================================  ======================================  ===================================
-
-The mux already forms ``half`` from bytes 8 to 15 of the bus in every phase
-but ``LOW``, so ``READ_TAKE`` needs no new path into it. What it needs is the
-gating of the held sources. ``granted`` may name the reply queue, whose next
-reply would otherwise be ORed into the group, so the three held-source
-selects also require a phase below ``READ_LOAD``. No lane's record registers
-are loaded in the read phases, so the OR carries lane n's group alone. The
-record FIFO is not written (``wr_en`` only in ``HIGH`` and ``LAST``), and a
-read does not need ``record_space``.
-
-Arbitration:
-
-* Wait of a read. At worst the request comes in the cycle after a record
-  grant, with the mux in ``LOAD``. The record ends in ``LAST`` at t + 3, the
-  read is granted in ``IDLE`` at t + 4 and done at t + 7. A read is therefore
-  answered 3 to 7 cycles after its request (42 to 97 ns), whatever the
-  record traffic and ``record_space``. Today it is answered at t.
-* Fairness to records. After a read's ``READ_DONE`` the command receiver
-  lowers ``cmd_valid`` for at least a cycle, and the next command is decoded
-  for a cycle before it can ask, so no read is requested in the two ``IDLE``
-  cycles after a read, and a waiting record is granted in the first. A read
-  costs the records four cycles, and at most one read comes before each
-  record grant. Reads come at most once per command, and commands at most
-  once per microsecond from the link, with two more held in the receivers.
-* No record lost or reordered. A peek touches no lane's pending flags, no
-  held source's ``ready`` and not ``granted``, and the FIFO sees no write.
-  The records leave in exactly the order they would without reads, each at
-  most four cycles later per read that falls before it.
-
-What a read returns. The group that lane n's decoder holds in cycle t + 1,
-two cycles before the reply is written. Today the reply carries the group of
-the cycle in which it is written. A new group comes at most every 16 frames
-(288 cycles), so the two differ only when a group completes within those two
-cycles, and either is the last complete group at some point during the
-command. Two reads of the same lane's two halves are two commands, as
-today, and may see different groups. The sentence of Register file and record
-mux that every read returns its source as it stood in the cycle of the
-accept gets this exception.
-
-Resets. The register file, the mux and the lanes' record logic are all on
-``rst_core``, and the mux's outputs are gated by its reset, as ``lane_load``
-is now.
-
-* Reset in ``READ_LOAD``. No peek reaches the lane. The mux returns to
-  ``IDLE``, and the register file empties its queue and drops the held
-  command, as it does today.
-* Reset in ``READ_TAKE``. Lane n's register, loaded at the end of
-  ``READ_LOAD``, is on the bus for that cycle and is cleared at its end,
-  because neither load, hold nor peek is high. ``half`` may take it, but no
-  done pulse follows.
-* Reset in ``READ_DONE``. The done pulse is gated off, so nothing is taken
-  or written.
-* First cycle after the reset. The mux is idle and every lane register is
-  zero, because every reset cycle clears them. A command that the return
-  receiver held is taken in the first cycle after the reset, asks in its
-  second and is served as above.
-* A reset of one side alone, which the reset plan does not have. The mux
-  leaves a read for ``IDLE`` as soon as ``lane_read`` falls in ``READ_LOAD``
-  or ``READ_TAKE``, and gives a done pulse only with ``lane_read`` high, and
-  the register file takes a done only with its own request high. A mux reset
-  alone therefore restarts the read from ``READ_LOAD``, and a register file
-  reset alone abandons it with the lane's register cleared a cycle later.
-* An output-domain reset takes no part in a read.
-
-Budget. The register file figures are from Out-of-context timing above
-(about 940 LUT4 for the 1,408 lane bits, of which we take 670 for the 1,024
-group bits: 512 LUT4 of AND-OR under one select each, two per LUT4, and
-their share of the OR trees). The new logic is counted by hand.
-
-==============================================  ======  =====
-Change                                          LUT4    FF
-==============================================  ======  =====
-register file, group selection                  -670
-register file, 16 group selects and their       -32     -16
-decode
-register file, two half selects, the read       +43     +2
-data in the AND-OR
-register file, range, request and ready         +6
-record mux, peek decode (16 lanes), phases,     +34
-done, held-source gating
-lanes, group register load on a peek, 16 x 2    +32
-Net                                             -587    -14
-==============================================  ======  =====
-
-The change saves about 590 cells. It also removes 1,024 nets that run from
-every lane to the register file, which should ease the placement, although
-we have no figure for that. It adds no state bit to any triplicated group.
-
-Status reads stay in the register file. Their selection takes about 256
-LUT4 (192 of AND-OR and 64 of OR tree for 384 bits), and no lane register or
-OR path carries the status today. A second source into the group register
-costs 24 LUT4 per lane (384 in all), and the unused bytes 0 to 2 of the lane
-record would take 24 flip-flops per lane (384) and about 144 LUT4 for their
-OR at the mux. Either costs more than it saves, and flip-flops have only
-about 3,600 of room.
-
-Timing. ``record_peek`` is decoded from the mux's voted phase and
-``lane_read_index`` and runs to the group registers' clock enables in all
-sixteen lanes, which is the kind of path that ``lane_load`` is now.
-``lane_read_done`` joins ``monitor_done`` and ``flash_done`` in front of
-``cmd_ready`` and the accept, and ``half`` reaches the reply queue's write
-data through one AND-OR level. The register file met 111.8 MHz and the mux
-254.5 MHz out of context against 96.2 MHz.
-
-What changes in this chapter's stated behaviour: Register file and record
-mux (the third range, a group read answered 3 to 7 cycles after its request,
-the group sampled two cycles before the reply, the read phases of the mux and
-their priority), the port lists of the register file and the lane slice
-(also in the block builder chapter, where ``sc_group`` is described), and
-the record mux cycle table.
-
-Tests:
-
-* ``tb_record_mux`` with a read requester beside the 19 sources: random reads
-  against random records and ``record_space``, and a core reset placed in
-  each of the three read phases as well as at random. Every read done 3 to
-  7 cycles after its request with the group its lane held in ``READ_LOAD``,
-  no done or peek without a request or during reset, and the existing checks
-  of every record (whole, formatted, in round-robin order, only with
-  ``record_space``). With records waiting, at least one record between two
-  reads.
-* Planted faults in ``make planted``: held sources not gated in
-  ``READ_TAKE`` (the reply queue's record shows in a read, with a reply
-  waiting), the done pulse in ``READ_TAKE`` (one cycle early), reads granted
-  only when no record is valid (fails the 7-cycle bound under saturated
-  sources), and a peek that clears the lane's slow-control pending flag
-  (a record lost).
-* ``tb_register_file`` and ``tb_command_receiver`` with group reads of every
-  lane mixed into their commands, replies in order and equal to the group.
-* The top-level slow-control case (review finding 5) with group reads of all
-  sixteen lanes at full occupancy, every record and every reply as the model
-  gives them, and the gate-level smoke run.
-
-We think the change is worth making, at about 590 cells rather than the 940
-that the whole lane selection costs, because the status part does not pay
-for itself.

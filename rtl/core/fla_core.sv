@@ -54,7 +54,6 @@ module fla_core
   logic [15:0][31:0] lane_status;         // bits 31:24 are zero
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0][23:0] lane_status_short;
-  logic [15:0][63:0] lane_sc_group;
 
   // FLUSH LIMIT
   // Registered once for every builder, as limit - 1, so the flush test after
@@ -84,6 +83,7 @@ module fla_core
   logic [15:0][63:0]                   lane_record_group;
   logic [15:0]                         lane_record_load;
   logic [15:0]                         lane_record_hold;
+  logic [15:0]                         lane_record_peek;
   logic [ELINK_POINTER_BITS-1:0]       wr_ptr_a, wr_ptr_b, wr_ptr_c;
   logic [ELINK_POINTER_BITS-1:0]       rd_ptr_a, rd_ptr_b, rd_ptr_c;
   logic [15:0]                         b_en;
@@ -114,7 +114,6 @@ module fla_core
       .flush_limit_less_one,
       .lane_index(4'(n)),
       .status(lane_status[n]),
-      .sc_group(lane_sc_group[n]),
       .events(lane_events[n]),
       .ecc_corrected(buffer_corrected[n]),
       .ecc_uncorrectable(buffer_uncorrectable[n]),
@@ -123,6 +122,7 @@ module fla_core
       .record_group(lane_record_group[n]),
       .record_load(lane_record_load[n]),
       .record_hold(lane_record_hold[n]),
+      .record_peek(lane_record_peek[n]),
       .engine_up(engine_up[n*ENGINE_UP_BITS +: ENGINE_UP_BITS]),
       .engine_down(engine_down[n*ENGINE_DOWN_BITS +: ENGINE_DOWN_BITS]),
       .wr_ptr_a(wr_ptr_a[n*12 +: 12]),
@@ -258,6 +258,9 @@ module fla_core
   logic        flash_request, flash_done;
   logic [31:0] flash_read_data;
   logic [7:0]  flash_status;
+  logic        lane_read, lane_read_done;
+  logic [3:0]  lane_read_index;
+  logic [63:0] lane_read_data;
 
   register_file registers (
     .clk(clk_core),
@@ -282,7 +285,6 @@ module fla_core
     .flush_frames,
     .busy_level,
     .lane_status(lane_status_short),
-    .sc_group(lane_sc_group),
     .counters({160'd0, trigger_counters}),
     .counters_mapped(11'b000_0011_1111),
     .monitor_request,
@@ -292,7 +294,11 @@ module fla_core
     .flash_request,
     .flash_done,
     .flash_read_data,
-    .flash_status
+    .flash_status,
+    .lane_read,
+    .lane_read_index,
+    .lane_read_done,
+    .lane_read_data
   );
 
   // FLASH
@@ -351,9 +357,14 @@ module fla_core
     .lane_group(lane_record_group),
     .lane_load(lane_record_load),
     .lane_hold(lane_record_hold),
+    .lane_peek(lane_record_peek),
     .source_valid,
     .source_record,
     .source_ready,
+    .lane_read,
+    .lane_read_index,
+    .lane_read_done,
+    .lane_read_data,
     .wr_en(rf_wr_en),
     .wr_data(rf_wr_data),
     .record_space(rf_record_space)

@@ -3,13 +3,15 @@ module record_mux #(
   parameter int LANES = 16,
   parameter int SOURCES = 3,
   localparam int ALL = LANES + SOURCES,
-  localparam int INDEX_BITS = (ALL > 1) ? $clog2(ALL) : 1
+  localparam int INDEX_BITS = (ALL > 1) ? $clog2(ALL) : 1,
+  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1
 ) (
   input  logic                      clk,       // core
   input  logic                      reset,
 
   // Lane n is source n. Its record and group are zero except in the two
-  // cycles after lane_load, the first of which has lane_hold.
+  // cycles after lane_load, the first of which has lane_hold, and its group
+  // in the cycle after lane_peek.
   input  logic [LANES-1:0]          lane_valid,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [LANES-1:0][127:0]   lane_record,     // lane layout, bytes 0 to 2 unused
@@ -17,11 +19,19 @@ module record_mux #(
   input  logic [LANES-1:0][63:0]    lane_group,      // bytes 8 to 15 of a slow-control record
   output logic [LANES-1:0]          lane_load,
   output logic [LANES-1:0]          lane_hold,
+  output logic [LANES-1:0]          lane_peek,       // load the group alone, for a read
 
   // Held source s is source LANES + s.
   input  logic [SOURCES-1:0]        source_valid,
   input  logic [SOURCES-1:0][127:0] source_record,   // byte k in bits 8k+7:8k
   output logic [SOURCES-1:0]        source_ready,
+
+  // Group read. The request is held until done, which comes with the group
+  // in the word register.
+  input  logic                      lane_read,
+  input  logic [LANE_BITS-1:0]      lane_read_index,
+  output logic                      lane_read_done,
+  output logic [63:0]               lane_read_data,
 
   output logic                      wr_en,
   output logic [71:0]               wr_data,
@@ -36,6 +46,9 @@ module record_mux #(
   localparam logic [2:0] LOW  = 3'd2;   // bytes 0 to 7 taken
   localparam logic [2:0] HIGH = 3'd3;   // first word written, bytes 8 to 15 taken
   localparam logic [2:0] LAST = 3'd4;   // second word written
+  localparam logic [2:0] READ_LOAD = 3'd5;   // lane loads its group
+  localparam logic [2:0] READ_TAKE = 3'd6;   // group taken into the word register
+  localparam logic [2:0] READ_DONE = 3'd7;   // group read done
 
   // STATE
   logic [STATE_BITS-1:0] state_a, state_b, state_c, state, state_next;
@@ -91,15 +104,24 @@ module record_mux #(
   assign winner = found_after ? first_after : first;
 
   // A grant waits until the last word of the record before has moved the
-  // FIFO's unit count, so record_space is exact when it is sampled.
-  assign grant = ~reset & (phase == IDLE) & found & record_space;
+  // FIFO's unit count, so record_space is exact when it is sampled. A group
+  // read goes ahead of records and keeps the last granted source, so the
+  // round robin carries on after it.
+  logic read_start;
+
+  assign read_start = ~reset & (phase == IDLE) & lane_read;
+  assign grant = ~reset & (phase == IDLE) & ~lane_read & found & record_space;
 
   always_comb begin
     state_next = state;
-    if (grant)
+    if (read_start)
+      state_next = {granted, READ_LOAD};
+    else if (grant)
       state_next = {winner, LOAD};
-    else if (phase == LAST)
+    else if ((phase == LAST) | (phase == READ_DONE))
       state_next = {granted, IDLE};
+    else if ((phase == READ_LOAD) | (phase == READ_TAKE))
+      state_next = {granted, lane_read ? phase + 3'd1 : IDLE};
     else if (phase != IDLE)
       state_next = {granted, phase + 3'd1};
   end
@@ -111,10 +133,13 @@ module record_mux #(
   always_comb begin
     lane_load    = '0;
     lane_hold    = '0;
+    lane_peek    = '0;
     source_ready = '0;
     for (int index = 0; index < LANES; index++) begin
       lane_load[index] = ~reset & (granted == INDEX_BITS'(index)) & (phase == LOAD);
       lane_hold[index] = ~reset & (granted == INDEX_BITS'(index)) & (phase == LOW);
+      lane_peek[index] = ~reset & lane_read & (lane_read_index == LANE_BITS'(index))
+                         & (phase == READ_LOAD);
     end
     for (int index = 0; index < SOURCES; index++)
       source_ready[index] = ~reset & (granted == INDEX_BITS'(LANES + index)) & (phase == HIGH);
@@ -135,9 +160,12 @@ module record_mux #(
     for (int index = 0; index < LANES; index++)
       lanes = lanes | lane_record[index] | {lane_group[index], 64'd0};
 
+    // The last granted source may be the reply queue, whose next reply
+    // must not reach the word register with a group.
     held = '0;
     for (int index = 0; index < SOURCES; index++)
-      held = held | (source_record[index] & {128{granted == INDEX_BITS'(LANES + index)}});
+      held = held | (source_record[index]
+                     & {128{(granted == INDEX_BITS'(LANES + index)) & (phase < READ_LOAD)}});
   end
 
   // Lane layout: byte 3 is the event code, or zero for slow control, and
@@ -179,5 +207,11 @@ module record_mux #(
   secded72_encode encoder (.data(half), .word(wr_data));
 
   assign wr_en = ~reset & ((phase == HIGH) | (phase == LAST));
+
+  // GROUP READ
+  // The group of the peeked lane is the only lane register on the bus in
+  // READ_TAKE, and half takes bytes 8 to 15 there as in any phase but LOW.
+  assign lane_read_done = ~reset & lane_read & (phase == READ_DONE);
+  assign lane_read_data = half;
 
 endmodule

@@ -32,7 +32,6 @@ module register_file
 
   // STATUS
   input  logic [15:0][23:0] lane_status,       // as in the lane status register
-  input  logic [15:0][63:0] sc_group,          // last slow-control group per lane
   input  logic [10:0][31:0] counters,          // 0x0005..0x000F, but 0x000B and 0x000C
   input  logic [10:0]       counters_mapped,
 
@@ -46,7 +45,11 @@ module register_file
   output logic              flash_request,     // 0x0200..0x020F
   input  logic              flash_done,
   input  logic [31:0]       flash_read_data,
-  input  logic [7:0]        flash_status
+  input  logic [7:0]        flash_status,
+  output logic              lane_read,         // 0x0030..0x004F, read only
+  output logic [3:0]        lane_read_index,
+  input  logic              lane_read_done,
+  input  logic [63:0]       lane_read_data     // last slow-control group of the lane
 );
 
   localparam int STATE_BITS = 200;
@@ -87,14 +90,22 @@ module register_file
   // have been decoded. cmd_valid is low for at least a cycle between two
   // commands, so decoded never carries over to the next one.
   logic accept, write, reply_taken;
-  logic room, monitor_range, flash_range;
+  logic room, monitor_range, flash_range, lane_range;
 
   assign room = (count != 3'd4) & ~reset;
   assign monitor_range = (cmd_address[15:8] == 8'h01) & ((cmd_opcode == 8'h01) | (cmd_opcode == 8'h02));
   assign flash_range = (cmd_address[15:4] == 12'h020) & ((cmd_opcode == 8'h01) | (cmd_opcode == 8'h02));
+
+  // A group read is answered by the record mux. A write to the range is
+  // answered here as read-only.
+  assign lane_range = (cmd_address[15:7] == 9'd0) & ((cmd_address[6:4] == 3'd3) | (cmd_address[6:4] == 3'd4))
+                      & (cmd_opcode == 8'h01);
+  assign lane_read = cmd_valid & room & decoded & lane_range;
+  assign lane_read_index = cmd_address[3:0];
   assign monitor_request = cmd_valid & room & decoded & monitor_range;
   assign flash_request = cmd_valid & room & decoded & flash_range;
-  assign cmd_ready = room & decoded & (monitor_range ? monitor_done : (flash_range ? flash_done : 1'b1));
+  assign cmd_ready = room & decoded & (monitor_range ? monitor_done : (flash_range ? flash_done :
+                                                                        (lane_range ? lane_read_done : 1'b1)));
   assign accept = cmd_valid & cmd_ready;
   assign reply_taken = (count != 3'd0) & reply_ready;
   assign write = accept & (cmd_opcode == 8'h02);
@@ -166,9 +177,9 @@ module register_file
   // One line per source, decoded from the held command a cycle ahead, so
   // that the reply data is a plain AND-OR of the sources in the cycle the
   // command is taken. They are data, rebuilt every cycle, and not voted.
-  logic [15:0] select_group, select_status, select_config;
+  logic [15:0] select_status, select_config;
   logic [10:0] select_counter;
-  logic        select_upper;   // bytes 4..7 of the slow-control group
+  logic        select_low, select_high;   // bytes 0..3 or 4..7 of the slow-control group
   logic        select_id, select_version, select_scratch, select_flush, select_busy;
   logic        select_errors, select_dropped, select_echo, select_monitor, select_flash;
   logic [1:0]  code;           // own status: 0 done, 1 unmapped, 2 unknown opcode, 3 read-only
@@ -178,12 +189,11 @@ module register_file
 
     read = (cmd_opcode == 8'h01);
     for (int lane = 0; lane < 16; lane++) begin
-      select_group[lane] <= read & (cmd_address[15:7] == 9'd0) & (cmd_address[3:0] == 4'(lane))
-                            & ((cmd_address[6:4] == 3'd3) | (cmd_address[6:4] == 3'd4));
       select_status[lane] <= read & (cmd_address == REG_LANE_STATUS + 16'(lane));
       select_config[lane] <= read & (cmd_address == REG_LANE_CONFIG + 16'(lane));
     end
-    select_upper <= cmd_address[6];
+    select_low <= lane_range & ~cmd_address[6];
+    select_high <= lane_range & cmd_address[6];
     for (int index = 0; index < 11; index++)
       select_counter[index] <= read & counters_mapped[index] & (cmd_address == 16'h0005 + 16'(index));
     select_id <= read & (cmd_address == REG_ID);
@@ -222,12 +232,10 @@ module register_file
   // REPLY DATA
   logic [31:0]   reply_data;
   logic [7:0]    status;
-  logic [1023:0] group_flat;
   logic [383:0]  status_flat;
   logic [63:0]   config_flat;
   logic [351:0]  counters_flat;
 
-  assign group_flat = sc_group;
   assign status_flat = lane_status;
   assign config_flat = lane_config;
   assign counters_flat = counters;
@@ -237,10 +245,10 @@ module register_file
                | ({32{select_scratch}} & scratch) | ({32{select_flush}} & 32'(flush_time))
                | ({32{select_busy}} & busy_level) | ({32{select_errors}} & 32'(error_sum))
                | ({32{select_dropped}} & 32'(dropped_sum)) | ({32{select_echo}} & cmd_data)
-               | ({32{select_monitor}} & monitor_read_data) | ({32{select_flash}} & flash_read_data);
+               | ({32{select_monitor}} & monitor_read_data) | ({32{select_flash}} & flash_read_data)
+               | ({32{select_low}} & lane_read_data[31:0]) | ({32{select_high}} & lane_read_data[63:32]);
     for (int lane = 0; lane < 16; lane++)
-      reply_data |= ({32{select_group[lane]}} & group_flat[64*lane + 32*select_upper +: 32])
-                   | ({32{select_status[lane]}} & 32'(status_flat[24*lane +: 24]))
+      reply_data |= ({32{select_status[lane]}} & 32'(status_flat[24*lane +: 24]))
                    | ({32{select_config[lane]}} & 32'(config_flat[4*lane +: 4]));
     for (int index = 0; index < 11; index++)
       reply_data |= {32{select_counter[index]}} & counters_flat[32*index +: 32];

@@ -20,7 +20,6 @@ module lane_slice (
   input  logic [15:0]     flush_limit_less_one,
   input  logic [3:0]      lane_index,
   output logic [31:0]     status,
-  output logic [63:0]     sc_group,
 
   // MONITOR EVENTS
   output logic [monitors_pkg::EVENT_BITS-1:0] events,
@@ -33,6 +32,7 @@ module lane_slice (
   output logic [63:0]     record_group,        // slow-control group, zero unless loaded
   input  logic            record_load,
   input  logic            record_hold,
+  input  logic            record_peek,         // load the group alone
 
   // MERGE SIDE
   output logic [3:0][2:0] wr_ptr_a,
@@ -126,6 +126,7 @@ module lane_slice (
   logic        char_error;
   logic        char_rs_bad;
   logic        sc_valid;
+  logic [63:0] sc_group;
   logic [15:0] sc_count;
 
   elink_decoder decoder (
@@ -302,7 +303,8 @@ module lane_slice (
   // whenever the mux is not reading them. Bytes 9 to 15 of a locked event
   // and the group of a slow-control record belong to one kind each, so
   // their registers take the source straight and are cleared for any other
-  // kind, which costs no gate per bit.
+  // kind, which costs no gate per bit. A group read's peek loads the group
+  // register alone and leaves the pending flags as they are.
   logic clear;
 
   assign clear = !record_load && !record_hold;
@@ -319,9 +321,9 @@ module lane_slice (
     else if (record_load)
       record[127:72] <= locked_high;
 
-    if (clear || (record_load && !pick_sc))
+    if ((clear && !record_peek) || (record_load && !pick_sc))
       record_group <= '0;
-    else if (record_load)
+    else if (record_load || record_peek)
       record_group <= sc_group;
   end
 

@@ -27,7 +27,8 @@ module tb_record_mux;
 
   record_mux #(.LANES(LANES), .SOURCES(SOURCES)) dut (
     .clk, .reset, .lane_valid, .lane_record, .lane_group, .lane_load, .lane_hold, .source_valid,
-    .source_record, .source_ready, .wr_en, .wr_data, .record_space
+    .source_record, .source_ready, .lane_peek(), .lane_read(1'b0), .lane_read_index('0),
+    .lane_read_done(), .lane_read_data(), .wr_en, .wr_data, .record_space
   );
 
   int errors = 0;

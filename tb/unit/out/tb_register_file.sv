@@ -21,15 +21,21 @@ module tb_register_file;
   logic [31:0] busy_level;
   logic [15:0][23:0] lane_status;
   logic [15:0][63:0] sc_group;
+  logic lane_read, lane_read_done;
+  logic [3:0] lane_read_index;
+  logic [63:0] lane_read_data;
+  logic [15:0] lane_peek;
+  logic [15:0][63:0] lane_group = '0;
 
   register_file dut (
     .clk, .power_on_reset, .reset, .cmd_valid, .cmd_ready, .cmd_opcode, .cmd_tag, .cmd_address, .cmd_data,
     .cmd_dropped, .cmd_first_dropped, .cmd_errors,
     .reply_valid, .reply_record, .reply_ready, .lane_mode, .sc_enable, .lane_disable, .realign,
-    .flush_frames, .busy_level, .lane_status, .sc_group,
+    .flush_frames, .busy_level, .lane_status,
     .counters, .counters_mapped(11'b000_0011_1111),
     .monitor_request(), .monitor_done(1'b1), .monitor_read_data('0), .monitor_status(8'd1),
-    .flash_request(), .flash_done(1'b1), .flash_read_data('0), .flash_status(8'd1)
+    .flash_request(), .flash_done(1'b1), .flash_read_data('0), .flash_status(8'd1),
+    .lane_read, .lane_read_index, .lane_read_done, .lane_read_data
   );
 
   // a second source competes for the record FIFO
@@ -44,9 +50,15 @@ module tb_register_file;
   assign source_record = {{120'h0, 8'h00} | 128'h0305, reply_record};
   assign reply_ready = source_ready[0];
 
-  record_mux #(.LANES(1), .SOURCES(2)) mux (
-    .clk, .reset, .lane_valid(1'b0), .lane_record('0), .lane_group('0), .lane_load(),
-    .lane_hold(), .source_valid, .source_record, .source_ready, .wr_en, .wr_data, .record_space
+  // each lane's group register, loaded on a peek and cleared in the next cycle
+  always @(posedge clk)
+    for (int lane = 0; lane < 16; lane++)
+      lane_group[lane] <= lane_peek[lane] ? sc_group[lane] : '0;
+
+  record_mux #(.LANES(16), .SOURCES(2)) mux (
+    .clk, .reset, .lane_valid('0), .lane_record('0), .lane_group, .lane_load(),
+    .lane_hold(), .lane_peek, .source_valid, .source_record, .source_ready, .lane_read,
+    .lane_read_index, .lane_read_done, .lane_read_data, .wr_en, .wr_data, .record_space
   );
 
   always @(posedge clk) begin

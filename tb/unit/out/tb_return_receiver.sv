@@ -54,15 +54,18 @@ module tb_return_receiver;
     .cmd_first_dropped(core_first_dropped), .cmd_errors(core_errors)
   );
 
+  logic lane_read;   // group reads answered at once
+
   register_file registers (
     .clk(core_clk), .power_on_reset(core_reset), .reset(core_reset), .cmd_valid, .cmd_ready,
     .cmd_opcode(core_opcode), .cmd_tag(core_tag), .cmd_address(core_address),
     .cmd_data(core_data), .cmd_dropped(core_dropped), .cmd_first_dropped(core_first_dropped),
     .cmd_errors(core_errors), .reply_valid, .reply_record, .reply_ready, .lane_mode, .sc_enable,
-    .lane_disable, .realign, .flush_frames, .busy_level, .lane_status('0), .sc_group('0),
+    .lane_disable, .realign, .flush_frames, .busy_level, .lane_status('0),
     .counters('0), .counters_mapped('0),
     .monitor_request(), .monitor_done(1'b1), .monitor_read_data('0), .monitor_status(8'd1),
-    .flash_request(), .flash_done(1'b1), .flash_read_data('0), .flash_status(8'd1)
+    .flash_request(), .flash_done(1'b1), .flash_read_data('0), .flash_status(8'd1),
+    .lane_read, .lane_read_index(), .lane_read_done(lane_read), .lane_read_data('0)
   );
 
   assign reply_ready = reply_valid & record_room;
