@@ -843,7 +843,24 @@ read_restart_unacknowledged  read side drops its request when its reset      ``c
 round_robin_repeats          grant search includes the last granted source   tb_record_mux
 overflow_elink_unformed      overflow byte 4 left as the lane sent it        tb_record_mux
 lane_held_late               ``lane_hold`` in cycle 3 in place of cycle 2    tb_record_mux
+group_sampled_late           peek in READ_TAKE, a cycle late                 tb_record_mux
+held_source_in_read          held sources not gated in the read phases       tb_record_mux
+read_done_early              read done in READ_TAKE                          tb_record_mux
+read_again_before_record     a read again from READ_DONE with a record       tb_record_mux
+                             waiting
+reads_behind_records         a read waits for grantable records              tb_record_mux
+read_moves_round_robin       a read moves the last granted source            tb_record_mux
+peek_in_reset                peek not gated by reset (not caught, see        tb_record_mux
+                             below)
+group_read_on_writes         group read requested for opcodes 0 to 3         tb_register_file
+group_halves_swapped         low half of a group read from bits 63:32        tb_register_file
 ===========================  ==============================================  ===================
+
+``peek_in_reset`` is not caught. The phase can be READ_LOAD only in the
+first cycle of a reset that meets a read, and the bench's requester drops its
+request as soon as reset rises, while the register file's request can still
+be high in that cycle (``decoded`` clears through the next state). The bench
+therefore never drives the one cycle in which the reset term matters. The plant stays in the list as a miss.
 
 The crossing assertion was seen to fail with ``+violate``, which changes the
 held fields two output cycles after the toggle. The upset comparison was seen

@@ -105,4 +105,28 @@ plant flush_count_early async_fifo_write_next.sv \
 plant read_restart_unacknowledged async_fifo_read_next.sv \
     "request_next = reset | (request" "request_next = reset | (1'b0" tb_block_fifo "" \
     "+case=cex_flush_restart"
+plant group_sampled_late record_mux.sv \
+    "\& (phase == READ_LOAD);" "\& (phase == READ_TAKE);" \
+    tb_record_mux "" ""
+plant held_source_in_read record_mux.sv \
+    " \& (phase < READ_LOAD)}" "}" tb_record_mux "" ""
+plant read_done_early record_mux.sv \
+    "lane_read \& (phase == READ_DONE);" "lane_read \& (phase == READ_TAKE);" tb_record_mux "" ""
+plant read_again_before_record record_mux.sv \
+    "read_start = ~reset \& (phase == IDLE) \& lane_read;" \
+    "read_start = ~reset \& ((phase == IDLE) \& lane_read | (phase == READ_DONE) \& found);" \
+    tb_record_mux "" ""
+plant reads_behind_records record_mux.sv \
+    "read_start = ~reset \& (phase == IDLE) \& lane_read;" \
+    "read_start = ~reset \& (phase == IDLE) \& lane_read \& ~(found \& record_space);" \
+    tb_record_mux "" ""
+plant read_moves_round_robin record_mux.sv \
+    "state_next = {granted, READ_LOAD};" "state_next = {winner, READ_LOAD};" tb_record_mux "" ""
+plant peek_in_reset record_mux.sv \
+    "lane_peek\[index\] = ~reset \& " "lane_peek[index] = " tb_record_mux "" ""
+plant group_read_on_writes register_file.sv \
+    "\& (cmd_opcode == 8'h01);" "\& (cmd_opcode[7:2] == 6'd0);" tb_register_file "" ""
+plant group_halves_swapped register_file.sv \
+    "({32{select_low}} \& lane_read_data\[31:0\])" "({32{select_low}} \& lane_read_data[63:32])" \
+    tb_register_file "" ""
 exit $status

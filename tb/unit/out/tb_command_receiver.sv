@@ -1,6 +1,8 @@
-// Command receiver testbench: held-bus handover at the full return-link rate, the reply queue, overruns and resets.
+// Command receiver testbench: held-bus handover at the full return-link rate, group reads, the reply queue, overruns and resets.
 `timescale 1fs/1fs
 module tb_command_receiver;
+
+  import fla_pkg::*;
 
   localparam realtime CORE_HALF = 6930555.0;   // 72.144 MHz
   localparam realtime OUT_HALF = 4990020.0;    // 100.2 MHz
@@ -38,7 +40,6 @@ module tb_command_receiver;
   logic [31:0]       busy_level;
   bit                record_room = 1'b1;
 
-  logic lane_read;   // group reads answered at once
 
   register_file registers (
     .clk(core_clk), .power_on_reset(reset), .reset, .cmd_valid, .cmd_ready, .cmd_opcode, .cmd_tag,
@@ -46,11 +47,45 @@ module tb_command_receiver;
     .lane_disable, .realign, .flush_frames, .busy_level, .lane_status('0),
     .counters('0), .counters_mapped('0),
     .monitor_request(), .monitor_done(1'b1), .monitor_read_data('0), .monitor_status(8'd1),
-    .flash_request(), .flash_done(1'b1), .flash_read_data('0), .flash_status(8'd1),
-    .lane_read, .lane_read_index(), .lane_read_done(lane_read), .lane_read_data('0)
+    .lane_read, .lane_read_index, .lane_read_done, .lane_read_data,
+    .flash_request(), .flash_done(1'b1), .flash_read_data('0), .flash_status(8'd1)
   );
 
   assign reply_ready = reply_valid & record_room;
+
+  // GROUP READS
+  // Answered 3 to 7 cycles after the request, as the record mux does, with a
+  // new value in every cycle. A request that falls before its done pulse is
+  // abandoned.
+  logic        lane_read, lane_read_done;
+  logic [3:0]  lane_read_index;
+  logic [63:0] lane_read_data;
+  int          read_wait = -1;
+  logic [31:0] group_expected[logic [7:0]];   // reply data of a group read, by tag
+  int          group_reads = 0;
+
+  assign lane_read_done = lane_read & (read_wait == 0);
+
+  always @(posedge core_clk) begin
+    lane_read_data <= {$urandom, $urandom};
+    if (!lane_read || lane_read_done)
+      read_wait <= -1;
+    else if (read_wait < 0)
+      read_wait <= $urandom_range(2, 6);
+    else
+      read_wait <= read_wait - 1;
+
+    if (lane_read && (cmd_opcode != 8'h01 || cmd_address[15:4] < 12'h003 || cmd_address[15:4] > 12'h004
+                      || lane_read_index != cmd_address[3:0]))
+      fail($sformatf("group read of lane %0d for opcode %h address %h", lane_read_index, cmd_opcode,
+                     cmd_address));
+    if (lane_read_done) begin
+      if (!(cmd_valid && cmd_ready))
+        fail("group read done without the command taken");
+      group_expected[cmd_tag] = cmd_address[6] ? lane_read_data[63:32] : lane_read_data[31:0];
+      group_reads++;
+    end
+  end
 
   // SCOREBOARD
   // A command moves from to_capture to to_execute to to_reply. Resets empty
@@ -59,6 +94,7 @@ module tb_command_receiver;
   int sent = 0, dropped = 0, discarded = 0, captured = 0, answered = 0, replies = 0;
   logic [63:0] to_capture[$], to_execute[$], to_reply[$];
   realtime toggle_time = 0.0, fields_time = 0.0, reset_time = 0.0;
+  realtime accept_time = 0.0;       // a group read holds its command for up to 7 cycles
   bit spacing_violation = 1'b0;     // planted: fields change 2 output cycles after the toggle
   bit overrun = 1'b0;               // drops expected
 
@@ -70,8 +106,9 @@ module tb_command_receiver;
 
   // CROSSING RULE
   // The held fields may change only with the toggle, and not again until the
-  // command is captured. Capture follows the toggle within four core cycles
-  // unless an earlier command is still waiting or the core is in reset.
+  // command is captured. Capture follows the toggle, or the release of an
+  // earlier command still held then, within four core cycles unless the core
+  // is in reset.
   logic holding_before;
 
   always @(posedge core_clk) begin
@@ -82,7 +119,7 @@ module tb_command_receiver;
       if (fields_time != toggle_time)
         fail("held fields changed after the toggle moved");
       if (!holding_before && !cmd_valid && toggle_time > reset_time
-          && $realtime - toggle_time > CAPTURE_LIMIT)
+          && $realtime - ((toggle_time > accept_time) ? toggle_time : accept_time) > CAPTURE_LIMIT)
         fail($sformatf("capture %0t after the toggle", $realtime - toggle_time));
       if (to_capture.size() == 0) begin
         fail("capture with no command sent");
@@ -94,6 +131,7 @@ module tb_command_receiver;
       captured++;
     end
     if (cmd_valid && cmd_ready) begin
+      accept_time = $realtime;
       if (to_execute.size() == 0) begin
         fail("command executed with none captured");
       end else begin
@@ -107,8 +145,20 @@ module tb_command_receiver;
     if (reply_valid && reply_ready) begin
       if (to_reply.size() == 0)
         fail("reply with no command executed");
-      else if (reply_record[31:24] != to_reply.pop_front()[55:48])
-        fail($sformatf("reply %0d has tag %0d", replies, reply_record[31:24]));
+      else begin
+        logic [63:0] command;
+        command = to_reply.pop_front();
+        if (reply_record[31:24] != command[55:48])
+          fail($sformatf("reply %0d has tag %0d", replies, reply_record[31:24]));
+        else if (command[63:56] == 8'h01) begin
+          if (!group_expected.exists(command[55:48]))
+            fail($sformatf("group read %0d answered without a done pulse", command[55:48]));
+          else if (reply_record[95:64] != group_expected[command[55:48]])
+            fail($sformatf("group read %0d replied %h, the mux gave %h", command[55:48],
+                           reply_record[95:64], group_expected[command[55:48]]));
+          group_expected.delete(command[55:48]);
+        end
+      end
       replies++;
     end
   end
@@ -133,7 +183,12 @@ module tb_command_receiver;
 
   task automatic send(input int spacing);
     logic [63:0] fields;
-    fields = {8'h02, 8'(sent), 16'h0002, $urandom};
+    // every third command reads a lane's group
+    if (sent % 3 == 1)
+      fields = {8'h01, 8'(sent), ((sent % 2 == 0) ? REG_SLOW_CONTROL_HIGH : REG_SLOW_CONTROL_LOW)
+                                 + 16'((sent / 3) % 16), 32'd0};
+    else
+      fields = {8'h02, 8'(sent), 16'h0002, $urandom};
     @(posedge out_clk);
     sent++;
     if (!acknowledged) begin
@@ -243,9 +298,11 @@ module tb_command_receiver;
     if (sent != captured + dropped + 1 || answered + 1 != captured || replies + 4 != answered)
       fail($sformatf("sent %0d dropped %0d captured %0d taken %0d replied %0d", sent, dropped,
                      captured, answered, replies));
+    if (group_reads < 100)
+      fail($sformatf("only %0d group reads answered", group_reads));
     if (errors == 0)
-      $display("PASS tb_command_receiver, %0d commands, %0d dropped, %0d lost in resets", sent,
-               dropped, discarded);
+      $display("PASS tb_command_receiver, %0d commands, %0d group reads, %0d dropped, %0d lost in resets",
+               sent, group_reads, dropped, discarded);
     else
       $display("FAIL tb_command_receiver, %0d errors", errors);
     $finish;

@@ -1,4 +1,4 @@
-// Record mux testbench: lane and held records out whole, formed as specified, in round-robin order.
+// Record mux testbench: lane and held records out whole, formed as specified, in round-robin order, with group reads between them.
 `timescale 1fs/1fs
 module tb_record_mux;
 
@@ -24,11 +24,16 @@ module tb_record_mux;
   logic [SOURCES-1:0]        source_ready;
   logic                      wr_en;
   logic [71:0]               wr_data;
+  logic                      lane_read;
+  logic [3:0]                lane_read_index = '0;
+  logic                      lane_read_done;
+  logic [63:0]               lane_read_data;
+  logic [LANES-1:0]          lane_peek;
 
   record_mux #(.LANES(LANES), .SOURCES(SOURCES)) dut (
     .clk, .reset, .lane_valid, .lane_record, .lane_group, .lane_load, .lane_hold, .source_valid,
-    .source_record, .source_ready, .lane_peek(), .lane_read(1'b0), .lane_read_index('0),
-    .lane_read_done(), .lane_read_data(), .wr_en, .wr_data, .record_space
+    .source_record, .source_ready, .lane_read, .lane_read_index, .lane_read_done, .lane_read_data,
+    .lane_peek, .wr_en, .wr_data, .record_space
   );
 
   int errors = 0;
@@ -93,8 +98,22 @@ module tb_record_mux;
 
   logic [127:0] expected[$];     // in grant order
 
+  // Each lane's decoder holds its last complete group, group_now, which a
+  // peek loads into the group register. group_log keeps the value held in
+  // each of the last 16 cycles, so a reply can be checked against any of them.
+  int                      cycle = 0;
+  logic [LANES-1:0][63:0]  group_now;
+  logic [63:0]             group_log[LANES][16];
+  logic [LANES-1:0]        group_change = '0;     // directed: a new group next cycle
+  int                      group_rate = 30;       // per thousand cycles and lane
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
   for (genvar n = 0; n < LANES; n++) begin : lanes
     assign lane_valid[n] = lane_queue[n].size() != 0;
+
+    initial group_now[n] = {$urandom, $urandom};
 
     always @(posedge clk) begin
       if (!lane_load[n] && !lane_hold[n])
@@ -107,10 +126,16 @@ module tb_record_mux;
           expected.push_back(lane_expected[n].pop_front());
         end
       end
+      if (lane_peek[n])
+        lane_group[n] <= group_now[n];
       if (lane_hold[n] && lane_record[n] == '0 && lane_group[n] == '0)
         fail($sformatf("lane %0d held without a load", n));
       if (generating && lane_queue[n].size() < 3 && $urandom_range(99) < 3)
         new_lane_record(n);
+
+      group_log[n][cycle % 16] = group_now[n];
+      if (group_change[n] || $urandom_range(999) < group_rate)
+        group_now[n] <= {$urandom, $urandom};
     end
   end
 
@@ -182,6 +207,160 @@ module tb_record_mux;
     space_before <= {space_before[2:0], record_space};
   end
 
+  // GROUP READS
+  // The requester behaves as the register file: it holds lane_read and the
+  // lane until the done pulse, drops the request in every reset cycle, and
+  // asks again no earlier than the third cycle after a done.
+  bit          asking = 1'b0, random_reads = 1'b1;
+  int          quiet = 0;                 // cycles without a request since the last done
+  int          read_since = -1;           // first cycle of the current request
+  int          peek_cycle = -1, peek_lane = -1;
+  bit          record_owed = 1'b0;        // a record waited in the first idle cycle after a read
+  int          done_cycle = -100;
+  int          reads = 0, reads_per_lane[LANES], wait_count[8], met_change = 0, met_held = 0;
+  int          peeks = 0;
+
+  assign lane_read = asking & ~reset;
+
+  // +eager_reads breaks that rule and asks again at once after a done, which
+  // must fail the check of a record waiting behind two reads.
+  bit          eager_reads = 1'b0;
+
+  always @(posedge clk) begin
+    if (lane_read_done) begin
+      asking <= eager_reads & generating & random_reads;
+      lane_read_index <= 4'($urandom);
+      quiet = 0;
+    end else if (!asking) begin
+      quiet++;
+      if (random_reads && generating && quiet >= 2 && $urandom_range(99) < 4) begin
+        asking <= 1'b1;
+        lane_read_index <= 4'($urandom);
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!lane_read)
+      read_since = -1;
+    else if (read_since < 0)
+      read_since = cycle;
+
+    // peek: one lane, the requested one, only with a request and out of reset
+    if (lane_peek != '0) begin
+      peeks++;
+      if (reset)
+        fail($sformatf("peek %b during reset", lane_peek));
+      else if (!lane_read)
+        fail($sformatf("peek %b without a request", lane_peek));
+      else if (lane_peek != (LANES'(1) << lane_read_index))
+        fail($sformatf("peek %b for a read of lane %0d", lane_peek, lane_read_index));
+      if (lane_load != '0 || lane_hold != '0)
+        fail($sformatf("peek %b beside load %b and hold %b", lane_peek, lane_load, lane_hold));
+      if (record_owed)
+        fail("read granted ahead of a record that waited after the read before");
+      peek_cycle = cycle;
+      peek_lane = int'(lane_read_index);
+    end
+
+    if (lane_load != '0 || source_ready != '0)
+      record_owed = 1'b0;
+
+    // done: two cycles after the peek, with the group of the peek cycle
+    if (lane_read_done) begin
+      if (reset)
+        fail("done during reset");
+      else if (!lane_read)
+        fail("done without a request");
+      else begin
+        logic [63:0] sampled, earlier, later;
+        int          wait_cycles;
+
+        sampled = group_log[lane_read_index][(cycle - 2) % 16];
+        earlier = group_log[lane_read_index][(cycle - 3) % 16];
+        later = group_log[lane_read_index][(cycle - 1) % 16];
+        wait_cycles = cycle - read_since;
+        if (peek_cycle != cycle - 2 || peek_lane != int'(lane_read_index))
+          fail($sformatf("done for lane %0d, peek of lane %0d %0d cycles before", lane_read_index,
+                         peek_lane, cycle - peek_cycle));
+        if (lane_read_data != sampled)
+          fail($sformatf("read of lane %0d returned %h, group two cycles before %h (three %h, one %h)",
+                         lane_read_index, lane_read_data, sampled, earlier, later));
+        if (wait_cycles < 3 || wait_cycles > 7)
+          fail($sformatf("read of lane %0d done %0d cycles after its request", lane_read_index,
+                         wait_cycles));
+        else
+          wait_count[wait_cycles]++;
+        if (earlier != sampled || later != sampled)
+          met_change++;
+        if (last >= LANES && source_valid[last - LANES])
+          met_held++;
+        reads++;
+        reads_per_lane[lane_read_index]++;
+        done_cycle = cycle;
+        read_since = -1;
+      end
+    end
+
+    // The first idle cycle after a read is the second after its done.
+    if (cycle == done_cycle + 1 && !reset && record_space && {source_valid, lane_valid} != '0)
+      record_owed = 1'b1;
+    if (reset)
+      record_owed = 1'b0;
+  end
+
+  // Directed read of one lane, asked two cycles after the call. The lane's
+  // group changes so that the new one is held from change_after cycles after
+  // the request on, and a lane record may be granted in the cycle before
+  // the request. The read is expected done done_after cycles after the
+  // request, sampling the group sampled_after cycles after it.
+  task automatic directed_read(input int lane, input int change_after, input int record_lane,
+                               input int done_after, input int sampled_after);
+    int          origin, done_seen;
+    logic [63:0] old_group, new_group, returned;
+
+    #1;
+    origin = cycle;
+    done_seen = -1;
+    old_group = group_now[lane];
+    new_group = group_now[lane];
+    for (int step = 0; step < 16 && done_seen < 0; step++) begin
+      if (step == 1 && record_lane >= 0)
+        new_lane_record(record_lane);
+      if (step == 2)
+        asking <= 1'b1;
+      lane_read_index <= 4'(lane);
+      group_change[lane] = (step == 2 + change_after - 1);
+      if (step == 2 + change_after)
+        new_group = group_now[lane];
+      if (lane_read_done) begin
+        done_seen = cycle - origin - 2;
+        returned = lane_read_data;
+      end
+      @(posedge clk);
+      #1;
+    end
+    group_change[lane] = 1'b0;
+    if (done_seen < 0)
+      fail($sformatf("directed read of lane %0d not done", lane));
+    else if (done_seen != done_after)
+      fail($sformatf("directed read of lane %0d done after %0d cycles, expected %0d", lane,
+                     done_seen, done_after));
+    else if (returned !== ((change_after <= sampled_after) ? new_group : old_group)
+             || old_group == new_group)
+      fail($sformatf("directed read of lane %0d, new group from %0d cycles after the request, returned %h, old %h, new %h",
+                     lane, change_after, returned, old_group, new_group));
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic drain;
+    generating = 1'b0;
+    record_space <= 1'b1;
+    while ({source_valid, lane_valid} != '0 || expected.size() != 0 || asking)
+      @(posedge clk);
+    repeat (8) @(posedge clk);
+  endtask
+
   // OUTPUT
   logic [63:0] word_data, first_half;
   logic        word_corrected, word_uncorrectable;
@@ -224,6 +403,11 @@ module tb_record_mux;
       generated[index] = 0;
       grants[index] = 0;
     end
+    eager_reads = $test$plusargs("eager_reads");
+    foreach (reads_per_lane[n])
+      reads_per_lane[n] = 0;
+    foreach (wait_count[n])
+      wait_count[n] = 0;
     valid_before = '0;
     space_before = '0;
 
@@ -243,9 +427,72 @@ module tb_record_mux;
       reset <= 1'b0;
     end
 
+    // DIRECTED GROUP READS
+    // A group completing in each cycle from one before the request to the
+    // done cycle, first with the mux idle and then behind a lane record
+    // granted in the cycle before the request.
+    drain;
+    random_reads = 1'b0;
+    group_rate = 0;
+    for (int offset = -1; offset <= 3; offset++)
+      for (int lane = 0; lane < LANES; lane += 5)
+        directed_read(lane, offset, -1, 3, 1);
+
+    for (int offset = 3; offset <= 7; offset++) begin
+      directed_read(9, offset, offset, 7, 5);
+      drain;
+    end
+
+    // A core reset in each read phase, and a read of another lane asked in
+    // the first cycle after it.
+    // Stimulus moves 1 fs after the edge here, so that no always block at
+    // the edge can see it early.
+    for (int phase = 0; phase < 3; phase++)
+      for (int length = 1; length <= 3; length += 2) begin
+        #1;
+        asking <= 1'b1;
+        lane_read_index <= 4'(2 + phase);
+        repeat (1 + phase) @(posedge clk);
+        #1;
+        if ((lane_peek != '0) != (phase == 0))
+          fail($sformatf("directed read of lane %0d not in read phase %0d", 2 + phase, phase));
+        reset <= 1'b1;
+        lane_read_index <= 4'(12 - phase);
+        repeat (length) @(posedge clk);
+        #1;
+        reset <= 1'b0;
+        #1;
+        if (!lane_read)
+          fail("no request in the first cycle after the reset");
+        repeat (3) @(posedge clk);
+        #1;
+        if (!lane_read_done)
+          fail($sformatf("read asked in the first cycle after a reset in read phase %0d not done in 3 cycles",
+                         phase));
+        while (asking)
+          @(posedge clk);
+        repeat (4) @(posedge clk);
+      end
+
     generating = 1'b0;
     record_space <= 1'b1;
     repeat (3000) @(posedge clk);
+
+    // Coverage of the read cases, which a fault in the mux could remove
+    if (reads < 500)
+      fail($sformatf("only %0d reads", reads));
+    foreach (reads_per_lane[n])
+      if (reads_per_lane[n] == 0)
+        fail($sformatf("lane %0d never read", n));
+    if (wait_count[3] == 0 || wait_count[7] == 0)
+      fail($sformatf("read waits of 3 and 7 cycles not both seen (%0d, %0d)", wait_count[3],
+                     wait_count[7]));
+    if (met_change < 20)
+      fail($sformatf("only %0d reads met a new group", met_change));
+    if (met_held < 40)
+      fail($sformatf("only %0d reads with a held source waiting", met_held));
+    if (peeks < reads)
+      fail($sformatf("%0d peeks for %0d reads", peeks, reads));
 
     for (int index = 0; index < ALL; index++)
       if (grants[index] == 0)
@@ -261,9 +508,17 @@ module tb_record_mux;
       fail($sformatf("only %0d records", records));
 
     if (errors == 0)
-      $display("PASS tb_record_mux, %0d records", records);
+      $display("PASS tb_record_mux, %0d records, %0d group reads, waits 3 to 7: %0d %0d %0d %0d %0d, %0d met a new group, %0d a held record",
+               records, reads, wait_count[3], wait_count[4], wait_count[5], wait_count[6],
+               wait_count[7], met_change, met_held);
     else
       $display("FAIL tb_record_mux, %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #(64'd1_000_000_000_000);
+    $display("FAIL tb_record_mux timeout");
     $finish;
   end
 

@@ -1,4 +1,4 @@
-// Register file and record mux testbench: reads, writes, statuses and reply order.
+// Register file and record mux testbench: reads, writes, statuses, group reads and reply order.
 `timescale 1fs/1fs
 module tb_register_file;
 
@@ -20,12 +20,9 @@ module tb_register_file;
   logic [15:0] sc_enable, lane_disable, realign, flush_frames;
   logic [31:0] busy_level;
   logic [15:0][23:0] lane_status;
-  logic [15:0][63:0] sc_group;
   logic lane_read, lane_read_done;
   logic [3:0] lane_read_index;
   logic [63:0] lane_read_data;
-  logic [15:0] lane_peek;
-  logic [15:0][63:0] lane_group = '0;
 
   register_file dut (
     .clk, .power_on_reset, .reset, .cmd_valid, .cmd_ready, .cmd_opcode, .cmd_tag, .cmd_address, .cmd_data,
@@ -34,8 +31,8 @@ module tb_register_file;
     .flush_frames, .busy_level, .lane_status,
     .counters, .counters_mapped(11'b000_0011_1111),
     .monitor_request(), .monitor_done(1'b1), .monitor_read_data('0), .monitor_status(8'd1),
-    .flash_request(), .flash_done(1'b1), .flash_read_data('0), .flash_status(8'd1),
-    .lane_read, .lane_read_index, .lane_read_done, .lane_read_data
+    .lane_read, .lane_read_index, .lane_read_done, .lane_read_data,
+    .flash_request(), .flash_done(1'b1), .flash_read_data('0), .flash_status(8'd1)
   );
 
   // a second source competes for the record FIFO
@@ -50,15 +47,29 @@ module tb_register_file;
   assign source_record = {{120'h0, 8'h00} | 128'h0305, reply_record};
   assign reply_ready = source_ready[0];
 
-  // each lane's group register, loaded on a peek and cleared in the next cycle
-  always @(posedge clk)
-    for (int lane = 0; lane < 16; lane++)
-      lane_group[lane] <= lane_peek[lane] ? sc_group[lane] : '0;
+  // Sixteen lanes without records, whose group registers load the lane's
+  // group on a peek and are cleared in the next cycle. group_log keeps the
+  // group each lane held in each of the last 16 cycles.
+  logic [15:0]       lane_peek;
+  logic [15:0][63:0] lane_group = '0;
+  logic [15:0][63:0] group_now;
+  logic [63:0]       group_log[16][16];
+  int                cycle = 0, group_rate = 0;   // group changes per thousand cycles and lane
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    for (int lane = 0; lane < 16; lane++) begin
+      lane_group[lane] <= lane_peek[lane] ? group_now[lane] : 64'd0;
+      group_log[lane][cycle % 16] = group_now[lane];
+      if ($urandom_range(999) < group_rate)
+        group_now[lane] <= {$urandom, $urandom};
+    end
+  end
 
   record_mux #(.LANES(16), .SOURCES(2)) mux (
-    .clk, .reset, .lane_valid('0), .lane_record('0), .lane_group, .lane_load(),
-    .lane_hold(), .lane_peek, .source_valid, .source_record, .source_ready, .lane_read,
-    .lane_read_index, .lane_read_done, .lane_read_data, .wr_en, .wr_data, .record_space
+    .clk, .reset, .lane_valid('0), .lane_record('0), .lane_group, .lane_load(), .lane_hold(),
+    .source_valid, .source_record, .source_ready, .lane_read, .lane_read_index, .lane_read_done,
+    .lane_read_data, .lane_peek, .wr_en, .wr_data, .record_space
   );
 
   always @(posedge clk) begin
@@ -74,6 +85,38 @@ module tb_register_file;
     if (errors < 20)
       $display("%0t ERROR %s", $realtime, message);
   endtask
+
+  // GROUP READ REQUESTS
+  // Only a read of 0x0030 to 0x004F asks the mux, for the lane in its
+  // address. The group two cycles before the done pulse is the one the reply
+  // must carry.
+  logic [63:0] sampled;
+  int          requests = 0, dones = 0;
+  bit          was_reading = 1'b0;
+
+  function automatic bit group_address(input logic [15:0] address);
+    return address >= REG_SLOW_CONTROL_LOW && address < REG_SLOW_CONTROL_HIGH + 16'd16;
+  endfunction
+
+  always @(posedge clk) begin
+    if (lane_read) begin
+      if (reset)
+        fail("group read requested during reset");
+      if (!cmd_valid || cmd_opcode != 8'h01 || !group_address(cmd_address))
+        fail($sformatf("group read requested for opcode %h address %h", cmd_opcode, cmd_address));
+      else if (lane_read_index != cmd_address[3:0])
+        fail($sformatf("group read of lane %0d for address %h", lane_read_index, cmd_address));
+      if (!was_reading)
+        requests++;
+    end
+    was_reading = lane_read;
+    if (lane_read_done) begin
+      sampled = group_log[lane_read_index][(cycle - 2) % 16];
+      dones++;
+      if (!(cmd_valid && cmd_ready))
+        fail("done pulse without the command taken");
+    end
+  end
 
   // RECORD CAPTURE
   logic [63:0]  word_data;
@@ -108,13 +151,19 @@ module tb_register_file;
 
   // COMMANDS
   logic [7:0] next_tag = 8'd0;
+  bit         present_now = 1'b0;   // the next command is presented in the current cycle
   logic [23:0] carried = '0;        // errors, first dropped tag, dropped
 
   task automatic issue(input logic [7:0] opcode, input logic [15:0] address, input logic [31:0] data,
                        input logic [7:0] status_expected, input logic [31:0] data_expected);
     logic [127:0] reply;
+    int           requests_before;
+    requests_before = requests;
     // driven on the falling edge and held until taken
-    @(negedge clk);
+    if (present_now)
+      present_now = 1'b0;
+    else
+      @(negedge clk);
     cmd_valid <= 1'b1;
     cmd_opcode <= opcode;
     cmd_tag <= next_tag;
@@ -128,7 +177,11 @@ module tb_register_file;
     end
     @(negedge clk);
     cmd_valid <= 1'b0;
+    if (opcode == 8'h01 && group_address(address))
+      data_expected = address[6] ? sampled[63:32] : sampled[31:0];
     repeat (72) @(posedge clk);     // one command per microsecond at most
+    if (requests - requests_before != ((opcode == 8'h01 && group_address(address)) ? 1 : 0))
+      fail($sformatf("tag %0d: %0d group read requests", next_tag, requests - requests_before));
     if (replies.size() != 1) begin
       fail($sformatf("%0d replies to command %0d", replies.size(), next_tag));
       replies.delete();
@@ -159,7 +212,7 @@ module tb_register_file;
       counters[index] = {$urandom} | 32'h1;
     for (int lane = 0; lane < 16; lane++) begin
       lane_status[lane] = 24'(lane * 24'h010203);
-      sc_group[lane] = {$urandom, $urandom};
+      group_now[lane] = {$urandom, $urandom};
     end
     repeat (5) @(posedge clk);
     power_on_reset <= 1'b0;
@@ -193,8 +246,23 @@ module tb_register_file;
       if (lane_mode[lane] != 2'(lane) || sc_enable[lane] != lane[2] || lane_disable[lane] != lane[3])
         fail($sformatf("lane %0d configuration outputs", lane));
       read_register(REG_LANE_STATUS + 16'(lane), 32'(lane_status[lane]));
-      read_register(REG_SLOW_CONTROL_LOW + 16'(lane), sc_group[lane][31:0]);
-      read_register(REG_SLOW_CONTROL_HIGH + 16'(lane), sc_group[lane][63:32]);
+    end
+
+    // group reads of every lane, with groups completing at random during them
+    group_rate = 40;
+    for (int round = 0; round < 4; round++)
+      for (int lane = 0; lane < 16; lane++) begin
+        read_register(REG_SLOW_CONTROL_LOW + 16'(lane), 32'd0);
+        read_register(REG_SLOW_CONTROL_HIGH + 16'(lane), 32'd0);
+      end
+    group_rate = 0;
+
+    // no group read for a write or another opcode
+    for (int lane = 0; lane < 16; lane += 3) begin
+      issue(8'h02, REG_SLOW_CONTROL_LOW + 16'(lane), 32'h5A00 + 32'(lane), 8'd3, 32'h5A00 + 32'(lane));
+      issue(8'h02, REG_SLOW_CONTROL_HIGH + 16'(lane), 32'h6B00 + 32'(lane), 8'd3, 32'h6B00 + 32'(lane));
+      issue(8'h07, REG_SLOW_CONTROL_LOW + 16'(lane), 32'h1, 8'd2, 32'd0);
+      issue(8'h00, REG_SLOW_CONTROL_HIGH + 16'(lane), 32'h1, 8'd2, 32'd0);
     end
     if (realign_pulses != 16)
       fail($sformatf("%0d realign pulses for 16 writes", realign_pulses));
@@ -238,6 +306,36 @@ module tb_register_file;
     reset <= 1'b0;
     read_register(REG_FLUSH_TIME, 32'd5000);
 
+    // A core reset in each read phase of a group read discards it without a
+    // reply, and a group read presented in the first cycle after the reset is
+    // answered with its lane's group.
+    for (int phase = 0; phase < 3; phase++) begin
+      @(negedge clk);
+      cmd_valid <= 1'b1;
+      cmd_opcode <= 8'h01;
+      cmd_tag <= 8'hE0 + 8'(phase);
+      cmd_address <= REG_SLOW_CONTROL_LOW + 16'(4 + phase);
+      {cmd_errors, cmd_first_dropped, cmd_dropped} <= '0;
+      do
+        @(negedge clk);
+      while (lane_peek == '0);
+      repeat (phase) @(negedge clk);
+      reset <= 1'b1;
+      cmd_valid <= 1'b0;
+      @(negedge clk);
+      reset <= 1'b0;
+      repeat (60) @(posedge clk);
+      if (replies.size() != 0)
+        fail($sformatf("%0d replies to a group read cut by a reset in read phase %0d", replies.size(), phase));
+      replies.delete();
+      @(negedge clk);
+      reset <= 1'b1;
+      @(negedge clk);
+      reset <= 1'b0;
+      present_now = 1'b1;
+      read_register(REG_SLOW_CONTROL_HIGH + 16'(9 + phase), 32'd0);
+    end
+
     // power-on clears them
     power_on_reset <= 1'b1;
     reset <= 1'b1;
@@ -254,6 +352,12 @@ module tb_register_file;
       $display("PASS tb_register_file");
     else
       $display("FAIL tb_register_file, %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #(64'd1_000_000_000_000);
+    $display("FAIL tb_register_file timeout");
     $finish;
   end
 

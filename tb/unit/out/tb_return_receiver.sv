@@ -43,6 +43,7 @@ module tb_return_receiver;
   logic [15:0]  sc_enable, lane_disable, realign, flush_frames;
   logic [31:0]  busy_level;
   bit           record_room = 1'b1;
+  logic         group_read;     // answered at once with a zero group
   bit           overrun, draining = 1'b0;
 
   command_receiver receiver (
@@ -54,7 +55,6 @@ module tb_return_receiver;
     .cmd_first_dropped(core_first_dropped), .cmd_errors(core_errors)
   );
 
-  logic lane_read;   // group reads answered at once
 
   register_file registers (
     .clk(core_clk), .power_on_reset(core_reset), .reset(core_reset), .cmd_valid, .cmd_ready,
@@ -64,8 +64,8 @@ module tb_return_receiver;
     .lane_disable, .realign, .flush_frames, .busy_level, .lane_status('0),
     .counters('0), .counters_mapped('0),
     .monitor_request(), .monitor_done(1'b1), .monitor_read_data('0), .monitor_status(8'd1),
-    .flash_request(), .flash_done(1'b1), .flash_read_data('0), .flash_status(8'd1),
-    .lane_read, .lane_read_index(), .lane_read_done(lane_read), .lane_read_data('0)
+    .lane_read(group_read), .lane_read_index(), .lane_read_done(group_read), .lane_read_data('0),
+    .flash_request(), .flash_done(1'b1), .flash_read_data('0), .flash_status(8'd1)
   );
 
   assign reply_ready = reply_valid & record_room;
