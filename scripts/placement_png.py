@@ -53,8 +53,8 @@ def write_png(path, width, height, pixels):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: placement_png.py PLACED.json OUT.png")
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: placement_png.py PLACED.json OUT.png [REGIONS]")
     design = json.load(open(sys.argv[1]))
     top = next(module for module in design["modules"].values()
                if module.get("attributes", {}).get("top"))
@@ -74,8 +74,26 @@ def main():
             for dx in range(SCALE - 1):
                 offset = ((y * SCALE + dy) * width + x * SCALE + dx) * 3
                 pixels[offset:offset + 3] = bytes(colour)
+
+    # Region borders in white, from a table of name X0 Y0 X1 Y1
+    regions = 0
+    if len(sys.argv) == 4:
+        for line in open(sys.argv[3]):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            x0, y0, x1, y1 = (int(field) for field in fields[1:5])
+            left, right = x0 * SCALE, min((x1 + 1) * SCALE - 1, width - 1)
+            top_edge, bottom = y0 * SCALE, min((y1 + 1) * SCALE - 1, height - 1)
+            for x in range(left, right + 1):
+                for y in (top_edge, bottom):
+                    pixels[(y * width + x) * 3:(y * width + x) * 3 + 3] = b"\xff\xff\xff"
+            for y in range(top_edge, bottom + 1):
+                for x in (left, right):
+                    pixels[(y * width + x) * 3:(y * width + x) * 3 + 3] = b"\xff\xff\xff"
+            regions += 1
     write_png(sys.argv[2], width, height, pixels)
-    print(f"{len(cells)} placed cells drawn, {width} x {height} pixels")
+    print(f"{len(cells)} placed cells and {regions} regions drawn, {width} x {height} pixels")
 
 
 main()

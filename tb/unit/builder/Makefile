@@ -17,7 +17,8 @@ BUILDER := $(DECODER) \
            $(RTL)/coding/secded72_decode.sv \
            $(RTL)/builder/block_step.sv \
            $(RTL)/builder/block_builder.sv
-SLICE := $(BUILDER) \
+SLICE := $(RTL)/core/monitors_pkg.sv \
+         $(BUILDER) \
          $(RTL)/common/ebr_dual.sv \
          $(RTL)/lane/lane_pkg.sv \
          $(RTL)/lane/lane_fifo_pkg.sv \
