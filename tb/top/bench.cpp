@@ -351,8 +351,14 @@ void OutputReceiver::bit(uint16_t levels, uint64_t time) {
         words.push_back(stored);
         if (k_mask == 0xFFFF && first_idle_time == 0)
             first_idle_time = time;
+        // The decoder drops a record whose body a control character cuts, and
+        // the same word may start the next record, so the dropped record's
+        // time is removed here by the decoder's own rule.
+        bool open = decoder.body_left > 0;
         decoder.word(bytes, k_mask);
         word_count++;
+        if (open && k_mask != 0)
+            record_time.pop_back();
         while (record_time.size() < decoder.records.size())
             record_time.push_back(time);
     }
