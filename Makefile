@@ -121,10 +121,10 @@ pnr: $(BUILD)/pnr/seed$(SEED)/fla_top.config
 
 FLOORPLAN := constraints/floorplan.py
 REGIONS := constraints/regions.txt
-# The copy regions place but do not yet route (runs/regions-eb885d3), so they
+# The copy regions place but do not yet route (runs/full-dd8fb8e), so they
 # are applied only with REGIONS_ON=1.
 REGIONS_ON ?= 0
-PLACER ?= heap
+PLACER ?= static
 
 $(BUILD)/pnr/seed%/fla_top.config: $(BUILD)/synth/fla_top.json $(LPF) $(FLOORPLAN) $(REGIONS) flow/pnr.sh
 	@mkdir -p $(dir $@)

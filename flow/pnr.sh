@@ -13,9 +13,11 @@ mkdir -p "$out"
 rm -f "$out/fla_top.config" "$out/routed.json" "$out/report.json"
 start=$(date +%s)
 status=0
-# HeAP by default, because the static placer's strict legaliser did not
-# finish on any seed at 92.9 % of the logic cells (runs/full-99b59a4).
-placer=${FLA_PLACER:-heap}
+# The static placer by default: on the f35903b netlist it left router2 at
+# about 3,900 overused wires where HeAP left about 9,500, and HeAP aborts
+# with the copy regions bound (runs/full-dd8fb8e). Above about 90 % of the
+# logic cells its strict legaliser did not finish (runs/full-99b59a4).
+placer=${FLA_PLACER:-static}
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$netlist" --lpf "$lpf" --pre-place "$floorplan" \
     --placer "$placer" --router router2 --router2-alt-weights --seed "$seed" \
