@@ -475,9 +475,9 @@ written or not yet passing; the README's known issues list it.
        779 frames, not 765. With the proposed bit slip the worst case is
        about 934 frames.
      - minor
-     - The lane chapter's budget tables are to be corrected (about 779
-       frames today, 934 with the slip); not yet done, listed in the known
-       issues. The requirement of 1,000 frames is met either way.
+     - The lane chapter's budget counts two frames per chance match (779
+       frames) and the proposal's total is about 934. The requirement of
+       1,000 frames is met either way.
      - Row 41's directed case (open).
    * - 41
      - The proposed keep-or-drop gate of the bit slip (slowest random-phase

@@ -421,21 +421,21 @@ Step                                   Derivation                  Frames
 =====================================  ==========================  ========
 FIFO restart and fill                  40 cycles                   3
 first search pass, no lock             120 + 120 x 3 cycles        140
-headers matching by chance             120 / 16                    8
+headers matching by chance             120 / 16, two frames each   15
 half-bit move and settling             42 taps / 4 + 5             16
-second search pass and lock run        140 + 8 + 2 + 8             158
+second search pass and lock run        140 + 15 + 2 + 8            165
 wait for the engine                    16 cycles                   1
 move to the first scan step            up to 120 taps / 4          30
 scan steps                             16 x (5 + 16)               336
 moves between steps                    15 x 8 taps / 4             30
 park                                   up to 120 taps / 4          30
 relock run                             5 + 8                       13
-Total                                                              765
+Total                                                              779
 =====================================  ==========================  ========
 
 When all lanes realign at once, for example after a clock loss, the searches
 run side by side and the scans follow one another. A scan with its moves takes
-at most 427 frames, so the sixteenth lane starts delivering after about 330 +
+at most 427 frames, so the sixteenth lane starts delivering after about 340 +
 16 x 427 + 13 = 7,200 frames (1.8 ms), a fifth of the 10 ms budget. The unit
 testbench allows 8,000 frames in its sixteen-lane cases.
 
@@ -1431,6 +1431,6 @@ Tests:
 
 We think the change is worth making, but it uses two thirds of the
 realignment margin. It removes about 1,700 cells and 576 flip-flops, and the
-worst case moves from 765 to 930 of the 1,000 frames allowed. If the
+worst case moves from 779 to about 934 of the 1,000 frames allowed. If the
 measured slowest delivery of the random-phase case rises above 950 frames,
 the change should not be kept.

@@ -142,10 +142,9 @@ belongs.
    Verification).
 5. The shared alignment engine scans lanes one after another. A lane
    realigning alone meets 1,000 frames, but all sixteen after start-up need
-   about 6,400 frames (1.6 ms); the board bound of 10 ms is met. The lane
-   chapter's realignment budget counts a chance header match as one frame
-   where it costs two, so the worst case is about 779 frames, not 765 (review
-   row 40); the tables are not yet corrected.
+   about 6,400 frames (1.6 ms); the board bound of 10 ms is met. A lane's
+   worst case is 779 frames by the lane chapter's budget, which counted a
+   chance header match as one frame until review row 40 (765).
 6. Every unit with more than a few bits of state computes its next state
    once from the voted state (review rows 22 and 25). An upset in that shared
    logic is a transient, outside the protected state. Some single stage
