@@ -86,7 +86,7 @@ in d56d40f.
 | Triplication kept through synthesis | met | check passes on the full netlist, memory copies, lane record flags and start values included (CI) |
 | Four-state start-up run | met | no watched signal unknown after release; a planted X is caught (CI) |
 | Planted faults | met | 4 rows drawn before any run, each caught (CI) |
-| CI on a clean clone | met | 16 groups passed, 0 failed, with an empty HOME, in 14 min 39 s on commit 94db97f and in 17 min 28 s on bf89eae, on a machine running up to twenty other jobs |
+| CI on a clean clone | met | 16 groups passed, 0 failed, with an empty HOME, in 12 min 15 s on commit ef7935e (14 min 39 s on 94db97f and 17 min 28 s on bf89eae beside up to twenty other jobs) |
 | Fill: 75 % of logic cells, 65 % of flip-flops | **not met** for logic | 69,644 logic cells of 83,640 (83.3 %), 48,676 flip-flops (58.2 %), 142 DP16KD; 53,266 LUT4, 2,345 CCU2C and 1,622 DPR16X4 from synthesis (dd8fb8e, `runs/full-dd8fb8e`), down from 77,679 cells on 99b59a4; known issue 1 |
 | Full place and route, every clock, hold | **not met**, does not route | f35903b with timing-driven placement: four HeAP seeds placed, router2 overuse stalled at 8,895 to 10,562 wires after 75 to 98 iterations when stopped; after placement core 44.2 to 46.9 MHz against 72.14, output 66.4 to 73.3 against 100.2; two static-placer seeds stalled lower, at 3,901 and 3,936 wires after 296 and 242 iterations, so the flow now places with the static placer; the last routed design is b0b283a (`runs/full-b0b283a`), known issue 2 |
 | Clock-crossing bounds and hold in routed delays | met on seed 1 of a9259b2 | 904 crossings each inside its bound, no hold fault (`make post-route SEED=1`); not rerun since, no routed seed |
