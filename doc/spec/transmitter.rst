@@ -802,7 +802,15 @@ tb_record_mux         16 lanes and 3 held sources with random records and    pas
                       fields of lane records), in grant order, each grant
                       the round-robin winner over the valid sources of its
                       cycle and only with ``record_space``, every record
-                      out at the end
+                      out at the end. Group reads against that traffic,
+                      with the request kept in the first reset cycle as
+                      the register file keeps it. A read held through
+                      resets of 1 to 3 cycles from each read phase: no
+                      output in the reset, the read restarted in the
+                      first cycle after it ahead of a waiting record,
+                      done 3 cycles later with the group completed in the
+                      reset, the record granted next. No output rises in
+                      any reset cycle
 tb_command_receiver   300 commands at one per microsecond through the        pass
                       command receiver and register file, record FIFO
                       room withheld for 5 us in every 50 commands, an
@@ -850,17 +858,20 @@ read_again_before_record     a read again from READ_DONE with a record       tb_
                              waiting
 reads_behind_records         a read waits for grantable records              tb_record_mux
 read_moves_round_robin       a read moves the last granted source            tb_record_mux
-peek_in_reset                peek not gated by reset (not caught, see        tb_record_mux
-                             below)
+peek_in_reset                peek not gated by reset                         tb_record_mux
 group_read_on_writes         group read requested for opcodes 0 to 3         tb_register_file
 group_halves_swapped         low half of a group read from bits 63:32        tb_register_file
 ===========================  ==============================================  ===================
 
-``peek_in_reset`` is not caught. The phase can be READ_LOAD only in the
-first cycle of a reset that meets a read, and the bench's requester drops its
-request as soon as reset rises, while the register file's request can still
-be high in that cycle (``decoded`` clears through the next state). The bench
-therefore never drives the one cycle in which the reset term matters. The plant stays in the list as a miss.
+The phase can be READ_LOAD in a reset only in the first cycle of a reset
+that meets a read, and only with the request still high, which the register
+file's is in that cycle (``decoded`` clears through the next state). The
+record mux bench's requester once dropped its request as reset rose, so
+``peek_in_reset`` was not caught. It now keeps the request in the first reset
+cycle, and the held-read cases keep it through the whole reset. The bench's
+stimulus from its initial block moves 1 fs after the clock edge, because
+Verilator's timing mode let the always blocks of an edge see a change made
+at that edge, a cycle earlier than Icarus and the scheduling rules give.
 
 The crossing assertion was seen to fail with ``+violate``, which changes the
 held fields two output cycles after the toggle. The upset comparison was seen
@@ -888,13 +899,10 @@ Not tested yet: an upset in one control copy of the return receiver, the
 register file, the FIFOs or their scrubbers, resets in the transmitter
 bench, and a count saturating at 255. Group reads are exercised by
 ``tb_register_file`` one at a time and in the top-level ``registers`` case.
-``tb_record_mux`` does not yet request reads, so reads against record
-traffic, the 3 to 7 cycle bound, a reset in each read phase and a group
-that completes during a read are not tested, and the planted faults of the
-read path (held sources not gated in ``READ_TAKE``, an early done, reads
-only when no record is valid, a peek that clears a pending flag) are not in
-``make planted``. In ``tb_command_receiver`` and ``tb_return_receiver`` a
-group read is answered in the cycle it asks, with zero data.
+A peek that clears a pending flag is not planted, because
+``tb_record_mux`` has no lane slice. In ``tb_command_receiver`` and
+``tb_return_receiver`` a group read is answered in the cycle it asks, with
+zero data.
 
 Out-of-context timing
 ~~~~~~~~~~~~~~~~~~~~~

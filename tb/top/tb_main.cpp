@@ -2608,15 +2608,29 @@ int main(int argc, char** argv) {
                                                           std::to_string(flush_skipped) + " missing)");
     int expected_clock = int(test.number("clock_events", 0)) + 2 * int(clock_stops.size());
     failure.check(clock_events == expected_clock, "clock events as expected (" + std::to_string(clock_events) + ")");
+    // The core is held in reset while the clock is away, so the supervisor
+    // keeps the loss pending and both events leave once the clock is back
+    // and the core released, lost first. The board's 10 ms from the clock's
+    // return bound them.
     for (size_t k = 0; k < clock_stops.size(); k++) {
-        bool ordered = 2 * k + 1 < clock_event_list.size() && clock_event_list[2 * k].first == 3 &&
-                       clock_event_list[2 * k + 1].first == 4 && clock_event_list[2 * k].second > clock_stops[k];
-        failure.check(ordered, "clock lost and clock returned events in order after the clock stop at " +
-                                   std::to_string(int(double(clock_stops[k]) / FS_PER_US)) + " us");
-        if (2 * k + 1 < clock_event_list.size())
-            std::printf("clock events at %.2f and %.2f us, clock back at %.2f us\n",
-                        double(clock_event_list[2 * k].second) / FS_PER_US,
-                        double(clock_event_list[2 * k + 1].second) / FS_PER_US, double(clock_returns[k]) / FS_PER_US);
+        uint64_t back = clock_returns[k];
+        uint64_t core_back = std::max(back, first_fall_after(CORE, clock_stops[k]));
+        bool found = 2 * k + 1 < clock_event_list.size();
+        std::pair<int, uint64_t> lost = found ? clock_event_list[2 * k] : std::pair<int, uint64_t>{};
+        std::pair<int, uint64_t> returned = found ? clock_event_list[2 * k + 1] : std::pair<int, uint64_t>{};
+        std::string at = std::to_string(int(double(back) / FS_PER_US)) + " us";
+        failure.check(found && lost.first == 3 && returned.first == 4 && lost.second > core_back &&
+                          returned.second > lost.second,
+                      "clock lost and clock returned events in order after the clock returned at " + at +
+                          " and the core left reset");
+        failure.check(found && returned.second <= back + 10000 * FS_PER_US,
+                      "clock events within 10 ms of the clock return at " + at);
+        if (found)
+            std::printf("clock events at %.2f and %.2f us, clock stopped at %.2f us and back at %.2f us, core "
+                        "released at %.2f us\n",
+                        double(lost.second) / FS_PER_US, double(returned.second) / FS_PER_US,
+                        double(clock_stops[k]) / FS_PER_US, double(back) / FS_PER_US,
+                        double(core_back) / FS_PER_US);
     }
 
     // Trigger counts rise by one, return to zero after a trigger reset and

@@ -44,6 +44,14 @@ module tb_record_mux;
       $display("%0t ERROR %s", $realtime, message);
   endtask
 
+  // Stimulus from the initial block moves 1 fs after the clock edge. With
+  // --timing a process woken by the edge can update a variable before the
+  // always blocks of that edge read it, which moves the stimulus a cycle early.
+  task automatic next_cycle;
+    @(posedge clk);
+    #1;
+  endtask
+
   // LANES
   // Each lane queues records in the lane layout, the group apart, beside the
   // full record the mux must send for it, and behaves as the lane slice's
@@ -209,9 +217,13 @@ module tb_record_mux;
 
   // GROUP READS
   // The requester behaves as the register file: it holds lane_read and the
-  // lane until the done pulse, drops the request in every reset cycle, and
-  // asks again no earlier than the third cycle after a done.
+  // lane until the done pulse and asks again no earlier than the third cycle
+  // after a done. It keeps the request in the first cycle of a reset, because
+  // the register file's decoded flag clears only at the end of that cycle,
+  // and drops it from the second. request_held stretches that to more cycles.
   bit          asking = 1'b0, random_reads = 1'b1;
+  int          request_held = 1;          // reset cycles in which the request stays up
+  int          reset_cycles = 0;          // reset cycles before the current one
   int          quiet = 0;                 // cycles without a request since the last done
   int          read_since = -1;           // first cycle of the current request
   int          peek_cycle = -1, peek_lane = -1;
@@ -220,7 +232,10 @@ module tb_record_mux;
   int          reads = 0, reads_per_lane[LANES], wait_count[8], met_change = 0, met_held = 0;
   int          peeks = 0;
 
-  assign lane_read = asking & ~reset;
+  assign lane_read = asking & (~reset | (reset_cycles < request_held));
+
+  always @(posedge clk)
+    reset_cycles <= reset ? reset_cycles + 1 : 0;
 
   // +eager_reads breaks that rule and asks again at once after a done, which
   // must fail the check of a record waiting behind two reads.
@@ -240,11 +255,21 @@ module tb_record_mux;
     end
   end
 
+  int          reset_in_peek = 0;         // reset cycles that met a request in READ_LOAD
+  int          read_resets = 0;           // reads held through a reset
+
   always @(posedge clk) begin
-    if (!lane_read)
+    // The wait bound counts from the first cycle of the request outside reset.
+    if (!lane_read || reset)
       read_since = -1;
     else if (read_since < 0)
       read_since = cycle;
+
+    if (reset && {lane_load, lane_hold, lane_peek, source_ready, lane_read_done, wr_en} != '0)
+      fail($sformatf("outputs during reset: load %b hold %b peek %b ready %b done %b write %b",
+                     lane_load, lane_hold, lane_peek, source_ready, lane_read_done, wr_en));
+    if (reset && lane_read && dut.phase == 3'd5)
+      reset_in_peek++;
 
     // peek: one lane, the requested one, only with a request and out of reset
     if (lane_peek != '0) begin
@@ -354,11 +379,87 @@ module tb_record_mux;
   endtask
 
   task automatic drain;
+    next_cycle;
     generating = 1'b0;
-    record_space <= 1'b1;
+    record_space = 1'b1;
     while ({source_valid, lane_valid} != '0 || expected.size() != 0 || asking)
       @(posedge clk);
     repeat (8) @(posedge clk);
+  endtask
+
+  function automatic logic [LANES-1:0] one_lane(input int lane);
+    return LANES'(1) << lane;
+  endfunction
+
+  // Mux outputs in the second half of the current cycle
+  task automatic expect_outputs(input string where, input logic [LANES-1:0] peek, input bit done,
+                                input logic [LANES-1:0] load);
+    @(negedge clk);
+    if (lane_peek !== peek || lane_read_done !== done || lane_load !== load || lane_hold !== '0 ||
+        source_ready !== '0 || wr_en !== 1'b0)
+      fail($sformatf("%s: peek %b done %b load %b hold %b ready %b write %b, expected peek %b done %b load %b",
+                     where, lane_peek, lane_read_done, lane_load, lane_hold, source_ready, wr_en, peek,
+                     done, load));
+  endtask
+
+  // Read held through a core reset, as with a mux reset alone. The reset
+  // starts in the cycle where the read would be in phase entry (IDLE,
+  // READ_LOAD, READ_TAKE, READ_DONE) and lasts length cycles. No output may
+  // rise in the reset. The read restarts in the first cycle after it, ahead
+  // of a lane record that waits from the start, and returns the group that
+  // the lane completed in the reset. The record follows in the first idle
+  // cycle.
+  task automatic read_across_reset(input int entry, input int length);
+    int          lane = 4 + 3 * entry, other = 15 - entry;
+    logic [63:0] old_group, group;
+    string       where;
+
+    where = $sformatf("read of lane %0d held through a reset of %0d cycles from read phase %0d", lane,
+                      length, entry);
+    next_cycle;
+    request_held = 1 << 20;
+    asking = 1'b1;
+    lane_read_index = 4'(lane);
+    new_lane_record(other);
+    for (int step = 0; step < entry; step++) begin
+      expect_outputs({where, ", before the reset"}, (step == 1) ? one_lane(lane) : '0, 1'b0, '0);
+      next_cycle;
+    end
+
+    old_group = group_now[lane];
+    reset = 1'b1;
+    group_change[lane] = 1'b1;
+    for (int step = 0; step < length; step++) begin
+      expect_outputs({where, ", in the reset"}, '0, 1'b0, '0);
+      if (!lane_read)
+        fail({where, ": request not held in the reset"});
+      next_cycle;
+      group_change[lane] = 1'b0;
+    end
+
+    reset = 1'b0;
+    group = group_now[lane];
+    if (group == old_group)
+      fail({where, ": group unchanged"});
+    expect_outputs({where, ", first cycle after the reset"}, '0, 1'b0, '0);
+    if (!lane_read)
+      fail({where, ": no request in the first cycle after the reset"});
+    next_cycle;
+    expect_outputs({where, ", second cycle after"}, one_lane(lane), 1'b0, '0);
+    next_cycle;
+    expect_outputs({where, ", third cycle after"}, '0, 1'b0, '0);
+    next_cycle;
+    expect_outputs({where, ", fourth cycle after"}, '0, 1'b1, '0);
+    if (lane_read_data !== group)
+      fail($sformatf("%s: returned %h, group after the reset %h, before it %h", where, lane_read_data,
+                     group, old_group));
+    next_cycle;
+    expect_outputs({where, ", fifth cycle after"}, '0, 1'b0, '0);
+    next_cycle;
+    expect_outputs({where, ", sixth cycle after"}, '0, 1'b0, one_lane(other));
+    request_held = 1;
+    repeat (8) next_cycle;
+    read_resets++;
   endtask
 
   // OUTPUT
@@ -411,20 +512,20 @@ module tb_record_mux;
     valid_before = '0;
     space_before = '0;
 
-    repeat (5) @(posedge clk);
-    reset <= 1'b0;
+    repeat (5) next_cycle;
+    reset = 1'b0;
 
     for (int round = 0; round < 40; round++) begin
       repeat (500 + $urandom_range(500)) begin
-        @(posedge clk);
-        record_space <= ($urandom_range(99) < 70);
+        next_cycle;
+        record_space = ($urandom_range(99) < 70);
       end
       // core reset in mid-traffic, then an access in the first cycle after
-      @(posedge clk);
-      reset <= 1'b1;
-      record_space <= 1'b1;
-      repeat (1 + $urandom_range(3)) @(posedge clk);
-      reset <= 1'b0;
+      next_cycle;
+      reset = 1'b1;
+      record_space = 1'b1;
+      repeat (1 + $urandom_range(3)) next_cycle;
+      reset = 1'b0;
     end
 
     // DIRECTED GROUP READS
@@ -445,8 +546,6 @@ module tb_record_mux;
 
     // A core reset in each read phase, and a read of another lane asked in
     // the first cycle after it.
-    // Stimulus moves 1 fs after the edge here, so that no always block at
-    // the edge can see it early.
     for (int phase = 0; phase < 3; phase++)
       for (int length = 1; length <= 3; length += 2) begin
         #1;
@@ -474,8 +573,14 @@ module tb_record_mux;
         repeat (4) @(posedge clk);
       end
 
+    // A read held through a reset from each read phase
+    for (int entry = 0; entry < 4; entry++)
+      for (int length = 1; length <= 3; length++)
+        read_across_reset(entry, length);
+
+    next_cycle;
     generating = 1'b0;
-    record_space <= 1'b1;
+    record_space = 1'b1;
     repeat (3000) @(posedge clk);
 
     // Coverage of the read cases, which a fault in the mux could remove
@@ -493,6 +598,9 @@ module tb_record_mux;
       fail($sformatf("only %0d reads with a held source waiting", met_held));
     if (peeks < reads)
       fail($sformatf("%0d peeks for %0d reads", peeks, reads));
+    if (read_resets != 12 || reset_in_peek < 3)
+      fail($sformatf("%0d reads held through a reset, %0d reset cycles met a request in READ_LOAD",
+                     read_resets, reset_in_peek));
 
     for (int index = 0; index < ALL; index++)
       if (grants[index] == 0)
@@ -508,9 +616,9 @@ module tb_record_mux;
       fail($sformatf("only %0d records", records));
 
     if (errors == 0)
-      $display("PASS tb_record_mux, %0d records, %0d group reads, waits 3 to 7: %0d %0d %0d %0d %0d, %0d met a new group, %0d a held record",
+      $display("PASS tb_record_mux, %0d records, %0d group reads, waits 3 to 7: %0d %0d %0d %0d %0d, %0d met a new group, %0d a held record, %0d reset cycles met a request in READ_LOAD",
                records, reads, wait_count[3], wait_count[4], wait_count[5], wait_count[6],
-               wait_count[7], met_change, met_held);
+               wait_count[7], met_change, met_held, reset_in_peek);
     else
       $display("FAIL tb_record_mux, %0d errors", errors);
     $finish;
