@@ -405,6 +405,17 @@ header's RAM write is two cycles after its decision, and ``wr_ptr`` steps at
 the edge that ends that cycle. Nothing of the slot is scheduled while its
 header is on the way.
 
+That hold is decided one cycle ahead and kept with the control state
+(``front_held``), so the queue take and the port decision start from
+registers. When the front is taken, the hold is set if the slot of the head
+entry, voted from the three steering copies, is the slot of the header
+decided in this cycle or of the one decided in the last cycle. A front that
+stays has not issued its header, so only the header of the last cycle can
+still hold it. The hold therefore
+equals the header test on the front in every cycle that has a front, and
+port A is used in exactly the cycles it was used with the test taken
+directly. No bound of this chapter depends on the change.
+
 The queue memories have no collision logic, so an entry must never be
 written while it is taken or while it is the front. A bundle is written at
 the tail, the head entry is taken only while head differs from tail, and the
@@ -478,6 +489,7 @@ Field                              Bits  Use
 ``wr_ptr``                         12    block pointer per slot
 fresh                              4     context not written since reset
 queue head and tail, front valid   11
+front hold                         1     front waits for a header of its slot
 front part                         2     parts of the front bundle written
 header in flight                   6     two stages with their slot
 scrubber                           24    phase, cancel, address, timer
@@ -1127,3 +1139,60 @@ The budget of about 1,300 packed cells per lane is not met. What remains
 beyond the three context copies (288 cells) is mostly logic: the builder's
 port-A data and address multiplexers, the scrubber's correction and its
 schedule, ``block_step``'s byte placement and next context, and the voters.
+
+Registered front hold
+^^^^^^^^^^^^^^^^^^^^^
+
+With the word memory and the space test selected last, the builder missed
+96.2 MHz on every seed. The worst path ran from a copy of ``header_one``
+through the state voter, the header test on the front's slot, the port-A
+decision and the queue take into the next head, 12 LUT levels (10.44 ns on
+seed 1, 2.75 ns of it logic). The hold of the front is now registered
+(writing the lane buffer, above), so the take is decided from the voted
+head, tail, front valid, hold and part bits and the front's steering bits.
+
+The hold alone cost 26 LUT4 in the flattened unit, far more than its own few
+gates. Most of the growth was in the input of the port data register, where
+the mapping no longer merged the lane keep into the port decision and took a
+third LUT4 on many data bits. The port data is now an AND-OR of the word
+lanes, the header, the second byte and the scrub data, with the selects and
+the lane keep decided once per lane. That form gives the same data in every
+cycle and brings the unit back to its earlier LUT4 count.
+
+``make ooc OOC_UNITS=block_builder OOC_SEEDS="1 2 3 4"`` (flow mapping,
+static placer), before on 803a7b1:
+
+================  ====  =====  =======  ===  ====  ===========================
+Builder           LUT4  CCU2C  DPR16X4  FF   COMB  Fmax, seeds 1 to 4 (MHz)
+================  ====  =====  =======  ===  ====  ===========================
+before            952   52     82       743  1590  95.8, 93.9, 91.2, 93.6
+hold only         978   52     82       746  1616  117.0, 115.2, 114.9, 116.4
+hold, AND-OR      952   52     82       746  1590  116.4, 116.7, 113.9, 118.1
+================  ====  =====  =======  ===  ====  ===========================
+
+On seeds 1 and 2 the worst path now runs from the front's part and steering
+bits through the take into the next hold (10 LUT levels, 8.59 and 8.57 ns,
+2.54 ns of it logic). On seeds 3 and 4 it is the stage-2 path from
+``s2_space_none`` through ``block_step`` into the context memory's write
+data (8.78 and 8.47 ns).
+
+The whole design (``make synth pack-check``) packs to 69,530 TRELLIS_COMB
+and 48,724 TRELLIS_FF, against 69,644 and 48,676 on 803a7b1. The 48
+flip-flops are the three copies of the hold in sixteen lanes, and the
+triplication check passes.
+
+The builder bench passes every case with the same block, cycle, queue depth
+and word memory figures as before, the fifteen planted faults are all
+caught, and the top-level smoke set passes. The bench was also run with the
+builder of 803a7b1 beside the new one, both driven by the same steps and RAM
+data, and the two agreed in every cycle of every case (12.6 million cycles)
+on the port-A enable, write, address and write data register, every
+``wr_ptr`` copy, the overflow and SECDED events and the chunk and block
+closes. No case holds a front, because none brings a bundle of a slot to the
+front within two cycles of that slot's header, so the bench does not show
+the hold being set. A SymbiYosys k-induction proof on the builder alone,
+with free inputs, shows that the hold equals the header test on the front in
+every cycle with a front, and that the AND-OR port data equals the former
+multiplexer. The proof fails when either term of the hold, the choice of the
+head entry's slot or the lane keep is removed. Neither the side-by-side run
+nor the proof is part of the repository.

@@ -71,6 +71,7 @@ module block_builder
   logic                    scrub_hit;
   logic                    scrub_fix;
   logic                    queue_take;
+  logic [1:0]              head_slot, next_slot;
   logic [63:0]             scrub_data;
 
   vote3 #(.WIDTH(BUILDER_BITS)) voter (.a(state_a), .b(state_b), .c(state_c), .q(voted));
@@ -338,6 +339,13 @@ module block_builder
       n.head        = s.head + 5'd1;
     end
 
+    // The header hold of the next front bundle is decided here, one cycle
+    // early, so that the take starts from a register. A front that stays has
+    // not issued a header, so only the older header can hold it.
+    next_slot    = queue_take ? head_slot : port_slot;
+    n.front_held = (port_use == PORT_HEADER && port_slot == next_slot)
+                   || (s.header_one && s.header_one_slot == next_slot);
+
     // scrubber
     if (s.scrub_timer != 8'd0)
       n.scrub_timer = s.scrub_timer - 8'd1;
@@ -416,6 +424,10 @@ module block_builder
 
   vote3 #(.WIDTH(QUEUE_STEER_BITS)) queue_voter (.a(front_a), .b(front_b), .c(front_c),
                                                  .q(front_steer));
+
+  vote3 #(.WIDTH(2)) head_voter (.a(steer_a[QUEUE_STEER_BITS-1 -: 2]),
+                                 .b(steer_b[QUEUE_STEER_BITS-1 -: 2]),
+                                 .c(steer_c[QUEUE_STEER_BITS-1 -: 2]), .q(head_slot));
 
   always_ff @(posedge clk)
     if (queue_write) begin
@@ -517,7 +529,7 @@ module block_builder
   logic [2:0] front_use;
   logic       front_pop;
 
-  assign front_issue = s.front_valid && !header_busy[front.slot];
+  assign front_issue = s.front_valid && !s.front_held;
 
   always_comb begin
     front_use = PORT_HEADER;
@@ -564,17 +576,26 @@ module block_builder
       lane_keep[lane] = !front.close || front.second_valid || front.used[2:0] == 3'd0
                         || 3'(lane) < front.used[2:0];
 
+  logic [7:0]  word_lanes;
+  logic        header_select, second_select, scrub_select;
+  logic [63:0] header_data;
+
+  assign header_data = {BLOCK_MARKER, 5'd0, front.used, front.sequence_number, 4'd0,
+                        front.flags, 2'd0, lane_index, front.slot};
+
+  // An AND-OR with one select per source and lane, because the multiplexer
+  // form mapped to a third LUT4 on most data bits.
   always_comb begin
-    case (front_use)
-      PORT_WORD:
-        for (int lane = 0; lane < 8; lane++)
-          port_data[8*lane +: 8] = word_read[8*lane +: 8] & {8{lane_keep[lane]}};
-      PORT_SECOND: port_data = {56'd0, front.second_byte};
-      default:     port_data = {BLOCK_MARKER, 5'd0, front.used, front.sequence_number, 4'd0,
-                                front.flags, 2'd0, lane_index, front.slot};
-    endcase
-    if (!front_issue)
-      port_data = scrub_data;
+    for (int lane = 0; lane < 8; lane++)
+      word_lanes[lane] = front_issue && front_use == PORT_WORD && lane_keep[lane];
+    header_select = front_issue && front_use == PORT_HEADER;
+    second_select = front_issue && front_use == PORT_SECOND;
+    scrub_select  = !front_issue;
+    for (int lane = 0; lane < 8; lane++)
+      port_data[8*lane +: 8] = (word_read[8*lane +: 8] & {8{word_lanes[lane]}})
+                               | (header_data[8*lane +: 8] & {8{header_select}})
+                               | (scrub_data[8*lane +: 8] & {8{scrub_select}});
+    port_data[7:0] = port_data[7:0] | (front.second_byte & {8{second_select}});
   end
 
   always_ff @(posedge clk) begin

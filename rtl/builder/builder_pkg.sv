@@ -169,6 +169,7 @@ package builder_pkg;
     logic [4:0]      head;          // write queue
     logic [4:0]      tail;
     logic            front_valid;   // the entry before head is the front bundle
+    logic            front_held;    // a header of the front bundle's slot is in flight
     logic [1:0]      part;          // parts of the front bundle already written
     logic            header_one;    // header decided in the last cycle
     logic [1:0]      header_one_slot;

@@ -44,7 +44,7 @@ plant group_nibble builder/slow_control.sv "complete[8*b + 4 +: 4] = shifted[63"
 plant trailer_type builder/block_step.sv "continued ? LAST : WHOLE" "continued ? MIDDLE : WHOLE" bench/Vbuilder_tb_top
 plant split_position builder/block_builder.sv "read_fields.used[1:0] == 2'b01" "read_fields.used[1:0] == 2'b00" bench/Vbuilder_tb_top
 plant zero_fill builder/block_step.sv "c.age[15:7] == 9'd0" "c.age[15:7] == 9'd511" bench/Vbuilder_tb_top
-plant scrub_writeback builder/block_builder.sv "port_data = scrub_data;" "port_data = scrub_word[63:0];" bench/Vbuilder_tb_top
+plant scrub_writeback builder/block_builder.sv "(scrub_data[8*lane +: 8] & {8{scrub_select}})" "(scrub_word[8*lane +: 8] \& {8{scrub_select}})" bench/Vbuilder_tb_top
 plant queue_bypass builder/block_builder.sv "assign queue_take = s.head != s.tail" "assign queue_take = (s.head != s.tail \|\| s3_valid \&\& s3_push)" bench/Vbuilder_tb_top
 plant writeback_unheld builder/block_builder.sv "scrub_blocked <= scrub_closed || header_busy[scrub_slot];" "scrub_blocked <= header_busy[scrub_slot];" bench/Vbuilder_tb_top cex_writeback_unheld
 plant writeback_port_b builder/block_builder.sv "scrub_blocked <= scrub_closed || header_busy[scrub_slot];" "scrub_blocked <= header_busy[scrub_slot] \|\| (builder_tb_top.b_en \&\& builder_tb_top.b_addr[10:7] == s.scrub_address[10:7]);" bench/Vbuilder_tb_top cex_writeback_port_b
