@@ -451,9 +451,12 @@ written or not yet passing; the README's known issues list it.
      - ``take`` comes from the voted visit alone, the lane ignores a
        ``take`` in the cycle its ``pending`` was set, and the engine decides
        only on its registered ``pending``. The same model then loses none.
-     - Open (not built): a lane bench check that every result is taken
-       exactly once at all 18 cadence phases, with a planted lane that
-       clears on any ``take``.
+     - Built as in the fix (lane chapter, Tracking in the engine, with the
+       handshake table). Lane bench short, long and planted lists pass as
+       before; a monitor not kept counted every result decided once in
+       sixteen-lane runs, and a planted lane clearing on any ``take`` lost
+       12.5 % on lanes 1 to 3. Open: the kept bench check at all 18 cadence
+       phases with that planted lane.
    * - 38
      - In the same proposal ``take`` depends on the lane's up bus in the
        same cycle and is registered by the lane, a path from the lane's voted
@@ -461,14 +464,21 @@ written or not yet passing; the README's known issues list it.
        the die twice.
      - moderate
      - The fix of row 37 removes the path.
-     - Open: out-of-context runs of the engine and lane slice once built.
+     - ``make ooc`` seed 1 at 96.2 MHz: ``align_engine`` 101.0 MHz (worst
+       path in the scan), ``lane_align`` 105.7 MHz. ``lane_slice``
+       96.17 MHz, 0.03 MHz short (94.5 to 105.1 MHz on seeds 2 to 4, all
+       four seeds met before), with its worst paths in the elink decoder.
    * - 39
      - The proposal's budget: with the flow's mapping the lane saves 112
        cells and 54 flip-flops and the engine adds 460 cells (18
        distributed RAMs) and 60 flip-flops.
      - minor
      - The net is about 1,330 cells and 804 flip-flops, not 1,414 cells.
-     - Open: ``make ooc`` once built.
+     - ``make ooc``: the aligner saves 113 cells and 54 flip-flops, the
+       engine adds 473 cells (18 DPR16X4) and 114 flip-flops, about 1,335
+       cells and 750 flip-flops net; the entry register that timing needed
+       takes 66 flip-flops. ``make synth pack-check``: 68,177 logic cells and
+       47,926 flip-flops against 69,644 and 48,676.
    * - 40
      - Realignment budget: a header that matches by chance sets the run to
        14 and so costs two frames, not one, so today's worst case is about

@@ -6,9 +6,10 @@ output into 20-bit words in the capture domain of its side. ``lane_fifo``
 carries the words into the core domain. ``lane_align`` reads one word every
 third core cycle, cuts a 120-bit frame at any bit offset, searches for the
 header, drives the DELAYF pins, follows drift and decides which frames are
-delivered. One ``align_engine`` in ``fla_core`` serves the sixteen aligners
-one at a time. It runs the eye scan of a newly locked lane and moves the tap
-of the lane it serves. All control state of these modules is triplicated as
+delivered. One ``align_engine`` in ``fla_core`` serves the sixteen aligners.
+It runs the eye scan of a newly locked lane and moves the tap of the lane it
+serves, one lane at a time, and it decides the tracking steps of every
+delivering lane. All control state of these modules is triplicated as
 described under Triplication, and every data register is single.
 
 The two sides of the FIFO run at exactly the same word rate (120.24 MHz / 5
@@ -253,11 +254,13 @@ with ``frame_deliver``.
 Tracking and re-centre
 ^^^^^^^^^^^^^^^^^^^^^^
 
-A delivering lane follows drift by itself. A jitter that is bounded (our
-testbenches use 100 ps peak) leaves the eye clean up to a sharp edge, and
-the first corrections appear only when drift has brought the sampling point
-into the jitter at one edge. The votes tell which edge it is, so the lane
-moves away from it and never has to try a tap on the dirty side.
+A delivering lane follows drift without a scan. A jitter that is bounded
+(our testbenches use 100 ps peak) leaves the eye clean up to a sharp edge,
+and the first corrections appear only when drift has brought the sampling
+point into the jitter at one edge. The votes tell which edge it is, so the
+tap moves away from it and never has to try a tap on the dirty side. The
+lane forms the votes of every frame and moves its own tap, and the engine
+decides the steps from the votes (see Tracking in the engine).
 
 Each frame result is classified by the corrected bits d[82:43]:
 
@@ -272,8 +275,8 @@ errors (a noisy link, upsets in the sender) give all three equally often. A
 frame with a steady error, or with both votes, is therefore taken as a sign
 of noise. In terms of the two flags of the frame, a sign of noise is both
 flags, an early vote is the leading flag alone and a late vote the trailing
-flag alone. The lane keeps a tally of up to 15 for one direction, the lean,
-and decides as follows:
+flag alone. For each lane the engine keeps a tally of up to 15 for one
+direction, the lean, and decides as follows:
 
 1. A vote for the lean adds one to the tally. A contrary vote or a sign of
    noise takes two off, down to zero, and a contrary vote at zero turns the
@@ -291,17 +294,19 @@ and decides as follows:
 3. A step taken by rule 2 is taken back when a sign of noise follows within
    31 frames (``TRACK_DOUBT``), because the first errors of a link that turns
    noisy look like a vote.
-4. A step moves the tap by 8 taps (200 ps), four taps per frame. Frame
-   results are not used for a decision until six frames after the step
-   started, which covers the move and the frames still in the FIFO and the
-   RS decoder. Signs of noise are taken from every frame.
+4. A step moves the tap by 8 taps (200 ps), four taps per frame. The
+   results of the seven frames after the one that decided a step
+   (``TRACK_SETTLE``) are not used for a step, which covers the command, the
+   move and the frames still in the FIFO and the RS decoder. Signs of noise
+   are taken from every frame.
 
 Frames stay delivered throughout, because the sampling point only moves
 away from the edge, or back to where it was.
 
 When a step down would take the tap below 8 + 8, or a step up above
-127 - 8 - 8, the lane re-centres instead. It sets ``recentre_up`` (tap going
-up from the low end), toggles ``recentre`` a cycle later, and the capture
+127 - 8 - 8, the engine sends a re-centre instead. The lane sets
+``recentre_up`` (tap going up from the low end), toggles ``recentre`` a
+cycle later, and the capture
 loads DEL_VALUE (64) and splices its words as described under Capture. The
 tap is then between 4 and 15 or between 112 and 124, so the load moves the
 sampling point by 48 to 60 taps (1.2 to 1.5 ns) from where the first errors
@@ -309,7 +314,8 @@ appeared, about 100 ps inside the data edge. It lands in the neighbouring eye
 within 370 ps of its centre, on the side away from the edge it was tracking.
 The capture loads the delay 4 to 10 sclk cycles (at most 6 core cycles) after
 the toggle. The aligner counts its tap as 64 nine core cycles after the
-toggle, and takes no tracking step meanwhile. The lane keeps delivering, its
+toggle and does not show itself idle to the engine meanwhile, so no step is
+decided. The lane keeps delivering, its
 bit offset does not change, and nothing is reported, because no data is lost.
 
 The trend survives a re-centre, because drift in the same direction next
@@ -348,30 +354,58 @@ Engine buses
 ^^^^^^^^^^^^
 
 ``lane_align`` has two more ports, ``engine_up[ENGINE_UP_BITS-1:0]`` and
-``engine_down[ENGINE_DOWN_BITS-1:0]`` (14 and 4 bits, set in ``lane_pkg``).
+``engine_down[ENGINE_DOWN_BITS-1:0]`` (23 and 4 bits, set in ``lane_pkg``).
 ``align_engine`` takes the sixteen of each as ``lanes_up[16*ENGINE_UP_BITS-1:0]``
 and ``lanes_down[16*ENGINE_DOWN_BITS-1:0]``, lane ``k`` at bit ``k *
 ENGINE_UP_BITS`` and ``k * ENGINE_DOWN_BITS``.
 
-=========  ========  ===================================================
-Bits       Field     Meaning, lane to engine
-=========  ========  ===================================================
-0          queue     locked by the search, waiting for the scan or in it
-1          result    RS feedback of one frame (``rs_valid`` while queued)
-2          header    ``rs_header_ok``
-3          uncorr    ``rs_uncorrectable``
-6:4        corr      ``rs_corrected``
-13:7       tap       the lane's tap
-=========  ========  ===================================================
+==========  ============  ===================================================
+Bits        Field         Meaning, lane to engine
+==========  ============  ===================================================
+0           queue         locked by the search, waiting for the scan or in it
+1           result        RS feedback of one frame (``rs_valid`` while queued)
+2           header        ``rs_header_ok``
+3           uncorr        ``rs_uncorrectable``
+6:4         corr          ``rs_corrected``
+13:7        tap           the lane's tap
+14          delivering    the lane is in ``MODE_FIRST`` or ``MODE_TRACK``
+15          pending       the votes of a delivered frame wait for the engine
+16          leading       the frame's leading flag
+17          trailing      the frame's trailing flag
+18          repaired      the frame was correctable and RS corrected a symbol
+19          period        ``frame_count[7:0]`` was 0 when the flags were
+                          registered
+20          idle          ``count`` is 0, ``move`` is low and the load count is
+                          0
+21          low           ``tap`` below 16
+22          high          ``tap`` above 111
+==========  ============  ===================================================
 
-=========  ========  ===================================================
-Bits       Field     Meaning, engine to lane
-=========  ========  ===================================================
-0          serve     the engine owns the tap of this lane
-1          relock    one-cycle pulse, the scan is over
-2          toward    the goal differs from the tap read back
-3          below     the goal is below that tap
-=========  ========  ===================================================
+Bits 16 to 19 are held from the edge that sets ``pending`` to the same edge
+of the next delivered frame.
+
+The down bits have a second meaning for a delivering lane, which ignores
+their scan meanings. The engine never serves a delivering lane, and it sends
+a command only to a lane whose visit showed ``delivering``.
+
+=====  =========  ============================  ================================
+Bit    Field      Lane in ``MODE_QUEUE``        Lane delivering
+=====  =========  ============================  ================================
+0      serve      the engine owns the tap of    ``take``, the lane is visited
+                  this lane
+1      relock     one-cycle pulse, the scan is  re-centre
+                  over
+2      toward     the goal differs from the     step 8 taps
+                  tap read back
+3      below      the goal is below that tap    down (step down, or re-centre
+                                                from the top of the range)
+=====  =========  ============================  ================================
+
+Every lane sees bit 0 high in the cycle of its visit. A queued lane that the
+engine does not serve takes that for ``serve`` and does not move, because
+``toward`` stays low for every lane but the served one. Bits 2 and 3 carry
+the goal test only to the served lane, and bits 1 to 3 a command only to the
+lane visited two cycles before, so every other lane sees them low.
 
 The engine keeps the goal and compares it with the tap of the served lane,
 which it registers from the up bus, so the lanes hold no copy of the goal.
@@ -439,8 +473,9 @@ at most 427 frames, so the sixteenth lane starts delivering after about 340 +
 16 x 427 + 13 = 7,200 frames (1.8 ms), a fifth of the 10 ms budget. The unit
 testbench allows 8,000 frames in its sixteen-lane cases.
 
-Tracking rate. A step takes two frames and the results of six are left out,
-so a lane could move 200 ps every six frames. What limits the rate is how far
+Tracking rate. A step takes two frames and the results of the seven frames
+after the deciding one are left out, so a lane could move 200 ps every eight
+frames. What limits the rate is how far
 drift carries the sampling point into the jitter before the first vote or
 correction. With jitter of peak J a point x inside it takes a wrong bit with
 probability x / 4J (the edge must pass it and the neighbouring bit must
@@ -489,10 +524,10 @@ The header limits such a link before the tracking does. At 8e-3 a header is
 bad in 3.2 % of frames, and four in a row, a loss of lock, come once in about
 a million frames (0.26 s).
 
-Lanes no longer share the engine for tracking, so the rate does not depend on
-how many lanes drift. The case lists test 0.05 ps per frame with jitter of
-100 ps peak, 0.03 and 0.05 ps per frame with 60 ps rms, and 0.005 ps per frame
-on all sixteen lanes. Runs at 0.06 ps per frame with 30 ps rms (24 of 90,000
+The engine visits every lane once in 16 cycles, more often than a lane has
+results, so the rate does not depend on how many lanes drift. The case lists
+test 0.05 ps per frame with jitter of 100 ps peak, 0.03 and 0.05 ps per frame
+with 60 ps rms, and 0.005 ps per frame on all sixteen lanes. Runs at 0.06 ps per frame with 30 ps rms (24 of 90,000
 frames, both directions) lost nothing.
 
 Triplicated state
@@ -500,7 +535,9 @@ Triplicated state
 
 The capture, the FIFO, the aligner and the engine vote their three state
 copies once and compute the next state once from the vote. Their copies are
-``tmr_register`` instances loaded from that one next state.
+``tmr_register`` instances loaded from that one next state. The engine's
+tracking entries are three ``tmr_memory`` copies, voted at the read and all
+written from one next value.
 
 =======================  ================  =====  =====================================
 Module                   Copies            Bits   Content
@@ -523,16 +560,19 @@ Module                   Copies            Bits   Content
                                                   DELAYF pins (3), run (4), count
                                                   (7), loss pulse, held loss,
                                                   delivered frame in the RS decoder,
-                                                  tracking trend, age, settling,
-                                                  tally, lean, doubt and recall
-                                                  (21), re-centre toggle, direction
-                                                  and load count (6), and 14 bits of
+                                                  re-centre toggle, direction and
+                                                  load count (6), and 17 bits of
                                                   input registers
-``align_engine``         ``copy_a`` to c   111    job, phase, lane, serve, relock,
+``align_engine``         ``copy_a`` to c   149    job, phase, lane, serve, relock,
                                                   goal and home taps, frame count,
-                                                  error sum, scan window, and 27 bits
+                                                  error sum, scan window, 27 bits
                                                   of input registers (one for all
-                                                  lanes)
+                                                  lanes), and for the tracking the
+                                                  visit pointer (4), the bus bits
+                                                  (9) and entry (22) of the visited
+                                                  lane and the command (3)
+``align_engine``         ``track_copy_a``  22     tracking entry of each lane, 16
+                         to c                     words (``tmr_memory``)
 =======================  ================  =====  =====================================
 
 The lane's ``run`` holds the frames still to skip (values 8 to 15) and then
@@ -543,12 +583,13 @@ of the aligner hold the FIFO level test, the RS feedback (2 bits, none, bad
 header, header good with a codeword beyond correction, or good) and the engine
 bus of the last cycle, the leading and trailing flags of the last frame with
 the count of vote steps (3 bits, 1 when the flags are complete) and the two
-flags kept for them, and those of the engine hold the queue requests of all
-lanes and the bus of the served lane. The partial votes and the header flag
-are plain data registers like the presented bits, because a flip there acts
-like a bit error on the link. The tracking
-age counts the periods in which the plain ``frame_count`` passes a multiple
-of 256, so an upset there only moves the end of a trend by 256 frames.
+flags kept for them, and the held copies for the engine (``repaired``,
+``period`` and ``pending``). Those of the engine hold the queue requests of
+all lanes and the bus of the served lane. The partial votes and the header
+flag are plain data registers like the presented bits, because a flip there
+acts like a bit error on the link. The tracking age counts the results whose
+``period`` is set, taken from the plain ``frame_count``, so an upset there
+only moves the end of a trend by 256 frames.
 
 Each write copy's quiet flag and Gray count leave ``lane_fifo`` unvoted
 towards its own first-stage flip-flop. The triplication check sees the three
@@ -560,7 +601,9 @@ Resources and timing
 
 Measured after synthesis (yosys ``synth_ecp5 -nowidelut``, hierarchy kept),
 before the frame register, the stored votes and the goal copies were taken
-out (see Receiver size below). The engine share is a sixteenth of the engine.
+out (see Receiver size below) and before the tracking decision moved into the
+engine (see Tracking in the engine, which has the current figures). The
+engine share is a sixteenth of the engine.
 
 ==================  ======  =======  =====  ====================================
 Module              LUT4    CCU2C    FF     Other
@@ -716,7 +759,8 @@ control: the voter (one LUT4 per state bit, 84), the tracking decision (about
 for ``frame_count``. The aligner therefore stays above 480 LUT-equivalents
 and 450 flip-flops. Getting there needs the tracking decision and its 21
 bits of state per lane shared between the lanes, with the state of each lane
-in distributed RAM. That changes the architecture and is not done here.
+in distributed RAM. That changes the architecture, and it is described under
+Tracking in the engine.
 
 ``lane_align`` out of context (``make ooc``, flow mapping, seed 1) reaches
 98.7 MHz against 96.2 MHz, the same as before the changes (98.7 MHz on
@@ -942,21 +986,17 @@ the real DELAYF step and its direction, which are assumed, the round trip of
 the engine buses through ``lane_slice`` and ``fla_core``, and a four-state run
 of the reset behaviour.
 
-Proposed: tracking in the alignment engine
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Tracking in the engine
+^^^^^^^^^^^^^^^^^^^^^^
 
-This section and the next describe changes that are not in the RTL. They are
-written to be reviewed before any RTL is written, and every figure in them is
-an estimate.
-
-The tracking decision of Tracking and re-centre moves from the sixteen
-aligners into ``align_engine``. The lane keeps what needs its own data or
-pins: the edge votes (they read the presented bits and ``rs_data`` in place),
-the DELAYF pins and ``tap``, the step of 8 taps once it is told to make it,
-and the re-centre request with its load count. The engine keeps, per lane, the
-22 bits that the decision reads and writes, and makes the decision for one
-lane per core cycle. The eye scan is unchanged and runs beside the tracking
-with its own lane pointer.
+The tracking decision of Tracking and re-centre is made in ``align_engine``
+for all sixteen lanes. The lane keeps what needs its own data or pins: the
+edge votes (they read the presented bits and ``rs_data`` in place), the
+DELAYF pins and ``tap``, the step of 8 taps once it is told to make it, and
+the re-centre request with its load count. The engine keeps, per lane, the 22
+bits that the decision reads and writes, and it decides for one lane per core
+cycle. The eye scan is unchanged and runs beside the tracking with its own
+lane pointer.
 
 Visit schedule. A 4-bit ``visit`` pointer in the engine steps through the
 lanes one per cycle and wraps, so every lane is visited every 16 cycles. A
@@ -965,280 +1005,256 @@ is visited exactly once whatever the phase of the lane's cadence, and no lane
 waits for another. The two spare cycles in each frame period are the whole
 margin: the schedule needs fewer lanes than core cycles per frame.
 
-The lane marks a frame whose votes are complete with a ``pending`` flag, set
-at the edge that registers ``leading`` and ``trailing`` (the edge at which
-``judge`` becomes 1 today). At the same edge it copies ``corrected`` into a
-held bit and registers ``period``. Today ``leading`` and ``trailing`` are high
-for one cycle, and ``corrected`` is reloaded at the next ``rs_valid``, which
-can come at j + 13, before a visit at j + 15. All four are therefore held from
-that edge to the same edge of the next frame.
+The lane marks a delivered frame whose votes are complete with ``pending``,
+set at the edge that registers ``leading`` and ``trailing`` (``judge`` is 1
+in the cycle after it). At the same edge it copies ``corrected`` into
+``repaired`` and registers ``period``. The flags and ``repaired`` are held to
+the same edge of the next frame, because ``corrected`` is reloaded at the
+next ``rs_valid``, which can come at j + 12, before a visit at j + 15.
+``period`` is registered with the flags because ``frame_count`` may have
+moved on by the visit. Tested at the visit, it would give 0, 1 or 2 ticks
+per 256 frames, since the visits of successive results are 16 or 32 cycles
+apart.
 
-Cycle by cycle, for frame f of lane k, with j the first cycle in which
-``pending`` is set and v the visit:
+Handshake. Three rules make every result taken exactly once:
+
+* ``take`` (down bit 0) is high for lane k in every cycle in which ``visit``
+  is k. The engine decodes it from its voted pointer alone, so it does not
+  depend on the lane's bus in the same cycle.
+* The lane clears ``pending`` at the end of a cycle in which its registered
+  ``take`` is high, except in the first cycle of ``pending``, when
+  ``judge`` is 1. A take in that cycle answers a visit that found
+  ``pending`` still clear.
+* The engine decides only on the ``pending`` and ``delivering`` that it
+  registered at the visit.
+
+For frame f of lane k, j is the first cycle in which ``pending`` is high and
+v the first cycle at or after j in which ``visit`` is k, so j <= v <= j + 15:
 
 ========  ==========================================  ==========================================
 Cycle     Lane k                                      Engine
 ========  ==========================================  ==========================================
-j         ``pending``, the two flags, ``corrected``
-          and ``period`` on the up bus
-v         (j <= v <= j + 15) bus unchanged            ``visit`` = k. The up bits of lane k go
-                                                      into the engine's input registers, and
-                                                      ``take`` is driven to lane k if its
-                                                      bus shows ``delivering``
-v + 1     ``take`` in its input register, so          reads entry k from the three RAM copies,
-          ``pending`` clears at the end of v + 1      votes it, decides, writes entry k back to
-                                                      all three copies and registers the
+j - 1     votes registered at the end of the cycle    if ``visit`` is k, it registers
+                                                      ``pending`` low and drives ``take``
+j         ``pending``, the flags, ``repaired`` and
+          ``period`` on the up bus. A registered
+          ``take`` is ignored.
+v         bus unchanged                               ``visit`` = k. ``take`` to lane k. The
+                                                      nine tracking bits of lane k and its
+                                                      entry, read at address k from all three
+                                                      copies and voted, are registered.
+v + 1     registered ``take``, ``pending`` clears     decides on the registered bits and
+          at the end of the cycle                     entry, writes the next entry to address
+                                                      k of all three copies and registers the
                                                       command
-v + 2     registers the command                       command on lane k's down bus (``visit``
-                                                      is k + 2)
-v + 3     acts on it: ``count`` = 8 and
-          ``direction``, or the load count of a
+v + 2     ``pending`` low                             ``visit`` = k + 2, the command on lane
+                                                      k's down bits 1 to 3
+v + 3     registers the command and acts on it:
+          ``count`` = 8 and ``direction``, or
+          ``upward`` and the load count of a
           re-centre
 ========  ==========================================  ==========================================
 
-``pending`` is still visible in v + 1, when ``visit`` already points at lane
-k + 1, and it is clear long before the next visit at v + 16. The next result
-sets it again no earlier than j + 18, after the clear at v + 1 <= j + 16, so a
-set and a clear never fall in one cycle.
+What a check of the handshake can require of every lane, at every phase of
+its cadence against ``visit``:
 
-Buses. The up bus grows by nine bits, all taken from the lane's voted state:
+* every rise of ``pending`` is followed by exactly one decision, in cycle
+  v + 1 between j + 1 and j + 16, and no decision comes without one,
+* ``pending`` is low from v + 2 on, and the next result sets it no earlier
+  than j + 18, so a set and a clear never fall in one cycle,
+* a lane that stops delivering while ``pending`` is high drops the result
+  without a decision.
 
-=====  ============  ============================================================
-Bit    Field         Meaning, lane to engine
-=====  ============  ============================================================
-14     delivering    the lane is in ``MODE_FIRST`` or ``MODE_TRACK``
-15     pending       the votes of a delivered frame wait for the engine
-16     leading       the frame's leading flag
-17     trailing      the frame's trailing flag
-18     corrected     held copy, the frame was correctable and RS corrected a
-                     symbol
-19     period        ``frame_count[7:0]`` was 0 when the flags were registered
-20     idle          ``count`` is 0, ``move`` is low and the load count is 0
-21     low           ``tap`` below 16 (``tap[6:4]`` = 0)
-22     high          ``tap`` above 111 (``tap[6:4]`` = 7)
-=====  ============  ============================================================
+Results come 18 cycles apart and visits 16, so j - v moves by two from one
+frame to the next, and a lane whose results come at odd offsets has j =
+v + 1 for one result in eight. A lane that cleared ``pending`` on any take
+loses exactly these. In sixteen-lane runs of the unit testbench a monitor
+that is not kept counted every result decided once with the rule above, and
+with a planted lane that clears on any take, lanes 1, 2 and 3 of seed 1 lost
+921 of 7,370, 872 of 6,973 and 822 of 6,576 results (12.5 %) while lane 0
+lost none.
 
-``period`` is registered with the flags, because the visit comes up to 15
-cycles after them and ``frame_count`` may have moved on. Read at the visit,
-the test would give 0, 1 or 2 ticks per 256 frames, since the visits of
-successive results are 16 or 32 cycles apart.
-
-The down bus keeps its four bits. Each bit has a second meaning for a
-delivering lane, where the lane ignores the scan meanings, and the engine
-drives the second meaning only for a lane whose visit showed ``delivering``:
-
-=====  =========  ===========================  ==================================
-Bit    Field      Lane in ``MODE_QUEUE``        Lane delivering
-=====  =========  ===========================  ==================================
-0      serve      the engine owns the tap       ``take``, the result was sampled
-1      relock     the scan is over              re-centre
-2      toward     move towards the goal         step 8 taps
-3      below      the goal is below the tap     down (step down, or re-centre
-                                                from the top of the range)
-=====  =========  ===========================  ==================================
-
-``below`` is broadcast to every lane today. It becomes a per-lane bit, the
-goal test for the served lane or the command direction for the lane two
-below ``visit``, and zero for every other lane.
-
-Engine state. The per-lane entry is kept in three ``tmr_memory`` copies of 16
-words, read at the visited lane and voted, and written back with one next
-state to all three in every visit, also when nothing changed. A flipped bit
-in one copy is therefore outvoted at the read and rewritten at most 16 cycles
-later.
+Engine state. The entries are kept in three ``tmr_memory`` copies of 16
+words (``track_copy_a`` to c), entry k at address k. In cycle v all three
+are read at the voted ``visit``, the vote is registered with the lane's bus
+bits, and in v + 1 the next entry is written to all three at ``visit`` - 1,
+also when nothing changed. A flipped bit in one memory copy is therefore
+outvoted at the read and rewritten at most 16 cycles later. The entry is
+registered between the read and the write because the read behind the voted
+pointer, the decision and the write do not fit in one core cycle (see
+Resources below).
 
 ==========  =====  ================================================
 Field       Bits   Meaning
 ==========  =====  ================================================
-doubt       5      as in the lane today
-recall      1
-tally       4
-lean        1
-trend       1
-age         6
-settle      3
-heading     1      direction of the last step, which the lane's
-                   ``direction`` holds today
+doubt       5      results in which noise takes back a step
+recall      1      noise came, so that step is to be taken back
+tally       4      net votes for the lean since the last step
+lean        1      the tally counts early votes (step down)
+trend       1      the last step is recent, and heading holds it
+age         6      256-frame periods since that step or the last
+                   sign of noise
+settle      3      results to pass before votes count again
+heading     1      direction of the last step, 1 for down
 ==========  =====  ================================================
 
-The engine's register copies gain the pointer (4 bits), the input registers of
-the visited lane (the lane number and the nine bits, 13) and the command (step,
-re-centre and down, 3), 20 bits in all. The RAM is addressed by the
-registered lane number, so the address does not pass the pointer's decrement.
+The engine's register copies hold for the tracking the pointer (4 bits), the
+nine bus bits and the entry of the visited lane (31) and the command (step,
+re-centre and down, 3), 38 bits in all.
 
 Decision. The rules of Tracking and re-centre apply unchanged, with these
-substitutions: the decision is made at a visit with ``pending`` in place of
-the cycle with ``judge`` = 1, ``idle`` replaces ``count == 0 && !move &&
-loading == 0``, ``heading`` replaces ``direction``, ``period`` replaces the
-``frame_count`` test, and ``low`` and ``high`` replace the two tap
-comparisons. A visit that shows ``delivering`` low writes the reset value
-(all zero) and sends nothing, which replaces the clear that the lane does
-today while it does not deliver. ``TRACK_SETTLE`` becomes 7 (see Timing).
+substitutions: the decision is made in v + 1 when the registered bits show
+``pending`` and ``delivering``, ``idle`` stands for a lane with no move and
+no load count running, ``heading`` for the direction of the last step,
+``period`` for the ``frame_count`` test, and ``low`` and ``high`` for the two
+tap comparisons. A visit that shows ``delivering`` low writes the reset value
+(all zero) and sends nothing, so a lane starts every delivery from a clear
+entry. ``TRACK_SETTLE`` is 7. A step command sets ``count`` to 8 and
+``direction`` to ``down``, and a re-centre sets ``upward`` to the inverse of
+``down`` and starts the load count. The lane carries out a command only while
+it delivers and only if it does not stop delivering in the same cycle (on
+``rd_error``, a realign, a disable or the fourth bad header).
 
-Budget. The aligner figures are the parts of ``lane_align`` at 99b59a4 (581
-LUT4, 44 CCU2C with its voter, ``make breakdown``) as attributed to the
-tracking decision (about 108 LUT4) and the voter (88 LUT4, one per state
-bit). They were not measured one by one, and the new logic is counted by
-hand, a 16-way selection as 11 LUT4 under a shared decode of the pointer
-(``-nowidelut`` rules out PFUMX). Cells are LUT4 plus two per CCU2C and six
-per DPR16X4.
-
-=======================================  ======  =====  =====  ======  =====
-Per lane                                 LUT4    CCU2C  DPR    Cells   FF
-=======================================  ======  =====  =====  ======  =====
-tracking decision                        -108    -3            -114
-tracking state, 21 bits, three copies    -21                   -21     -63
-and its voter
-``pending``, ``period``, held            +8                    +8      +9
-``corrected``, three copies, voter
-and loads
-``idle``, ``low``, ``high``, carrying    +10                   +10
-out a command
-Lane, net                                -111    -3            -117    -54
-=======================================  ======  =====  =====  ======  =====
-
-=======================================  ======  =====  =====  ======  =====
-Engine, once                             LUT4    CCU2C  DPR    Cells   FF
-=======================================  ======  =====  =====  ======  =====
-entries, 3 x 6 DPR16X4 (24 bits, two                    18     108
-unused)
-read voter                               22                    22
-decision and the clear                   119     3             125
-selection of nine up bits                99                    99
-pointer decode and step                  20                    20
-second meanings of the down bits         64                    64
-new register copies, 20 bits, voter      20                    20      60
-Engine, net                              344     3      18     458     60
-=======================================  ======  =====  =====  ======  =====
-
-Sixteen lanes save 1,872 cells and 864 flip-flops, and the engine adds 458
-cells and 60 flip-flops, which nets 1,414 cells and 804 flip-flops, about a
-tenth of the 15,000 cells still to be removed. The largest uncertainties are
-the selection of the up bits and the down-bus terms (together 163 LUT4),
-which sit on routes from both sides of the die, and the tracking decision
-itself. The count of 108 LUT4 is above the 90 that Receiver size gives for
-the same logic, and with 90 the saving drops by 270 cells.
-
-The aligner's triplicated group shrinks from 82 to 64 bits, and the engine's
-from 111 to 131 bits. ``flow/tmr_units.txt`` gains the engine's
-``tmr_memory`` group (one, no start value, as for the builder's context).
-
-Timing. Today the lane acts on a result in cycle j. With the engine it acts
-in v + 3, between j + 3 and j + 18, and the step starts one frame period
-later at most. The settle count covers the frames that can hold a sample
-taken during a move. Today a step starts at j + 1 and has moved its 8 taps
-by j + 37 at the latest (four move slots per frame period). With the FIFO at
-its highest level without error (14 words, 42 cycles) the last sample taken
-during the move is read by about j + 79. Frame f + 1 is presented at about
-j - 1 and the later ones every 18 cycles, so that sample lies in frame f + 6
-at the latest, and six frames are left out. Starting at j + 19, the same sums
-reach frame f + 7, so
-``TRACK_SETTLE`` becomes 7, which still fits its three bits.
+Timing. The lane acts on a result in v + 3, between j + 3 and j + 18, and the
+step starts one frame period later than a decision in the lane would at
+most. The settle count covers the frames that can hold a sample taken during
+a move. A step started at j + 19 has moved its 8 taps by j + 55 (four move
+slots per frame period). With the FIFO at its highest level without error
+(14 words, 42 cycles) the last sample taken during the move is read by about
+j + 97. Frame f + 1 is presented at j - 1 and the later ones every 18
+cycles, so that sample lies in frame f + 7 at the latest, and seven frames
+are left out.
 
 Effect on the drift rules of Tracking and re-centre and of Budgets:
 
-* Tracking rate. A lane can step every seven frames instead of six, 200 ps
-  per seven frames, far above any drift that the rules need to follow.
+* Tracking rate. A lane can step every eight frames, far above any drift
+  that the rules need to follow.
 * Depth at the first correction. The step comes one frame later at most, so
   at v ps per frame the sampling point goes v further into the jitter,
   0.05 ps at the 0.05 ps per frame of review finding 4. This is small next
   to the 0.6 ps of a trend step, the 1.4 ps of a first approach and the
-  5.3 ps of a tally step, and we expect no change in the frames beyond
-  correction. The misses of ``drift_bounded_early`` come from the vote rule
-  on a first approach (see Verification), and this change neither causes
-  nor fixes them.
+  5.3 ps of a tally step. The misses of ``drift_bounded_early`` come from the
+  vote rule on a first approach (see Verification), and this change neither
+  causes nor fixes them.
 * Re-centre. The guard test uses ``low`` and ``high`` at the visit. The tap
   of a delivering lane moves only on the engine's command, so it cannot
   change between the visit and the command. The lane toggles ``recentre``
-  and counts ``LOAD_WAIT`` from its own command exactly as today, so the
-  capture side sees no difference.
+  and counts ``LOAD_WAIT`` from the command, so the capture side sees no
+  difference.
 * Recall (rule 3). ``TRACK_DOUBT`` still counts results, 31 of them. The step
   taken back starts up to 18 cycles later, as every step does, and waits for
-  ``idle`` as it waits for the lane's own counts today.
+  ``idle``.
 * Calm rules. They still follow at most one step per 768 frames.
 * Independence of lanes. Every lane is visited in every frame period, so the
-  tracking rate still does not depend on how many lanes drift. This is why
-  the visits follow a fixed rotation rather than the queue of the scan.
+  tracking rate does not depend on how many lanes drift. This is why the
+  visits follow a fixed rotation rather than the queue of the scan.
 
-Hazards and how each is handled:
+Hazards:
 
 * Loss of lock, a realign, a disable or an ``rd_error`` restart in any cycle
   from v to v + 3. A lane has no core-domain reset of its own, and a capture
-  reset reaches the aligner only as ``rd_error``. The
-  lane carries out a command only while it delivers and does not leave
-  delivery in that cycle. Otherwise the loss wins, as it wins over a step in
-  progress today (``count`` cleared). The entry written in v + 1 is
-  cleared at the next visit, because ``delivering`` is then low, and a lane
-  cannot deliver again within 16 cycles (a relock alone takes 13 frames).
-  A result that is pending when the lane stops delivering is dropped in the
-  lane.
-* A lane that stops and starts delivering between two visits would keep a
-  stale entry. The bound of 13 frames makes that impossible, and an assertion
-  in the testbench checks that every lane has a visit with ``delivering``
-  low between two delivery periods.
-* Core reset. The engine and every aligner share ``rst_core``. Every lane
-  leaves reset not delivering, and the first 16 cycles after reset visit and
-  clear every entry, long before any lane delivers. ``tmr_memory`` starts
-  at zero after configuration and in simulation, and the engine drives no
-  ``take`` or command during reset.
+  reset reaches the aligner only as ``rd_error``. The loss wins over the
+  command, as it wins over a step in progress (``count`` cleared). The entry
+  written in v + 1 is cleared at the next visit, because ``delivering`` is
+  then low, and a lane cannot deliver again within 16 cycles (a relock alone
+  takes 13 frames).
+* A lane that stopped and started delivering between two visits would keep a
+  stale entry. The bound of 13 frames makes that impossible.
+* Core reset. The engine and every aligner share ``rst_core``. The memories
+  are not written during reset, and in the first 16 cycles after it every
+  entry is written with zero (the first write, in the cycle after reset, goes
+  to address 15 from the cleared registers), long before any lane delivers.
+  ``tmr_memory`` starts at zero after configuration and in simulation. The
+  pointer rests at 0 during reset, so ``take`` is high for lane 0, which is
+  in reset too.
 * A reset of the engine alone. The reset plan has none. If one were added,
-  the entries would survive it. A result taken but not yet decided is lost,
-  which counts as a frame without votes, and a command decided but not sent
-  leaves an entry that records a step the lane never made. The tally then
-  restarts from zero and the next step comes one settle period later. No
-  frame is affected.
-* An upset in the engine's pipeline. The pointer, the input registers and
-  the command are in the engine's ``tmr_register`` copies, so a flip in one
-  copy is outvoted. The entry has no register between its read and its
-  write. A flip in one RAM copy is outvoted at the read and overwritten at
-  the next visit, and only flips in two copies of one entry within 16 cycles
-  can change a decision. The lane's ``pending``, ``period`` and held flags are
-  in its copies.
-* Read during write. Entry k is written at the end of v + 1 and read again
-  at v + 17, and consecutive cycles address different lanes, so the
-  asynchronous read never meets the write of the same word.
-* Clock. The new path runs from the registered lane number through the
-  voter, the RAM read, the entry vote and the decision into the RAM write
-  data, about three LUT levels longer than the aligner's decision today.
-  The engine reaches 124.6 MHz out of context against 96.2 MHz. The nine up
-  bits join the fourteen that cross the die to the engine today.
+  the entries would survive it. A result taken but not yet decided would be
+  lost, which counts as a frame without votes, and a command decided but not
+  sent would leave an entry that records a step the lane never made. The
+  tally then restarts from zero and the next step comes one settle period
+  later. No frame is affected.
+* Upsets. The pointer, the registered bus bits and entry and the command are
+  in the engine's ``tmr_register`` copies, so a flip in one copy is
+  outvoted. A flip in one memory copy is outvoted at the read and overwritten
+  at the next visit, and only flips in two copies of one entry within 16
+  cycles can change a decision. The lane's ``pending``, ``period`` and held
+  flags are in its copies.
+* Read during write. Entry k is written at the end of v + 1 while the read
+  in that cycle is at address k + 1, and entry k is read again at v + 16, so
+  the asynchronous read never meets the write of the same word.
 
-What changes in this chapter's stated behaviour: Tracking and re-centre
-(the engine decides, rule 4 leaves out seven frames), Engine buses (23 up
-bits, the second meanings of the down bits, ``below`` per lane), Budgets
-(tracking rate), and the triplicated state table. Nothing changes at the
-lane's frame, delivery or event outputs apart from the time at which a
-tracking step starts.
+Resources. Out of context (``make ooc``, seed 1, flow mapping). Before is
+803a7b1, which has the same RTL as dd8fb8e, after is 803a7b1 with this
+change. LUT-equivalents count a carry cell or a DPR16X4 as two LUTs, and
+cells are nextpnr's TRELLIS_COMB count, in which a DPR16X4 takes two cells
+and its write port a TRELLIS_RAMW.
 
-Tests, in the unit testbench unless named otherwise:
+================  ===========  =====  ======  ==========  ===========  =====  ======  ==========
+Unit              LUT-eq       Cells  FF      Fmax        LUT-eq       Cells  FF      Fmax
+                  before                      before      after                       after
+================  ===========  =====  ======  ==========  ===========  =====  ======  ==========
+``lane_align``    632          670    494     104.3 MHz   527          557    440     105.7 MHz
+``align_engine``  593          631    333     109.2 MHz   986          1,104  447     101.0 MHz
+``lane_slice``    3,141        3,631  2,537   103.3 MHz   3,027        3,509  2,483   96.17 MHz
+================  ===========  =====  ======  ==========  ===========  =====  ======  ==========
 
-* The short, long and planted lists with every seed as a run of its own, the
-  same outcomes as before except the times of tracking steps.
-  ``drift_bounded_early`` stays a listed miss.
-* A check that every result is taken exactly once. The testbench counts
-  ``pending`` rising and ``take`` per lane and requires the command within
-  18 cycles of the result. A planted engine that leaves ``pending`` set
-  after the take must fail it.
-* A check against the rules. The testbench feeds a C++ copy of the rules of
-  Tracking and re-centre with each lane's flags in order and requires the
-  same steps, re-centres and recalls from the engine. A planted
-  ``TRACK_SETTLE`` of 6 and a planted swap of ``low`` and ``high`` must
-  fail it.
-* Sixteen lanes drifting at 0.05 ps per frame with 100 ps peak jitter, half
-  early and half late, for 90,000 frames, with no loss of lock.
-* Loss, realign and disable timed to land in each of the cycles v to v + 3
-  of a step: no step after the loss, and the entry zero at the next visit.
-  The same with a capture reset during a step.
-* Upset runs extended to one bit of one RAM copy and one bit of the engine's
-  new registers, outputs identical in every cycle. A planted flip of the same
-  bit in two RAM copies must fail.
-* The four-state run (Icarus) with the RAM copies started at X instead of
-  zero, to show that the clear at the first visits removes every unknown
-  before a lane delivers.
+The slice's core clock misses its target on seed 1 by 0.03 MHz. On seeds 2
+to 4 it reaches 94.5, 102.7 and 105.1 MHz, against 101.8, 99.9 and
+106.3 MHz before, when all four seeds met it. The worst path of both misses
+lies in the elink decoder (the character slot through the alignment memory
+into the stale flag), which this change does not touch, so we read it as
+placement spread, as under Resources and timing. It is nevertheless a miss
+that the slice did not have before.
 
-We think the change is worth making. It removes about 1,400 cells and 800
-flip-flops, the flip-flops being the scarcer resource, for a step that comes
-up to one frame later, and it leaves every rule of the tracking as it is.
+Per lane the aligner saves 113 cells and 54 flip-flops, and the engine adds
+473 cells, 18 DPR16X4 and 114 flip-flops, so sixteen lanes net about 1,335
+cells and 750 flip-flops. The review's budget was 1,330 cells and 804
+flip-flops. The flip-flops fall short by 54, because the registered entry
+takes 66 and addressing the memories by the pointer instead of a registered
+lane number saves 12. Without the register the engine reached 80.1 MHz, its
+worst path running from the voted pointer through the memory read, the vote
+and 11 LUT levels of decision into the write data. With the register and the
+decision written as nested rules it reached 97.4 MHz, and decoding each
+branch of the rules once brought it to 101.0 MHz, where its worst path lies
+in the scan. The decoded rules alone, without the register, gave 80.9 MHz.
+
+The whole design (``make synth pack-check``) packs to 68,177 logic cells
+(TRELLIS_COMB, 81.5 %) and 47,926 flip-flops, against 69,644 and 48,676
+before, so the flat netlist saves 1,467 cells and 750 flip-flops.
+
+The aligner's triplicated group is 64 bits and the engine's 149, and the
+triplication check counts the engine's memory copies as the group
+``core.engine.track``.
+
+Tests run for this change, each seed as a run of its own:
+
+* ``make lint`` passes in Verilator, Icarus and yosys-slang.
+* The unit testbench's short list (``make unit-lane``) passes, and every
+  planted case fails as it should.
+* The long list, run before and after the change, gives the same outcome
+  and the same first locks in every case. ``drift_bounded_early`` fails on
+  the same three seeds (4301, 4305 and 4319), each with one uncorrectable
+  frame. Only the cases with line errors moved: the damaged frames per run
+  of the two cases with errors and drift are 34 to 71 and 30 to 73, against
+  32 to 69 and 29 to 73 before, and the worst offset of ``errors`` is 250 ps
+  against 233 ps, with a limit of 450 ps.
+* A planted swap of ``low`` and ``high`` on the lane's bus is caught by the
+  tap check of the drift case. A planted ``TRACK_SETTLE`` of 6 is not caught
+  by any drift case.
+* The triplication check (``make tmr-check``) passes. It fails on a units
+  list without ``core.engine.track`` and on the netlist with one memory copy
+  taken out.
+* The top-level smoke set (``make -C tb/top smoke``) passes, 25 of 25, and
+  the four-state run (``make fourstate``) passes with the memories starting
+  at zero.
+
+Not built yet: the kept testbench check of the handshake above with its
+planted lane, a check of the decisions against a C++ copy of the rules
+(which would catch a wrong ``TRACK_SETTLE``), losses timed into the cycles v
+to v + 3, upset runs that flip bits of the memory copies (the testbench finds
+its upset targets among the ``tmr_register`` copies only, so the engine's
+registered entry is flipped but the memories are not), and the four-state
+run with the memories started at X.
 
 Proposed: bit slip in the capture
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -1,4 +1,4 @@
-// Shared eye scan engine, serving the sixteen lane aligners one at a time.
+// Shared eye scan and tracking decisions for the sixteen lane aligners.
 module align_engine
   import lane_pkg::*;
 (
@@ -8,7 +8,7 @@ module align_engine
   output logic [LANES*ENGINE_DOWN_BITS-1:0] lanes_down
 );
 
-  localparam int COPY_BITS = ENGINE_FEED_BITS + ENGINE_BITS;
+  localparam int COPY_BITS = TRACK_FEED_BITS + ENGINE_FEED_BITS + ENGINE_BITS;
 
   logic [COPY_BITS-1:0]      state_a, state_b, state_c;
   logic [COPY_BITS-1:0]      voted;
@@ -17,6 +17,8 @@ module align_engine
   engine_state_t             n;
   engine_feed_t              feed;
   engine_feed_t              feed_next;
+  track_feed_t               t;
+  track_feed_t               t_next;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [ENGINE_UP_BITS-1:0] selected;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -30,8 +32,8 @@ module align_engine
 
   vote3 #(.WIDTH(COPY_BITS)) voter (.a(state_a), .b(state_b), .c(state_c), .q(voted));
 
-  assign {feed, s} = voted;
-  assign next      = {feed_next, n};
+  assign {t, feed, s} = voted;
+  assign next         = {t_next, feed_next, n};
 
   // LANE REQUESTS
   // The requests and the bus of the served lane are registered inside the
@@ -212,13 +214,169 @@ module align_engine
     end
   end
 
+  // TRACKING
+  // visit steps through the lanes, one a cycle, and every delivering lane
+  // has at most one result in 18 cycles, so each result is visited once.
+  // The bus and the voted entry of the visited lane are registered, and in
+  // the next cycle the decision is written back to all three copies. The
+  // entry is registered because the read, the decision and the write did not
+  // fit in one core cycle.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [ENGINE_UP_BITS-1:0] visited;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                      entry_write;
+  logic [3:0]                written;            // lane visited in the cycle before
+  track_entry_t              entry_a, entry_b, entry_c;
+  track_entry_t              entry_read;
+  track_entry_t              entry;
+  track_entry_t              entry_next;
+  logic                      step;
+  logic                      recentre;
+  logic                      down;
+
+  assign visited     = lanes_up[t.visit*ENGINE_UP_BITS +: ENGINE_UP_BITS];
+  assign entry_write = !reset;
+  assign written     = t.visit - 4'd1;
+  assign entry       = t.entry;
+
+  tmr_memory #(.WIDTH(TRACK_BITS), .DEPTH(LANES)) track_copy_a (
+    .clk, .write(entry_write), .write_address(written), .write_data(entry_next),
+    .read_address(t.visit), .read_data(entry_a));
+  tmr_memory #(.WIDTH(TRACK_BITS), .DEPTH(LANES)) track_copy_b (
+    .clk, .write(entry_write), .write_address(written), .write_data(entry_next),
+    .read_address(t.visit), .read_data(entry_b));
+  tmr_memory #(.WIDTH(TRACK_BITS), .DEPTH(LANES)) track_copy_c (
+    .clk, .write(entry_write), .write_address(written), .write_data(entry_next),
+    .read_address(t.visit), .read_data(entry_c));
+
+  vote3 #(.WIDTH(TRACK_BITS)) track_voter (.a(entry_a), .b(entry_b), .c(entry_c), .q(entry_read));
+
+  // Random errors vote early and late alike and also hit steady bits, while
+  // a drifting sampling point votes one way only. The tally therefore gains
+  // one for a vote its way and loses two for a contrary vote or a sign of
+  // noise, and a step needs TRACK_TALLY net. On a calm link, with no step and
+  // no noise for TRACK_CALM periods, one vote asks for a step, and once a step
+  // has shown the direction of the drift a correction without a contrary vote
+  // counts for that direction too, because corrections come about six times
+  // as often as votes. Noise within TRACK_DOUBT frames of such a step takes
+  // it back, since the first errors of a noisy link look like a vote. The
+  // trend lapses after 64 x 256 frames without a step, long before a drift
+  // could carry the sampling point across the eye to the other edge.
+  logic       judged;
+  logic       noise;
+  logic       calm;
+  logic       vote_up;
+  logic       vote_down;
+  logic       agrees;
+  logic       opposes;
+  logic       tally_full;
+  logic       step_up;
+  logic       step_down;
+  logic       recalling;
+  logic       settling;
+  logic       stepping;
+  logic       rest;
+  logic       lowering;
+  logic       turning;
+  logic       raising;
+  logic       guarded;      // the step would leave the tap range, so the lane re-centres
+  logic       ageing;
+
+  assign judged     = t.delivering && t.pending;
+  assign noise      = t.leading && t.trailing;
+  assign vote_up    = t.trailing && !t.leading;
+  assign vote_down  = t.leading && !t.trailing;
+  assign calm       = entry.age >= TRACK_CALM;
+  assign agrees     = entry.lean ? vote_down : vote_up;
+  assign opposes    = entry.lean ? vote_up : vote_down;
+  assign tally_full = agrees && entry.tally == TRACK_TALLY - 4'd1;
+  assign step_up    = (tally_full && !entry.lean)
+                   || (calm && (vote_up || (entry.trend && !entry.heading && t.repaired && !t.leading)));
+  assign step_down  = (tally_full && entry.lean)
+                   || (calm && (vote_down || (entry.trend && entry.heading && t.repaired && !t.trailing)));
+
+  // The rules are tried in order: a recall, the settling count, a step, and
+  // the tally. Each branch is decoded on its own, so that every field is
+  // chosen by one multiplexer.
+  assign recalling  = entry.recall && t.idle;
+  assign settling   = !recalling && entry.settle != 3'd0;
+  assign stepping   = !recalling && entry.settle == 3'd0 && t.idle && (step_up || step_down);
+  assign rest       = !recalling && entry.settle == 3'd0 && !stepping;
+  assign lowering   = rest && (noise || (opposes && entry.tally != 4'd0));
+  assign turning    = rest && !noise && opposes && entry.tally == 4'd0;
+  assign raising    = rest && agrees && entry.tally != TRACK_TALLY - 4'd1;
+  assign guarded    = step_down ? t.low : t.high;
+  assign ageing     = t.period && entry.age != 6'd63;
+
+  always_comb begin
+    entry_next = entry;
+    if (judged) begin
+      entry_next.doubt   = stepping ? ((!guarded && calm && !tally_full) ? TRACK_DOUBT : 5'd0)
+                         : (noise || entry.doubt == 5'd0) ? 5'd0 : entry.doubt - 5'd1;
+      entry_next.recall  = !recalling && (entry.recall || (noise && entry.doubt != 5'd0));
+      entry_next.tally   = stepping ? 4'd0
+                         : lowering ? ((entry.tally > 4'd2) ? entry.tally - 4'd2 : 4'd0)
+                         : turning  ? 4'd1
+                         : raising  ? entry.tally + 4'd1
+                         : entry.tally;
+      entry_next.lean    = turning ? !entry.lean : entry.lean;
+      entry_next.trend   = stepping || (entry.trend && !noise && !(t.period && entry.age == 6'd63));
+      entry_next.age     = (stepping || noise) ? 6'd0 : ageing ? entry.age + 6'd1 : entry.age;
+      entry_next.settle  = (recalling || stepping) ? TRACK_SETTLE : settling ? entry.settle - 3'd1 : entry.settle;
+      entry_next.heading = recalling ? !entry.heading : stepping ? step_down : entry.heading;
+    end
+
+    // a lane that does not deliver starts from a clear entry
+    if (!t.delivering) entry_next = '0;
+  end
+
+  // A recall steps back against the heading. At either end of the tap range
+  // a step re-centres instead, down meaning from the top.
+  assign step     = judged && (recalling || (stepping && !guarded));
+  assign recentre = judged && stepping && guarded;
+  assign down     = judged && (recalling ? !entry.heading : stepping && (step_down ? !t.low : t.high));
+
+  always_comb begin
+    t_next            = t;
+    t_next.entry      = entry_read;
+    t_next.visit      = t.visit + 4'd1;
+    t_next.delivering = visited[UP_DELIVERING];
+    t_next.pending    = visited[UP_PENDING];
+    t_next.leading    = visited[UP_LEADING];
+    t_next.trailing   = visited[UP_TRAILING];
+    t_next.repaired   = visited[UP_REPAIRED];
+    t_next.period     = visited[UP_PERIOD];
+    t_next.idle       = visited[UP_IDLE];
+    t_next.low        = visited[UP_LOW];
+    t_next.high       = visited[UP_HIGH];
+    t_next.step       = step;
+    t_next.recentre   = recentre;
+    t_next.down       = down;
+  end
+
   // COMMANDS TO THE LANES
+  // Every lane gets take at its visit, from the pointer alone, and a command
+  // two cycles later. Only a delivering lane reads them so, and the engine
+  // never serves a delivering lane. A queued lane takes the take pulse for
+  // serve and stays put, because toward is low for every lane but the served.
+  logic [LANES-1:0] at_visit;
+  logic [LANES-1:0] commanded;
+
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      lanes_down[k*ENGINE_DOWN_BITS + DOWN_SERVE]     = s.serve && s.lane == 4'(k);
-      lanes_down[k*ENGINE_DOWN_BITS + DOWN_RELOCK]    = s.relock && s.lane == 4'(k);
-      lanes_down[k*ENGINE_DOWN_BITS + DOWN_TOWARD]    = s.serve && s.lane == 4'(k) && feed.lane_tap != s.goal;
-      lanes_down[k*ENGINE_DOWN_BITS + DOWN_BELOW]     = s.goal < feed.lane_tap;
+      at_visit[k]  = t.visit == 4'(k);
+      commanded[k] = t.visit == 4'((k + 2) % LANES);
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      lanes_down[k*ENGINE_DOWN_BITS + DOWN_SERVE]  = (s.serve && s.lane == 4'(k)) || at_visit[k];
+      lanes_down[k*ENGINE_DOWN_BITS + DOWN_RELOCK] = (s.relock && s.lane == 4'(k)) || (t.recentre && commanded[k]);
+      lanes_down[k*ENGINE_DOWN_BITS + DOWN_TOWARD] = (s.serve && s.lane == 4'(k) && feed.lane_tap != s.goal)
+                                                  || (t.step && commanded[k]);
+      lanes_down[k*ENGINE_DOWN_BITS + DOWN_BELOW]  = (s.serve && s.lane == 4'(k) && s.goal < feed.lane_tap)
+                                                  || (t.down && commanded[k]);
     end
   end
 

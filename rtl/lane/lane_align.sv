@@ -52,8 +52,8 @@ module lane_align
   localparam int COPY_BITS = 2 + FEED_BITS + LANE_BITS;
 
   // Mode START with the tap load pending, and the input registers cleared.
-  localparam logic [COPY_BITS-1:0] COPY_RESET = {2'b00, {FEED_BITS{1'b0}}, 1'b0, 5'd0, 1'b0, 4'd0, 1'b0, 1'b0, 6'd0,
-                                                 3'd0, 1'b0, 1'b0, 4'd0, 1'b0, 1'b1, 2'b00, 4'd0, 7'd1, TAP_START,
+  localparam logic [COPY_BITS-1:0] COPY_RESET = {2'b00, {FEED_BITS{1'b0}}, 1'b0,
+                                                 1'b0, 1'b0, 4'd0, 1'b0, 1'b1, 2'b00, 4'd0, 7'd1, TAP_START,
                                                  5'd0, 3'd0, 5'd0, MODE_START};
 
   logic [COPY_BITS-1:0] state_a, state_b, state_c;
@@ -138,14 +138,26 @@ module lane_align
   // an upset there is outvoted like one in the state. The vote steps count
   // judge down from VOTE_STEPS + 1 to 2, and judge is 1 in the cycle after
   // the votes are registered.
+  //
+  // The flags of a delivered frame are held for the engine until the next
+  // frame's flags, and pending is set with them. A take in the first cycle
+  // of pending is ignored, because it answers a visit that saw pending
+  // clear, and the engine only decides on the pending it registered.
+  logic take;
+
+  assign take = feed.serve && feed.judge != 3'd1;
+
   always_comb begin
     feed_next.half       = rd_level >= FIFO_HALF;
     feed_next.fed        = !rs_valid ? FED_NONE : !rs_header_ok ? FED_HEADER : rs_uncorrectable ? FED_CODE : FED_GOOD;
     feed_next.usable     = rs_valid ? !rs_uncorrectable : feed.usable;
     feed_next.corrected  = rs_valid ? !rs_uncorrectable && rs_corrected != 3'd0 : feed.corrected;
     feed_next.judge      = (rs_valid && delivering) ? VOTE_STEPS + 3'd1 : (feed.judge != 3'd0) ? feed.judge - 3'd1 : 3'd0;
-    feed_next.leading    = feed.judge == 3'd2 && feed.usable && (seen[1] || leading_bits != 8'd0);
-    feed_next.trailing   = feed.judge == 3'd2 && feed.usable && (seen[0] || trailing_bits != 8'd0);
+    feed_next.leading    = feed.judge == 3'd2 ? feed.usable && (seen[1] || leading_bits != 8'd0) : feed.leading;
+    feed_next.trailing   = feed.judge == 3'd2 ? feed.usable && (seen[0] || trailing_bits != 8'd0) : feed.trailing;
+    feed_next.repaired   = feed.judge == 3'd2 ? feed.corrected : feed.repaired;
+    feed_next.period     = feed.judge == 3'd2 ? frame_count[7:0] == 8'd0 : feed.period;
+    feed_next.pending    = delivering && (feed.judge == 3'd2 || (feed.pending && !take));
     feed_next.serve      = engine_down[DOWN_SERVE];
     feed_next.relock     = engine_down[DOWN_RELOCK];
     feed_next.toward     = engine_down[DOWN_TOWARD];
@@ -179,19 +191,8 @@ module lane_align
   logic advance_late;
   logic wrap;
   logic stepping;
-  logic judged;
-  logic noise;
-  logic calm;
-  logic vote_up;
-  logic vote_down;
-  logic agrees;
-  logic opposes;
-  logic tally_full;
-  logic step_up;
-  logic step_down;
+  logic leaving;          // a delivering lane stops delivering at this edge
   logic [6:0] count_step;
-  logic       lower;
-  logic [3:0] tally_step;
 
   assign header_good = header_seen;
 
@@ -213,48 +214,13 @@ module lane_align
   assign move_slot = s.cycle == 5'd0 || s.cycle == 5'd4 || s.cycle == 5'd8 || s.cycle == 5'd12;
   assign wrap      = s.count == OFFSETS - 7'd1;
   assign count_step = s.count + {{6{stepping}}, 1'b1};   // down while stepping, up in the search
-
-  // Random errors vote early and late alike and also hit steady bits, while
-  // a drifting sampling point votes one way only. The tally therefore gains
-  // one for a vote its way and loses two for a contrary vote or a sign of
-  // noise, and a step needs TRACK_TALLY net. On a calm link, with no step and
-  // no noise for TRACK_CALM periods, one vote asks for a step, and once a step
-  // has shown the direction of the drift a correction without a contrary vote
-  // counts for that direction too, because corrections come about six times
-  // as often as votes. Noise within TRACK_DOUBT frames of such a step takes
-  // it back, since the first errors of a noisy link look like a vote. The
-  // trend lapses after 64 x 256 frames without a step, long before a drift
-  // could carry the sampling point across the eye to the other edge.
-  assign judged     = feed.judge == 3'd1;
-  assign noise      = feed.leading && feed.trailing;
-  assign vote_up    = feed.trailing && !feed.leading;
-  assign vote_down  = feed.leading && !feed.trailing;
-  assign calm       = s.age >= TRACK_CALM;
-  assign agrees     = s.lean ? vote_down : vote_up;
-  assign opposes    = s.lean ? vote_up : vote_down;
-  assign lower      = noise || opposes;
-  assign tally_step = s.tally + {lower, lower, lower, !lower};   // two off or one on
-  assign tally_full = agrees && s.tally == TRACK_TALLY - 4'd1;
-  assign step_up    = (tally_full && !s.lean)
-                   || (calm && (vote_up || (s.trend && !s.direction && feed.corrected && !feed.leading)));
-  assign step_down  = (tally_full && s.lean)
-                   || (calm && (vote_down || (s.trend && s.direction && feed.corrected && !feed.trailing)));
+  assign leaving    = rd_error || realign || lane_disable || (feed.fed == FED_HEADER && s.run == LOSS_RUN - 4'd1);
 
   always_comb begin
     n            = s;
     n.lost       = 1'b0;
     advance      = 1'b0;
     advance_late = 1'b0;
-
-    if (!delivering) begin
-      n.doubt  = 5'd0;
-      n.recall = 1'b0;
-      n.tally  = 4'd0;
-      n.lean   = 1'b0;
-      n.trend  = 1'b0;
-      n.age    = 6'd0;
-      n.settle = 3'd0;
-    end
 
     // frame cadence
     if (framing) begin
@@ -277,57 +243,6 @@ module lane_align
 
     // search, presented frame
     if (tick && s.mode == MODE_SEARCH && counting && !header_good) advance = 1'b1;
-
-    // tracking, one step away from the edge the votes point to, on the
-    // votes of a frame fed while delivering
-    if (judged && delivering) begin
-      if (frame_count[7:0] == 8'd0) begin
-        if (s.age == 6'd63) n.trend = 1'b0;
-        else                n.age   = s.age + 6'd1;
-      end
-      if (s.doubt != 5'd0) n.doubt = s.doubt - 5'd1;
-      if (noise) begin
-        n.trend = 1'b0;
-        n.age   = 6'd0;
-        if (s.doubt != 5'd0) begin
-          n.doubt  = 5'd0;
-          n.recall = 1'b1;
-        end
-      end
-
-      if (s.recall && s.count == 7'd0 && !s.move && s.loading == 4'd0) begin
-        n.recall    = 1'b0;
-        n.settle    = TRACK_SETTLE;
-        n.direction = !s.direction;
-        n.count     = TRACK_STEP;
-      end else if (s.settle != 3'd0) begin
-        n.settle = s.settle - 3'd1;
-      end else if (s.count == 7'd0 && !s.move && s.loading == 4'd0 && (step_up || step_down)) begin
-        n.doubt     = 5'd0;
-        n.tally     = 4'd0;
-        n.trend     = 1'b1;
-        n.age       = 6'd0;
-        n.settle    = TRACK_SETTLE;
-        n.direction = step_down;
-        if (step_down && s.tap < TAP_GUARD + TRACK_STEP) begin
-          n.upward  = 1'b1;
-          n.loading = LOAD_WAIT;
-        end else if (step_up && s.tap > 7'd127 - TAP_GUARD - TRACK_STEP) begin
-          n.upward  = 1'b0;
-          n.loading = LOAD_WAIT;
-        end else begin
-          n.count     = TRACK_STEP;
-          n.doubt     = (calm && !tally_full) ? TRACK_DOUBT : 5'd0;
-        end
-      end else if (noise || (opposes && s.tally != 4'd0)) begin
-        n.tally = (s.tally > 4'd2) ? tally_step : 4'd0;
-      end else if (opposes) begin
-        n.lean  = !s.lean;
-        n.tally = 4'd1;
-      end else if (agrees && s.tally != TRACK_TALLY - 4'd1) begin
-        n.tally = tally_step;
-      end
-    end
 
     // RS feedback
     if (feed.fed != FED_NONE) begin
@@ -444,6 +359,19 @@ module lane_align
       n.loadn = 1'b1;
     end
 
+    // Tracking command from the engine. A loss in the same cycle wins, and
+    // the engine clears the lane's entry at its next visit.
+    if (delivering && !leaving) begin
+      if (feed.toward) begin
+        n.direction = feed.below;
+        n.count     = TRACK_STEP;
+      end
+      if (feed.relock) begin
+        n.upward  = !feed.below;
+        n.loading = LOAD_WAIT;
+      end
+    end
+
     // The decoder restarts its elinks on the lost pulse, and the pulse does
     // not pass through the RS decoder. A loss while a delivered frame is
     // still in there is therefore pulsed one cycle after that frame's
@@ -547,6 +475,15 @@ module lane_align
     engine_up[UP_UNCORRECTABLE]         = rs_uncorrectable;
     engine_up[UP_CORRECTED +: 3]        = rs_corrected;
     engine_up[UP_TAP +: 7]              = s.tap;
+    engine_up[UP_DELIVERING]            = delivering;
+    engine_up[UP_PENDING]               = feed.pending;
+    engine_up[UP_LEADING]               = feed.leading;
+    engine_up[UP_TRAILING]              = feed.trailing;
+    engine_up[UP_REPAIRED]              = feed.repaired;
+    engine_up[UP_PERIOD]                = feed.period;
+    engine_up[UP_IDLE]                  = s.count == 7'd0 && !s.move && s.loading == 4'd0;
+    engine_up[UP_LOW]                   = s.tap < TAP_GUARD + TRACK_STEP;
+    engine_up[UP_HIGH]                  = s.tap > 7'd127 - TAP_GUARD - TRACK_STEP;
   end
 
 endmodule

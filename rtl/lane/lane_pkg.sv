@@ -44,7 +44,7 @@ package lane_pkg;
   localparam logic [3:0] SCAN_LAST     = 4'd15;
   localparam logic [6:0] SCAN_FRAMES   = 7'd16;
   localparam logic [6:0] TRACK_STEP    = 7'd8;       // taps per tracking step
-  localparam logic [2:0] TRACK_SETTLE  = 3'd6;       // frames left out after a step, for the move and the pipeline
+  localparam logic [2:0] TRACK_SETTLE  = 3'd7;       // frames left out after a step, for the move and the pipeline
   localparam logic [3:0] TRACK_TALLY   = 4'd10;      // net votes for a step on a noisy link
   localparam logic [5:0] TRACK_CALM    = 6'd4;       // 256-frame periods without a step or noise before one vote steps
   localparam logic [4:0] TRACK_DOUBT   = 5'd31;      // frames after such a step in which noise takes it back
@@ -60,13 +60,6 @@ package lane_pkg;
   // LANE STATE
   typedef struct packed {
     logic       stretch;    // this frame period reads one word more
-    logic [4:0] doubt;      // frames in which noise takes back a step on one vote or the trend
-    logic       recall;     // noise came, so that step is to be taken back
-    logic [3:0] tally;      // net votes for the lean since the last step
-    logic       lean;       // the tally counts early votes (step down)
-    logic       trend;      // the last tracking step is recent, and direction holds it
-    logic [5:0] age;        // 256-frame periods since that step or the last sign of noise
-    logic [2:0] settle;     // frames to pass before votes count again
     logic       request;    // re-centre toggle to the capture side
     logic       upward;     // direction of that re-centre
     logic [3:0] loading;    // cycles until the capture side has loaded the tap
@@ -94,6 +87,9 @@ package lane_pkg;
     logic [2:0] judge;      // vote steps left for that frame, 1 once its votes are complete
     logic       leading;    // a corrected bit equal to the bit after it (early vote or steady)
     logic       trailing;   // a corrected bit equal to the bit before it (late vote or steady)
+    logic       repaired;   // corrected, held with the flags for the engine
+    logic       period;     // frame_count[7:0] was 0 when the flags were registered
+    logic       pending;    // the flags wait for the engine's visit
     logic       serve;
     logic       relock;
     logic       toward;     // the engine's goal differs from the tap
@@ -140,6 +136,40 @@ package lane_pkg;
 
   localparam int ENGINE_FEED_BITS = $bits(engine_feed_t);
 
+  // TRACKING ENTRY OF ONE LANE
+  typedef struct packed {
+    logic [4:0] doubt;      // frames in which noise takes back a step on one vote or the trend
+    logic       recall;     // noise came, so that step is to be taken back
+    logic [3:0] tally;      // net votes for the lean since the last step
+    logic       lean;       // the tally counts early votes (step down)
+    logic       trend;      // the last tracking step is recent, and heading holds it
+    logic [5:0] age;        // 256-frame periods since that step or the last sign of noise
+    logic [2:0] settle;     // frames to pass before votes count again
+    logic       heading;    // direction of the last step, 1 for down
+  } track_entry_t;
+
+  localparam int TRACK_BITS = $bits(track_entry_t);
+
+  // TRACKING REGISTERS OF THE ENGINE
+  typedef struct packed {
+    track_entry_t entry;      // entry of the lane visited in the cycle before
+    logic [3:0]   visit;      // lane whose bus and entry are registered in this cycle
+    logic         delivering; // bus of the lane visited in the cycle before
+    logic         pending;
+    logic         leading;
+    logic         trailing;
+    logic         repaired;
+    logic         period;
+    logic         idle;
+    logic         low;
+    logic         high;
+    logic         step;       // command to the lane visited two cycles before
+    logic         recentre;
+    logic         down;
+  } track_feed_t;
+
+  localparam int TRACK_FEED_BITS = $bits(track_feed_t);
+
   // LANE TO ENGINE
   localparam int UP_QUEUE         = 0;    // locked, waiting for the scan
   localparam int UP_RESULT        = 1;    // RS feedback of one frame
@@ -147,13 +177,23 @@ package lane_pkg;
   localparam int UP_UNCORRECTABLE = 3;
   localparam int UP_CORRECTED     = 4;    // three bits
   localparam int UP_TAP           = 7;    // seven bits
-  localparam int ENGINE_UP_BITS   = 14;
+  localparam int UP_DELIVERING    = 14;
+  localparam int UP_PENDING       = 15;   // the votes of a delivered frame wait for the engine
+  localparam int UP_LEADING       = 16;
+  localparam int UP_TRAILING      = 17;
+  localparam int UP_REPAIRED      = 18;   // that frame was correctable and RS corrected a symbol
+  localparam int UP_PERIOD        = 19;
+  localparam int UP_IDLE          = 20;   // no tap move or re-centre in progress
+  localparam int UP_LOW           = 21;   // tap below 16
+  localparam int UP_HIGH          = 22;   // tap above 111
+  localparam int ENGINE_UP_BITS   = 23;
 
   // ENGINE TO LANE
-  localparam int DOWN_SERVE       = 0;
-  localparam int DOWN_RELOCK      = 1;
-  localparam int DOWN_TOWARD      = 2;    // move the tap towards the goal
-  localparam int DOWN_BELOW       = 3;    // the goal is below the tap
+  // A delivering lane reads the bits with their second meaning.
+  localparam int DOWN_SERVE       = 0;    // or take, the lane is visited
+  localparam int DOWN_RELOCK      = 1;    // or re-centre
+  localparam int DOWN_TOWARD      = 2;    // move the tap towards the goal, or step 8 taps
+  localparam int DOWN_BELOW       = 3;    // the goal is below the tap, or down
   localparam int ENGINE_DOWN_BITS = 4;
 
   /* verilator lint_on UNUSEDPARAM */

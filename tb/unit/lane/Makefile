@@ -4,6 +4,7 @@ RTL := $(ROOT)/rtl
 
 RTL_SOURCES := $(RTL)/vote3.sv \
                $(RTL)/common/tmr_register.sv \
+               $(RTL)/common/tmr_memory.sv \
                $(RTL)/lane/lane_pkg.sv \
                $(RTL)/lane/lane_fifo_pkg.sv \
                $(RTL)/lane/lane_capture_next.sv \
@@ -34,8 +35,8 @@ lint:
 	  $(RTL)/lane/lane_fifo_crossing.sv $(RTL)/lane/lane_fifo.sv --top-module lane_fifo
 	verilator --lint-only -Wall $(RTL)/vote3.sv $(RTL)/common/tmr_register.sv $(RTL)/lane/lane_pkg.sv \
 	  $(RTL)/lane/lane_align.sv --top-module lane_align
-	verilator --lint-only -Wall $(RTL)/vote3.sv $(RTL)/common/tmr_register.sv $(RTL)/lane/lane_pkg.sv \
-	  $(RTL)/lane/align_engine.sv --top-module align_engine
+	verilator --lint-only -Wall $(RTL)/vote3.sv $(RTL)/common/tmr_register.sv $(RTL)/common/tmr_memory.sv \
+	  $(RTL)/lane/lane_pkg.sv $(RTL)/lane/align_engine.sv --top-module align_engine
 	@mkdir -p $(BUILD)
 	iverilog -g2012 -o $(BUILD)/lane_iverilog.vvp $(RTL_SOURCES)
 	yosys -q -p "read_slang --keep-hierarchy $(RTL_SOURCES) --top lane_align --top align_engine --top lane_fifo"
