@@ -75,13 +75,20 @@ if os.environ.get("FLA_REGIONS", "0") == "1":
             regions[name] = (int(x0), int(y0), int(x1), int(y1))
             ctx.createRectangularRegion(name, int(x0), int(y0), int(x1), int(y1))
 
+    # The elink datapath of lanes 2k and 2k + 1 is held with lane 2k.
     def copy_region(name):
         parts = name.split(".")
         for index, part in enumerate(parts[:-1]):
             found = re.fullmatch(r"(?:\w+_)?copy_([abc])", part)
             if found:
                 lane = re.fullmatch(r"lanes\[(\d+)\]", parts[1]) if parts[0] == "core" else None
-                unit = "lane" + lane.group(1) if lane else "shared"
+                pair = re.fullmatch(r"elink_pairs\[(\d+)\]", parts[1]) if parts[0] == "core" else None
+                if lane:
+                    unit = "lane" + lane.group(1)
+                elif pair:
+                    unit = "lane" + str(2 * int(pair.group(1)))
+                else:
+                    unit = "shared"
                 return unit + "." + found.group(1)
         return None
 

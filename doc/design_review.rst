@@ -9,8 +9,9 @@ the specification work, and row 28 from a review of the reworked lane
 aligner, held after its RTL was written and before it was taken in. Rows 29
 to 36 come from reviews of the area and timing rework (register file, record
 path, merge read path, FIFO scrubbers, aligner votes, builder word memory),
-held after their RTL was written, and rows 37 to 44 from the review of three
-proposed changes before their RTL. A test marked open is planned and not yet
+held after their RTL was written, rows 37 to 44 from the review of three
+proposed changes before their RTL, and rows 45 to 49 from the review of the
+proposed shared elink decoder datapath, also before its RTL. A test marked open is planned and not yet
 written or not yet passing; the README's known issues list it.
 
 .. list-table::
@@ -523,3 +524,58 @@ written or not yet passing; the README's known issues list it.
        reply is written, old or new, never mixed), and the read request is
        defined for the read opcode only.
      - ``tb_record_mux`` read against a completing group.
+   * - 45
+     - Proposed shared elink datapath: the spacing check moves to the held
+       start, but the tail still reloads at ``in_valid``. A frame 15 cycles
+       after a delivered frame that is not held is itself held and starts 16
+       cycles later, and a frame 16 cycles after a held one starts 16 later.
+       Both pass the check, and both reload the tail before the last load,
+       so character 7 is descrambled with the next frame's bits.
+     - minor
+     - The RS decoder's contract keeps frames 18 cycles apart, so only a
+       fault upstream reaches this. The registered ``in_valid`` is kept as
+       ``frame_arrived``, and the bench checks no arrival within 16 cycles
+       of a delivered arrival there, beside the 18-cycle check at the start.
+     - Open (not built): top-level arrival check, seen to fail once.
+   * - 46
+     - Proposed shared elink datapath: with ``slow_control`` on the raw
+       ``lock_lost``, the loss after a held frame meets the frame in its
+       start cycle. The position is cleared ahead of the frame, and a group
+       whose sixteenth frame is the last before the loss is dropped.
+     - minor
+     - ``slow_control`` takes the delayed pulse, as the sequencer does.
+     - Open (not built): builder bench, group completed by the last frame
+       before a header loss on a held lane, with a planted raw pulse.
+   * - 47
+     - Proposed shared elink datapath: the unaligned decode's writes move to
+       the result cycle, and step 7's result falls in the next start cycle.
+       If the stale clear moves with them, a restart there (mode change
+       after slot 0 took its comma with character 7, mode 2) is undone for
+       that slot, which decodes at its old phase instead of searching.
+     - minor
+     - The stale bit stays cleared in the decode cycle, as today.
+     - Open (not built): decoder bench case with a planted clear in the
+       result cycle.
+   * - 48
+     - Proposed shared elink datapath: the generate block ``pairs`` in
+       ``fla_core`` clashes with the transmitter's ``pairs`` signal. Slang,
+       Verilator and Icarus all reject a generate block named like a
+       variable of the same scope.
+     - minor
+     - The block is named ``elink_pairs`` (``core.elink_pairs[k].datapath``),
+       also in ``flow/tmr_units.txt``.
+     - Open (not built): ``make lint``.
+   * - 49
+     - Proposed shared elink datapath: the path from a lane's voted state
+       through the alignment memory and its voter back into the lane's next
+       state (``dp_aligned``) is not listed. With the memory copies in lane
+       2k's regions (X 2 to 21) and lane 2k + 1's copies at X 22 to 42 it
+       runs about 40 columns out and back, not 20, and no run could place
+       it: ``make ooc`` cannot place a pair and the full design does not
+       route.
+     - moderate
+     - The path and the distance are stated, and a flow-only wrapper unit
+       (two decoders and the datapath) is placed out of context at 96.2 MHz
+       before the change is taken. The slots registered a cycle ahead stay
+       the fallback.
+     - Open (not built): ``make ooc`` on the pair wrapper, seeds 1 to 4.

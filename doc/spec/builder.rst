@@ -3,7 +3,9 @@ Elink decoder and block builder
 
 Each lane slice turns its corrected frames into characters in one
 ``elink_decoder`` and packs them into blocks in one ``block_builder``. Both are
-time-shared over the elinks of the lane. The decoder issues *steps*, each of
+time-shared over the elinks of the lane, and the decoder's data path
+(``elink_datapath``) is shared further by the two lanes of a pair (shared
+elink datapath, below). The decoder issues *steps*, each of
 which names one slot and carries a character, a frame tick or an alignment
 event. The builder applies every step to that slot's context, held in small
 distributed memories with the control fields in three voted copies, and
@@ -13,7 +15,9 @@ Steps
 ^^^^^
 
 A frame time is 18 cycles. It starts with every delivered frame, in the cycle
-after the RS decoder's ``out_valid``, and after 18 cycles without one. While a lane delivers nothing,
+after the RS decoder's ``out_valid`` or, for a frame held to its lane's parity
+(shared elink datapath, below), one cycle later, and after 18 cycles without
+one. While a lane delivers nothing,
 its blocks therefore age once per 18 cycles, which is once per frame sent on
 the lane, as the model ages them. Frames that are not delivered start no frame
 time, because the aligner's search can space them 21 cycles apart, and a
@@ -65,14 +69,15 @@ Elink decoding
 ^^^^^^^^^^^^^^
 
 The decoder takes the RS decoder's output (``in_valid``, ``in_data`` and
-the tags) directly. ``frame_valid`` and the tags are the same inputs one
-cycle later, the cycle in which the descrambler used to present the frame,
-so every step below keeps its old cycle. The RS decoder holds ``out_data``
-until its next frame is loaded, which is never less than five cycles after
-``out_valid`` under its one-frame-per-18-cycles contract, so characters 0 to
-2 (taken 1, 3 and 5 cycles after ``in_valid``) are read from ``in_data``
-itself. The decoder keeps only bits 49:0, still scrambled, as
-``frame_data`` for characters 3 to 7. Each character is descrambled on its
+the tags) directly. ``frame_arrived`` is ``in_valid`` one cycle later, the
+cycle in which the descrambler used to present the frame, and
+``frame_valid``, the start of the frame's frame time, is the same cycle or,
+for a frame held to its lane's parity, the cycle after (shared elink
+datapath, below). The RS decoder holds ``out_data`` until at least five
+cycles after ``out_valid`` under its one-frame-per-18-cycles contract, so
+characters 0 and 1 (taken at most 2 and 4 cycles after ``in_valid``) are
+read from ``in_data`` itself. The decoder keeps bits 59:0, still scrambled,
+as ``frame_data`` for characters 2 to 7. Each character is descrambled on its
 way into the window, as the RS decoder's section on descrambling describes.
 Character register k copies character k in the cycle before its step loads
 the window and is zero in every other cycle, so the window takes the OR of
@@ -103,7 +108,7 @@ candidate, gives the sign. Two commas can only match together at positions 0
 and 9, with the same sign, so position 9 yields to position 0 and no general
 priority encoder is needed.
 
-One ``decode_8b10b`` serves the eight characters. Each step runs in four
+One ``decode_8b10b`` serves the eight characters of each lane of a pair. Each step runs in four
 cycles: the window is loaded, searched and cut, the character decoded, and in
 the fourth cycle the disparity, violation count and alignment loss are
 applied. The decode result is registered before it reaches the voted state,
@@ -120,27 +125,31 @@ before the next delivered frame, whose first steps then take nothing from the
 queue. If a frame came less than 16 cycles after a delivered one and no
 restart followed, the next delivered frame would hand a slot the bits of
 another slot. The top-level bench checks both rules on every lane in every
-case (exactly 18 cycles between delivered frames of one lock, and no frame
-within 15 cycles of a delivered one).
+case at ``frame_valid`` (exactly 18 cycles between delivered frames of one
+lock, and no frame within 15 cycles of a delivered one). The arrival rule of
+the shared datapath (below) is checked at ``frame_arrived``.
 
 The control state below is held in three ``tmr_register`` copies
 (``copy_a`` to ``copy_c``). One voter in ``elink_decoder`` gives the state,
 and the next state is computed once from it and loaded into all three copies.
 
-====================  ====  ==========================================
-Field                 Bits  Use
-====================  ====  ==========================================
-stale                 4     per slot, restarted and not decoded since
-mode                  2     mode of the frame time
-lost                  1     lane lock lost since the frame time began
-restart, first        2     frame-time flags for the ticks
-frame                 1     a delivered frame is being decoded
-decoded, realigned    2     a step result is due
-cycle                 5     0 to 17
-====================  ====  ==========================================
+=======================  ====  ==========================================
+Field                    Bits  Use
+=======================  ====  ==========================================
+stale                    4     per slot, restarted and not decoded since
+mode                     2     mode of the frame time
+lost                     1     lane lock lost since the frame time began
+restart, first           2     frame-time flags for the ticks
+frame                    1     a delivered frame is being decoded
+decoded, realigned       2     a step result is due
+searched                 1     the result of an unaligned decode is due
+held, late, lost_late    3     pair parity (shared elink datapath, below)
+cycle                    5     0 to 17
+=======================  ====  ==========================================
 
 The alignment of each slot is control state as well, but it lives in two
-memories of four entries, each held in three ``tmr_memory`` copies
+memories in the pair's ``elink_datapath``, each of eight entries (lane j of
+the pair in entries 4j to 4j + 3) and held in three ``tmr_memory`` copies
 (``phase_copy_a`` to ``_c`` and ``alignment_copy_a`` to ``_c``, one
 TRELLIS_DPR16X4 each). The copies are written with the same address and
 data and voted as they are read.
@@ -148,30 +157,38 @@ data and voted as they are read.
 ===========  ====  ==================================  ==============  ==============
 Memory       Bits  Fields                              Read at         Written by
 ===========  ====  ==================================  ==============  ==============
-phase        4     character phase, or search floor    the load slot   the decode
-alignment    4     aligned, disparity (1 positive),    the decode or   the decode and
-                   violations (0 to 3)                 result slot     the result
+phase        4     character phase, or search floor    the load slot   the result
+alignment    4     aligned, disparity (1 positive),    the decode      the result
+                   violations (0 to 3)                 slot
 ===========  ====  ==================================  ==============  ==============
 
 The decode of a step falls in an odd cycle and its result in the next even
 one, and the slot of both is the decoder's ``step_decode_slot`` in that
-cycle, so the alignment memory has one address and at most one write a
-cycle. A decode of an unaligned slot writes the comma phase, or zero without
-a comma, into the phase memory, and the comma's alignment and disparity with
-no violations into the alignment memory. The disparity and violations it
-writes without a comma are never read, because the slot stays unaligned. A
-result writes the new disparity, the violation count and the alignment,
-which the fourth violation in a row clears.
+cycle. Every decode writes in its result cycle. A decode of an unaligned
+slot writes the comma phase, or zero without a comma, into the phase memory,
+and the comma's alignment and disparity with no violations into the
+alignment memory. The comma fields are carried from the decode to the result
+in data registers for this. The disparity and violations it writes without a
+comma are never read, because the slot stays unaligned. A decode of an
+aligned slot writes the new disparity, the violation count and the
+alignment, which the fourth violation in a row clears. The decode reads the
+violation count with the disparity, and the count is carried to the result
+in two data flip-flops, so each memory has one read address a cycle.
 
 A restart cannot write four entries in one cycle, so it sets all four stale
 bits instead. A stale slot reads as unaligned with its floor at 9, and its
-next decode, which is then always an unaligned one, writes both memories and
-clears the bit. No decode falls in the cycle that starts a frame time, so a
-restart and the clear of a stale bit never meet.
+next decode, which is then always an unaligned one, clears the bit in the
+decode cycle and writes both memories in its result cycle. No decode falls in
+the cycle that starts a frame time, so a restart and the clear of a stale
+bit never meet. The clear must stay in the decode cycle. The result of step
+7 falls in the start cycle of the next frame time, and a restart there must
+leave all four slots stale, which a clear in the result cycle would undo for
+a slot that took its comma with character 7 (mode 2).
 
 The held frame, descrambler tail, bit history, character registers, window
 and decode results are data registers. They are single, because a flip in one of them does no more harm
-than a bit error on the elink.
+than a bit error on the elink. The carried violation count is data for the
+same reason, like ``code_error_q``.
 
 We reworked the decoder for area, and its outputs are the same in every
 cycle as long as frames keep to the spacing above. Synthesised alone
@@ -599,9 +616,10 @@ slice port yet.
 Verification
 ^^^^^^^^^^^^
 
-``make -C tb/unit/builder`` lints the decoder, the builder and the lane slice
-in Verilator, Icarus and Yosys (read_slang) and runs two Verilator benches
-linked with the reference model.
+``make -C tb/unit/builder`` lints the decoder pair, the builder and the lane
+slice in Verilator, Icarus and Yosys (read_slang) and runs two Verilator
+benches linked with the reference model, each on one lane of a datapath
+(shared elink datapath, below).
 
 * The decoder bench sends 300 random chunks per slot through a
   ``LaneSender`` with random bit skew and a random starting scrambler state in
@@ -1196,3 +1214,364 @@ every cycle with a front, and that the AND-OR port data equals the former
 multiplexer. The proof fails when either term of the hold, the choice of the
 head entry's slot or the lane keep is removed. Neither the side-by-side run
 nor the proof is part of the repository.
+
+Shared elink datapath
+^^^^^^^^^^^^^^^^^^^^^
+
+Lanes 2k and 2k + 1 form pair k and share one elink decoder data path. Each
+lane takes the cycles of one parity of a pair counter, ``turn``, so in every
+cycle one lane loads and decodes and the other searches and takes a result.
+The builder step path is not shared, and each lane keeps its own
+``block_builder``.
+
+The step path stays per lane because its context memories have one read port.
+The decoder's stages are each busy in only one parity, eight cycles in 18, but
+the builder takes a step for each of the eight characters and each of the four
+ticks, twelve steps in 18 cycles, with a step in every cycle from 3 to 9. Two
+lanes would need 24 step cycles in 18, and we found no cheap way to bring a
+lane down to the nine steps a pair allows:
+
+* Merging each slot's tick into its first character step leaves 8 steps in
+  modes 0 and 3, but 10 in mode 1 and 11 in mode 2, because slots without an
+  elink still tick. They must age and zero-fill an open block left from an
+  earlier mode, and the tick is what rewrites an upset context copy. The
+  merged step would also have to place a flush close, its trailer, a fresh
+  block and a data byte in one pass of ``block_step``.
+* Two characters per step gives 8 steps in every mode, but ``block_step``
+  would then place up to two data bytes and a split trailer and take two
+  chunk decisions per step, at about twice its size and depth.
+* A second read port is a second set of context copies, which is what a
+  second builder has.
+
+Module boundaries
+"""""""""""""""""
+
+``elink_decoder`` stays in each ``lane_slice`` as the lane's sequencer. It
+keeps the triplicated state and its next state, the frame hold, character
+registers, descrambler tail, bit history, ``slow_control``, the step output
+registers and the character output registers. ``elink_datapath``, one per pair
+in ``fla_core`` beside the two slices (``core.elink_pairs[k].datapath``), holds
+``turn``, the window, the comma search, the cut, ``decode_8b10b``, the decode
+and result registers, and the phase and alignment memories with eight
+entries, lane j of the pair in entries 4j to 4j + 3. The generate block is
+named ``elink_pairs`` because ``fla_core`` already has a signal ``pairs``,
+and slang, Verilator and Icarus all reject a generate block named like a
+variable of its scope.
+
+The instance paths ``core.lanes[n].slice`` stay as they were, and so do the
+builder, the buffer, the write queue, port A, the rings, the scrubber and the
+records, one per lane. The decoder takes ``lane_index[0]`` as ``pair_lane``.
+The ``lane_slice`` ports to the datapath, each passed straight to
+``elink_decoder``:
+
+==================  ====  =====  =============================================
+Port                Dir   Bits   Meaning
+==================  ====  =====  =============================================
+``dp_load``         out   1      the lane loads the window in this cycle
+``dp_bits``         out   19     earlier bits and descrambled step bits
+``dp_load_slot``    out   2      slot of the load
+``dp_load_stale``   out   1      that slot reads as unaligned, floor 9
+``dp_search``       out   1      the lane searches in this cycle
+``dp_decode``       out   1      the lane decodes in this cycle
+``dp_slot``         out   2      slot of the lane's decode or result
+``dp_stale``        out   1      that slot is stale
+``dp_decoded``      out   1      the lane's result is of an aligned decode
+``dp_searched``     out   1      the lane's result is of an unaligned decode
+``dp_turn``         in    1      voted pair parity
+``dp_aligned``      in    1      the decoding slot is aligned
+``dp_comma``        in    1      the decode found a comma
+``dp_loss``         in    1      fourth violation in a row, in a result cycle
+``dp_character``    in    10     byte, K flag and error of the decode
+==================  ====  =====  =============================================
+
+The outputs to the builder keep their names and timing. In a cycle with
+``turn`` = t, lane 1 - t is the front lane, which loads and decodes, and lane
+t the back lane, which searches and takes its result. The datapath takes every
+lane input from the lane whose part it is in that cycle, so a lane in any
+state cannot disturb its partner. The window load is the only data
+multiplexer between lanes (19 bits on ``turn``), and the memory addresses take
+the lane bit from ``turn``.
+
+Cadence
+"""""""
+
+``turn`` toggles in every cycle and is cleared by ``rst_core``, which both
+lanes of a pair share. Lane j starts the frame time of a frame only in a cycle
+with ``turn`` = j. It then loads and decodes in cycles with ``turn`` different
+from j, and searches and takes results in cycles with ``turn`` = j. A
+delivering lane presents its frames every 18 cycles, an even number, so the
+parity of its frame times is fixed from one lock to the next loss.
+
+The decoder registers ``in_valid`` as ``frame_arrived``. A frame that arrives
+on the lane's parity starts in that cycle. A frame that arrives on the other
+parity, delivered or not, is held for one cycle: ``held`` is set and the frame
+starts in the next cycle. ``frame_valid`` is the start, ``frame_arrived`` on
+the lane's parity or ``held``. What ``in_valid`` loads (``frame_data``, the
+tail, the nibble and the tags) is still loaded in the ``in_valid`` cycle, and
+only the start moves. Worst case, both RS decoders present a frame in cycle -1
+and lane 1 is held:
+
+=====  ====  =====================================  =====================================
+Cycle  turn  Lane 0                                 Lane 1
+=====  ====  =====================================  =====================================
+-1     1     RS ``out_valid``                       RS ``out_valid``, ``held`` set
+0      0     start, character 0 register            held cycle, no tick is issued
+1      1     load 0                                 start, character 0 register
+2      0     search 0                               load 0
+3      1     load 1, decode 0, tick slot 0          search 0
+4      0     search 1, result 0, tick slot 1        load 1, decode 0, tick slot 0
+5      1     load 2, decode 1, character 0 out      search 1, result 0, tick slot 1
+15     1     load 7, decode 6                       search 6, result 5
+16     0     search 7, result 6                     load 7, decode 6
+17     1     decode 7                               search 7, result 6
+18     0     result 7, next start                   decode 7
+19     1     load 0                                 result 7, next start
+=====  ====  =====================================  =====================================
+
+Ticks and characters are named in the cycle in which they reach the builder.
+Character 1 of a held frame is read 4 cycles after its ``out_valid``, within
+the RS decoder's hold, and character 2 would be read 6 cycles after it, so
+``frame_data`` keeps bits 59:0 and character 2 comes from there in every
+lane.
+
+A held lane's outputs are those of an unshared decoder one cycle later. The
+hold rules that make this exact:
+
+* The held cycle of a delivered frame issues no tick and starts no frame
+  time, as the start it stands for would not. The first delivered frame after
+  lock cuts a free-running frame time, and for a held lane the cut comes one
+  cycle later.
+* A frame time that begins with a held frame runs one cycle behind, and so
+  does the free-running frame time that follows the last delivered frame of a
+  lock. The state bit ``late`` marks them. The first frame time without a
+  frame ends after 17 cycles (``catch_up`` in ``elink_decoder``), where it has
+  no step left, so the free-running frame times after it have the timing of
+  an unshared decoder again and a relock at either parity is handled as
+  above. This needs no delivered frame within two frame times of a lock loss,
+  which holds because a relock alone takes 13 frames.
+* After a delivered frame the aligner pulses ``lock_lost`` two cycles after
+  the RS result, which is the start cycle of a held frame, where it would
+  restart the elinks before the frame is decoded. A pulse in a start that
+  runs behind (a held start, or a free-running start with ``late`` set) is
+  taken one cycle later (``lost_late``), and any other pulse at once, so every
+  loss lands in the frame time it lands in without sharing. ``slow_control``
+  takes the delayed pulse as well. With the raw pulse, a held frame and its
+  loss would meet in the start cycle, the group position would be cleared
+  ahead of the frame, and a group completed by the last frame before the loss
+  would be dropped.
+* ``mode``, ``sc_enable`` and the flush limit are sampled at the lane's own
+  start or ticks, one cycle late for a lane that runs behind.
+
+So, for the same frames and inputs, a lane's step and slow-control outputs
+are those of an unshared decoder one cycle later from its first held start to
+the end of the first frame time without a frame after its last delivered
+frame, and in the same cycle everywhere else. The inserted cycle (the held
+cycle) and the dropped one (cycle 17 of the catch-up frame time) carry no
+step. Two steps of one slot stay at least two cycles apart.
+
+Arrival spacing. A hold moves a frame by one cycle, and only between frames
+of different parity, so a spacing of k cycles at the RS output becomes k for
+even k and k - 1 or k + 1 for odd k at ``frame_valid``. Delivered frames of
+one lock stay exactly 18 cycles apart. The loads of ``in_valid`` do not move
+with the start, so a held frame's last load (cycle 15) comes 17 cycles after
+its own ``in_valid``, and the next frame's tail reload must not come before
+it. A frame arriving 16 cycles after a held delivered one, or 15 cycles after
+one that is not held, reloads the tail ahead of that load and spoils
+character 7, yet starts 16 cycles after the delivered start. The RS decoder's
+contract keeps its outputs at least 18 cycles apart, so this cannot happen
+in the design, but the top-level check must see it. The bench therefore
+checks both probes: delivered starts exactly 18 cycles apart and no start
+within 15 cycles of a delivered one at ``frame_valid``, and no arrival within
+16 cycles of a delivered arrival at ``frame_arrived``.
+
+Hazards
+"""""""
+
+* Two writes to the alignment memory. A decode of an unaligned slot used to
+  write both memories in its decode cycle, which in a pair carries the other
+  lane's result. Every decode now writes in its own result cycle, marked by
+  ``decoded`` or ``searched``, with the comma fields carried there in six data
+  flip-flops, so the memories have one write a cycle. The stale bit is still
+  cleared in the decode cycle (elink decoding, above). Every decode clears
+  it, which changes nothing for an aligned slot, so the clear does not wait
+  for the memory read.
+* Two reads of the alignment memory. The decoding lane reads disparity and
+  alignment while the other lane's result needs its violation count. The
+  decode reads all four bits and the count is carried to the result, so each
+  memory has one read address a cycle.
+* Read during write. The write address always names the other lane's entries
+  than the read addresses, so an asynchronous read never meets the write of
+  its own word. Within a lane a result writes at the end of its cycle, and
+  the lane's next load and decode of that slot come at least one cycle later.
+  The load in the decode's own cycle takes the comma phase through the
+  forward from ``comma_phase_q``.
+* Earlier bits. The window holds the other lane's bits when a lane loads, so
+  each lane keeps the last nine bits of its own previous step (``previous``,
+  9 flip-flops), which replaces ``window[8:0]`` in the choice of earlier bits.
+  The history queue is per lane.
+* Frame tick, flush tick, slot restart and mode change are decided by the
+  lane's own state and issued by its own output registers, and none of them
+  uses the datapath.
+* Context read-after-write and the word memory reuse bound. Each builder sees
+  its own lane's step stream unchanged or one cycle late, so two steps of one
+  slot are still at least two cycles apart, and the 22-cycle reuse bound is
+  untouched.
+* Status, events and records stay per lane. A lane that runs behind offers its
+  overflow records and its character events one cycle late. The order within
+  a lane is unchanged, and the order between lanes is decided by timing in the
+  record mux's round robin, as before.
+* A lane that realigns, is disabled or has lost its clock issues no load,
+  decode or write, and its partner's use of the datapath does not depend on
+  it, because each lane's cycles are fixed by ``turn`` alone.
+
+Triplication
+""""""""""""
+
+The pair adds ``turn`` and, per lane, eight bits to the decoder's copies:
+
+=======================  ====  ========================================  ==================
+State                    Bits  Use                                       Copies
+=======================  ====  ========================================  ==================
+``turn``                 1     pair parity                               three
+                                                                         ``tmr_register``
+                                                                         in the datapath
+``held``                 1     a frame held off the wrong parity starts  the lane's decoder
+                               in this cycle                             copies
+``late``                 1     the frame time runs one cycle behind      same
+``lost_late``            1     a loss pulse is taken in this cycle       same
+``searched``             1     the result of an unaligned decode is due  same
+``load_slot``,           4     slots of this cycle's load and decode,    same
+``decode_slot``                set a cycle ahead
+=======================  ====  ========================================  ==================
+
+``held`` and ``lost_late`` sample inputs for the next state, so they belong to
+the copied state. The memory write enables and addresses come from voted
+state only (``dp_decoded``, ``dp_searched`` and ``dp_slot`` from each lane's
+voter, the lane bit from ``turn``). ``flow/tmr_units.txt`` lists the phase and
+alignment groups under ``core.elink_pairs[*].datapath`` (8 each) with the
+datapath's ``turn`` group (8). The floorplan's copy rule sends every copy
+outside ``core.lanes`` to the shared regions, so ``constraints/floorplan.py``
+holds the copies of ``core.elink_pairs[k]`` in the regions of lane 2k.
+
+Timing
+""""""
+
+The slowest new path runs from a lane's voted state through the
+turn-selected decode address into the alignment memory, its voter,
+``decode_8b10b`` or ``dp_aligned``, and back into the decoding lane's next
+state and its three copies. The memory copies are held in lane 2k's regions
+(X 2 to 21 for pair 0), so for lane 2k + 1, whose copies lie at X 22 to 42,
+the path can run about 40 columns out and back. The load and decode slots are
+therefore state, set a cycle ahead, which takes the slot decode off these
+paths, and the stale clear no longer waits for the memory. Without them the
+pair placed alone reached 93.8 MHz (seed 1), on the path above into the
+stale bits.
+
+The full design is not placed with its copy regions yet, so the pair is
+placed out of context as a unit of its own (``elink_pair``, two
+``elink_decoder`` and one ``elink_datapath``, listed in
+``flow/ooc_units.txt`` and used by no other module). With ``make ooc
+OOC_UNITS="elink_pair lane_slice" OOC_SEEDS=1`` (static placer, seed 1):
+
+=================================  =====  =====  =======  =====  =====  ==========
+Unit                               LUT4   CCU2C  DPR16X4  FF     COMB   Fmax (MHz)
+=================================  =====  =====  =======  =====  =====  ==========
+``elink_decoder`` alone, 803a7b1   441    15     6        528    521    100.1
+``elink_pair``                     709    26     6        1094   815    97.7
+``lane_slice``, 803a7b1            2707   120    97       2537   3631   103.3
+``lane_slice``, without datapath   2501   120    91       2521   3389   97.5
+=================================  =====  =====  =======  =====  =====  ==========
+
+The 803a7b1 rows were run with the same flow on that commit. The pair's worst
+path on seed 1 starts at ``turn``, goes through the lane's start into the
+search enable and ends in ``decode_8b10b``, where synthesis folds
+``code_q`` into the 6b table, 10.24 ns against the 10.40 ns period. On seeds
+2 to 4 the pair reached 98.5, 92.9 and 104.4 MHz. Seed 3 misses on the same
+kind of path, from a lane's voted cycle through its search enable into the
+folded 6b table (10.77 ns). The lane slice's worst path is in the aligner's
+next state, outside the decoder.
+
+Resources
+"""""""""
+
+The whole design, synthesised and packed (``make synth pack-check``), against
+dd8fb8e (``runs/full-dd8fb8e``), whose RTL is that of the commit before this
+change:
+
+=============  ========  ==========  =======
+Resource       dd8fb8e   shared      change
+=============  ========  ==========  =======
+TRELLIS_COMB   69,644    68,068      -1,576
+TRELLIS_FF     48,676    48,980      +304
+TRELLIS_RAMW   1,622     1,574       -48
+LUT4           53,266    51,922      -1,344
+CCU2C          2,345     2,359       +14
+DP16KD         142       142         0
+=============  ========  ==========  =======
+
+That is 197 logic cells less per pair, against 219 estimated before the RTL.
+The pair placed alone gives 227 fewer cells than two decoders of 803a7b1 (815
+against 1,042) and 38 more flip-flops. The difference to the estimate is the
+state set a cycle ahead (four bits per lane, in three copies, and their next
+state) and the ``late`` rule, which together add 240 flip-flops to the design
+and part of the next-state logic. The triplication check passes with the
+moved groups (``make tmr-check``).
+
+Verification
+""""""""""""
+
+The decoder and builder benches drive one lane through ``decoder_tb_top``
+(``tb/unit/builder``), an ``elink_decoder`` with an ``elink_datapath`` whose
+other lane is idle, and every case passes as before. ``make -C
+tb/unit/builder lint`` lints ``elink_pair``. The planted comma disparity fault
+now sits in ``elink_datapath``.
+
+Not yet covered, and to be written from the rules above:
+
+* The decoder and builder benches driving a pair, two ``LaneSender`` streams
+  into two sequencers, one datapath and two builders, each lane compared with
+  its own model, every case with the second lane in a different mode, and the
+  check that two steps of one slot are never one cycle apart per lane.
+* A phase sweep with lane 1's frames at each of the 18 offsets from lane 0's,
+  each lane's outputs compared in every cycle with a one-lane run of the same
+  frames, one cycle later where the lane is held (as stated above). A planted
+  sequencer that never holds must fail it.
+* A per-cycle check that at most one lane loads, searches, decodes or writes
+  the memories in a cycle, with loads and decodes only on ``turn`` different
+  from the lane and searches and results only on ``turn`` equal to it, and
+  that no read address meets the write address of the same cycle. A planted
+  unaligned decode that writes in its decode cycle must fail it.
+* Lane 1 losing lock, searching with 21-cycle periods and relocking at the
+  other parity while lane 0 delivers, in every mode, with lane 0 identical in
+  every cycle to a run with lane 1 idle, and the same with lane 1 disabled and
+  with a realign written in each cycle of lane 0's frame time.
+* A loss on bad headers on a held lane, where a planted sequencer that takes
+  the pulse in the start cycle must fail (chunks truncated ahead of the last
+  frame), and a first delivered frame after lock with the free-running frame
+  time at cycle 2 in the held cycle, where a planted sequencer that issues
+  that tick must fail (a block ages twice and flushes a frame early). A held
+  lane's last delivered frame followed by a relock on the other parity, where
+  a planted sequencer without ``catch_up`` must fail.
+* A slow-control group completed by the last delivered frame before a loss on
+  bad headers, on a held lane, where a planted ``slow_control`` fed with the
+  raw pulse must fail (the group is missing).
+* In mode 2, slot 0 taking its comma with character 7 and the next frame
+  changing the mode, where a planted sequencer that clears the stale bit in
+  the result cycle must fail (slot 0 skips its search).
+* ``frame_time_tb`` with two lanes at both parities, one tick per slot per 18
+  cycles in each.
+* At the top level, the arrival check on ``frame_arrived`` beside the spacing
+  check on ``frame_valid``, each seen to fail once, as
+  ``planted_frame_spacing`` does for the spacing check. The upset runs gain
+  one copy of ``turn``, of each new lane bit and of each pair memory.
+
+The other places where we looked for sharing did not pay. The aligner could
+present a relocked lane's first frame on its pair's parity and keep every unit
+below it as it is, but it would stretch a frame period by one cycle and move
+the elastic FIFO's level by a third of a word at every relock. Sharing the
+scrubber or the port encoder of a pair needs a 72-bit selection in front of
+the shared part, which costs about as much as the encoder (79 LUT4) and more
+than the scrubber's share that could move. The RS decoder's key-equation
+pipeline is busy in only steps 5 to 11 of 18 and may be the next candidate,
+but sharing it would change the decoder's 13-cycle latency, on which the
+aligner's RS feedback depends.

@@ -4,8 +4,9 @@ package builder_pkg;
   localparam logic [4:0] FRAME_CYCLES = 5'd18;
 
   // ELINK DECODER SEQUENCING
-  // The alignment of each elink is held in two small memories (below), and a
-  // restart marks every slot stale until its next decode.
+  // The alignment of each elink is held in the pair's two small memories
+  // (elink_datapath), and a restart marks every slot stale until its next
+  // decode.
   typedef struct packed {
     logic [3:0]      stale;       // slot restarted, reads as unaligned with floor 9
     logic [1:0]      mode;        // mode of this frame time
@@ -14,7 +15,13 @@ package builder_pkg;
     logic            first;       // first delivered frame after lock
     logic            frame;       // a delivered frame is being decoded
     logic            decoded;     // a character waits for its result cycle
+    logic            searched;    // an unaligned decode waits for its result cycle
     logic            realigned;   // a comma was taken in the last cycle
+    logic            held;        // a frame held off the wrong parity starts in this cycle
+    logic            late;        // the frame time started with a held frame
+    logic            lost_late;   // a loss in a held start, taken in this cycle
+    logic [1:0]      load_slot;   // slot of a load in this cycle
+    logic [1:0]      decode_slot; // slot of a decode or result in this cycle
     logic [4:0]      cycle;
   } decoder_state_t;
 

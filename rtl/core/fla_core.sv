@@ -94,6 +94,21 @@ module fla_core
   logic [15:0][monitors_pkg::EVENT_BITS-1:0] lane_events;
   logic [15:0]                         buffer_corrected;
   logic [15:0]                         buffer_uncorrectable;
+  logic [15:0]                         dp_load;
+  logic [15:0][18:0]                   dp_bits;
+  logic [15:0][1:0]                    dp_load_slot;
+  logic [15:0]                         dp_load_stale;
+  logic [15:0]                         dp_search;
+  logic [15:0]                         dp_decode;
+  logic [15:0][1:0]                    dp_slot;
+  logic [15:0]                         dp_stale;
+  logic [15:0]                         dp_decoded;
+  logic [15:0]                         dp_searched;
+  logic [7:0]                          dp_turn;
+  logic [7:0]                          dp_aligned;
+  logic [7:0]                          dp_comma;
+  logic [7:0]                          dp_loss;
+  logic [7:0][9:0]                     dp_character;
 
   genvar n;
 
@@ -133,11 +148,53 @@ module fla_core
       .rd_ptr_c(rd_ptr_c[n*12 +: 12]),
       .b_en(b_en[n]),
       .b_addr,
-      .b_rdata(b_rdata[n*72 +: 72])
+      .b_rdata(b_rdata[n*72 +: 72]),
+      .dp_load(dp_load[n]),
+      .dp_bits(dp_bits[n]),
+      .dp_load_slot(dp_load_slot[n]),
+      .dp_load_stale(dp_load_stale[n]),
+      .dp_search(dp_search[n]),
+      .dp_decode(dp_decode[n]),
+      .dp_slot(dp_slot[n]),
+      .dp_stale(dp_stale[n]),
+      .dp_decoded(dp_decoded[n]),
+      .dp_searched(dp_searched[n]),
+      .dp_turn(dp_turn[n / 2]),
+      .dp_aligned(dp_aligned[n / 2]),
+      .dp_comma(dp_comma[n / 2]),
+      .dp_loss(dp_loss[n / 2]),
+      .dp_character(dp_character[n / 2])
     );
 
     assign lanes_locked[n] = lane_status[n][0];
     assign lane_status_short[n] = lane_status[n][23:0];
+  end
+
+  // ELINK DATAPATHS
+  // Lanes 2k and 2k + 1 decode their elinks in one datapath, each in the
+  // cycles of its own parity.
+  genvar k;
+
+  for (k = 0; k < LANES / 2; k++) begin : elink_pairs
+    elink_datapath datapath (
+      .clk(clk_core),
+      .reset(rst_core),
+      .dp_load(dp_load[2*k +: 2]),
+      .dp_bits(dp_bits[2*k +: 2]),
+      .dp_load_slot(dp_load_slot[2*k +: 2]),
+      .dp_load_stale(dp_load_stale[2*k +: 2]),
+      .dp_search(dp_search[2*k +: 2]),
+      .dp_decode(dp_decode[2*k +: 2]),
+      .dp_slot(dp_slot[2*k +: 2]),
+      .dp_stale(dp_stale[2*k +: 2]),
+      .dp_decoded(dp_decoded[2*k +: 2]),
+      .dp_searched(dp_searched[2*k +: 2]),
+      .dp_turn(dp_turn[k]),
+      .dp_aligned(dp_aligned[k]),
+      .dp_comma(dp_comma[k]),
+      .dp_loss(dp_loss[k]),
+      .dp_character(dp_character[k])
+    );
   end
 
   // ALIGNMENT ENGINE

@@ -47,7 +47,24 @@ module lane_slice (
 
   // SHARED ALIGNMENT ENGINE
   output logic [lane_pkg::ENGINE_UP_BITS-1:0]   engine_up,
-  input  logic [lane_pkg::ENGINE_DOWN_BITS-1:0] engine_down
+  input  logic [lane_pkg::ENGINE_DOWN_BITS-1:0] engine_down,
+
+  // PAIR ELINK DATAPATH
+  output logic            dp_load,
+  output logic [18:0]     dp_bits,
+  output logic [1:0]      dp_load_slot,
+  output logic            dp_load_stale,
+  output logic            dp_search,
+  output logic            dp_decode,
+  output logic [1:0]      dp_slot,
+  output logic            dp_stale,
+  output logic            dp_decoded,
+  output logic            dp_searched,
+  input  logic            dp_turn,
+  input  logic            dp_aligned,
+  input  logic            dp_comma,
+  input  logic            dp_loss,
+  input  logic [9:0]      dp_character
 );
 
   // CAPTURE AND ELASTIC FIFO
@@ -132,9 +149,12 @@ module lane_slice (
   elink_decoder decoder (
     .clk(clk_core), .reset(rst_core), .in_valid(rs_valid), .in_data(rs_data),
     .in_deliver(rs_tag[1]), .in_first(rs_tag[0]), .in_uncorrectable(rs_uncorrectable),
-    .lane_lost(lock_lost), .mode, .step_valid, .char_slot, .frame_tick, .slot_restart,
-    .lane_realigned, .slot_realigned, .char_valid, .char_byte, .char_k, .char_error,
-    .char_rs_bad, .sc_enable, .sc_valid, .sc_group, .sc_count
+    .lane_lost(lock_lost), .mode, .pair_lane(lane_index[0]), .step_valid, .char_slot,
+    .frame_tick, .slot_restart, .lane_realigned, .slot_realigned, .char_valid, .char_byte,
+    .char_k, .char_error, .char_rs_bad, .sc_enable, .sc_valid, .sc_group, .sc_count,
+    .dp_load, .dp_bits, .dp_load_slot, .dp_load_stale, .dp_search, .dp_decode, .dp_slot,
+    .dp_stale, .dp_decoded, .dp_searched, .dp_turn, .dp_aligned, .dp_comma, .dp_loss,
+    .dp_character
   );
 
   // BLOCK BUILDING

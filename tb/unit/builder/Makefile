@@ -11,7 +11,8 @@ DECODER := $(RTL)/vote3.sv \
            $(RTL)/coding/encode_8b10b.sv \
            $(RTL)/coding/decode_8b10b.sv \
            $(RTL)/builder/slow_control.sv \
-           $(RTL)/builder/elink_decoder.sv
+           $(RTL)/builder/elink_decoder.sv \
+           $(RTL)/builder/elink_datapath.sv
 BUILDER := $(DECODER) \
            $(RTL)/coding/secded72_encode.sv \
            $(RTL)/coding/secded72_decode.sv \
@@ -48,20 +49,20 @@ FORCE:
 
 lint:
 	@mkdir -p $(BUILD)
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module elink_decoder $(DECODER)
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module elink_pair $(DECODER) $(RTL)/builder/elink_pair.sv
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module block_builder $(BUILDER)
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module lane_slice $(ROOT)/flow/verilator_waivers.vlt lint_waivers.vlt $(DP16KD) $(SLICE)
 	iverilog -g2012 -o $(BUILD)/lane_slice.vvp -s lane_slice $(DP16KD) $(SLICE)
 	yosys -q -p "read_slang $(DP16KD) $(SLICE) --top lane_slice --keep-hierarchy --blackboxed-module DP16KD; hierarchy -top lane_slice"
 
-$(BUILD)/decoder/Velink_decoder: $(DECODER) decoder_tb.cpp $(MODEL_LIB)
-	$(VERILATE) --top-module elink_decoder -Mdir $(BUILD)/decoder -o Velink_decoder \
-	  -LDFLAGS $(MODEL_LIB) $(DECODER) decoder_tb.cpp
+$(BUILD)/decoder/Velink_decoder: $(DECODER) decoder_tb_top.sv decoder_tb.cpp $(MODEL_LIB)
+	$(VERILATE) --top-module decoder_tb_top -Mdir $(BUILD)/decoder -o Velink_decoder \
+	  -LDFLAGS $(MODEL_LIB) $(DECODER) decoder_tb_top.sv decoder_tb.cpp
 
-$(BUILD)/bench/Vbuilder_tb_top: $(BUILDER) builder_tb_top.sv builder_tb.cpp $(MODEL_LIB)
+$(BUILD)/bench/Vbuilder_tb_top: $(BUILDER) decoder_tb_top.sv builder_tb_top.sv builder_tb.cpp $(MODEL_LIB)
 	$(VERILATE) --top-module builder_tb_top -Mdir $(BUILD)/bench -o Vbuilder_tb_top \
-	  -LDFLAGS $(MODEL_LIB) $(DP16KD) $(BUILDER) $(RTL)/common/ebr_dual.sv builder_tb_top.sv \
-	  builder_tb.cpp
+	  -LDFLAGS $(MODEL_LIB) $(DP16KD) $(BUILDER) $(RTL)/common/ebr_dual.sv decoder_tb_top.sv \
+	  builder_tb_top.sv builder_tb.cpp
 
 decoder: $(BUILD)/decoder/Velink_decoder
 	$(BUILD)/decoder/Velink_decoder
@@ -70,9 +71,9 @@ builder: $(BUILD)/bench/Vbuilder_tb_top
 	$(BUILD)/bench/Vbuilder_tb_top
 
 # Block ageing must follow elapsed frame times whatever the frame spacing.
-frame-time: $(DECODER) frame_time_tb.sv
+frame-time: $(DECODER) decoder_tb_top.sv frame_time_tb.sv
 	@mkdir -p $(BUILD)
-	iverilog -g2012 -o $(BUILD)/frame_time.vvp -s frame_time_tb $(DECODER) frame_time_tb.sv
+	iverilog -g2012 -o $(BUILD)/frame_time.vvp -s frame_time_tb $(DECODER) decoder_tb_top.sv frame_time_tb.sv
 	vvp -n $(BUILD)/frame_time.vvp +spacing=18 | grep -q '^PASS'
 	vvp -n $(BUILD)/frame_time.vvp +spacing=21 | grep -q '^PASS'
 	@echo "frame time: pass at 18 and 21 cycles"

@@ -72,7 +72,7 @@ module builder_tb_top (
   always_ff @(posedge clk)
     flush_limit_less_one <= ((flush_frames < 16'd802) ? 16'd802 : flush_frames) - 16'd1;
 
-  elink_decoder decoder (
+  decoder_tb_top decoder (
     .clk, .reset, .in_valid(frame_valid), .in_data(frame_data), .in_deliver(deliver), .in_first(first),
     .in_uncorrectable(uncorrectable), .lane_lost,
     .mode, .step_valid, .char_slot, .frame_tick, .slot_restart, .lane_realigned,

@@ -4,7 +4,7 @@
 #include <string>
 #include <vector>
 
-#include "Velink_decoder.h"
+#include "Vdecoder_tb_top.h"
 #include "fla_model.hpp"
 #include "verilated.h"
 
@@ -12,7 +12,7 @@ namespace {
 
 struct DecoderBench {
     std::unique_ptr<VerilatedContext> context{new VerilatedContext};
-    std::unique_ptr<Velink_decoder> top{new Velink_decoder{context.get()}};
+    std::unique_ptr<Vdecoder_tb_top> top{new Vdecoder_tb_top{context.get()}};
     std::mt19937_64 rng;
     fla::LaneSender sender;
     fla::LaneReceiver receiver;

@@ -10,7 +10,7 @@ module frame_time_tb;
   logic [63:0] sc_group;
   logic [15:0] sc_count;
 
-  elink_decoder decoder (.clk, .reset, .in_valid(frame_valid), .in_data(84'd0), .in_deliver(1'b0),
+  decoder_tb_top decoder (.clk, .reset, .in_valid(frame_valid), .in_data(84'd0), .in_deliver(1'b0),
                          .in_first(1'b0), .in_uncorrectable(1'b0), .lane_lost(1'b0), .mode(2'd0), .step_valid, .char_slot,
                          .frame_tick, .slot_restart, .lane_realigned, .slot_realigned, .char_valid,
                          .char_byte, .char_k, .char_error, .char_rs_bad, .sc_enable(1'b0), .sc_valid,

@@ -36,7 +36,7 @@ plant() {
     fi
 }
 
-plant comma_disparity builder/elink_decoder.sv "{comma_found_q, comma_negative_q," "{comma_found_q, !comma_negative_q," decoder/Velink_decoder
+plant comma_disparity builder/elink_datapath.sv "{comma_found_r, comma_negative_r," "{comma_found_r, !comma_negative_r," decoder/Velink_decoder
 plant descrambler_tap builder/elink_decoder.sv "tail[j + 13]" "tail[j + 12]" decoder/Velink_decoder
 plant tail_reload builder/elink_decoder.sv "tail <= {frame_data[18:0]," "tail <= {frame_data[19:1]," bench/Vbuilder_tb_top
 plant nibble_tap builder/elink_decoder.sv "frame_data[19 + b]" "frame_data[18 + b]" decoder/Velink_decoder
