@@ -489,7 +489,10 @@ written or not yet passing; the README's known issues list it.
      - The lane chapter's budget counts two frames per chance match (779
        frames) and the proposal's total is about 934. The requirement of
        1,000 frames is met either way.
-     - Row 41's directed case (open).
+     - Lane chapter, Budgets: with the bit slip built the slowest case is
+       derived as 927 frames (779 without). Lane bench, long list: slowest
+       random-phase delivery 857 frames in 200 runs (702 before), data-edge
+       cases 884 and 866. Row 41's directed case is open.
    * - 41
      - The proposed keep-or-drop gate of the bit slip (slowest random-phase
        run above 950 frames) does not reach the worst case: random runs give
@@ -499,13 +502,21 @@ written or not yet passing; the README's known issues list it.
      - A directed case: first pass on the data edges, the locking offset at
        the last step of the second pass, the FIFO near 14 words during the
        slips; at most 1,000 frames there, and the 950 gate applied to it.
-     - Open (not built).
+     - Open: the directed case is not written. Its conditions and expected
+       count (about 900 frames, 927 by the budget) are in the lane chapter,
+       Budgets. The lane bench checks in every run that each frame the
+       search judges was read whole after the last slip asked for.
    * - 42
      - The proposed bit slip saves 107 LUT4 and 45 flip-flops per lane, not
        118 LUT4.
      - minor
      - About 1,540 cells and 576 flip-flops for sixteen lanes.
-     - Open: ``make ooc OOC_UNITS=lane_align`` once built.
+     - ``make ooc OOC_UNITS="lane_capture lane_align lane_slice"
+       OOC_SEEDS=1``: aligner 544 to 443 LUT4 and 494 to 452 flip-flops,
+       capture 63 to 66 LUT4 and 71 to 77 flip-flops, lane slice 3,631 to
+       3,547 cells and 2,537 to 2,501 flip-flops. ``make synth pack-check``:
+       69,644 to 68,114 logic cells and 48,676 to 48,100
+       flip-flops, 1,530 cells and 576 flip-flops for sixteen lanes.
    * - 43
      - Without the word register the bit slip's assembly register is
        complete at the end of cycle 15 and shifts again at the end of cycle
@@ -513,7 +524,13 @@ written or not yet passing; the README's known issues list it.
      - minor
      - ``frame_valid`` in cycle 0 and the header check in cycle 1, or a word
        register kept; the cadence and slip tables restated.
-     - Open: lane bench frame-spacing and header checks once built.
+     - Built as the first fix with the cycles renumbered: the reads moved to
+       cycles 1 to 16 (19 when stretched), so ``frame_valid`` stays in cycle
+       1, two cycles after the last read, and the header check in cycle 2.
+       Lane chapter, Aligner cadence and Bit slip. Lane bench, short, long
+       and planted lists: frame-spacing check, header search, and the check
+       that every judged frame was read whole after the last slip (a
+       ``SLIP_RUN`` of 13 or 14, tried by hand, fails it).
    * - 44
      - Proposed group reads over the record path: a read samples the group
        two cycles before its reply and shares the group register and the mux

@@ -4,9 +4,11 @@ Lane front end
 Each lane passes through three modules. ``lane_capture`` packs the IDDRX2F
 output into 20-bit words in the capture domain of its side. ``lane_fifo``
 carries the words into the core domain. ``lane_align`` reads one word every
-third core cycle, cuts a 120-bit frame at any bit offset, searches for the
+third core cycle, joins six words into a 120-bit frame, searches for the
 header, drives the DELAYF pins, follows drift and decides which frames are
-delivered. One ``align_engine`` in ``fla_core`` serves the sixteen aligners.
+delivered. The search moves the frame by whole words in the aligner and by
+single bits in the capture, which slips its word boundary by one sample when
+asked. One ``align_engine`` in ``fla_core`` serves the sixteen aligners.
 It runs the eye scan of a newly locked lane and moves the tap of the lane it
 serves, one lane at a time, and it decides the tracking steps of every
 delivering lane. All control state of these modules is triplicated as
@@ -27,6 +29,8 @@ Module              Port             Meaning
                     ``recentre``     re-centre toggle from the aligner (core
                                      domain)
                     ``recentre_up``  its direction, tap going up (core domain)
+                    ``slip``         the request is a slip, without the
+                                     delay load (core domain)
                     ``delay_loadn``  DELAYF load at a re-centre
 ``lane_fifo``       ``wr_clk``       sclk of its side
                     ``wr_reset``     capture domain reset
@@ -79,11 +83,22 @@ the sclk cycle before it, as the simulation model does. The silicon's input
 register latency is not known, and each extra cycle of it adds four shifted
 samples.
 
-The control state is 16 bits: the write cycle count, the write strobe,
+A slip is the same splice without the load. The aligner asks for one only
+while it searches (see Bit slip), with ``slip`` set, and the capture then
+keeps ``delay_loadn`` high. With ``recentre_up`` set the next word starts one
+sample later, so one sample is dropped and the word boundary moves one bit
+later in the stream. With it clear the last sample of a word is repeated at
+the start of the next, and the boundary moves one bit earlier. ``slip``
+passes both synchroniser stages with the toggle and the direction, and it is
+read from the second stage in the cycle that would pull the load, so it must
+be steady from the toggle until the splice is done.
+
+The control state is 18 bits: the write cycle count, the write strobe,
 ``position``, the load pulse, the splice stage, the last request seen, a
 warm-up count that lets the synchroniser fill after reset without taking its
-content for a request, and the two synchroniser stages. ``lane_capture_next``
-computes its next state once from the vote of the three copies.
+content for a request, and the two synchroniser stages of the toggle, the
+direction and ``slip``. ``lane_capture_next`` computes its next state once
+from the vote of the three copies.
 
 Elastic FIFO
 ^^^^^^^^^^^^
@@ -124,29 +139,31 @@ clock trees.
 Aligner cadence
 ^^^^^^^^^^^^^^^
 
-While framing, the aligner counts core cycles 0 to 17. It reads in cycles 0,
-3, 6, 9, 12 and 15. Each word read is joined to the word read before it and
-shifted left by ``shift`` (0 to 19) bits, and the top 20 bits enter a 120-bit
-assembly register in the next cycle. The frame is therefore complete from
-cycle 17 to cycle 1, and the assembly register itself is presented as
+While framing, the aligner counts core cycles 0 to 17. It reads in cycles 1,
+4, 7, 10, 13 and 16, and each word enters a 120-bit assembly register in the
+cycle of its read, as it comes from the FIFO. The frame is therefore complete
+from cycle 17 to cycle 1, and the assembly register itself is presented as
 ``frame``. ``frame_valid`` is asserted in cycle 1, and ``frame`` is only
-valid in that cycle. The bit offset reported in the status is ``offset = 20
-* slot + shift``.
+valid in that cycle. The reads sit in these cycles, and not in 0 to 15, so
+that the last one comes two cycles before ``frame_valid``. The header check,
+the RS feedback and the move slots then keep the cycles they had when a word
+register stood in front of the assembly register. The offset reported in the
+status is ``offset = 20 * slot + shift`` (see Header search and lock).
 
 The word boundary of the frame is moved by the cadence itself. A step of
 ``slot`` stretches the current frame period to 21 cycles (cycles 18 to 20
-are added, with a read in cycle 18), so seven words are read and the next
+are added, with a read in cycle 19), so seven words are read and the next
 frame starts one word later. While the offset holds, ``frame_valid`` comes
 exactly every 18 cycles. The search is the only user of offset steps, so a
 delivering lane always presents its frames 18 cycles apart.
 
-An offset step decided in cycle 2, on the header of the presented frame,
-reaches every word of the next frame, also when it changes ``shift``. A step
-decided later, on the RS feedback, may leave the next frame with the old
-offset or with words shifted both ways, and the aligner ignores that frame.
-It also ignores the five frames after every tap move. Five frames (90 cycles)
-cover the data still in the FIFO (up to 15 words, 45 cycles) and in the
-assembly register.
+A word step decided in cycle 2, on the header of the presented frame,
+reaches every word of the next frame. A slip reaches the frames only behind
+the words already in the FIFO, and the search waits longer after it (see Bit
+slip). A step decided later, on the RS feedback, may leave the next frame
+with the old offset, and the aligner ignores that frame. It also ignores the
+five frames after every tap move. Five frames (90 cycles) cover the data
+still in the FIFO (up to 15 words, 45 cycles) and in the assembly register.
 
 ``frame_count`` counts the frames presented since reset. In the cycle of
 ``frame_valid`` it already includes the frame presented, so the first frame
@@ -205,11 +222,24 @@ searches one offset at a time:
 * a frame with a good header whose feedback is not good also moves on,
 * eight good frames in a row give lock.
 
-The search steps ``slot`` and ``shift`` together as one offset, ``slot``
-first and ``shift`` after every sixth step. Every step stretches one frame
-period by three cycles, so a full pass over the 120 offsets takes at most 120
-frame periods and 360 cycles, 140 frames in all, plus about one frame for
-each of the wrong offsets whose header happens to match (one in 16).
+Every step stretches one frame period by three cycles, which moves the
+frame one word later, and every sixth step of a pass also slips the capture's
+words by one bit. ``slot`` counts the steps of the pass modulo 6 and is 0 at
+the start of every pass, and ``shift`` counts the slips modulo 20, up for a
+drop and down for a repeat. With the first offset of a pass at 0, the t-th
+offset tried (t = 0 to 119) lies 20 t + floor(t / 6) bits later in a pass of
+drops and 20 t - floor(t / 6) bits later in a pass of repeats, modulo 120. A
+pass therefore tries each of the 120 offsets once. It takes 120 frame periods
+and 360 cycles, 140 frames, plus four frames for each of the 19 slips inside
+it (the one at the end of the pass overlaps the half-bit move), plus two
+frames for each word step whose wrong offset has a header that matches by
+chance (one in 16).
+
+``slot`` must restart at 0 because the capture's word boundary does not wrap
+like a word shift would. Twenty slips move it by a whole word, so a pass that
+started at another slot would try one offset twice and miss another. The
+reported ``offset`` is therefore the position of the search within its pass
+and not a fixed position in the stream.
 
 When a pass of 120 offsets ends without lock, the sampling point may sit on
 the data edges, where jitter corrupts about a quarter of the bits. The lane
@@ -219,6 +249,96 @@ waits for the engine during the search.
 
 After lock the lane waits in the queue for the engine (mode ``QUEUE``,
 ``locked`` asserted).
+
+Bit slip
+^^^^^^^^
+
+A slip uses the re-centre request of Tracking and re-centre. The aligner
+toggles ``recentre`` one cycle after it has set ``recentre_up`` and counts
+``LOAD_WAIT`` cycles as for a re-centre, but it leaves ``tap`` as it is when
+the count ends. The difference lies in ``slip``, one bit of the aligner's
+state copies. It is set while the lane is not locked and clear while it is
+(modes ``QUEUE`` to ``TRACK``), and it changes only while no load count
+runs. The capture therefore sees it steady at every toggle, and a re-centre
+toggled just before a loss of lock is still taken with the load.
+
+The direction is chosen at the first step of each pass (``count`` 0) from
+the registered level test ``half`` and kept for the pass: drop when the FIFO
+holds ``FIFO_HALF`` (8) words or more, repeat otherwise. Each drop lowers the
+level by a twentieth of a word and each repeat raises it, so a full pass
+moves it by one word. With a fixed direction six passes without lock would
+use up the six words of wander margin of Elastic FIFO. Alternating the
+direction from pass to pass would not bound the level either, because a pass
+can end early on a lock that is lost again before delivery. The test can be
+one word off the mean level, because reads and writes fall in different
+cycles and the write count arrives through a synchroniser. A pass that drops
+therefore starts at a mean of 7 or more and ends at 6 or more, and a pass
+that repeats starts at 8 or less and ends at 9 or less, whatever passes end
+early. Of the six words of wander margin, four remain below and five above.
+
+The first step of a pass is never a slip, so the direction is steady long
+before the first toggle of the pass. Slips come at least ten frames apart,
+far more than the ten cycles a request takes. A slip is made only while
+searching, and a re-centre only while delivering, so the two never compete
+for the toggle.
+
+Take a step decided on the header of the frame presented in cycle 1 of
+period P + 1 (the frame read in period P), with L the FIFO level
+(``rd_level``) in the cycle of the toggle. L is at most 14, since 15 raises
+``rd_error``.
+
+==============  ===========================================================
+Cycle           Event
+==============  ===========================================================
+2               step decided
+4               ``recentre`` toggles
+at most 13      first word behind the splice written, at most 16 sclk cycles
+                (9.6 core cycles) after the toggle: up to one to the first
+                synchroniser stage, two to the splice stage, up to five to
+                the cycle that would load, and up to eight to the end of
+                the next word, at a wrap of ``position``
+at most         that word read
+16 + 3L
+==============  ===========================================================
+
+The index of that word is at most four above the write count that the
+aligner sees in cycle 4: one word may still be in the synchroniser, and up
+to three more are written by cycle 13, the last of them this one. It is
+therefore at most the L + 5-th read counted from the one in cycle 4.
+
+Period P + 1 is stretched to 21 cycles, so the frames read in periods P + 2
+to P + 5 have their reads in cycles 22 to 37, 40 to 55, 58 to 73 and 76 to
+91. At L = 14 the first word behind the splice is read by cycle 58, the first
+read of P + 4, and one sclk cycle more in the synchroniser could make it the
+second. The search therefore judges the frame read in P + 5, which is whole
+after the slip at every level with 18 cycles to spare. A decision on the RS
+result in cycle 15 toggles in cycle 17, and by the same count the word is
+read by cycle 29 + 3L, at most in cycle 70, so the frame read in P + 5 is
+again the first whole one, with six cycles to spare. After a slip the search
+sets ``run`` to ``SLIP_RUN`` (11) after a header decision and to 12 after a
+late one, where a word step sets 15 and 14. Both judge the frame presented in
+P + 6. A slip therefore costs four frames more than a word step, and a header
+that matches by chance at a slip costs nothing more. The unit testbench saw
+the word read by cycle 15 + 3L at the latest (see Verification).
+
+Hazards:
+
+* A capture reset during a slip may lose it. The FIFO then reports
+  ``rd_error``, the aligner restarts the FIFO and the search at slot 0,
+  and nothing is delivered meanwhile, so a lost slip costs only time.
+* A core reset during a slip. The capture finishes the splice on its own,
+  and the aligner starts a new pass, so the splice only moves the position
+  at which the search starts. A toggle that the core reset itself makes
+  (``request`` cleared while the capture has seen it set) is taken with
+  ``slip`` at its reset value, 1, so it cannot load the delay.
+* Loss of lock a few cycles after a re-centre toggle. ``slip`` waits for the
+  load count to end, so the capture takes that re-centre with the load.
+* A slip at the end of a pass, where the step wraps to the half-bit move.
+  The splice is done long before the move and its five frames of settling
+  are over.
+* Delivered data. Slips are made only while searching, when nothing is
+  delivered, so no frame, event or statistic can see one. The re-centre
+  event (``recentre`` changing while delivering) is not raised by a slip.
 
 Alignment engine
 ^^^^^^^^^^^^^^^^
@@ -428,7 +548,7 @@ DELAYF
 
 The aligner drives ``DELAYF`` in ``USER_DEFINED`` mode with ``DEL_VALUE``
 equal to ``TAP_START`` (64). ``LOADN`` is the AND of the aligner's load, at a
-FIFO restart, and the capture's load, at a re-centre. We use the ports as described in the ECP5 and
+FIFO restart, and the capture's load, at a re-centre. A slip loads nothing. We use the ports as described in the ECP5 and
 ECP5-5G High-Speed I/O Interface technical note, section on input and output
 delay:
 
@@ -450,27 +570,59 @@ The requirement is realignment within 1,000 clean frames for one lane, and
 recovery of the board within 10 ms (40,080 frames) of clock return. The worst
 case for one lane, with the sampling point starting on the data edges:
 
-=====================================  ==========================  ========
-Step                                   Derivation                  Frames
-=====================================  ==========================  ========
-FIFO restart and fill                  40 cycles                   3
-first search pass, no lock             120 + 120 x 3 cycles        140
-headers matching by chance             120 / 16, two frames each   15
-half-bit move and settling             42 taps / 4 + 5             16
-second search pass and lock run        140 + 15 + 2 + 8            165
-wait for the engine                    16 cycles                   1
-move to the first scan step            up to 120 taps / 4          30
-scan steps                             16 x (5 + 16)               336
-moves between steps                    15 x 8 taps / 4             30
-park                                   up to 120 taps / 4          30
-relock run                             5 + 8                       13
-Total                                                              779
-=====================================  ==========================  ========
+=====================================  ============================  ========
+Step                                   Derivation                    Frames
+=====================================  ============================  ========
+FIFO restart and fill                  40 cycles                     3
+first search pass, no lock             120 + 120 x 3 cycles          216
+                                       + 19 slips x 4
+headers matching by chance             100 word steps / 16, two      13
+                                       frames each
+half-bit move and settling             42 taps / 4 + 5               16
+second search pass and lock run        216 + 13 + 2 + 8              239
+wait for the engine                    16 cycles                     1
+move to the first scan step            up to 120 taps / 4            30
+scan steps                             16 x (5 + 16)                 336
+moves between steps                    15 x 8 taps / 4               30
+park                                   up to 120 taps / 4            30
+relock run                             5 + 8                         13
+Total                                                                927
+=====================================  ============================  ========
+
+A pass has 120 steps, of which 20 are slips. The slip at the end of the first
+pass overlaps the half-bit move, and in the second pass the lock at its last
+offset comes before the twentieth, so each pass waits for 19 slips. A header
+that matches by chance costs two frames at a word step (``run`` 14 instead of
+15) and nothing more at a slip (12 instead of 11 judges the same frame). The
+worst case leaves 73 frames (7 %) of the 1,000. Without the bit slip the
+same sum was 779 frames: the waits after the 38 slips add 152 frames, and the
+chance matches at slips save 4.
+
+The slowest case needs a directed test, because random phases rarely bring
+the locking offset to the end of the second pass. Its conditions:
+
+* one lane, a clean line and jitter small enough (30 ps rms) that every
+  frame at the right offset is good once the sampling point is in the eye,
+* the sampling point on the data edges at tap 64, so that the first pass
+  ends without lock and the lane makes its half-bit move,
+* the right offset tried last in the second pass. Counted from the first
+  offset of that pass, it lies 20 x 119 + 19 = 119 bits later (modulo 120) if
+  the pass drops and 20 x 119 - 19 = 81 bits later if it repeats,
+* the FIFO level at 13 or 14 at the slips of the second pass, for example
+  through a capture clock a little faster than the core clock from the
+  second pass on, without ``rd_error`` before the lock.
+
+The case passes when the lane delivers within 1,000 frames and every frame
+the search judges was read whole after the last slip. The table adds the
+worst of every step, and these do not all come together: after the half-bit
+move from tap 64 the tap is 22, only 18 taps from the first scan step, so
+the directed case should deliver after about 900 frames. The bit slip is
+kept only if the case delivers within 950.
 
 When all lanes realign at once, for example after a clock loss, the searches
 run side by side and the scans follow one another. A scan with its moves takes
-at most 427 frames, so the sixteenth lane starts delivering after about 340 +
-16 x 427 + 13 = 7,200 frames (1.8 ms), a fifth of the 10 ms budget. The unit
+at most 427 frames, so the sixteenth lane starts delivering after about 487 +
+16 x 427 + 13 = 7,330 frames (1.83 ms), a fifth of the 10 ms budget. The unit
 testbench allows 8,000 frames in its sixteen-lane cases.
 
 Tracking rate. A step takes two frames and the results of the seven frames
@@ -542,10 +694,11 @@ written from one next value.
 =======================  ================  =====  =====================================
 Module                   Copies            Bits   Content
 =======================  ================  =====  =====================================
-``lane_capture``         ``copy_a`` to c   16     write cycle count, write strobe, word
+``lane_capture``         ``copy_a`` to c   18     write cycle count, write strobe, word
                                                   position, re-centre load and splice
                                                   stage, request seen, warm-up count,
-                                                  two synchroniser stages
+                                                  two synchroniser stages of toggle,
+                                                  direction and slip
 ``lane_fifo``            ``write_copy_a``  15     write count, Gray count, quiet count
                          to c                     and flag, and a flag set while
                                                   writes are held off
@@ -555,8 +708,8 @@ Module                   Copies            Bits   Content
                                                   error flag
 ``lane_fifo_crossing``   ``first_a`` to c  6      first synchroniser stage, one per
                                                   write copy
-``lane_align``           ``copy_a`` to c   82     mode (3), cadence (5) and stretch
-                                                  flag, slot and shift (8), tap (7),
+``lane_align``           ``copy_a`` to c   83     mode (3), cadence (5) and stretch
+                                                  flag, slot, shift and slip (9), tap (7),
                                                   DELAYF pins (3), run (4), count
                                                   (7), loss pulse, held loss,
                                                   delivered frame in the RS decoder,
@@ -630,14 +783,6 @@ edge votes take about 110 LUT4 and the 40-bit copy of the presented data 40
 flip-flops. The noise rejection of the tracking added 139 LUT4, 5 CCU2C and
 36 flip-flops to the aligner, of which the steady errors take about 50 LUT4
 and the 12 bits of state and input register the flip-flops.
-
-The word shifter of ``lane_align`` is split at a register. The shift by a
-multiple of four is registered with the two low shift bits in the cycle after
-the read, and the remaining 0 to 3 bits are selected in front of the assembly
-register. Against a single 20-way shifter behind one register it saves 62
-LUT4 per lane and costs five flip-flops. The frames are the same in every
-cycle, because the assembly register takes the shifted word in the same
-cycle as before.
 
 Three changes took about 115 LUTs per lane out of the receiver, and they
 leave every frame, word and output the same except for the time at which a
@@ -827,6 +972,74 @@ other units were run on seed 1 only.
 
 The triplication check passes with 16 aligner groups of 246 bits.
 
+Bit slip in the capture
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The word shifter of ``lane_align`` (``shift`` 0 to 19, split at a register
+into a shift by a multiple of four and a last one of 0 to 3 bits) is gone,
+with its 20-bit word register and the 25 bits between its stages. The
+capture slips its word boundary instead (see Bit slip), and the assembly
+register takes each word as the FIFO presents it. The aligner gains the
+``slip`` flag and the direction rule, the capture ``slip`` in both
+synchroniser stages. ``shift`` stays in the state as a count of slips for
+the reported offset, and its step is one adder with the two wrap tests,
+because separate adders for up and down took 16 LUT4 and 3 CCU2C more.
+
+Out of context (``make ooc OOC_UNITS="lane_capture lane_align lane_slice"
+OOC_SEEDS=1``, flow mapping, seed 1). Before is 803a7b1, after is 803a7b1
+with this change. LUT-equivalents count a carry cell or a DPR16X4 as two
+LUTs, and cells are nextpnr's TRELLIS_COMB count.
+
+================  ======  ======  ======  ======  ======  ======  ======  ======
+Unit              LUT4    LUT4    LUT-eq  LUT-eq  Cells   Cells   FF      FF
+                  before  after   before  after   before  after   before  after
+================  ======  ======  ======  ======  ======  ======  ======  ======
+``lane_align``    544     443     632     531     670     569     494     452
+``lane_capture``  63      66      63      66      64      67      71      77
+``lane_slice``    2,707   2,623   3,141   3,057   3,631   3,547   2,537   2,501
+================  ======  ======  ======  ======  ======  ======  ======  ======
+
+==============  =============  ==========  ==========  ==========
+Unit            Clock          Target      Before      After
+==============  =============  ==========  ==========  ==========
+lane_align      clk            96.2 MHz    104.3 MHz   110.9 MHz
+lane_capture    clk            160.4 MHz   162.9 MHz   170.5 MHz
+lane_slice      clk_core       96.2 MHz    103.3 MHz   102.9 MHz
+lane_slice      clk_capture    160.4 MHz   199.1 MHz   184.2 MHz
+==============  =============  ==========  ==========  ==========
+
+The slice is placed at one target for both clocks (96.2 MHz), and its
+capture clock is compared with the capture target. Every unit meets its
+target. The worst capture path of the slice is still the word cadence of
+the capture behind its voter, now with longer routes. A first build of this
+change, with the two adders for ``shift``, gave 96.8 MHz on the core clock of
+the slice, its worst path in the elink decoder as in every slice run above,
+so we read the difference as placement spread and not as a path of the
+change.
+
+In the modules alone the lane loses 98 LUT4 and 36 flip-flops (101 and 42 in
+the aligner, 3 and 6 more in the capture), and the slice out of context 84
+cells and 36 flip-flops. The whole design (``make synth pack-check``, before
+on 803a7b1):
+
+====================  ================  ================
+                      Before            After
+====================  ================  ================
+LUT4                  53,266            51,736
+CCU2C                 2,345             2,345
+Flip-flops            48,676 (58.2 %)   48,100 (57.5 %)
+Logic cells           69,644 (83.3 %)   68,114 (81.4 %)
+====================  ================  ================
+
+Sixteen lanes therefore save 1,530 logic cells and 576 flip-flops, about 96
+cells and 36 flip-flops per lane, where the review expected 1,540 cells. The
+search takes about 150 frames more in its worst case (see Budgets), and the
+unit testbench's slowest random-phase delivery rose from 702 to 857 frames
+(see Verification).
+
+The triplication check passes with 16 aligner groups of 249 bits and 16
+capture groups of 54 bits.
+
 Verification
 ^^^^^^^^^^^^
 
@@ -873,7 +1086,20 @@ Every run checks on every lane that:
 * a run with line errors never loses lock,
 * where a case gives ``--centre-limit``, every delivered frame from the start
   of the errors is sampled within that distance of the eye centre, which the
-  testbench takes from the data phase and its delay model.
+  testbench takes from the data phase and its delay model,
+* every frame the search judges was read whole after the last splice asked
+  for before it. The testbench tags each FIFO word with the number of capture
+  splices written before it and counts the toggles of ``recentre``. The
+  capture reset case is left out, because a capture reset may lose a
+  request,
+* where a case gives ``--level-low`` and ``--level-high``, the FIFO level
+  stays within them while the lane searches, from its first judged frame on.
+  A search case (``--test search``) has no eye and no lock, and it fails on
+  any ``rd_error`` after its first judged frame.
+
+Each run also reports the latest read of the first word behind a request
+toggle, in cycles after the toggle less three per word of ``rd_level`` at the
+toggle (``splice_read``), and the number of half-bit moves (``retries``).
 
 Upset runs repeat a run with single flips in one copy of the triplicated
 registers of every lane and of the engine, found by name, and require every
@@ -943,8 +1169,8 @@ frames at 1e-3 with drift.
 
 The planted list (a corrupted and a dropped delivery, an inverted delay
 direction, a lane without an eye, the same flip in two copies with one lane
-and with sixteen, and a sixteen-lane start held to 3,000 frames) fails as it
-should.
+and with sixteen, a sixteen-lane start held to 3,000 frames, and a search
+whose slips all drop, ``--plant slip_drop``) fails as it should.
 
 After the vote and capture changes the short, long and planted lists were run
 again with every seed as a run of its own. Every case gave the outcome it gave
@@ -980,6 +1206,47 @@ at tap 40, carries three wrong symbols in one codeword. The miss therefore follo
 the vote rule on a first approach, where corrections outside the voting bits
 and ambiguous wrong bits give no direction, and not from the timing of the
 votes.
+
+With the bit slip (see Bit slip in the capture) the short, long and planted
+lists were run again, each seed as a run of its own (``make -C tb/unit/lane
+test``, ``full`` and ``planted``). Every short case passed and every planted
+case failed as it should, ``slip_always_drop`` included. Of the long list
+only ``drift_bounded_early`` fails, on the same three seeds (4301, 4305 and
+4319), each with one uncorrectable frame. The drift, error and upset cases
+kept their outcomes: 1 or 2 re-centres, no loss of lock, 29 to 73 and 32 to
+68 frames damaged in the two cases with errors and drift, identical outputs
+under upsets. No frame judged by the search was mixed in any run. The search
+times, before on 803a7b1 with the same testbench:
+
+==========================  ====  =======  =======  ======  ======
+Case                        Runs  Slowest  Slowest  Mean    Mean
+                                  before   after    before  after
+==========================  ====  =======  =======  ======  ======
+random phase                200   702      857      499     537
+random phase, RS latency 1  50    710      870      499     536
+data edge, jitter 60 ps     50    739      884      664     772
+data edge, jitter 100 ps    20    719      866      651     759
+sixteen lanes from reset    10    6,394    6,394
+sixteen lanes, data edge    4     6,510    6,600
+==========================  ====  =======  =======  ======  ======
+
+The slowest random-phase run stays below the 950 frames at which the bit slip
+would be dropped, but random runs do not reach the worst case (Budgets).
+Every run of the data-edge cases and 7 of the 200 random-phase runs made a
+half-bit move, and the slowest of them are the two-pass cases. While
+searching, the FIFO level stayed between 6 and 9 in every run, and in
+``search_level`` (a lane without an eye, 51 passes in 12,000 frames) as well.
+``slip_always_drop`` takes it below 5 after four passes. The first word
+behind a request was read at most 11 + 3L cycles after the toggle, one read
+earlier than the bound of Bit slip. By hand, a ``SLIP_RUN`` of 13 instead of
+11 made the judged-frame check fail on 2 of the 8 seeds of the short
+random-phase case and 14 on all 8. These runs are not kept as planted cases,
+because the planted list varies testbench options only.
+
+The slowest case of Budgets, the partial passes that lock and lose lock
+early in every dropping pass, and a check of the capture alone (one sample
+dropped or repeated per slip at every ``position``, ``delay_loadn`` high) are
+not written.
 
 Not covered here: the RS decoder itself (the stand-in only compares symbols),
 the real DELAYF step and its direction, which are assumed, the round trip of
@@ -1255,198 +1522,3 @@ to v + 3, upset runs that flip bits of the memory copies (the testbench finds
 its upset targets among the ``tmr_register`` copies only, so the engine's
 registered entry is flipped but the memories are not), and the four-state
 run with the memories started at X.
-
-Proposed: bit slip in the capture
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-The search moves the bit offset inside the word with the aligner's word
-shifter (``shift``, 0 to 19). We propose to take the shifter out and let the
-capture move its word boundary by one sample instead, with the splice it
-already makes at a re-centre but without the delay load. The FIFO words then
-carry the new offset themselves, and the assembly register takes each word
-as it is read. ``slot`` steps are unchanged (a stretched frame period reads
-one word more), so only every sixth step of the search needs a slip.
-
-Request. The aligner gets one more state bit, ``slip``, set on entry to
-``MODE_SEARCH`` and cleared on lock, so it is steady long before and after
-every toggle of the search. ``recentre_up`` holds the direction of the pass
-(see FIFO level below), and the aligner toggles ``recentre`` and runs its
-load count as for a re-centre. The
-capture carries ``slip`` through both synchroniser stages with the other two
-bits. With ``slip`` set the splice stage passes ``PENDING`` without pulling
-``delay_loadn`` low, and the aligner does not set ``tap`` to 64 when its
-count ends. Everything else is the re-centre splice of Capture:
-
-* ``recentre_up`` set (drop). The next word starts one sample later
-  (``position`` minus one), so the bit offset grows by one, as a step of
-  ``shift`` does today, and the write side falls behind by a twentieth of a
-  word.
-* ``recentre_up`` clear (repeat). The next word starts one sample earlier,
-  the offset shrinks by one and the write side gains a twentieth of a word.
-
-A pass in either direction visits each of the 120 offsets once, because the
-slot steps cover the six words at each of the 20 bit positions in turn. A
-slip happens only in ``MODE_SEARCH``, and a re-centre only while delivering,
-so the two never compete for the toggle. Shift steps are at least four frame
-periods apart, far more than the ten cycles a toggle needs.
-
-When the slip reaches the frames. Take a decision on the header of the frame
-presented in cycle 1 of period P + 1 (the frame read in period P), with T the
-words in the FIFO, at most 15 without an error:
-
-==============  ===========================================================
-Cycle           Event
-==============  ===========================================================
-2               offset step decided (``slip`` and ``recentre_up`` hold
-                since the start of the pass)
-4               ``recentre`` toggles
-at most 10      delay-load cycle of the splice (at most 10 sclk cycles
-                after the toggle, 6 core cycles)
-at most 13      first slipped word written, 5 sclk cycles later
-at most         first slipped word read, behind the T words ahead of it
-16 + 3T
-==============  ===========================================================
-
-Period P + 1 is stretched to 21 cycles, so the frames read in periods P + 2
-to P + 5 start their reads in cycles 21, 39, 57 and 75. The first slipped
-word is read by cycle 40 at T = 8, inside period P + 3, and by cycle 58 at
-T = 14, which can be the second read of period P + 4. The first frame whose every word is
-slipped is therefore the one read in period P + 4 while the FIFO holds 13
-words or fewer, and P + 5 for every level. Today it is the one read in period
-P + 1. A late decision, on the RS result in cycle 15, toggles in cycle 17,
-and the first slipped word is read by cycle 29 + 3T. That is at most 74,
-before period P + 5, at every level the FIFO can hold without an error.
-Today the first frame judged after a late decision is the one read in
-P + 3. After a step of ``shift`` the search therefore sets ``run`` to 11
-after a header decision and 12 after a late one (15 and 14 today), and a
-step of ``slot`` alone keeps today's values. Waiting for P + 4 alone would
-save 20 frames a pass, but a level of 14, inside the FIFO's error limits,
-would then let the search judge a mixed frame and skip the right offset.
-
-Realignment. A shift step costs four frame periods more after a header
-decision and two after a late one. A pass has 20 shift steps, of which about
-one in 16 is decided late after a header that matched by chance.
-
-=====================================  ==========================  ========
-Step                                   Derivation                  Frames
-=====================================  ==========================  ========
-first search pass, no lock             140 + 20 x 4                220
-second search pass and lock run        158 + 20 x 4                238
-late decisions on shift steps          2 passes x 1.25 x 2         5
-the other steps of Budgets             as there                    467
-Total                                                              930
-=====================================  ==========================  ========
-
-930 frames is inside the requirement of 1,000 clean frames, with 70 frames
-(7 %) left, where today's budget leaves 235. The sixteen-lane recovery grows
-by the same 165 frames, to about 7,370 frames (1.84 ms) against 10 ms, and
-the unit testbench's allowance of 8,000 still holds.
-
-FIFO level. Each drop lowers the level by a twentieth of a word and each
-repeat raises it, so a full pass in one direction moves it by one word. With
-a fixed direction, six passes without lock use up the six words of wander
-margin of Elastic FIFO, and a lane that keeps failing would restart its FIFO
-every six passes. Alternating the direction from pass to pass does not bound
-the level either, because a pass can end early. Take a lane that locks after
-the first slip of every dropping pass and loses lock a few frames later, and
-finds no lock in any repeating pass. The search starts a new pass after every
-loss on bad headers without restarting the FIFO, so the level gains 0.95 of
-a word every two passes and uses up the six words of margin in about
-thirteen passes.
-
-We therefore choose the direction at the first step of each pass (``count``
-0) from the registered level test ``half`` (level 8 or more): drop when set,
-repeat when clear, kept for the pass. The test can be one word off the mean
-level, because reads and writes fall in different cycles and the write count
-arrives through a synchroniser. A pass that drops therefore starts at a mean
-of 7 or more and ends at 6 or more, and a pass that repeats starts at 8 or
-less and ends at 9 or less. The slips keep the mean level between 6 and 9,
-and of the six words of wander margin four remain below and five above. For
-example, a lane restarts at 8 and drops through its first pass to 7. If the
-test still shows 8 at the start of the second pass, that pass drops too and
-ends at 6, the third sees 6 or 7 and repeats back to 7, and the level never
-leaves 6 to 9, whatever passes end early.
-
-Budget. The shifter figures are the attribution of ``lane_align`` at 99b59a4
-used in the previous section (about 118 LUT4 and 45 flip-flops, the 20-bit
-``previous`` register, ``coarse`` and ``fine``), not a separate measurement.
-
-================================================  ======  ======  =====
-Per lane                                          LUT4    Cells   FF
-================================================  ======  ======  =====
-word shifter and its registers                    -118    -118    -45
-``slip`` in the aligner (three copies, voter,     +5      +5      +3
-no tap load at the end of a slip)
-direction from ``half`` at the pass start,        +3      +3
-``run`` of 11 or 12 after a shift step
-``slip`` in both capture synchroniser stages      +3      +3      +6
-(three copies, voter, load suppressed)
-Lane, net                                         -107    -107    -36
-================================================  ======  ======  =====
-
-Sixteen lanes save about 1,700 cells and 576 flip-flops. The flip-flop saving
-is 36 and not 45 per lane, because the request needs nine flip-flops across
-the two domains.
-
-Hazards:
-
-* A capture reset during a slip may lose it. The FIFO then reports
-  ``rd_error``, the aligner restarts the FIFO and the search from the start,
-  and nothing is delivered meanwhile, so a lost slip costs only time. The
-  reported offset may then be one off until the next restart, see below.
-* A core reset during a slip. The capture finishes the splice on its own.
-  The aligner restarts with ``slot`` and ``shift`` at 0 and a new pass, so the
-  splice only moves the position at which the search starts. A toggle that
-  the core reset itself makes (``request`` cleared while the capture has seen
-  it set) is taken with ``slip`` at its reset value, which we set to 1 so that
-  it cannot load the delay. Today such a toggle loads the delay, which the
-  restart then loads again.
-* Loss of lock a few cycles after a re-centre toggle. ``slip`` is set on
-  entry to the search, so it can change within the capture's synchroniser
-  window of a re-centre toggle. The aligner sets ``slip`` only once its load
-  count has ended, so the capture always takes a re-centre with ``slip``
-  clear.
-* Delivered data. Slips are made only while searching, when nothing is
-  delivered, so no frame, event or statistic can see one.
-
-What changes in this chapter: Aligner cadence (no shift, the words enter the
-assembly register as read), Header search and lock (the slip, the ``run``
-values and the direction rule), Capture (the ``slip`` bit and the load it
-suppresses), Budgets (930 frames, about 7,370 for sixteen lanes), the
-triplicated state table (capture 18 bits, aligner one more) and Resources
-and timing. The reported ``offset`` stays ``20 * slot + shift``, with
-``shift`` now counting slips modulo 20, up for a drop and down for a repeat.
-It names the search position relative to the capture's word boundary at the
-last reset of both domains, as today's offset is relative to a boundary that
-re-centres keep in place. The unit testbench uses it only to tell a
-stretched frame period from a fault.
-
-Tests:
-
-* The unit testbench's short, long and planted lists with every seed as a run
-  of its own. The random-phase case (200 runs) and the data-edge cases must
-  deliver within 1,000 frames, and we expect the slowest near 900. Sixteen
-  lanes must deliver within 8,000.
-* A lane without an eye left searching for 50 passes, with the FIFO level
-  logged in every cycle. The level must stay within 5 to 10 and no
-  ``rd_error`` may occur. A planted aligner that always drops must fail this
-  within seven passes.
-* Partial passes. Headers corrupted on a schedule so that the lane locks
-  early in every dropping pass and loses lock a few frames later, for 30
-  passes, with the same level bound. A planted aligner that alternates the
-  direction per pass must fail this.
-* A check that every frame the search judges after a shift step was read
-  whole after the slip. The testbench knows the write of the splice and tags
-  the words behind it. A case with the FIFO held at a level of 14 by a
-  capture clock offset runs the search under it, and a planted ``run`` of 12
-  after a header decision must fail there.
-* The capture alone. Each slip request drops or repeats exactly one sample
-  at the next word, in the direction asked, at every ``position`` and at both
-  wraps, and ``delay_loadn`` stays high. A planted capture that ignores
-  ``slip`` and loads the delay must fail.
-
-We think the change is worth making, but it uses two thirds of the
-realignment margin. It removes about 1,700 cells and 576 flip-flops, and the
-worst case moves from 779 to about 934 of the 1,000 frames allowed. If the
-measured slowest delivery of the random-phase case rises above 950 frames,
-the change should not be kept.

@@ -1,4 +1,4 @@
-// Frame aligner of one lane: word cadence, bit offset, delay tap and delivery tags.
+// Frame aligner of one lane: word cadence, frame offset, delay tap and delivery tags.
 module lane_align
   import lane_pkg::*;
 (
@@ -32,6 +32,7 @@ module lane_align
   output logic                        delay_direction,
   output logic                        recentre,       // toggle to the capture side
   output logic                        recentre_up,
+  output logic                        slip,           // the toggle slips the capture's words, no load
 
   // CONFIGURATION AND STATUS
   input  logic                        lane_disable,
@@ -54,7 +55,7 @@ module lane_align
   // Mode START with the tap load pending, and the input registers cleared.
   localparam logic [COPY_BITS-1:0] COPY_RESET = {2'b00, {FEED_BITS{1'b0}}, 1'b0,
                                                  1'b0, 1'b0, 4'd0, 1'b0, 1'b1, 2'b00, 4'd0, 7'd1, TAP_START,
-                                                 5'd0, 3'd0, 5'd0, MODE_START};
+                                                 1'b1, 5'd0, 3'd0, 5'd0, MODE_START};
 
   logic [COPY_BITS-1:0] state_a, state_b, state_c;
   logic [COPY_BITS-1:0] voted;
@@ -166,15 +167,12 @@ module lane_align
 
   // CADENCE
   // One word is read every third cycle, and it enters the assembly register
-  // in the next cycle. A frame period that moves the offset by a word is
-  // stretched to 21 cycles and reads seven words.
+  // in the cycle of its read. A frame period that moves the offset by a word
+  // is stretched to 21 cycles and reads seven words.
   logic framing;
-  logic shifting;
 
   assign framing  = s.mode != MODE_OFF && s.mode != MODE_START;
-  assign rd_en    = framing && (s.cycle == 5'd0 || s.cycle == 5'd3 || s.cycle == 5'd6 || s.cycle == 5'd9
-                             || s.cycle == 5'd12 || s.cycle == 5'd15 || s.cycle == 5'd18);
-  assign shifting = framing && (s.cycle == 5'd1 || s.cycle == 5'd4 || s.cycle == 5'd7 || s.cycle == 5'd10
+  assign rd_en    = framing && (s.cycle == 5'd1 || s.cycle == 5'd4 || s.cycle == 5'd7 || s.cycle == 5'd10
                              || s.cycle == 5'd13 || s.cycle == 5'd16 || s.cycle == 5'd19);
   assign restart  = s.mode == MODE_START && s.cycle == 5'd0;
 
@@ -189,6 +187,7 @@ module lane_align
   logic move_slot;
   logic advance;
   logic advance_late;
+  logic drop;             // direction of the slips of this pass
   logic wrap;
   logic stepping;
   logic leaving;          // a delivering lane stops delivering at this edge
@@ -213,6 +212,7 @@ module lane_align
   assign want_down = stepping ? s.direction : feed.below;
   assign move_slot = s.cycle == 5'd0 || s.cycle == 5'd4 || s.cycle == 5'd8 || s.cycle == 5'd12;
   assign wrap      = s.count == OFFSETS - 7'd1;
+  assign drop      = (s.count == 7'd0) ? feed.half : s.upward;
   assign count_step = s.count + {{6{stepping}}, 1'b1};   // down while stepping, up in the search
   assign leaving    = rd_error || realign || lane_disable || (feed.fed == FED_HEADER && s.run == LOSS_RUN - 4'd1);
 
@@ -257,6 +257,7 @@ module lane_align
             end else begin
               n.mode  = MODE_SEARCH;
               n.count = 7'd0;
+              n.slot  = 3'd0;
               n.run   = 4'd14;
             end
           end else if (s.run == LOCK_RUN - 4'd1) begin
@@ -274,6 +275,7 @@ module lane_align
           if (feed.fed == FED_HEADER && s.run == LOSS_RUN - 4'd1) begin
             n.mode  = MODE_SEARCH;
             n.count = 7'd0;
+            n.slot  = 3'd0;
             n.run   = 4'd14;
           end
         end
@@ -282,19 +284,28 @@ module lane_align
       endcase
     end
 
-    // Next offset, slot first so that five steps in six keep the word shift.
-    // A step of the slot stretches the frame period. After a decision on the
-    // header every word of the next frame is read with the new offset, while
-    // after a late decision the next frame may still have the old one.
+    // Next offset. Every step stretches the frame period, which moves the
+    // next frame a word later, and every sixth step also slips the capture's
+    // words by one sample. A pass drops samples when it starts with the FIFO
+    // half full and repeats them otherwise, to keep the level near half. A
+    // slip reaches the frames only behind the words in the FIFO, so more
+    // frames are left out after it. Every pass starts at slot 0, because 20
+    // slips move the capture's boundary by a whole word and a pass from
+    // another slot would miss an offset.
     if (advance) begin
       n.stretch = 1'b1;
+      n.upward  = drop;
       if (s.slot == 3'd5) begin
-        n.slot  = 3'd0;
-        n.shift = (s.shift == 5'd19) ? 5'd0 : s.shift + 5'd1;
+        n.slot    = 3'd0;
+        n.loading = LOAD_WAIT;
+        if (drop && s.shift == 5'd19)      n.shift = 5'd0;
+        else if (!drop && s.shift == 5'd0) n.shift = 5'd19;
+        else                               n.shift = s.shift + {{4{!drop}}, 1'b1};
+        n.run     = advance_late ? SLIP_RUN + 4'd1 : SLIP_RUN;
       end else begin
         n.slot = s.slot + 3'd1;
+        n.run  = advance_late ? 4'd14 : 4'd15;
       end
-      n.run   = advance_late ? 4'd14 : 4'd15;
       n.count = count_step;
       if (wrap) begin
         n.mode      = MODE_RETRY;
@@ -322,12 +333,17 @@ module lane_align
     if (s.loading != 4'd0) begin
       n.loading = s.loading - 4'd1;
       if (s.loading == LOAD_WAIT) n.request = !s.request;
-      if (s.loading == 4'd1)      n.tap     = TAP_START;
+      if (s.loading == 4'd1 && !s.slip) n.tap = TAP_START;
     end
+
+    // A slip is only asked for while searching, and the flag changes only
+    // between requests, so the capture sees it steady at every toggle.
+    if (s.loading == 4'd0) n.slip = !locked;
 
     // FIFO restart and delay line load
     if (s.mode == MODE_START) begin
       if (s.cycle != 5'd31) n.cycle = s.cycle + 5'd1;
+      n.slot  = 3'd0;
       n.loadn = !(s.count[0] && s.cycle < 5'd4);
       if (s.count[0]) n.tap = TAP_START;
       // restart again while the FIFO still reports an error, for example
@@ -385,50 +401,15 @@ module lane_align
   end
 
   // DATA PATH
-  logic [19:0]  previous;
-  logic [39:1]  window;   // bit 0 is never selected
-  logic [26:0]  by_eight;
-  logic [22:0]  by_four;
-  logic [22:0]  coarse;
-  logic [1:0]   fine;
-  logic [20:0]  by_two;
-  logic [19:0]  aligned_word;
+  // The frame is complete in the cycles 17 (20 when stretched), 0 and 1, and
+  // it is presented from the assembly register itself. The register is reset
+  // so that the first frames after a reset carry no unknown bits into the
+  // header check.
   logic [119:0] assembly;
 
-  // The word registers and the assembly register are reset so that the first
-  // frames after a reset carry no unknown bits into the header check.
   always_ff @(posedge clk) begin
-    if (reset)      previous <= '0;
-    else if (rd_en) previous <= rd_word;
-  end
-
-  // The word shift is cut in two. The shift by a multiple of four is taken
-  // from the FIFO output in the cycle of the read and registered with the two
-  // low shift bits, which select the last 0 to 3 bits on the way into the
-  // assembly register. Shifts 16 to 19 have bits 3 and 2 clear, so the
-  // sixteen step needs no stage of its own.
-  assign window   = {previous, rd_word[19:1]};
-  assign by_eight = s.shift[3] ? window[31:5] : window[39:13];
-  assign by_four  = s.shift[2] ? by_eight[22:0] : by_eight[26:4];
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      coarse <= '0;
-      fine   <= '0;
-    end else begin
-      coarse <= s.shift[4] ? window[23:1] : by_four;
-      fine   <= s.shift[1:0];
-    end
-  end
-
-  assign by_two       = fine[1] ? coarse[20:0] : coarse[22:2];
-  assign aligned_word = fine[0] ? by_two[19:0] : by_two[20:1];
-
-  // The frame is complete in the cycles 17 (20 when stretched), 0 and 1, and
-  // it is presented from the assembly register itself.
-  always_ff @(posedge clk) begin
-    if (reset)         assembly <= '0;
-    else if (shifting) assembly <= {assembly[99:0], aligned_word};
+    if (reset)      assembly <= '0;
+    else if (rd_en) assembly <= {assembly[99:0], rd_word};
   end
 
   always_ff @(posedge clk) begin
@@ -460,6 +441,7 @@ module lane_align
   assign delay_direction = s.direction;
   assign recentre        = s.request;
   assign recentre_up     = s.upward;
+  assign slip            = s.slip;
   assign locked          = s.mode == MODE_QUEUE || s.mode == MODE_RELOCK || delivering;
   assign tap             = s.tap;
   assign offset          = {s.slot, 4'd0} + {2'd0, s.slot, 2'd0} + {2'd0, s.shift};

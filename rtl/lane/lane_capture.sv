@@ -5,17 +5,18 @@ module lane_capture (
   input  logic [3:0]  iddr_q,       // q[0] received first
   input  logic        recentre,     // toggle, core domain
   input  logic        recentre_up,  // core domain, steady before the toggle
+  input  logic        slip,         // core domain, no delay load at that toggle
   output logic        delay_loadn,
   output logic        wr_en,
   output logic [19:0] wr_word       // bit 19 received first
 );
 
-  localparam logic [15:0] RESET_STATE = 16'h0040;   // load inactive
+  localparam logic [17:0] RESET_STATE = 18'h00040;  // load inactive
   localparam logic [1:0]  LOADED      = 2'd2;        // splice stage of lane_capture_next
 
-  logic [15:0] state_a, state_b, state_c;
-  logic [15:0] voted;
-  logic [15:0] next;
+  logic [17:0] state_a, state_b, state_c;
+  logic [17:0] voted;
+  logic [17:0] next;
   logic [1:0]  position;
   logic [1:0]  position_next;
   logic [6:0]  shift;
@@ -25,23 +26,23 @@ module lane_capture (
   logic        splice;         // position steps after this write
 
   // CONTROL COPIES
-  lane_capture_next control (.recentre, .recentre_up, .state(voted), .next);
+  lane_capture_next control (.recentre, .recentre_up, .slip, .state(voted), .next);
 
-  tmr_register #(.WIDTH(16), .RESET(RESET_STATE)) copy_a (.clk, .reset, .next, .state_q(state_a));
-  tmr_register #(.WIDTH(16), .RESET(RESET_STATE)) copy_b (.clk, .reset, .next, .state_q(state_b));
-  tmr_register #(.WIDTH(16), .RESET(RESET_STATE)) copy_c (.clk, .reset, .next, .state_q(state_c));
+  tmr_register #(.WIDTH(18), .RESET(RESET_STATE)) copy_a (.clk, .reset, .next, .state_q(state_a));
+  tmr_register #(.WIDTH(18), .RESET(RESET_STATE)) copy_b (.clk, .reset, .next, .state_q(state_b));
+  tmr_register #(.WIDTH(18), .RESET(RESET_STATE)) copy_c (.clk, .reset, .next, .state_q(state_c));
 
-  vote3 #(.WIDTH(16)) voter (.a(state_a), .b(state_b), .c(state_c), .q(voted));
+  vote3 #(.WIDTH(18)) voter (.a(state_a), .b(state_b), .c(state_c), .q(voted));
 
   assign wr_en         = voted[3];
   assign position      = voted[5:4];
   assign delay_loadn   = voted[6];
 
   // The splice is decoded again here from the voted stage and direction
-  // (bit 15), because the position from lane_capture_next put six LUT levels
+  // (bit 16), because the position from lane_capture_next put six LUT levels
   // in front of the nibble register.
   assign splice        = voted[8:7] == LOADED && wr_en;
-  assign position_next = !splice ? position : voted[15] ? position - 2'd1 : position + 2'd1;
+  assign position_next = !splice ? position : voted[16] ? position - 2'd1 : position + 2'd1;
 
   // DATA
   // A word ends position samples before the newest one. Only its newest

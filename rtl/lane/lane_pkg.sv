@@ -38,6 +38,7 @@ package lane_pkg;
   localparam logic [3:0] LOCK_RUN      = 4'd8;
   localparam logic [3:0] LOSS_RUN      = 4'd4;
   localparam logic [3:0] SETTLE_RUN    = 4'd11;      // ignore five frames after a move
+  localparam logic [3:0] SLIP_RUN      = 4'd11;      // ignore five frames after a slip decided on the header
   localparam logic [6:0] SETTLE_FRAMES = 7'd5;
   localparam logic [6:0] SCAN_FIRST    = 7'd4;
   localparam logic [6:0] SCAN_STRIDE   = 7'd8;
@@ -70,8 +71,9 @@ package lane_pkg;
     logic [3:0] run;
     logic [6:0] count;      // offsets tried in the pass, taps left to move, load flag in START
     logic [6:0] tap;
-    logic [4:0] shift;      // bit offset inside the word
-    logic [2:0] slot;       // word offset inside the frame
+    logic       slip;       // a request toggle slips the capture's words, no delay load
+    logic [4:0] shift;      // capture slips modulo 20, up for a drop
+    logic [2:0] slot;       // steps of the pass modulo 6, a slip after 5
     logic [4:0] cycle;
     logic [2:0] mode;
   } lane_state_t;

@@ -77,10 +77,11 @@ module lane_slice (
   logic        restart;
   logic        recentre;
   logic        recentre_up;
+  logic        slip;
   logic        capture_loadn;
   logic        align_loadn;
 
-  lane_capture capture (.clk(clk_capture), .reset(rst_capture), .iddr_q, .recentre, .recentre_up,
+  lane_capture capture (.clk(clk_capture), .reset(rst_capture), .iddr_q, .recentre, .recentre_up, .slip,
                         .delay_loadn(capture_loadn), .wr_en, .wr_word);
 
   // Both sides load the tap, the aligner at a restart and the capture side
@@ -115,7 +116,7 @@ module lane_slice (
   lane_align align (.clk(clk_core), .reset(rst_core), .rd_en, .rd_word, .rd_level, .rd_error,
                     .restart, .frame_valid, .frame, .frame_deliver, .frame_first, .frame_count,
                     .rs_valid, .rs_data(rs_data[83:42]), .rs_header_ok, .rs_uncorrectable, .rs_corrected,
-                    .delay_loadn(align_loadn), .delay_move, .delay_direction, .recentre, .recentre_up,
+                    .delay_loadn(align_loadn), .delay_move, .delay_direction, .recentre, .recentre_up, .slip,
                     .lane_disable, .realign, .locked, .delivering,
                     .tap, .offset, .relock_count, .lock_lost, .locked_event,
                     .engine_up, .engine_down);

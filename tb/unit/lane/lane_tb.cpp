@@ -50,6 +50,8 @@ struct Options {
     long errors_from = 0;             // frame period
     double centre_limit_ps = 0;       // largest offset from the eye centre, 0 for no check
     long damaged_limit = 0;           // frames allowed to be damaged by sampling
+    int level_low = -1;               // FIFO level bounds while searching, -1 for no check
+    int level_high = -1;
     std::string plant;
     bool verbose = false;
 };
@@ -77,6 +79,14 @@ struct Result {
     long header_errors = 0;           // delivered frames whose header alone was hit
     long damaged = 0;                 // delivered frames that decode differently from the line
     double worst_offset_ps = 0;       // from the eye centre, delivered frames from errors_from on
+    long judged = 0;                  // frames judged by the search
+    long mixed = 0;                   // of them, frames with a word from before the last splice asked for
+    long retries = 0;                 // half-bit moves after a pass without lock
+    long splice_read = -99;           // most cycles from a request toggle to the read of the first word
+                                      // behind it, less three per word of rd_level at the toggle
+    int level_low = 99;               // FIFO level while searching
+    int level_high = -1;
+    long fifo_errors = 0;
     bool locked_at_end = false;
     int final_tap = 0;
 };
@@ -202,6 +212,21 @@ class Lane {
     std::vector<uint8_t> raw;         // its data bits, d[83] first
     long last_delivered = -1;
     long loss_frame = -1;
+
+    // Words are tagged with the number of capture splices before them, so a
+    // frame judged by the search can be traced to the requests made before it.
+    int slot_splices[16] = {};
+    long splices = 0;
+    long requests = 0;
+    int request_before = 0;
+    std::deque<long> read_splices;   // the last six words read, newest last
+    long frame_low = 0;
+    long frame_high = 0;
+    bool searching = false;           // the level is followed from the first judged frame after a restart
+    int error_before = 0;
+    long last_search_move = -1000;
+    long toggle_cycle = -1;           // request toggle whose first word is still to be read
+    int toggle_level = 0;
     std::deque<Response> responses;
     Result result;
 
@@ -364,6 +389,7 @@ std::vector<Result> Bench::run() {
     top.core_reset = 1;
     top.lane_disable = disabled;
     top.realign = 0;
+    top.plant_drop = options_.plant == "slip_drop";
     top.eval();
 
     for (long unit = 0; unit < end_unit; unit++) {
@@ -394,6 +420,8 @@ std::vector<Result> Bench::run() {
             top.eval();
             for (int k = 0; k < active; k++) {
                 Lane& lane = *lanes_[k];
+                if ((top.write_step >> k) & 1) lane.slot_splices[get_field(top.write_slot, 4 * k, 4)] = lane.splices;
+                if ((top.splice >> k) & 1) lane.splices++;
                 if ((top.capture_loadn >> k) & 1) continue;
                 lane.load_from = capture_cycle + 2;
                 if (lane.delivering) lane.result.recentres++;
@@ -484,6 +512,61 @@ std::vector<Result> Bench::run() {
                     result.lock_lost++;
                     if (lane.loss_frame < 0) lane.loss_frame = unit / FRAME_UNITS;
                 }
+
+                // A frame judged by the search must be read whole after the
+                // last splice asked for before its judgement. A capture reset
+                // may lose a request, so the capture reset case is not checked.
+                int request = (top.recentre >> k) & 1;
+                if (request != lane.request_before) {
+                    lane.requests++;
+                    lane.toggle_cycle = core_cycle;
+                    lane.toggle_level = static_cast<int>(get_field(top.rd_level, 5 * k, 5));
+                }
+                lane.request_before = request;
+                if (frame_valid) {
+                    lane.frame_low = *std::min_element(lane.read_splices.begin(), lane.read_splices.end());
+                    lane.frame_high = *std::max_element(lane.read_splices.begin(), lane.read_splices.end());
+                }
+                if ((top.judging >> k) & 1) {
+                    result.judged++;
+                    bool whole = lane.frame_low == lane.requests && lane.frame_high == lane.requests;
+                    if (!whole && test != "capture_reset") {
+                        result.mixed++;
+                        if (options_.verbose)
+                            std::printf("  lane %d judged a frame of words after %ld to %ld splices, %ld asked for, "
+                                        "period %ld\n", k, lane.frame_low, lane.frame_high, lane.requests,
+                                        unit / FRAME_UNITS);
+                    }
+                    lane.searching = true;
+                }
+                if (move && !((top.locked >> k) & 1)) {
+                    if (core_cycle - lane.last_search_move > 100) result.retries++;
+                    lane.last_search_move = core_cycle;
+                }
+                if (lane.searching && !((top.locked >> k) & 1) && !((top.rd_error >> k) & 1)) {
+                    int level = static_cast<int>(get_field(top.rd_level, 5 * k, 5));
+                    result.level_low = std::min(result.level_low, level);
+                    result.level_high = std::max(result.level_high, level);
+                }
+                if ((top.locked >> k) & 1) lane.searching = false;
+                int error = (top.rd_error >> k) & 1;
+                if (error && !lane.error_before && result.judged > 0) {
+                    result.fifo_errors++;
+                    lane.searching = false;
+                }
+                lane.error_before = error;
+                if ((top.read_step >> k) & 1) {
+                    bool empty = get_field(top.rd_level, 5 * k, 5) == 0;
+                    long word = empty ? -1 : lane.slot_splices[get_field(top.read_slot, 4 * k, 4)];
+                    lane.read_splices.push_back(word);
+                    if (lane.toggle_cycle >= 0 && word == lane.requests) {
+                        long delay = core_cycle - lane.toggle_cycle - 3L * lane.toggle_level;
+                        result.splice_read = std::max(result.splice_read, delay);
+                        lane.toggle_cycle = -1;
+                    }
+                    if (lane.read_splices.size() > 6) lane.read_splices.pop_front();
+                }
+
                 if (!frame_valid) continue;
 
                 // A step of the search offset stretches one frame period to 21
@@ -598,7 +681,9 @@ bool judge(const Options& options, uint64_t seed, int lane, const Result& result
         why += reason;
         why += " ";
     };
-    if (result.first_lock < 0 || result.first_lock > options.budget) fail("no-lock-in-budget");
+    // A search case has no eye and is judged by its FIFO level alone.
+    const bool search = options.test == "search";
+    if (!search && (result.first_lock < 0 || result.first_lock > options.budget)) fail("no-lock-in-budget");
     // Line errors leave frames beyond correction by themselves, so only those
     // that sampling made worse count then.
     if (options.bit_error_rate == 0 && result.corrupt) fail("corrupt");
@@ -607,7 +692,11 @@ bool judge(const Options& options, uint64_t seed, int lane, const Result& result
     if (options.centre_limit_ps > 0 && result.worst_offset_ps > options.centre_limit_ps) fail("off-centre");
     if (result.lost) fail("lost");
     if (result.tap_mismatch) fail("tap-mismatch");
-    if (!result.locked_at_end) fail("not-locked-at-end");
+    if (!search && !result.locked_at_end) fail("not-locked-at-end");
+    if (result.mixed) fail("judged-mixed-frame");
+    if (options.level_low >= 0 && (result.level_low < options.level_low || result.level_high > options.level_high))
+        fail("fifo-level");
+    if (search && result.fifo_errors) fail("fifo-error");
     if (result.worst_relock > options.budget) fail("relock-over-budget");
     const std::string& test = options.test;
     bool disturbed = test == "underflow" || test == "overflow" || test == "capture_reset" || test == "core_reset" ||
@@ -622,11 +711,12 @@ bool judge(const Options& options, uint64_t seed, int lane, const Result& result
     if (options.verbose || !pass || options.lanes == 1)
         std::printf("%s seed=%llu lane=%d lock=%ld delivered=%ld corrupt=%ld lost=%ld firsts=%ld lock_lost=%ld "
                     "worst_relock=%ld recentres=%ld corrected=%ld header_errors=%ld damaged=%ld offset=%.0f "
-                    "irregular=%ld tap=%d %s%s\n",
+                    "irregular=%ld tap=%d judged=%ld mixed=%ld retries=%ld level=%d..%d splice_read=%ld+3L %s%s\n",
                     test.c_str(), static_cast<unsigned long long>(seed), lane, result.first_lock, result.delivered,
                     result.corrupt, result.lost, result.firsts, result.lock_lost, result.worst_relock,
                     result.recentres, result.corrected, result.header_errors, result.damaged, result.worst_offset_ps,
-                    result.irregular, result.final_tap,
+                    result.irregular, result.final_tap, result.judged, result.mixed, result.retries,
+                    result.level_low, result.level_high, result.splice_read,
                     pass ? "PASS" : "FAIL ", why.c_str());
     return pass;
 }
@@ -662,6 +752,8 @@ int main(int argc, char** argv) {
         else if (key == "--errors-from") options.errors_from = std::stol(value());
         else if (key == "--centre-limit") options.centre_limit_ps = std::stod(value());
         else if (key == "--damaged-limit") options.damaged_limit = std::stol(value());
+        else if (key == "--level-low") options.level_low = std::stoi(value());
+        else if (key == "--level-high") options.level_high = std::stoi(value());
         else if (key == "--plant") options.plant = value();
         else if (key == "--verbose") options.verbose = true;
         else {

@@ -16,6 +16,7 @@ module lane_tb_top
   input  logic [ACTIVE-1:0][2:0]     rs_corrected,
   input  logic [ACTIVE-1:0]          lane_disable,
   input  logic [ACTIVE-1:0]          realign,
+  input  logic                       plant_drop,        // every slip drops a sample
   output logic [ACTIVE-1:0]          frame_valid,
   output logic [ACTIVE-1:0][119:0]   frame,
   output logic [ACTIVE-1:0]          frame_deliver,
@@ -32,7 +33,17 @@ module lane_tb_top
   output logic [ACTIVE-1:0][7:0]     relock_count,
   output logic [ACTIVE-1:0]          lock_lost,
   output logic [ACTIVE-1:0]          locked_event,
-  output logic [ACTIVE-1:0]          rd_error
+  output logic [ACTIVE-1:0]          rd_error,
+
+  // PROBES
+  output logic [ACTIVE-1:0][4:0]     rd_level,
+  output logic [ACTIVE-1:0]          recentre,
+  output logic [ACTIVE-1:0]          splice,            // the capture moves its boundary after this write
+  output logic [ACTIVE-1:0]          write_step,
+  output logic [ACTIVE-1:0][3:0]     write_slot,
+  output logic [ACTIVE-1:0]          read_step,         // every read enters the assembly register
+  output logic [ACTIVE-1:0][3:0]     read_slot,
+  output logic [ACTIVE-1:0]          judging            // the search judges the frame presented last
 );
 
   logic [LANES*ENGINE_UP_BITS-1:0]   lanes_up;
@@ -45,26 +56,33 @@ module lane_tb_top
     logic [19:0] wr_word;
     logic        rd_en;
     logic [19:0] rd_word;
-    logic [4:0]  rd_level;
     logic        restart;
-    logic        recentre;
     logic        recentre_up;
+    logic        slip;
 
-    lane_capture capture (.clk(capture_clk), .reset(capture_reset[k]), .iddr_q(iddr_q[k]), .recentre,
-                          .recentre_up, .delay_loadn(capture_loadn[k]), .wr_en, .wr_word);
+    lane_capture capture (.clk(capture_clk), .reset(capture_reset[k]), .iddr_q(iddr_q[k]), .recentre(recentre[k]),
+                          .recentre_up(recentre_up || plant_drop), .slip, .delay_loadn(capture_loadn[k]), .wr_en,
+                          .wr_word);
 
     lane_fifo fifo (.wr_clk(capture_clk), .wr_reset(capture_reset[k]), .wr_en, .wr_word,
-                    .rd_clk(core_clk), .rd_reset(core_reset), .rd_en, .rd_word, .rd_level,
+                    .rd_clk(core_clk), .rd_reset(core_reset), .rd_en, .rd_word, .rd_level(rd_level[k]),
                     .rd_error(rd_error[k]), .restart);
 
-    lane_align align (.clk(core_clk), .reset(core_reset), .rd_en, .rd_word, .rd_level,
+    assign splice[k]     = capture.splice;
+    assign write_step[k] = fifo.write_step;
+    assign write_slot[k] = fifo.write_count[3:0];
+    assign read_step[k]  = rd_en;
+    assign read_slot[k]  = fifo.count[3:0];
+    assign judging[k]    = align.tick && align.counting && align.s.mode == MODE_SEARCH;
+
+    lane_align align (.clk(core_clk), .reset(core_reset), .rd_en, .rd_word, .rd_level(rd_level[k]),
                       .rd_error(rd_error[k]), .restart, .frame_valid(frame_valid[k]),
                       .frame(frame[k]), .frame_deliver(frame_deliver[k]),
                       .frame_first(frame_first[k]), .frame_count(frame_count[k]),
                       .rs_valid(rs_valid[k]), .rs_data(rs_data[k][83:42]), .rs_header_ok(rs_header_ok[k]),
                       .rs_uncorrectable(rs_uncorrectable[k]), .rs_corrected(rs_corrected[k]),
                       .delay_loadn(delay_loadn[k]), .delay_move(delay_move[k]),
-                      .delay_direction(delay_direction[k]), .recentre, .recentre_up,
+                      .delay_direction(delay_direction[k]), .recentre(recentre[k]), .recentre_up, .slip,
                       .lane_disable(lane_disable[k]),
                       .realign(realign[k]), .locked(locked[k]), .delivering(delivering[k]),
                       .tap(tap[k]), .offset(offset[k]), .relock_count(relock_count[k]),
