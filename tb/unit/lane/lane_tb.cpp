@@ -54,6 +54,14 @@ struct Options {
     int level_high = -1;
     std::string plant;
     bool verbose = false;
+
+    // tracking handshake
+    bool handshake_coverage = false;  // require every cadence phase at a visit
+    std::string loss_kind = "realign";
+    std::string loss_at = "all";      // pending, 0 to 4 cycles after the visit, or all
+    std::string command = "step";     // command decided on the result the loss meets
+    std::string votes;                // bursts: injected edge votes on every delivering lane
+    std::string upset_targets = "registers";
 };
 
 struct Response {
@@ -89,6 +97,13 @@ struct Result {
     long fifo_errors = 0;
     bool locked_at_end = false;
     int final_tap = 0;
+
+    // tracking handshake
+    long handshake_errors = 0;
+    long results_taken = 0;
+    long results_dropped = 0;         // the lane stopped delivering before the visit
+    long takes_ignored = 0;           // a take registered in the first cycle of pending
+    long commands = 0;                // steps and re-centres sent
 };
 
 // BIT ACCESS TO PACKED PORTS
@@ -227,6 +242,8 @@ class Lane {
     long last_search_move = -1000;
     long toggle_cycle = -1;           // request toggle whose first word is still to be read
     int toggle_level = 0;
+    long delivery_index = -1;         // frames delivered since the last first frame
+    long deliveries = 0;              // first frames so far
     std::deque<Response> responses;
     Result result;
 
@@ -295,6 +312,51 @@ struct Target {
     int width;
 };
 
+// TRACKING HANDSHAKE
+// The frame result of a delivering lane from the first cycle of pending (j)
+// to the engine's decision in the cycle after its visit (v).
+struct HandshakeLane {
+    bool open = false;
+    long j = -1;
+    long v = -1;
+    bool decided = false;
+    bool registered = false;          // pending and delivering as the engine took them at v
+    long last_j = -1000;
+    std::deque<long> expected;        // cycles in which delivered frames become pending
+    bool delivering_before = false;
+    int down_before = 0;
+    bool clear_next = false;          // planted lane that clears pending on the take it must ignore
+};
+
+// A loss of lane 0 timed against the visit that takes the result on which
+// the engine decides a command.
+struct LossPlan {
+    int at = 0;                       // cycles after v, or -1 for the cycle before v
+    int stage = 0;                    // waiting, voting, committed, unreachable
+    bool down = false;                // direction of the votes
+    int steps_needed = 0;             // plain steps before the command under test
+    int steps = 0;
+    int votes = 0;
+    long resume = 0;                  // delivery index from which votes count again
+    int tries = 0;
+    long final_index = -1;
+    long bad_from = -1;               // delivery indices with a bad header
+    long bad_to = -1;
+    long j = -1;
+    long v = -1;
+    long loss = -1;
+    // observed
+    bool decided = false;
+    int command = 0;                  // down bits 1 to 3 in v + 2
+    bool applied = false;
+    bool moved = false;
+    bool entry_checked = false;
+    bool entry_clear = false;
+    bool move_before = false;
+    bool request_before = false;
+    std::string error;
+};
+
 class Bench {
   public:
     Bench(const Options& options, uint64_t seed, bool inject)
@@ -302,16 +364,42 @@ class Bench {
         context_ = std::make_unique<VerilatedContext>();
         top_ = std::make_unique<Vlane_tb_top>(context_.get(), "TOP");
         for (int k = 0; k < LANES; k++) lanes_.push_back(std::make_unique<Lane>(options, seed * 131 + k));
-        if (inject_) find_targets();
+        handshake_.resize(LANES);
+        if (inject_ && options.upset_targets == "memory") find_memory_targets();
+        else if (inject_) find_targets();
+        if (options.plant == "take_any") find_plant_targets();
     }
 
     std::vector<Result> run();
     uint64_t trace = 1469598103934665603ULL;
     long all_delivering = -1;         // frame period when every lane in use first delivered
 
+    // tracking handshake
+    uint32_t visit_phases = 0;        // cadence cycles seen at visits of delivering lanes
+    uint32_t result_waits = 0;        // v - j of the results taken
+    LossPlan plan;
+    long memory_flips = 0;
+    long memory_outvoted = 0;         // reads at a visit that met a flipped copy
+
   private:
     void find_targets();
     void flip_one_copy();
+
+    // tracking handshake
+    void find_plant_targets();
+    void plant_take_any();
+    void sample_handshake(long core_cycle);
+    void follow_loss(long core_cycle);
+    void shape_response(int k, Response& response, long core_cycle);
+    void apply_loss_inputs(long core_cycle);
+    void find_memory_targets();
+    void flip_memory_copy();
+    void check_memory_reads();
+    std::vector<HandshakeLane> handshake_;
+    std::vector<Target> plant_targets_;
+    std::vector<Target> memory_targets_;
+    std::vector<bool> memory_flipped_;
+
     void mix(uint64_t value) {
         trace ^= value;
         trace *= 1099511628211ULL;
@@ -355,6 +443,10 @@ void Bench::find_targets() {
 }
 
 void Bench::flip_one_copy() {
+    if (!memory_targets_.empty()) {
+        flip_memory_copy();
+        return;
+    }
     int count = static_cast<int>(targets_.size());
     int choice = upset_random_() % (count + options_.lanes - 1);
     const Target& target = targets_[choice >= count ? count - 1 : choice];
@@ -371,6 +463,362 @@ void Bench::flip_one_copy() {
         value.value.vector = words.data();
         vpi_put_value(handle, &value, nullptr, vpiNoDelay);
     }
+}
+
+// PLANTED LANE
+// A lane that clears pending on every take, also on the one it must ignore
+// in the first cycle of pending. The bench clears pending in all three copies
+// one cycle after such a take, as that lane would.
+void Bench::find_plant_targets() {
+    for (int k = 0; k < options_.lanes; k++) {
+        Target target{};
+        const char* names[3] = {"copy_a", "copy_b", "copy_c"};
+        for (int i = 0; i < 3; i++) {
+            std::string name = "TOP.lane_tb_top.lane[" + std::to_string(k) + "].align." + names[i] + ".state_reg";
+            target.copies[i] = vpi_handle_by_name(const_cast<char*>(name.c_str()), nullptr);
+            if (!target.copies[i]) {
+                std::fprintf(stderr, "plant target %s not found\n", name.c_str());
+                std::exit(3);
+            }
+        }
+        target.width = vpi_get(vpiSize, target.copies[0]);
+        plant_targets_.push_back(target);
+    }
+}
+
+void Bench::plant_take_any() {
+    if (plant_targets_.empty()) return;
+    Vlane_tb_top& top = *top_;
+    std::vector<int> cleared;
+    int bit = static_cast<int>(top.pending_bit);
+    for (int k = 0; k < options_.lanes; k++) {
+        HandshakeLane& lane = handshake_[k];
+        if (!lane.clear_next) continue;
+        lane.clear_next = false;
+        if (!get_bit(top.track_pending, k)) continue;
+        if (bit < 0 || bit >= plant_targets_[k].width) {
+            std::fprintf(stderr, "pending bit %d outside the aligner copy\n", bit);
+            std::exit(3);
+        }
+        for (vpiHandle handle : plant_targets_[k].copies) {
+            s_vpi_value value;
+            value.format = vpiVectorVal;
+            vpi_get_value(handle, &value);
+            std::vector<s_vpi_vecval> words(value.value.vector, value.value.vector + (plant_targets_[k].width + 31) / 32);
+            words[bit / 32].aval &= ~(1u << (bit % 32));
+            value.value.vector = words.data();
+            vpi_put_value(handle, &value, nullptr, vpiNoDelay);
+        }
+        cleared.push_back(k);
+    }
+    if (cleared.empty()) return;
+    top.eval();
+    // A plant that missed the pending bit must not count as caught.
+    for (int k : cleared) {
+        if (get_bit(top.track_pending, k)) {
+            std::fprintf(stderr, "planted clear of pending did not reach lane %d\n", k);
+            std::exit(3);
+        }
+    }
+}
+
+// HANDSHAKE MONITOR
+// Every delivered frame sets pending in the cycle its votes are complete,
+// every pending is decided exactly once, in the cycle after the first visit
+// at or after it, and nothing is decided or commanded without one.
+void Bench::sample_handshake(long core_cycle) {
+    Vlane_tb_top& top = *top_;
+    const long c = core_cycle;
+    const int visit = static_cast<int>(top.track_visit);
+    const bool decide = top.track_decide;
+    const int decided = static_cast<int>(top.track_decided);
+    for (int k = 0; k < options_.lanes; k++) {
+        HandshakeLane& lane = handshake_[k];
+        Result& result = lanes_[k]->result;
+        const bool pending = get_bit(top.track_pending, k);
+        const bool fresh = get_bit(top.track_fresh, k);
+        const bool delivering = get_bit(top.delivering, k);
+        const int down = static_cast<int>(get_field(top.track_down, 4 * k, 4));
+        auto error = [&](const char* what) {
+            result.handshake_errors++;
+            if (result.handshake_errors <= 5)
+                std::printf("  lane %d cycle %ld: %s (j %ld, v %ld)\n", k, c, what, lane.j, lane.v);
+        };
+
+        // results due from delivered frames
+        if (get_bit(top.frame_deliver, k)) lane.expected.push_back(c + options_.latency + 6);
+        if (fresh) {
+            if (lane.expected.empty() || lane.expected.front() != c) error("pending without a delivered frame");
+            if (!lane.expected.empty() && lane.expected.front() == c) lane.expected.pop_front();
+        }
+        while (!lane.expected.empty() && lane.expected.front() <= c) {
+            // a lane that delivered until the cycle before must set pending
+            if (lane.delivering_before) error("delivered frame without pending");
+            lane.expected.pop_front();
+        }
+
+        // the decision in the cycle after the visit
+        if (decide && decided == k) {
+            if (!lane.open || lane.decided || lane.v != c - 1) error("decision without a result");
+            else if (c < lane.j + 1 || c > lane.j + 16) error("decision out of bounds");
+            else {
+                lane.decided = true;
+                result.results_taken++;
+                result_waits |= 1u << (lane.v - lane.j);
+            }
+        }
+        if (lane.open && lane.v == c - 1 && !lane.decided) {
+            if (lane.registered) error("pending result not decided");
+            else if (lane.delivering_before) error("pending cleared before its visit");
+            else result.results_dropped++;
+            lane.open = false;
+        }
+        if (lane.open && lane.decided && c == lane.v + 2) {
+            if (pending && !fresh) error("pending held after its decision");
+            if (down & 0x6) result.commands++;
+            lane.open = false;
+        }
+
+        // commands reach a lane only two cycles after a visit with a decision
+        if ((down & 0xE) && delivering && !(lane.decided && c == lane.v + 2)) error("command without a decision");
+
+        // a new result
+        if (fresh) {
+            if (lane.open) error("result set over an undecided one");
+            if (c - lane.last_j < 18) error("results closer than 18 cycles");
+            lane.open = true;
+            lane.j = c;
+            lane.v = -1;
+            lane.decided = false;
+            lane.last_j = c;
+            if (lane.down_before & 1) {
+                result.takes_ignored++;
+                if (options_.plant == "take_any") lane.clear_next = true;
+            }
+        }
+        if (lane.open && lane.v < 0 && visit == k) {
+            lane.v = c;
+            lane.registered = pending && delivering;
+        }
+        if (visit == k && delivering) {
+            visit_phases |= 1u << get_field(top.align_cycle, 5 * k, 5);
+        }
+        lane.delivering_before = delivering;
+        lane.down_before = down;
+    }
+    if (options_.test == "handshake_loss") follow_loss(c);
+    if (!memory_targets_.empty()) check_memory_reads();
+}
+
+// LOSS TIMED INTO THE HANDSHAKE
+// Lane 0 gets lone edge votes from the RS stand-in until the engine's tally
+// is one short of a step. The vote that completes it is put on the frame
+// whose result is visited at the wanted distance from the loss. For a
+// re-centre the lane first steps to the end of the tap range.
+void Bench::shape_response(int k, Response& response, long core_cycle) {
+    Lane& lane = *lanes_[k];
+    const long n = lane.delivery_index;
+    auto vote = [&](bool early) {
+        // Only a frame that RS did not correct is given a vote, so that it
+        // carries exactly one wrong bit.
+        if (response.uncorrectable || response.corrected || !std::equal(lane.raw.begin(), lane.raw.end(), response.data.begin()))
+            return false;
+        // d[83] is index 0, and index x holds d[83 - x] for d[81:44]
+        for (int x = 2; x < 40; x++) {
+            bool before = lane.raw[x - 1] != lane.raw[x];   // differs from the bit sent before it
+            bool after = lane.raw[x + 1] != lane.raw[x];    // differs from the bit sent after it
+            if ((early && after && !before) || (!early && before && !after)) {
+                response.data[x] ^= 1;
+                response.corrected = 1;
+                return true;
+            }
+        }
+        return false;
+    };
+
+    if (options_.votes == "bursts") {
+        long place = n % 80;
+        if (place < 20) vote(false);
+        else if (place >= 40 && place < 60) vote(true);
+    }
+    if (options_.test != "handshake_loss" || k != 0) return;
+
+    LossPlan& p = plan;
+    if (lane.deliveries > 1) return;
+    if (n >= p.bad_from && n <= p.bad_to) response.header_ok = false;
+    if (p.stage == 2 && n == p.final_index && options_.loss_kind == "header" && !vote(p.down))
+        p.error += "final-vote-missing ";
+    if (p.stage == 0) {
+        int tap = static_cast<int>(get_field(top_->tap, 0, 7));
+        if (options_.command == "recentre") {
+            p.down = tap < 64;
+            p.steps_needed = p.down ? std::max(0, (tap - 15 + 7) / 8) : std::max(0, (112 - tap + 7) / 8);
+        } else {
+            p.down = tap >= 64;
+            p.steps_needed = 0;
+        }
+        p.resume = 2;
+        p.stage = 1;
+    }
+    if (p.stage != 1 || n < p.resume) return;
+    if (p.votes < 9) {
+        if (vote(p.down)) p.votes++;
+        return;
+    }
+    if (p.steps < p.steps_needed) {
+        if (vote(p.down)) {
+            p.steps++;
+            p.votes = 0;
+            p.resume = n + 8;       // past the seven results of TRACK_SETTLE
+        }
+        return;
+    }
+
+    // The result of a frame presented in cycle N is pending from N + latency + 6.
+    const bool header = options_.loss_kind == "header";
+    const long ahead = header ? 2 : 0;
+    const long frame_cycle = core_cycle + 18 * ahead;
+    const long j = frame_cycle + options_.latency + 6;
+    const int visit_at_j = static_cast<int>((top_->track_visit + (j - core_cycle)) % 16);
+    const int wait = (16 - visit_at_j) % 16;
+    bool fits;
+    long loss;
+    if (header) {
+        // the fourth bad header is the frame after the one decided
+        loss = j + 13;
+        fits = p.at < 0 ? wait > 13 : wait == 13 - p.at;
+    } else {
+        loss = p.at < 0 ? j + wait - 1 : j + wait + p.at;
+        fits = p.at >= 0 || wait >= 1;
+    }
+    if (!fits) {
+        if (++p.tries > 16) p.stage = 3;   // the lane's phase never gives that wait
+        return;
+    }
+    if (header) {
+        p.bad_from = n;
+        p.bad_to = n + 3;
+        response.header_ok = false;
+        p.final_index = n + 2;
+    } else {
+        if (!vote(p.down)) {
+            ++p.tries;
+            return;
+        }
+        p.final_index = n;
+    }
+    p.j = j;
+    p.v = j + wait;
+    // planted: the loss comes a cycle later than the case asks
+    p.loss = options_.plant == "late_loss" && !header ? loss + 1 : loss;
+    p.stage = 2;
+}
+
+void Bench::apply_loss_inputs(long core_cycle) {
+    if (options_.test != "handshake_loss" || plan.stage != 2) return;
+    Vlane_tb_top& top = *top_;
+    // Inputs set before an edge act on the cycle that the edge ends.
+    if (options_.loss_kind == "realign" && core_cycle == plan.loss) top.realign = top.realign | 1u;
+    if (options_.loss_kind == "disable" && core_cycle >= plan.loss && core_cycle < plan.loss + 40 * 18)
+        top.lane_disable = top.lane_disable | 1u;
+}
+
+void Bench::follow_loss(long c) {
+    Vlane_tb_top& top = *top_;
+    LossPlan& p = plan;
+    if (p.stage != 2) return;
+    const bool delivering = get_bit(top.delivering, 0);
+    if (c == p.j && !get_bit(top.track_fresh, 0)) p.error += "result-not-at-j ";
+    if (c == p.v && top.track_visit != 0) p.error += "visit-not-at-v ";
+    if (c == p.loss && !delivering) p.error += "lost-early ";
+    if (c == p.loss + 1 && delivering) p.error += "not-lost ";
+    if (c == p.v + 1 && top.track_decide && top.track_decided == 0) p.decided = true;
+    if (c == p.v + 2) p.command = static_cast<int>(get_field(top.track_down, 0, 4)) >> 1;
+    if (c == p.v + 4) {
+        int count = static_cast<int>(get_field(top.align_count, 0, 7));
+        int loading = static_cast<int>(get_field(top.align_loading, 0, 4));
+        p.applied = count == 8 || loading == 10;
+    }
+    bool move = get_bit(top.delay_move, 0);
+    bool request = get_bit(top.align_request, 0);
+    if (c > p.v + 3 && c <= p.v + 60 && ((move && !p.move_before) || request != p.request_before)) p.moved = true;
+    p.move_before = move;
+    p.request_before = request;
+    if (!p.entry_checked && c >= p.loss + 34 && top.track_visit == 1) {
+        p.entry_checked = true;
+        p.entry_clear = top.track_entry == 0 && !delivering;
+    }
+}
+
+// UPSETS IN THE ENGINE'S ENTRY MEMORY
+// A flip goes into one copy of the entry of a delivering lane, or into two
+// for the planted double upset.
+void Bench::find_memory_targets() {
+    const char* names[3] = {"track_copy_a", "track_copy_b", "track_copy_c"};
+    vpiHandle memories[3];
+    for (int i = 0; i < 3; i++) {
+        std::string name = std::string("TOP.lane_tb_top.engine.") + names[i] + ".memory";
+        memories[i] = vpi_handle_by_name(const_cast<char*>(name.c_str()), nullptr);
+        if (!memories[i]) {
+            std::fprintf(stderr, "upset target %s not found\n", name.c_str());
+            std::exit(3);
+        }
+    }
+    for (int k = 0; k < LANES; k++) {
+        Target target{};
+        for (int i = 0; i < 3; i++) {
+            target.copies[i] = vpi_handle_by_index(memories[i], k);
+            if (!target.copies[i]) {
+                std::fprintf(stderr, "entry %d of %s not found\n", k, names[i]);
+                std::exit(3);
+            }
+        }
+        target.width = vpi_get(vpiSize, target.copies[0]);
+        memory_targets_.push_back(target);
+    }
+    memory_flipped_.assign(LANES, false);
+}
+
+void Bench::flip_memory_copy() {
+    // An entry is rewritten only after its visit, so a second flip before
+    // then would be a double upset.
+    std::vector<int> delivering;
+    for (int k = 0; k < options_.lanes; k++)
+        if (lanes_[k]->delivering && !memory_flipped_[k]) delivering.push_back(k);
+    if (delivering.empty()) return;
+    int k = delivering[upset_random_() % delivering.size()];
+    const Target& target = memory_targets_[k];
+    int copy = upset_random_() % 3;
+    int bit = upset_random_() % target.width;
+    int copies = options_.plant == "double" ? 2 : 1;
+    for (int i = 0; i < copies; i++) {
+        vpiHandle handle = target.copies[(copy + i) % 3];
+        s_vpi_value value;
+        value.format = vpiVectorVal;
+        vpi_get_value(handle, &value);
+        std::vector<s_vpi_vecval> words(value.value.vector, value.value.vector + (target.width + 31) / 32);
+        words[bit / 32].aval ^= 1u << (bit % 32);
+        value.value.vector = words.data();
+        vpi_put_value(handle, &value, nullptr, vpiNoDelay);
+    }
+    top_->eval();
+    memory_flips++;
+    memory_flipped_[k] = true;
+}
+
+// A flip counts as outvoted when the visit of its lane reads it.
+void Bench::check_memory_reads() {
+    int k = static_cast<int>(top_->track_visit);
+    if (k >= options_.lanes || !memory_flipped_[k]) return;
+    uint32_t words[3];
+    for (int i = 0; i < 3; i++) {
+        s_vpi_value value;
+        value.format = vpiVectorVal;
+        vpi_get_value(memory_targets_[k].copies[i], &value);
+        words[i] = value.value.vector[0].aval & ((1u << memory_targets_[k].width) - 1);
+    }
+    if (words[0] != words[1] || words[1] != words[2]) memory_outvoted++;
+    memory_flipped_[k] = false;
 }
 
 std::vector<Result> Bench::run() {
@@ -439,9 +887,11 @@ std::vector<Result> Bench::run() {
             bool realign = test == "realign" && unit >= event_unit && unit < event_unit + CORE_PERIOD;
             top.realign = realign ? (1u << active) - 1 : 0;
             top.lane_disable = disabled | ((test == "disable" && in_event) ? 1u : 0u);
+            apply_loss_inputs(core_cycle);
             top.core_clk = 1;
             top.eval();
             core_cycle++;
+            plant_take_any();
 
             if (inject_ && options_.upsets > 0 && core_cycle > 8 &&
                 upset_random_() % (static_cast<uint64_t>(options_.frames) * 18 / options_.upsets) == 0) {
@@ -601,6 +1051,12 @@ std::vector<Result> Bench::run() {
                 lane.raw.assign(bits.begin() + 4, bits.begin() + 88);
                 lane.raw_due = true;
                 response.cycle = core_cycle + options_.latency;
+                if (frame_first) {
+                    lane.delivery_index = 0;
+                    lane.deliveries++;
+                }
+                else if (frame_deliver) lane.delivery_index++;
+                if (frame_deliver) shape_response(k, response, core_cycle);
                 lane.responses.push_back(response);
 
                 if (dropped) result.delivered++;
@@ -638,6 +1094,7 @@ std::vector<Result> Bench::run() {
                     else if (options_.bit_error_rate > 0 && nearest >= 0) lane.last_delivered = nearest;
                 }
             }
+            sample_handshake(core_cycle);
             if (every && all_delivering < 0) all_delivering = unit / FRAME_UNITS;
             if (std::getenv("LANE_TB_DEBUG") && core_cycle % 18 == 0) {
                 auto read = [](const char* name) {
@@ -691,6 +1148,7 @@ bool judge(const Options& options, uint64_t seed, int lane, const Result& result
     if (options.bit_error_rate > 0 && (result.lock_lost || result.firsts != 1)) fail("lock-lost");
     if (options.centre_limit_ps > 0 && result.worst_offset_ps > options.centre_limit_ps) fail("off-centre");
     if (result.lost) fail("lost");
+    if (result.handshake_errors) fail("handshake");
     if (result.tap_mismatch) fail("tap-mismatch");
     if (!search && !result.locked_at_end) fail("not-locked-at-end");
     if (result.mixed) fail("judged-mixed-frame");
@@ -719,6 +1177,100 @@ bool judge(const Options& options, uint64_t seed, int lane, const Result& result
                     result.level_low, result.level_high, result.splice_read,
                     pass ? "PASS" : "FAIL ", why.c_str());
     return pass;
+}
+
+// HANDSHAKE SUMMARY
+// The monitor runs in every case. A case that asks for coverage must also
+// have visited delivering lanes at all 18 cadence cycles, taken results
+// after every wait of 0 to 15 cycles and ignored a take in the first cycle
+// of pending.
+bool handshake_report(const Options& options, const Bench& bench, const std::vector<Result>& results) {
+    long taken = 0, dropped = 0, ignored = 0, errors = 0, commands = 0;
+    bool idle_monitor = false;
+    for (int lane = 0; lane < options.lanes; lane++) {
+        const Result& result = results[lane];
+        taken += result.results_taken;
+        dropped += result.results_dropped;
+        ignored += result.takes_ignored;
+        errors += result.handshake_errors;
+        commands += result.commands;
+        if (result.delivered > 100 && result.results_taken == 0) idle_monitor = true;
+    }
+    int phases = __builtin_popcount(bench.visit_phases);
+    int waits = __builtin_popcount(bench.result_waits);
+    bool pass = errors == 0 && !idle_monitor;
+    if (options.handshake_coverage && (phases < 18 || waits < 16 || ignored == 0)) pass = false;
+    if (options.handshake_coverage || !pass || options.verbose)
+        std::printf("  handshake: taken=%ld dropped=%ld ignored_takes=%ld commands=%ld errors=%ld phases=%d/18 "
+                    "waits=%d/16%s %s\n",
+                    taken, dropped, ignored, commands, errors, phases, waits, idle_monitor ? " no-results-taken" : "",
+                    pass ? "PASS" : "FAIL");
+    return pass;
+}
+
+// LOSS CASES
+// One run per timing and seed. A timing that the phase of a seed's lane
+// cannot give is skipped for that seed, but every timing must be reached by
+// one of the seeds.
+int run_handshake_loss(const Options& options) {
+    std::vector<int> timings;
+    if (options.loss_at == "all") timings = {-1, 0, 1, 2, 3, 4};
+    else timings = {options.loss_at == "pending" ? -1 : std::stoi(options.loss_at)};
+    std::vector<int> reached(timings.size(), 0);
+    int failures = 0;
+    int runs = 0;
+    for (int index = 0; index < options.seeds; index++) {
+        uint64_t seed = options.seed + index;
+        for (size_t t = 0; t < timings.size(); t++) {
+            const int at = timings[t];
+            auto bench = std::make_unique<Bench>(options, seed, false);
+            bench->plan.at = at;
+            std::vector<Result> results = bench->run();
+            runs++;
+            const LossPlan& p = bench->plan;
+            std::string name = at < 0 ? "pending" : "v+" + std::to_string(at);
+            if (p.stage == 3) {
+                Options plain = options;
+                plain.test = "random";
+                bool pass = judge(plain, seed, 0, results[0]) && handshake_report(plain, *bench, results);
+                std::printf("  %s %s at %s seed=%llu: wait not given by this lane's phase %s\n", options.loss_kind.c_str(),
+                            options.command.c_str(), name.c_str(), static_cast<unsigned long long>(seed),
+                            pass ? "PASS" : "FAIL");
+                if (!pass) failures++;
+                continue;
+            }
+            std::string why = p.error;
+            if (p.stage != 2) why += "never-armed ";
+            reached[t]++;
+            const bool decision = at >= 0;
+            const bool applied = at == 4;
+            const int command = options.command == "recentre" ? (1 | (p.down ? 0 : 4)) : (2 | (p.down ? 4 : 0));
+            if (decision != p.decided) why += decision ? "no-decision " : "decision ";
+            if (decision && p.command != command) why += "wrong-command ";
+            if (!decision && p.command != 0) why += "command ";
+            if (applied != p.applied) why += applied ? "not-applied " : "applied ";
+            if (!applied && p.moved) why += "moved-after-loss ";
+            if (!p.entry_checked || !p.entry_clear) why += "entry-not-cleared ";
+            Options disturbed = options;
+            disturbed.test = "realign";
+            bool pass = judge(disturbed, seed, 0, results[0]) && handshake_report(disturbed, *bench, results);
+            pass = pass && why.empty();
+            std::printf("  %s %s at %s seed=%llu: j=%ld v=%ld loss=%ld steps=%d decided=%d command=%d applied=%d "
+                        "moved=%d entry_clear=%d %s%s\n",
+                        options.loss_kind.c_str(), options.command.c_str(), name.c_str(),
+                        static_cast<unsigned long long>(seed), p.j, p.v, p.loss, p.steps, p.decided, p.command,
+                        p.applied, p.moved, p.entry_clear, pass ? "PASS" : "FAIL ", why.c_str());
+            if (!pass) failures++;
+        }
+    }
+    for (size_t t = 0; t < timings.size(); t++) {
+        if (reached[t]) continue;
+        std::printf("  timing %d never reached\n", timings[t]);
+        failures++;
+    }
+    std::printf("handshake_loss %s %s: %d of %d runs failed\n", options.loss_kind.c_str(), options.command.c_str(),
+                failures, runs);
+    return failures ? 1 : 0;
 }
 
 }  // namespace
@@ -756,6 +1308,12 @@ int main(int argc, char** argv) {
         else if (key == "--level-high") options.level_high = std::stoi(value());
         else if (key == "--plant") options.plant = value();
         else if (key == "--verbose") options.verbose = true;
+        else if (key == "--handshake-coverage") options.handshake_coverage = true;
+        else if (key == "--loss-kind") options.loss_kind = value();
+        else if (key == "--loss-at") options.loss_at = value();
+        else if (key == "--command") options.command = value();
+        else if (key == "--votes") options.votes = value();
+        else if (key == "--upset-targets") options.upset_targets = value();
         else {
             std::fprintf(stderr, "unknown option %s\n", key.c_str());
             return 2;
@@ -769,6 +1327,14 @@ int main(int argc, char** argv) {
         std::fprintf(stderr, "this bench has %d lanes\n", LANES);
         return 2;
     }
+    // A plant the bench does not know would run clean and pass as missed,
+    // but a misspelt one in a normal list would pass unnoticed.
+    const std::vector<std::string> plants = {"", "corrupt", "drop", "direction", "double", "take_any", "late_loss"};
+    if (std::find(plants.begin(), plants.end(), options.plant) == plants.end()) {
+        std::fprintf(stderr, "unknown plant %s\n", options.plant.c_str());
+        return 2;
+    }
+    if (options.test == "handshake_loss") return run_handshake_loss(options);
 
     int failures = 0;
     long worst_lock = 0;
@@ -789,6 +1355,7 @@ int main(int argc, char** argv) {
             corrected += result.corrected;
             header_errors += result.header_errors;
         }
+        if (!handshake_report(options, *bench, results)) pass = false;
         if (!pass) failures++;
         worst_lock = std::max(worst_lock, slowest);
         worst_relock = std::max(worst_relock, relock);
@@ -809,6 +1376,12 @@ int main(int argc, char** argv) {
             bool same = flipped->trace == clean_trace;
             std::printf("  upsets=%d trace %s\n", options.upsets, same ? "identical" : "DIFFERS");
             if (!same) failures++;
+            if (options.upset_targets == "memory") {
+                // a case in which no flip met a read shows nothing
+                std::printf("  memory flips=%ld outvoted at a visit=%ld\n", flipped->memory_flips,
+                            flipped->memory_outvoted);
+                if (flipped->memory_outvoted == 0) failures++;
+            }
         }
     }
     std::printf("%s: %d of %d runs failed, slowest first lock %ld frames, worst relock %ld, all lanes %ld\n",

@@ -43,11 +43,25 @@ module lane_tb_top
   output logic [ACTIVE-1:0][3:0]     write_slot,
   output logic [ACTIVE-1:0]          read_step,         // every read enters the assembly register
   output logic [ACTIVE-1:0][3:0]     read_slot,
-  output logic [ACTIVE-1:0]          judging            // the search judges the frame presented last
+  output logic [ACTIVE-1:0]          judging,           // the search judges the frame presented last
+
+  // HANDSHAKE PROBES
+  output logic [ACTIVE-1:0]          track_pending,     // up bus, voted in the lane
+  output logic [ACTIVE-1:0]          track_fresh,       // first cycle of pending
+  output logic [ACTIVE-1:0][3:0]     track_down,        // down bus of the lane
+  output logic [ACTIVE-1:0][4:0]     align_cycle,
+  output logic [ACTIVE-1:0][6:0]     align_count,
+  output logic [ACTIVE-1:0][3:0]     align_loading,
+  output logic [ACTIVE-1:0]          align_request,
+  output logic [3:0]                 track_visit,
+  output logic                       track_decide,      // decision on the entry written in this cycle
+  output logic [3:0]                 track_decided,     // its lane
+  output logic [TRACK_BITS-1:0]      track_entry,       // voted entry registered at the last visit
+  output int                         pending_bit        // of pending in an aligner copy
 );
 
-  logic [LANES*ENGINE_UP_BITS-1:0]   lanes_up;
   /* verilator lint_off UNUSEDSIGNAL */
+  logic [LANES*ENGINE_UP_BITS-1:0]   lanes_up;
   logic [LANES*ENGINE_DOWN_BITS-1:0] lanes_down;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -96,5 +110,33 @@ module lane_tb_top
   end
 
   align_engine engine (.clk(core_clk), .reset(core_reset), .lanes_up, .lanes_down);
+
+  // HANDSHAKE PROBES
+  // The aligner copy is {flight, loss_due, feed, state}, so pending sits
+  // LANE_BITS above its place in the feed.
+  function automatic int feed_pending_place();
+    lane_feed_t probe;
+    probe         = '0;
+    probe.pending = 1'b1;
+    for (int i = 0; i < FEED_BITS; i++)
+      if (probe[i]) return i;
+    return -1;
+  endfunction
+
+  assign pending_bit   = LANE_BITS + feed_pending_place();
+  assign track_visit   = engine.t.visit;
+  assign track_decide  = engine.judged;
+  assign track_decided = engine.written;
+  assign track_entry   = engine.t.entry;
+
+  for (genvar k = 0; k < ACTIVE; k++) begin : probe
+    assign track_pending[k] = lanes_up[k*ENGINE_UP_BITS + UP_PENDING];
+    assign track_fresh[k]   = lane[k].align.feed.pending && lane[k].align.feed.judge == 3'd1;
+    assign track_down[k]    = lanes_down[k*ENGINE_DOWN_BITS +: ENGINE_DOWN_BITS];
+    assign align_cycle[k]   = lane[k].align.s.cycle;
+    assign align_count[k]   = lane[k].align.s.count;
+    assign align_loading[k] = lane[k].align.s.loading;
+    assign align_request[k] = lane[k].align.s.request;
+  end
 
 endmodule

@@ -15,10 +15,15 @@ while read -r name lanes arguments; do
   if [ ! -x "$bench" ]; then
     echo "bench $bench missing" > "$log"
     outcome=missing
-  elif "$bench" $arguments > "$log" 2>&1; then
-    outcome=pass
   else
-    outcome=fail
+    "$bench" $arguments > "$log" 2>&1
+    status=$?
+    # 1 is a failed check, anything else a bench that could not run its case
+    case $status in
+      0) outcome=pass ;;
+      1) outcome=fail ;;
+      *) outcome=error ;;
+    esac
   fi
   summary=$(tail -n 1 "$log")
   if [ "$set_name" = planted ]; then
