@@ -36,7 +36,7 @@ SLICE := $(RTL)/core/monitors_pkg.sv \
 DP16KD := $(ROOT)/sim/ecp5/DP16KD.v
 VERILATE := verilator --cc --exe --build -j 8 -O2 -Wno-fatal -CFLAGS "-O2 -std=c++17 -I$(MODEL)"
 
-.PHONY: all lint test decoder builder frame-time planted clean
+.PHONY: all lint test full decoder builder frame-time planted clean
 
 all: lint test
 
@@ -49,39 +49,51 @@ FORCE:
 
 lint:
 	@mkdir -p $(BUILD)
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module elink_pair $(DECODER) $(RTL)/builder/elink_pair.sv
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module elink_decoder $(DECODER)
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module block_builder $(BUILDER)
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module lane_slice $(ROOT)/flow/verilator_waivers.vlt lint_waivers.vlt $(DP16KD) $(SLICE)
 	iverilog -g2012 -o $(BUILD)/lane_slice.vvp -s lane_slice $(DP16KD) $(SLICE)
 	yosys -q -p "read_slang $(DP16KD) $(SLICE) --top lane_slice --keep-hierarchy --blackboxed-module DP16KD; hierarchy -top lane_slice"
 
-$(BUILD)/decoder/Velink_decoder: $(DECODER) decoder_tb_top.sv decoder_tb.cpp $(MODEL_LIB)
-	$(VERILATE) --top-module decoder_tb_top -Mdir $(BUILD)/decoder -o Velink_decoder \
-	  -LDFLAGS $(MODEL_LIB) $(DECODER) decoder_tb_top.sv decoder_tb.cpp
+$(BUILD)/decoder/Vdecoder_tb_top: $(DECODER) pair_check.sv decoder_tb_top.sv decoder_tb.cpp $(MODEL_LIB)
+	$(VERILATE) --top-module decoder_tb_top -Mdir $(BUILD)/decoder -o Vdecoder_tb_top \
+	  -LDFLAGS $(MODEL_LIB) $(DECODER) pair_check.sv decoder_tb_top.sv decoder_tb.cpp
 
-$(BUILD)/bench/Vbuilder_tb_top: $(BUILDER) decoder_tb_top.sv builder_tb_top.sv builder_tb.cpp $(MODEL_LIB)
+BUILDER_BENCH := pair_check.sv builder_lane_tb.sv builder_tb_top.sv
+
+$(BUILD)/bench/Vbuilder_tb_top: $(BUILDER) $(BUILDER_BENCH) builder_tb.cpp $(MODEL_LIB)
 	$(VERILATE) --top-module builder_tb_top -Mdir $(BUILD)/bench -o Vbuilder_tb_top \
-	  -LDFLAGS $(MODEL_LIB) $(DP16KD) $(BUILDER) $(RTL)/common/ebr_dual.sv decoder_tb_top.sv \
-	  builder_tb_top.sv builder_tb.cpp
+	  -LDFLAGS $(MODEL_LIB) $(DP16KD) $(BUILDER) $(RTL)/common/ebr_dual.sv $(BUILDER_BENCH) \
+	  builder_tb.cpp
 
-decoder: $(BUILD)/decoder/Velink_decoder
-	$(BUILD)/decoder/Velink_decoder
+decoder: $(BUILD)/decoder/Vdecoder_tb_top
+	$(BUILD)/decoder/Vdecoder_tb_top
 
 builder: $(BUILD)/bench/Vbuilder_tb_top
 	$(BUILD)/bench/Vbuilder_tb_top
 
-# Block ageing must follow elapsed frame times whatever the frame spacing.
-frame-time: $(DECODER) decoder_tb_top.sv frame_time_tb.sv
-	@mkdir -p $(BUILD)
-	iverilog -g2012 -o $(BUILD)/frame_time.vvp -s frame_time_tb $(DECODER) decoder_tb_top.sv frame_time_tb.sv
-	vvp -n $(BUILD)/frame_time.vvp +spacing=18 | grep -q '^PASS'
-	vvp -n $(BUILD)/frame_time.vvp +spacing=21 | grep -q '^PASS'
-	@echo "frame time: pass at 18 and 21 cycles"
+# Block ageing must follow elapsed frame times whatever the frame spacing,
+# in both lanes of a pair and at both parities.
+$(BUILD)/frame_time/run: $(DECODER) pair_check.sv decoder_tb_top.sv frame_time_tb.sv frame_time.sh
+	@mkdir -p $(BUILD)/frame_time
+	iverilog -g2012 -o $(BUILD)/frame_time/frame_time.vvp -s frame_time_tb $(DECODER) \
+	  pair_check.sv decoder_tb_top.sv frame_time_tb.sv
+	cp frame_time.sh $@
+	chmod +x $@
+
+frame-time: $(BUILD)/frame_time/run
+	$(BUILD)/frame_time/run
 
 test: decoder builder frame-time
+
+# The phase sweep with more frames, the pair cases with more chunks, and the
+# length sweep with lane 0 held as well.
+full: $(BUILD)/decoder/Vdecoder_tb_top $(BUILD)/bench/Vbuilder_tb_top frame-time
+	$(BUILD)/decoder/Vdecoder_tb_top full
+	$(BUILD)/bench/Vbuilder_tb_top full
 
 planted:
 	sh planted.sh $(PLANTS)
 
 clean:
-	rm -rf $(BUILD)/decoder $(BUILD)/bench
+	rm -rf $(BUILD)/decoder $(BUILD)/bench $(BUILD)/frame_time

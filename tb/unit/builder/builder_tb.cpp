@@ -21,15 +21,62 @@ int vote(int a, int b, int c)
     return (a & b) | (a & c) | (b & c);
 }
 
-struct Bench {
-    std::unique_ptr<VerilatedContext> context{new VerilatedContext};
-    std::unique_ptr<Vbuilder_tb_top> top{new Vbuilder_tb_top{context.get()}};
-    std::mt19937_64 rng;
-    std::string name;
-    int failures = 0;
-    uint64_t cycles = 0;
+// Ports of one lane of the pair.
+struct LanePorts {
+    CData* frame_valid;
+    VlWide<3>* frame_data;
+    CData* deliver;
+    CData* first;
+    CData* uncorrectable;
+    CData* lane_lost;
+    CData* mode;
+    CData* sc_enable;
+    CData* lane_index;
+    SData* rd_ptr;
+    CData* b_en;
+    SData* b_addr;
+    VlWide<3>* b_rdata;
+    SData* wr_ptr_a;
+    SData* wr_ptr_b;
+    SData* wr_ptr_c;
+    CData* overflow_valid;
+    CData* overflow_elink;
+    SData* overflow_sequence;
+    CData* ecc_corrected;
+    CData* ecc_uncorrectable;
+    CData* sc_valid;
+    QData* sc_group;
+    SData* sc_count;
+    CData* upset_single;
+    CData* upset_double;
+    CData* queue_collision;
+    CData* word_collision;
+};
 
-    int lane = 5;
+#define LANE_PORTS(prefix)                                                                    \
+    LanePorts                                                                                 \
+    {                                                                                         \
+        &top->prefix##frame_valid, &top->prefix##frame_data, &top->prefix##deliver,           \
+            &top->prefix##first, &top->prefix##uncorrectable, &top->prefix##lane_lost,        \
+            &top->prefix##mode, &top->prefix##sc_enable, &top->prefix##lane_index,            \
+            &top->prefix##rd_ptr, &top->prefix##b_en, &top->prefix##b_addr,                   \
+            &top->prefix##b_rdata, &top->prefix##wr_ptr_a, &top->prefix##wr_ptr_b,            \
+            &top->prefix##wr_ptr_c, &top->prefix##overflow_valid,                             \
+            &top->prefix##overflow_elink, &top->prefix##overflow_sequence,                    \
+            &top->prefix##ecc_corrected, &top->prefix##ecc_uncorrectable,                     \
+            &top->prefix##sc_valid, &top->prefix##sc_group, &top->prefix##sc_count,           \
+            &top->prefix##upset_single, &top->prefix##upset_double,                           \
+            &top->prefix##queue_collision, &top->prefix##word_collision                       \
+    }
+
+// Cases run with lane 0 held or not as set here, and with the partner at a
+// phase taken from the seed.
+bool default_held = false;
+
+// Stimulus, merge stand-in and expected results of one lane.
+struct Lane {
+    LanePorts io;
+    std::string name;
     fla::LaneSender sender;
     fla::LaneReceiver receiver;
     bool next_first = true;
@@ -49,68 +96,42 @@ struct Bench {
     // scrubber upsets and the correction events they must cause
     long upsets_single = 0, upsets_double = 0;
     long corrected = 0, uncorrectable = 0;
-
-    // write queue entries read in the cycle they are written, deepest queue
     long queue_collisions = 0;
-    int queue_deepest = 0;
+    long word_collisions = 0;
 
-    // protocol cases: a hook run in every cycle before the edge, a cycle at
-    // which a held slot is released, and the one buffer address that the
-    // merge may read with a corrected upset
-    std::function<void()> on_cycle;
+    // a cycle at which a held slot is released, and the one buffer address
+    // that the merge may read with a corrected upset
     long release_at[4] = {-1, -1, -1, -1};
     int corrected_address = -1;
     long corrected_reads = 0;
-    // word memory entries written while a queued word waits in them, the
-    // nearest such entry ahead of a stepped slot's cursor, late trailers
-    long word_collisions = 0;
-    int word_slack = 31;
-    long late_trailers = 0;
-    int word_margin = 255;
-    int word_wait = 0;
 
-    Bench(const std::string& name, uint64_t seed, int mode, int flush) : rng(seed), name(name)
-    {
-        sender.mode = mode;
-        for (int s = 0; s < 4; s++)
-            sender.bit_offset[s] = int(rng() % 10);
-        receiver.lane = lane;
-        receiver.mode = mode;
-        receiver.flush_frames = flush;
-        receiver.hold_blocks = true;
-        top->mode = mode;
-        top->flush_frames = flush;
-        top->lane_index = lane;
-        top->reset = 1;
-        for (int i = 0; i < 4; i++)
-            cycle();
-        top->reset = 0;
-        // initial clear of the ring blocks, then idles to align on
-        idle_frames(120);
-        for (int f = 0; f < 3; f++)
-            frame();
-    }
+    // two steps of one slot one cycle apart
+    long last_step[4] = {-9, -9, -9, -9};
+    long close_steps = 0;
+    long first_close_step = -1;
 
-    void fail(const std::string& text)
-    {
-        if (failures < 20)
-            std::printf("%s: FAIL %s\n", name.c_str(), text.c_str());
-        failures++;
-    }
+    std::vector<std::string> errors;
+    int group_frames = 0;                  // of the slow-control group, as the model counts
 
-    int wr_ptr(int slot)
+    Lane(const LanePorts& io, const std::string& name) : io(io), name(name) {}
+
+    int wr_ptr(int slot) const
     {
-        int a = (top->wr_ptr_a >> (3 * slot)) & 7;
-        int b = (top->wr_ptr_b >> (3 * slot)) & 7;
-        int c = (top->wr_ptr_c >> (3 * slot)) & 7;
+        int a = (*io.wr_ptr_a >> (3 * slot)) & 7;
+        int b = (*io.wr_ptr_b >> (3 * slot)) & 7;
+        int c = (*io.wr_ptr_c >> (3 * slot)) & 7;
         return vote(a, b, c);
     }
 
-    void merge_before_edge()
+    void merge_before_edge(long cycles)
     {
-        top->b_en = 0;
+        uint32_t rd = 0;
         for (int s = 0; s < 4; s++)
-            if (release_at[s] >= 0 && long(cycles) >= release_at[s]) {
+            rd |= uint32_t(rd_ptr[s]) << (3 * s);
+        *io.rd_ptr = SData(rd);
+        *io.b_en = 0;
+        for (int s = 0; s < 4; s++)
+            if (release_at[s] >= 0 && cycles >= release_at[s]) {
                 hold[s] = false;
                 release_at[s] = -1;
             }
@@ -127,8 +148,8 @@ struct Bench {
             }
         }
         if (reading >= 0 && read_word < 128) {
-            top->b_en = 1;
-            top->b_addr = (reading << 9) | ((rd_ptr[reading] & 3) << 7) | read_word;
+            *io.b_en = 1;
+            *io.b_addr = SData((reading << 9) | ((rd_ptr[reading] & 3) << 7) | read_word);
             read_word++;
         }
     }
@@ -136,15 +157,16 @@ struct Bench {
     void merge_after_edge(bool issued)
     {
         if (issued) {
+            const VlWide<3>& data = *io.b_rdata;
             fla::Word72 word;
-            word.data = uint64_t(top->b_rdata[0]) | uint64_t(top->b_rdata[1]) << 32;
-            word.check = uint8_t(top->b_rdata[2] & 0xFF);
+            word.data = uint64_t(data[0]) | uint64_t(data[1]) << 32;
+            word.check = uint8_t(data[2] & 0xFF);
             fla::SecdedResult result = fla::secded_decode(word);
             int address = (reading << 9) | ((rd_ptr[reading] & 3) << 7) | captured;
             if (result.corrected && !result.uncorrectable && address == corrected_address)
                 corrected_reads++;
             else if (result.corrected || result.uncorrectable)
-                fail("buffer word " + std::to_string(captured) + " has a SECDED error");
+                errors.push_back("buffer word " + std::to_string(captured) + " has a SECDED error");
             words[captured++] = result.data;
             if (captured == 128) {
                 fla::Block block = fla::block_from_words(words);
@@ -154,23 +176,203 @@ struct Bench {
                 reading = -1;
             }
         }
+        if (*io.overflow_valid) {
+            fla::LaneReceiver::Overflow event;
+            event.elink = *io.overflow_elink;
+            event.sequence = *io.overflow_sequence;
+            overflows.push_back(event);
+        }
+        upsets_single += *io.upset_single;
+        upsets_double += *io.upset_double;
+        corrected += *io.ecc_corrected;
+        uncorrectable += *io.ecc_uncorrectable;
+        if (*io.sc_valid) {
+            std::array<uint8_t, 8> group;
+            for (int b = 0; b < 8; b++)
+                group[b] = uint8_t(*io.sc_group >> (8 * b));
+            groups.push_back(group);
+        }
+    }
+
+    void step(long cycle, int slot)
+    {
+        if (cycle - last_step[slot] < 2 && close_steps++ == 0)
+            first_close_step = cycle;
+        last_step[slot] = cycle;
+    }
+
+    void drive_frame(const fla::Bits& bits, bool deliver)
+    {
+        fla::FrameDecode decoded = fla::frame_decode(bits);
+        bool first = deliver && next_first;
+        *io.frame_valid = 1;
+        for (int w = 0; w < 3; w++)
+            (*io.frame_data)[w] = 0;
+        for (int i = 0; i < 84; i++)
+            if (decoded.data[i])
+                (*io.frame_data)[(83 - i) / 32] |= 1u << ((83 - i) % 32);
+        *io.deliver = deliver;
+        *io.first = first;
+        *io.uncorrectable = decoded.uncorrectable;
+        receiver.frame(bits, first, deliver);
+        if (first)
+            group_frames = 0;
+        if (deliver) {
+            next_first = false;
+            group_frames = receiver.slow_control_enable ? (group_frames + 1) % 16 : 0;
+        }
+    }
+
+    int slot_total() const { return sender.mode == 2 ? 1 : (sender.mode == 1 ? 2 : 4); }
+};
+
+struct Bench {
+    std::unique_ptr<VerilatedContext> context{new VerilatedContext};
+    std::unique_ptr<Vbuilder_tb_top> top{new Vbuilder_tb_top{context.get()}};
+    std::mt19937_64 rng;
+    std::string name;
+    int failures = 0;
+    uint64_t cycles = 0;
+
+    // Lane 0 takes each case's stimulus. Lane 1, the partner, delivers a
+    // frame every 18 cycles at its own phase, in another mode, with chunks
+    // kept queued until the case finishes.
+    Lane lanes[2] = {Lane(LANE_PORTS(), "lane 0"), Lane(LANE_PORTS(partner_), "lane 1")};
+    int lane = 5;
+    fla::LaneSender& sender = lanes[0].sender;
+    fla::LaneReceiver& receiver = lanes[0].receiver;
+    int (&rd_ptr)[4] = lanes[0].rd_ptr;
+    bool (&hold)[4] = lanes[0].hold;
+    long (&release_at)[4] = lanes[0].release_at;
+    int& corrected_address = lanes[0].corrected_address;
+    long& corrected_reads = lanes[0].corrected_reads;
+    long& upsets_single = lanes[0].upsets_single;
+    long& upsets_double = lanes[0].upsets_double;
+    Lane& partner = lanes[1];
+    bool partner_on = false;
+    bool partner_traffic = true;
+    int partner_phase = 7;
+    long partner_frames = 0;
+    std::mt19937_64 partner_rng;
+    bool lane0_held = false;
+    long held_frames[2] = {0, 0};
+    int first_held = -1;
+    long frame_count[2] = {0, 0};
+    long shared_faults[7] = {0, 0, 0, 0, 0, 0, 0};
+    long first_shared_fault = -1;
+
+    // write queue depth and the word memory figures of lane 0
+    int queue_deepest = 0;
+
+    // protocol cases: a hook run in every cycle before the edge
+    std::function<void()> on_cycle;
+    // the nearest queued word ahead of a stepped slot's cursor, late trailers
+    int word_slack = 31;
+    long late_trailers = 0;
+    int word_margin = 255;
+    int word_wait = 0;
+
+    // Lane 0's frames come every 18 cycles from the end of the idle frames,
+    // and are held or not as asked.
+    Bench(const std::string& name, uint64_t seed, int mode, int flush, bool held = default_held)
+        : rng(seed), name(name + (held ? ", lane 0 held" : "")), partner_phase(int(seed % 18)),
+          partner_rng(seed + 7777), lane0_held(held)
+    {
+        sender.mode = mode;
+        for (int s = 0; s < 4; s++)
+            sender.bit_offset[s] = int(rng() % 10);
+        receiver.lane = lane;
+        receiver.mode = mode;
+        receiver.flush_frames = flush;
+        receiver.hold_blocks = true;
+        top->mode = mode;
+        top->flush_frames = flush;
+        top->lane_index = lane;
+
+        int partner_mode = (mode + 1 + int(seed % 3)) % 4;
+        partner.sender.mode = partner_mode;
+        for (int s = 0; s < 4; s++)
+            partner.sender.bit_offset[s] = int(partner_rng() % 10);
+        partner.sender.scrambler.state = uint32_t(partner_rng() & 0x7FFFFF);
+        partner.receiver.lane = lane + 1;
+        partner.receiver.mode = partner_mode;
+        partner.receiver.flush_frames = flush;
+        partner.receiver.hold_blocks = true;
+        partner.receiver.slow_control_enable = true;
+        top->partner_mode = partner_mode;
+        top->partner_sc_enable = 1;
+        top->partner_lane_index = lane + 1;
+
+        top->reset = 1;
+        for (int i = 0; i < 4; i++)
+            cycle();
+        top->reset = 0;
+        // Turn toggles every cycle, so lane 0's arrivals keep one parity.
+        // It is held when turn is 1 in its arrival cycle.
+        bool turn_at_arrival = ((top->turn != 0) != ((FRAME_CYCLES * 120 + 1) % 2 != 0));
+        if (turn_at_arrival != held)
+            cycle();
+        // initial clear of the ring blocks, then idles to align on
+        idle_frames(120);
+        partner_on = true;
+        for (int f = 0; f < 3; f++)
+            frame();
+    }
+
+    void fail(const std::string& text)
+    {
+        if (failures < 20)
+            std::printf("%s: FAIL %s\n", name.c_str(), text.c_str());
+        failures++;
+    }
+
+    int wr_ptr(int slot) { return lanes[0].wr_ptr(slot); }
+
+    // Partner chunks of up to 60 bytes, each after an idle, kept queued on
+    // every slot of its mode.
+    void partner_frame()
+    {
+        if (partner_traffic) {
+            for (int s = 0; s < partner.slot_total(); s++)
+                while (partner.sender.queue[s].size() < 24) {
+                    std::vector<uint8_t> data(partner_rng() % 61);
+                    for (auto& b : data)
+                        b = uint8_t(partner_rng());
+                    partner.sender.send_raw(s, {fla::K28_5, true});
+                    partner.sender.send_chunk(s, data);
+                }
+            partner.sender.slow_control.push_back(uint8_t(partner_rng() & 15));
+        }
+        partner.drive_frame(partner.sender.next_frame(), true);
+        partner_frames++;
     }
 
     void cycle()
     {
-        uint32_t rd = 0;
-        for (int s = 0; s < 4; s++)
-            rd |= uint32_t(rd_ptr[s]) << (3 * s);
-        top->rd_ptr = rd;
-        merge_before_edge();
-        bool issued = top->b_en;
+        if (partner_on && (cycles + FRAME_CYCLES - partner_phase) % FRAME_CYCLES == 0)
+            partner_frame();
+        bool arriving[2] = {*lanes[0].io.frame_valid && *lanes[0].io.deliver != 0,
+                            *lanes[1].io.frame_valid && *lanes[1].io.deliver != 0};
+        bool issued[2];
+        for (int j = 0; j < 2; j++) {
+            lanes[j].merge_before_edge(long(cycles));
+            issued[j] = *lanes[j].io.b_en;
+        }
         top->clk = 0;
         top->eval();
         if (on_cycle)
             on_cycle();
-        queue_collisions += top->queue_collision;
+        if (!top->reset)
+            for (int f = 0; f < 7; f++)
+                if ((top->shared_fault >> f) & 1) {
+                    if (shared_faults[f]++ == 0 && first_shared_fault < 0)
+                        first_shared_fault = long(cycles);
+                }
+        lanes[0].queue_collisions += top->queue_collision;
+        lanes[1].queue_collisions += top->partner_queue_collision;
+        lanes[0].word_collisions += top->word_collision;
+        lanes[1].word_collisions += top->partner_word_collision;
         queue_deepest = std::max(queue_deepest, int(top->queue_level));
-        word_collisions += top->word_collision;
         word_slack = std::min(word_slack, int(top->word_slack));
         late_trailers += top->late_trailer;
         word_margin = std::min(word_margin, int(top->word_margin));
@@ -179,26 +381,24 @@ struct Bench {
         top->clk = 1;
         top->eval();
         context->timeInc(6930);
-        merge_after_edge(issued);
-
-        if (top->overflow_valid) {
-            fla::LaneReceiver::Overflow event;
-            event.elink = top->overflow_elink;
-            event.sequence = top->overflow_sequence;
-            overflows.push_back(event);
-        }
-        upsets_single += top->upset_single;
-        upsets_double += top->upset_double;
-        corrected += top->ecc_corrected;
-        uncorrectable += top->ecc_uncorrectable;
-        if (top->sc_valid) {
-            std::array<uint8_t, 8> group;
-            for (int b = 0; b < 8; b++)
-                group[b] = uint8_t(top->sc_group >> (8 * b));
-            groups.push_back(group);
+        // A delivered frame that arrives with turn not its lane index is held.
+        for (int j = 0; j < 2; j++)
+            if (arriving[j]) {
+                frame_count[j]++;
+                bool is_held = (top->turn != 0) != (j != 0);
+                held_frames[j] += is_held;
+                if (j == 0 && first_held < 0)
+                    first_held = is_held;
+            }
+        for (int j = 0; j < 2; j++) {
+            lanes[j].merge_after_edge(issued[j]);
+            if ((top->step_valid >> j) & 1)
+                lanes[j].step(long(cycles), (top->char_slot >> (2 * j)) & 3);
         }
         top->frame_valid = 0;
         top->lane_lost = 0;
+        top->partner_frame_valid = 0;
+        top->partner_lane_lost = 0;
         cycles++;
     }
 
@@ -208,29 +408,32 @@ struct Bench {
         fla::Bits bits = sender.next_frame();
         if (corrupt)
             corrupt(bits);
-        fla::FrameDecode decoded = fla::frame_decode(bits);
-        fla::Bits data = decoded.data;
-        bool first = deliver && next_first;
-        top->frame_valid = 1;
-        for (int w = 0; w < 3; w++)
-            top->frame_data[w] = 0;
-        for (int i = 0; i < 84; i++)
-            if (data[i])
-                top->frame_data[(83 - i) / 32] |= 1u << ((83 - i) % 32);
-        top->deliver = deliver;
-        top->first = first;
-        top->uncorrectable = decoded.uncorrectable;
-        receiver.frame(bits, first, deliver);
-        if (deliver)
-            next_first = false;
+        lanes[0].drive_frame(bits, deliver);
         for (int c = 0; c < FRAME_CYCLES; c++)
             cycle();
+    }
+
+    // A delivered frame, and the aligner's loss two cycles after it, as
+    // after the fourth bad header.
+    void frame_then_loss()
+    {
+        lanes[0].drive_frame(sender.next_frame(), true);
+        for (int c = 0; c < FRAME_CYCLES; c++) {
+            if (c == 2)
+                top->lane_lost = 1;
+            cycle();
+        }
+        receiver.lock_lost();
+        lanes[0].next_first = true;
+        lanes[0].group_frames = 0;
     }
 
     void idle_frames(int count)
     {
         for (int f = 0; f < count; f++) {
             receiver.tick();
+            if (!partner_on && partner_frames > 0)
+                partner.receiver.tick();
             for (int c = 0; c < FRAME_CYCLES; c++)
                 cycle();
         }
@@ -257,7 +460,7 @@ struct Bench {
         for (int c = 1; c < FRAME_CYCLES; c++)
             cycle();
         receiver.tick();
-        next_first = true;
+        lanes[0].next_first = true;
     }
 
     // Slots outside the sender's mode keep their characters queued.
@@ -278,81 +481,116 @@ struct Bench {
             frame();
     }
 
-    // Every open block is flushed and read.
+    // Every open block is flushed and read, the partner's too. The partner
+    // then stops, so that its last group is out before the results are read.
     void finish()
     {
+        partner_traffic = false;
         for (int s = 0; s < 4; s++)
             hold[s] = false;
         for (int f = 0; f < std::max(receiver.flush_frames, 802) + 20; f++)
             frame();
+        partner_on = false;
         idle_frames(20);
     }
 
-    int report()
+    size_t report_lane(Lane& l)
     {
+        std::string who = l.name + ": ";
+        for (size_t e = 0; e < l.errors.size() && e < 5; e++)
+            fail(who + l.errors[e]);
         std::map<int, std::vector<fla::Block>> expected;
-        for (const fla::Block& block : receiver.closed_blocks)
+        for (const fla::Block& block : l.receiver.closed_blocks)
             expected[block.elink].push_back(block);
         size_t total = 0;
         for (auto& [elink, list] : expected) {
-            auto& actual = blocks[elink];
+            auto& actual = l.blocks[elink];
             total += list.size();
             if (actual.size() != list.size())
-                fail("elink " + std::to_string(elink) + ": " + std::to_string(actual.size()) +
-                     " blocks, expected " + std::to_string(list.size()));
+                fail(who + "elink " + std::to_string(elink) + ": " +
+                     std::to_string(actual.size()) + " blocks, expected " +
+                     std::to_string(list.size()));
             for (size_t i = 0; i < list.size() && i < actual.size(); i++) {
                 std::array<uint64_t, 128> want = fla::block_to_words(list[i]);
-                std::array<uint64_t, 128> got = fla::block_to_words(actual[i]);
                 for (int w = 0; w < 128; w++) {
                     uint64_t got_word = 0;
                     for (int b = 0; b < 8; b++)
                         got_word |= uint64_t(actual[i].bytes[8 * w + b]) << (8 * b);
-                    if (w > 0)
-                        got[w] = got_word;
-                    else
-                        got[0] = got_word;
-                    if (got[w] != want[w]) {
+                    if (got_word != want[w]) {
                         char text[200];
                         std::snprintf(text, sizeof text,
                                       "elink %d block %zu (sequence %u) word %d: %016llx, expected %016llx",
                                       elink, i, unsigned(list[i].sequence), w,
-                                      (unsigned long long)got[w], (unsigned long long)want[w]);
-                        fail(text);
+                                      (unsigned long long)got_word, (unsigned long long)want[w]);
+                        fail(who + text);
                         break;
                     }
                 }
             }
         }
-        for (auto& [elink, list] : blocks)
+        for (auto& [elink, list] : l.blocks)
             if (!expected.count(elink) && !list.empty())
-                fail("elink " + std::to_string(elink) + " has unexpected blocks");
-        if (groups != receiver.slow_control_groups)
-            fail("slow-control groups: " + std::to_string(groups.size()) + ", expected " +
-                 std::to_string(receiver.slow_control_groups.size()));
-        if (overflows.size() != receiver.overflows.size()) {
-            fail("overflow events: " + std::to_string(overflows.size()) + ", expected " +
-                 std::to_string(receiver.overflows.size()));
-        } else {
-            for (size_t i = 0; i < overflows.size(); i++)
-                if (overflows[i].elink != receiver.overflows[i].elink ||
-                    overflows[i].sequence != receiver.overflows[i].sequence)
-                    fail("overflow event " + std::to_string(i) + " differs");
+                fail(who + "elink " + std::to_string(elink) + " has unexpected blocks");
+        if (l.groups != l.receiver.slow_control_groups) {
+            size_t match = 0;
+            while (match < l.groups.size() && match < l.receiver.slow_control_groups.size() &&
+                   l.groups[match] == l.receiver.slow_control_groups[match])
+                match++;
+            fail(who + "slow-control groups: " + std::to_string(l.groups.size()) + ", expected " +
+                 std::to_string(l.receiver.slow_control_groups.size()) + ", first " +
+                 std::to_string(match) + " equal");
         }
-        if (corrected != upsets_single || uncorrectable != upsets_double)
-            fail("correction events " + std::to_string(corrected) + " and " +
-                 std::to_string(uncorrectable) + ", expected " + std::to_string(upsets_single) +
-                 " and " + std::to_string(upsets_double));
-        if (queue_collisions != 0)
-            fail(std::to_string(queue_collisions) +
+        if (l.overflows.size() != l.receiver.overflows.size()) {
+            fail(who + "overflow events: " + std::to_string(l.overflows.size()) + ", expected " +
+                 std::to_string(l.receiver.overflows.size()));
+        } else {
+            for (size_t i = 0; i < l.overflows.size(); i++)
+                if (l.overflows[i].elink != l.receiver.overflows[i].elink ||
+                    l.overflows[i].sequence != l.receiver.overflows[i].sequence)
+                    fail(who + "overflow event " + std::to_string(i) + " differs");
+        }
+        if (l.corrected != l.upsets_single || l.uncorrectable != l.upsets_double)
+            fail(who + "correction events " + std::to_string(l.corrected) + " and " +
+                 std::to_string(l.uncorrectable) + ", expected " +
+                 std::to_string(l.upsets_single) + " and " + std::to_string(l.upsets_double));
+        if (l.queue_collisions != 0)
+            fail(who + std::to_string(l.queue_collisions) +
                  " write queue entries written while taken or at the front");
-        if (word_collisions != 0)
-            fail(std::to_string(word_collisions) +
+        if (l.word_collisions != 0)
+            fail(who + std::to_string(l.word_collisions) +
                  " word memory writes to an entry whose word waits in the queue");
+        if (l.close_steps != 0)
+            fail(who + std::to_string(l.close_steps) +
+                 " steps one cycle after a step of the same slot, first in cycle " +
+                 std::to_string(l.first_close_step));
+        return total;
+    }
+
+    int report()
+    {
+        size_t total = report_lane(lanes[0]);
+        size_t partner_total = report_lane(partner);
+        const char* kinds[7] = {"both lanes load", "both lanes search", "both lanes decode",
+                                "both lanes write the memories",
+                                "a read address meets the write address",
+                                "a lane uses the datapath off its parity",
+                                "a memory write is not one lane's result"};
+        for (int f = 0; f < 7; f++)
+            if (shared_faults[f])
+                fail(std::string(kinds[f]) + " in " + std::to_string(shared_faults[f]) +
+                     " cycles, first " + std::to_string(first_shared_fault));
+        if (partner_frames == 0 || partner_total == 0)
+            fail("partner delivered no block");
+        if (first_held != int(lane0_held))
+            fail(std::string("lane 0 ") + (first_held ? "held" : "not held") +
+                 " in its first frame");
         std::printf("%s: %s, %zu blocks, %zu groups, %zu overflows, %llu cycles, queue depth %d, "
-                    "word slack %d, %ld late trailers, word wait %d, word margin %d\n",
-                    name.c_str(), failures ? "FAIL" : "pass", total, groups.size(),
-                    overflows.size(), (unsigned long long)cycles, queue_deepest, word_slack,
-                    late_trailers, word_wait, word_margin);
+                    "word slack %d, %ld late trailers, word wait %d, word margin %d; lane 1 in "
+                    "mode %d, %zu blocks, %zu groups; held frames %ld and %ld\n",
+                    name.c_str(), failures ? "FAIL" : "pass", total, lanes[0].groups.size(),
+                    lanes[0].overflows.size(), (unsigned long long)cycles, queue_deepest,
+                    word_slack, late_trailers, word_wait, word_margin, partner.sender.mode,
+                    partner_total, partner.groups.size(), held_frames[0], held_frames[1]);
         return failures;
     }
 
@@ -663,6 +901,35 @@ int single_chunk(uint64_t seed)
     return bench.report();
 }
 
+// The frame that completes a slow-control group is the last before a loss
+// on bad headers, and the aligner's loss comes two cycles after it, which is
+// the start cycle when the lane is held. Chunks run across the loss on every
+// slot, three frames with bad headers follow and the lane locks again.
+int loss_after_group(uint64_t seed, bool held)
+{
+    Bench bench("loss after a group", seed, 0, 802, held);
+    bench.set_slow_control(true);
+    for (int round = 0; round < 8; round++) {
+        for (int f = 0; f < 40; f++)
+            bench.sender.slow_control.push_back(uint8_t(bench.rng() & 15));
+        for (int s = 0; s < 4; s++)
+            bench.sender.send_chunk(s, bench.bytes(100 + bench.rng() % 300));
+        for (int f = 0; f < 16 * (round % 2) || bench.lanes[0].group_frames != 15; f++)
+            bench.frame();
+        size_t groups = bench.receiver.slow_control_groups.size();
+        bench.frame_then_loss();
+        if (bench.receiver.slow_control_groups.size() != groups + 1)
+            bench.fail("setup: the last frame before the loss completes no group");
+        for (int f = 0; f < 3; f++)
+            bench.frame(false);
+        for (int f = 0; f < 6; f++)
+            bench.frame();
+    }
+    bench.drain();
+    bench.finish();
+    return bench.report();
+}
+
 // PROTOCOL COUNTEREXAMPLES
 template <typename Wide>
 fla::Word72 word72(const Wide& value)
@@ -920,43 +1187,63 @@ int no_cancel(uint64_t seed)
     return 1;
 }
 
+int run_cases(const std::string& which, bool lengths)
+{
+    bool all = which == "all";
+    int failures = 0;
+    if (all || which == "single")
+        failures += single_chunk(5);
+    if ((all && lengths) || which == "lengths")
+        for (int mode = 0; mode < 3; mode++)
+            failures += every_length(mode, 11 + mode);
+    if (all || which == "flush")
+        failures += flushed_blocks(21);
+    if (all || which == "burst")
+        failures += flush_burst(71);
+    if (all || which == "late")
+        failures += late_trailers(81);
+    if (all || which == "late_lock")
+        failures += late_lock_loss(85);
+    if (all || which == "backlog")
+        failures += worst_backlog(87);
+    if (all || which == "errors")
+        failures += errors(31);
+    if (all || which == "overflow")
+        failures += overflow(41);
+    if (all || which == "modes")
+        failures += mode_changes(51);
+    if (all || which == "scrub")
+        failures += scrub_upsets(61);
+    if (all || which == "cex_writeback_unheld")
+        failures += writeback_hold("cex_writeback_unheld", 81);
+    if (all || which == "cex_writeback_port_b")
+        failures += writeback_hold("cex_writeback_port_b", 82);
+    if (all || which == "cex_no_cancel")
+        failures += no_cancel(83);
+    if (all || which == "loss_after_group")
+        failures += loss_after_group(91, default_held);
+    return failures;
+}
+
 }  // namespace
 
+// A case name runs that case, and a second argument "held" runs it with lane
+// 0 held. "all" runs every case with lane 0 not held and again held, without
+// the long length sweep the second time, and "full" with it.
 int main(int argc, char** argv)
 {
     Verilated::commandArgs(argc, argv);
     std::setvbuf(stdout, nullptr, _IONBF, 0);
     std::string which = argc > 1 ? argv[1] : "all";
     int failures = 0;
-    if (which == "all" || which == "single")
-        failures += single_chunk(5);
-    if (which == "all" || which == "lengths")
-        for (int mode = 0; mode < 3; mode++)
-            failures += every_length(mode, 11 + mode);
-    if (which == "all" || which == "flush")
-        failures += flushed_blocks(21);
-    if (which == "all" || which == "burst")
-        failures += flush_burst(71);
-    if (which == "all" || which == "late")
-        failures += late_trailers(81);
-    if (which == "all" || which == "late_lock")
-        failures += late_lock_loss(85);
-    if (which == "all" || which == "backlog")
-        failures += worst_backlog(87);
-    if (which == "all" || which == "errors")
-        failures += errors(31);
-    if (which == "all" || which == "overflow")
-        failures += overflow(41);
-    if (which == "all" || which == "modes")
-        failures += mode_changes(51);
-    if (which == "all" || which == "scrub")
-        failures += scrub_upsets(61);
-    if (which == "all" || which == "cex_writeback_unheld")
-        failures += writeback_hold("cex_writeback_unheld", 81);
-    if (which == "all" || which == "cex_writeback_port_b")
-        failures += writeback_hold("cex_writeback_port_b", 82);
-    if (which == "all" || which == "cex_no_cancel")
-        failures += no_cancel(83);
+    if (which == "all" || which == "full") {
+        failures += run_cases("all", true);
+        default_held = true;
+        failures += run_cases("all", which == "full");
+    } else {
+        default_held = argc > 2 && std::string(argv[2]) == "held";
+        failures += run_cases(which, true);
+    }
     std::printf("%s\n", failures ? "FAIL" : "PASS");
     return failures ? 1 : 0;
 }

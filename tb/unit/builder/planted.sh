@@ -36,11 +36,11 @@ plant() {
     fi
 }
 
-plant comma_disparity builder/elink_datapath.sv "{comma_found_r, comma_negative_r," "{comma_found_r, !comma_negative_r," decoder/Velink_decoder
-plant descrambler_tap builder/elink_decoder.sv "tail[j + 13]" "tail[j + 12]" decoder/Velink_decoder
+plant comma_disparity builder/elink_datapath.sv "{comma_found_r, comma_negative_r," "{comma_found_r, !comma_negative_r," decoder/Vdecoder_tb_top
+plant descrambler_tap builder/elink_decoder.sv "tail[j + 13]" "tail[j + 12]" decoder/Vdecoder_tb_top
 plant tail_reload builder/elink_decoder.sv "tail <= {frame_data[18:0]," "tail <= {frame_data[19:1]," bench/Vbuilder_tb_top
-plant nibble_tap builder/elink_decoder.sv "frame_data[19 + b]" "frame_data[18 + b]" decoder/Velink_decoder
-plant group_nibble builder/slow_control.sv "complete[8*b + 4 +: 4] = shifted[63" "complete[8*b + 4 +: 4] = shifted[59" decoder/Velink_decoder
+plant nibble_tap builder/elink_decoder.sv "frame_data[19 + b]" "frame_data[18 + b]" decoder/Vdecoder_tb_top
+plant group_nibble builder/slow_control.sv "complete[8*b + 4 +: 4] = shifted[63" "complete[8*b + 4 +: 4] = shifted[59" decoder/Vdecoder_tb_top
 plant trailer_type builder/block_step.sv "continued ? LAST : WHOLE" "continued ? MIDDLE : WHOLE" bench/Vbuilder_tb_top
 plant split_position builder/block_builder.sv "read_fields.used[1:0] == 2'b01" "read_fields.used[1:0] == 2'b00" bench/Vbuilder_tb_top
 plant zero_fill builder/block_step.sv "c.age[15:7] == 9'd0" "c.age[15:7] == 9'd511" bench/Vbuilder_tb_top
@@ -51,4 +51,12 @@ plant writeback_port_b builder/block_builder.sv "scrub_blocked <= scrub_closed |
 plant writeback_no_cancel builder/block_builder.sv "assign scrub_hit = late_hit;" "assign scrub_hit = 1'b0;" bench/Vbuilder_tb_top cex_no_cancel
 plant late_trailer builder/block_step.sv "word_write[1:0] = 2'b11;" "word_write[1:0] = 2'b00;" bench/Vbuilder_tb_top
 plant word_cursor builder/block_step.sv "close ? reach != 4'd0 : reach[3]}" "close ? reach != 4'd0 : 1'b0}" bench/Vbuilder_tb_top
+plant never_held builder/elink_decoder.sv "assign own_turn    = dp_turn == pair_lane;" "assign own_turn    = 1'b1;" decoder/Vdecoder_tb_top sweep
+plant decode_cycle_write builder/elink_decoder.sv "assign dp_searched   = s.searched;" "assign dp_searched   = decode_unaligned;" decoder/Vdecoder_tb_top sweep
+plant held_cycle_tick builder/elink_decoder.sv "end else if (!start && !holding) begin" "end else if (!start) begin" decoder/Vdecoder_tb_top sweep
+plant held_start_loss builder/elink_decoder.sv "n.lost      = s.lost || loss;" "n.lost      = s.lost \|\| lane_lost;" decoder/Vdecoder_tb_top loss_held
+plant raw_loss_groups builder/elink_decoder.sv ".lane_lost(loss)" ".lane_lost(lane_lost)" bench/Vbuilder_tb_top "loss_after_group held"
+plant raw_loss_blocks builder/elink_decoder.sv "n.lost      = s.lost || loss;" "n.lost      = s.lost \|\| lane_lost;" bench/Vbuilder_tb_top "loss_after_group held"
+plant stale_result_clear builder/elink_decoder.sv "      next_stale = 4'hF;" "      next_stale = 4'hF \& ~(4'(s.searched) << step_decode_slot);" decoder/Vdecoder_tb_top stale
+plant search_tick builder/elink_decoder.sv "assign holding     = frame_arrived && !own_turn && deliver;" "assign holding     = frame_arrived \&\& !own_turn;" frame_time/run
 exit $status
