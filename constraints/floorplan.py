@@ -5,7 +5,9 @@
 # the lane gathers around them. Left-side lanes take the left end of a row and
 # right-side lanes the right end, four lanes to a row. The output FIFO, the
 # record FIFO and the statistics RAM sit in the middle, where the merge reads
-# all sixteen buffers.
+# all sixteen buffers, and the reply queue beside the statistics RAM. The
+# trigger queue and the monitors' level-2 words take the middle of the last
+# row, which holds no shared memory otherwise.
 
 import re
 
@@ -32,6 +34,9 @@ shared_place = {
     "core.output_fifo.fifo.memory": (1, middle - 4),
     "core.record_fifo.fifo.memory": (2, middle - 2),
     "core.monitors.ram": (2, middle + 2),
+    "core.registers.replies": (2, middle + 4),
+    "trigger_decoder.queue": (3, middle - 6),
+    "core.monitors.level2": (3, middle + 2),
 }
 
 # BINDING

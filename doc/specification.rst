@@ -510,9 +510,10 @@ limit. Every bound is below the faster period of the two domains, so a gray
 pointer never changes by more than one count between samples.
 
 FIFO data is written in one domain and read in the other from dual-port
-memory (distributed RAM for the lane FIFOs and the trigger queue, block RAM for
-the output and record FIFOs). Only the read address reaches the read data, so
-the data needs no synchroniser and the gray pointers are the crossing.
+memory (distributed RAM for the lane FIFOs, block RAM for the trigger queue
+and the output and record FIFOs). Only the read address reaches the read
+data, so the data needs no synchroniser and the gray pointers are the
+crossing.
 
 The register command fields, with the counts that travel with a command,
 cross without a synchroniser. The return receiver
@@ -664,7 +665,7 @@ output FIFO write, read    1          49, 46       ``core.output_fifo.fifo``
 record FIFO write, read    1          51, 48       ``core.record_fifo.fifo``
 FIFO scrubbers             2          55, 53       ``.fifo.scrubber``
 record mux                 1          8            ``core.record_mux``
-register file              1          200          ``core.registers``
+register file              1          201          ``core.registers``
 monitors                   1          24           ``core.monitors``
 command receiver, events   1          2, 3         ``*_ctrl``
 return receiver            1          71           ``core.return_receiver``
@@ -795,6 +796,13 @@ Module                 Ports
 ``return_receiver``    output domain; ``iddr_q[3:0]`` in; ``xoff``; command out to the
                        core through a toggle handshake, ``cmd_acknowledge`` in;
                        ``crc_errors``, ``dropped_commands``
+``ebr_simple``         ``COLUMNS`` x 18 bits of up to 1024 words, one DP16KD per column
+                       in 1024 x 18 mode, for the trigger queue, the reply queue and the
+                       level-2 words. Written on port A (``write_clk``, ``write_enable``,
+                       ``write_address``, ``write_data``) and read on port B
+                       (``read_clk``, ``read_enable``, ``read_address``, ``read_data``),
+                       read data one cycle after the address; with ``CLEAR`` set,
+                       ``read_data`` is zero after a cycle without ``read_enable``
 ``fla_core``           the sixteen lane slices, merge, FIFO write sides, record mux,
                        register file
 ``fla_top``            pins, ECP5 clock and I/O primitives, resets, ``fla_core``,

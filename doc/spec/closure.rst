@@ -48,6 +48,9 @@ lane buffers 8 to 15          the last 16 sites of a row, two lanes a row
 output FIFO (8 DP16KD)        middle of row Y 46
 record FIFO (4 DP16KD)        middle of row Y 70
 statistics RAM (2 DP16KD)     beside the record FIFO
+reply queue (6 DP16KD)        beside the statistics RAM
+trigger queue (7 DP16KD)      middle of row Y 82
+monitors level-2 (4 DP16KD)   middle of row Y 82, after a free site
 ============================  ========================================
 
 Lanes n and n + 8 share row n / 2. The eight RAMs of a lane buffer share its

@@ -7,8 +7,8 @@ of the design in a statistics RAM of 512 words of 72 bits, two DP16KD in the
 word. Each counter is 32 bits, two counters to a word. Events are not counted
 in the RAM directly. Each event source has a small pre-counter in fabric. A
 sweep visits every lane once per lane frame and moves the pre-counter steps
-into a level-2 word of the lane in distributed RAM, and each visit also folds
-one word pair of the lane into the statistics RAM. The RAM sees the same
+into a level-2 word of the lane in a second block RAM, and each visit also
+folds one word pair of the lane into the statistics RAM. The RAM sees the same
 accesses in every round whatever the event rates, so a count never moves a
 reply and no event is ever dropped (finding 3 of the design review).
 
@@ -170,13 +170,15 @@ A fold of the word of lane ``n`` read in cycle ``s`` proceeds as follows:
 ========  ============================================================
 Cycle     Step
 ========  ============================================================
-s         read address ``{k, n}`` on port B
-s + 1     read data from the block RAM, registered. The pre-counters of
+s         read address ``{k, n}`` on port B, level-2 read address ``n``
+s + 1     read data from the block RAM, registered, and the level-2 word
+          of lane ``n`` from its block RAM, registered. The pre-counters of
           lane ``n`` and of global column ``n`` are selected and
-          registered, with every event up to cycle ``s``.
-s + 2     SECDED check and correction, registered. The level-2 word of
-          lane ``n`` is read and each total adds its pre-counter step.
-          The new word is registered.
+          registered, with every event up to cycle ``s``, and the index of
+          the global pre-counter is decoded into its own register.
+s + 2     SECDED check and correction, registered. Each total of the
+          level-2 word adds its pre-counter step. The new word is
+          registered.
 s + 3     the two totals of pair ``k`` are added to the two 32-bit
           counters, registered. The level-2 word is written back with
           these two totals at zero.
@@ -257,7 +259,8 @@ cycle ``s`` is not before the event. It is therefore visible to every read slot
 after it. A test that stops its traffic and waits 200 core cycles (2.8 us)
 before reading sees every count.
 
-The level-2 words are 64 bits, in 16 TRELLIS_DPR16X4 addressed by lane:
+The level-2 words are 64 bits, in four DP16KD in the 1024 x 18 mode
+(``ebr_simple``) addressed by lane, of which 16 words are used:
 
 ===================  =====  =================================================
 Field                Bits   Use
@@ -294,6 +297,14 @@ apart (position 16 of pair 4 to position 16 of pair 5) and a skipped slot is
 followed by a served one 4 cycles later. ``done`` comes at most 20 cycles
 after the first cycle of the request. The read returns the RAM value, which
 lags its events as described above.
+
+The level-2 block RAM has the same rule. In the cycle of position ``p`` it
+reads the word of the lane at ``p + 2`` and the sum stage writes the word of
+the lane at ``p - 1``. Only lane positions are read or written (the read is
+off when ``p + 2`` is a spare position), and two lane positions three apart
+hold two different lanes, so no read meets a write of its word. The word of
+a lane is written back at ``s + 3`` and read again for its next visit at
+``s + 18``.
 
 The read rule and the latency depend only on the arrival time of the command
 and the address, never on counter values or event rates. Two runs that
@@ -338,9 +349,12 @@ Reset
 ``power_on_reset`` puts the schedule in its clear state at position 16 of
 pair 5. When it falls, the unit writes zero to all 512 RAM words, one per
 cycle from address 0, and to the 16 level-2 words, while the read port and
-the pipeline are idle and the pre-counters are held at zero. The round starts
-in the cycle after the last clear write (cycle 512 after release) with the
-read of word ``{0, 0}``. Events and upsets in the clear cycles are not
+the pipeline are idle and the pre-counters are held at zero. The level-2
+block RAM output is zero after every cycle without a read (``CLEAR``), so
+the first level-2 stage after the clear, lane 15 at position 17, whose read
+would have been issued in the last clear cycle, takes the zero word. The
+round starts in the cycle after the last clear write (cycle 512 after
+release) with the read of word ``{0, 0}``. Events and upsets in the clear cycles are not
 counted, and no lane delivers a frame that early.
 
 A reset of the core domain alone leaves the monitors running. Counters and
@@ -362,5 +376,8 @@ The three copies (``copy_a`` to ``copy_c``) hold 24 bits:
 Every RAM address, level-2 address, write enable and pre-counter select is a
 function of the voted state. The RAM reads position ``p + 2``, the sum stage
 serves ``p - 1`` and the RAM writes ``p - 2``. The lane field is kept in the
-state, one table lookup ahead, so that the level-2 read address is one voter
-away from the copies.
+state, one table lookup ahead, for the column decode of the level-2 stage.
+The visit mux takes its selects from a register loaded from the next
+position. The register is data, rebuilt every cycle like the visit register
+it steers, and an upset in it corrupts one visit as an upset in the visit
+register would.

@@ -484,13 +484,15 @@ Register file and record mux
 The register file holds the configuration registers of the register map in
 three copies, cleared by power-on reset only. The copies are ``tmr_register``
 instances ``copy_a`` to ``copy_c`` loaded from one next state, and
-``power_on_reset`` is their own reset. Their 200-bit ``state_reg`` holds,
-from the most significant end, the decoded flag (1 bit), the command-error and
+``power_on_reset`` is their own reset. Their 201-bit ``state_reg`` holds,
+from the most significant end, the fresh flag (1 bit, below), the decoded
+flag (1 bit), the command-error and
 dropped-command sums (16 bits each), ``scratch`` (32 bits),
 ``busy_level`` (32), ``flush_time`` (16), the lane configuration (16 x 4),
 ``realign`` (16), the write index (2), the read index (2) and the reply count
 (3), so bit 23 + 4n + b is bit b of lane n's configuration. A core reset
-clears the decoded flag, the indices and the count through the next state.
+clears the fresh and decoded flags, the indices and the count through the
+next state.
 
 A command is taken no earlier than the second cycle of ``cmd_valid``. In the
 first cycle the held address and opcode are decoded into one registered
@@ -519,6 +521,28 @@ reading command's own count added. Replies wait
 in a queue of four records, whose pointers are control state in the three
 copies and whose records are data. ``cmd_ready`` is low while the queue is
 full, and a core reset empties it.
+
+The queue is a block RAM of six DP16KD in the 1024 x 18 mode
+(``ebr_simple``), of which it uses four words of 96 bits. Port A writes the
+reply in the cycle the command is taken, and the constant bytes 0 to 2 and
+15 are added at the output. Port B reads at the read index of the next
+state, so the head of the queue is on ``reply_record`` from the first cycle
+in which it is the head. The one exception is a reply that becomes
+the head in the edge that writes it, into an empty queue or as the last one
+is taken. Port B would read that word at the same edge and get undefined
+data, so the read is skipped at that edge and made at the next. The fresh
+flag is set for the cycle in between, and ``reply_valid`` is low while it is
+set. Such a reply is therefore offered two cycles after its command is
+taken instead of one. No other cycle of the register file changes, and a
+command cannot be taken while the flag is set, because the decoded flag is
+clear in the cycle after every accept. A copy of the DP16KD model that counts
+reads meeting a write found none in ``tb_register_file``,
+``tb_command_receiver`` and ``tb_return_receiver``, and the planted fault
+``reply_offered_unread`` shows that the flag is needed. On the output link
+such a reply can leave one link word later than with the queue in distributed
+RAM. In the top-level cases ``smoke`` and ``return_counters`` the link words
+are unchanged, and in ``trigger_readout`` and ``stats_errors`` only reply
+records move, each by one word, with every record and its order unchanged.
 
 ==================  ==========  =========================================
 Address             Status      Note
@@ -861,6 +885,7 @@ read_moves_round_robin       a read moves the last granted source            tb_
 peek_in_reset                peek not gated by reset                         tb_record_mux
 group_read_on_writes         group read requested for opcodes 0 to 3         tb_register_file
 group_halves_swapped         low half of a group read from bits 63:32        tb_register_file
+reply_offered_unread         ``reply_valid`` not held low by the fresh flag  tb_command_receiver
 ===========================  ==============================================  ===================
 
 The phase can be READ_LOAD in a reset only in the first cycle of a reset

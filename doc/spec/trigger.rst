@@ -6,7 +6,7 @@ trigger records for the core. In the trigger domain it finds which bit
 carries A, decodes the broadcast frames on B and keeps the trigger count,
 bunch counter, orbit count and BCR count. Every trigger accept writes the
 three record fields and the BCR count, frame errors and dropped count into a
-16-entry queue in distributed RAM. The core side reads the queue through
+16-entry queue in block RAM. The core side reads the queue through
 gray-coded pointers into a record register, which drives the record port and
 the counter registers. All control state of both sides is triplicated, and so
 is the record register.
@@ -102,13 +102,41 @@ Record queue
 ^^^^^^^^^^^^
 
 The queue holds 16 entries of 124 bits (trigger count, bunch counter, orbit
-count, BCR count, frame errors, dropped count) in 31 TRELLIS_DPR16X4 cells.
-The three counts are those of the trigger-side state in the cycle of the
-accept, before that cycle's update. It is written on ``clk_trigger`` and read
-asynchronously from the core side, where an entry is read only after its
-write pointer has passed the two synchroniser flops. Each side keeps a 5-bit
-gray pointer, and the queue is full when the write pointer equals the read
-pointer with its top two bits inverted.
+count, BCR count, frame errors, dropped count) in seven DP16KD in the
+1024 x 18 mode (``ebr_simple``), of which it uses 16 words. The three counts
+are those of the trigger-side state in the cycle of the accept, before that
+cycle's update. Each side keeps a 5-bit gray pointer, and the queue is full
+when the write pointer equals the read pointer with its top two bits
+inverted. The slot of a pointer is its gray code with bit 3 replaced by
+bit 3 XOR bit 4, which maps the pointer modulo 16 one to one onto the 16
+words with a single LUT in the address path.
+
+Port A writes on ``clk_trigger`` from the voted trigger-side state. Port B
+reads on every ``clk_core`` edge at the slot of the next read pointer, which
+the core side computes once from its voted state and loads into its copies at
+the same edge. The entry at the read pointer is therefore on the block RAM
+output in every cycle in which it can be loaded, as the distributed RAM
+gave it before, and the record timing is unchanged.
+
+A DP16KD read of the word that the other port writes in the same cycle
+returns undefined data. Such a read happens here only while the queue is
+empty, when the core side reads the slot that the trigger side is about to
+fill. Its data is never loaded:
+
+* A load needs the voted, synchronised write pointer past the read pointer.
+  The first synchroniser flop takes the new pointer no earlier than the first
+  core edge after the trigger edge that writes the entry, so the read whose
+  data is loaded is at the second core edge after the write, more than one
+  core period later.
+* The trigger side writes a slot only when its synchronised copy of the read
+  pointer shows it free, and that copy lags the true read pointer. With the
+  queue not empty, the slot written is therefore never the one at the read
+  pointer.
+
+The unit testbench runs on the project's DP16KD model, which flips bits in a
+read that meets a write. A copy of the model that counts these reads found
+6,224 and 6,670 on seeds 1 and 2, and every record still matched the
+crossing model.
 
 The core side moves an entry into the record register whenever the register
 is empty or being taken, so it can deliver one record per core cycle. An
@@ -222,39 +250,47 @@ could otherwise turn a BCR into a frame error and shift every bunch counter
 after it. The record register became triplicated when the counter registers
 started to read it, because a flip there would otherwise change a register
 reply for as long as the entry stays. The only untriplicated registers are
-the delayed ``iddr_q[1]`` and the queue RAM, and a flip in those is
+the delayed ``iddr_q[1]`` and the queue block RAM, and a flip in those is
 equivalent to a link bit error in one record.
 
 The queue takes its write data, write address and write enable from the
-voted trigger-side state, and its read address, the load enable of the record
-register and ``record_valid`` from the voted core-side state.
+voted trigger-side state. Its read address is the read pointer of the
+core-side next state, and the load enable of the record register and
+``record_valid`` come from the voted core-side state.
 
 Results
 ^^^^^^^
 
 Synthesis with ``synth_ecp5 -nowidelut`` and ``read_slang --keep-hierarchy``,
 then nextpnr out of context, static placer, seed 1, with ``clk_trigger``
-constrained to 53.5 MHz and ``clk_core`` to 96.2 MHz.
+constrained to 53.5 MHz and ``clk_core`` to 96.2 MHz (``make -C
+tb/unit/trigger ooc``). The second column is the same run with the queue in
+distributed RAM, on d7628f8.
 
-==============================  ==================  ==============
-Item                            Measured            Requirement
-==============================  ==================  ==============
-``clk_trigger``                 84.1 MHz            53.5 MHz
-``clk_core``                    141.5 MHz           96.2 MHz
-logic cells (TRELLIS_COMB)      744                 600 estimated
-flip-flops                      677
-distributed RAM                 19 DPR16X4
-block RAM                       0                   0
-==============================  ==================  ==============
+==============================  ==========  ================  ==============
+Item                            Measured    Queue in          Requirement
+                                            distributed RAM
+==============================  ==========  ================  ==============
+``clk_trigger``                 79.1 MHz    83.0 MHz          53.5 MHz
+``clk_core``                    110.6 MHz   125.7 MHz         96.2 MHz
+logic cells (TRELLIS_COMB)      940         1,137             600 estimated
+flip-flops                      976         976
+distributed RAM                 0           31 DPR16X4
+block RAM                       7 DP16KD    0                 0 estimated
+==============================  ==========  ================  ==============
 
-The copies hold flip-flops only (164 and 8 a copy). The next-state logic and
-the voters of both sides take 440 LUT4 and 74 CCU2C in ``trigger_decoder``,
-against 1004 LUT4 and 222 CCU2C (1684 cells) when every copy computed its own
-next state. Seeds 1 to 5 give 131 to 142 MHz on ``clk_core``, about 10 %
-below the per-copy version (146 to 155 MHz). The critical path runs from the
-core-side copies through the voter and the read pointer increment back to the
-copies, and the shared logic adds one route between the copies that a copy's
-own logic did not have.
+The copies hold flip-flops only (164 and 8 a copy, and 125 for the record
+register). Moving the queue into block RAM frees 197 logic cells, the 186 of
+its distributed RAM and 11 LUT4 of read mux, for seven of the device's free
+block RAMs. The critical path of ``clk_core`` now runs from the core-side
+copies through the voter, the load decision and the read pointer increment to
+the block RAM address, where it used to end at the copies.
+
+An earlier version, before the record register was triplicated, gave 131 to
+142 MHz on ``clk_core`` over seeds 1 to 5, about 10 % below a version in
+which every copy computed its own next state (146 to 155 MHz), and 440 LUT4
+and 74 CCU2C of shared next-state logic and voters against 1004 LUT4 and 222
+CCU2C per copy.
 
 The testbench (``tb/unit/trigger``, Icarus) drives a serial A/B stream with
 random accepts and frames and checks every record against a crossing model
@@ -282,11 +318,12 @@ errors that the model held at its accept (nine of the ten step ends on seeds
 reset). Each seed is then run again with about 800 single-bit upsets
 in the copies, the record register copies and one synchroniser of each
 direction, and its record log must be identical to the clean run, cycle for
-cycle. ``make planted`` checks that the testbench fails for seven planted
+cycle. ``make planted`` checks that the testbench fails for eight planted
 faults: orbit length 3565, a wrong check-bit equation, a wrong full test,
 ``record_valid`` not gated in reset, a copy that ignores its voter, the
-accept count without its plus one, and the BCR count queued in place of the
-frame errors.
+accept count without its plus one, the BCR count queued in place of the
+frame errors, and the queue read at the present read pointer in place of the
+next one.
 
 =====================================  =========================================
 Run                                    Result
@@ -296,7 +333,7 @@ Run                                    Result
                                        waived)
 ``make test``, seeds 1 to 8            pass, logs equal with upsets (788 to
                                        837 upsets per seed)
-``make planted``                       all five faults caught
+``make planted``                       all eight faults caught
 ``make ooc``                           both clocks met, figures above
 =====================================  =========================================
 

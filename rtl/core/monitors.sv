@@ -269,14 +269,24 @@ module monitors
   end
 
   // VISIT
+  // The visit mux takes its selects registered from the next position, as
+  // data that is rebuilt every cycle, so that the pulse index can be decoded
+  // ahead of the visit register. With the level-2 word registered, the
+  // decode and the three sums behind it were the longest path of the unit.
   lane_count_t visit, visit_next;
   logic [8:0]  global_visit, global_next;
+  logic [4:0]  global_index;       // index of the pulse pre-counter in global_visit
+  logic [15:0] visit_take;         // visit_select of this cycle
+
+  always_ff @(posedge clk)
+    for (int lane = 0; lane < 16; lane++)
+      visit_take[lane] <= n.position == 5'((position_of(lane) + POSITIONS - 1) % POSITIONS);
 
   always_comb begin
     visit_next  = '0;
     global_next = '0;
     for (int lane = 0; lane < 16; lane++)
-      if (visit_select[lane]) begin
+      if (visit_take[lane]) begin
         visit_next |= counts[lane];
         if (lane == 2 || lane == 3) global_next |= buffer_counts[lane - 2];
         else                        global_next |= 9'(global_counts[lane]);
@@ -286,10 +296,10 @@ module monitors
   always_ff @(posedge clk) begin
     visit        <= visit_next;
     global_visit <= global_next;
+    global_index <= index5(global_next[4:0]);
   end
 
   // LEVEL-2 STAGE
-  level2_t    level2 [16];
   level2_t    old, updated, written;
   logic [3:0] lane;
   logic       stage_valid, buffer_column;
@@ -297,14 +307,12 @@ module monitors
   assign lane          = s.lane;
   assign stage_valid   = !s.clearing && !spare(s.position);
   assign buffer_column = lane == 4'd2 || lane == 4'd3;
-  assign old           = level2[lane];
 
   logic       new_frame;
   logic [3:0] character_index, character_gap, character_step;
   logic [2:0] chunk_index, block_index, overflow_index;
   logic [3:0] chunk_gap, block_gap, overflow_gap;
   logic [2:0] chunk_step, block_step, overflow_step;
-  logic [4:0] global_index;
   logic [5:0] global_gap;
   logic [4:0] global_step;
   logic [4:0] character_wide;
@@ -331,7 +339,6 @@ module monitors
     block_step      = block_gap[2:0] - 3'(block_gap[3]);
     overflow_step   = overflow_gap[2:0] - 3'(overflow_gap[3]);
 
-    global_index    = index5(global_visit[4:0]);
     global_gap      = {1'b0, global_index} - {1'b0, old.global_count[11:7]};
     global_step     = global_gap[4:0] - 5'(global_gap[5]);
     pulse_total     = old.global_count[6:0] + 7'(global_step);
@@ -420,14 +427,33 @@ module monitors
     endcase
   end
 
+  // LEVEL-2 WORDS
+  // Block RAM read two cycles ahead at the lane of position p + 2, with the
+  // output registered into old, because the block RAM output is too late
+  // for the level-2 stage. The sum stage writes the lane of position p - 1.
+  // Only lane positions are read or written, and two lane positions three
+  // apart hold two different lanes, so a read never meets a write of its
+  // word. The output is zero after a cycle without a read, which gives the
+  // cleared word of lane 15 at the first position 17 after the clear.
   logic [3:0] level2_address;
-  logic       level2_enable;
+  logic       level2_enable, level2_read;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [71:0] level2_word;     // bits 71:64 padding
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign level2_enable  = s.clearing || !spare(sum_position);
   assign level2_address = s.clearing ? s.pointer[3:0] : lane_at(sum_position);
+  assign level2_read    = !s.clearing && !spare(read_position);
+
+  ebr_simple #(.COLUMNS(4), .ADDRESS_BITS(4), .CLEAR(1'b1)) level2 (
+    .write_clk(clk), .write_enable(level2_enable), .write_address(level2_address),
+    .write_data(72'(written)),
+    .read_clk(clk), .read_enable(level2_read), .read_address(lane_at(read_position)),
+    .read_data(level2_word)
+  );
 
   always_ff @(posedge clk)
-    if (level2_enable) level2[level2_address] <= written;
+    old <= level2_t'(level2_word[63:0]);
 
 `ifndef SYNTHESIS
   // WINDOW CHECKS

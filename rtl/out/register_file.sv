@@ -52,12 +52,12 @@ module register_file
   input  logic [63:0]       lane_read_data     // last slow-control group of the lane
 );
 
-  localparam int STATE_BITS = 200;
+  localparam int STATE_BITS = 201;
 
   // CONTENTS
   // Power-on reset clears the copies through their own reset, and a core
   // reset empties the reply queue through the next state.
-  localparam logic [STATE_BITS-1:0] POWER_ON = {97'd0, FLUSH_TIME_RESET, 87'd0};
+  localparam logic [STATE_BITS-1:0] POWER_ON = {98'd0, FLUSH_TIME_RESET, 87'd0};
 
   logic [STATE_BITS-1:0] state_a, state_b, state_c, state, state_next;
 
@@ -73,6 +73,7 @@ module register_file
 
   vote3 #(.WIDTH(STATE_BITS)) voter (.a(state_a), .b(state_b), .c(state_c), .q(state));
 
+  logic             fresh;          // the head was written at the last edge and is not yet read
   logic             decoded;        // the selects below belong to the held command
   logic [15:0]      error_total, dropped_total;
   logic [31:0]      scratch;
@@ -81,9 +82,9 @@ module register_file
   logic [1:0]       write_index, read_index;
   logic [2:0]       count;          // replies queued
 
-  assign {decoded, error_total, dropped_total, scratch, busy_level, flush_time, lane_config, realign,
+  assign {fresh, decoded, error_total, dropped_total, scratch, busy_level, flush_time, lane_config, realign,
           write_index, read_index, count} = state;
-  assign reply_valid = (count != 3'd0);
+  assign reply_valid = (count != 3'd0) & ~fresh;
 
   // COMMAND HANDSHAKE
   // A command is taken no earlier than its second cycle, once its selects
@@ -107,7 +108,7 @@ module register_file
   assign cmd_ready = room & decoded & (monitor_range ? monitor_done : (flash_range ? flash_done :
                                                                         (lane_range ? lane_read_done : 1'b1)));
   assign accept = cmd_valid & cmd_ready;
-  assign reply_taken = (count != 3'd0) & reply_ready;
+  assign reply_taken = reply_valid & reply_ready;
   assign write = accept & (cmd_opcode == 8'h02);
 
   // RETURN-LINK COUNTERS
@@ -118,14 +119,16 @@ module register_file
   assign dropped_sum = dropped_total + 16'(cmd_dropped);
 
   // NEXT STATE
+  logic [1:0] read_index_next;    // also the read address of the reply queue
+
   always_comb begin
     logic [31:0]      scratch_next, busy_next;
     logic [15:0]      flush_next, realign_next;
     logic [15:0][3:0] config_next;
-    logic [1:0]       write_index_next, read_index_next;
+    logic [1:0]       write_index_next;
     logic [2:0]       count_next;
     logic [15:0]      error_next, dropped_next;
-    logic             decoded_next;
+    logic             decoded_next, fresh_next;
 
     error_next = accept ? error_sum : error_total;
     dropped_next = accept ? dropped_sum : dropped_total;
@@ -153,14 +156,16 @@ module register_file
     read_index_next = read_index + 2'(reply_taken);
     count_next = count + 3'(accept) - 3'(reply_taken);
     decoded_next = cmd_valid & ~accept;
+    fresh_next = accept & (write_index == read_index_next);
     if (reset) begin
       write_index_next = '0;
       read_index_next = '0;
       count_next = '0;
       decoded_next = 1'b0;
+      fresh_next = 1'b0;
     end
 
-    state_next = {decoded_next, error_next, dropped_next, scratch_next, busy_next, flush_next,
+    state_next = {fresh_next, decoded_next, error_next, dropped_next, scratch_next, busy_next, flush_next,
                   config_next, realign_next, write_index_next, read_index_next, count_next};
   end
 
@@ -263,13 +268,25 @@ module register_file
       status = 8'(code);
 
   // REPLY QUEUE
-  logic [127:0] replies [4];
+  // Block RAM read at the next read index, so the head is on reply_record in
+  // the cycle it becomes the head. A reply that becomes the head in the edge
+  // that writes it is not read in that edge, because a read meeting the
+  // write returns undefined data. It is read at the next edge, and fresh
+  // holds reply_valid low until then.
+  logic         reply_read;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [107:0] reply_word;       // bits 107:96 padding
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clk)
-    if (accept)
-      replies[write_index] <= {8'd0, cmd_errors, cmd_first_dropped, cmd_dropped, reply_data,
-                               cmd_address, cmd_opcode, status, cmd_tag, 8'd0, RECORD_REPLY, 8'd0};
+  assign reply_read = ~(accept & (write_index == read_index_next));
 
-  assign reply_record = replies[read_index];
+  ebr_simple #(.COLUMNS(6), .ADDRESS_BITS(2)) replies (
+    .write_clk(clk), .write_enable(accept), .write_address(write_index),
+    .write_data(108'({cmd_errors, cmd_first_dropped, cmd_dropped, reply_data, cmd_address, cmd_opcode,
+                      status, cmd_tag})),
+    .read_clk(clk), .read_enable(reply_read), .read_address(read_index_next), .read_data(reply_word)
+  );
+
+  assign reply_record = {8'd0, reply_word[95:0], 8'd0, RECORD_REPLY, 8'd0};
 
 endmodule

@@ -124,29 +124,40 @@ module trigger_decoder
 
   // QUEUE ENTRY AND ADDRESSES
   logic [ENTRY_BITS-1:0]   write_entry;
-  logic [POINTER_BITS-1:0] write_address_gray, read_address_gray;
+  logic [POINTER_BITS-1:0] write_address_gray, read_next_gray;
 
   assign write_entry = {decoder[TRIGGER_COUNT +: 32], decoder[BUNCH +: 12], decoder[ORBIT +: 32],
                         decoder[BCR_COUNT +: 16], decoder[FRAME_ERRORS +: 16], decoder[DROPPED +: 16]};
   assign write_address_gray = decoder[WRITE_GRAY +: POINTER_BITS];
-  assign read_address_gray = reader[READ_GRAY +: POINTER_BITS];
+  assign read_next_gray = reader_next[READ_GRAY +: POINTER_BITS];
 
   // QUEUE
-  // Distributed RAM with its read port in the core domain. An entry is read
-  // only after its write pointer has passed the synchroniser, so it is stable
-  // for at least two core cycles by then.
-  logic [ENTRY_BITS-1:0] entries [QUEUE_DEPTH];
+  // Block RAM read on the core clock at the next read pointer, so the entry
+  // at the pointer is on the output in the cycle that may load it. When the
+  // queue is empty the entry at the pointer can be read while the trigger
+  // side writes it, and that read is never loaded. A load needs the voted
+  // write pointer past the entry, and its two synchroniser flops give that
+  // no earlier than the second core edge after the write.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [125:0]          queue_word;   // bits 125:124 padding
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [ENTRY_BITS-1:0] queue_entry;
 
-  always_ff @(posedge clk_trigger)
-    if (write_enable)
-      entries[gray_address(write_address_gray)] <= write_entry;
+  ebr_simple #(.COLUMNS(7), .ADDRESS_BITS($clog2(QUEUE_DEPTH))) queue (
+    .write_clk(clk_trigger), .write_enable, .write_address(gray_slot(write_address_gray)),
+    .write_data(126'(write_entry)),
+    .read_clk(clk_core), .read_enable(1'b1), .read_address(gray_slot(read_next_gray)),
+    .read_data(queue_word)
+  );
+
+  assign queue_entry = queue_word[ENTRY_BITS-1:0];
 
   // RECORD REGISTER
   // Triplicated, because the counter registers read it. It keeps the last
   // entry through core resets, and only power-on clears it.
   logic [RECORD_BITS-1:0] held_a, held_b, held_c, held, held_next;
 
-  assign held_next = por_core ? '0 : (load ? {1'b1, entries[gray_address(read_address_gray)]} : held);
+  assign held_next = por_core ? '0 : (load ? {1'b1, queue_entry} : held);
 
   tmr_register #(.WIDTH(RECORD_BITS)) record_copy_a (
     .clk(clk_core), .reset(1'b0), .next(held_next), .state_q(held_a)

@@ -55,12 +55,11 @@ package trigger_pkg;
     return binary ^ (binary >> 1);
   endfunction
 
-  function automatic logic [POINTER_BITS-2:0] gray_address(input logic [POINTER_BITS-1:0] gray);
-    logic [POINTER_BITS-1:0] binary;
-    binary[POINTER_BITS-1] = gray[POINTER_BITS-1];
-    for (int index = POINTER_BITS - 2; index >= 0; index--)
-      binary[index] = binary[index + 1] ^ gray[index];
-    return binary[POINTER_BITS-2:0];
+  // Queue slot of a gray pointer. Bit 3 is taken relative to bit 4, which
+  // maps the pointer modulo 16 one to one onto the slots with a single XOR
+  // in the block RAM address path.
+  function automatic logic [POINTER_BITS-2:0] gray_slot(input logic [POINTER_BITS-1:0] gray);
+    return {gray[POINTER_BITS-1] ^ gray[POINTER_BITS-2], gray[POINTER_BITS-3:0]};
   endfunction
 
 endpackage

@@ -5,7 +5,7 @@ SEEDS ?= 1 2
 
 SOURCES := $(RTL)/core/monitors_pkg.sv $(RTL)/vote3.sv $(RTL)/common/tmr_register.sv \
            $(RTL)/coding/secded72_encode.sv $(RTL)/coding/secded72_decode.sv \
-           $(RTL)/core/monitors_ram.sv $(RTL)/core/monitors.sv
+           $(RTL)/common/ebr_simple.sv $(RTL)/core/monitors_ram.sv $(RTL)/core/monitors.sv
 MODELS := $(ROOT)/sim/ecp5/DP16KD.v
 VERILATOR := verilator --binary --timing -j 4 -O1 -Wno-fatal -Wno-lint -Wno-style \
              --x-initial unique --x-assign unique

@@ -5,7 +5,7 @@ SEEDS ?= 1 2 3
 
 PACKAGES := $(RTL)/fla_pkg.sv $(RTL)/common/gray_pkg.sv
 COMMON := $(RTL)/vote3.sv $(RTL)/common/tmr_register.sv $(RTL)/common/sync_bit.sv \
-          $(RTL)/common/ebr_dual.sv $(RTL)/coding/secded72_encode.sv \
+          $(RTL)/common/ebr_dual.sv $(RTL)/common/ebr_simple.sv $(RTL)/coding/secded72_encode.sv \
           $(RTL)/coding/secded72_decode.sv $(RTL)/coding/encode_8b10b.sv \
           $(RTL)/coding/decode_8b10b.sv
 FIFO := $(RTL)/out/async_fifo_write_next.sv $(RTL)/out/async_fifo_read_next.sv \

@@ -129,4 +129,7 @@ plant group_read_on_writes register_file.sv \
 plant group_halves_swapped register_file.sv \
     "({32{select_low}} \& lane_read_data\[31:0\])" "({32{select_low}} \& lane_read_data[63:32])" \
     tb_register_file "" ""
+plant reply_offered_unread register_file.sv \
+    "assign reply_valid = (count != 3'd0) \& ~fresh;" "assign reply_valid = (count != 3'd0);" \
+    tb_command_receiver "" "+reset_mid"
 exit $status

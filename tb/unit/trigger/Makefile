@@ -3,8 +3,9 @@ BUILD ?= $(ROOT)/build/trigger
 RTL := $(ROOT)/rtl
 SEEDS ?= 1 2 3
 
+MODELS := $(ROOT)/sim/ecp5/DP16KD.v
 SOURCES := $(RTL)/fla_pkg.sv $(RTL)/vote3.sv $(RTL)/common/gray_pkg.sv $(RTL)/common/sync_bit.sv \
-           $(RTL)/common/tmr_register.sv $(RTL)/trigger/trigger_pkg.sv \
+           $(RTL)/common/tmr_register.sv $(RTL)/common/ebr_simple.sv $(RTL)/trigger/trigger_pkg.sv \
            $(RTL)/trigger/trigger_decoder_next.sv $(RTL)/trigger/trigger_record_next.sv \
            $(RTL)/trigger/trigger_decoder.sv
 
@@ -16,12 +17,13 @@ $(BUILD):
 	mkdir -p $@
 
 lint: | $(BUILD)
-	verilator --lint-only -Wall --top-module trigger_decoder lint.vlt $(SOURCES)
-	iverilog -g2012 -o $(BUILD)/lint.vvp -s trigger_decoder $(SOURCES)
-	yosys -q -p "read_slang $(SOURCES) --top trigger_decoder --keep-hierarchy; hierarchy -top trigger_decoder"
+	verilator --lint-only -Wall --top-module trigger_decoder lint.vlt $(MODELS) $(SOURCES)
+	iverilog -g2012 -o $(BUILD)/lint.vvp -s trigger_decoder $(MODELS) $(SOURCES)
+	yosys -q -p "read_slang $(MODELS) $(SOURCES) --top trigger_decoder --keep-hierarchy --blackboxed-module DP16KD; \
+	  hierarchy -top trigger_decoder"
 
-$(BUILD)/trigger_tb.vvp: $(SOURCES) trigger_tb.sv | $(BUILD)
-	iverilog -g2012 -o $@ -s trigger_tb $(SOURCES) trigger_tb.sv
+$(BUILD)/trigger_tb.vvp: $(MODELS) $(SOURCES) trigger_tb.sv | $(BUILD)
+	iverilog -g2012 -o $@ -s trigger_tb $(MODELS) $(SOURCES) trigger_tb.sv
 
 # Each seed runs clean and with upsets, and the two record logs must match.
 test: $(BUILD)/trigger_tb.vvp
@@ -38,8 +40,9 @@ test: $(BUILD)/trigger_tb.vvp
 # Each planted fault must make the testbench fail: orbit length, a check-bit
 # equation, the full test of the queue, the record port in reset, the
 # trigger-side voter bypassed by copy A (seen only with upsets), the accept
-# count register without its plus one, and the BCR count queued in place of
-# the frame errors.
+# count register without its plus one, the BCR count queued in place of
+# the frame errors, and the queue read at the read pointer in place of the
+# next one, a cycle late.
 MUTANT := $(BUILD)/mutant
 
 define plant
@@ -47,7 +50,7 @@ define plant
 	cp $(RTL)/trigger/*.sv $(MUTANT)/$(1)/
 	sed -i '$(3)' $(MUTANT)/$(1)/$(2)
 	! cmp -s $(RTL)/trigger/$(2) $(MUTANT)/$(1)/$(2)
-	iverilog -g2012 -o $(MUTANT)/$(1)/tb.vvp -s trigger_tb $(filter-out $(RTL)/trigger/%,$(SOURCES)) \
+	iverilog -g2012 -o $(MUTANT)/$(1)/tb.vvp -s trigger_tb $(MODELS) $(filter-out $(RTL)/trigger/%,$(SOURCES)) \
 	  $(addprefix $(MUTANT)/$(1)/,trigger_pkg.sv trigger_decoder_next.sv trigger_record_next.sv \
 	  trigger_decoder.sv) trigger_tb.sv
 	vvp -n $(MUTANT)/$(1)/tb.vvp +seed=1 $(4) +log=$(MUTANT)/$(1)/records.log > $(MUTANT)/$(1)/run.out
@@ -63,12 +66,14 @@ planted: test
 	$(call plant,voter,trigger_decoder.sv,s/.b(decoder_b)/.b(decoder_a)/;s/.c(decoder_c)/.c(decoder_a)/,+flips)
 	$(call plant,accepts,trigger_decoder.sv,s/trigger_count + 32.d1/trigger_count/,)
 	$(call plant,counts,trigger_decoder.sv,s/decoder\[FRAME_ERRORS +: 16\]/decoder[BCR_COUNT +: 16]/,)
+	$(call plant,queue_read,trigger_decoder.sv,s/read_next_gray = reader_next\[/read_next_gray = reader[/,)
 	@echo "all planted faults caught"
 
 # Out of context, trigger domain at 53.5 MHz and core domain at 96.2 MHz.
 ooc: | $(BUILD)
 	mkdir -p $(BUILD)/ooc
-	yosys -q -l $(BUILD)/ooc/synth.log -p "read_slang $(SOURCES) --top trigger_decoder --keep-hierarchy; \
+	yosys -q -l $(BUILD)/ooc/synth.log -p "read_slang $(MODELS) $(SOURCES) --top trigger_decoder --keep-hierarchy \
+	  --blackboxed-module DP16KD; \
 	  synth_ecp5 -top trigger_decoder -nowidelut -json $(BUILD)/ooc/trigger_decoder.json; \
 	  tee -q -o $(BUILD)/ooc/stat.txt stat"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(BUILD)/ooc/trigger_decoder.json \
