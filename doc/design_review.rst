@@ -11,7 +11,9 @@ to 36 come from reviews of the area and timing rework (register file, record
 path, merge read path, FIFO scrubbers, aligner votes, builder word memory),
 held after their RTL was written, rows 37 to 44 from the review of three
 proposed changes before their RTL, and rows 45 to 49 from the review of the
-proposed shared elink decoder datapath, also before its RTL. A test marked open is planned and not yet
+proposed shared elink decoder datapath, also before its RTL. Rows 50 and 51
+are faults of the built bit slip and engine tracking that the lane testbench
+found. A test marked open is planned and not yet
 written or not yet passing; the README's known issues list it.
 
 .. list-table::
@@ -596,3 +598,35 @@ written or not yet passing; the README's known issues list it.
        before the change is taken. The slots registered a cycle ahead stay
        the fallback.
      - Open (not built): ``make ooc`` on the pair wrapper, seeds 1 to 4.
+   * - 50
+     - A search pass tries all 120 offsets only if it starts at slot 0,
+       because the capture's word boundary does not wrap like the old word
+       shifter (20 slips move it by a whole word). A pass that started at
+       another slot tried one offset twice and missed another, and the
+       realign case relocked after 906 frames against 419.
+     - moderate
+     - ``slot`` is reset to 0 wherever a pass starts (FIFO restart, loss of
+       lock, failed relock), so the reported offset is the position within
+       the pass (lane chapter, Header search and lock).
+     - Lane bench, realign case: relock after 426 frames. With the reset at
+       the FIFO restart taken out it relocks after 906 frames and still
+       passes, because its budget is 1,000 frames. A check that every pass
+       tries each offset once is open.
+   * - 51
+     - A re-centre toggled at the loss on bad headers (command at v + 3, loss
+       at v + 4, ``loss_header_recentre``, seed 4) splices words still in the
+       FIFO. The search waited only two results after the loss and judged a
+       frame whose first words came from before the splice (judged-mixed-frame
+       check). The same holds for a re-centre decided two frames before the
+       fourth bad header, which toggles 11 to 26 cycles before the loss.
+     - moderate
+     - A loss on bad headers sets ``run`` to 12, as a slip decided on the RS
+       result does, so the first frame judged is read whole after any
+       re-centre toggled up to the loss (lane chapter, Bit slip). A relock
+       takes two frames more.
+     - Lane bench, ``loss_header_recentre`` (short list, 12 runs) and
+       ``loss_header_recentre_low`` and ``_high`` (long list, 96 runs): 1
+       and 7 runs failed before, none after. The six failing runs at phase
+       500 ps still relock after 876 to 885 frames with a half-bit move,
+       because the load puts the tap at 64, which lies on the data edge at
+       that phase. The one at 700 ps relocks after 426.

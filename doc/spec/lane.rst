@@ -331,8 +331,20 @@ Hazards:
   at which the search starts. A toggle that the core reset itself makes
   (``request`` cleared while the capture has seen it set) is taken with
   ``slip`` at its reset value, 1, so it cannot load the delay.
-* Loss of lock a few cycles after a re-centre toggle. ``slip`` waits for the
-  load count to end, so the capture takes that re-centre with the load.
+* Loss of lock on bad headers at or after a re-centre toggle. ``slip`` waits
+  for the load count to end, so the capture takes that re-centre with the
+  load. Its splice reaches the FIFO output up to 12 + 3L cycles after the
+  toggle, which may come in the cycle of the loss, so a loss on bad headers
+  sets ``run`` to 12, as a slip decided on the RS result does. With the loss
+  in cycle 15 of period P + 1 at the latest and the toggle no later, the
+  first word behind the splice is read by cycle 70, and the first frame
+  judged is the one read in P + 5, whole with three cycles to spare. The
+  wait is taken after every loss on bad headers and not only while the load
+  count runs, because a re-centre decided on the result two frames before the
+  fourth bad header toggles 11 to 26 cycles before the loss, after its count.
+  From L = 8 on, the frame read in P + 3, which a ``run`` of 14 would judge,
+  can then still hold words from before the splice. The wait costs two
+  frames per relock.
 * A slip at the end of a pass, where the step wraps to the half-bit move.
   The splice is done long before the move and its five frames of settling
   are over.

@@ -272,11 +272,13 @@ module lane_align
         MODE_FIRST, MODE_TRACK: begin
           n.run = (feed.fed == FED_HEADER) ? s.run + 4'd1 : 4'd0;
 
+          // A re-centre toggled as late as this cycle splices words that
+          // are still to be read, so the search waits as after a late slip.
           if (feed.fed == FED_HEADER && s.run == LOSS_RUN - 4'd1) begin
             n.mode  = MODE_SEARCH;
             n.count = 7'd0;
             n.slot  = 3'd0;
-            n.run   = 4'd14;
+            n.run   = SLIP_RUN + 4'd1;
           end
         end
 

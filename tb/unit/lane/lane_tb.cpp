@@ -1329,7 +1329,7 @@ int main(int argc, char** argv) {
     }
     // A plant the bench does not know would run clean and pass as missed,
     // but a misspelt one in a normal list would pass unnoticed.
-    const std::vector<std::string> plants = {"", "corrupt", "drop", "direction", "double", "take_any", "late_loss"};
+    const std::vector<std::string> plants = {"", "corrupt", "drop", "direction", "double", "take_any", "late_loss", "slip_drop"};
     if (std::find(plants.begin(), plants.end(), options.plant) == plants.end()) {
         std::fprintf(stderr, "unknown plant %s\n", options.plant.c_str());
         return 2;
