@@ -272,6 +272,8 @@ A step goes through three stages:
    taken. These decisions, ``step_plan_t`` in ``builder_pkg``, and the voted
    fields are registered. A fresh slot is cleared through the synchronous
    reset of these registers, which leaves every decision idle except a SOP.
+   The same registers give a closed block an age of 0 and a used count of
+   8, so ``block_step`` clears neither field when it opens a block.
 #. ``block_step`` applies the step. It writes at most three bytes into the
    block it finds (a data byte with a split trailer, or one trailer), may then
    close that block, and after a flush close may open a fresh block for the
@@ -292,7 +294,10 @@ a used count of 10 and sets bit 10 of the used count. An open block never
 holds more than 1021 bytes, so the bit is free. The slot's next step writes
 the constant trailer (``4C 00``) into lanes 0 and 1 and clears the bit. Its
 own bytes start at lane 2, and it cannot close the block, because the block
-is younger than a frame and holds no chunk.
+is younger than a frame and holds no chunk. The step that opens the block
+leaves the flushed block's age in the context. While bit 10 is set, the
+stage-2 registers read the age as 0 and the flush test is skipped, so the
+fresh block ages from 0 as if its age had been cleared.
 
 A queued data word must leave its entry before the slot writes the entry
 again. In mode 2 an entry comes back no sooner than 22 cycles after the step
@@ -486,10 +491,15 @@ old when the write-back is scheduled. A header on the way to the RAM
 therefore also holds the write-back, which covers the cycle in which
 ``wr_ptr`` has stepped and the registered test has not yet seen it.
 Any builder write to the held address after the scrub read was scheduled
-cancels the write-back. The scrub address steps in a phase of its own
-(``SCRUB_NEXT``) after a word is finished, which keeps the adder off the
-port decision, and the next read waits for the 176-cycle timer anyway, so a
-pass over the 2048 words takes 2048 x 176 cycles, 5.0 ms.
+cancels the write-back. The address of a front write is compared with the
+scrub address when the write is decided, and the result is kept for one
+cycle in the control state (``write_hit``), which is when the cancel used to
+be taken from the voted issue address. The scrub address steps in a phase of
+its own (``SCRUB_NEXT``) after a word is finished, which keeps the adder off
+the port decision, and the next read waits for the 176-cycle timer anyway, so
+a pass over the 2048 words takes 2048 x 176 cycles, 5.0 ms. The timer is an
+8-bit LFSR. A read loads it with ``SCRUB_START``, and it holds at
+``SCRUB_DUE``, which it reaches 175 steps later.
 
 ``ecc_corrected`` and ``ecc_uncorrectable`` pulse for scrubbed words only. An
 upset in a copy of the context is outvoted and not counted, as in any other
@@ -508,15 +518,17 @@ fresh                              4     context not written since reset
 queue head and tail, front valid   11
 front hold                         1     front waits for a header of its slot
 front part                         2     parts of the front bundle written
-header in flight                   6     two stages with their slot
-scrubber                           24    phase, cancel, address, timer
+header in flight                   2     two stages
+scrubber                           25    phase, cancel, write hit, address,
+                                         timer
 =================================  ====  ====================================
 
 The other triplicated state of the builder is held per copy and voted at
 its reader: the context control fields and the queue's steering bits in
 ``tmr_memory`` copies, the queue's front steering bits and ``rd_ptr`` in
 three registers each, and the port-A address in three registers per stage.
-The word memory, the queue's data fields and low used bits, the stage
+The slots of the two headers in flight are the slot bits of the two address
+stages, voted. The word memory, the queue's data fields and low used bits, the stage
 registers, the port registers other than the address and the scrub data are
 data. The
 stage registers carry the slot and the close and push bits of a step for
@@ -1575,3 +1587,133 @@ than the scrubber's share that could move. The RS decoder's key-equation
 pipeline is busy in only steps 5 to 11 of 18 and may be the next candidate,
 but sharing it would change the decoder's 13-cycle latency, on which the
 aligner's RS feedback depends.
+
+Area pass
+^^^^^^^^^
+
+The builder is instantiated once per lane, so every cell it saves counts
+sixteen times. We went through it for area, starting from 95a34f2, and kept
+only changes that reduce the packed cells and leave the lane buffer writes,
+the headers, the port-A schedule, the ring pointers and the events as they
+were. Most of the unit is near its floor for the present structure. The port
+data AND-OR (about 125 LUT4), the scrub correction (about 90 LUT4), the port
+encoder (79), the context voter (64) and the byte placement in
+``block_step`` (about 64) are each close to one LUT4 per bit. The savings
+come from smaller items:
+
+* The queue head and tail and the scrub address step as a sum with the
+  condition as the carry in, which removes the hold multiplexer after each
+  carry chain. The sequence number steps the same way on a close.
+* The stage-2 registers give a closed block an age of 0 and a used count of
+  8, and a block opened late by a restart an age of 0 (block building,
+  above), so ``block_step`` no longer clears the age or selects the first
+  byte position.
+* The header stages keep no slot of their own. The slots are the voted slot
+  bits of the two port-A address stages, which saves four bits of each
+  state copy.
+* The cancel of a held write-back is compared when the front write is
+  decided, against the scrubbed slot's ``wr_ptr``, and kept in the state
+  copies as ``write_hit``. The voter of the issue address shrinks from 11
+  bits to the 2 slot bits.
+* The scrub phases are numbered in Gray order, and the scrub timer is an
+  LFSR. A down counter in LUTs saved less, and its zero test shared the
+  borrow chain and put 14 LUT levels on the port decision (96.9 MHz on
+  seed 2), and the LFSR's due test is a plain 8-bit compare.
+
+Out of context (``make ooc OOC_UNITS=block_builder OOC_SEEDS="1 2 3 4"``):
+
+==========  ====  =====  =======  ===  ====  ===============================
+Builder     LUT4  CCU2C  DPR16X4  FF   COMB  Fmax, seeds 1 to 4 (MHz)
+==========  ====  =====  =======  ===  ====  ===============================
+95a34f2     952   52     82       746  1590  116.4, 116.7, 113.9, 118.1
+this pass   884   48     82       737  1510  115.9, 107.2, 107.9, 113.5
+==========  ====  =====  =======  ===  ====  ===============================
+
+The worst path on seeds 1, 3 and 4 is the stage-2 path from ``s2_space_none``
+or the plan registers through ``block_step`` into the context memory's write
+data (8.63 to 9.27 ns), and on seed 2 the take path from the front hold into
+the front part (9.33 ns). Both classes were there before.
+
+The steps, each synthesised with the flow's mapping and packed by
+``nextpnr-ecp5 --pack-only``, in the order they were taken:
+
+=============================================  ====  =====  ===  ====
+Change, cumulative                             LUT4  CCU2C  FF   COMB
+=============================================  ====  =====  ===  ====
+95a34f2                                        952   52     746  1590
+carry-in sums, scrub timer in LUTs             932   48     746  1558
+sequence number with the close as carry in     918   48     746  1544
+header slots from the address registers        914   48     734  1540
+age of a closed or late block read as 0        896   48     734  1522
+used count of a closed block read as 8         892   48     734  1518
+cancel compare taken with the decision         887   48     737  1513
+scrub phases in Gray order                     880   48     737  1506
+same logic, tidied                             894   48     737  1520
+scrub timer as an LFSR                         886   48     737  1512
+cancel compare on the scrubbed slot's pointer  884   48     737  1510
+=============================================  ====  =====  ===  ====
+
+The "tidied" row cut the issue voter to the two bits that are still read and
+moved a few lines, without changing the logic, and cost 14 LUT4. A single row
+is therefore good to about ten LUT4, and small rewrites were kept only where
+they also remove logic. Tried and dropped:
+
+* Placing the trailer bytes by lane parity instead of by offset, 18 LUT4
+  more in ``block_step``.
+* One plan with the space test inside it instead of two plans selected last,
+  3 LUT4 fewer, which is within the noise, so the timing split stays.
+* Clearing the stage-2 registers on cycles without a step, so that the word
+  memory needs no write gate, 4 LUT4 fewer.
+* The length and age steps as carry-in sums while their clears remain, no
+  saving.
+
+With every module kept (``make breakdown``, lane 3):
+
+=====================  ==================  ==================
+Part                   95a34f2             this pass
+=====================  ==================  ==================
+builder logic          486 LUT4, 24 CCU2C  465 LUT4, 20 CCU2C
+``block_step``         231 LUT4, 28 CCU2C  183 LUT4, 28 CCU2C
+state voter            60 LUT4             57 LUT4
+issue address voter    11 LUT4             2 LUT4
+state copies           3 x 60 FF           3 x 57 FF
+=====================  ==================  ==================
+
+The other parts (context copies and voter, queue copies and voter, port
+encoder, ``rd_ptr`` and address voters) did not change.
+
+The whole design (``make synth pack-check``) packs to 66,597 TRELLIS_COMB
+(79 %), 47,830 TRELLIS_FF, 1,640 TRELLIS_RAMW and 142 DP16KD, against 68,014,
+47,974, 1,640 and 142 on 95a34f2. That is 1,417 cells, or 89 a lane.
+
+``make lint`` passes. The builder bench (``make unit-builder``) passes every
+case with the same blocks, cycles, queue depths, word slack, late trailers,
+word waits and margins as before, the fifteen planted faults are all caught,
+and the top-level smoke set passes (25 runs). The bench was also run with
+the builder of 95a34f2 beside the new one, both driven by the same steps and
+the same RAM read data, and the two agreed in every cycle of every case
+(12,631,190 cycles, 1,024,607 port-A enables, 952,866 writes) on the port-A
+enable and write, the address when enabled, the write data when written,
+every ``wr_ptr`` copy, the overflow events with their elink and sequence
+number, both SECDED events and the chunk and block closes. The comparison
+was seen to fail on copies of the new builder with the scrub interval cut by
+one cycle (249 mismatches in the single-chunk case, which the block check
+alone passes) and with the late block's age not read as 0 (the late-trailer
+case fails both). The side-by-side run
+is not part of the repository.
+
+The age rule relies on a flush limit of at least 801 whenever a block is
+open. ``fla_core`` loads the limit in every cycle, reset or not, so it holds
+from the second clock after configuration, long before a block can open. The
+cancel compare relies on the scrub address stepping only in ``SCRUB_NEXT``,
+which is always followed by ``SCRUB_IDLE``, where a cancel has no effect.
+After a scrub write-back the cancel flag is no longer set in the next
+phase, which nothing reads before the next read clears it. No bench flips a
+bit in a control copy, so the new ``write_hit`` bit and the LFSR states are
+checked for triplication only by the netlist check.
+
+Further area would need a change of class. Holding the sequence number
+above its fill pointer bits and the subchunk length as single data would
+take nine DPR16X4 (54 cells) and 23 voter LUT4 off each lane, but the
+specification treats every context field as control state, and an upset in
+the sequence number would persist in every later header of the elink.

@@ -49,7 +49,6 @@ module block_builder
 
   localparam logic [15:0] BLOCK_MARKER = 16'hB10C;
   localparam logic [7:0]  SOP = 8'h3C, EOP = 8'hDC, IDLE = 8'hBC;
-  localparam logic [7:0]  SCRUB_INTERVAL = 8'd175;
 
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [1:0] copy_wr_ptr(input builder_state_t state, input logic [1:0] slot);
@@ -72,6 +71,7 @@ module block_builder
   logic                    scrub_fix;
   logic                    queue_take;
   logic [1:0]              head_slot, next_slot;
+  logic [1:0]              header_one_slot, header_two_slot;
   logic [63:0]             scrub_data;
 
   vote3 #(.WIDTH(BUILDER_BITS)) voter (.a(state_a), .b(state_b), .c(state_c), .q(voted));
@@ -108,6 +108,18 @@ module block_builder
 
   assign wr_ptr = s.wr_ptr;
   assign fresh  = s.fresh;
+
+  // Icarus cannot select within a variably indexed element, so the
+  // elements used below get names of their own.
+  logic [2:0] scrub_view;
+  logic [2:0] scrub_wr_ptr;
+  logic [1:0] scrub_slot;
+  logic [1:0] scrub_block;
+
+  assign scrub_slot   = s.scrub_address[10:9];
+  assign scrub_block  = s.scrub_address[8:7];
+  assign scrub_view   = rd_view[scrub_slot];
+  assign scrub_wr_ptr = wr_ptr[scrub_slot];
 
   // SECDED CORRECTION
   // The syndrome of a scrubbed word is taken by re-encoding its data, and the
@@ -198,17 +210,26 @@ module block_builder
 
   // A fresh slot is cleared through the register reset, which keeps it out
   // of the plan. On a cleared context every decision but the SOP is idle.
+  // A closed block reaches block_step with age 0 and used 8, and so does the
+  // age of a block that a restart opened late until its trailer is written,
+  // so block_step clears neither field. The stored age of such a block is
+  // stale, which is why the flush test skips it.
   always_ff @(posedge clk)
     if (fresh[char_slot]) begin
-      s2_control   <= '0;
-      s2_decided   <= '0;
-      s2_near_end  <= 1'b0;
-      s2_last_byte <= 1'b0;
+      s2_control      <= '0;
+      s2_control.used <= 11'd8;
+      s2_decided      <= '0;
+      s2_near_end     <= 1'b0;
+      s2_last_byte    <= 1'b0;
     end else begin
-      s2_control   <= read_fields;
-      s2_decided   <= step_plan;
-      s2_near_end  <= read_near_end;
-      s2_last_byte <= read_last_byte;
+      s2_control      <= read_fields;
+      if (!read_fields.open || read_fields.used[10])
+        s2_control.age <= '0;
+      if (!read_fields.open)
+        s2_control.used <= 11'd8;
+      s2_decided      <= step_plan;
+      s2_near_end     <= read_near_end;
+      s2_last_byte    <= read_last_byte;
     end
 
   always_comb begin
@@ -221,7 +242,7 @@ module block_builder
   // An open block holds at most 1021 bytes, so near the end, used 1021 is the
   // only count with bits 1:0 at 01.
   always_comb begin
-    read_flush_due = read_fields.age >= flush_limit_less_one;
+    read_flush_due = read_fields.age >= flush_limit_less_one && !read_fields.used[10];
     read_near_end  = read_fields.open && &read_fields.used[9:2];
     read_last_byte = read_near_end && read_fields.used[1:0] == 2'b01;
   end
@@ -293,6 +314,9 @@ module block_builder
   // NEXT STATE
   logic [3:0][2:0] next_wr_ptr;
   logic [3:0]      next_fresh;
+  logic            timer_due;
+
+  assign timer_due = s.scrub_timer == SCRUB_DUE;
 
   always_comb begin
     n = s;
@@ -301,18 +325,15 @@ module block_builder
 
     // header on its way to the RAM
     // wr_ptr steps at the edge that ends the header's RAM write cycle.
-    n.header_one      = port_use == PORT_HEADER;
-    n.header_one_slot = port_slot;
-    n.header_two      = s.header_one;
-    n.header_two_slot = s.header_one_slot;
+    n.header_one = port_use == PORT_HEADER;
+    n.header_two = s.header_one;
     if (s.header_two)
-      next_wr_ptr[s.header_two_slot] = next_wr_ptr[s.header_two_slot] + 3'd1;
+      next_wr_ptr[header_two_slot] = next_wr_ptr[header_two_slot] + 3'd1;
 
     // step pipeline
     if (s2_valid)
       next_fresh[s2_slot] = 1'b0;
-    if (s3_valid && s3_push)
-      n.tail = s.tail + 5'd1;
+    n.tail = s.tail + {4'd0, s3_valid && s3_push};
 
     // port A
     case (port_use)
@@ -334,23 +355,23 @@ module block_builder
       n.front_valid = 1'b0;
       n.part        = 2'd0;
     end
-    if (queue_take) begin
+    n.head = s.head + {4'd0, queue_take};
+    if (queue_take)
       n.front_valid = 1'b1;
-      n.head        = s.head + 5'd1;
-    end
 
     // The header hold of the next front bundle is decided here, one cycle
     // early, so that the take starts from a register. A front that stays has
     // not issued a header, so only the older header can hold it.
     next_slot    = queue_take ? head_slot : port_slot;
     n.front_held = (port_use == PORT_HEADER && port_slot == next_slot)
-                   || (s.header_one && s.header_one_slot == next_slot);
+                   || (s.header_one && header_one_slot == next_slot);
 
     // scrubber
-    if (s.scrub_timer != 8'd0)
-      n.scrub_timer = s.scrub_timer - 8'd1;
+    if (!timer_due)
+      n.scrub_timer = {s.scrub_timer[6:0],
+                       s.scrub_timer[7] ^ s.scrub_timer[5] ^ s.scrub_timer[4] ^ s.scrub_timer[3]};
     if (port_use == PORT_SCRUB_READ)
-      n.scrub_timer = SCRUB_INTERVAL;
+      n.scrub_timer = SCRUB_START;
     case (s.scrub_phase)
       SCRUB_ISSUE: n.scrub_phase = SCRUB_READ;
       SCRUB_READ:  n.scrub_phase = SCRUB_LATCH;
@@ -365,13 +386,14 @@ module block_builder
     endcase
     if (scrub_hit && s.scrub_phase != SCRUB_IDLE)
       n.scrub_cancelled = 1'b1;
+    n.write_hit = front_issue && port_slot == scrub_slot && scrub_wr_ptr[1:0] == scrub_block
+                  && port_word == s.scrub_address[6:0];
 
     // The address steps in a phase of its own, which keeps the port decision
     // off its adder. The next read waits for the timer anyway.
-    if (s.scrub_phase == SCRUB_NEXT) begin
-      n.scrub_phase   = SCRUB_IDLE;
-      n.scrub_address = s.scrub_address + 11'd1;
-    end
+    n.scrub_address = s.scrub_address + {10'd0, s.scrub_phase == SCRUB_NEXT};
+    if (s.scrub_phase == SCRUB_NEXT)
+      n.scrub_phase = SCRUB_IDLE;
 
     n.wr_ptr = next_wr_ptr;
     n.fresh  = next_fresh;
@@ -483,17 +505,6 @@ module block_builder
         memory[entry] = '0;
   end
 
-  // Icarus cannot select within a variably indexed element, so the
-  // elements used below get names of their own.
-  logic [2:0] scrub_view;
-  logic [2:0] scrub_wr_ptr;
-  logic [1:0] scrub_slot;
-  logic [1:0] scrub_block;
-
-  assign scrub_slot   = s.scrub_address[10:9];
-  assign scrub_block  = s.scrub_address[8:7];
-  assign scrub_view   = rd_view[scrub_slot];
-
   // PORT A SCHEDULE
   // Queue first, then the scrubber. Nothing of slot k is scheduled while its
   // header is on the way to the RAM. A write-back never follows a builder
@@ -507,12 +518,11 @@ module block_builder
 
   always_comb begin
     for (int k = 0; k < 4; k++)
-      header_busy[k] = (s.header_one && s.header_one_slot == 2'(k))
-                       || (s.header_two && s.header_two_slot == 2'(k));
+      header_busy[k] = (s.header_one && header_one_slot == 2'(k))
+                       || (s.header_two && header_two_slot == 2'(k));
   end
 
   assign scrub_offset = {1'b0, scrub_block - scrub_view[1:0]};
-  assign scrub_wr_ptr = wr_ptr[scrub_slot];
   assign scrub_closed = scrub_offset < scrub_wr_ptr - scrub_view;
 
   // The closed test is taken a cycle early to keep the ring pointers out of
@@ -550,7 +560,7 @@ module block_builder
     port_use  = PORT_IDLE;
     if (front_issue) begin
       port_use = front_use;
-    end else if (s.scrub_phase == SCRUB_IDLE && s.scrub_timer == 8'd0) begin
+    end else if (s.scrub_phase == SCRUB_IDLE && timer_due) begin
       port_use = PORT_SCRUB_READ;
     end else if (s.scrub_phase == SCRUB_HOLD && !s.scrub_cancelled && !issue_we
                  && !scrub_blocked) begin
@@ -563,7 +573,7 @@ module block_builder
   // The address is registered once per control copy and voted at the RAM.
   logic [63:0] port_data, issue_data;
   logic        issue_en;
-  logic [10:0] issue_a, issue_b, issue_c, issue_voted;
+  logic [10:0] issue_a, issue_b, issue_c;
   logic [10:0] address_a_q, address_b_q, address_c_q;
   logic [71:0] port_encoded;
 
@@ -628,14 +638,19 @@ module block_builder
 
   secded72_encode port_encode (.data(issue_data), .word(port_encoded));
 
-  vote3 #(.WIDTH(11)) issue_voter (.a(issue_a), .b(issue_b), .c(issue_c), .q(issue_voted));
+  vote3 #(.WIDTH(2)) issue_voter (.a(issue_a[10:9]), .b(issue_b[10:9]), .c(issue_c[10:9]),
+                                  .q(header_one_slot));
   vote3 #(.WIDTH(11)) address_voter (.a(address_a_q), .b(address_b_q), .c(address_c_q),
                                      .q(a_addr));
 
-  // A builder write to the word under scrub, seen one cycle after it was
-  // scheduled, cancels the write-back.
-  assign late_hit  = issue_we && issue_voted == s.scrub_address
-                     && s.scrub_phase != SCRUB_ISSUE;
+  // The slot of a header in flight is the slot field of its address.
+  assign header_two_slot = a_addr[10:9];
+
+  // A builder write to the word under scrub cancels the write-back one cycle
+  // after it was scheduled. The compare is taken with the decision. The
+  // scrub address cannot step in between while the cancel matters, because
+  // it steps only in SCRUB_NEXT, which is followed by SCRUB_IDLE.
+  assign late_hit  = s.write_hit && s.scrub_phase != SCRUB_ISSUE;
   assign scrub_hit = late_hit;
 
   // SCRUB CHECK

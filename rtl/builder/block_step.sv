@@ -65,7 +65,7 @@ module block_step
     continued  = c.continued;
     length     = c.length;
 
-    base       = c.open ? {1'b0, c.used[9:0]} : 11'd8;
+    base       = {1'b0, c.used[9:0]};
     claim_fail = (end_chunk || write_byte) && !c.open && space_none;
     split      = write_byte && !claim_fail && last_byte;
     byte0      = char_byte;
@@ -112,7 +112,7 @@ module block_step
   logic [7:0][7:0] placed;
   logic [2:0]      offset;
 
-  assign pending = c.open && c.used[10];
+  assign pending = c.used[10];
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
@@ -170,20 +170,18 @@ module block_step
   // NEXT CONTEXT
   always_comb begin
     n = c;
+    n.sequence_number = c.sequence_number + {15'd0, close};
     n.used       = {1'b0, c.used[9:0]};
     n.cursor     = c.cursor + {1'b0, close ? reach != 4'd0 : reach[3]};
     n.dropping   = dropping;
     n.code_error = code_error;
     n.rs_bad     = rs_bad;
 
-    if (frame_tick && c.open)
-      n.age = c.age + 16'd1;
+    n.age = c.age + {15'd0, frame_tick && c.open};
 
     if (count != 2'd0) begin
       n.open    = 1'b1;
       n.used    = used_after;
-      if (!c.open)
-        n.age = '0;
     end
 
     // chunk state
@@ -218,7 +216,6 @@ module block_step
 
     // close
     if (close) begin
-      n.sequence_number = c.sequence_number + 16'd1;
       n.open            = 1'b0;
       n.elink_flag      = 1'b0;
       n.lane_flag       = 1'b0;
@@ -229,7 +226,6 @@ module block_step
     if (late_open) begin
       n.open      = 1'b1;
       n.used      = {1'b1, 10'd10};
-      n.age       = '0;
       n.in_chunk  = 1'b0;
       n.continued = 1'b0;
     end

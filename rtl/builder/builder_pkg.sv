@@ -165,10 +165,17 @@ package builder_pkg;
   localparam int QUEUE_DATA_BITS = BUNDLE_BITS - QUEUE_STEER_BITS;  // word index to used
 
   // PORT A AND RINGS
-  localparam logic [3:0] SCRUB_IDLE = 4'd0, SCRUB_ISSUE = 4'd1, SCRUB_READ = 4'd2,
-                         SCRUB_LATCH = 4'd3, SCRUB_LOAD = 4'd4, SCRUB_CHECK = 4'd5,
-                         SCRUB_ENCODE = 4'd6, SCRUB_DECIDE = 4'd7, SCRUB_HOLD = 4'd8,
-                         SCRUB_NEXT = 4'd9;
+  // Scrub phases in Gray order, which decodes in fewer LUTs than a binary count
+  localparam logic [3:0] SCRUB_IDLE = 4'd0, SCRUB_ISSUE = 4'd1, SCRUB_READ = 4'd3,
+                         SCRUB_LATCH = 4'd2, SCRUB_LOAD = 4'd6, SCRUB_CHECK = 4'd7,
+                         SCRUB_ENCODE = 4'd5, SCRUB_DECIDE = 4'd4, SCRUB_HOLD = 4'd12,
+                         SCRUB_NEXT = 4'd13;
+
+  // The scrub timer is an LFSR (x^8 + x^6 + x^5 + x^4 + 1), which steps
+  // without a carry chain. From SCRUB_START it reaches SCRUB_DUE in 175
+  // steps, so the next read is due 176 cycles after a read, and it holds
+  // there.
+  localparam logic [7:0] SCRUB_START = 8'hFF, SCRUB_DUE = 8'h53;
 
   typedef struct packed {
     logic [3:0][2:0] wr_ptr;
@@ -179,13 +186,12 @@ package builder_pkg;
     logic            front_held;    // a header of the front bundle's slot is in flight
     logic [1:0]      part;          // parts of the front bundle already written
     logic            header_one;    // header decided in the last cycle
-    logic [1:0]      header_one_slot;
     logic            header_two;    // header on the RAM port
-    logic [1:0]      header_two_slot;
     logic [3:0]      scrub_phase;
     logic            scrub_cancelled;
+    logic            write_hit;     // builder write to the scrubbed word in the last cycle
     logic [10:0]     scrub_address;
-    logic [7:0]      scrub_timer;
+    logic [7:0]      scrub_timer;   // read due at SCRUB_DUE
   } builder_state_t;
 
   localparam int BUILDER_BITS = $bits(builder_state_t);
@@ -198,6 +204,7 @@ package builder_pkg;
     builder_state_t value;
     value = '0;
     value.fresh = 4'hF;
+    value.scrub_timer = SCRUB_DUE;
     return value;
   endfunction
 
