@@ -87,10 +87,11 @@ character step looks at a 19-bit window: nine earlier bits and the step's ten
 new bits. The earlier bits come
 from the step before, except for a slot's first step of the frame, which takes
 the last nine bits of the slot's closing step in the previous frame. Slots
-close in slot order, so these bits are kept in a queue of the last four
-closing steps rather than in one register per slot. A first step reads the
-fourth entry in mode 0 and the second in mode 1. In mode 2 the step before is
-the closing step.
+are visited in order, so these bits are kept in a queue rather than in one
+register per slot. Every step that does not open its slot enters the queue
+(the odd steps in modes 0 and 3, steps 1 to 3 and 5 to 7 in mode 1), and a
+first step reads the fourth entry in every mode but mode 2, where the step
+before is the closing step. The earlier bits are then a choice of two.
 
 An aligned elink cuts its character out of the window at its phase, in four
 shift stages of 8, 4, 2 and 1 bits. An unaligned elink looks for either K28.5
@@ -144,8 +145,13 @@ frame                    1     a delivered frame is being decoded
 decoded, realigned       2     a step result is due
 searched                 1     the result of an unaligned decode is due
 held, late, lost_late    3     pair parity (shared elink datapath, below)
+load_slot, decode_slot   4     slots of this cycle's load and decode
+search                   1     a search is due unless a frame arrives
 cycle                    5     0 to 17
 =======================  ====  ==========================================
+
+``search`` is kept above the fields of ``decoder_state_t`` in the same three
+copies, 26 bits in all.
 
 The alignment of each slot is control state as well, but it lives in two
 memories in the pair's ``elink_datapath``, each of eight entries (lane j of
@@ -1439,7 +1445,7 @@ Hazards
 Triplication
 """"""""""""
 
-The pair adds ``turn`` and, per lane, eight bits to the decoder's copies:
+The pair adds ``turn`` and, per lane, nine bits to the decoder's copies:
 
 =======================  ====  ========================================  ==================
 State                    Bits  Use                                       Copies
@@ -1454,6 +1460,7 @@ State                    Bits  Use                                       Copies
 ``searched``             1     the result of an unaligned decode is due  same
 ``load_slot``,           4     slots of this cycle's load and decode,    same
 ``decode_slot``                set a cycle ahead
+``search``               1     the search enable, set a cycle ahead      same
 =======================  ====  ========================================  ==================
 
 ``held`` and ``lost_late`` sample inputs for the next state, so they belong to
@@ -1494,14 +1501,37 @@ Unit                               LUT4   CCU2C  DPR16X4  FF     COMB   Fmax (MH
 ``lane_slice``, without datapath   2501   120    91       2521   3389   97.5
 =================================  =====  =====  =======  =====  =====  ==========
 
-The 803a7b1 rows were run with the same flow on that commit. The pair's worst
-path on seed 1 starts at ``turn``, goes through the lane's start into the
-search enable and ends in ``decode_8b10b``, where synthesis folds
-``code_q`` into the 6b table, 10.24 ns against the 10.40 ns period. On seeds
-2 to 4 the pair reached 98.5, 92.9 and 104.4 MHz. Seed 3 misses on the same
-kind of path, from a lane's voted cycle through its search enable into the
-folded 6b table (10.77 ns). The lane slice's worst path is in the aligner's
-next state, outside the decoder.
+The 803a7b1 rows were run with the same flow on that commit. In the first
+pair RTL the worst path on seed 1 started at ``turn``, went through the lane's
+start into the search enable and ended in ``decode_8b10b``, where synthesis
+folds ``code_q`` into the 6b table (10.24 ns against the 10.40 ns period).
+Seed 3 missed at 92.9 MHz on the same kind of path, from a lane's voted cycle
+through the search enable into the folded 6b table (10.77 ns).
+
+The search enable is therefore state as well. ``search`` is set a cycle
+ahead from the next state (a delivered frame time, an even cycle from 2 to
+16, no held start), and the lane searches when it is set and no frame has
+arrived in the cycle. Searches fall in the lane's own parity, where the
+frame start is ``frame_arrived`` or ``held``, so this is the search cycle of
+before. A frame that is not delivered still stops the search it arrives in,
+as before. For the same reason the load and decode enables no longer test
+the frame start, which can only come in the lane's own parity, while they
+fall in the other one. The enable then comes from three flip-flops and one
+LUT, and the four seeds of the pair and the lane slice all meet 96.2 MHz
+(``make ooc OOC_UNITS="elink_pair lane_slice" OOC_SEEDS="1 2 3 4"``, run one
+unit at a time):
+
+=================================  =====  =====  =====  =====  ===================================
+Unit                               LUT4   CCU2C  FF     COMB   Fmax, seeds 1 to 4 (MHz)
+=================================  =====  =====  =====  =====  ===================================
+``elink_pair``, before             709    26     1094   815    97.7, 98.5, 92.9, 104.4
+``elink_pair``, after              691    20     1100   777    106.1, 100.5, 102.3, 104.4
+``lane_slice``, before             2286   114    2434   3154   112.8, 108.8, 101.4, 105.4
+``lane_slice``, after              2284   111    2437   3142   109.6, 105.5, 105.6, 105.3
+=================================  =====  =====  =====  =====  ===================================
+
+Both units keep their six and 91 DPR16X4. The lane slice's worst path is in
+the aligner's next state, outside the decoder.
 
 Resources
 """""""""
@@ -1528,6 +1558,51 @@ state set a cycle ahead (four bits per lane, in three copies, and their next
 state) and the ``late`` rule, which together add 240 flip-flops to the design
 and part of the next-state logic. The triplication check passes with the
 moved groups (``make tmr-check``).
+
+A later area pass over ``elink_decoder``, ``elink_datapath`` and
+``slow_control`` took the parts alone and the pair through the flow's mapping
+(``flow/map_area.ys``). With ``vote3`` and ``decode_8b10b`` kept whole, one
+lane's decoder logic is 168 LUT4 and 3 CCU2C with a 25-bit voter,
+``slow_control`` 8 LUT4 and 10 CCU2C with a 20-bit voter, and the datapath's
+own logic 152 LUT4 and 2 CCU2C beside ``decode_8b10b`` (98 LUT4), its voters
+(9 LUT4) and six DPR16X4. Two changes paid:
+
+* The history queue takes every step that does not open its slot instead of
+  every closing step, so a first step reads the fourth entry in modes 0, 1
+  and 3, and the earlier bits are a two-way choice (9 LUT4 less per lane).
+* The cycle increment is written as logic, which drops the decoder's three
+  CCU2C for a few LUT4.
+
+The search enable of the timing fix adds three flip-flops and a voter bit per
+lane. The count increment of the alignment memory was tried as logic and gave
+3 LUT4 more in the datapath, so it stays. Nothing in ``slow_control`` could
+go, because its 20-bit step is already a carry chain without a hold
+multiplexer and every other bit is a data register without logic in front.
+Parts alone, in logic cells (LUT4 + 2 x CCU2C + 6 x DPR16X4):
+
+==================  ======  =====
+Part                Before  After
+==================  ======  =====
+``elink_decoder``   244     235
+``elink_datapath``  307     307
+``slow_control``    46      46
+==================  ======  =====
+
+The whole design, synthesised and packed (``make synth pack-check``), before
+and after the timing fix and this pass:
+
+=============  ======  ======  ======
+Resource       Before  After   Change
+=============  ======  ======  ======
+TRELLIS_COMB   64,563  64,298  -265
+TRELLIS_FF     47,790  47,838  +48
+TRELLIS_RAMW   1,522   1,522   0
+DP16KD         159     159     0
+=============  ======  ======  ======
+
+That is 77 % of the device's cells against the fill target of 62,730
+(75 %), so 1,568 cells must still go elsewhere. ``make tmr-check`` passes on
+the new netlist.
 
 Verification
 """"""""""""

@@ -52,8 +52,9 @@ module elink_decoder
   input  logic [9:0]  dp_character
 );
 
-  logic [DECODER_BITS-1:0] state_a, state_b, state_c, voted;
-  decoder_state_t          s;
+  logic [DECODER_BITS:0] state_a, state_b, state_c, voted;   // search enable above the state
+  decoder_state_t        s;
+  logic                  search_ahead;
 
   logic             frame_arrived;    // in_valid, registered
   logic             frame_valid;      // start of the frame on the lane's parity
@@ -66,7 +67,7 @@ module elink_decoder
   logic [22:0]      tail;             // the 23 scrambled bits before the next character
   logic [3:0]       nibble;           // slow-control bits, descrambled
 
-  logic [3:0][8:0]  history;          // last nine bits of the last four closing steps, newest first
+  logic [3:0][8:0]  history;          // last nine bits of the last four steps that opened no slot
   logic [8:0]       previous;         // last nine bits of the lane's last step
   logic             frame_rs_bad;
 
@@ -101,18 +102,25 @@ module elink_decoder
   end
 
   // CONTROL COPIES
-  decoder_state_t n;
+  decoder_state_t        n;
+  logic                  search_next;
+  logic [DECODER_BITS:0] next;
 
-  tmr_register #(.WIDTH(DECODER_BITS), .RESET(decoder_reset())) copy_a (.clk, .reset, .next(n),
-                                                                        .state_q(state_a));
-  tmr_register #(.WIDTH(DECODER_BITS), .RESET(decoder_reset())) copy_b (.clk, .reset, .next(n),
-                                                                        .state_q(state_b));
-  tmr_register #(.WIDTH(DECODER_BITS), .RESET(decoder_reset())) copy_c (.clk, .reset, .next(n),
-                                                                        .state_q(state_c));
+  localparam logic [DECODER_BITS:0] START = {1'b0, decoder_reset()};
 
-  vote3 #(.WIDTH(DECODER_BITS)) voter (.a(state_a), .b(state_b), .c(state_c), .q(voted));
+  assign next = {search_next, n};
 
-  assign s = decoder_state_t'(voted);
+  tmr_register #(.WIDTH(DECODER_BITS + 1), .RESET(START)) copy_a (.clk, .reset, .next,
+                                                                  .state_q(state_a));
+  tmr_register #(.WIDTH(DECODER_BITS + 1), .RESET(START)) copy_b (.clk, .reset, .next,
+                                                                  .state_q(state_b));
+  tmr_register #(.WIDTH(DECODER_BITS + 1), .RESET(START)) copy_c (.clk, .reset, .next,
+                                                                  .state_q(state_c));
+
+  vote3 #(.WIDTH(DECODER_BITS + 1)) voter (.a(state_a), .b(state_b), .c(state_c), .q(voted));
+
+  assign s            = decoder_state_t'(voted[DECODER_BITS-1:0]);
+  assign search_ahead = voted[DECODER_BITS];
 
   // PAIR PARITY
   // A lane starts its frames only in cycles of its own parity. A frame that
@@ -129,15 +137,17 @@ module elink_decoder
   // result slot. In cycle 0 it names the slot of step 6 for step 7, which is
   // the same slot in every mode. Both slots are state, set a cycle ahead,
   // because they address the pair's memories on the path that returns
-  // through dp_aligned into the next state.
+  // through dp_aligned into the next state. The search enable is set a cycle
+  // ahead as well, and a frame that arrives still stops the search. Loads and
+  // decodes fall in the other parity, where no frame can start.
   logic       load_cycle;
   logic [2:0] load_character;
   logic [1:0] load_slot;
   logic [1:0] step_decode_slot;
 
-  assign load_cycle       = s.frame && s.cycle[0] && !s.cycle[4] && !frame_valid;
-  assign search_cycle     = s.frame && !s.cycle[0] && s.cycle[4:1] != 4'd0 && !frame_valid;
-  assign decode_cycle     = s.frame && s.cycle[0] && s.cycle[4:1] != 4'd0 && !frame_valid;
+  assign load_cycle       = s.frame && s.cycle[0] && !s.cycle[4];
+  assign search_cycle     = search_ahead && !frame_arrived;
+  assign decode_cycle     = s.frame && s.cycle[0] && s.cycle[4:1] != 4'd0;
   assign load_character   = 3'(s.cycle >> 1);
   assign load_slot        = s.load_slot;
   assign step_decode_slot = s.decode_slot;
@@ -176,7 +186,12 @@ module elink_decoder
 
   logic [4:0] advance;
 
-  assign advance = (s.cycle == FRAME_CYCLES - 5'd1) ? 5'd0 : s.cycle + 5'd1;
+  // The increment is written as logic, because a carry chain for it costs
+  // more cells than the LUTs that absorb it.
+  logic [4:0] increment;
+
+  assign increment    = s.cycle ^ {&s.cycle[3:0], &s.cycle[2:0], &s.cycle[1:0], s.cycle[0], 1'b1};
+  assign advance      = (s.cycle == FRAME_CYCLES - 5'd1) ? 5'd0 : increment;
 
   always_comb begin
     n = s;
@@ -215,6 +230,8 @@ module elink_decoder
     if (start && n.restart)
       next_stale = 4'hF;
     n.stale = next_stale;
+
+    search_next = n.frame && !n.cycle[0] && n.cycle[4:1] != 4'd0 && !n.held;
   end
 
   // CHARACTER SELECT
@@ -267,32 +284,28 @@ module elink_decoder
   // BIT WINDOW
   // Nine earlier bits and the ten new bits of the step, first bit in bit 18.
   //
-  // Slots close in order, so the history is a queue of the last four closing
-  // steps instead of one register per slot. A slot's first step finds its
-  // bits four closes back in mode 0, two in mode 1 and in the step before in
-  // mode 2. This needs every delivered frame time to reach its last load in
+  // Slots are visited in order, so the history is a queue instead of one
+  // register per slot. Every step that does not open its slot enters it, and
+  // a slot's first step then finds its bits four entries back in modes 0, 1
+  // and 3 (the odd steps, or steps 1 to 3 and 5 to 7) and in the step before
+  // in mode 2. This needs every delivered frame time to reach its last load in
   // cycle 15. An early frame is never delivered and comes with a lock loss,
   // whose restart sets every search floor to 9 before the next delivered one.
   // The pair's window holds the other lane's bits between two loads of this
   // lane, so the last nine bits of the lane's own step are kept here.
   logic [8:0] earlier;
 
-  always_comb begin
-    earlier = previous;
-    if (step_opens_slot(s.mode, load_character))
-      case (s.mode)
-        2'd1:    earlier = history[1];
-        2'd2:    earlier = previous;
-        default: earlier = history[3];
-      endcase
-  end
+  logic opens;
+
+  assign opens   = step_opens_slot(s.mode, load_character);
+  assign earlier = (opens && s.mode != 2'd2) ? history[3] : previous;
 
   always_ff @(posedge clk) begin
     if (frame_valid)
       frame_rs_bad <= uncorrectable;
     if (load_cycle) begin
       previous <= step_bits[8:0];
-      if (step_closes_slot(s.mode, load_character))
+      if (!opens)
         history <= {history[2:0], step_bits[8:0]};
     end
   end
