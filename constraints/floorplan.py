@@ -7,7 +7,10 @@
 # record FIFO and the statistics RAM sit in the middle, where the merge reads
 # all sixteen buffers, and the reply queue beside the statistics RAM. The
 # trigger queue and the monitors' level-2 words take the middle of the last
-# row, which holds no shared memory otherwise.
+# row, which holds no shared memory otherwise. The engine's three entry copies
+# sit in the two middle rows at the shared copy regions, copy a left of the
+# output FIFO and c right of it, and b beside the record FIFO, the free sites
+# nearest its region.
 
 import re
 
@@ -37,6 +40,9 @@ shared_place = {
     "core.registers.replies": (2, middle + 4),
     "trigger_decoder.queue": (3, middle - 6),
     "core.monitors.level2": (3, middle + 2),
+    "core.engine.track_copy_a": (1, middle - 6),
+    "core.engine.track_copy_b": (2, middle - 4),
+    "core.engine.track_copy_c": (1, middle + 4),
 }
 
 # BINDING
@@ -132,9 +138,10 @@ if os.environ.get("FLA_REGIONS", "0") == "1":
     # place at all.
     held = {}
     followers = {}
+    # Block RAMs of a copy keep the site bound above.
     for name, cell in ctx.cells:
         region = copy_region(name)
-        if region is None:
+        if region is None or cell.type == "DP16KD":
             continue
         assert region in regions, "copy without a region: " + name
         ctx.constrainCellToRegion(name, region)
@@ -179,7 +186,7 @@ if os.environ.get("FLA_REGIONS", "0") == "1":
     loose = {}
     for name, cell in ctx.cells:
         region = copy_region(name)
-        if region is None or not packed:
+        if region is None or not packed or cell.type == "DP16KD":
             continue
         if cell.type == "TRELLIS_COMB":
             loose.setdefault(region, []).append(cell)

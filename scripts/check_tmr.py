@@ -11,7 +11,12 @@ SHARED = {
     "tmr_register": ("next", "state_q", {"TRELLIS_FF"}, []),
     "tmr_memory": ("write_data", "read_data", {"TRELLIS_DPR16X4"},
                    ["write", "write_address", "read_address"]),
+    # block RAM copies, an ebr_simple instance kept whole
+    "ebr_simple": ("write_data", "read_data", {"DP16KD"},
+                   ["write_clk", "write_enable", "write_address", "read_clk", "read_enable",
+                    "read_address"]),
 }
+MEMORIES = {"tmr_memory", "ebr_simple"}
 
 
 def base_name(module_type):
@@ -139,7 +144,7 @@ def shared_next(modules, parent, where, unit, copies, faults, found, flip_flops,
 
     # Memory copies have no reset and no start value; only register copies
     # are checked against their declared start value.
-    if base_name(copies["a"]["type"]) == "tmr_memory":
+    if base_name(copies["a"]["type"]) in MEMORIES:
         if needs_start:
             faults.append(f"{where}: memory copies cannot hold a start value")
         values = {}

@@ -364,8 +364,10 @@ until the tap it reads back equals the goal. It then skips five frame results an
 following frames.
 
 Eye scan. The tap is moved to 4 and stepped by 8 taps up to 124 (16 steps).
-At each step the engine counts the errors of 16 frames. A step is clean when
-the count is zero. The tap is parked at the centre of the widest run of clean
+At each step the engine takes 16 frame results, and a step is clean when none
+of them has an error (a bad header, an uncorrectable codeword or a corrected
+symbol). A one-bit flag replaces the error sum, which was only ever tested
+for zero. The tap is parked at the centre of the widest run of clean
 steps (``4 * (first + last) + 4``). Of two equally wide runs the one whose
 centre is nearer step 7.5 is taken. If no step is clean the tap returns to
 where the search locked. The engine then tells the lane to relock and leaves
@@ -700,8 +702,8 @@ Triplicated state
 The capture, the FIFO, the aligner and the engine vote their three state
 copies once and compute the next state once from the vote. Their copies are
 ``tmr_register`` instances loaded from that one next state. The engine's
-tracking entries are three ``tmr_memory`` copies, voted at the read and all
-written from one next value.
+tracking entries are three block RAM copies (``ebr_simple`` kept whole, two
+DP16KD each), voted at the read and all written from one next value.
 
 =======================  ================  =====  =====================================
 Module                   Copies            Bits   Content
@@ -728,16 +730,16 @@ Module                   Copies            Bits   Content
                                                   re-centre toggle, direction and
                                                   load count (6), and 17 bits of
                                                   input registers
-``align_engine``         ``copy_a`` to c   149    job, phase, lane, serve, relock,
-                                                  goal and home taps, frame count,
-                                                  error sum, scan window, 27 bits
-                                                  of input registers (one for all
-                                                  lanes), and for the tracking the
+``align_engine``         ``copy_a`` to c   133    job, phase, lane, serve, relock,
+                                                  goal and home taps, frame count
+                                                  (5), error flag, scan window, 25
+                                                  bits of input registers (one for
+                                                  all lanes), and for the tracking the
                                                   visit pointer (4), the bus bits
                                                   (9) and entry (22) of the visited
                                                   lane and the command (3)
 ``align_engine``         ``track_copy_a``  22     tracking entry of each lane, 16
-                         to c                     words (``tmr_memory``)
+                         to c                     words (two DP16KD, 1024 x 18)
 =======================  ================  =====  =====================================
 
 The lane's ``run`` holds the frames still to skip (values 8 to 15) and then
@@ -1321,7 +1323,8 @@ j         ``pending``, the flags, ``repaired`` and
 v         bus unchanged                               ``visit`` = k. ``take`` to lane k. The
                                                       nine tracking bits of lane k and its
                                                       entry, read at address k from all three
-                                                      copies and voted, are registered.
+                                                      copies at the end of v - 1 and voted,
+                                                      are registered.
 v + 1     registered ``take``, ``pending`` clears     decides on the registered bits and
           at the end of the cycle                     entry, writes the next entry to address
                                                       k of all three copies and registers the
@@ -1353,15 +1356,21 @@ with a planted lane that clears on any take, lanes 1, 2 and 3 of seed 1 lost
 921 of 7,370, 872 of 6,973 and 822 of 6,576 results (12.5 %) while lane 0
 lost none.
 
-Engine state. The entries are kept in three ``tmr_memory`` copies of 16
-words (``track_copy_a`` to c), entry k at address k. In cycle v all three
-are read at the voted ``visit``, the vote is registered with the lane's bus
-bits, and in v + 1 the next entry is written to all three at ``visit`` - 1,
-also when nothing changed. A flipped bit in one memory copy is therefore
-outvoted at the read and rewritten at most 16 cycles later. The entry is
-registered between the read and the write because the read behind the voted
-pointer, the decision and the write do not fit in one core cycle (see
-Resources below).
+Engine state. The entries are kept in three block RAM copies of 16 words
+(``track_copy_a`` to c), entry k at address k. Each copy is an
+``ebr_simple`` of two DP16KD in the 1024 x 18 mode, written on port A and
+read on port B, bits 0 to 17 of the entry in the first block and 18 to 21 in
+the second. The copies stay separate memories, and each is kept whole so
+that the triplication check finds it. Because ``visit`` is a counter, the
+address of the next visit is known a cycle ahead, so the synchronous read is
+issued at ``visit`` + 1 and the word of lane k sits on the block outputs
+during cycle v. There it is voted and registered with the lane's bus bits as
+before, and in v + 1 the next entry is written to all three at ``visit`` -
+1, also when nothing changed. During reset the read address is 0, the first
+visit after it. A flipped bit in one memory copy is therefore outvoted at the
+read and rewritten at most 16 cycles later. The entry is registered between
+the read and the write because the read behind the voted pointer, the
+decision and the write do not fit in one core cycle (see Resources below).
 
 ==========  =====  ================================================
 Field       Bits   Meaning
@@ -1443,7 +1452,9 @@ Hazards:
   are not written during reset, and in the first 16 cycles after it every
   entry is written with zero (the first write, in the cycle after reset, goes
   to address 15 from the cleared registers), long before any lane delivers.
-  ``tmr_memory`` starts at zero after configuration and in simulation. The
+  The block RAMs hold zeros after configuration. The DP16KD model starts at X,
+  and a word read before its first write only reaches the registered entry,
+  which the first visit overwrites with zero because no lane delivers. The
   pointer rests at 0 during reset, so ``take`` is high for lane 0, which is
   in reset too.
 * A reset of the engine alone. The reset plan has none. If one were added,
@@ -1458,9 +1469,12 @@ Hazards:
   at the next visit, and only flips in two copies of one entry within 16
   cycles can change a decision. The lane's ``pending``, ``period`` and held
   flags are in its copies.
-* Read during write. Entry k is written at the end of v + 1 while the read
-  in that cycle is at address k + 1, and entry k is read again at v + 16, so
-  the asynchronous read never meets the write of the same word.
+* Read during write. At every edge the write goes to ``visit`` - 1 and the
+  read to ``visit`` + 1, two words apart. Entry k is written at the end of
+  v + 1 and read again at the end of v + 15 for the visit at v + 16, so no
+  read meets a write of the same word, and the DP16KD collision case never
+  arises. A flip that lands in a word after its read and before its write is
+  overwritten without being read.
 
 Resources. Out of context (``make ooc``, seed 1, flow mapping). Before is
 803a7b1, which has the same RTL as dd8fb8e, after is 803a7b1 with this
@@ -1526,6 +1540,54 @@ Tests run for this change, each seed as a run of its own:
 * The top-level smoke set (``make -C tb/top smoke``) passes, 25 of 25, and
   the four-state run (``make fourstate``) passes with the memories starting
   at zero.
+
+Block RAM copies and area pass. The three entry copies moved from 18
+DPR16X4 into six DP16KD, and the rest of the engine was reworked for area
+without changing a decision, a command or its cycle on the down buses:
+
+* The 8-bit error sum became a flag, since the scan tests it only for zero,
+  and the input register holds one error bit instead of the 3-bit count. The
+  flag is set when the 3-bit count of the result is not zero, as the sum did.
+* The best run is kept as the sum of its first and last step (5 bits instead
+  of 8), which is what the park tap needs. The distances fit in 4 bits and the
+  frame count in 5 (it never exceeds 21).
+* The served-lane bits (1 to 13) and the visited-lane bits (14 to 22) of the
+  sixteen up buses are selected with ``lane_pick``, ten LUTs per bit against
+  the mapper's 13. An AND-OR form over the decoded lane gave the same count
+  as the plain multiplexer, and judging each lane's errors before the
+  selection cost 14 LUTs more.
+
+Out of context (``make ooc OOC_UNITS=align_engine``, static placer) and the
+whole design (``make synth pack-check``), before on 578a1ae:
+
+=======================  ==================  ==================
+Figure                   Before              After
+=======================  ==================  ==================
+cells (TRELLIS_COMB)     1,104               860
+flip-flops               447                 399
+DP16KD                   0                   6
+TRELLIS_DPR16X4          18                  0
+Fmax seeds 1 to 4        100.95, 101.18,     see below
+                         97.95, 94.78 MHz
+full design cells        64,563              64,347
+full design DP16KD       159                 165
+=======================  ==================  ==================
+
+The static placer did not converge out of context with the six DP16KD (the
+RAM overlap stayed at 33 % for over 15,000 iterations on every seed, and the
+runs were stopped after six minutes). With the heap placer the engine reached
+94.14, 86.75, 91.57 and 94.29 MHz on seeds 1 to 4, below the 96.2 MHz
+target. Before the change seed 4 already missed it with the static placer
+(94.78 MHz). In the full design the block RAMs are placed by the floorplan,
+and the engine has not been placed and routed there yet.
+
+We checked the new engine against the old one in a side-by-side simulation
+(not kept) of both with random up buses and simple lane models that follow
+the down bus, three million cycles on two seeds with 369 and 378 complete
+scans, and the down buses agreed in every cycle. A planted start of the
+error count one frame late and a read address not held at 0 during reset
+were both caught, but a planted tie rule for equally wide runs was not,
+because the lane models rarely produce such ties.
 
 Not built yet: the kept testbench check of the handshake above with its
 planted lane, a check of the decisions against a C++ copy of the rules

@@ -38,7 +38,15 @@ module align_engine
   // LANE REQUESTS
   // The requests and the bus of the served lane are registered inside the
   // copies, so an upset there is outvoted like one in the state.
-  assign selected = lanes_up[s.lane*ENGINE_UP_BITS +: ENGINE_UP_BITS];
+  for (genvar b = UP_RESULT; b < UP_DELIVERING; b++) begin : served
+    logic [LANES-1:0] column;
+    for (genvar k = 0; k < LANES; k++) begin : lanes
+      assign column[k] = lanes_up[k*ENGINE_UP_BITS + b];
+    end
+    lane_pick pick (.lanes(column), .lane(s.lane), .picked(selected[b]));
+  end
+  assign selected[UP_QUEUE] = 1'b0;
+  assign selected[ENGINE_UP_BITS-1:UP_DELIVERING] = '0;
 
   always_comb begin
     for (int k = 0; k < LANES; k++) queue_up[k] = lanes_up[k*ENGINE_UP_BITS + UP_QUEUE];
@@ -47,10 +55,11 @@ module align_engine
   always_comb begin
     feed_next.queued   = queue_up;
     feed_next.result   = selected[UP_RESULT];
-    // Zero without a result, so that the copies hold no unknown bits before
-    // the first RS result.
-    feed_next.errors   = selected[UP_RESULT] ? {2'd0, !selected[UP_HEADER_OK]}
-                       + {2'd0, selected[UP_UNCORRECTABLE]} + selected[UP_CORRECTED +: 3] : 3'd0;
+    // Low without a result, so that the copies hold no unknown bits before
+    // the first RS result. The three-bit error count is kept as it was
+    // summed, wrap included.
+    feed_next.error    = selected[UP_RESULT] && ({2'd0, !selected[UP_HEADER_OK]}
+                       + {2'd0, selected[UP_UNCORRECTABLE]} + selected[UP_CORRECTED +: 3]) != 3'd0;
     feed_next.lane_tap = selected[UP_TAP +: 7];
   end
 
@@ -59,12 +68,9 @@ module align_engine
   logic       gone;
   logic       ready;
   logic       last;
-  logic [8:0] total;
-  logic [7:0] sum_next;
   logic       clean;
   logic [4:0] centre;
   logic       better;
-  logic [4:0] middle;
   logic [6:0] park;
   logic       release_lane;
 
@@ -81,26 +87,23 @@ module align_engine
   // MEASUREMENT
   // The first results after a move belong to frames sampled before or
   // during it and are skipped.
-  assign total    = {1'b0, s.sum} + {6'd0, feed.errors};
-  assign sum_next = total[8] ? 8'hFF : total[7:0];
-  assign last     = s.count == SETTLE_FRAMES + SCAN_FRAMES - 7'd1;
+  assign last = s.count == 5'(SETTLE_FRAMES + SCAN_FRAMES - 7'd1);
 
   // SCAN WINDOW
   // The widest run of clean steps wins, and of two equally wide runs the one
   // whose centre is nearer mid-range.
-  assign clean  = s.sum == 8'd0;
+  assign clean  = !s.dirty;
   assign centre = {1'b0, s.close_start} + {1'b0, s.close_end};
   assign better = !s.best_valid || s.width > s.best_width
                 || (s.width == s.best_width && s.distance < s.best_distance);
-  assign middle = {1'b0, s.best_start} + {1'b0, s.best_end};
-  assign park   = {middle, 2'b00} + 7'd4;
+  assign park   = {s.best_centre, 2'b00} + 7'd4;
 
   always_comb begin
     n            = s;
     n.relock     = 1'b0;
     release_lane = 1'b0;
 
-    if ((s.phase == PHASE_MOVE || s.phase == PHASE_PARK) && !s.count[3]) n.count = s.count + 7'd1;
+    if ((s.phase == PHASE_MOVE || s.phase == PHASE_PARK) && !s.count[3]) n.count = s.count + 5'd1;
 
     case (s.job)
 
@@ -119,8 +122,8 @@ module align_engine
           PHASE_OPEN: begin
             n.serve      = 1'b1;
             n.home       = feed.lane_tap;
-            n.count      = 7'd0;
-            n.sum        = 8'd0;
+            n.count      = 5'd0;
+            n.dirty      = 1'b0;
             n.step       = 4'd0;
             n.goal       = SCAN_FIRST;
             n.phase      = PHASE_MOVE;
@@ -130,22 +133,22 @@ module align_engine
 
           PHASE_MOVE: begin
             if (ready) begin
-              n.count = 7'd0;
-              n.sum   = 8'd0;
+              n.count = 5'd0;
+              n.dirty = 1'b0;
               n.phase = PHASE_MEASURE;
             end
           end
 
           PHASE_MEASURE: begin
             if (feed.result) begin
-              n.count = s.count + 7'd1;
-              if (s.count >= SETTLE_FRAMES) n.sum = sum_next;
+              n.count = s.count + 5'd1;
+              if (s.count >= 5'(SETTLE_FRAMES) && feed.error) n.dirty = 1'b1;
               if (last) n.phase = PHASE_WINDOW;
             end
           end
 
           PHASE_WINDOW: begin
-            n.sum         = 8'd0;
+            n.dirty       = 1'b0;
             n.phase       = PHASE_SPAN;
             n.closing     = 1'b0;
             n.close_start = s.in_run ? s.run_start : s.step;
@@ -166,18 +169,17 @@ module align_engine
           PHASE_SPAN: begin
             n.phase    = PHASE_BEST;
             n.width    = s.close_end - s.close_start;
-            n.distance = (centre >= 5'd15) ? centre - 5'd15 : 5'd15 - centre;
+            n.distance = 4'((centre >= 5'd15) ? centre - 5'd15 : 5'd15 - centre);
           end
 
           PHASE_BEST: begin
             if (s.closing && better) begin
               n.best_valid    = 1'b1;
-              n.best_start    = s.close_start;
-              n.best_end      = s.close_end;
+              n.best_centre   = centre;
               n.best_width    = s.width;
               n.best_distance = s.distance;
             end
-            n.count = 7'd0;
+            n.count = 5'd0;
             if (s.step == SCAN_LAST) begin
               n.phase = PHASE_PARK;
             end else begin
@@ -189,7 +191,7 @@ module align_engine
 
           PHASE_PARK: begin
             // the goal is settled one cycle after the window decision
-            if (s.count == 7'd0) n.goal = s.best_valid ? park : s.home;
+            if (s.count == 5'd0) n.goal = s.best_valid ? park : s.home;
             if (ready) begin
               n.relock = 1'b1;
               n.phase  = PHASE_LEAVE;
@@ -226,6 +228,11 @@ module align_engine
   /* verilator lint_on UNUSEDSIGNAL */
   logic                      entry_write;
   logic [3:0]                written;            // lane visited in the cycle before
+  logic [3:0]                ahead;              // lane visited in the next cycle
+  logic [35:0]               stored;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0]               word_a, word_b, word_c;
+  /* verilator lint_on UNUSEDSIGNAL */
   track_entry_t              entry_a, entry_b, entry_c;
   track_entry_t              entry_read;
   track_entry_t              entry;
@@ -234,20 +241,36 @@ module align_engine
   logic                      recentre;
   logic                      down;
 
-  assign visited     = lanes_up[t.visit*ENGINE_UP_BITS +: ENGINE_UP_BITS];
+  for (genvar b = UP_DELIVERING; b < ENGINE_UP_BITS; b++) begin : visits
+    logic [LANES-1:0] column;
+    for (genvar k = 0; k < LANES; k++) begin : lanes
+      assign column[k] = lanes_up[k*ENGINE_UP_BITS + b];
+    end
+    lane_pick pick (.lanes(column), .lane(t.visit), .picked(visited[b]));
+  end
+  assign visited[UP_DELIVERING-1:0] = '0;
   assign entry_write = !reset;
   assign written     = t.visit - 4'd1;
+  assign ahead       = reset ? 4'd0 : t.visit + 4'd1;
+  assign stored      = {(36 - TRACK_BITS)'(0), entry_next};
   assign entry       = t.entry;
 
-  tmr_memory #(.WIDTH(TRACK_BITS), .DEPTH(LANES)) track_copy_a (
-    .clk, .write(entry_write), .write_address(written), .write_data(entry_next),
-    .read_address(t.visit), .read_data(entry_a));
-  tmr_memory #(.WIDTH(TRACK_BITS), .DEPTH(LANES)) track_copy_b (
-    .clk, .write(entry_write), .write_address(written), .write_data(entry_next),
-    .read_address(t.visit), .read_data(entry_b));
-  tmr_memory #(.WIDTH(TRACK_BITS), .DEPTH(LANES)) track_copy_c (
-    .clk, .write(entry_write), .write_address(written), .write_data(entry_next),
-    .read_address(t.visit), .read_data(entry_c));
+  (* keep_hierarchy *)
+  ebr_simple #(.COLUMNS(2), .ADDRESS_BITS(4)) track_copy_a (
+    .write_clk(clk), .write_enable(entry_write), .write_address(written), .write_data(stored),
+    .read_clk(clk), .read_enable(1'b1), .read_address(ahead), .read_data(word_a));
+  (* keep_hierarchy *)
+  ebr_simple #(.COLUMNS(2), .ADDRESS_BITS(4)) track_copy_b (
+    .write_clk(clk), .write_enable(entry_write), .write_address(written), .write_data(stored),
+    .read_clk(clk), .read_enable(1'b1), .read_address(ahead), .read_data(word_b));
+  (* keep_hierarchy *)
+  ebr_simple #(.COLUMNS(2), .ADDRESS_BITS(4)) track_copy_c (
+    .write_clk(clk), .write_enable(entry_write), .write_address(written), .write_data(stored),
+    .read_clk(clk), .read_enable(1'b1), .read_address(ahead), .read_data(word_c));
+
+  assign entry_a = word_a[TRACK_BITS-1:0];
+  assign entry_b = word_b[TRACK_BITS-1:0];
+  assign entry_c = word_c[TRACK_BITS-1:0];
 
   vote3 #(.WIDTH(TRACK_BITS)) track_voter (.a(entry_a), .b(entry_b), .c(entry_c), .q(entry_read));
 

@@ -109,8 +109,8 @@ package lane_pkg;
     logic       relock;      // pulse to the served lane
     logic [6:0] goal;
     logic [6:0] home;        // tap where the search locked
-    logic [6:0] count;       // cycles since the goal was set, or results taken
-    logic [7:0] sum;
+    logic [4:0] count;       // cycles since the goal was set, or results taken
+    logic       dirty;       // a counted result of this scan step had an error
     logic [3:0] step;        // scan step
     logic       in_run;
     logic [3:0] run_start;
@@ -118,12 +118,11 @@ package lane_pkg;
     logic [3:0] close_start;
     logic [3:0] close_end;
     logic [3:0] width;
-    logic [4:0] distance;    // of the run centre from mid-range, in half steps
+    logic [3:0] distance;    // of the run centre from mid-range, in half steps
     logic       best_valid;
-    logic [3:0] best_start;
-    logic [3:0] best_end;
+    logic [4:0] best_centre; // sum of the first and last step of the best run
     logic [3:0] best_width;
-    logic [4:0] best_distance;
+    logic [3:0] best_distance;
   } engine_state_t;
 
   localparam int ENGINE_BITS = $bits(engine_state_t);
@@ -132,7 +131,7 @@ package lane_pkg;
   typedef struct packed {
     logic [LANES-1:0] queued;
     logic             result;
-    logic [2:0]       errors;
+    logic             error;       // that result had a bad header, a failed or a corrected codeword
     logic [6:0]       lane_tap;
   } engine_feed_t;
 

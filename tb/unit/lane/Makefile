@@ -2,9 +2,10 @@ ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/lane
 RTL := $(ROOT)/rtl
 
-RTL_SOURCES := $(RTL)/vote3.sv \
+RTL_SOURCES := $(ROOT)/sim/ecp5/DP16KD.v \
+               $(RTL)/vote3.sv \
                $(RTL)/common/tmr_register.sv \
-               $(RTL)/common/tmr_memory.sv \
+               $(RTL)/common/ebr_simple.sv \
                $(RTL)/lane/lane_pkg.sv \
                $(RTL)/lane/lane_fifo_pkg.sv \
                $(RTL)/lane/lane_capture_next.sv \
@@ -12,6 +13,9 @@ RTL_SOURCES := $(RTL)/vote3.sv \
                $(RTL)/lane/lane_fifo_crossing.sv \
                $(RTL)/lane/lane_fifo.sv \
                $(RTL)/lane/lane_align.sv \
+               $(RTL)/lane/pick_low.sv \
+               $(RTL)/lane/pick_high.sv \
+               $(RTL)/lane/lane_pick.sv \
                $(RTL)/lane/align_engine.sv
 SOURCES := $(RTL_SOURCES) lane_tb_top.sv
 
@@ -35,11 +39,14 @@ lint:
 	  $(RTL)/lane/lane_fifo_crossing.sv $(RTL)/lane/lane_fifo.sv --top-module lane_fifo
 	verilator --lint-only -Wall $(RTL)/vote3.sv $(RTL)/common/tmr_register.sv $(RTL)/lane/lane_pkg.sv \
 	  $(RTL)/lane/lane_align.sv --top-module lane_align
-	verilator --lint-only -Wall $(RTL)/vote3.sv $(RTL)/common/tmr_register.sv $(RTL)/common/tmr_memory.sv \
-	  $(RTL)/lane/lane_pkg.sv $(RTL)/lane/align_engine.sv --top-module align_engine
+	verilator --lint-only -Wall $(ROOT)/flow/verilator_waivers.vlt $(ROOT)/sim/ecp5/DP16KD.v $(RTL)/vote3.sv \
+	  $(RTL)/common/tmr_register.sv $(RTL)/common/ebr_simple.sv $(RTL)/lane/lane_pkg.sv $(RTL)/lane/pick_low.sv \
+	  $(RTL)/lane/pick_high.sv $(RTL)/lane/lane_pick.sv $(RTL)/lane/align_engine.sv \
+	  --top-module align_engine
 	@mkdir -p $(BUILD)
 	iverilog -g2012 -o $(BUILD)/lane_iverilog.vvp $(RTL_SOURCES)
-	yosys -q -p "read_slang --keep-hierarchy $(RTL_SOURCES) --top lane_align --top align_engine --top lane_fifo"
+	yosys -q -p "read_slang --keep-hierarchy $(RTL_SOURCES) --top lane_align --top align_engine --top lane_fifo \
+	  --blackboxed-module DP16KD"
 
 test: $(BENCHES)
 	sh run_tests.sh $(BUILD) quick

@@ -397,7 +397,10 @@ class Bench {
     void check_memory_reads();
     std::vector<HandshakeLane> handshake_;
     std::vector<Target> plant_targets_;
-    std::vector<Target> memory_targets_;
+    vpiHandle entry_words_[LANES][3][2] = {};
+    vpiHandle entry_outputs_[3][2] = {};
+    int entry_width_ = 0;
+    bool memory_upsets_ = false;
     std::vector<bool> memory_flipped_;
 
     void mix(uint64_t value) {
@@ -443,7 +446,7 @@ void Bench::find_targets() {
 }
 
 void Bench::flip_one_copy() {
-    if (!memory_targets_.empty()) {
+    if (memory_upsets_) {
         flip_memory_copy();
         return;
     }
@@ -607,7 +610,7 @@ void Bench::sample_handshake(long core_cycle) {
         lane.down_before = down;
     }
     if (options_.test == "handshake_loss") follow_loss(c);
-    if (!memory_targets_.empty()) check_memory_reads();
+    if (memory_upsets_) check_memory_reads();
 }
 
 // LOSS TIMED INTO THE HANDSHAKE
@@ -752,53 +755,65 @@ void Bench::follow_loss(long c) {
 
 // UPSETS IN THE ENGINE'S ENTRY MEMORY
 // A flip goes into one copy of the entry of a delivering lane, or into two
-// for the planted double upset.
+// for the planted double upset. Each copy is a pair of DP16KD, entry k at
+// word k, bits 0 to 17 in the first block and the rest in the second.
 void Bench::find_memory_targets() {
     const char* names[3] = {"track_copy_a", "track_copy_b", "track_copy_c"};
-    vpiHandle memories[3];
     for (int i = 0; i < 3; i++) {
-        std::string name = std::string("TOP.lane_tb_top.engine.") + names[i] + ".memory";
-        memories[i] = vpi_handle_by_name(const_cast<char*>(name.c_str()), nullptr);
-        if (!memories[i]) {
-            std::fprintf(stderr, "upset target %s not found\n", name.c_str());
-            std::exit(3);
-        }
-    }
-    for (int k = 0; k < LANES; k++) {
-        Target target{};
-        for (int i = 0; i < 3; i++) {
-            target.copies[i] = vpi_handle_by_index(memories[i], k);
-            if (!target.copies[i]) {
-                std::fprintf(stderr, "entry %d of %s not found\n", k, names[i]);
+        for (int column = 0; column < 2; column++) {
+            std::string block = std::string("TOP.lane_tb_top.engine.") + names[i] + ".columns[" +
+                                std::to_string(column) + "].block.";
+            vpiHandle memory = vpi_handle_by_name(const_cast<char*>((block + "memory").c_str()), nullptr);
+            vpiHandle out = vpi_handle_by_name(const_cast<char*>((block + "out_b").c_str()), nullptr);
+            if (!memory || !out) {
+                std::fprintf(stderr, "upset target %s not found\n", block.c_str());
                 std::exit(3);
             }
+            entry_outputs_[i][column] = out;
+            for (int k = 0; k < LANES; k++) {
+                vpiHandle word = vpi_handle_by_index(memory, k);
+                if (!word) {
+                    std::fprintf(stderr, "entry %d of %s not found\n", k, block.c_str());
+                    std::exit(3);
+                }
+                entry_words_[k][i][column] = word;
+            }
         }
-        target.width = vpi_get(vpiSize, target.copies[0]);
-        memory_targets_.push_back(target);
     }
+    vpiHandle entry = vpi_handle_by_name(const_cast<char*>("TOP.lane_tb_top.track_entry"), nullptr);
+    if (!entry) {
+        std::fprintf(stderr, "track_entry not found\n");
+        std::exit(3);
+    }
+    entry_width_ = vpi_get(vpiSize, entry);
+    if (entry_width_ <= 18 || entry_width_ > 36) {
+        std::fprintf(stderr, "entry of %d bits does not fill two blocks\n", entry_width_);
+        std::exit(3);
+    }
+    memory_upsets_ = true;
     memory_flipped_.assign(LANES, false);
 }
 
 void Bench::flip_memory_copy() {
-    // An entry is rewritten only after its visit, so a second flip before
-    // then would be a double upset.
+    // An entry is rewritten in the cycle after its visit, and read for the
+    // next visit 15 cycles later, so a second flip before that read would be
+    // a double upset.
     std::vector<int> delivering;
     for (int k = 0; k < options_.lanes; k++)
         if (lanes_[k]->delivering && !memory_flipped_[k]) delivering.push_back(k);
     if (delivering.empty()) return;
     int k = delivering[upset_random_() % delivering.size()];
-    const Target& target = memory_targets_[k];
     int copy = upset_random_() % 3;
-    int bit = upset_random_() % target.width;
+    int bit = upset_random_() % entry_width_;
     int copies = options_.plant == "double" ? 2 : 1;
     for (int i = 0; i < copies; i++) {
-        vpiHandle handle = target.copies[(copy + i) % 3];
+        vpiHandle handle = entry_words_[k][(copy + i) % 3][bit / 18];
         s_vpi_value value;
         value.format = vpiVectorVal;
         vpi_get_value(handle, &value);
-        std::vector<s_vpi_vecval> words(value.value.vector, value.value.vector + (target.width + 31) / 32);
-        words[bit / 32].aval ^= 1u << (bit % 32);
-        value.value.vector = words.data();
+        s_vpi_vecval word = value.value.vector[0];
+        word.aval ^= 1u << (bit % 18);
+        value.value.vector = &word;
         vpi_put_value(handle, &value, nullptr, vpiNoDelay);
     }
     top_->eval();
@@ -806,16 +821,21 @@ void Bench::flip_memory_copy() {
     memory_flipped_[k] = true;
 }
 
-// A flip counts as outvoted when the visit of its lane reads it.
+// A flip counts as outvoted when the block outputs at the visit of its lane,
+// which hold the entry read for that visit, differ between the copies.
 void Bench::check_memory_reads() {
     int k = static_cast<int>(top_->track_visit);
     if (k >= options_.lanes || !memory_flipped_[k]) return;
-    uint32_t words[3];
+    uint64_t words[3];
     for (int i = 0; i < 3; i++) {
-        s_vpi_value value;
-        value.format = vpiVectorVal;
-        vpi_get_value(memory_targets_[k].copies[i], &value);
-        words[i] = value.value.vector[0].aval & ((1u << memory_targets_[k].width) - 1);
+        words[i] = 0;
+        for (int column = 0; column < 2; column++) {
+            s_vpi_value value;
+            value.format = vpiVectorVal;
+            vpi_get_value(entry_outputs_[i][column], &value);
+            words[i] |= static_cast<uint64_t>(value.value.vector[0].aval & 0x3FFFFu) << (18 * column);
+        }
+        words[i] &= (1ull << entry_width_) - 1;
     }
     if (words[0] != words[1] || words[1] != words[2]) memory_outvoted++;
     memory_flipped_[k] = false;
