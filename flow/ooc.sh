@@ -32,12 +32,15 @@ run_unit() {
         tee -q -o $dir/stat.txt stat
     " || { echo "$unit synthesis failed" > "$dir/result.txt"; return; }
     echo "$unit target $target MHz" > "$dir/result.txt"
+    # Block RAM sites where the unit has a script for them
+    preplace=""
+    [ -f "flow/ooc_place/$unit.py" ] && preplace="--pre-place flow/ooc_place/$unit.py"
     for seed in ${OOC_SEEDS:-1}; do
         place="$dir"
         [ "$seed" = 1 ] || place="$dir/seed$seed"
         mkdir -p "$place"
         nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$dir/$unit.json" \
-            --out-of-context --freq "$target" --placer static --seed "$seed" \
+            --out-of-context --freq "$target" --placer static --seed "$seed" $preplace \
             --report "$place/report.json" --log "$place/pnr.log" > /dev/null 2>&1 &
     done
     wait

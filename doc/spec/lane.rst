@@ -1323,8 +1323,9 @@ j         ``pending``, the flags, ``repaired`` and
 v         bus unchanged                               ``visit`` = k. ``take`` to lane k. The
                                                       nine tracking bits of lane k and its
                                                       entry, read at address k from all three
-                                                      copies at the end of v - 1 and voted,
-                                                      are registered.
+                                                      copies at the end of v - 2, held in the
+                                                      block output registers from the end of
+                                                      v - 1 and voted, are registered.
 v + 1     registered ``take``, ``pending`` clears     decides on the registered bits and
           at the end of the cycle                     entry, writes the next entry to address
                                                       k of all three copies and registers the
@@ -1361,14 +1362,18 @@ Engine state. The entries are kept in three block RAM copies of 16 words
 ``ebr_simple`` of two DP16KD in the 1024 x 18 mode, written on port A and
 read on port B, bits 0 to 17 of the entry in the first block and 18 to 21 in
 the second. The copies stay separate memories, and each is kept whole so
-that the triplication check finds it. Because ``visit`` is a counter, the
-address of the next visit is known a cycle ahead, so the synchronous read is
-issued at ``visit`` + 1 and the word of lane k sits on the block outputs
-during cycle v. There it is voted and registered with the lane's bus bits as
-before, and in v + 1 the next entry is written to all three at ``visit`` -
-1, also when nothing changed. During reset the read address is 0, the first
-visit after it. A flipped bit in one memory copy is therefore outvoted at the
-read and rewritten at most 16 cycles later. The entry is registered between
+that the triplication check finds it. The read port uses the block's output
+register (``REGMODE_B`` ``OUTREG``), because without it a DP16KD takes about
+5 ns from the clock to its outputs. Since ``visit`` is a counter, the address
+of a visit is known two cycles ahead, so the read is issued at ``visit`` + 2,
+the word enters the output register at the end of v - 1, and it sits on the
+block outputs during cycle v. There it is voted and registered with the
+lane's bus bits as before, and in v + 1 the next entry is written to all
+three at ``visit`` - 1, also when nothing changed. During reset the read
+address is 1, so the first visit after reset (lane 0) sees the word of lane 1
+and every later visit its own word. No lane delivers at that time, so the
+entry written back is zero either way. A flipped bit in one memory copy is
+outvoted at the read and rewritten at most 16 cycles later. The entry is registered between
 the read and the write because the read behind the voted pointer, the
 decision and the write do not fit in one core cycle (see Resources below).
 
@@ -1470,11 +1475,12 @@ Hazards:
   cycles can change a decision. The lane's ``pending``, ``period`` and held
   flags are in its copies.
 * Read during write. At every edge the write goes to ``visit`` - 1 and the
-  read to ``visit`` + 1, two words apart. Entry k is written at the end of
-  v + 1 and read again at the end of v + 15 for the visit at v + 16, so no
-  read meets a write of the same word, and the DP16KD collision case never
-  arises. A flip that lands in a word after its read and before its write is
-  overwritten without being read.
+  read to ``visit`` + 2, three words apart. Entry k is written at the end of
+  v + 1, read again at the end of v + 14 and moved into the output register
+  at the end of v + 15 for the visit at v + 16, so no read meets a write of
+  the same word, and the DP16KD collision case never arises. A flip that
+  lands in a word after its read and before its write (cycles v + 15 to
+  v + 17) is overwritten without being read.
 
 Resources. Out of context (``make ooc``, seed 1, flow mapping). Before is
 803a7b1, which has the same RTL as dd8fb8e, after is 803a7b1 with this
@@ -1596,3 +1602,59 @@ to v + 3, upset runs that flip bits of the memory copies (the testbench finds
 its upset targets among the ``tmr_register`` copies only, so the engine's
 registered entry is flipped but the memories are not), and the four-state
 run with the memories started at X.
+
+Output registers and out-of-context placement. The static placer did not
+converge with the six DP16KD left free because ``make ooc`` has no floorplan.
+Its RAM overlap stayed at 33.3 % (two of the six blocks on one site) after
+more than 2,400 iterations in our run, with the logic overlap below 1 %. The out-of-context flow
+now runs a pre-place script for a unit when the flow has one. For the engine,
+the script binds the three copies to the sites that the design floorplan
+gives them (a and c in the second block RAM row, 6 sites left and 4 sites
+right of the middle, and b in the third row). With them bound, the static
+placer converges in about 30 seconds. The design flow is unchanged. The entry
+copies then moved to the block output registers as described under Engine
+state.
+
+``make ooc OOC_UNITS=align_engine OOC_SEEDS="1 2 3 4"``, static placer, copies
+pre-placed, post-route figures:
+
+========================  =========================  =========================
+Figure                    Before (no output reg.)    After (output register)
+========================  =========================  =========================
+Fmax seed 1               84.77 MHz                  92.30 MHz
+Fmax seed 2               94.94 MHz                  93.08 MHz
+Fmax seed 3               90.21 MHz                  89.63 MHz
+Fmax seed 4               90.70 MHz                  90.42 MHz
+cells (TRELLIS_COMB)      not taken again            847
+flip-flops                399                        399
+DP16KD                    6                          6
+========================  =========================  =========================
+
+Every run misses the 96.2 MHz target. None of the worst paths starts at a
+block output, either before or after the change. They are deep logic paths
+with 12 or 13 LUT levels. One kind runs from the voted scan state through the
+request of the served lane (a 16-to-1 selection), the release of the lane and
+``job`` into the next ``lane`` (seeds 1 and 3 after the change, seed 1
+before). The other runs from the registered entry through the tracking
+decision into the write data of copy c, and its last net alone takes 1.9 to
+2.1 ns to reach the far site (seeds 2 and 4 after, 2 to 4 before). For
+example, seed 3 after the change:
+
+.. code-block:: text
+
+   clk-to-q  0.46  0.46 Source copy_b.state_reg_TRELLIS_FF_Q_61.Q   (s.lane)
+   ...       13 LUT levels, 3.16 ns logic, 7.99 ns routing
+   setup     0.00 11.16 Source copy_a.state_reg_TRELLIS_FF_Q_63.M   (n.lane)
+
+A trial that decoded the lane step separately from ``job`` gave 89.3, 87.2
+and 91.4 MHz on seeds 1, 3 and 4, so it was not kept. The output register
+removes the block's clock-to-output time from the read, and the read is no
+longer among the worst paths. The misses that remain come from logic depth
+in the scan and the decision, and from the spread between the copy sites.
+
+The whole design (``make synth pack-check``) packs to 62,652 logic cells, 47,646
+flip-flops and 165 DP16KD. The lane testbench's memory upset case reads the
+block outputs at every visit. With the read issued only one cycle ahead
+through the output register, no flip was outvoted at a visit (0 of 207) and
+the case failed. With the read two cycles ahead, 168 of 207 flips were
+outvoted.

@@ -3,6 +3,7 @@ module ebr_simple #(
   parameter int COLUMNS = 1,
   parameter int ADDRESS_BITS = 4,       // at most 10
   parameter bit CLEAR = 1'b0,           // output zero after a cycle without read_enable
+  parameter bit OUTPUT_REGISTER = 1'b0, // read data a cycle later, from the block's output register
   localparam int WIDTH = 18 * COLUMNS
 ) (
   input  logic                    write_clk,
@@ -13,12 +14,13 @@ module ebr_simple #(
   input  logic                    read_clk,
   input  logic                    read_enable,
   input  logic [ADDRESS_BITS-1:0] read_address,
-  output logic [WIDTH-1:0]        read_data      // one cycle after the address
+  output logic [WIDTH-1:0]        read_data      // one cycle after the address, two with OUTPUT_REGISTER
 );
 
   // Without CLEAR the output holds the last word read. The synchronous
   // output reset is not gated by the clock enable, so with CLEAR the output
-  // of a cycle without a read is zero.
+  // of a cycle without a read is zero. With the output register the reset
+  // clears that register too, so the word read in the cycle before is lost.
   logic       read_clear;
   logic [9:0] write_word, read_word;
 
@@ -43,7 +45,7 @@ module ebr_simple #(
       .DATA_WIDTH_A(18),
       .DATA_WIDTH_B(18),
       .REGMODE_A("NOREG"),
-      .REGMODE_B("NOREG"),
+      .REGMODE_B(OUTPUT_REGISTER ? "OUTREG" : "NOREG"),
       .RESETMODE("SYNC"),
       .ASYNC_RESET_RELEASE("SYNC"),
       .CSDECODE_A("0b000"),

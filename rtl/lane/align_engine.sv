@@ -222,13 +222,15 @@ module align_engine
   // The bus and the voted entry of the visited lane are registered, and in
   // the next cycle the decision is written back to all three copies. The
   // entry is registered because the read, the decision and the write did not
-  // fit in one core cycle.
+  // fit in one core cycle. The memories read through their output registers,
+  // two cycles ahead of the visit, because a block without one takes about
+  // 5 ns from the clock to its outputs.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [ENGINE_UP_BITS-1:0] visited;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                      entry_write;
   logic [3:0]                written;            // lane visited in the cycle before
-  logic [3:0]                ahead;              // lane visited in the next cycle
+  logic [3:0]                ahead;              // lane visited two cycles later
   logic [35:0]               stored;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [35:0]               word_a, word_b, word_c;
@@ -251,20 +253,20 @@ module align_engine
   assign visited[UP_DELIVERING-1:0] = '0;
   assign entry_write = !reset;
   assign written     = t.visit - 4'd1;
-  assign ahead       = reset ? 4'd0 : t.visit + 4'd1;
+  assign ahead       = reset ? 4'd1 : t.visit + 4'd2;
   assign stored      = {(36 - TRACK_BITS)'(0), entry_next};
   assign entry       = t.entry;
 
   (* keep_hierarchy *)
-  ebr_simple #(.COLUMNS(2), .ADDRESS_BITS(4)) track_copy_a (
+  ebr_simple #(.COLUMNS(2), .ADDRESS_BITS(4), .OUTPUT_REGISTER(1'b1)) track_copy_a (
     .write_clk(clk), .write_enable(entry_write), .write_address(written), .write_data(stored),
     .read_clk(clk), .read_enable(1'b1), .read_address(ahead), .read_data(word_a));
   (* keep_hierarchy *)
-  ebr_simple #(.COLUMNS(2), .ADDRESS_BITS(4)) track_copy_b (
+  ebr_simple #(.COLUMNS(2), .ADDRESS_BITS(4), .OUTPUT_REGISTER(1'b1)) track_copy_b (
     .write_clk(clk), .write_enable(entry_write), .write_address(written), .write_data(stored),
     .read_clk(clk), .read_enable(1'b1), .read_address(ahead), .read_data(word_b));
   (* keep_hierarchy *)
-  ebr_simple #(.COLUMNS(2), .ADDRESS_BITS(4)) track_copy_c (
+  ebr_simple #(.COLUMNS(2), .ADDRESS_BITS(4), .OUTPUT_REGISTER(1'b1)) track_copy_c (
     .write_clk(clk), .write_enable(entry_write), .write_address(written), .write_data(stored),
     .read_clk(clk), .read_enable(1'b1), .read_address(ahead), .read_data(word_c));
 

@@ -11,8 +11,10 @@
 // port apart, whichever comes first.
 // RSTA and RSTB clear their port's output at the clock edge whatever CE is
 // (RESETMODE SYNC), and a port in reset neither reads nor writes.
-// Does not model: other or mixed widths, REGMODE OUTREG, chip selects, asynchronous
-// output resets, OCE, initial contents, GSR, or any timing.
+// REGMODE OUTREG on a port registers the word read at one edge at the next edge,
+// while OCE is high, so it reaches DO a cycle later. RST clears that register too.
+// Does not model: other or mixed widths, chip selects, asynchronous output resets,
+// OCE without the output register, initial contents, GSR, or any timing.
 `timescale 1fs/1fs
 /* verilator lint_off MULTIDRIVEN */
 module DP16KD #(
@@ -45,8 +47,12 @@ module DP16KD #(
 );
 
   reg [(DATA_WIDTH_A == 9 ? 8 : 17):0] memory [0:(DATA_WIDTH_A == 9 ? 2047 : 1023)];
-  reg [17:0] out_a;
-  reg [17:0] out_b;
+  reg [17:0] read_a;                    // read latch
+  reg [17:0] read_b;
+  reg [17:0] held_a;                    // output register
+  reg [17:0] held_b;
+  wire [17:0] out_a = REGMODE_A == "OUTREG" ? held_a : read_a;
+  wire [17:0] out_b = REGMODE_B == "OUTREG" ? held_b : read_b;
   reg [35:0] wide [0:511];
 
   wire [17:0] in_a = {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9,
@@ -85,8 +91,9 @@ module DP16KD #(
   initial begin
     if (DATA_WIDTH_A != DATA_WIDTH_B ||
         (DATA_WIDTH_A != 18 && DATA_WIDTH_A != 9 && DATA_WIDTH_A != 36) ||
-        REGMODE_A != "NOREG" || REGMODE_B != "NOREG") begin
-      $display("DP16KD %m: only the 1024 x 18, 2048 x 9 and 512 x 36 NOREG modes are modelled");
+        (REGMODE_A != "NOREG" && REGMODE_A != "OUTREG") ||
+        (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG")) begin
+      $display("DP16KD %m: only the 1024 x 18, 2048 x 9 and 512 x 36 modes, NOREG or OUTREG, are modelled");
       $finish;
     end
   end
@@ -108,7 +115,7 @@ module DP16KD #(
     period_a = $realtime - edge_a;
     edge_a = $realtime;
     if (RSTA) begin
-      out_a <= 18'd0;
+      read_a <= 18'd0;
     end else if (CEA && width != 36) begin
       if (WEA) begin
         if (enable_a[0]) memory[address_a][8:0] <= in_a[8:0];
@@ -116,17 +123,17 @@ module DP16KD #(
         write_time_a = $realtime;
         write_address_a = address_a;
         if (read_address_b == address_a && $realtime - read_time_b < period_b && !RSTB) begin
-          out_b <= out_b ^ flips(width);
+          read_b <= read_b ^ flips(width);
           collisions = collisions + 1;
         end
       end else begin
         read_time_a = $realtime;
         read_address_a = address_a;
         if (write_address_b == address_a && $realtime - write_time_b < period_a) begin
-          out_a <= memory[address_a] ^ flips(width);
+          read_a <= memory[address_a] ^ flips(width);
           collisions = collisions + 1;
         end else begin
-          out_a <= memory[address_a];
+          read_a <= memory[address_a];
         end
       end
     end
@@ -137,7 +144,7 @@ module DP16KD #(
     period_b = $realtime - edge_b;
     edge_b = $realtime;
     if (RSTB) begin
-      out_b <= 18'd0;
+      read_b <= 18'd0;
     end else if (CEB && width != 36) begin
       if (WEB) begin
         if (enable_b[0]) memory[address_b][8:0] <= in_b[8:0];
@@ -145,20 +152,36 @@ module DP16KD #(
         write_time_b = $realtime;
         write_address_b = address_b;
         if (read_address_a == address_b && $realtime - read_time_a < period_a && !RSTA) begin
-          out_a <= out_a ^ flips(width);
+          read_a <= read_a ^ flips(width);
           collisions = collisions + 1;
         end
       end else begin
         read_time_b = $realtime;
         read_address_b = address_b;
         if (write_address_a == address_b && $realtime - write_time_a < period_b) begin
-          out_b <= memory[address_b] ^ flips(width);
+          read_b <= memory[address_b] ^ flips(width);
           collisions = collisions + 1;
         end else begin
-          out_b <= memory[address_b];
+          read_b <= memory[address_b];
         end
       end
     end
+  end
+
+  // OUTPUT REGISTERS
+  // They take the latch before the read of the same edge updates it.
+  always @(posedge CLKA) begin
+    if (RSTA)
+      held_a <= 18'd0;
+    else if (OCEA)
+      held_a <= read_a;
+  end
+
+  always @(posedge CLKB) begin
+    if (RSTB)
+      held_b <= 18'd0;
+    else if (OCEB)
+      held_b <= read_b;
   end
 
   // 512 x 36, WRITE ON A AND READ ON B
@@ -176,8 +199,8 @@ module DP16KD #(
       write_time_a = $realtime;
       write_address_a = {2'b00, wide_write};
       if (read_address_b == {2'b00, wide_write} && $realtime - read_time_b < period_b) begin
-        out_a <= out_a ^ flips(18);
-        out_b <= out_b ^ flips(18);
+        read_a <= read_a ^ flips(18);
+        read_b <= read_b ^ flips(18);
         collisions = collisions + 1;
       end
     end
@@ -190,8 +213,8 @@ module DP16KD #(
       wide_out = wide[wide_read];
       if (write_address_a == {2'b00, wide_read} && $realtime - write_time_a < period_b)
         wide_out = wide_out ^ {flips(18), flips(18)};
-      out_a <= wide_out[17:0];
-      out_b <= wide_out[35:18];
+      read_a <= wide_out[17:0];
+      read_b <= wide_out[35:18];
     end
   end
 

@@ -796,7 +796,7 @@ void Bench::find_memory_targets() {
 
 void Bench::flip_memory_copy() {
     // An entry is rewritten in the cycle after its visit, and read for the
-    // next visit 15 cycles later, so a second flip before that read would be
+    // next visit 13 cycles later, so a second flip before that read would be
     // a double upset.
     std::vector<int> delivering;
     for (int k = 0; k < options_.lanes; k++)
