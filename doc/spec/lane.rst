@@ -105,15 +105,14 @@ Elastic FIFO
 
 The FIFO holds 16 words of 20 bits in distributed RAM (five DPR16X4). Both
 pointers are 5 bits, the top bit telling full from empty. The write pointer is
-sent across in Gray code and passes two flip-flops in the core domain. The
-first stage (``lane_fifo_crossing``) has one flip-flop per write copy, each
-sampling its own copy, so no voter sits in front of the crossing. The second
-stage is part of the read copies and is loaded with the vote of the three
-first stages, which is a valid Gray value because the three copies differ by
-at most one count. It is converted to binary on the way into the second
-stage, which keeps the XOR chain out of the level and error logic behind it.
-The vote and the conversion are two LUT levels, which leave most of the
-13.9 ns core period for the first stage to settle.
+sent across in Gray code. In ``lane_fifo_crossing`` the Gray count and the
+quiet flag of each write copy pass two flip-flops of their own in the core
+domain (``first_a`` and ``second_a`` to c), with nothing between the two, so
+a first stage that goes metastable has nearly the whole core period to
+settle. The three second stages are then voted, still in Gray code, which
+gives a valid count because the copies differ by at most one step. The vote
+is converted to binary in front of the level and error logic, and the read
+copies hold only the read count and the error flag.
 
 ``rd_level`` is the synchronised write count minus the read count.
 ``rd_word`` is read combinationally at the voted read pointer, in the cycle of
@@ -135,6 +134,52 @@ and clears ``rd_error``. The reader waits until ``rd_level`` reaches 8 before
 it reads again. From there the level may wander by 6 words either way before
 an error is raised, which is about 250 ns of phase movement between the two
 clock trees.
+
+The write count reaches the level logic one to two core cycles after the
+write. Up to 6dbd101 the vote of the first stages was converted to binary on
+its way into a second stage in the read copies. The pointer latency was the
+same, but a majority LUT and the XOR chain sat between the two stages, and
+the crossing check rejected every Gray bit of every lane (240 faults on the
+routed design at 95a34f2). That logic takes resolution time from the first
+stage, and through the XOR chain a first stage that settles late could load
+a count that is neither the old nor the new one into several bits. The
+present arrangement keeps the latency, so ``rd_level`` and ``rd_error``
+change in the same cycles as before, and the levels, the limits and the
+wander margin above are unchanged. The quick cases of the lane testbench
+(``make unit-lane``) give logs identical to those at 6dbd101.
+
+The conversion now lies on the read-side paths. Empty is compared in Gray
+code against the read count, so the read pointer step does not wait for the
+conversion, but the level and the limit of 15 do. Out of context (seed 1,
+``make ooc`` for the slice, and ``lane_fifo`` alone by the same recipe at
+160.4 MHz, since it is not in the unit list), before at 6dbd101:
+
+===============  ===========  =========  ==========  ==========
+Unit             Clock        Target     Before      After
+===============  ===========  =========  ==========  ==========
+``lane_fifo``    ``rd_clk``   96.2 MHz   150.9 MHz   103.2 MHz
+``lane_fifo``    ``wr_clk``   160.4 MHz  216.5 MHz   208.7 MHz
+``lane_slice``   core         96.2 MHz   104.5 MHz   104.8 MHz
+``lane_slice``   capture      160.4 MHz  173.2 MHz   186.4 MHz
+===============  ===========  =========  ==========  ==========
+
+On seeds 2 and 3 the slice reaches 110.4 and 105.6 MHz on the core clock
+(179.7 and 174.2 MHz capture), and the FIFO alone 113.8 MHz on seed 2. The
+worst read path of the FIFO alone runs from a second stage through the vote,
+the conversion, the level subtraction and the limit test into the error
+flag (9.69 ns, four of its LUT levels in the conversion). In the slice the
+worst core path stays in the aligner. If the FIFO path comes to limit the
+core clock, the converted count can be registered in the read copies, which
+gave 138.5 MHz alone. That costs a core cycle of pointer latency. The count
+then arrives two to three core cycles after the write, so a word written a
+cycle early at a splice can leave it two words behind, which the limit of
+15 does not allow for.
+
+The crossing check needs the whole design to name its clocks. Run unchanged
+on the routed slice of seed 1, with only its two clock ports named as the
+clocks they carry, it finds the 18 FIFO crossings, the worst routed in
+1.34 ns against the 4 ns bound, and no fault, where 6dbd101 gives 15 (every
+Gray bit of each copy).
 
 Aligner cadence
 ^^^^^^^^^^^^^^^
@@ -716,12 +761,13 @@ Module                   Copies            Bits   Content
 ``lane_fifo``            ``write_copy_a``  15     write count, Gray count, quiet count
                          to c                     and flag, and a flag set while
                                                   writes are held off
-``lane_fifo``            ``read_copy_a``   12     read count, second synchroniser
-                         to c                     stage of the write count (in
-                                                  binary) and of the quiet flag,
-                                                  error flag
-``lane_fifo_crossing``   ``first_a`` to c  6      first synchroniser stage, one per
+``lane_fifo``            ``read_copy_a``   6      read count, error flag
+                         to c
+``lane_fifo_crossing``   ``first_a`` to c  6      first synchroniser stage of Gray
+                                                  count and quiet flag, one per
                                                   write copy
+``lane_fifo_crossing``   ``second_a`` to   6      second synchroniser stage, one
+                         c                        per write copy
 ``lane_align``           ``copy_a`` to c   83     mode (3), cadence (5) and stretch
                                                   flag, slot, shift and slip (9), tap (7),
                                                   DELAYF pins (3), run (4), count
@@ -759,9 +805,9 @@ acts like a bit error on the link. The tracking age counts the results whose
 only moves the end of a trend by 256 frames.
 
 Each write copy's quiet flag and Gray count leave ``lane_fifo`` unvoted
-towards its own first-stage flip-flop. The triplication check sees the three
-copies meet at the ``lane_fifo_crossing`` instance, which is kept as a
-hierarchy for that reason, and the vote sits inside it behind the first stage.
+towards its own synchroniser. The triplication check sees the three copies
+meet at the ``lane_fifo_crossing`` instance, which is kept as a hierarchy for
+that reason, and the vote sits inside it behind the second stage.
 
 Resources and timing
 ^^^^^^^^^^^^^^^^^^^^

@@ -21,10 +21,10 @@ module lane_fifo (
   logic [14:0] write_a, write_b, write_c;   // {closed, quiet, hold, gray, count}
   logic [8:0]  write_v;                     // {closed, hold, count}
   logic [14:0] write_next;
-  logic [11:0] read_a, read_b, read_c;      // {error, quiet, written, count}
-  logic [11:0] read_v;
-  logic [11:0] read_next;
-  logic [5:0]  pointer;                     // {quiet, gray} after the first stage
+  logic [5:0]  read_a, read_b, read_c;      // {error, count}
+  logic [5:0]  read_v;
+  logic [5:0]  read_next;
+  logic [5:0]  pointer;                     // {quiet, gray} after the second stage
   logic [19:0] memory [16];
 
   // WRITE CONTROL COPIES
@@ -75,18 +75,17 @@ module lane_fifo (
   end
 
   // POINTER CROSSING
-  // Each write copy feeds its own first stage, so no voter sits in front of
-  // the crossing. The second stage sits in the read copies.
+  // Each write copy passes its own two stages, and the vote comes after them.
   lane_fifo_crossing crossing (.clk(rd_clk), .reset(rd_reset), .pointer_a({write_a[13], write_a[9:5]}),
                                .pointer_b({write_b[13], write_b[9:5]}), .pointer_c({write_c[13], write_c[9:5]}),
                                .pointer);
 
   // READ CONTROL COPIES
-  tmr_register #(.WIDTH(12)) read_copy_a (.clk(rd_clk), .reset(rd_reset), .next(read_next), .state_q(read_a));
-  tmr_register #(.WIDTH(12)) read_copy_b (.clk(rd_clk), .reset(rd_reset), .next(read_next), .state_q(read_b));
-  tmr_register #(.WIDTH(12)) read_copy_c (.clk(rd_clk), .reset(rd_reset), .next(read_next), .state_q(read_c));
+  tmr_register #(.WIDTH(6)) read_copy_a (.clk(rd_clk), .reset(rd_reset), .next(read_next), .state_q(read_a));
+  tmr_register #(.WIDTH(6)) read_copy_b (.clk(rd_clk), .reset(rd_reset), .next(read_next), .state_q(read_b));
+  tmr_register #(.WIDTH(6)) read_copy_c (.clk(rd_clk), .reset(rd_reset), .next(read_next), .state_q(read_c));
 
-  vote3 #(.WIDTH(12)) read_voter (.a(read_a), .b(read_b), .c(read_c), .q(read_v));
+  vote3 #(.WIDTH(6)) read_voter (.a(read_a), .b(read_b), .c(read_c), .q(read_v));
 
   // LEVEL AND ERRORS
   logic       error;
@@ -95,11 +94,16 @@ module lane_fifo (
   logic [4:0] written;
   logic [4:0] count_next;
   logic       error_next;
+  logic       empty;
 
-  assign error   = read_v[11];
-  assign quiet   = read_v[10];
-  assign written = read_v[9:5];
+  assign error   = read_v[5];
   assign count   = read_v[4:0];
+  assign quiet   = pointer[5];
+  assign written = gray_to_bin(pointer[4:0]);
+
+  // Empty is tested in Gray code, which keeps the conversion out of the
+  // read pointer step. Only the level and its limit wait for the XOR chain.
+  assign empty = pointer[4:0] == bin_to_gray(count);
 
   assign rd_word  = memory[count[3:0]];
   assign rd_level = written - count;
@@ -112,14 +116,11 @@ module lane_fifo (
       count_next = written;
       error_next = 1'b0;
     end else begin
-      if (rd_en && rd_level != 5'd0) count_next = count + 5'd1;
-      if ((rd_en && rd_level == 5'd0) || rd_level >= FIFO_LIMIT || quiet) error_next = 1'b1;
+      if (rd_en && !empty) count_next = count + 5'd1;
+      if ((rd_en && empty) || rd_level >= FIFO_LIMIT || quiet) error_next = 1'b1;
     end
   end
 
-  // The second stage takes the write count in binary. The Gray value from
-  // the vote is valid, and converting it there keeps the XOR chain out of
-  // the level and error logic behind the stage.
-  assign read_next = {error_next, pointer[5], gray_to_bin(pointer[4:0]), count_next};
+  assign read_next = {error_next, count_next};
 
 endmodule
