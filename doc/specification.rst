@@ -537,19 +537,39 @@ supervisor holds every domain in reset while the bc clock is absent or a PLL
 is unlocked, and releases them in the order capture, core, output, trigger
 after the edge-clock start-up sequence.
 
-===========  ======================================================================
-Domain       A reset of this domain alone
-===========  ======================================================================
-capture_x    Empties the lanes' elastic FIFOs on that side. The core side sees the
-             FIFO empty, declares lock lost on those lanes and realigns them.
-core         Lanes lose lock, open chunks and blocks are discarded, rings empty, the
-             output FIFO and record FIFO are flushed on both sides (below).
-             Register contents are kept.
-output       The output and record FIFOs are flushed on both sides, the return
-             receiver restarts, XOFF is cleared. Blocks in the output FIFO are
-             lost and an output-FIFO-flushed event reports how many.
-trigger      Counters return to zero, triggers queued for the core are dropped.
-===========  ======================================================================
+The three copies leave the synchroniser unvoted. Each unit, or each lane's
+group of units, has a local stage (``reset_stage``) on the domain's clock:
+three flip-flops, each loaded from its own synchroniser copy, and one voter
+that drives the unit's single ``reset`` input. The long routes across the die
+therefore run from flop to flop, and the voted net that a unit sees stays
+within the unit. Like the synchroniser, the stage starts at zero from
+configuration, so every unit starts in reset.
+
+A unit enters and leaves reset 3 or 4 cycles of its own clock after the
+supervisor's release flop changes: 2 or 3 in the synchroniser, depending on
+when its first stage resolves, and 1 in the stage. Every stage of a domain has
+the same depth and votes the same three copies, so all units of a domain
+enter and leave reset in the same cycle. The release order across domains
+holds, because a domain's units follow its release by at most 4 of its cycles
+(55 ns in the core, 100 ns in the trigger domain), well within the 232 ns
+between two releases.
+
+=============  ===============  ======  ==================================================
+Domain         Clock            Stages  Units, one stage each
+=============  ===============  ======  ==================================================
+capture_l      ``sclk_left``    8       capture and FIFO write side of lanes 0 to 7
+capture_r      ``sclk_right``   8       capture and FIFO write side of lanes 8 to 15
+core           ``clk_core``     33      the other units of each lane (16), each elink
+                                        datapath (8), engine, merge, output FIFO and
+                                        record FIFO write sides, record mux, register
+                                        file, command receiver, flash master, trigger
+                                        decoder
+power-on       ``clk_core``     4       register file, monitors, core events, trigger
+                                        decoder
+output         ``sclk_out``     4       output FIFO and record FIFO read sides, return
+                                        receiver, transmitter
+trigger        ``clk_trigger``  1       trigger decoder
+=============  ===============  ======  ==================================================
 
 Dual-clock FIFOs flush on both sides together through a four-phase
 request and acknowledge handshake, with each signal taken through a 2-flop
@@ -598,6 +618,10 @@ receiver and the event toggles hold 2 to 5 bits each. They keep
 the older pattern, in which each copy is a module ``<unit>_ctrl`` that votes
 the three copies at its input and computes its own next state.
 
+A local reset stage has no feedback. Each copy (``reset_stage_ctrl``) is one
+flip-flop that loads its own synchroniser copy in every cycle, so an upset
+in it lasts one cycle, during which the stage's voter masks it.
+
 The flow's netlist check finds both kinds of group. For a shared next state it
 checks that the three copies load the same net, hold the same number of
 flip-flops (for a memory copy, that they share write data, write enable and
@@ -605,7 +629,10 @@ both addresses and hold the same number of distributed RAM cells), and that
 every copy bit that is read meets the same bit of the
 other two copies in one logic cell (its voter) or is read by flip-flops only
 (a synchroniser). For the older pattern it checks that each copy's three state
-inputs come from the three sibling copies. Either way the copies must survive
+inputs come from the three sibling copies. For a reset stage it checks that
+copy x loads the second stage of copy x of one ``reset_sync``, that the copies
+hold the same number of flip-flops, and that their outputs meet in one logic
+cell. Either way the copies must survive
 synthesis, so the check fails on a netlist synthesised without the keep
 attributes.
 
@@ -674,6 +701,7 @@ trigger decoder, reader    1          164, 8       ``trigger_decoder``
 trigger record register    1          125          ``trigger_decoder.record``
 supervisor                 1          38           ``supervisor``
 synchronisers              8          2 to 5       ``reset_sync_ctrl``, ``flag_sync_ctrl``
+local reset stages         58         1            ``reset_stage_ctrl``
 =========================  =========  ===========  =============================
 
 One copy holds about 10,600 bits, 9,500 of them in the sixteen lanes, 5,760

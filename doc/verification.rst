@@ -124,8 +124,9 @@ They only read the netlist.
 ==========================================  ===================================
 Bench path                                  Rebuilt from
 ==========================================  ===================================
-``fla_top.rst_trigger``                     vote of the second stages of the
-                                            three ``trigger_reset`` copies
+``fla_top.core.rst_left``, ``rst_right``,   ``core.rst_left``, ``core.rst_right``
+``rst_out``                                 and ``core.rst_out``, the kept
+                                            outputs of their reset stages
 ``fla_top.<domain>_reset.copy_x.stages``    the copy's ``state_q`` net
 ``fla_top.core.cmd_toggle``                 ``core.cmd_toggle``
 ``fla_top.core.cmd_valid``                  vote of bit 0 of the three

@@ -18,6 +18,12 @@ SHARED = {
 }
 MEMORIES = {"tmr_memory", "ebr_simple"}
 
+# Copies loaded each from its own copy of a source group: (input port,
+# output port, source module, source port, source bit)
+OWN_SOURCE = {
+    "reset_stage_ctrl": ("reset_n", "state_q", "reset_sync_ctrl", "state_q", 1),
+}
+
 
 def base_name(module_type):
     # $paramod$hash\name, $paramod\name\P=V, or name$instance.path
@@ -163,6 +169,70 @@ def shared_next(modules, parent, where, unit, copies, faults, found, flip_flops,
     voted_bits[unit] += 3 * len(outputs[0])
 
 
+def drivers(module):
+    # bit -> (cell, port, index) of the cell output that drives it
+    driven = {}
+    for cell_name, cell in module["cells"].items():
+        directions = cell.get("port_directions", {})
+        for port, bits in cell["connections"].items():
+            if directions.get(port) == "output":
+                for index, bit in enumerate(bits):
+                    driven[bit] = (cell_name, port, index)
+    return driven
+
+
+def own_source(modules, parent, where, unit, copies, faults, found, flip_flops, voted_bits, cache):
+    # Each copy must load the same copy letter of one source group, and the
+    # three outputs must meet in one cell (the local voter).
+    source, sink, source_module, source_port, source_bit = OWN_SOURCE[unit]
+    module = modules[parent]
+    if "_readers" not in module:
+        module["_readers"] = loads(module)
+    if "_drivers" not in module:
+        module["_drivers"] = drivers(module)
+    inputs = {}
+    for letter, cell in copies.items():
+        bits = cell["connections"].get(source)
+        if not bits or sink not in cell["connections"]:
+            faults.append(f"{where}: copy_{letter} has no {source} or {sink} port")
+            return
+        inputs[letter] = bits
+    prefixes = set()
+    for letter in "abc":
+        for bit in inputs[letter]:
+            driver = module["_drivers"].get(bit) if isinstance(bit, int) else None
+            if driver is None:
+                faults.append(f"{where}: copy_{letter}.{source} is not driven by a cell")
+                continue
+            cell_name, port, index = driver
+            match = re.match(r"(.*?)copy_([abc])$", cell_name)
+            if (base_name(module["cells"][cell_name]["type"]) != source_module or port != source_port
+                    or index != source_bit or not match or match.group(2) != letter):
+                faults.append(f"{where}: copy_{letter}.{source} comes from {cell_name}.{port}[{index}], "
+                              f"not from copy_{letter} of a {source_module}")
+                continue
+            prefixes.add(match.group(1))
+    if len(prefixes) > 1:
+        faults.append(f"{where}: copies load from different source groups {sorted(prefixes)}")
+
+    counts = [count_flip_flops(modules, cell["type"], cache) if cell["type"] in modules else 0
+              for cell in copies.values()]
+    if min(counts) == 0 or len(set(counts)) != 1:
+        faults.append(f"{where}: flip-flops per copy {counts}")
+
+    readers = module["_readers"]
+    outputs = [copies[letter]["connections"][sink] for letter in "abc"]
+    unvoted = 0
+    for bit_a, bit_b, bit_c in zip(*outputs):
+        if not (readers.get(bit_a, set()) & readers.get(bit_b, set()) & readers.get(bit_c, set())):
+            unvoted += 1
+    if unvoted:
+        faults.append(f"{where}: {unvoted} state bits without a voter")
+    found[unit] += 1
+    flip_flops[unit] += sum(counts)
+    voted_bits[unit] += 3 * len(outputs[0])
+
+
 def main():
     if len(sys.argv) != 3:
         sys.exit("usage: check_tmr.py NETLIST.json UNITS.txt")
@@ -221,6 +291,11 @@ def main():
         if base_name(copies["a"]["type"]) in SHARED:
             shared_next(modules, parent, where, unit, copies, faults, found, flip_flops,
                         voted_bits, cache, unit in needs_start, started)
+            continue
+        if unit in OWN_SOURCE:
+            if unit in needs_start:
+                faults.append(f"{where}: a start value is required, but the copies are not tmr_register")
+            own_source(modules, parent, where, unit, copies, faults, found, flip_flops, voted_bits, cache)
             continue
         if unit in needs_start:
             faults.append(f"{where}: a start value is required, but the copies are not tmr_register")

@@ -66,3 +66,30 @@ if python3 scripts/check_tmr.py "$out/wrong_start.json" "$out/start_units.txt" >
 fi
 grep FAULT "$out/wrong_start.txt"
 echo "triplication check rejects both start-value faults, as it must"
+
+# Local reset stages must pass, and fail once one stage copy is taken out of
+# the netlist and once a copy loads another copy of the synchroniser.
+unit=reset_stages
+printf 'reset_sync_ctrl 1\nreset_stage_ctrl 2\n' > "$out/stage_units.txt"
+
+flow/synth.sh "$out/stages" "$unit" "$primitives" "$@" tests/cases/tmr/reset_stages.sv
+python3 scripts/check_tmr.py "$out/stages/$unit.json" "$out/stage_units.txt"
+
+python3 - "$out/stages/$unit.json" "$out/stage_missing.json" "$out/stage_crossed.json" <<'PY'
+import json, sys
+netlist = json.load(open(sys.argv[1]))
+cells = netlist["modules"]["reset_stages"]["cells"]
+missing = json.loads(json.dumps(netlist))
+del missing["modules"]["reset_stages"]["cells"]["second.copy_b"]
+json.dump(missing, open(sys.argv[2], "w"))
+cells["second.copy_b"]["connections"]["reset_n"] = cells["second.copy_a"]["connections"]["reset_n"]
+json.dump(netlist, open(sys.argv[3], "w"))
+PY
+for case in stage_missing stage_crossed; do
+    if python3 scripts/check_tmr.py "$out/$case.json" "$out/stage_units.txt" > "$out/$case.txt"; then
+        echo "triplication check passed $case"
+        exit 1
+    fi
+    grep FAULT "$out/$case.txt"
+done
+echo "triplication check rejects a missing and a crossed stage copy, as it must"

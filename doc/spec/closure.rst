@@ -80,7 +80,9 @@ and C of each lane, and of the shared control. A copy is any instance named
 ``tmr_register`` copies, the ``*_ctrl`` copies and the command toggles). A
 copy belongs to the lane whose path it lies under, and every other copy
 (arbiter, register file, trigger decoder, supervisor, FIFO pointers,
-transmitter, reset synchronisers) belongs to the shared control. The voters and the next-state
+transmitter, reset synchronisers and the shared units' reset stages) belongs
+to the shared control. The reset stages of a lane and of an elink datapath
+lie under the lane and its pair. The voters and the next-state
 logic are not constrained, so the placer puts them beside the logic they
 feed.
 

@@ -2,8 +2,8 @@ Top level
 ~~~~~~~~~
 
 ``fla_top`` holds the pins, the ECP5 clock and I/O primitives, the
-supervisor, one reset synchroniser per domain, the trigger decoder and
-``fla_core``. Every primitive is instantiated by name in ``rtl/ecp5/`` so that
+supervisor, one reset synchroniser per domain, the trigger decoder with its
+three reset stages and ``fla_core``. Every primitive is instantiated by name in ``rtl/ecp5/`` so that
 the behavioural models in ``sim/ecp5/`` and the synthesis library fit the same
 ports. The fabric sees only plain clocks, resets and 4-bit gearbox words.
 
@@ -250,8 +250,8 @@ clock runs, and the edge clocks restart together. All dividers and gearboxes
 then start on the same ECLK edge. One phase lasts 9 cycles, 232 ns nominal,
 and start-up takes 310 cycles, 8.0 us, after the clock is good.
 
-Each domain reset comes from ``reset_sync`` on that domain's own clock, so a
-domain sees its reset only while its clock runs. When bc is lost the PLL
+Each domain reset comes from ``reset_sync`` and the local stages, all on that
+domain's own clock, so a domain sees its reset only while its clock runs. When bc is lost the PLL
 outputs may stop, and the reset takes effect on the first edges after the
 clock returns, ahead of the release.
 

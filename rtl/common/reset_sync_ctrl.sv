@@ -9,8 +9,8 @@ module reset_sync_ctrl (
   output logic [1:0] state_q
 );
 
-  // The second stage leaves as the copy's release and is voted in reset_sync,
-  // so its voted value is not needed here.
+  // The second stage leaves as the copy's release and is voted in every
+  // reset_stage, so its voted value is not needed here.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0] state;
   /* verilator lint_on UNUSEDSIGNAL */

@@ -4,15 +4,16 @@ module fla_core
   import lane_pkg::ENGINE_UP_BITS;
   import lane_pkg::ENGINE_DOWN_BITS;
 (
+  // Each reset comes as its three synchroniser copies, low in reset
   input  logic         clk_core,
-  input  logic         rst_core,
-  input  logic         por_core,          // power-on class reset, core domain
+  input  logic [2:0]   rst_core_n,
+  input  logic [2:0]   por_core_n,        // power-on class reset, core domain
   input  logic         clk_left,
-  input  logic         rst_left,
+  input  logic [2:0]   rst_left_n,
   input  logic         clk_right,
-  input  logic         rst_right,
+  input  logic [2:0]   rst_right_n,
   input  logic         clk_out,
-  input  logic         rst_out,
+  input  logic [2:0]   rst_out_n,
 
   // LANE PINS
   input  logic [63:0]  lane_q,
@@ -110,18 +111,25 @@ module fla_core
   logic [7:0]                          dp_loss;
   logic [7:0][9:0]                     dp_character;
 
+  logic [15:0] lane_rst_capture;
+  logic [15:0] lane_rst_core;
+
   genvar n;
 
   for (n = 0; n < LANES; n++) begin : lanes
+    reset_stage capture_stage (.clk(n < 8 ? clk_left : clk_right), .reset_n(n < 8 ? rst_left_n : rst_right_n),
+                               .reset(lane_rst_capture[n]));
+    reset_stage core_stage (.clk(clk_core), .reset_n(rst_core_n), .reset(lane_rst_core[n]));
+
     lane_slice slice (
       .clk_capture(n < 8 ? clk_left : clk_right),
-      .rst_capture(n < 8 ? rst_left : rst_right),
+      .rst_capture(lane_rst_capture[n]),
       .iddr_q(lane_q[4*n +: 4]),
       .delay_loadn(delay_loadn[n]),
       .delay_move(delay_move[n]),
       .delay_direction(delay_direction[n]),
       .clk_core,
-      .rst_core,
+      .rst_core(lane_rst_core[n]),
       .mode(lane_mode[n]),
       .sc_enable(sc_enable[n]),
       .lane_disable(lane_disable[n]),
@@ -176,9 +184,13 @@ module fla_core
   genvar k;
 
   for (k = 0; k < LANES / 2; k++) begin : elink_pairs
+    logic rst_pair;
+
+    reset_stage core_stage (.clk(clk_core), .reset_n(rst_core_n), .reset(rst_pair));
+
     elink_datapath datapath (
       .clk(clk_core),
-      .reset(rst_core),
+      .reset(rst_pair),
       .dp_load(dp_load[2*k +: 2]),
       .dp_bits(dp_bits[2*k +: 2]),
       .dp_load_slot(dp_load_slot[2*k +: 2]),
@@ -198,9 +210,13 @@ module fla_core
   end
 
   // ALIGNMENT ENGINE
+  logic rst_engine;
+
+  reset_stage engine_stage (.clk(clk_core), .reset_n(rst_core_n), .reset(rst_engine));
+
   align_engine engine (
     .clk(clk_core),
-    .reset(rst_core),
+    .reset(rst_engine),
     .lanes_up(engine_up),
     .lanes_down(engine_down)
   );
@@ -220,9 +236,13 @@ module fla_core
   logic [1:0]  reading_block;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  logic rst_merge;
+
+  reset_stage merge_stage (.clk(clk_core), .reset_n(rst_core_n), .reset(rst_merge));
+
   merge merge (
     .clk(clk_core),
-    .rst(rst_core),
+    .rst(rst_merge),
     .wr_ptr_a,
     .wr_ptr_b,
     .wr_ptr_c,
@@ -254,10 +274,15 @@ module fla_core
   logic        of_block_ready;
   logic        of_scrub_corrected;
   logic        rf_scrub_corrected;
+  logic        rst_output_fifo_write;
+  logic        rst_output_fifo_read;
+
+  reset_stage output_fifo_write_stage (.clk(clk_core), .reset_n(rst_core_n), .reset(rst_output_fifo_write));
+  reset_stage output_fifo_read_stage (.clk(clk_out), .reset_n(rst_out_n), .reset(rst_output_fifo_read));
 
   output_fifo output_fifo (
     .wr_clk(clk_core),
-    .wr_reset(rst_core),
+    .wr_reset(rst_output_fifo_write),
     .grant(of_grant),
     .wr_en(of_wr_en),
     .wr_data(of_wr_data),
@@ -267,7 +292,7 @@ module fla_core
     .flushed_blocks,
     .flushed_ready,
     .rd_clk(clk_out),
-    .rd_reset(rst_out),
+    .rd_reset(rst_output_fifo_read),
     .rd_en(of_rd_en),
     .rd_data(of_rd_data),
     .block_ready(of_block_ready),
@@ -280,9 +305,13 @@ module fla_core
   logic         event_ready;
 
   // Clock events arrive around a core reset, so only power-on clears them.
+  logic por_events;
+
+  reset_stage events_stage (.clk(clk_core), .reset_n(por_core_n), .reset(por_events));
+
   core_events core_events (
     .clk(clk_core),
-    .reset(por_core),
+    .reset(por_events),
     .clock_lost(clock_lost_event),
     .clock_returned(clock_returned_event),
     .flushed_valid,
@@ -319,10 +348,16 @@ module fla_core
   logic [3:0]  lane_read_index;
   logic [63:0] lane_read_data;
 
+  logic        rst_registers;
+  logic        por_registers;
+
+  reset_stage registers_stage (.clk(clk_core), .reset_n(rst_core_n), .reset(rst_registers));
+  reset_stage registers_power_on_stage (.clk(clk_core), .reset_n(por_core_n), .reset(por_registers));
+
   register_file registers (
     .clk(clk_core),
-    .power_on_reset(por_core),
-    .reset(rst_core),
+    .power_on_reset(por_registers),
+    .reset(rst_registers),
     .cmd_valid,
     .cmd_ready,
     .cmd_opcode,
@@ -359,9 +394,13 @@ module fla_core
   );
 
   // FLASH
+  logic rst_flash;
+
+  reset_stage flash_stage (.clk(clk_core), .reset_n(rst_core_n), .reset(rst_flash));
+
   flash_master flash (
     .clk(clk_core),
-    .reset(rst_core),
+    .reset(rst_flash),
     .request(flash_request),
     .opcode(cmd_opcode),
     .address(cmd_address[3:0]),
@@ -378,9 +417,13 @@ module fla_core
   // MONITORS
   // The upset pulses of the FIFOs, the transmitter and the voter groups of
   // the other units are not brought out yet and count nothing.
+  logic por_monitors;
+
+  reset_stage monitors_stage (.clk(clk_core), .reset_n(por_core_n), .reset(por_monitors));
+
   monitors monitors (
     .clk(clk_core),
-    .power_on_reset(por_core),
+    .power_on_reset(por_monitors),
     .lane_events,
     .buffer_corrected,
     .buffer_uncorrectable,
@@ -406,9 +449,13 @@ module fla_core
   assign source_record = {trigger_record, event_record, reply_record};
   assign {trigger_record_ready, event_ready, reply_ready} = source_ready;
 
+  logic rst_record_mux;
+
+  reset_stage record_mux_stage (.clk(clk_core), .reset_n(rst_core_n), .reset(rst_record_mux));
+
   record_mux #(.LANES(LANES), .SOURCES(3)) record_mux (
     .clk(clk_core),
-    .reset(rst_core),
+    .reset(rst_record_mux),
     .lane_valid(lane_record_valid),
     .lane_record,
     .lane_group(lane_record_group),
@@ -430,15 +477,20 @@ module fla_core
   logic        rf_rd_en;
   logic [71:0] rf_rd_data;
   logic        rf_record_ready;
+  logic        rst_record_fifo_write;
+  logic        rst_record_fifo_read;
+
+  reset_stage record_fifo_write_stage (.clk(clk_core), .reset_n(rst_core_n), .reset(rst_record_fifo_write));
+  reset_stage record_fifo_read_stage (.clk(clk_out), .reset_n(rst_out_n), .reset(rst_record_fifo_read));
 
   record_fifo record_fifo (
     .wr_clk(clk_core),
-    .wr_reset(rst_core),
+    .wr_reset(rst_record_fifo_write),
     .wr_en(rf_wr_en),
     .wr_data(rf_wr_data),
     .record_space(rf_record_space),
     .rd_clk(clk_out),
-    .rd_reset(rst_out),
+    .rd_reset(rst_record_fifo_read),
     .rd_en(rf_rd_en),
     .rd_data(rf_rd_data),
     .record_ready(rf_record_ready),
@@ -457,10 +509,15 @@ module fla_core
   logic [7:0]  held_first_dropped;
   logic [7:0]  held_errors;
   logic        cmd_acknowledge;
+  logic        rst_return;
+  logic        rst_command;
+
+  reset_stage return_stage (.clk(clk_out), .reset_n(rst_out_n), .reset(rst_return));
+  reset_stage command_stage (.clk(clk_core), .reset_n(rst_core_n), .reset(rst_command));
 
   return_receiver return_receiver (
     .clk(clk_out),
-    .reset(rst_out),
+    .reset(rst_return),
     .iddr_q(return_q),
     .xoff,
     .cmd_toggle,
@@ -477,7 +534,7 @@ module fla_core
 
   command_receiver command_receiver (
     .clk(clk_core),
-    .reset(rst_core),
+    .reset(rst_command),
     .cmd_toggle,
     .cmd_present,
     .held_opcode,
@@ -505,10 +562,13 @@ module fla_core
   logic             tx_corrected;         // monitor counters come later
   logic             tx_uncorrectable;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic             rst_transmitter;
+
+  reset_stage transmitter_stage (.clk(clk_out), .reset_n(rst_out_n), .reset(rst_transmitter));
 
   transmitter transmitter (
     .clk(clk_out),
-    .reset(rst_out),
+    .reset(rst_transmitter),
     .xoff,
     .of_rd_en,
     .of_rd_data,
@@ -523,6 +583,19 @@ module fla_core
   );
 
   assign pair_data = pairs;
+
+  // WATCHED RESETS
+  // The testbench watches one stage of each domain here. Every stage of a
+  // domain gives the same waveform.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic rst_left;
+  logic rst_right;
+  logic rst_out;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign rst_left = lane_rst_capture[0];
+  assign rst_right = lane_rst_capture[8];
+  assign rst_out = rst_transmitter;
 
   // NOT BUILT YET
   // The busy output follows in the next step and is held low.

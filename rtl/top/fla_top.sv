@@ -77,69 +77,53 @@ module fla_top (
   );
 
   // DOMAIN RESETS
-  logic rst_left;
-  logic rst_right;
-  logic rst_core;
-  logic rst_out;
-  logic rst_trigger;
+  // The three copies of each synchroniser go unvoted to a reset_stage beside
+  // every unit, so each unit leaves reset one cycle after the synchroniser.
+  logic [2:0] rst_left_n;
+  logic [2:0] rst_right_n;
+  logic [2:0] rst_core_n;
+  logic [2:0] rst_out_n;
+  logic [2:0] rst_trigger_n;
 
   reset_sync left_reset (
     .clk(sclk_left),
     .released(release_capture),
-    .reset_a(),
-    .reset_b(),
-    .reset_c(),
-    .reset(rst_left)
+    .reset_n(rst_left_n)
   );
 
   reset_sync right_reset (
     .clk(sclk_right),
     .released(release_capture),
-    .reset_a(),
-    .reset_b(),
-    .reset_c(),
-    .reset(rst_right)
+    .reset_n(rst_right_n)
   );
 
   reset_sync core_reset (
     .clk(clk_core),
     .released(release_core),
-    .reset_a(),
-    .reset_b(),
-    .reset_c(),
-    .reset(rst_core)
+    .reset_n(rst_core_n)
   );
 
   reset_sync out_reset (
     .clk(sclk_out),
     .released(release_output),
-    .reset_a(),
-    .reset_b(),
-    .reset_c(),
-    .reset(rst_out)
+    .reset_n(rst_out_n)
   );
 
   // Configuration registers are cleared only from reset_n until the first
   // start after it, not by the clock-loss resets above. The request lasts
   // until the core clock runs, however short the reset_n pulse.
-  logic por_core;
+  logic [2:0] por_core_n;
 
   reset_sync power_on_reset (
     .clk(clk_core),
     .released(powered),
-    .reset_a(),
-    .reset_b(),
-    .reset_c(),
-    .reset(por_core)
+    .reset_n(por_core_n)
   );
 
   reset_sync trigger_reset (
     .clk(clk_trigger),
     .released(release_trigger),
-    .reset_a(),
-    .reset_b(),
-    .reset_c(),
-    .reset(rst_trigger)
+    .reset_n(rst_trigger_n)
   );
 
   // LANE INPUTS
@@ -187,6 +171,16 @@ module fla_top (
     .q(trigger_q)
   );
 
+  // The testbench watches these three as the trigger, core and power-on
+  // resets. Every other stage of a domain gives the same waveform.
+  logic rst_trigger;
+  logic rst_core;
+  logic por_core;
+
+  reset_stage trigger_stage (.clk(clk_trigger), .reset_n(rst_trigger_n), .reset(rst_trigger));
+  reset_stage trigger_core_stage (.clk(clk_core), .reset_n(rst_core_n), .reset(rst_core));
+  reset_stage trigger_power_on_stage (.clk(clk_core), .reset_n(por_core_n), .reset(por_core));
+
   trigger_decoder trigger_decoder (
     .clk_trigger(clk_trigger),
     .rst_trigger(rst_trigger),
@@ -219,14 +213,14 @@ module fla_top (
 
   fla_core core (
     .clk_core(clk_core),
-    .rst_core(rst_core),
-    .por_core(por_core),
+    .rst_core_n(rst_core_n),
+    .por_core_n(por_core_n),
     .clk_left(sclk_left),
-    .rst_left(rst_left),
+    .rst_left_n(rst_left_n),
     .clk_right(sclk_right),
-    .rst_right(rst_right),
+    .rst_right_n(rst_right_n),
     .clk_out(sclk_out),
-    .rst_out(rst_out),
+    .rst_out_n(rst_out_n),
     .lane_q(lane_q),
     .delay_loadn(delay_loadn),
     .delay_move(delay_move),

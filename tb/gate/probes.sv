@@ -35,6 +35,9 @@ module gate_probe_slice (
 endmodule
 
 module gate_probe_core (
+  input logic             rst_left,
+  input logic             rst_right,
+  input logic             rst_out,
   input logic             cmd_toggle,
   input logic             cmd_valid,
   input logic [15:0][6:0] taps_a,

@@ -4,10 +4,6 @@
   // the nets it kept, and they drive nothing in the design. The aligner tap
   // is bits 22:16 of the voted aligner state. The capture words are the
   // slice nets that feed each elastic FIFO.
-  wire rst_trigger = (~\trigger_reset.state_a [1] & ~\trigger_reset.state_b [1])
-                   | (~\trigger_reset.state_a [1] & ~\trigger_reset.state_c [1])
-                   | (~\trigger_reset.state_b [1] & ~\trigger_reset.state_c [1]);
-
   gate_probe_reset left_reset (.state_a(\left_reset.state_a ), .state_b(\left_reset.state_b ), .state_c(\left_reset.state_c ));
   gate_probe_reset right_reset (.state_a(\right_reset.state_a ), .state_b(\right_reset.state_b ), .state_c(\right_reset.state_c ));
   gate_probe_reset core_reset (.state_a(\core_reset.state_a ), .state_b(\core_reset.state_b ), .state_c(\core_reset.state_c ));
@@ -15,6 +11,9 @@
   gate_probe_reset trigger_reset (.state_a(\trigger_reset.state_a ), .state_b(\trigger_reset.state_b ), .state_c(\trigger_reset.state_c ));
 
   gate_probe_core core (
+    .rst_left(\core.rst_left ),
+    .rst_right(\core.rst_right ),
+    .rst_out(\core.rst_out ),
     .cmd_toggle(\core.cmd_toggle ),
     .cmd_valid((\core.command_receiver.state_a [0] & \core.command_receiver.state_b [0])
                | (\core.command_receiver.state_a [0] & \core.command_receiver.state_c [0])

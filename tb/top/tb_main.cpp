@@ -501,7 +501,7 @@ int main(int argc, char** argv) {
     const std::array<std::string, 5> domain_names = {"left", "right", "core", "output", "trigger"};
     const std::array<std::string, 5> domain_syncs = {"left_reset", "right_reset", "core_reset", "out_reset",
                                                      "trigger_reset"};
-    const std::array<std::string, 5> domain_signals = {"rst_left", "rst_right", "rst_core", "rst_out",
+    const std::array<std::string, 5> domain_signals = {"core.rst_left", "core.rst_right", "rst_core", "core.rst_out",
                                                        "rst_trigger"};
     enum { LEFT, RIGHT, CORE, OUTPUT, TRIGGER };
     struct Interval {
