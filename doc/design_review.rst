@@ -458,8 +458,10 @@ written or not yet passing; the README's known issues list it.
        handshake table). Lane bench short, long and planted lists pass as
        before; a monitor not kept counted every result decided once in
        sixteen-lane runs, and a planted lane clearing on any ``take`` lost
-       12.5 % on lanes 1 to 3. Open: the kept bench check at all 18 cadence
-       phases with that planted lane.
+       12.5 % on lanes 1 to 3. The lane bench's handshake monitor now checks
+       every result decided exactly once in every case, ``handshake_phases``
+       requires all 18 cadence phases, and the plant ``take_any`` is caught
+       (``make unit-lane`` in CI, planted list outside it).
    * - 38
      - In the same proposal ``take`` depends on the lane's up bus in the
        same cycle and is registered by the lane, a path from the lane's voted
@@ -555,7 +557,8 @@ written or not yet passing; the README's known issues list it.
        fault upstream reaches this. The registered ``in_valid`` is kept as
        ``frame_arrived``, and the bench checks no arrival within 16 cycles
        of a delivered arrival there, beside the 18-cycle check at the start.
-     - Open (not built): top-level arrival check, seen to fail once.
+     - Built. The unit decoder bench checks the arrival spacing; the
+       top-level arrival check on ``frame_arrived`` is not written (open).
    * - 46
      - Proposed shared elink datapath: with ``slow_control`` on the raw
        ``lock_lost``, the loss after a held frame meets the frame in its
@@ -563,8 +566,8 @@ written or not yet passing; the README's known issues list it.
        whose sixteenth frame is the last before the loss is dropped.
      - minor
      - ``slow_control`` takes the delayed pulse, as the sequencer does.
-     - Open (not built): builder bench, group completed by the last frame
-       before a header loss on a held lane, with a planted raw pulse.
+     - Builder bench ``loss_after_group held`` with the plants
+       ``raw_loss_groups`` and ``raw_loss_blocks`` (caught).
    * - 47
      - Proposed shared elink datapath: the unaligned decode's writes move to
        the result cycle, and step 7's result falls in the next start cycle.
@@ -573,8 +576,9 @@ written or not yet passing; the README's known issues list it.
        that slot, which decodes at its old phase instead of searching.
      - minor
      - The stale bit stays cleared in the decode cycle, as today.
-     - Open (not built): decoder bench case with a planted clear in the
-       result cycle.
+     - Decoder bench ``stale`` with the plant ``stale_result_clear``, which
+       plants the hazard itself, a restart keeping the result's clear
+       (caught).
    * - 48
      - Proposed shared elink datapath: the generate block ``pairs`` in
        ``fla_core`` clashes with the transmitter's ``pairs`` signal. Slang,
@@ -583,7 +587,7 @@ written or not yet passing; the README's known issues list it.
      - minor
      - The block is named ``elink_pairs`` (``core.elink_pairs[k].datapath``),
        also in ``flow/tmr_units.txt``.
-     - Open (not built): ``make lint``.
+     - ``make lint`` (CI).
    * - 49
      - Proposed shared elink datapath: the path from a lane's voted state
        through the alignment memory and its voter back into the lane's next
@@ -597,7 +601,8 @@ written or not yet passing; the README's known issues list it.
        (two decoders and the datapath) is placed out of context at 96.2 MHz
        before the change is taken. The slots registered a cycle ahead stay
        the fallback.
-     - Open (not built): ``make ooc`` on the pair wrapper, seeds 1 to 4.
+     - ``make ooc OOC_UNITS=elink_pair``: 106.1, 100.5, 102.3 and 104.4 MHz
+       on seeds 1 to 4 after the search enable moved a cycle ahead.
    * - 50
      - A search pass tries all 120 offsets only if it starts at slot 0,
        because the capture's word boundary does not wrap like the old word
