@@ -92,7 +92,7 @@ project history; their RTL and flow are in d56d40f.
 | Clock-crossing bounds and hold in routed delays | bounds and hold met on 95a34f2 seed 1, structure check failed | 928 crossings each inside its bound, no hold fault; 240 lane FIFO synchroniser faults, fixed in f417ecf and not rerun on a routed design, known issue 15 |
 | Out-of-context timing | **not met** for one unit | block builder 107.2 to 115.9 MHz on seeds 1 to 4, elink pair 100.5 to 106.1, lane slice 104.8 core and 186.4 capture, register file 116.6, monitors 101.4, trigger 107.8 and 69.8 against 96.2 and 53.5 (chapters of `doc/spec/`); the alignment engine reaches 89.6 to 93.1 against 96.2, known issue 17 |
 | Line coverage 90 % | met on bf89eae, not rerun | 94.1 % of 2,414 lines in 44 files over the long set's coverage list (`make coverage`), known issues 10 and 24 |
-| Gate-level smoke | met on dd8fb8e | not rerun on 63ce2a9 (known issue 24) |
+| Gate-level smoke | met | the smoke case passes 66 checks on the 63ce2a9 netlist, its 23,669 link words equal to the RTL run (`make gate-smoke`), after the probe of the aligner tap followed the new lane state layout |
 | Busy output | not built | held low; it follows after release |
 
 ## Known issues
@@ -274,8 +274,7 @@ belongs.
 
 24. The long set, line coverage and the rate runs were not rerun on the RTL
     of this revision (the lane, elink decoder, builder, engine, FIFO and reset
-    changes), and the gate-level smoke last passed on dd8fb8e. Their figures
-    in the table are from bf89eae, 806d9d6 and dd8fb8e.
+    changes). Their figures in the table are from bf89eae and 806d9d6.
 
 25. The DP16KD pin order of the 512 x 36 mode used by the statistics RAM
     follows yosys's ECP5 memory library (read bits 17:0 on DOA), while
