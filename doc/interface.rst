@@ -41,9 +41,11 @@ Lanes
   After start-up or a clock return the lanes share one alignment engine and
   are scanned one after another, so the last of sixteen delivers after about
   6,600 frames (1.6 ms), inside the board's 10 ms.
-* A locked lane follows a slow drift of its phase by itself, also past one
-  bit period, without losing a frame and without an event. Only the tap in
-  its status register changes while it does.
+* A locked lane follows a drift of its phase by itself, also past one bit
+  period, without losing a frame and without an event, at up to 0.05 ps a
+  frame (200 ps per ms) with jitter up to 100 ps peak. Only the tap in its
+  status register changes while it does. Faster drift can cost a lock loss,
+  which is reported, and a relock within 1,000 frames.
 * A lane reports its lock in its status register and with a lane-locked event,
   which names the first frame delivered by its frame count and its leading
   56 scrambled data bits. Every frame after that one is delivered, in order,
@@ -52,8 +54,15 @@ Lanes
   elinks restart. The last frames before a loss are delivered as sampled, so
   they can carry errors beyond correction.
 * No data from a frame before the named frame reaches a block.
-* Frames whose codewords cannot be corrected are delivered uncorrected, and
-  every subchunk open during such a frame carries the RS flag.
+* A clock loss or ``reset_n`` ends the delivery of every lane without a
+  lane-lock-lost event. After a clock loss the clock-lost event stands for
+  it. Every elink then restarts at sequence number zero, with flags 10 and 11
+  set in its first block. A lane that lost lock before the supervisor saw the
+  clock go may still report and count that loss.
+* Frames whose codewords cannot be corrected are delivered uncorrected. A
+  character belongs to the frame that carries its last bit, and a subchunk
+  carries the RS flag when any character received while it is open, its SOP
+  and EOP included, belongs to such a frame.
 
 Output stream
 -------------

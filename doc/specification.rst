@@ -156,8 +156,10 @@ packed into 8-byte groups of 16 frames, the first frame's bits in the high
 nibble of byte 0. The first group starts with the first delivered frame after
 lock. A group cut by lock loss or by clearing the enable is dropped. Each
 complete group is sent as a slow-control record and is also kept in the lane's
-slow-control registers. The record's group count starts at zero after a core
-reset and rises by one for every group the lane sends.
+slow-control registers. While a lane's slow-control record waits to be sent,
+a newer group replaces it. The record's group count starts at zero after a
+core reset and rises by one for every complete group, so a gap in the counts
+shows the groups lost.
 
 Block format
 ------------
@@ -182,6 +184,10 @@ Bits        Field
 63:48       marker ``16'hB10C``
 ==========  ===================================================================
 
+Flags 9 to 11 are set on the first block of the elink that closes after the
+event, the open block if there is one. A block that the flush timer closes at
+the start of the first frame after a relock closes before that relock.
+
 Bytes from 8 up to the used byte count hold subchunks, each its data bytes
 followed by a 2-byte little-endian trailer. Bytes from the used count to 1023
 are zero. A reader walks the trailers back from the used byte count.
@@ -192,7 +198,9 @@ Bits     Trailer field
 9:0      subchunk data length in bytes (0 to 1014)
 11:10    type: 0 whole, 1 first, 2 middle, 3 last
 12       code error (8b/10b violation, disparity error, stray K character)
-13       RS uncorrectable frame while the subchunk was open
+13       RS flag: a character received while the subchunk was open, its
+         SOP and EOP included, belongs to an uncorrectable frame (the
+         frame that carries the character's last bit)
 14       truncated (chunk ended without EOP)
 15       zero
 =======  ============================================================
@@ -206,11 +214,12 @@ Building rules:
   block is closed (used = 1024). The chunk continues in the next block.
 * After any trailer, a block with fewer than three free bytes is closed.
 * A block's age is zero in the frame in which it is opened and rises by one at
-  the start of every later frame the aligner passes on, delivered or not. At
-  the start of the frame in which the age reaches the flush time, before that
-  frame's characters, the block is closed with flag 8 set. A chunk open at
-  that moment is first closed with a first or middle trailer, of length zero
-  if none of its bytes are in this block.
+  the start of every later frame time, that is with each delivered frame and
+  every 18 core cycles while the lane delivers none, the same for every slot
+  of the lane. At the start of the frame in which the age reaches the flush
+  time, before that frame's characters, the block is closed with flag 8 set.
+  A chunk open at that moment is first closed with a first or middle
+  trailer, of length zero if none of its bytes are in this block.
 * Sequence numbers start at zero after a core reset. The first block of an
   elink after a reset has flags 10 and 11 set.
 * The builder writes a block's data words in order and its header word last,
@@ -354,7 +363,14 @@ K27.7 + 9 data bytes       command: opcode, tag, address (2), data (4), CRC
   (Register map). Counts carried by a command that a reset discards are lost
   from both, and an output-domain reset clears the counts not yet passed on.
 * XOFF takes effect at the next record boundary: a record already started is
-  completed (at most 65 link words, 1.62 us). Idle words are sent until XON.
+  completed (at most 65 link words, 1.62 us). The return receiver passes XOFF
+  to the transmitter 6 output cycles (about 60 ns) after its last bit on the
+  return pin, and the transmitter decides each link word up to 115 ns before
+  it leaves the pins. A record can therefore still start up to 175 ns after
+  XOFF, and a block record that starts then ends 1.80 us after XOFF, which is
+  the longest time for the pause to act. The IDDRX2F and ODDRX2F of the
+  device add their own latency, which the simulation models leave out. Idle
+  words are sent until XON.
   The pause may last 50 us or more, and nothing is lost for pauses up to 50 us
   at full occupancy.
 
@@ -387,8 +403,8 @@ Address          Access  Reset       Register
 0x0000           RO      0x464C4131  identifier
 0x0001           RO      0x00000001  format version
 0x0002           RW      0           scratch
-0x0003           RW      4008        flush time in frames; values below 802 act as
-                                     802 (200.1 us)
+0x0003           RW      4008        [15:0] flush time in frames; values below 802
+                                     act as 802 (200.1 us)
 0x0004           RW      0           busy level (reserved for the busy output)
 0x0005           RO      0           trigger accepts: trigger count of the last
                                      trigger record plus one
@@ -416,8 +432,9 @@ Address          Access  Reset       Register
 0x0204..0x020F   --      --          flash range, unmapped
 ===============  ======  ==========  ==============================================
 
-Unused bits of the counter registers read as zero. The monitor and flash
-ranges are served by their own units: the register file holds the command
+Unused bits of every register read as zero. A read of an address in no row,
+or in a row marked unmapped, answers status 1 with data zero. The monitor and
+flash ranges are served by their own units: the register file holds the command
 until the unit answers, then queues the reply with the unit's data and
 status. Addresses in these ranges that no unit serves answer with status 1
 (unmapped). The flash registers are cleared by every core reset.
@@ -438,8 +455,9 @@ registers 0x0005 to 0x000A read that entry in the cycle the command is taken.
 * The entry is the trigger record being offered to the record mux or, when
   none is offered, the last one offered.
 * A read whose command ends on the return pin at least 2 us after the last
-  trigger accept, outside a pause, returns the fields of the last trigger
-  record sent before its reply.
+  trigger accept, outside a pause and with no accept between the command's
+  end and its reply, returns the fields of the last trigger record sent
+  before its reply.
 * 0x0005 is the record's trigger count plus one, that is the accepts since
   the trigger reset up to and including the one recorded, dropped ones
   included. It reads zero until the first record after power-on.
@@ -579,6 +597,12 @@ sequence and where the loss is counted are in the block ownership protocol
 (Output-domain flush). No port accepts a transfer
 while the logic behind it is in reset, and every FIFO shows full to its writer
 and empty to its reader until the flush has completed.
+
+A clock loss or ``reset_n`` resets every domain together. The blocks in the
+output FIFO are then discarded without an output-FIFO-flushed event, because
+the write side enters its own reset before it can count them. The clock-lost
+event, after a clock loss, and the sequence numbers restarting at zero show
+the loss.
 
 Triplication
 ------------
@@ -757,7 +781,9 @@ Module                 Ports
                        ``char_valid``, ``char_slot[1:0]``, ``char_byte[7:0]``,
                        ``char_k``, ``char_error``, ``char_rs_bad``; ``slot_restart[3:0]``
                        (truncate open chunks), ``slot_realigned[3:0]``;
-                       slow control ``sc_enable`` in, ``sc_valid``, ``sc_group[63:0]``,
+                       slow control ``sc_enable`` in, sampled with each delivered frame
+                       (a change in the cycle of a frame may act on that frame or the
+                       next, the order is free), ``sc_valid``, ``sc_group[63:0]``,
                        ``sc_count[15:0]`` out
 ``block_builder``      character stream in; port A of the lane buffer out
                        (``a_en``, ``a_we``, ``a_addr[10:0]``, ``a_wdata[71:0]``);

@@ -360,8 +360,11 @@ counted, and no lane delivers a frame that early.
 A reset of the core domain alone leaves the monitors running. Counters and
 pre-counters keep their values, the lanes give no events while they are in
 reset, and the register file presents no command while it is in reset.
-Counts therefore continue across a clock loss, and a lock loss caused by it
-is counted.
+Counts therefore continue across a clock loss. The lanes are held in reset
+through it and give no lock-loss pulse, so a clock loss is not counted as a
+lock loss (row 5). The clock-lost event reports it, and each lane's relock
+after it is counted as a realignment (row 6). A lane that lost lock before
+the supervisor saw the clock go has counted that loss as usual.
 
 Triplicated state
 ^^^^^^^^^^^^^^^^^
