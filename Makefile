@@ -14,7 +14,7 @@ LPF := constraints/fla.lpf
 STAGE := $(PYTHON) scripts/stage.py
 
 .PHONY: test netlist lint model-test unit-tests lpf-check tb-smoke synth tmr-check tmr-negative mutants pack-check floorplan-check check-tests region-check post-route fourstate gate-smoke coverage \
-        breakdown pnr timing pack seeds flash-image ooc model full clean
+        breakdown pnr timing pack seeds signoff long rates flash-image ooc model full clean
 
 UNITS := coding rs lane builder merge out trigger monitors
 TEST_GROUPS := lint model-test $(addprefix unit-,$(UNITS)) lpf-check check-tests netlist \
@@ -59,6 +59,7 @@ check-tests:
 	scripts/test_checks.sh
 	scripts/test_check_timing.sh
 	scripts/test_flash_image.sh $(BUILD)/flash-test
+	scripts/test_flash_gate.sh
 	scripts/test_check_regions.sh
 
 # UNIT BENCHES
@@ -131,11 +132,9 @@ $(BUILD)/pnr/seed%/fla_top.config: $(BUILD)/synth/fla_top.json $(LPF) $(FLOORPLA
 	$(STAGE) pnr-seed$*-regions$(REGIONS_ON)-$(PLACER) --inputs $(BUILD)/synth/fla_top.json $(LPF) $(FLOORPLAN) $(REGIONS) flow/pnr.sh --outputs $@ -- \
 	    env FLA_REGIONS=$(REGIONS_ON) FLA_PLACER=$(PLACER) flow/pnr.sh $(dir $@) $(BUILD)/synth/fla_top.json $(LPF) $* $(FLOORPLAN)
 
+# Every check of a routed seed: clocks, copy regions, crossings, hold
 post-route: pnr
-	$(PYTHON) scripts/check_crossings.py $(BUILD)/pnr/seed$(SEED)/routed.json \
-	    $(BUILD)/pnr/seed$(SEED)/report.json constraints/crossings.txt
-	$(PYTHON) scripts/check_hold.py $(BUILD)/pnr/seed$(SEED)/routed.json \
-	    $(BUILD)/pnr/seed$(SEED)/report.json
+	scripts/signoff_seed.sh $(BUILD)/pnr/seed$(SEED) $(REGIONS) $(foreach c,$(CLOCKS),'$(c)')
 
 region-check: pnr
 	$(PYTHON) scripts/check_regions.py $(BUILD)/pnr/seed$(SEED)/routed.json $(REGIONS)
@@ -158,18 +157,22 @@ seeds:
 	$(MAKE) -j4 $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/fla_top.config)
 
 # FLASH IMAGE
-# Both images are packed from configurations that already exist; a missing
-# one stops the target rather than starting a place and route.
-OPERATING_CONFIG ?= $(BUILD)/pnr/seed$(SEED)/fla_top.config
-GOLDEN_CONFIG ?= $(OPERATING_CONFIG)
+# Both images come from routed seeds that already exist and pass every
+# post-route check; a missing or failing seed stops the target rather than
+# starting a place and route. The golden image can never be rewritten in
+# the field, so it gets the same checks.
+OPERATING_SEED ?= $(SEED)
+GOLDEN_SEED ?= $(OPERATING_SEED)
+ECPPACK ?= ecppack
 
 flash-image:
-	@for config in $(OPERATING_CONFIG) $(GOLDEN_CONFIG); do \
-	    test -f $$config || { echo "flash-image: $$config not found, route a seed first (make pnr)"; exit 1; }; \
+	@for seed in $(OPERATING_SEED) $(GOLDEN_SEED); do \
+	    scripts/signoff_seed.sh $(BUILD)/pnr/seed$$seed $(REGIONS) $(foreach c,$(CLOCKS),'$(c)') || { \
+	        echo "flash-image: seed $$seed is not signed off, no image packed"; exit 1; }; \
 	done
 	@mkdir -p $(BUILD)/flash
-	ecppack --compress --bootaddr 0x000000 $(OPERATING_CONFIG) $(BUILD)/flash/operating.bit
-	ecppack --compress --bootaddr 0x000000 $(GOLDEN_CONFIG) $(BUILD)/flash/golden.bit
+	$(ECPPACK) --compress --bootaddr 0x000000 $(BUILD)/pnr/seed$(OPERATING_SEED)/fla_top.config $(BUILD)/flash/operating.bit
+	$(ECPPACK) --compress --bootaddr 0x000000 $(BUILD)/pnr/seed$(GOLDEN_SEED)/fla_top.config $(BUILD)/flash/golden.bit
 	$(PYTHON) scripts/flash_image.py --operating $(BUILD)/flash/operating.bit \
 	    --golden $(BUILD)/flash/golden.bit --flash $(BUILD)/flash/fla_flash.bin \
 	    --slot $(BUILD)/flash/operating.bin
@@ -197,8 +200,31 @@ model:
 	$(MAKE) -C formal model
 
 # FULL-SIZE RESULTS
-full: test ooc breakdown seeds pack post-route gate-smoke coverage
-	$(PYTHON) scripts/report.py $(BUILD) runs/latest
+# Release rule: every seed is signed off and reported, and the committed seed
+# and at least one other must pass.
+signoff: seeds
+	@passed=""; for seed in $(SEEDS); do \
+	    scripts/signoff_seed.sh $(BUILD)/pnr/seed$$seed $(REGIONS) $(foreach c,$(CLOCKS),'$(c)') \
+	        && passed="$$passed $$seed"; \
+	done; \
+	echo "seeds signed off:$${passed:- none}"; \
+	case " $$passed " in *" $(SEED) "*) ;; *) echo "signoff: committed seed $(SEED) not signed off"; exit 1;; esac; \
+	test $$(echo $$passed | wc -w) -ge 2 || { echo "signoff: no second seed signed off"; exit 1; }
+
+long:
+	$(MAKE) -C tb/top long
+
+rates:
+	$(MAKE) -C tb/top rates
+
+# Every stage runs even after another fails (-k), and the records are written
+# from whatever ran; the target fails if any stage did.
+FULL_STAGES := test ooc breakdown signoff pack long rates gate-smoke coverage flash-image
+
+full:
+	@status=0; $(MAKE) -k $(FULL_STAGES) || status=$$?; \
+	$(PYTHON) scripts/report.py $(BUILD) runs/latest || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -154,8 +154,11 @@ nextpnr and fails unless:
 * no two copies of one group have cells in the same region;
 * every group has all three copies and every region holds a copy.
 
-``make region-check`` runs it on a routed seed, and ``make post-route`` runs it
-first. ``scripts/test_check_regions.sh`` runs it in CI on a hand-made placement
+``make region-check`` runs it alone on a routed seed. ``make post-route`` runs
+``scripts/signoff_seed.sh``, which runs the timing check, the region check, the
+crossing check and the hold check on the seed and fails if any of them fails.
+``make signoff`` does the same for every seed and passes when the committed
+seed and at least one other pass. ``scripts/test_check_regions.sh`` runs it in CI on a hand-made placement
 in ``tests/cases/floorplan/regions``, which must pass, and on nine variants of
 it, which must each fail with their own message. ``scripts/check_floorplan.py``
 also fails when a region holds no copy or overlaps another of its unit, with

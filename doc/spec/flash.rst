@@ -303,15 +303,22 @@ the golden image. The host rewrites the operating image as follows:
 Flash image
 ^^^^^^^^^^^
 
-``make flash-image`` packs the routed seed's configuration
-(``build/pnr/seed1/fla_top.config``) twice with ``ecppack --compress
+``make flash-image`` packs the configuration of a routed seed
+(``build/pnr/seed1/fla_top.config`` by default) twice with ``ecppack --compress
 --bootaddr 0x000000`` and ``scripts/flash_image.py`` combines the two
 bitstreams into ``build/flash/fla_flash.bin`` (16 MB, the whole flash for a
 programmer) and ``build/flash/operating.bin`` (the operating slot alone, for
-an update through the registers). The golden configuration defaults to the
-same routed seed and is set with ``GOLDEN_CONFIG``, so that a released image
-can be kept as the golden one. The target fails if a configuration is
-missing, an image does not fit its slot or a bitstream lacks its preamble.
+an update through the registers). The golden image comes from the same seed
+unless ``GOLDEN_SEED`` names another, so that a released image can be kept as
+the golden one. Before packing, each of the two seeds must pass every
+post-route check of ``scripts/signoff_seed.sh`` (every clock met, copies in
+their regions, crossings inside their bounds, hold met), because the golden
+image can never be rewritten in the field. The target fails, and packs
+nothing, if a seed is missing or fails a check, an image does not fit its
+slot or a bitstream lacks its preamble. ``scripts/test_flash_gate.sh`` runs the
+target in CI on seed folders built from the checks' hand-made inputs: a seed
+that passes is packed, and a missed clock in either image, a missing golden
+seed and a crossing fault are each refused.
 ``--spimode`` is left at its default, a plain read (0x03), to match the jump
 record.
 

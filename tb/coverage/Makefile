@@ -9,12 +9,12 @@ VERILATOR_COVERAGE ?= verilator_coverage
 PYTHON ?= python3
 THRESHOLD ?= 90
 CASES ?= smoke
-# Every case of the long top-level set and its fault runs, except the planted
-# ones, the longest first
-LONG_CASES := finding4_drift reset_clock_loss finding2_pause finding11_merge_idle finding4_relock \
-	finding9_realign reset_domains smoke_sixteen reset_board smoke reset_smoke reset_capture_age \
-	smoke_errors smoke_errors+smoke_errors.fault registers smoke_control_flip \
-	smoke_control_flip+smoke_control_flip.fault startup
+# Every case of the long top-level set with its fault runs, taken from the
+# bench's own lists; planted cases and double-fault runs, which are made to
+# fail, are left out
+include $(TOP)/tb/top/cases.mk
+LONG_CASES := $(foreach run,$(filter-out planted_%,$(LONG_RUNS)),$(if $(findstring :differ:,$(run)),, \
+	$(if $(filter %:plain,$(run)),$(run:%:plain=%),$(subst :fault:,+,$(run)))))
 
 .PHONY: all build run report long clean
 

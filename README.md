@@ -20,7 +20,7 @@ runs what CI runs (`.ci/run` calls it). Its groups run side by side, each
 with its own log under `build/groups/`: lint of all RTL in Verilator, Icarus
 and yosys-slang, the reference model's unit tests, every unit testbench, the
 pin-plan check and its bad cases, the post-route, region and flash-image
-checks on hand-made inputs, the netlist chain (synthesis of the whole design,
+checks and the flash-image sign-off gate on hand-made inputs, the netlist chain (synthesis of the whole design,
 the triplication netlist check and its negative cases, a nextpnr pack for
 LFE5U-85F CABGA554, the block RAM and copy-region floorplan check and three
 broken floorplans), the top-level Verilator smoke runs against the reference
@@ -39,13 +39,14 @@ Other targets, outside CI:
 | `make breakdown` | synthesis with every module kept, for the utilisation per unit |
 | `make pnr SEED=n`, `make seeds` | timing-driven place and route of the full design with the block RAM floorplan (`constraints/floorplan.py`) and the static placer (`PLACER=heap` for HeAP); a run that routes but misses a clock still leaves its configuration; `REGIONS_ON=1` adds the copy regions |
 | `make region-check SEED=n` | counts each triplicated group's copies per region on a routed seed |
-| `make flash-image` | packs the operating and golden images of a routed seed into one flash image with its jump record |
+| `make flash-image` | packs the operating and golden images (`OPERATING_SEED`, `GOLDEN_SEED`) into one flash image with its jump record, and packs nothing unless each seed passes every post-route check |
 | `make pack SEED=n` | packs that configuration with ecppack, then fails if any clock misses its constraint (`make timing` checks alone) |
-| `make post-route` | clock-crossing and hold checks on a routed seed |
-| `make -C tb/top long` | every top-level case, the finding and reset cases included |
-| `make -C tb/top rates` | the full-length rate runs (about 45 minutes on three cores) |
-| `make gate-smoke`, `make coverage` | the smoke case on the synthesised netlist, line coverage over the long set |
-| `make full` | everything above and the run records under `runs/latest` |
+| `make post-route` | every check of a routed seed (`scripts/signoff_seed.sh`): clocks, copy regions, crossings, hold |
+| `make signoff` | the same for every seed of `SEEDS`, all reported; passes when the committed seed and at least one other pass |
+| `make long` | every top-level case, the finding and reset cases included |
+| `make rates` | the full-length rate runs (about 45 minutes on three cores) |
+| `make gate-smoke`, `make coverage` | the smoke case on the synthesised netlist, line coverage over every case of the long set but the planted and double-fault runs |
+| `make full` | the release run: `test ooc breakdown signoff pack long rates gate-smoke coverage flash-image`, every stage run even after another fails, then the run records under `runs/latest`; it fails if any stage fails |
 
 `build/` may be a link to a cache folder. Stages are redone when the content
 of their inputs changes (`scripts/stage.py`), not their dates.
