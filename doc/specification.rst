@@ -761,16 +761,20 @@ Module                 Ports
                        ``frame[119:0]`` valid with it, tags ``frame_deliver``,
                        ``frame_first`` (first delivered frame after lock),
                        ``frame_count[31:0]``; RS feedback ``rs_valid``,
-                       ``rs_data[83:0]``, ``rs_header_ok``, ``rs_uncorrectable``,
-                       ``rs_corrected[2:0]``; DELAYF ``delay_loadn``, ``delay_move``,
-                       ``delay_direction``; re-centre ``recentre``, ``recentre_up``;
+                       ``rs_header_ok``, ``rs_uncorrectable``, ``rs_corrected[2:0]``
+                       and the corrected symbols ``rs_fix``, ``rs_fix_word[5:0]``,
+                       ``rs_fix_symbol[4:0]``, ``rs_fix_value[3:0]``; DELAYF
+                       ``delay_loadn``, ``delay_move``, ``delay_direction``;
+                       re-centre ``recentre``, ``recentre_up``;
                        config ``lane_disable``, ``realign``; status ``locked``,
                        ``delivering``, ``tap[6:0]``, ``offset[6:0]``,
                        ``relock_count[7:0]``; pulses ``lock_lost``, ``locked_event``
 ``rs_decoder``         ``in_valid``, ``in_frame[119:0]``, ``in_tag[TAG-1:0]``;
                        ``out_valid``, ``out_data[83:0]`` (corrected, still scrambled),
                        ``out_tag``, ``out_header_ok``, ``out_uncorrectable``,
-                       ``out_corrected[2:0]``. Fixed latency of at most 13 cycles,
+                       ``out_corrected[2:0]``, each corrected symbol on ``out_fix``,
+                       ``out_fix_word[5:0]``, ``out_fix_symbol[4:0]``,
+                       ``out_fix_value[3:0]``. Fixed latency of at most 13 cycles,
                        ``out_data`` held until the next ``in_valid``, one frame per 18
                        cycles
 ``elink_decoder``      frame in from ``rs_decoder`` (``in_valid``, ``in_data[83:0]``

@@ -23,18 +23,24 @@ Port                     Dir     Width    Use
 ``out_header_ok``        out     1        header equal to ``4'b0101``
 ``out_uncorrectable``    out     1        either codeword flagged
 ``out_corrected``        out     3        symbols corrected in both codewords, 0 to 4
+``out_fix``              out     1        steps 9 to 12, a root of a corrected codeword
+``out_fix_word``         out     6        word of the frame holding its symbol, one-hot
+``out_fix_symbol``       out     5        place of the symbol in the word, one-hot
+``out_fix_value``        out     4        bits corrected, the first sent in bit 3
 =======================  ======  =======  =============================================
 
 The data outputs are valid in the ``out_valid`` cycle and hold their values
-until the next ``in_valid``. The aligner reads ``out_data[83:42]`` for its
-edge votes in the five cycles after ``out_valid``, the last of which is the
-next ``in_valid`` cycle, so both the hold and the latency of 13 cycles are
-part of the contract. The elink decoder also reads ``out_data[79:50]`` in the
-fifth cycle after ``out_valid``. ``in_frame`` is sampled in the ``in_valid`` cycle
-only, but in that cycle it and ``in_valid`` also feed the first syndrome step
-through one Horner sum, so both should come straight from registers or
-shallow logic (in ``lane_slice`` they come from ``frame`` and a decode of the
-voted aligner state).
+until the next ``in_valid``. The elink decoder reads ``out_data[79:50]`` in
+the fifth cycle after ``out_valid``, so both the hold and the latency of 13
+cycles are part of the contract. The fix outputs name each root as it is
+applied, parity symbols included, for the aligner's edge votes. The words are
+the six 20-bit words of the frame, and symbol s is the (s + 1) mod 5-th of
+word (s + 1) / 5, after the header in word 0. The second root of a codeword
+with a single error names no symbol (``out_fix_symbol`` zero). ``in_frame`` is
+sampled in the ``in_valid`` cycle only, but in that cycle it and ``in_valid``
+also feed the first syndrome step through one Horner sum, so both should come
+straight from registers or shallow logic (in ``lane_slice`` they come from
+``frame`` and a decode of the voted aligner state).
 
 Schedule
 ^^^^^^^^
@@ -54,8 +60,8 @@ Step     Work
 5, 6     Codeword 0 enters the key-equation pipeline.
 7, 8     Codeword 1 enters. Each pipeline stage holds one codeword for two
          steps.
-9, 10    First and second root of codeword 0 applied to the frame register.
-         Its flags are kept at step 9.
+9, 10    First and second root of codeword 0 applied to the frame register
+         and named on the fix outputs. Its flags are kept at step 9.
 11, 12   The same for codeword 1. Count and flag of the frame are formed at
          step 11.
 13       ``out_valid``. The counter returns to 0.
@@ -79,9 +85,11 @@ Each codeword passes every stage twice, on two consecutive steps, and both
 passes carry the same flags. Stage 5 uses this to keep one root per pass, so
 one inverse and one multiplier serve both roots. Step 9 applies the root kept
 at step 8 (X1 of codeword 0), step 10 the one kept at step 9 (X2), and steps 11
-and 12 do the same for codeword 1. The root is kept as the locator X itself
-and matched against the constants alpha^i of the symbol positions, so no log
-table is needed.
+and 12 do the same for codeword 1. The root is kept as the place of its
+symbol in the frame, a one-hot word and a one-hot place in the word, looked
+up from the codeword and the locator X in a constant table in stage 4, so no
+log table is needed and a symbol is hit by an AND of one word bit and one
+place bit.
 
 An ``in_valid`` before step 13 is outside the contract. It restarts the counter
 at step 1, the frame in progress is lost without an ``out_valid``, and the new
@@ -397,7 +405,9 @@ Bench                Content                                                    
                      second error), 30,000 frames of 3 to 8 wrong symbols per
                      codeword, all 65,536 syndromes for both code lengths, 3,000
                      upsets in one controller copy, gaps, reset in mid-frame,
-                     48 restarts by an early ``in_valid`` in steps 1 to 12
+                     48 restarts by an early ``in_valid`` in steps 1 to 12;
+                     every frame's fix outputs in steps 9 to 12 against the
+                     symbols the golden decoder corrects, parity included
 ``tb_rs_decoder``    the same frames against ``frame_decode`` of the model         no mismatch
 with the model
 ``tb_secded72``      every single and double error on 8 words, single errors on    25,248 checks
@@ -413,8 +423,9 @@ Each bench was seen to fail on a planted fault: the range check, the Newton
 check, the start step and the parent voter in the RS benches, and a SECDED
 syndrome bound, a 5b/6b table entry and the K28 group inversion in the coding
 benches. The restart frames were seen to fail with the frame port OR-ed with
-the step decodes instead of taking priority. Descrambling is checked by the
-elink decoder's benches against the model, from a random sender scrambler
-state and with undelivered frames, and by the top-level bench. Its planted
-faults are listed with those benches. No gate-level simulation of these units
-was run.
+the step decodes instead of taking priority, and the check of the fix
+outputs with the symbol places rotated by one and with the roots of steps 9
+and 11 left out. Descrambling is checked by the elink decoder's benches
+against the model, from a random sender scrambler state and with undelivered
+frames, and by the top-level bench. Its planted faults are listed with those
+benches. No gate-level simulation of these units was run.

@@ -219,37 +219,68 @@ RS feedback
 ^^^^^^^^^^^
 
 The aligner expects one ``rs_valid`` per frame, between 1 and 13 cycles after
-``frame_valid`` (the decoder takes 13), with ``rs_data`` held until the next
-frame is loaded. A frame is good when its header is good (``rs_header_ok``)
-and neither codeword is uncorrectable (``rs_uncorrectable``). The feedback is
-registered in the triplicated state, so it arrives in cycles 3 to 15 and
-never meets the local header check of the presented frame, which is made in
-cycle 2 from a flag registered in cycle 1.
+``frame_valid`` (the decoder takes 13). A frame is good when its header is
+good (``rs_header_ok``) and neither codeword is uncorrectable
+(``rs_uncorrectable``). The feedback is registered in the triplicated state,
+so it arrives in cycles 3 to 15 and never meets the local header check of the
+presented frame, which is made in cycle 2 from a flag registered in cycle 1.
 
-The aligner also keeps data bits d[82:43] of the presented frame and compares
-them with the corrected data (``rs_data[83:42]``) when the result arrives. A
-bit that RS corrected was sampled near one of its edges. When it was sampled as the
-bit before it while the bit after it equals its own value, the sampling point
-is near the leading edge of the bit (an early vote). In the mirror case it is
-near the trailing edge (a late vote). A bit whose neighbours both differ from
-it gives no vote. An uncorrectable frame gives none either.
+A bit that RS corrected was sampled near one of its edges. When it was
+sampled as the bit before it while the bit after it equals its own value, the
+sampling point is near the leading edge of the bit (an early vote). In the
+mirror case it is near the trailing edge (a late vote). A bit whose neighbours
+both differ from it gives no vote. Each corrected bit is marked by the
+neighbour it equals, as leading when it equals the bit after it and as
+trailing when it equals the bit before it, so a steady error carries both
+marks. An uncorrectable frame gives no votes.
 
-The votes are taken over several cycles, because the tracking needs them once
-a frame. When a result arrives while the lane delivers, the aligner keeps
-whether the frame was correctable and whether a symbol was corrected. In the
-five cycles after ``rs_valid`` it then takes eight bits a cycle, d[43]
-first, reading the presented bits and ``rs_data`` in place. Each corrected
-bit is marked by the neighbour it equals, as leading when it equals the bit
-after it and as trailing when it equals the bit before it, so a steady error
-carries both marks. The two flags of the frame are registered in the
-triplicated input registers at the end of the fifth cycle, and the tracking
-acts on them in the sixth (see Tracking and re-centre for how they are read).
+Every symbol that the decoder corrects is classed, parity symbols included.
+The decoder names them one a cycle on the fix port, codeword 0 first:
 
-Both sources change at the end of the next ``frame_valid`` cycle, when the
-presented bits are loaded again and the decoder loads the next frame. With
-the decoder's latency of 13 cycles that cycle is the fifth after ``rs_valid``,
-which is why the aligner's contract ends at 13 cycles. Lock, loss and the
-header run still use the result in the cycle after ``rs_valid``.
+====================  =====  ================================================
+Port                  Width  Meaning
+====================  =====  ================================================
+``rs_fix``            1      a root of a corrected codeword
+``rs_fix_word``       6      word of the frame holding its symbol, one-hot
+``rs_fix_symbol``     5      place of the symbol in that word, one-hot, zero
+                             for the missing second root of a single error
+``rs_fix_value``      4      the bits corrected, the first sent in bit 3
+====================  =====  ================================================
+
+The words are the six 20-bit words read for the frame. Symbol s is the
+(s + 1) mod 5-th of word (s + 1) / 5, so word 0 starts with the header. The
+decoder names the symbols in its steps 9 to 12, the four cycles before
+``rs_valid``, and the aligner counts a name from the cycle after
+``frame_valid`` to the third cycle after ``rs_valid``.
+
+The aligner keeps a copy of the words it reads in 16 words of distributed RAM
+(five DPR16X4), two frames deep, so that the words of the frame being decoded
+survive the reads of the next one. A word is written at its read, to the slot
+given by bits 3, 2 and 0 of ``cycle``, which differ between the six reads of
+a frame period, and by the inverted parity of ``frame_count``. The frame is
+counted at cycle 0 of the period in which it is presented, so while its
+symbols are named the parity has turned and addresses the frame's words. The
+slot of a named word is registered with the place and the value, and in the
+next cycle the word is read and the symbol is taken out with the bit on
+either side. Inside the symbol the neighbours are taken as corrected and
+outside as sampled, which differs only where two adjacent symbols are both
+wrong. A neighbour in the next or the previous word is not looked up, so the
+first and the last bit of each word are not classed, because a steady error
+there, classed by one neighbour, would pass for a vote. Of the 116 bits under
+RS, 105 are classed.
+
+The marks are gathered in two flags, cleared at ``frame_valid``. When a result
+arrives while the lane delivers, the aligner keeps whether the frame was
+correctable and whether a symbol was corrected, and the flags are registered
+in the triplicated input registers at the end of the fifth cycle after
+``rs_valid``, so the tracking acts on them in the sixth (see Tracking and
+re-centre for how they are read). With the decoder's latency of 13 cycles
+that fifth cycle is the next ``frame_valid`` cycle, which is why the
+aligner's contract ends at 13 cycles. A name three cycles after a result at
+that latency is looked up in cycle 0 of the next period, the last cycle
+before ``frame_count`` counts the next frame and the parity turns again.
+Lock, loss and the header run use the result in the cycle after
+``rs_valid``.
 
 The engine counts errors per frame as a bad header, plus an uncorrectable
 frame, plus the corrected symbols (``rs_corrected``) during the eye scan.
@@ -441,7 +472,8 @@ tap moves away from it and never has to try a tap on the dirty side. The
 lane forms the votes of every frame and moves its own tap, and the engine
 decides the steps from the votes (see Tracking in the engine).
 
-Each frame result is classified by the corrected bits d[82:43]:
+Each frame result is classified by the bits that RS corrected (see RS
+feedback):
 
 * an early vote, a corrected bit that was sampled as its predecessor while
   its successor equals it,
@@ -466,10 +498,10 @@ direction, the lean, and decides as follows:
    vote and no late one asks for a step down at once, and the reverse for a
    step up. Once a step has been taken, a frame with corrected symbols and
    no contrary vote also asks for a step in the direction of the last one.
-   Corrections come about six times as often as votes (any of 116 bits can
-   be corrected, while 40 bits vote and one in two of them unambiguously), so
-   this trend gives warning earlier. It lapses after 64 periods without a
-   step, and every sign of noise ends it.
+   Corrections come about twice as often as votes (a wrong bit votes only
+   when exactly one of its neighbours equals it), so this trend gives warning
+   earlier. It lapses after 64 periods without a step, and every sign of
+   noise ends it.
 3. A step taken by rule 2 is taken back when a sign of noise follows within
    31 frames (``TRACK_DOUBT``), because the first errors of a link that turns
    noisy look like a vote.
@@ -690,46 +722,55 @@ frames. What limits the rate is how far
 drift carries the sampling point into the jitter before the first vote or
 correction. With jitter of peak J a point x inside it takes a wrong bit with
 probability x / 4J (the edge must pass it and the neighbouring bit must
-differ), and the frame has 116 bits that RS checks and 40 that can vote, one
-in two of them unambiguously. At a drift of v ps per frame the point is
-therefore sqrt(2 J v / 29) inside at the first correction. For J = 100 ps
-and 0.05 ps per frame (review finding 4) this is 0.6 ps, reached 12 frames
-after the jitter begins, where a symbol is wrong with a probability of 0.6 %
-and about one frame in 5,000 is beyond correction. The first approach after a
-lock has no trend and waits for a vote, about 1.4 ps inside (28 frames),
-where one frame in 400 is beyond correction. Checking all 82 inner data bits
-would bring the vote in at 1 ps, for another 110 LUT4 per lane. Because the
-calm rules wait 4 periods after every step, they follow at most 200 ps per
-768 frames (0.26 ps per frame, five times the rate of finding 4). Faster
-drift is left to the tally.
+differ), and the frame has 116 bits that RS checks, of which 105 are classed
+and vote when wrong unless both neighbours differ, one time in two. At a
+drift of v ps per frame the point is therefore sqrt(2 J v / 29) inside at the
+first correction. For J = 100 ps and 0.05 ps per frame (review finding 4)
+this is 0.6 ps, reached 12 frames after the jitter begins, where a symbol is
+wrong with a probability of 0.6 % and about one frame in 6,000 is beyond
+correction. The first approach after a lock has no trend and waits for a
+vote, about 0.9 ps inside (17 frames), where one frame in 2,000 is beyond
+correction. A simulation of the frame results of 5,000 approaches, with the
+two frames sampled before a step acts, puts a frame beyond correction into
+one first approach in 200 at J = 100 ps and one in 120 at 75 ps, against one
+in 600 for an approach with a trend at either jitter. Because the calm rules
+wait 4 periods after every step, they follow at most 200 ps per 768 frames
+(0.26 ps per frame, five times the rate of finding 4). Faster drift is left
+to the tally.
 
 On a noisy link the tally decides. A point x inside the jitter gives x / 8J
-unambiguous votes per voting bit, x / 20 per frame for J = 100 ps, so after t
-frames of drift at 0.05 ps per frame t^2 / 800 votes have come. At a BER of
-1e-3 random votes of each kind and signs of noise come at 0.01 per frame, and
-they take about 0.03 per frame off the tally. It reaches 10 after about 100
-frames, 5 ps inside, where a codeword is beyond correction with a
-probability of 5 %. A simulation of the frame results alone gives 5.3 ps
-on average and about three frames beyond correction per approach, which the
-unit testbench confirms (see Verification). The lane keeps lock throughout.
+unambiguous votes per classed bit, x / 7.6 per frame for J = 100 ps, so after
+t frames of drift at 0.05 ps per frame t^2 / 305 votes have come. At a BER of
+1e-3 random votes of each kind and signs of noise come at 0.025 per frame,
+and they take about 0.08 per frame off the tally. It reaches 10 after about
+70 frames, 3.4 ps inside, where a codeword is beyond correction with a
+probability of 2 %. The same simulation gives 2.8 ps on average and about one
+frame beyond correction per approach, which the unit testbench confirms (see
+Verification).
 
-Noise rejection. At a BER of 8e-3 the 40 voting bits take 0.32 errors per
-frame, 0.08 of each kind (early, late, steady, and ambiguous with both
-neighbours different), so 7.7 % of frames carry an early vote, 7.7 % a late
-one and 8.2 % a sign of noise. A frame that moves the tally moves it up with a
-probability of about 1/3 and down by two with 2/3, so each further level is
-reached about 1 + sqrt(3) = 2.7 times less often. A Markov chain of the tally
-over these frame results gives one false step in 370,000 frames (92 ms) at
-8e-3 and one in 1.3 million at 1e-3. A threshold of 8 would give one in 41,000
-at 8e-3. False steps go either way, so the tap wanders by about 200 ps x
-sqrt(N) after N of them, about 650 ps in one second at 8e-3. The calm rules
+Noise rejection. At a BER of 8e-3 the 105 classed bits take 0.84 errors per
+frame, 0.21 of each kind (early, late, steady, and ambiguous with both
+neighbours different), so 12.5 % of frames carry an early vote alone, 12.5 % a
+late one and 21.9 % a sign of noise. A frame that moves the tally moves it up
+with a probability of about 0.27 and down by two with 0.73, so each further
+level is reached about 3.5 times less often. A Markov chain of the tally, its
+lean included, over these frame results gives one false step in 700,000 frames
+(0.17 s) at 8e-3, 380,000 at 4e-3, 400,000 at 2e-3 and 590,000 at 1e-3. Over
+40 classed bits it would give 360,000, 450,000, 710,000 and 1.3 million: with
+every corrected bit classed, random votes come about two and a half times as
+often, and at a low BER a frame with one rarely carries a second error that
+would make it a sign of noise, so false steps are up to twice as frequent
+there. A threshold of 11 would give 2.5, 1.2, 1.2 and 1.7 million frames.
+False steps go either way, so the tap wanders by about 200 ps x sqrt(N) after
+N of them, about 480 ps in one second at 8e-3. A false step towards the edge
+that a drift is bringing near loses lock, which the unit testbench saw in 1 of
+96 runs of 90,000 frames at 1e-3 with drift (see Verification). The calm rules
 play no part on such a link, because 768 frames in a row without a sign of
-noise never occur (probability below 1e-28). At 1e-3 such a stretch comes
-about once in 800,000 frames, and a vote then steps before the next sign of
-noise in two cases of three. When a calm link turns noisy, the first frame
-with an event is a lone vote in 61 % of cases, and the step it asks for is
-taken back unless 31 frames pass without a sign of noise (7 % at 8e-3), so one
-onset in 23 leaves the tap 200 ps off.
+noise have a probability of about 1e-9 at 1e-3 and below 1e-80 at 8e-3. When a
+calm link turns noisy, the first frame with an event is a lone vote in 53 % of
+cases at 8e-3, and the step it asks for is taken back unless 31 frames pass
+without a sign of noise (0.05 %), so about one onset in 4,000 leaves the tap
+200 ps off.
 
 The header limits such a link before the tracking does. At 8e-3 a header is
 bad in 3.2 % of frames, and four in a row, a loss of lock, come once in about
@@ -795,14 +836,17 @@ tracking step, or the load flag during the FIFO restart. The input registers
 of the aligner hold the FIFO level test, the RS feedback (2 bits, none, bad
 header, header good with a codeword beyond correction, or good) and the engine
 bus of the last cycle, the leading and trailing flags of the last frame with
-the count of vote steps (3 bits, 1 when the flags are complete) and the two
-flags kept for them, and the held copies for the engine (``repaired``,
+the count to their registration (3 bits, 1 when the flags are complete) and
+the two flags kept for them, and the held copies for the engine (``repaired``,
 ``period`` and ``pending``). Those of the engine hold the queue requests of
-all lanes and the bus of the served lane. The partial votes and the header
-flag are plain data registers like the presented bits, because a flip there
-acts like a bit error on the link. The tracking age counts the results whose
-``period`` is set, taken from the plain ``frame_count``, so an upset there
-only moves the end of a trend by 256 frames.
+all lanes and the bus of the served lane. The copy of the words read, the
+registered symbol names, the partial votes and the header flag are plain
+data, because a flip there acts like a bit error on the link. The tracking
+age counts the results whose ``period`` is set, taken from the plain
+``frame_count``, so an upset there only moves the end of a trend by 256
+frames. The parity of ``frame_count`` also addresses the copy of the words,
+so a flip of its bit 0 makes the votes of at most two frames read the words
+of another frame.
 
 Each write copy's quiet flag and Gray count leave ``lane_fifo`` unvoted
 towards its own synchroniser. The triplication check sees the three copies
@@ -1111,6 +1155,9 @@ own. The IDDRX2F samples are taken at the sclk phase through a delay of 25 ps
 per tap, which the testbench follows from ``delay_loadn``, ``delay_move`` and
 ``delay_direction``, with Gaussian jitter (``--jitter``, rms) or jitter
 uniform up to a peak (``--jitter-peak``), and a slow drift of the data phase.
+The drift can start in a given frame period (``--drift-from``) and begin
+with a faster part (``--fast-drift``) that moves the phase by a given
+distance (``--fast-span``).
 Random bit errors can be put on the line (``--ber``) from a given frame period
 on (``--errors-from``). They are drawn from a generator of their own, so the
 data and the jitter stay those of the same run without errors.
@@ -1118,12 +1165,13 @@ A load by the capture side reaches the samples of the second capture cycle
 after it, as through the IDDRX2F register. A stand-in decoder compares each
 frame with the frames recently sent, symbol by symbol. It reports the header,
 counts the differing symbols as corrected when each codeword has at most two,
-returns the sent data as the corrected data, and reports the frame
-uncorrectable otherwise. It answers a fixed number of cycles after
-``frame_valid`` (``--latency``, 13 unless given, at most 13). Like the
-decoder, it shows the uncorrected data bits of a frame on ``rs_data`` from the
-cycle after its ``frame_valid`` until its result, so edge votes read too late
-see the wrong frame.
+and reports the frame uncorrectable otherwise. It answers a fixed number of
+cycles after ``frame_valid`` (``--latency``, 13 unless given, at most 13).
+Like the decoder, it names every symbol it corrects on the fix port, parity
+included, those of codeword 0 in the fourth and third cycles before its
+result and those of codeword 1 in the two cycles after them. With a latency
+below 5 the names start in the cycle after ``frame_valid`` and run up to
+three cycles past the result.
 
 Every run checks on every lane that:
 
@@ -1143,6 +1191,10 @@ Every run checks on every lane that:
 * after every loss the lane delivers again within the budget,
 * a drift run never loses lock, and with one lane it re-centres at least
   once,
+* an approach run (``--test approach``) never loses lock, and the lane
+  meets its first edge after the fast part of the drift: no delivered frame
+  has a sampling error and the tap does not move before then, and the first
+  tracking step comes at least 200 frame periods before the end of the run,
 * a run with line errors never loses lock,
 * where a case gives ``--centre-limit``, every delivered frame from the start
   of the errors is sampled within that distance of the eye centre, which the
@@ -1183,15 +1235,18 @@ data edge at the start     jitter 100 ps                   20     slowest delive
 drift, data later          jitter 60 ps, +0.03, 3.6 ns     4      no loss, 1 or 2 re-centres
 drift, data earlier        jitter 60 ps, -0.03, 3.6 ns     4      no loss, 1 or 2 re-centres
 drift, bounded jitter      100 ps peak, +0.05, 4.5 ns      24     no loss, 1 or 2 re-centres
-drift, bounded jitter      100 ps peak, -0.05, 4.5 ns      24     3 runs with one uncorrectable
+drift, bounded jitter      100 ps peak, -0.05, 4.5 ns      24     1 run with one uncorrectable
                                                                   frame, no loss of lock, 1 or 2
                                                                   re-centres
+first approach             75 ps peak, 700 ps at 0.5,      800    no uncorrectable frame
+                           then 0.05 into the edge
 line errors                BER 8e-3 from frame 1,500,      15     no loss, nothing damaged, at
-                           30,000 frames                          most 250 ps from the eye centre
-line errors and drift      BER 1e-3, 100 ps peak, +0.05,   8      no loss, 1 or 2 re-centres, 30
-                           4.5 ns                                 to 74 frames damaged
-line errors and drift      BER 1e-3, 100 ps peak, -0.05,   8      no loss, 1 or 2 re-centres, 33
-                           4.5 ns                                 to 71 frames damaged
+                           30,000 frames                          most 195 ps from the eye centre
+line errors and drift      BER 1e-3, 100 ps peak, +0.05,   8      no loss, 1 or 2 re-centres, 10
+                           4.5 ns                                 to 21 frames damaged
+line errors and drift      BER 1e-3, 100 ps peak, -0.05,   8      1 run with a loss of lock, 0 to
+                           4.5 ns                                 2 re-centres, 9 to 25 frames
+                                                                  damaged
 drift with upsets          jitter 60 ps, +0.05, 2,000      2      no loss, outputs identical,
                            flips over 60,000 frames               1 re-centre each
 FIFO underflow, overflow   clock stopped for 20 words      1+1    lock lost, delivery again
@@ -1207,19 +1262,27 @@ sixteen lanes drifting     jitter 60 ps, 0.005, 600 ps     2      no loss
 =========================  ==============================  =====  =============================
 
 In the drift runs no delivered frame was out of order or missing, and no
-re-centre lost a frame or left one uncorrectable. With bounded jitter 3 of
-the 48 runs of 90,000 frames delivered one uncorrectable frame, two of them
-on the first approach of an edge, before any trend, and one on a later one.
-Checking all 82 inner data bits for votes gave 2 such frames in 120 runs
-against 6 with the 40 bits used. About one delivered frame in 45,000 had a
-bad header with intact codewords, because tracking holds the sampling point
-where the first errors appear.
+re-centre lost a frame or left one uncorrectable. With bounded jitter 1 of
+the 48 runs of 90,000 frames delivered one uncorrectable frame (seed 4301 of
+the early case). It came on a later approach, in the first frame of that
+approach with any error, which no rule driven by errors can prevent. About
+one delivered frame in 47,000 had a bad header, because tracking holds the
+sampling point where the first errors appear. The first-approach case was
+run with a drift profile that the testbench does not keep (one lane, the
+drift starting at frame 1,000, 12,000 frames, both directions, seeds 9000
+to 9399).
 
 With line errors the offset from the eye centre is mostly the scan's own.
-Over the 430,000 frames with errors of the first case the tally took one
-false step and one onset step was kept, against 1.2 and 0.6 expected. The
-damaged frames of the drift runs come from the approaches, between 30 and
-74 over about 19 approaches a run, which matches the estimate under Budgets.
+Over the 430,000 frames with errors of the first case the tally took no
+false step, against 0.6 expected, and 7 of the 15 onsets of errors stepped
+on a lone vote and were taken back. The damaged frames of the drift runs
+come from the approaches, between 9 and 25 over about 20 approaches a run,
+which matches the estimate under Budgets. Seed 4305 of the early case lost
+lock at frame 53,399, a false step of the tally: the line errors gave 13
+early votes and no late vote or sign of noise in 170 frames, while the
+sampling point sat 65 ps short of the jitter at the edge that the drift was
+bringing near, and the step of 200 ps took it past that edge. Over 48 seeds
+of each direction (96 runs) this was the only loss of lock.
 Seed 8000 of the first case lost lock once on four bad headers in a row with
 the tap where it had locked, which the header rule gives about once in a
 million frames at that BER, and is left out of the list. The tracking of the
@@ -1251,21 +1314,6 @@ it should. A planted aligner that stretched a frame period while delivering
 was caught by the frame spacing check. Of the long list only
 ``drift_bounded_early`` was run again, and it fails on the same three seeds
 as before (4301, 4305 and 4319), each with one uncorrectable frame.
-
-The frame results of seed 4305 show the cause. The lane delivers from frame
-457 with the tap at 40 and has taken no tracking step when the jitter first
-reaches the sampling point at frame 18,686. Without a trend only an
-unambiguous vote of the 40 voting bits can start a step. In the next 44
-frames RS corrects 20 symbols and two headers are bad, but most wrong bits
-lie outside d[82:43], and the four inside before frame 18,729 each have both
-neighbours different from them, so none votes. Near an edge such an
-isolated bit goes wrong as often as a bit with one differing neighbour, and
-it never votes. The first votes (late, two bits) come
-from frame 18,729, and their step starts while frame 18,730, already sampled
-at tap 40, carries three wrong symbols in one codeword. The miss therefore follows from
-the vote rule on a first approach, where corrections outside the voting bits
-and ambiguous wrong bits give no direction, and not from the timing of the
-votes.
 
 With the bit slip (see Bit slip in the capture) the short, long and planted
 lists were run again, each seed as a run of its own (``make -C tb/unit/lane
@@ -1308,7 +1356,8 @@ early in every dropping pass, and a check of the capture alone (one sample
 dropped or repeated per slip at every ``position``, ``delay_loadn`` high) are
 not written.
 
-Not covered here: the RS decoder itself (the stand-in only compares symbols),
+Not covered here: the RS decoder itself (the stand-in only compares symbols,
+and the decoder's own bench checks the symbols it names on the fix port),
 the real DELAYF step and its direction, which are assumed, the round trip of
 the engine buses through ``lane_slice`` and ``fla_core``, and a four-state run
 of the reset behaviour.
@@ -1318,12 +1367,12 @@ Tracking in the engine
 
 The tracking decision of Tracking and re-centre is made in ``align_engine``
 for all sixteen lanes. The lane keeps what needs its own data or pins: the
-edge votes (they read the presented bits and ``rs_data`` in place), the
-DELAYF pins and ``tap``, the step of 8 taps once it is told to make it, and
-the re-centre request with its load count. The engine keeps, per lane, the 22
-bits that the decision reads and writes, and it decides for one lane per core
-cycle. The eye scan is unchanged and runs beside the tracking with its own
-lane pointer.
+edge votes (they read the lane's copy of the words and the decoder's names),
+the DELAYF pins and ``tap``, the step of 8 taps once it is told to make it,
+and the re-centre request with its load count. The engine keeps, per lane, the
+22 bits that the decision reads and writes, and it decides for one lane per
+core cycle. The eye scan is unchanged and runs beside the tracking with its
+own lane pointer.
 
 Visit schedule. A 4-bit ``visit`` pointer in the engine steps through the
 lanes one per cycle and wraps, so every lane is visited every 16 cycles. A
@@ -1471,10 +1520,8 @@ Effect on the drift rules of Tracking and re-centre and of Budgets:
 * Depth at the first correction. The step comes one frame later at most, so
   at v ps per frame the sampling point goes v further into the jitter,
   0.05 ps at the 0.05 ps per frame of review finding 4. This is small next
-  to the 0.6 ps of a trend step, the 1.4 ps of a first approach and the
-  5.3 ps of a tally step. The misses of ``drift_bounded_early`` come from the
-  vote rule on a first approach (see Verification), and this change neither
-  causes nor fixes them.
+  to the 0.6 ps of a trend step, the 0.9 ps of a first approach and the
+  3 ps of a tally step (see Budgets).
 * Re-centre. The guard test uses ``low`` and ``high`` at the visit. The tap
   of a delivering lane moves only on the engine's command, so it cannot
   change between the visit and the command. The lane toggles ``recentre``

@@ -282,8 +282,8 @@ module align_engine
   // noise, and a step needs TRACK_TALLY net. On a calm link, with no step and
   // no noise for TRACK_CALM periods, one vote asks for a step, and once a step
   // has shown the direction of the drift a correction without a contrary vote
-  // counts for that direction too, because corrections come about six times
-  // as often as votes. Noise within TRACK_DOUBT frames of such a step takes
+  // counts for that direction too, because corrections come about twice as
+  // often as votes. Noise within TRACK_DOUBT frames of such a step takes
   // it back, since the first errors of a noisy link look like a vote. The
   // trend lapses after 64 x 256 frames without a step, long before a drift
   // could carry the sampling point across the eye to the other edge.

@@ -21,10 +21,13 @@ module lane_align
 
   // RS FEEDBACK
   input  logic                        rs_valid,
-  input  logic [83:42]                rs_data,        // corrected d[83:42]
   input  logic                        rs_header_ok,
   input  logic                        rs_uncorrectable,
   input  logic [2:0]                  rs_corrected,
+  input  logic                        rs_fix,         // a corrected symbol, one a cycle
+  input  logic [5:0]                  rs_fix_word,    // its word in the frame, one-hot
+  input  logic [4:0]                  rs_fix_symbol,  // its place in the word, one-hot
+  input  logic [3:0]                  rs_fix_value,   // the bits flipped, the first sent at 3
 
   // DELAYF
   output logic                        delay_loadn,
@@ -83,62 +86,81 @@ module lane_align
   // The bits that RS corrected show which data edge the sampling point is
   // near. A corrected bit that was sampled as its predecessor, while its
   // successor is equal to it, was taken before its leading edge had passed,
-  // and the reverse near the trailing edge. d[83] is sent first. Only d[82:43]
-  // vote, which halves the logic and delays the first step of a lock a little.
-  // A corrected bit equal to both its neighbours cannot come from the sampling
-  // point, so it marks random errors on the link. Each bit is classed only by
-  // the neighbour it equals, so a steady bit counts on both sides, and a frame
-  // with both kinds is noise.
+  // and the reverse near the trailing edge. A corrected bit equal to both its
+  // neighbours cannot come from the sampling point, so it marks random errors
+  // on the link. Each bit is classed only by the neighbour it equals, so a
+  // steady bit counts on both sides, and a frame with both kinds is noise.
   //
-  // The votes are needed once a frame, so they are taken eight bits a cycle,
-  // d[43] first, in the five cycles after the result. The presented bits and
-  // rs_data are read in place. Both hold until the end of the next frame_valid
-  // cycle, which is five cycles after a result with the decoder's latency of
-  // 13, so a longer latency is outside the contract.
-  logic [82:43] presented;
-  logic [2:0]   group;
-  logic [7:0]   sampled;        // presented bits of the group
-  logic [9:0]   corrected;      // corrected bits of the group and one either side
-  logic [7:0]   wrong;
-  logic [7:0]   after_change;   // differs from the bit sent before it
-  logic [7:0]   before_change;  // differs from the bit sent after it
-  logic [1:0]   seen;           // leading and trailing in the steps so far
-  logic [7:0]   leading_bits;
-  logic [7:0]   trailing_bits;
+  // Every symbol that the decoder corrects votes, parity included. The
+  // decoder names one a cycle by its word and place in the frame, with the
+  // bits it flips, and the symbol is looked up in a copy of the words read for
+  // the frame. The copy holds two frames, so that the frame being decoded
+  // survives the reads of the next one. Neighbours inside the symbol are
+  // taken as corrected and those outside as sampled. A neighbour in another
+  // word is not looked up, so the first and the last bit of a word are not
+  // classed. Classed by one neighbour only, a steady error there would pass
+  // for a vote.
+  logic [19:0] words [16];      // by frame parity and read cycle
+  logic [3:0]  write_slot;
+  logic [2:0]  slot;
+  logic        fix_due;
+  logic [2:0]  fix_slot;
+  logic [4:0]  fix_symbol;
+  logic [3:0]  fix_value;
+  logic [19:0] fix_word;
+  logic [5:0]  line;            // corrected symbol and the sampled bit either side, first sent at 5
+  logic [3:0]  classed;         // corrected bits with both neighbours known
+  logic        leading_fix;
+  logic        trailing_fix;
+  logic [1:0]  seen;            // leading and trailing of the symbols so far
 
-  always_ff @(posedge clk) begin
-    if (frame_valid) presented <= frame[114:75];
-  end
-
-  assign group = VOTE_STEPS + 3'd1 - feed.judge;
+  // The six read cycles of a frame period differ in cycle bits 3, 2 and 0.
+  function automatic logic [2:0] word_slot(input int word);
+    int cycle;
+    cycle = 1 + 3 * word;
+    return 3'((cycle >> 1 & 6) | (cycle & 1));
+  endfunction
 
   always_comb begin
-    sampled   = '0;
-    corrected = '0;
-    for (int g = 0; g < 5; g++) begin
-      if (group == 3'(g)) begin
-        sampled   = presented[43 + 8 * g +: 8];
-        corrected = rs_data[42 + 8 * g +: 10];
-      end
-    end
+    slot = '0;
+    for (int w = 0; w < 6; w++)
+      if (rs_fix_word[w]) slot |= word_slot(w);
   end
 
-  assign wrong         = sampled ^ corrected[8:1];
-  assign after_change  = corrected[9:2] ^ corrected[8:1];
-  assign before_change = corrected[8:1] ^ corrected[7:0];
-  assign leading_bits  = wrong & ~before_change;
-  assign trailing_bits = wrong & ~after_change;
+  always_ff @(posedge clk) begin
+    fix_due    <= rs_fix && rs_fix_symbol != '0;
+    fix_slot   <= slot;
+    fix_symbol <= rs_fix_symbol;
+    fix_value  <= rs_fix_value;
+  end
+
+  // The words of a frame are read while frame_count holds the number of the
+  // frame before, and looked up after it has counted the frame.
+  assign write_slot = {!frame_count[0], s.cycle[3:2], s.cycle[0]};
+  assign fix_word   = words[{frame_count[0], fix_slot}];
+
+  always_comb begin
+    line = ({6{fix_symbol[0]}} & {1'b0, fix_word[19:15]}) | ({6{fix_symbol[1]}} & fix_word[16:11])
+         | ({6{fix_symbol[2]}} & fix_word[12:7]) | ({6{fix_symbol[3]}} & fix_word[8:3])
+         | ({6{fix_symbol[4]}} & {fix_word[4:0], 1'b0});
+    line[4:1] = line[4:1] ^ fix_value;
+  end
+
+  assign classed      = fix_value & {!fix_symbol[0], 2'b11, !fix_symbol[4]};
+  assign leading_fix  = |(classed & ~(line[4:1] ^ line[3:0]));
+  assign trailing_fix = |(classed & ~(line[4:1] ^ line[5:2]));
 
   always_ff @(posedge clk) begin
-    if (rs_valid) seen <= '0;
-    else          seen <= seen | {|leading_bits, |trailing_bits};
+    if (frame_valid)  seen <= '0;
+    else if (fix_due) seen <= seen | {leading_fix, trailing_fix};
   end
 
   // INPUT REGISTERS
   // The RS feedback and the engine bus are registered inside the copies, so
-  // an upset there is outvoted like one in the state. The vote steps count
-  // judge down from VOTE_STEPS + 1 to 2, and judge is 1 in the cycle after
-  // the votes are registered.
+  // an upset there is outvoted like one in the state. judge counts down from
+  // VOTE_STEPS + 1 after the result, the votes are registered when it is 2,
+  // and it is 1 in the cycle after. A symbol named as late as three cycles
+  // after the result is still counted.
   //
   // The flags of a delivered frame are held for the engine until the next
   // frame's flags, and pending is set with them. A take in the first cycle
@@ -154,8 +176,8 @@ module lane_align
     feed_next.usable     = rs_valid ? !rs_uncorrectable : feed.usable;
     feed_next.corrected  = rs_valid ? !rs_uncorrectable && rs_corrected != 3'd0 : feed.corrected;
     feed_next.judge      = (rs_valid && delivering) ? VOTE_STEPS + 3'd1 : (feed.judge != 3'd0) ? feed.judge - 3'd1 : 3'd0;
-    feed_next.leading    = feed.judge == 3'd2 ? feed.usable && (seen[1] || leading_bits != 8'd0) : feed.leading;
-    feed_next.trailing   = feed.judge == 3'd2 ? feed.usable && (seen[0] || trailing_bits != 8'd0) : feed.trailing;
+    feed_next.leading    = feed.judge == 3'd2 ? feed.usable && seen[1] : feed.leading;
+    feed_next.trailing   = feed.judge == 3'd2 ? feed.usable && seen[0] : feed.trailing;
     feed_next.repaired   = feed.judge == 3'd2 ? feed.corrected : feed.repaired;
     feed_next.period     = feed.judge == 3'd2 ? frame_count[7:0] == 8'd0 : feed.period;
     feed_next.pending    = delivering && (feed.judge == 3'd2 || (feed.pending && !take));
@@ -412,6 +434,10 @@ module lane_align
   always_ff @(posedge clk) begin
     if (reset)      assembly <= '0;
     else if (rd_en) assembly <= {assembly[99:0], rd_word};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_en) words[write_slot] <= rd_word;
   end
 
   always_ff @(posedge clk) begin

@@ -50,7 +50,7 @@ package lane_pkg;
   localparam logic [5:0] TRACK_CALM    = 6'd4;       // 256-frame periods without a step or noise before one vote steps
   localparam logic [4:0] TRACK_DOUBT   = 5'd31;      // frames after such a step in which noise takes it back
   localparam logic [3:0] LOAD_WAIT     = 4'd10;      // core cycles until the capture side has loaded the tap
-  localparam logic [2:0] VOTE_STEPS    = 3'd5;       // cycles to take the edge votes, eight bits each
+  localparam logic [2:0] VOTE_STEPS    = 3'd5;       // cycles from the RS result to the registered edge votes
 
   // RS FEEDBACK CODES
   localparam logic [1:0] FED_NONE   = 2'd0;

@@ -17,7 +17,11 @@ module rs_decoder
   output logic           out_header_ok,
   output logic           out_uncorrectable,
   output logic [2:0]     out_corrected,
-  output logic           out_codeword_failed    // steps 9 and 11, one pulse per flagged codeword
+  output logic           out_codeword_failed,   // steps 9 and 11, one pulse per flagged codeword
+  output logic           out_fix,               // steps 9 to 12, a root of a corrected codeword
+  output logic [5:0]     out_fix_word,          // word of the frame holding its symbol, one-hot
+  output logic [4:0]     out_fix_symbol,        // symbol in that word, one-hot, zero for no symbol
+  output logic [3:0]     out_fix_value
 );
 
   // STEP SEQUENCING
@@ -209,32 +213,55 @@ module rs_decoder
   // Every codeword passes this stage twice, on an even and then an odd step,
   // with the same flags. The even pass keeps X1 and its value for steps 9 and
   // 11, the odd pass X2 for steps 10 and 12. The Forney values of a word that
-  // passes the checks are never zero, so they are not tested.
-  logic       second;
-  logic [3:0] locator;
-  logic [3:0] value;
-  logic       roots_inside;
-  logic       word_ok;
-  logic [3:0] k4_locator;
-  logic [3:0] k4_value;
-  logic       k4_double;
-  logic       k4_fix;
-  logic       k4_fail;
-  logic       k4_codeword;
+  // passes the checks are never zero, so they are not tested. The root is kept
+  // as the place of its symbol among the six 20-bit words of the frame, which
+  // both the correction and the aligner's edge votes use.
+  logic        second;
+  logic [3:0]  locator;
+  logic [3:0]  value;
+  logic        roots_inside;
+  logic        word_ok;
+  logic [10:0] place;
+  logic [5:0]  k4_word;
+  logic [4:0]  k4_symbol;
+  logic [3:0]  k4_value;
+  logic        k4_double;
+  logic        k4_fix;
+  logic        k4_fail;
+
+  // Word and symbol of each codeword and locator, one-hot, zero where no
+  // symbol lies. Symbol s is the (s + 1) % 5-th of word (s + 1) / 5, after the
+  // header in word 0.
+  function automatic logic [32*11-1:0] symbol_places();
+    logic [32*11-1:0] places;
+    int               start;
+    places = '0;
+    for (int codeword = 0; codeword < 2; codeword++) begin
+      for (int position = 0; position < 15; position++) begin
+        start = 29 - 2 * position - codeword;    // symbol plus one
+        if (start >= 1)
+          places[(16 * codeword + int'(gf_exp(position))) * 11 +: 11] = {6'(1 << (start / 5)), 5'(1 << (start % 5))};
+      end
+    end
+    return places;
+  endfunction
+
+  localparam logic [32*11-1:0] PLACES = symbol_places();
 
   assign second = step[0];
   assign locator = second ? k3_x1 ^ k3_l1 : k3_x1;
   assign value = k3_a ^ gf_mul(k3_b, gf_inv(locator));
   assign roots_inside = !k3_codeword || (k3_x1 != gf_exp(14) && (k3_x1 ^ k3_l1) != gf_exp(14));
   assign word_ok = k3_ok && roots_inside;
+  assign place = PLACES[{k3_codeword, locator} * 11 +: 11];
 
   always_ff @(posedge clk) begin
-    k4_locator <= locator;
+    k4_word <= place[10:5];
+    k4_symbol <= place[4:0];
     k4_value <= value;
     k4_double <= k3_double;
     k4_fix <= !k3_zero && word_ok;
     k4_fail <= !k3_zero && !word_ok;
-    k4_codeword <= k3_codeword;
   end
 
   // CORRECTION
@@ -245,9 +272,8 @@ module rs_decoder
 
   assign apply_enable = applying && k4_fix;
 
-  // Even symbols belong to codeword 0, odd ones to codeword 1.
   for (genvar s = 0; s < 21; s++) begin : symbol_hit
-    assign hit[s] = apply_enable && (k4_codeword == s[0]) && k4_locator == gf_exp(14 - (s + 1) / 2);
+    assign hit[s] = apply_enable && k4_word[(s + 1) / 5] && k4_symbol[(s + 1) % 5];
   end
 
   always_ff @(posedge clk) begin
@@ -291,5 +317,12 @@ module rs_decoder
   assign out_uncorrectable = uncorrectable;
   assign out_corrected = corrected;
   assign out_codeword_failed = (first_store || second_store) && k4_fail;
+
+  // The roots as applied, parity symbols included, for the aligner's edge
+  // votes.
+  assign out_fix = apply_enable;
+  assign out_fix_word = k4_word;
+  assign out_fix_symbol = k4_symbol;
+  assign out_fix_value = k4_value;
 
 endmodule

@@ -105,6 +105,10 @@ module lane_slice (
   logic         rs_uncorrectable;
   logic [2:0]   rs_corrected;
   logic         rs_codeword_failed;
+  logic         rs_fix;
+  logic [5:0]   rs_fix_word;
+  logic [4:0]   rs_fix_symbol;
+  logic [3:0]   rs_fix_value;
   logic         locked;
   logic         delivering;
   logic [6:0]   tap;
@@ -115,7 +119,8 @@ module lane_slice (
 
   lane_align align (.clk(clk_core), .reset(rst_core), .rd_en, .rd_word, .rd_level, .rd_error,
                     .restart, .frame_valid, .frame, .frame_deliver, .frame_first, .frame_count,
-                    .rs_valid, .rs_data(rs_data[83:42]), .rs_header_ok, .rs_uncorrectable, .rs_corrected,
+                    .rs_valid, .rs_header_ok, .rs_uncorrectable, .rs_corrected, .rs_fix, .rs_fix_word,
+                    .rs_fix_symbol, .rs_fix_value,
                     .delay_loadn(align_loadn), .delay_move, .delay_direction, .recentre, .recentre_up, .slip,
                     .lane_disable, .realign, .locked, .delivering,
                     .tap, .offset, .relock_count, .lock_lost, .locked_event,
@@ -129,7 +134,9 @@ module lane_slice (
                             .out_valid(rs_valid), .out_data(rs_data), .out_tag(rs_tag),
                             .out_header_ok(rs_header_ok), .out_uncorrectable(rs_uncorrectable),
                             .out_corrected(rs_corrected),
-                            .out_codeword_failed(rs_codeword_failed));
+                            .out_codeword_failed(rs_codeword_failed), .out_fix(rs_fix),
+                            .out_fix_word(rs_fix_word), .out_fix_symbol(rs_fix_symbol),
+                            .out_fix_value(rs_fix_value));
 
   // DESCRAMBLING AND ELINK DECODING
   logic        step_valid;

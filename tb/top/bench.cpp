@@ -86,7 +86,10 @@ void Lane::setup(int lane, const LaneSettings& lane_settings, uint64_t seed) {
 double Lane::phase(uint64_t time) const {
     double us = double(time) / FS_PER_US;
     double drifting = std::clamp(us, settings.drift_start_us, settings.drift_stop_us) - settings.drift_start_us;
-    return settings.phase_fs + settings.drift_fs_per_us * drifting;
+    if (settings.fast_drift_fs_per_us == 0)
+        return settings.phase_fs + settings.drift_fs_per_us * drifting;
+    double fast = std::min(drifting, settings.fast_drift_fs / std::fabs(settings.fast_drift_fs_per_us));
+    return settings.phase_fs + settings.fast_drift_fs_per_us * fast + settings.drift_fs_per_us * (drifting - fast);
 }
 
 int Lane::value(uint64_t time) {

@@ -51,6 +51,8 @@ struct LaneSettings {
     double drift_fs_per_us = 0;
     double drift_start_us = 0;
     double drift_stop_us = 1e12;
+    double fast_drift_fs_per_us = 0;    // from drift_start_us, ahead of drift_fs_per_us
+    double fast_drift_fs = 0;           // phase moved at that rate
     double jitter_fs = 0;               // peak, uniform
     bool slow_control = false;
     fla::ErrorSpec errors;

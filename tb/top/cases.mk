@@ -12,7 +12,7 @@ LONG_RUNS := $(SMOKE_RUNS) startup:plain finding2_pause:plain finding4_drift:pla
 	finding9_realign:plain finding11_merge_idle:plain reset_domains:plain reset_board:plain \
 	reset_clock_loss:plain reset_capture_age:plain registers:plain flash_image:plain finding3_stats_burst:plain \
 	block_end_flushed:plain block_end_1013:plain block_end_lengths:plain \
-	flush_write_open:plain
+	flush_write_open:plain drift_first_approach:plain
 
 # Full-length rate runs, outside CI. Each takes 15 to 20 minutes on one core.
 RATES_RUNS := rates_full:plain rates_pause_full:plain rates_clock_loss:plain rates_chunks_four:plain \

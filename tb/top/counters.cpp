@@ -81,6 +81,18 @@ std::vector<Check> check_statistics(const Case& test, const std::vector<CommandR
     uint64_t exact_from = uint64_t(test.number("stats_exact_from_us", 1e9) * FS_PER_US);
     std::array<int, 11> reads{}, exact{}, wrong{};
     int not_exact = 0, monitor_commands = 0;
+
+    // Rows that must read zero whatever the model counts
+    std::array<bool, 11> zero_row{};
+    std::array<int, 11> zero_reads{}, not_zero{};
+    if (test.has("stats_zero_rows"))
+        for (const auto& value : test.settings.at("stats_zero_rows")) {
+            int row = std::stoi(value);
+            if (row >= 0 && row < 11)
+                zero_row[size_t(row)] = true;
+            else
+                checks.push_back({false, "stats_zero_rows names a lane row (" + value + ")"});
+        }
     bool unmodelled = false;
 
     for (const auto& command : commands) {
@@ -142,6 +154,10 @@ std::vector<Check> check_statistics(const Case& test, const std::vector<CommandR
             for (size_t count = first; count <= last; count++)
                 allowed.push_back(count);
         }
+        if (zero_row[size_t(row)]) {
+            zero_reads[size_t(row)]++;
+            not_zero[size_t(row)] += status != 0 || value != 0;
+        }
         low = allowed.front();
         high = allowed.back();
         bool ok = status == 0 && std::find(allowed.begin(), allowed.end(), uint64_t(value)) != allowed.end();
@@ -167,6 +183,14 @@ std::vector<Check> check_statistics(const Case& test, const std::vector<CommandR
                               ") equal to the model in " + std::to_string(reads[size_t(row)]) + " reads, " +
                               std::to_string(exact[size_t(row)]) + " with one possible value (" +
                               std::to_string(wrong[size_t(row)]) + " differ)"});
+    }
+    for (int row = 0; row < 11; row++) {
+        if (!zero_row[size_t(row)])
+            continue;
+        checks.push_back({zero_reads[size_t(row)] > 0 && not_zero[size_t(row)] == 0,
+                          "statistics row " + std::to_string(row) + " (" + row_names[size_t(row)] + ") reads zero (" +
+                              std::to_string(zero_reads[size_t(row)]) + " reads, " +
+                              std::to_string(not_zero[size_t(row)]) + " not zero)"});
     }
     checks.push_back({total > 0 && !unmodelled,
                       "statistics counters read (" + std::to_string(total) + ") on lanes the model follows" +

@@ -25,6 +25,7 @@ int probe_lane = -1;
 bool probing = true;
 std::array<int, 16> lane_tap{};
 std::array<std::vector<uint64_t>, 16> tap_loads;    // times of jumps by more than one tap
+std::array<std::vector<uint64_t>, 16> tap_moves;    // times of single tap moves
 uint64_t sim_time = 0;
 }  // namespace
 
@@ -48,6 +49,8 @@ extern "C" void fla_sim_delayf_tap(int id, int tap) {
         return;
     if (std::abs(tap - lane_tap[size_t(lane)]) > 1)
         tap_loads[size_t(lane)].push_back(sim_time);
+    else if (tap != lane_tap[size_t(lane)])
+        tap_moves[size_t(lane)].push_back(sim_time);
     lane_tap[size_t(lane)] = tap;
 }
 
@@ -213,6 +216,8 @@ int main(int argc, char** argv) {
         lane_settings.drift_fs_per_us = test.number("drift_ps_per_us", 0, size_t(n)) * 1000;
         lane_settings.drift_start_us = test.number("drift_start_us", 0);
         lane_settings.drift_stop_us = test.number("drift_stop_us", 1e12);
+        lane_settings.fast_drift_fs_per_us = test.number("fast_drift_ps_per_us", 0, size_t(n)) * 1000;
+        lane_settings.fast_drift_fs = test.number("fast_drift_ps", 0) * 1000;
         lane_settings.slow_control = test.number("slow_control", 0, size_t(n)) != 0;
         lane_settings.chunk_rate_hz = test.number("chunk_rate_hz", 0);
         lane_settings.comma_chunks = int(test.number("comma_chunks", 8));
@@ -1441,7 +1446,7 @@ int main(int argc, char** argv) {
                 double sample = std::fmod(-lane.phase(0) - delay + 1e9 * LANE_UI, double(LANE_UI));
                 double margin = std::min(sample, double(LANE_UI) - sample) - lane.settings.jitter_fs;
                 begin = end;
-                if (end < start + 2400 || lane.settings.drift_fs_per_us != 0)
+                if (end < start + 2400 || lane.settings.drift_fs_per_us != 0 || lane.settings.fast_drift_fs_per_us != 0)
                     continue;
                 if (margin <= 50000) {
                     skipped++;
@@ -1663,11 +1668,14 @@ int main(int argc, char** argv) {
     // event names, with the frame before it passed undelivered to seed the
     // descrambler.
     double tail_frames = tail_us * FS_PER_US / double(FRAME_PERIOD);
-    std::set<int> expect_relock, expect_recentre;
+    std::set<int> expect_relock, expect_recentre, expect_tracking;
     for (const auto& value : test.settings["expect_relock"])
         expect_relock.insert(std::stoi(value));
     for (const auto& value : test.settings["expect_recentre"])
         expect_recentre.insert(std::stoi(value));
+    for (const auto& value : test.settings["expect_tracking"])
+        expect_tracking.insert(std::stoi(value));
+    double tracking_from_us = test.number("tracking_from_us", 0);
     int max_align_frames = int(test.number("max_align_frames", 1000));
     int max_startup_frames = int(test.number("max_startup_frames", 40080));
     uint64_t compared_blocks = 0, compared_bytes = 0, compared_flushed = 0, missing_tail = 0;
@@ -1842,6 +1850,23 @@ int main(int argc, char** argv) {
                                                 [&](uint64_t at) { return at > first_lock.time; }));
             failure.check(loads > 0, "lane " + std::to_string(n) + " re-centred after its first lock (" +
                                          std::to_string(loads) + " loads of the delay)");
+        }
+
+        // The first tracking step or re-centre after the first lock shows
+        // that the drift has brought the lane to an edge, and when.
+        if (expect_tracking.count(n)) {
+            uint64_t first_move = UINT64_MAX;
+            for (const auto* times : {&tap_moves[size_t(n)], &tap_loads[size_t(n)]})
+                for (uint64_t at : *times)
+                    if (at > first_lock.time)
+                        first_move = std::min(first_move, at);
+            bool moved = first_move != UINT64_MAX;
+            failure.check(moved && double(first_move) >= tracking_from_us * FS_PER_US,
+                          "lane " + std::to_string(n) + " tracked its first edge from " +
+                              test.text("tracking_from_us", "0") + " us on (" +
+                              (moved ? "first move at " + std::to_string(int(double(first_move) / FS_PER_US)) + " us"
+                                     : std::string("no move")) +
+                              ")");
         }
 
         // Every lane starts up together and the alignment engine scans them
@@ -2248,7 +2273,7 @@ int main(int argc, char** argv) {
         // allowed where RS corrects it, and in the last frames before a loss,
         // which the lane delivers while the data edge crosses its sampling
         // point.
-        size_t sampled_errors = 0, damaged = 0, damaged_early = 0, first_damaged = SIZE_MAX;
+        size_t sampled_errors = 0, damaged = 0, damaged_early = 0, damaged_flagged = 0, first_damaged = SIZE_MAX;
         for (size_t k = 0; k < first_frame.size(); k++) {
             size_t end = k < matched_last.size() ? matched_last[k] : end_frame;
             for (size_t f = first_frame[k]; f < end; f++) {
@@ -2269,6 +2294,7 @@ int main(int argc, char** argv) {
                 if (seen.uncorrectable == sent.uncorrectable && seen.data == sent.data)
                     continue;
                 damaged++;
+                damaged_flagged += seen.uncorrectable;
                 first_damaged = std::min(first_damaged, f);
                 // A core or board reset ends an epoch as a loss ends a
                 // delivery, and the open blocks it cuts are discarded.
@@ -2279,8 +2305,8 @@ int main(int argc, char** argv) {
         }
         std::printf("lane %d: %zu delivered frames sampled with errors, %zu damaged", n, sampled_errors, damaged);
         if (damaged)
-            std::printf(", first at frame %zu (%.1f us)", first_damaged,
-                        double(lane.frame_start[first_damaged]) / FS_PER_US);
+            std::printf(" (%zu beyond correction, %zu decoded wrong), first at frame %zu (%.1f us)", damaged_flagged,
+                        damaged - damaged_flagged, first_damaged, double(lane.frame_start[first_damaged]) / FS_PER_US);
         std::printf("\n");
         failure.check(damaged_early == 0, "lane " + std::to_string(n) + " delivered frames decode to the data sent, "
                                           "except in the " + std::to_string(LOSS_WINDOW_FRAMES) +

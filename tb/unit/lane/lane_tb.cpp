@@ -43,6 +43,9 @@ struct Options {
     double jitter_peak_ps = 0;        // uniform jitter instead, peak
     double phase_ps = -1;             // negative: random
     double drift_ps = 0;              // per frame, every lane in use
+    long drift_from = 0;              // frame period in which the drift starts
+    double fast_drift_ps = 0;         // per frame, ahead of drift_ps
+    double fast_span_ps = 0;          // phase moved at fast_drift_ps
     long event_frame = 1500;
     int event_length = 0;
     int upsets = 0;
@@ -70,6 +73,15 @@ struct Response {
     bool uncorrectable;
     int corrected;
     std::vector<uint8_t> data;        // d[83] first, corrected when correctable
+    std::vector<std::pair<int, int>> fixes;   // symbol and the bits flipped in it, the first sent at bit 3
+};
+
+// A corrected symbol to be named on the fix port, which carries its word of
+// the frame and its place in the word, after the header in word 0.
+struct Fix {
+    long cycle;
+    int symbol;
+    int value;
 };
 
 struct Result {
@@ -83,6 +95,9 @@ struct Result {
     long tap_mismatch = 0;
     long worst_relock = 0;            // frame periods from a loss to the next first frame
     long recentres = 0;               // loads by the capture side while delivering
+    long first_error = -1;            // frame period of the first delivered frame with a sampling error
+    long first_step = -1;             // frame period of the first tap move or load while delivering
+    long corrupt_first = 0;           // uncorrectable frames before that move or within eight periods of it
     long corrected = 0;
     long header_errors = 0;           // delivered frames whose header alone was hit
     long damaged = 0;                 // delivered frames that decode differently from the line
@@ -125,8 +140,13 @@ int get_bit(const T& port, int index) {
 
 template <typename T>
 void put_bit(T& port, int index, int value) {
-    uint32_t mask = 1u << (index % 32);
-    port[index / 32] = value ? (port[index / 32] | mask) : (port[index / 32] & ~mask);
+    if constexpr (std::is_integral_v<T>) {
+        T mask = static_cast<T>(T{1} << index);
+        port = value ? static_cast<T>(port | mask) : static_cast<T>(port & ~mask);
+    } else {
+        uint32_t mask = 1u << (index % 32);
+        port[index / 32] = value ? (port[index / 32] | mask) : (port[index / 32] & ~mask);
+    }
 }
 
 template <typename T>
@@ -154,7 +174,7 @@ class Lane {
         int value = 0;
         for (int j = 0; j < 4; j++) {
             double time = (capture_cycle * CAPTURE_PERIOD + j * 3) * UNIT_NS;
-            double phase = phase_ns_ + options_.drift_ps / 1000.0 * time / (FRAME_UNITS * UNIT_NS);
+            double phase = phase_at(time);
             double jitter = options_.jitter_peak_ps > 0 ? uniform_jitter_(random_) : jitter_(random_);
             double seen = time - tap_model * TAP_NS - phase + jitter;
             long index = static_cast<long>(std::floor(seen / BIT_NS)) + stream_shift_;
@@ -189,6 +209,17 @@ class Lane {
         }
         response.uncorrectable = best_words[0] > 2 || best_words[1] > 2;
         response.corrected = response.uncorrectable ? 0 : best;
+        if (matched >= 0) {
+            // Like the decoder, it names the symbols of every codeword it can
+            // correct, parity included.
+            const auto& sent = sent_[matched - sent_base_];
+            for (int symbol = 0; symbol < 29; symbol++) {
+                if (best_words[symbol & 1] > 2) continue;
+                int value = 0;
+                for (int k = 0; k < 4; k++) value |= (bits[4 + 4 * symbol + k] != sent[4 + 4 * symbol + k]) << (3 - k);
+                if (value) response.fixes.push_back({symbol, value});
+            }
+        }
 
         // A sampling error damages a frame when RS cannot hide it, that is
         // when either the frame as sampled or as sent on the line is beyond
@@ -206,10 +237,26 @@ class Lane {
         return response;
     }
 
+    // data phase, drift included
+    double phase_at(double time) const {
+        // Without a start or a fast part the phase is the plain product, which
+        // keeps the samples of the constant drift cases bit for bit.
+        if (options_.drift_from == 0 && options_.fast_drift_ps == 0)
+            return phase_ns_ + options_.drift_ps / 1000.0 * time / (FRAME_UNITS * UNIT_NS);
+        double frames = time / (FRAME_UNITS * UNIT_NS) - options_.drift_from;
+        if (frames <= 0) return phase_ns_;
+        double fast = std::min(frames, fast_frames(options_));
+        return phase_ns_ + (options_.fast_drift_ps * fast + options_.drift_ps * (frames - fast)) / 1000.0;
+    }
+
+    static double fast_frames(const Options& options) {
+        return options.fast_drift_ps == 0 ? 0 : options.fast_span_ps / std::fabs(options.fast_drift_ps);
+    }
+
     // offset of the sampling point from the eye centre, from the DELAYF model
     double offset_ps(long unit) const {
         double time = unit * UNIT_NS;
-        double phase = phase_ns_ + options_.drift_ps / 1000.0 * time / (FRAME_UNITS * UNIT_NS);
+        double phase = phase_at(time);
         double inside = std::fmod(-tap_model * TAP_NS - phase, BIT_NS);
         if (inside < 0) inside += BIT_NS;
         return std::fabs(inside - BIT_NS / 2) * 1000.0;
@@ -223,8 +270,7 @@ class Lane {
     bool delivering = false;
     long last_valid = -1;
     int last_offset = -1;
-    bool raw_due = false;             // the decoder loads the presented frame at this edge
-    std::vector<uint8_t> raw;         // its data bits, d[83] first
+    std::vector<uint8_t> raw;         // data bits of the presented frame, d[83] first
     long last_delivered = -1;
     long loss_frame = -1;
 
@@ -245,6 +291,7 @@ class Lane {
     long delivery_index = -1;         // frames delivered since the last first frame
     long deliveries = 0;              // first frames so far
     std::deque<Response> responses;
+    std::deque<Fix> fixes;
     Result result;
 
   private:
@@ -626,13 +673,17 @@ void Bench::shape_response(int k, Response& response, long core_cycle) {
         // carries exactly one wrong bit.
         if (response.uncorrectable || response.corrected || !std::equal(lane.raw.begin(), lane.raw.end(), response.data.begin()))
             return false;
-        // d[83] is index 0, and index x holds d[83 - x] for d[81:44]
+        // d[83] is index 0, and index x holds d[83 - x] for d[81:44]. The
+        // aligner does not class the first and the last bit of a word, so
+        // neither is chosen.
         for (int x = 2; x < 40; x++) {
             bool before = lane.raw[x - 1] != lane.raw[x];   // differs from the bit sent before it
             bool after = lane.raw[x + 1] != lane.raw[x];    // differs from the bit sent after it
+            if ((4 + x) % 20 == 0 || (4 + x) % 20 == 19) continue;
             if ((early && after && !before) || (!early && before && !after)) {
                 response.data[x] ^= 1;
                 response.corrected = 1;
+                response.fixes.push_back({x / 4, 8 >> (x % 4)});
                 return true;
             }
         }
@@ -893,6 +944,7 @@ std::vector<Result> Bench::run() {
                 if ((top.capture_loadn >> k) & 1) continue;
                 lane.load_from = capture_cycle + 2;
                 if (lane.delivering) lane.result.recentres++;
+                if (lane.delivering && lane.result.first_step < 0) lane.result.first_step = unit / FRAME_UNITS;
             }
             capture_cycle++;
         } else if (unit % CAPTURE_PERIOD == CAPTURE_PERIOD / 2) {
@@ -919,8 +971,10 @@ std::vector<Result> Bench::run() {
             }
 
             // RS stand-in answers after a fixed latency
-            uint32_t rs_valid = 0, rs_header_ok = 0, rs_uncorrectable = 0;
-            uint64_t rs_corrected = 0;
+            uint32_t rs_valid = 0, rs_header_ok = 0, rs_uncorrectable = 0, rs_fix = 0;
+            uint64_t rs_corrected = 0, rs_fix_value = 0;
+            for (int i = 0; i < 6 * LANES; i++) put_bit(top.rs_fix_word, i, 0);
+            for (int i = 0; i < 5 * LANES; i++) put_bit(top.rs_fix_symbol, i, 0);
             for (int k = 0; k < active; k++) {
                 auto& responses = lanes_[k]->responses;
                 if (!responses.empty() && responses.front().cycle == core_cycle) {
@@ -929,19 +983,25 @@ std::vector<Result> Bench::run() {
                     rs_header_ok |= static_cast<uint32_t>(response.header_ok) << k;
                     rs_uncorrectable |= static_cast<uint32_t>(response.uncorrectable) << k;
                     rs_corrected |= static_cast<uint64_t>(response.corrected) << (3 * k);
-                    for (int i = 0; i < 84; i++) put_bit(top.rs_data, 84 * k + 83 - i, response.data[i]);
                     responses.pop_front();
-                } else if (lanes_[k]->raw_due) {
-                    // The decoder holds its data until it loads the next
-                    // frame, which then appears uncorrected.
-                    for (int i = 0; i < 84; i++) put_bit(top.rs_data, 84 * k + 83 - i, lanes_[k]->raw[i]);
                 }
-                lanes_[k]->raw_due = false;
+                auto& fixes = lanes_[k]->fixes;
+                while (!fixes.empty() && fixes.front().cycle < core_cycle) fixes.pop_front();
+                if (!fixes.empty() && fixes.front().cycle == core_cycle) {
+                    const Fix& fix = fixes.front();
+                    rs_fix |= 1u << k;
+                    put_bit(top.rs_fix_word, 6 * k + (fix.symbol + 1) / 5, 1);
+                    put_bit(top.rs_fix_symbol, 5 * k + (fix.symbol + 1) % 5, 1);
+                    rs_fix_value |= static_cast<uint64_t>(fix.value) << (4 * k);
+                    fixes.pop_front();
+                }
             }
             top.rs_valid = rs_valid;
             top.rs_header_ok = rs_header_ok;
             top.rs_uncorrectable = rs_uncorrectable;
             top.rs_corrected = rs_corrected;
+            top.rs_fix = rs_fix;
+            top.rs_fix_value = rs_fix_value;
             top.eval();
 
             bool every = true;
@@ -965,6 +1025,8 @@ std::vector<Result> Bench::run() {
                     lane.tap_model = std::clamp(lane.tap_model, 0, 127);
                     lane.last_move_fall = core_cycle;
                 }
+                if (move && !lane.move_before && delivering && result.first_step < 0)
+                    result.first_step = unit / FRAME_UNITS;
                 lane.move_before = move;
 
                 int frame_valid = (top.frame_valid >> k) & 1;
@@ -1069,7 +1131,6 @@ std::vector<Result> Bench::run() {
                 bool dropped = options_.plant == "drop" && planted;
                 Response response = lane.decode(bits, matched, nearest, damaged);
                 lane.raw.assign(bits.begin() + 4, bits.begin() + 88);
-                lane.raw_due = true;
                 response.cycle = core_cycle + options_.latency;
                 if (frame_first) {
                     lane.delivery_index = 0;
@@ -1077,6 +1138,19 @@ std::vector<Result> Bench::run() {
                 }
                 else if (frame_deliver) lane.delivery_index++;
                 if (frame_deliver) shape_response(k, response, core_cycle);
+
+                // The decoder names the roots of codeword 0 in the fourth and
+                // third cycles before its result, and those of codeword 1 in
+                // the two cycles after them. A shorter latency moves them up
+                // to the cycle after the frame, at most three cycles past the
+                // result.
+                long first_fix = std::max(core_cycle + 1, response.cycle - 4);
+                int named[2] = {0, 0};
+                for (auto [symbol, value] : response.fixes) {
+                    int codeword = symbol & 1;
+                    lane.fixes.push_back({first_fix + 2 * codeword + named[codeword]++, symbol, value});
+                }
+                std::sort(lane.fixes.begin(), lane.fixes.end(), [](const Fix& a, const Fix& b) { return a.cycle < b.cycle; });
                 lane.responses.push_back(response);
 
                 if (dropped) result.delivered++;
@@ -1085,6 +1159,8 @@ std::vector<Result> Bench::run() {
                     result.delivered++;
                     result.corrected += response.corrected;
                     if (!response.header_ok) result.header_errors++;
+                    bool sampling_error = response.corrected || response.uncorrectable || !response.header_ok;
+                    if (sampling_error && result.first_error < 0) result.first_error = now;
                     if (damaged) {
                         result.damaged++;
                         if (options_.verbose)
@@ -1094,6 +1170,7 @@ std::vector<Result> Bench::run() {
                         result.worst_offset_ps = std::max(result.worst_offset_ps, lane.offset_ps(unit));
                     if (response.uncorrectable) {
                         result.corrupt++;
+                        if (result.first_step < 0 || now < result.first_step + 8) result.corrupt_first++;
                         if (options_.verbose)
                             std::printf("  lane %d uncorrectable frame at period %ld, tap %d\n", k, now, tap);
                     }
@@ -1185,17 +1262,28 @@ bool judge(const Options& options, uint64_t seed, int lane, const Result& result
     if (disturbed && result.firsts < 2) fail("no-relock");
     // A drift of more than one bit period re-centres the lane without a loss.
     if (test == "drift" && options.lanes == 1 && result.recentres == 0) fail("no-recentre");
-    if (test == "drift" && (result.lock_lost || result.firsts != 1)) fail("realigned");
+    if ((test == "drift" || test == "approach") && (result.lock_lost || result.firsts != 1)) fail("realigned");
+    // An approach case must meet its first edge at the slow drift, and the
+    // run must go on past the first step it takes there.
+    if (test == "approach") {
+        double slow_from = options.drift_from + Lane::fast_frames(options);
+        if (result.first_step < 0) fail("edge-not-reached");
+        else if (result.first_step > options.frames - 200) fail("approach-cut-short");
+        if ((result.first_error >= 0 && result.first_error < slow_from) ||
+            (result.first_step >= 0 && result.first_step < slow_from))
+            fail("edge-before-slow-drift");
+    }
     if (options.verbose || !pass || options.lanes == 1)
         std::printf("%s seed=%llu lane=%d lock=%ld delivered=%ld corrupt=%ld lost=%ld firsts=%ld lock_lost=%ld "
                     "worst_relock=%ld recentres=%ld corrected=%ld header_errors=%ld damaged=%ld offset=%.0f "
-                    "irregular=%ld tap=%d judged=%ld mixed=%ld retries=%ld level=%d..%d splice_read=%ld+3L %s%s\n",
+                    "irregular=%ld tap=%d judged=%ld mixed=%ld retries=%ld level=%d..%d splice_read=%ld+3L "
+                    "first_error=%ld first_step=%ld corrupt_first=%ld %s%s\n",
                     test.c_str(), static_cast<unsigned long long>(seed), lane, result.first_lock, result.delivered,
                     result.corrupt, result.lost, result.firsts, result.lock_lost, result.worst_relock,
                     result.recentres, result.corrected, result.header_errors, result.damaged, result.worst_offset_ps,
                     result.irregular, result.final_tap, result.judged, result.mixed, result.retries,
-                    result.level_low, result.level_high, result.splice_read,
-                    pass ? "PASS" : "FAIL ", why.c_str());
+                    result.level_low, result.level_high, result.splice_read, result.first_error, result.first_step,
+                    result.corrupt_first, pass ? "PASS" : "FAIL ", why.c_str());
     return pass;
 }
 
@@ -1317,6 +1405,9 @@ int main(int argc, char** argv) {
         else if (key == "--jitter-peak") options.jitter_peak_ps = std::stod(value());
         else if (key == "--phase") options.phase_ps = std::stod(value());
         else if (key == "--drift") options.drift_ps = std::stod(value());
+        else if (key == "--drift-from") options.drift_from = std::stol(value());
+        else if (key == "--fast-drift") options.fast_drift_ps = std::stod(value());
+        else if (key == "--fast-span") options.fast_span_ps = std::stod(value());
         else if (key == "--event-frame") options.event_frame = std::stol(value());
         else if (key == "--event-length") options.event_length = std::stoi(value());
         else if (key == "--upsets") options.upsets = std::stoi(value());

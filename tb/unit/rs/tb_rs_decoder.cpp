@@ -1,3 +1,5 @@
+#include <algorithm>
+#include <array>
 #include <cstdio>
 #include <cstdlib>
 #include <deque>
@@ -34,6 +36,7 @@ struct Expect {
     bool uncorrectable = false;
     int corrected = 0;
     uint8_t data[21]{};
+    std::vector<std::array<int, 3>> fixes;   // word, place in it (both one-hot) and bits of each corrected symbol
     std::string name;
 };
 
@@ -44,6 +47,7 @@ struct Bench {
     std::unique_ptr<VerilatedContext> context{new VerilatedContext};
     std::unique_ptr<Vrs_decoder> top{new Vrs_decoder{context.get()}};
     std::deque<Expect> pending;
+    std::deque<std::pair<uint64_t, std::array<int, 3>>> fixes_seen;
     uint64_t cycle = 0;
     uint64_t last_sent = 0;
     uint16_t next_tag = 1;
@@ -83,6 +87,9 @@ struct Bench {
         top->eval();
         cycle++;
         top->in_valid = 0;
+        // The second root of a single error names no symbol.
+        if (top->out_fix && top->out_fix_symbol)
+            fixes_seen.push_back({cycle, {int(top->out_fix_word), int(top->out_fix_symbol), int(top->out_fix_value)}});
         check_output();
     }
 
@@ -105,6 +112,17 @@ struct Bench {
         if (int(top->out_corrected) != want.corrected)
             fail(where + ": corrected " + std::to_string(top->out_corrected) + " want " +
                  std::to_string(want.corrected));
+        // Every corrected symbol, parity included, is named once in steps 9
+        // to 12, and nothing else is.
+        std::vector<std::array<int, 3>> named;
+        while (!fixes_seen.empty() && fixes_seen.front().first <= want.sent + 12) {
+            if (fixes_seen.front().first >= want.sent + 9) named.push_back(fixes_seen.front().second);
+            fixes_seen.pop_front();
+        }
+        std::sort(named.begin(), named.end());
+        if (named != want.fixes)
+            fail(where + ": symbols named (" + std::to_string(named.size()) + ") differ from those corrected (" +
+                 std::to_string(want.fixes.size()) + ")");
         for (int s = 0; s < 21; s++) {
             int bit = 83 - 4 * s - 3;
             uint8_t got = 0;
@@ -148,9 +166,16 @@ struct Bench {
             want.uncorrectable |= rule.uncorrectable;
             want.corrected += rule.corrected;
             fixed[w] = rule.uncorrectable ? frame.word[w] : by_rule;
+            // Symbol s is the (s + 1) % 5-th of frame word (s + 1) / 5.
+            for (int i = 0; !rule.uncorrectable && i < 15 - w; i++) {
+                int symbol = w ? 27 - 2 * i : 28 - 2 * i;
+                if (frame.word[w][i] != by_rule[i])
+                    want.fixes.push_back({1 << (symbol + 1) / 5, 1 << (symbol + 1) % 5, frame.word[w][i] ^ by_rule[i]});
+            }
             outcome[rule.uncorrectable ? "uncorrectable" : "corrected " + std::to_string(rule.corrected)]++;
         }
         for (int s = 0; s < 21; s++) want.data[s] = fixed[symbol_codeword(s)][symbol_position(s)];
+        std::sort(want.fixes.begin(), want.fixes.end());
 
         for (int n = 0; n < 4; n++) top->in_frame[n] = 0;
         auto put = [&](int low, uint8_t value) {
