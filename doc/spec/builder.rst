@@ -27,9 +27,10 @@ start of the frame time.
 ==========  ==============================  =========================================
 Cycle       Step                            Content
 ==========  ==============================  =========================================
-3, 4, 6, 8  frame tick of slot 0, 1, 2, 3   age by one frame, then restart (truncate
-                                            an open chunk) and the lane-realigned
-                                            flag when the frame time asks for them
+3, 4, 6, 8  frame tick of slot 0, 1, 2, 3   age by one frame (but see ``due``
+                                            below), then restart (truncate an open
+                                            chunk) and the lane-realigned flag when
+                                            the frame time asks for them
 5 to 17,    result of character 0 to 7      a character, or a comma taken by an
 odd, and 1                                  unaligned elink
 ==========  ==============================  =========================================
@@ -44,6 +45,20 @@ A frame time restarts every elink when its frame is the first delivered one
 after lock, when the lane's lock was lost since the last frame time, or when
 ``mode`` differs from the mode of the last frame time. The restart is applied
 to the decoder state at once and reaches the builder with each slot's tick.
+
+The ticks age the slots in turn, and the decoder keeps the slot whose tick
+ages next (``due``). The first delivered frame after a lock cuts the
+free-running frame time it arrives in. When the cut falls among that frame
+time's ticks, ``due`` stays on the first slot that has not aged, and the new
+frame time's ticks of the slots before it carry their restart and
+lane-realigned flag without ageing them. Every slot then ages once for the
+cut frame time and the new one, as if the frame time had begun with the
+frame. A cut after the last tick leaves the cut frame time whole, and every
+slot ages for it and again for the new one. The model ages once per frame
+sent, so over a relock the two agree when the relocked frames arrive between
+10 cycles earlier and 7 cycles later in the 18-cycle grid than the frames of
+the last lock. A larger move ages every slot of the lane once more or once
+less than the model.
 
 ==================  ====  ====================================================
 Decoder output      Bits  Meaning
@@ -141,6 +156,7 @@ stale                    4     per slot, restarted and not decoded since
 mode                     2     mode of the frame time
 lost                     1     lane lock lost since the frame time began
 restart, first           2     frame-time flags for the ticks
+due                      2     slot whose tick ages next
 frame                    1     a delivered frame is being decoded
 decoded, realigned       2     a step result is due
 searched                 1     the result of an unaligned decode is due
@@ -151,7 +167,7 @@ cycle                    5     0 to 17
 =======================  ====  ==========================================
 
 ``search`` is kept above the fields of ``decoder_state_t`` in the same three
-copies, 26 bits in all.
+copies, 28 bits in all.
 
 The alignment of each slot is control state as well, but it lives in two
 memories in the pair's ``elink_datapath``, each of eight entries (lane j of
@@ -685,11 +701,21 @@ late trailers                              the mode toggles between 0 and 3 in  
                                            every second frame around the flush,    256 blocks,
                                            32 rounds, a restart meets the flush    64 late
                                            with the flush trailer in every lane    trailers
+relock at cycle 0 to 17                    chunks open on all four slots of mode   fails at
+                                           0 through a loss on bad headers, the    cycles 3
+                                           first frame after the relock at each    to 7
+                                           cycle of the free-running frame time,
+                                           one byte a frame through the flush
 =========================================  ======================================  ======
 
 Every case reports a word slack of 3 (31 in the mode change case, where no
 word waited when its slot stepped), and no case wrote an entry whose word
 was still queued.
+
+The relock case accepts the blocks of either model run, with the frame time
+that the first frame cuts counted as a frame of age or not, provided one of
+them holds for every elink. At cycles 3 to 7 the slots whose ticks came
+before the cut age a frame more than the others, so no run fits.
 
 ``make -C tb/unit/builder planted`` plants fifteen faults in copies of the RTL
 (disparity after a comma, the 23-bit descrambler tap of the characters, the

@@ -348,8 +348,12 @@ Reset
 
 ``power_on_reset`` puts the schedule in its clear state at position 16 of
 pair 5. When it falls, the unit writes zero to all 512 RAM words, one per
-cycle from address 0, and to the 16 level-2 words, while the read port and
-the pipeline are idle and the pre-counters are held at zero. The level-2
+cycle from address 0, and to the 16 level-2 words, while the pipeline is
+idle and the pre-counters are held at zero. The read port is idle too,
+except in the last clear cycle, which reads word ``{0, 0}``, already clear.
+The statistics RAM output therefore holds zero, and not the last word read
+before the reset or its power-up contents, when the first fold after the
+clear (lane 15 of pair 5) takes it. The level-2
 block RAM output is zero after every cycle without a read (``CLEAR``), so
 the first level-2 stage after the clear, lane 15 at position 17, whose read
 would have been issued in the last clear cycle, takes the zero word. The

@@ -427,6 +427,12 @@ next good command as ``cmd_dropped``, ``cmd_first_dropped`` and
 Nothing is loaded during an output-domain reset. ``cmd_present`` is a state
 bit that is clear in the reset and set from the first cycle after it, so it
 tells the core that the receiver is running.
+The reset clears the alignment, the parser and the counts passed on. The
+phase picker and the number of bits taken in each cycle, which travels with
+the window to cycle n + 2, run through the reset, because the samples keep
+coming. The sampling phase is therefore settled when the reset ends, and a
+comma taken in the first cycle after it starts the character count on the
+right bit.
 
 The sequencing state, 71 bits with the counts and ``cmd_toggle``, is held in
 three ``tmr_register`` copies loaded from one next state. The toggle is never

@@ -20,6 +20,7 @@ package builder_pkg;
     logic            held;        // a frame held off the wrong parity starts in this cycle
     logic            late;        // the frame time started with a held frame
     logic            lost_late;   // a loss in a held start, taken in this cycle
+    logic [1:0]      due;         // slot whose next frame tick ages it
     logic [1:0]      load_slot;   // slot of a load in this cycle
     logic [1:0]      decode_slot; // slot of a decode or result in this cycle
     logic [4:0]      cycle;

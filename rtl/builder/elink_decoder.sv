@@ -184,6 +184,19 @@ module elink_decoder
   assign start_behind = (s.held && deliver) || (s.late && s.cycle == 5'd0 && !holding);
   assign loss         = (lane_lost && !start_behind) || s.lost_late;
 
+  // FRAME TICKS
+  // Ticks age the slots in turn, and due names the next slot to age. A
+  // frame that cuts a free-running frame time between its ticks (the first
+  // after a lock) leaves due on the first slot that has not aged, and the
+  // new frame time's ticks of the slots before it only restart them. Every
+  // slot then ages once for the two frame times.
+  logic       tick;
+  logic [1:0] tick_slot;
+
+  assign tick      = !start && !holding
+                     && (s.cycle == 5'd2 || s.cycle == 5'd3 || s.cycle == 5'd5 || s.cycle == 5'd7);
+  assign tick_slot = (s.cycle == 5'd2) ? 2'd0 : 2'(s.cycle >> 1);
+
   logic [4:0] advance;
 
   // The increment is written as logic, because a carry chain for it costs
@@ -202,6 +215,7 @@ module elink_decoder
     n.searched  = decode_unaligned;
     n.realigned = decode_unaligned && dp_comma;
     n.cycle     = advance;
+    n.due       = s.due + 2'(tick && tick_slot == s.due);
 
     // Cycle 1 of a frame time loads slot 0 in every mode and decodes nothing,
     // so only the load slot follows a start.
@@ -352,8 +366,8 @@ module elink_decoder
         case (s.cycle)
           5'd2, 5'd3, 5'd5, 5'd7: begin
             step_valid     <= 1'b1;
-            char_slot      <= (s.cycle == 5'd2) ? 2'd0 : 2'(s.cycle >> 1);
-            frame_tick     <= 1'b1;
+            char_slot      <= tick_slot;
+            frame_tick     <= tick_slot == s.due;
             slot_restart   <= s.restart;
             lane_realigned <= s.first;
           end

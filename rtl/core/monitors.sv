@@ -100,8 +100,11 @@ module monitors
   logic [10:0] fold_low, fold_high;     // of the word in the sum stage
   logic [63:0] sum;
 
+  // The read port follows the next clear flag, so the last clear cycle reads
+  // word {0, 0}, which is clear by then. The first fold after the clear then
+  // takes zero and not the last word read before the reset.
   always_comb begin
-    read_enable  = !s.clearing;
+    read_enable  = !n.clearing;
     read_address = {2'b00, read_pair, lane_at(read_position)};
     if (scrub_slot) begin
       read_enable  = !s.clearing && !folded(s.pointer);

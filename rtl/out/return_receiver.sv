@@ -95,6 +95,10 @@ module return_receiver (
 
   logic [9:0] char_code, decoder_code;
 
+  // No reset reaches the phase picker, so its first sample starts at zero
+  // rather than unknown.
+  initial last_sample = 1'b0;
+
   always_ff @(posedge clk) begin
     last_sample <= iddr_q[3];
     window <= shifted;

@@ -231,15 +231,10 @@ module return_receiver_next
     if (take_char && !aligned)
       rd_next = take_shifted ? commas[3] : commas[1];
 
+    // The phase picker and the bit counts run through the reset, because the
+    // samples, window and comma flags that they describe keep coming. The
+    // sampling phase is then settled when the reset ends.
     if (reset) begin
-      phase_next = 2'd0;
-      counters_next = '0;
-      late_next = 1'b0;
-      early_next = 1'b0;
-      decided_next = 1'b0;
-      up_next = 1'b0;
-      down_next = 1'b0;
-      taken_next = 2'd0;
       aligned_next = 1'b0;
       count_next = 4'd0;
       bad_next = 2'd0;
@@ -254,7 +249,7 @@ module return_receiver_next
 
     state_next = {dropped_next, dropped_tag_next, errors_next, phase_next, late_next, early_next,
                   rd_next, index_next, xoff_next, ~reset, counters_next, decided_next, up_next, down_next, taken_next,
-                  reset ? 2'd0 : taken_1, aligned_next, count_next, bad_next,
+                  taken_1, aligned_next, count_next, bad_next,
                   take_char & ~reset, char_pending & ~reset, code_pending & ~reset,
                   in_command_next, command_end, toggle_next};
   end

@@ -182,6 +182,11 @@ void Lane::next_frame(uint64_t time) {
         double(time) >= settings.error_start_us * FS_PER_US && double(time) < settings.error_stop_us * FS_PER_US &&
         (settings.error_share >= 1 || unit(rng) < settings.error_share))
         fla::inject_errors(frame, settings.errors, rng);
+    if (bad_headers_left > 0 && time >= bad_headers_from) {
+        for (size_t b = 0; b < 4; b++)
+            frame[b] ^= 1;
+        bad_headers_left--;
+    }
     sent_frames.push_back(frame);
     frame_start.push_back(time);
 }
@@ -231,6 +236,17 @@ void ReturnDriver::send_command(uint8_t opcode, uint16_t address, uint32_t data,
         commands.push_back({opcode, tag, address, data, time});
     else
         damaged.push_back({opcode, tag, address, data, time});
+}
+
+// Moves the next character boundary to the first bit edge at or after the
+// target, modulo a character, by stretching the bit on the line. The receiver
+// must be in reset, because the character in flight is spoiled.
+void ReturnDriver::align(uint64_t target) {
+    const uint64_t character = 10 * RETURN_UI;
+    uint64_t boundary = next_bit_time + phase + bits.size() * RETURN_UI;
+    uint64_t gap = target >= boundary ? (target - boundary) % character
+                                      : (character - (boundary - target) % character) % character;
+    phase += (gap + RETURN_UI - 1) / RETURN_UI * RETURN_UI;
 }
 
 int ReturnDriver::value(uint64_t time) {

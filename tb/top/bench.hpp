@@ -82,6 +82,10 @@ struct Lane {
     std::vector<uint64_t> frame_start;      // send time of each frame's first bit
     uint64_t chunks_sent = 0;
 
+    // Frames sent with an inverted header from a case command
+    uint64_t bad_headers_from = UINT64_MAX;
+    int bad_headers_left = 0;
+
     // Characters queued per slot, and per frame the characters each slot
     // has taken from its queue by the end of that frame
     std::array<uint64_t, 4> queued{};
@@ -128,6 +132,7 @@ struct ReturnDriver {
     void send_command(uint8_t opcode, uint16_t address, uint32_t data, uint64_t time,
                       bool corrupt_crc = false);
     void send_k(uint8_t k);
+    void align(uint64_t target);
     int value(uint64_t time);
 };
 

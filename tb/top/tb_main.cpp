@@ -542,8 +542,33 @@ int main(int argc, char** argv) {
     };
     std::vector<Access> accesses;
     std::vector<std::string> pending_access;    // sent when the output reset ends
+    uint64_t pending_delay = 0;                 // after that end, from delay_ns
+    std::vector<std::string> delayed_access;
+    uint64_t delayed_at = UINT64_MAX, delayed_reset_start = 0, delayed_reset_end = 0;
+    // An access may end in "delay_ns N", which sends it N ns after rst_out
+    // falls, and "host_char_bits K", which moves the host's character
+    // boundary to K bit times after rst_core falls, while the output domain
+    // is still in reset.
+    int align_bits = -1;
+    auto access_option = [&](std::vector<std::string>& access, const std::string& name) {
+        double value = -1;
+        auto found = std::find(access.begin(), access.end(), name);
+        if (found != access.end()) {
+            failure.check(found + 1 != access.end(), name + " followed by a value");
+            if (found + 1 != access.end())
+                value = std::stod(*(found + 1));
+            access.erase(found, found + std::min<ptrdiff_t>(2, access.end() - found));
+        }
+        return value;
+    };
+    auto access_delay = [&](std::vector<std::string>& access) {
+        align_bits = int(access_option(access, "host_char_bits"));
+        return uint64_t(std::max(0.0, access_option(access, "delay_ns")) * 1000000);
+    };
+    std::map<size_t, uint32_t> read_values;     // reads whose reply must carry a given value
     std::set<size_t> must_reply, must_lose;
     std::vector<uint64_t> board_resets, clock_stops, clock_returns;
+    std::vector<uint64_t> late_clocks, late_clock_returns;     // board resets with the clock away
 
     // Board reset in mid-run: the registers return to their reset values, so
     // the configuration is sent again once the link shows idle words.
@@ -590,6 +615,7 @@ int main(int argc, char** argv) {
         bool seen = false, delivered_last = false, seen_delivered = false;
         uint64_t delivered = 0, spaced = 0, short_frames = 0, wrong_spacing = 0;
         std::string first_error;
+        std::vector<uint64_t> relock_gaps;      // cycles from the last delivered frame to a first one
     };
     std::array<Spacing, 16> spacing;
     uint64_t frame_spacing = uint64_t(test.number("frame_spacing", 18));
@@ -716,6 +742,8 @@ int main(int argc, char** argv) {
             next = std::min(next, hold_until);
         if (flash_attached && flash.miso_time != UINT64_MAX)
             next = std::min(next, std::max(time + 1, flash.miso_time));
+        if (delayed_at != UINT64_MAX)
+            next = std::min(next, std::max(time + 1, delayed_at));
         time = std::max(next, time + 1);
         context->time(time);
         sim_time = time;
@@ -749,8 +777,11 @@ int main(int argc, char** argv) {
             auto argument = [&](size_t index) { return std::stoll(fields.at(index), nullptr, 0); };
             if (verb == "write")
                 return_link.send_command(2, uint16_t(argument(3)), uint32_t(argument(4)), time);
-            else if (verb == "read")
+            else if (verb == "read") {
+                if (fields.size() > 4)
+                    read_values[return_link.commands.size()] = uint32_t(argument(4));
                 return_link.send_command(1, uint16_t(argument(3)), 0, time);
+            }
             else if (verb == "bad_crc")
                 return_link.send_command(1, uint16_t(argument(3)), 0, time, true);
             else if (verb == "xoff") {
@@ -779,12 +810,21 @@ int main(int argc, char** argv) {
                 reconfigure = !configuration.empty();
                 reconfigure_idle = reconfigure_at = 0;
                 pending_access.assign(fields.begin() + std::min<size_t>(4, fields.size()), fields.end());
+                // The bc clock stops with reset_n and returns clock_after_us after its release.
+                double clock_after = access_option(pending_access, "clock_after_us");
+                if (clock_after >= 0) {
+                    bc_stopped_until = reset_until + uint64_t(clock_after * FS_PER_US);
+                    late_clocks.push_back(time);
+                    late_clock_returns.push_back(bc_stopped_until);
+                }
+                pending_delay = access_delay(pending_access);
                 awaiting_output = time;
             } else if (verb == "clock_stop") {
                 bc_stopped_until = time + uint64_t(std::stod(fields.at(3)) * FS_PER_US);
                 clock_stops.push_back(time);
                 clock_returns.push_back(bc_stopped_until);
                 pending_access.assign(fields.begin() + std::min<size_t>(4, fields.size()), fields.end());
+                pending_delay = access_delay(pending_access);
                 awaiting_output = time;
             } else if (verb == "domain_reset") {
                 // The three synchroniser copies are held at 3 until the hold
@@ -800,8 +840,10 @@ int main(int argc, char** argv) {
                     hold_until = time + uint64_t(std::stod(fields.at(4)) * FS_PER_US);
                     hold_for_toggle = false;
                     std::vector<std::string> access(fields.begin() + std::min<size_t>(5, fields.size()), fields.end());
+                    uint64_t delay = access_delay(access);
                     if (!access.empty() && hold_domain == OUTPUT) {
                         pending_access = access;
+                        pending_delay = delay;
                         if (hold_until >= time + 3 * FS_PER_US / 2) {
                             must_lose.insert(return_link.commands.size());
                             return_link.send_command(1, 0, 0, time);
@@ -816,6 +858,10 @@ int main(int argc, char** argv) {
                         hold_toggle = read_signal(command_toggle);
                     }
                 }
+            } else if (verb == "bad_headers") {
+                Lane& lane = lanes.at(size_t(argument(3)));
+                lane.bad_headers_from = time;
+                lane.bad_headers_left = int(argument(4));
             } else if (verb == "accepts")
                 trigger.accepts(int(argument(3)), fields.size() > 4 ? int(argument(4)) : 1);
             else if (verb == "broadcast")
@@ -853,6 +899,18 @@ int main(int argc, char** argv) {
                 failure.check(false, "known command " + verb);
             }
         }
+        if (delayed_at != UINT64_MAX && time >= delayed_at) {
+            uint16_t address = uint16_t(std::stoll(delayed_access.at(1), nullptr, 0));
+            uint32_t data = delayed_access[0] == "write" ? uint32_t(std::stoll(delayed_access.at(2), nullptr, 0)) : 0;
+            must_reply.insert(return_link.commands.size());
+            accesses.push_back({OUTPUT, return_link.commands.size(), delayed_reset_start});
+            std::printf("access sent at %.3f us, %.0f ns after the output reset from %.3f us ended\n",
+                        double(time) / FS_PER_US, double(time - delayed_reset_end) / 1e6,
+                        double(delayed_reset_start) / FS_PER_US);
+            return_link.send_command(delayed_access[0] == "write" ? 2 : 1, address, data, time);
+            delayed_at = UINT64_MAX;
+        }
+
         // Reads stop tail_us before the end, so that every one is answered.
         if (read_period > 0 && config_sent && double(time) + tail_us * FS_PER_US < double(end_time)) {
             if (next_read == 0)
@@ -955,7 +1013,19 @@ int main(int argc, char** argv) {
                 intervals.back().fall = time;
             if (domain == OUTPUT && !level && awaiting_output && intervals.back().rise >= awaiting_output)
                 awaiting_output = 0;
-            if (domain == OUTPUT && !level && !pending_access.empty()) {
+            if (domain == CORE && !level && align_bits >= 0 && domain_level[OUTPUT]) {
+                return_link.align(time + uint64_t(align_bits) * RETURN_UI);
+                std::printf("host character boundary moved to %d bits after the core reset ended at %.3f us\n",
+                            align_bits, double(time) / FS_PER_US);
+                align_bits = -1;
+            }
+            if (domain == OUTPUT && !level && !pending_access.empty() && pending_delay > 0) {
+                delayed_access = pending_access;
+                delayed_at = time + pending_delay;
+                delayed_reset_start = intervals.back().rise;
+                delayed_reset_end = time;
+                pending_access.clear();
+            } else if (domain == OUTPUT && !level && !pending_access.empty()) {
                 const auto& access = pending_access;
                 uint16_t address = uint16_t(std::stoll(access.at(1), nullptr, 0));
                 uint32_t data = access[0] == "write" ? uint32_t(std::stoll(access.at(2), nullptr, 0)) : 0;
@@ -1108,6 +1178,8 @@ int main(int argc, char** argv) {
                             lane.first_error = where;
                         }
                     }
+                    if (deliver && first && lane.seen_delivered)
+                        lane.relock_gaps.push_back(core_cycle - lane.last_delivered);
                     if (deliver && !first) {
                         uint64_t gap = lane.seen ? core_cycle - lane.last_frame : 0;
                         if (!lane.delivered_last || gap != frame_spacing) {
@@ -1405,6 +1477,12 @@ int main(int argc, char** argv) {
         std::printf("lane %d: %llu frames delivered at the elink decoder, %llu of them %llu cycles after the one before\n",
                     n, (unsigned long long)lane.delivered, (unsigned long long)lane.spaced,
                     (unsigned long long)frame_spacing);
+        if (!lane.relock_gaps.empty()) {
+            std::printf("lane %d: first frames after a relock, cycles after the last delivered frame (modulo 18):", n);
+            for (uint64_t gap : lane.relock_gaps)
+                std::printf(" %llu (%llu)", (unsigned long long)gap, (unsigned long long)(gap % 18));
+            std::printf("\n");
+        }
         failure.check(lane.short_frames == 0 && lane.wrong_spacing == 0,
                       "lane " + std::to_string(n) + " delivered frames " + std::to_string(frame_spacing) +
                           " cycles apart at the elink decoder, each reaching cycle " + std::to_string(frame_reach) + " (" +
@@ -1586,6 +1664,12 @@ int main(int argc, char** argv) {
             std::printf("command %zu sent during an output reset got a reply\n", c);
             ok = false;
         }
+        auto value = read_values.find(c);
+        if (value != read_values.end() && (header[4] != 0 || data != value->second)) {
+            std::printf("reply %zu: read of 0x%04x returned 0x%08x status %d, expected 0x%08x\n", i,
+                        command.address, data, header[4], value->second);
+            ok = false;
+        }
         uint16_t a = command.address;
         bool mapped = a <= 0x0C || (a >= 0x10 && a <= 0x4F) || (a >= 0x100 && a <= 0x1AF) || (a >= 0x1F0 && a <= 0x203);
         if (!mapped)
@@ -1663,6 +1747,11 @@ int main(int argc, char** argv) {
                     command_reply[access.command] != SIZE_MAX ? "answered" : "no reply");
     }
 
+    // Every stop of the bc clock, also those inside a board reset
+    std::vector<uint64_t> absences = clock_stops, absence_ends = clock_returns;
+    absences.insert(absences.end(), late_clocks.begin(), late_clocks.end());
+    absence_ends.insert(absence_ends.end(), late_clock_returns.begin(), late_clock_returns.end());
+
     // EXPECTED BLOCKS
     // Each lane's model starts at the first delivered frame that the locked
     // event names, with the frame before it passed undelivered to seed the
@@ -1678,6 +1767,7 @@ int main(int argc, char** argv) {
     double tracking_from_us = test.number("tracking_from_us", 0);
     int max_align_frames = int(test.number("max_align_frames", 1000));
     int max_startup_frames = int(test.number("max_startup_frames", 40080));
+    bool relock_after_reset = test.number("relock_after_reset", 1) != 0;
     uint64_t compared_blocks = 0, compared_bytes = 0, compared_flushed = 0, missing_tail = 0;
     uint64_t padded_flushed = 0, padded_1023 = 0, split_ends = 0;
     std::set<size_t> split_lengths;        // chunks out in more than one block
@@ -1754,8 +1844,9 @@ int main(int argc, char** argv) {
             epochs.back().end_frame =
                 size_t(std::lower_bound(lane.frame_start.begin(), lane.frame_start.end(), reset) - lane.frame_start.begin());
             bool relocked = relock != lane_events.end();
-            failure.check(relocked, "lane " + std::to_string(n) + " locked again after the core reset at " +
-                                        std::to_string(int(double(reset) / FS_PER_US)) + " us");
+            if (relock_after_reset || relocked)
+                failure.check(relocked, "lane " + std::to_string(n) + " locked again after the core reset at " +
+                                            std::to_string(int(double(reset) / FS_PER_US)) + " us");
             if (!relocked)
                 break;
             epochs.back().end_record = relock->record;
@@ -1764,7 +1855,9 @@ int main(int argc, char** argv) {
 
         for (size_t epoch = 0; epoch < epochs.size(); epoch++) {
         const Epoch& span = epochs[epoch];
-        bool last_epoch = epoch + 1 == epochs.size();
+        // The last epoch runs to the end, unless a reset cut it and the lane
+        // had not relocked by the end (relock_after_reset 0).
+        bool last_epoch = span.end_time == UINT64_MAX;
         size_t end_frame = span.end_frame;
         std::string where = epochs.size() > 1 ? " in epoch " + std::to_string(epoch) : "";
         std::vector<LockEvent> events;
@@ -1789,6 +1882,33 @@ int main(int argc, char** argv) {
             continue;
         int stopped = !events.empty() && stop_time[size_t(n)] > events[0].time && stop_time[size_t(n)] < end_time &&
                       stop_time[size_t(n)] < span.end_time;
+
+        // Events of one source leave in the order they happened, so the lane's
+        // events take turns from a locked one on, and their frame counts
+        // rise: a lost event names the last frame delivered since the locked
+        // one, and the next locked event a later frame. The lane ends locked
+        // unless it was stopped or a core reset cut the epoch.
+        if (!events.empty()) {
+            bool in_turn = events[0].code == 2;
+            std::string order;
+            for (size_t k = 0; k < events.size(); k++) {
+                if (k > 0) {
+                    const LockEvent& before = events[k - 1];
+                    in_turn = in_turn && events[k].code != before.code &&
+                              (events[k].code == 1 ? events[k].frame_count >= before.frame_count
+                                                   : events[k].frame_count > before.frame_count);
+                }
+                char text[80];
+                std::snprintf(text, sizeof text, "%s%s %u at %.1f us", k ? ", " : "",
+                              events[k].code == 2 ? "locked" : "lost", events[k].frame_count,
+                              double(events[k].time) / FS_PER_US);
+                order += text;
+            }
+            if (last_epoch && !stopped)
+                in_turn = in_turn && events.back().code == 2;
+            failure.check(in_turn, "lane " + std::to_string(n) + " events in the order they happened (" + order + ")" +
+                                       where);
+        }
 
         // A capture reset of the lane's side after it locked costs one loss
         // and one relock.
@@ -1882,14 +2002,14 @@ int main(int argc, char** argv) {
                           std::to_string(first_frame[0]) + ")");
 
         // The board must deliver again within 10 ms of the clock's return.
-        for (size_t k = 0; k < clock_stops.size(); k++) {
-            bool first_after = span.start_time >= clock_stops[k] &&
-                               (epoch == 0 || epochs[epoch - 1].start_time < clock_stops[k]);
+        for (size_t k = 0; k < absences.size(); k++) {
+            bool first_after = span.start_time >= absences[k] &&
+                               (epoch == 0 || epochs[epoch - 1].start_time < absences[k]);
             if (!first_after)
                 continue;
-            double after = (double(lane.frame_start[first_frame[0]]) - double(clock_returns[k])) / FS_PER_US;
+            double after = (double(lane.frame_start[first_frame[0]]) - double(absence_ends[k])) / FS_PER_US;
             failure.check(after <= 10000, "lane " + std::to_string(n) + " delivers within 10 ms of the clock return at " +
-                                              std::to_string(int(double(clock_returns[k]) / FS_PER_US)) + " us (" +
+                                              std::to_string(int(double(absence_ends[k]) / FS_PER_US)) + " us (" +
                                               std::to_string(int(after)) + " us)");
         }
 
@@ -2155,6 +2275,11 @@ int main(int argc, char** argv) {
                                          std::to_string(lock_count) + ")");
                 size_t delivered = after ? size_t(event.frame_count - lock_count) + 1 : 0;
                 named_last.push_back(std::min(first_frame[size_t(lock_index)] + delivered, end_frame));
+                if (size_t(lock_index) + 1 < first_frame.size())
+                    failure.check(named_last.back() <= first_frame[size_t(lock_index) + 1],
+                                  "lane " + std::to_string(n) + " lost event names a frame before the next first " +
+                                      "delivered frame (" + std::to_string(named_last.back() - 1) + ", next " +
+                                      std::to_string(first_frame[size_t(lock_index) + 1]) + ")");
             }
 
             // Without a named frame (a failed check above), one candidate last
@@ -2280,7 +2405,7 @@ int main(int argc, char** argv) {
                 // Nothing is sampled while the bc clock is stopped, so frames
                 // sent from a stop to the reset it causes are not delivered.
                 bool stopped = false;
-                for (uint64_t stop : clock_stops)
+                for (uint64_t stop : absences)
                     stopped = stopped || (stop >= span.start_time && stop < span.end_time &&
                                           lane.frame_start[f] + 120 * LANE_UI >= stop);
                 if (stopped)

@@ -4,6 +4,7 @@
 #include <functional>
 #include <map>
 #include <memory>
+#include <optional>
 #include <random>
 #include <string>
 #include <vector>
@@ -79,6 +80,9 @@ struct Lane {
     std::string name;
     fla::LaneSender sender;
     fla::LaneReceiver receiver;
+    // The model with a frame time cut by a delivered frame counted as one
+    // frame of age, where the case allows either count.
+    std::optional<fla::LaneReceiver> alternative;
     bool next_first = true;
 
     // merge stand-in
@@ -114,6 +118,14 @@ struct Lane {
     int group_frames = 0;                  // of the slow-control group, as the model counts
 
     Lane(const LanePorts& io, const std::string& name) : io(io), name(name) {}
+
+    template <typename Call>
+    void models(Call call)
+    {
+        call(receiver);
+        if (alternative)
+            call(*alternative);
+    }
 
     int wr_ptr(int slot) const
     {
@@ -172,7 +184,8 @@ struct Lane {
                 fla::Block block = fla::block_from_words(words);
                 blocks[block.elink].push_back(block);
                 rd_ptr[reading] = (rd_ptr[reading] + 1) & 7;
-                receiver.release_block(reading);
+                int released = reading;
+                models([&](fla::LaneReceiver& model) { model.release_block(released); });
                 reading = -1;
             }
         }
@@ -214,7 +227,7 @@ struct Lane {
         *io.deliver = deliver;
         *io.first = first;
         *io.uncorrectable = decoded.uncorrectable;
-        receiver.frame(bits, first, deliver);
+        models([&](fla::LaneReceiver& model) { model.frame(bits, first, deliver); });
         if (first)
             group_frames = 0;
         if (deliver) {
@@ -423,7 +436,7 @@ struct Bench {
                 top->lane_lost = 1;
             cycle();
         }
-        receiver.lock_lost();
+        lanes[0].models([](fla::LaneReceiver& model) { model.lock_lost(); });
         lanes[0].next_first = true;
         lanes[0].group_frames = 0;
     }
@@ -431,7 +444,7 @@ struct Bench {
     void idle_frames(int count)
     {
         for (int f = 0; f < count; f++) {
-            receiver.tick();
+            lanes[0].models([](fla::LaneReceiver& model) { model.tick(); });
             if (!partner_on && partner_frames > 0)
                 partner.receiver.tick();
             for (int c = 0; c < FRAME_CYCLES; c++)
@@ -442,24 +455,24 @@ struct Bench {
     void set_mode(int mode)
     {
         sender.mode = mode;
-        receiver.set_mode(mode);
+        lanes[0].models([mode](fla::LaneReceiver& model) { model.set_mode(mode); });
         top->mode = mode;
     }
 
     void set_slow_control(bool enable)
     {
-        receiver.slow_control_enable = enable;
+        lanes[0].models([enable](fla::LaneReceiver& model) { model.slow_control_enable = enable; });
         top->sc_enable = enable;
     }
 
     void lock_lost()
     {
         top->lane_lost = 1;
-        receiver.lock_lost();
+        lanes[0].models([](fla::LaneReceiver& model) { model.lock_lost(); });
         cycle();
         for (int c = 1; c < FRAME_CYCLES; c++)
             cycle();
-        receiver.tick();
+        lanes[0].models([](fla::LaneReceiver& model) { model.tick(); });
         lanes[0].next_first = true;
     }
 
@@ -494,22 +507,23 @@ struct Bench {
         idle_frames(20);
     }
 
-    size_t report_lane(Lane& l)
+    // Differences of the lane's blocks from one model, and the elinks that differ.
+    std::vector<std::string> block_differences(Lane& l, const fla::LaneReceiver& model,
+                                               std::vector<int>& elinks, size_t& total)
     {
-        std::string who = l.name + ": ";
-        for (size_t e = 0; e < l.errors.size() && e < 5; e++)
-            fail(who + l.errors[e]);
+        std::vector<std::string> out;
         std::map<int, std::vector<fla::Block>> expected;
-        for (const fla::Block& block : l.receiver.closed_blocks)
+        for (const fla::Block& block : model.closed_blocks)
             expected[block.elink].push_back(block);
-        size_t total = 0;
+        total = 0;
         for (auto& [elink, list] : expected) {
             auto& actual = l.blocks[elink];
+            size_t before = out.size();
             total += list.size();
             if (actual.size() != list.size())
-                fail(who + "elink " + std::to_string(elink) + ": " +
-                     std::to_string(actual.size()) + " blocks, expected " +
-                     std::to_string(list.size()));
+                out.push_back("elink " + std::to_string(elink) + ": " +
+                              std::to_string(actual.size()) + " blocks, expected " +
+                              std::to_string(list.size()));
             for (size_t i = 0; i < list.size() && i < actual.size(); i++) {
                 std::array<uint64_t, 128> want = fla::block_to_words(list[i]);
                 for (int w = 0; w < 128; w++) {
@@ -522,15 +536,52 @@ struct Bench {
                                       "elink %d block %zu (sequence %u) word %d: %016llx, expected %016llx",
                                       elink, i, unsigned(list[i].sequence), w,
                                       (unsigned long long)got_word, (unsigned long long)want[w]);
-                        fail(who + text);
+                        out.push_back(text);
                         break;
                     }
                 }
             }
+            if (out.size() != before)
+                elinks.push_back(elink);
         }
         for (auto& [elink, list] : l.blocks)
-            if (!expected.count(elink) && !list.empty())
-                fail(who + "elink " + std::to_string(elink) + " has unexpected blocks");
+            if (!expected.count(elink) && !list.empty()) {
+                out.push_back("elink " + std::to_string(elink) + " has unexpected blocks");
+                elinks.push_back(elink);
+            }
+        return out;
+    }
+
+    size_t report_lane(Lane& l)
+    {
+        std::string who = l.name + ": ";
+        for (size_t e = 0; e < l.errors.size() && e < 5; e++)
+            fail(who + l.errors[e]);
+        size_t total = 0;
+        std::vector<int> differ;
+        std::vector<std::string> differences = block_differences(l, l.receiver, differ, total);
+
+        // Either model will do, but one of them must hold for every elink.
+        if (!differences.empty() && l.alternative) {
+            std::vector<int> differ_counted;
+            size_t counted_total = 0;
+            if (block_differences(l, *l.alternative, differ_counted, counted_total).empty()) {
+                differences.clear();
+                total = counted_total;
+            } else {
+                auto list = [](const std::vector<int>& elinks) {
+                    std::string text;
+                    for (int elink : elinks)
+                        text += " " + std::to_string(elink);
+                    return text;
+                };
+                fail(who + "blocks match the model with neither count of the cut frame time, "
+                     "elinks" + list(differ) + " differ without it and elinks" +
+                     list(differ_counted) + " with it");
+            }
+        }
+        for (const std::string& text : differences)
+            fail(who + text);
         if (l.groups != l.receiver.slow_control_groups) {
             size_t match = 0;
             while (match < l.groups.size() && match < l.receiver.slow_control_groups.size() &&
@@ -930,6 +981,53 @@ int loss_after_group(uint64_t seed, bool held)
     return bench.report();
 }
 
+// Chunks are open on all four slots of mode 0 when the lane loses lock on
+// bad headers. Delivery starts again after the search with the first frame
+// `phase` cycles into the free-running frame time, and a new chunk on every
+// slot carries one byte a frame through the flush of the blocks opened
+// before the loss, so a block flushed a frame early or late differs. A frame
+// time cut by the delivered frame may count as a frame of age or not, but
+// the count must be the same for every slot.
+int relock_phase(uint64_t seed, int phase)
+{
+    Bench bench("relock at cycle " + std::to_string(phase), seed, 0, 802);
+    auto sparse = [&](int slot, size_t count) {
+        for (uint8_t b : bench.bytes(count)) {
+            bench.sender.send_raw(slot, {b, false});
+            bench.sender.send_raw(slot, {fla::K28_5, true});
+        }
+    };
+    for (int s = 0; s < 4; s++) {
+        bench.sender.send_raw(s, {fla::K28_1, true});
+        sparse(s, 20);
+    }
+    for (int f = 0; f < 12; f++)
+        bench.frame();
+    bench.frame_then_loss();
+    for (int f = 0; f < 3; f++)
+        bench.frame(false);
+    bench.idle_frames(4);
+
+    if (phase > 0) {
+        Lane& lane = bench.lanes[0];
+        lane.alternative = lane.receiver;
+        lane.alternative->tick();
+        for (int c = 0; c < phase; c++)
+            bench.cycle();
+    }
+    for (int s = 0; s < 4; s++) {
+        bench.sender.queue[s].clear();
+        bench.sender.send_raw(s, {fla::K28_5, true});
+        bench.sender.send_raw(s, {fla::K28_5, true});
+        bench.sender.send_raw(s, {fla::K28_1, true});
+        sparse(s, 850);
+        bench.sender.send_raw(s, {fla::K28_6, true});
+    }
+    bench.drain();
+    bench.finish();
+    return bench.report();
+}
+
 // PROTOCOL COUNTEREXAMPLES
 template <typename Wide>
 fla::Word72 word72(const Wide& value)
@@ -1222,6 +1320,9 @@ int run_cases(const std::string& which, bool lengths)
         failures += no_cancel(83);
     if (all || which == "loss_after_group")
         failures += loss_after_group(91, default_held);
+    if (all || which == "relock_phase")
+        for (int phase = 0; phase < FRAME_CYCLES; phase++)
+            failures += relock_phase(93 + phase, phase);
     return failures;
 }
 

@@ -1,8 +1,8 @@
 #!/bin/sh
 # usage: run_tests.sh BUILD "SEEDS"
-# Clean runs must pass. Each planted run must fail: a schedule expected one
-# cycle late, an input beyond its pre-counter width, and a statistics RAM
-# upset left out of the prediction.
+# Clean runs, also from random start values, must pass. Each planted run
+# must fail: a schedule expected one cycle late, an input beyond its
+# pre-counter width, and a statistics RAM upset left out of the prediction.
 build=$1
 seeds=$2
 status=0
@@ -13,6 +13,18 @@ for seed in $seeds; do
     else
         echo "monitors seed $seed FAILED"
         tail -n 20 "$build/seed$seed.log"
+        status=1
+    fi
+done
+
+# Random start values in every register and RAM output, as after configuration
+for seed in $seeds; do
+    log=$build/random$seed.log
+    if "$build/bench" +seed=$seed +verilator+rand+reset+2 +verilator+seed+$seed > "$log" 2>&1 && grep -q '^PASS' "$log"; then
+        echo "monitors seed $seed from random start values passed: $(grep 'fold slots checked' "$log")"
+    else
+        echo "monitors seed $seed from random start values FAILED"
+        tail -n 20 "$log"
         status=1
     fi
 done

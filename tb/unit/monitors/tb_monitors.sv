@@ -140,7 +140,9 @@ module tb_monitors;
   endfunction
 
   always @(posedge clk) begin
-    if (!power_on_reset && !dut.s.clearing) begin
+    if (power_on_reset || dut.s.clearing) begin
+      schedule_cycle <= -1;
+    end else begin
       int k, back;
       k = schedule_cycle + 1 + (plant == 1 ? 1 : 0);
       schedule_cycle <= schedule_cycle + 1;
@@ -229,6 +231,22 @@ module tb_monitors;
   // Reads during traffic never see a counter go back.
   logic [31:0] seen [256];
 
+  task automatic traffic(input int rounds);
+    logic [31:0] data;
+    logic [7:0]  result;
+    for (int round = 0; round < rounds; round++) begin
+      for (int i = 0; i < 24; i++) begin
+        int at;
+        at = (i < 12) ? 16 * i + $urandom_range(15) : 8'hF0 + $urandom_range(15);
+        if ((at >> 4) >= LANE_ROWS && (at >> 4) != GLOBAL_ROW) continue;
+        command(8'h01, 8'(at), data, result);
+        if (data < seen[at]) fail($sformatf("0x01%02h went back from %0d to %0d", at, seen[at], data));
+        seen[at] = data;
+      end
+      repeat ($urandom_range(400)) @(posedge clk);
+    end
+  endtask
+
   initial begin
     logic [31:0] data;
     logic [7:0]  result;
@@ -277,17 +295,7 @@ module tb_monitors;
     // traffic with reads, then quiet and a full check
     counting = 1'b1;
     driving = 1'b1;
-    for (int round = 0; round < 40; round++) begin
-      for (int i = 0; i < 24; i++) begin
-        int at;
-        at = (i < 12) ? 16 * i + $urandom_range(15) : 8'hF0 + $urandom_range(15);
-        if ((at >> 4) >= LANE_ROWS && (at >> 4) != GLOBAL_ROW) continue;
-        command(8'h01, 8'(at), data, result);
-        if (data < seen[at]) fail($sformatf("0x01%02h went back from %0d to %0d", at, seen[at], data));
-        seen[at] = data;
-      end
-      repeat ($urandom_range(400)) @(posedge clk);
-    end
+    traffic(40);
     @(negedge clk);
     driving = 1'b0;
     repeat (200) @(posedge clk);
@@ -323,6 +331,32 @@ module tb_monitors;
     expected[8'hFF] += 1;
     repeat (2 * ROUND) @(posedge clk);
     read_all("after a control copy flip");
+
+    // CLEARS IN TRAFFIC
+    // power_on_reset at a random moment while every input runs, after the
+    // traffic has left counts in most words. With no event after it, every
+    // counter reads zero, also the word of lane 15 in pair 5, whose fold is
+    // the first after the clear.
+    for (int clear = 0; clear < 4; clear++) begin
+      int held;
+      counting = 1'b1;
+      driving = 1'b1;
+      traffic(8);
+      repeat ($urandom_range(2 * ROUND)) @(posedge clk);
+      @(negedge clk);
+      power_on_reset = 1'b1;
+      driving = 1'b0;
+      counting = 1'b0;
+      held = $urandom_range(2, 40);
+      repeat (held) @(posedge clk);
+      @(negedge clk);
+      power_on_reset = 1'b0;
+      for (int i = 0; i < 256; i++) expected[i] = '0;
+      for (int i = 0; i < 256; i++) seen[i] = '0;
+      wait (!dut.s.clearing);
+      repeat (2 * ROUND) @(posedge clk);
+      read_all($sformatf("after a clear in traffic (reset of %0d cycles at cycle %0d)", held, cycle - held));
+    end
 
     $display("%0d fold slots checked, longest reply %0d cycles, %0d failures", folds_checked, longest,
              failures);

@@ -17,7 +17,7 @@ VERILATOR := verilator --binary --timing -j 4 -O1 -Wno-fatal -Wno-lint -Wno-styl
              --x-initial unique --x-assign unique
 
 BENCHES := tb_block_fifo tb_record_fifo tb_transmitter tb_return_receiver tb_register_file \
-           tb_command_receiver tb_encode_table tb_flash_master tb_record_mux
+           tb_command_receiver tb_encode_table tb_flash_master tb_record_mux tb_return_restart
 
 .PHONY: test benches planted lint clean
 

@@ -24,6 +24,7 @@ run tb_transmitter &
 run tb_transmitter +upsets &
 run tb_return_receiver &
 run tb_return_receiver +overrun &
+run tb_return_restart &
 run tb_register_file &
 run tb_record_mux &
 run tb_command_receiver +reset_mid &
@@ -36,5 +37,5 @@ run tb_block_fifo +case=cex_flush_restart &
 wait
 
 grep -q '^FAIL' "$log" && status=1
-[ "$(grep -c '^PASS' "$log")" -eq $((2 * $(echo $seeds | wc -w) + 13)) ] || status=1
+[ "$(grep -c '^PASS' "$log")" -eq $((2 * $(echo $seeds | wc -w) + 14)) ] || status=1
 exit $status

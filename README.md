@@ -286,7 +286,4 @@ belongs.
 
 26. While the trigger queue is empty its block RAM is read at the slot being
     written (about 6,000 such reads per run); no such word is ever loaded,
-    which relies on a colliding read spoiling only the read data. With random
-    start values the monitors bench shows a stale statistics RAM output at the
-    first fold after a clear (counters 0x01AF and 0x01F1), present before and
-    after this revision, not fixed.
+    which relies on a colliding read spoiling only the read data.
