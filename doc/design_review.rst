@@ -13,7 +13,8 @@ held after their RTL was written, rows 37 to 44 from the review of three
 proposed changes before their RTL, and rows 45 to 49 from the review of the
 proposed shared elink decoder datapath, also before its RTL. Rows 50 and 51
 are faults of the built bit slip and engine tracking that the lane testbench
-found. A test marked open is planned and not yet
+found. Row 52 comes from two reviews of the proposed lane event queue, before
+its RTL. A test marked open is planned and not yet
 written or not yet passing; the README's known issues list it.
 
 .. list-table::
@@ -635,3 +636,26 @@ written or not yet passing; the README's known issues list it.
        500 ps still relock after 876 to 885 frames with a half-bit move,
        because the load puts the tap at 64, which lies on the data edge at
        that phase. The one at 700 ps relocks after 426.
+   * - 52
+     - Lane events while the record FIFO has no room: a loss, a relock and a
+       second loss of one lane merged into one loss and the relock, relock
+       first. A proposal to hold every relock while a loss waits left the
+       held frames unjudged and lost the four-event order. In the revised
+       queue, an order bit not updated when the older of two losses is
+       loaded sends lost, lost, locked. Separately, ``MODE_FIRST`` counted as
+       delivering from the relock decision, so a realign write, a disable or
+       a FIFO error in cycles 16, 17 or 0 pulsed a loss with no frame
+       delivered (an aligner-only run showed it).
+     - moderate
+     - Two losses and one relock can wait per lane. The older loss keeps its
+       frame count, the later one the last delivered count, and one flag says
+       whether the oldest waiting record is the relock, updated on every load
+       and event. A relock that finds the previous relock's record still
+       waiting holds in ``MODE_RELOCK``, still judging frames, until it has
+       left, so no third loss can come. A loss needs ``MODE_TRACK`` or a
+       delivered frame (lane chapter, Alignment engine; builder chapter, Lane
+       slice).
+     - Top level, ``pause_lane_events`` (long set): locked, lost, locked
+       before, lost, locked, lost, locked after, with the event-order check
+       run in every case. The ``MODE_FIRST`` cycles and a second relock held
+       inside one pause have no directed case (open).

@@ -54,6 +54,14 @@ Lanes
   elinks restart. The last frames before a loss are delivered as sampled, so
   they can carry errors beyond correction.
 * No data from a frame before the named frame reaches a block.
+* A lane keeps up to two lane-lock-lost events and one lane-locked event
+  until the record FIFO has room for them. A lane that relocks while its
+  previous lane-locked event still waits there does not deliver until that
+  event has left. It keeps judging its frames meanwhile, and a bad frame
+  sends it back to the search and eye scan. This happens only when the
+  record FIFO stays without room from a lock through a loss and the next
+  relock. That needs a pause far longer than the 50 us below,
+  or more records than the specification's rates give.
 * A clock loss or ``reset_n`` ends the delivery of every lane without a
   lane-lock-lost event. After a clock loss the clock-lost event stands for
   it. Every elink then restarts at sequence number zero, with flags 10 and 11
@@ -73,8 +81,10 @@ Output stream
 * Blocks of different elinks have no defined order relative to each other.
 * Replies leave in command order. A reply, event, trigger or slow-control
   record is never split by another record.
-* Events of one source leave in the order they happened. Events and blocks of
-  one lane have no defined order relative to each other, except that the
+* Events of one source leave in the order they happened. A lane's
+  lane-lock-lost and lane-locked events are never merged or dropped while
+  they wait (see Lanes for the hold this needs). Events and blocks of one
+  lane have no defined order relative to each other, except that the
   lane-locked event leaves before any block holding data from the named frame.
 * While paused (after XOFF, from the next record boundary), only idle words
   are sent. After XON the queued records and blocks follow without loss,
@@ -139,7 +149,7 @@ Core-domain reset while a command waits for     The command and the replies stil
 room in the reply queue
 Write to a read-only register                   No effect, reply status 3.
 Write to a lane's realign bit while the lane    The lane restarts its search. A lane-lock-lost event is
-is locked                                       sent if it was delivering.
+is locked                                       sent if it had delivered a frame since it locked.
 Flash register access while a flash operation   Status 5 (busy), no effect. A status read and an abort
 runs                                            (command 0x00) are served.
 Flash program or erase at or above 0x800000     Refused with status 4. Nothing is sent to the flash.

@@ -692,7 +692,8 @@ Bits of one copy, from the netlist check on the full synthesis at commit
 f60d9b9 (flip-flops of the three copies divided by three), with the
 transmitter, register path and trigger record register as widened since,
 the elink decoder and block builder as reworked, whose memories are
-counted as entries times width, and the lane record flags as added since.
+counted as entries times width, and the lane aligner and record flags as
+they are now.
 The merge rows and the FIFO scrubbers are counted from their state layouts.
 The units of the lane are paid sixteen times.
 
@@ -701,14 +702,14 @@ Group                      Instances  Bits a copy  Netlist group
 =========================  =========  ===========  =============================
 lane capture               16         16           ``slice.capture``
 elastic FIFO write, read   16         15, 12       ``slice.fifo.write``, ``.read``
-lane aligner               16         82           ``slice.align``
+lane aligner               16         66           ``slice.align``
 alignment engine           1          111          ``core.engine``
 RS decoder sequencing      16         4            ``slice.rs``
 elink decoder, slow ctrl   16         17, 20       ``slice.decoder``, ``.packer``
 elink alignment memories   16         16, 16       ``slice.decoder.phase``, ``.alignment``
 block builder              16         59           ``slice.builder``
 block context, queue       16         256, 112     ``slice.builder.context``, ``.queue``
-lane record flags          16         8            ``slice.pending``
+lane record flags          16         9            ``slice.pending``
 merge arbiter              1          82           ``core.merge``
 merge lane groups          4          98           ``core.merge.groups[*].group``
 flush limit                1          16           ``core.flush``
@@ -766,7 +767,8 @@ Module                 Ports
                        ``rs_fix_symbol[4:0]``, ``rs_fix_value[3:0]``; DELAYF
                        ``delay_loadn``, ``delay_move``, ``delay_direction``;
                        re-centre ``recentre``, ``recentre_up``;
-                       config ``lane_disable``, ``realign``; status ``locked``,
+                       config ``lane_disable``, ``realign``; ``locked_waiting`` (the
+                       slice still holds the last locked record); status ``locked``,
                        ``delivering``, ``tap[6:0]``, ``offset[6:0]``,
                        ``relock_count[7:0]``; pulses ``lock_lost``, ``locked_event``
 ``rs_decoder``         ``in_valid``, ``in_frame[119:0]``, ``in_tag[TAG-1:0]``;

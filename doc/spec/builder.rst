@@ -566,13 +566,25 @@ carries ``{deliver, first}`` as its tag, and the elink decoder takes the tag
 and ``out_uncorrectable`` with the frame. The aligner's ``lock_lost`` pulse
 restarts the elinks at the decoder's next frame time.
 
-A lane offers a record with ``record_valid`` while one is pending. One
-record of each kind waits at a time. The lock-lost and locked events leave
-in the order they happened, then overflows (one per slot, lowest slot first), then slow
-control. The order rule holds for records that wait less than a relock takes
-(about 64 us): a loss, a relock and a second loss all waiting keep only one
-loss and one relock, relock first. Only a record FIFO held full beyond the
-50 us pause of the specification's budget can make a record wait that long.
+A lane offers a record with ``record_valid`` while one is pending. Two
+lock-lost records and one record of every other kind can wait. The lock-lost
+and locked events leave in the order they happened, then overflows (one per
+slot, lowest slot first), then slow control.
+
+While a locked record waits, the aligner holds a relock before its first
+delivered frame (``locked_waiting``, lane chapter, Alignment engine). The
+lock events that can wait at one time, oldest first, are therefore:
+
+* a loss or a relock alone,
+* a loss and a relock, in either order,
+* a loss, a relock and a second loss.
+
+No third loss can follow, because the lane delivers nothing after its next
+relock until the locked record has been loaded. The hold acts only when the
+record FIFO stays without room from a loss through the relock, a second loss
+and the next relock, which takes far longer than the 50 us pause of the
+specification's budget.
+
 The record mux takes the lane's record in two steps:
 
 * ``record_load`` loads the chosen kind into the record register and clears
@@ -581,10 +593,10 @@ The record mux takes the lane's record in two steps:
   cycles after the load.
 
 The pending flags decide which record the mux is offered and when, so they
-are control state and are triplicated. The eight flags (lock lost, locked,
-the order of the two, four overflow slots and slow control) are held in
-three ``tmr_register`` copies (``pending_copy_a`` to ``pending_copy_c``) and
-voted by one ``vote3``. The next flags are computed once from the voted
+are control state and are triplicated. The nine flags (lock lost, second
+loss, locked, locked record the oldest, four overflow slots and slow
+control) are held in three ``tmr_register`` copies (``pending_copy_a`` to
+``pending_copy_c``) and voted by one ``vote3``. The next flags are computed once from the voted
 flags, and all three copies load them. A single flag register would let one
 upset add a lock-lost record, repeat or drop a slow-control group, or swap
 two events. The record registers, the frame counts, the locked data and the
@@ -604,8 +616,8 @@ Record          Lane layout
 ==============  ===============================================================
 lock lost       byte 3 event 0x01, bytes 5..8 ``frame_count`` of the last frame
                 tagged for delivery before the loss
-locked          byte 3 event 0x02, bytes 5..8 ``frame_count`` taken at
-                ``locked_event``, bytes 9..15 corrected d[83:28] of that frame
+locked          byte 3 event 0x02, bytes 5..8 ``frame_count`` of the first
+                delivered frame, bytes 9..15 corrected d[83:28] of that frame
                 from the RS decoder, d[83:76] in byte 9
 overflow        byte 3 event 0x05, byte 4 the slot in bits 1:0, bytes 5..6
                 sequence number of the elink's next block
@@ -629,8 +641,14 @@ outweigh the wider OR at the mux.
   register, which holds them until the next group. A group that completes
   in the cycle of its predecessor's load is the one loaded, and nothing
   stays pending.
-* The frame count of the last delivered frame stops while a loss waits, so
-  a relock before the record is taken cannot change it.
+* ``delivered_count`` takes the frame count of every delivered frame. The
+  older waiting loss holds its count in ``lost_count``, which follows
+  ``delivered_count`` while no loss waits and stops at the loss. A second
+  loss keeps its count in ``delivered_count``, because nothing is delivered
+  until the relock between the two losses has left, and it moves to
+  ``lost_count`` when the first loss is loaded. The locked record takes
+  ``delivered_count`` at the first frame's RS result, which comes before the
+  next frame is delivered.
 * The four overflow sequence numbers are held in distributed RAM, written by
   slot and read at the lowest pending slot. An overflow that arrives while
   its slot's record is being loaded writes the RAM at the clock edge that

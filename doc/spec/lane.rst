@@ -461,6 +461,16 @@ with ``frame_first``. Errors during the search, the scan and the relock run
 never count as loss of lock. The statistics must count only frames presented
 with ``frame_deliver``.
 
+The lane slice has room for one locked record (builder chapter, Lane slice).
+While the record of the lane's previous lock still waits there, the slice
+asserts ``locked_waiting``, which reaches the aligner through its input
+registers, and the relock run holds at its end. ``run`` stays at seven and
+every frame is still judged by the relock rule, so a bad frame sends the
+lane back to the header search and a new eye scan. The first good frame
+whose result comes after the record has been loaded ends the run, and the
+frame after it is the first delivered. The hold acts only when a lock, a
+loss and the next relock all come while the record FIFO has no room.
+
 Tracking and re-centre
 ^^^^^^^^^^^^^^^^^^^^^^
 
@@ -538,7 +548,11 @@ Loss of lock
 Lock is lost on four bad headers in a row among delivered frames, or on
 ``rd_error``. Loss clears ``delivering`` before the next frame, pulses
 ``lock_lost``, increments ``relock_count`` (saturating at 255) and returns to
-the header search, or to the FIFO restart after ``rd_error``. The header
+the header search, or to the FIFO restart after ``rd_error``. Only a lane that
+has delivered a frame since its relock is lost. A realign, a disable or
+``rd_error`` between the end of the relock run and the first delivered frame
+(mode ``FIRST``) restarts the lane as usual, but without ``lock_lost``, without
+a count and without an event, because no locked event has been sent yet. The header
 search keeps the tap. Every FIFO restart (after ``rd_error``, a realign or a
 disable) loads DEL_VALUE, because a capture reset may have lost a re-centre
 request, and the tap would then no longer be known. A queued lane that leaves
@@ -809,13 +823,13 @@ Module                   Copies            Bits   Content
                                                   write copy
 ``lane_fifo_crossing``   ``second_a`` to   6      second synchroniser stage, one
                          c                        per write copy
-``lane_align``           ``copy_a`` to c   83     mode (3), cadence (5) and stretch
+``lane_align``           ``copy_a`` to c   66     mode (3), cadence (5) and stretch
                                                   flag, slot, shift and slip (9), tap (7),
                                                   DELAYF pins (3), run (4), count
                                                   (7), loss pulse, held loss,
                                                   delivered frame in the RS decoder,
                                                   re-centre toggle, direction and
-                                                  load count (6), and 17 bits of
+                                                  load count (6), and 18 bits of
                                                   input registers
 ``align_engine``         ``copy_a`` to c   133    job, phase, lane, serve, relock,
                                                   goal and home taps, frame count
@@ -838,11 +852,11 @@ header, header good with a codeword beyond correction, or good) and the engine
 bus of the last cycle, the leading and trailing flags of the last frame with
 the count to their registration (3 bits, 1 when the flags are complete) and
 the two flags kept for them, and the held copies for the engine (``repaired``,
-``period`` and ``pending``). Those of the engine hold the queue requests of
-all lanes and the bus of the served lane. The copy of the words read, the
-registered symbol names, the partial votes and the header flag are plain
-data, because a flip there acts like a bit error on the link. The tracking
-age counts the results whose ``period`` is set, taken from the plain
+``period`` and ``pending``) and the slice's ``locked_waiting``. Those of the
+engine hold the queue requests of all lanes and the bus of the served lane.
+The copy of the words read, the registered symbol names, the partial votes
+and the header flag are plain data, because a flip there acts like a bit
+error on the link. The tracking age counts the results whose ``period`` is set, taken from the plain
 ``frame_count``, so an upset there only moves the end of a trend by 256
 frames. The parity of ``frame_count`` also addresses the copy of the words,
 so a flip of its bit 0 makes the votes of at most two frames read the words

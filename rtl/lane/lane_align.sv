@@ -47,6 +47,7 @@ module lane_align
   output logic [7:0]                  relock_count,
   output logic                        lock_lost,
   output logic                        locked_event,
+  input  logic                        locked_waiting, // the slice still holds the last locked record
 
   // ALIGNMENT ENGINE
   output logic [ENGINE_UP_BITS-1:0]   engine_up,
@@ -156,11 +157,11 @@ module lane_align
   end
 
   // INPUT REGISTERS
-  // The RS feedback and the engine bus are registered inside the copies, so
-  // an upset there is outvoted like one in the state. judge counts down from
-  // VOTE_STEPS + 1 after the result, the votes are registered when it is 2,
-  // and it is 1 in the cycle after. A symbol named as late as three cycles
-  // after the result is still counted.
+  // The RS feedback, the engine bus and the slice's locked flag are
+  // registered inside the copies, so an upset there is outvoted like one in
+  // the state. judge counts down from VOTE_STEPS + 1 after the result, the
+  // votes are registered when it is 2, and it is 1 in the cycle after. A
+  // symbol named as late as three cycles after the result is still counted.
   //
   // The flags of a delivered frame are held for the engine until the next
   // frame's flags, and pending is set with them. A take in the first cycle
@@ -185,6 +186,7 @@ module lane_align
     feed_next.relock     = engine_down[DOWN_RELOCK];
     feed_next.toward     = engine_down[DOWN_TOWARD];
     feed_next.below      = engine_down[DOWN_BELOW];
+    feed_next.waiting    = locked_waiting;
   end
 
   // CADENCE
@@ -283,9 +285,14 @@ module lane_align
               n.run   = 4'd14;
             end
           end else if (s.run == LOCK_RUN - 4'd1) begin
-            n.mode  = (s.mode == MODE_SEARCH) ? MODE_QUEUE : MODE_FIRST;
-            n.run   = 4'd0;
-            n.count = 7'd0;
+            // A relock holds on its last run value while the slice still
+            // holds the locked record of the lock before, because the slice
+            // has room for only one locked record.
+            if (s.mode == MODE_SEARCH || !feed.waiting) begin
+              n.mode  = (s.mode == MODE_SEARCH) ? MODE_QUEUE : MODE_FIRST;
+              n.run   = 4'd0;
+              n.count = 7'd0;
+            end
           end else begin
             n.run = s.run + 4'd1;
           end
@@ -415,10 +422,12 @@ module lane_align
     // The decoder restarts its elinks on the lost pulse, and the pulse does
     // not pass through the RS decoder. A loss while a delivered frame is
     // still in there is therefore pulsed one cycle after that frame's
-    // result, so the frame is decoded whole before the restart.
+    // result, so the frame is decoded whole before the restart. A lane that
+    // leaves MODE_FIRST before its first frame has delivered nothing since
+    // the relock and is not lost.
     flight_next   = frame_deliver || (flight && feed.fed == FED_NONE);
     loss_due_next = 1'b0;
-    if (loss_due || (delivering && n.mode != MODE_FIRST && n.mode != MODE_TRACK)) begin
+    if (loss_due || ((s.mode == MODE_TRACK || frame_deliver) && n.mode != MODE_TRACK)) begin
       if (flight_next) loss_due_next = 1'b1;
       else             n.lost        = 1'b1;
     end

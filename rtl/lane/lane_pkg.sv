@@ -96,6 +96,7 @@ package lane_pkg;
     logic       relock;
     logic       toward;     // the engine's goal differs from the tap
     logic       below;      // and lies below it
+    logic       waiting;    // the slice still holds the last locked record
   } lane_feed_t;
 
   localparam int FEED_BITS = $bits(lane_feed_t);

@@ -116,6 +116,7 @@ module lane_slice (
   logic [7:0]   relock_count;
   logic         lock_lost;
   logic         locked_event;
+  logic         locked_pending;               // the locked record waits in the slice
 
   lane_align align (.clk(clk_core), .reset(rst_core), .rd_en, .rd_word, .rd_level, .rd_error,
                     .restart, .frame_valid, .frame, .frame_deliver, .frame_first, .frame_count,
@@ -124,7 +125,7 @@ module lane_slice (
                     .delay_loadn(align_loadn), .delay_move, .delay_direction, .recentre, .recentre_up, .slip,
                     .lane_disable, .realign, .locked, .delivering,
                     .tap, .offset, .relock_count, .lock_lost, .locked_event,
-                    .engine_up, .engine_down);
+                    .locked_waiting(locked_pending), .engine_up, .engine_down);
 
   assign status = {8'd0, relock_count, offset, tap, delivering, locked};
 
@@ -229,19 +230,21 @@ module lane_slice (
   end
 
   // EVENTS
-  // One record of each kind waits at a time; the record mux drains every
-  // lane far faster than events arrive.
+  // Two lock-lost records and one record of every other kind can wait. The
+  // aligner does not deliver after a relock while the locked record of the
+  // lock before still waits, so no third loss can come behind two losses and
+  // a relock.
   localparam logic [7:0] EVENT_LOCK_LOST = 8'h01;
   localparam logic [7:0] EVENT_LOCKED = 8'h02;
   localparam logic [7:0] EVENT_OVERFLOW = 8'h05;
 
   logic              lost_pending;
-  logic              locked_pending;
-  logic              lost_after_locked;     // both pending, the loss the later
+  logic              lost_second;           // a second loss waits behind it
+  logic              locked_first;          // the locked record is older than any waiting loss
   logic [31:0]       locked_count;
   logic [55:0]       locked_data;
-  logic [31:0]       first_count;
-  logic [31:0]       lost_count;            // last delivered frame
+  logic [31:0]       delivered_count;       // last delivered frame
+  logic [31:0]       lost_count;            // named by the older loss
   logic [3:0]        overflow_pending;
   logic [15:0]       overflow_number [4];   // distributed RAM, read at the lowest pending slot
   logic              sc_pending;
@@ -249,30 +252,21 @@ module lane_slice (
   // PENDING FLAGS
   // The flags decide which record the arbiter is offered and when, so they
   // are triplicated like the arbiter itself. The data behind them is not.
-  logic [7:0] pending_a, pending_b, pending_c, pending, pending_next;
+  logic [8:0] pending_a, pending_b, pending_c, pending, pending_next;
 
-  tmr_register #(.WIDTH(8)) pending_copy_a (.clk(clk_core), .reset(rst_core), .next(pending_next),
+  tmr_register #(.WIDTH(9)) pending_copy_a (.clk(clk_core), .reset(rst_core), .next(pending_next),
                                             .state_q(pending_a));
-  tmr_register #(.WIDTH(8)) pending_copy_b (.clk(clk_core), .reset(rst_core), .next(pending_next),
+  tmr_register #(.WIDTH(9)) pending_copy_b (.clk(clk_core), .reset(rst_core), .next(pending_next),
                                             .state_q(pending_b));
-  tmr_register #(.WIDTH(8)) pending_copy_c (.clk(clk_core), .reset(rst_core), .next(pending_next),
+  tmr_register #(.WIDTH(9)) pending_copy_c (.clk(clk_core), .reset(rst_core), .next(pending_next),
                                             .state_q(pending_c));
 
   (* keep_hierarchy *)
-  vote3 #(.WIDTH(8)) pending_voter (.a(pending_a), .b(pending_b), .c(pending_c), .q(pending));
+  vote3 #(.WIDTH(9)) pending_voter (.a(pending_a), .b(pending_b), .c(pending_c), .q(pending));
 
-  assign {lost_pending, locked_pending, lost_after_locked, overflow_pending, sc_pending} = pending;
+  assign {lost_pending, lost_second, locked_pending, locked_first, overflow_pending, sc_pending} = pending;
 
   assign record_valid = lost_pending || locked_pending || overflow_pending != 4'd0 || sc_pending;
-
-  // The count is kept while a loss waits, so the record still names the
-  // last frame delivered before it.
-  always_ff @(posedge clk_core) begin
-    if (locked_event)
-      first_count <= frame_count;
-    if (frame_deliver && !lost_pending)
-      lost_count <= frame_count;
-  end
 
   // RECORD SELECTION
   // Lock loss and relock go in the order they happened, then overflows from
@@ -289,8 +283,8 @@ module lane_slice (
   logic [71:0] sc_low;
   logic [55:0] locked_high;
 
-  assign pick_locked   = locked_pending && (!lost_pending || lost_after_locked);
-  assign pick_lost     = lost_pending && !pick_locked;
+  assign pick_locked   = locked_first;
+  assign pick_lost     = lost_pending && !locked_first;
   assign pick_overflow = !lost_pending && !locked_pending && overflow_pending != 4'd0;
   assign pick_sc       = !lost_pending && !locked_pending && overflow_pending == 4'd0 && sc_pending;
 
@@ -359,36 +353,43 @@ module lane_slice (
   // A group that arrives as the group before it is loaded replaces it in the
   // decoder, so it is the one loaded and nothing stays pending.
   logic       lost_next;
+  logic       second_next;
   logic       locked_next;
-  logic       order_next;
+  logic       first_next;
   logic [3:0] overflow_next;
   logic       sc_next;
 
   always_comb begin
     lost_next     = lost_pending;
+    second_next   = lost_second;
     locked_next   = locked_pending;
-    order_next    = lost_after_locked;
+    first_next    = locked_first;
     overflow_next = overflow_pending;
     sc_next       = sc_pending;
 
     if (record_load) begin
-      if (pick_lost)
-        lost_next = 1'b0;
-      if (pick_locked)
+      if (pick_lost) begin
+        lost_next   = lost_second;
+        second_next = 1'b0;
+        first_next  = locked_pending;
+      end
+      if (pick_locked) begin
         locked_next = 1'b0;
+        first_next  = 1'b0;
+      end
       if (pick_overflow)
         overflow_next = overflow_pending & (overflow_pending - 4'd1);
       if (pick_sc)
         sc_next = 1'b0;
     end
 
-    if (lock_lost) begin
-      lost_next  = 1'b1;
-      order_next = locked_pending;
-    end
+    if (lock_lost && lost_next)
+      second_next = 1'b1;
+    else if (lock_lost)
+      lost_next = 1'b1;
     if (rs_valid && rs_tag[0]) begin
       locked_next = 1'b1;
-      order_next  = 1'b0;
+      first_next  = !lost_next;
     end
     if (overflow_valid)
       overflow_next[overflow_elink[1:0]] = 1'b1;
@@ -396,12 +397,20 @@ module lane_slice (
       sc_next = 1'b1;
   end
 
-  assign pending_next = {lost_next, locked_next, order_next, overflow_next, sc_next};
+  assign pending_next = {lost_next, second_next, locked_next, first_next, overflow_next, sc_next};
 
   // DATA OF PENDING EVENTS
+  // The older loss keeps its count in lost_count. A second loss keeps its
+  // own in delivered_count, since nothing is delivered again until the
+  // relock between the two has left. The first frame's result comes before
+  // the next frame is delivered, so delivered_count still names that frame.
   always_ff @(posedge clk_core) begin
+    if (frame_deliver)
+      delivered_count <= frame_count;
+    if (!lost_pending || (record_load && pick_lost))
+      lost_count <= delivered_count;
     if (rs_valid && rs_tag[0]) begin
-      locked_count <= first_count;
+      locked_count <= delivered_count;
       locked_data  <= rs_data[83:28];
     end
     if (overflow_valid)

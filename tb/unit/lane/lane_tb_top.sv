@@ -105,7 +105,7 @@ module lane_tb_top
                       .lane_disable(lane_disable[k]),
                       .realign(realign[k]), .locked(locked[k]), .delivering(delivering[k]),
                       .tap(tap[k]), .offset(offset[k]), .relock_count(relock_count[k]),
-                      .lock_lost(lock_lost[k]), .locked_event(locked_event[k]),
+                      .lock_lost(lock_lost[k]), .locked_event(locked_event[k]), .locked_waiting(1'b0),
                       .engine_up(lanes_up[k*ENGINE_UP_BITS +: ENGINE_UP_BITS]),
                       .engine_down(lanes_down[k*ENGINE_DOWN_BITS +: ENGINE_DOWN_BITS]));
   end
