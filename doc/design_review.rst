@@ -387,10 +387,9 @@ written or not yet passing; the README's known issues list it.
        to wait longer than a relock takes (about 64 us), which only a full
        record FIFO beyond the 50 us pause allows.
      - minor
-     - The builder chapter limits the order rule to records that wait less
-       than a relock takes.
-     - None; it needs record space withheld for more than 100 us across a
-       loss, a relock and a loss.
+     - First limited to records that wait less than a relock takes; since
+       replaced by the lane event queue and relock hold of row 52.
+     - Top level, ``pause_lane_events`` (row 52).
    * - 32
      - The register file's 72 select and status-code bits are single
        registers rebuilt every cycle. A flip of ``select_scratch`` in the

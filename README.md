@@ -101,15 +101,18 @@ project history; their RTL and flow are in d56d40f.
 Each item is also in the review table or the unit documents where it
 belongs.
 
-1. The fill target is met by 9 cells: 62,721 logic cells (75.0 %) against
-   62,730, with 47,820 flip-flops (57.2 %) against 54,366 (63ce2a9,
-   `runs/full-63ce2a9`). The margin is below the mapper's noise on a single
-   unit, so any change can take the design over again, and the busy output
-   still to come needs room. The largest remaining users are the lane slices
+1. The fill target is not met: 62,853 logic cells (75.15 %) against 62,730,
+   123 over, with 47,660 flip-flops (57.0 %) against 54,366 (2a28e63,
+   `make synth pack-check`). 63ce2a9 met it by 9 cells, below the mapper's
+   noise (equivalent RTL variants pack 60 cells apart). The repairs of this
+   revision moved it: the elink decoder's due slot (+118 on its own), the
+   lane event queue and relock hold (+112 on its own) against the drift
+   votes from every corrected symbol (-69). No area work was done in this
+   revision to take the cells back. The largest users are the lane slices
    (about 3,080 cells each, `make breakdown`), in which the builder's three
    context copies take 288 cells as 48 DPR16X4, the merge (2,170), the record
-   mux (1,520, mostly the OR of sixteen lane records) and the shared elink
-   data paths.
+   mux (1,434, mostly the OR of sixteen lane records) and the register file
+   (1,152).
 
 2. No clock but the trigger, oscillator and left capture clocks is met.
    95a34f2 (81.3 %) routed on seed 1 after 2,312 router iterations: core
@@ -132,13 +135,20 @@ belongs.
    the new block RAM copies of the engine have no regions of their own yet.
 
 4. Drift tracking (review rows 4, 18 and 26) is checked only in simulation.
-   In the lane bench's full list (outside CI) `drift_bounded_early` fails 3
-   of 24 seeds with one uncorrectable frame each. A trace of seed 4305 shows
-   the cause: on the first approach to an edge after a lock the lane has no
-   trend, bad headers and corrections outside d[82:43] give no direction, and
-   the four wrong bits inside it each differ from both neighbours, so none
-   votes; the first votes come one frame too late (`doc/spec/lane.rst`,
-   Verification).
+   The aligner now votes with every symbol the RS decoder corrects, so the
+   first approach to an edge after a lock steps in time: the directed
+   first-approach cases (75 ps peak jitter, 700 ps at 0.5 ps a frame, then
+   0.05 ps a frame) fail 0 of 48 seeds in CI and 0 of 800 runs with a copy
+   of the bench, against 47 of 800 before. In the lane bench's full list
+   (outside CI) `drift_bounded_early` still fails seed 4301, on a later
+   approach, in the first frame with any error, which no rule driven by
+   errors can prevent; `errors_drift_early` now fails seed 4305 with a lock
+   loss after a false step, where it passed before. Random votes come about
+   2.5 times as often, so at a bit error rate of 1e-3 a false step comes
+   about every 590,000 frames instead of 1.3 million (lane chapter,
+   Tracking and re-centre). Drift faster than the interface's 0.05 ps a
+   frame through an edge (0.25 and 0.5 ps a frame with 75 ps jitter) loses
+   lock in every seed tried.
 
 5. The shared alignment engine scans lanes one after another. A lane
    realigning alone meets 1,000 frames, but all sixteen after start-up need
@@ -230,7 +240,9 @@ belongs.
     open and every block equals the model, but both writes land where no
     block is as old as the new limit, and a write among the slots' ticks
     could reach slot 0 a frame later than slots 1 to 3, which the model, with
-    one limit per lane, cannot follow.
+    one limit per lane, cannot follow. After a frame time cut by the first
+    frame of a relock, the slots read the limit for one frame up to about 14
+    cycles apart, instead of within the 5 cycles of one frame time's ticks.
 
 17. Out of context the alignment engine misses its target: 89.6 to 93.1 MHz
     on seeds 1 to 4 against 96.2, after its entry copies moved into block RAM
@@ -268,10 +280,17 @@ belongs.
     top-level case keeps it. The output-reset cases `reset_domains` and
     `reset_board` were not rerun after the record-time fix of 94db97f.
 
-23. With a loss, a relock and a second loss of one lane all waiting for the
-    record mux, only one loss and the relock are sent, relock first (review
-    row 31). It needs a record to wait longer than a relock takes, which a
-    record FIFO full beyond the 50 us pause allows.
+23. Lane events keep their order while the record FIFO has no room (review
+    row 52): two losses and one relock wait per lane, and a relock that
+    finds the previous relock's record still waiting does not deliver until
+    it has left. Such a lane then delivers later than 1,000 frames after its
+    loss (1,600 in a scratch run); nothing reports the gap but the next
+    locked event's frame count. The hold in `MODE_RELOCK`, the `MODE_FIRST`
+    cycles without a loss pulse and a second relock held inside one pause
+    have no directed case. A second overflow of one elink while the first
+    overflow event still waits overwrites its sequence number, so the first
+    event is lost (found by reading the RTL, not simulated); flag 9 of the
+    blocks still shows both gaps.
 
 24. The long set, line coverage and the rate runs were not rerun on the RTL
     of this revision (the lane, elink decoder, builder, engine, FIFO and reset
@@ -287,3 +306,29 @@ belongs.
 26. While the trigger queue is empty its block RAM is read at the slot being
     written (about 6,000 such reads per run); no such word is ever loaded,
     which relies on a colliding read spoiling only the read data.
+
+27. The RS code corrects two symbols per codeword, so a frame with three or
+    more wrong symbols in a codeword can be miscorrected and delivered as
+    wrong data without the RS flag. The first-approach case at top level saw
+    such frames on the approach that failed before the drift repair; row 3 of
+    the statistics does not count them.
+
+28. The top-level bench's trigger-read check accepts a read at least 1 us
+    after the last accept with no accept within 2 us after the command, where
+    the specification's rule is 2 us before the command and no accept until
+    the reply.
+
+29. The elink decoder sees where a relocked frame lands in its 18-cycle grid
+    only, so a frame that arrives more than 7 cycles later or more than 10
+    cycles earlier than the free-running frame time ages every slot of the
+    lane once more or once less than the model (builder chapter). Relocks at
+    top level land 0 to 2 cycles earlier or at the same phase.
+
+30. A `power_on_reset` of exactly one cycle leaves statistics word 0 and
+    lane 0's level-2 word stale, because the fold's sum and result are not
+    cleared in the first clear cycle. The supervisor never gives so short a
+    reset; the monitors bench holds it 2 to 40 cycles.
+
+31. The XOFF bound of 1.80 us (specification, Return link) leaves out the
+    latency of the device's IDDRX2F and ODDRX2F, which the models do not
+    have.
