@@ -62,38 +62,38 @@ gate-level and coverage flows), `constraints/` (LPF and crossing bounds),
 ## Status
 
 Figures name the run that made them; `runs/` holds the records. The RTL of
-this revision is that of commit 63ce2a9. Its synthesis and packing, the
-routed seed of 95a34f2 with its post-route checks, and the unrouted seeds of
-578a1ae are in `runs/full-63ce2a9`; the unit records of this revision are in
-the chapters of `doc/spec/` and in `runs/ooc-shared-ebr` and
-`runs/reset-stages-6dbd101`. The long set, coverage and the rate runs last
-ran on earlier RTL (named in the table). Older records name commits 33ff95b,
-5553935, 6907735 and 1c68296, which are revisions that were not kept in the
-project history; their RTL and flow are in d56d40f.
+this revision is that of commit 2a28e63. Its synthesis, packing, placement,
+long set, rate runs, coverage and gate-level smoke are in
+`runs/full-2a28e63`, with the unrouted seeds of 63ce2a9; the routed seed of
+95a34f2 and its post-route checks are in `runs/full-63ce2a9`, and the unit
+records in the chapters of `doc/spec/` and the other folders of `runs/`.
+Older records name commits 33ff95b, 5553935, 6907735 and 1c68296, which are
+revisions that were not kept in the project history; their RTL and flow are
+in d56d40f.
 
 | Item | State | Figure and source |
 |---|---|---|
-| Specification, interface, review table | written | `doc/`; 51 review rows, each with its covering test or marked open |
+| Specification, interface, review table | written | `doc/`; 52 review rows, each with its covering test or marked open |
 | Reference model | met | 416 unit checks pass, frame statistics included (`make model-test`, CI) |
 | Protocol models | met | both Murphi models pass in 3 min 58 s (`runs/formal`); each of the eight counterexamples is also a bench case against the RTL that fails with its rejected rule planted (`doc/verification.rst`) |
 | Lint in Verilator, Icarus, yosys-slang | met | clean on the whole design (CI) |
-| Unit benches against the model or their own references | met | coding, RS, lane (with the engine handshake, losses timed into it and engine memory upsets), builder and elink decoder pair (phase sweep against one-lane runs), merge, output side, flash master, monitors, trigger, with copy-flip runs (CI) and planted-fault runs (outside CI); the lane bench's full list outside CI has one miss, known issue 4 |
-| Top-level bench against the model, in CI | met | the smoke set, each run also checking the frame spacing at every elink decoder: `smoke` and its copy-flip of the lane record flags, `smoke_sixteen`, `smoke_errors` (random bit errors and codewords beyond correction, a 40 us pause, buffer-word flips with the stream unchanged and the upset counters as predicted), `reset_smoke`, control-copy flips, `flash_access`, `flash_golden_refused`, `flash_reset`, `stats_errors`, `trigger_readout`, `return_counters`, eleven planted cases caught |
-| Finding and reset cases at top level | met on bf89eae, not rerun | the long set, 42 runs, passed on bf89eae (`make -C tb/top long`); not rerun on 63ce2a9, known issue 24 |
-| Rate runs at full length | met on 806d9d6, not rerun | full occupancy in mixed modes 5.127 Gb/s in, 526.0 MB/s of blocks out, 4.85 % output headroom, 0.22 merge idle cycles per block; 40-byte chunks at 100 kHz on 64 and on 36 elinks; 50 us pauses under both loads with slow control on every lane; clock loss with non-default modes and flush time (`runs/rates-806d9d6`); not rerun on 63ce2a9, known issue 24 |
+| Unit benches against the model or their own references | met | coding, RS, lane (with the engine handshake, losses timed into it and engine memory upsets), builder and elink decoder pair (phase sweep against one-lane runs), merge, output side, flash master, monitors, trigger, with copy-flip runs (CI) and planted-fault runs (outside CI), the return receiver's restart after reset (976 command starts), statistics clears in traffic, the decoder's ageing across a relock at all 18 phases and the first approach to an edge (48 seeds); the lane bench's full list outside CI has two misses, known issue 4 |
+| Top-level bench against the model, in CI | met | the smoke set, each run also checking the frame spacing at every elink decoder: `smoke` and its copy-flip of the lane record flags, `smoke_sixteen`, `smoke_errors` (random bit errors and codewords beyond correction, a 40 us pause, buffer-word flips with the stream unchanged and the upset counters as predicted), `reset_smoke`, control-copy flips, `flash_access`, `flash_golden_refused`, `flash_reset`, `stats_errors`, `trigger_readout`, `return_counters`, `reset_first_command` (24 commands sent 230 to 430 ns after the output domain's release after clock stops and late clocks), eleven planted cases caught |
+| Finding and reset cases at top level | met | the long set, 46 runs, passed on 2a28e63 (`make long`), with `drift_first_approach`, `pause_lane_events` and `reset_stats_clear` new and the lane event-order check in every run |
+| Rate runs at full length | met | on 2a28e63: full occupancy in mixed modes 5.127 Gb/s in, 526.0 MB/s of blocks out, 4.85 % output headroom, 0.27 merge idle cycles per block; 40-byte chunks at 100 kHz on 64 and on 36 elinks; 50 us pauses under both loads with slow control on every lane; clock loss with non-default modes and flush time; five planted rate cases caught (`make rates`, `runs/full-2a28e63`) |
 | Statistics RAM and monitors, scrubbers, flash, trigger and return-link registers | built | register map in the specification; unit and top-level cases above; voter-disagreement inputs of most groups not connected, known issue 7 |
 | Pin plan and floorplan | met | 47 ports, LPF checked against iodb.json, 18 bad LPFs rejected; block RAM and copy-region floorplan checked inside nextpnr on the synthesised netlist (165 block RAMs), three broken floorplans rejected (CI) |
 | Copies in separate regions | placed on f35903b, **not routed** | the region check passed on the f35903b placement with the regions and fails on the free placement; not tried on later netlists, known issue 3 (`runs/full-dd8fb8e`) |
 | Triplication kept through synthesis | met | check passes on the full netlist, memory copies in distributed and block RAM, the 58 reset stages, lane record flags and start values included (CI) |
 | Four-state start-up run | met | no watched signal unknown after release; a planted X is caught (CI) |
 | Planted faults | met | 4 rows drawn before any run, each caught (CI) |
-| CI on a clean clone | met | 16 groups passed, 0 failed, with an empty HOME, in 14 min 30 s on 63ce2a9 (15 min 26 s on 6dbd101) beside up to twenty other jobs |
-| Fill: 75 % of logic cells, 65 % of flip-flops | **met**, by 9 cells | 62,721 logic cells of 83,640 (75.0 %, target 62,730), 47,820 flip-flops (57.2 %), 165 DP16KD, with every unit in (63ce2a9, `runs/full-63ce2a9`), down from 69,644 on dd8fb8e; known issue 1 |
-| Full place and route, every clock, hold | **not met** | 95a34f2 (81.3 %) routed on seed 1: core 52.0 MHz against 72.14, output 71.6 against 100.2, capture right 114.6 against 120.25, capture left 122.2, trigger 60.1, all other clocks met; seeds 1 to 4 of 578a1ae placed (core 41.6 to 46.4 after placement) and were stopped with 210 to 850 wires overused; 63ce2a9 not placed; known issue 2 |
+| CI on a clean clone | met | 16 groups passed, 0 failed, with an empty HOME, in 14 min 27 s on 2a28e63 (14 min 30 s on 63ce2a9) |
+| Fill: 75 % of logic cells, 65 % of flip-flops | **not met**, 123 cells over | 62,853 logic cells of 83,640 (75.15 %, target 62,730), 47,660 flip-flops (57.0 %), 165 DP16KD, with every unit in (2a28e63, `runs/full-2a28e63`); 62,721 on 63ce2a9; known issue 1 |
+| Full place and route, every clock, hold | **not met** | 2a28e63 placed on seeds 1 to 4 (core 49.3 to 56.3 MHz against 72.14 after placement), router2 stopped unconverged with 744 to 1,124 wires overused after 924 to 1,262 iterations; 63ce2a9 likewise (229 to 774 after 2,080 to 3,030); the last routed design is 95a34f2 seed 1 (core 52.0, output 71.6, capture right 114.6; `runs/full-63ce2a9`); known issue 2 |
 | Clock-crossing bounds and hold in routed delays | bounds and hold met on 95a34f2 seed 1, structure check failed | 928 crossings each inside its bound, no hold fault; 240 lane FIFO synchroniser faults, fixed in f417ecf and not rerun on a routed design, known issue 15 |
-| Out-of-context timing | **not met** for one unit | block builder 107.2 to 115.9 MHz on seeds 1 to 4, elink pair 100.5 to 106.1, lane slice 104.8 core and 186.4 capture, register file 116.6, monitors 101.4, trigger 107.8 and 69.8 against 96.2 and 53.5 (chapters of `doc/spec/`); the alignment engine reaches 89.6 to 93.1 against 96.2, known issue 17 |
-| Line coverage 90 % | met on bf89eae, not rerun | 94.1 % of 2,414 lines in 44 files over the long set's coverage list (`make coverage`), known issues 10 and 24 |
-| Gate-level smoke | met | the smoke case passes 66 checks on the 63ce2a9 netlist, its 23,669 link words equal to the RTL run (`make gate-smoke`), after the probe of the aligner tap followed the new lane state layout |
+| Out-of-context timing | **not met** for one unit | block builder 107.2 to 115.9 MHz on seeds 1 to 4, elink pair 105.3 to 111.0 (with the due slot), lane slice 103.9 and 106.4 core and 174.2 and 199.7 capture on seeds 1 and 2 (2a28e63), register file 116.6, monitors 101.4, trigger 107.8 and 69.8 against 96.2 and 53.5 (chapters of `doc/spec/`); the alignment engine reaches 89.6 to 93.1 against 96.2, known issue 17 |
+| Line coverage 90 % | met | 97.7 % of 2,457 lines in 48 files over 33 runs, every case of the long set but the planted and double-fault runs (2a28e63, `make coverage`), known issue 10 |
+| Gate-level smoke | met | the smoke case passes 70 checks on the 2a28e63 netlist, its 23,669 link words equal to the RTL run (`make gate-smoke`) |
 | Busy output | not built | held low; it follows after release |
 
 ## Known issues
@@ -114,19 +114,21 @@ belongs.
    mux (1,434, mostly the OR of sixteen lane records) and the register file
    (1,152).
 
-2. No clock but the trigger, oscillator and left capture clocks is met.
-   95a34f2 (81.3 %) routed on seed 1 after 2,312 router iterations: core
-   52.0 MHz against 72.14, output 71.6 against 100.2, right capture 114.6
-   against 120.25. Three of the worst paths start at a domain's single voted
-   reset net, which 63ce2a9 replaces by local stages; the core path also runs
-   combinationally through the command receiver, record mux and register file
-   into a lane. A fix that starts every record-path handshake at a state
-   register, voted at the receiver, passed the unit benches, the smoke set
-   and the triplication check, but packed to 62,735 cells, 5 above the fill
-   target, and is not in this revision. The four seeds of 578a1ae (77.2 %) placed but router2 still had
-   210 to 850 wires overused after 2,230 to 2,813 iterations, worse than
-   95a34f2 with fewer cells, for a reason not yet found. 63ce2a9 was not
-   placed. Seeds 1 to 4 of one netlist have not all been routed.
+2. No seed of the current netlist is routed, so no clock, crossing, hold or
+   region check can be judged on it and `make signoff`, `make pack` and
+   `make flash-image` fail. 2a28e63 placed on seeds 1 to 4 with the core at
+   49.3 to 56.3 MHz after placement against 72.14, output 77.8 to 92.0
+   against 100.2 and the captures 98.2 to 121.0 against 120.25; router2 was
+   stopped after about 1 h 40 min with 744 to 1,124 wires overused. The four
+   seeds of 63ce2a9 and of 578a1ae were stopped the same way (229 to 850
+   overused after 2,080 to 3,030 iterations). The last routed design,
+   95a34f2 seed 1 (81.3 %), gave core 52.0 MHz, output 71.6 and right
+   capture 114.6, with the worst core path through the command receiver,
+   record mux and register file into a lane; a fix that starts every
+   record-path handshake at a state register, voted at the receiver, passed
+   the unit benches and the smoke set but was not taken in for the fill.
+   Why the later netlists route worse with fewer cells is not known
+   (`runs/full-2a28e63`).
 
 3. The copies are placed in separate regions only with `REGIONS_ON=1`, which
    was last tried on f35903b: the static placer placed it and the region check
@@ -198,11 +200,11 @@ belongs.
    the ECP5 configuration logic always loads from address 0 and falls back
    to the image that the jump record at 0xFFFF00 names (`doc/spec/flash.rst`).
 
-10. Line coverage (94.1 % on bf89eae) leaves out most of the flash master,
-    whose cases are not in the coverage list, lines of the lane capture's
-    re-centre splice and of the return receiver, and 15 of 121 lines of
-    `block_step` (`build/verif/coverage/report.txt` of a `make coverage`
-    run).
+10. Line coverage (97.7 % on 2a28e63) leaves out lines of the block builder
+    and `block_step` (close paths at a block end), the monitors' clear, the
+    RS decoder's failure cases in one step, four lines of the lane slice's
+    record selection and single lines elsewhere
+    (`build/verif/coverage/report.txt` of a `make coverage` run).
 
 11. `make model` needs Debian's `rumur`, which CI does not install; the
     models run outside CI by design. They do not cover the FIFO scrubbers.
@@ -277,8 +279,7 @@ belongs.
 22. The clock-event check now requires the lost event after the clock's
     return and the core's release, and both events within 10 ms; it was seen
     to fail with shifted event times in a bench copy only, and no planted
-    top-level case keeps it. The output-reset cases `reset_domains` and
-    `reset_board` were not rerun after the record-time fix of 94db97f.
+    top-level case keeps it.
 
 23. Lane events keep their order while the record FIFO has no room (review
     row 52): two losses and one relock wait per lane, and a relock that
@@ -292,43 +293,39 @@ belongs.
     event is lost (found by reading the RTL, not simulated); flag 9 of the
     blocks still shows both gaps.
 
-24. The long set, line coverage and the rate runs were not rerun on the RTL
-    of this revision (the lane, elink decoder, builder, engine, FIFO and reset
-    changes). Their figures in the table are from bf89eae and 806d9d6.
-
-25. The DP16KD pin order of the 512 x 36 mode used by the statistics RAM
+24. The DP16KD pin order of the 512 x 36 mode used by the statistics RAM
     follows yosys's ECP5 memory library (read bits 17:0 on DOA), while
     nextpnr's own PDPW16KD lowering puts them on DOB. Neither is checked on
     hardware; the new block RAMs use the 1024 x 18 mode to stay clear of it.
     The output register behaviour of the project's DP16KD model (used by the
     engine) is not checked against Lattice's documentation.
 
-26. While the trigger queue is empty its block RAM is read at the slot being
+25. While the trigger queue is empty its block RAM is read at the slot being
     written (about 6,000 such reads per run); no such word is ever loaded,
     which relies on a colliding read spoiling only the read data.
 
-27. The RS code corrects two symbols per codeword, so a frame with three or
+26. The RS code corrects two symbols per codeword, so a frame with three or
     more wrong symbols in a codeword can be miscorrected and delivered as
     wrong data without the RS flag. The first-approach case at top level saw
     such frames on the approach that failed before the drift repair; row 3 of
     the statistics does not count them.
 
-28. The top-level bench's trigger-read check accepts a read at least 1 us
+27. The top-level bench's trigger-read check accepts a read at least 1 us
     after the last accept with no accept within 2 us after the command, where
     the specification's rule is 2 us before the command and no accept until
     the reply.
 
-29. The elink decoder sees where a relocked frame lands in its 18-cycle grid
+28. The elink decoder sees where a relocked frame lands in its 18-cycle grid
     only, so a frame that arrives more than 7 cycles later or more than 10
     cycles earlier than the free-running frame time ages every slot of the
     lane once more or once less than the model (builder chapter). Relocks at
     top level land 0 to 2 cycles earlier or at the same phase.
 
-30. A `power_on_reset` of exactly one cycle leaves statistics word 0 and
+29. A `power_on_reset` of exactly one cycle leaves statistics word 0 and
     lane 0's level-2 word stale, because the fold's sum and result are not
     cleared in the first clear cycle. The supervisor never gives so short a
     reset; the monitors bench holds it 2 to 40 cycles.
 
-31. The XOFF bound of 1.80 us (specification, Return link) leaves out the
+30. The XOFF bound of 1.80 us (specification, Return link) leaves out the
     latency of the device's IDDRX2F and ODDRX2F, which the models do not
     have.
