@@ -126,11 +126,12 @@ REGIONS := constraints/regions.txt
 # are applied only with REGIONS_ON=1.
 REGIONS_ON ?= 0
 PLACER ?= static
+ROUTER ?= router1
 
 $(BUILD)/pnr/seed%/fla_top.config: $(BUILD)/synth/fla_top.json $(LPF) $(FLOORPLAN) $(REGIONS) flow/pnr.sh
 	@mkdir -p $(dir $@)
-	$(STAGE) pnr-seed$*-regions$(REGIONS_ON)-$(PLACER) --inputs $(BUILD)/synth/fla_top.json $(LPF) $(FLOORPLAN) $(REGIONS) flow/pnr.sh --outputs $@ -- \
-	    env FLA_REGIONS=$(REGIONS_ON) FLA_PLACER=$(PLACER) flow/pnr.sh $(dir $@) $(BUILD)/synth/fla_top.json $(LPF) $* $(FLOORPLAN)
+	$(STAGE) pnr-seed$*-regions$(REGIONS_ON)-$(PLACER)-$(ROUTER) --inputs $(BUILD)/synth/fla_top.json $(LPF) $(FLOORPLAN) $(REGIONS) flow/pnr.sh --outputs $@ -- \
+	    env FLA_REGIONS=$(REGIONS_ON) FLA_PLACER=$(PLACER) FLA_ROUTER=$(ROUTER) flow/pnr.sh $(dir $@) $(BUILD)/synth/fla_top.json $(LPF) $* $(FLOORPLAN)
 
 # Every check of a routed seed: clocks, copy regions, crossings, hold
 post-route: pnr

@@ -18,9 +18,19 @@ status=0
 # with the copy regions bound (runs/full-dd8fb8e). Above about 90 % of the
 # logic cells its strict legaliser did not finish (runs/full-99b59a4).
 placer=${FLA_PLACER:-static}
+
+# Router1 by default: on the 2a28e63 netlist it finished seed 1 in 21
+# minutes with placement, where router2 was still at about 750 overused
+# wires after 1 h 40 min on every seed, and router2 with its default weights
+# diverged (runs/full-2a28e63).
+router=${FLA_ROUTER:-router1}
+router_options=""
+if [ "$router" = router2 ]; then
+    router_options="--router2-alt-weights"
+fi
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$netlist" --lpf "$lpf" --pre-place "$floorplan" \
-    --placer "$placer" --router router2 --router2-alt-weights --seed "$seed" \
+    --placer "$placer" --router "$router" $router_options --seed "$seed" \
     --report "$out/report.json" --detailed-timing-report \
     --textcfg "$out/fla_top.config" --write "$out/routed.json" \
     --log "$out/pnr.log" || status=$?
