@@ -182,6 +182,11 @@ if os.environ.get("FLA_REGIONS", "0") == "1":
             loc = ctx.getBelLocation(bel)
             tiles.setdefault((loc.x, loc.y), {}).setdefault(loc.z >> 2, {})[kind] = bel
 
+    # Distributed RAM cells keep the slice their cluster gives them, so only
+    # plain logic is bound by hand.
+    def logic(cell):
+        return "MODE" not in cell.params or str(cell.params["MODE"]) == "LOGIC"
+
     groups = {}
     loose = {}
     for name, cell in ctx.cells:
@@ -189,13 +194,16 @@ if os.environ.get("FLA_REGIONS", "0") == "1":
         if region is None or not packed or cell.type == "DP16KD":
             continue
         if cell.type == "TRELLIS_COMB":
-            loose.setdefault(region, []).append(cell)
+            if logic(cell):
+                loose.setdefault(region, []).append(cell)
+            continue
+        if cell.type != "TRELLIS_FF":
             continue
         data = port_net(cell, "DI")
         partner = data.driver.cell if data is not None else None
         if partner is not None and partner.type != "TRELLIS_COMB":
             partner = None
-        if partner is not None and (carry_in(partner) or port_net(partner, "FCO")):
+        if partner is not None and (carry_in(partner) or port_net(partner, "FCO") or not logic(partner)):
             continue
         groups.setdefault(region, {}).setdefault(control_set(cell), []).append((cell, partner))
 
