@@ -52,12 +52,12 @@ module register_file
   input  logic [63:0]       lane_read_data     // last slow-control group of the lane
 );
 
-  localparam int STATE_BITS = 201;
+  localparam int STATE_BITS = 202;
 
   // CONTENTS
   // Power-on reset clears the copies through their own reset, and a core
   // reset empties the reply queue through the next state.
-  localparam logic [STATE_BITS-1:0] POWER_ON = {98'd0, FLUSH_TIME_RESET, 87'd0};
+  localparam logic [STATE_BITS-1:0] POWER_ON = {99'd0, FLUSH_TIME_RESET, 87'd0};
 
   logic [STATE_BITS-1:0] state_a, state_b, state_c, state, state_next;
 
@@ -73,6 +73,7 @@ module register_file
 
   vote3 #(.WIDTH(STATE_BITS)) voter (.a(state_a), .b(state_b), .c(state_c), .q(state));
 
+  logic             taken;          // a command was accepted at the last edge
   logic             fresh;          // the head was written at the last edge and is not yet read
   logic             decoded;        // the selects below belong to the held command
   logic [15:0]      error_total, dropped_total;
@@ -82,7 +83,7 @@ module register_file
   logic [1:0]       write_index, read_index;
   logic [2:0]       count;          // replies queued
 
-  assign {fresh, decoded, error_total, dropped_total, scratch, busy_level, flush_time, lane_config, realign,
+  assign {taken, fresh, decoded, error_total, dropped_total, scratch, busy_level, flush_time, lane_config, realign,
           write_index, read_index, count} = state;
   assign reply_valid = (count != 3'd0) & ~fresh;
 
@@ -101,15 +102,40 @@ module register_file
   // answered here as read-only.
   assign lane_range = (cmd_address[15:7] == 9'd0) & ((cmd_address[6:4] == 3'd3) | (cmd_address[6:4] == 3'd4))
                       & (cmd_opcode == 8'h01);
-  assign lane_read = cmd_valid & room & decoded & lane_range;
+
+  // The handshake reads the ranges from registers, so the address decode is
+  // not in the path from the held command through the peripherals' done
+  // back to the next state. A registered range is that of the held command
+  // whenever decoded is set, because a command is taken only while none is
+  // held.
+  logic monitor_held, flash_held, lane_held;
+
+  always_ff @(posedge clk) begin
+    monitor_held <= monitor_range;
+    flash_held <= flash_range;
+    lane_held <= lane_range;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (decoded && {monitor_held, flash_held, lane_held} != {monitor_range, flash_range, lane_range})
+      $error("registered ranges differ from those of the held command");
+`endif
+
+  assign lane_read = cmd_valid & room & decoded & lane_held;
   assign lane_read_index = cmd_address[3:0];
-  assign monitor_request = cmd_valid & room & decoded & monitor_range;
-  assign flash_request = cmd_valid & room & decoded & flash_range;
-  assign cmd_ready = room & decoded & (monitor_range ? monitor_done : (flash_range ? flash_done :
-                                                                        (lane_range ? lane_read_done : 1'b1)));
+  assign monitor_request = cmd_valid & room & decoded & monitor_held;
+  assign flash_request = cmd_valid & room & decoded & flash_held;
+  assign cmd_ready = room & decoded & (monitor_held ? monitor_done : (flash_held ? flash_done :
+                                                                       (lane_held ? lane_read_done : 1'b1)));
   assign accept = cmd_valid & cmd_ready;
   assign reply_taken = reply_valid & reply_ready;
-  assign write = accept & (cmd_opcode == 8'h02);
+
+  // Writes and the link counters are applied in the cycle after the accept,
+  // from the command fields, which are still held then. The next command is
+  // accepted two cycles later at the earliest, so no read sees the delay, and
+  // accept no longer reaches every configuration bit of the three copies.
+  assign write = taken & (cmd_opcode == 8'h02);
 
   // RETURN-LINK COUNTERS
   // A read includes the counts that the read command itself carries.
@@ -130,8 +156,8 @@ module register_file
     logic [15:0]      error_next, dropped_next;
     logic             decoded_next, fresh_next;
 
-    error_next = accept ? error_sum : error_total;
-    dropped_next = accept ? dropped_sum : dropped_total;
+    error_next = taken ? error_sum : error_total;
+    dropped_next = taken ? dropped_sum : dropped_total;
     scratch_next = scratch;
     busy_next = busy_level;
     flush_next = flush_time;
@@ -165,7 +191,7 @@ module register_file
       fresh_next = 1'b0;
     end
 
-    state_next = {fresh_next, decoded_next, error_next, dropped_next, scratch_next, busy_next, flush_next,
+    state_next = {accept, fresh_next, decoded_next, error_next, dropped_next, scratch_next, busy_next, flush_next,
                   config_next, realign_next, write_index_next, read_index_next, count_next};
   end
 
