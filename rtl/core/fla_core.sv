@@ -175,7 +175,11 @@ module fla_core
     );
 
     assign lanes_locked[n] = lane_status[n][0];
-    assign lane_status_short[n] = lane_status[n][23:0];
+
+    // Status reads take a copy a cycle old, so the aligner's offset adder is
+    // not in the path across the die into the reply data.
+    always_ff @(posedge clk_core)
+      lane_status_short[n] <= lane_status[n][23:0];
   end
 
   // ELINK DATAPATHS
