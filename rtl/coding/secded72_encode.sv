@@ -4,9 +4,15 @@ module secded72_encode (
   output logic [71:0] word
 );
 
-  logic [71:1] spread;  // data bits at their Hamming positions
+  logic [71:0] spread;  // data bits at their Hamming positions
+  logic [17:0] row;     // parity of positions 4r to 4r + 3
+  logic [3:0]  column;  // parity of the positions with each value of bits 1:0
+  logic [6:2]  check_high;
   logic [6:0]  check;
+  logic        parity;
 
+  // The check bits are built from shared row and column parities, which maps
+  // to about 50 LUT4 rather than 83 for eight separate trees.
   always_comb begin
     int index;
     index = 0;
@@ -18,13 +24,22 @@ module secded72_encode (
       end
     end
 
-    check = '0;
-    for (int position = 1; position < 72; position++)
-      for (int bit_index = 0; bit_index < 7; bit_index++)
-        if (position[bit_index])
-          check[bit_index] ^= spread[position];
+    column = '0;
+    for (int r = 0; r < 18; r++) begin
+      row[r] = ^spread[4 * r +: 4];
+      column ^= spread[4 * r +: 4];
+    end
+
+    for (int bit_index = 2; bit_index < 7; bit_index++) begin
+      check_high[bit_index] = 1'b0;
+      for (int r = 0; r < 18; r++)
+        if (r[bit_index - 2])
+          check_high[bit_index] ^= row[r];
+    end
   end
 
-  assign word = {^{check, data}, check, data};
+  assign check  = {check_high, column[2] ^ column[3], column[1] ^ column[3]};
+  assign parity = ^row ^ ^check;
+  assign word   = {parity, check, data};
 
 endmodule

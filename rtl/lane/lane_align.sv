@@ -469,6 +469,23 @@ module lane_align
   end
 
   // OUTPUTS
+  // The offset is 20 slot + shift bits. Its upper five bits are formed as
+  // 5 slot + shift / 4 with 5 slot from a table, which maps to fewer cells
+  // than the two adders.
+  logic [4:0] slot_nibbles;
+
+  always_comb
+    case (s.slot)
+      3'd0:    slot_nibbles = 5'd0;
+      3'd1:    slot_nibbles = 5'd5;
+      3'd2:    slot_nibbles = 5'd10;
+      3'd3:    slot_nibbles = 5'd15;
+      3'd4:    slot_nibbles = 5'd20;
+      3'd5:    slot_nibbles = 5'd25;
+      3'd6:    slot_nibbles = 5'd30;
+      default: slot_nibbles = 5'd3;    // 35 modulo 32
+    endcase
+
   assign delivering      = s.mode == MODE_FIRST || s.mode == MODE_TRACK;
   assign frame_valid     = framing && s.cycle == 5'd1;
   assign frame_deliver   = frame_valid && delivering;
@@ -481,7 +498,7 @@ module lane_align
   assign slip            = s.slip;
   assign locked          = s.mode == MODE_QUEUE || s.mode == MODE_RELOCK || delivering;
   assign tap             = s.tap;
-  assign offset          = {s.slot, 4'd0} + {2'd0, s.slot, 2'd0} + {2'd0, s.shift};
+  assign offset          = {slot_nibbles + {2'd0, s.shift[4:2]}, s.shift[1:0]};
   assign lock_lost       = s.lost;
   assign locked_event    = frame_first;
 
