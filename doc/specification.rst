@@ -717,7 +717,7 @@ output FIFO write, read    1          49, 46       ``core.output_fifo.fifo``
 record FIFO write, read    1          51, 48       ``core.record_fifo.fifo``
 FIFO scrubbers             2          55, 53       ``.fifo.scrubber``
 record mux                 1          8            ``core.record_mux``
-register file              1          201          ``core.registers``
+register file              1          202          ``core.registers``
 monitors                   1          24           ``core.monitors``
 command receiver, events   1          2, 3         ``*_ctrl``
 return receiver            1          71           ``core.return_receiver``

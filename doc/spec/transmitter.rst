@@ -490,9 +490,9 @@ Register file and record mux
 The register file holds the configuration registers of the register map in
 three copies, cleared by power-on reset only. The copies are ``tmr_register``
 instances ``copy_a`` to ``copy_c`` loaded from one next state, and
-``power_on_reset`` is their own reset. Their 201-bit ``state_reg`` holds,
-from the most significant end, the fresh flag (1 bit, below), the decoded
-flag (1 bit), the command-error and
+``power_on_reset`` is their own reset. Their 202-bit ``state_reg`` holds,
+from the most significant end, the taken flag (1 bit, below), the fresh flag
+(1 bit, below), the decoded flag (1 bit), the command-error and
 dropped-command sums (16 bits each), ``scratch`` (32 bits),
 ``busy_level`` (32), ``flush_time`` (16), the lane configuration (16 x 4),
 ``realign`` (16), the write index (2), the read index (2) and the reply count
@@ -504,14 +504,19 @@ A command is taken no earlier than the second cycle of ``cmd_valid``. In the
 first cycle the held address and opcode are decoded into one registered
 select line per source (each lane's status and configuration, each counter,
 each own register, the written data, the two peripheral ranges and the two
-halves of a slow-control group), and the decoded flag is set. From the second
-cycle ``cmd_ready`` follows the queue room and, for the monitor, flash and
-group ranges, ``done``, and ``monitor_request``, ``flash_request`` and
-``lane_read`` rise only then. The reply data is the AND-OR of the sources
-under these selects, written into the queue in the cycle the command is
-taken, so every read returns its source as it stood in that cycle. The one
-exception is a group read, which returns the group of two cycles earlier
-(Group reads). The selects are rebuilt from the held
+halves of a slow-control group) and into three registered range flags
+(monitor, flash and group), and the decoded flag is set. From the second
+cycle ``cmd_ready`` follows the queue room and, for the three ranges,
+``done``, and ``monitor_request``, ``flash_request`` and ``lane_read`` rise
+only then. The handshake reads the range flags, not the address, so the
+decode is not in the path from the held command through a peripheral's
+``done`` to the next state. A bench assertion checks that the flags equal
+the decode of the held command whenever the decoded flag is set. The reply
+data is the AND-OR of the sources under these selects, written into the queue
+in the cycle the command is taken, so every read returns its source as it
+stood in that cycle. There are two exceptions. A group read returns the group
+of two cycles earlier (Group reads), and a lane status read returns the
+status of the cycle before, from a register in the core beside the lanes. The selects are rebuilt from the held
 command every cycle and are not voted. Like the held command fields and the
 reply queue, they are reply data: an upset in one of them corrupts at most
 one reply, as a link bit error would, and leaves every configuration
@@ -521,9 +526,13 @@ flag before the next command.
 
 Every command is answered by a 16-byte reply record (type 0x02). A write
 reply carries the written data and a read reply the data read. Bytes 12 to
-14 carry the counts that came with the command. The sums add them when the
-command is taken, and a read of 0x000B or 0x000C returns the sum with the
-reading command's own count added. Replies wait
+14 carry the counts that came with the command. A read of 0x000B or 0x000C
+returns the sum with the reading command's own count added. The taken flag
+is set in the cycle after a command is taken, and the written register and
+the two sums are updated in that cycle, from the command fields, which are
+still held then. The accept therefore reaches only the flags, indices and count
+of the three copies, not every configuration bit. No read sees the delay,
+because the next command is taken two cycles later at the earliest. Replies wait
 in a queue of four records, whose pointers are control state in the three
 copies and whose records are data. ``cmd_ready`` is low while the queue is
 full, and a core reset empties it.
