@@ -3,14 +3,15 @@
 # The eight block RAMs of a lane buffer share every address and port-A data
 # net, so they are placed side by side in one block RAM row, and the logic of
 # the lane gathers around them. Left-side lanes take the left end of a row and
-# right-side lanes the right end, four lanes to a row. The output FIFO, the
-# record FIFO and the statistics RAM sit in the middle, where the merge reads
-# all sixteen buffers, and the reply queue beside the statistics RAM. The
-# trigger queue and the monitors' level-2 words take the middle of the last
-# row, which holds no shared memory otherwise. The engine's three entry copies
-# sit in the two middle rows at the shared copy regions, copy a left of the
-# output FIFO and c right of it, and b beside the record FIFO, the free sites
-# nearest its region.
+# right-side lanes the right end, four lanes to a row. The output FIFO sits in
+# the middle, where the merge reads all sixteen buffers, and the record FIFO
+# beside it on the side of the output pins, so that the transmitter's reads of
+# both FIFOs stay short. The statistics RAM and the reply queue take the
+# middle of the next row. The trigger queue and the monitors' level-2 words
+# take the middle of the last row, which holds no shared memory otherwise. The
+# engine's three entry copies sit in the two middle rows at the shared copy
+# regions, copy a left of the output FIFO and c right of it, and b left of the
+# statistics RAM, the free sites nearest its region.
 
 import re
 
@@ -35,7 +36,7 @@ for index in range(8):
 middle = len(sites[0]) // 2
 shared_place = {
     "core.output_fifo.fifo.memory": (1, middle - 4),
-    "core.record_fifo.fifo.memory": (2, middle - 2),
+    "core.record_fifo.fifo.memory": (1, middle + 6),
     "core.monitors.ram": (2, middle + 2),
     "core.registers.replies": (2, middle + 4),
     "trigger_decoder.queue": (3, middle - 6),
