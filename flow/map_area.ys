@@ -1,4 +1,11 @@
-synth_ecp5 -nowidelut -run :map_luts
+synth_ecp5 -nowidelut -run :map_gates
+
+# Adders and comparators of up to six bits are mapped as plain logic, because
+# nextpnr adds about two logic cells to every carry chain, more than the LUTs
+# of a short one take.
+techmap -map +/techmap.v t:$alu r:Y_WIDTH<=6 %i
+
+synth_ecp5 -nowidelut -run map_gates:map_luts
 check -latchonly -assert
 techmap -map +/lattice/latches_map.v
 abc9 -W 300 -script flow/map_area.abc
