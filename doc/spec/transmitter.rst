@@ -672,8 +672,14 @@ cycle a read has priority: with ``lane_read`` high the mux goes to
 ``READ_LOAD`` and grants no record. ``granted`` is kept through the read
 phases, so the round robin of records carries on after the read as if it had
 not happened. The mux returns to ``IDLE`` from ``READ_LOAD`` or
-``READ_TAKE`` if ``lane_read`` falls, and it gives ``lane_peek`` and
-``lane_read_done`` only with ``lane_read`` high and outside reset.
+``READ_TAKE`` if ``lane_read`` falls, and it gives ``lane_read_done`` only
+with ``lane_read`` high and outside reset. ``lane_peek`` is decoded from the
+phase, the read index and the mux's own reset alone. Between the start of a
+read and its done, ``lane_read`` falls only at a reset, and the register
+file's and the mux's reset stages follow one domain reset in the same cycle,
+so it is high in every ``READ_LOAD`` cycle outside reset, which a bench
+assertion checks. The request's route from the register file is then not
+part of the path to every lane.
 
 Lane. The group register loads ``sc_group`` when ``record_peek`` is high as
 well as at the load of a slow-control record, and is cleared in every other

@@ -138,12 +138,21 @@ module record_mux #(
     for (int index = 0; index < LANES; index++) begin
       lane_load[index] = ~reset & (granted == INDEX_BITS'(index)) & (phase == LOAD);
       lane_hold[index] = ~reset & (granted == INDEX_BITS'(index)) & (phase == LOW);
-      lane_peek[index] = ~reset & lane_read & (lane_read_index == LANE_BITS'(index))
-                         & (phase == READ_LOAD);
+      lane_peek[index] = ~reset & (lane_read_index == LANE_BITS'(index)) & (phase == READ_LOAD);
     end
     for (int index = 0; index < SOURCES; index++)
       source_ready[index] = ~reset & (granted == INDEX_BITS'(LANES + index)) & (phase == HIGH);
   end
+
+  // The peek leaves out lane_read, which holds from the grant of a read until
+  // its done outside reset, because the register file and the mux are reset
+  // by stages of one domain reset in the same cycle. The request's route from
+  // the register file is then not in the path to every lane.
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!reset && phase == READ_LOAD && !lane_read)
+      $error("group read request fell in READ_LOAD outside reset");
+`endif
 
   // RECORD BUS
   // Every lane record but the granted one is zero, so the lanes need only an
