@@ -46,8 +46,8 @@ Memory                        Sites
 lane buffers 0 to 7           sites 0 to 15 of a row, two lanes a row
 lane buffers 8 to 15          the last 16 sites of a row, two lanes a row
 output FIFO (8 DP16KD)        middle of row Y 46
-record FIFO (4 DP16KD)        middle of row Y 70
-statistics RAM (2 DP16KD)     beside the record FIFO
+record FIFO (4 DP16KD)        row Y 46, right of the output FIFO
+statistics RAM (2 DP16KD)     middle of row Y 70
 reply queue (6 DP16KD)        beside the statistics RAM
 trigger queue (7 DP16KD)      middle of row Y 82
 monitors level-2 (4 DP16KD)   middle of row Y 82, after a free site
@@ -58,7 +58,21 @@ address and port-A data nets, so they sit side by side and the rest of the
 lane gathers around them. Left to itself the static placer spread each
 buffer over the whole die, and the port-A and merge buses crossed it; on the
 same netlist the floorplan cut the placer's wirelength by 13 % and the
-router's overuse by more than half (``runs/full-a9259b2``).
+router's overuse by more than half (``runs/full-a9259b2``). The record FIFO
+sits beside the output FIFO, on the side of the output pins, because the
+transmitter reads both. With the record FIFO in row Y 70 its read side was
+placed 40 rows from the transmitter, and the output clock missed on two of
+four seeds (``RECORDDIR``).
+
+Place and route
+~~~~~~~~~~~~~~~
+
+``flow/pnr.sh`` runs nextpnr with the static placer and router1. Router2
+(with its alternative weights) did not converge on any netlist after 95a34f2:
+on 2a28e63 it was still at about 750 overused wires after 1 h 40 min on every
+seed, with the overuse in the middle of the die, where the shared units meet
+the buses of all sixteen lanes. Router1 routed the same placements in about
+ten minutes, and a whole run takes 21 to 35 minutes on this design.
 
 ``scripts/check_floorplan.py`` runs the floorplan inside nextpnr
 (``--run``) on the synthesised netlist and fails unless every DP16KD gets a
@@ -98,8 +112,7 @@ shared control         44-56, 57-69, 70-83                35-75
 
 The bands are Y 2-25, 26-49, 50-72 and 73-93 for the EBR rows at Y 22, 46, 70
 and 82. Each lane's strips lie over its own eight block RAMs, and the shared
-strips lie around the output FIFO in row Y 46, with the record FIFO in row
-Y 70. The bands share the 85 logic rows about evenly, since the block RAM rows
+strips lie around the output FIFO and the record FIFO in row Y 46. The bands share the 85 logic rows about evenly, since the block RAM rows
 at Y 70 and Y 82 are only 12 apart.
 
 A copy of one lane holds 284 flip-flops (alignment 89, builder 83, decoder 45,
@@ -142,7 +155,15 @@ many tiles for their clocks and resets.
 The regions add 71 % to 78 % to the placer's wirelength on seed 1, because
 every copy's next-state net and voter nets now span three strips. That placement
 had not routed after the time given to it, and the block RAM floorplan alone
-routed in 709 iterations. Closure with the regions is still open.
+routed in 709 iterations. Distributed RAM cells of a copy (the builder's context
+memories) keep the slice of their cluster and are only held in the region,
+because binding them to spare logic sites breaks the RAM clusters. On the
+2a28e63 netlist with registered register-file ranges the regions then placed,
+at a placer wirelength of 842,000 against 499,000 without them. The placement
+estimate of the core clock fell to 39.0 MHz and that of the trigger clock to
+35.2 MHz, and router1 made no headway (305,000 arcs left after 2,000
+iterations, 290,000 after 93,000, 42 minutes). Closure with the regions is
+still open.
 
 ``scripts/check_regions.py`` reads the placed or routed netlist written by
 nextpnr and fails unless:
