@@ -709,7 +709,7 @@ elink decoder, slow ctrl   16         17, 20       ``slice.decoder``, ``.packer`
 elink alignment memories   16         16, 16       ``slice.decoder.phase``, ``.alignment``
 block builder              16         59           ``slice.builder``
 block context, queue       16         256, 112     ``slice.builder.context``, ``.queue``
-lane record flags          16         9            ``slice.pending``
+lane record flags          16         10           ``slice.pending``
 merge arbiter              1          82           ``core.merge``
 merge lane groups          4          98           ``core.merge.groups[*].group``
 flush limit                1          16           ``core.flush``

@@ -595,9 +595,13 @@ The record mux takes the lane's record in two steps:
 The pending flags decide which record the mux is offered and when, so they
 are control state and are triplicated. The nine flags (lock lost, second
 loss, locked, locked record the oldest, four overflow slots and slow
-control) are held in three ``tmr_register`` copies (``pending_copy_a`` to
-``pending_copy_c``) and voted by one ``vote3``. The next flags are computed once from the voted
-flags, and all three copies load them. A single flag register would let one
+control) and a tenth, their OR, are held in three ``tmr_register`` copies
+(``pending_copy_a`` to ``pending_copy_c``) and voted by one ``vote3``. The
+next flags are computed once from the voted flags, and all three copies load
+them. ``record_valid`` is the voted tenth flag, so it reaches the mux one
+voter after the flip-flops instead of after an OR of seven flags, which was
+the start of the worst core path on two seeds of e89eaf0. A bench assertion
+checks in every run that the tenth flag equals the OR of the others. A single flag register would let one
 upset add a lock-lost record, repeat or drop a slow-control group, or swap
 two events. The record registers, the frame counts, the locked data and the
 overflow numbers are data and are single.

@@ -252,21 +252,31 @@ module lane_slice (
   // PENDING FLAGS
   // The flags decide which record the arbiter is offered and when, so they
   // are triplicated like the arbiter itself. The data behind them is not.
-  logic [8:0] pending_a, pending_b, pending_c, pending, pending_next;
+  // The top bit is the OR of the others, kept as its own flag so that
+  // record_valid leaves the slice one voter after the flip-flops.
+  logic [9:0] pending_a, pending_b, pending_c, pending, pending_next;
+  logic       any_pending;
 
-  tmr_register #(.WIDTH(9)) pending_copy_a (.clk(clk_core), .reset(rst_core), .next(pending_next),
+  tmr_register #(.WIDTH(10)) pending_copy_a (.clk(clk_core), .reset(rst_core), .next(pending_next),
                                             .state_q(pending_a));
-  tmr_register #(.WIDTH(9)) pending_copy_b (.clk(clk_core), .reset(rst_core), .next(pending_next),
+  tmr_register #(.WIDTH(10)) pending_copy_b (.clk(clk_core), .reset(rst_core), .next(pending_next),
                                             .state_q(pending_b));
-  tmr_register #(.WIDTH(9)) pending_copy_c (.clk(clk_core), .reset(rst_core), .next(pending_next),
+  tmr_register #(.WIDTH(10)) pending_copy_c (.clk(clk_core), .reset(rst_core), .next(pending_next),
                                             .state_q(pending_c));
 
   (* keep_hierarchy *)
-  vote3 #(.WIDTH(9)) pending_voter (.a(pending_a), .b(pending_b), .c(pending_c), .q(pending));
+  vote3 #(.WIDTH(10)) pending_voter (.a(pending_a), .b(pending_b), .c(pending_c), .q(pending));
 
-  assign {lost_pending, lost_second, locked_pending, locked_first, overflow_pending, sc_pending} = pending;
+  assign {any_pending, lost_pending, lost_second, locked_pending, locked_first, overflow_pending, sc_pending}
+         = pending;
 
-  assign record_valid = lost_pending || locked_pending || overflow_pending != 4'd0 || sc_pending;
+  assign record_valid = any_pending;
+
+`ifndef SYNTHESIS
+  always @(posedge clk_core)
+    if (any_pending != (lost_pending || locked_pending || overflow_pending != 4'd0 || sc_pending))
+      $error("record flag differs from the pending flags");
+`endif
 
   // RECORD SELECTION
   // Lock loss and relock go in the order they happened, then overflows from
@@ -397,7 +407,8 @@ module lane_slice (
       sc_next = 1'b1;
   end
 
-  assign pending_next = {lost_next, second_next, locked_next, first_next, overflow_next, sc_next};
+  assign pending_next = {lost_next || locked_next || overflow_next != 4'd0 || sc_next,
+                         lost_next, second_next, locked_next, first_next, overflow_next, sc_next};
 
   // DATA OF PENDING EVENTS
   // The older loss keeps its count in lost_count. A second loss keeps its
