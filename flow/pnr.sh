@@ -22,7 +22,7 @@ placer=${FLA_PLACER:-static}
 # Router1 by default: on the 2a28e63 netlist it finished seed 1 in 21
 # minutes with placement, where router2 was still at about 750 overused
 # wires after 1 h 40 min on every seed, and router2 with its default weights
-# diverged (runs/full-2a28e63).
+# diverged (runs/full-94c3d27).
 router=${FLA_ROUTER:-router1}
 router_options=""
 if [ "$router" = router2 ]; then

@@ -62,7 +62,7 @@ router's overuse by more than half (``runs/full-a9259b2``). The record FIFO
 sits beside the output FIFO, on the side of the output pins, because the
 transmitter reads both. With the record FIFO in row Y 70 its read side was
 placed 40 rows from the transmitter, and the output clock missed on two of
-four seeds (``RECORDDIR``).
+four seeds (``runs/full-94c3d27``).
 
 Place and route
 ~~~~~~~~~~~~~~~
