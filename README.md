@@ -37,7 +37,7 @@ Other targets, outside CI:
 | `make model` | both Murphi protocol models (needs Debian's `rumur`) |
 | `make ooc` | every unit out of context at its target, side by side (`OOC_UNITS`, `OOC_SEEDS` to choose) |
 | `make breakdown` | synthesis with every module kept, for the utilisation per unit |
-| `make pnr SEED=n`, `make seeds` | timing-driven place and route of the full design with the block RAM floorplan (`constraints/floorplan.py`) and the static placer (`PLACER=heap` for HeAP); a run that routes but misses a clock still leaves its configuration; `REGIONS_ON=1` adds the copy regions |
+| `make pnr SEED=n`, `make seeds` | timing-driven place and route of the full design with the block RAM floorplan (`constraints/floorplan.py`), the static placer (`PLACER=heap` for HeAP) and router1 (`ROUTER=router2` for router2); a run that routes but misses a clock still leaves its configuration; `REGIONS_ON=1` adds the copy regions |
 | `make region-check SEED=n` | counts each triplicated group's copies per region on a routed seed |
 | `make flash-image` | packs the operating and golden images (`OPERATING_SEED`, `GOLDEN_SEED`) into one flash image with its jump record, and packs nothing unless each seed passes every post-route check |
 | `make pack SEED=n` | packs that configuration with ecppack, then fails if any clock misses its constraint (`make timing` checks alone) |
@@ -62,11 +62,11 @@ gate-level and coverage flows), `constraints/` (LPF and crossing bounds),
 ## Status
 
 Figures name the run that made them; `runs/` holds the records. The RTL of
-this revision is that of commit 2a28e63. Its synthesis, packing, placement,
-long set, rate runs, coverage and gate-level smoke are in
-`runs/full-2a28e63`, with the unrouted seeds of 63ce2a9; the routed seed of
-95a34f2 and its post-route checks are in `runs/full-63ce2a9`, and the unit
-records in the chapters of `doc/spec/` and the other folders of `runs/`.
+this revision is that of commit 94c3d27. Its synthesis, packing, place and
+route on seeds 1 to 4, post-route checks, long set, rate runs, coverage and
+gate-level smoke are in `runs/full-94c3d27`, with the routed seeds of the
+commits before it back to 2a28e63; the unit records are in the chapters of
+`doc/spec/` and the other folders of `runs/`.
 Older records name commits 33ff95b, 5553935, 6907735 and 1c68296, which are
 revisions that were not kept in the project history; their RTL and flow are
 in d56d40f.
@@ -79,21 +79,22 @@ in d56d40f.
 | Lint in Verilator, Icarus, yosys-slang | met | clean on the whole design (CI) |
 | Unit benches against the model or their own references | met | coding, RS, lane (with the engine handshake, losses timed into it and engine memory upsets), builder and elink decoder pair (phase sweep against one-lane runs), merge, output side, flash master, monitors, trigger, with copy-flip runs (CI) and planted-fault runs (outside CI), the return receiver's restart after reset (976 command starts), statistics clears in traffic, the decoder's ageing across a relock at all 18 phases and the first approach to an edge (48 seeds); the lane bench's full list outside CI has two misses, known issue 4 |
 | Top-level bench against the model, in CI | met | the smoke set, each run also checking the frame spacing at every elink decoder: `smoke` and its copy-flip of the lane record flags, `smoke_sixteen`, `smoke_errors` (random bit errors and codewords beyond correction, a 40 us pause, buffer-word flips with the stream unchanged and the upset counters as predicted), `reset_smoke`, control-copy flips, `flash_access`, `flash_golden_refused`, `flash_reset`, `stats_errors`, `trigger_readout`, `return_counters`, `reset_first_command` (24 commands sent 230 to 430 ns after the output domain's release after clock stops and late clocks), eleven planted cases caught |
-| Finding and reset cases at top level | met | the long set, 46 runs, passed on 2a28e63 (`make long`), with `drift_first_approach`, `pause_lane_events` and `reset_stats_clear` new and the lane event-order check in every run |
-| Rate runs at full length | met | on 2a28e63: full occupancy in mixed modes 5.127 Gb/s in, 526.0 MB/s of blocks out, 4.85 % output headroom, 0.27 merge idle cycles per block; 40-byte chunks at 100 kHz on 64 and on 36 elinks; 50 us pauses under both loads with slow control on every lane; clock loss with non-default modes and flush time; five planted rate cases caught (`make rates`, `runs/full-2a28e63`) |
+| Finding and reset cases at top level | met | the long set, 46 runs, passed on 94c3d27 (`make long`), with the lane event-order check and the register-file, record-mux and record-flag assertions in every run |
+| Rate runs at full length | met | on 94c3d27: full occupancy in mixed modes 5.127 Gb/s in, 526.0 MB/s of blocks out, 4.85 % output headroom, 0.27 merge idle cycles per block; 40-byte chunks at 100 kHz on 64 and on 36 elinks; 50 us pauses under both loads with slow control on every lane; clock loss with non-default modes and flush time; five planted rate cases caught (`make rates`, `runs/full-94c3d27`) |
 | Statistics RAM and monitors, scrubbers, flash, trigger and return-link registers | built | register map in the specification; unit and top-level cases above; voter-disagreement inputs of most groups not connected, known issue 7 |
 | Pin plan and floorplan | met | 47 ports, LPF checked against iodb.json, 18 bad LPFs rejected; block RAM and copy-region floorplan checked inside nextpnr on the synthesised netlist (165 block RAMs), three broken floorplans rejected (CI) |
-| Copies in separate regions | placed on f35903b, **not routed** | the region check passed on the f35903b placement with the regions and fails on the free placement; not tried on later netlists, known issue 3 (`runs/full-dd8fb8e`) |
+| Copies in separate regions | **not met**, placed, not routed | the regions place again on 2a28e63 with registered register-file ranges (placer wirelength 842,000 against 499,000), router1 made no headway in 42 minutes; the region check fails on every routed seed, known issue 3 (`runs/full-94c3d27`) |
 | Triplication kept through synthesis | met | check passes on the full netlist, memory copies in distributed and block RAM, the 58 reset stages, lane record flags and start values included (CI) |
 | Four-state start-up run | met | no watched signal unknown after release; a planted X is caught (CI) |
 | Planted faults | met | 4 rows drawn before any run, each caught (CI) |
-| CI on a clean clone | met | 16 groups passed, 0 failed, with an empty HOME, in 14 min 27 s on 2a28e63 (14 min 30 s on 63ce2a9) |
-| Fill: 75 % of logic cells, 65 % of flip-flops | **not met**, 123 cells over | 62,853 logic cells of 83,640 (75.15 %, target 62,730), 47,660 flip-flops (57.0 %), 165 DP16KD, with every unit in (2a28e63, `runs/full-2a28e63`); 62,721 on 63ce2a9; known issue 1 |
-| Full place and route, every clock, hold | **not met** | 2a28e63 placed on seeds 1 to 4 (core 49.3 to 56.3 MHz against 72.14 after placement), router2 stopped unconverged with 744 to 1,124 wires overused after 924 to 1,262 iterations; 63ce2a9 likewise (229 to 774 after 2,080 to 3,030); the last routed design is 95a34f2 seed 1 (core 52.0, output 71.6, capture right 114.6; `runs/full-63ce2a9`); known issue 2 |
-| Clock-crossing bounds and hold in routed delays | bounds and hold met on 95a34f2 seed 1, structure check failed | 928 crossings each inside its bound, no hold fault; 240 lane FIFO synchroniser faults, fixed in f417ecf and not rerun on a routed design, known issue 15 |
-| Out-of-context timing | **not met** for one unit | block builder 107.2 to 115.9 MHz on seeds 1 to 4, elink pair 105.3 to 111.0 (with the due slot), lane slice 103.9 and 106.4 core and 174.2 and 199.7 capture on seeds 1 and 2 (2a28e63), register file 116.6, monitors 101.4, trigger 107.8 and 69.8 against 96.2 and 53.5 (chapters of `doc/spec/`); the alignment engine reaches 89.6 to 93.1 against 96.2, known issue 17 |
-| Line coverage 90 % | met | 97.7 % of 2,457 lines in 48 files over 33 runs, every case of the long set but the planted and double-fault runs (2a28e63, `make coverage`), known issue 10 |
-| Gate-level smoke | met | the smoke case passes 70 checks on the 2a28e63 netlist, its 23,669 link words equal to the RTL run (`make gate-smoke`) |
+| CI on a clean clone | met | 16 groups passed, 0 failed, with an empty HOME, in 12 min 23 s on 2d6451c (RTL of 94c3d27) |
+| Fill: 75 % of logic cells, 65 % of flip-flops | met | 61,269 logic cells of 83,640 (73.3 %, target 62,730), 48,098 flip-flops (57.5 %), 165 DP16KD, with every unit in (94c3d27, `runs/full-94c3d27`) |
+| Full place and route, every clock, hold | met on seeds 1, 3 and 4 | 94c3d27 with router1: seeds 1, 3 and 4 meet every clock (core 72.26, 73.67 and 77.89 MHz against 72.14, output 121.4 to 129.8 against 100.2, captures 123.4 to 156.7 against 120.25, trigger 62.1 to 63.5 against 40.08) and hold; seed 2 misses the core clock (53.99 MHz, a placement that joins two copies of the alignment engine with 16 ns of routing) and meets the others; the committed seed 1 has 0.02 ns of core slack; known issue 2 (`runs/full-94c3d27`) |
+| Clock-crossing bounds and hold in routed delays | met | 1,072 crossings, 0 faults, and no hold fault on seeds 1, 3 and 4 of 94c3d27 (worst core hold slack 0.029 ns); the lane FIFO synchroniser structure passes since f417ecf |
+| Sign-off and flash image | **not met** | no seed passes `scripts/signoff_seed.sh`, because the copy regions are not applied (known issue 3); `make signoff` and `make flash-image` therefore fail; the seed 1 configuration packs with ecppack |
+| Out-of-context timing | **not met** for one unit | block builder 107.2 to 115.9 MHz on seeds 1 to 4, elink pair 105.3 to 111.0 (with the due slot), lane slice 103.9 and 106.4 core and 174.2 and 199.7 capture on seeds 1 and 2 (2a28e63), register file 109.5 and record mux 100.4 (e89eaf0), monitors 101.4, trigger 107.8 and 69.8 against 96.2 and 53.5 (chapters of `doc/spec/`); the alignment engine reaches 89.6 to 93.1 against 96.2, known issue 17; only the register file and record mux were rerun after the mapping change of f915fa2 |
+| Line coverage 90 % | met | 97.7 % of 2,483 lines in 49 files over 33 runs, every case of the long set but the planted and double-fault runs (94c3d27, `make coverage`), known issue 10 |
+| Gate-level smoke | met | the smoke case passes 70 checks on the 94c3d27 netlist, its 23,669 link words equal to the RTL run (`make gate-smoke`) |
 | Busy output | not built | held low; it follows after release |
 
 ## Known issues
@@ -101,40 +102,39 @@ in d56d40f.
 Each item is also in the review table or the unit documents where it
 belongs.
 
-1. The fill target is not met: 62,853 logic cells (75.15 %) against 62,730,
-   123 over, with 47,660 flip-flops (57.0 %) against 54,366 (2a28e63,
-   `make synth pack-check`). 63ce2a9 met it by 9 cells, below the mapper's
-   noise (equivalent RTL variants pack 60 cells apart). The repairs of this
-   revision moved it: the elink decoder's due slot (+118 on its own), the
-   lane event queue and relock hold (+112 on its own) against the drift
-   votes from every corrected symbol (-69). No area work was done in this
-   revision to take the cells back. The largest users are the lane slices
-   (about 3,080 cells each, `make breakdown`), in which the builder's three
-   context copies take 288 cells as 48 DPR16X4, the merge (2,170), the record
-   mux (1,434, mostly the OR of sixteen lane records) and the register file
-   (1,152).
+1. The fill target is met with 1,461 cells to spare (61,269 of 62,730 on
+   94c3d27), after 123 over on 2a28e63. The cells came back from a shared
+   SECDED encoder and the aligner's offset table (633, both proved equal to
+   the old RTL with yosys outside the repository) and from mapping adders and
+   comparators of up to six bits as plain logic (about 1,000), because
+   nextpnr adds about two logic cells to every carry chain. The largest users
+   are still the lane slices, in which the builder's three context copies take
+   288 cells as 48 DPR16X4, a DPR16X4 costing six logic cells.
 
-2. No seed of the current netlist is routed, so no clock, crossing, hold or
-   region check can be judged on it and `make signoff`, `make pack` and
-   `make flash-image` fail. 2a28e63 placed on seeds 1 to 4 with the core at
-   49.3 to 56.3 MHz after placement against 72.14, output 77.8 to 92.0
-   against 100.2 and the captures 98.2 to 121.0 against 120.25; router2 was
-   stopped after about 1 h 40 min with 744 to 1,124 wires overused. The four
-   seeds of 63ce2a9 and of 578a1ae were stopped the same way (229 to 850
-   overused after 2,080 to 3,030 iterations). The last routed design,
-   95a34f2 seed 1 (81.3 %), gave core 52.0 MHz, output 71.6 and right
-   capture 114.6, with the worst core path through the command receiver,
-   record mux and register file into a lane; a fix that starts every
-   record-path handshake at a state register, voted at the receiver, passed
-   the unit benches and the smoke set but was not taken in for the fill.
-   Why the later netlists route worse with fewer cells is not known
-   (`runs/full-2a28e63`).
+2. Timing is met on three seeds of four, with little margin. On 94c3d27
+   seeds 1, 3 and 4 meet every clock and hold; the committed seed 1 meets the
+   core clock by 0.12 MHz (0.02 ns of slack), and its worst path runs from an
+   elink datapath's turn register into a lane's decoder, whose logic the
+   placer spread over 40 rows. Seed 2 reaches 53.99 MHz, with two copies
+   of the alignment engine placed far apart (16.0 ns of routing). The core
+   clock spans 54.0 to 77.9 MHz over the four seeds of one netlist, so a
+   small change of RTL or tools can take the committed seed below 72.14 MHz
+   again; the next worst paths are in the
+   alignment engine (known issue 17) and the elink datapath. Router2, which
+   the flow used before, did not converge on any netlist after 95a34f2, with
+   its overuse in the middle of the die, and the flow now uses router1
+   (`runs/full-94c3d27`).
 
-3. The copies are placed in separate regions only with `REGIONS_ON=1`, which
-   was last tried on f35903b: the static placer placed it and the region check
-   passed, with 82 % more wire, and it was not routed. HeAP aborts with the
-   copies bound (`std::out_of_range` in nextpnr 0.11). The 58 reset stages and
-   the new block RAM copies of the engine have no regions of their own yet.
+3. The copies are not placed in separate regions, so the region check fails
+   on every routed seed and no seed is signed off, which also blocks the
+   flash image. With `REGIONS_ON=1` the floorplan now places (distributed RAM
+   is left to its cluster since fd1726e), but the placer's wirelength rises
+   from 499,000 to 842,000, the placement estimates fall to 39.0 MHz core and
+   35.2 MHz trigger, and router1 made no headway in 42 minutes. HeAP aborts
+   with the copies bound (`std::out_of_range` in nextpnr 0.11). The 58 reset
+   stages and the block RAM copies of the engine have no regions of their own
+   yet. Regions closer to the logic they serve, or fewer of them, are the
+   next thing to try.
 
 4. Drift tracking (review rows 4, 18 and 26) is checked only in simulation.
    The aligner now votes with every symbol the RS decoder corrects, so the
@@ -200,7 +200,7 @@ belongs.
    the ECP5 configuration logic always loads from address 0 and falls back
    to the image that the jump record at 0xFFFF00 names (`doc/spec/flash.rst`).
 
-10. Line coverage (97.7 % on 2a28e63) leaves out lines of the block builder
+10. Line coverage (97.7 % on 94c3d27) leaves out lines of the block builder
     and `block_step` (close paths at a block end), the monitors' clear, the
     RS decoder's failure cases in one step, four lines of the lane slice's
     record selection and single lines elsewhere
@@ -227,15 +227,13 @@ belongs.
     decoder reads characters 0 to 2 from the RS decoder's held output, which
     only the top-level bench exercises.
 
-15. The post-route checks ran on seed 1 of 95a34f2: every crossing inside
-    its bound and no hold fault, but 240 structure faults in the lane elastic
-    FIFOs, where the vote and the Gray conversion sat between the two
-    synchroniser stages. f417ecf moves them behind the second stage; the check
-    passed on an out-of-context routed lane slice and was not rerun on a
-    routed design. The FIFO's read side now reaches 103.2 MHz alone against
-    96.2. The IOLOGIC delay and reset inputs driven from fabric registers are
-    not checked, and the lane bench's upset targets do not include the new
-    second stages.
+15. The crossing check passes on seeds 1, 3 and 4 of 94c3d27 (1,072
+    crossings, no fault), the lane elastic FIFO synchronisers included since
+    f417ecf. The IOLOGIC delay and reset inputs driven from fabric registers
+    (51 inputs) are not checked, and the lane bench's upset targets do not
+    include the second synchroniser stages. The hold check's skew allowance
+    (0.25 ns) and its halving of routed delay for the fast corner are
+    assumptions, and the worst core hold slack is 0.029 ns.
 
 16. A flush time write reaches each elink slot at its next tick.
     `flush_write_open` (long set) writes the floor and back while blocks are
@@ -329,3 +327,17 @@ belongs.
 30. The XOFF bound of 1.80 us (specification, Return link) leaves out the
     latency of the device's IDDRX2F and ODDRX2F, which the models do not
     have.
+
+31. Three timing repairs rest on rules that only simulation assertions check.
+    The register file's registered range flags equal the held command's
+    whenever it is decoded; the record mux leaves `lane_read` out of the peek
+    because the register file's and the mux's reset stages assert in the same
+    cycle; a lane's tenth record flag equals the OR of the other nine. Each
+    assertion runs in every bench run and was seen to fire on a planted break,
+    but none is proved, and a reset stage added to only one of the two units
+    would break the second rule without a failing check outside simulation.
+
+32. The voters mostly do not fold into the next-state LUTs as the
+    specification's inventory assumes: the block builder keeps 144 stand-alone
+    majority LUTs per lane and the aligner 61 (read from a module-alone
+    synthesis). The inventory's LUT costs count them with the next state.
