@@ -185,11 +185,18 @@ struct LaneReceiver {
     int flush_frames = 4008;
     bool slow_control_enable = false;
 
+    // Blocks age once per frame time. Every call of frame() or tick() is one
+    // frame time, so a caller gives one call for each 18 core cycles while
+    // the lane delivers nothing, the frame time that a relock cuts included.
+    // The first delivered frame after a relock names the core cycle of that
+    // frame time in which it arrives (cut). A cut before the last slot's tick
+    // (cycles 1 to 7) makes the two frame times one, and that frame then ages
+    // no block. A frame that is not delivered updates the descrambler and
+    // delivers nothing.
+    static constexpr int LAST_TICK_CYCLE = 8;
     void frame(const Bits& frame120, bool first_after_lock);   // one delivered frame
-    // A frame passed to the decoder; when not delivered it only updates the
-    // descrambler. Every call is one frame of block age.
-    void frame(const Bits& frame120, bool first_after_lock, bool deliver);
-    void tick();                    // a frame time with no frame, ages blocks
+    void frame(const Bits& frame120, bool first_after_lock, bool deliver, int cut = 0);
+    void tick();                    // a frame time with no frame
     void lock_lost();
     void set_mode(int mode);
 

@@ -477,9 +477,11 @@ void LaneReceiver::frame(const Bits& frame120, bool first_after_lock)
     frame(frame120, first_after_lock, true);
 }
 
-void LaneReceiver::frame(const Bits& frame120, bool first_after_lock, bool deliver)
+void LaneReceiver::frame(const Bits& frame120, bool first_after_lock, bool deliver, int cut)
 {
-    impl->age_blocks();
+    bool merged = deliver && first_after_lock && cut > 0 && cut < LAST_TICK_CYCLE;
+    if (!merged)
+        impl->age_blocks();
     if (impl->lost)
         impl->drop_elinks();
     impl->lost = false;

@@ -4,7 +4,6 @@
 #include <functional>
 #include <map>
 #include <memory>
-#include <optional>
 #include <random>
 #include <string>
 #include <vector>
@@ -80,10 +79,8 @@ struct Lane {
     std::string name;
     fla::LaneSender sender;
     fla::LaneReceiver receiver;
-    // The model with a frame time cut by a delivered frame counted as one
-    // frame of age, where the case allows either count.
-    std::optional<fla::LaneReceiver> alternative;
     bool next_first = true;
+    int cut = 0;                           // core cycle of the frame time that the next first frame cuts
 
     // merge stand-in
     int rd_ptr[4] = {0, 0, 0, 0};
@@ -123,8 +120,6 @@ struct Lane {
     void models(Call call)
     {
         call(receiver);
-        if (alternative)
-            call(*alternative);
     }
 
     int wr_ptr(int slot) const
@@ -227,7 +222,7 @@ struct Lane {
         *io.deliver = deliver;
         *io.first = first;
         *io.uncorrectable = decoded.uncorrectable;
-        models([&](fla::LaneReceiver& model) { model.frame(bits, first, deliver); });
+        models([&](fla::LaneReceiver& model) { model.frame(bits, first, deliver, first ? cut : 0); });
         if (first)
             group_frames = 0;
         if (deliver) {
@@ -561,25 +556,6 @@ struct Bench {
         std::vector<int> differ;
         std::vector<std::string> differences = block_differences(l, l.receiver, differ, total);
 
-        // Either model will do, but one of them must hold for every elink.
-        if (!differences.empty() && l.alternative) {
-            std::vector<int> differ_counted;
-            size_t counted_total = 0;
-            if (block_differences(l, *l.alternative, differ_counted, counted_total).empty()) {
-                differences.clear();
-                total = counted_total;
-            } else {
-                auto list = [](const std::vector<int>& elinks) {
-                    std::string text;
-                    for (int elink : elinks)
-                        text += " " + std::to_string(elink);
-                    return text;
-                };
-                fail(who + "blocks match the model with neither count of the cut frame time, "
-                     "elinks" + list(differ) + " differ without it and elinks" +
-                     list(differ_counted) + " with it");
-            }
-        }
         for (const std::string& text : differences)
             fail(who + text);
         if (l.groups != l.receiver.slow_control_groups) {
@@ -985,9 +961,10 @@ int loss_after_group(uint64_t seed, bool held)
 // bad headers. Delivery starts again after the search with the first frame
 // `phase` cycles into the free-running frame time, and a new chunk on every
 // slot carries one byte a frame through the flush of the blocks opened
-// before the loss, so a block flushed a frame early or late differs. A frame
-// time cut by the delivered frame may count as a frame of age or not, but
-// the count must be the same for every slot.
+// before the loss, so a block flushed a frame early or late differs. The
+// model gets the cut frame time as a tick and the cycle of the cut with the
+// first frame, and counts the two frame times as one for a cut in cycles 1
+// to 7.
 int relock_phase(uint64_t seed, int phase)
 {
     Bench bench("relock at cycle " + std::to_string(phase), seed, 0, 802);
@@ -1010,8 +987,8 @@ int relock_phase(uint64_t seed, int phase)
 
     if (phase > 0) {
         Lane& lane = bench.lanes[0];
-        lane.alternative = lane.receiver;
-        lane.alternative->tick();
+        lane.receiver.tick();
+        lane.cut = phase;
         for (int c = 0; c < phase; c++)
             bench.cycle();
     }
