@@ -262,12 +262,25 @@ counted at cycle 0 of the period in which it is presented, so while its
 symbols are named the parity has turned and addresses the frame's words. The
 slot of a named word is registered with the place and the value, and in the
 next cycle the word is read and the symbol is taken out with the bit on
-either side. Inside the symbol the neighbours are taken as corrected and
-outside as sampled, which differs only where two adjacent symbols are both
-wrong. A neighbour in the next or the previous word is not looked up, so the
-first and the last bit of each word are not classed, because a steady error
-there, classed by one neighbour, would pass for a vote. Of the 116 bits under
-RS, 105 are classed.
+either side. A neighbour in the next or the previous word is not looked up,
+so the first and the last bit of each word are not classed, because a steady
+error there, classed by one neighbour, would pass for a vote. Of the 116 bits
+under RS, 105 are classed.
+
+Every neighbour is classed by its corrected value. This matters where two
+adjacent symbols are both wrong. A drifting edge that is sampled early or
+late at two transitions in a row gives two wrong bits on either side of a
+symbol boundary, and held against the sampled value of the other, each
+looks like a steady error, so the frame would count as noise. Adjacent
+symbols lie in different codewords, and the decoder names codeword 0 first.
+The aligner therefore keeps the codeword 0 symbols of the frame (at most two,
+with their word slot and place, 12 bits each) together with the comparison
+of their first and last bit against the sampled neighbour. A codeword 1
+symbol named next to one of them flips its own outer neighbour by that
+symbol's correction and flips the held comparison by its own. The held
+comparisons join the flags when they are registered. A bench assertion
+checks that no codeword 0 symbol is named after a codeword 1 symbol of the
+same frame or a third time.
 
 The marks are gathered in two flags, cleared at ``frame_valid``. When a result
 arrives while the lane delivers, the aligner keeps whether the frame was
@@ -854,8 +867,8 @@ the count to their registration (3 bits, 1 when the flags are complete) and
 the two flags kept for them, and the held copies for the engine (``repaired``,
 ``period`` and ``pending``) and the slice's ``locked_waiting``. Those of the
 engine hold the queue requests of all lanes and the bus of the served lane.
-The copy of the words read, the registered symbol names, the partial votes
-and the header flag are plain data, because a flip there acts like a bit
+The copy of the words read, the registered symbol names, the held codeword 0
+symbols, the partial votes and the header flag are plain data, because a flip there acts like a bit
 error on the link. The tracking age counts the results whose ``period`` is set, taken from the plain
 ``frame_count``, so an upset there only moves the end of a trend by 256
 frames. The parity of ``frame_count`` also addresses the copy of the words,

@@ -96,11 +96,19 @@ module lane_align
   // decoder names one a cycle by its word and place in the frame, with the
   // bits it flips, and the symbol is looked up in a copy of the words read for
   // the frame. The copy holds two frames, so that the frame being decoded
-  // survives the reads of the next one. Neighbours inside the symbol are
-  // taken as corrected and those outside as sampled. A neighbour in another
-  // word is not looked up, so the first and the last bit of a word are not
-  // classed. Classed by one neighbour only, a steady error there would pass
-  // for a vote.
+  // survives the reads of the next one. A neighbour in another word is not
+  // looked up, so the first and the last bit of a word are not classed.
+  // Classed by one neighbour only, a steady error there would pass for a
+  // vote.
+  //
+  // Every neighbour is taken as corrected. A drifting edge sampled late or
+  // early twice in a row gives two wrong bits on either side of a symbol
+  // boundary, and each of them, held against the other as sampled, looks
+  // like a steady error. Adjacent symbols lie in different codewords, and
+  // the decoder names codeword 0 first. The outer bits of a codeword 0
+  // symbol are therefore held with their comparison against the sampled
+  // neighbour, and a codeword 1 symbol named beside one corrects that
+  // comparison and takes the held symbol's correction for its own.
   logic [19:0] words [16];      // by frame parity and read cycle
   logic [3:0]  write_slot;
   logic [2:0]  slot;
@@ -109,11 +117,24 @@ module lane_align
   logic [4:0]  fix_symbol;
   logic [3:0]  fix_value;
   logic [19:0] fix_word;
-  logic [5:0]  line;            // corrected symbol and the sampled bit either side, first sent at 5
+  logic        fix_second;      // a codeword 1 symbol
+  logic [5:0]  line;            // corrected symbol and the bit either side, first sent at 5
   logic [3:0]  classed;         // corrected bits with both neighbours known
+  logic [3:0]  leading_bits;
+  logic [3:0]  trailing_bits;
   logic        leading_fix;
   logic        trailing_fix;
   logic [1:0]  seen;            // leading and trailing of the symbols so far
+  logic [1:0][2:0] held_slot;   // codeword 0 symbols of the frame
+  logic [1:0][4:0] held_symbol; // one-hot, zero while empty
+  logic [1:0]  held_first;      // first bit corrected and classed
+  logic [1:0]  held_before;     // and equal to the bit before it
+  logic [1:0]  held_last;       // last bit corrected and classed
+  logic [1:0]  held_after;      // and equal to the bit after it
+  logic [1:0]  held_ahead;      // the held symbol is just before the named one
+  logic [1:0]  held_behind;     // or just after it
+  logic        leading_held;
+  logic        trailing_held;
 
   // The six read cycles of a frame period differ in cycle bits 3, 2 and 0.
   function automatic logic [2:0] word_slot(input int word);
@@ -133,6 +154,7 @@ module lane_align
     fix_slot   <= slot;
     fix_symbol <= rs_fix_symbol;
     fix_value  <= rs_fix_value;
+    fix_second <= !(|(rs_fix_word & 6'b101010) ^ |(rs_fix_symbol & 5'b01010));
   end
 
   // The words of a frame are read while frame_count holds the number of the
@@ -140,21 +162,64 @@ module lane_align
   assign write_slot = {!frame_count[0], s.cycle[3:2], s.cycle[0]};
   assign fix_word   = words[{frame_count[0], fix_slot}];
 
+  for (genvar h = 0; h < 2; h++) begin : neighbours
+    assign held_ahead[h]  = held_slot[h] == fix_slot && |(held_symbol[h] & (fix_symbol >> 1));
+    assign held_behind[h] = held_slot[h] == fix_slot && |(held_symbol[h] & (fix_symbol << 1));
+  end
+
   always_comb begin
     line = ({6{fix_symbol[0]}} & {1'b0, fix_word[19:15]}) | ({6{fix_symbol[1]}} & fix_word[16:11])
          | ({6{fix_symbol[2]}} & fix_word[12:7]) | ({6{fix_symbol[3]}} & fix_word[8:3])
          | ({6{fix_symbol[4]}} & {fix_word[4:0], 1'b0});
     line[4:1] = line[4:1] ^ fix_value;
+    line[5]   = line[5] ^ |(held_ahead & held_last);
+    line[0]   = line[0] ^ |(held_behind & held_first);
   end
 
-  assign classed      = fix_value & {!fix_symbol[0], 2'b11, !fix_symbol[4]};
-  assign leading_fix  = |(classed & ~(line[4:1] ^ line[3:0]));
-  assign trailing_fix = |(classed & ~(line[4:1] ^ line[5:2]));
+  assign classed       = fix_value & {!fix_symbol[0], 2'b11, !fix_symbol[4]};
+  assign leading_bits  = classed & ~(line[4:1] ^ line[3:0]);
+  assign trailing_bits = classed & ~(line[4:1] ^ line[5:2]);
+  assign leading_fix   = |leading_bits[3:1] || (fix_second && leading_bits[0]);
+  assign trailing_fix  = |trailing_bits[2:0] || (fix_second && trailing_bits[3]);
+  assign leading_held  = |(held_last & held_after);
+  assign trailing_held = |(held_first & held_before);
 
   always_ff @(posedge clk) begin
     if (frame_valid)  seen <= '0;
     else if (fix_due) seen <= seen | {leading_fix, trailing_fix};
   end
+
+  always_ff @(posedge clk) begin
+    if (frame_valid) begin
+      held_symbol <= '0;
+      held_first  <= '0;
+      held_last   <= '0;
+    end else if (fix_due && !fix_second) begin
+      for (int h = 0; h < 2; h++)
+        if (h == int'(held_symbol[0] != '0)) begin
+          held_slot[h]   <= fix_slot;
+          held_symbol[h] <= fix_symbol;
+          held_first[h]  <= classed[3];
+          held_before[h] <= line[4] == line[5];
+          held_last[h]   <= classed[0];
+          held_after[h]  <= line[1] == line[0];
+        end
+    end else if (fix_due) begin
+      held_after  <= held_after ^ (held_ahead & {2{fix_value[3]}});
+      held_before <= held_before ^ (held_behind & {2{fix_value[0]}});
+    end
+  end
+
+`ifndef SYNTHESIS
+  logic named_second;
+
+  always @(posedge clk) begin
+    if (frame_valid)  named_second <= 1'b0;
+    else if (fix_due) named_second <= named_second || fix_second;
+    if (fix_due && !fix_second && (named_second || held_symbol[1] != '0))
+      $error("codeword 0 symbol named after codeword 1 or a third time");
+  end
+`endif
 
   // INPUT REGISTERS
   // The RS feedback, the engine bus and the slice's locked flag are
@@ -177,8 +242,8 @@ module lane_align
     feed_next.usable     = rs_valid ? !rs_uncorrectable : feed.usable;
     feed_next.corrected  = rs_valid ? !rs_uncorrectable && rs_corrected != 3'd0 : feed.corrected;
     feed_next.judge      = (rs_valid && delivering) ? VOTE_STEPS + 3'd1 : (feed.judge != 3'd0) ? feed.judge - 3'd1 : 3'd0;
-    feed_next.leading    = feed.judge == 3'd2 ? feed.usable && seen[1] : feed.leading;
-    feed_next.trailing   = feed.judge == 3'd2 ? feed.usable && seen[0] : feed.trailing;
+    feed_next.leading    = feed.judge == 3'd2 ? feed.usable && (seen[1] || leading_held) : feed.leading;
+    feed_next.trailing   = feed.judge == 3'd2 ? feed.usable && (seen[0] || trailing_held) : feed.trailing;
     feed_next.repaired   = feed.judge == 3'd2 ? feed.corrected : feed.repaired;
     feed_next.period     = feed.judge == 3'd2 ? frame_count[7:0] == 8'd0 : feed.period;
     feed_next.pending    = delivering && (feed.judge == 3'd2 || (feed.pending && !take));
