@@ -216,7 +216,9 @@ Building rules:
 * A block's age is zero in the frame in which it is opened and rises by one at
   the start of every later frame time, that is with each delivered frame and
   every 18 core cycles while the lane delivers none, the same for every slot
-  of the lane. At the start of the frame in which the age reaches the flush
+  of the lane. A frame time that the first frame after a relock cuts before
+  the last slot's tick counts as one with the frame time that this frame
+  starts. At the start of the frame in which the age reaches the flush
   time, before that frame's characters, the block is closed with flag 8 set.
   A chunk open at that moment is first closed with a first or middle
   trailer, of length zero if none of its bytes are in this block.

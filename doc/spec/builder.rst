@@ -19,7 +19,7 @@ after the RS decoder's ``out_valid`` or, for a frame held to its lane's parity
 (shared elink datapath, below), one cycle later, and after 18 cycles without
 one. While a lane delivers nothing,
 its blocks therefore age once per 18 cycles, which is once per frame sent on
-the lane, as the model ages them. Frames that are not delivered start no frame
+the lane. Frames that are not delivered start no frame
 time, because the aligner's search can space them 21 cycles apart, and a
 partial frame time would age slot 0 twice. Cycle numbers below count from the
 start of the frame time.
@@ -48,17 +48,18 @@ to the decoder state at once and reaches the builder with each slot's tick.
 
 The ticks age the slots in turn, and the decoder keeps the slot whose tick
 ages next (``due``). The first delivered frame after a lock cuts the
-free-running frame time it arrives in. When the cut falls among that frame
-time's ticks, ``due`` stays on the first slot that has not aged, and the new
-frame time's ticks of the slots before it carry their restart and
-lane-realigned flag without ageing them. Every slot then ages once for the
-cut frame time and the new one, as if the frame time had begun with the
-frame. A cut after the last tick leaves the cut frame time whole, and every
-slot ages for it and again for the new one. The model ages once per frame
-sent, so over a relock the two agree when the relocked frames arrive between
-10 cycles earlier and 7 cycles later in the 18-cycle grid than the frames of
-the last lock. A larger move ages every slot of the lane once more or once
-less than the model.
+free-running frame time it arrives in. When it arrives before the last
+slot's tick, in cycles 1 to 7 of that frame time, ``due`` stays on the first
+slot that has not aged, and the new frame time's ticks of the slots before it
+carry their restart and lane-realigned flag without ageing them. Every slot
+then ages once for the cut frame time and the new one, as the Building rules
+ask. A frame that arrives in cycles 8 to 17 leaves the cut frame time whole,
+and every slot ages for it and again for the new one.
+
+The model counts frame times in the same way. Its caller gives one frame
+time for every 18 cycles while the lane delivers nothing, the cut one
+included, and passes the cycle of the cut with the first frame after a
+relock. A cut in cycles 1 to 7 makes that frame age no block.
 
 ==================  ====  ====================================================
 Decoder output      Bits  Meaning
@@ -723,9 +724,9 @@ late trailers                              the mode toggles between 0 and 3 in  
                                            every second frame around the flush,    256 blocks,
                                            32 rounds, a restart meets the flush    64 late
                                            with the flush trailer in every lane    trailers
-relock at cycle 0 to 17                    chunks open on all four slots of mode   fails at
-                                           0 through a loss on bad headers, the    cycles 3
-                                           first frame after the relock at each    to 7
+relock at cycle 0 to 17                    chunks open on all four slots of mode   pass,
+                                           0 through a loss on bad headers, the    8 blocks
+                                           first frame after the relock at each    each
                                            cycle of the free-running frame time,
                                            one byte a frame through the flush
 =========================================  ======================================  ======
@@ -734,10 +735,10 @@ Every case reports a word slack of 3 (31 in the mode change case, where no
 word waited when its slot stepped), and no case wrote an entry whose word
 was still queued.
 
-The relock case accepts the blocks of either model run, with the frame time
-that the first frame cuts counted as a frame of age or not, provided one of
-them holds for every elink. At cycles 3 to 7 the slots whose ticks came
-before the cut age a frame more than the others, so no run fits.
+The relock case gives the model the cut frame time and the cycle of the cut,
+and accepts only the model's blocks. With every cut taken as one frame time
+with the new one it fails at cycles 8 to 17, and with every cut counted
+whole at cycles 1 to 7.
 
 ``make -C tb/unit/builder planted`` plants fifteen faults in copies of the RTL
 (disparity after a comma, the 23-bit descrambler tap of the characters, the

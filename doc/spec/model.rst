@@ -48,14 +48,22 @@ Call                                   Meaning
 ``frame(f, first, false)``             frame passed to the decoder but not
                                        delivered, which only updates the
                                        descrambler
+``frame(f, true, true, cut)``          first delivered frame after a relock,
+                                       arriving in cycle ``cut`` of the
+                                       free-running frame time it cuts
 ``tick()``                             a frame time with no frame
 ``lock_lost()``                        lane lock lost, after the last
                                        delivered frame
 ``set_mode(m)``                        new mode, applied at the next frame
 =====================================  ========================================
 
-Every ``frame`` and ``tick`` call is one frame of block age. To match the RTL
-on the first delivered frame the testbench must also pass the undelivered
+Every ``frame`` and ``tick`` call is one frame time, and the caller gives one
+for every 18 core cycles while the lane delivers nothing, the frame time
+that a relock cuts included. Each call is one frame of block age, except a
+first frame after a relock with ``cut`` from 1 to 7. That frame arrives
+before the last slot's tick, so its frame time counts as one with the cut one
+(Building rules) and it ages no block. To match the RTL on the first
+delivered frame the testbench must also pass the undelivered
 frames before it, because the descrambler needs the last 23 bits. The
 statistics count delivered frames only. Closed blocks go to
 ``closed_blocks`` in closing order. The order between slots in one frame is
@@ -63,8 +71,8 @@ not significant, so results are compared per elink.
 
 One frame is processed in this order:
 
-#. Open blocks age by one and a block whose age reaches the flush time is
-   closed.
+#. Open blocks age by one, except on a first frame with a cut from 1 to 7,
+   and a block whose age reaches the flush time is closed.
 #. A pending lock loss or mode change truncates every open chunk. A lock
    loss reported between frames therefore takes effect after the next
    ageing, as the RTL applies it at the next frame time.
