@@ -63,7 +63,7 @@ struct Options {
     std::string loss_kind = "realign";
     std::string loss_at = "all";      // pending, 0 to 4 cycles after the visit, or all
     std::string command = "step";     // command decided on the result the loss meets
-    std::string votes;                // bursts: injected edge votes on every delivering lane
+    std::string votes;                // injected edge votes on every delivering lane, bursts or pairs
     std::string upset_targets = "registers";
 };
 
@@ -119,6 +119,12 @@ struct Result {
     long results_dropped = 0;         // the lane stopped delivering before the visit
     long takes_ignored = 0;           // a take registered in the first cycle of pending
     long commands = 0;                // steps and re-centres sent
+
+    // injected edge votes
+    long votes_checked = 0;           // frames whose registered flags were compared
+    long votes_wrong = 0;
+    long pairs[2][2] = {};            // late and early, by the codeword of the symbol holding x
+    uint32_t pair_places[2] = {};     // symbol boundaries used, late and early
 };
 
 // BIT ACCESS TO PACKED PORTS
@@ -271,6 +277,9 @@ class Lane {
     long last_valid = -1;
     int last_offset = -1;
     std::vector<uint8_t> raw;         // data bits of the presented frame, d[83] first
+    std::vector<uint8_t> presented;   // all bits of the presented frame, header first
+    std::deque<std::pair<long, int>> votes_due;   // pending cycle and the flags expected, leading at bit 1
+    int next_boundary = 0;
     long last_delivered = -1;
     long loss_frame = -1;
 
@@ -646,6 +655,22 @@ void Bench::sample_handshake(long core_cycle) {
                 if (options_.plant == "take_any") lane.clear_next = true;
             }
         }
+
+        // flags of a frame given an edge vote
+        auto& due = lanes_[k]->votes_due;
+        while (!due.empty() && due.front().first < c) due.pop_front();
+        if (fresh && !due.empty() && due.front().first == c) {
+            int flags = get_bit(top.track_leading, k) << 1 | get_bit(top.track_trailing, k);
+            result.votes_checked++;
+            if (flags != due.front().second) {
+                result.votes_wrong++;
+                if (result.votes_wrong <= 5)
+                    std::printf("  lane %d cycle %ld: %s vote registered as leading %d trailing %d\n", k, c,
+                                due.front().second == 2 ? "early" : "late", flags >> 1, flags & 1);
+            }
+            due.pop_front();
+        }
+
         if (lane.open && lane.v < 0 && visit == k) {
             lane.v = c;
             lane.registered = pending && delivering;
@@ -668,6 +693,7 @@ void Bench::sample_handshake(long core_cycle) {
 void Bench::shape_response(int k, Response& response, long core_cycle) {
     Lane& lane = *lanes_[k];
     const long n = lane.delivery_index;
+    const long pending_at = core_cycle + options_.latency + 6;
     auto vote = [&](bool early) {
         // Only a frame that RS did not correct is given a vote, so that it
         // carries exactly one wrong bit.
@@ -684,8 +710,46 @@ void Bench::shape_response(int k, Response& response, long core_cycle) {
                 response.data[x] ^= 1;
                 response.corrected = 1;
                 response.fixes.push_back({x / 4, 8 >> (x % 4)});
+                lane.votes_due.push_back({pending_at, early ? 2 : 1});
                 return true;
             }
+        }
+        return false;
+    };
+
+    // An edge sampled early at two transitions in a row turns a, !a, a, a
+    // sent at x - 1 to x + 2 into a, a, !a, a, and late it turns !a, !a, a, !a
+    // into !a, a, !a, !a. x is the last bit of a symbol and x + 1 the first of
+    // the next in the same word, and RS corrects both. Only x + 1 votes when
+    // early, and only x when late.
+    auto pair = [&](bool early) {
+        if (response.uncorrectable || response.corrected) return false;
+        const std::vector<uint8_t>& bits = lane.presented;
+        // Boundary i follows place i % 4 of word i / 4. The one after the
+        // header is left out, since RS does not correct the header.
+        for (int tried = 0; tried < 23; tried++) {
+            int boundary = 1 + (lane.next_boundary + tried) % 23;
+            int word = boundary / 4;
+            int x = 20 * word + 4 * (boundary % 4) + 3;
+            if (bits[x + 1] == bits[x]) continue;
+            bool outer_equal = bits[x - 1] == bits[x] && bits[x + 2] == bits[x];
+            bool outer_differ = bits[x - 1] != bits[x] && bits[x + 2] != bits[x];
+            if (early ? !outer_equal : !outer_differ) continue;
+
+            // planted: the bit without a vote is not named, so the other one
+            // is classed against it as sampled
+            int symbol = 5 * word + boundary % 4 - 1;
+            bool planted = options_.plant == "pair_half";
+            if (!planted || !early) response.fixes.push_back({symbol, 1});
+            if (!planted || early) response.fixes.push_back({symbol + 1, 8});
+            for (int b = x; b <= x + 1; b++)
+                if (b >= 4 && b < 88) response.data[b - 4] ^= 1;
+            response.corrected = 2;
+            lane.votes_due.push_back({pending_at, early ? 2 : 1});
+            lane.result.pairs[early][symbol & 1]++;
+            lane.result.pair_places[early] |= 1u << boundary;
+            lane.next_boundary = boundary % 23;
+            return true;
         }
         return false;
     };
@@ -694,6 +758,10 @@ void Bench::shape_response(int k, Response& response, long core_cycle) {
         long place = n % 80;
         if (place < 20) vote(false);
         else if (place >= 40 && place < 60) vote(true);
+    } else if (options_.votes == "pairs") {
+        long place = n % 80;
+        if (place < 20) pair(false);
+        else if (place >= 40 && place < 60) pair(true);
     }
     if (options_.test != "handshake_loss" || k != 0) return;
 
@@ -1131,6 +1199,7 @@ std::vector<Result> Bench::run() {
                 bool dropped = options_.plant == "drop" && planted;
                 Response response = lane.decode(bits, matched, nearest, damaged);
                 lane.raw.assign(bits.begin() + 4, bits.begin() + 88);
+                lane.presented = bits;
                 response.cycle = core_cycle + options_.latency;
                 if (frame_first) {
                     lane.delivery_index = 0;
@@ -1247,6 +1316,12 @@ bool judge(const Options& options, uint64_t seed, int lane, const Result& result
     if (result.lost) fail("lost");
     if (result.handshake_errors) fail("handshake");
     if (result.tap_mismatch) fail("tap-mismatch");
+    if (result.votes_wrong) fail("votes");
+    if (!options.votes.empty() && result.votes_checked == 0) fail("no-votes-checked");
+    // both directions, each with x in either codeword
+    if (options.votes == "pairs" &&
+        std::min({result.pairs[0][0], result.pairs[0][1], result.pairs[1][0], result.pairs[1][1]}) == 0)
+        fail("pairs-not-covered");
     if (!search && !result.locked_at_end) fail("not-locked-at-end");
     if (result.mixed) fail("judged-mixed-frame");
     if (options.level_low >= 0 && (result.level_low < options.level_low || result.level_high > options.level_high))
@@ -1284,6 +1359,14 @@ bool judge(const Options& options, uint64_t seed, int lane, const Result& result
                     result.irregular, result.final_tap, result.judged, result.mixed, result.retries,
                     result.level_low, result.level_high, result.splice_read, result.first_error, result.first_step,
                     result.corrupt_first, pass ? "PASS" : "FAIL ", why.c_str());
+    if (options.votes == "bursts" && (options.verbose || !pass || options.lanes == 1))
+        std::printf("  votes lane %d: checked=%ld wrong=%ld\n", lane, result.votes_checked, result.votes_wrong);
+    if (options.votes == "pairs" && (options.verbose || !pass || options.lanes == 1))
+        std::printf("  votes lane %d: checked=%ld wrong=%ld late_pairs=%ld+%ld early_pairs=%ld+%ld (x in codeword 0+1) "
+                    "boundaries=%d+%d of 23\n",
+                    lane, result.votes_checked, result.votes_wrong, result.pairs[0][0], result.pairs[0][1],
+                    result.pairs[1][0], result.pairs[1][1], __builtin_popcount(result.pair_places[0]),
+                    __builtin_popcount(result.pair_places[1]));
     return pass;
 }
 
@@ -1440,9 +1523,14 @@ int main(int argc, char** argv) {
     }
     // A plant the bench does not know would run clean and pass as missed,
     // but a misspelt one in a normal list would pass unnoticed.
-    const std::vector<std::string> plants = {"", "corrupt", "drop", "direction", "double", "take_any", "late_loss", "slip_drop"};
+    const std::vector<std::string> plants = {"", "corrupt", "drop", "direction", "double", "take_any", "late_loss", "slip_drop",
+                                             "pair_half"};
     if (std::find(plants.begin(), plants.end(), options.plant) == plants.end()) {
         std::fprintf(stderr, "unknown plant %s\n", options.plant.c_str());
+        return 2;
+    }
+    if (options.votes != "" && options.votes != "bursts" && options.votes != "pairs") {
+        std::fprintf(stderr, "unknown votes %s\n", options.votes.c_str());
         return 2;
     }
     if (options.test == "handshake_loss") return run_handshake_loss(options);

@@ -51,6 +51,8 @@ module lane_tb_top
   // HANDSHAKE PROBES
   output logic [ACTIVE-1:0]          track_pending,     // up bus, voted in the lane
   output logic [ACTIVE-1:0]          track_fresh,       // first cycle of pending
+  output logic [ACTIVE-1:0]          track_leading,     // flags of the pending frame
+  output logic [ACTIVE-1:0]          track_trailing,
   output logic [ACTIVE-1:0][3:0]     track_down,        // down bus of the lane
   output logic [ACTIVE-1:0][4:0]     align_cycle,
   output logic [ACTIVE-1:0][6:0]     align_count,
@@ -137,6 +139,8 @@ module lane_tb_top
   for (genvar k = 0; k < ACTIVE; k++) begin : probe
     assign track_pending[k] = lanes_up[k*ENGINE_UP_BITS + UP_PENDING];
     assign track_fresh[k]   = lane[k].align.feed.pending && lane[k].align.feed.judge == 3'd1;
+    assign track_leading[k] = lanes_up[k*ENGINE_UP_BITS + UP_LEADING];
+    assign track_trailing[k] = lanes_up[k*ENGINE_UP_BITS + UP_TRAILING];
     assign track_down[k]    = lanes_down[k*ENGINE_DOWN_BITS +: ENGINE_DOWN_BITS];
     assign align_cycle[k]   = lane[k].align.s.cycle;
     assign align_count[k]   = lane[k].align.s.count;
