@@ -174,6 +174,10 @@ module lane_align
     line[4:1] = line[4:1] ^ fix_value;
     line[5]   = line[5] ^ |(held_ahead & held_last);
     line[0]   = line[0] ^ |(held_behind & held_first);
+
+    // The header ends in 1. Its sampled value would fail the same way when
+    // the edge before the first symbol is sampled early.
+    if (fix_symbol[1] && fix_slot == word_slot(0)) line[5] = 1'b1;
   end
 
   assign classed       = fix_value & {!fix_symbol[0], 2'b11, !fix_symbol[4]};
