@@ -278,7 +278,9 @@ with their word slot and place, 12 bits each) together with the comparison
 of their first and last bit against the sampled neighbour. A codeword 1
 symbol named next to one of them flips its own outer neighbour by that
 symbol's correction and flips the held comparison by its own. The held
-comparisons join the flags when they are registered. A bench assertion
+comparisons join the flags when they are registered. The first bit of the
+first symbol follows the header, whose last bit is always 1, so it is
+compared with 1 rather than with the sampled bit. A bench assertion
 checks that no codeword 0 symbol is named after a codeword 1 symbol of the
 same frame or a third time.
 
@@ -1223,6 +1225,13 @@ Every run checks on every lane that:
   has a sampling error and the tap does not move before then, and the first
   tracking step comes at least 200 frame periods before the end of the run,
 * a run with line errors never loses lock,
+* in a case with injected votes (``--votes bursts`` or ``pairs``), the
+  leading and trailing flags that the lane registers for every injected
+  frame are the single vote injected. A pair names two adjacent bits on
+  either side of a symbol boundary inside a word as corrected, in the
+  pattern that an edge sampled early or late at two transitions in a row
+  gives, and the case fails unless both directions are hit with the first
+  symbol in each codeword,
 * where a case gives ``--centre-limit``, every delivered frame from the start
   of the errors is sampled within that distance of the eye centre, which the
   testbench takes from the data phase and its delay model,
@@ -1267,6 +1276,11 @@ drift, bounded jitter      100 ps peak, -0.05, 4.5 ns      24     1 run with one
                                                                   re-centres
 first approach             75 ps peak, 700 ps at 0.5,      800    no uncorrectable frame
                            then 0.05 into the edge
+first approach             100 ps peak, otherwise as       400    one uncorrectable frame in 6
+                           above                                  runs, 4 of them on the first
+                                                                  approach
+pair votes                 one lane, RS latency 13 and 1,  62     113,791 frames checked, each
+                           and sixteen lanes                      a lone vote of its direction
 line errors                BER 8e-3 from frame 1,500,      15     no loss, nothing damaged, at
                            30,000 frames                          most 195 ps from the eye centre
 line errors and drift      BER 1e-3, 100 ps peak, +0.05,   8      no loss, 1 or 2 re-centres, 10
@@ -1298,6 +1312,16 @@ sampling point where the first errors appear. The first-approach case was
 run with a drift profile that the testbench does not keep (one lane, the
 drift starting at frame 1,000, 12,000 frames, both directions, seeds 9000
 to 9399).
+
+At 100 ps peak jitter (``approach_wide_late`` and ``approach_wide_early``,
+200 seeds each) 6 of the 400 runs delivered one frame beyond correction,
+seeds 107 (late) and 61, 64, 102, 150 and 194 (early). Four of them came on
+the first approach, one in 100 against the one in 200 estimated under
+Budgets, and two on a later approach. The same seeds fail with the edge votes
+classed against sampled neighbours, because a drift rarely gives two wrong
+bits across one symbol boundary in the frames before the first step, so the
+misses are those of the tracking rules themselves. Both cases stay in the full
+list as misses.
 
 With line errors the offset from the eye centre is mostly the scan's own.
 Over the 430,000 frames with errors of the first case the tally took no
