@@ -63,7 +63,7 @@ struct Options {
     std::string loss_kind = "realign";
     std::string loss_at = "all";      // pending, 0 to 4 cycles after the visit, or all
     std::string command = "step";     // command decided on the result the loss meets
-    std::string votes;                // injected edge votes on every delivering lane, bursts or pairs
+    std::string votes;                // injected edge votes on every delivering lane, bursts, pairs or header
     std::string upset_targets = "registers";
 };
 
@@ -82,6 +82,14 @@ struct Fix {
     long cycle;
     int symbol;
     int value;
+};
+
+// Leading and trailing flags expected for a delivered frame from the first
+// cycle of its pending, leading at bit 1.
+struct FlagsDue {
+    long cycle;
+    int flags;
+    std::string fixes;
 };
 
 struct Result {
@@ -123,8 +131,16 @@ struct Result {
     // injected edge votes
     long votes_checked = 0;           // frames whose registered flags were compared
     long votes_wrong = 0;
+    long header_votes = 0;            // of them, early votes from a wrong header end on the line
     long pairs[2][2] = {};            // late and early, by the codeword of the symbol holding x
     uint32_t pair_places[2] = {};     // symbol boundaries used, late and early
+
+    // flags of every delivered frame against the reference classification
+    long flags_checked = 0;
+    long flags_wrong = 0;
+    long flags_seen[4] = {};          // none, late, early, noise
+    long flags_inconsistent = 0;      // corrected frame differs from the stand-in's data
+    long flags_dropped = 0;           // the lane stopped delivering before the frame was pending
 };
 
 // BIT ACCESS TO PACKED PORTS
@@ -243,6 +259,12 @@ class Lane {
         return response;
     }
 
+    // The header end and the first data bit were both sent wrong.
+    bool header_hit(long frame) const {
+        if (frame < sent_base_ || frame >= sent_base_ + static_cast<long>(sent_.size())) return false;
+        return header_hits_[frame - sent_base_];
+    }
+
     // data phase, drift included
     double phase_at(double time) const {
         // Without a start or a fast part the phase is the plain product, which
@@ -279,6 +301,8 @@ class Lane {
     std::vector<uint8_t> raw;         // data bits of the presented frame, d[83] first
     std::vector<uint8_t> presented;   // all bits of the presented frame, header first
     std::deque<std::pair<long, int>> votes_due;   // pending cycle and the flags expected, leading at bit 1
+    std::deque<FlagsDue> flags_due;
+    long matched = -1;                // sent frame of the presented one, -1 when uncorrectable
     int next_boundary = 0;
     long last_delivered = -1;
     long loss_frame = -1;
@@ -329,18 +353,35 @@ class Lane {
         bits[2] = 0;
         bits[3] = 1;
         for (int i = 4; i < FRAME_BITS; i++) bits[i] = random_() & 1;
+
+        // Header votes. An early sample of the edges before and after the
+        // header's last bit turns 0, 1, 0, 0 sent at bits 2 to 5 into
+        // 0, 0, 1, 0. Every eighth frame sent to a delivering lane is sent
+        // with 0, 0 at bits 4 and 5 and put on the line that way. Four bad
+        // headers in a row would lose the lock.
+        long frame = sent_base_ + static_cast<long>(sent_.size());
+        bool hit = options_.votes == "header" && delivering && frame % 8 == 0;
+        if (hit) {
+            bits[4] = 0;
+            bits[5] = 0;
+        }
         sent_.push_back(bits);
+        header_hits_.push_back(hit);
 
         // Line errors are drawn from their own generator, so that a case
         // with errors sends the same data and jitter as one without.
-        long frame = sent_base_ + static_cast<long>(sent_.size()) - 1;
         if (options_.bit_error_rate > 0 && frame * FRAME_BITS >= options_.errors_from * FRAME_BITS + stream_shift_)
             for (int i = 0; i < FRAME_BITS; i++)
                 if (error_uniform_(error_random_) < options_.bit_error_rate) bits[i] ^= 1;
+        if (hit) {
+            bits[3] = 0;
+            bits[4] = 1;
+        }
         line_.push_back(bits);
         while (sent_.size() > 64) {
             sent_.pop_front();
             line_.pop_front();
+            header_hits_.pop_front();
             sent_base_++;
         }
     }
@@ -355,6 +396,7 @@ class Lane {
     long stream_shift_ = 600;
     std::deque<std::vector<uint8_t>> sent_;
     std::deque<std::vector<uint8_t>> line_;   // as sent, with the line errors
+    std::deque<bool> header_hits_;
     long sent_base_ = 0;
     long newest_bit_ = 0;
 };
@@ -447,6 +489,7 @@ class Bench {
     void sample_handshake(long core_cycle);
     void follow_loss(long core_cycle);
     void shape_response(int k, Response& response, long core_cycle);
+    void expect_flags(int k, const std::vector<uint8_t>& sampled, const Response& response, long core_cycle);
     void apply_loss_inputs(long core_cycle);
     void find_memory_targets();
     void flip_memory_copy();
@@ -665,10 +708,36 @@ void Bench::sample_handshake(long core_cycle) {
             if (flags != due.front().second) {
                 result.votes_wrong++;
                 if (result.votes_wrong <= 5)
-                    std::printf("  lane %d cycle %ld: %s vote registered as leading %d trailing %d\n", k, c,
-                                due.front().second == 2 ? "early" : "late", flags >> 1, flags & 1);
+                    std::printf("  lane %d cycle %ld: %s registered as leading %d trailing %d\n", k, c,
+                                due.front().second == 3 ? "noise" : due.front().second == 2 ? "early vote" : "late vote",
+                                flags >> 1, flags & 1);
             }
             due.pop_front();
+        }
+
+        // flags of every delivered frame
+        auto& expected = lanes_[k]->flags_due;
+        while (!expected.empty() && expected.front().cycle < c) {
+            result.flags_dropped++;
+            expected.pop_front();
+        }
+        if (fresh) {
+            int flags = get_bit(top.track_leading, k) << 1 | get_bit(top.track_trailing, k);
+            bool known = !expected.empty() && expected.front().cycle == c;
+            result.flags_checked++;
+            if (known) result.flags_seen[expected.front().flags]++;
+            if (!known || flags != expected.front().flags) {
+                result.flags_wrong++;
+                if (result.flags_wrong <= 5) {
+                    if (known)
+                        std::printf("  lane %d cycle %ld: flags leading %d trailing %d, reference %d %d, fixes%s\n", k,
+                                    c, flags >> 1, flags & 1, expected.front().flags >> 1, expected.front().flags & 1,
+                                    expected.front().fixes.c_str());
+                    else
+                        std::printf("  lane %d cycle %ld: flags without a delivered frame\n", k, c);
+                }
+            }
+            if (known) expected.pop_front();
         }
 
         if (lane.open && lane.v < 0 && visit == k) {
@@ -713,6 +782,23 @@ void Bench::shape_response(int k, Response& response, long core_cycle) {
                 lane.votes_due.push_back({pending_at, early ? 2 : 1});
                 return true;
             }
+        }
+        return false;
+    };
+
+    // A steady error, a wrong bit equal to both its neighbours, is a sign of
+    // noise.
+    auto steady = [&]() {
+        if (response.uncorrectable || response.corrected || !std::equal(lane.raw.begin(), lane.raw.end(), response.data.begin()))
+            return false;
+        for (int x = 2; x < 40; x++) {
+            if ((4 + x) % 20 == 0 || (4 + x) % 20 == 19) continue;
+            if (lane.raw[x - 1] == lane.raw[x] || lane.raw[x + 1] == lane.raw[x]) continue;
+            response.data[x] ^= 1;
+            response.corrected = 1;
+            response.fixes.push_back({x / 4, 8 >> (x % 4)});
+            lane.votes_due.push_back({pending_at, 3});
+            return true;
         }
         return false;
     };
@@ -762,6 +848,19 @@ void Bench::shape_response(int k, Response& response, long core_cycle) {
         long place = n % 80;
         if (place < 20) pair(false);
         else if (place >= 40 && place < 60) pair(true);
+    } else if (options_.votes == "header") {
+        // The header end is known to be 1, so a frame whose only correction
+        // is its first data bit, sent wrong with the header end, is a lone
+        // early vote. A late vote four frames after each keeps the engine's
+        // tally near zero, and a sign of noise every 128 frames keeps the
+        // link from counting as calm, so the tap stays where it is.
+        bool lone = !response.uncorrectable && response.fixes.size() == 1 && response.fixes[0] == std::make_pair(0, 8);
+        if (lane.matched >= 0 && lane.header_hit(lane.matched) && lone) {
+            lane.votes_due.push_back({pending_at, 2});
+            lane.result.header_votes++;
+        }
+        if (lane.matched >= 0 && lane.matched % 8 == 4) vote(false);
+        if (lane.matched >= 0 && lane.matched % 128 == 2) steady();
     }
     if (options_.test != "handshake_loss" || k != 0) return;
 
@@ -834,6 +933,42 @@ void Bench::shape_response(int k, Response& response, long core_cycle) {
     // planted: the loss comes a cycle later than the case asks
     p.loss = options_.plant == "late_loss" && !header ? loss + 1 : loss;
     p.stage = 2;
+}
+
+// REFERENCE EDGE VOTES
+// Every bit named on the fix port is classed by its neighbours in the
+// corrected frame, in which the header is known. The first and the last bit
+// of a word are left out, and an uncorrectable frame has no votes.
+void Bench::expect_flags(int k, const std::vector<uint8_t>& sampled, const Response& response, long core_cycle) {
+    Lane& lane = *lanes_[k];
+    std::vector<uint8_t> corrected = sampled;
+    corrected[0] = 0;
+    corrected[1] = 1;
+    corrected[2] = 0;
+    corrected[3] = 1;
+    std::string names;
+    for (auto [symbol, value] : response.fixes) {
+        for (int b = 0; b < 4; b++)
+            if ((value >> (3 - b)) & 1) corrected[4 + 4 * symbol + b] ^= 1;
+        names += " " + std::to_string(symbol) + ":" + std::to_string(value);
+    }
+
+    int flags = 0;
+    if (!response.uncorrectable) {
+        for (auto [symbol, value] : response.fixes) {
+            for (int b = 0; b < 4; b++) {
+                int place = 4 + 4 * symbol + b;
+                if (!((value >> (3 - b)) & 1) || place % 20 == 0 || place % 20 == 19) continue;
+                if (corrected[place] == corrected[place + 1]) flags |= 2;
+                if (corrected[place] == corrected[place - 1]) flags |= 1;
+            }
+        }
+        // The fixes must give the data that the stand-in delivers. The
+        // planted cases name fewer bits than they flip.
+        if (options_.plant.empty() && !std::equal(response.data.begin(), response.data.end(), corrected.begin() + 4))
+            lane.result.flags_inconsistent++;
+    }
+    lane.flags_due.push_back({core_cycle + options_.latency + 6, flags, names});
 }
 
 void Bench::apply_loss_inputs(long core_cycle) {
@@ -1190,6 +1325,7 @@ std::vector<Result> Bench::run() {
                 long matched = -1;
                 long nearest = -1;
                 bool damaged = false;
+                const std::vector<uint8_t> sampled = bits;
                 bool planted = k == 0 && frame_deliver && result.delivered == 500;
                 if (options_.plant == "corrupt" && planted) {
                     bits[40] ^= 1;
@@ -1198,6 +1334,7 @@ std::vector<Result> Bench::run() {
                 }
                 bool dropped = options_.plant == "drop" && planted;
                 Response response = lane.decode(bits, matched, nearest, damaged);
+                lane.matched = matched;
                 lane.raw.assign(bits.begin() + 4, bits.begin() + 88);
                 lane.presented = bits;
                 response.cycle = core_cycle + options_.latency;
@@ -1206,7 +1343,10 @@ std::vector<Result> Bench::run() {
                     lane.deliveries++;
                 }
                 else if (frame_deliver) lane.delivery_index++;
-                if (frame_deliver) shape_response(k, response, core_cycle);
+                if (frame_deliver) {
+                    shape_response(k, response, core_cycle);
+                    expect_flags(k, sampled, response, core_cycle);
+                }
 
                 // The decoder names the roots of codeword 0 in the fourth and
                 // third cycles before its result, and those of codeword 1 in
@@ -1318,6 +1458,10 @@ bool judge(const Options& options, uint64_t seed, int lane, const Result& result
     if (result.tap_mismatch) fail("tap-mismatch");
     if (result.votes_wrong) fail("votes");
     if (!options.votes.empty() && result.votes_checked == 0) fail("no-votes-checked");
+    if (options.votes == "header" && result.header_votes == 0) fail("no-header-votes");
+    if (result.flags_wrong) fail("flags");
+    if (result.flags_inconsistent) fail("reference-data");
+    if (result.delivered > 100 && result.flags_checked == 0) fail("no-flags-checked");
     // both directions, each with x in either codeword
     if (options.votes == "pairs" &&
         std::min({result.pairs[0][0], result.pairs[0][1], result.pairs[1][0], result.pairs[1][1]}) == 0)
@@ -1361,12 +1505,20 @@ bool judge(const Options& options, uint64_t seed, int lane, const Result& result
                     result.corrupt_first, pass ? "PASS" : "FAIL ", why.c_str());
     if (options.votes == "bursts" && (options.verbose || !pass || options.lanes == 1))
         std::printf("  votes lane %d: checked=%ld wrong=%ld\n", lane, result.votes_checked, result.votes_wrong);
+    if (options.votes == "header" && (options.verbose || !pass || options.lanes == 1))
+        std::printf("  votes lane %d: checked=%ld wrong=%ld header=%ld\n", lane, result.votes_checked,
+                    result.votes_wrong, result.header_votes);
     if (options.votes == "pairs" && (options.verbose || !pass || options.lanes == 1))
         std::printf("  votes lane %d: checked=%ld wrong=%ld late_pairs=%ld+%ld early_pairs=%ld+%ld (x in codeword 0+1) "
                     "boundaries=%d+%d of 23\n",
                     lane, result.votes_checked, result.votes_wrong, result.pairs[0][0], result.pairs[0][1],
                     result.pairs[1][0], result.pairs[1][1], __builtin_popcount(result.pair_places[0]),
                     __builtin_popcount(result.pair_places[1]));
+    if (options.verbose || !pass || options.lanes == 1)
+        std::printf("  flags lane %d: checked=%ld wrong=%ld none=%ld late=%ld early=%ld noise=%ld dropped=%ld "
+                    "inconsistent=%ld\n",
+                    lane, result.flags_checked, result.flags_wrong, result.flags_seen[0], result.flags_seen[1],
+                    result.flags_seen[2], result.flags_seen[3], result.flags_dropped, result.flags_inconsistent);
     return pass;
 }
 
@@ -1410,6 +1562,8 @@ int run_handshake_loss(const Options& options) {
     std::vector<int> reached(timings.size(), 0);
     int failures = 0;
     int runs = 0;
+    long flags_checked = 0;
+    long flags_wrong = 0;
     for (int index = 0; index < options.seeds; index++) {
         uint64_t seed = options.seed + index;
         for (size_t t = 0; t < timings.size(); t++) {
@@ -1418,6 +1572,8 @@ int run_handshake_loss(const Options& options) {
             bench->plan.at = at;
             std::vector<Result> results = bench->run();
             runs++;
+            flags_checked += results[0].flags_checked;
+            flags_wrong += results[0].flags_wrong;
             const LossPlan& p = bench->plan;
             std::string name = at < 0 ? "pending" : "v+" + std::to_string(at);
             if (p.stage == 3) {
@@ -1459,8 +1615,8 @@ int run_handshake_loss(const Options& options) {
         std::printf("  timing %d never reached\n", timings[t]);
         failures++;
     }
-    std::printf("handshake_loss %s %s: %d of %d runs failed\n", options.loss_kind.c_str(), options.command.c_str(),
-                failures, runs);
+    std::printf("handshake_loss %s %s: %d of %d runs failed, flags checked %ld wrong %ld\n",
+                options.loss_kind.c_str(), options.command.c_str(), failures, runs, flags_checked, flags_wrong);
     return failures ? 1 : 0;
 }
 
@@ -1529,7 +1685,7 @@ int main(int argc, char** argv) {
         std::fprintf(stderr, "unknown plant %s\n", options.plant.c_str());
         return 2;
     }
-    if (options.votes != "" && options.votes != "bursts" && options.votes != "pairs") {
+    if (options.votes != "" && options.votes != "bursts" && options.votes != "pairs" && options.votes != "header") {
         std::fprintf(stderr, "unknown votes %s\n", options.votes.c_str());
         return 2;
     }
@@ -1539,6 +1695,8 @@ int main(int argc, char** argv) {
     long worst_lock = 0;
     long worst_relock = 0;
     long worst_all = 0;
+    long flags_checked = 0;
+    long flags_wrong = 0;
     for (int k = 0; k < options.seeds; k++) {
         uint64_t seed = options.seed + k;
         auto bench = std::make_unique<Bench>(options, seed, false);
@@ -1553,6 +1711,8 @@ int main(int argc, char** argv) {
             relocks += result.firsts - 1;
             corrected += result.corrected;
             header_errors += result.header_errors;
+            flags_checked += result.flags_checked;
+            flags_wrong += result.flags_wrong;
         }
         if (!handshake_report(options, *bench, results)) pass = false;
         if (!pass) failures++;
@@ -1583,7 +1743,9 @@ int main(int argc, char** argv) {
             }
         }
     }
-    std::printf("%s: %d of %d runs failed, slowest first lock %ld frames, worst relock %ld, all lanes %ld\n",
-                options.test.c_str(), failures, options.seeds, worst_lock, worst_relock, worst_all);
+    std::printf("%s: %d of %d runs failed, slowest first lock %ld frames, worst relock %ld, all lanes %ld, "
+                "flags checked %ld wrong %ld\n",
+                options.test.c_str(), failures, options.seeds, worst_lock, worst_relock, worst_all, flags_checked,
+                flags_wrong);
     return failures ? 1 : 0;
 }
