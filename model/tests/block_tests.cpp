@@ -1,3 +1,5 @@
+#include <algorithm>
+#include <array>
 #include <functional>
 #include <string>
 
@@ -513,5 +515,105 @@ void test_block_framing()
         harness.drain(flush_floor + 40);
         expected.flush();
         check_blocks(test.name, harness.blocks_of(0), expected.blocks, harness.sent[0], {}, test.chunk_flags);
+    }
+}
+
+// AGE ACROSS A RELOCK
+
+// Frame times are numbered from the frame that queued a short chunk on each
+// slot. A run without a loss gives the number of the frame time in which
+// each slot's block is flushed. In a run with a loss, the last delivered frame
+// is frame time `last`, and the first frame after the relock arrives
+// 18 * whole + cut core cycles after it. The free-running frame times of the
+// gap start every 18 cycles after the last frame, and the first frame starts
+// one more unless it cuts the last of them in cycles 1 to 7. Every block must
+// close in the frame time of the same number as without the loss.
+void test_block_relock_age()
+{
+    constexpr int lane = 4;
+    auto start = [](LaneHarness& harness) {
+        std::mt19937_64 rng(308);
+        harness.run(warm_up);
+        for (int slot = 0; slot < 4; ++slot)
+            harness.send_chunk(slot, random_bytes(rng, 6 + 5 * slot));
+    };
+    auto note = [](const LaneHarness& harness, long time, std::array<long, 4>& closed) {
+        for (int slot = 0; slot < 4; ++slot)
+            if (closed[slot] < 0 && !harness.blocks_of(slot).empty())
+                closed[slot] = time;
+    };
+
+    // reference without a loss
+    std::array<long, 4> flush_time{-1, -1, -1, -1};
+    {
+        LaneHarness harness(lane, 0, flush_floor);
+        start(harness);
+        for (long time = 1; time <= flush_floor + 40; ++time) {
+            harness.run(1);
+            note(harness, time, flush_time);
+        }
+    }
+    long earliest = flush_floor + 40;
+    long latest = 0;
+    Check reference_run("relock age: every slot flushes its block in a run without a loss");
+    for (int slot = 0; slot < 4; ++slot) {
+        reference_run.expect(flush_time[slot] > flush_floor - 10 && flush_time[slot] <= flush_floor + 10, "slot ", slot,
+                             " closed in frame time ", flush_time[slot], ", flush time ", flush_floor);
+        earliest = std::min(earliest, flush_time[slot]);
+        latest = std::max(latest, flush_time[slot]);
+    }
+    if (latest == 0)
+        return;
+
+    Check aligned("relock age: first frame where a frame time would start");
+    Check merged("relock age: first frame cuts a frame time in cycles 1 to 7");
+    Check counted("relock age: first frame cuts a frame time in cycles 8 to 17");
+    for (int whole : {1, 3}) {
+        for (int cut = 0; cut < 18; ++cut) {
+            Check& check = cut == 0 ? aligned : cut < 8 ? merged : counted;
+            const int gap_calls = cut == 0 ? whole - 1 : whole;
+            const int first_starts = cut >= 1 && cut <= 7 ? 0 : 1;
+
+            // land the earliest flush from the last gap frame time to three frames later
+            for (int landing = 0; landing < 4; ++landing) {
+                const long last = earliest - whole - landing;
+                LaneHarness harness(lane, 0, flush_floor);
+                start(harness);
+                std::array<long, 4> closed{-1, -1, -1, -1};
+                long time = 0;
+                while (time < last) {
+                    harness.run(1);
+                    note(harness, ++time, closed);
+                }
+
+                harness.receiver.lock_lost();
+                for (int call = 0; call < gap_calls; ++call) {
+                    if (call + 1 < gap_calls)
+                        harness.receiver.tick();
+                    else
+                        harness.receiver.frame(harness.sender.next_frame(), false, false);
+                    note(harness, ++time, closed);
+                }
+
+                harness.receiver.frame(harness.sender.next_frame(), true, true, cut);
+                harness.next_first = false;
+                time += first_starts;
+                note(harness, time, closed);
+                while (time < latest + 5) {
+                    harness.run(1);
+                    note(harness, ++time, closed);
+                }
+
+                for (int slot = 0; slot < 4; ++slot) {
+                    const auto blocks = harness.blocks_of(slot);
+                    check.expect(closed[slot] == flush_time[slot] && blocks.size() == 1 &&
+                                     (blocks[0].flags & reference::block_flushed),
+                                 "first frame ", whole, " frame times and ", cut, " cycles after the last, flush ",
+                                 landing, " frame times after the gap: slot ", slot, " closed in frame time ",
+                                 closed[slot], ", the rule gives ", flush_time[slot], " (", blocks.size(),
+                                 " blocks)");
+                }
+            }
+        }
     }
 }

@@ -47,6 +47,7 @@ int main()
     run("block_elinks_per_mode", test_block_elinks_per_mode);
     run("block_error_flags", test_block_error_flags);
     run("block_framing", test_block_framing);
+    run("block_relock_age", test_block_relock_age);
 
     // RECORDS
     run("lane_statistics", test_lane_statistics);

@@ -20,6 +20,7 @@ void test_block_boundaries();
 void test_block_elinks_per_mode();
 void test_block_error_flags();
 void test_block_framing();
+void test_block_relock_age();
 
 void test_lane_statistics();
 void test_records();

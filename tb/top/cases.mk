@@ -11,8 +11,8 @@ SMOKE_RUNS := smoke:plain smoke:fault:smoke_pending_flip.fault \
 	reset_first_command:plain
 LONG_RUNS := $(SMOKE_RUNS) startup:plain finding2_pause:plain finding4_drift:plain finding4_relock:plain \
 	finding9_realign:plain finding11_merge_idle:plain reset_domains:plain reset_board:plain \
-	reset_clock_loss:plain reset_capture_age:plain registers:plain flash_image:plain finding3_stats_burst:plain \
-	block_end_flushed:plain block_end_1013:plain block_end_lengths:plain \
+	reset_clock_loss:plain reset_capture_age:plain relock_age_pairs:plain registers:plain flash_image:plain \
+	finding3_stats_burst:plain block_end_flushed:plain block_end_1013:plain block_end_lengths:plain \
 	flush_write_open:plain drift_first_approach:plain pause_lane_events:plain \
 	reset_stats_clear:plain
 

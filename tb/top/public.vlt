@@ -16,3 +16,4 @@ public_flat_rw -module "lane_capture" -var "wr_word"
 public_flat_rw -module "elink_decoder" -var "frame_valid"
 public_flat_rw -module "elink_decoder" -var "deliver"
 public_flat_rw -module "elink_decoder" -var "first"
+public_flat_rw -module "elink_decoder" -var "frame_arrived"

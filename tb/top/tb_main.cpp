@@ -609,13 +609,20 @@ int main(int argc, char** argv) {
     // The elink decoder's history queue needs every delivered frame time to
     // reach cycle 15 before the next frame, and while a lane delivers its
     // frames come exactly frame_spacing core cycles apart (18).
+    // Relock gaps run from arrival to arrival (frame_arrived), because a
+    // frame that arrives in the other parity of its lane pair starts a cycle
+    // late while the frame times after it keep the grid of its arrival.
+    struct Relock {
+        uint64_t gap, time;                     // cycles from the last delivered frame, and when
+        bool last_held, first_held;
+    };
     struct Spacing {
-        vpiHandle valid = nullptr, deliver = nullptr, first = nullptr;
-        uint64_t last_frame = 0, last_delivered = 0;
-        bool seen = false, delivered_last = false, seen_delivered = false;
+        vpiHandle valid = nullptr, arrived = nullptr, deliver = nullptr, first = nullptr;
+        uint64_t last_frame = 0, last_delivered = 0, last_arrival = 0;
+        bool seen = false, delivered_last = false, seen_delivered = false, seen_arrival = false, last_held = false;
         uint64_t delivered = 0, spaced = 0, short_frames = 0, wrong_spacing = 0;
         std::string first_error;
-        std::vector<uint64_t> relock_gaps;      // cycles from the last delivered frame to a first one
+        std::vector<Relock> relocks;
     };
     std::array<Spacing, 16> spacing;
     uint64_t frame_spacing = uint64_t(test.number("frame_spacing", 18));
@@ -628,9 +635,11 @@ int main(int argc, char** argv) {
     for (int n = 0; n < 16 && spacing_check; n++) {
         std::string path = "fla_top.core.lanes[" + std::to_string(n) + "].slice.decoder.";
         spacing[size_t(n)].valid = find_signal(path + "frame_valid");
+        spacing[size_t(n)].arrived = find_signal(path + "frame_arrived");
         spacing[size_t(n)].deliver = find_signal(path + "deliver");
         spacing[size_t(n)].first = find_signal(path + "first");
-        spacing_found = spacing_found && spacing[size_t(n)].valid && spacing[size_t(n)].deliver && spacing[size_t(n)].first;
+        spacing_found = spacing_found && spacing[size_t(n)].valid && spacing[size_t(n)].arrived &&
+                        spacing[size_t(n)].deliver && spacing[size_t(n)].first;
     }
     if (spacing_check)
         failure.check(spacing_found, "elink decoder frame inputs and core clock found");
@@ -1164,12 +1173,20 @@ int main(int argc, char** argv) {
                 for (int n = 0; n < 16; n++) {
                     Spacing& lane = spacing[size_t(n)];
                     if (domain_level[CORE]) {
-                        lane.seen = lane.delivered_last = lane.seen_delivered = false;
+                        lane.seen = lane.delivered_last = lane.seen_delivered = lane.seen_arrival = false;
                         continue;
                     }
-                    if (!(read_signal(lane.valid) & 1))
-                        continue;
+                    bool valid = read_signal(lane.valid) & 1;
                     bool deliver = read_signal(lane.deliver) & 1, first = read_signal(lane.first) & 1;
+                    if ((read_signal(lane.arrived) & 1) && deliver) {
+                        if (first && lane.seen_arrival)
+                            lane.relocks.push_back({core_cycle - lane.last_arrival, time, lane.last_held, !valid});
+                        lane.seen_arrival = true;
+                        lane.last_arrival = core_cycle;
+                        lane.last_held = !valid;
+                    }
+                    if (!valid)
+                        continue;
                     char where[160];
                     if (lane.seen_delivered && core_cycle - lane.last_delivered <= frame_reach) {
                         if (lane.short_frames++ == 0 && lane.first_error.empty()) {
@@ -1178,8 +1195,6 @@ int main(int argc, char** argv) {
                             lane.first_error = where;
                         }
                     }
-                    if (deliver && first && lane.seen_delivered)
-                        lane.relock_gaps.push_back(core_cycle - lane.last_delivered);
                     if (deliver && !first) {
                         uint64_t gap = lane.seen ? core_cycle - lane.last_frame : 0;
                         if (!lane.delivered_last || gap != frame_spacing) {
@@ -1477,10 +1492,12 @@ int main(int argc, char** argv) {
         std::printf("lane %d: %llu frames delivered at the elink decoder, %llu of them %llu cycles after the one before\n",
                     n, (unsigned long long)lane.delivered, (unsigned long long)lane.spaced,
                     (unsigned long long)frame_spacing);
-        if (!lane.relock_gaps.empty()) {
-            std::printf("lane %d: first frames after a relock, cycles after the last delivered frame (modulo 18):", n);
-            for (uint64_t gap : lane.relock_gaps)
-                std::printf(" %llu (%llu)", (unsigned long long)gap, (unsigned long long)(gap % 18));
+        if (!lane.relocks.empty()) {
+            std::printf("lane %d: first frames after a relock, cycles from the arrival of the last delivered frame "
+                        "(modulo 18):", n);
+            for (const Relock& relock : lane.relocks)
+                std::printf(" %llu (%llu%s%s)", (unsigned long long)relock.gap, (unsigned long long)(relock.gap % 18),
+                            relock.last_held ? ", last held" : "", relock.first_held ? ", first held" : "");
             std::printf("\n");
         }
         failure.check(lane.short_frames == 0 && lane.wrong_spacing == 0,
@@ -1817,6 +1834,7 @@ int main(int argc, char** argv) {
                         double(domain_intervals[size_t(domain)][k].fall) / FS_PER_US);
     uint64_t flush_skipped = 0;
 
+    bool relock_phase_noted = false;
     for (int n = 0; n < 16; n++) {
         Lane& lane = lanes[size_t(n)];
         const auto& lane_events = lock_events[size_t(n)];
@@ -2054,6 +2072,23 @@ int main(int argc, char** argv) {
             return frame;
         };
 
+        // Relock gaps of this epoch, one per first frame after the first
+        std::vector<uint64_t> relock_gaps;
+        for (const auto& relock : spacing[size_t(n)].relocks)
+            if (relock.time >= span.start_time && relock.time < span.end_time)
+                relock_gaps.push_back(relock.gap);
+        if (spacing_found && (first_frame.size() > 1 || !relock_gaps.empty())) {
+            failure.check(relock_gaps.size() + 1 == first_frame.size(),
+                          "lane " + std::to_string(n) + " relock gaps measured at the elink decoder for every relock (" +
+                              std::to_string(relock_gaps.size()) + " gaps, " + std::to_string(first_frame.size() - 1) +
+                              " relocks)" + where);
+            if (relock_gaps.size() + 1 != first_frame.size())
+                relock_gaps.clear();
+        } else if (first_frame.size() > 1 && !relock_phase_noted) {
+            std::printf("relock phase not measured, the model takes one frame time per sent frame of a relock\n");
+            relock_phase_noted = true;
+        }
+
         // Build the expectation, trying each possible last delivered frame
         // before a lock loss.
         auto build = [&](const std::vector<size_t>& last_frames, std::vector<ExpectedBlock>& expected,
@@ -2081,6 +2116,7 @@ int main(int argc, char** argv) {
             if (index > 0)
                 receiver.frame(sampled_frame(index - 1, 0), false, false);
             bool first = true;
+            int cut = 0;
 
             // Blocks also close by age while the lane is not delivering.
             size_t collected = receiver.closed_blocks.size();
@@ -2100,16 +2136,32 @@ int main(int argc, char** argv) {
                     receiver.lock_lost();
                     segment++;
                     size_t next = segment < first_frame.size() ? first_frame[segment] : end_frame;
-                    for (; index + 1 < next; index++) {
-                        receiver.tick();
-                        collect(index);
-                    }
-                    if (next >= end_frame)
+                    if (next >= end_frame) {
+                        for (; index + 1 < next; index++) {
+                            receiver.tick();
+                            collect(index);
+                        }
                         break;
-                    if (index < next && next < end_frame) {
-                        receiver.frame(sampled_frame(index, segment), false, false);
-                        collect(index++);
                     }
+
+                    // One call per frame time the decoder ran through, the
+                    // last with the frame before the first for the
+                    // descrambler. Sent frames count them where the gap was
+                    // not measured.
+                    size_t calls = next > index ? next - index : 0;
+                    cut = 0;
+                    if (segment <= relock_gaps.size()) {
+                        calls = size_t((relock_gaps[segment - 1] - 1) / 18);
+                        cut = int(relock_gaps[segment - 1] % 18);
+                    }
+                    for (size_t call = 0; call < calls; call++) {
+                        if (call + 1 < calls)
+                            receiver.tick();
+                        else
+                            receiver.frame(sampled_frame(next - 1, segment), false, false);
+                        collect(std::min(index + call, next - 1));
+                    }
+                    index = std::max(index, next);
                     stop = segment < last_frames.size() ? last_frames[segment] : end_frame;
                     first = true;
                     continue;
@@ -2117,7 +2169,7 @@ int main(int argc, char** argv) {
                 for (const auto& [from, frames] : flush_from)
                     if (index == from)
                         receiver.flush_frames = frames;
-                receiver.frame(sampled_frame(index, segment), first, true);
+                receiver.frame(sampled_frame(index, segment), first, true, first ? cut : 0);
                 first = false;
                 collect(index);
                 index++;
