@@ -1276,6 +1276,8 @@ drift, bounded jitter      100 ps peak, -0.05, 4.5 ns      24     1 run with one
                                                                   re-centres
 first approach             75 ps peak, 700 ps at 0.5,      800    no uncorrectable frame
                            then 0.05 into the edge
+first approach, full list  75 ps peak, seeds 1 to 200,    400    one uncorrectable frame in 5
+                           14,000 frames                          runs
 first approach             100 ps peak, otherwise as       400    one uncorrectable frame in 6
                            above                                  runs, 4 of them on the first
                                                                   approach
