@@ -62,11 +62,13 @@ gate-level and coverage flows), `constraints/` (LPF and crossing bounds),
 ## Status
 
 Figures name the run that made them; `runs/` holds the records. The RTL of
-this revision is that of commit 94c3d27. Its synthesis, packing, place and
-route on seeds 1 to 4, post-route checks, long set, rate runs, coverage and
-gate-level smoke are in `runs/full-94c3d27`, with the routed seeds of the
-commits before it back to 2a28e63; the unit records are in the chapters of
-`doc/spec/` and the other folders of `runs/`.
+this revision is that of commit 7741923 and its synthesis flow that of
+6d00831. Synthesis, packing, place and route on seeds 1 to 4, post-route
+checks, long set, rate runs, coverage and gate-level smoke are in
+`runs/full-6d00831`, with the routed seeds of 7741923 under the flow before;
+the routed seeds of the commits before back to 2a28e63 are in
+`runs/full-94c3d27`, and the unit records in the chapters of `doc/spec/` and
+the other folders of `runs/`.
 Older records name commits 33ff95b, 5553935, 6907735 and 1c68296, which are
 revisions that were not kept in the project history; their RTL and flow are
 in d56d40f.
@@ -74,13 +76,13 @@ in d56d40f.
 | Item | State | Figure and source |
 |---|---|---|
 | Specification, interface, review table | written | `doc/`; 52 review rows, each with its covering test or marked open |
-| Reference model | met | 416 unit checks pass, frame statistics included (`make model-test`, CI) |
+| Reference model | met | 420 unit checks pass, the frame-time count over a relock at every cycle of the cut included, frame statistics included (`make model-test`, CI) |
 | Protocol models | met | both Murphi models pass in 3 min 58 s (`runs/formal`); each of the eight counterexamples is also a bench case against the RTL that fails with its rejected rule planted (`doc/verification.rst`) |
 | Lint in Verilator, Icarus, yosys-slang | met | clean on the whole design (CI) |
-| Unit benches against the model or their own references | met | coding, RS, lane (with the engine handshake, losses timed into it and engine memory upsets), builder and elink decoder pair (phase sweep against one-lane runs), merge, output side, flash master, monitors, trigger, with copy-flip runs (CI) and planted-fault runs (outside CI), the return receiver's restart after reset (976 command starts), statistics clears in traffic, the decoder's ageing across a relock at all 18 phases and the first approach to an edge (48 seeds); the lane bench's full list outside CI has two misses, known issue 4 |
+| Unit benches against the model or their own references | met | coding, RS, lane (with the engine handshake, losses timed into it and engine memory upsets), builder and elink decoder pair (phase sweep against one-lane runs), merge, output side, flash master, monitors, trigger, with copy-flip runs (CI) and planted-fault runs (outside CI), the return receiver's restart after reset (976 command starts), statistics clears in traffic, the decoder's ageing across a relock at all 18 phases against the model alone, the first approach to an edge (48 seeds), pair and header-end edge votes, and the registered vote flags of every delivered frame against a reference classing; the lane bench's full list outside CI has six failing cases (first approaches and drift at 75 and 100 ps peak jitter), known issue 4 |
 | Top-level bench against the model, in CI | met | the smoke set, each run also checking the frame spacing at every elink decoder: `smoke` and its copy-flip of the lane record flags, `smoke_sixteen`, `smoke_errors` (random bit errors and codewords beyond correction, a 40 us pause, buffer-word flips with the stream unchanged and the upset counters as predicted), `reset_smoke`, control-copy flips, `flash_access`, `flash_golden_refused`, `flash_reset`, `stats_errors`, `trigger_readout`, `return_counters`, `reset_first_command` (24 commands sent 230 to 430 ns after the output domain's release after clock stops and late clocks), eleven planted cases caught |
-| Finding and reset cases at top level | met | the long set, 46 runs, passed on 94c3d27 (`make long`), with the lane event-order check and the register-file, record-mux and record-flag assertions in every run |
-| Rate runs at full length | met | on 94c3d27: full occupancy in mixed modes 5.127 Gb/s in, 526.0 MB/s of blocks out, 4.85 % output headroom, 0.27 merge idle cycles per block; 40-byte chunks at 100 kHz on 64 and on 36 elinks; 50 us pauses under both loads with slow control on every lane; clock loss with non-default modes and flush time; five planted rate cases caught (`make rates`, `runs/full-94c3d27`) |
+| Finding and reset cases at top level | met | the long set, 47 runs, passed on 945c850 (RTL of 7741923; `make long`), `relock_age_pairs` included, with the lane event-order check and the register-file, record-mux and record-flag assertions in every run |
+| Rate runs at full length | met | on 945c850 (RTL of 7741923): full occupancy in mixed modes 5.127 Gb/s in, 526.0 MB/s of blocks out, 4.85 % output headroom, 0.27 merge idle cycles per block; 40-byte chunks at 100 kHz on 64 and on 36 elinks; 50 us pauses under both loads with slow control on every lane; clock loss with non-default modes and flush time; five planted rate cases caught (`make rates`, `runs/full-94c3d27`) |
 | Statistics RAM and monitors, scrubbers, flash, trigger and return-link registers | built | register map in the specification; unit and top-level cases above; voter-disagreement inputs of most groups not connected, known issue 7 |
 | Pin plan and floorplan | met | 47 ports, LPF checked against iodb.json, 18 bad LPFs rejected; block RAM and copy-region floorplan checked inside nextpnr on the synthesised netlist (165 block RAMs), three broken floorplans rejected (CI) |
 | Copies in separate regions | **not met**, placed, not routed | the regions place again on 2a28e63 with registered register-file ranges (placer wirelength 842,000 against 499,000), router1 made no headway in 42 minutes; the region check fails on every routed seed, known issue 3 (`runs/full-94c3d27`) |
@@ -88,12 +90,12 @@ in d56d40f.
 | Four-state start-up run | met | no watched signal unknown after release; a planted X is caught (CI) |
 | Planted faults | met | 4 rows drawn before any run, each caught (CI) |
 | CI on a clean clone | met | 16 groups passed, 0 failed, with an empty HOME, in 12 min 23 s on 2d6451c (RTL of 94c3d27) |
-| Fill: 75 % of logic cells, 65 % of flip-flops | met | 61,269 logic cells of 83,640 (73.3 %, target 62,730), 48,098 flip-flops (57.5 %), 165 DP16KD, with every unit in (94c3d27, `runs/full-94c3d27`) |
-| Full place and route, every clock, hold | met on seeds 1, 3 and 4 | 94c3d27 with router1: seeds 1, 3 and 4 meet every clock (core 72.26, 73.67 and 77.89 MHz against 72.14, output 121.4 to 129.8 against 100.2, captures 123.4 to 156.7 against 120.25, trigger 62.1 to 63.5 against 40.08) and hold; seed 2 misses the core clock (53.99 MHz, a placement that joins two copies of the alignment engine with 16 ns of routing) and meets the others; the committed seed 1 has 0.02 ns of core slack; known issue 2 (`runs/full-94c3d27`) |
-| Clock-crossing bounds and hold in routed delays | met | 1,072 crossings, 0 faults, and no hold fault on seeds 1, 3 and 4 of 94c3d27 (worst core hold slack 0.029 ns); the lane FIFO synchroniser structure passes since f417ecf |
-| Sign-off and flash image | **not met** | no seed passes `scripts/signoff_seed.sh`, because the copy regions are not applied (known issue 3); `make signoff` and `make flash-image` therefore fail; the seed 1 configuration packs with ecppack |
-| Out-of-context timing | **not met** for one unit | block builder 107.2 to 115.9 MHz on seeds 1 to 4, elink pair 105.3 to 111.0 (with the due slot), lane slice 103.9 and 106.4 core and 174.2 and 199.7 capture on seeds 1 and 2 (2a28e63), register file 109.5 and record mux 100.4 (e89eaf0), monitors 101.4, trigger 107.8 and 69.8 against 96.2 and 53.5 (chapters of `doc/spec/`); the alignment engine reaches 89.6 to 93.1 against 96.2, known issue 17; only the register file and record mux were rerun after the mapping change of f915fa2 |
-| Line coverage 90 % | met | 97.7 % of 2,483 lines in 49 files over 33 runs, every case of the long set but the planted and double-fault runs (94c3d27, `make coverage`), known issue 10 |
+| Fill: 75 % of logic cells, 65 % of flip-flops | met | 61,977 logic cells of 83,640 (74.1 %, target 62,730), 48,514 flip-flops (58.0 %), 165 DP16KD, with every unit in (6d00831, `runs/full-6d00831`) |
+| Full place and route, every clock, hold | met on seeds 1 and 4 | 6d00831 with router1: seeds 1 and 4 meet every clock (core 74.38 and 72.98 MHz against 72.14, output 117.97 and 120.32 against 100.2, captures 128.29 to 144.38 against 120.25, trigger 65.76 and 65.29 against 40.08) and hold; seeds 2 and 3 miss the core clock (70.07 and 71.38 MHz) and meet the others; on 7741923 with the mapping before, no seed met the core clock (61.36 to 72.13 MHz); known issue 2 (`runs/full-6d00831`) |
+| Clock-crossing bounds and hold in routed delays | met | 1,072 crossings, 0 faults, and no hold fault on seeds 1 to 4 of 6d00831 (worst core hold slack 0.031 ns); the lane FIFO synchroniser structure passes since f417ecf |
+| Sign-off and flash image | **not met** | no seed passes `scripts/signoff_seed.sh`, because the copy regions are not applied (known issue 3); `make signoff` and `make flash-image` therefore fail; the seed 1 configuration of 6d00831 packs with ecppack |
+| Out-of-context timing | **not met** for one unit | block builder 107.2 to 115.9 MHz on seeds 1 to 4, elink pair 105.3 to 111.0 (with the due slot), lane slice 107.7 and 105.4 core and 179.9 and 168.7 capture on seeds 1 and 2 (7741923), register file 109.5 and record mux 100.4 (e89eaf0), monitors 101.4, trigger 107.8 and 69.8 against 96.2 and 53.5 (chapters of `doc/spec/`); the alignment engine reaches 92.3 and 93.1 against 96.2 (6d00831), known issue 17; the builder, elink pair, monitors and trigger were not rerun after the mapping change of f915fa2 |
+| Line coverage 90 % | met | 97.7 % of 2,508 lines in 49 files over 34 runs, every case of the long set but the planted and double-fault runs (945c850, RTL of 7741923, `make coverage`), known issue 10 |
 | Gate-level smoke | met | the smoke case passes 70 checks on the 94c3d27 netlist, its 23,669 link words equal to the RTL run (`make gate-smoke`) |
 | Busy output | not built | held low; it follows after release |
 
@@ -102,8 +104,9 @@ in d56d40f.
 Each item is also in the review table or the unit documents where it
 belongs.
 
-1. The fill target is met with 1,461 cells to spare (61,269 of 62,730 on
-   94c3d27), after 123 over on 2a28e63. The cells came back from a shared
+1. The fill target is met with 753 cells to spare (61,977 of 62,730 on
+   6d00831), after 123 over on 2a28e63. The edge-vote repair of 96ecb23 and
+   7741923 took about 47 cells per lane. The cells came back from a shared
    SECDED encoder and the aligner's offset table (633, both proved equal to
    the old RTL with yosys outside the repository) and from mapping adders and
    comparators of up to six bits as plain logic (about 1,000), because
@@ -111,19 +114,21 @@ belongs.
    are still the lane slices, in which the builder's three context copies take
    288 cells as 48 DPR16X4, a DPR16X4 costing six logic cells.
 
-2. Timing is met on three seeds of four, with little margin. On 94c3d27
-   seeds 1, 3 and 4 meet every clock and hold; the committed seed 1 meets the
-   core clock by 0.12 MHz (0.02 ns of slack), and its worst path runs from an
-   elink datapath's turn register into a lane's decoder, whose logic the
-   placer spread over 40 rows. Seed 2 reaches 53.99 MHz, with two copies
-   of the alignment engine placed far apart (16.0 ns of routing). The core
-   clock spans 54.0 to 77.9 MHz over the four seeds of one netlist, so a
-   small change of RTL or tools can take the committed seed below 72.14 MHz
-   again; the next worst paths are in the
-   alignment engine (known issue 17) and the elink datapath. Router2, which
-   the flow used before, did not converge on any netlist after 95a34f2, with
-   its overuse in the middle of the die, and the flow now uses router1
-   (`runs/full-94c3d27`).
+2. Timing is met on two seeds of four, with little margin. On 6d00831
+   seeds 1 and 4 meet every clock and hold, the committed seed 1 with 74.38
+   MHz core (0.41 ns of slack) and seed 4 with 72.98; seeds 2 and 3 reach
+   70.07 and 71.38 MHz, on a lane aligner whose copies sit apart from its
+   next-state logic and on the engine's write into its entry block RAM. On
+   7741923 with the mapping before, the four seeds reached 62.43, 61.36,
+   68.49 and 72.13 MHz. Most worst paths have 10 to 13 ns of routing, from
+   copies and logic of one lane that the placer pulls towards the shared
+   units in the middle of the die, so a small change of RTL or tools moves
+   every seed by several MHz. Router2, which the flow used before, did not
+   converge on any netlist after 95a34f2, and the flow uses router1. On the
+   7741923 netlist `--parallel-refine` and a 10 % tighter clock constraint
+   changed neither placement nor routing, HeAP stopped in legalisation, and a
+   region per lane front end stalled the strict legaliser
+   (`runs/full-6d00831`).
 
 3. The copies are not placed in separate regions, so the region check fails
    on every routed seed and no seed is signed off, which also blocks the
@@ -133,16 +138,21 @@ belongs.
    35.2 MHz trigger, and router1 made no headway in 42 minutes. HeAP aborts
    with the copies bound (`std::out_of_range` in nextpnr 0.11). The 58 reset
    stages and the block RAM copies of the engine have no regions of their own
-   yet. Regions closer to the logic they serve, or fewer of them, are the
-   next thing to try.
+   yet. Fewer and larger regions did not help either: one region per lane
+   around its capture, FIFO and aligner together (15,521 cells) stalled the
+   static placer's strict legaliser for over 15 minutes on the 7741923
+   netlist (`runs/full-6d00831`).
 
 4. Drift tracking (review rows 4, 18 and 26) is checked only in simulation.
    The aligner now votes with every symbol the RS decoder corrects, so the
    first approach to an edge after a lock steps in time: the directed
    first-approach cases (75 ps peak jitter, 700 ps at 0.5 ps a frame, then
    0.05 ps a frame) fail 0 of 48 seeds in CI and 0 of 800 runs with a copy
-   of the bench, against 47 of 800 before. In the lane bench's full list
-   (outside CI) `drift_bounded_early` still fails seed 4301, on a later
+   of the bench (seeds 9000 to 9399, 12,000 frames), against 47 of 800 before.
+   The same cases in the lane bench's full list (outside CI, 200 seeds each)
+   fail 5 of 400 runs with one frame beyond correction (`approach_late` seeds
+   50, 60 and 167, `approach_early` seeds 166 and 170), with the aligner of
+   this revision and of 719e8ae alike. In that list `drift_bounded_early` still fails seed 4301, on a later
    approach, in the first frame with any error, which no rule driven by
    errors can prevent; `errors_drift_early` now fails seed 4305 with a lock
    loss after a false step, where it passed before. Random votes come about
@@ -150,7 +160,17 @@ belongs.
    about every 590,000 frames instead of 1.3 million (lane chapter,
    Tracking and re-centre). Drift faster than the interface's 0.05 ps a
    frame through an edge (0.25 and 0.5 ps a frame with 75 ps jitter) loses
-   lock in every seed tried.
+   lock in every seed tried. At the interface's full 100 ps of peak jitter
+   the first-approach cases of the full list (`approach_wide_late`,
+   `approach_wide_early`, 200 seeds each) deliver one frame beyond
+   correction in 6 of 400 runs, 4 of them on the first approach after the
+   lock, so the requirement of no lost frame is not met there. Since
+   96ecb23 two wrong bits on either side of a symbol boundary are classed
+   against each other's corrected value and vote instead of counting as
+   noise, which took out a false noise mark that delayed one first approach
+   at top level; the six unit-bench misses do not depend on it. Two wrong
+   bits on either side of a word boundary still give no vote, because the
+   first and last bit of a word are not classed.
 
 5. The shared alignment engine scans lanes one after another. A lane
    realigning alone meets 1,000 frames, but all sixteen after start-up need
@@ -200,7 +220,7 @@ belongs.
    the ECP5 configuration logic always loads from address 0 and falls back
    to the image that the jump record at 0xFFFF00 names (`doc/spec/flash.rst`).
 
-10. Line coverage (97.7 % on 94c3d27) leaves out lines of the block builder
+10. Line coverage (97.7 % on 945c850) leaves out lines of the block builder
     and `block_step` (close paths at a block end), the monitors' clear, the
     RS decoder's failure cases in one step, four lines of the lane slice's
     record selection and single lines elsewhere
@@ -227,13 +247,13 @@ belongs.
     decoder reads characters 0 to 2 from the RS decoder's held output, which
     only the top-level bench exercises.
 
-15. The crossing check passes on seeds 1, 3 and 4 of 94c3d27 (1,072
+15. The crossing check passes on seeds 1 to 4 of 6d00831 (1,072
     crossings, no fault), the lane elastic FIFO synchronisers included since
     f417ecf. The IOLOGIC delay and reset inputs driven from fabric registers
     (51 inputs) are not checked, and the lane bench's upset targets do not
     include the second synchroniser stages. The hold check's skew allowance
     (0.25 ns) and its halving of routed delay for the fast corner are
-    assumptions, and the worst core hold slack is 0.029 ns.
+    assumptions, and the worst core hold slack is 0.031 ns.
 
 16. A flush time write reaches each elink slot at its next tick.
     `flush_write_open` (long set) writes the floor and back while blocks are
@@ -244,9 +264,11 @@ belongs.
     frame of a relock, the slots read the limit for one frame up to about 14
     cycles apart, instead of within the 5 cycles of one frame time's ticks.
 
-17. Out of context the alignment engine misses its target: 89.6 to 93.1 MHz
-    on seeds 1 to 4 against 96.2, after its entry copies moved into block RAM
-    (101.0 MHz on seed 1 and 94.8 on seed 4 before). Its worst paths are 12 to
+17. Out of context the alignment engine misses its target: 92.3 and 93.1 MHz
+    on seeds 1 and 2 against 96.2 (6d00831), after its entry copies moved
+    into block RAM (101.0 MHz on seed 1 and 94.8 on seed 4 before). With its
+    short adders mapped as logic (f915fa2 to 7741923) it reached only 83.5
+    and 85.3 MHz, and 6d00831 keeps its carry chains. Its worst paths are 12 to
     13 LUT levels in the scan's lane pick and the tracking decision. The
     builder, which missed before, now reaches 107.2 to 115.9 MHz. The new
     front hold of the builder is never exercised by the builder bench (no case
@@ -313,11 +335,15 @@ belongs.
     the specification's rule is 2 us before the command and no accept until
     the reply.
 
-28. The elink decoder sees where a relocked frame lands in its 18-cycle grid
-    only, so a frame that arrives more than 7 cycles later or more than 10
-    cycles earlier than the free-running frame time ages every slot of the
-    lane once more or once less than the model (builder chapter). Relocks at
-    top level land 0 to 2 cycles earlier or at the same phase.
+28. The model counts a frame time cut by the first frame after a relock as
+    the Building rules say, given the cycle of the cut, and the builder bench
+    checks it at all 18 cycles. The top-level bench measures that cycle at
+    the elink decoder between frame arrivals. Every relock of the long set
+    lands in cycle 0, 1 or 16, where the old count of one frame time per sent
+    frame gives the same blocks, so at top level the new count is not yet
+    seen to matter. The gate-level run keeps no decoder inputs and uses the
+    old count. A relock within 19 to 35 cycles of a frame held to its lane's
+    parity would be counted a cycle off, which no realignment can reach.
 
 29. A `power_on_reset` of exactly one cycle leaves statistics word 0 and
     lane 0's level-2 word stale, because the fold's sum and result are not
