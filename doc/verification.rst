@@ -226,8 +226,9 @@ reported. The aligner's data
 registers are reset and the engine's error count is zero without an RS result,
 so that no unknown frame bit reaches the copied input registers.
 
-The gate run and coverage were last repeated on commit 5537f05, and the RTL
-of every run below is that commit's, unchanged. The flows carried the changes
+The runs below are those of commit 5537f05, with its RTL unchanged. The gate
+run and coverage have been repeated since, last on 945c850 (RTL of 7741923),
+with the figures in the README and ``runs/full-6d00831``. The flows carried the changes
 of this section (the capture probes, the build folder and the working folder
 of the gate synthesis) and the list of lines not run in the coverage report.
 The machine was shared with other jobs at a load of 4 to 11.

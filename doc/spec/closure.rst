@@ -32,6 +32,13 @@ Total                                   57,000       53,760
 record (``units.md``) from ``make breakdown``. The packed totals are in the
 seed records.
 
+Adders and comparators of up to six bits are mapped as LUT logic
+(``flow/map_area.ys``), because nextpnr adds about two logic cells to every
+carry chain. The alignment engine is left out. Its scan and tracking
+decisions run through several short adders and comparators, and as logic
+they took the engine from 92.3 and 93.1 MHz to 83.5 and 85.3 MHz out of
+context (``runs/full-6d00831``).
+
 Floorplan
 ~~~~~~~~~
 
