@@ -89,14 +89,14 @@ in d56d40f.
 | Triplication kept through synthesis | met | check passes on the full netlist, memory copies in distributed and block RAM, the 58 reset stages, lane record flags and start values included (CI) |
 | Four-state start-up run | met | no watched signal unknown after release; a planted X is caught (CI) |
 | Planted faults | met | 4 rows drawn before any run, each caught (CI) |
-| CI on a clean clone | met | 16 groups passed, 0 failed, with an empty HOME, in 12 min 23 s on 2d6451c (RTL of 94c3d27) |
+| CI on a clean clone | met | 16 groups passed, 0 failed, with an empty HOME, in 10 min 38 s on 41615f2 (RTL of 7741923, flow of 6d00831) |
 | Fill: 75 % of logic cells, 65 % of flip-flops | met | 61,977 logic cells of 83,640 (74.1 %, target 62,730), 48,514 flip-flops (58.0 %), 165 DP16KD, with every unit in (6d00831, `runs/full-6d00831`) |
 | Full place and route, every clock, hold | met on seeds 1 and 4 | 6d00831 with router1: seeds 1 and 4 meet every clock (core 74.38 and 72.98 MHz against 72.14, output 117.97 and 120.32 against 100.2, captures 128.29 to 144.38 against 120.25, trigger 65.76 and 65.29 against 40.08) and hold; seeds 2 and 3 miss the core clock (70.07 and 71.38 MHz) and meet the others; on 7741923 with the mapping before, no seed met the core clock (61.36 to 72.13 MHz); known issue 2 (`runs/full-6d00831`) |
 | Clock-crossing bounds and hold in routed delays | met | 1,072 crossings, 0 faults, and no hold fault on seeds 1 to 4 of 6d00831 (worst core hold slack 0.031 ns); the lane FIFO synchroniser structure passes since f417ecf |
 | Sign-off and flash image | **not met** | no seed passes `scripts/signoff_seed.sh`, because the copy regions are not applied (known issue 3); `make signoff` and `make flash-image` therefore fail; the seed 1 configuration of 6d00831 packs with ecppack |
 | Out-of-context timing | **not met** for one unit | block builder 107.2 to 115.9 MHz on seeds 1 to 4, elink pair 105.3 to 111.0 (with the due slot), lane slice 107.7 and 105.4 core and 179.9 and 168.7 capture on seeds 1 and 2 (7741923), register file 109.5 and record mux 100.4 (e89eaf0), monitors 101.4, trigger 107.8 and 69.8 against 96.2 and 53.5 (chapters of `doc/spec/`); the alignment engine reaches 92.3 and 93.1 against 96.2 (6d00831), known issue 17; the builder, elink pair, monitors and trigger were not rerun after the mapping change of f915fa2 |
 | Line coverage 90 % | met | 97.7 % of 2,508 lines in 49 files over 34 runs, every case of the long set but the planted and double-fault runs (945c850, RTL of 7741923, `make coverage`), known issue 10 |
-| Gate-level smoke | met | the smoke case passes 70 checks on the 94c3d27 netlist, its 23,669 link words equal to the RTL run (`make gate-smoke`) |
+| Gate-level smoke | met | the smoke case passes 70 checks on the 6d00831 netlist (RTL of 7741923), its 23,669 link words equal to the RTL run (`make gate-smoke`) |
 | Busy output | not built | held low; it follows after release |
 
 ## Known issues
