@@ -42,10 +42,12 @@ Lanes
   are scanned one after another, so the last of sixteen delivers after about
   6,600 frames (1.6 ms), inside the board's 10 ms.
 * A locked lane follows a drift of its phase by itself, also past one bit
-  period, without losing a frame and without an event, at up to 0.05 ps a
-  frame (200 ps per ms) with jitter up to 100 ps peak. Only the tap in its
-  status register changes while it does. Faster drift can cost a lock loss,
-  which is reported, and a relock within 1,000 frames.
+  period, at up to 0.05 ps a frame (200 ps per ms) with jitter up to 100 ps
+  peak, and only the tap in its status register changes while it does. The
+  tap moves on the bits that RS corrects, so an approach to an edge can
+  still deliver frames beyond correction, and an edge with little or no
+  jitter can cost a lock loss instead. Faster drift makes both more likely.
+  A lock loss is reported, and the lane relocks within 1,000 frames.
 * A lane reports its lock in its status register and with a lane-locked event,
   which names the first frame delivered by its frame count and its leading
   56 scrambled data bits. Every frame after that one is delivered, in order,

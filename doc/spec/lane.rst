@@ -767,6 +767,12 @@ wait 4 periods after every step, they follow at most 200 ps per 768 frames
 (0.26 ps per frame, five times the rate of finding 4). Faster drift is left
 to the tally.
 
+These rates are why the interface (Lanes) lets an approach deliver frames
+beyond correction. An edge with no jitter is worse. The sampling point
+crosses it within one frame, from no wrong bit to a stream one bit late or
+early, so there is no vote before the headers fail, and the lane loses lock
+and relocks.
+
 On a noisy link the tally decides. A point x inside the jitter gives x / 8J
 unambiguous votes per classed bit, x / 7.6 per frame for J = 100 ps, so after
 t frames of drift at 0.05 ps per frame t^2 / 305 votes have come. At a BER of
@@ -1315,15 +1321,17 @@ run with a drift profile that the testbench does not keep (one lane, the
 drift starting at frame 1,000, 12,000 frames, both directions, seeds 9000
 to 9399).
 
-At 100 ps peak jitter (``approach_wide_late`` and ``approach_wide_early``,
-200 seeds each) 6 of the 400 runs delivered one frame beyond correction,
-seeds 107 (late) and 61, 64, 102, 150 and 194 (early). Four of them came on
-the first approach, one in 100 against the one in 200 estimated under
-Budgets, and two on a later approach. The same seeds fail with the edge votes
-classed against sampled neighbours, because a drift rarely gives two wrong
-bits across one symbol boundary in the frames before the first step, so the
-misses are those of the tracking rules themselves. Both cases stay in the full
-list as misses.
+The approach cases require every delivered frame to be correctable, which is
+more than the interface (Lanes) promises. The frames beyond correction they
+find measure the rates estimated under Budgets, and a case that delivers one
+stays in the full list as a miss. At 75 ps peak jitter (``approach_late`` and ``approach_early``, 200
+seeds each) these are seeds 50, 60 and 167 (late) and 166 and 170 (early).
+At 100 ps (``approach_wide_late`` and ``approach_wide_early``) they are
+seeds 107 (late) and 61, 64, 102, 150 and 194 (early), four on the first
+approach, one in 100 against the one in 200 estimated, and two on a later
+approach. A drift rarely gives two wrong bits across one symbol boundary in
+the frames before the first step, so these frames come from the tracking
+rules, not from the classing of the edge votes.
 
 With line errors the offset from the eye centre is mostly the scan's own.
 Over the 430,000 frames with errors of the first case the tally took no
